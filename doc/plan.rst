@@ -1,0 +1,318 @@
+Seamark-TL plan
+===============
+
+Seamark-TL is the transaction layer of one scale-up link port of an AI
+training accelerator. Local reads, writes and atomics enter on a 256-bit
+AXI4 target port (``tgt_``), are packed into 128-byte flits of four beats
+and leave towards the link layer (``lnk_tx_``). Requests from remote peers
+arrive from the link layer (``lnk_rx_``) and leave on a 256-bit AXI4
+initiator port (``ini_``) to local memory, where an atomic unit performs
+read-modify-write. Read responses come back out of order and a reorder
+buffer returns them in request order. The ports, message format and ring
+registers are given in Seamark-TL interface. We build one flat level,
+``seamark_tl``, in ASAP7.
+
+Clock domains
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Units
+   * - ``clk_lnk``
+     - 888.889 ps
+     - ``tl_packetizer``, ``tl_credit``, ``tl_rx_parse``, ``tl_rob_write``,
+       ``tl_req_record``
+   * - ``clk_fab``
+     - 1000 ps
+     - ``tl_axi_target``, ``tl_tag_alloc``, ``tl_write_track``,
+       ``tl_rob_release``, ``tl_outq_write``, ``tl_inq_read``,
+       ``tl_atomic``, ``tl_axi_initiator``
+   * - ``clk_ring``
+     - 4 ns
+     - ``tl_ring_node``
+   * - ``clk_scan``
+     - 10 ns
+     - every scanned flop in ``shift``, ring flops in ``capture``
+
+The two fast domains meet only at the memories and at small Gray-pointer
+FIFOs (``tl_async_fifo``). Every SRAM is written in one domain and read in
+the other, or read and written in one (the tag table).
+
+Resets inside the block
+-----------------------
+
+Each domain has its own reset, released through ``tl_reset_sync``. Its
+output (``rst_<d>``, active high) is asserted asynchronously and released on
+the domain's clock. Functional flops use it as a synchronous reset, because
+ASAP7's scan flop has no asynchronous reset.
+
+Each fast domain also sees the other fast domain's reset through a
+synchronizer (``peer_rst``, high while the other domain is in reset, as seen
+here). The pointers of every queue and FIFO between the two domains are
+reset by ``rst | peer_rst`` on both sides, so a reset of either side empties
+them from both sides. State that must survive the other side's reset (credit
+pools, request record, epoch, outstanding tags) is reset by ``rst`` alone and
+reacts to ``peer_rst`` as the interface note describes.
+
+Every ready, valid and credit-return output port is the AND of its register
+and the inverse of the asynchronously asserted reset of its domain, so it
+falls at the first moment of the reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Entry
+     - Write side
+     - Read side
+   * - Reorder buffer
+     - 8 x ``fakeregfile_128x64``
+     - two banks of 128 x 256; bank 0 holds beat 0 of each tag, bank 1 beat 1
+     - ``tl_rob_write`` (lnk)
+     - ``tl_rob_release`` (fab)
+   * - Tag table
+     - 1 x ``fakeregfile_128x64``
+     - 128 x 64: ARID, beats, last-of-burst, atomic flag, write slot
+     - ``tl_tag_alloc`` (fab)
+     - ``tl_rob_release`` (fab)
+   * - Outbound queue
+     - 5 x ``fakeregfile_64x64``
+     - 64 x 320: data [255:0], strobes [287:256], beat flags [319:288]
+     - ``tl_outq_write`` (fab)
+     - ``tl_packetizer`` (lnk)
+   * - Inbound queue
+     - 5 x ``fakeregfile_64x64``
+     - 64 x 320, as above
+     - ``tl_rx_parse`` (lnk)
+     - ``tl_inq_read`` (fab)
+
+``tl_sram_1r1w`` (parameters ``WIDTH``, ``DEPTH``) wraps a row of macros
+with one write port (``wclk``, ``wen``, ``waddr``, ``wdata``) and one read
+port (``rclk``, ``ren``, ``raddr``, ``rdata``, valid the cycle after
+``ren``), and a ``tl_clock_gate`` on each clock. Each gate's enable is the
+port's enable ANDed with NOT ``scan_en``, so SRAM clocks stop in ``shift``.
+Beat flag bit 288 marks a poisoned beat; the other flag bits are written as
+zero.
+
+Queue regions
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Class
+     - Data entries
+     - Header FIFO
+   * - Outbound
+     - TC0 (write data)
+     - 0 to 31
+     - 16 x 74
+   * - Outbound
+     - TC1 (response data)
+     - 32 to 47
+     - 16 x 74
+   * - Outbound
+     - TC2 (atomic operands)
+     - 48 to 63
+     - 16 x 74
+   * - Inbound
+     - TC0 (write data)
+     - 0 to 31
+     - 32 x 80
+   * - Inbound
+     - TC2 (atomic operands)
+     - 32 to 63
+     - 32 x 80
+
+Each region is a circular buffer with a write pointer in the writing domain
+and a read pointer in the reading domain. The read pointer (offset within
+the region plus a wrap bit, Gray-coded and registered) goes back to the
+writer through ``tl_sync``, which gives the writer its free space. The
+headers travel in a ``tl_async_fifo`` per region.
+
+A header is pushed only after every data entry of its message (or
+fragment) has been written, so a header that the reader sees names data
+that is complete in the reader's domain.
+
+Outbound header FIFO entry (74 bits): ``{peer[3:0], record[5:0],
+header[63:0]}``, where header is the link header of the interface note and
+record is the request record index that a response frees (zero for
+requests). The epoch field of a request header is filled in by the
+packetizer when it is sent. In the region a message occupies its N data
+entries followed by its S strobe entries (S is zero unless the header's
+strobed bit is set); the packetizer sends the strobe entries first.
+
+Inbound header FIFO entry (80 bits), one per fragment: ``{record[5:0],
+peer[3:0], first, last, poison, 3'b000, header[63:0]}``. For a write the
+header's line field is the fragment's first line and its len field the
+fragment's data beats minus one; strobes are already in each data entry's
+strobe column, and the strobed bit is zero. For reads and atomics first and
+last are both set. Poison is set when any beat of the fragment was
+poisoned. A
+fragment is the part of one message whose beats arrive in one flit.
+
+Other crossings
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Carries
+     - Form
+   * - ``tl_rob_write``
+     - ``tl_rob_release``
+     - tag completion ``{tag[6:0], resp[1:0]}``
+     - ``tl_async_fifo`` 16 deep
+   * - ``tl_rx_parse``
+     - ``tl_write_track``
+     - write ack ``{slot[5:0], resp[1:0]}``
+     - ``tl_async_fifo`` 16 deep
+   * - ``tl_ring_node``
+     - ``tl_credit``
+     - 48 limits of 8 bits
+     - four-phase request and acknowledge, data held stable
+   * - link and fabric units
+     - ``tl_ring_node``
+     - error counts
+     - 16-bit Gray counts through ``tl_sync``
+   * - ``tl_inq_read``
+     - ``tl_rx_parse``, ``tl_credit``
+     - inbound region read pointers
+     - Gray pointer through ``tl_sync``
+   * - ``tl_packetizer``
+     - ``tl_outq_write``
+     - outbound region read pointers
+     - Gray pointer through ``tl_sync``
+
+Every crossing is bounded in the SDC by ``set_max_delay
+-ignore_clock_latency`` of 888.9 ps (the smaller period) with ``set_false_path
+-hold``, in every mode.
+
+Units
+-----
+
+Fabric side (``clk_fab``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tl_axi_target``
+   Accepts AW, W and AR. Checks each request against the supported forms
+   and answers unsupported ones locally with SLVERR. Splits reads into tags
+   through ``tl_tag_alloc``, hands writes and atomics with their data to
+   ``tl_outq_write``, and holds a write or atomic behind an earlier one of
+   the other kind with the same AWID until it completes. Holds every ready
+   low while its own or the link domain's reset is seen.
+
+``tl_tag_alloc``
+   128 tags in circular order. Writes the tag table entry (ARID, beat
+   count, last-of-burst, atomic, write slot) and issues the read request
+   header.
+
+``tl_rob_release``
+   Keeps a done bit and a response code for each tag. Pops tag completions,
+   and releases the oldest tag once it is done: reads the tag table and the
+   ROB bank of each beat and drives R through an output register. An
+   atomic's release also completes its write slot in ``tl_write_track``.
+   While the link domain is in reset, every outstanding tag completes with
+   SLVERR.
+
+``tl_write_track``
+   64 write-ack slots, taken at AW acceptance and released in AW order.
+   Drives B.
+
+``tl_outq_write``
+   Arbitrates between target requests (TC0 writes and read headers, TC2
+   atomics) and initiator responses (TC1), writes data and strobe entries
+   into the outbound regions, and pushes each header once its data is
+   written.
+
+``tl_inq_read``
+   Pops inbound fragment headers (TC0 and TC2), reads their data entries,
+   and dispatches reads and writes to ``tl_axi_initiator`` and atomics to
+   ``tl_atomic``. Advances the inbound read pointers.
+
+``tl_atomic``
+   ``ATOMIC_LANES`` lanes of 32 bits (8 planned). Pipeline: compare
+   (address against the 16-entry in-flight table and the issue stage,
+   registered), issue (read request, or a hit that takes the forwarded
+   result), execute (forward mux and 32-bit add per lane, carry select for
+   64-bit pairs), write. The table entry lives from read issue until the
+   write response. A TC0 write to a line held in the table, the compare
+   stage or the issue stage waits until that entry retires, and an atomic
+   waits while an older plain write to its line has no write response.
+
+``tl_axi_initiator``
+   Issues AR, AW and W on ``ini_``, collects R and B, builds the responses
+   (read response, write ack after a write's last fragment, atomic
+   response after the atomic's own B) and passes them to
+   ``tl_outq_write``. Tracks the line ranges of outstanding writes for
+   ``tl_atomic``. During a link reset it finishes started bursts with
+   zero-strobe beats and drops their responses.
+
+Link side (``clk_lnk``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tl_packetizer``
+   Pops outbound headers by class, packs up to four headers into a header
+   beat followed by their data, forms flits of one peer and class, lets
+   write acks ride in free header slots of any flit to the same peer, and
+   pads a flit when the next message goes elsewhere. Asks ``tl_credit``
+   before each flit. Fills in the epoch of request headers, frees the
+   request record of each response it sends, and finishes a started message
+   with poisoned beats when the fabric domain resets.
+
+``tl_credit``
+   Pools for 16 peers and three classes: flits sent and not returned, and
+   the limit. Takes new limits from the ring by handshake.
+
+``tl_rx_parse``
+   Keeps parse state for each peer and class (remaining data and strobe
+   beats of the current message), so flits of different peers may
+   interleave. Sends responses to ``tl_rob_write`` (read and atomic
+   responses) or the write-ack FIFO, after the epoch check. Writes request
+   data into the inbound regions and pushes one fragment header for each
+   flit's part of a message. Allocates request records and returns inbound
+   credits.
+
+``tl_rob_write``
+   Writes response beats by tag into the ROB banks and pushes the tag's
+   completion in the cycle of its last beat.
+
+``tl_req_record``
+   64 entries, one for each accepted peer request until its response has
+   left on ``lnk_tx_``: peer, type, tag or slot, epoch. A credit for an
+   inbound TC0 or TC2 flit is returned only when four data entries, four
+   header entries and four record entries are free beyond those already
+   promised to peers. After a fabric reset it answers every valid entry
+   with an error response.
+
+Ring side (``clk_ring``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tl_ring_node``
+   Serves ring frames for its node number, keeps the registers, starts a
+   credit limit handshake after its reset, after each limit write and
+   whenever the link domain asks for limits, and reads the error counts
+   against a baseline taken at clear or at the counting domain's reset.
+
+Clocks and test
+~~~~~~~~~~~~~~~
+
+``tl_occ`` (one for each fast clock)
+   Pulse gate (an ICG on the raw clock, test pin low) ahead of two muxes:
+   the inner picks ``clk_scan`` or the gated clock by ``scan_en``, the outer
+   picks that or the raw clock by ``test_mode``. In ``capture``, after
+   ``test_occ_go`` rises and this controller is selected, the gate opens for
+   exactly two cycles. Its state flops run on the raw clock, have an
+   asynchronous reset and are not scanned.
+
+``clk_ring`` passes a plain test mux to ``clk_scan`` under ``test_mode``.
