@@ -373,8 +373,8 @@ Header
       * - 51:48
         - len or op
         - data beats minus one (reads: 0 or 1; writes: 0 to 15; read
-          response: 0 or 1); for an atomic, the operation code's low four
-          bits, with bit 4 of the code implied by the operation
+          response: 0 or 1); for an atomic, the operation: 0 to 7 for ADD
+          to UMIN in the order of the code table, 8 SWAP, 9 COMPARE
       * - 47
         - strobed or wide
         - write: strobe beats precede the data; atomic: 64-bit lanes
