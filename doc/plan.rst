@@ -316,3 +316,119 @@ Clocks and test
    asynchronous reset and are not scanned.
 
 ``clk_ring`` passes a plain test mux to ``clk_scan`` under ``test_mode``.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+The link carries one 256-bit beat per ``clk_lnk`` cycle, 1125 beats per
+1000 fabric cycles. The fabric ports carry at most 1000 data beats each way
+in that time, so headers and padding may cost at most one link beat in nine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic on one peer and class
+     - Link beats
+     - Data beats per 1000 fabric cycles
+   * - 16-beat write, full strobes
+     - 17 per 16 data
+     - 1059
+   * - four 2-beat read responses in one header beat
+     - 9 per 8 data
+     - 1000
+   * - 16-beat write with strobe beats
+     - 19 per 16 data
+     - 947
+   * - 16-beat writes alternating between two peers
+     - 20 per 16 data (every fifth flit padded)
+     - 900
+   * - write ack in a TC1 flit of its own
+     - 4 per ack
+     - none
+
+Four 16-beat writes to one peer and class fill exactly 17 flits, so a run
+of 64 data beats is packed without padding. The figure of 1000 in each
+direction therefore holds for runs of at least 64 data beats per peer and
+class, with traffic in both directions at once and write acks riding in
+header slots. Inbound, a pure stream of read responses reaches exactly
+1000 and leaves no margin, so the workload mixes responses with remote
+writes (1059). The other rows are the short cases, and the testbench checks
+the alternating-peer case.
+
+Atomics
+~~~~~~~
+
+An atomic request is a header and one operand beat (two for COMPARE). Four
+headers share a header beat, so four atomics cost five link beats (1.25
+each) and link-fed atomics arrive at most 900 per 1000 fabric cycles, 500
+for compare-and-swap (2.25 beats each). The issue rate of 1000 is therefore
+measured from a full TC2 region, whose 32 entries hold a backlog.
+
+An in-flight table entry lives from the read issue to the write response,
+about 2L + 4 fabric cycles for a local memory that answers in L cycles. With
+16 entries the full rate holds while 2L + 4 is at most 16, which the
+testbench memory (L = 4, 12 cycles) meets. For slower memory the rate falls
+to 16 / (2L + 4) per cycle, about 150 per 1000 at L = 50.
+
+Read release
+~~~~~~~~~~~~
+
+For a tag whose older tags have all left ``tgt_r`` when its last beat
+arrives on ``lnk_rx_``, the last beat must leave ``tgt_r`` within 12 fabric
+cycles of that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Fabric cycles
+   * - input register, parse, ROB write with completion push
+     - 4 link
+     - 3.6
+   * - completion FIFO pointer through two flops, pop
+     - 3 fabric
+     - 3
+   * - release decision, ROB read, R output register
+     - 3 fabric
+     - 3
+   * - total
+     -
+     - 9.6 to 10.6 (up to one cycle of each clock for phase)
+
+A 16-beat read of eight tags arrives at 1.125 beats per fabric cycle and
+drains at one, so only the first tag of a burst can meet the bound. The
+bound is therefore per tag, for a tag with no older tag pending.
+
+Crossings
+~~~~~~~~~
+
+Every crossing is bounded by 888.9 ps, the smaller of the two fast periods.
+A Gray pointer from ``clk_lnk`` steps at most once every 888.9 ps, so with
+this bound a reader in ``clk_fab`` never sees two steps in flight and never
+sees the pointer move back.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Each fast domain must meet 80 ps of skew and 350 ps of insertion delay in
+every mode. In ``shift`` the ``clk_scan`` feed from the left edge to each
+controller adds up to 70 ps, so the functional tree, controller included,
+is held to about 280 ps in ``func`` and ``capture``. The ``clk_scan`` pin
+sits at equal distance from both controllers, each fed by one strong buffer
+on M7.
+
+Reset length
+~~~~~~~~~~~~
+
+A reset must reach every domain that shares state with the one being reset
+and let each of them flush its side. The slowest path is the ring: the
+ring node sees a link reset through a two-flop synchronizer (up to three
+``clk_ring`` cycles), starts a new limit handshake and waits for its
+acknowledge through another synchronizer. A fast domain needs three of its
+own cycles to see the other's reset and one more to clear its pointers.
+We therefore require 64 ``clk_ring`` cycles (256 ns), which covers these
+with a margin of about four.
