@@ -16,4 +16,87 @@ module tl_async_fifo #(
   output wire [WIDTH-1:0]  rdata
 );
 
+  localparam DEPTH = 1 << ADDR_W;
+
+  reg  [WIDTH-1:0]  storage [0:DEPTH-1];
+
+  reg  [ADDR_W:0]   wbin;
+  reg  [ADDR_W:0]   wgray;
+  wire [ADDR_W:0]   rgray_wclk;
+  reg  [ADDR_W:0]   rbin_wclk;
+  wire              push;
+  wire [ADDR_W:0]   wbin_next;
+  integer           wbit;
+
+  reg  [ADDR_W:0]   rbin;
+  reg  [ADDR_W:0]   rgray;
+  wire [ADDR_W:0]   wgray_rclk;
+  wire              pop;
+  wire [ADDR_W:0]   rbin_next;
+
+  // WRITE SIDE
+  tl_sync #(
+    .WIDTH  (ADDR_W + 1),
+    .STAGES (2)
+  ) u_rptr_sync (
+    .clk (wclk),
+    .rst (wrst),
+    .d   (rgray),
+    .q   (rgray_wclk)
+  );
+
+  always @(*) begin
+    rbin_wclk[ADDR_W] = rgray_wclk[ADDR_W];
+    for (wbit = ADDR_W - 1; wbit >= 0; wbit = wbit - 1) begin
+      rbin_wclk[wbit] = rbin_wclk[wbit + 1] ^ rgray_wclk[wbit];
+    end
+  end
+
+  assign wcount = wbin - rbin_wclk;
+  assign wready = ~wcount[ADDR_W] & ~wrst;
+  assign push = wvalid & wready;
+  assign wbin_next = wbin + {{ADDR_W{1'b0}}, push};
+
+  always @(posedge wclk) begin
+    if (wrst) begin
+      wbin <= {(ADDR_W + 1){1'b0}};
+      wgray <= {(ADDR_W + 1){1'b0}};
+    end else begin
+      wbin <= wbin_next;
+      wgray <= wbin_next ^ (wbin_next >> 1);
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (push) begin
+      storage[wbin[ADDR_W-1:0]] <= wdata;
+    end
+  end
+
+  // READ SIDE
+  tl_sync #(
+    .WIDTH  (ADDR_W + 1),
+    .STAGES (2)
+  ) u_wptr_sync (
+    .clk (rclk),
+    .rst (rrst),
+    .d   (wgray),
+    .q   (wgray_rclk)
+  );
+
+  assign rvalid = (rgray != wgray_rclk) & ~rrst;
+  assign pop = rvalid & rready;
+  assign rbin_next = rbin + {{ADDR_W{1'b0}}, pop};
+  assign rdata = storage[rbin[ADDR_W-1:0]];
+
+  always @(posedge rclk) begin
+    if (rrst) begin
+      rbin <= {(ADDR_W + 1){1'b0}};
+      rgray <= {(ADDR_W + 1){1'b0}};
+    end else begin
+      rbin <= rbin_next;
+      rgray <= rbin_next ^ (rbin_next >> 1);
+    end
+  end
+
 endmodule

@@ -6,4 +6,11 @@ module tl_clock_gate (
   output wire gclk
 );
 
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
 endmodule
