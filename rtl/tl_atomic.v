@@ -1,0 +1,673 @@
+// Atomic unit for remote requests, with an in-flight table and result forwarding.
+module tl_atomic #(
+  parameter ATOMIC_LANES = 8               // 4 or 8
+) (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         peer_rst,
+
+  // TC2 HEADERS AND OPERANDS
+  input  wire         atom_hdr_valid,
+  output wire         atom_hdr_ready,
+  input  wire [79:0]  atom_hdr_data,       // inbound header FIFO entry
+  input  wire         atom_opd_valid,
+  output wire         atom_opd_ready,
+  input  wire [255:0] atom_opd_data,
+
+  // PLAIN WRITE CHECK
+  input  wire         wchk_valid,
+  input  wire [38:0]  wchk_first_line,
+  input  wire [38:0]  wchk_last_line,
+  input  wire         wchk_crosses,
+  input  wire         wchk_arrive,         // a write enters its check at this edge
+  input  wire         wchk_pass,           // the write leaves its check in this cycle
+  output wire         wchk_block,
+  output wire [38:0]  probe_h_line,
+  output wire [38:0]  probe_c_line,
+  input  wire         probe_h_hit,         // outstanding plain writes on these lines
+  input  wire         probe_c_hit,
+
+  // MEMORY ACCESS
+  output wire         atom_ar_valid,
+  input  wire         atom_ar_ready,
+  output wire [3:0]   atom_ar_index,
+  output wire [38:0]  atom_ar_line,
+  input  wire         atom_r_valid,
+  input  wire [3:0]   atom_r_index,
+  input  wire [255:0] atom_r_data,
+  input  wire [1:0]   atom_r_resp,
+  output wire         atom_w_valid,
+  input  wire         atom_w_ready,
+  output wire [3:0]   atom_w_index,
+  output wire [38:0]  atom_w_line,
+  output wire [255:0] atom_w_data,
+  output wire [31:0]  atom_w_strobe,
+  input  wire         atom_b_valid,
+  input  wire [3:0]   atom_b_index,
+  input  wire [1:0]   atom_b_resp,
+
+  // RESPONSES
+  output wire         atom_rsp_valid,
+  input  wire         atom_rsp_ready,
+  output wire [73:0]  atom_rsp_entry,
+  output wire [255:0] atom_rsp_data
+);
+
+  localparam PASSES = 8 / ATOMIC_LANES;
+  localparam LANE_BITS = 32 * ATOMIC_LANES;
+  localparam PAIRS = ATOMIC_LANES / 2;
+  localparam SELECT_BITS = 9 * ATOMIC_LANES;
+
+  // Lane operation select, one-hot
+  localparam KEEP = 9'h001;
+  localparam ADD = 9'h002;
+  localparam CLR = 9'h004;
+  localparam EOR = 9'h008;
+  localparam SET = 9'h010;
+  localparam MAX = 9'h020;
+  localparam MIN = 9'h040;
+  localparam SWAP = 9'h080;
+  localparam CMP = 9'h100;
+
+  integer k;
+
+  // Request fields as carried through the front stages:
+  // record, peer, poison, epoch, tag, op, wide, lane mask, line.
+  wire [7:0]  header_mask;
+  wire [7:0]  enabled_mask;
+  wire [71:0] header_info;
+
+  // FRONT STAGES
+  reg         h_valid;
+  reg  [71:0] h_info;
+  reg         h_after;                     // arrived while the checked write waited
+  reg         c_valid;
+  reg  [71:0] c_info;
+  reg         c_after;
+  reg         c_block;                     // an older plain write holds the line
+  reg         i_valid;
+  reg  [71:0] i_info;
+  reg         i_hit;
+  reg  [3:0]  i_pred;                      // youngest entry on the same line
+
+  // IN-FLIGHT TABLE
+  reg  [38:0]  entry_line [0:15];
+  reg  [3:0]   entry_op [0:15];
+  reg          entry_wide [0:15];
+  reg  [7:0]   entry_mask [0:15];
+  reg          entry_hit [0:15];
+  reg  [3:0]   entry_pred [0:15];
+  reg  [3:0]   entry_peer [0:15];
+  reg  [5:0]   entry_record [0:15];
+  reg  [1:0]   entry_epoch [0:15];
+  reg  [6:0]   entry_tag [0:15];
+  reg  [1:0]   entry_resp [0:15];
+  reg          entry_fault [0:15];         // poisoned operand or unknown code
+  reg  [255:0] entry_old [0:15];
+  reg  [255:0] entry_new [0:15];
+  reg  [15:0]  in_flight;                  // from read issue to write response
+  reg  [15:0]  tail;                       // youngest entry of its line
+  reg  [15:0]  read_wait;
+  reg  [15:0]  write_wait;
+  reg  [15:0]  write_done;
+  reg  [15:0]  pred_wait;                  // own write must follow the predecessor's response
+  reg  [15:0]  read_bad;                   // read returned an error
+  reg  [15:0]  value_bad;                  // result unknown after a read error
+  reg  [15:0]  dropped;
+  reg  [4:0]   alloc_ptr;
+  reg  [4:0]   exec_ptr;
+  reg  [4:0]   reclaim_ptr;
+  reg          draining;
+
+  // EXECUTE AND WRITE STAGES
+  reg                   cmp_hold_valid;
+  reg  [255:0]          cmp_hold;
+  reg                   x1_valid;
+  reg  [3:0]            x1_index;
+  reg                   x1_pass;
+  reg                   x1_hit;
+  reg                   x1_chained;
+  reg                   x1_pre_bad;
+  reg  [255:0]          x1_pre;
+  reg  [255:0]          x1_operand;
+  reg  [255:0]          x1_swap;
+  reg  [SELECT_BITS*PASSES-1:0] x1_select;
+  reg                   x1_wide;
+  reg                   x1_subtract;
+  reg                   x1_signed;
+  reg  [7:0]            x1_lanes;
+  reg  [255:0]          rot;               // last result, consumed one lane group per pass
+  reg                   last_bad;
+  reg                   wq_valid;
+  reg  [3:0]            wq_index;
+  reg  [255:0]          wq_data;
+  reg  [31:0]           wq_strobe;
+
+  // HEADER DECODE
+  // A 64-bit lane is enabled only when both of its mask bits are set.
+  genvar g;
+
+  assign header_mask = atom_hdr_data[46:39];
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_mask
+      assign enabled_mask[2*g] = header_mask[2*g] & (header_mask[2*g+1] | ~atom_hdr_data[47]);
+      assign enabled_mask[2*g+1] = header_mask[2*g+1] & (header_mask[2*g] | ~atom_hdr_data[47]);
+    end
+  endgenerate
+
+  assign header_info = {atom_hdr_data[79:70], atom_hdr_data[67], atom_hdr_data[60:47], enabled_mask, atom_hdr_data[38:0]};
+
+  // FRONT STAGE FLOW
+  wire table_full;
+  wire i_issue;
+  wire i_free;
+  wire c_advance;
+  wire c_free;
+  wire h_advance;
+  wire h_load;
+
+  assign table_full = (alloc_ptr[4] != reclaim_ptr[4]) & (alloc_ptr[3:0] == reclaim_ptr[3:0]);
+  assign atom_ar_valid = i_valid & ~i_hit & ~table_full & ~peer_rst;
+  assign i_issue = i_valid & ~table_full & ~peer_rst & (i_hit | atom_ar_ready);
+  assign i_free = ~i_valid | i_issue;
+  assign c_advance = c_valid & ~c_block & i_free;
+  assign c_free = ~c_valid | c_advance;
+  assign h_advance = h_valid & c_free;
+  assign atom_hdr_ready = (~h_valid | h_advance) & ~peer_rst & ~draining;
+  assign h_load = atom_hdr_valid & atom_hdr_ready;
+
+  assign atom_ar_index = alloc_ptr[3:0];
+  assign atom_ar_line = i_info[38:0];
+
+  // WRITE RANGE CHECKS
+  wire        h_in_write;
+  wire        c_in_write;
+  wire        i_in_write;
+  wire [15:0] entry_in_write;
+  wire        h_in_passing;
+
+  tl_line_match u_write_h (
+    .line       (h_info[38:0]),
+    .first_line (wchk_first_line),
+    .last_line  (wchk_last_line),
+    .crosses    (wchk_crosses),
+    .match      (h_in_write)
+  );
+
+  tl_line_match u_write_c (
+    .line       (c_info[38:0]),
+    .first_line (wchk_first_line),
+    .last_line  (wchk_last_line),
+    .crosses    (wchk_crosses),
+    .match      (c_in_write)
+  );
+
+  tl_line_match u_write_i (
+    .line       (i_info[38:0]),
+    .first_line (wchk_first_line),
+    .last_line  (wchk_last_line),
+    .crosses    (wchk_crosses),
+    .match      (i_in_write)
+  );
+
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : g_entry_check
+      tl_line_match u_write_entry (
+        .line       (entry_line[g]),
+        .first_line (wchk_first_line),
+        .last_line  (wchk_last_line),
+        .crosses    (wchk_crosses),
+        .match      (entry_in_write[g])
+      );
+    end
+  endgenerate
+
+  assign h_in_passing = wchk_pass & h_in_write;
+  assign probe_h_line = h_info[38:0];
+  assign probe_c_line = c_info[38:0];
+
+  // The block is registered, so it always describes the stages one cycle
+  // earlier. Every atomic that can be in C, I or the table now was in H, C,
+  // I or the table then, and one that entered H since sees the passing write
+  // through h_in_passing. An atomic that arrived while the write waited is
+  // younger, so the write ignores it and it waits for the write instead.
+  reg  write_block;
+  wire write_next;
+
+  assign write_next = wchk_arrive | (wchk_valid & ~wchk_pass);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_block <= 1'b1;
+    end else begin
+      write_block <= wchk_valid & ((h_valid & ~h_after & h_in_write)
+                                 | (c_valid & ~c_after & c_in_write)
+                                 | (i_valid & i_in_write)
+                                 | (|(in_flight & entry_in_write)));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst | peer_rst) begin
+      h_after <= 1'b0;
+      c_after <= 1'b0;
+    end else begin
+      if (h_load) begin
+        h_after <= write_next;
+      end else if (wchk_pass) begin
+        h_after <= 1'b0;
+      end
+      if (h_advance) begin
+        c_after <= h_after & ~wchk_pass;
+      end else if (wchk_pass) begin
+        c_after <= 1'b0;
+      end
+    end
+  end
+
+  assign wchk_block = write_block;
+
+  // LINE COMPARE
+  wire [15:0] table_match;
+  wire        i_match;
+  reg  [3:0]  table_pred;
+
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : g_compare
+      assign table_match[g] = in_flight[g] & tail[g] & (entry_line[g] == c_info[38:0]);
+    end
+  endgenerate
+
+  assign i_match = i_valid & (i_info[38:0] == c_info[38:0]);
+
+  always @(*) begin
+    table_pred = 4'd0;
+    for (k = 0; k < 16; k = k + 1) begin
+      if (table_match[k]) begin
+        table_pred = table_pred | k[3:0];
+      end
+    end
+  end
+
+  // FRONT STAGE REGISTERS
+  always @(posedge clk) begin
+    if (rst | peer_rst) begin
+      h_valid <= 1'b0;
+      c_valid <= 1'b0;
+      i_valid <= 1'b0;
+    end else begin
+      h_valid <= h_load | (h_valid & ~h_advance);
+      c_valid <= h_advance | (c_valid & ~c_advance);
+      i_valid <= c_advance | (i_valid & ~i_issue);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (h_load) begin
+      h_info <= header_info;
+    end
+    if (h_advance) begin
+      c_info <= h_info;
+    end
+    if (c_advance) begin
+      i_info <= c_info;
+      i_hit <= i_match | (|table_match);
+      i_pred <= i_match ? alloc_ptr[3:0] : table_pred;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (h_advance) begin
+      c_block <= probe_h_hit | h_in_passing | (h_after & wchk_valid & h_in_write);
+    end else begin
+      c_block <= probe_c_hit | (c_after & wchk_valid & c_in_write);
+    end
+  end
+
+  // EXECUTE SELECTION
+  // Entries execute in allocation order. A miss takes its read data, from
+  // the R channel in the cycle it arrives, and a hit takes its predecessor's
+  // result, from rot when the predecessor executed just before it.
+  wire [3:0]   exec_index;
+  wire         x0_pending;
+  wire         x0_dropped;
+  wire         x0_hit;
+  wire [3:0]   x0_pred;
+  wire         x0_bypass;
+  wire         x0_data_ready;
+  wire [3:0]   x0_op;
+  wire         x0_compare;
+  wire         x0_operand_ready;
+  wire         x0_go;
+  wire         x0_skip;
+  wire         cmp_hold_load;
+  wire         x1_last;
+  wire         x1_fire;
+  wire         x1_free;
+  wire         wq_accept;
+  wire         wq_free;
+  reg  [8:0]   x0_kind;
+  wire         x0_fault;
+  wire [7:0]   x0_lanes;
+  wire [71:0]  x0_select;
+
+  assign exec_index = exec_ptr[3:0];
+  assign x0_pending = exec_ptr != alloc_ptr;
+  assign x0_dropped = dropped[exec_index];
+  assign x0_hit = entry_hit[exec_index];
+  assign x0_pred = entry_pred[exec_index];
+  assign x0_bypass = atom_r_valid & (atom_r_index == exec_index);
+  assign x0_data_ready = x0_hit | ~read_wait[exec_index] | x0_bypass;
+  assign x0_op = entry_op[exec_index];
+  assign x0_compare = x0_op == 4'd9;
+  assign x0_operand_ready = atom_opd_valid & (cmp_hold_valid | ~x0_compare);
+  assign x0_go = x0_pending & ~x0_dropped & x0_data_ready & x0_operand_ready & x1_free & ~peer_rst;
+  assign x0_skip = x0_pending & x0_dropped;
+  assign cmp_hold_load = x0_pending & ~x0_dropped & x0_compare & ~cmp_hold_valid & atom_opd_valid & ~peer_rst;
+  assign atom_opd_ready = x0_go | cmp_hold_load;
+
+  always @(*) begin
+    case (x0_op)
+      4'd0: x0_kind = ADD;
+      4'd1: x0_kind = CLR;
+      4'd2: x0_kind = EOR;
+      4'd3: x0_kind = SET;
+      4'd4: x0_kind = MAX;
+      4'd5: x0_kind = MIN;
+      4'd6: x0_kind = MAX;
+      4'd7: x0_kind = MIN;
+      4'd8: x0_kind = SWAP;
+      4'd9: x0_kind = CMP;
+      default: x0_kind = KEEP;
+    endcase
+  end
+
+  assign x0_fault = entry_fault[exec_index];
+  assign x0_lanes = entry_mask[exec_index] & {8{~x0_fault}};
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_select
+      assign x0_select[9*g +: 9] = x0_lanes[g] ? x0_kind : KEEP;
+    end
+  endgenerate
+
+  // EXECUTE STAGE
+  wire [LANE_BITS-1:0]   forward_old;
+  wire                   x1_bad;
+  wire [LANE_BITS-1:0]   lane_result;
+  wire [255:0]           rot_next;
+  wire [255:0]           old_full;
+  wire [31:0]            x1_strobe;
+
+  assign x1_last = (PASSES == 1) | x1_pass;
+  assign wq_free = ~wq_valid | wq_accept;
+  assign x1_fire = x1_valid & (~x1_last | wq_free) & ~peer_rst;
+  assign x1_free = ~x1_valid | (x1_fire & x1_last);
+
+  // The forwarding loop is rot through this mux and the lane adders back to
+  // rot. Everything else that reaches the lanes comes from registers.
+  assign forward_old = x1_chained ? rot[LANE_BITS-1:0] : x1_pre[LANE_BITS-1:0];
+  assign x1_bad = x1_chained ? last_bad : x1_pre_bad;
+
+  generate
+    for (g = 0; g < PAIRS; g = g + 1) begin : g_pair
+      tl_atomic_pair u_pair (
+        .old_value      (forward_old[64*g +: 64]),
+        .operand        (x1_operand[64*g +: 64]),
+        .swap_value     (x1_swap[64*g +: 64]),
+        .wide           (x1_wide),
+        .subtract       (x1_subtract),
+        .signed_compare (x1_signed),
+        .select_low     (x1_bad ? KEEP : x1_select[18*g +: 9]),
+        .select_high    (x1_bad ? KEEP : x1_select[18*g+9 +: 9]),
+        .new_value      (lane_result[64*g +: 64])
+      );
+    end
+  endgenerate
+
+  generate
+    if (PASSES == 1) begin : g_one_pass
+      assign rot_next = lane_result;
+      assign old_full = forward_old;
+    end else begin : g_two_passes
+      reg [LANE_BITS-1:0] old_first;
+
+      always @(posedge clk) begin
+        if (x1_fire & ~x1_last) begin
+          old_first <= forward_old;
+        end
+      end
+
+      assign rot_next = {lane_result, rot[255:LANE_BITS]};
+      assign old_full = {forward_old, old_first};
+    end
+  endgenerate
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_strobe
+      assign x1_strobe[4*g +: 4] = {4{x1_lanes[g] & ~x1_bad}};
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (rst | peer_rst) begin
+      cmp_hold_valid <= 1'b0;
+      x1_valid <= 1'b0;
+    end else begin
+      cmp_hold_valid <= cmp_hold_load | (cmp_hold_valid & ~x0_go);
+      x1_valid <= x0_go | (x1_valid & ~(x1_fire & x1_last));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cmp_hold_load) begin
+      cmp_hold <= atom_opd_data;
+    end
+    if (x0_go) begin
+      x1_index <= exec_index;
+      x1_pass <= 1'b0;
+      x1_hit <= x0_hit;
+      x1_chained <= x0_hit & (x0_pred == exec_index - 4'd1);
+      x1_pre_bad <= x0_hit ? value_bad[x0_pred] : (x0_bypass ? atom_r_resp[1] : read_bad[exec_index]);
+      x1_pre <= x0_hit ? entry_new[x0_pred] : (x0_bypass ? atom_r_data : entry_old[exec_index]);
+      x1_operand <= x0_compare ? cmp_hold : atom_opd_data;
+      x1_select <= x0_select;
+      x1_wide <= entry_wide[exec_index];
+      x1_subtract <= (x0_kind == MAX) | (x0_kind == MIN);
+      x1_signed <= (x0_op == 4'd4) | (x0_op == 4'd5);
+      x1_lanes <= x0_lanes;
+    end else if (x1_fire & ~x1_last) begin
+      x1_pass <= 1'b1;
+      x1_pre <= x1_pre >> LANE_BITS;
+      x1_operand <= x1_operand >> LANE_BITS;
+      x1_swap <= x1_swap >> LANE_BITS;
+      x1_select <= x1_select >> SELECT_BITS;
+    end
+    if (x0_go & x0_compare) begin
+      x1_swap <= atom_opd_data;
+    end
+    if (x1_fire) begin
+      rot <= rot_next;
+    end
+    if (x1_fire & x1_last) begin
+      last_bad <= x1_bad;
+      wq_index <= x1_index;
+      wq_data <= rot_next;
+      wq_strobe <= x1_strobe;
+    end
+  end
+
+  // WRITE STAGE
+  // A hit's write waits for its predecessor's write response, because the
+  // memory does not order writes with different IDs.
+  assign atom_w_valid = wq_valid & ~pred_wait[wq_index] & ~peer_rst;
+  assign wq_accept = atom_w_valid & atom_w_ready;
+  assign atom_w_index = wq_index;
+  assign atom_w_line = entry_line[wq_index];
+  assign atom_w_data = wq_data;
+  assign atom_w_strobe = wq_strobe;
+
+  always @(posedge clk) begin
+    if (rst | peer_rst) begin
+      wq_valid <= 1'b0;
+    end else begin
+      wq_valid <= (x1_fire & x1_last) | (wq_valid & ~wq_accept);
+    end
+  end
+
+  // RESPONSES
+  // An entry is reclaimed in allocation order, with its response, once its
+  // write response has arrived. A write response for the oldest entry is
+  // used in the cycle it arrives.
+  wire [3:0]   reclaim_index;
+  wire         rc_pending;
+  wire         rc_b_now;
+  wire [1:0]   rc_resp_stored;
+  wire [1:0]   rc_resp;
+  wire         rc_free;
+  wire [255:0] rc_lanes;
+
+  assign reclaim_index = reclaim_ptr[3:0];
+  assign rc_pending = reclaim_ptr != exec_ptr;
+  assign rc_b_now = atom_b_valid & (atom_b_index == reclaim_index);
+  assign rc_resp_stored = entry_resp[reclaim_index];
+  assign rc_resp = (rc_b_now & (atom_b_resp > rc_resp_stored)) ? atom_b_resp : rc_resp_stored;
+  assign atom_rsp_valid = rc_pending & ~dropped[reclaim_index] & (write_done[reclaim_index] | rc_b_now);
+  assign rc_free = (atom_rsp_valid & atom_rsp_ready)
+                 | (rc_pending & dropped[reclaim_index] & ~read_wait[reclaim_index] & ~write_wait[reclaim_index]);
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_response_lanes
+      assign rc_lanes[32*g +: 32] = {32{entry_mask[reclaim_index][g] & ~rc_resp[1]}};
+    end
+  endgenerate
+
+  assign atom_rsp_entry = {entry_peer[reclaim_index], entry_record[reclaim_index], 3'd6,
+                           entry_epoch[reclaim_index], entry_tag[reclaim_index], 4'd0, rc_resp, 46'd0};
+  assign atom_rsp_data = entry_old[reclaim_index] & rc_lanes;
+
+  // TABLE POINTERS
+  always @(posedge clk) begin
+    if (rst) begin
+      alloc_ptr <= 5'd0;
+      exec_ptr <= 5'd0;
+      reclaim_ptr <= 5'd0;
+      draining <= 1'b0;
+    end else begin
+      if (i_issue) begin
+        alloc_ptr <= alloc_ptr + 5'd1;
+      end
+      if (x0_go | x0_skip) begin
+        exec_ptr <= exec_ptr + 5'd1;
+      end
+      if (rc_free) begin
+        reclaim_ptr <= reclaim_ptr + 5'd1;
+      end
+      draining <= peer_rst | (draining & (reclaim_ptr != alloc_ptr));
+    end
+  end
+
+  // TABLE STATE
+  // On a link reset every entry is dropped. Only an entry with a write on
+  // the bus keeps its line, until the write response.
+  wire [3:0] alloc_index;
+  wire [1:0] alloc_resp;
+  wire       alloc_pred_wait;
+  wire [15:0] b_event;
+
+  assign alloc_index = alloc_ptr[3:0];
+  assign alloc_resp = (i_info[61] | (i_info[51:48] > 4'd9)) ? 2'b10 : 2'b00;
+  assign alloc_pred_wait = i_hit & in_flight[i_pred] & ~(atom_b_valid & (atom_b_index == i_pred));
+  assign b_event = {15'd0, atom_b_valid} << atom_b_index;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      in_flight <= 16'd0;
+      tail <= 16'd0;
+      read_wait <= 16'd0;
+      write_wait <= 16'd0;
+      write_done <= 16'd0;
+      pred_wait <= 16'd0;
+      dropped <= 16'd0;
+    end else begin
+      if (atom_r_valid) begin
+        read_wait[atom_r_index] <= 1'b0;
+      end
+      if (wq_accept) begin
+        write_wait[wq_index] <= 1'b1;
+      end
+      if (atom_b_valid) begin
+        write_wait[atom_b_index] <= 1'b0;
+        write_done[atom_b_index] <= 1'b1;
+        in_flight[atom_b_index] <= 1'b0;
+        for (k = 0; k < 16; k = k + 1) begin
+          if (entry_pred[k] == atom_b_index) begin
+            pred_wait[k] <= 1'b0;
+          end
+        end
+      end
+      if (i_issue) begin
+        if (i_hit) begin
+          tail[i_pred] <= 1'b0;
+        end
+        tail[alloc_index] <= 1'b1;
+        in_flight[alloc_index] <= 1'b1;
+        read_wait[alloc_index] <= ~i_hit;
+        write_done[alloc_index] <= 1'b0;
+        pred_wait[alloc_index] <= alloc_pred_wait;
+        dropped[alloc_index] <= 1'b0;
+      end
+      if (peer_rst) begin
+        dropped <= 16'hffff;
+        in_flight <= in_flight & write_wait & ~b_event;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (i_issue) begin
+      entry_line[alloc_index] <= i_info[38:0];
+      entry_mask[alloc_index] <= i_info[46:39];
+      entry_wide[alloc_index] <= i_info[47];
+      entry_op[alloc_index] <= i_info[51:48];
+      entry_tag[alloc_index] <= i_info[58:52];
+      entry_epoch[alloc_index] <= i_info[60:59];
+      entry_peer[alloc_index] <= i_info[65:62];
+      entry_record[alloc_index] <= i_info[71:66];
+      entry_fault[alloc_index] <= alloc_resp[1];
+      entry_hit[alloc_index] <= i_hit;
+      entry_pred[alloc_index] <= i_pred;
+    end
+  end
+
+  // Response codes and values. Different events never meet on one entry
+  // in a cycle: the read comes before execution, and the write response
+  // after it.
+  always @(posedge clk) begin
+    if (i_issue) begin
+      entry_resp[alloc_index] <= alloc_resp;
+    end
+    if (atom_r_valid) begin
+      entry_old[atom_r_index] <= atom_r_data;
+      read_bad[atom_r_index] <= atom_r_resp[1];
+      if (atom_r_resp > entry_resp[atom_r_index]) begin
+        entry_resp[atom_r_index] <= atom_r_resp;
+      end
+    end
+    if (x1_fire & x1_last) begin
+      entry_new[x1_index] <= rot_next;
+      value_bad[x1_index] <= x1_bad;
+      if (x1_hit) begin
+        entry_old[x1_index] <= old_full;
+      end
+      if (x1_bad & ~entry_resp[x1_index][1]) begin
+        entry_resp[x1_index] <= 2'b10;
+      end
+    end
+    if (atom_b_valid & (atom_b_resp > entry_resp[atom_b_index])) begin
+      entry_resp[atom_b_index] <= atom_b_resp;
+    end
+  end
+
+endmodule
