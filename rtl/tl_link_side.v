@@ -75,4 +75,301 @@ module tl_link_side (
   output wire [15:0]    err_proto_gray
 );
 
+  // CROSSINGS IN
+  wire         cfg_req_sync;
+  wire [5:0]   iq_rptr_sync0;
+  wire [5:0]   iq_rptr_sync1;
+  wire         fifo_rst;
+
+  assign fifo_rst = rst | peer_rst;
+
+  tl_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_cfg_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (cfg_req),
+    .q   (cfg_req_sync)
+  );
+
+  tl_sync #(
+    .WIDTH  (6),
+    .STAGES (2)
+  ) u_iq_rptr_sync0 (
+    .clk (clk),
+    .rst (fifo_rst),
+    .d   (iq_rptr_gray0),
+    .q   (iq_rptr_sync0)
+  );
+
+  tl_sync #(
+    .WIDTH  (6),
+    .STAGES (2)
+  ) u_iq_rptr_sync1 (
+    .clk (clk),
+    .rst (fifo_rst),
+    .d   (iq_rptr_gray1),
+    .q   (iq_rptr_sync1)
+  );
+
+  // CREDITS AND EPOCH
+  wire [47:0]  pool_ok;
+  wire         take_valid;
+  wire [3:0]   take_peer;
+  wire [1:0]   take_tc;
+  wire         epoch_open;
+  wire         send_req;
+  wire         rsp_valid;
+  wire [1:0]   rsp_epoch;
+  wire         rsp_known;
+
+  tl_credit u_credit (
+    .clk          (clk),
+    .rst          (rst),
+    .cfg_req      (cfg_req_sync),
+    .cfg_limits   (cfg_limits),
+    .cfg_ack      (cfg_ack),
+    .cfg_need     (cfg_need),
+    .limits_valid (limits_valid),
+    .take_valid   (take_valid),
+    .take_peer    (take_peer),
+    .take_tc      (take_tc),
+    .ret_valid    (lnk_tx_credit_valid),
+    .ret_peer     (lnk_tx_credit_peer),
+    .ret_tc       (lnk_tx_credit_tc),
+    .pool_ok      (pool_ok)
+  );
+
+  tl_epoch u_epoch (
+    .clk        (clk),
+    .rst        (rst),
+    .peer_rst   (peer_rst),
+    .epoch      (epoch),
+    .epoch_open (epoch_open),
+    .send_valid (send_req),
+    .rsp_valid  (rsp_valid),
+    .rsp_epoch  (rsp_epoch),
+    .rsp_known  (rsp_known)
+  );
+
+  // TRANSMIT
+  wire         free_valid;
+  wire [5:0]   free_idx;
+  wire         answer_valid;
+  wire [3:0]   answer_peer;
+  wire [63:0]  answer_hdr;
+  wire [1:0]   answer_beats;
+  wire         answer_ready;
+  wire         tx_valid;
+
+  tl_packetizer u_packetizer (
+    .clk           (clk),
+    .rst           (rst),
+    .peer_rst      (peer_rst),
+    .oq_hdr_valid  (oq_hdr_valid),
+    .oq_hdr_data   (oq_hdr_data),
+    .oq_hdr_ready  (oq_hdr_ready),
+    .oq_ren        (oq_ren),
+    .oq_raddr      (oq_raddr),
+    .oq_rdata      (oq_rdata),
+    .oq_rptr_gray0 (oq_rptr_gray0),
+    .oq_rptr_gray1 (oq_rptr_gray1),
+    .oq_rptr_gray2 (oq_rptr_gray2),
+    .err_valid     (answer_valid),
+    .err_peer      (answer_peer),
+    .err_hdr       (answer_hdr),
+    .err_beats     (answer_beats),
+    .err_ready     (answer_ready),
+    .pool_ok       (pool_ok),
+    .take_valid    (take_valid),
+    .take_peer     (take_peer),
+    .take_tc       (take_tc),
+    .epoch         (epoch),
+    .epoch_open    (epoch_open),
+    .send_req      (send_req),
+    .free_valid    (free_valid),
+    .free_idx      (free_idx),
+    .tx_valid      (tx_valid),
+    .tx_sof        (lnk_tx_sof),
+    .tx_hdr        (lnk_tx_hdr),
+    .tx_poison     (lnk_tx_poison),
+    .tx_peer       (lnk_tx_peer),
+    .tx_tc         (lnk_tx_tc),
+    .tx_data       (lnk_tx_data)
+  );
+
+  assign lnk_tx_valid = tx_valid & ~rst_async;
+
+  // REQUEST RECORDS AND INBOUND CREDITS
+  wire         alloc_valid;
+  wire [3:0]   alloc_peer;
+  wire [1:0]   alloc_type;
+  wire [6:0]   alloc_id;
+  wire [1:0]   alloc_epoch;
+  wire         alloc_len;
+  wire         alloc_answer;
+  wire         alloc_ok;
+  wire [5:0]   alloc_idx;
+  wire         tc1_flit;
+  wire         flit_valid;
+  wire         flit_sel;
+  wire [3:0]   flit_peer;
+  wire         done_valid;
+  wire         done_sel;
+  wire [5:0]   data_used0;
+  wire [5:0]   data_used1;
+  wire [5:0]   held;
+  wire         credit_valid;
+  wire         credit_err;
+
+  tl_req_record u_record (
+    .clk          (clk),
+    .rst          (rst),
+    .peer_rst     (peer_rst),
+    .alloc_valid  (alloc_valid),
+    .alloc_peer   (alloc_peer),
+    .alloc_type   (alloc_type),
+    .alloc_id     (alloc_id),
+    .alloc_epoch  (alloc_epoch),
+    .alloc_len    (alloc_len),
+    .alloc_answer (alloc_answer),
+    .alloc_ok     (alloc_ok),
+    .alloc_idx    (alloc_idx),
+    .free_valid   (free_valid),
+    .free_idx     (free_idx),
+    .err_valid    (answer_valid),
+    .err_peer     (answer_peer),
+    .err_hdr      (answer_hdr),
+    .err_beats    (answer_beats),
+    .err_ready    (answer_ready),
+    .tc1_flit     (tc1_flit),
+    .tc1_peer     (flit_peer),
+    .flit_valid   (flit_valid),
+    .flit_sel     (flit_sel),
+    .flit_peer    (flit_peer),
+    .done_valid   (done_valid),
+    .done_sel     (done_sel),
+    .data_used0   (data_used0),
+    .data_used1   (data_used1),
+    .hdr_used0    (iq_hdr_count0),
+    .hdr_used1    (iq_hdr_count1),
+    .held         (held),
+    .credit_valid (credit_valid),
+    .credit_peer  (lnk_rx_credit_peer),
+    .credit_tc    (lnk_rx_credit_tc),
+    .credit_err   (credit_err)
+  );
+
+  assign lnk_rx_credit_valid = credit_valid & ~rst_async;
+
+  // RECEIVE
+  wire         rob_valid;
+  wire [6:0]   rob_tag;
+  wire         rob_bank;
+  wire [255:0] rob_data;
+  wire         rob_last;
+  wire [1:0]   rob_resp;
+  wire         rob_busy;
+  wire         err_rsp;
+  wire         err_stale;
+  wire         err_proto;
+
+  tl_rx_parse u_rx_parse (
+    .clk           (clk),
+    .rst           (rst),
+    .peer_rst      (peer_rst),
+    .lnk_rx_valid  (lnk_rx_valid),
+    .lnk_rx_sof    (lnk_rx_sof),
+    .lnk_rx_hdr    (lnk_rx_hdr),
+    .lnk_rx_poison (lnk_rx_poison),
+    .lnk_rx_peer   (lnk_rx_peer),
+    .lnk_rx_tc     (lnk_rx_tc),
+    .lnk_rx_data   (lnk_rx_data),
+    .epoch         (epoch),
+    .rsp_valid     (rsp_valid),
+    .rsp_epoch     (rsp_epoch),
+    .rsp_known     (rsp_known),
+    .alloc_valid   (alloc_valid),
+    .alloc_peer    (alloc_peer),
+    .alloc_type    (alloc_type),
+    .alloc_id      (alloc_id),
+    .alloc_epoch   (alloc_epoch),
+    .alloc_len     (alloc_len),
+    .alloc_answer  (alloc_answer),
+    .alloc_ok      (alloc_ok),
+    .alloc_idx     (alloc_idx),
+    .tc1_flit      (tc1_flit),
+    .flit_valid    (flit_valid),
+    .flit_sel      (flit_sel),
+    .flit_peer     (flit_peer),
+    .done_valid    (done_valid),
+    .done_sel      (done_sel),
+    .data_used0    (data_used0),
+    .data_used1    (data_used1),
+    .held          (held),
+    .iq_rptr0      (iq_rptr_sync0),
+    .iq_rptr1      (iq_rptr_sync1),
+    .iq_wen        (iq_wen),
+    .iq_waddr      (iq_waddr),
+    .iq_wdata      (iq_wdata),
+    .iq_hdr_valid  (iq_hdr_valid),
+    .iq_hdr_data   (iq_hdr_data),
+    .iq_hdr_ready  (iq_hdr_ready),
+    .rob_valid     (rob_valid),
+    .rob_tag       (rob_tag),
+    .rob_bank      (rob_bank),
+    .rob_data      (rob_data),
+    .rob_last      (rob_last),
+    .rob_resp      (rob_resp),
+    .rob_busy      (rob_busy),
+    .ack_valid     (ack_valid),
+    .ack_data      (ack_data),
+    .ack_ready     (ack_ready),
+    .err_rsp       (err_rsp),
+    .err_stale     (err_stale),
+    .err_proto     (err_proto)
+  );
+
+  tl_rob_write u_rob_write (
+    .clk       (clk),
+    .rst       (rst),
+    .peer_rst  (peer_rst),
+    .wr_valid  (rob_valid),
+    .wr_tag    (rob_tag),
+    .wr_bank   (rob_bank),
+    .wr_data   (rob_data),
+    .wr_last   (rob_last),
+    .wr_resp   (rob_resp),
+    .busy      (rob_busy),
+    .rob_wen   (rob_wen),
+    .rob_waddr (rob_waddr),
+    .rob_wdata (rob_wdata),
+    .cpl_valid (cpl_valid),
+    .cpl_data  (cpl_data),
+    .cpl_ready (cpl_ready)
+  );
+
+  // ERROR COUNTS
+  tl_err_count u_err_rsp (
+    .clk        (clk),
+    .rst        (rst),
+    .event_in   (err_rsp),
+    .count_gray (err_rsp_gray)
+  );
+
+  tl_err_count u_err_stale (
+    .clk        (clk),
+    .rst        (rst),
+    .event_in   (err_stale),
+    .count_gray (err_stale_gray)
+  );
+
+  tl_err_count u_err_proto (
+    .clk        (clk),
+    .rst        (rst),
+    .event_in   (err_proto | credit_err),
+    .count_gray (err_proto_gray)
+  );
+
 endmodule

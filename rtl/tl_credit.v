@@ -1,0 +1,75 @@
+// Flit credit pools for every peer and class, with limits taken from the ring.
+module tl_credit (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         cfg_req,             // synchronized
+  input  wire [383:0] cfg_limits,
+  output reg          cfg_ack,
+  output reg          cfg_need,
+  output reg          limits_valid,
+  input  wire         take_valid,          // a flit starts
+  input  wire [3:0]   take_peer,
+  input  wire [1:0]   take_tc,
+  input  wire         ret_valid,           // a credit comes back from the link layer
+  input  wire [3:0]   ret_peer,
+  input  wire [1:0]   ret_tc,
+  output reg  [47:0]  pool_ok              // pool 3*peer+tc may start a flit
+);
+
+  reg  [383:0] limit;
+  reg  [7:0]   count [0:47];
+  wire [5:0]   take_pool;
+  wire [5:0]   ret_pool;
+  reg  [7:0]   count_next [0:47];
+  reg          take_hit;
+  reg          ret_hit;
+  integer      p;
+
+  // LIMIT HANDSHAKE
+  always @(posedge clk) begin
+    if (rst) begin
+      cfg_ack <= 1'b0;
+      cfg_need <= 1'b1;
+      limits_valid <= 1'b0;
+    end else if (cfg_req & ~cfg_ack) begin
+      cfg_ack <= 1'b1;
+      cfg_need <= 1'b0;
+      limits_valid <= 1'b1;
+    end else if (~cfg_req & cfg_ack) begin
+      cfg_ack <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cfg_req & ~cfg_ack) begin
+      limit <= cfg_limits;
+    end
+  end
+
+  // POOLS
+  assign take_pool = {take_peer, 1'b0} + {1'b0, take_peer} + {4'd0, take_tc};
+  assign ret_pool = {ret_peer, 1'b0} + {1'b0, ret_peer} + {4'd0, ret_tc};
+
+  // Counts are compared after this cycle's take and return, so pool_ok is
+  // never stale for the next flit.
+  always @(*) begin
+    for (p = 0; p < 48; p = p + 1) begin
+      take_hit = take_valid & (take_pool == p[5:0]);
+      ret_hit = ret_valid & (ret_tc != 2'd3) & (ret_pool == p[5:0]) & (count[p] != 8'd0);
+      count_next[p] = count[p] + {7'd0, take_hit} - {7'd0, ret_hit};
+    end
+  end
+
+  always @(posedge clk) begin
+    for (p = 0; p < 48; p = p + 1) begin
+      if (rst) begin
+        count[p] <= 8'd0;
+        pool_ok[p] <= 1'b0;
+      end else begin
+        count[p] <= count_next[p];
+        pool_ok[p] <= limits_valid & (count_next[p] < limit[8*p +: 8]);
+      end
+    end
+  end
+
+endmodule
