@@ -68,6 +68,8 @@ reset limits of four flits a class suit two active peers.
 Local memory
 ------------
 
+The local memory's AXI4 interface must be reset with ``rst_fab_n``,
+because a fabric reset abandons the initiator's transactions in flight.
 The initiator port expects a memory that accepts INCR bursts of full 32-byte
 beats, up to 16 beats. The atomic rate depends on its latency L (read issue
 to data, and write to response): full rate needs about 2L + 4 <= 16 fabric

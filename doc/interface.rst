@@ -590,9 +590,11 @@ Fabric reset alone (``rst_fab_n``)
      with an error response of its type, and returns its credits.
    * The tag epoch advances by one. A response whose epoch differs from the
      current one is dropped before the reorder buffer or write tracker and
-     counted in ERR_STALE. Before a new request goes out with an epoch, the
-     link side waits until no response with that epoch can still arrive,
-     by counting requests sent and responses received for each epoch.
+     counted in ERR_STALE. The link side counts, for each epoch value,
+     the requests sent and not yet answered. When the epoch advances onto a
+     value whose count is not zero, that epoch stays closed until the count
+     reaches zero: no request goes out with it, and every response that
+     carries it is dropped as stale. A link reset clears the counts.
 
 Ring reset alone (``rst_ring_n``)
    Registers return to their reset values and the credit limits are
