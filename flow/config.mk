@@ -1,0 +1,46 @@
+export DESIGN_NAME     = seamark_tl
+export DESIGN_NICKNAME = seamark_tl
+export PLATFORM        = asap7
+
+SEAMARK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SEAMARK_FLOW := $(SEAMARK_ROOT)/flow
+KIT_DIR      := $(FLOW_HOME)/platforms/asap7
+
+# DESIGN
+export VERILOG_FILES ?= $(sort $(wildcard $(SEAMARK_ROOT)/rtl/*.v))
+export SDC_FILE      ?= $(SEAMARK_ROOT)/constraints/func.sdc
+ATOMIC_LANES         ?= 8
+export VERILOG_TOP_PARAMS = ATOMIC_LANES $(ATOMIC_LANES)
+
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+                         $(KIT_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+# The slow corner sets the mapping. LVT comes first, so flops and clock
+# buffers are LVT, and SLVT is left for the critical gates.
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS     = -noabc
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+export FLOORPLAN_UTILIZATION = 54
+export CORE_UTILIZATION  = $(FLOORPLAN_UTILIZATION)
+export FOOTPRINT_TCL     = $(SEAMARK_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS    = $(SEAMARK_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SEAMARK_FLOW)/macros.tcl
+export PDN_TCL           = $(SEAMARK_FLOW)/pdn.tcl
+export MACRO_PLACE_HALO  = 2.16 2.16
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY     = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

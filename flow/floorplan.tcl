@@ -1,0 +1,63 @@
+# CELL AND MACRO AREA
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
+
+# OUTLINE
+# The die is a W x H rectangle (W = 1.3 H) less a W/2 x H/2 notch at the
+# lower right. The core is the die's L inset by the margin, whose area is
+# 0.75 W H - 2 margin (W + H) + 4 margin^2, solved here for H.
+set aspect 1.3
+set margin 2.16
+set grid 2.16
+set a [expr {0.75 * $aspect}]
+set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
+set c [expr {4.0 * $margin * $margin - $core_target}]
+set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set height [expr {ceil($height / $grid) * $grid}]
+set width [expr {ceil($aspect * $height / $grid) * $grid}]
+set notch_x [expr {$width / 2.0}]
+set notch_y [expr {$height / 2.0}]
+
+set die [list 0 0  $notch_x 0  $notch_x $notch_y  $width $notch_y  $width $height  0 $height]
+set core [list $margin $margin \
+  [expr {$notch_x - $margin}] $margin \
+  [expr {$notch_x - $margin}] [expr {$notch_y + $margin}] \
+  [expr {$width - $margin}] [expr {$notch_y + $margin}] \
+  [expr {$width - $margin}] [expr {$height - $margin}] \
+  $margin [expr {$height - $margin}]]
+
+initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+set core_area [expr {0.75 * $width * $height - 2.0 * $margin * ($width + $height) + 4.0 * $margin * $margin}]
+puts [format "Floorplan: die %.2f x %.2f um, notch %.2f x %.2f um, core %.0f um2" \
+  $width $height $notch_x $notch_y $core_area]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# NOTCH KEEP-OUT
+# The link layer owns the notch. Hard blockages on every metal keep our
+# signal and supply wires out of it, and a placement blockage covers the
+# band between the die edge and the core.
+set notch_lx [expr {round($notch_x * $dbu)}]
+set notch_uy [expr {round($notch_y * $dbu)}]
+set die_ux [expr {round($width * $dbu)}]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] == "ROUTING"} {
+    odb::dbObstruction_create $block $layer $notch_lx 0 $die_ux $notch_uy
+  }
+}
+set band [expr {round($margin * $dbu)}]
+odb::dbBlockage_create $block [expr {$notch_lx - $band}] 0 $die_ux [expr {$notch_uy + $band}]

@@ -1,0 +1,72 @@
+SEAMARK_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK    ?= $(SEAMARK_ROOT)/build/flow
+FLOW_SDC     ?= $(SEAMARK_ROOT)/constraints/func.sdc
+FLOW_RTL     ?= $(sort $(wildcard $(SEAMARK_ROOT)/rtl/*.v))
+FLOW_CONFIG  := $(SEAMARK_ROOT)/flow/config.mk
+NUM_CORES    ?= 4
+FLOW_ARGS    ?=
+ATOMIC_LANES ?= 8
+
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/seamark_tl/base
+FLOW_STAMPS  := $(FLOW_WORK)/stamps
+
+# The platform assigns DONT_USE_CELLS after the design config is read, so
+# the list goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+  VERILOG_FILES="$(FLOW_RTL)" SDC_FILE=$(FLOW_SDC) \
+  NUM_CORES=$(NUM_CORES) ATOMIC_LANES=$(ATOMIC_LANES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+
+# Settings of one or more stages, by the capital headings of config.mk
+config_section = awk 'BEGIN { keep = 1 } /^\# [A-Z]+$$/ { keep = ($$2 ~ /^($(1))$$/) } !/^\#/ && keep' $(FLOW_CONFIG)
+
+FLOW_SYNTH_INPUTS = cat $(FLOW_RTL) $(FLOW_SDC); \
+  $(call config_section,DESIGN|SYNTHESIS); echo $(ATOMIC_LANES) "$(FLOW_DONT_USE)"
+FLOW_FLOORPLAN_INPUTS = cat $(FLOW_STAMPS)/synth $(addprefix $(SEAMARK_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl); \
+  $(call config_section,FLOORPLAN); echo "$(FLOW_ARGS)"
+FLOW_GLOBAL_PLACE_INPUTS = cat $(FLOW_STAMPS)/floorplan; $(call config_section,PLACEMENT)
+FLOW_PLACE_INPUTS = cat $(FLOW_STAMPS)/global_place
+
+# A stage runs when the hash of its inputs differs from its stamp, or when
+# its database is missing. The stamp is written only after success.
+# $(1) stage, $(2) inputs, $(3) database, $(4) ORFS targets
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { $(2); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(ORFS) $(4) && echo $$hash > $(FLOW_STAMPS)/$(1) || exit 1; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: synth floorplan global-place place ci-place check-floorplan
+
+synth:
+	@test -f $(FLOW_SDC) || { echo "synth: no constraints at $(FLOW_SDC)"; exit 1; }
+	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+	@grep -A1 "cells$$" $(FLOW_WORK)/reports/asap7/seamark_tl/base/synth_stat.txt | head -1
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan)
+
+global-place: floorplan
+	$(call flow_stage,global_place,$(FLOW_GLOBAL_PLACE_INPUTS),$(FLOW_RESULTS)/3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global-place
+	$(call flow_stage,place,$(FLOW_PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+FLOW_CHECK = openroad -no_init -no_splash -exit $(SEAMARK_ROOT)/scripts/check_floorplan.tcl
+
+# The CI run stops after global placement and holds it to the floorplan.
+ci-place: global-place
+	FLOW_CONFIG=$(FLOW_CONFIG) FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CHECK)
+
+check-floorplan:
+	FLOW_CONFIG=$(FLOW_CONFIG) FLOW_DB=$(FLOW_RESULTS)/3_place.odb $(FLOW_CHECK)

@@ -1,0 +1,68 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set notch_x [expr {$width / 2.0}]
+set notch_y [expr {$height / 2.0}]
+set site_width 0.054
+set row_height 0.270
+set channel 8.64
+
+# The macros of one memory, by instance name, in column order
+proc memory_macros {memory master} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] == $master && [string match "${memory}.*gen_col*u_macro" [$inst getName]]} {
+      lappend macros [$inst getName]
+    }
+  }
+  return [lsort -dictionary $macros]
+}
+
+# A row of macros in back-to-back pairs, starting at its lower left corner.
+# Every fakeregfile pin is on its left edge (R0), so the first macro of a
+# pair keeps R0 and the second is mirrored (MY) to face the other way. The
+# channel between pairs takes the pins of both.
+proc place_memory {memory master x y} {
+  global dbu site_width row_height channel
+  set macros [memory_macros $memory $master]
+  if {[llength $macros] == 0} {
+    error "No $master macros under $memory"
+  }
+  set lib_master [[ord::get_db] findMaster $master]
+  set macro_width [expr {ceil([$lib_master getWidth] / ($dbu * $site_width)) * $site_width}]
+  set index 0
+  foreach name $macros {
+    set left [expr {$x + ($index / 2) * (2 * $macro_width + $channel)}]
+    set left [expr {round($left / $site_width) * $site_width + ($index % 2) * $macro_width}]
+    set bottom [expr {round($y / $row_height) * $row_height}]
+    set orientation [expr {$index % 2 ? "MY" : "R0"}]
+    place_macro -macro_name $name -location [list $left $bottom] -orientation $orientation -exact
+    incr index
+  }
+}
+
+# REORDER BUFFER
+# Between the target logic along the top edge and the receive logic by the
+# notch's left edge. Bank 0 above bank 1, so they sit under different bumps.
+place_memory u_rob0 fakeregfile_128x64 [expr {0.06 * $width}] [expr {$notch_y + 0.10 * $height}]
+place_memory u_rob1 fakeregfile_128x64 [expr {0.06 * $width}] [expr {0.28 * $height}]
+
+# TAG TABLE
+place_memory u_tagtab fakeregfile_128x64 [expr {0.32 * $width}] [expr {$notch_y + 0.24 * $height}]
+
+# INBOUND QUEUE
+# Written by the receive parser below it, read by the fabric logic above.
+place_memory u_inq fakeregfile_64x64 [expr {$notch_x - 0.20 * $width}] [expr {$notch_y + 0.04 * $height}]
+
+# OUTBOUND QUEUE
+# Above the transmit pins on the notch's upper edge, read by the packetizer.
+place_memory u_outq fakeregfile_64x64 [expr {$notch_x + 0.16 * $width}] [expr {$notch_y + 0.14 * $height}]
+
+# Fix them, so the macro placer that follows has nothing left to move.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}

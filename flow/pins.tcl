@@ -1,0 +1,71 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set notch_x [expr {$width / 2.0}]
+set notch_y [expr {$height / 2.0}]
+
+# Minimum width across the edge, and long enough for the layer's minimum area
+proc pin_size {layer_name horizontal} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set wire [expr {[$layer getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {$horizontal} {
+    return [list 0.2 $wire]
+  }
+  return [list $wire 0.2]
+}
+
+# Pins along one straight edge, in name order, between two points. Pins
+# alternate between two layers of the edge's direction to double the
+# track supply, which the 256-bit buses on the top edge need.
+proc place_edge {ports layers x0 y0 x1 y1} {
+  set names [lsort -dictionary [lmap port $ports {get_name $port}]]
+  set count [llength $names]
+  set index 0
+  foreach name $names {
+    set fraction [expr {($index + 0.5) / $count}]
+    set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+    set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [pin_size $layer [expr {$x0 == $x1}]]
+    incr index
+  }
+}
+
+set corner 2.0
+
+# TOP EDGE
+place_edge [get_ports tgt_*] {M5 M7} $corner $height [expr {$notch_x - 1.0}] $height
+place_pin -pin_name clk_fab -layer M7 -location [list $notch_x $height] -pin_size [pin_size M7 0]
+place_edge [get_ports ini_*] {M5 M7} [expr {$notch_x + 1.0}] $height [expr {$width - $corner}] $height
+
+# NOTCH
+place_pin -pin_name clk_lnk -layer M7 -location [list [expr {$notch_x + 0.5}] $notch_y] -pin_size [pin_size M7 0]
+place_edge [get_ports lnk_tx_*] {M5 M7} [expr {$notch_x + 1.5}] $notch_y [expr {$width - $corner}] $notch_y
+place_edge [get_ports lnk_rx_*] {M4 M6} $notch_x [expr {$notch_y - 1.5}] $notch_x $corner
+
+# LEFT EDGE
+# clk_scan goes where its wire to each clock controller is equally long.
+# The fabric controller sits under clk_fab and the link controller at the
+# notch's inner corner, so that point is three quarters up the edge.
+set scan_y [expr {0.75 * $height}]
+place_pin -pin_name clk_scan -layer M6 -location [list 0 $scan_y] -pin_size [pin_size M6 1]
+place_edge [concat [get_ports rst_fab_n] [get_ports test_*] [get_ports scan_en] [get_ports scan_in*]] \
+  {M4 M6} 0 [expr {$height - $corner}] 0 [expr {$scan_y + 1.0}]
+place_edge [concat [get_ports scan_out*] [get_ports rst_lnk_n]] \
+  {M4 M6} 0 [expr {$scan_y - 1.0}] 0 [expr {$notch_y + 1.0}]
+place_edge [concat [get_ports ring_*] [get_ports clk_ring] [get_ports rst_ring_n]] \
+  {M4 M6} 0 [expr {$notch_y - 1.0}] 0 $corner
+
+# Every port must have found a side.
+set unplaced {}
+foreach term [$block getBTerms] {
+  if {[$term getFirstPinPlacementStatus] == "NONE"} {
+    lappend unplaced [$term getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "Ports without a side: $unplaced"
+}
