@@ -1,0 +1,1451 @@
+`timescale 1ns/1ps
+
+module seamark_tl_tb;
+  import tl_bench_pkg::*;
+  import tl_records_pkg::*;
+  import tl_ref_pkg::*;
+
+  localparam bit [5:0] NODE_ID = 6'd9;
+  localparam realtime LNK_HIGH = 0.444;
+  localparam realtime LNK_LOW = 0.445;
+  localparam realtime RING_PERIOD = 4.0;
+  localparam realtime RESET_LENGTH = 64 * RING_PERIOD;
+
+  // CLOCKS AND RESETS
+  realtime fab_period = 1.0;
+  reg clk_fab = 0;
+  reg clk_lnk = 0;
+  reg clk_ring = 0;
+  reg clk_scan = 0;
+  reg rst_fab_n = 0;
+  reg rst_lnk_n = 0;
+  reg rst_ring_n = 0;
+  bit clocks_on = 0;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(fab_period / 2) clk_fab = 1;
+      #(fab_period / 2) clk_fab = 0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #0.3;
+    forever begin
+      #(LNK_LOW) clk_lnk = 1;
+      #(LNK_HIGH) clk_lnk = 0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #1.1;
+    forever begin
+      #(RING_PERIOD / 2) clk_ring = 1;
+      #(RING_PERIOD / 2) clk_ring = 0;
+    end
+  end
+
+  // DUT
+  wire         tgt_awvalid;
+  wire         tgt_awready;
+  wire [5:0]   tgt_awid;
+  wire [47:0]  tgt_awaddr;
+  wire [7:0]   tgt_awlen;
+  wire [2:0]   tgt_awsize;
+  wire [1:0]   tgt_awburst;
+  wire [5:0]   tgt_awuser;
+  wire         tgt_wvalid;
+  wire         tgt_wready;
+  wire [255:0] tgt_wdata;
+  wire [31:0]  tgt_wstrb;
+  wire         tgt_wlast;
+  wire         tgt_bvalid;
+  wire         tgt_bready;
+  wire [5:0]   tgt_bid;
+  wire [1:0]   tgt_bresp;
+  wire         tgt_arvalid;
+  wire         tgt_arready;
+  wire [5:0]   tgt_arid;
+  wire [47:0]  tgt_araddr;
+  wire [7:0]   tgt_arlen;
+  wire [2:0]   tgt_arsize;
+  wire [1:0]   tgt_arburst;
+  wire         tgt_rvalid;
+  wire         tgt_rready;
+  wire [5:0]   tgt_rid;
+  wire [255:0] tgt_rdata;
+  wire [1:0]   tgt_rresp;
+  wire         tgt_rlast;
+  wire         ini_awvalid;
+  wire         ini_awready;
+  wire [5:0]   ini_awid;
+  wire [43:0]  ini_awaddr;
+  wire [7:0]   ini_awlen;
+  wire [2:0]   ini_awsize;
+  wire [1:0]   ini_awburst;
+  wire         ini_wvalid;
+  wire         ini_wready;
+  wire [255:0] ini_wdata;
+  wire [31:0]  ini_wstrb;
+  wire         ini_wlast;
+  wire         ini_bvalid;
+  wire         ini_bready;
+  wire [5:0]   ini_bid;
+  wire [1:0]   ini_bresp;
+  wire         ini_arvalid;
+  wire         ini_arready;
+  wire [5:0]   ini_arid;
+  wire [43:0]  ini_araddr;
+  wire [7:0]   ini_arlen;
+  wire [2:0]   ini_arsize;
+  wire [1:0]   ini_arburst;
+  wire         ini_rvalid;
+  wire         ini_rready;
+  wire [5:0]   ini_rid;
+  wire [255:0] ini_rdata;
+  wire [1:0]   ini_rresp;
+  wire         ini_rlast;
+  wire         lnk_tx_valid;
+  wire         lnk_tx_sof;
+  wire         lnk_tx_hdr;
+  wire         lnk_tx_poison;
+  wire [3:0]   lnk_tx_peer;
+  wire [1:0]   lnk_tx_tc;
+  wire [255:0] lnk_tx_data;
+  wire         lnk_tx_credit_valid;
+  wire [3:0]   lnk_tx_credit_peer;
+  wire [1:0]   lnk_tx_credit_tc;
+  wire         lnk_rx_valid;
+  wire         lnk_rx_sof;
+  wire         lnk_rx_hdr;
+  wire         lnk_rx_poison;
+  wire [3:0]   lnk_rx_peer;
+  wire [1:0]   lnk_rx_tc;
+  wire [255:0] lnk_rx_data;
+  wire         lnk_rx_credit_valid;
+  wire [3:0]   lnk_rx_credit_peer;
+  wire [1:0]   lnk_rx_credit_tc;
+  wire         ring_in_valid;
+  wire [63:0]  ring_in_data;
+  wire         ring_out_valid;
+  wire [63:0]  ring_out_data;
+  wire [15:0]  scan_out;
+
+  seamark_tl dut (
+    .clk_lnk             (clk_lnk),
+    .clk_fab             (clk_fab),
+    .clk_ring            (clk_ring),
+    .clk_scan            (clk_scan),
+    .rst_lnk_n           (rst_lnk_n),
+    .rst_fab_n           (rst_fab_n),
+    .rst_ring_n          (rst_ring_n),
+    .test_mode           (1'b0),
+    .scan_en             (1'b0),
+    .test_occ_go         (1'b0),
+    .test_occ_sel        (1'b0),
+    .scan_in             (16'd0),
+    .scan_out            (scan_out),
+    .tgt_awvalid         (tgt_awvalid),
+    .tgt_awready         (tgt_awready),
+    .tgt_awid            (tgt_awid),
+    .tgt_awaddr          (tgt_awaddr),
+    .tgt_awlen           (tgt_awlen),
+    .tgt_awsize          (tgt_awsize),
+    .tgt_awburst         (tgt_awburst),
+    .tgt_awuser          (tgt_awuser),
+    .tgt_wvalid          (tgt_wvalid),
+    .tgt_wready          (tgt_wready),
+    .tgt_wdata           (tgt_wdata),
+    .tgt_wstrb           (tgt_wstrb),
+    .tgt_wlast           (tgt_wlast),
+    .tgt_bvalid          (tgt_bvalid),
+    .tgt_bready          (tgt_bready),
+    .tgt_bid             (tgt_bid),
+    .tgt_bresp           (tgt_bresp),
+    .tgt_arvalid         (tgt_arvalid),
+    .tgt_arready         (tgt_arready),
+    .tgt_arid            (tgt_arid),
+    .tgt_araddr          (tgt_araddr),
+    .tgt_arlen           (tgt_arlen),
+    .tgt_arsize          (tgt_arsize),
+    .tgt_arburst         (tgt_arburst),
+    .tgt_rvalid          (tgt_rvalid),
+    .tgt_rready          (tgt_rready),
+    .tgt_rid             (tgt_rid),
+    .tgt_rdata           (tgt_rdata),
+    .tgt_rresp           (tgt_rresp),
+    .tgt_rlast           (tgt_rlast),
+    .ini_awvalid         (ini_awvalid),
+    .ini_awready         (ini_awready),
+    .ini_awid            (ini_awid),
+    .ini_awaddr          (ini_awaddr),
+    .ini_awlen           (ini_awlen),
+    .ini_awsize          (ini_awsize),
+    .ini_awburst         (ini_awburst),
+    .ini_wvalid          (ini_wvalid),
+    .ini_wready          (ini_wready),
+    .ini_wdata           (ini_wdata),
+    .ini_wstrb           (ini_wstrb),
+    .ini_wlast           (ini_wlast),
+    .ini_bvalid          (ini_bvalid),
+    .ini_bready          (ini_bready),
+    .ini_bid             (ini_bid),
+    .ini_bresp           (ini_bresp),
+    .ini_arvalid         (ini_arvalid),
+    .ini_arready         (ini_arready),
+    .ini_arid            (ini_arid),
+    .ini_araddr          (ini_araddr),
+    .ini_arlen           (ini_arlen),
+    .ini_arsize          (ini_arsize),
+    .ini_arburst         (ini_arburst),
+    .ini_rvalid          (ini_rvalid),
+    .ini_rready          (ini_rready),
+    .ini_rid             (ini_rid),
+    .ini_rdata           (ini_rdata),
+    .ini_rresp           (ini_rresp),
+    .ini_rlast           (ini_rlast),
+    .lnk_tx_valid        (lnk_tx_valid),
+    .lnk_tx_sof          (lnk_tx_sof),
+    .lnk_tx_hdr          (lnk_tx_hdr),
+    .lnk_tx_poison       (lnk_tx_poison),
+    .lnk_tx_peer         (lnk_tx_peer),
+    .lnk_tx_tc           (lnk_tx_tc),
+    .lnk_tx_data         (lnk_tx_data),
+    .lnk_tx_credit_valid (lnk_tx_credit_valid),
+    .lnk_tx_credit_peer  (lnk_tx_credit_peer),
+    .lnk_tx_credit_tc    (lnk_tx_credit_tc),
+    .lnk_rx_valid        (lnk_rx_valid),
+    .lnk_rx_sof          (lnk_rx_sof),
+    .lnk_rx_hdr          (lnk_rx_hdr),
+    .lnk_rx_poison       (lnk_rx_poison),
+    .lnk_rx_peer         (lnk_rx_peer),
+    .lnk_rx_tc           (lnk_rx_tc),
+    .lnk_rx_data         (lnk_rx_data),
+    .lnk_rx_credit_valid (lnk_rx_credit_valid),
+    .lnk_rx_credit_peer  (lnk_rx_credit_peer),
+    .lnk_rx_credit_tc    (lnk_rx_credit_tc),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_data        (ring_in_data),
+    .ring_out_valid      (ring_out_valid),
+    .ring_out_data       (ring_out_data),
+    .ring_node_id        (NODE_ID)
+  );
+
+  // MODELS
+  tl_axi_master master (
+    .clk     (clk_fab),
+    .rst_n   (rst_fab_n),
+    .lnk_rst_n (rst_lnk_n),
+    .awvalid (tgt_awvalid),
+    .awready (tgt_awready),
+    .awid    (tgt_awid),
+    .awaddr  (tgt_awaddr),
+    .awlen   (tgt_awlen),
+    .awsize  (tgt_awsize),
+    .awburst (tgt_awburst),
+    .awuser  (tgt_awuser),
+    .wvalid  (tgt_wvalid),
+    .wready  (tgt_wready),
+    .wdata   (tgt_wdata),
+    .wstrb   (tgt_wstrb),
+    .wlast   (tgt_wlast),
+    .bvalid  (tgt_bvalid),
+    .bready  (tgt_bready),
+    .bid     (tgt_bid),
+    .bresp   (tgt_bresp),
+    .arvalid (tgt_arvalid),
+    .arready (tgt_arready),
+    .arid    (tgt_arid),
+    .araddr  (tgt_araddr),
+    .arlen   (tgt_arlen),
+    .arsize  (tgt_arsize),
+    .arburst (tgt_arburst),
+    .rvalid  (tgt_rvalid),
+    .rready  (tgt_rready),
+    .rid     (tgt_rid),
+    .rdata   (tgt_rdata),
+    .rresp   (tgt_rresp),
+    .rlast   (tgt_rlast)
+  );
+
+  tl_axi_memory memory (
+    .clk     (clk_fab),
+    .rst_n   (rst_fab_n),
+    .awvalid (ini_awvalid),
+    .awready (ini_awready),
+    .awid    (ini_awid),
+    .awaddr  (ini_awaddr),
+    .awlen   (ini_awlen),
+    .awsize  (ini_awsize),
+    .awburst (ini_awburst),
+    .wvalid  (ini_wvalid),
+    .wready  (ini_wready),
+    .wdata   (ini_wdata),
+    .wstrb   (ini_wstrb),
+    .wlast   (ini_wlast),
+    .bvalid  (ini_bvalid),
+    .bready  (ini_bready),
+    .bid     (ini_bid),
+    .bresp   (ini_bresp),
+    .arvalid (ini_arvalid),
+    .arready (ini_arready),
+    .arid    (ini_arid),
+    .araddr  (ini_araddr),
+    .arlen   (ini_arlen),
+    .arsize  (ini_arsize),
+    .arburst (ini_arburst),
+    .rvalid  (ini_rvalid),
+    .rready  (ini_rready),
+    .rid     (ini_rid),
+    .rdata   (ini_rdata),
+    .rresp   (ini_rresp),
+    .rlast   (ini_rlast)
+  );
+
+  tl_link_model link (
+    .clk             (clk_lnk),
+    .rst_n           (rst_lnk_n),
+    .tx_valid        (lnk_tx_valid),
+    .tx_sof          (lnk_tx_sof),
+    .tx_hdr          (lnk_tx_hdr),
+    .tx_poison       (lnk_tx_poison),
+    .tx_peer         (lnk_tx_peer),
+    .tx_tc           (lnk_tx_tc),
+    .tx_data         (lnk_tx_data),
+    .tx_credit_valid (lnk_tx_credit_valid),
+    .tx_credit_peer  (lnk_tx_credit_peer),
+    .tx_credit_tc    (lnk_tx_credit_tc),
+    .rx_valid        (lnk_rx_valid),
+    .rx_sof          (lnk_rx_sof),
+    .rx_hdr          (lnk_rx_hdr),
+    .rx_poison       (lnk_rx_poison),
+    .rx_peer         (lnk_rx_peer),
+    .rx_tc           (lnk_rx_tc),
+    .rx_data         (lnk_rx_data),
+    .rx_credit_valid (lnk_rx_credit_valid),
+    .rx_credit_peer  (lnk_rx_credit_peer),
+    .rx_credit_tc    (lnk_rx_credit_tc)
+  );
+
+  tl_ring_driver ring (
+    .clk       (clk_ring),
+    .rst_n     (rst_ring_n),
+    .node_id   (NODE_ID),
+    .in_valid  (ring_in_valid),
+    .in_data   (ring_in_data),
+    .out_valid (ring_out_valid),
+    .out_data  (ring_out_data)
+  );
+
+  // CYCLE COUNT AND WATCHDOG
+  longint fab_cycle;
+  longint watchdog_cycles = 60000;
+
+  always @(posedge clk_fab) begin
+    fab_cycle++;
+    if (fab_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d fabric cycles", fab_cycle));
+      finish_run();
+    end
+    if (errors > 40)
+      finish_run();
+  end
+
+  // The fabric-side reset outputs must fall at the first moment of a reset, before any edge.
+  always @(negedge rst_fab_n) begin
+    #0.01;
+    if (tgt_awready || tgt_wready || tgt_arready || tgt_bvalid || tgt_rvalid || ini_awvalid || ini_wvalid ||
+        ini_arvalid || ini_bready || ini_rready)
+      fail("fabric port ready or valid still high just after rst_fab_n fell");
+  end
+
+  always @(negedge rst_lnk_n) begin
+    #0.01;
+    if (lnk_tx_valid || lnk_rx_credit_valid)
+      fail("link port valid still high just after rst_lnk_n fell");
+  end
+
+  always @(negedge rst_ring_n) begin
+    #0.01;
+    if (ring_out_valid)
+      fail("ring_out_valid still high just after rst_ring_n fell");
+  end
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // WAITING
+  task automatic fab_cycles(int count);
+    repeat (count) @(posedge clk_fab);
+  endtask
+
+  task automatic lnk_cycles(int count);
+    repeat (count) @(posedge clk_lnk);
+  endtask
+
+  function automatic bit quiet();
+    int tx_open;
+    tx_open = 0;
+    for (int p = 0; p < PEERS; p++)
+      for (int c = 0; c < 3; c++)
+        tx_open += link.tx_outstanding[p][c];
+    return master.pending() == 0 && model.target_outstanding() == 0 && link.responses_owed() == 0 &&
+           model.remote_open.size() == 0 && link.rx_busy() == 0 && link.credits_unreturned() == 0 && tx_open == 0 &&
+           !link.tx_in_flit;
+  endfunction
+
+  task automatic drain(string label, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!quiet() && waited < limit) begin
+      @(posedge clk_fab);
+      waited++;
+    end
+    if (!quiet()) begin
+      fail($sformatf("%s: traffic did not drain within %0d cycles (master %0d, target %0d, owed %0d, remote %0d, rx %0d, credits %0d)",
+                     label, limit, master.pending(), model.target_outstanding(), link.responses_owed(),
+                     model.remote_open.size(), link.rx_busy(), link.credits_unreturned()));
+      model.report_unsent();
+    end
+    fab_cycles(4);
+  endtask
+
+  task automatic check_memories(string label);
+    int checked;
+    checked = 0;
+    foreach (model.remote_exp[key])
+      if (!model.remote_unknown.exists(key)) begin
+        bit [255:0] actual;
+        actual = link.peer_read(int'(key[42:39]), key[38:0]);
+        checked++;
+        if (actual != model.remote_exp[key])
+          fail($sformatf("%s: peer %0d line %h holds %h, expected %h", label, key[42:39], key[38:0], actual,
+                         model.remote_exp[key]));
+      end
+    foreach (model.local_exp[line])
+      if (!model.local_unknown.exists(line)) begin
+        checked++;
+        if (memory.line_value(line) != model.local_exp[line])
+          fail($sformatf("%s: local line %h holds %h, expected %h", label, line, memory.line_value(line),
+                         model.local_exp[line]));
+      end
+    $display("%s: %0d memory lines checked", label, checked);
+  endtask
+
+  // RING
+  task automatic ring_read(bit [15:0] addr, output bit [31:0] value);
+    ring.read(addr, value);
+  endtask
+
+  task automatic wait_limits_applied(string label);
+    bit [31:0] status;
+    int polls;
+    ring.read(REG_STATUS, status);
+    polls = 0;
+    repeat (4) @(posedge clk_ring);
+    ring.read(REG_STATUS, status);
+    while (!status[2] && polls < 200) begin
+      repeat (4) @(posedge clk_ring);
+      ring.read(REG_STATUS, status);
+      polls++;
+    end
+    if (!status[2])
+      fail($sformatf("%s: STATUS bit 2 (credit limits applied) never rose, STATUS %h", label, status));
+    else
+      model.limits_confirmed();
+  endtask
+
+  task automatic set_limit(int peer, int tc0, int tc1, int tc2);
+    model.limit_pending[peer][0] = tc0;
+    model.limit_pending[peer][1] = tc1;
+    model.limit_pending[peer][2] = tc2;
+    for (int c = 0; c < 3; c++)
+      model.limit_changing[peer][c] = 1;
+    ring.write(REG_CREDIT_LIMIT + 16'(4 * peer), {8'd0, 8'(tc2), 8'(tc1), 8'(tc0)});
+    wait_limits_applied($sformatf("limit of peer %0d", peer));
+  endtask
+
+  task automatic check_status(string label);
+    bit [31:0] status;
+    ring.read(REG_STATUS, status);
+    if (status[1:0] != 2'b11 || status[5:4] != model.epoch)
+      fail($sformatf("%s: STATUS %h, expected both sides out of reset and epoch %0d", label, status, model.epoch));
+  endtask
+
+  task automatic read_counts(output int counts[5]);
+    bit [31:0] value;
+    repeat (10) @(posedge clk_ring);
+    for (int i = 0; i < 5; i++) begin
+      ring.read(REG_ERR_TGT + 16'(4 * i), value);
+      counts[i] = int'(value[15:0]);
+    end
+  endtask
+
+  // RESETS
+  // Assert inside a cycle, so the first edge that sees a reset is a whole edge, and release just before an
+  // edge of the fabric clock, so the queued request is presented in the first cycle after the reset.
+  task automatic release_before_fab_edge();
+    @(posedge clk_fab);
+    #(fab_period - 0.2);
+  endtask
+
+  task automatic reset_fab(realtime length = RESET_LENGTH);
+    #0.13;
+    rst_fab_n = 0;
+    model.fab_in_reset = 1;
+    model.on_fab_reset(0);
+    #(length);
+    release_before_fab_edge();
+    rst_fab_n = 1;
+    model.fab_in_reset = 0;
+    model.fab_release_time = now();
+  endtask
+
+  task automatic reset_lnk(realtime length = RESET_LENGTH);
+    #0.17;
+    rst_lnk_n = 0;
+    model.on_link_reset();
+    master.link_in_reset = 1;
+    #(length);
+    release_before_fab_edge();
+    rst_lnk_n = 1;
+    master.link_in_reset = 0;
+    model.on_link_reset_end();
+  endtask
+
+  task automatic reset_ring(realtime length = RESET_LENGTH);
+    #0.21;
+    rst_ring_n = 0;
+    model.on_ring_reset();
+    #(length);
+    release_before_fab_edge();
+    rst_ring_n = 1;
+  endtask
+
+  task automatic reset_together(realtime length = RESET_LENGTH);
+    #0.11;
+    rst_fab_n = 0;
+    rst_lnk_n = 0;
+    rst_ring_n = 0;
+    model.fab_in_reset = 1;
+    model.on_link_reset();
+    model.on_fab_reset(1);
+    model.on_ring_reset();
+    master.link_in_reset = 1;
+    #(length);
+    release_before_fab_edge();
+    rst_fab_n = 1;
+    rst_lnk_n = 1;
+    rst_ring_n = 1;
+    master.link_in_reset = 0;
+    model.on_link_reset_end();
+    model.fab_in_reset = 0;
+    model.fab_release_time = now();
+  endtask
+
+  // ADDRESSES
+  // Every transfer gets lines of its own unless a case shares them on purpose.
+  bit [38:0] next_remote_line[PEERS];
+  bit [38:0] next_local_line = 39'h10000;
+
+  function automatic bit [47:0] remote_addr(int peer, int beats);
+    bit [38:0] line;
+    line = next_remote_line[peer];
+    if ((line % 128) + 39'(beats) > 128)
+      line = (line / 128 + 1) * 128;
+    next_remote_line[peer] = line + 39'(beats);
+    return {4'(peer), line, 5'd0};
+  endfunction
+
+  function automatic bit [38:0] local_line(int beats);
+    bit [38:0] line;
+    line = next_local_line;
+    if ((line % 128) + 39'(beats) > 128)
+      line = (line / 128 + 1) * 128;
+    next_local_line = line + 39'(beats);
+    return line;
+  endfunction
+
+  // TRAFFIC
+  bit traffic_on;
+  int traffic_peers[$];
+  int tgt_read_beats = 16;
+  int tgt_write_beats = 16;
+  int tgt_run = 4;
+  int remote_write_beats = 16;
+  int remote_run = 4;
+  bit partial_writes;
+  bit with_atomics;
+  bit with_remote_reads;
+
+  task automatic tgt_write_stream();
+    int index;
+    index = 0;
+    while (traffic_on) begin
+      int peer;
+      peer = traffic_peers[index % traffic_peers.size()];
+      index++;
+      for (int i = 0; i < tgt_run && traffic_on; i++) begin
+        while (master.aw_queue.size() >= 4 && traffic_on)
+          @(posedge clk_fab);
+        void'(master.write(6'(rnd(ATOMIC_ID_BASE)), remote_addr(peer, tgt_write_beats), tgt_write_beats,
+                           partial_writes && rnd(4) == 0));
+        if (with_atomics && rnd(4) == 0)
+          void'(master.atomic(6'(ATOMIC_ID_BASE + rnd(16)), remote_addr(peer, 1), 6'h20 + 6'(rnd(8)), rnd(2),
+                              8'hFF, rnd_beat(), '0));
+      end
+    end
+  endtask
+
+  task automatic tgt_read_stream(int max_outstanding);
+    int index;
+    index = 0;
+    while (traffic_on) begin
+      int peer;
+      peer = traffic_peers[index % traffic_peers.size()];
+      index++;
+      while ((master.ar_queue.size() >= 2 || model.r_reads.size() >= max_outstanding) && traffic_on)
+        @(posedge clk_fab);
+      if (traffic_on)
+        void'(master.read(6'(rnd(ATOMIC_ID_BASE)), remote_addr(peer, tgt_read_beats), tgt_read_beats));
+    end
+  endtask
+
+  task automatic remote_stream(int backlog);
+    int index;
+    index = 0;
+    while (traffic_on) begin
+      int peer;
+      peer = traffic_peers[index % traffic_peers.size()];
+      index++;
+      for (int i = 0; i < remote_run && traffic_on; i++) begin
+        bit [255:0] data[$];
+        bit [31:0] strb[$];
+        bit partial;
+        while ((link.rx_backlog(peer, 0) >= backlog || link.free_slots(peer) < 4) && traffic_on)
+          @(posedge clk_lnk);
+        if (!traffic_on)
+          break;
+        partial = partial_writes && rnd(4) == 0;
+        for (int beat = 0; beat < remote_write_beats; beat++) begin
+          data.push_back(rnd_beat());
+          strb.push_back(partial ? rnd(32'hFFFF_FFFF) : 32'hFFFF_FFFF);
+        end
+        void'(link.remote_write(peer, local_line(remote_write_beats), data, strb, -1, 0));
+        if (with_remote_reads && rnd(3) == 0 && link.free_tags(peer) > 4)
+          void'(link.remote_read(peer, local_line(2), 1));
+        if (with_atomics && rnd(4) == 0 && link.free_tags(peer) > 4)
+          void'(link.remote_atomic(peer, local_line(1), 4'(rnd(10)), rnd(2), rnd(2) ? 8'hFF : 8'h0F, rnd_beat(),
+                                   rnd_beat(), 0));
+      end
+    end
+  endtask
+
+  task automatic start_traffic(bit tgt_writes, bit tgt_reads, bit remote, int read_outstanding = 16);
+    traffic_on = 1;
+    if (tgt_writes)
+      fork
+        tgt_write_stream();
+      join_none
+    if (tgt_reads)
+      fork
+        tgt_read_stream(read_outstanding);
+      join_none
+    if (remote)
+      fork
+        remote_stream(8);
+      join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    fab_cycles(2);
+  endtask
+
+  // Inbound limits that the peers use towards the block, within its 8 TC0 and 8 TC2 flits.
+  task automatic share_inbound(int peers[$]);
+    for (int p = 0; p < PEERS; p++)
+      for (int c = 0; c < 3; c++)
+        link.rx_limit[p][c] = (c == 1) ? 8 : 0;
+    foreach (peers[i]) begin
+      link.rx_limit[peers[i]][0] = 8 / peers.size();
+      link.rx_limit[peers[i]][2] = 8 / peers.size();
+    end
+  endtask
+
+  // START
+  task automatic startup();
+    bit [31:0] value;
+    ring.read(REG_ID, value);
+    if (value != 32'h5354_0001)
+      fail($sformatf("ID reads %h", value));
+    ring.read(REG_CREDIT_LIMIT + 16'h0010, value);
+    if (value != 32'h0004_0404)
+      fail($sformatf("CREDIT_LIMIT[4] reads %h after reset", value));
+    ring.read(REG_CONTROL, value);
+    if (value != 0)
+      fail($sformatf("CONTROL reads %h after reset", value));
+    wait_limits_applied("startup");
+    check_status("startup");
+  endtask
+
+  // CASES
+  task automatic case_random_mix(int cycles, int peers[$]);
+    traffic_peers = peers;
+    share_inbound(peers);
+    with_remote_reads = 1;
+    start_traffic(1, 1, 1, 12);
+    fab_cycles(cycles);
+    stop_traffic();
+  endtask
+
+  task automatic case_workload();
+    int peers[$];
+    longint start_cycle;
+    longint window;
+    int figure;
+    peers = '{1, 2, 3, 4};
+    traffic_peers = peers;
+    share_inbound(peers);
+    link.credit_latency_min = 6;
+    link.credit_latency_max = 10;
+    for (int p = 1; p <= 4; p++) begin
+      link.response_latency_min[p] = 12;
+      link.response_latency_max[p] = 40;
+    end
+    tgt_read_beats = 16;
+    remote_write_beats = 16;
+    start_traffic(1, 1, 1, 4);
+    fab_cycles(1500);
+    model.out_beats = 0;
+    model.in_beats = 0;
+    model.measuring = 1;
+    start_cycle = fab_cycle;
+    fab_cycles(4000);
+    model.measuring = 0;
+    window = fab_cycle - start_cycle;
+    $display("FIGURE out_beats_per_kcycle %0d", model.out_beats * 1000 / window);
+    $display("FIGURE in_beats_per_kcycle %0d", model.in_beats * 1000 / window);
+    stop_traffic();
+    drain("workload");
+    check_memories("workload");
+  endtask
+
+  task automatic case_atomic_backlog();
+    int peers[$];
+    int issued;
+    peers = '{1, 2, 3, 4};
+    share_inbound(peers);
+    memory.hold_ar = 1;
+    for (int i = 0; i < 48; i++) begin
+      int peer;
+      peer = peers[i % 4];
+      void'(link.remote_atomic(peer, local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0));
+    end
+    // Wait until the TC2 region stops taking flits.
+    fab_cycles(600);
+    memory.ar_times.delete();
+    memory.hold_ar = 0;
+    fab_cycles(200);
+    issued = memory.ar_times.size();
+    if (issued >= 2) begin
+      int last;
+      last = (issued > 32) ? 31 : issued - 1;
+      $display("FIGURE atomic_issues_per_kcycle %0d",
+               longint'(last) * 1000 / (memory.ar_times[last] - memory.ar_times[0] + 1));
+    end else begin
+      $display("FIGURE atomic_issues_per_kcycle 0");
+      fail("no atomic issued from a full TC2 region");
+    end
+    drain("atomic backlog");
+  endtask
+
+  task automatic case_read_release();
+    for (int p = 1; p <= 4; p++) begin
+      link.response_latency_min[p] = 10;
+      link.response_latency_max[p] = 30;
+    end
+    for (int i = 0; i < 8; i++) begin
+      void'(master.read(6'(i), remote_addr(1 + i % 4, 2), 2));
+      drain("isolated read");
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(master.read(6'(i), remote_addr(1 + i % 4, 16), 16));
+      drain("read burst");
+    end
+    for (int i = 0; i < 16; i++)
+      void'(master.read(6'(i), remote_addr(1 + i % 4, 1 + i % 2), 1 + i % 2));
+    drain("read train");
+    $display("FIGURE read_release_max_cycles %0d", model.release_max);
+    if (model.release_count == 0)
+      fail("no tag qualified for the read release figure");
+  endtask
+
+  task automatic case_all_tags();
+    int peers[$];
+    int max_tags;
+    int waited;
+    peers = '{1, 2, 3, 4};
+    for (int p = 1; p <= 4; p++) begin
+      link.hold_responses[p] = 1;
+      link.response_latency_min[p] = 5;
+      link.response_latency_max[p] = 400;
+    end
+    for (int i = 0; i < 80; i++)
+      void'(master.read(6'(rnd(ATOMIC_ID_BASE)), remote_addr(peers[rnd(4)], 4), 4));
+    waited = 0;
+    while (model.tag_flight.size() < TAGS && waited < 4000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    max_tags = model.tag_flight.size();
+    if (max_tags < TAGS)
+      fail($sformatf("only %0d tags outstanding with reads waiting, expected all %0d", max_tags, TAGS));
+    for (int p = 1; p <= 4; p++)
+      link.hold_responses[p] = 0;
+    drain("all tags", 30000);
+  endtask
+
+  task automatic case_alternating_peers();
+    longint start_cycle;
+    longint window;
+    for (int i = 0; i < 48; i++)
+      void'(master.write(6'(i % 8), remote_addr(1 + i % 2, 16), 16, 0));
+    fab_cycles(150);
+    model.out_beats = 0;
+    model.measuring = 1;
+    start_cycle = fab_cycle;
+    fab_cycles(500);
+    model.measuring = 0;
+    window = fab_cycle - start_cycle;
+    $display("FIGURE alt_peer_out_beats_per_kcycle %0d", model.out_beats * 1000 / window);
+    drain("alternating peers");
+    check_memories("alternating peers");
+  endtask
+
+  // Fetch-adds to one line from two peers, and plain writes among them.
+  task automatic case_same_line(int writes);
+    tl_remote_req ops[$];
+    bit [38:0] line;
+    bit [255:0] initial_value;
+    line = local_line(1);
+    initial_value = model.local_read(line);
+    model.local_unknown[line] = 1;
+    for (int i = 0; i < 4; i++) begin
+      ops.push_back(link.remote_atomic(1, line, 4'd0, 0, 8'hFF, {8{32'(i + 1)}}, '0, 1));
+      ops.push_back(link.remote_atomic(2, line, 4'd0, 0, 8'hFF, {8{32'(16 * (i + 1))}}, '0, 1));
+      if (i < writes) begin
+        bit [255:0] data[$];
+        bit [31:0] strb[$];
+        data.push_back(rnd_beat());
+        strb.push_back((i % 2) ? 32'h0000_FFFF : 32'hFFFF_FFFF);
+        ops.push_back(link.remote_write(3, line, data, strb, -1, 1));
+      end
+    end
+    drain("same line");
+    if (!model.serial_check(initial_value, ops, memory.line_value(line)))
+      fail($sformatf("line %h: final %h and the returned old values match no serial order", line,
+                     memory.line_value(line)));
+  endtask
+
+  // A plain write that meets an atomic in its issue stage, swept over the gap between them.
+  task automatic case_write_meets_atomic();
+    for (int gap = 0; gap < 12; gap++) begin
+      tl_remote_req ops[$];
+      bit [38:0] line;
+      bit [255:0] initial_value;
+      bit [255:0] data[$];
+      bit [31:0] strb[$];
+      line = local_line(1);
+      initial_value = model.local_read(line);
+      model.local_unknown[line] = 1;
+      data.push_back(rnd_beat());
+      strb.push_back(32'hFFFF_FFFF);
+      if (gap % 2 == 0) begin
+        ops.push_back(link.remote_atomic(1, line, 4'd0, 0, 8'hFF, {8{32'h11}}, '0, 1));
+        lnk_cycles(gap / 2);
+        ops.push_back(link.remote_write(2, line, data, strb, -1, 1));
+      end else begin
+        ops.push_back(link.remote_write(2, line, data, strb, -1, 1));
+        lnk_cycles(gap / 2);
+        ops.push_back(link.remote_atomic(1, line, 4'd0, 0, 8'hFF, {8{32'h11}}, '0, 1));
+      end
+      drain("write meets atomic");
+      if (!model.serial_check(initial_value, ops, memory.line_value(line)))
+        fail($sformatf("gap %0d: line %h ends as %h, which no serial order of the write and the atomic gives", gap,
+                       line, memory.line_value(line)));
+    end
+  endtask
+
+  task automatic case_same_id_two_peers();
+    link.response_latency_min[5] = 300;
+    link.response_latency_max[5] = 300;
+    link.response_latency_min[6] = 5;
+    link.response_latency_max[6] = 10;
+    for (int i = 0; i < 6; i++)
+      void'(master.write(6'd50, remote_addr((i % 2) ? 6 : 5, 2), 2, i == 3));
+    drain("same ID two peers");
+    link.response_latency_min[5] = 20;
+    link.response_latency_max[5] = 80;
+    link.response_latency_min[6] = 20;
+    link.response_latency_max[6] = 80;
+  endtask
+
+  task automatic case_write_then_atomic_same_id();
+    bit [47:0] addr;
+    addr = remote_addr(7, 2);
+    set_limit(7, 1, 4, 4);
+    link.hold_credits[7][0] = 1;
+    void'(master.write(6'd60, addr, 2, 0));
+    void'(master.write(6'd60, addr, 1, 1));
+    void'(master.atomic(6'd60, addr, 6'h20, 0, 8'hFF, {8{32'h5}}, '0));
+    void'(master.write(6'd60, addr, 1, 0));
+    void'(master.atomic(6'd60, addr, 6'h31, 1, 8'hFF, model.remote_read(7, addr[43:5]), rnd_beat()));
+    fab_cycles(400);
+    link.hold_credits[7][0] = 0;
+    drain("write then atomic");
+    set_limit(7, 4, 4, 4);
+  endtask
+
+  // Every operation at both widths, from the target port to a peer and from peers to local memory.
+  task automatic case_atomic_ops();
+    bit [5:0] codes[10] = '{6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h30, 6'h31};
+    for (int i = 0; i < 10; i++)
+      for (int wide = 0; wide < 2; wide++) begin
+        bit [47:0] addr;
+        bit [7:0] mask;
+        bit [255:0] operand;
+        addr = remote_addr(1 + i % 3, 1);
+        mask = wide ? 8'b1100_0011 : 8'(rnd(255) + 1);
+        operand = rnd_beat();
+        if (codes[i] == 6'h31 && i % 2 == 0)
+          operand = model.remote_read(1 + i % 3, addr[43:5]);
+        void'(master.atomic(6'(ATOMIC_ID_BASE + i), addr, codes[i], wide, mask, operand, rnd_beat()));
+        void'(link.remote_atomic(1 + i % 3, local_line(1), 4'(i), wide, wide ? 8'b0011_1100 : mask, rnd_beat(),
+                                 rnd_beat(), 0));
+      end
+    begin
+      bit [38:0] line;
+      line = local_line(1);
+      void'(link.remote_atomic(2, line, 4'd9, 0, 8'hFF, model.local_read(line), rnd_beat(), 0));
+    end
+    drain("atomic operations");
+    check_memories("atomic operations");
+  endtask
+
+  // Atomics from this port to one remote line go in AW order.
+  task automatic case_target_chain();
+    bit [47:0] addr;
+    addr = remote_addr(2, 1);
+    for (int i = 0; i < 6; i++)
+      void'(master.atomic(6'(ATOMIC_ID_BASE + i), addr, 6'h20, i % 2, 8'hFF, {8{32'(i + 1)}}, '0));
+    drain("target chain");
+    check_memories("target chain");
+  endtask
+
+  task automatic case_interleaved_writes(int rounds, int idle_pct);
+    link.rx_idle_pct = idle_pct;
+    for (int round = 0; round < rounds; round++) begin
+      for (int p = 1; p <= 2; p++) begin
+        bit [255:0] data[$];
+        bit [31:0] strb[$];
+        for (int beat = 0; beat < 16; beat++) begin
+          data.push_back(rnd_beat());
+          strb.push_back((round % 3 == 1) ? rnd(32'hFFFF_FFFF) : 32'hFFFF_FFFF);
+        end
+        void'(link.remote_write(p, local_line(16), data, strb, (round % 4 == 3 && p == 2) ? 5 : -1, 0));
+      end
+    end
+    drain("interleaved writes");
+    for (int round = 0; round < 4; round++)
+      void'(link.remote_read(1 + round % 2, next_local_line - 39'(2 + round * 2), 1));
+    drain("read back");
+    link.rx_idle_pct = 0;
+    check_memories("interleaved writes");
+  endtask
+
+  task automatic case_credit_starvation();
+    int peers[$];
+    peers = '{1, 2};
+    for (int c = 0; c < 3; c++)
+      link.hold_credits[1][c] = 1;
+    traffic_peers = peers;
+    start_traffic(1, 1, 0, 8);
+    fab_cycles(800);
+    for (int c = 0; c < 3; c++)
+      link.hold_credits[1][c] = 0;
+    fab_cycles(400);
+    stop_traffic();
+    drain("credit starvation");
+  endtask
+
+  task automatic case_limit_change();
+    int peers[$];
+    bit [31:0] value;
+    peers = '{1, 2, 3};
+    traffic_peers = peers;
+    share_inbound(peers);
+    start_traffic(1, 1, 1, 8);
+    fab_cycles(300);
+    set_limit(1, 1, 1, 1);
+    fab_cycles(300);
+    set_limit(2, 7, 2, 3);
+    fab_cycles(200);
+    set_limit(1, 4, 4, 4);
+    set_limit(2, 4, 4, 4);
+    stop_traffic();
+    drain("limit change");
+    ring.read(REG_CREDIT_LIMIT + 16'h0008, value);
+    if (value != 32'h0004_0404)
+      fail($sformatf("CREDIT_LIMIT[2] reads %h", value));
+
+    // a limit of zero blocks its class
+    set_limit(3, 0, 4, 4);
+    void'(master.read(6'd3, remote_addr(3, 2), 2));
+    fab_cycles(300);
+    if (model.exp_reads[3].size() != 1)
+      fail("a read went to peer 3 whose TC0 limit is zero");
+    set_limit(3, 4, 4, 4);
+    drain("zero limit");
+    check_memories("credits");
+  endtask
+
+  task automatic case_link_reset_mid_traffic();
+    int peers[$];
+    peers = '{1, 2, 3};
+    traffic_peers = peers;
+    share_inbound(peers);
+    with_remote_reads = 1;
+    memory.latency = 12;
+    start_traffic(1, 1, 1, 12);
+    fab_cycles(500 + rnd(100));
+    traffic_on = 0;
+    void'(master.read(6'd1, remote_addr(2, 2), 2));
+    void'(master.write(6'd2, remote_addr(3, 2), 2, 0));
+    reset_lnk();
+    drain("link reset");
+    memory.latency = 4;
+    check_status("after link reset");
+    check_memories("link reset");
+  endtask
+
+  task automatic case_fabric_reset_stale();
+    bit [47:0] addrs[$];
+    int counts_before[5];
+    int counts_after[5];
+    int stale;
+    link.hold_responses[1] = 1;
+    link.hold_responses[2] = 1;
+    for (int i = 0; i < 20; i++) begin
+      addrs.push_back(remote_addr(1 + i % 2, 4));
+      void'(master.read(6'(i), addrs[i], 4));
+    end
+    for (int i = 0; i < 4; i++)
+      void'(master.write(6'(i), remote_addr(1 + i % 2, 2), 2, 0));
+    memory.latency = 60;
+    for (int i = 0; i < 3; i++) begin
+      bit [255:0] data[$];
+      bit [31:0] strb[$];
+      data = '{rnd_beat(), rnd_beat()};
+      strb = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+      void'(link.remote_write(3, local_line(2), data, strb, -1, 0));
+      void'(link.remote_read(3, local_line(1), 0));
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (model.tag_flight.size() < 40 && waited < 3000) begin
+        fab_cycles(1);
+        waited++;
+      end
+      if (model.tag_flight.size() < 40)
+        fail($sformatf("only %0d tags reached the link before the fabric reset", model.tag_flight.size()));
+    end
+    // keep a write message on lnk_tx when the reset falls
+    for (int i = 0; i < 4; i++)
+      void'(master.write(6'(i), remote_addr(4, 16), 16, 0));
+    fab_cycles(30);
+    reset_fab();
+    memory.latency = 4;
+
+    // the peers' lines change, so stale data would differ from fresh data
+    foreach (addrs[i])
+      for (int beat = 0; beat < 4; beat++) begin
+        bit [38:0] line;
+        bit [255:0] value;
+        line = addrs[i][43:5] + 39'(beat);
+        value = rnd_beat();
+        link.peer_write(int'(addrs[i][47:44]), line, value);
+        if (!model.remote_unknown.exists({addrs[i][47:44], line}))
+          model.remote_exp[{addrs[i][47:44], line}] = value;
+      end
+    foreach (addrs[i])
+      void'(master.read(6'(i), addrs[i], 4));
+    void'(master.write(6'd9, remote_addr(1, 1), 1, 0));
+    fab_cycles(300);
+    read_counts(counts_before);
+    stale = link.response_held.size();
+    foreach (link.response_queue[i])
+      if (link.response_queue[i].rec != null ? link.response_queue[i].rec.dead : link.response_queue[i].txn.dead)
+        stale++;
+    link.hold_responses[1] = 0;
+    link.hold_responses[2] = 0;
+    drain("fabric reset", 30000);
+    read_counts(counts_after);
+    if (counts_after[2] - counts_before[2] < 40)
+      fail($sformatf("ERR_STALE rose by %0d for at least 40 stale responses", counts_after[2] - counts_before[2]));
+    check_status("after fabric reset");
+    check_memories("fabric reset");
+  endtask
+
+  // Four fabric resets while a slow peer still holds a request of the first epoch.
+  task automatic case_epoch_wrap();
+    bit [47:0] addr;
+    addr = remote_addr(3, 2);
+    link.hold_responses[3] = 1;
+    void'(master.read(6'd7, addr, 2));
+    void'(master.write(6'd7, remote_addr(3, 1), 1, 0));
+    fab_cycles(200);
+    for (int i = 0; i < 4; i++) begin
+      reset_fab();
+      void'(master.read(6'(i), remote_addr(1, 2), 2));
+      void'(master.write(6'(i), remote_addr(1, 1), 1, 0));
+      fab_cycles(150);
+    end
+    link.peer_write(3, addr[43:5], rnd_beat());
+    link.peer_write(3, addr[43:5] + 1, rnd_beat());
+    void'(master.read(6'd8, addr, 2));
+    fab_cycles(300);
+    link.hold_responses[3] = 0;
+    drain("epoch wrap", 30000);
+    check_status("after four fabric resets");
+  endtask
+
+  task automatic case_late_ack();
+    bit [47:0] addr;
+    addr = remote_addr(2, 1);
+    link.hold_responses[2] = 1;
+    void'(master.write(6'd11, addr, 1, 0));
+    fab_cycles(150);
+    reset_fab();
+    link.hold_responses[2] = 0;
+    link.response_latency_min[2] = 400;
+    link.response_latency_max[2] = 400;
+    void'(master.write(6'd11, remote_addr(2, 1), 1, 0));
+    drain("late ack", 30000);
+    link.response_latency_min[2] = 20;
+    link.response_latency_max[2] = 80;
+  endtask
+
+  task automatic case_ring_reset_mid_traffic();
+    int peers[$];
+    bit [31:0] value;
+    peers = '{1, 2};
+    traffic_peers = peers;
+    share_inbound(peers);
+    set_limit(1, 3, 3, 3);
+    start_traffic(1, 1, 1, 8);
+    fab_cycles(400);
+    reset_ring();
+    ring.read(REG_CREDIT_LIMIT + 16'h0004, value);
+    if (value != 32'h0004_0404)
+      fail($sformatf("CREDIT_LIMIT[1] reads %h after a ring reset", value));
+    wait_limits_applied("ring reset");
+    fab_cycles(300);
+    stop_traffic();
+    drain("ring reset");
+    check_status("after ring reset");
+    check_memories("ring reset");
+  endtask
+
+  // One short transfer in each direction, with a reset that falls a given number of cycles into it.
+  task automatic start_burst();
+    bit [255:0] data[$];
+    bit [31:0] strb[$];
+    void'(master.write(6'd1, remote_addr(1, 4), 4, 0));
+    void'(master.read(6'd2, remote_addr(2, 4), 4));
+    data = '{rnd_beat(), rnd_beat(), rnd_beat(), rnd_beat()};
+    strb = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0F0F_FFFF, 32'hFFFF_FFFF};
+    void'(link.remote_write(1, local_line(4), data, strb, -1, 0));
+    void'(link.remote_read(2, local_line(2), 1));
+  endtask
+
+  task automatic case_reset_edges(int which, int offsets);
+    for (int offset = 0; offset < offsets; offset++) begin
+      start_burst();
+      case (which)
+        0: begin
+          fab_cycles(offset);
+          reset_fab();
+        end
+        1: begin
+          lnk_cycles(offset + 8);
+          reset_lnk();
+        end
+        default: begin
+          set_limit(1, 2 + offset % 3, 4, 4);
+          repeat (offset % 3) @(posedge clk_ring);
+          reset_ring();
+          wait_limits_applied("ring reset edge");
+        end
+      endcase
+      void'(master.read(6'd3, remote_addr(1, 2), 2));
+      void'(master.write(6'd4, remote_addr(2, 1), 1, 0));
+      drain($sformatf("reset %0d at offset %0d", which, offset));
+    end
+    check_memories("reset edges");
+  endtask
+
+  task automatic case_all_resets(int transfers);
+    for (int i = 0; i < transfers; i++) begin
+      int peers[$];
+      peers = '{1, 2, 3};
+      traffic_peers = peers;
+      share_inbound(peers);
+      start_traffic(1, 1, 1, 8);
+      fab_cycles(20 + rnd(200));
+      traffic_on = 0;
+      start_burst();
+      if (i % 2 == 0)
+        fab_cycles(i / 2);
+      else
+        lnk_cycles(i / 2);
+      reset_together();
+      void'(master.read(6'd5, remote_addr(3, 2), 2));
+      startup();
+      drain($sformatf("all resets %0d", i));
+    end
+    check_memories("all resets");
+  endtask
+
+  task automatic case_errors();
+    int first_counts[5];
+    int last_counts[5];
+    bit [31:0] value;
+    bit [47:0] addr;
+    ring.write(REG_CONTROL, 32'h1);
+    read_counts(first_counts);
+    foreach (first_counts[i])
+      if (first_counts[i] != 0)
+        fail($sformatf("error count %0d reads %0d after ERR_CLEAR", i, first_counts[i]));
+    model.events_tgt = 0;
+    model.events_rsp = 0;
+    model.events_mem = 0;
+
+    // remote SLVERR on reads, writes and an atomic
+    for (int i = 0; i < 3; i++) begin
+      addr = remote_addr(2, 2);
+      link.peer_error_line[{4'd2, addr[43:5]}] = 1;
+      model.remote_unknown[{4'd2, addr[43:5]}] = 1;
+      model.remote_unknown[{4'd2, addr[43:5] + 39'd1}] = 1;
+      if (i == 0)
+        void'(master.read(6'd1, addr, 2));
+      else if (i == 1)
+        void'(master.write(6'd2, addr, 2, 0));
+      else
+        void'(master.atomic(6'd50, addr, 6'h23, 0, 8'hFF, rnd_beat(), '0));
+    end
+    drain("remote errors");
+
+    // local memory SLVERR
+    for (int i = 0; i < 3; i++) begin
+      bit [38:0] line;
+      bit [255:0] data[$];
+      bit [31:0] strb[$];
+      line = local_line(1);
+      memory.error_line[line] = 1;
+      model.local_error_line[line] = 1;
+      data = '{rnd_beat()};
+      strb = '{32'hFFFF_FFFF};
+      if (i == 0)
+        void'(link.remote_read(1, line, 0));
+      else
+        void'(link.remote_write(1, line, data, strb, -1, 0));
+    end
+    drain("memory errors");
+
+    // eight error acks inside one ring cycle
+    link.hold_responses[2] = 1;
+    for (int i = 0; i < 8; i++) begin
+      addr = remote_addr(2, 1);
+      link.peer_error_line[{4'd2, addr[43:5]}] = 1;
+      model.remote_unknown[{4'd2, addr[43:5]}] = 1;
+      void'(master.write(6'(i), addr, 1, 0));
+    end
+    fab_cycles(300);
+    link.hold_responses[2] = 0;
+    drain("error burst");
+
+    // a poisoned beat from a peer
+    begin
+      bit [255:0] data[$];
+      bit [31:0] strb[$];
+      data = '{rnd_beat(), rnd_beat()};
+      strb = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+      void'(link.remote_write(1, local_line(2), data, strb, 1, 0));
+    end
+    drain("poisoned write");
+
+    // target requests outside the supported forms
+    void'(master.raw_read(6'd4, remote_addr(1, 2), 1, 3'd4, 2'd1));
+    void'(master.raw_read(6'd5, {4'd1, 32'd0, 12'hFE0}, 1, 3'd5, 2'd1));
+    void'(master.raw_write(6'd6, remote_addr(1, 2), 1, 3'd5, 2'd0, 6'd0));
+    void'(master.raw_write(6'd7, remote_addr(1, 17), 16, 3'd5, 2'd1, 6'd0));
+    void'(master.raw_write(6'd55, remote_addr(1, 1), 0, 3'd2, 2'd1, 6'h2A));
+    drain("unsupported requests");
+
+    // a write ack for a slot with no write outstanding
+    link.remote_raw_response(3, response_header(TYPE_WRITE_ACK, model.epoch, 7'd63, 4'd0, RESP_OKAY));
+    model.events_proto++;
+    fab_cycles(100);
+    drain("stray ack");
+
+    read_counts(last_counts);
+    if (last_counts[0] != model.events_tgt)
+      fail($sformatf("ERR_TGT reads %0d, expected %0d", last_counts[0], model.events_tgt));
+    if (last_counts[1] != model.events_rsp)
+      fail($sformatf("ERR_RSP reads %0d, expected %0d", last_counts[1], model.events_rsp));
+    if (last_counts[2] != 0)
+      fail($sformatf("ERR_STALE reads %0d, expected 0", last_counts[2]));
+    if (last_counts[3] != model.events_proto)
+      fail($sformatf("ERR_PROTO reads %0d, expected %0d", last_counts[3], model.events_proto));
+    if (last_counts[4] != model.events_mem)
+      fail($sformatf("ERR_MEM reads %0d, expected %0d", last_counts[4], model.events_mem));
+
+    // registers
+    ring.access(0, 16'h0ABC, 32'h1234_5678, value);
+    if (value != 0)
+      fail($sformatf("unknown ring address returned %h", value));
+    ring.access(0, REG_ID, 32'hDEAD_BEEF, value, 5);
+    if (value != 32'hDEAD_BEEF)
+      fail("a frame for another node was changed");
+    ring.write(REG_CONTROL, 32'h1);
+    read_counts(last_counts);
+    foreach (last_counts[i])
+      if (last_counts[i] != 0)
+        fail($sformatf("error count %0d reads %0d after ERR_CLEAR", i, last_counts[i]));
+    ring.read(REG_CONTROL, value);
+    if (value[0])
+      fail("ERR_CLEAR did not clear itself");
+    check_memories("errors");
+  endtask
+
+  // RUNS
+  string test_name;
+  int seed;
+
+  initial begin
+    int peers[$];
+    real period;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period))
+      fab_period = period;
+    rng_seed(seed);
+    if ($test$plusargs("trace")) begin
+      master.trace = 1;
+      link.trace = 1;
+    end
+    model = new();
+    model.fab_period = fab_period;
+    model.lnk_period = LNK_HIGH + LNK_LOW;
+    for (int p = 0; p < PEERS; p++)
+      next_remote_line[p] = 39'h100 * (p + 1);
+    $display("run %s seed %0d, fabric period %0.3f ns", test_name, seed, fab_period);
+
+    clocks_on = 1;
+    #(RESET_LENGTH + 20);
+    release_before_fab_edge();
+    rst_fab_n = 1;
+    rst_lnk_n = 1;
+    rst_ring_n = 1;
+    share_inbound('{1, 2});
+    startup();
+
+    case (test_name)
+      "workload": begin
+        case_workload();
+        case_atomic_backlog();
+        case_read_release();
+        $display("FIGURE cycles %0d", fab_cycle);
+      end
+      "tags": begin
+        case_all_tags();
+        case_alternating_peers();
+      end
+      "atomics": begin
+        share_inbound('{1, 2, 3});
+        case_same_line(0);
+        case_same_line(3);
+        case_write_meets_atomic();
+        case_atomic_ops();
+        case_target_chain();
+        case_same_id_two_peers();
+        case_write_then_atomic_same_id();
+      end
+      "interleave": begin
+        share_inbound('{1, 2});
+        case_interleaved_writes(8, 0);
+        case_interleaved_writes(4, 40);
+      end
+      "credits": begin
+        case_credit_starvation();
+        case_limit_change();
+      end
+      "reset_link": case_link_reset_mid_traffic();
+      "reset_fabric": begin
+        share_inbound('{1, 2, 3});
+        case_fabric_reset_stale();
+        case_late_ack();
+        case_epoch_wrap();
+      end
+      "reset_ring": case_ring_reset_mid_traffic();
+      "reset_edges": begin
+        share_inbound('{1, 2});
+        case_reset_edges(0, 8);
+        case_reset_edges(1, 8);
+        case_reset_edges(2, 3);
+      end
+      "reset_all": case_all_resets(12);
+      "errors": begin
+        share_inbound('{1, 2, 3});
+        case_errors();
+      end
+      "random": begin
+        master.valid_gap_pct = 30;
+        master.ready_gap_pct = 30;
+        memory.ready_gap_pct = 20;
+        memory.jitter = 6;
+        link.rx_idle_pct = 20;
+        link.credit_latency_min = 4;
+        link.credit_latency_max = 60;
+        partial_writes = 1;
+        with_atomics = 1;
+        tgt_read_beats = 1 + rnd(16);
+        tgt_write_beats = 1 + rnd(16);
+        remote_write_beats = 1 + rnd(16);
+        tgt_run = 1 + rnd(4);
+        peers = '{1, 2, 5, 9};
+        case_random_mix(4000, peers);
+        drain("random");
+        check_memories("random");
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain("end of run");
+    finish_run();
+  end
+
+endmodule
