@@ -116,4 +116,347 @@ module tl_fabric_side #(
   output wire [15:0]    err_mem_gray
 );
 
+  // CROSSINGS
+  wire        limits_ok;
+  wire [5:0]  rptr_gray0;
+  wire [4:0]  rptr_gray1;
+  wire [4:0]  rptr_gray2;
+
+  tl_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_limits_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (lnk_limits_valid),
+    .q   (limits_ok)
+  );
+
+  tl_sync #(
+    .WIDTH  (6),
+    .STAGES (2)
+  ) u_rptr0_sync (
+    .clk (clk),
+    .rst (rst | peer_rst),
+    .d   (oq_rptr_gray0),
+    .q   (rptr_gray0)
+  );
+
+  tl_sync #(
+    .WIDTH  (5),
+    .STAGES (2)
+  ) u_rptr1_sync (
+    .clk (clk),
+    .rst (rst | peer_rst),
+    .d   (oq_rptr_gray1),
+    .q   (rptr_gray1)
+  );
+
+  tl_sync #(
+    .WIDTH  (5),
+    .STAGES (2)
+  ) u_rptr2_sync (
+    .clk (clk),
+    .rst (rst | peer_rst),
+    .d   (oq_rptr_gray2),
+    .q   (rptr_gray2)
+  );
+
+  // TARGET PORT
+  wire         awready;
+  wire         wready;
+  wire         arready;
+  wire         rd_req;
+  wire         rd_gnt;
+  wire [5:0]   rd_id;
+  wire [3:0]   rd_peer;
+  wire [38:0]  rd_line;
+  wire         rd_two;
+  wire         rd_last;
+  wire         rd_err;
+  wire         at_req;
+  wire         at_gnt;
+  wire [6:0]   at_tag;
+  wire [5:0]   at_id;
+  wire [5:0]   at_slot;
+  wire         at_err;
+  wire         slot_free;
+  wire [5:0]   alloc_slot;
+  wire         alloc;
+  wire [5:0]   alloc_id;
+  wire         alloc_atomic;
+  wire [5:0]   query_id;
+  wire         query_atomic;
+  wire         conflict;
+  wire         issue;
+  wire         issue_err;
+  wire         wr_valid;
+  wire         wr_ready;
+  wire         wr_tc2;
+  wire [319:0] wr_entry;
+  wire         wr_hdr_push;
+  wire [73:0]  wr_hdr;
+
+  tl_axi_target u_axi_target (
+    .clk          (clk),
+    .rst          (rst),
+    .peer_rst     (peer_rst),
+    .limits_ok    (limits_ok),
+    .awvalid      (tgt_awvalid),
+    .awready      (awready),
+    .awid         (tgt_awid),
+    .awaddr       (tgt_awaddr),
+    .awlen        (tgt_awlen),
+    .awsize       (tgt_awsize),
+    .awburst      (tgt_awburst),
+    .awuser       (tgt_awuser),
+    .wvalid       (tgt_wvalid),
+    .wready       (wready),
+    .wdata        (tgt_wdata),
+    .wstrb        (tgt_wstrb),
+    .wlast        (tgt_wlast),
+    .arvalid      (tgt_arvalid),
+    .arready      (arready),
+    .arid         (tgt_arid),
+    .araddr       (tgt_araddr),
+    .arlen        (tgt_arlen),
+    .arsize       (tgt_arsize),
+    .arburst      (tgt_arburst),
+    .rd_req       (rd_req),
+    .rd_gnt       (rd_gnt),
+    .rd_id        (rd_id),
+    .rd_peer      (rd_peer),
+    .rd_line      (rd_line),
+    .rd_two       (rd_two),
+    .rd_last      (rd_last),
+    .rd_err       (rd_err),
+    .at_req       (at_req),
+    .at_gnt       (at_gnt),
+    .at_tag       (at_tag),
+    .at_id        (at_id),
+    .at_slot      (at_slot),
+    .at_err       (at_err),
+    .slot_free    (slot_free),
+    .alloc_slot   (alloc_slot),
+    .alloc        (alloc),
+    .alloc_id     (alloc_id),
+    .alloc_atomic (alloc_atomic),
+    .query_id     (query_id),
+    .query_atomic (query_atomic),
+    .conflict     (conflict),
+    .issue        (issue),
+    .issue_err    (issue_err),
+    .wr_valid     (wr_valid),
+    .wr_ready     (wr_ready),
+    .wr_tc2       (wr_tc2),
+    .wr_entry     (wr_entry),
+    .wr_hdr_push  (wr_hdr_push),
+    .wr_hdr       (wr_hdr),
+    .err_tgt_gray (err_tgt_gray)
+  );
+
+  // TAGS
+  wire [7:0]   free_ptr;
+  wire [7:0]   alloc_ptr;
+  wire [7:0]   written_ptr;
+  wire         rh_valid;
+  wire         rh_ready;
+  wire [73:0]  rh_data;
+
+  tl_tag_alloc u_tag_alloc (
+    .clk         (clk),
+    .rst         (rst),
+    .peer_rst    (peer_rst),
+    .halt        (rst | peer_rst),
+    .rd_req      (rd_req),
+    .rd_gnt      (rd_gnt),
+    .rd_id       (rd_id),
+    .rd_peer     (rd_peer),
+    .rd_line     (rd_line),
+    .rd_two      (rd_two),
+    .rd_last     (rd_last),
+    .rd_err      (rd_err),
+    .at_req      (at_req),
+    .at_gnt      (at_gnt),
+    .at_tag      (at_tag),
+    .at_id       (at_id),
+    .at_slot     (at_slot),
+    .at_err      (at_err),
+    .free_ptr    (free_ptr),
+    .alloc_ptr   (alloc_ptr),
+    .written_ptr (written_ptr),
+    .tt_wen      (tt_wen),
+    .tt_waddr    (tt_waddr),
+    .tt_wdata    (tt_wdata),
+    .rh_valid    (rh_valid),
+    .rh_ready    (rh_ready),
+    .rh_data     (rh_data)
+  );
+
+  // READ RELEASE
+  wire         atomic_done;
+  wire [5:0]   atomic_slot;
+  wire [1:0]   atomic_resp;
+  wire         rvalid;
+  wire         cpl_take;
+
+  tl_rob_release u_rob_release (
+    .clk         (clk),
+    .rst         (rst),
+    .peer_rst    (peer_rst),
+    .alloc_ptr   (alloc_ptr),
+    .written_ptr (written_ptr),
+    .free_ptr    (free_ptr),
+    .cpl_valid   (cpl_valid),
+    .cpl_data    (cpl_data),
+    .cpl_ready   (cpl_take),
+    .tt_ren      (tt_ren),
+    .tt_raddr    (tt_raddr),
+    .tt_rdata    (tt_rdata),
+    .rob_ren     (rob_ren),
+    .rob_raddr0  (rob_raddr0),
+    .rob_raddr1  (rob_raddr1),
+    .rob_rdata0  (rob_rdata0),
+    .rob_rdata1  (rob_rdata1),
+    .atomic_done (atomic_done),
+    .atomic_slot (atomic_slot),
+    .atomic_resp (atomic_resp),
+    .r_valid     (rvalid),
+    .r_ready     (tgt_rready),
+    .r_id        (tgt_rid),
+    .r_data      (tgt_rdata),
+    .r_resp      (tgt_rresp),
+    .r_last      (tgt_rlast)
+  );
+
+  // WRITE SLOTS
+  wire         bvalid;
+  wire         ack_take;
+
+  tl_write_track u_write_track (
+    .clk          (clk),
+    .rst          (rst),
+    .peer_rst     (peer_rst),
+    .slot_free    (slot_free),
+    .alloc_slot   (alloc_slot),
+    .alloc        (alloc),
+    .alloc_id     (alloc_id),
+    .alloc_atomic (alloc_atomic),
+    .query_id     (query_id),
+    .query_atomic (query_atomic),
+    .conflict     (conflict),
+    .issue        (issue),
+    .issue_err    (issue_err),
+    .ack_valid    (ack_valid),
+    .ack_data     (ack_data),
+    .ack_ready    (ack_take),
+    .atomic_done  (atomic_done),
+    .atomic_slot  (atomic_slot),
+    .atomic_resp  (atomic_resp),
+    .b_valid      (bvalid),
+    .b_ready      (tgt_bready),
+    .b_id         (tgt_bid),
+    .b_resp       (tgt_bresp)
+  );
+
+  // INBOUND PATH
+  wire         rsp_valid;
+  wire         rsp_ready;
+  wire [73:0]  rsp_entry;
+  wire [511:0] rsp_data;
+
+  tl_fab_remote #(
+    .ATOMIC_LANES (ATOMIC_LANES)
+  ) u_fab_remote (
+    .clk           (clk),
+    .rst           (rst),
+    .rst_async     (rst_async),
+    .peer_rst      (peer_rst),
+    .ini_awvalid   (ini_awvalid),
+    .ini_awready   (ini_awready),
+    .ini_awid      (ini_awid),
+    .ini_awaddr    (ini_awaddr),
+    .ini_awlen     (ini_awlen),
+    .ini_awsize    (ini_awsize),
+    .ini_awburst   (ini_awburst),
+    .ini_wvalid    (ini_wvalid),
+    .ini_wready    (ini_wready),
+    .ini_wdata     (ini_wdata),
+    .ini_wstrb     (ini_wstrb),
+    .ini_wlast     (ini_wlast),
+    .ini_bvalid    (ini_bvalid),
+    .ini_bready    (ini_bready),
+    .ini_bid       (ini_bid),
+    .ini_bresp     (ini_bresp),
+    .ini_arvalid   (ini_arvalid),
+    .ini_arready   (ini_arready),
+    .ini_arid      (ini_arid),
+    .ini_araddr    (ini_araddr),
+    .ini_arlen     (ini_arlen),
+    .ini_arsize    (ini_arsize),
+    .ini_arburst   (ini_arburst),
+    .ini_rvalid    (ini_rvalid),
+    .ini_rready    (ini_rready),
+    .ini_rid       (ini_rid),
+    .ini_rdata     (ini_rdata),
+    .ini_rresp     (ini_rresp),
+    .ini_rlast     (ini_rlast),
+    .iq_ren        (iq_ren),
+    .iq_raddr      (iq_raddr),
+    .iq_rdata      (iq_rdata),
+    .iq_hdr_valid  (iq_hdr_valid),
+    .iq_hdr_data   (iq_hdr_data),
+    .iq_hdr_ready  (iq_hdr_ready),
+    .iq_rptr_gray0 (iq_rptr_gray0),
+    .iq_rptr_gray1 (iq_rptr_gray1),
+    .rsp_valid     (rsp_valid),
+    .rsp_ready     (rsp_ready),
+    .rsp_entry     (rsp_entry),
+    .rsp_data      (rsp_data),
+    .err_mem_gray  (err_mem_gray)
+  );
+
+  // OUTBOUND QUEUE
+  wire [2:0]   hdr_valid;
+
+  tl_outq_write u_outq_write (
+    .clk         (clk),
+    .rst         (rst),
+    .peer_rst    (peer_rst),
+    .wr_valid    (wr_valid),
+    .wr_ready    (wr_ready),
+    .wr_tc2      (wr_tc2),
+    .wr_entry    (wr_entry),
+    .wr_hdr_push (wr_hdr_push),
+    .wr_hdr      (wr_hdr),
+    .rh_valid    (rh_valid),
+    .rh_ready    (rh_ready),
+    .rh_data     (rh_data),
+    .rsp_valid   (rsp_valid),
+    .rsp_ready   (rsp_ready),
+    .rsp_entry   (rsp_entry),
+    .rsp_data    (rsp_data),
+    .rptr_gray0  (rptr_gray0),
+    .rptr_gray1  (rptr_gray1),
+    .rptr_gray2  (rptr_gray2),
+    .oq_wen      (oq_wen),
+    .oq_waddr    (oq_waddr),
+    .oq_wdata    (oq_wdata),
+    .hdr_valid   (hdr_valid),
+    .hdr_data    (oq_hdr_data),
+    .hdr_ready   (oq_hdr_ready)
+  );
+
+  // PORT GATING
+  // Ready and valid outputs drop at the first moment of the reset, before
+  // the synchronous reset has cleared their registers.
+  assign tgt_awready = awready & ~rst_async;
+  assign tgt_wready = wready & ~rst_async;
+  assign tgt_arready = arready & ~rst_async;
+  assign tgt_rvalid = rvalid & ~rst_async;
+  assign tgt_bvalid = bvalid & ~rst_async;
+  assign cpl_ready = cpl_take & ~rst_async;
+  assign ack_ready = ack_take & ~rst_async;
+  assign oq_hdr_valid = hdr_valid & {3{~rst_async}};
+
 endmodule
