@@ -53,7 +53,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": 10.0,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],
