@@ -9,7 +9,7 @@ KIT_DIR      := $(FLOW_HOME)/platforms/asap7
 # DESIGN
 export VERILOG_FILES ?= $(sort $(wildcard $(SEAMARK_ROOT)/rtl/*.v))
 export SDC_FILE      ?= $(SEAMARK_ROOT)/constraints/func.sdc
-ATOMIC_LANES         ?= 8
+ATOMIC_LANES         ?= 4
 export VERILOG_TOP_PARAMS = ATOMIC_LANES $(ATOMIC_LANES)
 
 export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeregfile_128x64.lef \

@@ -5,7 +5,7 @@ FLOW_RTL     ?= $(sort $(wildcard $(SEAMARK_ROOT)/rtl/*.v))
 FLOW_CONFIG  := $(SEAMARK_ROOT)/flow/config.mk
 NUM_CORES    ?= 4
 FLOW_ARGS    ?=
-ATOMIC_LANES ?= 8
+ATOMIC_LANES ?= 4
 
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/seamark_tl/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps

@@ -1,6 +1,6 @@
 // Transaction layer of one scale-up link port.
 module seamark_tl #(
-  parameter ATOMIC_LANES = 8
+  parameter ATOMIC_LANES = 4
 ) (
   // CLOCKS AND RESETS
   input wire                 clk_lnk,

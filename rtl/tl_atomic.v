@@ -30,10 +30,9 @@ module tl_atomic #(
   // MEMORY ACCESS
   output wire         atom_ar_valid,
   input  wire         atom_ar_ready,
-  output wire [3:0]   atom_ar_index,
   output wire [38:0]  atom_ar_line,
-  input  wire         atom_r_valid,
-  input  wire [3:0]   atom_r_index,
+  input  wire         atom_r_valid,        // read data in issue order
+  output wire         atom_r_ready,
   input  wire [255:0] atom_r_data,
   input  wire [1:0]   atom_r_resp,
   output wire         atom_w_valid,
@@ -53,8 +52,8 @@ module tl_atomic #(
   output wire [255:0] atom_rsp_data
 );
 
-  localparam PASSES = 8 / ATOMIC_LANES;
-  localparam LANE_BITS = 32 * ATOMIC_LANES;
+  localparam WIDTH = 32 * ATOMIC_LANES;
+  localparam GROUPS = 8 / ATOMIC_LANES;
   localparam PAIRS = ATOMIC_LANES / 2;
   localparam SELECT_BITS = 9 * ATOMIC_LANES;
 
@@ -70,9 +69,12 @@ module tl_atomic #(
   localparam CMP = 9'h100;
 
   integer k;
+  genvar  g;
 
   // Request fields as carried through the front stages:
-  // record, peer, poison, epoch, tag, op, wide, lane mask, line.
+  // last issue, first issue, lane group, record, peer, poison, epoch, tag,
+  // op, wide, lane mask, line. An issue covers one lane group, so at four
+  // lanes an atomic with lanes enabled in both halves is issued twice.
   wire [7:0]  header_mask;
   wire [7:0]  enabled_mask;
   wire [71:0] header_info;
@@ -82,71 +84,66 @@ module tl_atomic #(
   reg  [71:0] h_info;
   reg         h_after;                     // arrived while the checked write waited
   reg         c_valid;
-  reg  [71:0] c_info;
+  reg  [74:0] c_info;
   reg         c_after;
   reg         c_block;                     // an older plain write holds the line
   reg         i_valid;
-  reg  [71:0] i_info;
+  reg  [74:0] i_info;
   reg         i_hit;
-  reg  [3:0]  i_pred;                      // youngest entry on the same line
+  reg  [3:0]  i_pred;                      // youngest entry on the same line and group
 
   // IN-FLIGHT TABLE
-  reg  [38:0]  entry_line [0:15];
-  reg  [3:0]   entry_op [0:15];
-  reg          entry_wide [0:15];
-  reg  [7:0]   entry_mask [0:15];
-  reg          entry_hit [0:15];
-  reg  [3:0]   entry_pred [0:15];
-  reg  [3:0]   entry_peer [0:15];
-  reg  [5:0]   entry_record [0:15];
-  reg  [1:0]   entry_epoch [0:15];
-  reg  [6:0]   entry_tag [0:15];
-  reg  [1:0]   entry_resp [0:15];
-  reg          entry_fault [0:15];         // poisoned operand or unknown code
-  reg  [255:0] entry_old [0:15];
-  reg  [255:0] entry_new [0:15];
-  reg  [15:0]  in_flight;                  // from read issue to write response
-  reg  [15:0]  tail;                       // youngest entry of its line
-  reg  [15:0]  read_wait;
-  reg  [15:0]  write_wait;
-  reg  [15:0]  write_done;
-  reg  [15:0]  pred_wait;                  // own write must follow the predecessor's response
-  reg  [15:0]  read_bad;                   // read returned an error
-  reg  [15:0]  value_bad;                  // result unknown after a read error
-  reg  [15:0]  dropped;
-  reg  [4:0]   alloc_ptr;
-  reg  [4:0]   exec_ptr;
-  reg  [4:0]   reclaim_ptr;
-  reg          draining;
+  reg  [38:0]               entry_line [0:15];
+  reg                       entry_group [0:15];
+  reg                       entry_last [0:15];
+  reg  [3:0]                entry_op [0:15];
+  reg                       entry_wide [0:15];
+  reg  [ATOMIC_LANES-1:0]   entry_mask [0:15];
+  reg                       entry_hit [0:15];
+  reg  [3:0]                entry_pred [0:15];
+  reg  [3:0]                entry_peer [0:15];
+  reg  [5:0]                entry_record [0:15];
+  reg  [1:0]                entry_epoch [0:15];
+  reg  [6:0]                entry_tag [0:15];
+  reg  [1:0]                entry_resp [0:15];
+  reg                       entry_fault [0:15];   // poisoned operand or unknown code
+  reg  [WIDTH-1:0]          entry_old [0:15];     // enabled lanes, for the response
+  reg  [WIDTH-1:0]          entry_new [0:15];     // result, for a follower
+  reg  [15:0]               in_flight;            // from read issue to write response
+  reg  [15:0]               tail;                 // youngest entry of its line and group
+  reg  [15:0]               write_wait;
+  reg  [15:0]               write_done;
+  reg  [15:0]               pred_wait;            // own write must follow the predecessor's response
+  reg  [15:0]               value_bad;            // result unknown after a read error
+  reg  [4:0]                alloc_ptr;
+  reg  [4:0]                exec_ptr;
+  reg  [4:0]                reclaim_ptr;
+  reg                       draining;
 
   // EXECUTE AND WRITE STAGES
-  reg                   cmp_hold_valid;
-  reg  [255:0]          cmp_hold;
-  reg                   x1_valid;
-  reg  [3:0]            x1_index;
-  reg                   x1_pass;
-  reg                   x1_hit;
-  reg                   x1_chained;
-  reg                   x1_pre_bad;
-  reg  [255:0]          x1_pre;
-  reg  [255:0]          x1_operand;
-  reg  [255:0]          x1_swap;
-  reg  [SELECT_BITS*PASSES-1:0] x1_select;
-  reg                   x1_wide;
-  reg                   x1_subtract;
-  reg                   x1_signed;
-  reg  [7:0]            x1_lanes;
-  reg  [255:0]          rot;               // last result, consumed one lane group per pass
-  reg                   last_bad;
-  reg                   wq_valid;
-  reg  [3:0]            wq_index;
-  reg  [255:0]          wq_data;
-  reg  [31:0]           wq_strobe;
+  reg                       cmp_hold_valid;
+  reg  [255:0]              cmp_hold;
+  reg                       x1_valid;
+  reg  [3:0]                x1_index;
+  reg                       x1_chained;
+  reg                       x1_pre_bad;
+  reg  [1:0]                x1_read_resp;
+  reg  [WIDTH-1:0]          x1_pre;
+  reg  [WIDTH-1:0]          x1_operand;
+  reg  [WIDTH-1:0]          x1_swap;
+  reg  [SELECT_BITS-1:0]    x1_select;
+  reg                       x1_wide;
+  reg                       x1_subtract;
+  reg                       x1_signed;
+  reg  [ATOMIC_LANES-1:0]   x1_lanes;
+  reg  [WIDTH-1:0]          result;               // last result, also the write data
+  reg                       last_bad;
+  reg                       wq_valid;
+  reg  [3:0]                wq_index;
+  reg  [31:0]               wq_strobe;
 
   // HEADER DECODE
   // A 64-bit lane is enabled only when both of its mask bits are set.
-  genvar g;
-
   assign header_mask = atom_hdr_data[46:39];
 
   generate
@@ -158,6 +155,39 @@ module tl_atomic #(
 
   assign header_info = {atom_hdr_data[79:70], atom_hdr_data[67], atom_hdr_data[60:47], enabled_mask, atom_hdr_data[38:0]};
 
+  // LANE GROUPS
+  // A group with no enabled lane is not issued, except the lower group of
+  // an atomic with no enabled lane at all, which still needs its response.
+  wire h_group;
+  wire h_first;
+  wire h_last;
+
+  generate
+    if (GROUPS == 1) begin : g_one_group
+      assign h_group = 1'b0;
+      assign h_first = 1'b1;
+      assign h_last = 1'b1;
+    end else begin : g_two_groups
+      reg  h_second;                       // the upper group is still to go
+      wire need_low;
+      wire need_high;
+
+      always @(posedge clk) begin
+        if (rst | peer_rst) begin
+          h_second <= 1'b0;
+        end else if (h_advance) begin
+          h_second <= ~h_last;
+        end
+      end
+
+      assign need_low = |h_info[42:39];
+      assign need_high = |h_info[46:43];
+      assign h_group = h_second | (need_high & ~need_low);
+      assign h_first = ~h_second;
+      assign h_last = h_second | ~(need_low & need_high);
+    end
+  endgenerate
+
   // FRONT STAGE FLOW
   wire table_full;
   wire i_issue;
@@ -165,6 +195,7 @@ module tl_atomic #(
   wire c_advance;
   wire c_free;
   wire h_advance;
+  wire h_leave;
   wire h_load;
 
   assign table_full = (alloc_ptr[4] != reclaim_ptr[4]) & (alloc_ptr[3:0] == reclaim_ptr[3:0]);
@@ -174,13 +205,14 @@ module tl_atomic #(
   assign c_advance = c_valid & ~c_block & i_free;
   assign c_free = ~c_valid | c_advance;
   assign h_advance = h_valid & c_free;
-  assign atom_hdr_ready = (~h_valid | h_advance) & ~peer_rst & ~draining;
+  assign h_leave = h_advance & h_last;
+  assign atom_hdr_ready = (~h_valid | h_leave) & ~peer_rst & ~draining;
   assign h_load = atom_hdr_valid & atom_hdr_ready;
 
-  assign atom_ar_index = alloc_ptr[3:0];
   assign atom_ar_line = i_info[38:0];
 
   // WRITE RANGE CHECKS
+  // Plain writes are checked by whole line, whatever the lane group.
   wire        h_in_write;
   wire        c_in_write;
   wire        i_in_write;
@@ -275,11 +307,12 @@ module tl_atomic #(
 
   generate
     for (g = 0; g < 16; g = g + 1) begin : g_compare
-      assign table_match[g] = in_flight[g] & tail[g] & (entry_line[g] == c_info[38:0]);
+      assign table_match[g] = in_flight[g] & tail[g]
+                            & (entry_line[g] == c_info[38:0]) & (entry_group[g] == c_info[72]);
     end
   endgenerate
 
-  assign i_match = i_valid & (i_info[38:0] == c_info[38:0]);
+  assign i_match = i_valid & (i_info[38:0] == c_info[38:0]) & (i_info[72] == c_info[72]);
 
   always @(*) begin
     table_pred = 4'd0;
@@ -297,7 +330,7 @@ module tl_atomic #(
       c_valid <= 1'b0;
       i_valid <= 1'b0;
     end else begin
-      h_valid <= h_load | (h_valid & ~h_advance);
+      h_valid <= h_load | (h_valid & ~h_leave);
       c_valid <= h_advance | (c_valid & ~c_advance);
       i_valid <= c_advance | (i_valid & ~i_issue);
     end
@@ -308,7 +341,7 @@ module tl_atomic #(
       h_info <= header_info;
     end
     if (h_advance) begin
-      c_info <= h_info;
+      c_info <= {h_last, h_first, h_group, h_info};
     end
     if (c_advance) begin
       i_info <= c_info;
@@ -326,46 +359,51 @@ module tl_atomic #(
   end
 
   // EXECUTE SELECTION
-  // Entries execute in allocation order. A miss takes its read data, from
-  // the R channel in the cycle it arrives, and a hit takes its predecessor's
-  // result, from rot when the predecessor executed just before it.
-  wire [3:0]   exec_index;
-  wire         x0_pending;
-  wire         x0_dropped;
-  wire         x0_hit;
-  wire [3:0]   x0_pred;
-  wire         x0_bypass;
-  wire         x0_data_ready;
-  wire [3:0]   x0_op;
-  wire         x0_compare;
-  wire         x0_operand_ready;
-  wire         x0_go;
-  wire         x0_skip;
-  wire         cmp_hold_load;
-  wire         x1_last;
-  wire         x1_fire;
-  wire         x1_free;
-  wire         wq_accept;
-  wire         wq_free;
-  reg  [8:0]   x0_kind;
-  wire         x0_fault;
-  wire [7:0]   x0_lanes;
-  wire [71:0]  x0_select;
+  // Entries execute in allocation order. A miss takes the head of the read
+  // data, which returns in issue order, and a hit takes its predecessor's
+  // result, from the result register when the predecessor executed just
+  // before it. During a drain each entry is skipped, and a miss only once
+  // its read data has been taken and thrown away.
+  wire [3:0]              exec_index;
+  wire                    x0_pending;
+  wire                    x0_hit;
+  wire [3:0]              x0_pred;
+  wire                    x0_group;
+  wire                    x0_last;
+  wire                    x0_data_ready;
+  wire [3:0]              x0_op;
+  wire                    x0_compare;
+  wire                    x0_operand_ready;
+  wire                    x0_go;
+  wire                    x0_skip;
+  wire                    cmp_hold_load;
+  wire                    x1_fire;
+  wire                    x1_free;
+  wire                    wq_accept;
+  wire                    wq_free;
+  reg  [8:0]              x0_kind;
+  wire                    x0_fault;
+  wire [ATOMIC_LANES-1:0] x0_lanes;
+  wire [SELECT_BITS-1:0]  x0_select;
+  wire [WIDTH-1:0]        x0_read;
+  wire [WIDTH-1:0]        x0_operand;
+  wire [WIDTH-1:0]        x0_compare_value;
 
   assign exec_index = exec_ptr[3:0];
   assign x0_pending = exec_ptr != alloc_ptr;
-  assign x0_dropped = dropped[exec_index];
   assign x0_hit = entry_hit[exec_index];
   assign x0_pred = entry_pred[exec_index];
-  assign x0_bypass = atom_r_valid & (atom_r_index == exec_index);
-  assign x0_data_ready = x0_hit | ~read_wait[exec_index] | x0_bypass;
+  assign x0_group = entry_group[exec_index];
+  assign x0_last = entry_last[exec_index];
+  assign x0_data_ready = x0_hit | atom_r_valid;
   assign x0_op = entry_op[exec_index];
   assign x0_compare = x0_op == 4'd9;
   assign x0_operand_ready = atom_opd_valid & (cmp_hold_valid | ~x0_compare);
-  assign x0_go = x0_pending & ~x0_dropped & x0_data_ready & x0_operand_ready & x1_free & ~peer_rst;
-  assign x0_skip = x0_pending & x0_dropped;
-  assign cmp_hold_load = x0_pending & ~x0_dropped & x0_compare & ~cmp_hold_valid & atom_opd_valid & ~peer_rst;
-  assign atom_opd_ready = x0_go | cmp_hold_load;
+  assign x0_go = x0_pending & ~draining & x0_data_ready & x0_operand_ready & x1_free & ~peer_rst;
+  assign x0_skip = x0_pending & draining & x0_data_ready;
+  assign cmp_hold_load = x0_pending & ~draining & x0_compare & ~cmp_hold_valid & atom_opd_valid & ~peer_rst;
+  assign atom_opd_ready = (x0_go & x0_last) | cmp_hold_load;
+  assign atom_r_ready = (x0_go | x0_skip) & ~x0_hit;
 
   always @(*) begin
     case (x0_op)
@@ -384,30 +422,42 @@ module tl_atomic #(
   end
 
   assign x0_fault = entry_fault[exec_index];
-  assign x0_lanes = entry_mask[exec_index] & {8{~x0_fault}};
+  assign x0_lanes = entry_mask[exec_index] & {ATOMIC_LANES{~x0_fault}};
 
   generate
-    for (g = 0; g < 8; g = g + 1) begin : g_select
+    for (g = 0; g < ATOMIC_LANES; g = g + 1) begin : g_select
       assign x0_select[9*g +: 9] = x0_lanes[g] ? x0_kind : KEEP;
     end
   endgenerate
 
+  generate
+    if (GROUPS == 1) begin : g_whole_line
+      assign x0_read = atom_r_data;
+      assign x0_operand = atom_opd_data;
+      assign x0_compare_value = cmp_hold;
+    end else begin : g_half_line
+      assign x0_read = x0_group ? atom_r_data[255:128] : atom_r_data[127:0];
+      assign x0_operand = x0_group ? atom_opd_data[255:128] : atom_opd_data[127:0];
+      assign x0_compare_value = x0_group ? cmp_hold[255:128] : cmp_hold[127:0];
+    end
+  endgenerate
+
   // EXECUTE STAGE
-  wire [LANE_BITS-1:0]   forward_old;
-  wire                   x1_bad;
-  wire [LANE_BITS-1:0]   lane_result;
-  wire [255:0]           rot_next;
-  wire [255:0]           old_full;
-  wire [31:0]            x1_strobe;
+  wire [WIDTH-1:0]          forward_old;
+  wire                      x1_bad;
+  wire [WIDTH-1:0]          lane_result;
+  wire [WIDTH-1:0]          lane_bits;
+  wire [4*ATOMIC_LANES-1:0] lane_strobe;
+  wire [31:0]               x1_strobe;
 
-  assign x1_last = (PASSES == 1) | x1_pass;
   assign wq_free = ~wq_valid | wq_accept;
-  assign x1_fire = x1_valid & (~x1_last | wq_free) & ~peer_rst;
-  assign x1_free = ~x1_valid | (x1_fire & x1_last);
+  assign x1_fire = x1_valid & wq_free & ~peer_rst;
+  assign x1_free = ~x1_valid | x1_fire;
 
-  // The forwarding loop is rot through this mux and the lane adders back to
-  // rot. Everything else that reaches the lanes comes from registers.
-  assign forward_old = x1_chained ? rot[LANE_BITS-1:0] : x1_pre[LANE_BITS-1:0];
+  // The forwarding loop is the result register through this mux and the
+  // lane adders back to itself. Everything else that reaches the lanes
+  // comes from registers.
+  assign forward_old = x1_chained ? result : x1_pre;
   assign x1_bad = x1_chained ? last_bad : x1_pre_bad;
 
   generate
@@ -427,26 +477,25 @@ module tl_atomic #(
   endgenerate
 
   generate
-    if (PASSES == 1) begin : g_one_pass
-      assign rot_next = lane_result;
-      assign old_full = forward_old;
-    end else begin : g_two_passes
-      reg [LANE_BITS-1:0] old_first;
-
-      always @(posedge clk) begin
-        if (x1_fire & ~x1_last) begin
-          old_first <= forward_old;
-        end
-      end
-
-      assign rot_next = {lane_result, rot[255:LANE_BITS]};
-      assign old_full = {forward_old, old_first};
+    for (g = 0; g < ATOMIC_LANES; g = g + 1) begin : g_lane_bits
+      assign lane_bits[32*g +: 32] = {32{x1_lanes[g]}};
+      assign lane_strobe[4*g +: 4] = {4{x1_lanes[g] & ~x1_bad}};
     end
   endgenerate
 
   generate
-    for (g = 0; g < 8; g = g + 1) begin : g_strobe
-      assign x1_strobe[4*g +: 4] = {4{x1_lanes[g] & ~x1_bad}};
+    if (GROUPS == 1) begin : g_strobe_whole
+      assign x1_strobe = lane_strobe;
+    end else begin : g_strobe_half
+      reg x1_group;
+
+      always @(posedge clk) begin
+        if (x0_go) begin
+          x1_group <= x0_group;
+        end
+      end
+
+      assign x1_strobe = x1_group ? {lane_strobe, 16'd0} : {16'd0, lane_strobe};
     end
   endgenerate
 
@@ -455,8 +504,8 @@ module tl_atomic #(
       cmp_hold_valid <= 1'b0;
       x1_valid <= 1'b0;
     end else begin
-      cmp_hold_valid <= cmp_hold_load | (cmp_hold_valid & ~x0_go);
-      x1_valid <= x0_go | (x1_valid & ~(x1_fire & x1_last));
+      cmp_hold_valid <= cmp_hold_load | (cmp_hold_valid & ~(x0_go & x0_last));
+      x1_valid <= x0_go | (x1_valid & ~x1_fire);
     end
   end
 
@@ -466,86 +515,114 @@ module tl_atomic #(
     end
     if (x0_go) begin
       x1_index <= exec_index;
-      x1_pass <= 1'b0;
-      x1_hit <= x0_hit;
       x1_chained <= x0_hit & (x0_pred == exec_index - 4'd1);
-      x1_pre_bad <= x0_hit ? value_bad[x0_pred] : (x0_bypass ? atom_r_resp[1] : read_bad[exec_index]);
-      x1_pre <= x0_hit ? entry_new[x0_pred] : (x0_bypass ? atom_r_data : entry_old[exec_index]);
-      x1_operand <= x0_compare ? cmp_hold : atom_opd_data;
+      x1_pre_bad <= x0_hit ? value_bad[x0_pred] : atom_r_resp[1];
+      x1_read_resp <= x0_hit ? 2'b00 : atom_r_resp;
+      x1_pre <= x0_hit ? entry_new[x0_pred] : x0_read;
+      x1_operand <= x0_compare ? x0_compare_value : x0_operand;
+      x1_swap <= x0_operand;
       x1_select <= x0_select;
       x1_wide <= entry_wide[exec_index];
       x1_subtract <= (x0_kind == MAX) | (x0_kind == MIN);
       x1_signed <= (x0_op == 4'd4) | (x0_op == 4'd5);
       x1_lanes <= x0_lanes;
-    end else if (x1_fire & ~x1_last) begin
-      x1_pass <= 1'b1;
-      x1_pre <= x1_pre >> LANE_BITS;
-      x1_operand <= x1_operand >> LANE_BITS;
-      x1_swap <= x1_swap >> LANE_BITS;
-      x1_select <= x1_select >> SELECT_BITS;
-    end
-    if (x0_go & x0_compare) begin
-      x1_swap <= atom_opd_data;
     end
     if (x1_fire) begin
-      rot <= rot_next;
-    end
-    if (x1_fire & x1_last) begin
+      result <= lane_result;
       last_bad <= x1_bad;
       wq_index <= x1_index;
-      wq_data <= rot_next;
       wq_strobe <= x1_strobe;
     end
   end
 
   // WRITE STAGE
-  // A hit's write waits for its predecessor's write response, because the
-  // memory does not order writes with different IDs.
+  // The write data is the result register, which holds until the next
+  // execution, and that waits for the write stage to empty. A hit's write
+  // waits for its predecessor's write response, because the memory does not
+  // order writes with different IDs.
   assign atom_w_valid = wq_valid & ~pred_wait[wq_index] & ~peer_rst;
   assign wq_accept = atom_w_valid & atom_w_ready;
   assign atom_w_index = wq_index;
   assign atom_w_line = entry_line[wq_index];
-  assign atom_w_data = wq_data;
+  assign atom_w_data = {GROUPS{result}};
   assign atom_w_strobe = wq_strobe;
 
   always @(posedge clk) begin
     if (rst | peer_rst) begin
       wq_valid <= 1'b0;
     end else begin
-      wq_valid <= (x1_fire & x1_last) | (wq_valid & ~wq_accept);
+      wq_valid <= x1_fire | (wq_valid & ~wq_accept);
     end
   end
 
   // RESPONSES
-  // An entry is reclaimed in allocation order, with its response, once its
-  // write response has arrived. A write response for the oldest entry is
-  // used in the cycle it arrives.
-  wire [3:0]   reclaim_index;
-  wire         rc_pending;
-  wire         rc_b_now;
-  wire [1:0]   rc_resp_stored;
-  wire [1:0]   rc_resp;
-  wire         rc_free;
-  wire [255:0] rc_lanes;
+  // An entry is reclaimed in allocation order once its write response has
+  // arrived, and the last issue of an atomic sends the response. A write
+  // response for the oldest entry is used in the cycle it arrives.
+  wire [3:0]       reclaim_index;
+  wire             rc_pending;
+  wire             rc_b_now;
+  wire             rc_done;
+  wire             rc_last;
+  wire [1:0]       rc_resp_stored;
+  wire [1:0]       rc_resp;
+  wire             rc_free;
+  wire [WIDTH-1:0] rc_old;
+  wire [1:0]       rsp_resp;
+  wire [255:0]     rsp_lanes;
 
   assign reclaim_index = reclaim_ptr[3:0];
   assign rc_pending = reclaim_ptr != exec_ptr;
   assign rc_b_now = atom_b_valid & (atom_b_index == reclaim_index);
+  assign rc_done = write_done[reclaim_index] | rc_b_now;
+  assign rc_last = entry_last[reclaim_index];
   assign rc_resp_stored = entry_resp[reclaim_index];
   assign rc_resp = (rc_b_now & (atom_b_resp > rc_resp_stored)) ? atom_b_resp : rc_resp_stored;
-  assign atom_rsp_valid = rc_pending & ~dropped[reclaim_index] & (write_done[reclaim_index] | rc_b_now);
+  assign rc_old = entry_old[reclaim_index];
+  assign atom_rsp_valid = rc_pending & ~draining & rc_last & rc_done;
   assign rc_free = (atom_rsp_valid & atom_rsp_ready)
-                 | (rc_pending & dropped[reclaim_index] & ~read_wait[reclaim_index] & ~write_wait[reclaim_index]);
+                 | (rc_pending & ~draining & ~rc_last & rc_done)
+                 | (rc_pending & draining & ~write_wait[reclaim_index]);
 
+  // The lower group of a two-issue atomic is kept here from its own
+  // reclaim until the upper group's.
   generate
-    for (g = 0; g < 8; g = g + 1) begin : g_response_lanes
-      assign rc_lanes[32*g +: 32] = {32{entry_mask[reclaim_index][g] & ~rc_resp[1]}};
+    if (GROUPS == 1) begin : g_response_whole
+      assign rsp_resp = rc_resp;
+      assign rsp_lanes = rc_old;
+    end else begin : g_response_halves
+      reg  [WIDTH-1:0] held_old;
+      reg  [1:0]       held_resp;
+      reg              entry_first [0:15];
+      wire             rc_first;
+      wire             rc_group;
+      wire [1:0]       prior_resp;
+
+      always @(posedge clk) begin
+        if (i_issue) begin
+          entry_first[alloc_ptr[3:0]] <= i_info[73];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (rc_free & ~rc_last) begin
+          held_old <= rc_old;
+          held_resp <= rc_resp;
+        end
+      end
+
+      assign rc_first = entry_first[reclaim_index];
+      assign rc_group = entry_group[reclaim_index];
+      assign prior_resp = rc_first ? 2'b00 : held_resp;
+      assign rsp_resp = (prior_resp > rc_resp) ? prior_resp : rc_resp;
+      assign rsp_lanes[127:0] = rc_group ? (held_old & {WIDTH{~rc_first}}) : rc_old;
+      assign rsp_lanes[255:128] = rc_old & {WIDTH{rc_group}};
     end
   endgenerate
 
   assign atom_rsp_entry = {entry_peer[reclaim_index], entry_record[reclaim_index], 3'd6,
-                           entry_epoch[reclaim_index], entry_tag[reclaim_index], 4'd0, rc_resp, 46'd0};
-  assign atom_rsp_data = entry_old[reclaim_index] & rc_lanes;
+                           entry_epoch[reclaim_index], entry_tag[reclaim_index], 4'd0, rsp_resp, 46'd0};
+  assign atom_rsp_data = rsp_lanes & {256{~rsp_resp[1]}};
 
   // TABLE POINTERS
   always @(posedge clk) begin
@@ -571,29 +648,33 @@ module tl_atomic #(
   // TABLE STATE
   // On a link reset every entry is dropped. Only an entry with a write on
   // the bus keeps its line, until the write response.
-  wire [3:0] alloc_index;
-  wire [1:0] alloc_resp;
-  wire       alloc_pred_wait;
-  wire [15:0] b_event;
+  wire [3:0]              alloc_index;
+  wire [1:0]              alloc_resp;
+  wire                    alloc_pred_wait;
+  wire [15:0]             b_event;
+  wire [ATOMIC_LANES-1:0] alloc_mask;
 
   assign alloc_index = alloc_ptr[3:0];
   assign alloc_resp = (i_info[61] | (i_info[51:48] > 4'd9)) ? 2'b10 : 2'b00;
   assign alloc_pred_wait = i_hit & in_flight[i_pred] & ~(atom_b_valid & (atom_b_index == i_pred));
   assign b_event = {15'd0, atom_b_valid} << atom_b_index;
 
+  generate
+    if (GROUPS == 1) begin : g_mask_whole
+      assign alloc_mask = i_info[46:39];
+    end else begin : g_mask_half
+      assign alloc_mask = i_info[72] ? i_info[46:43] : i_info[42:39];
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (rst) begin
       in_flight <= 16'd0;
       tail <= 16'd0;
-      read_wait <= 16'd0;
       write_wait <= 16'd0;
       write_done <= 16'd0;
       pred_wait <= 16'd0;
-      dropped <= 16'd0;
     end else begin
-      if (atom_r_valid) begin
-        read_wait[atom_r_index] <= 1'b0;
-      end
       if (wq_accept) begin
         write_wait[wq_index] <= 1'b1;
       end
@@ -613,13 +694,10 @@ module tl_atomic #(
         end
         tail[alloc_index] <= 1'b1;
         in_flight[alloc_index] <= 1'b1;
-        read_wait[alloc_index] <= ~i_hit;
         write_done[alloc_index] <= 1'b0;
         pred_wait[alloc_index] <= alloc_pred_wait;
-        dropped[alloc_index] <= 1'b0;
       end
       if (peer_rst) begin
-        dropped <= 16'hffff;
         in_flight <= in_flight & write_wait & ~b_event;
       end
     end
@@ -628,7 +706,9 @@ module tl_atomic #(
   always @(posedge clk) begin
     if (i_issue) begin
       entry_line[alloc_index] <= i_info[38:0];
-      entry_mask[alloc_index] <= i_info[46:39];
+      entry_group[alloc_index] <= i_info[72];
+      entry_last[alloc_index] <= i_info[74];
+      entry_mask[alloc_index] <= alloc_mask;
       entry_wide[alloc_index] <= i_info[47];
       entry_op[alloc_index] <= i_info[51:48];
       entry_tag[alloc_index] <= i_info[58:52];
@@ -642,27 +722,22 @@ module tl_atomic #(
   end
 
   // Response codes and values. Different events never meet on one entry
-  // in a cycle: the read comes before execution, and the write response
-  // after it.
+  // in a cycle: execution comes after the issue, and the write response
+  // after the execution.
+  wire [1:0] x1_resp;
+
+  assign x1_resp = (x1_bad & ~x1_read_resp[1]) ? 2'b10 : x1_read_resp;
+
   always @(posedge clk) begin
     if (i_issue) begin
       entry_resp[alloc_index] <= alloc_resp;
     end
-    if (atom_r_valid) begin
-      entry_old[atom_r_index] <= atom_r_data;
-      read_bad[atom_r_index] <= atom_r_resp[1];
-      if (atom_r_resp > entry_resp[atom_r_index]) begin
-        entry_resp[atom_r_index] <= atom_r_resp;
-      end
-    end
-    if (x1_fire & x1_last) begin
-      entry_new[x1_index] <= rot_next;
+    if (x1_fire) begin
+      entry_new[x1_index] <= lane_result;
+      entry_old[x1_index] <= forward_old & lane_bits;
       value_bad[x1_index] <= x1_bad;
-      if (x1_hit) begin
-        entry_old[x1_index] <= old_full;
-      end
-      if (x1_bad & ~entry_resp[x1_index][1]) begin
-        entry_resp[x1_index] <= 2'b10;
+      if (x1_resp > entry_resp[x1_index]) begin
+        entry_resp[x1_index] <= x1_resp;
       end
     end
     if (atom_b_valid & (atom_b_resp > entry_resp[atom_b_index])) begin

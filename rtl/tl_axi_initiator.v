@@ -73,10 +73,9 @@ module tl_axi_initiator (
   // ATOMIC UNIT
   input  wire         atom_ar_valid,
   output wire         atom_ar_ready,
-  input  wire [3:0]   atom_ar_index,
   input  wire [38:0]  atom_ar_line,
   output wire         atom_r_valid,
-  output wire [3:0]   atom_r_index,
+  input  wire         atom_r_ready,
   output wire [255:0] atom_r_data,
   output wire [1:0]   atom_r_resp,
   input  wire         atom_w_valid,
@@ -101,9 +100,8 @@ module tl_axi_initiator (
   output wire [15:0]  err_mem_gray
 );
 
-  // AXI IDs: 00_0sss plain read slot, 01_0sss plain write tracker slot,
-  // 10_eeee atomic table entry (read and write).
-  integer k;
+  // AXI IDs: 00_0000 every plain read, 01_0sss plain write tracker slot,
+  // 10_0000 every atomic read, 10_eeee atomic table entry (write).
   genvar  g;
 
   // CHANNEL BUFFERS
@@ -125,7 +123,7 @@ module tl_axi_initiator (
   wire         r_room;
   wire         r_valid;
   wire         r_pop;
-  wire [264:0] r_out;
+  wire [259:0] r_out;
   wire         b_room;
   wire         b_valid;
   wire         b_pop;
@@ -174,14 +172,14 @@ module tl_axi_initiator (
   );
 
   tl_skid_buffer #(
-    .WIDTH (265)
+    .WIDTH (260)
   ) u_r (
     .clk       (clk),
     .rst       (rst),
     .stop      (1'b0),
     .in_valid  (ini_rvalid),
     .in_ready  (r_room),
-    .in_data   ({ini_rid, ini_rdata, ini_rresp, ini_rlast}),
+    .in_data   ({ini_rid[5], ini_rdata, ini_rresp, ini_rlast}),
     .out_valid (r_valid),
     .out_ready (r_pop),
     .out_data  (r_out)
@@ -287,40 +285,36 @@ module tl_axi_initiator (
   assign rsp_data = o_data;
 
   // READ ISSUE
-  // One read slot, and so one ID, for each outstanding plain read, so beats
-  // of different reads may arrive interleaved.
-  reg  [7:0]   slot_busy;
+  // Plain reads share one ID, so their beats return in issue order and only
+  // one first beat of a two-beat read is ever waiting. Slots are taken and
+  // freed in circular order.
+  reg  [3:0]   read_alloc;
+  reg  [3:0]   read_retire;
   reg  [7:0]   slot_dropped;
   reg  [3:0]   slot_peer [0:7];
   reg  [5:0]   slot_record [0:7];
   reg  [1:0]   slot_epoch [0:7];
   reg  [6:0]   slot_tag [0:7];
   reg          slot_len [0:7];
-  reg  [1:0]   slot_resp [0:7];
-  reg  [255:0] slot_first [0:7];       // beat 0 of a two-beat read
-  reg  [2:0]   free_slot;
+  reg  [255:0] first_beat;
+  reg  [1:0]   first_resp;
+  wire         slots_full;
+  wire [2:0]   free_slot;
   reg          prefer_atom_read;
   wire         read_can;
   wire         grant_plain_read;
   wire         grant_atom_read;
 
-  always @(*) begin
-    free_slot = 3'd0;
-    for (k = 7; k >= 0; k = k - 1) begin
-      if (~slot_busy[k]) begin
-        free_slot = k[2:0];
-      end
-    end
-  end
-
-  assign read_can = rd_valid & ~(&slot_busy) & ~peer_rst;
+  assign slots_full = (read_alloc[3] != read_retire[3]) & (read_alloc[2:0] == read_retire[2:0]);
+  assign free_slot = read_alloc[2:0];
+  assign read_can = rd_valid & ~slots_full & ~peer_rst;
   assign grant_atom_read = atom_ar_valid & ar_room & (~read_can | prefer_atom_read);
   assign grant_plain_read = read_can & ar_room & ~grant_atom_read;
   assign atom_ar_ready = grant_atom_read;
   assign rd_ready = grant_plain_read;
   assign ar_push = grant_atom_read | grant_plain_read;
-  assign ar_in = grant_atom_read ? {2'b10, atom_ar_index, atom_ar_line, 1'b0}
-                                 : {3'b000, free_slot, rd_line, rd_len};
+  assign ar_in = grant_atom_read ? {6'b100000, atom_ar_line, 1'b0}
+                                 : {6'b000000, rd_line, rd_len};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -331,43 +325,57 @@ module tl_axi_initiator (
   end
 
   // READ DATA
-  wire [5:0]   r_id;
   wire [255:0] r_data;
   wire [1:0]   r_resp;
   wire         r_last;
   wire         r_atomic;
   wire [2:0]   r_slot;
+  wire [1:0]   prior_resp;
   wire [1:0]   read_resp;
+  wire [5:0]   b_id;
+  wire [1:0]   b_resp;
+  wire         b_atomic;
+  wire [2:0]   b_slot;
+  wire         b_stall;
 
-  assign r_id = r_out[264:259];
   assign r_data = r_out[258:3];
   assign r_resp = r_out[2:1];
   assign r_last = r_out[0];
-  assign r_atomic = r_id[5];
-  assign r_slot = r_id[2:0];
+  assign r_atomic = r_out[259];
+  assign r_slot = read_retire[2:0];
+  assign b_id = b_out[7:2];
+  assign b_resp = b_out[1:0];
+  assign b_atomic = b_id[5];
+  assign b_slot = b_id[2:0];
 
-  assign atom_r_valid = r_valid & r_atomic;
-  assign atom_r_index = r_id[3:0];
+  // Atomic reads share one ID, so their data returns in issue order and
+  // waits at the head until the atomic unit executes. An error beat also
+  // waits for an error B to leave first, to keep the error count in steps
+  // of one without making B wait on the atomic unit.
+  assign atom_r_valid = r_valid & r_atomic & ~(r_resp[1] & b_valid & b_resp[1]);
   assign atom_r_data = r_data;
   assign atom_r_resp = r_resp;
 
   assign want_read = r_valid & ~r_atomic & r_last & ~slot_dropped[r_slot];
-  assign r_pop = r_valid & (r_atomic | ~r_last | slot_dropped[r_slot] | grant_read);
-  assign read_resp = (r_resp > slot_resp[r_slot]) ? r_resp : slot_resp[r_slot];
+  assign r_pop = r_atomic ? (atom_r_valid & atom_r_ready)
+                          : (r_valid & (~r_last | slot_dropped[r_slot] | grant_read));
+  assign prior_resp = slot_len[r_slot] & r_last ? first_resp : 2'b00;
+  assign read_resp = (r_resp > prior_resp) ? r_resp : prior_resp;
   assign read_entry = {slot_peer[r_slot], slot_record[r_slot], 3'd4, slot_epoch[r_slot],
                        slot_tag[r_slot], 3'd0, slot_len[r_slot], read_resp, 46'd0};
-  assign read_data = {r_data, slot_len[r_slot] ? slot_first[r_slot] : r_data} & {512{~read_resp[1]}};
+  assign read_data = {r_data, slot_len[r_slot] ? first_beat : r_data} & {512{~read_resp[1]}};
 
   always @(posedge clk) begin
     if (rst) begin
-      slot_busy <= 8'd0;
+      read_alloc <= 4'd0;
+      read_retire <= 4'd0;
       slot_dropped <= 8'd0;
     end else begin
       if (r_pop & ~r_atomic & r_last) begin
-        slot_busy[r_slot] <= 1'b0;
+        read_retire <= read_retire + 4'd1;
       end
       if (grant_plain_read) begin
-        slot_busy[free_slot] <= 1'b1;
+        read_alloc <= read_alloc + 4'd1;
         slot_dropped[free_slot] <= 1'b0;
       end
       if (peer_rst) begin
@@ -383,11 +391,10 @@ module tl_axi_initiator (
       slot_epoch[free_slot] <= rd_epoch;
       slot_tag[free_slot] <= rd_tag;
       slot_len[free_slot] <= rd_len;
-      slot_resp[free_slot] <= 2'b00;
     end
     if (r_pop & ~r_atomic & ~r_last) begin
-      slot_first[r_slot] <= r_data;
-      slot_resp[r_slot] <= read_resp;
+      first_beat <= r_data;
+      first_resp <= r_resp;
     end
   end
 
@@ -518,20 +525,10 @@ module tl_axi_initiator (
   assign probe_h_hit = |(wt_pending & h_match);
   assign probe_c_hit = |(wt_pending & c_match);
 
-  wire [5:0] b_id;
-  wire [1:0] b_resp;
-  wire       b_atomic;
-  wire [2:0] b_slot;
-  wire       b_stall;
-
-  assign b_id = b_out[7:2];
-  assign b_resp = b_out[1:0];
-  assign b_atomic = b_id[5];
-  assign b_slot = b_id[2:0];
-
-  // An error B waits while the R head carries an error, so the error count
-  // steps by at most one in a cycle and its Gray code stays valid.
-  assign b_stall = b_resp[1] & r_valid & r_resp[1];
+  // An error B waits while the R head carries an error for a plain read, so
+  // the error count steps by at most one in a cycle and its Gray code stays
+  // valid.
+  assign b_stall = b_resp[1] & r_valid & r_resp[1] & ~r_atomic;
   assign b_pop = b_valid & ~b_stall;
   assign atom_b_valid = b_pop & b_atomic;
   assign atom_b_index = b_id[3:0];

@@ -102,10 +102,9 @@ module tl_fab_remote #(
   wire         probe_c_hit;
   wire         atom_ar_valid;
   wire         atom_ar_ready;
-  wire [3:0]   atom_ar_index;
   wire [38:0]  atom_ar_line;
   wire         atom_r_valid;
-  wire [3:0]   atom_r_index;
+  wire         atom_r_ready;
   wire [255:0] atom_r_data;
   wire [1:0]   atom_r_resp;
   wire         atom_w_valid;
@@ -197,10 +196,9 @@ module tl_fab_remote #(
     .probe_c_hit     (probe_c_hit),
     .atom_ar_valid   (atom_ar_valid),
     .atom_ar_ready   (atom_ar_ready),
-    .atom_ar_index   (atom_ar_index),
     .atom_ar_line    (atom_ar_line),
     .atom_r_valid    (atom_r_valid),
-    .atom_r_index    (atom_r_index),
+    .atom_r_ready    (atom_r_ready),
     .atom_r_data     (atom_r_data),
     .atom_r_resp     (atom_r_resp),
     .atom_w_valid    (atom_w_valid),
@@ -284,10 +282,9 @@ module tl_fab_remote #(
     .probe_c_hit     (probe_c_hit),
     .atom_ar_valid   (atom_ar_valid),
     .atom_ar_ready   (atom_ar_ready),
-    .atom_ar_index   (atom_ar_index),
     .atom_ar_line    (atom_ar_line),
     .atom_r_valid    (atom_r_valid),
-    .atom_r_index    (atom_r_index),
+    .atom_r_ready    (atom_r_ready),
     .atom_r_data     (atom_r_data),
     .atom_r_resp     (atom_r_resp),
     .atom_w_valid    (atom_w_valid),
