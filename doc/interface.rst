@@ -236,8 +236,12 @@ issued as one AXI burst for each flit that carries its beats (a fragment),
 at the running address. Its write ack is sent when the B of its last
 fragment arrives, with the worst response of its fragments.
 
-Atomics are executed as a read of the line, the operation in the atomic
-unit, and a write of the enabled lanes' bytes. The rules that keep them
+Atomics are executed in lane groups of ``ATOMIC_LANES`` lanes (4 in this
+release, so lanes 0 to 3 and 4 to 7 of the line). Each group with an
+enabled lane is one issue: a read of the line, the operation in the atomic
+unit, and a write with strobes on the group's enabled lanes. Plain reads
+share one AXI ID and so do atomic reads, so memory returns each kind in
+issue order. The rules that keep them
 atomic are stated below under Same address and same resource.
 
 Link layer port (``lnk_tx_``, ``lnk_rx_``)

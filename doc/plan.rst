@@ -241,7 +241,12 @@ Fabric side (``clk_fab``)
    ``tl_atomic``. Advances the inbound read pointers.
 
 ``tl_atomic``
-   ``ATOMIC_LANES`` lanes of 32 bits (8 planned). Pipeline: compare
+   ``ATOMIC_LANES`` lanes of 32 bits (8 planned, 4 chosen after the first
+   synthesis, see the run records). An issue carries one lane group, so an
+   eight-lane atomic is two issues in adjacent table entries, and its
+   response leaves once, after the second group's write response. Each
+   entry keeps the old values (for the response) and the new values (for
+   a follower) of its group. Pipeline: compare
    (address against the 16-entry in-flight table and the issue stage,
    registered), issue (read request, or a hit that takes the forwarded
    result), execute (forward mux and 32-bit add per lane, carry select for
