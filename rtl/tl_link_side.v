@@ -287,6 +287,7 @@ module tl_link_side (
     .lnk_rx_tc     (lnk_rx_tc),
     .lnk_rx_data   (lnk_rx_data),
     .epoch         (epoch),
+    .epoch_open    (epoch_open),
     .rsp_valid     (rsp_valid),
     .rsp_epoch     (rsp_epoch),
     .rsp_known     (rsp_known),

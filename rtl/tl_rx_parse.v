@@ -15,6 +15,7 @@ module tl_rx_parse (
 
   // EPOCH
   input  wire [1:0]   epoch,
+  input  wire         epoch_open,          // current epoch is neither closed nor about to advance
   output wire         rsp_valid,
   output wire [1:0]   rsp_epoch,
   input  wire         rsp_known,
@@ -184,6 +185,7 @@ module tl_rx_parse (
   // PARSE STAGE REGISTERS
   reg          b_valid;
   reg          b_job;                      // a header-only slot of the same stream, no beat
+  reg          b_pad_end;                  // the pad that ends this flit was taken early
   reg  [3:0]   b_drop;
   reg          b_last;
   reg          b_hdr;
@@ -304,7 +306,7 @@ module tl_rx_parse (
              | (is_rsp & ~rsp_known)
              | ((cur_type == 3'd5) & cur_hdr[58])
              | ((cur_type == 3'd4) & (cur_len[3:1] != 3'd0));
-  assign stale = is_rsp & ~bad & ((cur_hdr[60:59] != epoch) | peer_rst);
+  assign stale = is_rsp & ~bad & ((cur_hdr[60:59] != epoch) | ~epoch_open);
   assign deliver = ~bad & ~stale;
 
   // ACTION
@@ -432,7 +434,7 @@ module tl_rx_parse (
   assign alloc_len = cur_len[0];
   assign alloc_answer = peer_rst;
 
-  assign done_valid = commit & ~b_job & b_last & (b_tc != 2'd1);
+  assign done_valid = commit & ((~b_job & b_last) | b_pad_end) & (b_tc != 2'd1);
   assign done_sel = b_tc[1];
 
   assign rob_valid = commit & act_rsp_data;
@@ -582,7 +584,15 @@ module tl_rx_parse (
   wire       head_same;
 
   assign take = fifo_valid & (~b_valid | (commit & ~job_next));
-  assign fifo_pop = take;
+
+  // A pad that ends the flit of the beat in the parse stage is popped at once
+  // and ends the flit with that beat, so it costs no parse cycle.
+  wire       head_pad;
+  wire       pad_merge;
+
+  assign head_pad = head[263] & (head[63:61] == 3'd0);
+  assign pad_merge = fifo_valid & head_pad & b_valid & ~b_last & ~b_pad_end & ~take;
+  assign fifo_pop = take | pad_merge;
   assign head_ctx = {head[261:258], 1'b0} + {1'b0, head[261:258]} + {4'd0, head[257:256]};
   assign head_same = b_valid & commit & (head_ctx == b_ctx);
 
@@ -591,6 +601,16 @@ module tl_rx_parse (
       fifo_rptr <= 3'd0;
     end else if (fifo_pop) begin
       fifo_rptr <= fifo_rptr + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      b_pad_end <= 1'b0;
+    end else if (pad_merge) begin
+      b_pad_end <= 1'b1;
+    end else if (take | commit) begin
+      b_pad_end <= 1'b0;
     end
   end
 
