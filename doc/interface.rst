@@ -350,9 +350,26 @@ Beats
    their messages, in slot order, and a message's data may continue into
    later flits of the same peer and class. A new header beat appears only
    when every data beat of the previous one has been sent. Unused slots and
-   pad beats are all zeros (type 0). A flit is padded when the next message
-   goes to another peer or class, and a write ack that finds no flit to the
-   same peer within 32 link cycles is sent in a TC1 flit of its own.
+   pad beats are all zeros (type 0) and are sent as header beats. A flit is
+   padded when the next message goes to another peer or class, and a write
+   ack that finds no flit to the same peer within 32 link cycles is sent in
+   a TC1 flit of its own.
+
+   In a TC0 or TC2 flit a header beat holds at most one request that
+   carries data (a write or an atomic). Read requests and riding write acks
+   may fill its other slots. Read responses and atomic responses travel in
+   TC1 flits only, and only write acks ride in flits of another class.
+   Because flits never interleave below a whole flit, a receiver needs to
+   keep, for each peer and class, only the open request with data (TC0 and
+   TC2) or the open responses of one header beat (TC1).
+
+Strobe beats
+   A strobed write carries its strobes flit by flit. In every flit that
+   holds data beats of the write, those data beats are preceded by one
+   strobe beat that holds their strobes, beat k of them in bits
+   [32k+31:32k] (at most three, since the strobe beat takes a place in the
+   flit). Other bits of a strobe beat are zero. A strobe beat counts as a
+   beat of its message but not as one of its len + 1 data beats.
 
 Header
    Every message starts with one 64-bit header:
@@ -394,9 +411,8 @@ Header
         - requests: address bits [43:5] at the peer
 
    Data beats per message: read request none; write request len + 1, plus
-   ceil((len + 1) / 8) strobe beats ahead of the data when strobed, each
-   holding the 32-bit strobes of up to eight beats, beat k of the group in
-   bits [32k+31:32k]; atomic request one, or two for COMPARE; read response
+   one strobe beat in each flit that holds its data when strobed; atomic
+   request one, or two for COMPARE; read response
    len + 1; write ack none; atomic response one. A response with an error
    still carries its data beats, which are zero.
 

@@ -147,8 +147,9 @@ header[63:0]}``, where header is the link header of the interface note and
 record is the request record index that a response frees (zero for
 requests). The epoch field of a request header is filled in by the
 packetizer when it is sent. In the region a message occupies its N data
-entries followed by its S strobe entries (S is zero unless the header's
-strobed bit is set); the packetizer sends the strobe entries first.
+entries. The strobes sit in each entry's strobe column, and the
+packetizer builds each flit's strobe beat from the entries that the flit
+carries.
 
 Inbound header FIFO entry (80 bits), one per fragment: ``{record[5:0],
 peer[3:0], first, last, poison, 3'b000, header[63:0]}``. For a write the
@@ -231,7 +232,7 @@ Fabric side (``clk_fab``)
 
 ``tl_outq_write``
    Arbitrates between target requests (TC0 writes and read headers, TC2
-   atomics) and initiator responses (TC1), writes data and strobe entries
+   atomics) and initiator responses (TC1), writes data entries with their strobes
    into the outbound regions, and pushes each header once its data is
    written.
 
@@ -344,9 +345,9 @@ in that time, so headers and padding may cost at most one link beat in nine.
    * - four 2-beat read responses in one header beat
      - 9 per 8 data
      - 1000
-   * - 16-beat write with strobe beats
-     - 19 per 16 data
-     - 947
+   * - 16-beat write with strobe beats (one a flit)
+     - 23 per 16 data
+     - 783
    * - 16-beat writes alternating between two peers
      - 20 per 16 data (every fifth flit padded)
      - 900
@@ -366,11 +367,14 @@ the alternating-peer case.
 Atomics
 ~~~~~~~
 
-An atomic request is a header and one operand beat (two for COMPARE). Four
-headers share a header beat, so four atomics cost five link beats (1.25
-each) and link-fed atomics arrive at most 900 per 1000 fabric cycles, 500
-for compare-and-swap (2.25 beats each). The issue rate of 1000 is therefore
-measured from a full TC2 region, whose 32 entries hold a backlog.
+An atomic request is a header and one operand beat (two for COMPARE). A
+TC2 header beat holds one request with data, so that a receiver keeps only
+one open request for each peer and class, and an atomic costs two link
+beats (three for COMPARE). Link-fed atomics therefore arrive at most 562 per
+1000 fabric cycles, 375 for compare-and-swap. The issue rate of 1000 is
+measured from a full TC2 region, whose 32 entries hold a backlog. The plan
+allowed four atomics to a header beat (900 per 1000), which would need four
+open requests of storage for each of 32 streams.
 
 An in-flight table entry lives from the read issue to the write response,
 about 2L + 4 fabric cycles for a local memory that answers in L cycles. With
