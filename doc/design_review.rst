@@ -30,7 +30,7 @@ First review
        derives the short cases. Write acks ride in free header slots of
        any flit to the same peer.
      - ``workload`` (both figures); the alternating-peer case in
-       ``altpeer``
+       ``tags``
    * - DR-02
      - serious
      - With headers in the queue SRAM, a 16-beat write needs 17 SRAM
@@ -68,7 +68,7 @@ First review
      - Two-bit epoch kept in the link domain, advanced by a fabric reset
        and never cleared by one. Stale responses are dropped before the
        ROB.
-     - message model; ``reset_fab``
+     - message model; ``reset_fabric``
    * - DR-07
      - serious
      - A link reset alone loses the credit pools, and a fabric reset alone
@@ -76,7 +76,7 @@ First review
      - Link reset reloads the pools by a new ring handshake. On a fabric
        reset the link side answers each discarded request with an error
        and returns its credit.
-     - ``reset_lnk``, ``reset_fab``
+     - ``reset_link``, ``reset_fabric``
    * - DR-08
      - serious
      - Clock gates with their test pin on ``scan_en`` run in shift, and the
@@ -93,7 +93,7 @@ First review
        handshake completes while the logic behind the port resets.
      - Every ready, valid and credit-return output is gated after its
        register by the asynchronously asserted reset.
-     - ``reset_burst``
+     - ``reset_edges``
    * - DR-10
      - serious
      - Error events crossed as toggles cancel in pairs when they come
@@ -131,7 +131,7 @@ First review
      - minor
      - Same-ID writes to two peers could return B in ack order.
      - Write-ack slots are released in AW order.
-     - ``sameid``
+     - ``atomics``
    * - DR-16
      - minor
      - The atomic rate needs a memory round trip of about 12 cycles, and
@@ -173,7 +173,7 @@ Second review
        classes, and the atomic overtakes the write at the peer.
      - The target port holds an atomic until earlier writes with its AWID
        are acknowledged, and a write behind an earlier atomic likewise.
-     - ``sameid``
+     - ``atomics``
    * - R2-4
      - serious
      - A reset of one side cuts a burst that the other side has started,
@@ -181,7 +181,7 @@ Second review
      - The surviving side finishes every started message: zero-strobe W
        beats up to WLAST on ``ini_``, poisoned beats up to the stated
        length on ``lnk_tx_``.
-     - ``reset_lnk``, ``reset_fab``
+     - ``reset_link``, ``reset_fabric``
    * - R2-5
      - serious
      - After a fabric reset, requests already taken from the inbound queue
@@ -189,7 +189,7 @@ Second review
      - A link-domain record holds every accepted request until its
        response has left. After a fabric reset each recorded request is
        answered with an error.
-     - message model; ``reset_fab``
+     - message model; ``reset_fabric``
    * - R2-6
      - serious
      - A late write ack from before a reset completes a new write in the
@@ -198,4 +198,4 @@ Second review
      - The epoch travels in every header, write acks included. Before an
        epoch value is reused, the link side waits until its count of
        outstanding requests with that value is zero.
-     - message model; ``reset_fab``
+     - message model; ``reset_fabric``
