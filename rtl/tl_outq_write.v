@@ -117,12 +117,17 @@ module tl_outq_write (
   wire        rsp_none;
   wire        rsp_final;
   wire        wr_req;
+  wire        wr_skip;
+  wire        wr_push;
   wire        rsp_req;
   wire        ack_take;
   wire        wr_gnt;
   wire        rsp_gnt;
 
-  assign wr_req = wr_valid & ~halt & ~(wr_tc2 ? full2 : full0) & (~wr_hdr_push | (wr_tc2 ? pend_room[2] : pend_room[0]));
+  // Strobe entries from the target carry the strobed bit in their header.
+  // They are taken and dropped, because each data entry holds its own strobes.
+  assign wr_skip = wr_valid & ~halt & ~wr_tc2 & wr_hdr[47] & (~wr_hdr_push | pend_room[0]);
+  assign wr_req = wr_valid & ~halt & ~(~wr_tc2 & wr_hdr[47]) & ~(wr_tc2 ? full2 : full0) & (~wr_hdr_push | (wr_tc2 ? pend_room[2] : pend_room[0]));
 
   assign rsp_type = rsp_entry[63:61];
   assign rsp_two = (rsp_type == 3'd4) & rsp_entry[48];
@@ -132,6 +137,7 @@ module tl_outq_write (
   assign ack_take = rsp_valid & ~halt & rsp_none & pend_room[1];
 
   assign wr_gnt = wr_req & (~rsp_req | ~rsp_first);
+  assign wr_push = (wr_gnt | wr_skip) & wr_hdr_push;
   assign rsp_gnt = rsp_req & (~wr_req | rsp_first);
 
   always @(posedge clk) begin
@@ -185,13 +191,27 @@ module tl_outq_write (
     end
   end
 
+  // WRITE STROBES
+  reg         partial;                     // a data entry of the write had a strobe clear
+  wire        entry_partial;
+
+  assign entry_partial = wr_gnt & ~wr_tc2 & ~&wr_entry[287:256];
+
+  always @(posedge clk) begin
+    if (halt | (wr_push & ~wr_tc2)) begin
+      partial <= 1'b0;
+    end else if (entry_partial) begin
+      partial <= 1'b1;
+    end
+  end
+
   // HEADER REGISTERS
   always @(posedge clk) begin
     if (halt) begin
       pend_valid <= 3'd0;
       out_valid <= 3'd0;
     end else begin
-      pend_valid[0] <= (wr_gnt & ~wr_tc2 & wr_hdr_push) | (pend_valid[0] & ~pend_take[0]);
+      pend_valid[0] <= (wr_push & ~wr_tc2) | (pend_valid[0] & ~pend_take[0]);
       pend_valid[1] <= (rsp_gnt & rsp_final) | ack_take | (pend_valid[1] & ~pend_take[1]);
       pend_valid[2] <= (wr_gnt & wr_tc2 & wr_hdr_push) | (pend_valid[2] & ~pend_take[2]);
       out_valid[0] <= pend_take[0] | read_take | (out_valid[0] & ~hdr_ready[0]);
@@ -201,8 +221,8 @@ module tl_outq_write (
   end
 
   always @(posedge clk) begin
-    if (wr_gnt & ~wr_tc2 & wr_hdr_push) begin
-      pend0 <= wr_hdr;
+    if (wr_push & ~wr_tc2) begin
+      pend0 <= {wr_hdr[73:48], partial | entry_partial, wr_hdr[46:0]};
     end
     if ((rsp_gnt & rsp_final) | ack_take) begin
       pend1 <= rsp_entry;
@@ -223,7 +243,7 @@ module tl_outq_write (
     end
   end
 
-  assign wr_ready = wr_gnt;
+  assign wr_ready = wr_gnt | wr_skip;
   assign rh_ready = read_take;
   assign rsp_ready = (rsp_gnt & rsp_final) | ack_take;
   assign oq_wen = wen_q;

@@ -49,16 +49,22 @@ module tl_packetizer (
   localparam KIND_PAD  = 2'd3;
 
   // CLASS STATE
-  // A descriptor is {zero, strobe beats[1:0], data beats[4:0]} of a message with data.
+  // A request header beat holds one message with data, described by
+  // {strobed, last beat}. A response header beat holds up to four, each
+  // described by {zero, two beats}.
   reg  [3:0]   cls_peer   [0:2];
   reg  [255:0] next_beat  [0:2];         // header beat being assembled
   reg  [2:0]   next_count [0:2];
   reg  [2:0]   next_reqs  [0:2];
-  reg  [31:0]  next_desc  [0:2];
-  reg  [2:0]   next_ndesc [0:2];
-  reg  [31:0]  data_desc  [0:2];         // messages whose header has gone
-  reg  [2:0]   data_ndesc [0:2];
-  reg  [4:0]   data_beat  [0:2];
+  reg  [1:0]   req_next_valid;
+  reg  [4:0]   req_next_desc [0:1];
+  reg  [1:0]   req_data_valid;           // message whose header has gone
+  reg  [4:0]   req_data_desc [0:1];
+  reg  [7:0]   rsp_next_desc;
+  reg  [2:0]   rsp_next_count;
+  reg  [7:0]   rsp_data_desc;
+  reg  [2:0]   rsp_data_count;
+  reg  [3:0]   data_beat  [0:2];
   reg  [5:0]   rptr       [0:2];         // region read pointer with wrap bit
   reg  [2:0]   poisoned;
 
@@ -69,6 +75,7 @@ module tl_packetizer (
   reg  [3:0]   flit_peer;
   reg  [2:0]   flit_frags;
   reg          flit_had_hdr;
+  reg          flit_had_strobe;
   reg          flit_padding;
   reg  [3:0]   flit_wait;
 
@@ -88,6 +95,13 @@ module tl_packetizer (
   reg          s1_ride;
   reg  [63:0]  s1_ack;
   reg  [1:0]   s1_slot;
+  reg          s1_strobe;
+  reg          s1_gather;
+  reg  [1:0]   s1_index;
+
+  // STROBE GATHER
+  reg  [1:0]   gather_index;
+  reg  [63:0]  gathered;                 // strobes of the first two beats
 
   // ACTIVE CLASS
   wire         opening;
@@ -97,6 +111,7 @@ module tl_packetizer (
   wire [1:0]   pos;
   wire [2:0]   frags;
   wire         had_hdr;
+  wire         had_strobe;
   wire         padding;
   wire         req_class;
 
@@ -107,6 +122,7 @@ module tl_packetizer (
   assign pos = flit_open ? flit_pos : 2'd0;
   assign frags = flit_open ? flit_frags : 3'd0;
   assign had_hdr = flit_open & flit_had_hdr;
+  assign had_strobe = flit_open & flit_had_strobe;
   assign padding = flit_open & flit_padding;
   assign req_class = act != 2'd1;
 
@@ -130,34 +146,60 @@ module tl_packetizer (
   assign src_ready = ~poisoned[act] & (err_here | (head_live & (act_head[73:70] == act_peer) & (~req_class | epoch_open)));
   assign src_waiting = head_live | ((act == 2'd1) & err_valid);
 
+  // CLASS SUMMARIES
+  wire [2:0]   cls_data;
+  wire [2:0]   cls_more;                 // another message with data follows
+  wire [2:0]   cls_next_data;
+  wire         fits;
+
+  assign cls_data = {req_data_valid[1], rsp_data_count != 3'd0, req_data_valid[0]};
+  assign cls_more = {1'b0, rsp_data_count > 3'd1, 1'b0};
+  assign cls_next_data = {req_next_valid[1], rsp_next_count != 3'd0, req_next_valid[0]};
+
+  // A request header beat takes one write or atomic.
+  assign fits = ~req_class | ~cls_next_data[act] | ((act_head[63:61] != 3'd2) & (act_head[63:61] != 3'd3));
+
   // BEAT CHOICE
-  wire [7:0]   desc;
+  wire [4:0]   req_desc;
   wire         desc_zero;
-  wire [1:0]   desc_strobes;
-  wire [4:0]   desc_beats;
-  wire [4:0]   beat;
-  wire         in_strobes;
+  wire         desc_strobed;
+  wire [3:0]   desc_last;
+  wire [3:0]   beat;
   wire         msg_end;
   wire         has_data;
   wire         has_hdr;
+  wire         next_strobed;
+  wire         hdr_blocked;
   wire         quota_ok;
   wire         can_grow;
+  wire         strobe_due;
+  wire [3:0]   beats_left;
+  wire [1:0]   strobe_room;
+  wire [1:0]   strobe_last;
+  wire         gather;
+  wire         issue_strobe;
   wire         issue_data;
   wire         issue_hdr;
   wire         issue_pad;
+  wire         issue_gap;
   wire         issue;
   wire         beat_poison;
   wire [5:0]   offset;
 
-  assign desc = data_desc[act][7:0];
-  assign desc_zero = desc[7];
-  assign desc_strobes = desc[6:5];
-  assign desc_beats = desc[4:0];
+  assign req_desc = req_data_desc[act[1]];
+  assign desc_zero = ~req_class & rsp_data_desc[1];
+  assign desc_strobed = req_class & req_desc[4];
+  assign desc_last = req_class ? req_desc[3:0] : {3'd0, rsp_data_desc[0]};
   assign beat = data_beat[act];
-  assign in_strobes = beat < {3'd0, desc_strobes};
-  assign msg_end = beat == (desc_beats + {3'd0, desc_strobes} - 5'd1);
-  assign has_data = data_ndesc[act] != 3'd0;
+  assign msg_end = beat == desc_last;
+  assign has_data = cls_data[act];
   assign has_hdr = next_count[act] != 3'd0;
+  assign beat_poison = poisoned[act] | peer_rst;
+
+  // A strobe beat at position 3 would have no data beat behind it in its
+  // flit, so a header beat with a strobed write is not placed at position 2.
+  assign next_strobed = req_class & req_next_valid[act[1]] & req_next_desc[act[1]][4];
+  assign hdr_blocked = next_strobed & (pos == 2'd2);
 
   // A request flit holds at most four messages, counting any that continue
   // into it, so the receiver never needs more than four header entries for it.
@@ -165,18 +207,27 @@ module tl_packetizer (
 
   // A header beat waits while more headers for it are ready, so messages
   // that are queued together share one header beat.
-  assign can_grow = src_ready & (next_count[act] != 3'd4) & (~req_class | (({1'b0, frags} + {1'b0, next_reqs[act]}) < 4'd4));
+  assign can_grow = src_ready & fits & (next_count[act] != 3'd4) & (~req_class | (({1'b0, frags} + {1'b0, next_reqs[act]}) < 4'd4));
 
-  assign issue_data = active & ~padding & has_data;
-  assign issue_hdr = active & ~padding & ~has_data & has_hdr & quota_ok & ~can_grow;
+  // The strobe beat of a flit covers the write's data beats that follow it
+  // there. Their entries are read once for the strobe column and again for
+  // the data, so nothing wider than 64 bits is held.
+  assign strobe_due = has_data & desc_strobed & ~had_strobe;
+  assign beats_left = desc_last - beat;
+  assign strobe_room = 2'd2 - pos;
+  assign strobe_last = (beats_left < {2'd0, strobe_room}) ? beats_left[1:0] : strobe_room;
+  assign gather = active & ~padding & strobe_due & ~beat_poison;
+  assign issue_strobe = active & ~padding & strobe_due & (beat_poison | (gather_index == strobe_last));
+
+  assign issue_data = active & ~padding & has_data & ~strobe_due;
+  assign issue_hdr = active & ~padding & ~has_data & has_hdr & quota_ok & ~can_grow & ~hdr_blocked;
   assign issue_pad = active & ~has_data & (padding | (has_hdr & ~quota_ok) | (~has_hdr & src_waiting & ~src_ready) | (~has_hdr & ~src_waiting & (flit_wait == 4'd8)));
-  assign issue = issue_data | issue_hdr | issue_pad;
+  assign issue_gap = active & ~padding & ~has_data & has_hdr & quota_ok & hdr_blocked;
+  assign issue = issue_data | issue_hdr | issue_pad | issue_gap | issue_strobe;
 
-  // Strobe entries sit behind the message's data entries and go first.
-  assign offset = in_strobes ? (rptr[act] + {1'b0, desc_beats} + {1'b0, beat}) : (rptr[act] + {1'b0, beat} - {4'd0, desc_strobes});
-  assign beat_poison = poisoned[act] | peer_rst;
+  assign offset = rptr[act] + {2'd0, beat} + {4'd0, gather_index};
 
-  assign oq_ren = issue_data & ~desc_zero & ~beat_poison;
+  assign oq_ren = (issue_data & ~desc_zero & ~beat_poison) | gather;
   assign oq_raddr = (act == 2'd0) ? {1'b0, offset[4:0]} : {1'b1, act[1], offset[3:0]};
 
   // RIDING WRITE ACK
@@ -184,7 +235,7 @@ module tl_packetizer (
   wire [1:0]   ride_slot;
 
   assign ride_slot = issue_hdr ? next_count[act][1:0] : 2'd0;
-  assign ride = (issue_hdr | issue_pad) & req_class & oq_hdr_valid[1] & ~peer_rst & (ack_head[63:61] == 3'd5) & (ack_head[73:70] == act_peer) & (issue_pad | (next_count[act] != 3'd4));
+  assign ride = (issue_hdr | issue_pad | issue_gap) & req_class & oq_hdr_valid[1] & ~peer_rst & (ack_head[63:61] == 3'd5) & (ack_head[73:70] == act_peer) & (~issue_hdr | (next_count[act] != 3'd4));
 
   // ASSEMBLY
   wire         pop;
@@ -194,12 +245,11 @@ module tl_packetizer (
   wire [2:0]   pop_type;
   wire [3:0]   pop_len;
   wire         pop_req;
-  reg  [4:0]   pop_beats;
-  reg  [1:0]   pop_strobes;
+  reg          pop_has_data;
+  reg  [3:0]   pop_last;
+  wire         pop_strobed;
   wire [63:0]  pop_out;
-  wire         pop_has_data;
-
-  assign pop = active & src_ready & (next_count[act] != 3'd4) & ~issue_hdr;
+  assign pop = active & src_ready & fits & (next_count[act] != 3'd4) & ~issue_hdr;
   assign pop_err = pop & err_here;
   assign pop_fifo = pop & ~err_here;
   assign pop_hdr = err_here ? err_hdr : act_head[63:0];
@@ -207,25 +257,23 @@ module tl_packetizer (
   assign pop_len = pop_hdr[51:48];
   assign pop_req = ~err_here & (pop_type != 3'd0) & (pop_type <= 3'd3);
   assign pop_out = pop_req ? {pop_hdr[63:61], epoch, pop_hdr[58:0]} : pop_hdr;
-  assign pop_has_data = pop_beats != 5'd0;
+  assign pop_strobed = (pop_type == 3'd2) & pop_hdr[47];
 
   // Atomic operation code 9 (COMPARE) carries two operand beats.
   always @(*) begin
-    pop_beats = 5'd0;
-    pop_strobes = 2'd0;
+    pop_has_data = 1'b1;
+    pop_last = 4'd0;
     if (err_here) begin
-      pop_beats = {3'd0, err_beats};
+      pop_has_data = err_beats != 2'd0;
+      pop_last = {3'd0, err_beats[1]};
     end else if (pop_type == 3'd2) begin
-      pop_beats = {1'b0, pop_len} + 5'd1;
-      if (pop_hdr[47]) begin
-        pop_strobes = pop_len[3] ? 2'd2 : 2'd1;
-      end
+      pop_last = pop_len;
     end else if (pop_type == 3'd3) begin
-      pop_beats = (pop_len == 4'd9) ? 5'd2 : 5'd1;
+      pop_last = {3'd0, pop_len == 4'd9};
     end else if (pop_type == 3'd4) begin
-      pop_beats = {4'd0, pop_len[0]} + 5'd1;
-    end else if (pop_type == 3'd6) begin
-      pop_beats = 5'd1;
+      pop_last = {3'd0, pop_len[0]};
+    end else if (pop_type != 3'd6) begin
+      pop_has_data = 1'b0;
     end
   end
 
@@ -249,43 +297,77 @@ module tl_packetizer (
       if (rst) begin
         next_count[c] <= 3'd0;
         next_reqs[c] <= 3'd0;
-        next_ndesc[c] <= 3'd0;
-        data_ndesc[c] <= 3'd0;
-        data_beat[c] <= 5'd0;
+        data_beat[c] <= 4'd0;
         poisoned[c] <= 1'b0;
       end else begin
-        if (peer_rst & ((data_ndesc[c] != 3'd0) | (next_count[c] != 3'd0))) begin
+        if (peer_rst & (cls_data[c] | (next_count[c] != 3'd0))) begin
           poisoned[c] <= 1'b1;
-        end else if ((data_ndesc[c] == 3'd0) & (next_count[c] == 3'd0)) begin
+        end else if (~cls_data[c] & (next_count[c] == 3'd0)) begin
           poisoned[c] <= 1'b0;
         end
 
         if (issue_hdr & (act == c[1:0])) begin
-          data_desc[c] <= next_desc[c];
-          data_ndesc[c] <= next_ndesc[c];
-          data_beat[c] <= 5'd0;
+          data_beat[c] <= 4'd0;
           next_count[c] <= 3'd0;
           next_reqs[c] <= 3'd0;
-          next_ndesc[c] <= 3'd0;
         end else begin
           if (issue_data & (act == c[1:0])) begin
             if (msg_end) begin
-              data_desc[c] <= {8'd0, data_desc[c][31:8]};
-              data_ndesc[c] <= data_ndesc[c] - 3'd1;
-              data_beat[c] <= 5'd0;
+              data_beat[c] <= 4'd0;
             end else begin
-              data_beat[c] <= data_beat[c] + 5'd1;
+              data_beat[c] <= data_beat[c] + 4'd1;
             end
           end
           if (pop & (act == c[1:0])) begin
             next_count[c] <= next_count[c] + 3'd1;
             next_reqs[c] <= next_reqs[c] + {2'd0, pop_req};
-            if (pop_has_data) begin
-              next_desc[c][8*next_ndesc[c] +: 8] <= {err_here, pop_strobes, pop_beats};
-              next_ndesc[c] <= next_ndesc[c] + 3'd1;
-            end
           end
         end
+      end
+    end
+  end
+
+  // REQUEST DESCRIPTORS
+  integer r;
+
+  always @(posedge clk) begin
+    for (r = 0; r < 2; r = r + 1) begin
+      if (rst) begin
+        req_next_valid[r] <= 1'b0;
+        req_data_valid[r] <= 1'b0;
+      end else if (issue_hdr & (act == {r[0], 1'b0})) begin
+        req_data_valid[r] <= req_next_valid[r];
+        req_data_desc[r] <= req_next_desc[r];
+        req_next_valid[r] <= 1'b0;
+      end else begin
+        if (issue_data & msg_end & (act == {r[0], 1'b0})) begin
+          req_data_valid[r] <= 1'b0;
+        end
+        if (pop & pop_has_data & (act == {r[0], 1'b0})) begin
+          req_next_valid[r] <= 1'b1;
+          req_next_desc[r] <= {pop_strobed, pop_last};
+        end
+      end
+    end
+  end
+
+  // RESPONSE DESCRIPTORS
+  always @(posedge clk) begin
+    if (rst) begin
+      rsp_next_count <= 3'd0;
+      rsp_data_count <= 3'd0;
+    end else if (issue_hdr & (act == 2'd1)) begin
+      rsp_data_desc <= rsp_next_desc;
+      rsp_data_count <= rsp_next_count;
+      rsp_next_count <= 3'd0;
+    end else begin
+      if (issue_data & msg_end & (act == 2'd1)) begin
+        rsp_data_desc <= {2'd0, rsp_data_desc[7:2]};
+        rsp_data_count <= rsp_data_count - 3'd1;
+      end
+      if (pop & pop_has_data & (act == 2'd1)) begin
+        rsp_next_desc[2*rsp_next_count[1:0] +: 2] <= {err_here, pop_last[0]};
+        rsp_next_count <= rsp_next_count + 3'd1;
       end
     end
   end
@@ -316,7 +398,7 @@ module tl_packetizer (
       if (rst | peer_rst) begin
         rptr[c] <= 6'd0;
       end else if (issue_data & (act == c[1:0]) & msg_end & ~desc_zero & ~poisoned[c]) begin
-        rptr[c] <= rptr[c] + {1'b0, desc_beats} + {4'd0, desc_strobes};
+        rptr[c] <= rptr[c] + {2'd0, desc_last} + 6'd1;
       end
     end
   end
@@ -342,6 +424,7 @@ module tl_packetizer (
       flit_peer <= 4'd0;
       flit_frags <= 3'd0;
       flit_had_hdr <= 1'b0;
+      flit_had_strobe <= 1'b0;
       flit_padding <= 1'b0;
       flit_wait <= 4'd0;
       last_tc <= 2'd0;
@@ -362,7 +445,7 @@ module tl_packetizer (
           flit_wait <= flit_wait + 4'd1;
         end
       end
-      if (issue_data & ~had_hdr & ((pos == 2'd0) | (beat == 5'd0))) begin
+      if (((issue_data & ~desc_strobed) | issue_strobe) & ~had_hdr & ((pos == 2'd0) | (beat == 4'd0))) begin
         flit_frags <= frags + 3'd1;
       end else if (issue_hdr) begin
         flit_frags <= frags + next_reqs[act];
@@ -370,6 +453,7 @@ module tl_packetizer (
         flit_frags <= frags;
       end
       flit_had_hdr <= had_hdr | issue_hdr;
+      flit_had_strobe <= had_strobe | issue_strobe;
       flit_padding <= padding | issue_pad;
     end
   end
@@ -402,11 +486,11 @@ module tl_packetizer (
   always @(*) begin
     for (c = 0; c < 3; c = c + 1) begin
       if (active & (act == c[1:0]) & issue_hdr) begin
-        committed[c] = next_ndesc[c] != 3'd0;
+        committed[c] = cls_next_data[c];
       end else if (active & (act == c[1:0]) & issue_data & msg_end) begin
-        committed[c] = (data_ndesc[c] != 3'd1) | (next_count[c] != 3'd0) | pop;
+        committed[c] = cls_more[c] | (next_count[c] != 3'd0) | pop;
       end else begin
-        committed[c] = (data_ndesc[c] != 3'd0) | (next_count[c] != 3'd0) | (pop & (act == c[1:0]));
+        committed[c] = cls_data[c] | (next_count[c] != 3'd0) | (pop & (act == c[1:0]));
       end
     end
   end
@@ -464,7 +548,13 @@ module tl_packetizer (
     s1_ride <= ride;
     s1_ack <= ack_head[63:0];
     s1_slot <= ride_slot;
-    if (issue_data) begin
+    s1_strobe <= issue_strobe & ~beat_poison;
+    s1_gather <= gather & ~issue_strobe;
+    s1_index <= gather_index;
+    if (issue_strobe) begin
+      s1_kind <= KIND_ZERO;
+      s1_poison <= 1'b0;
+    end else if (issue_data) begin
       s1_kind <= (desc_zero | beat_poison) ? KIND_ZERO : KIND_SRAM;
       s1_poison <= ~desc_zero & beat_poison;
     end else begin
@@ -473,10 +563,37 @@ module tl_packetizer (
     end
   end
 
+  // STROBE GATHER
+  always @(posedge clk) begin
+    if (rst | issue_strobe) begin
+      gather_index <= 2'd0;
+    end else if (gather) begin
+      gather_index <= gather_index + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (s1_gather & ~s1_index[0]) begin
+      gathered[31:0] <= oq_rdata[287:256];
+    end
+    if (s1_gather & s1_index[0]) begin
+      gathered[63:32] <= oq_rdata[287:256];
+    end
+  end
+
   // OUTPUT REGISTER
   wire [255:0] ride_beat;
+  reg  [95:0]  strobe_beat;
 
   assign ride_beat = s1_ride ? ({192'd0, s1_ack} << {s1_slot, 6'd0}) : 256'd0;
+
+  always @(*) begin
+    case (s1_index)
+      2'd0:    strobe_beat = {64'd0, oq_rdata[287:256]};
+      2'd1:    strobe_beat = {32'd0, oq_rdata[287:256], gathered[31:0]};
+      default: strobe_beat = {oq_rdata[287:256], gathered};
+    endcase
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -489,12 +606,16 @@ module tl_packetizer (
     tx_peer <= s1_peer;
     tx_tc <= s1_cls;
     tx_poison <= s1_poison | ((s1_kind == KIND_SRAM) & oq_rdata[288]);
-    case (s1_kind)
-      KIND_SRAM: tx_data <= oq_rdata[255:0];
-      KIND_HDR:  tx_data <= next_beat[s1_cls] | ride_beat;
-      KIND_PAD:  tx_data <= ride_beat;
-      default:   tx_data <= 256'd0;
-    endcase
+    if (s1_strobe) begin
+      tx_data <= {160'd0, strobe_beat};
+    end else begin
+      case (s1_kind)
+        KIND_SRAM: tx_data <= oq_rdata[255:0];
+        KIND_HDR:  tx_data <= next_beat[s1_cls] | ride_beat;
+        KIND_PAD:  tx_data <= ride_beat;
+        default:   tx_data <= 256'd0;
+      endcase
+    end
   end
 
 endmodule
