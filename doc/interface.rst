@@ -369,7 +369,11 @@ Strobe beats
    strobe beat that holds their strobes, beat k of them in bits
    [32k+31:32k] (at most three, since the strobe beat takes a place in the
    flit). Other bits of a strobe beat are zero. A strobe beat counts as a
-   beat of its message but not as one of its len + 1 data beats.
+   beat of its message but not as one of its len + 1 data beats. A header
+   beat that opens a strobed write never takes the third beat of a flit,
+   where its strobe beat would be left with no data behind it: a pad takes
+   that place. When the write's data is poisoned, its strobe beats are sent
+   as zeros and the write is answered with SLVERR.
 
 Header
    Every message starts with one 64-bit header:

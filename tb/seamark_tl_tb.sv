@@ -743,31 +743,47 @@ module seamark_tl_tb;
 
   task automatic case_atomic_backlog();
     int peers[$];
+    int atomics;
     int issued;
+    int preloaded;
+    int last;
+    longint issue_times[$];
     peers = '{1, 2, 3, 4};
     share_inbound(peers);
     memory.hold_ar = 1;
-    for (int i = 0; i < 48; i++) begin
+    atomics = 48;
+    for (int i = 0; i < atomics; i++) begin
       int peer;
       peer = peers[i % 4];
       void'(link.remote_atomic(peer, local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0));
     end
+
     // Wait until the TC2 region stops taking flits.
     fab_cycles(600);
     memory.ar_times.delete();
     memory.hold_ar = 0;
     fab_cycles(200);
+    issue_times = memory.ar_times;
+    drain("atomic backlog");
+
+    // rate over the preloaded issues
+    // The eight TC2 flits that the peers may have outstanding hold two atomics each, and later ones arrive at
+    // the link rate only. The issues of one atomic are counted from the whole case, so the lane group width
+    // of the block need not be known.
     issued = memory.ar_times.size();
-    if (issued >= 2) begin
-      int last;
-      last = (issued > 32) ? 31 : issued - 1;
+    preloaded = 16 * (issued / atomics);
+    if (preloaded > 32)
+      preloaded = 32;
+    last = (issue_times.size() < preloaded) ? issue_times.size() - 1 : preloaded - 1;
+    if (last >= 1) begin
       $display("FIGURE atomic_issues_per_kcycle %0d",
-               longint'(last) * 1000 / (memory.ar_times[last] - memory.ar_times[0] + 1));
+               longint'(last) * 1000 / (issue_times[last] - issue_times[0] + 1));
     end else begin
       $display("FIGURE atomic_issues_per_kcycle 0");
       fail("no atomic issued from a full TC2 region");
     end
-    drain("atomic backlog");
+    if (issued % atomics != 0)
+      fail($sformatf("%0d atomics of eight lanes made %0d reads of local memory", atomics, issued));
   endtask
 
   task automatic case_read_release();

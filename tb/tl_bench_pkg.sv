@@ -137,12 +137,12 @@ package tl_bench_pkg;
     return kind == TYPE_READ || kind == TYPE_WRITE || kind == TYPE_ATOMIC;
   endfunction
 
-  // Data beats that follow a header, strobe beats included.
+  // Data beats that follow a header. Strobe beats depend on the flits, so they are not counted here.
   function automatic int message_beats(bit [63:0] header);
     int len;
     len = int'(hdr_len(header));
     case (hdr_type(header))
-      TYPE_WRITE: return (len + 1) + (hdr_flag(header) ? (len + 8) / 8 : 0);
+      TYPE_WRITE: return len + 1;
       TYPE_ATOMIC: return (len == 9) ? 2 : 1;
       TYPE_READ_RSP: return len + 1;
       TYPE_ATOMIC_RSP: return 1;

@@ -46,7 +46,6 @@ module tl_link_model (
   int rx_idle_pct = 0;
   int ride_acks = 2;                    // write ack slots kept free in TC0 and TC2 header beats
   int rx_start_delay = 16;
-  bit pad_as_header = 1;                // pad beats go out as empty header beats
   bit [1:0] peer_epoch[PEERS];
   bit trace = 0;
 
@@ -162,30 +161,26 @@ module tl_link_model (
       end
       TYPE_WRITE: begin
         tl_txn txn;
-        int strobe_beats;
         bit poisoned;
-        txn = model.match_write(peer, header, request.beats, request.poison);
+        txn = model.match_write(peer, header, request.beats, request.strobes, request.strobe_lost, request.poison);
         if (txn == null)
           return;
-        strobe_beats = hdr_flag(header) ? (int'(hdr_len(header)) + 8) / 8 : 0;
         error = 0;
         poisoned = 0;
         for (int beat = 0; beat <= int'(hdr_len(header)); beat++)
           if (peer_error_line.exists({4'(peer), hdr_line(header) + 39'(beat)}))
             error = 1;
         foreach (request.poison[i])
-          poisoned |= request.poison[i];
+          poisoned |= request.poison[i] | request.strobe_lost[i];
         if (!error)
           for (int beat = 0; beat <= int'(hdr_len(header)); beat++) begin
             bit [31:0] strobes;
             bit [38:0] line;
-            strobes = '1;
-            if (strobe_beats > 0)
-              strobes = request.poison[beat / 8] ? 32'd0 : request.beats[beat / 8][32*(beat%8) +: 32];
-            if (request.poison[strobe_beats + beat])
+            strobes = request.strobes[beat];
+            if (request.poison[beat])
               strobes = 0;
             line = hdr_line(header) + 39'(beat);
-            peer_write(peer, line, apply_strobes(peer_read(peer, line), request.beats[strobe_beats + beat], strobes));
+            peer_write(peer, line, apply_strobes(peer_read(peer, line), request.beats[beat], strobes));
           end
         resp = (error || poisoned) ? RESP_SLVERR : RESP_OKAY;
         txn.ack_resp = resp;
@@ -248,6 +243,8 @@ module tl_link_model (
     int stream;
     int peer;
     int tc;
+    int position;
+    int data_requests;
     if (tx_sof) begin
       if (tx_in_flit)
         fail($sformatf("lnk_tx sof after %0d beats of a flit", tx_flit_beats));
@@ -281,6 +278,7 @@ module tl_link_model (
       fail($sformatf("lnk_tx peer or class changed within a flit (%0d/%0d to %0d/%0d)", tx_flit_peer, tx_flit_tc,
                      tx_peer, tx_tc));
     end
+    position = tx_flit_beats;
     tx_flit_beats++;
     if (tx_flit_beats == 4)
       tx_in_flit = 0;
@@ -289,6 +287,7 @@ module tl_link_model (
     stream = peer * 4 + tc;
 
     if (tx_hdr) begin
+      data_requests = 0;
       if (tx_poison)
         fail("lnk_tx header beat with poison");
       if (tx_waiting[stream].size() > 0)
@@ -321,14 +320,22 @@ module tl_link_model (
             fail($sformatf("lnk_tx read request with len %0d", hdr_len(header)));
           if (kind == TYPE_ATOMIC && hdr_len(header) > 9)
             fail($sformatf("lnk_tx atomic request with op %0d", hdr_len(header)));
-        end else if (kind == TYPE_READ_RSP && hdr_len(header) > 1) begin
-          fail($sformatf("lnk_tx read response with len %0d", hdr_len(header)));
+          if (kind != TYPE_READ) begin
+            data_requests++;
+            if (data_requests == 2)
+              fail($sformatf("lnk_tx TC%0d header beat to peer %0d holds more than one request with data", tc, peer));
+          end
+        end else begin
+          if (kind == TYPE_READ_RSP && hdr_len(header) > 1)
+            fail($sformatf("lnk_tx read response with len %0d", hdr_len(header)));
+          if (tc != 1 && kind != TYPE_WRITE_ACK)
+            fail($sformatf("lnk_tx response of type %0d in a TC%0d flit to peer %0d", kind, tc, peer));
         end
         begin
           tl_link_msg msg = new();
           msg.header = header;
           msg.header_time = now();
-          msg.strobe_beats = (kind == TYPE_WRITE && hdr_flag(header)) ? (int'(hdr_len(header)) + 8) / 8 : 0;
+          msg.strobed = kind == TYPE_WRITE && hdr_flag(header);
           if (message_beats(header) == 0)
             deliver(peer, msg);
           else
@@ -336,16 +343,41 @@ module tl_link_model (
         end
       end
     end else if (tx_waiting[stream].size() == 0) begin
-      if (tx_data != 0 || tx_poison)
-        fail($sformatf("lnk_tx pad beat to peer %0d TC%0d is not all zeros", peer, tc));
+      fail($sformatf("lnk_tx data beat to peer %0d TC%0d with no message owing data (a pad must be a header beat)",
+                     peer, tc));
     end else begin
       tl_link_msg msg;
       msg = tx_waiting[stream][0];
       if (tx_poison && model.fab_reset_time < msg.header_time)
         fail($sformatf("lnk_tx poisoned beat in a message started after the last fabric reset (peer %0d TC%0d)",
                        peer, tc));
-      if (model.measuring && msg.beats.size() >= msg.strobe_beats &&
-          (hdr_type(msg.header) == TYPE_WRITE || hdr_type(msg.header) == TYPE_READ_RSP))
+
+      // strobe beat
+      // The first beat of a strobed write in each flit holds the strobes of the data beats that follow it there.
+      if (msg.strobed && msg.flit_data == 0) begin
+        int covered;
+        covered = message_beats(msg.header) - msg.beats.size();
+        if (covered > 3 - position)
+          covered = 3 - position;
+        msg.flit_data = covered;
+        if (!tx_poison && (tx_data >> (32 * covered)) != 0)
+          fail($sformatf("lnk_tx strobe beat to peer %0d line %h at flit beat %0d sets bits beyond its %0d data beats: %h",
+                         peer, hdr_line(msg.header), position, covered, tx_data));
+        for (int k = 0; k < covered; k++) begin
+          msg.strobes.push_back(tx_poison ? 32'd0 : tx_data[32*k +: 32]);
+          msg.strobe_lost.push_back(tx_poison);
+        end
+        return;
+      end
+
+      // data beat
+      if (msg.strobed) begin
+        msg.flit_data--;
+      end else begin
+        msg.strobes.push_back('1);
+        msg.strobe_lost.push_back(0);
+      end
+      if (model.measuring && (hdr_type(msg.header) == TYPE_WRITE || hdr_type(msg.header) == TYPE_READ_RSP))
         model.out_beats++;
       msg.beats.push_back(tx_data);
       msg.poison.push_back(tx_poison);
@@ -394,6 +426,18 @@ module tl_link_model (
     if (rx_pending[stream].size() > 0) begin
       tl_link_msg msg;
       msg = rx_pending[stream][0];
+      if (msg.strobed && msg.flit_data == 0) begin
+        int covered;
+        covered = msg.beats.size() - rx_pending_beat[stream];
+        if (covered > 3 - rx_flit_beats)
+          covered = 3 - rx_flit_beats;
+        msg.flit_data = covered;
+        for (int k = 0; k < covered; k++)
+          data[32*k +: 32] = msg.strobes[rx_pending_beat[stream] + k];
+        return;
+      end
+      if (msg.strobed)
+        msg.flit_data--;
       data = msg.beats[rx_pending_beat[stream]];
       poison = msg.poison[rx_pending_beat[stream]];
       rx_pending_beat[stream]++;
@@ -407,6 +451,7 @@ module tl_link_model (
     begin
       tl_link_msg taken[$];
       int slots;
+      bit data_taken;
       slots = 0;
       if (tc != 1) begin
         // write acks of this peer ride in free header slots
@@ -422,10 +467,19 @@ module tl_link_model (
             rides++;
           end
         slots = rides;
+
+        // one request with data a header beat, reads in the other slots
+        // A strobed write is held back from a header beat in flit beat 2, because its strobe beat would then
+        // fill the flit with none of its data.
+        data_taken = 0;
         while (slots < 4 && rx_flit_requests < 4 && rx_queue[stream].size() > 0) begin
           tl_link_msg next;
-          next = rx_queue[stream].pop_front();
+          next = rx_queue[stream][0];
+          if (next.beats.size() > 0 && (data_taken || (next.strobed && rx_flit_beats == 2)))
+            break;
+          void'(rx_queue[stream].pop_front());
           taken.push_back(next);
+          data_taken |= next.beats.size() > 0;
           slots++;
           rx_flit_requests++;
         end
@@ -438,7 +492,7 @@ module tl_link_model (
         end
       end
       if (taken.size() == 0) begin
-        hdr = pad_as_header;
+        hdr = 1;
         return;
       end
       hdr = 1;
@@ -714,15 +768,8 @@ module tl_link_model (
     req.contested = contested;
     req.expect_resp = RESP_OKAY;
     msg.header = request_header(TYPE_WRITE, req.epoch, 7'(slot), 4'(beats - 1), strobed, 8'd0, line);
-    if (strobed)
-      for (int group = 0; group < (beats + 7) / 8; group++) begin
-        bit [255:0] strobe_beat;
-        strobe_beat = 0;
-        for (int k = 0; k < 8 && group * 8 + k < beats; k++)
-          strobe_beat[32*k +: 32] = strb[group * 8 + k];
-        msg.beats.push_back(strobe_beat);
-        msg.poison.push_back(0);
-      end
+    msg.strobed = strobed;
+    msg.strobes = strb;
     for (int beat = 0; beat < beats; beat++) begin
       msg.beats.push_back(data[beat]);
       msg.poison.push_back(beat == poison_beat);
@@ -740,7 +787,6 @@ module tl_link_model (
       if (beat != poison_beat)
         model.local_exp[target] = apply_strobes(model.local_read(target), data[beat], strb[beat]);
     end
-    msg.strobe_beats = strobed ? (beats + 7) / 8 : 0;
     msg.req = req;
     rx_queue[peer * 3].push_back(msg);
     return req;

@@ -102,7 +102,10 @@ package tl_records_pkg;
     bit [63:0] header;
     bit [255:0] beats[$];
     bit poison[$];
-    int strobe_beats;
+    bit strobed;
+    bit [31:0] strobes[$];            // one word for each data beat
+    bit strobe_lost[$];               // its strobe beat was poisoned
+    int flit_data;                    // data beats still covered by the last strobe beat
     realtime header_time;
     realtime due;
     tl_tag_rec rec;

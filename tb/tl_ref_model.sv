@@ -392,12 +392,12 @@ package tl_ref_pkg;
       end
     endfunction
 
-    function tl_txn match_write(int peer, bit [63:0] header, bit [255:0] beats[$], bit poison[$]);
+    function tl_txn match_write(int peer, bit [63:0] header, bit [255:0] beats[$], bit [31:0] strobes[$],
+                               bit strobe_lost[$], bit poison[$]);
       tl_txn txn;
       bit live;
       int key;
       int index;
-      int strobe_beats;
       bit strobed;
       live = hdr_epoch(header) == epoch;
       index = -1;
@@ -442,27 +442,19 @@ package tl_ref_pkg;
       if (hdr_flag(header) != strobed)
         fail($sformatf("write to line %h has strobed bit %0d, expected %0d", txn.line(), hdr_flag(header),
                        strobed));
-      strobe_beats = hdr_flag(header) ? (txn.len + 8) / 8 : 0;
       for (int beat = 0; beat <= txn.len; beat++) begin
-        bit [31:0] strobes;
-        int position;
-        position = strobe_beats + beat;
-        if (position >= beats.size())
+        if (beat >= beats.size())
           break;
-        if (poison[position])
+        if (poison[beat])
           continue;
-        strobes = '1;
-        if (strobe_beats > 0 && !poison[beat / 8]) begin
-          strobes = beats[beat / 8][32*(beat%8) +: 32];
-          if (strobes != txn.strb[beat])
-            fail($sformatf("write to line %h beat %0d carries strobes %h, expected %h", txn.line(), beat, strobes,
-                           txn.strb[beat]));
-        end
+        if (hdr_flag(header) && !strobe_lost[beat] && strobes[beat] != txn.strb[beat])
+          fail($sformatf("write to line %h beat %0d carries strobes %h, expected %h", txn.line(), beat, strobes[beat],
+                         txn.strb[beat]));
         if (txn.dead)
           continue;
         for (int byte_index = 0; byte_index < 32; byte_index++)
-          if (txn.strb[beat][byte_index] && beats[position][8*byte_index +: 8] != txn.data[beat][8*byte_index +: 8]) begin
-            fail($sformatf("write to line %h beat %0d carries %h, expected %h", txn.line(), beat, beats[position],
+          if (txn.strb[beat][byte_index] && beats[beat][8*byte_index +: 8] != txn.data[beat][8*byte_index +: 8]) begin
+            fail($sformatf("write to line %h beat %0d carries %h, expected %h", txn.line(), beat, beats[beat],
                            txn.data[beat]));
             break;
           end
