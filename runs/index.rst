@@ -1,0 +1,38 @@
+Seamark-TL runs
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - r01
+     - ``8950094``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 238,929
+     - 30,100
+   * - r02
+     - ``4bfa166``
+     - detailed placement
+     - -269.7 (clk_lnk), -149.4 (clk_fab)
+     - -1,187
+     - not checked
+     - not routed
+     - not routed
+     - 189,696
+     - 24,281
+
+Records: r01 (first synthesis), r02 (trial placement).
