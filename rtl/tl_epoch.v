@@ -6,9 +6,9 @@ module tl_epoch (
   output reg  [1:0] epoch,
   output wire       epoch_open,            // requests may go out with the current epoch
   input  wire       send_valid,            // a request leaves with the current epoch
-  input  wire       rsp_valid,             // a response arrives
-  input  wire [1:0] rsp_epoch,
-  output wire       rsp_known              // its epoch still has requests outstanding
+  input  wire [3:0] rsp_valid,             // responses arriving, one per header slot
+  input  wire [7:0] rsp_epoch,
+  output wire [3:0] rsp_known              // each one's epoch still has requests outstanding
 );
 
   reg        peer_rst_d;
@@ -17,6 +17,7 @@ module tl_epoch (
   reg  [7:0] outstanding [0:3];
   wire       advance;
   integer    e;
+  integer    x;
 
   // EPOCH
   // The epoch clears only when both domains are in reset, and moves on at the
@@ -46,16 +47,48 @@ module tl_epoch (
   end
 
   // OUTSTANDING COUNTS
-  assign rsp_known = outstanding[rsp_epoch] != 8'd0;
+  reg  [2:0] answered [0:3];
+  integer    s;
+
+  assign rsp_known[0] = outstanding[rsp_epoch[1:0]] != 8'd0;
+  assign rsp_known[1] = outstanding[rsp_epoch[3:2]] != 8'd0;
+  assign rsp_known[2] = outstanding[rsp_epoch[5:4]] != 8'd0;
+  assign rsp_known[3] = outstanding[rsp_epoch[7:6]] != 8'd0;
+
+  // The answered responses are counted off a cycle later to keep the parser
+  // out of this path. Their epoch's count can only read high meanwhile.
+  reg  [3:0] rsp_seen;
+  reg  [7:0] rsp_seen_epoch;
 
   always @(posedge clk) begin
+    if (rst) begin
+      rsp_seen <= 4'd0;
+    end else begin
+      rsp_seen <= rsp_valid;
+    end
+    rsp_seen_epoch <= rsp_epoch;
+  end
+
+  always @(*) begin
     for (e = 0; e < 4; e = e + 1) begin
+      answered[e] = 3'd0;
+      for (s = 0; s < 4; s = s + 1) begin
+        if (rsp_seen[s] & (rsp_seen_epoch[2*s +: 2] == e[1:0])) begin
+          answered[e] = answered[e] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Several responses of one epoch may find a count smaller than their number.
+  always @(posedge clk) begin
+    for (x = 0; x < 4; x = x + 1) begin
       if (rst) begin
-        outstanding[e] <= 8'd0;
-      end else if (send_valid & (epoch == e[1:0]) & ~(rsp_valid & rsp_known & (rsp_epoch == e[1:0]))) begin
-        outstanding[e] <= outstanding[e] + 8'd1;
-      end else if (~(send_valid & (epoch == e[1:0])) & rsp_valid & rsp_known & (rsp_epoch == e[1:0])) begin
-        outstanding[e] <= outstanding[e] - 8'd1;
+        outstanding[x] <= 8'd0;
+      end else if ({5'd0, answered[x]} > outstanding[x] + {7'd0, send_valid & (epoch == x[1:0])}) begin
+        outstanding[x] <= 8'd0;
+      end else begin
+        outstanding[x] <= outstanding[x] + {7'd0, send_valid & (epoch == x[1:0])} - {5'd0, answered[x]};
       end
     end
   end

@@ -120,9 +120,9 @@ module tl_link_side (
   wire [1:0]   take_tc;
   wire         epoch_open;
   wire         send_req;
-  wire         rsp_valid;
-  wire [1:0]   rsp_epoch;
-  wire         rsp_known;
+  wire [3:0]   rsp_valid;
+  wire [7:0]   rsp_epoch;
+  wire [3:0]   rsp_known;
 
   tl_credit u_credit (
     .clk          (clk),
@@ -219,7 +219,8 @@ module tl_link_side (
   wire         done_sel;
   wire [5:0]   data_used0;
   wire [5:0]   data_used1;
-  wire [5:0]   held;
+  wire [3:0]   staged0;
+  wire [1:0]   staged1;
   wire         credit_valid;
   wire         credit_err;
 
@@ -254,7 +255,8 @@ module tl_link_side (
     .data_used1   (data_used1),
     .hdr_used0    (iq_hdr_count0),
     .hdr_used1    (iq_hdr_count1),
-    .held         (held),
+    .staged0      (staged0),
+    .staged1      (staged1),
     .credit_valid (credit_valid),
     .credit_peer  (lnk_rx_credit_peer),
     .credit_tc    (lnk_rx_credit_tc),
@@ -267,13 +269,11 @@ module tl_link_side (
   wire         rob_valid;
   wire [6:0]   rob_tag;
   wire         rob_bank;
-  wire [255:0] rob_data;
   wire         rob_last;
   wire [1:0]   rob_resp;
-  wire         rob_busy;
-  wire         err_rsp;
-  wire         err_stale;
-  wire         err_proto;
+  wire [2:0]   err_rsp;
+  wire [2:0]   err_stale;
+  wire [2:0]   err_proto;
 
   tl_rx_parse u_rx_parse (
     .clk           (clk),
@@ -308,7 +308,8 @@ module tl_link_side (
     .done_sel      (done_sel),
     .data_used0    (data_used0),
     .data_used1    (data_used1),
-    .held          (held),
+    .staged0       (staged0),
+    .staged1       (staged1),
     .iq_rptr0      (iq_rptr_sync0),
     .iq_rptr1      (iq_rptr_sync1),
     .iq_wen        (iq_wen),
@@ -320,10 +321,8 @@ module tl_link_side (
     .rob_valid     (rob_valid),
     .rob_tag       (rob_tag),
     .rob_bank      (rob_bank),
-    .rob_data      (rob_data),
     .rob_last      (rob_last),
     .rob_resp      (rob_resp),
-    .rob_busy      (rob_busy),
     .ack_valid     (ack_valid),
     .ack_data      (ack_data),
     .ack_ready     (ack_ready),
@@ -332,6 +331,9 @@ module tl_link_side (
     .err_proto     (err_proto)
   );
 
+  // The beat register of the inbound queue also feeds the ROB banks.
+  assign rob_wdata = iq_wdata[255:0];
+
   tl_rob_write u_rob_write (
     .clk       (clk),
     .rst       (rst),
@@ -339,37 +341,33 @@ module tl_link_side (
     .wr_valid  (rob_valid),
     .wr_tag    (rob_tag),
     .wr_bank   (rob_bank),
-    .wr_data   (rob_data),
     .wr_last   (rob_last),
     .wr_resp   (rob_resp),
-    .busy      (rob_busy),
     .rob_wen   (rob_wen),
     .rob_waddr (rob_waddr),
-    .rob_wdata (rob_wdata),
     .cpl_valid (cpl_valid),
-    .cpl_data  (cpl_data),
-    .cpl_ready (cpl_ready)
+    .cpl_data  (cpl_data)
   );
 
   // ERROR COUNTS
   tl_err_count u_err_rsp (
     .clk        (clk),
     .rst        (rst),
-    .event_in   (err_rsp),
+    .events     (err_rsp),
     .count_gray (err_rsp_gray)
   );
 
   tl_err_count u_err_stale (
     .clk        (clk),
     .rst        (rst),
-    .event_in   (err_stale),
+    .events     (err_stale),
     .count_gray (err_stale_gray)
   );
 
   tl_err_count u_err_proto (
     .clk        (clk),
     .rst        (rst),
-    .event_in   (err_proto | credit_err),
+    .events     (err_proto + {2'd0, credit_err}),
     .count_gray (err_proto_gray)
   );
 

@@ -1,8 +1,7 @@
-// Data and strobe beats that follow a message header on the link.
+// Data beats that follow a request header on the link.
 module tl_msg_beats (
   input  wire [63:0] hdr,
-  output reg  [4:0]  data_beats,
-  output reg  [1:0]  strobe_beats
+  output reg  [4:0]  data_beats
 );
 
   wire [2:0] kind;
@@ -13,18 +12,9 @@ module tl_msg_beats (
 
   // Atomic operation code 9 (COMPARE) carries two operand beats.
   always @(*) begin
-    data_beats = 5'd0;
-    strobe_beats = 2'd0;
     case (kind)
-      3'd2: begin
-        data_beats = {1'b0, len} + 5'd1;
-        if (hdr[47]) begin
-          strobe_beats = len[3] ? 2'd2 : 2'd1;
-        end
-      end
+      3'd2: data_beats = {1'b0, len} + 5'd1;
       3'd3: data_beats = (len == 4'd9) ? 5'd2 : 5'd1;
-      3'd4: data_beats = {4'd0, len[0]} + 5'd1;
-      3'd6: data_beats = 5'd1;
       default: data_beats = 5'd0;
     endcase
   end

@@ -38,7 +38,8 @@ module tl_req_record (
   input  wire [5:0]  data_used1,
   input  wire [5:0]  hdr_used0,            // inbound header entries in use
   input  wire [5:0]  hdr_used1,
-  input  wire [5:0]  held,                 // records of requests still arriving
+  input  wire [3:0]  staged0,              // headers waiting for the header FIFO
+  input  wire [1:0]  staged1,
   output reg         credit_valid,
   output reg  [3:0]  credit_peer,
   output reg  [1:0]  credit_tc,
@@ -173,12 +174,13 @@ module tl_req_record (
   // INBOUND CREDITS
   // The peers start with eight credits in each of TC0 and TC2 between them.
   // Each credit held by a peer, and each flit still being parsed, stands for
-  // four data, four header and four record entries. A credit goes back only
-  // when four more of each are free.
-  // A request that continues into a later flit already holds its record, and
-  // that flit brings at most three new requests, so each such record is
-  // counted as promised. Without this, 64 records for 16 credits would never
-  // let the credit for the continuing flit return.
+  // four data entries and four records. A TC0 flit can also owe five header
+  // entries (four requests and the rest of a write), against the 32 entries
+  // of the header FIFO and 12 of the parser's staging, and a TC2 flit four.
+  // A TC0 credit also waits until the staging has drained to one entry,
+  // because a flit of five headers leaves one more behind at the FIFO's rate
+  // of one a cycle, and eight such flits then fill the staging. A staged
+  // request takes its record only when it leaves the staging.
   reg  [3:0] out0;
   reg  [3:0] out1;
   reg  [2:0] parsing0;
@@ -209,9 +211,11 @@ module tl_req_record (
   reg  [4:0] sum1;
   reg  [7:0] claim0;
   reg  [7:0] claim1;
+  reg  [7:0] claim_hdr0;
   reg  [7:0] claim_rec;
-  reg  [5:0] flits_promised;
-  reg  [5:0] held_promised;
+  reg  [7:0] hdr_free0;
+  reg  [7:0] hdr_free1;
+  reg  [8:0] rec_free;                    // negative when staged fragments hold records already
 
   assign arrive0 = flit_valid & ~flit_sel;
   assign arrive1 = flit_valid & flit_sel;
@@ -274,9 +278,11 @@ module tl_req_record (
     sum1 = {1'b0, out1_next} + {2'd0, parsing1_next} + 5'd1;
     claim0 = {1'b0, sum0, 2'b00};
     claim1 = {1'b0, sum1, 2'b00};
-    flits_promised = {1'b0, sum0} + {1'b0, sum1} - 6'd1;
-    held_promised = (held < flits_promised) ? held : flits_promised;
-    claim_rec = {flits_promised, 2'b00} - {2'd0, held_promised};
+    claim_hdr0 = {3'd0, sum0} + {1'b0, sum0, 2'b00};
+    claim_rec = {1'b0, sum0, 2'b00} + {1'b0, sum1, 2'b00} - 8'd4;
+    rec_free = 9'd64 - {2'd0, used} - {5'd0, staged0} - {7'd0, staged1};
+    hdr_free0 = 8'd44 - {2'd0, hdr_used0} - {4'd0, staged0};
+    hdr_free1 = 8'd34 - {2'd0, hdr_used1} - {6'd0, staged1};
   end
 
   always @(posedge clk) begin
@@ -294,8 +300,8 @@ module tl_req_record (
       out1 <= out1_next;
       parsing0 <= parsing0_next;
       parsing1 <= parsing1_next;
-      ok0 <= (claim0 <= (8'd32 - {2'd0, data_used0})) & (claim0 <= (8'd32 - {2'd0, hdr_used0})) & (claim_rec <= (8'd64 - {1'b0, used}));
-      ok1 <= (claim1 <= (8'd32 - {2'd0, data_used1})) & (claim1 <= (8'd32 - {2'd0, hdr_used1})) & (claim_rec <= (8'd64 - {1'b0, used}));
+      ok0 <= (claim0 <= (8'd32 - {2'd0, data_used0})) & (claim_hdr0 <= hdr_free0) & (staged0 <= 4'd1) & ~rec_free[8] & (claim_rec <= rec_free[7:0]);
+      ok1 <= (claim1 <= (8'd32 - {2'd0, data_used1})) & (claim1 <= hdr_free1) & ~rec_free[8] & (claim_rec <= rec_free[7:0]);
       if (give0 | give1) begin
         turn <= give0;
       end

@@ -1,4 +1,4 @@
-// Parses received flits into responses for the reorder buffer and write tracker and requests for the inbound queue.
+// Parses received flits, one beat per cycle, into responses and inbound requests.
 module tl_rx_parse (
   input  wire         clk,
   input  wire         rst,
@@ -16,9 +16,9 @@ module tl_rx_parse (
   // EPOCH
   input  wire [1:0]   epoch,
   input  wire         epoch_open,          // current epoch is neither closed nor about to advance
-  output wire         rsp_valid,
-  output wire [1:0]   rsp_epoch,
-  input  wire         rsp_known,
+  output reg  [3:0]   rsp_valid,           // one bit per header slot
+  output wire [7:0]   rsp_epoch,
+  input  wire [3:0]   rsp_known,
 
   // REQUEST RECORDS AND CREDITS
   output wire         alloc_valid,
@@ -38,7 +38,8 @@ module tl_rx_parse (
   output wire         done_sel,
   output reg  [5:0]   data_used0,
   output reg  [5:0]   data_used1,
-  output reg  [5:0]   held,                // request messages with a record, still arriving
+  output wire [3:0]   staged0,             // fragment headers waiting for the header FIFO
+  output wire [1:0]   staged1,
 
   // INBOUND QUEUE
   input  wire [5:0]   iq_rptr0,            // synchronized Gray pointers
@@ -54,18 +55,16 @@ module tl_rx_parse (
   output wire         rob_valid,
   output wire [6:0]   rob_tag,
   output wire         rob_bank,
-  output wire [255:0] rob_data,
   output wire         rob_last,
   output wire [1:0]   rob_resp,
-  input  wire         rob_busy,
   output reg          ack_valid,
   output reg  [7:0]   ack_data,
   input  wire         ack_ready,
 
   // ERROR EVENTS
-  output wire         err_rsp,
-  output wire         err_stale,
-  output wire         err_proto
+  output wire [2:0]   err_rsp,
+  output wire [2:0]   err_stale,
+  output wire [2:0]   err_proto
 );
 
   // INPUT REGISTER
@@ -92,54 +91,37 @@ module tl_rx_parse (
   end
 
   // FLIT TRACKING
-  // Flits do not interleave on the port, so one beat counter serves all.
+  // Beats are parsed straight from the input register. A flit's stream state
+  // is read from its table entry on every beat and written back, because
+  // flits never interleave below a whole flit.
   reg  [1:0]   flit_pos;
   reg          flit_open;
-  reg  [2:0]   flit_reqs;
+  reg  [1:0]   open_tc;
   wire [1:0]   beat_idx;
   wire         in_last;
-  wire         in_pad;
   wire         in_stray;
   wire         in_cut;
-  wire         in_tc3;
-  reg  [3:0]   in_drop;
-  reg  [2:0]   reqs_run;
-  reg          slot_live;
-  integer      s;
+  wire         beat_valid;
 
   assign beat_idx = in_sof ? 2'd0 : flit_pos;
   assign in_last = beat_idx == 2'd3;
-  assign in_pad = in_hdr & (in_data[63:61] == 3'd0);
   assign in_stray = in_valid & ~in_sof & ~flit_open;
   assign in_cut = in_valid & in_sof & flit_open;
-  assign in_tc3 = in_valid & in_sof & (in_tc == 2'd3);
-
-  // Request headers past the fourth of a flit are dropped.
-  always @(*) begin
-    reqs_run = in_sof ? 3'd0 : flit_reqs;
-    slot_live = 1'b1;
-    in_drop = 4'd0;
-    for (s = 0; s < 4; s = s + 1) begin
-      slot_live = slot_live & (in_data[64*s+61 +: 3] != 3'd0);
-      if (in_hdr & slot_live & (in_data[64*s+61 +: 3] <= 3'd3) & (in_tc != 2'd1)) begin
-        if (reqs_run == 3'd4) begin
-          in_drop[s] = 1'b1;
-        end else begin
-          reqs_run = reqs_run + 3'd1;
-        end
-      end
-    end
-  end
+  assign beat_valid = in_valid & ~in_stray & (in_tc != 2'd3);
 
   always @(posedge clk) begin
     if (rst) begin
       flit_pos <= 2'd0;
       flit_open <= 1'b0;
-      flit_reqs <= 3'd0;
     end else if (in_valid & ~in_stray) begin
       flit_pos <= beat_idx + 2'd1;
       flit_open <= ~in_last;
-      flit_reqs <= reqs_run;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (in_valid & in_sof) begin
+      open_tc <= in_tc;
     end
   end
 
@@ -148,605 +130,398 @@ module tl_rx_parse (
   assign flit_sel = in_tc[1];
   assign flit_peer = in_peer;
 
-  // BEAT FIFO
-  // Header-only messages past the first of a header beat take a cycle each,
-  // so a few beats are buffered. Pads are dropped unless they end a flit.
-  localparam FW = 269;
-  reg  [FW-1:0] fifo [0:3];
-  reg  [2:0]    fifo_wptr;
-  reg  [2:0]    fifo_rptr;
-  wire          fifo_push;
-  wire          fifo_full;
-  wire          fifo_valid;
-  wire          fifo_pop;
-  wire          fifo_over;
-  wire [FW-1:0] head;
+  // A cut flit never reaches its last beat, so its reservation is released here.
+  wire cut_done;
 
-  assign fifo_full = (fifo_wptr[1:0] == fifo_rptr[1:0]) & (fifo_wptr[2] != fifo_rptr[2]);
-  assign fifo_valid = fifo_wptr != fifo_rptr;
-  assign fifo_push = in_valid & ~in_stray & (in_tc != 2'd3) & ~(in_pad & ~in_last) & ~fifo_full;
-  assign fifo_over = in_valid & ~in_stray & (in_tc != 2'd3) & ~(in_pad & ~in_last) & fifo_full;
-  assign head = fifo[fifo_rptr[1:0]];
+  assign cut_done = in_cut & ~open_tc[0];
+  assign done_valid = (beat_valid & in_last & ~in_tc[0]) | cut_done;
+  assign done_sel = cut_done ? open_tc[1] : in_tc[1];
 
-  always @(posedge clk) begin
-    if (rst) begin
-      fifo_wptr <= 3'd0;
-    end else if (fifo_push) begin
-      fifo_wptr <= fifo_wptr + 3'd1;
-    end
-  end
+  // REQUEST STREAMS (TC0 AND TC2)
+  // One open request with data for each peer and class.
+  // TC0 holds writes, TC2 atomics, so each table keeps only its own fields.
+  reg  [54:0]   write_table  [0:15];       // epoch, slot, strobed, line, left, first, poison
+  reg  [63:0]   atomic_table [0:15];       // epoch, tag, op, wide, mask, line, left, poison
+  wire [54:0]   write_entry;
+  wire [63:0]   atomic_entry;
+  reg  [31:0]   q_active;
+  reg  [31:0]   q_disc;
+  wire [4:0]    in_stream;
 
-  always @(posedge clk) begin
-    if (fifo_push) begin
-      fifo[fifo_wptr[1:0]] <= {in_drop, in_last, in_hdr, in_poison, in_peer, in_tc, in_data};
-    end
-  end
+  wire          wq_active;
+  wire          wq_disc;
+  wire          wq_atomic;
+  wire [1:0]    wq_epoch;
+  wire [6:0]    wq_id;
+  wire [3:0]    wq_op;
+  wire          wq_wide;                   // write: strobed, atomic: 64-bit lanes
+  wire [7:0]    wq_mask;
+  wire [38:0]   wq_line;                   // first line of the current fragment
+  wire [4:0]    wq_left;                   // data beats still to come
+  wire          wq_first;
+  wire          wq_poison;
 
-  // PARSE STAGE REGISTERS
-  reg          b_valid;
-  reg          b_job;                      // a header-only slot of the same stream, no beat
-  reg          b_pad_end;                  // the pad that ends this flit was taken early
-  reg  [3:0]   b_drop;
-  reg          b_last;
-  reg          b_hdr;
-  reg          b_poison;
-  reg  [3:0]   b_peer;
-  reg  [1:0]   b_tc;
-  reg  [255:0] b_data;
-  wire [5:0]   b_ctx;
+  reg           nq_active;
+  reg           nq_disc;
+  reg  [1:0]    nq_epoch;
+  reg  [6:0]    nq_id;
+  reg  [3:0]    nq_op;
+  reg           nq_wide;
+  reg  [7:0]    nq_mask;
+  reg  [38:0]   nq_line;
+  reg  [4:0]    nq_left;
+  reg           nq_first;
+  reg           nq_poison;
 
-  assign b_ctx = {b_peer, 1'b0} + {1'b0, b_peer} + {4'd0, b_tc};
+  assign in_stream = {in_peer, in_tc[1]};
+  assign wq_active = q_active[in_stream];
+  assign wq_disc = q_disc[in_stream] | peer_rst;
+  assign write_entry = write_table[in_peer];
+  assign atomic_entry = atomic_table[in_peer];
+  assign wq_atomic = in_tc[1];
+  assign wq_epoch = in_tc[1] ? atomic_entry[63:62] : write_entry[54:53];
+  assign wq_id = in_tc[1] ? atomic_entry[61:55] : {1'b0, write_entry[52:47]};
+  assign wq_op = in_tc[1] ? atomic_entry[54:51] : 4'd0;
+  assign wq_wide = in_tc[1] ? atomic_entry[50] : write_entry[46];
+  assign wq_mask = in_tc[1] ? atomic_entry[49:42] : 8'd0;
+  assign wq_line = in_tc[1] ? atomic_entry[41:3] : write_entry[45:7];
+  assign wq_left = in_tc[1] ? {3'd0, atomic_entry[2:1]} : write_entry[6:2];
+  assign wq_first = in_tc[1] | write_entry[1];
+  assign wq_poison = in_tc[1] ? atomic_entry[0] : write_entry[0];
 
-  // STREAM STATE, ONE PER PEER AND CLASS
-  reg          ctx_hv     [0:47];          // a header beat is held
-  reg  [2:0]   ctx_hidx   [0:47];
-  reg  [1:0]   ctx_slot   [0:47];
-  reg          ctx_started[0:47];          // current message's header is processed
-  reg  [4:0]   ctx_beat   [0:47];
-  reg  [4:0]   ctx_dstart [0:47];          // data beats before the current fragment
-  reg          ctx_fpois  [0:47];
-  reg          ctx_mpois  [0:47];
-  reg  [5:0]   ctx_rec    [0:47];
-  reg          ctx_disc   [0:47];          // skip the rest of the message
-  reg  [2:0]   ctx_sidx0  [0:47];
-  reg  [2:0]   ctx_sidx1  [0:47];
-  reg          ctx_sv0    [0:47];
-  reg          ctx_sv1    [0:47];
+  // RESPONSE STREAMS (TC1)
+  // The data-carrying responses of one header beat for each peer, by slot.
+  localparam RW = 46;
+  reg  [RW-1:0] r_table [0:15];
+  reg  [63:0]   r_pend;
 
-  reg          wk_hv;
-  reg  [2:0]   wk_hidx;
-  reg  [1:0]   wk_slot;
-  reg          wk_started;
-  reg  [4:0]   wk_beat;
-  reg  [4:0]   wk_dstart;
-  reg          wk_fpois;
-  reg          wk_mpois;
-  reg  [5:0]   wk_rec;
-  reg          wk_disc;
-  reg  [2:0]   wk_sidx0;
-  reg  [2:0]   wk_sidx1;
-  reg          wk_sv0;
-  reg          wk_sv1;
+  wire [3:0]    wr_pend;
+  wire [27:0]   wr_tag;
+  wire [3:0]    wr_len;                    // two beats
+  wire [7:0]    wr_resp;
+  wire [3:0]    wr_drop;
+  wire          wr_beat;
+  wire          wr_poison;
 
-  // BEAT STORE
-  // Header beats whose messages still wait for data, and strobe beats,
-  // are held here across flits of other streams.
-  reg  [255:0] store      [0:7];
-  reg  [3:0]   store_drop [0:7];
-  reg  [7:0]   store_used;
-  reg  [2:0]   store_free;
-  reg          store_any;
-  integer      e;
+  reg  [3:0]    nr_pend;
+  reg  [27:0]   nr_tag;
+  reg  [3:0]    nr_len;
+  reg  [7:0]    nr_resp;
+  reg  [3:0]    nr_drop;
+  reg           nr_beat;
+  reg           nr_poison;
+
+  assign wr_pend = r_pend[4*in_peer +: 4];
+  assign {wr_tag, wr_len, wr_resp, wr_drop, wr_beat, wr_poison} = r_table[in_peer];
+
+  // FLIT STATE
+  reg  [2:0]   f_reqs;                     // request headers so far
+  reg  [1:0]   f_beats;                    // data beats of the current fragment so far
+  reg          f_strobe_due;
+  reg  [95:0]  f_strobes;
+  wire [2:0]   cur_reqs;
+  wire [1:0]   cur_beats;
+  wire         cur_strobe_due;
+  reg  [2:0]   nf_reqs;
+  reg  [1:0]   nf_beats;
+  reg          nf_strobe_due;
+  reg  [95:0]  nf_strobes;
+
+  // A strobed write that continues into a new flit starts it with a strobe beat.
+  assign cur_reqs = in_sof ? 3'd0 : f_reqs;
+  assign cur_beats = in_sof ? 2'd0 : f_beats;
+  assign cur_strobe_due = in_sof ? (wq_active & ~wq_atomic & wq_wide) : f_strobe_due;
+
+  // HEADER BEAT
+  reg  [2:0]   kind      [0:3];
+  reg  [3:0]   rd_ok;
+  reg  [3:0]   ack_set;
+  reg  [3:0]   slot_bad;
+  reg  [3:0]   slot_stale;
+  reg  [3:0]   slot_ack_err;
+  reg  [3:0]   desc_valid;
+  reg  [3:0]   desc_drop;
+  reg          data_taken;
+  reg  [1:0]   data_slot;
+  reg  [2:0]   reqs_run;
+  reg          class_ok;
+  reg          is_req;
+  reg          is_rsp;
+  reg          rsp_here;
+  reg          over;
+  wire         hdr_beat;
+  wire [63:0]  data_hdr;
+  wire [4:0]   data_beats;
+  integer      s;
+  integer      d;
+  integer      j;
+  integer      a;
+  integer      b;
+  integer      c;
+  integer      u;
+  integer      v;
+
+  assign hdr_beat = beat_valid & in_hdr;
 
   always @(*) begin
-    store_free = 3'd0;
-    store_any = 1'b0;
-    for (e = 7; e >= 0; e = e - 1) begin
-      if (~store_used[e]) begin
-        store_free = e[2:0];
-        store_any = 1'b1;
+    reqs_run = cur_reqs;
+    data_taken = 1'b0;
+    data_slot = 2'd0;
+    for (s = 0; s < 4; s = s + 1) begin
+      kind[s] = in_data[64*s+61 +: 3];
+      is_req = (kind[s] != 3'd0) & (kind[s] <= 3'd3);
+      is_rsp = (kind[s] >= 3'd4) & (kind[s] <= 3'd6);
+      class_ok = ~in_tc[0] & ((kind[s] == 3'd3) == in_tc[1]);
+      over = reqs_run == 3'd4;
+
+      // Requests
+      rd_ok[s] = hdr_beat & is_req & class_ok & ~over & (kind[s] == 3'd1);
+      slot_bad[s] = hdr_beat & is_req & (~class_ok | over | ((kind[s] != 3'd1) & data_taken));
+      if (hdr_beat & is_req & class_ok & ~over & (kind[s] != 3'd1) & ~data_taken) begin
+        data_taken = 1'b1;
+        data_slot = s[1:0];
+      end
+      if (hdr_beat & is_req & class_ok & ~over) begin
+        reqs_run = reqs_run + 3'd1;
+      end
+
+      // Responses
+      rsp_here = (kind[s] == 3'd5) | (in_tc[0] & is_rsp);
+      rsp_valid[s] = hdr_beat & rsp_here & rsp_known[s] & ~((kind[s] == 3'd5) & in_data[64*s+58]);
+      slot_stale[s] = rsp_valid[s] & ((in_data[64*s+59 +: 2] != epoch) | ~epoch_open);
+      ack_set[s] = rsp_valid[s] & ~slot_stale[s] & (kind[s] == 3'd5);
+      slot_ack_err[s] = ack_set[s] & (in_data[64*s+46 +: 2] != 2'b00);
+      desc_valid[s] = hdr_beat & in_tc[0] & ((kind[s] == 3'd4) | (kind[s] == 3'd6));
+      desc_drop[s] = ~rsp_valid[s] | slot_stale[s];
+      slot_bad[s] = slot_bad[s] | (hdr_beat & ((kind[s] == 3'd7) | (is_rsp & ~rsp_here) | (rsp_here & ~rsp_valid[s])))
+                  | (desc_valid[s] & (kind[s] == 3'd4) & (in_data[64*s+49 +: 3] != 3'd0));
+    end
+  end
+
+  assign rsp_epoch = {in_data[252:251], in_data[188:187], in_data[124:123], in_data[60:59]};
+  assign data_hdr = in_data[64*data_slot +: 64];
+
+  tl_msg_beats u_beats (
+    .hdr        (data_hdr),
+    .data_beats (data_beats)
+  );
+
+  // DATA BEAT OF A REQUEST
+  wire         q_data;
+  wire         q_strobe;
+  wire         q_write;
+  wire         q_end;
+  wire         q_frag_end;
+  wire         q_keep;
+  wire [31:0]  q_strobe_word;
+  wire         q_poison;
+  wire         region_full;
+  wire         frag_push;
+
+  assign q_data = beat_valid & ~in_hdr & ~in_tc[0] & wq_active;
+  assign q_strobe = q_data & cur_strobe_due;
+  assign q_write = q_data & ~cur_strobe_due;
+  assign q_end = wq_left == 5'd1;
+  assign q_frag_end = q_end | (in_last & ~wq_atomic);
+  assign q_poison = wq_poison | in_poison;
+  assign q_strobe_word = cur_beats[1] ? (cur_beats[0] ? 32'd0 : f_strobes[95:64]) : (cur_beats[0] ? f_strobes[63:32] : f_strobes[31:0]);
+  assign q_keep = q_write & ~wq_disc & ~peer_rst & ~region_full;
+  assign frag_push = q_write & q_frag_end & (~(wq_disc | peer_rst) | wq_first);
+
+  // DATA BEAT OF A RESPONSE
+  reg  [1:0]   rsel;
+  wire         r_data;
+  wire         r_end;
+  wire         r_keep;
+  wire [1:0]   r_final;
+
+  always @(*) begin
+    rsel = 2'd3;
+    if (wr_pend[2]) begin
+      rsel = 2'd2;
+    end
+    if (wr_pend[1]) begin
+      rsel = 2'd1;
+    end
+    if (wr_pend[0]) begin
+      rsel = 2'd0;
+    end
+  end
+
+  assign r_data = beat_valid & ~in_hdr & in_tc[0] & (wr_pend != 4'd0);
+  assign r_end = ~wr_len[rsel] | wr_beat;
+  assign r_keep = r_data & ~wr_drop[rsel];
+  assign r_final = (wr_poison | in_poison) ? 2'b10 : wr_resp[2*rsel +: 2];
+
+  assign rob_valid = r_keep;
+  assign rob_tag = wr_tag[7*rsel +: 7];
+  assign rob_bank = wr_beat;
+  assign rob_last = r_end;
+  assign rob_resp = r_final;
+
+  // NEXT STREAM AND FLIT STATE
+  wire         stray_data;
+  wire         reopen;
+
+  assign stray_data = beat_valid & ~in_hdr & ~(in_tc[0] ? (wr_pend != 4'd0) : wq_active);
+  assign reopen = hdr_beat & (in_tc[0] ? (wr_pend != 4'd0) : wq_active) & (in_tc[0] ? (desc_valid != 4'd0) : data_taken);
+
+  always @(*) begin
+    nq_active = wq_active;
+    nq_disc = wq_disc | peer_rst;
+    nq_epoch = wq_epoch;
+    nq_id = wq_id;
+    nq_op = wq_op;
+    nq_wide = wq_wide;
+    nq_mask = wq_mask;
+    nq_line = wq_line;
+    nq_left = wq_left;
+    nq_first = wq_first;
+    nq_poison = wq_poison;
+    nf_reqs = reqs_run;
+    nf_beats = cur_beats;
+    nf_strobe_due = cur_strobe_due;
+    nf_strobes = f_strobes;
+
+    // New request with data
+    if (hdr_beat & data_taken) begin
+      nq_active = 1'b1;
+      nq_disc = peer_rst;
+      nq_epoch = data_hdr[60:59];
+      nq_id = data_hdr[58:52];
+      nq_op = data_hdr[51:48];
+      nq_wide = data_hdr[47];
+      nq_mask = data_hdr[46:39];
+      nq_line = data_hdr[38:0];
+      nq_left = data_beats;
+      nq_first = 1'b1;
+      nq_poison = 1'b0;
+      nf_beats = 2'd0;
+      nf_strobe_due = ~data_hdr[61] & data_hdr[47];
+    end
+
+    // A lost strobe beat leaves its data beats with no strobes.
+    if (q_strobe) begin
+      nf_strobe_due = 1'b0;
+      nf_strobes = in_poison ? 96'd0 : in_data[95:0];
+      nq_poison = q_poison;
+    end
+
+    if (q_write) begin
+      nf_beats = cur_beats + 2'd1;
+      nq_left = wq_left - 5'd1;
+      nq_poison = q_poison;
+      if (q_end) begin
+        nq_active = 1'b0;
+      end
+      if (q_frag_end) begin
+        nf_beats = 2'd0;
+        nq_first = 1'b0;
+        nq_poison = 1'b0;
+        nq_line = wq_line + {37'd0, cur_beats} + 39'd1;
+      end
+    end
+
+    nr_pend = wr_pend;
+    nr_tag = wr_tag;
+    nr_len = wr_len;
+    nr_resp = wr_resp;
+    nr_drop = wr_drop;
+    nr_beat = wr_beat;
+    nr_poison = wr_poison;
+
+    if (hdr_beat & in_tc[0] & (desc_valid != 4'd0)) begin
+      nr_pend = desc_valid;
+      nr_beat = 1'b0;
+      nr_poison = 1'b0;
+    end
+    for (d = 0; d < 4; d = d + 1) begin
+      if (hdr_beat & in_tc[0] & (desc_valid != 4'd0)) begin
+        nr_tag[7*d +: 7] = in_data[64*d+52 +: 7];
+        nr_len[d] = ~kind[d][1] & in_data[64*d+48];
+        nr_resp[2*d +: 2] = in_data[64*d+46 +: 2];
+        nr_drop[d] = desc_drop[d];
+      end
+    end
+
+    if (r_data) begin
+      nr_beat = 1'b1;
+      nr_poison = wr_poison | in_poison;
+      if (r_end) begin
+        nr_pend[rsel] = 1'b0;
+        nr_beat = 1'b0;
+        nr_poison = 1'b0;
       end
     end
   end
 
-  // CURRENT MESSAGE
-  wire         new_beat;                   // header beat arriving now
-  wire         in_pad_b;
-  wire         beat_ok;
-  wire [63:0]  cur_hdr;
-  wire         cur_dropped;
-  wire [2:0]   cur_type;
-  wire [3:0]   cur_len;
-  wire [4:0]   cur_data;
-  wire [1:0]   cur_strobes;
-  wire [4:0]   cur_total;
-  wire [1:0]   next_slot;
-  wire [63:0]  next_hdr;
-  wire [4:0]   next_data;
-  wire [1:0]   next_strobes;
-  wire         next_exists;
+  // STREAM TABLES
+  integer x;
 
-  assign new_beat = ~b_job & b_hdr;
-  assign in_pad_b = new_beat & (b_data[63:61] == 3'd0);
-  assign beat_ok = new_beat & ~in_pad_b & store_any;
-  assign cur_hdr = new_beat ? b_data[63:0] : store[wk_hidx][64*wk_slot +: 64];
-  assign cur_dropped = new_beat ? b_drop[0] : store_drop[wk_hidx][wk_slot];
-  assign cur_type = cur_hdr[63:61];
-  assign cur_len = cur_hdr[51:48];
-  assign cur_total = cur_data + {3'd0, cur_strobes};
-  assign next_slot = new_beat ? 2'd1 : wk_slot + 2'd1;
-  assign next_hdr = new_beat ? b_data[127:64] : store[wk_hidx][64*next_slot +: 64];
-  assign next_exists = (new_beat | (wk_slot != 2'd3)) & (next_hdr[63:61] != 3'd0);
+  always @(posedge clk) begin
+    if (beat_valid & (in_tc == 2'd0)) begin
+      write_table[in_peer] <= {nq_epoch, nq_id[5:0], nq_wide, nq_line, nq_left, nq_first, nq_poison};
+    end
+    if (beat_valid & (in_tc == 2'd2)) begin
+      atomic_table[in_peer] <= {nq_epoch, nq_id, nq_op, nq_wide, nq_mask, nq_line, nq_left[1:0], nq_poison};
+    end
+    if (beat_valid & in_tc[0]) begin
+      r_table[in_peer] <= {nr_tag, nr_len, nr_resp, nr_drop, nr_beat, nr_poison};
+    end
+  end
 
-  tl_msg_beats u_cur_beats (
-    .hdr          (cur_hdr),
-    .data_beats   (cur_data),
-    .strobe_beats (cur_strobes)
-  );
+  // A fabric reset abandons every request in progress.
+  always @(posedge clk) begin
+    for (x = 0; x < 32; x = x + 1) begin
+      if (rst) begin
+        q_active[x] <= 1'b0;
+        q_disc[x] <= 1'b0;
+      end else if (beat_valid & ~in_tc[0] & (in_stream == x[4:0])) begin
+        q_active[x] <= nq_active;
+        q_disc[x] <= nq_disc;
+      end else if (peer_rst) begin
+        q_disc[x] <= 1'b1;
+      end
+    end
+  end
 
-  tl_msg_beats u_next_beats (
-    .hdr          (next_hdr),
-    .data_beats   (next_data),
-    .strobe_beats (next_strobes)
-  );
+  always @(posedge clk) begin
+    for (u = 0; u < 16; u = u + 1) begin
+      if (rst) begin
+        r_pend[4*u +: 4] <= 4'd0;
+      end else if (beat_valid & in_tc[0] & (in_peer == u[3:0])) begin
+        r_pend[4*u +: 4] <= nr_pend;
+      end
+    end
+  end
 
-  // CHECKS
-  wire         is_req;
-  wire         is_rsp;
-  wire         bad_class;
-  wire         bad;
-  wire         stale;
-  wire         deliver;
+  always @(posedge clk) begin
+    if (beat_valid) begin
+      f_reqs <= nf_reqs;
+      f_beats <= nf_beats;
+      f_strobe_due <= nf_strobe_due;
+      f_strobes <= nf_strobes;
+    end
+  end
 
-  assign is_req = (cur_type != 3'd0) & (cur_type <= 3'd3);
-  assign is_rsp = (cur_type >= 3'd4) & (cur_type <= 3'd6);
-  assign bad_class = is_req & ((b_tc == 2'd1) | ((cur_type == 3'd3) != (b_tc == 2'd2)));
-  assign bad = cur_dropped | (cur_type == 3'd7) | bad_class
-             | (is_rsp & ((cur_data != 5'd0) & (b_tc != 2'd1)))
-             | (is_rsp & ~rsp_known)
-             | ((cur_type == 3'd5) & cur_hdr[58])
-             | ((cur_type == 3'd4) & (cur_len[3:1] != 3'd0));
-  assign stale = is_rsp & ~bad & ((cur_hdr[60:59] != epoch) | ~epoch_open);
-  assign deliver = ~bad & ~stale;
-
-  // ACTION
-  // Each cycle the parse stage either starts a header beat (and handles its
-  // first slot if that message has no data), handles one data beat, or
-  // handles one further header-only slot of the same stream.
-  wire         is_data_beat;
-  wire         has_msg;
-  wire         starting;
-  wire         msg_disc;
-  wire [4:0]   beat;
-  wire         msg_end;
-  wire         in_strobe;
-  wire [4:0]   dbeat;
-  wire         strobe_beat;
-  wire         poison_now;
-  wire         header_only;
-  wire         act_read;
-  wire         act_ack;
-  wire         act_write;
-  wire         act_atomic;
-  wire         act_rsp_data;
-  wire         frag_end;
-  wire         need_alloc;
-  wire         push0;
-  wire         push1;
-  wire         push_ack;
-  wire         need_cpl;
-  wire         stall;
-  wire         commit;
-  wire         msg_done;
-  wire         job_next;
-  wire         stray_data;
-  wire         store_miss;
-  wire         strobe_miss;
-  wire         region_full0;
-  wire         region_full1;
+  // INBOUND DATA
   reg  [5:0]   wptr0;
   reg  [5:0]   wptr1;
   wire [5:0]   rbin0;
   wire [5:0]   rbin1;
   wire [5:0]   used0;
   wire [5:0]   used1;
-  wire [31:0]  strobe_word;
-  wire [31:0]  strobes;
-  wire [1:0]   final_resp;
-  wire         fpois_now;
-  wire [3:0]   frag_len;
-  wire         msg_start;
-  wire         strobed;
-  wire         mpois_now;
-  wire [4:0]   dstart_now;
-  wire [5:0]   rec_now;
+  wire         keep0;
+  wire         keep1;
 
-  assign is_data_beat = ~b_job & ~b_hdr;
-  assign has_msg = wk_hv & (cur_total != 5'd0);
-  assign starting = ~wk_started;
-  assign msg_disc = starting ? (~deliver | (is_req & (peer_rst | ~alloc_ok))) : (wk_disc | peer_rst);
-  assign beat = starting ? 5'd0 : wk_beat;
-  assign msg_end = beat == (cur_total - 5'd1);
-  assign in_strobe = beat < {3'd0, cur_strobes};
-  assign dbeat = beat - {3'd0, cur_strobes};
-  assign strobe_beat = is_data_beat & has_msg & ~msg_disc & in_strobe;
-  assign mpois_now = ~starting & wk_mpois;
-  assign dstart_now = starting ? 5'd0 : wk_dstart;
-  assign rec_now = starting ? alloc_idx : wk_rec;
-  assign poison_now = b_poison | mpois_now;
-  assign stray_data = is_data_beat & ~has_msg;
-
-  // Header-only message handled in this action.
-  assign header_only = (beat_ok | b_job) & (cur_total == 5'd0);
-  assign msg_start = header_only | (is_data_beat & has_msg & starting);
-  assign act_read = header_only & (cur_type == 3'd1) & ~bad;
-  assign act_ack = header_only & (cur_type == 3'd5) & deliver;
-
-  // Data beat of a message handled in this action.
-  assign act_write = is_data_beat & has_msg & ~msg_disc & ~in_strobe & (cur_type == 3'd2);
-  assign act_atomic = is_data_beat & has_msg & ~msg_disc & (cur_type == 3'd3);
-  assign act_rsp_data = is_data_beat & has_msg & ~msg_disc & is_rsp;
-
-  assign frag_end = msg_end | b_last;
-  assign need_alloc = (act_read | (is_data_beat & has_msg & starting & is_req & ~bad));
-  assign push0 = (act_read & ~peer_rst & alloc_ok) | (act_write & frag_end & ~region_full0);
-  assign push1 = act_atomic & msg_end & ~region_full1;
-  assign push_ack = act_ack;
-  assign need_cpl = act_rsp_data & msg_end;
-
-  assign stall = (push0 & iq_hdr_valid[0] & ~iq_hdr_ready[0])
-               | (push1 & iq_hdr_valid[1] & ~iq_hdr_ready[1])
-               | (push_ack & ack_valid & ~ack_ready)
-               | (need_cpl & rob_busy);
-  assign commit = b_valid & ~stall;
-
-  assign msg_done = header_only | (is_data_beat & has_msg & msg_end);
-  assign job_next = msg_done & next_exists & (next_data == 5'd0) & (next_strobes == 2'd0);
-
-  // A header beat or strobe beat that finds the store full is dropped.
-  assign store_miss = new_beat & ~in_pad_b & ~store_any;
-  assign strobe_miss = strobe_beat & ~store_any;
-
-  // Inbound regions
   assign rbin0 = iq_rptr0 ^ {1'b0, iq_rptr0[5:1]} ^ {2'd0, iq_rptr0[5:2]} ^ {3'd0, iq_rptr0[5:3]} ^ {4'd0, iq_rptr0[5:4]} ^ {5'd0, iq_rptr0[5]};
   assign rbin1 = iq_rptr1 ^ {1'b0, iq_rptr1[5:1]} ^ {2'd0, iq_rptr1[5:2]} ^ {3'd0, iq_rptr1[5:3]} ^ {4'd0, iq_rptr1[5:4]} ^ {5'd0, iq_rptr1[5]};
   assign used0 = wptr0 - rbin0;
   assign used1 = wptr1 - rbin1;
-  assign region_full0 = used0[5];
-  assign region_full1 = used1[5];
+  assign region_full = in_tc[1] ? used1[5] : used0[5];
+  assign keep0 = q_keep & ~in_tc[1];
+  assign keep1 = q_keep & in_tc[1];
 
-  assign strobed = (cur_type == 3'd2) & cur_hdr[47];
-  assign strobe_word = strobed ? store[dbeat[3] ? wk_sidx1 : wk_sidx0][32*dbeat[2:0] +: 32] : 32'hffff_ffff;
-  assign strobes = poison_now ? 32'd0 : strobe_word;
-  assign fpois_now = (~starting & wk_fpois) | poison_now;
-  assign frag_len = dbeat[3:0] - dstart_now[3:0];
-  assign final_resp = poison_now ? 2'b10 : cur_hdr[47:46];
-
-  // SIDE EFFECTS
-  assign rsp_valid = commit & is_rsp & msg_start;
-  assign rsp_epoch = cur_hdr[60:59];
-
-  assign alloc_valid = commit & need_alloc;
-  assign alloc_peer = b_peer;
-  assign alloc_type = cur_type[1:0];
-  assign alloc_id = cur_hdr[58:52];
-  assign alloc_epoch = cur_hdr[60:59];
-  assign alloc_len = cur_len[0];
-  assign alloc_answer = peer_rst;
-
-  assign done_valid = commit & ((~b_job & b_last) | b_pad_end) & (b_tc != 2'd1);
-  assign done_sel = b_tc[1];
-
-  assign rob_valid = commit & act_rsp_data;
-  assign rob_tag = cur_hdr[58:52];
-  assign rob_bank = dbeat[0];
-  assign rob_data = b_data;
-  assign rob_last = msg_end;
-  assign rob_resp = final_resp;
-
-  assign err_rsp = (commit & act_rsp_data & msg_end & (final_resp != 2'b00)) | (commit & act_ack & (cur_hdr[47:46] != 2'b00));
-  assign err_stale = commit & stale & msg_start;
-  assign err_proto = (in_valid & (in_stray | in_cut)) | in_tc3 | fifo_over | (in_valid & (in_drop != 4'd0))
-                   | (commit & bad & msg_start)
-                   | (commit & (stray_data | store_miss | strobe_miss))
-                   | (commit & need_alloc & ~alloc_ok)
-                   | (commit & new_beat & ~in_pad_b & wk_hv)
-                   | (commit & ((act_write & region_full0) | (act_atomic & region_full1)));
-
-  // NEXT STREAM STATE
-  reg          n_hv;
-  reg  [2:0]   n_hidx;
-  reg  [1:0]   n_slot;
-  reg          n_started;
-  reg  [4:0]   n_beat;
-  reg  [4:0]   n_dstart;
-  reg          n_fpois;
-  reg          n_mpois;
-  reg  [5:0]   n_rec;
-  reg          n_disc;
-  reg  [2:0]   n_sidx0;
-  reg  [2:0]   n_sidx1;
-  reg          n_sv0;
-  reg          n_sv1;
-  reg  [7:0]   n_store_used;
-
-  always @(*) begin
-    n_hv = wk_hv;
-    n_hidx = wk_hidx;
-    n_slot = wk_slot;
-    n_started = wk_started;
-    n_beat = wk_beat;
-    n_dstart = wk_dstart;
-    n_fpois = wk_fpois;
-    n_mpois = wk_mpois;
-    n_rec = wk_rec;
-    n_disc = wk_disc | peer_rst;
-    n_sidx0 = wk_sidx0;
-    n_sidx1 = wk_sidx1;
-    n_sv0 = wk_sv0;
-    n_sv1 = wk_sv1;
-    n_store_used = store_used;
-
-    if (new_beat & ~in_pad_b) begin
-      // A new header beat abandons whatever the old one still held.
-      if (wk_hv) begin
-        n_store_used[wk_hidx] = 1'b0;
-      end
-      if (wk_sv0) begin
-        n_store_used[wk_sidx0] = 1'b0;
-      end
-      if (wk_sv1) begin
-        n_store_used[wk_sidx1] = 1'b0;
-      end
-      n_sv0 = 1'b0;
-      n_sv1 = 1'b0;
-      n_hv = store_any;
-      n_hidx = store_free;
-      n_slot = 2'd0;
-      n_started = 1'b0;
-      n_beat = 5'd0;
-      n_dstart = 5'd0;
-      n_fpois = 1'b0;
-      n_mpois = 1'b0;
-      n_disc = 1'b0;
-      if (store_any) begin
-        n_store_used[store_free] = 1'b1;
-      end
-    end
-
-    if (is_data_beat & has_msg) begin
-      if (starting) begin
-        n_started = 1'b1;
-        n_disc = msg_disc;
-        n_rec = alloc_idx;
-        n_mpois = 1'b0;
-        n_fpois = 1'b0;
-        n_dstart = 5'd0;
-      end
-      n_beat = beat + 5'd1;
-      // A lost strobe beat leaves its data beats with no strobes.
-      if (b_poison & (is_rsp | in_strobe)) begin
-        n_mpois = 1'b1;
-      end
-      if (strobe_beat) begin
-        if (store_any & ~b_poison) begin
-          n_store_used[store_free] = 1'b1;
-          if (beat[0]) begin
-            n_sidx1 = store_free;
-            n_sv1 = 1'b1;
-          end else begin
-            n_sidx0 = store_free;
-            n_sv0 = 1'b1;
-          end
-        end else begin
-          n_mpois = 1'b1;
-        end
-      end
-      if (act_write) begin
-        if (frag_end) begin
-          n_dstart = dbeat + 5'd1;
-          n_fpois = 1'b0;
-        end else begin
-          n_fpois = fpois_now;
-        end
-      end
-      if (act_atomic) begin
-        n_fpois = fpois_now;
-      end
-    end
-
-    if (msg_done) begin
-      if (n_sv0) begin
-        n_store_used[n_sidx0] = 1'b0;
-      end
-      if (n_sv1) begin
-        n_store_used[n_sidx1] = 1'b0;
-      end
-      n_sv0 = 1'b0;
-      n_sv1 = 1'b0;
-      n_started = 1'b0;
-      n_beat = 5'd0;
-      n_dstart = 5'd0;
-      n_fpois = 1'b0;
-      n_mpois = 1'b0;
-      if (next_exists) begin
-        n_slot = next_slot;
-      end else begin
-        n_hv = 1'b0;
-        n_store_used[n_hidx] = 1'b0;
-      end
-    end
-  end
-
-  // PARSE STAGE
-  wire       take;
-  wire [5:0] head_ctx;
-  wire       head_same;
-
-  assign take = fifo_valid & (~b_valid | (commit & ~job_next));
-
-  // A pad that ends the flit of the beat in the parse stage is popped at once
-  // and ends the flit with that beat, so it costs no parse cycle.
-  wire       head_pad;
-  wire       pad_merge;
-
-  assign head_pad = head[263] & (head[63:61] == 3'd0);
-  assign pad_merge = fifo_valid & head_pad & b_valid & ~b_last & ~b_pad_end & ~take;
-  assign fifo_pop = take | pad_merge;
-  assign head_ctx = {head[261:258], 1'b0} + {1'b0, head[261:258]} + {4'd0, head[257:256]};
-  assign head_same = b_valid & commit & (head_ctx == b_ctx);
-
-  always @(posedge clk) begin
-    if (rst) begin
-      fifo_rptr <= 3'd0;
-    end else if (fifo_pop) begin
-      fifo_rptr <= fifo_rptr + 3'd1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst) begin
-      b_pad_end <= 1'b0;
-    end else if (pad_merge) begin
-      b_pad_end <= 1'b1;
-    end else if (take | commit) begin
-      b_pad_end <= 1'b0;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst) begin
-      b_valid <= 1'b0;
-      b_job <= 1'b0;
-    end else if (take) begin
-      b_valid <= 1'b1;
-      b_job <= 1'b0;
-    end else if (commit) begin
-      b_valid <= job_next;
-      b_job <= job_next;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (take) begin
-      {b_drop, b_last, b_hdr, b_poison, b_peer, b_tc, b_data} <= head;
-    end
-  end
-
-  // Working copy of the stream state: taken from this cycle's result when
-  // the next beat is of the same stream, otherwise from the table.
-  always @(posedge clk) begin
-    if (rst) begin
-      wk_hv <= 1'b0;
-      wk_started <= 1'b0;
-      wk_sv0 <= 1'b0;
-      wk_sv1 <= 1'b0;
-    end else if (take & ~head_same) begin
-      wk_hv <= ctx_hv[head_ctx];
-      wk_hidx <= ctx_hidx[head_ctx];
-      wk_slot <= ctx_slot[head_ctx];
-      wk_started <= ctx_started[head_ctx];
-      wk_beat <= ctx_beat[head_ctx];
-      wk_dstart <= ctx_dstart[head_ctx];
-      wk_fpois <= ctx_fpois[head_ctx];
-      wk_mpois <= ctx_mpois[head_ctx];
-      wk_rec <= ctx_rec[head_ctx];
-      wk_disc <= ctx_disc[head_ctx] | peer_rst;
-      wk_sidx0 <= ctx_sidx0[head_ctx];
-      wk_sidx1 <= ctx_sidx1[head_ctx];
-      wk_sv0 <= ctx_sv0[head_ctx];
-      wk_sv1 <= ctx_sv1[head_ctx];
-    end else if (commit) begin
-      wk_hv <= n_hv;
-      wk_hidx <= n_hidx;
-      wk_slot <= n_slot;
-      wk_started <= n_started;
-      wk_beat <= n_beat;
-      wk_dstart <= n_dstart;
-      wk_fpois <= n_fpois;
-      wk_mpois <= n_mpois;
-      wk_rec <= n_rec;
-      wk_disc <= n_disc;
-      wk_sidx0 <= n_sidx0;
-      wk_sidx1 <= n_sidx1;
-      wk_sv0 <= n_sv0;
-      wk_sv1 <= n_sv1;
-    end else begin
-      wk_disc <= wk_disc | peer_rst;
-    end
-  end
-
-  // A fabric reset ends every request and response in progress.
-  integer x;
-
-  always @(posedge clk) begin
-    for (x = 0; x < 48; x = x + 1) begin
-      if (rst) begin
-        ctx_hv[x] <= 1'b0;
-        ctx_started[x] <= 1'b0;
-        ctx_disc[x] <= 1'b0;
-        ctx_sv0[x] <= 1'b0;
-        ctx_sv1[x] <= 1'b0;
-      end else if (commit & (b_ctx == x[5:0])) begin
-        ctx_hv[x] <= n_hv;
-        ctx_started[x] <= n_started;
-        ctx_disc[x] <= n_disc;
-        ctx_sv0[x] <= n_sv0;
-        ctx_sv1[x] <= n_sv1;
-      end else if (peer_rst) begin
-        ctx_disc[x] <= 1'b1;
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (commit) begin
-      ctx_hidx[b_ctx] <= n_hidx;
-      ctx_slot[b_ctx] <= n_slot;
-      ctx_beat[b_ctx] <= n_beat;
-      ctx_dstart[b_ctx] <= n_dstart;
-      ctx_fpois[b_ctx] <= n_fpois;
-      ctx_mpois[b_ctx] <= n_mpois;
-      ctx_rec[b_ctx] <= n_rec;
-      ctx_sidx0[b_ctx] <= n_sidx0;
-      ctx_sidx1[b_ctx] <= n_sidx1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst) begin
-      store_used <= 8'd0;
-    end else if (commit) begin
-      store_used <= n_store_used;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (commit & beat_ok) begin
-      store[store_free] <= b_data;
-      store_drop[store_free] <= b_drop;
-    end else if (commit & strobe_beat & store_any & ~b_poison) begin
-      store[store_free] <= b_data;
-    end
-  end
-
-  // A request message that continues into a later flit keeps its record
-  // meanwhile. Its next flit brings at most three new requests.
-  wire held_start;
-  wire held_end;
-
-  assign held_start = commit & is_data_beat & has_msg & starting & is_req & ~bad;
-  assign held_end = commit & is_data_beat & has_msg & msg_end & is_req & ~bad;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      held <= 6'd0;
-    end else begin
-      held <= held + {5'd0, held_start} - {5'd0, held_end};
-    end
-  end
-
-  // INBOUND DATA
   always @(posedge clk) begin
     if (rst | peer_rst) begin
       wptr0 <= 6'd0;
@@ -755,74 +530,293 @@ module tl_rx_parse (
       data_used0 <= 6'd0;
       data_used1 <= 6'd0;
     end else begin
-      if (commit & act_write & ~region_full0) begin
-        wptr0 <= wptr0 + 6'd1;
-      end
-      if (commit & act_atomic & ~region_full1) begin
-        wptr1 <= wptr1 + 6'd1;
-      end
-      iq_wen <= commit & ((act_write & ~region_full0) | (act_atomic & ~region_full1));
-      data_used0 <= used0 + {5'd0, commit & act_write & ~region_full0};
-      data_used1 <= used1 + {5'd0, commit & act_atomic & ~region_full1};
+      wptr0 <= wptr0 + {5'd0, keep0};
+      wptr1 <= wptr1 + {5'd0, keep1};
+      iq_wen <= q_keep;
+      data_used0 <= used0 + {5'd0, keep0};
+      data_used1 <= used1 + {5'd0, keep1};
     end
   end
 
   always @(posedge clk) begin
-    iq_waddr <= act_atomic ? {1'b1, wptr1[4:0]} : {1'b0, wptr0[4:0]};
-    iq_wdata <= {31'd0, b_poison, strobes, b_data};
+    iq_waddr <= in_tc[1] ? {1'b1, wptr1[4:0]} : {1'b0, wptr0[4:0]};
+    iq_wdata <= {31'd0, in_poison, in_poison ? 32'd0 : (wq_wide & ~wq_atomic) ? q_strobe_word : 32'hffff_ffff, in_data};
   end
 
-  // INBOUND HEADERS
-  // Fragment header: {record, peer, first, last, poison, 3'b000, header}.
-  wire [63:0] frag_hdr;
+  // TC0 HEADER STAGING
+  // Up to four read requests arrive in one header beat and a flit can owe
+  // five headers, while the header FIFO takes one a cycle. The staged
+  // entries are counted against the credits (see tl_req_record).
+  // Entry: {answer, peer, write, first, last, poison, epoch, id, len, line}.
+  // The staging is four lanes of three rows, so the items of one cycle land
+  // in different lanes and each lane needs only one input.
+  localparam SW0 = 61;
+  reg  [SW0-1:0] stage0 [0:11];            // row in bits 3:2 of the index, lane in bits 1:0
+  reg  [3:0]     s0_wptr;
+  reg  [3:0]     s0_rptr;
+  reg  [3:0]     s0_count;
+  reg  [SW0-1:0] lane_in [0:3];
+  reg  [3:0]     lane_we;
+  reg  [1:0]     lane_row [0:3];
+  reg  [2:0]     s0_n;
+  reg  [1:0]     rank;
+  reg  [1:0]     slot_lane [0:3];
+  reg  [1:0]     item;
+  wire [1:0]     next_row;
+  wire [SW0-1:0] s0_frag;
+  wire           s0_over;
+  wire           s0_pop;
+  wire [SW0-1:0] s0_head;
+  integer        k;
+  integer        y;
 
-  assign frag_hdr = {cur_hdr[63:52], frag_len, 1'b0, cur_hdr[46:39], cur_hdr[38:0] + {34'd0, dstart_now}};
+  assign s0_frag = {wq_disc | peer_rst, in_peer, 1'b1, wq_first, q_end, q_poison, wq_epoch, wq_id, 2'b00, cur_beats, wq_line};
+  assign next_row = (s0_wptr[3:2] == 2'd2) ? 2'd0 : s0_wptr[3:2] + 2'd1;
+
+  // Reads in slot order, or the one fragment
+  always @(*) begin
+    rank = 2'd0;
+    s0_n = {2'd0, frag_push & ~in_tc[1]};
+    for (j = 0; j < 4; j = j + 1) begin
+      slot_lane[j] = s0_wptr[1:0] + rank;
+      if (rd_ok[j]) begin
+        rank = rank + 2'd1;
+        s0_n = s0_n + 3'd1;
+      end
+    end
+    for (k = 0; k < 4; k = k + 1) begin
+      lane_in[k] = s0_frag;
+      for (j = 0; j < 4; j = j + 1) begin
+        if (rd_ok[j] & (slot_lane[j] == k[1:0])) begin
+          lane_in[k] = {peer_rst, in_peer, 3'b011, 1'b0, in_data[64*j+59 +: 2], in_data[64*j+52 +: 7], in_data[64*j+48 +: 4], in_data[64*j +: 39]};
+        end
+      end
+      item = k[1:0] - s0_wptr[1:0];
+      lane_we[k] = ~s0_over & ({1'b0, item} < s0_n);
+      lane_row[k] = (k[1:0] < s0_wptr[1:0]) ? next_row : s0_wptr[3:2];
+    end
+  end
+
+  assign s0_over = ({1'b0, s0_count} + {2'd0, s0_n}) > 5'd12;
+
+  always @(posedge clk) begin
+    for (y = 0; y < 12; y = y + 1) begin
+      if (lane_we[y[1:0]] & (lane_row[y[1:0]] == y[3:2])) begin
+        stage0[y] <= lane_in[y[1:0]];
+      end
+    end
+  end
+
+  wire [3:0] s0_wsum;
+  wire [3:0] s0_rnext;
+
+  assign s0_wsum = s0_wptr + {1'b0, s0_n};
+  assign s0_rnext = (s0_rptr == 4'd11) ? 4'd0 : s0_rptr + 4'd1;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      s0_wptr <= 4'd0;
+      s0_rptr <= 4'd0;
+      s0_count <= 4'd0;
+    end else begin
+      if (~s0_over) begin
+        s0_wptr <= (s0_wsum >= 4'd12) ? s0_wsum - 4'd12 : s0_wsum;
+      end
+      if (s0_pop) begin
+        s0_rptr <= s0_rnext;
+      end
+      s0_count <= s0_count + (s0_over ? 4'd0 : {1'b0, s0_n}) - {3'd0, s0_pop};
+    end
+  end
+
+  assign s0_head = stage0[s0_rptr];
+  assign staged0 = s0_count;
+
+  // TC2 HEADER STAGING
+  // At most one atomic ends in a cycle and two in a flit.
+  // Entry: {answer, peer, poison, epoch, id, op, wide, mask, line}.
+  localparam SW1 = 67;
+  reg  [SW1-1:0] stage1 [0:1];
+  reg  [1:0]     s1_wptr;
+  reg  [1:0]     s1_rptr;
+  wire           s1_push;
+  wire           s1_over;
+  wire           s1_pop;
+  wire           s1_valid;
+  wire [SW1-1:0] s1_head;
+
+  assign s1_push = frag_push & in_tc[1];
+  assign s1_over = s1_push & (s1_wptr[0] == s1_rptr[0]) & (s1_wptr[1] != s1_rptr[1]);
+  assign s1_valid = s1_wptr != s1_rptr;
+  assign s1_head = stage1[s1_rptr[0]];
+  assign staged1 = s1_wptr - s1_rptr;
+
+  always @(posedge clk) begin
+    if (s1_push & ~s1_over) begin
+      stage1[s1_wptr[0]] <= {wq_disc | peer_rst, in_peer, q_poison, wq_epoch, wq_id, wq_op, wq_wide, wq_mask, wq_line};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      s1_wptr <= 2'd0;
+      s1_rptr <= 2'd0;
+    end else begin
+      if (s1_push & ~s1_over) begin
+        s1_wptr <= s1_wptr + 2'd1;
+      end
+      if (s1_pop) begin
+        s1_rptr <= s1_rptr + 2'd1;
+      end
+    end
+  end
+
+  // HEADER PUSH AND RECORD ALLOCATION
+  // Atomics take the single allocation port first. A request staged while
+  // the fabric side was in reset, or popped during one, gets an error answer
+  // instead of a header.
+  reg  [5:0] write_rec [0:15];             // record of each peer's open TC0 write
+  wire       h0_answer;
+  wire [3:0] h0_peer;
+  wire       h0_write;
+  wire       h0_first;
+  wire       h0_last;
+  wire       h0_poison;
+  wire       h0_alloc;
+  wire       h0_drop;
+  wire       h1_drop;
+  wire       s0_ready;
+  wire       s1_ready;
+  wire [5:0] h0_rec;
+
+  assign {h0_answer, h0_peer, h0_write, h0_first, h0_last, h0_poison} = s0_head[SW0-1:SW0-9];
+  assign h0_alloc = ~h0_write | h0_first;
+  assign h0_drop = h0_answer | peer_rst;
+  assign h1_drop = s1_head[SW1-1] | peer_rst;
+  assign s1_ready = h1_drop | ~iq_hdr_valid[1] | iq_hdr_ready[1];
+  assign s0_ready = h0_drop | ~iq_hdr_valid[0] | iq_hdr_ready[0];
+  assign s1_pop = s1_valid & s1_ready;
+  assign s0_pop = (s0_count != 4'd0) & s0_ready & ~(h0_alloc & s1_pop);
+  assign h0_rec = h0_alloc ? alloc_idx : write_rec[h0_peer];
+
+  assign alloc_valid = s1_pop | (s0_pop & h0_alloc);
+  assign alloc_peer = s1_pop ? s1_head[65:62] : h0_peer;
+  assign alloc_type = s1_pop ? 2'd3 : {h0_write, ~h0_write};
+  assign alloc_id = s1_pop ? s1_head[58:52] : s0_head[49:43];
+  assign alloc_epoch = s1_pop ? s1_head[60:59] : s0_head[51:50];
+  assign alloc_len = ~s1_pop & s0_head[39];
+  assign alloc_answer = s1_pop ? h1_drop : h0_drop;
+
+  always @(posedge clk) begin
+    if (s0_pop & h0_write & h0_first) begin
+      write_rec[h0_peer] <= alloc_idx;
+    end
+  end
+
+  wire push0;
+  wire push1;
+
+  assign push0 = s0_pop & ~h0_drop & (alloc_ok | ~h0_alloc);
+  assign push1 = s1_pop & ~h1_drop & alloc_ok;
 
   always @(posedge clk) begin
     if (rst | peer_rst) begin
       iq_hdr_valid <= 2'b00;
     end else begin
-      if (commit & push0) begin
-        iq_hdr_valid[0] <= 1'b1;
-      end else if (iq_hdr_ready[0]) begin
-        iq_hdr_valid[0] <= 1'b0;
-      end
-      if (commit & push1) begin
-        iq_hdr_valid[1] <= 1'b1;
-      end else if (iq_hdr_ready[1]) begin
-        iq_hdr_valid[1] <= 1'b0;
-      end
+      iq_hdr_valid[0] <= push0 | (iq_hdr_valid[0] & ~iq_hdr_ready[0]);
+      iq_hdr_valid[1] <= push1 | (iq_hdr_valid[1] & ~iq_hdr_ready[1]);
     end
   end
 
   always @(posedge clk) begin
-    if (commit & push0) begin
-      if (act_read) begin
-        iq_hdr_data[79:0] <= {alloc_idx, b_peer, 1'b1, 1'b1, 1'b0, 3'b000, cur_hdr};
-      end else begin
-        iq_hdr_data[79:0] <= {rec_now, b_peer, dstart_now == 5'd0, msg_end, fpois_now, 3'b000, frag_hdr};
-      end
+    if (push0) begin
+      iq_hdr_data[79:0] <= {h0_rec, h0_peer, h0_first | ~h0_write, h0_last | ~h0_write, h0_poison, 3'b000,
+                            1'b0, h0_write, ~h0_write, s0_head[51:39], 9'd0, s0_head[38:0]};
     end
-    if (commit & push1) begin
-      iq_hdr_data[159:80] <= {rec_now, b_peer, 1'b1, 1'b1, fpois_now, 3'b000, cur_hdr};
+    if (push1) begin
+      iq_hdr_data[159:80] <= {alloc_idx, s1_head[65:62], 2'b11, s1_head[61], 3'b000, 3'd3, s1_head[60:0]};
     end
   end
 
   // WRITE ACKS
-  always @(posedge clk) begin
-    if (rst | peer_rst) begin
-      ack_valid <= 1'b0;
-    end else if (commit & push_ack) begin
-      ack_valid <= 1'b1;
-    end else if (ack_ready) begin
-      ack_valid <= 1'b0;
+  // Up to four acks arrive in one header beat, and at most 64 can be owed,
+  // so they wait as one pending bit per slot and leave one a cycle.
+  reg  [63:0]  ack_pend;
+  reg  [127:0] ack_resp;
+  reg  [63:0]  ack_hit;
+  reg  [127:0] ack_resp_next;
+  reg  [5:0]   ack_pick;
+  reg  [1:0]   ack_pick_resp;
+  reg          ack_any;
+  wire         ack_load;
+
+  assign ack_load = ~ack_valid | ack_ready;
+
+  // Lowest pending slot
+  always @(*) begin
+    ack_pick = 6'd0;
+    ack_pick_resp = 2'b00;
+    ack_any = 1'b0;
+    for (a = 63; a >= 0; a = a - 1) begin
+      if (ack_pend[a]) begin
+        ack_pick = a[5:0];
+        ack_pick_resp = ack_resp[2*a +: 2];
+        ack_any = 1'b1;
+      end
+    end
+  end
+
+  // Slots named in this header beat
+  always @(*) begin
+    for (b = 0; b < 64; b = b + 1) begin
+      ack_hit[b] = 1'b0;
+      ack_resp_next[2*b +: 2] = ack_resp[2*b +: 2];
+      for (c = 0; c < 4; c = c + 1) begin
+        if (ack_set[c] & (in_data[64*c+52 +: 6] == b[5:0])) begin
+          ack_hit[b] = 1'b1;
+          ack_resp_next[2*b +: 2] = in_data[64*c+46 +: 2];
+        end
+      end
     end
   end
 
   always @(posedge clk) begin
-    if (commit & push_ack) begin
-      ack_data <= {cur_hdr[57:52], cur_hdr[47:46]};
+    if (rst | peer_rst) begin
+      ack_pend <= 64'd0;
+      ack_valid <= 1'b0;
+    end else begin
+      for (v = 0; v < 64; v = v + 1) begin
+        ack_pend[v] <= ack_hit[v] | (ack_pend[v] & ~(ack_load & (ack_pick == v[5:0])));
+      end
+      if (ack_load) begin
+        ack_valid <= ack_any;
+      end
     end
   end
+
+  always @(posedge clk) begin
+    ack_resp <= ack_resp_next;
+    if (ack_load) begin
+      ack_data <= {ack_pick, ack_pick_resp};
+    end
+  end
+
+  // ERROR EVENTS
+  wire [2:0] bad_slots;
+  wire [2:0] stale_slots;
+  wire [2:0] ack_errors;
+  wire       beat_bad;
+  wire       stage_bad;
+
+  assign bad_slots = {2'd0, slot_bad[0]} + {2'd0, slot_bad[1]} + {2'd0, slot_bad[2]} + {2'd0, slot_bad[3]};
+  assign stale_slots = {2'd0, slot_stale[0]} + {2'd0, slot_stale[1]} + {2'd0, slot_stale[2]} + {2'd0, slot_stale[3]};
+  assign ack_errors = {2'd0, slot_ack_err[0]} + {2'd0, slot_ack_err[1]} + {2'd0, slot_ack_err[2]} + {2'd0, slot_ack_err[3]};
+  assign beat_bad = (beat_valid & stray_data) | reopen | (q_write & ~wq_disc & ~peer_rst & region_full)
+                  | s0_over | s1_over;
+  assign stage_bad = (alloc_valid & ~alloc_ok & ~alloc_answer) | (in_valid & (in_stray | in_cut)) | (in_valid & in_sof & (in_tc == 2'd3));
+
+  assign err_proto = bad_slots + {2'd0, beat_bad} + {2'd0, stage_bad};
+  assign err_stale = stale_slots;
+  assign err_rsp = ack_errors + {2'd0, r_keep & r_end & (r_final != 2'b00)};
 
 endmodule
