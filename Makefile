@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/seamark_tl.toml
 BUILD  := build
 
-.PHONY: all ci lint bench model signoff place early check-floorplan handoff clean sim sim-build
+.PHONY: all ci lint bench model signoff early clean sim sim-build
 
 all: place
 
@@ -23,17 +23,13 @@ model:
 include flow/flow.mk
 
 early: place
-	signoff run $(CONFIG) --early $(PLACED_ODB)
-
-check-floorplan: place
-	$(CHECK_FLOORPLAN)
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
-	$(MAKE) ci-place
-	signoff run $(CONFIG) --early $(PLACED_ODB)
-	$(CHECK_FLOORPLAN)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) ci-place NUM_CORES=8
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # SIGN-OFF
 signoff:

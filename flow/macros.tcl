@@ -20,11 +20,13 @@ proc memory_macros {memory master} {
   return [lsort -dictionary $macros]
 }
 
-# A row of macros in back-to-back pairs, starting at its lower left corner.
-# Every fakeregfile pin is on its left edge (R0), so the first macro of a
-# pair keeps R0 and the second is mirrored (MY) to face the other way. The
-# channel between pairs takes the pins of both.
-proc place_memory {memory master x y} {
+# A row of macros starting at its lower left corner. Every fakeregfile pin
+# is on its left edge (R0). With face "pairs" the macros stand in
+# back-to-back pairs, the first of a pair R0 and the second mirrored (MY),
+# and the channel between pairs takes the pins of both. With face "east"
+# every macro is mirrored towards logic on its right, with a channel after
+# each one.
+proc place_memory {memory master x y {face pairs}} {
   global dbu site_width row_height channel
   set macros [memory_macros $memory $master]
   if {[llength $macros] == 0} {
@@ -34,10 +36,16 @@ proc place_memory {memory master x y} {
   set macro_width [expr {ceil([$lib_master getWidth] / ($dbu * $site_width)) * $site_width}]
   set index 0
   foreach name $macros {
-    set left [expr {$x + ($index / 2) * (2 * $macro_width + $channel)}]
-    set left [expr {round($left / $site_width) * $site_width + ($index % 2) * $macro_width}]
+    if {$face == "east"} {
+      set left [expr {$x + $index * ($macro_width + $channel)}]
+      set left [expr {round($left / $site_width) * $site_width}]
+      set orientation MY
+    } else {
+      set left [expr {$x + ($index / 2) * (2 * $macro_width + $channel)}]
+      set left [expr {round($left / $site_width) * $site_width + ($index % 2) * $macro_width}]
+      set orientation [expr {$index % 2 ? "MY" : "R0"}]
+    }
     set bottom [expr {round($y / $row_height) * $row_height}]
-    set orientation [expr {$index % 2 ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $left $bottom] -orientation $orientation -exact
     incr index
   }
@@ -47,14 +55,16 @@ proc place_memory {memory master x y} {
 # Between the target logic along the top edge and the receive logic by the
 # notch's left edge. Bank 0 above bank 1, so they sit under different bumps.
 place_memory u_rob0 fakeregfile_128x64 [expr {0.06 * $width}] [expr {$notch_y + 0.10 * $height}]
-place_memory u_rob1 fakeregfile_128x64 [expr {0.06 * $width}] [expr {0.28 * $height}]
+# Bank 1 is read and written by logic to its right, so it faces east.
+place_memory u_rob1 fakeregfile_128x64 [expr {0.06 * $width}] [expr {0.28 * $height}] east
 
 # TAG TABLE
 place_memory u_tagtab fakeregfile_128x64 [expr {0.32 * $width}] [expr {$notch_y + 0.24 * $height}]
 
 # INBOUND QUEUE
 # Written by the receive parser below it, read by the fabric logic above.
-place_memory u_inq fakeregfile_64x64 [expr {$notch_x - 0.20 * $width}] [expr {$notch_y + 0.04 * $height}]
+# Its logic lies towards the notch, so every macro faces east.
+place_memory u_inq fakeregfile_64x64 [expr {$notch_x - 0.27 * $width}] [expr {$notch_y + 0.04 * $height}] east
 
 # OUTBOUND QUEUE
 # Above the transmit pins on the notch's upper edge, read by the packetizer.

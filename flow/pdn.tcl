@@ -34,3 +34,6 @@ define_pdn_grid -name memories -voltage_domains CORE -macro \
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# CLOCK CONTROLLERS
+source [file join [file dirname [info script]] controllers.tcl]
