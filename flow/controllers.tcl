@@ -2,7 +2,8 @@
 # The link controller sits at the notch's inner corner beside clk_lnk, and
 # the fabric controller under clk_fab, where pins.tcl puts clk_scan at equal
 # distance from both. Their cells go into one row each after the taps, and
-# are fixed and kept from resizing so that placement keeps them there.
+# are fixed so that placement keeps them there. They are not marked
+# dont_touch, because repair must still buffer test_occ_go into them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -66,7 +67,6 @@ proc place_controller {controller x y} {
     $inst setOrient [$row getOrient]
     $inst setLocation $left $origin_y
     $inst setPlacementStatus FIRM
-    set_dont_touch [get_cells [$inst getName]]
     lappend taken [list $left [expr {$left + $cell_width}]]
     set left [expr {$left + $cell_width}]
   }
