@@ -22,11 +22,19 @@ module seamark_tl_tb;
   reg rst_ring_n = 0;
   bit clocks_on = 0;
 
+  // last and next transition of each clock, so that a reset never moves at one
+  realtime clock_last[3] = '{-1.0, -1.0, -1.0};
+  realtime clock_next[3] = '{-1.0, -1.0, -1.0};
+
   initial begin
     wait (clocks_on);
     forever begin
+      clock_next[0] = now() + fab_period / 2;
       #(fab_period / 2) clk_fab = 1;
+      clock_last[0] = now();
+      clock_next[0] = now() + fab_period / 2;
       #(fab_period / 2) clk_fab = 0;
+      clock_last[0] = now();
     end
   end
 
@@ -34,8 +42,12 @@ module seamark_tl_tb;
     wait (clocks_on);
     #0.3;
     forever begin
+      clock_next[1] = now() + LNK_LOW;
       #(LNK_LOW) clk_lnk = 1;
+      clock_last[1] = now();
+      clock_next[1] = now() + LNK_HIGH;
       #(LNK_HIGH) clk_lnk = 0;
+      clock_last[1] = now();
     end
   end
 
@@ -43,10 +55,22 @@ module seamark_tl_tb;
     wait (clocks_on);
     #1.1;
     forever begin
+      clock_next[2] = now() + RING_PERIOD / 2;
       #(RING_PERIOD / 2) clk_ring = 1;
+      clock_last[2] = now();
+      clock_next[2] = now() + RING_PERIOD / 2;
       #(RING_PERIOD / 2) clk_ring = 0;
+      clock_last[2] = now();
     end
   end
+
+  // whether a clock moved just now or moves within the given time
+  function automatic bit clock_near(realtime ahead);
+    for (int i = 0; i < 3; i++)
+      if (clock_last[i] > now() - 0.002 || (clock_next[i] > now() - 0.002 && clock_next[i] < now() + ahead))
+        return 1;
+    return 0;
+  endfunction
 
   // DUT
   wire         tgt_awvalid;
@@ -133,6 +157,178 @@ module seamark_tl_tb;
   wire         ring_out_valid;
   wire [63:0]  ring_out_data;
   wire [15:0]  scan_out;
+
+  // BENCH SIDE OF THE PORTS
+  // The models act at a clock edge. What they drive reaches the block a port delay after the edge, and what the
+  // block drives reaches them a port delay later, so at an edge they see its outputs as they stood that long
+  // before it. Neither side then depends on how many gates a clock passes inside the block.
+  wire         bench_tgt_awvalid;
+  wire         bench_tgt_awready;
+  wire [5:0]   bench_tgt_awid;
+  wire [47:0]  bench_tgt_awaddr;
+  wire [7:0]   bench_tgt_awlen;
+  wire [2:0]   bench_tgt_awsize;
+  wire [1:0]   bench_tgt_awburst;
+  wire [5:0]   bench_tgt_awuser;
+  wire         bench_tgt_wvalid;
+  wire         bench_tgt_wready;
+  wire [255:0] bench_tgt_wdata;
+  wire [31:0]  bench_tgt_wstrb;
+  wire         bench_tgt_wlast;
+  wire         bench_tgt_bvalid;
+  wire         bench_tgt_bready;
+  wire [5:0]   bench_tgt_bid;
+  wire [1:0]   bench_tgt_bresp;
+  wire         bench_tgt_arvalid;
+  wire         bench_tgt_arready;
+  wire [5:0]   bench_tgt_arid;
+  wire [47:0]  bench_tgt_araddr;
+  wire [7:0]   bench_tgt_arlen;
+  wire [2:0]   bench_tgt_arsize;
+  wire [1:0]   bench_tgt_arburst;
+  wire         bench_tgt_rvalid;
+  wire         bench_tgt_rready;
+  wire [5:0]   bench_tgt_rid;
+  wire [255:0] bench_tgt_rdata;
+  wire [1:0]   bench_tgt_rresp;
+  wire         bench_tgt_rlast;
+  wire         bench_ini_awvalid;
+  wire         bench_ini_awready;
+  wire [5:0]   bench_ini_awid;
+  wire [43:0]  bench_ini_awaddr;
+  wire [7:0]   bench_ini_awlen;
+  wire [2:0]   bench_ini_awsize;
+  wire [1:0]   bench_ini_awburst;
+  wire         bench_ini_wvalid;
+  wire         bench_ini_wready;
+  wire [255:0] bench_ini_wdata;
+  wire [31:0]  bench_ini_wstrb;
+  wire         bench_ini_wlast;
+  wire         bench_ini_bvalid;
+  wire         bench_ini_bready;
+  wire [5:0]   bench_ini_bid;
+  wire [1:0]   bench_ini_bresp;
+  wire         bench_ini_arvalid;
+  wire         bench_ini_arready;
+  wire [5:0]   bench_ini_arid;
+  wire [43:0]  bench_ini_araddr;
+  wire [7:0]   bench_ini_arlen;
+  wire [2:0]   bench_ini_arsize;
+  wire [1:0]   bench_ini_arburst;
+  wire         bench_ini_rvalid;
+  wire         bench_ini_rready;
+  wire [5:0]   bench_ini_rid;
+  wire [255:0] bench_ini_rdata;
+  wire [1:0]   bench_ini_rresp;
+  wire         bench_ini_rlast;
+  wire         bench_lnk_tx_valid;
+  wire         bench_lnk_tx_sof;
+  wire         bench_lnk_tx_hdr;
+  wire         bench_lnk_tx_poison;
+  wire [3:0]   bench_lnk_tx_peer;
+  wire [1:0]   bench_lnk_tx_tc;
+  wire [255:0] bench_lnk_tx_data;
+  wire         bench_lnk_tx_credit_valid;
+  wire [3:0]   bench_lnk_tx_credit_peer;
+  wire [1:0]   bench_lnk_tx_credit_tc;
+  wire         bench_lnk_rx_valid;
+  wire         bench_lnk_rx_sof;
+  wire         bench_lnk_rx_hdr;
+  wire         bench_lnk_rx_poison;
+  wire [3:0]   bench_lnk_rx_peer;
+  wire [1:0]   bench_lnk_rx_tc;
+  wire [255:0] bench_lnk_rx_data;
+  wire         bench_lnk_rx_credit_valid;
+  wire [3:0]   bench_lnk_rx_credit_peer;
+  wire [1:0]   bench_lnk_rx_credit_tc;
+  wire         bench_ring_in_valid;
+  wire [63:0]  bench_ring_in_data;
+  wire         bench_ring_out_valid;
+  wire [63:0]  bench_ring_out_data;
+
+  assign #(PORT_DELAY) tgt_awvalid               = bench_tgt_awvalid;
+  assign #(PORT_DELAY) bench_tgt_awready         = tgt_awready;
+  assign #(PORT_DELAY) tgt_awid                  = bench_tgt_awid;
+  assign #(PORT_DELAY) tgt_awaddr                = bench_tgt_awaddr;
+  assign #(PORT_DELAY) tgt_awlen                 = bench_tgt_awlen;
+  assign #(PORT_DELAY) tgt_awsize                = bench_tgt_awsize;
+  assign #(PORT_DELAY) tgt_awburst               = bench_tgt_awburst;
+  assign #(PORT_DELAY) tgt_awuser                = bench_tgt_awuser;
+  assign #(PORT_DELAY) tgt_wvalid                = bench_tgt_wvalid;
+  assign #(PORT_DELAY) bench_tgt_wready          = tgt_wready;
+  assign #(PORT_DELAY) tgt_wdata                 = bench_tgt_wdata;
+  assign #(PORT_DELAY) tgt_wstrb                 = bench_tgt_wstrb;
+  assign #(PORT_DELAY) tgt_wlast                 = bench_tgt_wlast;
+  assign #(PORT_DELAY) bench_tgt_bvalid          = tgt_bvalid;
+  assign #(PORT_DELAY) tgt_bready                = bench_tgt_bready;
+  assign #(PORT_DELAY) bench_tgt_bid             = tgt_bid;
+  assign #(PORT_DELAY) bench_tgt_bresp           = tgt_bresp;
+  assign #(PORT_DELAY) tgt_arvalid               = bench_tgt_arvalid;
+  assign #(PORT_DELAY) bench_tgt_arready         = tgt_arready;
+  assign #(PORT_DELAY) tgt_arid                  = bench_tgt_arid;
+  assign #(PORT_DELAY) tgt_araddr                = bench_tgt_araddr;
+  assign #(PORT_DELAY) tgt_arlen                 = bench_tgt_arlen;
+  assign #(PORT_DELAY) tgt_arsize                = bench_tgt_arsize;
+  assign #(PORT_DELAY) tgt_arburst               = bench_tgt_arburst;
+  assign #(PORT_DELAY) bench_tgt_rvalid          = tgt_rvalid;
+  assign #(PORT_DELAY) tgt_rready                = bench_tgt_rready;
+  assign #(PORT_DELAY) bench_tgt_rid             = tgt_rid;
+  assign #(PORT_DELAY) bench_tgt_rdata           = tgt_rdata;
+  assign #(PORT_DELAY) bench_tgt_rresp           = tgt_rresp;
+  assign #(PORT_DELAY) bench_tgt_rlast           = tgt_rlast;
+  assign #(PORT_DELAY) bench_ini_awvalid         = ini_awvalid;
+  assign #(PORT_DELAY) ini_awready               = bench_ini_awready;
+  assign #(PORT_DELAY) bench_ini_awid            = ini_awid;
+  assign #(PORT_DELAY) bench_ini_awaddr          = ini_awaddr;
+  assign #(PORT_DELAY) bench_ini_awlen           = ini_awlen;
+  assign #(PORT_DELAY) bench_ini_awsize          = ini_awsize;
+  assign #(PORT_DELAY) bench_ini_awburst         = ini_awburst;
+  assign #(PORT_DELAY) bench_ini_wvalid          = ini_wvalid;
+  assign #(PORT_DELAY) ini_wready                = bench_ini_wready;
+  assign #(PORT_DELAY) bench_ini_wdata           = ini_wdata;
+  assign #(PORT_DELAY) bench_ini_wstrb           = ini_wstrb;
+  assign #(PORT_DELAY) bench_ini_wlast           = ini_wlast;
+  assign #(PORT_DELAY) ini_bvalid                = bench_ini_bvalid;
+  assign #(PORT_DELAY) bench_ini_bready          = ini_bready;
+  assign #(PORT_DELAY) ini_bid                   = bench_ini_bid;
+  assign #(PORT_DELAY) ini_bresp                 = bench_ini_bresp;
+  assign #(PORT_DELAY) bench_ini_arvalid         = ini_arvalid;
+  assign #(PORT_DELAY) ini_arready               = bench_ini_arready;
+  assign #(PORT_DELAY) bench_ini_arid            = ini_arid;
+  assign #(PORT_DELAY) bench_ini_araddr          = ini_araddr;
+  assign #(PORT_DELAY) bench_ini_arlen           = ini_arlen;
+  assign #(PORT_DELAY) bench_ini_arsize          = ini_arsize;
+  assign #(PORT_DELAY) bench_ini_arburst         = ini_arburst;
+  assign #(PORT_DELAY) ini_rvalid                = bench_ini_rvalid;
+  assign #(PORT_DELAY) bench_ini_rready          = ini_rready;
+  assign #(PORT_DELAY) ini_rid                   = bench_ini_rid;
+  assign #(PORT_DELAY) ini_rdata                 = bench_ini_rdata;
+  assign #(PORT_DELAY) ini_rresp                 = bench_ini_rresp;
+  assign #(PORT_DELAY) ini_rlast                 = bench_ini_rlast;
+  assign #(PORT_DELAY) bench_lnk_tx_valid        = lnk_tx_valid;
+  assign #(PORT_DELAY) bench_lnk_tx_sof          = lnk_tx_sof;
+  assign #(PORT_DELAY) bench_lnk_tx_hdr          = lnk_tx_hdr;
+  assign #(PORT_DELAY) bench_lnk_tx_poison       = lnk_tx_poison;
+  assign #(PORT_DELAY) bench_lnk_tx_peer         = lnk_tx_peer;
+  assign #(PORT_DELAY) bench_lnk_tx_tc           = lnk_tx_tc;
+  assign #(PORT_DELAY) bench_lnk_tx_data         = lnk_tx_data;
+  assign #(PORT_DELAY) lnk_tx_credit_valid       = bench_lnk_tx_credit_valid;
+  assign #(PORT_DELAY) lnk_tx_credit_peer        = bench_lnk_tx_credit_peer;
+  assign #(PORT_DELAY) lnk_tx_credit_tc          = bench_lnk_tx_credit_tc;
+  assign #(PORT_DELAY) lnk_rx_valid              = bench_lnk_rx_valid;
+  assign #(PORT_DELAY) lnk_rx_sof                = bench_lnk_rx_sof;
+  assign #(PORT_DELAY) lnk_rx_hdr                = bench_lnk_rx_hdr;
+  assign #(PORT_DELAY) lnk_rx_poison             = bench_lnk_rx_poison;
+  assign #(PORT_DELAY) lnk_rx_peer               = bench_lnk_rx_peer;
+  assign #(PORT_DELAY) lnk_rx_tc                 = bench_lnk_rx_tc;
+  assign #(PORT_DELAY) lnk_rx_data               = bench_lnk_rx_data;
+  assign #(PORT_DELAY) bench_lnk_rx_credit_valid = lnk_rx_credit_valid;
+  assign #(PORT_DELAY) bench_lnk_rx_credit_peer  = lnk_rx_credit_peer;
+  assign #(PORT_DELAY) bench_lnk_rx_credit_tc    = lnk_rx_credit_tc;
+  assign #(PORT_DELAY) ring_in_valid             = bench_ring_in_valid;
+  assign #(PORT_DELAY) ring_in_data              = bench_ring_in_data;
+  assign #(PORT_DELAY) bench_ring_out_valid      = ring_out_valid;
+  assign #(PORT_DELAY) bench_ring_out_data       = ring_out_data;
 
   seamark_tl dut (
     .clk_lnk             (clk_lnk),
@@ -239,105 +435,105 @@ module seamark_tl_tb;
     .clk     (clk_fab),
     .rst_n   (rst_fab_n),
     .lnk_rst_n (rst_lnk_n),
-    .awvalid (tgt_awvalid),
-    .awready (tgt_awready),
-    .awid    (tgt_awid),
-    .awaddr  (tgt_awaddr),
-    .awlen   (tgt_awlen),
-    .awsize  (tgt_awsize),
-    .awburst (tgt_awburst),
-    .awuser  (tgt_awuser),
-    .wvalid  (tgt_wvalid),
-    .wready  (tgt_wready),
-    .wdata   (tgt_wdata),
-    .wstrb   (tgt_wstrb),
-    .wlast   (tgt_wlast),
-    .bvalid  (tgt_bvalid),
-    .bready  (tgt_bready),
-    .bid     (tgt_bid),
-    .bresp   (tgt_bresp),
-    .arvalid (tgt_arvalid),
-    .arready (tgt_arready),
-    .arid    (tgt_arid),
-    .araddr  (tgt_araddr),
-    .arlen   (tgt_arlen),
-    .arsize  (tgt_arsize),
-    .arburst (tgt_arburst),
-    .rvalid  (tgt_rvalid),
-    .rready  (tgt_rready),
-    .rid     (tgt_rid),
-    .rdata   (tgt_rdata),
-    .rresp   (tgt_rresp),
-    .rlast   (tgt_rlast)
+    .awvalid (bench_tgt_awvalid),
+    .awready (bench_tgt_awready),
+    .awid    (bench_tgt_awid),
+    .awaddr  (bench_tgt_awaddr),
+    .awlen   (bench_tgt_awlen),
+    .awsize  (bench_tgt_awsize),
+    .awburst (bench_tgt_awburst),
+    .awuser  (bench_tgt_awuser),
+    .wvalid  (bench_tgt_wvalid),
+    .wready  (bench_tgt_wready),
+    .wdata   (bench_tgt_wdata),
+    .wstrb   (bench_tgt_wstrb),
+    .wlast   (bench_tgt_wlast),
+    .bvalid  (bench_tgt_bvalid),
+    .bready  (bench_tgt_bready),
+    .bid     (bench_tgt_bid),
+    .bresp   (bench_tgt_bresp),
+    .arvalid (bench_tgt_arvalid),
+    .arready (bench_tgt_arready),
+    .arid    (bench_tgt_arid),
+    .araddr  (bench_tgt_araddr),
+    .arlen   (bench_tgt_arlen),
+    .arsize  (bench_tgt_arsize),
+    .arburst (bench_tgt_arburst),
+    .rvalid  (bench_tgt_rvalid),
+    .rready  (bench_tgt_rready),
+    .rid     (bench_tgt_rid),
+    .rdata   (bench_tgt_rdata),
+    .rresp   (bench_tgt_rresp),
+    .rlast   (bench_tgt_rlast)
   );
 
   tl_axi_memory memory (
     .clk     (clk_fab),
     .rst_n   (rst_fab_n),
-    .awvalid (ini_awvalid),
-    .awready (ini_awready),
-    .awid    (ini_awid),
-    .awaddr  (ini_awaddr),
-    .awlen   (ini_awlen),
-    .awsize  (ini_awsize),
-    .awburst (ini_awburst),
-    .wvalid  (ini_wvalid),
-    .wready  (ini_wready),
-    .wdata   (ini_wdata),
-    .wstrb   (ini_wstrb),
-    .wlast   (ini_wlast),
-    .bvalid  (ini_bvalid),
-    .bready  (ini_bready),
-    .bid     (ini_bid),
-    .bresp   (ini_bresp),
-    .arvalid (ini_arvalid),
-    .arready (ini_arready),
-    .arid    (ini_arid),
-    .araddr  (ini_araddr),
-    .arlen   (ini_arlen),
-    .arsize  (ini_arsize),
-    .arburst (ini_arburst),
-    .rvalid  (ini_rvalid),
-    .rready  (ini_rready),
-    .rid     (ini_rid),
-    .rdata   (ini_rdata),
-    .rresp   (ini_rresp),
-    .rlast   (ini_rlast)
+    .awvalid (bench_ini_awvalid),
+    .awready (bench_ini_awready),
+    .awid    (bench_ini_awid),
+    .awaddr  (bench_ini_awaddr),
+    .awlen   (bench_ini_awlen),
+    .awsize  (bench_ini_awsize),
+    .awburst (bench_ini_awburst),
+    .wvalid  (bench_ini_wvalid),
+    .wready  (bench_ini_wready),
+    .wdata   (bench_ini_wdata),
+    .wstrb   (bench_ini_wstrb),
+    .wlast   (bench_ini_wlast),
+    .bvalid  (bench_ini_bvalid),
+    .bready  (bench_ini_bready),
+    .bid     (bench_ini_bid),
+    .bresp   (bench_ini_bresp),
+    .arvalid (bench_ini_arvalid),
+    .arready (bench_ini_arready),
+    .arid    (bench_ini_arid),
+    .araddr  (bench_ini_araddr),
+    .arlen   (bench_ini_arlen),
+    .arsize  (bench_ini_arsize),
+    .arburst (bench_ini_arburst),
+    .rvalid  (bench_ini_rvalid),
+    .rready  (bench_ini_rready),
+    .rid     (bench_ini_rid),
+    .rdata   (bench_ini_rdata),
+    .rresp   (bench_ini_rresp),
+    .rlast   (bench_ini_rlast)
   );
 
   tl_link_model link (
     .clk             (clk_lnk),
     .rst_n           (rst_lnk_n),
-    .tx_valid        (lnk_tx_valid),
-    .tx_sof          (lnk_tx_sof),
-    .tx_hdr          (lnk_tx_hdr),
-    .tx_poison       (lnk_tx_poison),
-    .tx_peer         (lnk_tx_peer),
-    .tx_tc           (lnk_tx_tc),
-    .tx_data         (lnk_tx_data),
-    .tx_credit_valid (lnk_tx_credit_valid),
-    .tx_credit_peer  (lnk_tx_credit_peer),
-    .tx_credit_tc    (lnk_tx_credit_tc),
-    .rx_valid        (lnk_rx_valid),
-    .rx_sof          (lnk_rx_sof),
-    .rx_hdr          (lnk_rx_hdr),
-    .rx_poison       (lnk_rx_poison),
-    .rx_peer         (lnk_rx_peer),
-    .rx_tc           (lnk_rx_tc),
-    .rx_data         (lnk_rx_data),
-    .rx_credit_valid (lnk_rx_credit_valid),
-    .rx_credit_peer  (lnk_rx_credit_peer),
-    .rx_credit_tc    (lnk_rx_credit_tc)
+    .tx_valid        (bench_lnk_tx_valid),
+    .tx_sof          (bench_lnk_tx_sof),
+    .tx_hdr          (bench_lnk_tx_hdr),
+    .tx_poison       (bench_lnk_tx_poison),
+    .tx_peer         (bench_lnk_tx_peer),
+    .tx_tc           (bench_lnk_tx_tc),
+    .tx_data         (bench_lnk_tx_data),
+    .tx_credit_valid (bench_lnk_tx_credit_valid),
+    .tx_credit_peer  (bench_lnk_tx_credit_peer),
+    .tx_credit_tc    (bench_lnk_tx_credit_tc),
+    .rx_valid        (bench_lnk_rx_valid),
+    .rx_sof          (bench_lnk_rx_sof),
+    .rx_hdr          (bench_lnk_rx_hdr),
+    .rx_poison       (bench_lnk_rx_poison),
+    .rx_peer         (bench_lnk_rx_peer),
+    .rx_tc           (bench_lnk_rx_tc),
+    .rx_data         (bench_lnk_rx_data),
+    .rx_credit_valid (bench_lnk_rx_credit_valid),
+    .rx_credit_peer  (bench_lnk_rx_credit_peer),
+    .rx_credit_tc    (bench_lnk_rx_credit_tc)
   );
 
   tl_ring_driver ring (
     .clk       (clk_ring),
     .rst_n     (rst_ring_n),
     .node_id   (NODE_ID),
-    .in_valid  (ring_in_valid),
-    .in_data   (ring_in_data),
-    .out_valid (ring_out_valid),
-    .out_data  (ring_out_data)
+    .in_valid  (bench_ring_in_valid),
+    .in_data   (bench_ring_in_data),
+    .out_valid (bench_ring_out_valid),
+    .out_data  (bench_ring_out_data)
   );
 
   // CYCLE COUNT AND WATCHDOG
@@ -385,12 +581,20 @@ module seamark_tl_tb;
   endtask
 
   // WAITING
+  // The bench's own threads wake a port delay after an edge, once the models have acted on it.
   task automatic fab_cycles(int count);
     repeat (count) @(posedge clk_fab);
+    #(PORT_DELAY);
   endtask
 
   task automatic lnk_cycles(int count);
     repeat (count) @(posedge clk_lnk);
+    #(PORT_DELAY);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge clk_ring);
+    #(PORT_DELAY);
   endtask
 
   function automatic bit quiet();
@@ -408,7 +612,7 @@ module seamark_tl_tb;
     int waited;
     waited = 0;
     while (!quiet() && waited < limit) begin
-      @(posedge clk_fab);
+      fab_cycles(1);
       waited++;
     end
     if (!quiet()) begin
@@ -452,10 +656,10 @@ module seamark_tl_tb;
     int polls;
     ring.read(REG_STATUS, status);
     polls = 0;
-    repeat (4) @(posedge clk_ring);
+    ring_cycles(4);
     ring.read(REG_STATUS, status);
     while (!status[2] && polls < 200) begin
-      repeat (4) @(posedge clk_ring);
+      ring_cycles(4);
       ring.read(REG_STATUS, status);
       polls++;
     end
@@ -484,7 +688,7 @@ module seamark_tl_tb;
 
   task automatic read_counts(output int counts[5]);
     bit [31:0] value;
-    repeat (10) @(posedge clk_ring);
+    ring_cycles(10);
     for (int i = 0; i < 5; i++) begin
       ring.read(REG_ERR_TGT + 16'(4 * i), value);
       counts[i] = int'(value[15:0]);
@@ -494,13 +698,26 @@ module seamark_tl_tb;
   // RESETS
   // Assert inside a cycle, so the first edge that sees a reset is a whole edge, and release just before an
   // edge of the fabric clock, so the queued request is presented in the first cycle after the reset.
+  // No reset moves at the instant of a clock edge, and none falls within two port delays before one, so the
+  // block and every model meet it at the same edge.
+  task automatic clear_of_clocks(realtime ahead);
+    while (clock_near(ahead))
+      #0.01;
+  endtask
+
+  task automatic assert_point(realtime offset);
+    #(offset);
+    clear_of_clocks(2 * PORT_DELAY);
+  endtask
+
   task automatic release_before_fab_edge();
     @(posedge clk_fab);
     #(fab_period - 0.2);
+    clear_of_clocks(0.002);
   endtask
 
   task automatic reset_fab(realtime length = RESET_LENGTH);
-    #0.13;
+    assert_point(0.13);
     rst_fab_n = 0;
     model.fab_in_reset = 1;
     model.on_fab_reset(0);
@@ -512,7 +729,7 @@ module seamark_tl_tb;
   endtask
 
   task automatic reset_lnk(realtime length = RESET_LENGTH);
-    #0.17;
+    assert_point(0.17);
     rst_lnk_n = 0;
     model.on_link_reset();
     master.link_in_reset = 1;
@@ -524,7 +741,7 @@ module seamark_tl_tb;
   endtask
 
   task automatic reset_ring(realtime length = RESET_LENGTH);
-    #0.21;
+    assert_point(0.21);
     rst_ring_n = 0;
     model.on_ring_reset();
     #(length);
@@ -533,7 +750,7 @@ module seamark_tl_tb;
   endtask
 
   task automatic reset_together(realtime length = RESET_LENGTH);
-    #0.11;
+    assert_point(0.11);
     rst_fab_n = 0;
     rst_lnk_n = 0;
     rst_ring_n = 0;
@@ -597,7 +814,7 @@ module seamark_tl_tb;
       index++;
       for (int i = 0; i < tgt_run && traffic_on; i++) begin
         while (master.aw_queue.size() >= 4 && traffic_on)
-          @(posedge clk_fab);
+          fab_cycles(1);
         void'(master.write(6'(rnd(ATOMIC_ID_BASE)), remote_addr(peer, tgt_write_beats), tgt_write_beats,
                            partial_writes && rnd(4) == 0));
         if (with_atomics && rnd(4) == 0)
@@ -615,7 +832,7 @@ module seamark_tl_tb;
       peer = traffic_peers[index % traffic_peers.size()];
       index++;
       while ((master.ar_queue.size() >= 2 || model.r_reads.size() >= max_outstanding) && traffic_on)
-        @(posedge clk_fab);
+        fab_cycles(1);
       if (traffic_on)
         void'(master.read(6'(rnd(ATOMIC_ID_BASE)), remote_addr(peer, tgt_read_beats), tgt_read_beats));
     end
@@ -633,7 +850,7 @@ module seamark_tl_tb;
         bit [31:0] strb[$];
         bit partial;
         while ((link.rx_backlog(peer, 0) >= backlog || link.free_slots(peer) < 4) && traffic_on)
-          @(posedge clk_lnk);
+          lnk_cycles(1);
         if (!traffic_on)
           break;
         partial = partial_writes && rnd(4) == 0;
@@ -1210,7 +1427,7 @@ module seamark_tl_tb;
         end
         default: begin
           set_limit(1, 2 + offset % 3, 4, 4);
-          repeat (offset % 3) @(posedge clk_ring);
+          ring_cycles(offset % 3);
           reset_ring();
           wait_limits_applied("ring reset edge");
         end

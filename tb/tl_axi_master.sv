@@ -100,7 +100,8 @@ module tl_axi_master (
     cycle++;
     if (!rst_n) begin
       // A fabric reset clears the master with the rest of the fabric side.
-      if (awready || wready || arready || bvalid || rvalid)
+      // From an unknown start state, the block's own reset takes two edges to act.
+      if (cycle > 2 && (awready || wready || arready || bvalid || rvalid))
         fail($sformatf("target port handshake signal high during fabric reset (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
                        awready, wready, arready, bvalid, rvalid));
       awvalid <= 0;

@@ -121,7 +121,8 @@ module tl_axi_memory (
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      if (awvalid || wvalid || arvalid || bready || rready)
+      // From an unknown start state, the block's own reset takes two edges to act.
+      if (cycle > 2 && (awvalid || wvalid || arvalid || bready || rready))
         fail($sformatf("initiator port handshake signal high during fabric reset (awvalid %0d wvalid %0d arvalid %0d bready %0d rready %0d)",
                        awvalid, wvalid, arvalid, bready, rready));
       awready <= 0;

@@ -31,6 +31,9 @@ package tl_bench_pkg;
   localparam bit [15:0] REG_ERR_PROTO = 16'h020C;
   localparam bit [15:0] REG_ERR_MEM = 16'h0210;
 
+  // The bench drives the block's inputs this long after a clock edge and samples its outputs this long before one.
+  localparam realtime PORT_DELAY = 0.05;
+
   // Time stamps come from here, so every model shares one time unit and precision.
   function automatic realtime now();
     return $realtime;

@@ -511,7 +511,8 @@ module tl_link_model (
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      if (tx_valid || rx_credit_valid)
+      // From an unknown start state, the block's own reset takes two edges to act.
+      if (cycle > 2 && (tx_valid || rx_credit_valid))
         fail($sformatf("link port valid high during link reset (lnk_tx_valid %0d lnk_rx_credit_valid %0d)", tx_valid,
                        rx_credit_valid));
       if (!in_reset)

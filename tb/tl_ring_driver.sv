@@ -29,7 +29,8 @@ module tl_ring_driver (
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      if (out_valid)
+      // From an unknown start state, the block's own reset takes two edges to act.
+      if (cycle > 2 && out_valid)
         fail("ring_out_valid high during ring reset");
       in_flight.delete();
     end else begin
@@ -61,22 +62,28 @@ module tl_ring_driver (
     end
   end
 
+  // Accesses wake a port delay after an edge, once the loop above has taken it.
+  task automatic next_cycle();
+    @(posedge clk);
+    #(PORT_DELAY);
+  endtask
+
   task automatic access(input bit write, input bit [15:0] addr, input bit [31:0] data, output bit [31:0] result,
                         input int node = -1);
     bit [63:0] frame;
     int waited;
     frame = {write, 1'b0, (node < 0) ? node_id : 6'(node), 8'd0, addr, data};
     while (!rst_n)
-      @(posedge clk);
-    @(posedge clk);
+      next_cycle();
+    next_cycle();
     returned_valid = 0;
     in_valid <= 1;
     in_data <= frame;
-    @(posedge clk);
+    next_cycle();
     in_valid <= 0;
     waited = 0;
     while (!returned_valid && waited < 16) begin
-      @(posedge clk);
+      next_cycle();
       waited++;
     end
     if (!returned_valid) begin
