@@ -63,8 +63,12 @@ Open (each is listed in `signoff/pending` with its figure):
   paths start at the header FIFOs' combinational head entry (run r02).
 - Throughput: the outbound figure is 508 and the atomic issue figure 775,
   not yet diagnosed.
-- Mutants: the testbench drives and samples at the clock edge, so every run
-  fails on the RTL as Yosys reads it, where the clocks pass through gates.
+- Mutants: every run fails on the RTL as Yosys reads it, because the
+  packetizer's first header beat differs there from the RTL simulation (a
+  write header is lost from slot 1). The synthesized netlist may therefore
+  not behave as the RTL does. The cause is not yet found; the testbench was
+  made to drive and sample 50 ps away from the clock edges, which ruled
+  out a race on its side.
 - Scan insertion, clock trees, routing, GDS, the hand-off views and the full
   sign-off run have not been done. The block is not signed off.
 - The flow builds the design with `ATOMIC_LANES` = 4, which the requirements
