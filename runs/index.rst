@@ -35,4 +35,16 @@ Seamark-TL runs
      - 189,696
      - 24,281
 
-Records: r01 (first synthesis), r02 (trial placement).
+   * - r03
+     - ``b347342`` with a trial patch
+     - global placement
+     - -245.8 (clk_lnk), -191.0 (clk_fab)
+     - -590
+     - not checked
+     - not routed
+     - not routed
+     - 185,229
+     -
+
+Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
+head entries, a trial not merged).
