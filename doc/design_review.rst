@@ -199,3 +199,43 @@ Second review
        epoch value is reused, the link side waits until its count of
        outstanding requests with that value is zero.
      - message model; ``reset_fabric``
+
+Found in verification
+---------------------
+
+These changed the specification after the two reviews and have not yet
+had an independent review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V-1
+     - serious
+     - A receiver must take one beat a cycle from all 48 peer and class
+       streams at once. With up to four requests with data a header beat
+       and strobe beats for eight data beats ahead of a write, it must keep
+       four open headers and 256 bits of strobes for every stream. The
+       first parser kept eight shared header beats and lost beats.
+     - At most one request with data per TC0 or TC2 header beat, and a
+       strobe beat in each flit of a strobed write. Link-fed atomics fall
+       to 562 per 1000 cycles and strobed writes to 783.
+     - every run; ``random``
+   * - V-2
+     - serious
+     - An epoch that comes round while a response with that value is still
+       out accepts the old response, because only new requests were held.
+     - The epoch stays closed, for requests and responses, until its count
+       of outstanding requests is zero.
+     - message model; ``reset_fabric``
+   * - V-3
+     - serious
+     - The ``random`` run fails at seeds 1, 6, 8 and 11: inbound write data
+       lands at the wrong line.
+     - none yet; listed as open
+     - ``random`` with those seeds (run r03)
