@@ -29,7 +29,7 @@ early: place
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-place NUM_CORES=8
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 # SIGN-OFF
 signoff:

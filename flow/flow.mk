@@ -64,9 +64,10 @@ place: global-place
 
 FLOW_CHECK = openroad -no_init -no_splash -exit $(SEAMARK_ROOT)/scripts/check_floorplan.tcl
 
-# The CI run stops after global placement and holds it to the floorplan.
-ci-place: global-place
-	FLOW_CONFIG=$(FLOW_CONFIG) FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CHECK)
+# The CI run goes through detailed placement, since only legalized cells
+# are sure to stay out of the notch, and holds the result to the floorplan.
+ci-place: place
+	FLOW_CONFIG=$(FLOW_CONFIG) FLOW_DB=$(FLOW_RESULTS)/3_place.odb $(FLOW_CHECK)
 
 check-floorplan:
 	FLOW_CONFIG=$(FLOW_CONFIG) FLOW_DB=$(FLOW_RESULTS)/3_place.odb $(FLOW_CHECK)

@@ -54,8 +54,8 @@ proc place_memory {memory master x y {face pairs}} {
 # REORDER BUFFER
 # Between the target logic along the top edge and the receive logic by the
 # notch's left edge. Bank 0 above bank 1, so they sit under different bumps.
-place_memory u_rob0 fakeregfile_128x64 [expr {0.06 * $width}] [expr {$notch_y + 0.10 * $height}]
-# Bank 1 is read and written by logic to its right, so it faces east.
+# Both banks are read and written by logic to their right, so they face east.
+place_memory u_rob0 fakeregfile_128x64 [expr {0.06 * $width}] [expr {$notch_y + 0.10 * $height}] east
 place_memory u_rob1 fakeregfile_128x64 [expr {0.06 * $width}] [expr {0.28 * $height}] east
 
 # TAG TABLE
@@ -64,7 +64,7 @@ place_memory u_tagtab fakeregfile_128x64 [expr {0.32 * $width}] [expr {$notch_y 
 # INBOUND QUEUE
 # Written by the receive parser below it, read by the fabric logic above.
 # Its logic lies towards the notch, so every macro faces east.
-place_memory u_inq fakeregfile_64x64 [expr {$notch_x - 0.27 * $width}] [expr {$notch_y + 0.04 * $height}] east
+place_memory u_inq fakeregfile_64x64 [expr {0.31 * $width}] [expr {$notch_y + 0.04 * $height}] east
 
 # OUTBOUND QUEUE
 # Above the transmit pins on the notch's upper edge, read by the packetizer.
