@@ -441,3 +441,35 @@ acknowledge through another synchronizer. A fast domain needs three of its
 own cycles to see the other's reset and one more to clear its pointers.
 We therefore require 64 ``clk_ring`` cycles (256 ns), which covers these
 with a margin of about four.
+
+Floorplan
+---------
+
+The outline is a 1.3 to 1 rectangle less its lower-right quarter, where the
+link layer sits. ``flow/floorplan.tcl`` sizes it from the synthesized cell
+area and the macro area at 54% utilization over the L-shaped core, with a
+2.16 um core margin. The first synthesis at ``ATOMIC_LANES`` = 4 (run r02)
+gave 24,281 um2 of cells and 4,869 um2 of macros, so the core is about
+54,000 um2 and the bounding box about 311 x 238 um, with a notch of
+155.5 x 118.8 um. The plan's estimate of 205 x 158 um assumed 8,000 um2 of
+cells.
+
+* The notch holds no rows, and hard obstructions on every metal keep
+  signal and supply wires out of it.
+* ``tgt_`` pins lie on the top edge left of ``clk_fab``, ``ini_`` pins
+  right of it, on M5 and M7 in turn. ``lnk_tx_`` pins line the notch's
+  upper edge and ``lnk_rx_`` pins its left edge, with ``clk_lnk`` at the
+  inner corner. Ring, scan and test pins, the resets, ``clk_ring`` and
+  ``clk_scan`` are on the left edge.
+* The link controller sits at the notch's inner corner and the fabric
+  controller under ``clk_fab``, each in one fixed row of cells.
+  ``clk_scan`` enters three quarters up the left edge, at equal wire length
+  from both.
+* The two ROB banks stand on the left side, bank 0 above bank 1, facing
+  their logic to the east, so they sit under different bumps. The inbound
+  queue lies just above the notch's height, between the receive logic and
+  the fabric logic. The outbound queue stands above the transmit pins,
+  in back-to-back pairs, and the tag table near the target logic.
+* The power grid runs from M1 and M2 rails through M5 to M7 straps to
+  M8 and M9 straps every 25 um, so that the chip's 50 um bumps land on
+  them. Each macro gets dense M5 straps over its M4 supply bars.
