@@ -14,8 +14,9 @@ and the register ring at 250 MHz.
 
 **Status: trial netlist, not signed off.** The block is placed on its
 L-shaped floorplan at the real clocks. It is far larger than planned and
-misses placed timing, and half of the testbench runs still fail. The
-sign-off command has not been run on a routed database yet.
+misses placed timing. All twelve testbench runs pass on the RTL, but the
+throughput figures fall short and no mutant has been drawn. The sign-off
+command has not been run on a routed database yet.
 
 ## Targets and results
 
