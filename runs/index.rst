@@ -46,5 +46,16 @@ Seamark-TL runs
      - 185,229
      -
 
+   * - r04
+     - ``407ec92``
+     - detailed placement (CI rehearsal)
+     - -214.0 (clk_lnk), -107.5 (clk_fab)
+     - -487
+     - not checked
+     - not routed
+     - not routed
+     - 183,915
+     - 28,200 (with buffers)
+
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
-head entries, a trial not merged).
+head entries, a trial not merged), r04 (placement of the CI rehearsal).

@@ -10,7 +10,7 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![placed layout](runs/r02_trial_placement.png)
+![placed layout](runs/r04_placement.png)
 
 **Status: trial netlist, not signed off.** The block is placed on its
 L-shaped floorplan at the real clocks. It is far larger than planned and
@@ -22,13 +22,13 @@ command has not been run on a routed database yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup, `clk_lnk` (SS, 5% OCV, 25 ps) | within about 5% of 888.9 ps, then met at sign-off | -269.7 ps (-30.3%) | r02, `4bfa166` |
-| Placed setup, `clk_fab` (SS, 5% OCV, 30 ps) | within about 5% of 1000 ps, then met at sign-off | -149.4 ps (-14.9%) | r02, `4bfa166` |
-| Placed setup, `clk_ring` | met | +1604 ps | r02, `4bfa166` |
+| Placed setup, `clk_lnk` (SS, 5% OCV, 25 ps) | within about 5% of 888.9 ps, then met at sign-off | -214.0 ps (-24.1%) | r04, `407ec92` |
+| Placed setup, `clk_fab` (SS, 5% OCV, 30 ps) | within about 5% of 1000 ps, then met at sign-off | -107.5 ps (-10.7%) | r04, `407ec92` |
+| Placed setup, `clk_ring` | met | +1633 ps | r04, `407ec92` |
 | Hold at FF, 8 ps | met | not checked | none |
-| Size | about 48,000 placed cells (ceiling 96,000) | 189,696 cells at synthesis | r02, `4bfa166` |
+| Size | about 48,000 placed cells (ceiling 96,000) | 183,915 cells at synthesis | r04, `407ec92` |
 | SLVT share | at most 35% of cells | 10.4% at synthesis | r02, `4bfa166` |
-| Starting utilization | 54% over the L-shaped core | 53.2% | r02, `4bfa166` |
+| Starting utilization | 54% over the L-shaped core | 53.5% | r04, `407ec92` |
 | Skew and insertion, fast domains | 80 ps and 350 ps in every mode | no clock tree yet | none |
 | Static IR drop | 3% per rail | not run | none |
 | `bench_out_beats_per_kcycle` | at least 1000 | 508 | testbench workload, `364295b` |
@@ -58,10 +58,11 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- Size: 189,696 cells against about 48,000. The flop FIFOs, per-stream
+- Size: 183,915 cells against about 48,000. The flop FIFOs, per-stream
   parse state and the atomic table dominate (runs r01, r02).
-- Placed timing: -270 ps on `clk_lnk` and -149 ps on `clk_fab`. The worst
-  paths start at the header FIFOs' combinational head entry (run r02).
+- Placed timing: -214 ps on `clk_lnk` and -108 ps on `clk_fab` (run r04).
+  Registered FIFO head entries removed the worst path family in a trial
+  (run r03), which is not merged yet.
 - Throughput: the outbound figure is 508 and the atomic issue figure 775,
   not yet diagnosed.
 - Mutants: every run fails on the RTL as Yosys reads it, because the
