@@ -45,9 +45,10 @@ KIT_VERILOG := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc
 JSON_LIST = $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
 SIM_DIR := $(BUILD)/sim
 TEST ?= workload
+SIM_JOBS ?= 4
 
 sim-build:
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	verilator --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	  --top-module seamark_tl_tb --Mdir $(SIM_DIR) -o bench \
 	  $(call JSON_LIST,["bench"]["files"]) $(call JSON_LIST,["files"]) models/*.v $(addprefix -v ,$(KIT_VERILOG))
 

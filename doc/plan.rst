@@ -323,6 +323,13 @@ Clocks and test
 
 ``clk_ring`` passes a plain test mux to ``clk_scan`` under ``test_mode``.
 
+Functional clock gates are inferred at synthesis. Every group of at least
+eight flops that share a clock and a load enable gets one ICG in place of a
+feedback mux on each flop, because ASAP7 has no flop with an enable. The
+ICG's test pin is driven by ``scan_en``, so gated flops shift in
+``shift``. The RTL instantiates ICGs only in ``tl_clock_gate`` (SRAM
+clocks, test pin low) and ``tl_occ``.
+
 Budgets
 -------
 

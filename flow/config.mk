@@ -25,6 +25,7 @@ export CORNER         = WC
 export ASAP7_USE_VT   = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS     = -noabc
+export SYNTH_SCRIPT   = $(SEAMARK_FLOW)/synth.tcl
 export ADDER_MAP_FILE =
 
 # FLOORPLAN

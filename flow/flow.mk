@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
 # Settings of one or more stages, by the capital headings of config.mk
 config_section = awk 'BEGIN { keep = 1 } /^\# [A-Z]+$$/ { keep = ($$2 ~ /^($(1))$$/) } !/^\#/ && keep' $(FLOW_CONFIG)
 
-FLOW_SYNTH_INPUTS = cat $(FLOW_RTL) $(FLOW_SDC); \
+FLOW_SYNTH_INPUTS = cat $(FLOW_RTL) $(FLOW_SDC) $(SEAMARK_ROOT)/flow/synth.tcl; \
   $(call config_section,DESIGN|SYNTHESIS); echo $(ATOMIC_LANES) "$(FLOW_DONT_USE)"
 FLOW_FLOORPLAN_INPUTS = cat $(FLOW_STAMPS)/synth $(addprefix $(SEAMARK_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl controllers.tcl); \
   $(call config_section,FLOORPLAN); echo "$(FLOW_ARGS)"

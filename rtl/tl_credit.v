@@ -21,8 +21,8 @@ module tl_credit (
   wire [5:0]   take_pool;
   wire [5:0]   ret_pool;
   reg  [7:0]   count_next [0:47];
+  reg  [47:0]  ret_hit;                    // registered return, one bit a pool
   reg          take_hit;
-  reg          ret_hit;
   integer      p;
 
   // LIMIT HANDSHAKE
@@ -46,17 +46,30 @@ module tl_credit (
     end
   end
 
-  // POOLS
+  // RETURNS
+  // A return from the port is decoded and registered before it meets the
+  // counts, so the port sees one level of logic. The credit is usable one
+  // cycle later, which only delays the next flit.
   assign take_pool = {take_peer, 1'b0} + {1'b0, take_peer} + {4'd0, take_tc};
   assign ret_pool = {ret_peer, 1'b0} + {1'b0, ret_peer} + {4'd0, ret_tc};
 
+  always @(posedge clk) begin
+    for (p = 0; p < 48; p = p + 1) begin
+      if (rst) begin
+        ret_hit[p] <= 1'b0;
+      end else begin
+        ret_hit[p] <= ret_valid & (ret_tc != 2'd3) & (ret_pool == p[5:0]);
+      end
+    end
+  end
+
+  // POOLS
   // Counts are compared after this cycle's take and return, so pool_ok is
   // never stale for the next flit.
   always @(*) begin
     for (p = 0; p < 48; p = p + 1) begin
       take_hit = take_valid & (take_pool == p[5:0]);
-      ret_hit = ret_valid & (ret_tc != 2'd3) & (ret_pool == p[5:0]) & (count[p] != 8'd0);
-      count_next[p] = count[p] + {7'd0, take_hit} - {7'd0, ret_hit};
+      count_next[p] = count[p] + {7'd0, take_hit} - {7'd0, ret_hit[p] & (count[p] != 8'd0)};
     end
   end
 
