@@ -55,6 +55,8 @@ module tl_req_record (
   reg  [1:0]  rec_epoch [0:63];
   reg  [63:0] rec_len;
   reg  [6:0]  used;
+  reg         alloc_d;                     // an allocation not yet in used
+  reg  [1:0]  release_d;                   // releases not yet in used
   reg         peer_rst_d;
 
   reg  [63:0] valid_next;
@@ -122,6 +124,8 @@ module tl_req_record (
       answer_idx <= 6'd0;
       peer_rst_d <= 1'b1;
       used <= 7'd0;
+      alloc_d <= 1'b0;
+      release_d <= 2'd0;
     end else begin
       rec_valid <= valid_next;
       rec_answer <= answer_next;
@@ -130,7 +134,9 @@ module tl_req_record (
       answer_ok <= answer_any;
       answer_idx <= answer_pick;
       peer_rst_d <= peer_rst;
-      used <= used + {6'd0, do_alloc} - {6'd0, do_load} - {6'd0, free_valid & rec_valid[free_idx]};
+      alloc_d <= do_alloc;
+      release_d <= {1'b0, do_load} + {1'b0, free_valid & rec_valid[free_idx]};
+      used <= used + {6'd0, alloc_d} - {5'd0, release_d};
     end
   end
 
@@ -172,6 +178,9 @@ module tl_req_record (
   end
 
   // INBOUND CREDITS
+  // The record count takes its events a cycle late to keep the parser and
+  // packetizer paths short. An allocation is counted at once through
+  // alloc_d, and a late release only holds a credit back for a cycle.
   // The peers start with eight credits in each of TC0 and TC2 between them.
   // Each credit held by a peer, and each flit still being parsed, stands for
   // four data entries and four records. A TC0 flit can also owe five header
@@ -280,7 +289,7 @@ module tl_req_record (
     claim1 = {1'b0, sum1, 2'b00};
     claim_hdr0 = {3'd0, sum0} + {1'b0, sum0, 2'b00};
     claim_rec = {1'b0, sum0, 2'b00} + {1'b0, sum1, 2'b00} - 8'd4;
-    rec_free = 9'd64 - {2'd0, used} - {5'd0, staged0} - {7'd0, staged1};
+    rec_free = 9'd64 - {2'd0, used} - {8'd0, alloc_d} - {5'd0, staged0} - {7'd0, staged1};
     hdr_free0 = 8'd44 - {2'd0, hdr_used0} - {4'd0, staged0};
     hdr_free1 = 8'd34 - {2'd0, hdr_used1} - {6'd0, staged1};
   end
