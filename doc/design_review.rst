@@ -235,7 +235,11 @@ had an independent review of their own.
      - message model; ``reset_fabric``
    * - V-3
      - serious
-     - The ``random`` run fails at seeds 1, 6, 8 and 11: inbound write data
-       lands at the wrong line.
-     - none yet; listed as open
-     - ``random`` with those seeds (run r03)
+     - The ``random`` run fails at seeds 1, 3, 6, 11 and 12: a lane-group
+       atomic writes another atomic's operand. A compare-and-swap split
+       over two flits of one peer, with another peer's TC2 flit between
+       them, left the operands of the region out of header order.
+     - The compare-and-swap takes both entries with its first operand, each
+       TC2 header names its first entry, and the fabric side reads at those
+       offsets (Queue regions in the plan)
+     - ``random`` at seeds 1 to 60

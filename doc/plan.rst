@@ -155,10 +155,18 @@ Inbound header FIFO entry (80 bits), one per fragment: ``{record[5:0],
 peer[3:0], first, last, poison, 3'b000, header[63:0]}``. For a write the
 header's line field is the fragment's first line and its len field the
 fragment's data beats minus one; strobes are already in each data entry's
-strobe column, and the strobed bit is zero. For reads and atomics first and
-last are both set. Poison is set when any beat of the fragment was
-poisoned. A
+strobe column, and the strobed bit is zero. For reads first and last are
+both set. Poison is set when any beat of the fragment was poisoned. A
 fragment is the part of one message whose beats arrive in one flit.
+
+In the TC2 region an atomic's entry carries the region offset of its first
+operand in place of the flags: offset bits 4:3 stand where first and last
+are, and bits 2:0 in the zero bits. A compare-and-swap whose second operand
+arrives in a later flit takes both of its data entries when its first
+operand arrives, and another peer's atomic may be written between the two.
+The fabric side therefore reads TC2 operands at the offsets that the
+headers name, in header order, and releases entries to the writer in
+region order once they have been read.
 
 Other crossings
 ~~~~~~~~~~~~~~~

@@ -156,8 +156,9 @@ module tl_inq_read (
   // TC2 HEADERS
   // The atomic unit holds headers itself. A COMPARE has two data entries.
   wire tc2_pop;
+  wire tc2_room;
 
-  assign atom_hdr_valid = iq_hdr_valid[1] & ~peer_rst;
+  assign atom_hdr_valid = iq_hdr_valid[1] & tc2_room & ~peer_rst;
   assign atom_hdr_data = tc2_head;
   assign tc2_pop = atom_hdr_valid & atom_hdr_ready;
   assign iq_hdr_ready = {tc2_pop, t0_load};
@@ -191,6 +192,8 @@ module tl_inq_read (
     .rst         (region_rst),
     .add_valid   (t0_load & (tc0_head[63:61] == 3'd2)),
     .add_count   ({1'b0, tc0_head[49:48]} + 3'd1),
+    .add_offset  (5'd0),
+    .add_room    (),
     .want        (want0),
     .grant       (grant0),
     .read_offset (offset0),
@@ -201,13 +204,17 @@ module tl_inq_read (
     .out_data    ({wd_poison, wd_strobe, wd_data})
   );
 
+  // An atomic's entry names the offset of its first operand.
   tl_inq_prefetch #(
-    .WIDTH (256)
+    .WIDTH     (256),
+    .ADDRESSED (1)
   ) u_tc2 (
     .clk         (clk),
     .rst         (region_rst),
     .add_valid   (tc2_pop),
     .add_count   ((tc2_head[51:48] == 4'd9) ? 3'd2 : 3'd1),
+    .add_offset  ({tc2_head[69:68], tc2_head[66:64]}),
+    .add_room    (tc2_room),
     .want        (want1),
     .grant       (grant1),
     .read_offset (offset1),

@@ -142,6 +142,7 @@ module tl_rx_parse (
   // TC0 holds writes, TC2 atomics, so each table keeps only its own fields.
   reg  [54:0]   write_table  [0:15];       // epoch, slot, strobed, line, left, first, poison
   reg  [63:0]   atomic_table [0:15];       // epoch, tag, op, wide, mask, line, left, poison
+  reg  [4:0]    operand_entry [0:15];      // region offset of the first operand
   wire [54:0]   write_entry;
   wire [63:0]   atomic_entry;
   reg  [31:0]   q_active;
@@ -317,6 +318,8 @@ module tl_rx_parse (
   wire         q_poison;
   wire         region_full;
   wire         frag_push;
+  wire         opd_pair;
+  wire         opd_second;
 
   assign q_data = beat_valid & ~in_hdr & ~in_tc[0] & wq_active;
   assign q_strobe = q_data & cur_strobe_due;
@@ -327,6 +330,13 @@ module tl_rx_parse (
   assign q_strobe_word = cur_beats[1] ? (cur_beats[0] ? 32'd0 : f_strobes[95:64]) : (cur_beats[0] ? f_strobes[63:32] : f_strobes[31:0]);
   assign q_keep = q_write & ~wq_disc & ~peer_rst & ~region_full;
   assign frag_push = q_write & q_frag_end & (~(wq_disc | peer_rst) | wq_first);
+
+  // COMPARE operands
+  // The second operand may come in a later flit, after atomics of other
+  // peers. Both entries are therefore taken with the first operand, and the
+  // header names the first entry, so every atomic reads its own operands.
+  assign opd_pair = wq_atomic & wq_left[1];
+  assign opd_second = wq_atomic & (wq_op == 4'd9) & ~wq_left[1];
 
   // DATA BEAT OF A RESPONSE
   reg  [1:0]   rsel;
@@ -513,14 +523,16 @@ module tl_rx_parse (
   wire [5:0]   used1;
   wire         keep0;
   wire         keep1;
+  wire [5:0]   take1;
 
   assign rbin0 = iq_rptr0 ^ {1'b0, iq_rptr0[5:1]} ^ {2'd0, iq_rptr0[5:2]} ^ {3'd0, iq_rptr0[5:3]} ^ {4'd0, iq_rptr0[5:4]} ^ {5'd0, iq_rptr0[5]};
   assign rbin1 = iq_rptr1 ^ {1'b0, iq_rptr1[5:1]} ^ {2'd0, iq_rptr1[5:2]} ^ {3'd0, iq_rptr1[5:3]} ^ {4'd0, iq_rptr1[5:4]} ^ {5'd0, iq_rptr1[5]};
   assign used0 = wptr0 - rbin0;
   assign used1 = wptr1 - rbin1;
-  assign region_full = in_tc[1] ? used1[5] : used0[5];
+  assign region_full = in_tc[1] ? ~opd_second & ((used1 + {5'd0, opd_pair}) >= 6'd32) : used0[5];
   assign keep0 = q_keep & ~in_tc[1];
-  assign keep1 = q_keep & in_tc[1];
+  assign keep1 = q_keep & in_tc[1] & ~opd_second;
+  assign take1 = {4'd0, keep1 & opd_pair, keep1 & ~opd_pair};
 
   always @(posedge clk) begin
     if (rst | peer_rst) begin
@@ -531,15 +543,18 @@ module tl_rx_parse (
       data_used1 <= 6'd0;
     end else begin
       wptr0 <= wptr0 + {5'd0, keep0};
-      wptr1 <= wptr1 + {5'd0, keep1};
+      wptr1 <= wptr1 + take1;
       iq_wen <= q_keep;
       data_used0 <= used0 + {5'd0, keep0};
-      data_used1 <= used1 + {5'd0, keep1};
+      data_used1 <= used1 + take1;
     end
   end
 
   always @(posedge clk) begin
-    iq_waddr <= in_tc[1] ? {1'b1, wptr1[4:0]} : {1'b0, wptr0[4:0]};
+    iq_waddr <= in_tc[1] ? {1'b1, opd_second ? operand_entry[in_peer] + 5'd1 : wptr1[4:0]} : {1'b0, wptr0[4:0]};
+    if (q_write & in_tc[1] & ~opd_second) begin
+      operand_entry[in_peer] <= wptr1[4:0];
+    end
     iq_wdata <= {31'd0, in_poison, in_poison ? 32'd0 : (wq_wide & ~wq_atomic) ? q_strobe_word : 32'hffff_ffff, in_data};
   end
 
@@ -637,6 +652,7 @@ module tl_rx_parse (
   // Entry: {answer, peer, poison, epoch, id, op, wide, mask, line}.
   localparam SW1 = 67;
   reg  [SW1-1:0] stage1 [0:1];
+  reg  [4:0]     stage1_entry [0:1];      // offset of the first operand
   reg  [1:0]     s1_wptr;
   reg  [1:0]     s1_rptr;
   wire           s1_push;
@@ -644,16 +660,19 @@ module tl_rx_parse (
   wire           s1_pop;
   wire           s1_valid;
   wire [SW1-1:0] s1_head;
+  wire [4:0]     s1_entry;
 
   assign s1_push = frag_push & in_tc[1];
   assign s1_over = s1_push & (s1_wptr[0] == s1_rptr[0]) & (s1_wptr[1] != s1_rptr[1]);
   assign s1_valid = s1_wptr != s1_rptr;
   assign s1_head = stage1[s1_rptr[0]];
+  assign s1_entry = stage1_entry[s1_rptr[0]];
   assign staged1 = s1_wptr - s1_rptr;
 
   always @(posedge clk) begin
     if (s1_push & ~s1_over) begin
       stage1[s1_wptr[0]] <= {wq_disc | peer_rst, in_peer, q_poison, wq_epoch, wq_id, wq_op, wq_wide, wq_mask, wq_line};
+      stage1_entry[s1_wptr[0]] <= opd_second ? operand_entry[in_peer] : wptr1[4:0];
     end
   end
 
@@ -674,7 +693,8 @@ module tl_rx_parse (
   // HEADER PUSH AND RECORD ALLOCATION
   // Atomics take the single allocation port first. A request staged while
   // the fabric side was in reset, or popped during one, gets an error answer
-  // instead of a header.
+  // instead of a header. An atomic's entry carries the region offset of its
+  // first operand in place of the first and last flags and the zero bits.
   reg  [5:0] write_rec [0:15];             // record of each peer's open TC0 write
   wire       h0_answer;
   wire [3:0] h0_peer;
@@ -734,7 +754,7 @@ module tl_rx_parse (
                             1'b0, h0_write, ~h0_write, s0_head[51:39], 9'd0, s0_head[38:0]};
     end
     if (push1) begin
-      iq_hdr_data[159:80] <= {alloc_idx, s1_head[65:62], 2'b11, s1_head[61], 3'b000, 3'd3, s1_head[60:0]};
+      iq_hdr_data[159:80] <= {alloc_idx, s1_head[65:62], s1_entry[4:3], s1_head[61], s1_entry[2:0], 3'd3, s1_head[60:0]};
     end
   end
 
