@@ -537,8 +537,9 @@ module seamark_tl #(
 
   // HEADER FIFOS, FABRIC TO LINK
   tl_async_fifo #(
-    .WIDTH  (74),
-    .ADDR_W (4)
+    .WIDTH    (74),
+    .ADDR_W   (4),
+    .HEAD_REG (1)
   ) u_oq_hdr0 (
     .wclk   (clk_fab_tree),
     .wrst   (fab_fifo_rst),
@@ -554,8 +555,9 @@ module seamark_tl #(
   );
 
   tl_async_fifo #(
-    .WIDTH  (74),
-    .ADDR_W (4)
+    .WIDTH    (74),
+    .ADDR_W   (4),
+    .HEAD_REG (1)
   ) u_oq_hdr1 (
     .wclk   (clk_fab_tree),
     .wrst   (fab_fifo_rst),
@@ -571,8 +573,9 @@ module seamark_tl #(
   );
 
   tl_async_fifo #(
-    .WIDTH  (74),
-    .ADDR_W (4)
+    .WIDTH    (74),
+    .ADDR_W   (4),
+    .HEAD_REG (1)
   ) u_oq_hdr2 (
     .wclk   (clk_fab_tree),
     .wrst   (fab_fifo_rst),
@@ -589,8 +592,9 @@ module seamark_tl #(
 
   // HEADER FIFOS, LINK TO FABRIC
   tl_async_fifo #(
-    .WIDTH  (80),
-    .ADDR_W (5)
+    .WIDTH    (80),
+    .ADDR_W   (5),
+    .HEAD_REG (1)
   ) u_iq_hdr0 (
     .wclk   (clk_lnk_tree),
     .wrst   (lnk_fifo_rst),
@@ -606,8 +610,9 @@ module seamark_tl #(
   );
 
   tl_async_fifo #(
-    .WIDTH  (80),
-    .ADDR_W (5)
+    .WIDTH    (80),
+    .ADDR_W   (5),
+    .HEAD_REG (1)
   ) u_iq_hdr1 (
     .wclk   (clk_lnk_tree),
     .wrst   (lnk_fifo_rst),

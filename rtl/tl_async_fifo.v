@@ -1,7 +1,8 @@
 // Gray-pointer FIFO between two clocks, flop storage, first word falls through.
 module tl_async_fifo #(
   parameter WIDTH  = 8,
-  parameter ADDR_W = 4                     // depth is 2**ADDR_W
+  parameter ADDR_W = 4,                    // depth is 2**ADDR_W
+  parameter HEAD_REG = 0                   // 1: head entry in flops, one more cycle of latency
 ) (
   input  wire              wclk,
   input  wire              wrst,           // synchronous, active high
@@ -31,7 +32,8 @@ module tl_async_fifo #(
   reg  [ADDR_W:0]   rbin;
   reg  [ADDR_W:0]   rgray;
   wire [ADDR_W:0]   wgray_rclk;
-  wire              pop;
+  wire              avail;                 // storage holds an entry for the reader
+  wire              take;                  // that entry leaves storage
   wire [ADDR_W:0]   rbin_next;
 
   // WRITE SIDE
@@ -84,10 +86,8 @@ module tl_async_fifo #(
     .q   (wgray_rclk)
   );
 
-  assign rvalid = (rgray != wgray_rclk) & ~rrst;
-  assign pop = rvalid & rready;
-  assign rbin_next = rbin + {{ADDR_W{1'b0}}, pop};
-  assign rdata = storage[rbin[ADDR_W-1:0]];
+  assign avail = (rgray != wgray_rclk) & ~rrst;
+  assign rbin_next = rbin + {{ADDR_W{1'b0}}, take};
 
   always @(posedge rclk) begin
     if (rrst) begin
@@ -98,5 +98,38 @@ module tl_async_fifo #(
       rgray <= rbin_next ^ (rbin_next >> 1);
     end
   end
+
+  generate
+    if (HEAD_REG == 0) begin : g_direct
+      assign rvalid = avail;
+      assign take = avail & rready;
+      assign rdata = storage[rbin[ADDR_W-1:0]];
+    end else begin : g_head
+      // The head entry leaves storage when it is loaded here, so the writer
+      // sees its slot free while the reader still holds the entry.
+      reg              head_valid;
+      reg  [WIDTH-1:0] head_data;
+
+      assign take = avail & (~head_valid | rready);
+      assign rvalid = head_valid & ~rrst;
+      assign rdata = head_data;
+
+      always @(posedge rclk) begin
+        if (rrst) begin
+          head_valid <= 1'b0;
+        end else if (take) begin
+          head_valid <= 1'b1;
+        end else if (rready) begin
+          head_valid <= 1'b0;
+        end
+      end
+
+      always @(posedge rclk) begin
+        if (take) begin
+          head_data <= storage[rbin[ADDR_W-1:0]];
+        end
+      end
+    end
+  endgenerate
 
 endmodule

@@ -60,13 +60,28 @@ module tl_epoch (
   reg  [3:0] rsp_seen;
   reg  [7:0] rsp_seen_epoch;
 
+  // Sent requests are counted a cycle later too, with the epoch they left
+  // with, to keep the packetizer's header pick out of this path.
+  reg        send_seen;
+  reg  [1:0] send_epoch;
+  reg  [3:0] sent;
+
   always @(posedge clk) begin
     if (rst) begin
       rsp_seen <= 4'd0;
+      send_seen <= 1'b0;
     end else begin
       rsp_seen <= rsp_valid;
+      send_seen <= send_valid;
     end
     rsp_seen_epoch <= rsp_epoch;
+    send_epoch <= epoch;
+  end
+
+  always @(*) begin
+    for (e = 0; e < 4; e = e + 1) begin
+      sent[e] = send_seen & (send_epoch == e[1:0]);
+    end
   end
 
   always @(*) begin
@@ -85,10 +100,10 @@ module tl_epoch (
     for (x = 0; x < 4; x = x + 1) begin
       if (rst) begin
         outstanding[x] <= 8'd0;
-      end else if ({5'd0, answered[x]} > outstanding[x] + {7'd0, send_valid & (epoch == x[1:0])}) begin
+      end else if ({5'd0, answered[x]} > outstanding[x] + {7'd0, sent[x]}) begin
         outstanding[x] <= 8'd0;
       end else begin
-        outstanding[x] <= outstanding[x] + {7'd0, send_valid & (epoch == x[1:0])} - {5'd0, answered[x]};
+        outstanding[x] <= outstanding[x] + {7'd0, sent[x]} - {5'd0, answered[x]};
       end
     end
   end
