@@ -57,5 +57,16 @@ Seamark-TL runs
      - 183,915
      - 28,200 (with buffers)
 
+   * - r05
+     - ``85261f6``
+     - detailed placement
+     - -177.4 (clk_lnk), -149.6 (clk_fab)
+     - -351
+     - not checked
+     - not routed
+     - not routed
+     - 128,203
+     - 18,498 (standard cells)
+
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
-head entries, a trial not merged), r04 (placement of the CI rehearsal).
+head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates).
