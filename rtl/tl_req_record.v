@@ -59,8 +59,12 @@ module tl_req_record (
   reg  [1:0]  release_d;                   // releases not yet in used
   reg         peer_rst_d;
 
+  reg  [63:0] valid_base;
+  reg  [63:0] answer_base;
   reg  [63:0] valid_next;
   reg  [63:0] answer_next;
+  reg         free_q;
+  reg  [5:0]  free_idx_q;
   reg  [5:0]  free_pick;
   reg         free_any;
   reg  [5:0]  answer_pick;
@@ -72,16 +76,34 @@ module tl_req_record (
   wire        answer_live;
   integer     r;
 
+  // A sent response frees its record a cycle later. An error answer is not
+  // loaded for a record whose response left in this or the last cycle.
   assign do_alloc = alloc_valid & alloc_ok;
-  assign answer_live = answer_ok & rec_valid[answer_idx] & ~(free_valid & (free_idx == answer_idx));
-  assign do_load = answer_live & (~err_valid | err_ready);
+  assign answer_live = answer_ok & rec_valid[answer_idx] & ~(free_valid & (free_idx == answer_idx)) &
+                       ~(free_q & (free_idx_q == answer_idx));
+  assign do_load = answer_live & ~err_valid;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      free_q <= 1'b0;
+    end else begin
+      free_q <= free_valid;
+    end
+    free_idx_q <= free_idx;
+  end
 
   always @(*) begin
-    valid_next = rec_valid;
-    answer_next = rec_answer;
+    valid_base = rec_valid;
+    answer_base = rec_answer;
     if (peer_rst & ~peer_rst_d) begin
-      answer_next = answer_next | rec_valid;
+      answer_base = answer_base | rec_valid;
     end
+    if (free_q) begin
+      valid_base[free_idx_q] = 1'b0;
+      answer_base[free_idx_q] = 1'b0;
+    end
+    valid_next = valid_base;
+    answer_next = answer_base;
     if (do_alloc) begin
       valid_next[alloc_idx] = 1'b1;
       answer_next[alloc_idx] = alloc_answer;
@@ -90,24 +112,23 @@ module tl_req_record (
       valid_next[answer_idx] = 1'b0;
       answer_next[answer_idx] = 1'b0;
     end
-    if (free_valid) begin
-      valid_next[free_idx] = 1'b0;
-      answer_next[free_idx] = 1'b0;
-    end
   end
 
-  // Lowest free entry and lowest entry to answer, found one cycle ahead.
+  // Lowest free entry and lowest entry to answer, found one cycle ahead from
+  // registered state only. The entry offered now is left out of both picks,
+  // whether or not it is taken, so the parser's allocation and the answer
+  // load stay out of this path. An entry being answered still counts as used.
   always @(*) begin
     free_pick = 6'd0;
     free_any = 1'b0;
     answer_pick = 6'd0;
     answer_any = 1'b0;
     for (r = 63; r >= 0; r = r - 1) begin
-      if (~valid_next[r]) begin
+      if (~valid_base[r] & ~(alloc_ok & (alloc_idx == r[5:0]))) begin
         free_pick = r[5:0];
         free_any = 1'b1;
       end
-      if (answer_next[r]) begin
+      if (answer_base[r] & ~(answer_ok & (answer_idx == r[5:0]))) begin
         answer_pick = r[5:0];
         answer_any = 1'b1;
       end
@@ -135,7 +156,7 @@ module tl_req_record (
       answer_idx <= answer_pick;
       peer_rst_d <= peer_rst;
       alloc_d <= do_alloc;
-      release_d <= {1'b0, do_load} + {1'b0, free_valid & rec_valid[free_idx]};
+      release_d <= {1'b0, do_load} + {1'b0, free_q & rec_valid[free_idx_q]};
       used <= used + {6'd0, alloc_d} - {5'd0, release_d};
     end
   end
