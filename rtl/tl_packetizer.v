@@ -366,7 +366,12 @@ module tl_packetizer (
         rsp_data_count <= rsp_data_count - 3'd1;
       end
       if (pop & pop_has_data & (act == 2'd1)) begin
-        rsp_next_desc[2*rsp_next_count[1:0] +: 2] <= {err_here, pop_last[0]};
+        case (rsp_next_count[1:0])
+          2'd0:    rsp_next_desc[1:0] <= {err_here, pop_last[0]};
+          2'd1:    rsp_next_desc[3:2] <= {err_here, pop_last[0]};
+          2'd2:    rsp_next_desc[5:4] <= {err_here, pop_last[0]};
+          default: rsp_next_desc[7:6] <= {err_here, pop_last[0]};
+        endcase
         rsp_next_count <= rsp_next_count + 3'd1;
       end
     end
@@ -374,6 +379,9 @@ module tl_packetizer (
 
   // The beat just issued is copied out of next_beat in the following cycle,
   // so the slots are cleared then and a new header may take slot 0 at once.
+  // Slots are written through constant selects. Yosys turns a part-select
+  // write at a variable offset into a read at a negative offset, and the
+  // netlist then loses the write in a Verilator simulation.
   always @(posedge clk) begin
     for (c = 0; c < 3; c = c + 1) begin
       if (rst) begin
@@ -381,7 +389,12 @@ module tl_packetizer (
       end else if (s1_valid & (s1_kind == KIND_HDR) & (s1_cls == c[1:0])) begin
         next_beat[c] <= (pop & (act == c[1:0])) ? {192'd0, pop_out} : 256'd0;
       end else if (pop & (act == c[1:0])) begin
-        next_beat[c][64*next_count[c][1:0] +: 64] <= pop_out;
+        case (next_count[c][1:0])
+          2'd0:    next_beat[c][63:0] <= pop_out;
+          2'd1:    next_beat[c][127:64] <= pop_out;
+          2'd2:    next_beat[c][191:128] <= pop_out;
+          default: next_beat[c][255:192] <= pop_out;
+        endcase
       end
     end
   end
@@ -403,15 +416,27 @@ module tl_packetizer (
     end
   end
 
+  // An entry is returned to the writer as soon as its data beat has been
+  // read, not at the end of its message, so a region can refill while a long
+  // write drains and the Gray pointer steps by at most one a cycle. Zero and
+  // poisoned beats read nothing and return nothing.
+  wire [5:0]   freed0;
+  wire [5:0]   freed1;
+  wire [5:0]   freed2;
+
+  assign freed0 = rptr[0] + (poisoned[0] ? 6'd0 : {2'd0, data_beat[0]});
+  assign freed1 = rptr[1] + ((poisoned[1] | rsp_data_desc[1]) ? 6'd0 : {2'd0, data_beat[1]});
+  assign freed2 = rptr[2] + (poisoned[2] ? 6'd0 : {2'd0, data_beat[2]});
+
   always @(posedge clk) begin
     if (rst | peer_rst) begin
       oq_rptr_gray0 <= 6'd0;
       oq_rptr_gray1 <= 5'd0;
       oq_rptr_gray2 <= 5'd0;
     end else begin
-      oq_rptr_gray0 <= rptr[0] ^ {1'b0, rptr[0][5:1]};
-      oq_rptr_gray1 <= rptr[1][4:0] ^ {1'b0, rptr[1][4:1]};
-      oq_rptr_gray2 <= rptr[2][4:0] ^ {1'b0, rptr[2][4:1]};
+      oq_rptr_gray0 <= freed0 ^ {1'b0, freed0[5:1]};
+      oq_rptr_gray1 <= freed1[4:0] ^ {1'b0, freed1[4:1]};
+      oq_rptr_gray2 <= freed2[4:0] ^ {1'b0, freed2[4:1]};
     end
   end
 

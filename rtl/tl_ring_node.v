@@ -86,8 +86,12 @@ module tl_ring_node (
       for (peer = 0; peer < 16; peer = peer + 1) begin
         limit_regs[24*peer +: 24] <= LIMIT_RESET;
       end
-    end else if (limit_write) begin
-      limit_regs[24*limit_peer +: 24] <= in_data[23:0];
+    end else begin
+      for (peer = 0; peer < 16; peer = peer + 1) begin
+        if (limit_write & (limit_peer == peer[3:0])) begin
+          limit_regs[24*peer +: 24] <= in_data[23:0];
+        end
+      end
     end
   end
 
