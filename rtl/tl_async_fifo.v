@@ -47,10 +47,22 @@ module tl_async_fifo #(
     .q   (rgray_wclk)
   );
 
+  // The reader's pointer is turned back into binary in a register of its
+  // own, so the full flag comes from flops. Space then shows a cycle later.
+  reg  [ADDR_W:0]   rbin_decoded;
+
   always @(*) begin
-    rbin_wclk[ADDR_W] = rgray_wclk[ADDR_W];
+    rbin_decoded[ADDR_W] = rgray_wclk[ADDR_W];
     for (wbit = ADDR_W - 1; wbit >= 0; wbit = wbit - 1) begin
-      rbin_wclk[wbit] = rbin_wclk[wbit + 1] ^ rgray_wclk[wbit];
+      rbin_decoded[wbit] = rbin_decoded[wbit + 1] ^ rgray_wclk[wbit];
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wrst) begin
+      rbin_wclk <= {(ADDR_W + 1){1'b0}};
+    end else begin
+      rbin_wclk <= rbin_decoded;
     end
   end
 

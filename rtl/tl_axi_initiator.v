@@ -597,22 +597,15 @@ module tl_axi_initiator (
   end
 
   // MEMORY ERROR COUNT
-  reg  [15:0] err_count;
-  reg  [15:0] err_gray;
-  wire        err_event;
+  wire [2:0] err_events;
 
-  assign err_event = (r_pop & r_resp[1]) | (b_pop & b_resp[1]);
+  assign err_events = {2'd0, r_pop & r_resp[1]} + {2'd0, b_pop & b_resp[1]};
 
-  always @(posedge clk) begin
-    if (rst) begin
-      err_count <= 16'd0;
-      err_gray <= 16'd0;
-    end else begin
-      err_count <= err_count + {15'd0, err_event};
-      err_gray <= err_count ^ {1'b0, err_count[15:1]};
-    end
-  end
-
-  assign err_mem_gray = err_gray;
+  tl_err_count u_err_mem (
+    .clk        (clk),
+    .rst        (rst),
+    .events     (err_events),
+    .count_gray (err_mem_gray)
+  );
 
 endmodule

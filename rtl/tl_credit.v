@@ -18,8 +18,6 @@ module tl_credit (
 
   reg  [383:0] limit;
   reg  [7:0]   count [0:47];
-  wire [5:0]   take_pool;
-  wire [5:0]   ret_pool;
   reg  [7:0]   count_next [0:47];
   reg  [47:0]  ret_hit;                    // registered return, one bit a pool
   reg          take_hit;
@@ -50,26 +48,35 @@ module tl_credit (
   // A return from the port is decoded and registered before it meets the
   // counts, so the port sees one level of logic. The credit is usable one
   // cycle later, which only delays the next flit.
-  assign take_pool = {take_peer, 1'b0} + {1'b0, take_peer} + {4'd0, take_tc};
-  assign ret_pool = {ret_peer, 1'b0} + {1'b0, ret_peer} + {4'd0, ret_tc};
-
   always @(posedge clk) begin
     for (p = 0; p < 48; p = p + 1) begin
       if (rst) begin
         ret_hit[p] <= 1'b0;
       end else begin
-        ret_hit[p] <= ret_valid & (ret_tc != 2'd3) & (ret_pool == p[5:0]);
+        ret_hit[p] <= ret_valid & (ret_peer == p / 3) & (ret_tc == p % 3);
       end
     end
   end
 
   // POOLS
   // Counts are compared after this cycle's take and return, so pool_ok is
-  // never stale for the next flit.
+  // never stale for the next flit. The three possible comparisons are made
+  // from registers and the late take only selects one.
+  reg  [47:0] ok_up;                       // count + 1 below the limit
+  reg  [47:0] ok_same;
+  reg  [47:0] ok_down;
+  reg  [47:0] take_one;
+  reg  [47:0] ret_one;
+
   always @(*) begin
     for (p = 0; p < 48; p = p + 1) begin
-      take_hit = take_valid & (take_pool == p[5:0]);
-      count_next[p] = count[p] + {7'd0, take_hit} - {7'd0, ret_hit[p] & (count[p] != 8'd0)};
+      take_hit = take_valid & (take_peer == p / 3) & (take_tc == p % 3);
+      take_one[p] = take_hit;
+      ret_one[p] = ret_hit[p] & (count[p] != 8'd0);
+      count_next[p] = count[p] + {7'd0, take_hit} - {7'd0, ret_one[p]};
+      ok_up[p] = {1'b0, count[p]} + 9'd1 < {1'b0, limit[8*p +: 8]};
+      ok_same[p] = count[p] < limit[8*p +: 8];
+      ok_down[p] = {1'b0, count[p]} < {1'b0, limit[8*p +: 8]} + 9'd1;
     end
   end
 
@@ -80,7 +87,13 @@ module tl_credit (
         pool_ok[p] <= 1'b0;
       end else begin
         count[p] <= count_next[p];
-        pool_ok[p] <= limits_valid & (count_next[p] < limit[8*p +: 8]);
+        if (take_one[p] & ~ret_one[p]) begin
+          pool_ok[p] <= limits_valid & ok_up[p];
+        end else if (ret_one[p] & ~take_one[p]) begin
+          pool_ok[p] <= limits_valid & ok_down[p];
+        end else begin
+          pool_ok[p] <= limits_valid & ok_same[p];
+        end
       end
     end
   end
