@@ -936,6 +936,7 @@ module seamark_tl_tb;
     share_inbound(peers);
     link.credit_latency_min = 6;
     link.credit_latency_max = 10;
+    link.pack_responses = 1;
     for (int p = 1; p <= 4; p++) begin
       link.response_latency_min[p] = 12;
       link.response_latency_max[p] = 40;
@@ -946,6 +947,7 @@ module seamark_tl_tb;
     fab_cycles(1500);
     model.out_beats = 0;
     model.in_beats = 0;
+    link.clear_rx_counts();
     model.measuring = 1;
     start_cycle = fab_cycle;
     fab_cycles(4000);
@@ -953,9 +955,14 @@ module seamark_tl_tb;
     window = fab_cycle - start_cycle;
     $display("FIGURE out_beats_per_kcycle %0d", model.out_beats * 1000 / window);
     $display("FIGURE in_beats_per_kcycle %0d", model.in_beats * 1000 / window);
+    for (int c = 0; c < 3; c++)
+      $display("lnk_rx TC%0d: %0d data, %0d header beats with %0d headers, %0d pad beats", c, link.rx_data_beats[c],
+               link.rx_header_beats[c], link.rx_header_slots[c], link.rx_pad_beats[c]);
+    $display("lnk_rx idle cycles: %0d", link.rx_idle_cycles);
     stop_traffic();
     drain("workload");
     check_memories("workload");
+    link.pack_responses = 0;
   endtask
 
   task automatic case_atomic_backlog();

@@ -46,6 +46,8 @@ module tl_link_model (
   int rx_idle_pct = 0;
   int ride_acks = 2;                    // write ack slots kept free in TC0 and TC2 header beats
   int rx_start_delay = 16;
+  bit pack_responses = 0;               // TC1 flits wait for full header beats instead of leaving at once
+  int pack_wait = 32;                   // longest hold of a partly filled TC1 flit, in link cycles
   bit [1:0] peer_epoch[PEERS];
   bit trace = 0;
 
@@ -83,6 +85,14 @@ module tl_link_model (
   int rx_flit_beats;
   int rx_flit_requests;
   int rx_round_robin;
+  longint response_flit_end[PEERS];
+
+  // RX BEAT COUNTS WHILE MEASURING
+  longint rx_data_beats[3];
+  longint rx_header_beats[3];
+  longint rx_pad_beats[3];
+  longint rx_header_slots[3];
+  longint rx_idle_cycles;
 
   // REMOTE REQUEST IDS
   bit tag_busy[PEERS][TAGS];
@@ -410,7 +420,81 @@ module tl_link_model (
     tc = stream % 3;
     if (!rx_enable[peer][tc] || rx_outstanding[peer][tc] >= rx_limit[peer][tc])
       return 0;
-    return rx_pending[stream].size() > 0 || rx_queue[stream].size() > 0;
+    if (rx_pending[stream].size() == 0 && rx_queue[stream].size() == 0)
+      return 0;
+    if (tc == 1 && pack_responses)
+      return response_flit_ready(peer);
+    return 1;
+  endfunction
+
+  // RESPONSE PACKING
+  // Beats of the next TC1 flit that can be filled from the pending data and from header beats of four responses.
+  function automatic int response_flit_fill(int stream);
+    int beats;
+    int data;
+    int next;
+    beats = 0;
+    data = 0;
+    for (int i = 0; i < rx_pending[stream].size(); i++)
+      data += rx_pending[stream][i].beats.size();
+    data -= rx_pending_beat[stream];
+    next = 0;
+    while (beats < 4) begin
+      if (data > 0) begin
+        beats++;
+        data--;
+      end else if (rx_queue[stream].size() - next >= 4) begin
+        beats++;
+        for (int i = next; i < next + 4; i++)
+          data += rx_queue[stream][i].beats.size();
+        next += 4;
+      end else begin
+        break;
+      end
+    end
+    return beats;
+  endfunction
+
+  // A TC1 flit leaves once it can be filled without a pad or a short header beat. Otherwise it is held while
+  // more responses of its peer fall due, or while a lone write ack may still ride a request flit. The hold ends
+  // pack_wait link cycles after the oldest response fell due or the peer's previous TC1 flit ended, whichever
+  // is later. 32 cycles is also the longest a write ack may wait for a flit to ride in.
+  function automatic bit response_flit_ready(int peer);
+    int stream;
+    realtime waiting;
+    realtime deadline;
+    bit acks_only;
+    stream = peer * 3 + 1;
+    if (response_flit_fill(stream) == 4)
+      return 1;
+
+    waiting = (rx_pending[stream].size() > 0) ? 0 : cycle;
+    for (int i = 0; i < rx_queue[stream].size(); i++)
+      if (rx_queue[stream][i].due < waiting)
+        waiting = rx_queue[stream][i].due;
+    if (waiting < response_flit_end[peer])
+      waiting = response_flit_end[peer];
+    deadline = waiting + pack_wait;
+    if (cycle >= deadline)
+      return 1;
+
+    // more responses of this peer on the way
+    if (!hold_responses[peer])
+      foreach (response_queue[i])
+        if (response_queue[i].due <= deadline && response_peer(response_queue[i]) == peer)
+          return 0;
+
+    // write acks that a request flit of this peer can still carry
+    acks_only = rx_pending[stream].size() == 0;
+    for (int i = 0; i < rx_queue[stream].size(); i++)
+      acks_only &= hdr_type(rx_queue[stream][i].header) == TYPE_WRITE_ACK;
+    if (acks_only && ride_acks > 0 && (rx_queue[peer * 3].size() > 0 || rx_queue[peer * 3 + 2].size() > 0))
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic int response_peer(tl_link_msg msg);
+    return (msg.rec != null) ? msg.rec.peer : msg.txn.peer;
   endfunction
 
   function automatic void rx_next_beat(output bit hdr, output bit poison, output bit [255:0] data);
@@ -604,6 +688,8 @@ module tl_link_model (
             rx_flit_requests = 0;
             rx_round_robin = stream;
             rx_outstanding[stream / 3][stream % 3]++;
+            if (stream % 3 == 1)
+              response_flit_end[stream / 3] = cycle + 4;
             break;
           end
         end
@@ -623,12 +709,38 @@ module tl_link_model (
         rx_peer <= 4'(rx_flit_stream / 3);
         rx_tc <= 2'(rx_flit_stream % 3);
         rx_data <= data;
+        if (model.measuring)
+          count_rx_beat(rx_flit_stream % 3, hdr, data);
         rx_flit_beats++;
         if (rx_flit_beats == 4)
           rx_in_flit = 0;
+      end else if (model.measuring) begin
+        rx_idle_cycles++;
       end
     end
   end
+
+  function automatic void count_rx_beat(int tc, bit hdr, bit [255:0] data);
+    if (!hdr) begin
+      rx_data_beats[tc]++;
+    end else if (data == 0) begin
+      rx_pad_beats[tc]++;
+    end else begin
+      rx_header_beats[tc]++;
+      for (int slot = 0; slot < 4; slot++)
+        rx_header_slots[tc] += data[64*slot +: 64] != 0;
+    end
+  endfunction
+
+  function automatic void clear_rx_counts();
+    rx_idle_cycles = 0;
+    for (int c = 0; c < 3; c++) begin
+      rx_data_beats[c] = 0;
+      rx_header_beats[c] = 0;
+      rx_pad_beats[c] = 0;
+      rx_header_slots[c] = 0;
+    end
+  endfunction
 
   function automatic void forget(tl_link_msg msg);
     if (msg.req != null && !msg.req.answered) begin
@@ -658,6 +770,7 @@ module tl_link_model (
       rx_pending_beat[s] = 0;
     end
     for (int p = 0; p < PEERS; p++) begin
+      response_flit_end[p] = 0;
       for (int c = 0; c < 3; c++) begin
         tx_outstanding[p][c] = 0;
         rx_outstanding[p][c] = 0;
