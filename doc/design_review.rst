@@ -243,3 +243,14 @@ had an independent review of their own.
        TC2 header names its first entry, and the fabric side reads at those
        offsets (Queue regions in the plan)
      - ``random`` at seeds 1 to 60
+   * - V-4
+     - serious
+     - The RTL as the Yosys front end of the mutants check reads it lost
+       header slots 1 to 3 of every header beat and the credit limits of
+       every peer but 0. A write to a variable part-select
+       (``x[64*n +: 64] <= y``) is lowered to a mask and a select at a
+       negative offset, which that check's simulator reads as zero.
+     - Such writes go through a case or a loop over fixed ranges, in the
+       packetizer and the ring node. No other variable part-select write
+       remains in the RTL.
+     - mutants baseline (all twelve runs pass on the RTL as Yosys reads it)
