@@ -136,7 +136,12 @@ Each region is a circular buffer with a write pointer in the writing domain
 and a read pointer in the reading domain. The read pointer (offset within
 the region plus a wrap bit, Gray-coded and registered) goes back to the
 writer through ``tl_sync``, which gives the writer its free space. The
-headers travel in a ``tl_async_fifo`` per region.
+headers travel in a ``tl_async_fifo`` per region. Each header FIFO keeps its head entry
+in flops on the reading side, so the reader's logic starts from a register.
+An entry leaves the FIFO's storage when it moves into the head, so the
+writer's count of entries in use (which the inbound credit check reads)
+leaves out the head entry, and the FIFO holds one entry more than its
+storage.
 
 A header is pushed only after every data entry of its message (or
 fragment) has been written, so a header that the reader sees names data
