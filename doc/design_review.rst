@@ -254,3 +254,13 @@ had an independent review of their own.
        packetizer and the ring node. No other variable part-select write
        remains in the RTL.
      - mutants baseline (all twelve runs pass on the RTL as Yosys reads it)
+   * - V-5
+     - serious
+     - Two peers, each sending 64-beat runs of full-strobe writes with four
+       TC0 flits of credit, reach 825 inbound beats per 1000 cycles, and
+       the outbound runs that go in step with them 821. The credit loop of
+       about 26 link cycles needs about seven credits per active peer, and
+       the inbound TC0 region and header FIFO give eight in all.
+     - none yet. The TC0 region and its header FIFO must grow, or the
+       loop must shorten, to reach 1000 with two active peers.
+     - ``workload`` (figures 821 and 825)

@@ -380,9 +380,18 @@ of 64 data beats is packed without padding. The figure of 1000 in each
 direction therefore holds for runs of at least 64 data beats per peer and
 class, with traffic in both directions at once and write acks riding in
 header slots. Inbound, a pure stream of read responses reaches exactly
-1000 and leaves no margin, so the workload mixes responses with remote
-writes (1059). The other rows are the short cases, and the testbench checks
-the alternating-peer case.
+1000 and leaves no margin, so the workload's window carries remote writes
+(1059) and no read responses. The other rows are the short cases, and the
+testbench checks the alternating-peer case.
+
+The rate of one peer's inbound run is also bound by its TC0 credits. A
+credit returns about 26 link cycles after its flit's first beat (the
+testbench's link layer adds 6 to 10 of them), so a peer reaches the full
+link rate only with about seven TC0 flits of credit. The inbound TC0
+region holds eight flits for all peers together. With two peers holding
+four credits each, the workload measures 821 out and 825 in; with one peer
+holding seven or eight, both reach 998 to 1000. This is open (review table,
+V-5).
 
 Atomics
 ~~~~~~~

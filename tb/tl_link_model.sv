@@ -87,12 +87,17 @@ module tl_link_model (
   int rx_round_robin;
   longint response_flit_end[PEERS];
 
-  // RX BEAT COUNTS WHILE MEASURING
+  // BEAT COUNTS WHILE MEASURING
   longint rx_data_beats[3];
   longint rx_header_beats[3];
   longint rx_pad_beats[3];
   longint rx_header_slots[3];
   longint rx_idle_cycles;
+  longint tx_data_beats[3];
+  longint tx_header_beats[3];
+  longint tx_pad_beats[3];
+  longint tx_header_slots[3];
+  longint tx_idle_cycles;
 
   // REMOTE REQUEST IDS
   bit tag_busy[PEERS][TAGS];
@@ -622,6 +627,10 @@ module tl_link_model (
         $display("TRACE %0.0f RX credit back peer %0d tc %0d", now() * 1000, rx_credit_peer, rx_credit_tc);
       if (tx_valid)
         tx_beat();
+      if (model.measuring && tx_valid)
+        count_beat(1, int'(tx_tc), tx_hdr, tx_data);
+      else if (model.measuring)
+        tx_idle_cycles++;
 
       // credits to the block
       if (tx_credit_valid)
@@ -710,7 +719,7 @@ module tl_link_model (
         rx_tc <= 2'(rx_flit_stream % 3);
         rx_data <= data;
         if (model.measuring)
-          count_rx_beat(rx_flit_stream % 3, hdr, data);
+          count_beat(0, rx_flit_stream % 3, hdr, data);
         rx_flit_beats++;
         if (rx_flit_beats == 4)
           rx_in_flit = 0;
@@ -720,25 +729,44 @@ module tl_link_model (
     end
   end
 
-  function automatic void count_rx_beat(int tc, bit hdr, bit [255:0] data);
+  function automatic void count_beat(bit tx, int tc, bit hdr, bit [255:0] data);
+    int slots;
+    if (tc > 2)
+      return;
+    slots = 0;
+    for (int slot = 0; slot < 4; slot++)
+      slots += data[64*slot +: 64] != 0;
     if (!hdr) begin
-      rx_data_beats[tc]++;
+      if (tx)
+        tx_data_beats[tc]++;
+      else
+        rx_data_beats[tc]++;
     end else if (data == 0) begin
-      rx_pad_beats[tc]++;
+      if (tx)
+        tx_pad_beats[tc]++;
+      else
+        rx_pad_beats[tc]++;
+    end else if (tx) begin
+      tx_header_beats[tc]++;
+      tx_header_slots[tc] += slots;
     end else begin
       rx_header_beats[tc]++;
-      for (int slot = 0; slot < 4; slot++)
-        rx_header_slots[tc] += data[64*slot +: 64] != 0;
+      rx_header_slots[tc] += slots;
     end
   endfunction
 
-  function automatic void clear_rx_counts();
+  function automatic void clear_counts();
     rx_idle_cycles = 0;
+    tx_idle_cycles = 0;
     for (int c = 0; c < 3; c++) begin
       rx_data_beats[c] = 0;
       rx_header_beats[c] = 0;
       rx_pad_beats[c] = 0;
       rx_header_slots[c] = 0;
+      tx_data_beats[c] = 0;
+      tx_header_beats[c] = 0;
+      tx_pad_beats[c] = 0;
+      tx_header_slots[c] = 0;
     end
   endfunction
 
