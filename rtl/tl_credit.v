@@ -60,8 +60,8 @@ module tl_credit (
 
   // POOLS
   // Counts are compared after this cycle's take and return, so pool_ok is
-  // never stale for the next flit. The three possible comparisons are made
-  // from registers and the late take only selects one.
+  // never stale for the next flit. The three possible counts and comparisons
+  // are made from registers and the late take only selects one.
   reg  [47:0] ok_up;                       // count + 1 below the limit
   reg  [47:0] ok_same;
   reg  [47:0] ok_down;
@@ -73,7 +73,13 @@ module tl_credit (
       take_hit = take_valid & (take_peer == p / 3) & (take_tc == p % 3);
       take_one[p] = take_hit;
       ret_one[p] = ret_hit[p] & (count[p] != 8'd0);
-      count_next[p] = count[p] + {7'd0, take_hit} - {7'd0, ret_one[p]};
+      if (take_hit & ~ret_one[p]) begin
+        count_next[p] = count[p] + 8'd1;
+      end else if (ret_one[p] & ~take_hit) begin
+        count_next[p] = count[p] - 8'd1;
+      end else begin
+        count_next[p] = count[p];
+      end
       ok_up[p] = {1'b0, count[p]} + 9'd1 < {1'b0, limit[8*p +: 8]};
       ok_same[p] = count[p] < limit[8*p +: 8];
       ok_down[p] = {1'b0, count[p]} < {1'b0, limit[8*p +: 8]} + 9'd1;

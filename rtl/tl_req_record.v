@@ -20,7 +20,7 @@ module tl_req_record (
   input  wire [5:0]  free_idx,
 
   // ERROR ANSWERS TO THE PACKETIZER
-  output reg         err_valid,
+  output wire        err_valid,
   output reg  [3:0]  err_peer,
   output reg  [63:0] err_hdr,
   output reg  [1:0]  err_beats,
@@ -77,11 +77,19 @@ module tl_req_record (
   integer     r;
 
   // A sent response frees its record a cycle later. An error answer is not
-  // loaded for a record whose response left in this or the last cycle.
+  // loaded for a record whose response left in the last cycle, and one
+  // loaded in the cycle in which its response left is withdrawn before it
+  // can be taken, so the packetizer's free stays out of the load.
+  reg         err_held;
+  reg         err_fresh;                   // loaded in the last cycle
+  reg  [5:0]  err_idx;
+  wire        err_cancel;
+
   assign do_alloc = alloc_valid & alloc_ok;
-  assign answer_live = answer_ok & rec_valid[answer_idx] & ~(free_valid & (free_idx == answer_idx)) &
-                       ~(free_q & (free_idx_q == answer_idx));
-  assign do_load = answer_live & ~err_valid;
+  assign answer_live = answer_ok & rec_valid[answer_idx] & ~(free_q & (free_idx_q == answer_idx));
+  assign do_load = answer_live & ~err_held;
+  assign err_cancel = err_fresh & free_q & (free_idx_q == err_idx);
+  assign err_valid = err_held & ~err_cancel;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -175,16 +183,25 @@ module tl_req_record (
   // Read response with zero beats, write ack or atomic response, all SLVERR.
   always @(posedge clk) begin
     if (rst) begin
-      err_valid <= 1'b0;
+      err_fresh <= 1'b0;
+    end else begin
+      err_fresh <= do_load;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      err_held <= 1'b0;
     end else if (do_load) begin
-      err_valid <= 1'b1;
-    end else if (err_ready) begin
-      err_valid <= 1'b0;
+      err_held <= 1'b1;
+    end else if (err_ready | err_cancel) begin
+      err_held <= 1'b0;
     end
   end
 
   always @(posedge clk) begin
     if (do_load) begin
+      err_idx <= answer_idx;
       err_peer <= rec_peer[answer_idx];
       err_hdr <= {rec_type[answer_idx] + 3'd3, rec_epoch[answer_idx], rec_id[answer_idx],
                   3'd0, rec_len[answer_idx] & (rec_type[answer_idx] == 2'd1), 2'b10, 46'd0};
