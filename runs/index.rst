@@ -68,5 +68,28 @@ Seamark-TL runs
      - 128,203
      - 18,498 (standard cells)
 
+   * - r06
+     - ``2490d8c``
+     - detailed placement
+     - -172.4 (clk_lnk), -182.4 (clk_fab)
+     - -449
+     - not checked
+     - not routed
+     - not routed
+     - 130,459 (synthesis)
+     -
+
+   * - r07
+     - ``7430eb0``
+     - detailed placement
+     - -153.8 (clk_lnk), -58.1 (clk_fab)
+     - -80
+     - not checked
+     - not routed
+     - not routed
+     - 131,842
+     - 18,982 (standard cells)
+
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
-head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates).
+head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
+(link-side paths).
