@@ -424,9 +424,9 @@ cycles of that arrival.
    * - Step
      - Cycles
      - Fabric cycles
-   * - input register, parse, ROB write with completion push
-     - 4 link
-     - 3.6
+   * - two input registers, parse, ROB write with completion push
+     - 5 link
+     - 4.4
    * - completion FIFO pointer through two flops, pop
      - 3 fabric
      - 3
@@ -435,7 +435,7 @@ cycles of that arrival.
      - 3
    * - total
      -
-     - 9.6 to 10.6 (up to one cycle of each clock for phase)
+     - 10.4 to 11.4 (up to one cycle of each clock for phase)
 
 A 16-beat read of eight tags arrives at 1.125 beats per fabric cycle and
 drains at one, so only the first tag of a burst can meet the bound. The

@@ -68,6 +68,31 @@ module tl_rx_parse (
 );
 
   // INPUT REGISTER
+  reg          rx_valid;
+  reg          rx_sof;
+  reg          rx_hdr;
+  reg          rx_poison;
+  reg  [3:0]   rx_peer;
+  reg  [15:0]  rx_hot;                     // peer, one-hot
+  reg  [1:0]   rx_tc;
+  reg  [255:0] rx_data;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rx_valid <= 1'b0;
+    end else begin
+      rx_valid <= lnk_rx_valid;
+    end
+    rx_sof <= lnk_rx_sof;
+    rx_hdr <= lnk_rx_hdr;
+    rx_poison <= lnk_rx_poison;
+    rx_peer <= lnk_rx_peer;
+    rx_hot <= 16'd1 << lnk_rx_peer;
+    rx_tc <= lnk_rx_tc;
+    rx_data <= lnk_rx_data;
+  end
+
+  // PARSE REGISTER
   reg          in_valid;
   reg          in_sof;
   reg          in_hdr;
@@ -80,20 +105,20 @@ module tl_rx_parse (
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= lnk_rx_valid;
+      in_valid <= rx_valid;
     end
-    in_sof <= lnk_rx_sof;
-    in_hdr <= lnk_rx_hdr;
-    in_poison <= lnk_rx_poison;
-    in_peer <= lnk_rx_peer;
-    in_tc <= lnk_rx_tc;
-    in_data <= lnk_rx_data;
+    in_sof <= rx_sof;
+    in_hdr <= rx_hdr;
+    in_poison <= rx_poison;
+    in_peer <= rx_peer;
+    in_tc <= rx_tc;
+    in_data <= rx_data;
   end
 
   // FLIT TRACKING
-  // Beats are parsed straight from the input register. A flit's stream state
-  // is read from its table entry on every beat and written back, because
-  // flits never interleave below a whole flit.
+  // A flit's stream state is read into the parse register with its beat and
+  // written back to its table entry on every beat, because flits never
+  // interleave below a whole flit.
   reg  [1:0]   flit_pos;
   reg          flit_open;
   reg  [1:0]   open_tc;
@@ -143,8 +168,11 @@ module tl_rx_parse (
   reg  [54:0]   write_table  [0:15];       // epoch, slot, strobed, line, left, first, poison
   reg  [63:0]   atomic_table [0:15];       // epoch, tag, op, wide, mask, line, left, poison
   reg  [4:0]    operand_entry [0:15];      // region offset of the first operand
-  wire [54:0]   write_entry;
-  wire [63:0]   atomic_entry;
+  reg  [54:0]   write_entry;
+  reg  [63:0]   atomic_entry;
+  reg  [4:0]    operand_first;
+  reg           active_entry;
+  reg           disc_entry;
   reg  [31:0]   q_active;
   reg  [31:0]   q_disc;
   wire [4:0]    in_stream;
@@ -175,10 +203,8 @@ module tl_rx_parse (
   reg           nq_poison;
 
   assign in_stream = {in_peer, in_tc[1]};
-  assign wq_active = q_active[in_stream];
-  assign wq_disc = q_disc[in_stream] | peer_rst;
-  assign write_entry = write_table[in_peer];
-  assign atomic_entry = atomic_table[in_peer];
+  assign wq_active = active_entry;
+  assign wq_disc = disc_entry | peer_rst;
   assign wq_atomic = in_tc[1];
   assign wq_epoch = in_tc[1] ? atomic_entry[63:62] : write_entry[54:53];
   assign wq_id = in_tc[1] ? atomic_entry[61:55] : {1'b0, write_entry[52:47]};
@@ -195,6 +221,8 @@ module tl_rx_parse (
   localparam RW = 46;
   reg  [RW-1:0] r_table [0:15];
   reg  [63:0]   r_pend;
+  reg  [RW-1:0] rsp_entry;
+  reg  [3:0]    pend_entry;
 
   wire [3:0]    wr_pend;
   wire [27:0]   wr_tag;
@@ -212,8 +240,8 @@ module tl_rx_parse (
   reg           nr_beat;
   reg           nr_poison;
 
-  assign wr_pend = r_pend[4*in_peer +: 4];
-  assign {wr_tag, wr_len, wr_resp, wr_drop, wr_beat, wr_poison} = r_table[in_peer];
+  assign wr_pend = pend_entry;
+  assign {wr_tag, wr_len, wr_resp, wr_drop, wr_beat, wr_poison} = rsp_entry;
 
   // FLIT STATE
   reg  [2:0]   f_reqs;                     // request headers so far
@@ -466,17 +494,34 @@ module tl_rx_parse (
   end
 
   // STREAM TABLES
-  integer x;
+  wire [54:0]   write_next;
+  wire [63:0]   atomic_next;
+  wire [RW-1:0] rsp_next;
+  wire          write_now;
+  wire          atomic_now;
+  wire          rsp_now;
+  wire          operand_now;
+  wire          same_peer;
+  wire          same_stream;
+  integer       x;
+
+  assign write_next = {nq_epoch, nq_id[5:0], nq_wide, nq_line, nq_left, nq_first, nq_poison};
+  assign atomic_next = {nq_epoch, nq_id, nq_op, nq_wide, nq_mask, nq_line, nq_left[1:0], nq_poison};
+  assign rsp_next = {nr_tag, nr_len, nr_resp, nr_drop, nr_beat, nr_poison};
+  assign write_now = beat_valid & (in_tc == 2'd0);
+  assign atomic_now = beat_valid & (in_tc == 2'd2);
+  assign rsp_now = beat_valid & in_tc[0];
+  assign operand_now = q_write & in_tc[1] & ~opd_second;
 
   always @(posedge clk) begin
-    if (beat_valid & (in_tc == 2'd0)) begin
-      write_table[in_peer] <= {nq_epoch, nq_id[5:0], nq_wide, nq_line, nq_left, nq_first, nq_poison};
+    if (write_now) begin
+      write_table[in_peer] <= write_next;
     end
-    if (beat_valid & (in_tc == 2'd2)) begin
-      atomic_table[in_peer] <= {nq_epoch, nq_id, nq_op, nq_wide, nq_mask, nq_line, nq_left[1:0], nq_poison};
+    if (atomic_now) begin
+      atomic_table[in_peer] <= atomic_next;
     end
-    if (beat_valid & in_tc[0]) begin
-      r_table[in_peer] <= {nr_tag, nr_len, nr_resp, nr_drop, nr_beat, nr_poison};
+    if (rsp_now) begin
+      r_table[in_peer] <= rsp_next;
     end
   end
 
@@ -551,11 +596,61 @@ module tl_rx_parse (
   end
 
   always @(posedge clk) begin
-    iq_waddr <= in_tc[1] ? {1'b1, opd_second ? operand_entry[in_peer] + 5'd1 : wptr1[4:0]} : {1'b0, wptr0[4:0]};
-    if (q_write & in_tc[1] & ~opd_second) begin
+    iq_waddr <= in_tc[1] ? {1'b1, opd_second ? operand_first + 5'd1 : wptr1[4:0]} : {1'b0, wptr0[4:0]};
+    if (operand_now) begin
       operand_entry[in_peer] <= wptr1[4:0];
     end
     iq_wdata <= {31'd0, in_poison, in_poison ? 32'd0 : (wq_wide & ~wq_atomic) ? q_strobe_word : 32'hffff_ffff, in_data};
+  end
+
+  // ENTRY READ
+  // The next beat's entries are read from the input register's peer, a
+  // cycle ahead of its parse. An entry that the current beat writes lands in
+  // the table at the same edge, so it is forwarded instead.
+  reg  [54:0]   write_read;
+  reg  [63:0]   atomic_read;
+  reg  [RW-1:0] rsp_read;
+  reg  [3:0]    pend_read;
+  reg  [4:0]    operand_read;
+  reg           active_read;
+  reg           disc_read;
+  integer       p;
+
+  always @(*) begin
+    write_read = 55'd0;
+    atomic_read = 64'd0;
+    rsp_read = {RW{1'b0}};
+    pend_read = 4'd0;
+    operand_read = 5'd0;
+    active_read = 1'b0;
+    disc_read = 1'b0;
+    for (p = 0; p < 16; p = p + 1) begin
+      write_read = write_read | (write_table[p] & {55{rx_hot[p]}});
+      atomic_read = atomic_read | (atomic_table[p] & {64{rx_hot[p]}});
+      rsp_read = rsp_read | (r_table[p] & {RW{rx_hot[p]}});
+      pend_read = pend_read | (r_pend[4*p +: 4] & {4{rx_hot[p]}});
+      operand_read = operand_read | (operand_entry[p] & {5{rx_hot[p]}});
+      active_read = active_read | (rx_hot[p] & q_active[2*p + rx_tc[1]]);
+      disc_read = disc_read | (rx_hot[p] & q_disc[2*p + rx_tc[1]]);
+    end
+  end
+
+  assign same_peer = in_peer == rx_peer;
+  assign same_stream = same_peer & (in_tc[1] == rx_tc[1]);
+
+  always @(posedge clk) begin
+    write_entry <= (write_now & same_peer) ? write_next : write_read;
+    atomic_entry <= (atomic_now & same_peer) ? atomic_next : atomic_read;
+    rsp_entry <= (rsp_now & same_peer) ? rsp_next : rsp_read;
+    pend_entry <= (rsp_now & same_peer) ? nr_pend : pend_read;
+    operand_first <= (operand_now & same_peer) ? wptr1[4:0] : operand_read;
+    if (beat_valid & ~in_tc[0] & same_stream) begin
+      active_entry <= nq_active;
+      disc_entry <= nq_disc;
+    end else begin
+      active_entry <= active_read;
+      disc_entry <= disc_read | peer_rst;
+    end
   end
 
   // TC0 HEADER STAGING
@@ -672,7 +767,7 @@ module tl_rx_parse (
   always @(posedge clk) begin
     if (s1_push & ~s1_over) begin
       stage1[s1_wptr[0]] <= {wq_disc | peer_rst, in_peer, q_poison, wq_epoch, wq_id, wq_op, wq_wide, wq_mask, wq_line};
-      stage1_entry[s1_wptr[0]] <= opd_second ? operand_entry[in_peer] : wptr1[4:0];
+      stage1_entry[s1_wptr[0]] <= opd_second ? operand_first : wptr1[4:0];
     end
   end
 
