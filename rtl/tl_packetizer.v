@@ -69,9 +69,11 @@ module tl_packetizer (
   reg  [2:0]   poisoned;
 
   // FLIT STATE
-  reg          flit_open;
+  reg          flit_open;                // a flit is open in this cycle
+  reg          flit_first;
   reg  [1:0]   flit_pos;
   reg  [1:0]   flit_tc;
+  reg  [2:0]   flit_cls;                 // flit_tc one-hot
   reg  [3:0]   flit_peer;
   reg  [2:0]   flit_frags;
   reg          flit_had_hdr;
@@ -79,10 +81,6 @@ module tl_packetizer (
   reg          flit_padding;
   reg  [3:0]   flit_wait;
 
-  reg          pick_valid;
-  reg  [1:0]   pick_tc;
-  reg  [3:0]   pick_peer;
-  reg  [1:0]   last_tc;
   reg  [5:0]   ack_timer;
 
   // ISSUE STAGE REGISTERS
@@ -104,7 +102,6 @@ module tl_packetizer (
   reg  [63:0]  gathered;                 // strobes of the first two beats
 
   // ACTIVE CLASS
-  wire         opening;
   wire         active;
   wire [1:0]   act;
   wire [3:0]   act_peer;
@@ -115,15 +112,14 @@ module tl_packetizer (
   wire         padding;
   wire         req_class;
 
-  assign opening = ~flit_open & pick_valid;
-  assign active = flit_open | opening;
-  assign act = flit_open ? flit_tc : pick_tc;
-  assign act_peer = flit_open ? flit_peer : pick_peer;
-  assign pos = flit_open ? flit_pos : 2'd0;
-  assign frags = flit_open ? flit_frags : 3'd0;
-  assign had_hdr = flit_open & flit_had_hdr;
-  assign had_strobe = flit_open & flit_had_strobe;
-  assign padding = flit_open & flit_padding;
+  assign active = flit_open;
+  assign act = flit_tc;
+  assign act_peer = flit_peer;
+  assign pos = flit_pos;
+  assign frags = flit_frags;
+  assign had_hdr = flit_had_hdr;
+  assign had_strobe = flit_had_strobe;
+  assign padding = flit_padding;
   assign req_class = act != 2'd1;
 
   // QUEUE HEADS
@@ -134,6 +130,8 @@ module tl_packetizer (
   wire         err_here;
   wire         src_ready;
   wire         src_waiting;
+  wire [2:0]   head_match;
+  wire         err_match;
 
   assign head[0] = oq_hdr_data[73:0];
   assign head[1] = oq_hdr_data[147:74];
@@ -143,21 +141,28 @@ module tl_packetizer (
   assign head_live = oq_hdr_valid[act] & ~peer_rst;
   assign err_here = (act == 2'd1) & err_valid & (err_peer == act_peer);
 
-  assign src_ready = ~poisoned[act] & (err_here | (head_live & (act_head[73:70] == act_peer) & (~req_class | epoch_open)));
+  // Per class, then selected one-hot, because the pop decision hangs on it.
+  assign head_match[0] = oq_hdr_valid[0] & ~poisoned[0] & (head[0][73:70] == act_peer) & epoch_open;
+  assign head_match[1] = oq_hdr_valid[1] & ~poisoned[1] & (head[1][73:70] == act_peer);
+  assign head_match[2] = oq_hdr_valid[2] & ~poisoned[2] & (head[2][73:70] == act_peer) & epoch_open;
+  assign err_match = flit_cls[1] & err_valid & ~poisoned[1] & (err_peer == act_peer);
+  assign src_ready = err_match | (~peer_rst & (|(flit_cls & head_match)));
   assign src_waiting = head_live | ((act == 2'd1) & err_valid);
 
   // CLASS SUMMARIES
   wire [2:0]   cls_data;
   wire [2:0]   cls_more;                 // another message with data follows
   wire [2:0]   cls_next_data;
-  wire         fits;
+  wire [2:0]   head_fits;
 
   assign cls_data = {req_data_valid[1], rsp_data_count != 3'd0, req_data_valid[0]};
   assign cls_more = {1'b0, rsp_data_count > 3'd1, 1'b0};
   assign cls_next_data = {req_next_valid[1], rsp_next_count != 3'd0, req_next_valid[0]};
 
   // A request header beat takes one write or atomic.
-  assign fits = ~req_class | ~cls_next_data[act] | ((act_head[63:61] != 3'd2) & (act_head[63:61] != 3'd3));
+  assign head_fits[0] = ~cls_next_data[0] | ((head[0][63:61] != 3'd2) & (head[0][63:61] != 3'd3));
+  assign head_fits[1] = 1'b1;
+  assign head_fits[2] = ~cls_next_data[2] | ((head[2][63:61] != 3'd2) & (head[2][63:61] != 3'd3));
 
   // BEAT CHOICE
   wire [4:0]   req_desc;
@@ -171,7 +176,10 @@ module tl_packetizer (
   wire         next_strobed;
   wire         hdr_blocked;
   wire         quota_ok;
+  wire         room;
+  wire         can_pop;
   wire         can_grow;
+  wire         hdr_due;
   wire         strobe_due;
   wire [3:0]   beats_left;
   wire [1:0]   strobe_room;
@@ -207,7 +215,10 @@ module tl_packetizer (
 
   // A header beat waits while more headers for it are ready, so messages
   // that are queued together share one header beat.
-  assign can_grow = src_ready & fits & (next_count[act] != 3'd4) & (~req_class | (({1'b0, frags} + {1'b0, next_reqs[act]}) < 4'd4));
+  assign room = ~req_class | (({1'b0, frags} + {1'b0, next_reqs[act]}) < 4'd4);
+  assign can_pop = active & (err_match | (~peer_rst & (|(flit_cls & head_match & head_fits)))) &
+                   ~(|(flit_cls & {next_count[2][2], next_count[1][2], next_count[0][2]}));
+  assign can_grow = can_pop & room;
 
   // The strobe beat of a flit covers the write's data beats that follow it
   // there. Their entries are read once for the strobe column and again for
@@ -220,7 +231,8 @@ module tl_packetizer (
   assign issue_strobe = active & ~padding & strobe_due & (beat_poison | (gather_index == strobe_last));
 
   assign issue_data = active & ~padding & has_data & ~strobe_due;
-  assign issue_hdr = active & ~padding & ~has_data & has_hdr & quota_ok & ~can_grow & ~hdr_blocked;
+  assign hdr_due = active & ~padding & ~has_data & has_hdr & quota_ok & ~hdr_blocked;
+  assign issue_hdr = hdr_due & ~can_grow;
   assign issue_pad = active & ~has_data & (padding | (has_hdr & ~quota_ok) | (~has_hdr & src_waiting & ~src_ready) | (~has_hdr & ~src_waiting & (flit_wait == 4'd8)));
   assign issue_gap = active & ~padding & ~has_data & has_hdr & quota_ok & hdr_blocked;
   assign issue = issue_data | issue_hdr | issue_pad | issue_gap | issue_strobe;
@@ -249,7 +261,10 @@ module tl_packetizer (
   reg  [3:0]   pop_last;
   wire         pop_strobed;
   wire [63:0]  pop_out;
-  assign pop = active & src_ready & fits & (next_count[act] != 3'd4) & ~issue_hdr;
+
+  // This is can_pop & ~issue_hdr, spelled out so that the pop does not wait
+  // for issue_hdr.
+  assign pop = can_pop & (room | ~hdr_due);
   assign pop_err = pop & err_here;
   assign pop_fifo = pop & ~err_here;
   assign pop_hdr = err_here ? err_hdr : act_head[63:0];
@@ -282,12 +297,12 @@ module tl_packetizer (
   assign oq_hdr_ready[2] = pop_fifo & (act == 2'd2);
   assign err_ready = pop_err;
   assign send_req = pop_fifo & pop_req;
-  assign free_valid = ride | (pop_fifo & (act == 2'd1) & (pop_type >= 3'd4) & (pop_type <= 3'd6));
+  assign free_valid = ride | (pop_fifo & flit_cls[1] & (head[1][63:61] >= 3'd4) & (head[1][63:61] <= 3'd6));
   assign free_idx = ack_head[69:64];
 
-  assign take_valid = opening;
-  assign take_peer = pick_peer;
-  assign take_tc = pick_tc;
+  assign take_valid = flit_first;
+  assign take_peer = flit_peer;
+  assign take_tc = flit_tc;
 
   // CLASS UPDATE
   integer c;
@@ -377,6 +392,26 @@ module tl_packetizer (
     end
   end
 
+  // A popped header is written into next_beat a cycle after the pop, to keep
+  // the pop off the enables of the wide beat registers. A header beat is
+  // issued at the earliest in the cycle after its last pop and copied out in
+  // the cycle after that, so the late write is always in time.
+  reg          fill_valid;
+  reg  [1:0]   fill_cls;
+  reg  [1:0]   fill_slot;
+  reg  [63:0]  fill_hdr;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= pop;
+    end
+    fill_cls <= act;
+    fill_slot <= next_count[act][1:0];
+    fill_hdr <= pop_out;
+  end
+
   // The beat just issued is copied out of next_beat in the following cycle,
   // so the slots are cleared then and a new header may take slot 0 at once.
   // Slots are written through constant selects. Yosys turns a part-select
@@ -386,22 +421,25 @@ module tl_packetizer (
     for (c = 0; c < 3; c = c + 1) begin
       if (rst) begin
         next_beat[c] <= 256'd0;
-      end else if (s1_valid & (s1_kind == KIND_HDR) & (s1_cls == c[1:0])) begin
-        next_beat[c] <= (pop & (act == c[1:0])) ? {192'd0, pop_out} : 256'd0;
-      end else if (pop & (act == c[1:0])) begin
-        case (next_count[c][1:0])
-          2'd0:    next_beat[c][63:0] <= pop_out;
-          2'd1:    next_beat[c][127:64] <= pop_out;
-          2'd2:    next_beat[c][191:128] <= pop_out;
-          default: next_beat[c][255:192] <= pop_out;
-        endcase
+      end else begin
+        if (s1_valid & (s1_kind == KIND_HDR) & (s1_cls == c[1:0])) begin
+          next_beat[c] <= 256'd0;
+        end
+        if (fill_valid & (fill_cls == c[1:0])) begin
+          case (fill_slot)
+            2'd0:    next_beat[c][63:0] <= fill_hdr;
+            2'd1:    next_beat[c][127:64] <= fill_hdr;
+            2'd2:    next_beat[c][191:128] <= fill_hdr;
+            default: next_beat[c][255:192] <= fill_hdr;
+          endcase
+        end
       end
     end
   end
 
   always @(posedge clk) begin
-    if (opening) begin
-      cls_peer[pick_tc] <= pick_peer;
+    if (flit_first) begin
+      cls_peer[flit_tc] <= flit_peer;
     end
   end
 
@@ -440,46 +478,111 @@ module tl_packetizer (
     end
   end
 
+  // NEXT FLIT
+  // Chosen in the last beat of a flit by round robin over the classes, so
+  // the next flit starts in the following cycle. The class of the current
+  // flit comes last, so only its own work is decided late.
+  reg  [2:0]   held;                     // class has work under way
+  reg  [2:0]   held_ok;
+  reg  [2:0]   head_ok;
+  reg  [3:0]   head_peer [0:2];
+  reg  [2:0]   cand;
+  reg  [3:0]   cand_peer [0:2];
+  reg  [15:0]  pool_cls  [0:2];
+  integer      p;
+
+  always @(*) begin
+    for (c = 0; c < 3; c = c + 1) begin
+      for (p = 0; p < 16; p = p + 1) begin
+        pool_cls[c][p] = pool_ok[3 * p + c];
+      end
+      held[c] = cls_data[c] | (next_count[c] != 3'd0);
+      held_ok[c] = pool_cls[c][cls_peer[c]];
+      if (c == 1) begin
+        head_peer[c] = err_valid ? err_peer : head[1][73:70];
+        head_ok[c] = err_valid | (oq_hdr_valid[1] & ~peer_rst & ~poisoned[1] & ((head[1][63:61] != 3'd5) | (ack_timer == 6'd32)));
+      end else begin
+        head_peer[c] = head[c][73:70];
+        head_ok[c] = oq_hdr_valid[c] & ~peer_rst & ~poisoned[c] & epoch_open;
+      end
+      head_ok[c] = head_ok[c] & pool_cls[c][head_peer[c]];
+      cand[c] = held[c] ? held_ok[c] : head_ok[c];
+      cand_peer[c] = held[c] ? cls_peer[c] : head_peer[c];
+    end
+  end
+
+  // Work left in the current class once this cycle's beat has gone, so the
+  // next flit is not opened for a class that has just run dry. In the else
+  // branch pop equals can_pop.
+  wire         data_stays;
+  wire         act_held;
+  wire         act_ok;
+  wire [3:0]   act_head_peer;
+  wire [1:0]   first_tc;
+  wire [1:0]   second_tc;
+  wire         found;
+  wire [1:0]   found_tc;
+  wire [3:0]   found_peer;
+
+  assign data_stays = (issue_data & msg_end) ? cls_more[act] : cls_data[act];
+  assign act_held = issue_hdr ? cls_next_data[act] : (data_stays | has_hdr | can_pop);
+  assign act_head_peer = head_peer[act];
+  assign act_ok = act_held ? pool_cls[act][act_peer] : head_ok[act];
+
+  assign first_tc = (act == 2'd2) ? 2'd0 : act + 2'd1;
+  assign second_tc = (act == 2'd0) ? 2'd2 : act - 2'd1;
+  assign found = cand[first_tc] | cand[second_tc] | act_ok;
+  assign found_tc = cand[first_tc] ? first_tc : (cand[second_tc] ? second_tc : act);
+  assign found_peer = cand[first_tc] ? cand_peer[first_tc] : (cand[second_tc] ? cand_peer[second_tc] : (act_held ? act_peer : act_head_peer));
+
   // FLIT
+  wire         flit_on;
+
+  assign flit_on = active & (~issue | (pos != 2'd3));
+
   always @(posedge clk) begin
     if (rst) begin
       flit_open <= 1'b0;
+      flit_first <= 1'b0;
       flit_pos <= 2'd0;
       flit_tc <= 2'd0;
+      flit_cls <= 3'b001;
       flit_peer <= 4'd0;
       flit_frags <= 3'd0;
       flit_had_hdr <= 1'b0;
       flit_had_strobe <= 1'b0;
       flit_padding <= 1'b0;
       flit_wait <= 4'd0;
-      last_tc <= 2'd0;
-    end else begin
-      if (opening) begin
-        flit_tc <= pick_tc;
-        flit_peer <= pick_peer;
-        last_tc <= pick_tc;
-      end
+    end else if (flit_on) begin
+      flit_first <= 1'b0;
       if (issue) begin
-        flit_open <= pos != 2'd3;
         flit_pos <= pos + 2'd1;
         flit_wait <= 4'd0;
       end else begin
-        flit_open <= active;
-        flit_pos <= pos;
-        if (active) begin
-          flit_wait <= flit_wait + 4'd1;
-        end
+        flit_wait <= flit_wait + 4'd1;
       end
       if (((issue_data & ~desc_strobed) | issue_strobe) & ~had_hdr & ((pos == 2'd0) | (beat == 4'd0))) begin
         flit_frags <= frags + 3'd1;
       end else if (issue_hdr) begin
         flit_frags <= frags + next_reqs[act];
-      end else begin
-        flit_frags <= frags;
       end
       flit_had_hdr <= had_hdr | issue_hdr;
       flit_had_strobe <= had_strobe | issue_strobe;
       flit_padding <= padding | issue_pad;
+    end else begin
+      flit_open <= found;
+      flit_first <= found;
+      flit_pos <= 2'd0;
+      flit_frags <= 3'd0;
+      flit_had_hdr <= 1'b0;
+      flit_had_strobe <= 1'b0;
+      flit_padding <= 1'b0;
+      flit_wait <= 4'd0;
+      if (found) begin
+        flit_tc <= found_tc;
+        flit_cls <= {found_tc == 2'd2, found_tc == 2'd1, found_tc == 2'd0};
+        flit_peer <= found_peer;
+      end
     end
   end
 
@@ -490,73 +593,6 @@ module tl_packetizer (
       ack_timer <= 6'd0;
     end else if (ack_timer != 6'd32) begin
       ack_timer <= ack_timer + 6'd1;
-    end
-  end
-
-  // NEXT FLIT
-  // Chosen a cycle ahead by round robin over the classes, so a flit can start
-  // in the cycle after the previous one ends.
-  reg [2:0] cand;
-  reg [2:0] committed;
-  reg [3:0] cand_peer [0:2];
-  reg [1:0] order;
-  reg       found;
-  reg [1:0] found_tc;
-  reg [3:0] found_peer;
-  reg [5:0] pool;
-  integer   n;
-
-  // Work left in a class once this cycle's beat has gone, so the next flit
-  // is not opened for a class that has just run dry.
-  always @(*) begin
-    for (c = 0; c < 3; c = c + 1) begin
-      if (active & (act == c[1:0]) & issue_hdr) begin
-        committed[c] = cls_next_data[c];
-      end else if (active & (act == c[1:0]) & issue_data & msg_end) begin
-        committed[c] = cls_more[c] | (next_count[c] != 3'd0) | pop;
-      end else begin
-        committed[c] = cls_data[c] | (next_count[c] != 3'd0) | (pop & (act == c[1:0]));
-      end
-    end
-  end
-
-  always @(*) begin
-    for (c = 0; c < 3; c = c + 1) begin
-      if (committed[c]) begin
-        cand_peer[c] = (active & (act == c[1:0])) ? act_peer : cls_peer[c];
-        cand[c] = 1'b1;
-      end else if (c == 1) begin
-        cand_peer[c] = err_valid ? err_peer : head[1][73:70];
-        cand[c] = err_valid | (oq_hdr_valid[1] & ~peer_rst & ~poisoned[1] & ((head[1][63:61] != 3'd5) | (ack_timer == 6'd32)));
-      end else begin
-        cand_peer[c] = head[c][73:70];
-        cand[c] = oq_hdr_valid[c] & ~peer_rst & ~poisoned[c] & epoch_open;
-      end
-      pool = {cand_peer[c], 1'b0} + {1'b0, cand_peer[c]} + c[5:0];
-      cand[c] = cand[c] & pool_ok[pool];
-    end
-    found = 1'b0;
-    found_tc = 2'd0;
-    found_peer = 4'd0;
-    for (n = 2; n >= 0; n = n - 1) begin
-      order = (last_tc == 2'd2) ? n[1:0] : ((last_tc == 2'd1) ? ((n == 2) ? 2'd1 : ((n == 1) ? 2'd0 : 2'd2)) : ((n == 2) ? 2'd0 : ((n == 1) ? 2'd2 : 2'd1)));
-      if (cand[order]) begin
-        found = 1'b1;
-        found_tc = order;
-        found_peer = cand_peer[order];
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst) begin
-      pick_valid <= 1'b0;
-      pick_tc <= 2'd0;
-      pick_peer <= 4'd0;
-    end else begin
-      pick_valid <= found & ~(flit_open & ~(issue & (pos == 2'd3)));
-      pick_tc <= found_tc;
-      pick_peer <= found_peer;
     end
   end
 
