@@ -22,6 +22,11 @@ module seamark_tl_tb;
   reg rst_ring_n = 0;
   bit clocks_on = 0;
 
+  // TEST PINS
+  reg test_mode = 0;
+  reg occ_go = 0;
+  reg occ_sel = 0;
+
   // last and next transition of each clock, so that a reset never moves at one
   realtime clock_last[3] = '{-1.0, -1.0, -1.0};
   realtime clock_next[3] = '{-1.0, -1.0, -1.0};
@@ -338,10 +343,10 @@ module seamark_tl_tb;
     .rst_lnk_n           (rst_lnk_n),
     .rst_fab_n           (rst_fab_n),
     .rst_ring_n          (rst_ring_n),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_en             (1'b0),
-    .test_occ_go         (1'b0),
-    .test_occ_sel        (1'b0),
+    .test_occ_go         (occ_go),
+    .test_occ_sel        (occ_sel),
     .scan_in             (16'd0),
     .scan_out            (scan_out),
     .tgt_awvalid         (tgt_awvalid),
@@ -1648,6 +1653,531 @@ module seamark_tl_tb;
     check_memories("errors");
   endtask
 
+  // POOL AND COUNT CHECKS
+  task automatic check_pool(int peer, int tc, int flits, string label);
+    if (link.tx_outstanding[peer][tc] != flits)
+      fail($sformatf("%s: %0d TC%0d flits to peer %0d hold credits, expected exactly %0d", label,
+                     link.tx_outstanding[peer][tc], tc, peer, flits));
+  endtask
+
+  // The link-side counts restart from zero with a link reset.
+  task automatic check_link_counts_zero(string label);
+    int counts[5];
+    read_counts(counts);
+    for (int i = 1; i <= 3; i++)
+      if (counts[i] != 0)
+        fail($sformatf("%s: error count %0d reads %0d after a link reset with no error since", label, i, counts[i]));
+  endtask
+
+  task automatic set_all_limits(int tc0, int tc1, int tc2);
+    for (int p = 0; p < PEERS; p++) begin
+      model.limit_pending[p][0] = tc0;
+      model.limit_pending[p][1] = tc1;
+      model.limit_pending[p][2] = tc2;
+      for (int c = 0; c < 3; c++)
+        model.limit_changing[p][c] = 1;
+      ring.write(REG_CREDIT_LIMIT + 16'(4 * p), {8'd0, 8'(tc2), 8'(tc1), 8'(tc0)});
+    end
+    wait_limits_applied("all limits");
+  endtask
+
+  // One flit in every pool: a write and an atomic to each peer, and a read response to each peer.
+  task automatic one_flit_each(int first_id);
+    int waited;
+    bit full;
+    for (int p = 0; p < PEERS; p++) begin
+      void'(master.write(6'((first_id + p) % ATOMIC_ID_BASE), remote_addr(p, 1), 1, 0));
+      void'(master.atomic(6'(ATOMIC_ID_BASE + p), remote_addr(p, 1), 6'h20, 0, 8'hFF, rnd_beat(), '0));
+    end
+
+    // The peers' reads go in two groups of eight, so that their inbound limits add up to eight.
+    for (int group = 0; group < 2; group++) begin
+      int open;
+      for (int p = 0; p < PEERS; p++) begin
+        link.rx_limit[p][0] = (p / 8 == group) ? 1 : 0;
+        link.rx_limit[p][2] = 0;
+      end
+      for (int p = 8 * group; p < 8 * group + 8; p++)
+        void'(link.remote_read(p, local_line(2), 1));
+      waited = 0;
+      open = 1;
+      while (open != 0 && waited < 1000) begin
+        fab_cycles(1);
+        waited++;
+        open = link.rx_busy();
+        for (int p = 0; p < PEERS; p++)
+          open += link.rx_outstanding[p][0];
+      end
+    end
+
+    waited = 0;
+    full = 0;
+    while (!full && waited < 2000) begin
+      fab_cycles(1);
+      waited++;
+      full = 1;
+      for (int p = 0; p < PEERS; p++)
+        for (int c = 0; c < 3; c++)
+          full &= link.tx_outstanding[p][c] == 1;
+    end
+  endtask
+
+  task automatic check_all_pools(int flits, string label);
+    for (int p = 0; p < PEERS; p++)
+      for (int c = 0; c < 3; c++)
+        check_pool(p, c, flits, label);
+  endtask
+
+  // Peer writes, reads and atomics of every shape.
+  task automatic remote_burst(int count);
+    for (int i = 0; i < count; i++) begin
+      int peer;
+      bit [255:0] data[$];
+      bit [31:0] strb[$];
+      peer = 1 + i % 3;
+      for (int beat = 0; beat < 3; beat++) begin
+        data.push_back(rnd_beat());
+        strb.push_back((i % 4 == 3) ? rnd(32'hFFFF_FFFF) : 32'hFFFF_FFFF);
+      end
+      void'(link.remote_write(peer, local_line(3), data, strb, -1, 0));
+      if (i % 2 == 0)
+        void'(link.remote_read(peer, local_line(2), 1));
+      void'(link.remote_atomic(peer, local_line(1), 4'(i % 10), i % 3 == 0, (i % 2) ? 8'hFF : 8'h0F, rnd_beat(),
+                               rnd_beat(), 0));
+    end
+  endtask
+
+  // RESET CASES
+  // An R beat that waits for RREADY when the fabric reset falls is gone after it.
+  task automatic case_reset_held_r();
+    int waited;
+    master.ready_gap_pct = 100;
+    void'(master.read(6'd12, remote_addr(2, 2), 2));
+    waited = 0;
+    while (!bench_tgt_rvalid && waited < 2000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (!bench_tgt_rvalid)
+      fail("held R: no R beat came for the read");
+    fab_cycles(10);
+    reset_fab();
+
+    // RREADY stays low until the block's reset synchronizer has let go, so only a stale beat could leave.
+    fab_cycles(10);
+    if (bench_tgt_rvalid)
+      fail("held R: R valid after the fabric reset with no read outstanding");
+    master.ready_gap_pct = 0;
+    void'(master.read(6'd13, remote_addr(2, 2), 2));
+    drain("held R over fabric reset");
+  endtask
+
+  // Plain writes and atomics over all 64 write-ack slots, unanswered when the link resets. A slot's kind differs
+  // from that of every slot one bit of its number away, and an atomic waits at the head of AW for a free slot.
+  task automatic case_slots_at_link_reset();
+    int base;
+    int waited;
+    base = model.aw_taken % SLOTS;
+    for (int p = 1; p <= 4; p++)
+      link.hold_responses[p] = 1;
+    for (int i = 0; i < SLOTS; i++) begin
+      int slot;
+      int peer;
+      slot = (base + i) % SLOTS;
+      peer = 1 + i % 4;
+      if ($countones(slot) % 2 == 0)
+        void'(master.atomic(6'(ATOMIC_ID_BASE + i % 16), remote_addr(peer, 1), 6'h20, 0, 8'hFF, rnd_beat(), '0));
+      else
+        void'(master.write(6'(i % 32), remote_addr(peer, 1), 1, 0));
+    end
+    void'(master.atomic(6'd63, remote_addr(1, 1), 6'h23, 0, 8'h0F, rnd_beat(), '0));
+
+    waited = 0;
+    while (model.slot_flight.size() + model.tag_flight.size() < SLOTS && waited < 3000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (model.slot_flight.size() + model.tag_flight.size() < SLOTS)
+      fail($sformatf("only %0d of 64 writes and atomics reached the link",
+                     model.slot_flight.size() + model.tag_flight.size()));
+    fab_cycles(20);
+    reset_lnk();
+    for (int p = 1; p <= 4; p++)
+      link.hold_responses[p] = 0;
+    drain("slots at link reset");
+    check_link_counts_zero("slots at link reset");
+  endtask
+
+  // Every pool holds one flit's credit when the link resets. Afterwards each must again send exactly one flit
+  // at a limit of one.
+  task automatic case_pools_over_link_reset();
+    set_all_limits(1, 1, 1);
+    for (int p = 0; p < PEERS; p++)
+      for (int c = 0; c < 3; c++)
+        link.hold_credits[p][c] = 1;
+    one_flit_each(0);
+    check_all_pools(1, "before link reset");
+    reset_lnk();
+    wait_limits_applied("pools after link reset");
+
+    one_flit_each(16);
+    check_all_pools(1, "after link reset");
+    for (int p = 0; p < PEERS; p++)
+      for (int c = 0; c < 3; c++)
+        link.hold_credits[p][c] = 0;
+    drain("pools over link reset");
+    set_all_limits(4, 4, 4);
+    share_inbound('{1, 2, 3});
+  endtask
+
+  // Peer requests held up at local memory, so that their data, headers and records are still inside when the
+  // reset falls. Requests after the reset must find both inbound regions empty.
+  task automatic case_reset_inbound_backlog(bit fabric);
+    memory.hold_aw = 1;
+    memory.read_extra = 300;
+    remote_burst(24);
+    fab_cycles(300);
+    if (fabric)
+      reset_fab();
+    else
+      reset_lnk();
+    memory.hold_aw = 0;
+    memory.read_extra = 0;
+    remote_burst(12);
+    drain(fabric ? "inbound backlog at fabric reset" : "inbound backlog at link reset");
+    check_memories("inbound backlog");
+  endtask
+
+  // ERROR COUNT
+  // Memory errors from reads, writes and atomics, read back after every few of them while ERR_MEM climbs past
+  // 32. No batch adds more than 16, so some reading has bit 4 of the count set.
+  task automatic case_memory_error_count();
+    int counts[5];
+    ring.write(REG_CONTROL, 32'h1);
+    model.events_tgt = 0;
+    model.events_rsp = 0;
+    model.events_proto = 0;
+    model.events_mem = 0;
+    for (int batch = 0; batch < 8; batch++) begin
+      for (int i = 0; i < 3; i++) begin
+        bit [38:0] line;
+        bit [255:0] data[$];
+        bit [31:0] strb[$];
+        line = local_line(1);
+        memory.error_line[line] = 1;
+        model.local_error_line[line] = 1;
+        data = '{rnd_beat()};
+        strb = '{32'hFFFF_FFFF};
+        case (i)
+          0: void'(link.remote_read(1 + batch % 2, line, 0));
+          1: void'(link.remote_write(1 + batch % 2, line, data, strb, -1, 0));
+          default: void'(link.remote_atomic(1 + batch % 2, line, 4'(batch), batch % 2, (batch % 4 == 1) ? 8'h0F : 8'hFF,
+                                            rnd_beat(), rnd_beat(), 0));
+        endcase
+      end
+      drain("memory error count");
+      read_counts(counts);
+      if (counts[4] != model.events_mem)
+        fail($sformatf("ERR_MEM reads %0d after %0d memory errors", counts[4], model.events_mem));
+    end
+    if (model.events_mem < 32)
+      fail($sformatf("only %0d memory errors, too few to carry ERR_MEM past 32", model.events_mem));
+    if (counts[0] != 0 || counts[1] != 0 || counts[3] != 0)
+      fail($sformatf("ERR_TGT %0d, ERR_RSP %0d, ERR_PROTO %0d after memory errors alone", counts[0], counts[1],
+                     counts[3]));
+  endtask
+
+  // Enough one-beat read errors to carry ERR_MEM past 512.
+  task automatic case_memory_error_wrap();
+    bit [38:0] lines[$];
+    int counts[5];
+    for (int i = 0; i < 32; i++) begin
+      lines.push_back(local_line(1));
+      memory.error_line[lines[i]] = 1;
+      model.local_error_line[lines[i]] = 1;
+    end
+    for (int i = 0; i < 520; i++) begin
+      int peer;
+      peer = 1 + i % 3;
+      while (link.rx_backlog(peer, 0) >= 8 || link.free_tags(peer) < 8)
+        lnk_cycles(1);
+      void'(link.remote_read(peer, lines[i % 32], 0));
+    end
+    drain("memory error wrap");
+    read_counts(counts);
+    if (counts[4] != model.events_mem)
+      fail($sformatf("ERR_MEM reads %0d after %0d memory errors", counts[4], model.events_mem));
+  endtask
+
+  // SLOT CASES
+  // Plain writes over all 64 write-ack slots, then unsupported writes over all of them. Each unsupported one
+  // must be answered with SLVERR whatever its slot held before.
+  task automatic case_slot_responses();
+    for (int i = 0; i < SLOTS; i++)
+      void'(master.write(6'(i % ATOMIC_ID_BASE), remote_addr(1 + i % 4, 1), 1, 0));
+    drain("plain writes over all slots");
+    for (int i = 0; i < SLOTS; i++)
+      void'(master.raw_write(6'(i % ATOMIC_ID_BASE), remote_addr(1 + i % 4, 1), 0, 3'd4, 2'd1, 6'd0));
+    drain("unsupported writes over all slots");
+  endtask
+
+  // A write and then an atomic with its AWID, over every write-ack slot. The atomic must wait for the write's
+  // ack, which the peer gives late. One lone write halfway moves the writes to the other slots.
+  task automatic case_same_id_pairs();
+    link.response_latency_min[4] = 60;
+    link.response_latency_max[4] = 60;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (i == SLOTS / 2)
+        void'(master.write(6'd0, remote_addr(4, 1), 1, 0));
+      void'(master.write(6'(ATOMIC_ID_BASE + i % 16), remote_addr(4, 1), 1, 0));
+      void'(master.atomic(6'(ATOMIC_ID_BASE + i % 16), remote_addr(4, 1), 6'h20, 0, 8'hFF, rnd_beat(), '0));
+    end
+    drain("same-ID pairs");
+    link.response_latency_min[4] = 20;
+    link.response_latency_max[4] = 80;
+    check_memories("same-ID pairs");
+  endtask
+
+  // ATOMIC CASES
+  // One read and one write of local memory for each lane group with an enabled lane.
+  task automatic case_lane_group_issues();
+    bit [7:0] narrow[8] = '{8'h0F, 8'hF0, 8'h01, 8'h80, 8'hFF, 8'h18, 8'h06, 8'h60};
+    bit [7:0] wide[8] = '{8'h03, 8'h0C, 8'h30, 8'hC0, 8'h0F, 8'hF0, 8'h3C, 8'hFF};
+    longint reads;
+    longint writes;
+    int expected;
+    drain("before lane groups");
+    reads = memory.ar_count;
+    writes = memory.aw_count;
+    expected = 0;
+    for (int i = 0; i < 16; i++) begin
+      bit [7:0] mask;
+      mask = (i < 8) ? narrow[i] : wide[i - 8];
+      expected += int'(|mask[3:0]) + int'(|mask[7:4]);
+      void'(link.remote_atomic(1 + i % 3, local_line(1), 4'(i % 10), i >= 8, mask, rnd_beat(), rnd_beat(), 0));
+    end
+    drain("lane groups");
+    if (memory.ar_count - reads != expected || memory.aw_count - writes != expected)
+      fail($sformatf("atomics with %0d enabled lane groups made %0d reads and %0d writes of local memory", expected,
+                     memory.ar_count - reads, memory.aw_count - writes));
+    check_memories("lane groups");
+  endtask
+
+  // Plain reads and atomics that queue up together for the AR channel of ini_.
+  task automatic case_read_atomic_contention();
+    memory.hold_ar = 1;
+    memory.ready_gap_pct = 30;
+    for (int i = 0; i < 16; i++) begin
+      void'(link.remote_read(1 + i % 2, local_line(2), i % 2));
+      void'(link.remote_atomic(1 + i % 2, local_line(1), 4'd0, 0, 8'h0F, rnd_beat(), '0, 0));
+    end
+    fab_cycles(200);
+    memory.hold_ar = 0;
+    drain("reads against atomics");
+    memory.ready_gap_pct = 0;
+    check_memories("reads against atomics");
+  endtask
+
+  // Local memory that makes a write visible only when its B leaves, and returns B out of ID order. A fetch-add
+  // that takes its predecessor's result must not write before the predecessor's B, and an atomic must not read
+  // a line while an older plain write to it has no B.
+  task automatic case_late_commit();
+    bit [38:0] lines[$];
+    bit [255:0] initial_values[$];
+    tl_remote_req ops[$];
+    memory.commit_on_b = 1;
+    memory.jitter = 40;
+
+    // pairs of fetch-adds on one line, with one lone atomic between the halves to shift the table entries
+    for (int half = 0; half < 2; half++) begin
+      for (int i = 0; i < 96; i++) begin
+        bit [38:0] line;
+        line = local_line(1);
+        void'(link.remote_atomic(1 + i % 2, line, 4'd0, 0, 8'h0F, rnd_beat(), '0, 0));
+        void'(link.remote_atomic(1 + i % 2, line, 4'd0, 0, 8'h0F, rnd_beat(), '0, 0));
+      end
+      void'(link.remote_atomic(1, local_line(1), 4'd0, 0, 8'h0F, rnd_beat(), '0, 0));
+      drain("fetch-add pairs");
+    end
+    check_memories("fetch-add pairs");
+
+    // a plain write, then an atomic to its line once the write is on ini_
+    memory.latency = 40;
+    memory.jitter = 20;
+    for (int i = 0; i < 32; i++) begin
+      bit [38:0] line;
+      bit [255:0] data[$];
+      bit [31:0] strb[$];
+      int waited;
+      line = local_line((i % 8 == 7) ? 2 : 1);
+      lines.push_back(line);
+      initial_values.push_back(model.local_read(line));
+      model.local_unknown[line] = 1;
+      data = '{rnd_beat()};
+      strb = '{32'hFFFF_FFFF};
+      ops.push_back(link.remote_write(3, line, data, strb, -1, 1));
+      waited = 0;
+      while (!memory.aw_lines.exists(line) && waited < 500) begin
+        fab_cycles(1);
+        waited++;
+      end
+      ops.push_back(link.remote_atomic(1, line, 4'd0, 0, 8'hFF, rnd_beat(), '0, 1));
+    end
+    drain("write then atomic");
+    foreach (lines[i]) begin
+      tl_remote_req pair[$];
+      pair = '{ops[2 * i], ops[2 * i + 1]};
+      if (!model.serial_check(initial_values[i], pair, memory.line_value(lines[i])))
+        fail($sformatf("line %h ends as %h, which no order of its write and atomic gives", lines[i],
+                       memory.line_value(lines[i])));
+    end
+    memory.latency = 4;
+    memory.jitter = 0;
+    memory.commit_on_b = 0;
+  endtask
+
+  // Plain writes that end just short of an in-flight atomic's line, inside its group of four lines, must not wait
+  // for the atomic. Read data for the atomics is held back, so all sixteen stay in the table meanwhile.
+  task automatic case_write_beside_atomic();
+    for (int round = 0; round < 2; round++) begin
+      bit [38:0] base;
+      tl_remote_req atomics[$];
+      longint reads;
+      int waited;
+      drain("before writes beside atomics");
+      memory.read_extra = 3000;
+      base = local_line(72);
+      base = (base + 39'd3) & ~39'd3;
+      reads = memory.ar_count;
+      for (int k = 0; k < 16; k++)
+        atomics.push_back(link.remote_atomic(1 + k % 2, base + 39'(4 * k + 5 + round), 4'd0, 0, 8'h0F, rnd_beat(),
+                                             '0, 0));
+      waited = 0;
+      while (memory.ar_count - reads < 16 && waited < 1000) begin
+        fab_cycles(1);
+        waited++;
+      end
+      if (memory.ar_count - reads < 16)
+        fail($sformatf("only %0d of 16 atomics read local memory", memory.ar_count - reads));
+
+      for (int k = 0; k < 16; k++) begin
+        bit [255:0] data[$];
+        bit [31:0] strb[$];
+        tl_remote_req write;
+        for (int beat = 0; beat < 2 + round; beat++) begin
+          data.push_back(rnd_beat());
+          strb.push_back(32'hFFFF_FFFF);
+        end
+        write = link.remote_write(1 + k % 2, base + 39'(4 * k + 3), data, strb, -1, 0);
+        waited = 0;
+        while (!write.answered && waited < 400) begin
+          fab_cycles(1);
+          waited++;
+        end
+        if (!write.answered) begin
+          fail($sformatf("write to lines %h to %h waited for the atomic on line %h", write.line,
+                         write.line + 39'(1 + round), write.line + 39'(2 + round)));
+          break;
+        end
+      end
+      foreach (atomics[k])
+        if (atomics[k].answered)
+          fail($sformatf("atomic on line %h was answered while its read data was held back", atomics[k].line));
+      memory.read_extra = 0;
+      drain("writes beside atomics");
+    end
+    check_memories("writes beside atomics");
+  endtask
+
+  // CAPTURE
+  // Test pins change only while every clock that they select is low.
+  task automatic clocks_low();
+    while (clk_fab || clk_lnk || clk_ring || clock_near(0.05))
+      #0.01;
+  endtask
+
+  task automatic capture_window();
+    occ_go = 1;
+    fab_cycles(8);
+    occ_go = 0;
+    fab_cycles(8);
+  endtask
+
+  // A capture window passes two edges to the selected domain and none to the other. The fabric side leaves its
+  // reset on capture edges alone. The link side takes a credit return that is held on its port for the whole
+  // capture, and must count it once for each of its two edges.
+  task automatic case_capture_edges();
+    int peer;
+    int waited;
+    int windows;
+    peer = 6;
+    link.hold_credits[peer][0] = 1;
+    for (int i = 0; i < 4; i++)
+      void'(master.write(6'(30 + i), remote_addr(peer, 3), 3, 0));
+    waited = 0;
+    while ((master.pending() != 0 || model.target_outstanding() != 0 || link.responses_owed() != 0 ||
+            link.credits_unreturned() != 0 || link.tx_in_flit || link.rx_busy() != 0) && waited < 2000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    check_pool(peer, 0, 4, "before capture");
+
+    // fabric reset held in func
+    assert_point(0.13);
+    rst_fab_n = 0;
+    model.fab_in_reset = 1;
+    model.on_fab_reset(0);
+    #(RESET_LENGTH);
+
+    clocks_low();
+    test_mode = 1;
+    occ_sel = 1;
+    link.frozen = 1;
+    link.tx_credit_valid = 1;
+    link.tx_credit_peer = 4'(peer);
+    link.tx_credit_tc = 2'd0;
+    clear_of_clocks(0.05);
+    rst_fab_n = 1;
+    fab_cycles(20);
+    if (bench_tgt_arready)
+      fail("tgt_arready rose in capture with no capture window");
+    windows = 0;
+    while (!bench_tgt_arready && windows < 8) begin
+      capture_window();
+      windows++;
+    end
+    if (!bench_tgt_arready)
+      fail("fabric side still in reset after eight capture windows");
+
+    // one window for the link side
+    clocks_low();
+    occ_sel = 0;
+    capture_window();
+    link.tx_credit_valid = 0;
+    clocks_low();
+    test_mode = 0;
+    model.fab_in_reset = 0;
+    model.fab_release_time = now();
+
+    // The two credits are the oldest held ones of the pool.
+    link.tx_outstanding[peer][0] -= 2;
+    for (int taken = 0; taken < 2; taken++)
+      foreach (link.credit_held[i])
+        if (link.credit_held[i].peer == peer && link.credit_held[i].tc == 0) begin
+          link.credit_held.delete(i);
+          break;
+        end
+    link.frozen = 0;
+
+    for (int i = 0; i < 4; i++)
+      void'(master.write(6'(34 + i), remote_addr(peer, 3), 3, 0));
+    fab_cycles(300);
+    check_pool(peer, 0, 4, "after capture");
+    link.hold_credits[peer][0] = 0;
+    drain("capture");
+    check_memories("capture");
+  endtask
+
   // RUNS
   string test_name;
   int seed;
@@ -1702,6 +2232,13 @@ module seamark_tl_tb;
         case_target_chain();
         case_same_id_two_peers();
         case_write_then_atomic_same_id();
+        case_lane_group_issues();
+        case_read_atomic_contention();
+        case_late_commit();
+        share_inbound('{1, 2});
+        case_write_beside_atomic();
+        case_slot_responses();
+        case_same_id_pairs();
       end
       "interleave": begin
         share_inbound('{1, 2});
@@ -1711,13 +2248,22 @@ module seamark_tl_tb;
       "credits": begin
         case_credit_starvation();
         case_limit_change();
+        case_capture_edges();
       end
-      "reset_link": case_link_reset_mid_traffic();
+      "reset_link": begin
+        share_inbound('{1, 2, 3});
+        case_slots_at_link_reset();
+        case_pools_over_link_reset();
+        case_reset_inbound_backlog(0);
+        case_link_reset_mid_traffic();
+      end
       "reset_fabric": begin
         share_inbound('{1, 2, 3});
         case_fabric_reset_stale();
         case_late_ack();
         case_epoch_wrap();
+        case_reset_held_r();
+        case_reset_inbound_backlog(1);
       end
       "reset_ring": case_ring_reset_mid_traffic();
       "reset_edges": begin
@@ -1730,6 +2276,8 @@ module seamark_tl_tb;
       "errors": begin
         share_inbound('{1, 2, 3});
         case_errors();
+        case_memory_error_count();
+        case_memory_error_wrap();
       end
       "random": begin
         master.valid_gap_pct = 30;

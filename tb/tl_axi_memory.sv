@@ -43,6 +43,7 @@ module tl_axi_memory (
     int beat;
     bit error;
     longint due;
+    longint serial;
   } burst_t;
 
   // KNOBS
@@ -51,6 +52,8 @@ module tl_axi_memory (
   int ready_gap_pct = 0;
   bit hold_ar = 0;
   bit hold_aw = 0;
+  int read_extra = 0;                   // added to the latency of reads
+  bit commit_on_b = 0;                  // writes become visible with their B, reads take their data at AR
 
   // STORAGE
   bit [255:0] mem[bit [38:0]];
@@ -64,6 +67,15 @@ module tl_axi_memory (
   longint cycle;
   longint ar_count;
   longint ar_times[$];
+  longint aw_count;
+  longint burst_serial;
+  bit aw_lines[bit [38:0]];             // first lines of the write bursts taken
+
+  // WRITES NOT YET VISIBLE
+  bit [38:0] staged_line[longint][$];
+  bit [255:0] staged_data[longint][$];
+  bit [31:0] staged_strb[longint][$];
+  bit [255:0] read_snapshot[longint][$];
 
   // PREVIOUS CYCLE, FOR STABILITY CHECKS
   bit aw_waiting;
@@ -91,6 +103,17 @@ module tl_axi_memory (
     if (mem.exists(line))
       return mem[line];
     return model.local_init(line);
+  endfunction
+
+  function automatic void commit(longint serial);
+    if (!staged_line.exists(serial))
+      return;
+    foreach (staged_line[serial][i])
+      mem[staged_line[serial][i]] = apply_strobes(line_value(staged_line[serial][i]), staged_data[serial][i],
+                                                  staged_strb[serial][i]);
+    staged_line.delete(serial);
+    staged_data.delete(serial);
+    staged_strb.delete(serial);
   endfunction
 
   function automatic void check_request(string channel, bit [43:0] addr, bit [7:0] len, bit [2:0] size,
@@ -130,9 +153,13 @@ module tl_axi_memory (
       arready <= 0;
       bvalid <= 0;
       rvalid <= 0;
+      // A write that was taken completes even when its B is lost to the reset.
+      foreach (staged_line[serial])
+        commit(serial);
       aw_fifo.delete();
       b_pending.delete();
       r_pending.delete();
+      read_snapshot.delete();
       r_active = 0;
       aw_waiting = 0;
       w_waiting = 0;
@@ -161,7 +188,10 @@ module tl_axi_memory (
         burst.len = int'(awlen);
         burst.beat = 0;
         burst.error = 0;
+        burst.serial = burst_serial++;
         aw_fifo.push_back(burst);
+        aw_count++;
+        aw_lines[burst.line] = 1;
       end
 
       // W
@@ -171,10 +201,15 @@ module tl_axi_memory (
         end else begin
           bit [38:0] line;
           line = aw_fifo[0].line + 39'(aw_fifo[0].beat);
-          if (error_line.exists(line))
+          if (error_line.exists(line)) begin
             aw_fifo[0].error = 1;
-          else
+          end else if (commit_on_b) begin
+            staged_line[aw_fifo[0].serial].push_back(line);
+            staged_data[aw_fifo[0].serial].push_back(wdata);
+            staged_strb[aw_fifo[0].serial].push_back(wstrb);
+          end else begin
             mem[line] = apply_strobes(line_value(line), wdata, wstrb);
+          end
           if (model.measuring)
             model.in_beats++;
           if (wlast != (aw_fifo[0].beat == aw_fifo[0].len))
@@ -202,6 +237,7 @@ module tl_axi_memory (
           bresp <= b_pending[index].error ? RESP_SLVERR : RESP_OKAY;
           if (b_pending[index].error)
             model.events_mem++;
+          commit(b_pending[index].serial);
           b_pending.delete(index);
         end
       end
@@ -215,10 +251,14 @@ module tl_axi_memory (
         burst.len = int'(arlen);
         burst.beat = 0;
         burst.error = 0;
-        burst.due = cycle + latency - 1 + ((jitter > 0) ? rnd(jitter + 1) : 0);
+        burst.serial = burst_serial++;
+        burst.due = cycle + latency - 1 + read_extra + ((jitter > 0) ? rnd(jitter + 1) : 0);
         for (int beat = 0; beat <= burst.len; beat++)
           if (error_line.exists(burst.line + 39'(beat)))
             burst.error = 1;
+        if (commit_on_b)
+          for (int beat = 0; beat <= burst.len; beat++)
+            read_snapshot[burst.serial].push_back(line_value(burst.line + 39'(beat)));
         r_pending.push_back(burst);
         ar_count++;
         ar_times.push_back(cycle);
@@ -243,11 +283,18 @@ module tl_axi_memory (
           rvalid <= 1;
           rid <= r_current.id;
           rresp <= r_current.error ? RESP_SLVERR : RESP_OKAY;
-          rdata <= r_current.error ? '0 : line_value(r_current.line + 39'(r_current.beat));
+          if (r_current.error)
+            rdata <= '0;
+          else if (read_snapshot.exists(r_current.serial))
+            rdata <= read_snapshot[r_current.serial][r_current.beat];
+          else
+            rdata <= line_value(r_current.line + 39'(r_current.beat));
           rlast <= r_current.beat == r_current.len;
           r_current.beat++;
-          if (r_current.beat > r_current.len)
+          if (r_current.beat > r_current.len) begin
             r_active = 0;
+            read_snapshot.delete(r_current.serial);
+          end
         end
       end
 

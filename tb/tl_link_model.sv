@@ -49,6 +49,7 @@ module tl_link_model (
   bit pack_responses = 0;               // TC1 flits wait for full header beats instead of leaving at once
   int pack_wait = 32;                   // longest hold of a partly filled TC1 flit, in link cycles
   bit [1:0] peer_epoch[PEERS];
+  bit frozen = 0;                       // the model stands still and a test drives its outputs
   bit trace = 0;
 
   // PEER MEMORIES
@@ -599,7 +600,9 @@ module tl_link_model (
   // MAIN LOOP
   always @(posedge clk) begin
     cycle++;
-    if (!rst_n) begin
+    if (frozen) begin
+      // outputs stay as the test set them
+    end else if (!rst_n) begin
       // From an unknown start state, the block's own reset takes two edges to act.
       if (cycle > 2 && (tx_valid || rx_credit_valid))
         fail($sformatf("link port valid high during link reset (lnk_tx_valid %0d lnk_rx_credit_valid %0d)", tx_valid,

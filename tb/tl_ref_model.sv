@@ -24,6 +24,7 @@ package tl_ref_pkg;
     tl_txn r_atomics[$];
     tl_txn b_order[$];
     tl_txn same_id[int][$];
+    int aw_taken;                     // AW handshakes since the last fabric reset, one write-ack slot each
 
     // REQUESTS THE BLOCK SHOULD SEND
     tl_tag_rec exp_reads[int][$];
@@ -158,6 +159,7 @@ package tl_ref_pkg;
 
     function void on_aw(tl_txn txn);
       bit [42:0] key;
+      aw_taken++;
       txn.peer = int'(txn.addr[47:44]);
       txn.generation = generation;
       txn.seq = seq_next;
@@ -676,6 +678,7 @@ package tl_ref_pkg;
         remote_open[key].may_fail = 1;
         mark_local_unknown(remote_open[key]);
       end
+      aw_taken = 0;
       generation++;
       epoch = together ? 2'd0 : epoch + 2'd1;
       generation_epoch[generation] = epoch;
