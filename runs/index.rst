@@ -90,6 +90,17 @@ Seamark-TL runs
      - 131,842
      - 18,982 (standard cells)
 
+   * - r08
+     - ``0271aac``
+     - detailed placement
+     - -33.0 (clk_lnk), -22.1 (clk_fab)
+     - -9.2
+     - -19.7 (FF, ideal clocks)
+     - not routed
+     - not routed
+     - 128,043
+     - 18,846 (standard cells)
+
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths).
+(link-side paths), r08 (placed setup within 5%).
