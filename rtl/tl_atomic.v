@@ -72,8 +72,8 @@ module tl_atomic #(
   genvar  g;
 
   // Request fields as carried through the front stages:
-  // last issue, first issue, lane group, record, peer, poison, epoch, tag,
-  // op, wide, lane mask, line. An issue covers one lane group, so at four
+  // last issue, lane group, record, peer, poison, epoch, tag, op, wide,
+  // lane mask, line. An issue covers one lane group, so at four
   // lanes an atomic with lanes enabled in both halves is issued twice.
   wire [7:0]  header_mask;
   wire [7:0]  enabled_mask;
@@ -84,11 +84,11 @@ module tl_atomic #(
   reg  [71:0] h_info;
   reg         h_after;                     // arrived while the checked write waited
   reg         c_valid;
-  reg  [74:0] c_info;
+  reg  [73:0] c_info;
   reg         c_after;
   reg         c_block;                     // an older plain write holds the line
   reg         i_valid;
-  reg  [74:0] i_info;
+  reg  [73:0] i_info;
   reg         i_hit;
   reg  [3:0]  i_pred;                      // youngest entry on the same line and group
 
@@ -105,14 +105,12 @@ module tl_atomic #(
   reg  [5:0]                entry_record [0:15];
   reg  [1:0]                entry_epoch [0:15];
   reg  [6:0]                entry_tag [0:15];
-  reg  [1:0]                entry_resp [0:15];
-  reg                       entry_fault [0:15];   // poisoned operand or unknown code
+  reg  [1:0]                entry_resp [0:15];    // an error from issue for poison or an unknown code
   reg  [WIDTH-1:0]          entry_old [0:15];     // enabled lanes, for the response
   reg  [WIDTH-1:0]          entry_new [0:15];     // result, for a follower
   reg  [15:0]               in_flight;            // from read issue to write response
   reg  [15:0]               tail;                 // youngest entry of its line and group
   reg  [15:0]               write_wait;
-  reg  [15:0]               write_done;
   reg  [15:0]               pred_wait;            // own write must follow the predecessor's response
   reg  [15:0]               value_bad;            // result unknown after a read error
   reg  [4:0]                alloc_ptr;
@@ -135,12 +133,15 @@ module tl_atomic #(
   reg                       x1_wide;
   reg                       x1_subtract;
   reg                       x1_signed;
+  reg                       x1_group;
   reg  [ATOMIC_LANES-1:0]   x1_lanes;
   reg  [WIDTH-1:0]          result;               // last result, also the write data
   reg                       last_bad;
   reg                       wq_valid;
+  reg                       wq_fresh;             // result not yet in the table
   reg  [3:0]                wq_index;
-  reg  [31:0]               wq_strobe;
+  reg                       wq_group;
+  reg  [ATOMIC_LANES-1:0]   wq_lanes;
 
   // HEADER DECODE
   // A 64-bit lane is enabled only when both of its mask bits are set.
@@ -155,17 +156,25 @@ module tl_atomic #(
 
   assign header_info = {atom_hdr_data[79:70], atom_hdr_data[67], atom_hdr_data[60:47], enabled_mask, atom_hdr_data[38:0]};
 
+  // FRONT STAGE FLOW
+  wire table_full;
+  wire i_issue;
+  wire i_free;
+  wire c_advance;
+  wire c_free;
+  wire h_advance;
+  wire h_leave;
+  wire h_load;
+
   // LANE GROUPS
   // A group with no enabled lane is not issued, except the lower group of
   // an atomic with no enabled lane at all, which still needs its response.
   wire h_group;
-  wire h_first;
   wire h_last;
 
   generate
     if (GROUPS == 1) begin : g_one_group
       assign h_group = 1'b0;
-      assign h_first = 1'b1;
       assign h_last = 1'b1;
     end else begin : g_two_groups
       reg  h_second;                       // the upper group is still to go
@@ -183,20 +192,9 @@ module tl_atomic #(
       assign need_low = |h_info[42:39];
       assign need_high = |h_info[46:43];
       assign h_group = h_second | (need_high & ~need_low);
-      assign h_first = ~h_second;
       assign h_last = h_second | ~(need_low & need_high);
     end
   endgenerate
-
-  // FRONT STAGE FLOW
-  wire table_full;
-  wire i_issue;
-  wire i_free;
-  wire c_advance;
-  wire c_free;
-  wire h_advance;
-  wire h_leave;
-  wire h_load;
 
   assign table_full = (alloc_ptr[4] != reclaim_ptr[4]) & (alloc_ptr[3:0] == reclaim_ptr[3:0]);
   assign atom_ar_valid = i_valid & ~i_hit & ~table_full & ~peer_rst;
@@ -341,7 +339,7 @@ module tl_atomic #(
       h_info <= header_info;
     end
     if (h_advance) begin
-      c_info <= {h_last, h_first, h_group, h_info};
+      c_info <= {h_last, h_group, h_info};
     end
     if (c_advance) begin
       i_info <= c_info;
@@ -382,7 +380,9 @@ module tl_atomic #(
   wire                    wq_accept;
   wire                    wq_free;
   reg  [8:0]              x0_kind;
+  wire [1:0]              x0_resp;
   wire                    x0_fault;
+  wire                    x0_from_result;
   wire [ATOMIC_LANES-1:0] x0_lanes;
   wire [SELECT_BITS-1:0]  x0_select;
   wire [WIDTH-1:0]        x0_read;
@@ -421,7 +421,11 @@ module tl_atomic #(
     endcase
   end
 
-  assign x0_fault = entry_fault[exec_index];
+  assign x0_resp = entry_resp[exec_index];
+  assign x0_fault = x0_resp[1];
+
+  // A result from the previous cycle is still on its way into the table.
+  assign x0_from_result = wq_fresh & (x0_pred == wq_index);
   assign x0_lanes = entry_mask[exec_index] & {ATOMIC_LANES{~x0_fault}};
 
   generate
@@ -448,7 +452,7 @@ module tl_atomic #(
   wire [WIDTH-1:0]          lane_result;
   wire [WIDTH-1:0]          lane_bits;
   wire [4*ATOMIC_LANES-1:0] lane_strobe;
-  wire [31:0]               x1_strobe;
+  wire [31:0]               wq_strobe;
 
   assign wq_free = ~wq_valid | wq_accept;
   assign x1_fire = x1_valid & wq_free & ~peer_rst;
@@ -456,7 +460,8 @@ module tl_atomic #(
 
   // The forwarding loop is the result register through this mux and the
   // lane adders back to itself. Everything else that reaches the lanes
-  // comes from registers.
+  // comes from registers. A lane with an unknown old value still computes,
+  // since its strobes are off and its error response carries no data.
   assign forward_old = x1_chained ? result : x1_pre;
   assign x1_bad = x1_chained ? last_bad : x1_pre_bad;
 
@@ -469,8 +474,8 @@ module tl_atomic #(
         .wide           (x1_wide),
         .subtract       (x1_subtract),
         .signed_compare (x1_signed),
-        .select_low     (x1_bad ? KEEP : x1_select[18*g +: 9]),
-        .select_high    (x1_bad ? KEEP : x1_select[18*g+9 +: 9]),
+        .select_low     (x1_select[18*g +: 9]),
+        .select_high    (x1_select[18*g+9 +: 9]),
         .new_value      (lane_result[64*g +: 64])
       );
     end
@@ -479,23 +484,7 @@ module tl_atomic #(
   generate
     for (g = 0; g < ATOMIC_LANES; g = g + 1) begin : g_lane_bits
       assign lane_bits[32*g +: 32] = {32{x1_lanes[g]}};
-      assign lane_strobe[4*g +: 4] = {4{x1_lanes[g] & ~x1_bad}};
-    end
-  endgenerate
-
-  generate
-    if (GROUPS == 1) begin : g_strobe_whole
-      assign x1_strobe = lane_strobe;
-    end else begin : g_strobe_half
-      reg x1_group;
-
-      always @(posedge clk) begin
-        if (x0_go) begin
-          x1_group <= x0_group;
-        end
-      end
-
-      assign x1_strobe = x1_group ? {lane_strobe, 16'd0} : {16'd0, lane_strobe};
+      assign lane_strobe[4*g +: 4] = {4{wq_lanes[g]}};
     end
   endgenerate
 
@@ -510,15 +499,23 @@ module tl_atomic #(
   end
 
   always @(posedge clk) begin
+    if (rst) begin
+      wq_fresh <= 1'b0;
+    end else begin
+      wq_fresh <= x1_fire;
+    end
+  end
+
+  always @(posedge clk) begin
     if (cmp_hold_load) begin
       cmp_hold <= atom_opd_data;
     end
     if (x0_go) begin
       x1_index <= exec_index;
       x1_chained <= x0_hit & (x0_pred == exec_index - 4'd1);
-      x1_pre_bad <= x0_hit ? value_bad[x0_pred] : atom_r_resp[1];
+      x1_pre_bad <= x0_hit ? (x0_from_result ? last_bad : value_bad[x0_pred]) : atom_r_resp[1];
       x1_read_resp <= x0_hit ? 2'b00 : atom_r_resp;
-      x1_pre <= x0_hit ? entry_new[x0_pred] : x0_read;
+      x1_pre <= x0_hit ? (x0_from_result ? result : entry_new[x0_pred]) : x0_read;
       x1_operand <= x0_compare ? x0_compare_value : x0_operand;
       x1_swap <= x0_operand;
       x1_select <= x0_select;
@@ -526,12 +523,14 @@ module tl_atomic #(
       x1_subtract <= (x0_kind == MAX) | (x0_kind == MIN);
       x1_signed <= (x0_op == 4'd4) | (x0_op == 4'd5);
       x1_lanes <= x0_lanes;
+      x1_group <= x0_group;
     end
     if (x1_fire) begin
       result <= lane_result;
       last_bad <= x1_bad;
       wq_index <= x1_index;
-      wq_strobe <= x1_strobe;
+      wq_group <= x1_group;
+      wq_lanes <= x1_lanes & {ATOMIC_LANES{~x1_bad}};
     end
   end
 
@@ -540,6 +539,14 @@ module tl_atomic #(
   // execution, and that waits for the write stage to empty. A hit's write
   // waits for its predecessor's write response, because the memory does not
   // order writes with different IDs.
+  generate
+    if (GROUPS == 1) begin : g_strobe_whole
+      assign wq_strobe = lane_strobe;
+    end else begin : g_strobe_half
+      assign wq_strobe = wq_group ? {lane_strobe, 16'd0} : {16'd0, lane_strobe};
+    end
+  endgenerate
+
   assign atom_w_valid = wq_valid & ~pred_wait[wq_index] & ~peer_rst;
   assign wq_accept = atom_w_valid & atom_w_ready;
   assign atom_w_index = wq_index;
@@ -574,7 +581,7 @@ module tl_atomic #(
   assign reclaim_index = reclaim_ptr[3:0];
   assign rc_pending = reclaim_ptr != exec_ptr;
   assign rc_b_now = atom_b_valid & (atom_b_index == reclaim_index);
-  assign rc_done = write_done[reclaim_index] | rc_b_now;
+  assign rc_done = ~in_flight[reclaim_index] | rc_b_now;
   assign rc_last = entry_last[reclaim_index];
   assign rc_resp_stored = entry_resp[reclaim_index];
   assign rc_resp = (rc_b_now & (atom_b_resp > rc_resp_stored)) ? atom_b_resp : rc_resp_stored;
@@ -585,7 +592,8 @@ module tl_atomic #(
                  | (rc_pending & draining & ~write_wait[reclaim_index]);
 
   // The lower group of a two-issue atomic is kept here from its own
-  // reclaim until the upper group's.
+  // reclaim until the upper group's. A link reset can leave a lower group
+  // without its upper one, so the drain clears the held flag.
   generate
     if (GROUPS == 1) begin : g_response_whole
       assign rsp_resp = rc_resp;
@@ -593,14 +601,15 @@ module tl_atomic #(
     end else begin : g_response_halves
       reg  [WIDTH-1:0] held_old;
       reg  [1:0]       held_resp;
-      reg              entry_first [0:15];
-      wire             rc_first;
+      reg              held_valid;
       wire             rc_group;
       wire [1:0]       prior_resp;
 
       always @(posedge clk) begin
-        if (i_issue) begin
-          entry_first[alloc_ptr[3:0]] <= i_info[73];
+        if (rst | peer_rst) begin
+          held_valid <= 1'b0;
+        end else if (rc_free) begin
+          held_valid <= ~rc_last & ~draining;
         end
       end
 
@@ -611,11 +620,10 @@ module tl_atomic #(
         end
       end
 
-      assign rc_first = entry_first[reclaim_index];
       assign rc_group = entry_group[reclaim_index];
-      assign prior_resp = rc_first ? 2'b00 : held_resp;
+      assign prior_resp = held_valid ? held_resp : 2'b00;
       assign rsp_resp = (prior_resp > rc_resp) ? prior_resp : rc_resp;
-      assign rsp_lanes[127:0] = rc_group ? (held_old & {WIDTH{~rc_first}}) : rc_old;
+      assign rsp_lanes[127:0] = rc_group ? (held_old & {WIDTH{held_valid}}) : rc_old;
       assign rsp_lanes[255:128] = rc_old & {WIDTH{rc_group}};
     end
   endgenerate
@@ -672,7 +680,6 @@ module tl_atomic #(
       in_flight <= 16'd0;
       tail <= 16'd0;
       write_wait <= 16'd0;
-      write_done <= 16'd0;
       pred_wait <= 16'd0;
     end else begin
       if (wq_accept) begin
@@ -680,7 +687,6 @@ module tl_atomic #(
       end
       if (atom_b_valid) begin
         write_wait[atom_b_index] <= 1'b0;
-        write_done[atom_b_index] <= 1'b1;
         in_flight[atom_b_index] <= 1'b0;
         for (k = 0; k < 16; k = k + 1) begin
           if (entry_pred[k] == atom_b_index) begin
@@ -694,7 +700,6 @@ module tl_atomic #(
         end
         tail[alloc_index] <= 1'b1;
         in_flight[alloc_index] <= 1'b1;
-        write_done[alloc_index] <= 1'b0;
         pred_wait[alloc_index] <= alloc_pred_wait;
       end
       if (peer_rst) begin
@@ -707,7 +712,7 @@ module tl_atomic #(
     if (i_issue) begin
       entry_line[alloc_index] <= i_info[38:0];
       entry_group[alloc_index] <= i_info[72];
-      entry_last[alloc_index] <= i_info[74];
+      entry_last[alloc_index] <= i_info[73];
       entry_mask[alloc_index] <= alloc_mask;
       entry_wide[alloc_index] <= i_info[47];
       entry_op[alloc_index] <= i_info[51:48];
@@ -715,7 +720,6 @@ module tl_atomic #(
       entry_epoch[alloc_index] <= i_info[60:59];
       entry_peer[alloc_index] <= i_info[65:62];
       entry_record[alloc_index] <= i_info[71:66];
-      entry_fault[alloc_index] <= alloc_resp[1];
       entry_hit[alloc_index] <= i_hit;
       entry_pred[alloc_index] <= i_pred;
     end
@@ -723,7 +727,10 @@ module tl_atomic #(
 
   // Response codes and values. Different events never meet on one entry
   // in a cycle: execution comes after the issue, and the write response
-  // after the execution.
+  // after the execution. The old values are written on every cycle that the
+  // entry spends in execute, since its inputs hold while it waits. The
+  // result reaches the table a cycle after execution, from the result
+  // register, which keeps the lane adders out of the table writes.
   wire [1:0] x1_resp;
 
   assign x1_resp = (x1_bad & ~x1_read_resp[1]) ? 2'b10 : x1_read_resp;
@@ -732,13 +739,15 @@ module tl_atomic #(
     if (i_issue) begin
       entry_resp[alloc_index] <= alloc_resp;
     end
-    if (x1_fire) begin
-      entry_new[x1_index] <= lane_result;
+    if (x1_valid) begin
       entry_old[x1_index] <= forward_old & lane_bits;
-      value_bad[x1_index] <= x1_bad;
-      if (x1_resp > entry_resp[x1_index]) begin
-        entry_resp[x1_index] <= x1_resp;
-      end
+    end
+    if (x1_fire & (x1_resp > entry_resp[x1_index])) begin
+      entry_resp[x1_index] <= x1_resp;
+    end
+    if (wq_fresh) begin
+      entry_new[wq_index] <= result;
+      value_bad[wq_index] <= last_bad;
     end
     if (atom_b_valid & (atom_b_resp > entry_resp[atom_b_index])) begin
       entry_resp[atom_b_index] <= atom_b_resp;
