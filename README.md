@@ -10,72 +10,71 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![placed layout](runs/r04_placement.png)
+![placed layout](runs/r08_placement.png)
 
-**Status: trial netlist, not signed off.** The block is placed on its
-L-shaped floorplan at the real clocks. It is far larger than planned and
-misses placed timing. All twelve testbench runs pass on the RTL, but the
-throughput figures fall short and no mutant has been drawn. The sign-off
-command has not been run on a routed database yet.
+**Status: trial netlist placed within 5% of both periods, not signed off.**
+The block is placed on its L-shaped floorplan at the real clocks with
+placed setup 3.7% short of the link period and 2.2% short of the fabric
+period. All twelve testbench runs pass on the RTL and on the RTL as Yosys
+reads it, and the mutants check passes. It is still 2.7 times the planned
+cell count, three throughput figures fall short, and scan, clock trees,
+routing and the full sign-off run are not done.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup, `clk_lnk` (SS, 5% OCV, 25 ps) | within about 5% of 888.9 ps, then met at sign-off | -214.0 ps (-24.1%) | r04, `407ec92` |
-| Placed setup, `clk_fab` (SS, 5% OCV, 30 ps) | within about 5% of 1000 ps, then met at sign-off | -107.5 ps (-10.7%) | r04, `407ec92` |
-| Placed setup, `clk_ring` | met | +1633 ps | r04, `407ec92` |
-| Hold at FF, 8 ps | met | not checked | none |
-| Size | about 48,000 placed cells (ceiling 96,000) | 183,915 cells at synthesis | r04, `407ec92` |
-| SLVT share | at most 35% of cells | 10.4% at synthesis | r02, `4bfa166` |
-| Starting utilization | 54% over the L-shaped core | 53.5% | r04, `407ec92` |
+| Placed setup, `clk_lnk` (SS, 5% OCV, 25 ps) | within about 5% of 888.9 ps, then met at sign-off | -33.0 ps (-3.7%) | r08, `0271aac` |
+| Placed setup, `clk_fab` (SS, 5% OCV, 30 ps) | within about 5% of 1000 ps, then met at sign-off | -22.1 ps (-2.2%) | r08, `0271aac` |
+| Placed setup, `clk_ring` | met | +1697 ps | r08, `0271aac` |
+| Hold at FF, 8 ps | met | -19.7 ps with ideal clocks, at SRAM write-data pins (before hold repair) | r08, `0271aac` |
+| Size | about 48,000 placed cells (size check: 1.5 times the 96,000 ceiling) | 130,756 at synthesis, 128,043 placed; size check passes | r08, `0271aac` |
+| SLVT share | at most 35% of cells | 3.8% (`make check-slvt`) | r08, `0271aac` |
+| Starting utilization | 54% over the L-shaped core | 53.6% | r08, `0271aac` |
 | Skew and insertion, fast domains | 80 ps and 350 ps in every mode | no clock tree yet | none |
 | Static IR drop | 3% per rail | not run | none |
-| `bench_out_beats_per_kcycle` | at least 1000 | 508 | testbench workload, `364295b` |
-| `bench_in_beats_per_kcycle` | at least 1000 | 984 | testbench workload, `364295b` |
-| `bench_atomic_issues_per_kcycle` | at least 1000 | 775 | testbench workload, `364295b` |
-| `bench_read_release_max_cycles` | at most 12 | 9 | testbench workload, `364295b` |
-| Testbench | every run passes | 12 of 12 runs pass on the RTL | `signoff` bench, `364295b` |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.1% branches | `signoff` coverage, `364295b` |
-| Mutants | 26 of 30, 14 of 20 | not drawn: the runs fail on the RTL as Yosys reads it | `signoff` mutants, `364295b` |
+| `bench_out_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, `7ece58e` |
+| `bench_in_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, `7ece58e` |
+| `bench_atomic_issues_per_kcycle` | at least 1000 | 775 | `signoff` bench, `7ece58e` |
+| `bench_read_release_max_cycles` | at most 12 | 10 | `signoff` bench, `7ece58e` |
+| Testbench | every run passes | 12 of 12 runs, `random` also at seeds 1 to 12 | `signoff` bench, `7ece58e` |
+| Coverage | 90% of lines and branches | passes | `signoff` coverage, `7ece58e` |
+| Mutants | 26 of 30, 14 of 20 | passes (4 survivors with reasons) | `signoff` mutants, `7ece58e` |
+| Clock controllers (zero-delay netlist) | two full pulses per capture, none in shift, no runt | 14 of 14 checks (`make check-occ`) on the synthesized netlist | r06 netlist, `7430eb0` |
+| Four-state simulation | no control output unknown after reset | 4 of 4 resets (`make check-x`) on the synthesized netlist | r06 netlist, `7430eb0` |
 
 Placed figures are at the slow corner with ideal clocks and estimated
 parasitics, and rest on the typical-only SRAM view, so they are estimates.
+`ATOMIC_LANES` is 4, chosen after the first synthesis (run r01).
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification (`doc/interface.rst`), plan, integration notes and
-  review table, with both plan reviews entered.
-- Both Murphi models pass (`make model`): the message protocol and the
-  atomic pipeline. Their counterexamples are cases of the testbench.
-- The full RTL, at `ATOMIC_LANES` = 4, passes all twelve testbench runs with
-  99.5% line and 98.1% branch coverage.
-- The flow reaches detailed placement on the L-shaped floorplan at the real
-  clocks. Early sign-off passes `sdc` and `constrained` in all three modes,
-  and our floorplan check holds pins, notch, macros, controllers and layers.
+  review table, with both plan reviews and five verification findings.
+- Both Murphi models pass (`make model`).
+- The full RTL passes all twelve testbench runs, `random` at seeds 1 to 12,
+  coverage and the mutants check, in CI.
+- Placed setup is within 5% of each period (run r08), and early sign-off
+  and our floorplan check run in CI on the placed database.
+- Our own checks of the clock controllers, unknown outputs after reset and
+  the SLVT share pass, and each fails on its bad inputs
+  (`make check-selftest`).
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- Size: 183,915 cells against about 48,000. The flop FIFOs, per-stream
-  parse state and the atomic table dominate (runs r01, r02).
-- Placed timing: -214 ps on `clk_lnk` and -108 ps on `clk_fab` (run r04).
-  Registered FIFO head entries removed the worst path family in a trial
-  (run r03), which is not merged yet.
-- Throughput: the outbound figure is 508 and the atomic issue figure 775,
-  not yet diagnosed.
-- Mutants: every run fails on the RTL as Yosys reads it, because the
-  packetizer's first header beat differs there from the RTL simulation (a
-  write header is lost from slot 1). The synthesized netlist may therefore
-  not behave as the RTL does. The cause is not yet found; the testbench was
-  made to drive and sample 50 ps away from the clock edges, which ruled
-  out a race on its side.
+- Size: 130,756 cells at synthesis against about 48,000 planned. Inferred
+  clock gates removed 56,000 cells (run r05); the header FIFOs, per-stream
+  parse state, request record and atomic table remain flops.
+- Throughput: under the stated traffic (64-beat write runs each way, acks
+  riding) both data figures are 801. The inbound TC0 credit loop of about
+  27 link cycles needs about seven credits per active peer, and the region
+  gives eight in all (review table V-5). The atomic issue figure is 775
+  because the initiator's two-entry W buffer stalls when memory takes W a
+  cycle after AW.
 - Scan insertion, clock trees, routing, GDS, the hand-off views and the full
   sign-off run have not been done. The block is not signed off.
-- The flow builds the design with `ATOMIC_LANES` = 4, which the requirements
-  allow after trial synthesis, so atomic lane throughput is half the
-  planned figure (500 full eight-lane atomics per 1000 cycles).
 
 ## Building
 
@@ -91,6 +90,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 | `make model` | checks the two Murphi models (outside CI, about three minutes) |
 | `make place` | synthesis, floorplan, power grid and placement in `build/flow` |
 | `make signoff` | the whole sign-off run |
+| `make check-occ check-x check-slvt` | our own checks of the controllers, unknown outputs and SLVT share (`check-selftest` runs them on bad inputs) |
 
 CI runs `.ci/run`, which calls `make ci`.
 
