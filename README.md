@@ -40,8 +40,8 @@ routing and the full sign-off run are not done.
 | Testbench | every run passes | 12 of 12 runs, `random` also at seeds 1 to 12 | `signoff` bench, `7ece58e` |
 | Coverage | 90% of lines and branches | passes | `signoff` coverage, `7ece58e` |
 | Mutants | 26 of 30, 14 of 20 | passes (4 survivors with reasons) | `signoff` mutants, `7ece58e` |
-| Clock controllers (zero-delay netlist) | two full pulses per capture, none in shift, no runt | 14 of 14 checks (`make check-occ`) on the synthesized netlist | r06 netlist, `7430eb0` |
-| Four-state simulation | no control output unknown after reset | 4 of 4 resets (`make check-x`) on the synthesized netlist | r06 netlist, `7430eb0` |
+| Clock controllers (zero-delay netlist) | two full pulses per capture, none in shift, no runt | 14 of 14 checks (`make check-occ`) on the synthesized netlist | r08 netlist, `0271aac` |
+| Four-state simulation | no control output unknown after reset | 4 of 4 resets (`make check-x`) on the synthesized netlist | r08 netlist, `0271aac` |
 
 Placed figures are at the slow corner with ideal clocks and estimated
 parasitics, and rest on the typical-only SRAM view, so they are estimates.
