@@ -2,7 +2,7 @@
 module tl_async_fifo #(
   parameter WIDTH  = 8,
   parameter ADDR_W = 4,                    // depth is 2**ADDR_W
-  parameter HEAD_REG = 0                   // 1: head entry in flops, one more cycle of latency
+  parameter HEAD_REG = 0                   // 1: two head entries in flops, one more cycle of latency
 ) (
   input  wire              wclk,
   input  wire              wrst,           // synchronous, active high
@@ -117,28 +117,43 @@ module tl_async_fifo #(
       assign take = avail & rready;
       assign rdata = storage[rbin[ADDR_W-1:0]];
     end else begin : g_head
-      // The head entry leaves storage when it is loaded here, so the writer
-      // sees its slot free while the reader still holds the entry.
-      reg              head_valid;
-      reg  [WIDTH-1:0] head_data;
+      // Two head entries in flops. An entry leaves storage when one of them
+      // is free, decided from registers only, so the reader's pop reaches
+      // no pointer. The writer sees the slot free while the reader still
+      // holds the entry.
+      reg  [1:0]       held;
+      reg  [WIDTH-1:0] head_first;
+      reg  [WIDTH-1:0] head_second;
+      wire             pop;
+      wire             load_first;
+      wire             load_second;
 
-      assign take = avail & (~head_valid | rready);
-      assign rvalid = head_valid & ~rrst;
-      assign rdata = head_data;
+      assign take = avail & ~held[1];
+      assign pop = rready & (held != 2'd0);
+      assign rvalid = (held != 2'd0) & ~rrst;
+      assign rdata = head_first;
+      assign load_first = (take & ((held == 2'd0) | pop)) | (pop & held[1]);
+      assign load_second = take & (held == 2'd1) & ~pop;
 
       always @(posedge rclk) begin
         if (rrst) begin
-          head_valid <= 1'b0;
-        end else if (take) begin
-          head_valid <= 1'b1;
-        end else if (rready) begin
-          head_valid <= 1'b0;
+          held <= 2'd0;
+        end else if (take & ~pop) begin
+          held <= held + 2'd1;
+        end else if (pop & ~take) begin
+          held <= held - 2'd1;
         end
       end
 
       always @(posedge rclk) begin
-        if (take) begin
-          head_data <= storage[rbin[ADDR_W-1:0]];
+        if (load_first) begin
+          head_first <= held[1] ? head_second : storage[rbin[ADDR_W-1:0]];
+        end
+      end
+
+      always @(posedge rclk) begin
+        if (load_second) begin
+          head_second <= storage[rbin[ADDR_W-1:0]];
         end
       end
     end
