@@ -45,3 +45,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# SCAN
+# Flops become scan flops before placement, so the placer sees their size,
+# and are stitched once global placement has put them near their logic.
+export POST_FLOORPLAN_TCL    = $(SEAMARK_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(SEAMARK_FLOW)/scan_stitch.tcl

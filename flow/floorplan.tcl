@@ -3,8 +3,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
+# Flops are counted at the size of the scan twins that replace them after
+# the floorplan, so the starting utilization holds for the placed design.
+set db [ord::get_db]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> size vt]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -25,9 +25,9 @@ config_section = awk 'BEGIN { keep = 1 } /^\# [A-Z]+$$/ { keep = ($$2 ~ /^($(1))
 
 FLOW_SYNTH_INPUTS = cat $(FLOW_RTL) $(FLOW_SDC) $(SEAMARK_ROOT)/flow/synth.tcl; \
   $(call config_section,DESIGN|SYNTHESIS); echo $(ATOMIC_LANES) "$(FLOW_DONT_USE)"
-FLOW_FLOORPLAN_INPUTS = cat $(FLOW_STAMPS)/synth $(addprefix $(SEAMARK_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl controllers.tcl); \
-  $(call config_section,FLOORPLAN); echo "$(FLOW_ARGS)"
-FLOW_GLOBAL_PLACE_INPUTS = cat $(FLOW_STAMPS)/floorplan; $(call config_section,PLACEMENT)
+FLOW_FLOORPLAN_INPUTS = cat $(FLOW_STAMPS)/synth $(addprefix $(SEAMARK_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl controllers.tcl scan_swap.tcl); \
+  $(call config_section,FLOORPLAN|SCAN); echo "$(FLOW_ARGS)"
+FLOW_GLOBAL_PLACE_INPUTS = cat $(FLOW_STAMPS)/floorplan $(SEAMARK_ROOT)/flow/scan_stitch.tcl; $(call config_section,PLACEMENT|SCAN)
 FLOW_PLACE_INPUTS = cat $(FLOW_STAMPS)/global_place
 
 # A stage runs when the hash of its inputs differs from its stamp, or when

@@ -1,0 +1,196 @@
+# SCAN CHAINS
+# Sixteen chains, each inside one clock domain, stitched in placement order
+# once global placement has put the flops near their logic. SDFHx1 has only
+# QN, so every link inverts and the tester must expect that.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 16
+
+# Clock roots of the three domains, as the clock controllers and the ring
+# clock mux drive them
+set ::scan_roots {u_occ_lnk.* link u_occ_fab.* fabric u_ring_test_mux ring}
+set domains {link fabric ring}
+
+proc scan_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    foreach {pattern domain} $::scan_roots {
+      if {[string match $pattern [$cell getName]]} {
+        return $domain
+      }
+    }
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set pin A
+    } elseif {[string match ICG* $master]} {
+      set pin CLK
+    } else {
+      break
+    }
+    set net [[$cell findITerm $pin] getNet]
+  }
+  error "Clock of [$inst getName] traces to no domain root"
+}
+
+# FLOPS BY DOMAIN
+# The first stage of a two-stage tl_sync holds the low half of its chain
+# register. Its output must feed only the second stage, so no chain may end
+# on it with scan_out as an extra load.
+set flops [dict create link {} fabric {} ring {}]
+set sync_width [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict lappend flops [scan_domain $inst] $inst
+  if {[regexp {^(.*_sync)\.chain\\?\[([0-9]+)\\?\]} [$inst getName] -> sync bit]} {
+    if {![dict exists $sync_width $sync] || [dict get $sync_width $sync] < $bit + 1} {
+      dict set sync_width $sync [expr {$bit + 1}]
+    }
+  }
+}
+
+proc first_stage {inst widths} {
+  if {![regexp {^(.*_sync)\.chain\\?\[([0-9]+)\\?\]} [$inst getName] -> sync bit]} {
+    return 0
+  }
+  return [expr {$bit < [dict get $widths $sync] / 2}]
+}
+
+# CHAINS PER DOMAIN
+# Largest remainder on flop count, at least one chain a domain
+set total 0
+foreach domain $domains {
+  incr total [llength [dict get $flops $domain]]
+}
+set given 0
+set remainders {}
+foreach domain $domains {
+  set share [expr {double([llength [dict get $flops $domain]]) * $chain_count / $total}]
+  set chains($domain) [expr {max(1, int($share))}]
+  incr given $chains($domain)
+  lappend remainders [list $domain [expr {$share - int($share)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {$given >= $chain_count} break
+  incr chains([lindex $entry 0])
+  incr given
+}
+if {$given != $chain_count} {
+  error "Scan: $given chains shared out, not $chain_count"
+}
+
+# PLACEMENT ORDER
+# A serpentine through bands of 16 rows: left to right in one band, right
+# to left in the next. Each domain's path is cut into chains of equal length.
+set band [expr {16 * 0.27 * $dbu}]
+proc serpentine {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
+proc scan_port_net {block name} {
+  set term [$block findBTerm $name]
+  if {$term == "NULL"} {
+    error "No port $name"
+  }
+  set net [$term getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $term connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $output connect $net
+  }
+  return $net
+}
+
+# STITCHING
+# scan_out is tied low in the RTL through a port buffer. That buffer now
+# takes the chain's last flop, and its tie cell goes.
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report [format "%-6s %-7s %7s  %s" chain domain flops "first / last"]
+set index 0
+foreach domain $domains {
+  set order [serpentine [dict get $flops $domain] $band]
+  set count [llength $order]
+  for {set part 0} {$part < $chains($domain)} {incr part} {
+    set first [expr {$part * $count / $chains($domain)}]
+    set last [expr {($part + 1) * $count / $chains($domain) - 1}]
+    set chain [lrange $order $first $last]
+
+    set tail [llength $chain]
+    while {[first_stage [lindex $chain [incr tail -1]] $sync_width]} {}
+    set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+
+    set previous [scan_port_net $block "scan_in\[$index\]"]
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst]
+    }
+
+    set port_net [scan_port_net $block "scan_out\[$index\]"]
+    set driver [$port_net getFirstOutput]
+    if {$driver == "NULL"} {
+      set term [$block findBTerm "scan_out\[$index\]"]
+      $term disconnect
+      $term connect $previous
+    } else {
+      set buffer [$driver getInst]
+      if {[string match TIE* [[$buffer getMaster] getName]]} {
+        odb::dbInst_destroy $buffer
+        set term [$block findBTerm "scan_out\[$index\]"]
+        $term disconnect
+        $term connect $previous
+        odb::dbNet_destroy $port_net
+      } else {
+        set input [$buffer findITerm A]
+        set tie_net [$input getNet]
+        $input connect $previous
+        if {$tie_net != "NULL" && [llength [$tie_net getITerms]] == 1} {
+          set tie [[$tie_net getFirstOutput] getInst]
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $tie_net
+        }
+      }
+    }
+
+    puts $report [format "%-6d %-7s %7d  %s / %s" $index $domain [llength $chain] \
+      [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr index
+  }
+}
+close $report
+
+foreach domain $domains {
+  puts "Scan: $domain domain, [llength [dict get $flops $domain]] flops in $chains($domain) chains"
+}
+
+# SCAN ENABLE
+# Under the SDC's case analysis repair_design leaves scan_en alone, with every
+# SE pin on the port's net. Freed for this session, it gets its buffer tree
+# here, and the rest of the design the repair that would follow anyway.
+unset_case_analysis [get_ports scan_en]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
