@@ -118,7 +118,7 @@ reason = "Gray-coded read pointers of the queue regions"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "flops become scan flops after the floorplan and are stitched into sixteen chains after global placement; scan_out is tied low in the RTL"
 
 # POWER
 # Bump feed points. The floorplan is not final, so rerun flow/bump_sources.tcl
