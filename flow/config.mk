@@ -51,3 +51,37 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # and are stitched once global placement has put them near their logic.
 export POST_FLOORPLAN_TCL    = $(SEAMARK_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(SEAMARK_FLOW)/scan_stitch.tcl
+
+# CTS
+# From the tree on, the flow times the slow and the fast corner, with the
+# macros' typical view in both, and repairs hold with a margin. Setup repair
+# works on the worst path of each group, but on the total only for the worst
+# tenth of the endpoints, to bound its run time at this size. Earlier stages
+# keep their settings.
+ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT   = 10
+endif
+
+# One tree for each controller output and one for the ring clock mux, on
+# SLVT buffers for the shortest insertion.
+export PRE_CTS_TCL  = $(SEAMARK_FLOW)/cts.tcl
+export CTS_ARGS     = -clk_nets {clk_lnk_tree clk_fab_tree clk_ring_tree} \
+                      -root_buf BUFx24_ASAP7_75t_SL \
+                      -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                      -sink_clustering_enable
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SEAMARK_FLOW)/cts_repair.tcl
+export SEAMARK_SDC  = $(SDC_FILE)
+
+# ROUTING
+# Signals and clock trees stay at or below M7. M8 and M9 carry only the
+# supply.
+export POST_GLOBAL_ROUTE_TCL = $(SEAMARK_FLOW)/route.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL  = $(SEAMARK_FLOW)/finish.tcl
+export POST_FINAL_REPORT_TCL = $(SEAMARK_FLOW)/finish_report.tcl

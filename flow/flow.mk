@@ -29,6 +29,11 @@ FLOW_FLOORPLAN_INPUTS = cat $(FLOW_STAMPS)/synth $(addprefix $(SEAMARK_ROOT)/flo
   $(call config_section,FLOORPLAN|SCAN); echo "$(FLOW_ARGS)"
 FLOW_GLOBAL_PLACE_INPUTS = cat $(FLOW_STAMPS)/floorplan $(SEAMARK_ROOT)/flow/scan_stitch.tcl; $(call config_section,PLACEMENT|SCAN)
 FLOW_PLACE_INPUTS = cat $(FLOW_STAMPS)/global_place
+FLOW_CTS_INPUTS = cat $(FLOW_STAMPS)/place $(addprefix $(SEAMARK_ROOT)/flow/,cts.tcl cts_repair.tcl clock_report.tcl) \
+  $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS)
+FLOW_GLOBAL_ROUTE_INPUTS = cat $(FLOW_STAMPS)/cts $(addprefix $(SEAMARK_ROOT)/flow/,route.tcl clock_report.tcl); $(call config_section,ROUTING)
+FLOW_ROUTE_INPUTS = cat $(FLOW_STAMPS)/global_route; $(call config_section,ROUTING)
+FLOW_FINISH_INPUTS = cat $(FLOW_STAMPS)/route $(addprefix $(SEAMARK_ROOT)/flow/,finish.tcl finish_report.tcl clock_report.tcl); $(call config_section,FINISH)
 
 # A stage runs when the hash of its inputs differs from its stamp, or when
 # its database is missing. The stamp is written only after success.
@@ -46,7 +51,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan global-place place ci-place check-floorplan
+.PHONY: synth floorplan global-place place cts global-route route finish ci-place check-floorplan
 
 synth:
 	@test -f $(FLOW_SDC) || { echo "synth: no constraints at $(FLOW_SDC)"; exit 1; }
@@ -61,6 +66,19 @@ global-place: floorplan
 
 place: global-place
 	$(call flow_stage,place,$(FLOW_PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
+
+global-route: cts
+	$(call flow_stage,global_route,$(FLOW_GLOBAL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-5_1_grt)
+
+route: global-route
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The GDS merge runs in KLayout from 6_final.def, which the final report writes.
+finish: route
+	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 FLOW_CHECK = openroad -no_init -no_splash -exit $(SEAMARK_ROOT)/scripts/check_floorplan.tcl
 

@@ -1,0 +1,39 @@
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um. The trees are routed on
+# M4 and above, where M5 has 19.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK GATES
+# Left on the tree, the gates in front of the macros would be balanced on a
+# short tree of their own and clock the macros well ahead of the flops.
+# They come off here and go back on after the tree, each on the leaf net
+# nearest to it, so that the macros hang on the register tree.
+set ::sram_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {wclk rclk} {
+    set gate [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+    if {[lsearch -exact -index 0 $::sram_gates $gate] < 0} {
+      set clock [$gate findITerm CLK]
+      lappend ::sram_gates [list $gate [[$clock getNet] getName]]
+      $clock disconnect
+    }
+  }
+}
+puts "CTS: [llength $::sram_gates] SRAM clock gates taken off the tree"
+estimate_parasitics -placement
+
+# SCAN CLOCK FEED
+# clk_scan enters at equal distance from both controllers. One strong buffer
+# beside the pin drives each controller's scan mux, and a third the ring
+# clock mux.
+set dbu [$block getDbUnitsPerMicron]
+set scan_pin [[$block findBTerm clk_scan] getBBox]
+set feed_x 3.0
+set feed_y [expr {double([$scan_pin yMin] + [$scan_pin yMax]) / 2 / $dbu}]
+foreach {name load} {lnk u_occ_lnk.u_scan_mux/A2 fab u_occ_fab.u_scan_mux/A2 ring u_ring_test_mux/A2} {
+  insert_buffer -net clk_scan -load_pins [get_pins $load] -buffer_cell BUFx16f_ASAP7_75t_SL \
+    -location [list $feed_x $feed_y] -buffer_name scan_feed_$name -net_name clk_scan_$name
+}
