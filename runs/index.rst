@@ -101,6 +101,17 @@ Seamark-TL runs
      - 128,043
      - 18,846 (standard cells)
 
+   * - r09
+     - ``18eef27`` with the scan hooks of ``14ba2a3``
+     - detailed placement, scan stitched
+     - -153.6 (clk_lnk), -77.3 (clk_fab)
+     - -30
+     - not checked
+     - not routed
+     - not routed
+     - 33,805 scan flops
+     -
+
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths), r08 (placed setup within 5%).
+(link-side paths), r08 (placed setup within 5%), r09 (scan chains).
