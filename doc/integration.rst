@@ -81,7 +81,13 @@ Test
 
 The block has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), each
 inside one clock domain, shifted by ``clk_scan`` with ``test_mode`` and
-``scan_en`` high. ``test_mode``, ``scan_en`` and ``test_occ_sel`` may change
+``scan_en`` high. Every link of a chain inverts, because ASAP7's scan flop
+has only an inverted output, so the pattern generator must model the
+inversion. The chains are shared out by flop count over the link, fabric
+and ring domains and stitched in placement order (``flow/scan_stitch.tcl``
+writes their lengths to ``scan_chains.rpt``). The reset synchronizers and
+the controllers' own flops are not on any chain. ``test_mode``,
+``scan_en`` and ``test_occ_sel`` may change
 only while the clocks they select are low or stopped. In capture, a rising
 ``test_occ_go`` makes the selected controller pass exactly two functional
 pulses.
