@@ -123,20 +123,22 @@ module tl_req_record (
   end
 
   // Lowest free entry and lowest entry to answer, found one cycle ahead from
-  // registered state only. The entry offered now is left out of both picks,
-  // whether or not it is taken, so the parser's allocation and the answer
-  // load stay out of this path. An entry being answered still counts as used.
+  // the registered table only. The entry offered now is left out of both
+  // picks, whether or not it is taken, so the parser's allocation and the
+  // answer load stay out of this path. An entry being answered or freed in
+  // this cycle still counts as used, and one freed may be offered for an
+  // answer once more, which the load refuses because it is no longer valid.
   always @(*) begin
     free_pick = 6'd0;
     free_any = 1'b0;
     answer_pick = 6'd0;
     answer_any = 1'b0;
     for (r = 63; r >= 0; r = r - 1) begin
-      if (~valid_base[r] & ~(alloc_ok & (alloc_idx == r[5:0]))) begin
+      if (~rec_valid[r] & ~(alloc_ok & (alloc_idx == r[5:0]))) begin
         free_pick = r[5:0];
         free_any = 1'b1;
       end
-      if (answer_base[r] & ~(answer_ok & (answer_idx == r[5:0]))) begin
+      if ((rec_answer[r] | (peer_rst & ~peer_rst_d & rec_valid[r])) & ~(answer_ok & (answer_idx == r[5:0]))) begin
         answer_pick = r[5:0];
         answer_any = 1'b1;
       end
