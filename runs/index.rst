@@ -112,6 +112,17 @@ Seamark-TL runs
      - 33,805 scan flops
      -
 
+   * - r10
+     - ``0ec1b18``
+     - detailed placement, scan stitched
+     - -113.1 (clk_lnk), -25.6 (clk_fab)
+     - -30
+     - not checked
+     - not routed
+     - not routed
+     - 34,105 scan flops
+     -
+
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths), r08 (placed setup within 5%), r09 (scan chains).
+(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries).
