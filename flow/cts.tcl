@@ -37,3 +37,22 @@ foreach {name load} {lnk u_occ_lnk.u_scan_mux/A2 fab u_occ_fab.u_scan_mux/A2 rin
   insert_buffer -net clk_scan -load_pins [get_pins $load] -buffer_cell BUFx16f_ASAP7_75t_SL \
     -location [list $feed_x $feed_y] -buffer_name scan_feed_$name -net_name clk_scan_$name
 }
+
+# GATED BRANCHES
+# With -clk_nets the builder grows a tree only on the nets it is given, so
+# every net behind an inferred clock gate is added to the roots' list.
+# Without this, an ICG would drive its registers unbuffered.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match {*clockgate*} [$inst getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net != "NULL"} {
+    lappend gated_nets [$net getName]
+  }
+}
+puts "CTS: [llength $gated_nets] gated clock nets added to the tree roots"
+set cts_args $::env(CTS_ARGS)
+set roots_at [expr {[lsearch -exact $cts_args -clk_nets] + 1}]
+set cts_args [lreplace $cts_args $roots_at $roots_at [concat [lindex $cts_args $roots_at] $gated_nets]]
+set ::env(CTS_ARGS) $cts_args
