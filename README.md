@@ -12,26 +12,29 @@ and the register ring at 250 MHz.
 
 ![placed layout](runs/r08_placement.png)
 
-**Status: trial netlist placed within 5% of both periods, not signed off.**
-The block is placed on its L-shaped floorplan at the real clocks with
-placed setup 3.7% short of the link period and 2.2% short of the fabric
-period. All twelve testbench runs pass on the RTL and on the RTL as Yosys
-reads it, and the mutants check passes. It is still 2.7 times the planned
-cell count, three throughput figures fall short, and scan, clock trees,
-routing and the full sign-off run are not done.
+**Status: trial netlist placed with scan chains, not signed off.** The
+block is placed on its L-shaped floorplan at the real clocks with scan
+flops and sixteen chains. Without scan, placed setup came within 3.7% of
+the link period and 2.2% of the fabric period (run r08); with scan flops
+the link domain is still 12.7% short (run r10). All twelve testbench runs
+pass on the RTL and on the RTL as Yosys reads it, and the mutants check
+passes. The block is 2.8 times the planned cell count, three throughput
+figures fall short, and clock trees, routing and the full sign-off run are
+not done.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup, `clk_lnk` (SS, 5% OCV, 25 ps) | within about 5% of 888.9 ps, then met at sign-off | -33.0 ps (-3.7%) | r08, `0271aac` |
-| Placed setup, `clk_fab` (SS, 5% OCV, 30 ps) | within about 5% of 1000 ps, then met at sign-off | -22.1 ps (-2.2%) | r08, `0271aac` |
-| Placed setup, `clk_ring` | met | +1697 ps | r08, `0271aac` |
+| Placed setup, `clk_lnk` (SS, 5% OCV, 25 ps), scan flops | within about 5% of 888.9 ps, then met at sign-off | -113.1 ps (-12.7%); -33.0 ps (-3.7%) before scan (r08, `0271aac`) | r10, `0ec1b18` |
+| Placed setup, `clk_fab` (SS, 5% OCV, 30 ps), scan flops | within about 5% of 1000 ps, then met at sign-off | -25.6 ps (-2.6%) | r10, `0ec1b18` |
+| Placed setup, `clk_ring` | met | +1677 ps | r10, `0ec1b18` |
 | Hold at FF, 8 ps | met | -19.7 ps with ideal clocks, at SRAM write-data pins (before hold repair) | r08, `0271aac` |
-| Size | about 48,000 placed cells (size check: 1.5 times the 96,000 ceiling) | 130,756 at synthesis, 128,043 placed; size check passes | r08, `0271aac` |
+| Size | about 48,000 placed cells (size check: 1.5 times the 96,000 ceiling) | 133,280 at synthesis; size check passes | r10, `0ec1b18` |
 | SLVT share | at most 35% of cells | 3.8% (`make check-slvt`) | r08, `0271aac` |
-| Starting utilization | 54% over the L-shaped core | 53.6% | r08, `0271aac` |
-| Skew and insertion, fast domains | 80 ps and 350 ps in every mode | no clock tree yet | none |
+| Starting utilization | 54% over the L-shaped core, scan flops included | 53.0% | r10, `0ec1b18` |
+| Scan chains | 16, each inside one clock domain | 16 over 34,105 flops (7 link, 8 fabric, 1 ring); no shift simulation yet | r10, `0ec1b18` |
+| Skew and insertion, fast domains | 80 ps and 350 ps in every mode | no clock tree in a committed run yet | none |
 | Static IR drop | 3% per rail | not run | none |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, `7ece58e` |
 | `bench_in_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, `7ece58e` |
@@ -56,15 +59,19 @@ Closed:
 - Both Murphi models pass (`make model`).
 - The full RTL passes all twelve testbench runs, `random` at seeds 1 to 12,
   coverage and the mutants check, in CI.
-- Placed setup is within 5% of each period (run r08), and early sign-off
-  and our floorplan check run in CI on the placed database.
+- Placed setup was within 5% of each period before scan (run r08). The
+  flow swaps in scan flops and stitches sixteen chains (run r09), and
+  early sign-off (sdc, constrained, exceptions) and our floorplan check run
+  in CI on the placed database.
 - Our own checks of the clock controllers, unknown outputs after reset and
   the SLVT share pass, and each fails on its bad inputs
   (`make check-selftest`).
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- Size: 130,756 cells at synthesis against about 48,000 planned. Inferred
+- Placed setup with scan flops: -113 ps on `clk_lnk` (run r10), in the
+  packetizer's flit class select and its credit take.
+- Size: 133,280 cells at synthesis against about 48,000 planned. Inferred
   clock gates removed 56,000 cells (run r05); the header FIFOs, per-stream
   parse state, request record and atomic table remain flops.
 - Throughput: under the stated traffic (64-beat write runs each way, acks
@@ -73,8 +80,11 @@ Open (each is listed in `signoff/pending` with its figure):
   gives eight in all (review table V-5). The atomic issue figure is 775
   because the initiator's two-entry W buffer stalls when memory takes W a
   cycle after AW.
-- Scan insertion, clock trees, routing, GDS, the hand-off views and the full
-  sign-off run have not been done. The block is not signed off.
+- Clock trees, routing, GDS, the hand-off views, the scan shift
+  simulation and the full sign-off run have not been done. The flow has
+  stages and hooks for them (`make cts`, `global-route`, `route`,
+  `finish`), tried so far only on an earlier netlist. The block is not
+  signed off.
 
 ## Building
 
@@ -85,10 +95,11 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: sign-off of lock, design and testbench, the flow through global placement, early sign-off of the placed database and the floorplan check |
+| `make ci` | the CI test: sign-off of lock, design, testbench, coverage and mutants, the flow through detailed placement with scan chains, the floorplan check and early sign-off of the placed database |
 | `make sim TEST=workload` | builds the testbench with Verilator and runs one test |
 | `make model` | checks the two Murphi models (outside CI, about three minutes) |
-| `make place` | synthesis, floorplan, power grid and placement in `build/flow` |
+| `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
+| `make cts`, `make route`, `make finish` | clock trees, routing, and fill with GDS |
 | `make signoff` | the whole sign-off run |
 | `make check-occ check-x check-slvt` | our own checks of the controllers, unknown outputs and SLVT share (`check-selftest` runs them on bad inputs) |
 
