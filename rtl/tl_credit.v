@@ -61,7 +61,9 @@ module tl_credit (
   // POOLS
   // Counts are compared after this cycle's take and return, so pool_ok is
   // never stale for the next flit. The three possible counts and comparisons
-  // are made from registers and the late take only selects one.
+  // are made from registers and the late take only selects one. The select
+  // is written as AND-OR so that synthesis does not share one comparator
+  // behind a select of its operands.
   reg  [47:0] ok_up;                       // count + 1 below the limit
   reg  [47:0] ok_same;
   reg  [47:0] ok_down;
@@ -73,13 +75,9 @@ module tl_credit (
       take_hit = take_valid & (take_peer == p / 3) & (take_tc == p % 3);
       take_one[p] = take_hit;
       ret_one[p] = ret_hit[p] & (count[p] != 8'd0);
-      if (take_hit & ~ret_one[p]) begin
-        count_next[p] = count[p] + 8'd1;
-      end else if (ret_one[p] & ~take_hit) begin
-        count_next[p] = count[p] - 8'd1;
-      end else begin
-        count_next[p] = count[p];
-      end
+      count_next[p] = ((count[p] + 8'd1) & {8{take_hit & ~ret_one[p]}}) |
+                      ((count[p] - 8'd1) & {8{ret_one[p] & ~take_hit}}) |
+                      (count[p] & {8{~(take_hit ^ ret_one[p])}});
       ok_up[p] = {1'b0, count[p]} + 9'd1 < {1'b0, limit[8*p +: 8]};
       ok_same[p] = count[p] < limit[8*p +: 8];
       ok_down[p] = {1'b0, count[p]} < {1'b0, limit[8*p +: 8]} + 9'd1;
@@ -93,13 +91,9 @@ module tl_credit (
         pool_ok[p] <= 1'b0;
       end else begin
         count[p] <= count_next[p];
-        if (take_one[p] & ~ret_one[p]) begin
-          pool_ok[p] <= limits_valid & ok_up[p];
-        end else if (ret_one[p] & ~take_one[p]) begin
-          pool_ok[p] <= limits_valid & ok_down[p];
-        end else begin
-          pool_ok[p] <= limits_valid & ok_same[p];
-        end
+        pool_ok[p] <= limits_valid & ((ok_up[p] & take_one[p] & ~ret_one[p]) |
+                                      (ok_down[p] & ret_one[p] & ~take_one[p]) |
+                                      (ok_same[p] & ~(take_one[p] ^ ret_one[p])));
       end
     end
   end
