@@ -80,6 +80,8 @@ module tl_packetizer (
   reg          flit_had_strobe;
   reg          flit_padding;
   reg  [3:0]   flit_wait;
+  reg  [1:0]   take_tc_q;                // flit_tc copy for the credit pools
+  reg  [3:0]   take_peer_q;
 
   reg  [5:0]   ack_timer;
 
@@ -99,6 +101,7 @@ module tl_packetizer (
 
   // STROBE GATHER
   reg  [1:0]   gather_index;
+  reg          gather_end;               // next index ends the gather
   reg  [63:0]  gathered;                 // strobes of the first two beats
 
   // ACTIVE CLASS
@@ -120,7 +123,7 @@ module tl_packetizer (
   assign had_hdr = flit_had_hdr;
   assign had_strobe = flit_had_strobe;
   assign padding = flit_padding;
-  assign req_class = act != 2'd1;
+  assign req_class = ~flit_cls[1];
 
   // QUEUE HEADS
   wire [73:0]  head [0:2];
@@ -138,8 +141,8 @@ module tl_packetizer (
   assign head[2] = oq_hdr_data[221:148];
   assign act_head = head[act];
   assign ack_head = head[1];
-  assign head_live = oq_hdr_valid[act] & ~peer_rst;
-  assign err_here = (act == 2'd1) & err_valid & (err_peer == act_peer);
+  assign head_live = |(flit_cls & oq_hdr_valid) & ~peer_rst;
+  assign err_here = flit_cls[1] & err_valid & (err_peer == act_peer);
 
   // Per class, then selected one-hot, because the pop decision hangs on it.
   assign head_match[0] = oq_hdr_valid[0] & ~poisoned[0] & (head[0][73:70] == act_peer) & epoch_open;
@@ -147,7 +150,7 @@ module tl_packetizer (
   assign head_match[2] = oq_hdr_valid[2] & ~poisoned[2] & (head[2][73:70] == act_peer) & epoch_open;
   assign err_match = flit_cls[1] & err_valid & ~poisoned[1] & (err_peer == act_peer);
   assign src_ready = err_match | (~peer_rst & (|(flit_cls & head_match)));
-  assign src_waiting = head_live | ((act == 2'd1) & err_valid);
+  assign src_waiting = head_live | (flit_cls[1] & err_valid);
 
   // CLASS SUMMARIES
   wire [2:0]   cls_data;
@@ -193,29 +196,31 @@ module tl_packetizer (
   wire         issue;
   wire         beat_poison;
   wire [5:0]   offset;
+  wire [2:0]   act_reqs;
 
-  assign req_desc = req_data_desc[act[1]];
+  assign req_desc = flit_cls[2] ? req_data_desc[1] : req_data_desc[0];
   assign desc_zero = ~req_class & rsp_data_desc[1];
   assign desc_strobed = req_class & req_desc[4];
   assign desc_last = req_class ? req_desc[3:0] : {3'd0, rsp_data_desc[0]};
-  assign beat = data_beat[act];
+  assign beat = ({4{flit_cls[0]}} & data_beat[0]) | ({4{flit_cls[1]}} & data_beat[1]) | ({4{flit_cls[2]}} & data_beat[2]);
   assign msg_end = beat == desc_last;
-  assign has_data = cls_data[act];
-  assign has_hdr = next_count[act] != 3'd0;
-  assign beat_poison = poisoned[act] | peer_rst;
+  assign has_data = |(flit_cls & cls_data);
+  assign has_hdr = |(flit_cls & {next_count[2] != 3'd0, next_count[1] != 3'd0, next_count[0] != 3'd0});
+  assign beat_poison = |(flit_cls & poisoned) | peer_rst;
+  assign act_reqs = ({3{flit_cls[0]}} & next_reqs[0]) | ({3{flit_cls[1]}} & next_reqs[1]) | ({3{flit_cls[2]}} & next_reqs[2]);
 
   // A strobe beat at position 3 would have no data beat behind it in its
   // flit, so a header beat with a strobed write is not placed at position 2.
-  assign next_strobed = req_class & req_next_valid[act[1]] & req_next_desc[act[1]][4];
+  assign next_strobed = (flit_cls[0] & req_next_valid[0] & req_next_desc[0][4]) | (flit_cls[2] & req_next_valid[1] & req_next_desc[1][4]);
   assign hdr_blocked = next_strobed & (pos == 2'd2);
 
   // A request flit holds at most four messages, counting any that continue
   // into it, so the receiver never needs more than four header entries for it.
-  assign quota_ok = ~req_class | (({1'b0, frags} + {1'b0, next_reqs[act]}) <= 4'd4);
+  assign quota_ok = ~req_class | (({1'b0, frags} + {1'b0, act_reqs}) <= 4'd4);
 
   // A header beat waits while more headers for it are ready, so messages
   // that are queued together share one header beat.
-  assign room = ~req_class | (({1'b0, frags} + {1'b0, next_reqs[act]}) < 4'd4);
+  assign room = ~req_class | (({1'b0, frags} + {1'b0, act_reqs}) < 4'd4);
   assign can_pop = active & (err_match | (~peer_rst & (|(flit_cls & head_match & head_fits)))) &
                    ~(|(flit_cls & {next_count[2][2], next_count[1][2], next_count[0][2]}));
   assign can_grow = can_pop & room;
@@ -228,7 +233,12 @@ module tl_packetizer (
   assign strobe_room = 2'd2 - pos;
   assign strobe_last = (beats_left < {2'd0, strobe_room}) ? beats_left[1:0] : strobe_room;
   assign gather = active & ~padding & strobe_due & ~beat_poison;
-  assign issue_strobe = active & ~padding & strobe_due & (beat_poison | (gather_index == strobe_last));
+
+  // The end of a gather is registered one index ahead, which holds because
+  // the beat, position and descriptor stay put while a strobe beat gathers.
+  // The first index ends it when strobe_last is 0, that is msg_end or pos 2.
+  assign issue_strobe = active & ~padding & strobe_due &
+                        (beat_poison | ((gather_index == 2'd0) ? (msg_end | (pos == 2'd2)) : gather_end));
 
   assign issue_data = active & ~padding & has_data & ~strobe_due;
   assign hdr_due = active & ~padding & ~has_data & has_hdr & quota_ok & ~hdr_blocked;
@@ -292,17 +302,17 @@ module tl_packetizer (
     end
   end
 
-  assign oq_hdr_ready[0] = pop_fifo & (act == 2'd0);
-  assign oq_hdr_ready[1] = (pop_fifo & (act == 2'd1)) | ride;
-  assign oq_hdr_ready[2] = pop_fifo & (act == 2'd2);
+  assign oq_hdr_ready[0] = pop_fifo & flit_cls[0];
+  assign oq_hdr_ready[1] = (pop_fifo & flit_cls[1]) | ride;
+  assign oq_hdr_ready[2] = pop_fifo & flit_cls[2];
   assign err_ready = pop_err;
   assign send_req = pop_fifo & pop_req;
   assign free_valid = ride | (pop_fifo & flit_cls[1] & (head[1][63:61] >= 3'd4) & (head[1][63:61] <= 3'd6));
   assign free_idx = ack_head[69:64];
 
   assign take_valid = flit_first;
-  assign take_peer = flit_peer;
-  assign take_tc = flit_tc;
+  assign take_peer = take_peer_q;
+  assign take_tc = take_tc_q;
 
   // CLASS UPDATE
   integer c;
@@ -321,19 +331,19 @@ module tl_packetizer (
           poisoned[c] <= 1'b0;
         end
 
-        if (issue_hdr & (act == c[1:0])) begin
+        if (issue_hdr & flit_cls[c]) begin
           data_beat[c] <= 4'd0;
           next_count[c] <= 3'd0;
           next_reqs[c] <= 3'd0;
         end else begin
-          if (issue_data & (act == c[1:0])) begin
+          if (issue_data & flit_cls[c]) begin
             if (msg_end) begin
               data_beat[c] <= 4'd0;
             end else begin
               data_beat[c] <= data_beat[c] + 4'd1;
             end
           end
-          if (pop & (act == c[1:0])) begin
+          if (pop & flit_cls[c]) begin
             next_count[c] <= next_count[c] + 3'd1;
             next_reqs[c] <= next_reqs[c] + {2'd0, pop_req};
           end
@@ -350,15 +360,15 @@ module tl_packetizer (
       if (rst) begin
         req_next_valid[r] <= 1'b0;
         req_data_valid[r] <= 1'b0;
-      end else if (issue_hdr & (act == {r[0], 1'b0})) begin
+      end else if (issue_hdr & flit_cls[2 * r]) begin
         req_data_valid[r] <= req_next_valid[r];
         req_data_desc[r] <= req_next_desc[r];
         req_next_valid[r] <= 1'b0;
       end else begin
-        if (issue_data & msg_end & (act == {r[0], 1'b0})) begin
+        if (issue_data & msg_end & flit_cls[2 * r]) begin
           req_data_valid[r] <= 1'b0;
         end
-        if (pop & pop_has_data & (act == {r[0], 1'b0})) begin
+        if (pop & pop_has_data & flit_cls[2 * r]) begin
           req_next_valid[r] <= 1'b1;
           req_next_desc[r] <= {pop_strobed, pop_last};
         end
@@ -371,16 +381,16 @@ module tl_packetizer (
     if (rst) begin
       rsp_next_count <= 3'd0;
       rsp_data_count <= 3'd0;
-    end else if (issue_hdr & (act == 2'd1)) begin
+    end else if (issue_hdr & flit_cls[1]) begin
       rsp_data_desc <= rsp_next_desc;
       rsp_data_count <= rsp_next_count;
       rsp_next_count <= 3'd0;
     end else begin
-      if (issue_data & msg_end & (act == 2'd1)) begin
+      if (issue_data & msg_end & flit_cls[1]) begin
         rsp_data_desc <= {2'd0, rsp_data_desc[7:2]};
         rsp_data_count <= rsp_data_count - 3'd1;
       end
-      if (pop & pop_has_data & (act == 2'd1)) begin
+      if (pop & pop_has_data & flit_cls[1]) begin
         case (rsp_next_count[1:0])
           2'd0:    rsp_next_desc[1:0] <= {err_here, pop_last[0]};
           2'd1:    rsp_next_desc[3:2] <= {err_here, pop_last[0]};
@@ -448,7 +458,7 @@ module tl_packetizer (
     for (c = 0; c < 3; c = c + 1) begin
       if (rst | peer_rst) begin
         rptr[c] <= 6'd0;
-      end else if (issue_data & (act == c[1:0]) & msg_end & ~desc_zero & ~poisoned[c]) begin
+      end else if (issue_data & flit_cls[c] & msg_end & ~desc_zero & ~poisoned[c]) begin
         rptr[c] <= rptr[c] + {2'd0, desc_last} + 6'd1;
       end
     end
@@ -518,27 +528,52 @@ module tl_packetizer (
   wire         act_held;
   wire         act_ok;
   wire [3:0]   act_head_peer;
+  wire [2:0]   act_pool;
   wire [1:0]   first_tc;
   wire [1:0]   second_tc;
+  wire [2:0]   first_cls;
+  wire [2:0]   second_cls;
+  wire         first_ok;
+  wire         second_ok;
+  wire [3:0]   first_peer;
+  wire [3:0]   second_peer;
   wire         found;
   wire [1:0]   found_tc;
+  wire [2:0]   found_cls;
   wire [3:0]   found_peer;
 
-  assign data_stays = (issue_data & msg_end) ? cls_more[act] : cls_data[act];
-  assign act_held = issue_hdr ? cls_next_data[act] : (data_stays | has_hdr | can_pop);
-  assign act_head_peer = head_peer[act];
-  assign act_ok = act_held ? pool_cls[act][act_peer] : head_ok[act];
+  assign data_stays = (issue_data & msg_end) ? |(flit_cls & cls_more) : has_data;
+  assign act_held = issue_hdr ? |(flit_cls & cls_next_data) : (data_stays | has_hdr | can_pop);
+  assign act_head_peer = ({4{flit_cls[0]}} & head_peer[0]) | ({4{flit_cls[1]}} & head_peer[1]) | ({4{flit_cls[2]}} & head_peer[2]);
+  assign act_pool = {pool_cls[2][act_peer], pool_cls[1][act_peer], pool_cls[0][act_peer]};
+  assign act_ok = act_held ? |(flit_cls & act_pool) : |(flit_cls & head_ok);
 
+  // Round robin in one-hot form
   assign first_tc = (act == 2'd2) ? 2'd0 : act + 2'd1;
   assign second_tc = (act == 2'd0) ? 2'd2 : act - 2'd1;
-  assign found = cand[first_tc] | cand[second_tc] | act_ok;
-  assign found_tc = cand[first_tc] ? first_tc : (cand[second_tc] ? second_tc : act);
-  assign found_peer = cand[first_tc] ? cand_peer[first_tc] : (cand[second_tc] ? cand_peer[second_tc] : (act_held ? act_peer : act_head_peer));
+  assign first_cls = {flit_cls[1], flit_cls[0], flit_cls[2]};
+  assign second_cls = {flit_cls[0], flit_cls[2], flit_cls[1]};
+  assign first_ok = |(first_cls & cand);
+  assign second_ok = |(second_cls & cand);
+  assign first_peer = ({4{first_cls[0]}} & cand_peer[0]) | ({4{first_cls[1]}} & cand_peer[1]) | ({4{first_cls[2]}} & cand_peer[2]);
+  assign second_peer = ({4{second_cls[0]}} & cand_peer[0]) | ({4{second_cls[1]}} & cand_peer[1]) | ({4{second_cls[2]}} & cand_peer[2]);
+
+  assign found = first_ok | second_ok | act_ok;
+  assign found_tc = first_ok ? first_tc : (second_ok ? second_tc : act);
+  assign found_cls = first_ok ? first_cls : (second_ok ? second_cls : flit_cls);
+  assign found_peer = first_ok ? first_peer : (second_ok ? second_peer : (act_held ? act_peer : act_head_peer));
 
   // FLIT
   wire         flit_on;
 
   assign flit_on = active & (~issue | (pos != 2'd3));
+
+  // The pools get their own copy of the class and peer, loaded every cycle
+  // and valid with take_valid, to keep them off the fanout of flit_tc.
+  always @(posedge clk) begin
+    take_tc_q <= found_tc;
+    take_peer_q <= found_peer;
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -564,7 +599,7 @@ module tl_packetizer (
       if (((issue_data & ~desc_strobed) | issue_strobe) & ~had_hdr & ((pos == 2'd0) | (beat == 4'd0))) begin
         flit_frags <= frags + 3'd1;
       end else if (issue_hdr) begin
-        flit_frags <= frags + next_reqs[act];
+        flit_frags <= frags + act_reqs;
       end
       flit_had_hdr <= had_hdr | issue_hdr;
       flit_had_strobe <= had_strobe | issue_strobe;
@@ -578,9 +613,12 @@ module tl_packetizer (
       flit_had_strobe <= 1'b0;
       flit_padding <= 1'b0;
       flit_wait <= 4'd0;
+
+      // The class is loaded without waiting for found, because found_tc and
+      // found_cls keep the current class when nothing is found.
+      flit_tc <= found_tc;
+      flit_cls <= found_cls;
       if (found) begin
-        flit_tc <= found_tc;
-        flit_cls <= {found_tc == 2'd2, found_tc == 2'd1, found_tc == 2'd0};
         flit_peer <= found_peer;
       end
     end
@@ -631,6 +669,7 @@ module tl_packetizer (
     end else if (gather) begin
       gather_index <= gather_index + 2'd1;
     end
+    gather_end <= (gather_index + 2'd1) == strobe_last;
   end
 
   always @(posedge clk) begin
