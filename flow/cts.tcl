@@ -40,12 +40,14 @@ foreach {name load} {lnk u_occ_lnk.u_scan_mux/A2 fab u_occ_fab.u_scan_mux/A2 rin
 
 # GATED BRANCHES
 # With -clk_nets the builder grows a tree only on the nets it is given, so
-# every net behind an inferred clock gate is added to the roots' list.
+# every net behind an inferred clock gate (any ICG but the SRAM gates and
+# the controllers' pulse gates) is added to the roots' list.
 # Without this, an ICG would drive its registers unbuffered.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {![string match {*clockgate*} [$inst getName]]} continue
+  if {[string match u_occ_* [$inst getName]]} continue
+  if {[lsearch -exact -index 0 $::sram_gates $inst] >= 0} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net != "NULL"} {
     lappend gated_nets [$net getName]
