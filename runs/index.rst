@@ -123,6 +123,19 @@ Seamark-TL runs
      - 34,105 scan flops
      -
 
+   * - r12
+     - ``f445fee``
+     - detailed placement, scan stitched (CI rehearsal)
+     - -50.0 (clk_lnk), -81.2 (clk_fab)
+     - -37
+     - -15.9 (FF, ideal clocks)
+     - not routed
+     - not routed
+     - 132,571
+     - 22,138 (standard cells)
+
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries).
+(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r12 (CI rehearsal with scan). Run r11, the
+first clock-tree run on this netlist, had not finished when this was
+written.
