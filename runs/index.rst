@@ -123,6 +123,17 @@ Seamark-TL runs
      - 34,105 scan flops
      -
 
+   * - r11
+     - ``74b5d31``
+     - clock tree built, stopped in repair
+     - -212.7 (before repair)
+     - -162
+     - -148.0 (before repair)
+     - not routed
+     - not routed
+     - 34,112 scan flops
+     -
+
    * - r12
      - ``f445fee``
      - detailed placement, scan stitched (CI rehearsal)
@@ -136,6 +147,4 @@ Seamark-TL runs
 
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r12 (CI rehearsal with scan). Run r11, the
-first clock-tree run on this netlist, had not finished when this was
-written.
+(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan).

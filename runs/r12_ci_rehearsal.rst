@@ -58,5 +58,4 @@ write tracker's slot allocation (``bid``, 635 endpoints) and into the
 outbound data register (``wdata_q``, fanout 16, 36 and 47 after buffering).
 It is the next RTL change: register the last-beat decode.
 
-Not checked here: the clock tree (a run with the clock-tree hooks was
-still going when this was recorded), routing.
+Not checked here: the clock tree (run r11) and routing.

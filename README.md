@@ -35,7 +35,7 @@ routing and the full sign-off run are not done.
 | SLVT share | at most 35% of cells | 4.0% (`make check-slvt`) | r12, `f445fee` |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 53.0% | r12, `f445fee` |
 | Scan chains | 16, each inside one clock domain | 16 over 34,112 flops (7 link, 8 fabric, 1 ring); no shift simulation yet | r12, `f445fee` |
-| Skew and insertion, fast domains | 80 ps and 350 ps in every mode | no clock tree in a committed run yet | none |
+| Skew and insertion, fast domains | 80 ps and 350 ps in every mode | before repair, spread 98 ps (`clk_lnk`) and 119 ps (`clk_fab`), insertion up to 413 and 444 ps, `func` only | r11, `74b5d31` |
 | Static IR drop | 3% per rail | not run | none |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, `f445fee` (r12) |
 | `bench_in_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, `f445fee` (r12) |
@@ -85,8 +85,10 @@ Open (each is listed in `signoff/pending` with its figure):
 - Clock trees, routing, GDS, the hand-off views, the scan shift
   simulation and the full sign-off run have not been done. The flow has
   stages and hooks for them (`make cts`, `global-route`, `route`,
-  `finish`), tried so far only on an earlier netlist. The block is not
-  signed off.
+  `finish`). The first trees on this netlist (run r11) miss the spread and
+  insertion targets, because the branches behind the inferred clock gates
+  are not balanced against the free ones; its repair had not finished.
+  The block is not signed off.
 
 ## Building
 
