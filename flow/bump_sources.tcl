@@ -63,5 +63,11 @@ foreach name {VDD VSS} {
   foreach point [lsort -real -index 0 [lsort -real -index 1 [lsort -unique $points]]] {
     lappend lines [format {["M9", %.3f, %.3f]} {*}$point]
   }
-  puts "sources.$name = \[\n  [join $lines ",\n  "],\n\]"
+  # One line a write: a single write of the whole list came out garbled
+  # once in the tool's output.
+  puts "sources.$name = \["
+  foreach line $lines {
+    puts "  $line,"
+  }
+  puts "\]"
 }

@@ -38,6 +38,61 @@ foreach {name load} {lnk u_occ_lnk.u_scan_mux/A2 fab u_occ_fab.u_scan_mux/A2 rin
     -location [list $feed_x $feed_y] -buffer_name scan_feed_$name -net_name clk_scan_$name
 }
 
+# The feeds to the two controllers cross about 200 um of die. Unbuffered,
+# that wire added 380 ps (link) and 610 ps (fabric) to the shift insertion
+# (run r16). Repeaters every 40 um along an L-shaped path (across at the
+# pin's height, then up or down to the controller) cut it to a few gate
+# delays. A repeater that would land on a memory is moved to the nearer of
+# its upper and lower edges, clear of the halo.
+set ::scan_feed_keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::scan_feed_keepouts [list [expr {[$box xMin] / double($dbu) - 3.0}] [expr {[$box yMin] / double($dbu) - 3.0}] \
+      [expr {[$box xMax] / double($dbu) + 3.0}] [expr {[$box yMax] / double($dbu) + 3.0}]]
+  }
+}
+proc scan_feed_clear {x y} {
+  foreach box $::scan_feed_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set y [expr {($y - $y0 < $y1 - $y) ? $y0 : $y1}]
+    }
+  }
+  return [list $x $y]
+}
+set scan_feed_step 40.0
+foreach name {lnk fab} {
+  set load [get_pins u_occ_$name.u_scan_mux/A2]
+  set mux [$block findInst u_occ_$name.u_scan_mux]
+  set mux_box [$mux getBBox]
+  set load_x [expr {([$mux_box xMin] + [$mux_box xMax]) / 2.0 / $dbu}]
+  set load_y [expr {([$mux_box yMin] + [$mux_box yMax]) / 2.0 / $dbu}]
+  set across [expr {abs($load_x - $feed_x)}]
+  set length [expr {$across + abs($load_y - $feed_y)}]
+  set count [expr {int(floor($length / $scan_feed_step))}]
+  # From the controller back towards the pin, each repeater driving the last
+  set current $load
+  set net_name clk_scan_$name
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set distance [expr {$index * $length / ($count + 1)}]
+    if {$distance <= $across} {
+      set x [expr {$feed_x + ($load_x > $feed_x ? 1 : -1) * $distance}]
+      set y $feed_y
+    } else {
+      set x $load_x
+      set y [expr {$feed_y + ($load_y > $feed_y ? 1 : -1) * ($distance - $across)}]
+    }
+    set location [scan_feed_clear $x $y]
+    set driver_net [get_name [get_nets -of_objects $current]]
+    set buffer [insert_buffer -net $driver_net -load_pins $current -buffer_cell BUFx12f_ASAP7_75t_SL \
+      -location $location -buffer_name scan_feed_${name}_$index -net_name clk_scan_${name}_$index]
+    puts "CTS: repeater [get_name $buffer] at $location"
+    set current [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  puts [format "CTS: clk_scan feed to %s, %.0f um, %d repeaters" $name $length $count]
+}
+
 # GATED BRANCHES
 # With -clk_nets the builder grows a tree only on the nets it is given, so
 # every net behind an inferred clock gate (any ICG but the SRAM gates and

@@ -8,6 +8,7 @@ set notch_y [expr {$height / 2.0}]
 set site_width 0.054
 set row_height 0.270
 set channel 8.64
+set macro_grid 2.16
 
 # The macros of one memory, by instance name, in column order
 proc memory_macros {memory master} {
@@ -27,7 +28,7 @@ proc memory_macros {memory master} {
 # every macro is mirrored towards logic on its right, with a channel after
 # each one.
 proc place_memory {memory master x y {face pairs}} {
-  global dbu site_width row_height channel
+  global dbu site_width row_height channel macro_grid
   set macros [memory_macros $memory $master]
   if {[llength $macros] == 0} {
     error "No $master macros under $memory"
@@ -45,7 +46,12 @@ proc place_memory {memory master x y {face pairs}} {
       set left [expr {round($left / $site_width) * $site_width + ($index % 2) * $macro_width}]
       set orientation [expr {$index % 2 ? "MY" : "R0"}]
     }
-    set bottom [expr {round($y / $row_height) * $row_height}]
+    # The pins lie on the M4 tracks (every 0.048 um) counted from the
+    # macro's own origin, so its bottom goes on a multiple of both that and
+    # the row height: 2.16 um. Off that grid (runs r15, r16) the router
+    # found no path to the pins of four of the five memories; u_rob1, on
+    # it by chance, had none of those failures.
+    set bottom [expr {round($y / $macro_grid) * $macro_grid}]
     place_macro -macro_name $name -location [list $left $bottom] -orientation $orientation -exact
     incr index
   }

@@ -42,9 +42,15 @@ place_pin -pin_name clk_fab -layer M7 -location [list $notch_x $height] -pin_siz
 place_edge [get_ports ini_*] {M5 M7} [expr {$notch_x + 1.0}] $height [expr {$width - $corner}] $height
 
 # NOTCH
-place_pin -pin_name clk_lnk -layer M7 -location [list [expr {$notch_x + 0.5}] $notch_y] -pin_size [pin_size M7 0]
-place_edge [get_ports lnk_tx_*] {M5 M7} [expr {$notch_x + 1.5}] $notch_y [expr {$width - $corner}] $notch_y
-place_edge [get_ports lnk_rx_*] {M4 M6} $notch_x [expr {$notch_y - 1.5}] $notch_x $corner
+# A location is a pin's centre, and the notch's edges are not the die's
+# outer edges, which the placer knows. Each pin is therefore set half its
+# length inside the die, so that it ends on the edge and stays clear of
+# the notch's obstruction. Centred on the edge (runs r15, r16), the M7
+# pins were half inside it and could not be routed.
+set inset 0.1
+place_pin -pin_name clk_lnk -layer M7 -location [list [expr {$notch_x + 0.5}] [expr {$notch_y + $inset}]] -pin_size [pin_size M7 0]
+place_edge [get_ports lnk_tx_*] {M5 M7} [expr {$notch_x + 1.5}] [expr {$notch_y + $inset}] [expr {$width - $corner}] [expr {$notch_y + $inset}]
+place_edge [get_ports lnk_rx_*] {M4 M6} [expr {$notch_x - $inset}] [expr {$notch_y - 1.5}] [expr {$notch_x - $inset}] $corner
 
 # LEFT EDGE
 # clk_scan goes where its wire to each clock controller is equally long.

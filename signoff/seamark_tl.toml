@@ -121,11 +121,11 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into sixteen chains after global placement; scan_out is tied low in the RTL"
 
 # POWER
-# Bump feed points. The floorplan is not final, so rerun flow/bump_sources.tcl
-# on the routed database and replace the two lists below.
+# Bump feed points, from flow/bump_sources.tcl on the floorplan database
+# (the grid does not change after it). Rerun it whenever the outline or the
+# top straps change, and replace the two lists below.
 [power]
-# Written by flow/bump_sources.tcl from a trial floorplan at the size that
-# the plan estimates (211.68 x 162.00 um).
+# Written by flow/bump_sources.tcl from 2_floorplan.odb (302.40 x 231.12 um).
 sources.VDD = [
   ["M9", 10.360, 3.360],
   ["M9", 10.360, 5.360],
@@ -155,6 +155,18 @@ sources.VDD = [
   ["M9", 10.360, 155.360],
   ["M9", 10.360, 157.360],
   ["M9", 10.360, 159.360],
+  ["M9", 10.360, 161.360],
+  ["M9", 10.360, 163.360],
+  ["M9", 10.360, 165.360],
+  ["M9", 10.360, 167.360],
+  ["M9", 10.360, 203.360],
+  ["M9", 10.360, 205.360],
+  ["M9", 10.360, 207.360],
+  ["M9", 10.360, 209.360],
+  ["M9", 10.360, 211.360],
+  ["M9", 10.360, 213.360],
+  ["M9", 10.360, 215.360],
+  ["M9", 10.360, 217.360],
   ["M9", 60.360, 3.360],
   ["M9", 60.360, 5.360],
   ["M9", 60.360, 7.360],
@@ -183,6 +195,34 @@ sources.VDD = [
   ["M9", 60.360, 155.360],
   ["M9", 60.360, 157.360],
   ["M9", 60.360, 159.360],
+  ["M9", 60.360, 161.360],
+  ["M9", 60.360, 163.360],
+  ["M9", 60.360, 165.360],
+  ["M9", 60.360, 167.360],
+  ["M9", 60.360, 203.360],
+  ["M9", 60.360, 205.360],
+  ["M9", 60.360, 207.360],
+  ["M9", 60.360, 209.360],
+  ["M9", 60.360, 211.360],
+  ["M9", 60.360, 213.360],
+  ["M9", 60.360, 215.360],
+  ["M9", 60.360, 217.360],
+  ["M9", 110.360, 3.360],
+  ["M9", 110.360, 5.360],
+  ["M9", 110.360, 7.360],
+  ["M9", 110.360, 9.360],
+  ["M9", 110.360, 11.360],
+  ["M9", 110.360, 13.360],
+  ["M9", 110.360, 15.360],
+  ["M9", 110.360, 17.360],
+  ["M9", 110.360, 53.360],
+  ["M9", 110.360, 55.360],
+  ["M9", 110.360, 57.360],
+  ["M9", 110.360, 59.360],
+  ["M9", 110.360, 61.360],
+  ["M9", 110.360, 63.360],
+  ["M9", 110.360, 65.360],
+  ["M9", 110.360, 67.360],
   ["M9", 110.360, 103.360],
   ["M9", 110.360, 105.360],
   ["M9", 110.360, 107.360],
@@ -195,18 +235,69 @@ sources.VDD = [
   ["M9", 110.360, 155.360],
   ["M9", 110.360, 157.360],
   ["M9", 110.360, 159.360],
-  ["M9", 160.360, 103.360],
-  ["M9", 160.360, 105.360],
-  ["M9", 160.360, 107.360],
-  ["M9", 160.360, 109.360],
-  ["M9", 160.360, 111.360],
-  ["M9", 160.360, 113.360],
-  ["M9", 160.360, 115.360],
+  ["M9", 110.360, 161.360],
+  ["M9", 110.360, 163.360],
+  ["M9", 110.360, 165.360],
+  ["M9", 110.360, 167.360],
+  ["M9", 110.360, 203.360],
+  ["M9", 110.360, 205.360],
+  ["M9", 110.360, 207.360],
+  ["M9", 110.360, 209.360],
+  ["M9", 110.360, 211.360],
+  ["M9", 110.360, 213.360],
+  ["M9", 110.360, 215.360],
+  ["M9", 110.360, 217.360],
   ["M9", 160.360, 117.360],
   ["M9", 160.360, 153.360],
   ["M9", 160.360, 155.360],
   ["M9", 160.360, 157.360],
   ["M9", 160.360, 159.360],
+  ["M9", 160.360, 161.360],
+  ["M9", 160.360, 163.360],
+  ["M9", 160.360, 165.360],
+  ["M9", 160.360, 167.360],
+  ["M9", 160.360, 203.360],
+  ["M9", 160.360, 205.360],
+  ["M9", 160.360, 207.360],
+  ["M9", 160.360, 209.360],
+  ["M9", 160.360, 211.360],
+  ["M9", 160.360, 213.360],
+  ["M9", 160.360, 215.360],
+  ["M9", 160.360, 217.360],
+  ["M9", 210.360, 117.360],
+  ["M9", 210.360, 153.360],
+  ["M9", 210.360, 155.360],
+  ["M9", 210.360, 157.360],
+  ["M9", 210.360, 159.360],
+  ["M9", 210.360, 161.360],
+  ["M9", 210.360, 163.360],
+  ["M9", 210.360, 165.360],
+  ["M9", 210.360, 167.360],
+  ["M9", 210.360, 203.360],
+  ["M9", 210.360, 205.360],
+  ["M9", 210.360, 207.360],
+  ["M9", 210.360, 209.360],
+  ["M9", 210.360, 211.360],
+  ["M9", 210.360, 213.360],
+  ["M9", 210.360, 215.360],
+  ["M9", 210.360, 217.360],
+  ["M9", 260.360, 117.360],
+  ["M9", 260.360, 153.360],
+  ["M9", 260.360, 155.360],
+  ["M9", 260.360, 157.360],
+  ["M9", 260.360, 159.360],
+  ["M9", 260.360, 161.360],
+  ["M9", 260.360, 163.360],
+  ["M9", 260.360, 165.360],
+  ["M9", 260.360, 167.360],
+  ["M9", 260.360, 203.360],
+  ["M9", 260.360, 205.360],
+  ["M9", 260.360, 207.360],
+  ["M9", 260.360, 209.360],
+  ["M9", 260.360, 211.360],
+  ["M9", 260.360, 213.360],
+  ["M9", 260.360, 215.360],
+  ["M9", 260.360, 217.360],
 ]
 sources.VSS = [
   ["M9", 32.160, 28.360],
@@ -233,6 +324,14 @@ sources.VSS = [
   ["M9", 32.160, 138.360],
   ["M9", 32.160, 140.360],
   ["M9", 32.160, 142.360],
+  ["M9", 32.160, 178.360],
+  ["M9", 32.160, 180.360],
+  ["M9", 32.160, 182.360],
+  ["M9", 32.160, 184.360],
+  ["M9", 32.160, 186.360],
+  ["M9", 32.160, 188.360],
+  ["M9", 32.160, 190.360],
+  ["M9", 32.160, 192.360],
   ["M9", 82.160, 28.360],
   ["M9", 82.160, 30.360],
   ["M9", 82.160, 32.360],
@@ -257,6 +356,24 @@ sources.VSS = [
   ["M9", 82.160, 138.360],
   ["M9", 82.160, 140.360],
   ["M9", 82.160, 142.360],
+  ["M9", 82.160, 178.360],
+  ["M9", 82.160, 180.360],
+  ["M9", 82.160, 182.360],
+  ["M9", 82.160, 184.360],
+  ["M9", 82.160, 186.360],
+  ["M9", 82.160, 188.360],
+  ["M9", 82.160, 190.360],
+  ["M9", 82.160, 192.360],
+  ["M9", 132.160, 28.360],
+  ["M9", 132.160, 30.360],
+  ["M9", 132.160, 32.360],
+  ["M9", 132.160, 34.360],
+  ["M9", 132.160, 36.360],
+  ["M9", 132.160, 38.360],
+  ["M9", 132.160, 40.360],
+  ["M9", 132.160, 42.360],
+  ["M9", 132.160, 78.360],
+  ["M9", 132.160, 80.360],
   ["M9", 132.160, 82.360],
   ["M9", 132.160, 84.360],
   ["M9", 132.160, 86.360],
@@ -271,12 +388,14 @@ sources.VSS = [
   ["M9", 132.160, 138.360],
   ["M9", 132.160, 140.360],
   ["M9", 132.160, 142.360],
-  ["M9", 182.160, 82.360],
-  ["M9", 182.160, 84.360],
-  ["M9", 182.160, 86.360],
-  ["M9", 182.160, 88.360],
-  ["M9", 182.160, 90.360],
-  ["M9", 182.160, 92.360],
+  ["M9", 132.160, 178.360],
+  ["M9", 132.160, 180.360],
+  ["M9", 132.160, 182.360],
+  ["M9", 132.160, 184.360],
+  ["M9", 132.160, 186.360],
+  ["M9", 132.160, 188.360],
+  ["M9", 132.160, 190.360],
+  ["M9", 132.160, 192.360],
   ["M9", 182.160, 128.360],
   ["M9", 182.160, 130.360],
   ["M9", 182.160, 132.360],
@@ -285,4 +404,44 @@ sources.VSS = [
   ["M9", 182.160, 138.360],
   ["M9", 182.160, 140.360],
   ["M9", 182.160, 142.360],
+  ["M9", 182.160, 178.360],
+  ["M9", 182.160, 180.360],
+  ["M9", 182.160, 182.360],
+  ["M9", 182.160, 184.360],
+  ["M9", 182.160, 186.360],
+  ["M9", 182.160, 188.360],
+  ["M9", 182.160, 190.360],
+  ["M9", 182.160, 192.360],
+  ["M9", 232.160, 128.360],
+  ["M9", 232.160, 130.360],
+  ["M9", 232.160, 132.360],
+  ["M9", 232.160, 134.360],
+  ["M9", 232.160, 136.360],
+  ["M9", 232.160, 138.360],
+  ["M9", 232.160, 140.360],
+  ["M9", 232.160, 142.360],
+  ["M9", 232.160, 178.360],
+  ["M9", 232.160, 180.360],
+  ["M9", 232.160, 182.360],
+  ["M9", 232.160, 184.360],
+  ["M9", 232.160, 186.360],
+  ["M9", 232.160, 188.360],
+  ["M9", 232.160, 190.360],
+  ["M9", 232.160, 192.360],
+  ["M9", 282.160, 128.360],
+  ["M9", 282.160, 130.360],
+  ["M9", 282.160, 132.360],
+  ["M9", 282.160, 134.360],
+  ["M9", 282.160, 136.360],
+  ["M9", 282.160, 138.360],
+  ["M9", 282.160, 140.360],
+  ["M9", 282.160, 142.360],
+  ["M9", 282.160, 178.360],
+  ["M9", 282.160, 180.360],
+  ["M9", 282.160, 182.360],
+  ["M9", 282.160, 184.360],
+  ["M9", 282.160, 186.360],
+  ["M9", 282.160, 188.360],
+  ["M9", 282.160, 190.360],
+  ["M9", 282.160, 192.360],
 ]
