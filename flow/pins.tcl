@@ -7,19 +7,19 @@ set notch_x [expr {$width / 2.0}]
 set notch_y [expr {$height / 2.0}]
 
 # Minimum width across the edge, and long enough for the layer's minimum area
-proc pin_size {layer_name horizontal} {
+proc pin_size {layer_name horizontal {length 0.2}} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set wire [expr {[$layer getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   if {$horizontal} {
-    return [list 0.2 $wire]
+    return [list $length $wire]
   }
-  return [list $wire 0.2]
+  return [list $wire $length]
 }
 
 # Pins along one straight edge, in name order, between two points. Pins
 # alternate between two layers of the edge's direction to double the
 # track supply, which the 256-bit buses on the top edge need.
-proc place_edge {ports layers x0 y0 x1 y1} {
+proc place_edge {ports layers x0 y0 x1 y1 {length 0.2}} {
   set names [lsort -dictionary [lmap port $ports {get_name $port}]]
   set count [llength $names]
   set index 0
@@ -29,7 +29,7 @@ proc place_edge {ports layers x0 y0 x1 y1} {
     set y [expr {$y0 + ($y1 - $y0) * $fraction}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     place_pin -pin_name $name -layer $layer -location [list $x $y] \
-      -pin_size [pin_size $layer [expr {$x0 == $x1}]]
+      -pin_size [pin_size $layer [expr {$x0 == $x1}] $length]
     incr index
   }
 }
@@ -45,11 +45,17 @@ place_edge [get_ports ini_*] {M5 M7} [expr {$notch_x + 1.0}] $height [expr {$wid
 # A location is a pin's centre, and the notch's edges are not the die's
 # outer edges, which the placer knows. Each pin is therefore set half its
 # length inside the die, so that it ends on the edge and stays clear of
-# the notch's obstruction. Centred on the edge (runs r15, r16), the M7
-# pins were half inside it and could not be routed.
+# the notch's obstruction. The pins on the notch's upper edge are 0.5 um
+# long: the routing cells are 3.99 um tall from the die's bottom, and one
+# edge falls at 115.71 um, 0.15 um above the notch's. A 0.2 um pin there
+# lay mostly in a cell that is almost all obstruction, and the detailed
+# router found no way out of it for ten M7 pins (run r17); centred on the
+# edge (runs r15, r16) they were also half inside the obstruction.
 set inset 0.1
-place_pin -pin_name clk_lnk -layer M7 -location [list [expr {$notch_x + 0.5}] [expr {$notch_y + $inset}]] -pin_size [pin_size M7 0]
-place_edge [get_ports lnk_tx_*] {M5 M7} [expr {$notch_x + 1.5}] [expr {$notch_y + $inset}] [expr {$width - $corner}] [expr {$notch_y + $inset}]
+set notch_pin 0.5
+set notch_top [expr {$notch_y + $notch_pin / 2.0}]
+place_pin -pin_name clk_lnk -layer M7 -location [list [expr {$notch_x + 0.5}] $notch_top] -pin_size [pin_size M7 0 $notch_pin]
+place_edge [get_ports lnk_tx_*] {M5 M7} [expr {$notch_x + 1.5}] $notch_top [expr {$width - $corner}] $notch_top $notch_pin
 place_edge [get_ports lnk_rx_*] {M4 M6} [expr {$notch_x - $inset}] [expr {$notch_y - 1.5}] [expr {$notch_x - $inset}] $corner
 
 # LEFT EDGE
