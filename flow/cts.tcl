@@ -30,9 +30,42 @@ estimate_parasitics -placement
 # beside the pin drives each controller's scan mux, and a third the ring
 # clock mux.
 set dbu [$block getDbUnitsPerMicron]
+
+# The flow's SDC has no clk_scan clock, so placement's repair buffers its
+# long wire as data, with small cells (run r17: BUFx3, BUFx3 and BUFx2,
+# about 300 ps, ahead of the feed to the fabric controller). Every buffer
+# between the port and the three clock muxes comes off here, and the port
+# gets one strong buffer beside its pin.
+set port_net [[$block findBTerm clk_scan] getNet]
+set frontier [list $port_net]
+set feed_old {}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend feed_old [$inst getName]
+        set output [[$inst findITerm Y] getNet]
+        if {$output != "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+# remove_buffers with no names strips every buffer, the trees too.
+if {[llength $feed_old] > 0} {
+  remove_buffers {*}$feed_old
+}
+puts "CTS: [llength $feed_old] buffers taken off the clk_scan wire: $feed_old"
 set scan_pin [[$block findBTerm clk_scan] getBBox]
 set feed_x 3.0
 set feed_y [expr {double([$scan_pin yMin] + [$scan_pin yMax]) / 2 / $dbu}]
+insert_buffer -net [$port_net getName] -buffer_cell BUFx16f_ASAP7_75t_SL \
+  -location [list 1.0 $feed_y] -buffer_name scan_port -net_name clk_scan_port
 foreach {name load} {lnk u_occ_lnk.u_scan_mux/A2 fab u_occ_fab.u_scan_mux/A2 ring u_ring_test_mux/A2} {
   insert_buffer -net clk_scan -load_pins [get_pins $load] -buffer_cell BUFx16f_ASAP7_75t_SL \
     -location [list $feed_x $feed_y] -buffer_name scan_feed_$name -net_name clk_scan_$name
