@@ -36,10 +36,16 @@ proc place_edge {ports layers x0 y0 x1 y1 {length 0.2}} {
 
 set corner 2.0
 
+# A location is a pin's centre. On the die's edge, place_pin leaves half of
+# the pin outside the die (run r17: top-edge pins from 231.02 to 231.22 um
+# on a die 231.12 um tall), so every pin is set half its length inside.
+set half 0.1
+set top [expr {$height - $half}]
+
 # TOP EDGE
-place_edge [get_ports tgt_*] {M5 M7} $corner $height [expr {$notch_x - 1.0}] $height
-place_pin -pin_name clk_fab -layer M7 -location [list $notch_x $height] -pin_size [pin_size M7 0]
-place_edge [get_ports ini_*] {M5 M7} [expr {$notch_x + 1.0}] $height [expr {$width - $corner}] $height
+place_edge [get_ports tgt_*] {M5 M7} $corner $top [expr {$notch_x - 1.0}] $top
+place_pin -pin_name clk_fab -layer M7 -location [list $notch_x $top] -pin_size [pin_size M7 0]
+place_edge [get_ports ini_*] {M5 M7} [expr {$notch_x + 1.0}] $top [expr {$width - $corner}] $top
 
 # NOTCH
 # A location is a pin's centre, and the notch's edges are not the die's
@@ -63,13 +69,13 @@ place_edge [get_ports lnk_rx_*] {M4 M6} [expr {$notch_x - $inset}] [expr {$notch
 # The fabric controller sits under clk_fab and the link controller at the
 # notch's inner corner, so that point is three quarters up the edge.
 set scan_y [expr {0.75 * $height}]
-place_pin -pin_name clk_scan -layer M6 -location [list 0 $scan_y] -pin_size [pin_size M6 1]
+place_pin -pin_name clk_scan -layer M6 -location [list $half $scan_y] -pin_size [pin_size M6 1]
 place_edge [concat [get_ports rst_fab_n] [get_ports test_*] [get_ports scan_en] [get_ports scan_in*]] \
-  {M4 M6} 0 [expr {$height - $corner}] 0 [expr {$scan_y + 1.0}]
+  {M4 M6} $half [expr {$height - $corner}] $half [expr {$scan_y + 1.0}]
 place_edge [concat [get_ports scan_out*] [get_ports rst_lnk_n]] \
-  {M4 M6} 0 [expr {$scan_y - 1.0}] 0 [expr {$notch_y + 1.0}]
+  {M4 M6} $half [expr {$scan_y - 1.0}] $half [expr {$notch_y + 1.0}]
 place_edge [concat [get_ports ring_*] [get_ports clk_ring] [get_ports rst_ring_n]] \
-  {M4 M6} 0 [expr {$notch_y - 1.0}] 0 $corner
+  {M4 M6} $half [expr {$notch_y - 1.0}] $half $corner
 
 # Every port must have found a side.
 set unplaced {}
