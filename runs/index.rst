@@ -189,9 +189,20 @@ Seamark-TL runs
      - 2,312 and 1,789 hold buffers
      -
 
+   * - r17
+     - ``394471a``; notch pins by ``flow/eco_notch_pins.tcl`` of ``f7d2c23``
+     - global route; detailed route stopped twice (DRT-0255: 10 notch pins; then 51 top and notch pins after the pin script)
+     - -1.5 (global route)
+     - -0.002
+     - +8.3 (global route)
+     - 0
+     - not routed
+     - 4,403 and 1,734 hold buffers
+     -
+
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt).
+(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt).
 
 RTL freeze is declared at the RTL of ``f445fee``, which runs r12 to r16
 placed and routed unchanged. Later RTL changes need a reason from a

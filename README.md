@@ -10,23 +10,26 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![placed layout](runs/r12_placement.png)
+![layout at global route, run r17](runs/r17_global_route.png)
 
-**Status: placed and clock trees built, routing in progress, not signed
-off.** The block is placed on its L-shaped floorplan at the real clocks
-with scan flops and sixteen chains, in CI, and placed setup is within
-0.3% of both periods after the placement stage's timing repair (run r13
-and the CI rehearsal of `430fbc1`). Clock trees are built with the
-inferred clock gates pushed down to the leaves (run r14), and global
-routing has no overflow with setup and hold met on its parasitics (run
-r15, r16). Detailed routing stops in its first round on 44 pins (link
-pins on M7 half inside the notch obstruction, SRAM pins at the mirrored
-macros' pin edge), in both attempts.
-All twelve testbench runs pass on the RTL and on the RTL as Yosys reads it,
-with coverage and the mutants check in CI. The RTL is frozen at the RTL of
-`f445fee`. The block is 2.8 times the planned cell count, three throughput
-figures fall short, clock skew misses 80 ps, and GDS and the full sign-off
-run are not done.
+**Status: placed, clock trees built and globally routed; detailed routing
+in progress; not signed off.** The block is placed on its L-shaped
+floorplan at the real clocks with scan flops and sixteen chains, in CI,
+with placed setup within 0.3% of both periods (run r13 and the CI
+rehearsal of `430fbc1`). Clock trees are built with the inferred clock
+gates pushed down to the leaves (runs r14, r16, r17), and global routing
+has no overflow, with setup within 1.5 ps and hold met on its parasitics
+(run r17). Detailed routing stopped in its first round in runs r15 and r16
+(44 nets) and in both attempts of r17 (10 M7 pins on the notch's upper
+edge; then 51 M7 pins on the notch and top edges after a script had
+lengthened the notch pins on the global-route database). The memories now
+sit on their pin grid, which cured the SRAM pin failures; every port now
+lies wholly inside the die, with 0.5 um pins on the notch edge (`cd9073f`,
+not yet routed). All twelve testbench runs pass on the RTL and on the RTL as Yosys
+reads it, with coverage and the mutants check in CI. The RTL is frozen at
+the RTL of `f445fee`. The block is 2.8 times the planned cell count, three
+throughput figures fall short, clock skew misses 80 ps, and GDS and the
+full sign-off run are not done.
 
 ## Targets and results
 
@@ -35,15 +38,17 @@ run are not done.
 | Placed setup, `clk_lnk` (SS, 5% OCV, 25 ps), scan flops | within about 5% of 888.9 ps, then met at sign-off | +0.9 ps; -2.9 ps (-0.3%) in the CI rehearsal of `430fbc1`; same in `capture` | r13, `92abeb8` |
 | Placed setup, `clk_fab` (SS, 5% OCV, 30 ps), scan flops | within about 5% of 1000 ps, then met at sign-off | -1.1 ps (-0.1%); -2.2 ps (-0.2%) in the CI rehearsal; same in `capture` | r13, `92abeb8` |
 | Placed setup, `clk_ring` | met | +1651 ps | r13, `92abeb8` |
-| Setup and hold after the trees, both corners (estimated wires) | met | setup -1.1 ps, hold -3.2 ps | r16, `33cd20c` |
-| Setup and hold at global route, both corners | met | setup -0.5 ps, hold +9.3 ps; no overflow | r16, `33cd20c` |
+| Setup and hold after the trees, both corners (estimated wires) | met | setup -9.5 ps, hold -34.4 ps (three input ports; fixed at global route) | r17, `394471a` |
+| Setup and hold at global route, both corners | met | setup -1.5 ps, hold +8.3 ps; no overflow (26.2% usage) | r17, `394471a` |
+| Hold in `shift` at global route (SS) | met | -318 ps, `scan_in` port to a fabric flop (uneven `clk_scan` feed; `75f9a87` evens it, not yet run in the flow) | r17, `394471a` |
+| Detailed routing | no violation | stops in its first round: 10 M7 notch pins (first attempt); 51 M7 pins on the notch and top edges after the notch pins were lengthened by script (second attempt) | r17, `394471a`, `f7d2c23` |
 | Hold at FF, 8 ps, ideal clocks | met | -15.2 ps at SRAM write-data pins (before hold repair) | r13, `92abeb8` |
 | Size | about 48,000 placed cells (size check: 1.5 times the 96,000 ceiling) | 132,981 at synthesis, 132,571 placed; size check passes | r12, `f445fee` |
 | SLVT share | at most 35% of cells | 4.0% (`make check-slvt`) | r12, `f445fee` |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 53.0% | r12, `f445fee` |
 | Scan chains | 16, each inside one clock domain | 16 over 34,112 flops (7 link, 8 fabric, 1 ring) | r12, `f445fee` |
 | Scan shift (zero-delay netlist) | every chain shifts its pattern out unchanged, with one inversion per flop | 16 of 16 chains on the placed netlist (seeds 1 and 7) and on the global-route netlist (seed 1, 1,059 s in Icarus) (`make check-scan`) | r12 netlist; r16, `33cd20c` |
-| Skew and insertion, fast domains | 80 ps and 350 ps in every mode | at global route (`make check-clocks`, SS): `func` 110 ps / 375 ps (`clk_lnk`) and 98 ps / 364 ps (`clk_fab`); `capture` insertion 426 and 415 ps; `shift` insertion 730 and 960 ps from `clk_scan` | r16, `33cd20c` |
+| Skew and insertion, fast domains | 80 ps and 350 ps in every mode | at global route (`make check-clocks`, SS): `func` 108.5 ps / 376.7 ps (`clk_lnk`) and 93.8 ps / 361.1 ps (`clk_fab`); `capture` insertion 426.0 and 410.0 ps; `shift` insertion 702.2 and 948.8 ps from `clk_scan` | r17, `394471a` |
 | Static IR drop | 3% per rail | not run | none |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
 | `bench_in_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
@@ -80,9 +85,12 @@ Closed:
   notes give (`make check-scan`), on the placed netlist (r12) and on the
   global-route netlist with its hold buffers (r16, 1,059 s in Icarus).
 - Clock trees are built and repaired at both corners, with the inferred
-  clock gates at the leaves (runs r14, r16). Global routing has no
-  overflow, and setup is within 1 ps and hold met on its parasitics (runs
-  r15, r16).
+  clock gates at the leaves (runs r14, r16, r17). Global routing has no
+  overflow, and setup is within 1.5 ps and hold met on its parasitics in
+  `func` (runs r15, r16, r17).
+- The memories sit with their bottoms on the 2.16 um grid, so that their
+  M4 pins lie on the M4 tracks; the SRAM pin failures of detailed routing
+  in r15 and r16 did not come back in r17.
 - Our own checks (clock controllers, unknown outputs after reset, scan
   shift, skew and insertion, SLVT share, floorplan) each fail on their bad
   inputs (`make check-selftest`), and `make signoff` runs them after the
@@ -91,15 +99,25 @@ Closed:
 Open (each is listed in `signoff/pending` with its figure):
 
 - Detailed routing, fill, GDS, the hand-off views of the final database
-  and the full sign-off run. Detailed routing stops in its first round on
-  44 nets (runs r15 and r16, DRT-0255): `lnk_tx` pins and `clk_lnk` on M7
-  whose pin shapes reach into the notch obstruction, and SRAM pins on M4 at
-  the mirrored macros' pin edge.
-- Clock skew and insertion miss in every mode at the slow corner (run r16,
-  global route): skew 110 ps (`clk_lnk`) and 98 ps (`clk_fab`) against 80,
-  insertion 375 and 364 ps in `func` against 350 (the plan aims at 280),
-  and 730 and 960 ps in `shift`, where the `clk_scan` feed to the
-  controllers adds 380 to 610 ps.
+  and the full sign-off run. Detailed routing stopped in its first round
+  in runs r15 and r16 (44 nets) and in r17's first attempt (10 M7 pins on
+  the notch's upper edge, in a routing cell that the notch obstruction
+  nearly fills). r17's second attempt, on its global-route database with
+  the notch pins lengthened by `flow/eco_notch_pins.tcl`, stopped on 51 M7
+  pins, 35 of them on the top edge, which had routed before; place_pin had
+  left every top-edge pin 0.1 um outside the die. Commit `cd9073f` puts
+  every port wholly inside the die, with 0.5 um pins on the notch edge; it
+  has not been routed yet.
+- Clock skew and insertion miss in every mode at the slow corner (run r17,
+  global route): skew 108.5 ps (`clk_lnk`, its flops alone 50 ps, its SRAM
+  pins 40 to 60 ps later) and 93.8 ps (`clk_fab`) against 80, insertion
+  377 and 361 ps in `func` against 350 (the plan aims at 280), and 702 and
+  949 ps in `shift`. Placement's repair had buffered the `clk_scan` wire
+  with small cells, so the feed to the fabric controller was 320 ps longer
+  than to the link one, and a `scan_in` port misses hold in `shift` by
+  318 ps. Commit `75f9a87` takes those buffers off in the tree stage (152
+  and 153 ps to the two controllers in a scratch session); it has not yet
+  run in the flow.
 - Size: 132,981 cells at synthesis against about 48,000 planned. Inferred
   clock gates removed 56,000 cells (run r05); the header FIFOs, per-stream
   parse state, request record and atomic table remain flops.
