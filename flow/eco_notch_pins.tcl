@@ -8,6 +8,10 @@
 #   make -C $FLOW_HOME ... run RUN_SCRIPT=flow/eco_notch_pins.tcl
 # It writes 5_1_grt_pins.odb beside 5_1_grt.odb. A clean build places the
 # same pins from the floorplan on and does not need it.
+#
+# Since then flow/pins.tcl puts the notch's upper-edge pins on M5 only
+# (commit after r17's scratch run), so on r17's database this script would
+# now stop at its own check that no pin changes layer.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set block [ord::get_db_block]

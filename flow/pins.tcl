@@ -49,20 +49,19 @@ place_edge [get_ports ini_*] {M5 M7} [expr {$notch_x + 1.0}] $top [expr {$width 
 
 # NOTCH
 # A location is a pin's centre, and the notch's edges are not the die's
-# outer edges, which the placer knows. Each pin is therefore set half its
-# length inside the die, so that it ends on the edge and stays clear of
-# the notch's obstruction. The pins on the notch's upper edge are 0.5 um
-# long: the routing cells are 3.99 um tall from the die's bottom, and one
-# edge falls at 115.71 um, 0.15 um above the notch's. A 0.2 um pin there
-# lay mostly in a cell that is almost all obstruction, and the detailed
-# router found no way out of it for ten M7 pins (run r17); centred on the
-# edge (runs r15, r16) they were also half inside the obstruction.
-set inset 0.1
-set notch_pin 0.5
-set notch_top [expr {$notch_y + $notch_pin / 2.0}]
-place_pin -pin_name clk_lnk -layer M7 -location [list [expr {$notch_x + 0.5}] $notch_top] -pin_size [pin_size M7 0 $notch_pin]
-place_edge [get_ports lnk_tx_*] {M5 M7} [expr {$notch_x + 1.5}] $notch_top [expr {$width - $corner}] $notch_top $notch_pin
-place_edge [get_ports lnk_rx_*] {M4 M6} [expr {$notch_x - $inset}] [expr {$notch_y - 1.5}] [expr {$notch_x - $inset}] $corner
+# outer edges, so each pin is set half its length inside the die, clear of
+# the notch's obstruction. The pins on the notch's upper edge are on M5
+# only. The routing cells are 3.99 um tall from the die's bottom, and one
+# edge falls at 115.71 um, 0.15 um above the notch's, so the global router
+# gives an edge pin the cell below, which the obstruction nearly fills. From
+# there the detailed router found no way out for M7 pins: 10 in r17's first
+# attempt, and the same 10 again at 0.5 um long on the same guides (a
+# scratch run); the M5 pins beside them, placed the same way, routed in
+# every attempt. 274 pins over 147 um of edge leave M5 room enough.
+set notch_top [expr {$notch_y + $half}]
+place_pin -pin_name clk_lnk -layer M5 -location [list [expr {$notch_x + 0.5}] $notch_top] -pin_size [pin_size M5 0]
+place_edge [get_ports lnk_tx_*] {M5} [expr {$notch_x + 1.5}] $notch_top [expr {$width - $corner}] $notch_top
+place_edge [get_ports lnk_rx_*] {M4 M6} [expr {$notch_x - $half}] [expr {$notch_y - 1.5}] [expr {$notch_x - $half}] $corner
 
 # LEFT EDGE
 # clk_scan goes where its wire to each clock controller is equally long.
