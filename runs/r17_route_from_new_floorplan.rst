@@ -146,9 +146,29 @@ global routing ran outside the flow's global-route step, and whatever of
 its settings the database does not carry (only the routing layers, M2 to
 M7, were checked) may differ. Commit ``cd9073f`` puts every pin wholly
 inside the die, on every edge (a scratch session on the floorplan
-database finds none of 2,137 outside); it has not been routed yet. The
-next attempt should run from the floorplan with it, rather than patch a
-global-route database again.
+database finds none of 2,137 outside).
+
+A third attempt, in a scratch folder and not through ``make``, kept the
+global-route guides of the stage itself and only placed the ports again
+by the ``flow/pins.tcl`` of ``cd9073f`` (top-edge pins 0.1 um lower,
+notch pins 0.5 um), then ran the flow's detailed routing at eight threads
+(18 minutes, peak 37.6 GB). It stopped in its first round on the same ten
+notch M7 pins as the first attempt, in the cells below the edge, and on
+nothing else:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net lnk_tx_credit_peer[1] in worker of routeBox ( 151620 111720 ) ( 155610 115710 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net lnk_tx_data[10] in worker of routeBox ( 159600 111720 ) ( 163590 115710 ).
+
+So the top-edge M7 pins route on the stage's own guides, and their
+failures in the second attempt came with the script's global routing. The
+global router gives a notch pin the routing cell below the edge, which the
+obstruction nearly fills, and an M7 pin finds no way out of it; the M5
+pins beside them, placed the same way, routed in all three attempts.
+Commit ``21902f9`` puts the notch's upper-edge pins on M5 only (0.2 um,
+inside the die; 274 pins over 147 um of edge). It has not been routed
+yet; the next attempt runs from the floorplan.
 
 Not done in this run: fill, GDS, the final report, the full sign-off run,
 the hand-off views and our own checks on a final netlist. All figures rest

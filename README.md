@@ -23,9 +23,12 @@ has no overflow, with setup within 1.5 ps and hold met on its parasitics
 (44 nets) and in both attempts of r17 (10 M7 pins on the notch's upper
 edge; then 51 M7 pins on the notch and top edges after a script had
 lengthened the notch pins on the global-route database). The memories now
-sit on their pin grid, which cured the SRAM pin failures; every port now
-lies wholly inside the die, with 0.5 um pins on the notch edge (`cd9073f`,
-not yet routed). All twelve testbench runs pass on the RTL and on the RTL as Yosys
+sit on their pin grid, which cured the SRAM pin failures. A scratch
+attempt on the stage's own guides failed only on the ten notch M7 pins,
+whose routing cell below the edge the notch obstruction nearly fills; the
+M5 pins beside them routed every time. Every port now lies wholly inside
+the die and the notch's upper-edge pins are on M5 only (`21902f9`, not yet
+routed). All twelve testbench runs pass on the RTL and on the RTL as Yosys
 reads it, with coverage and the mutants check in CI. The RTL is frozen at
 the RTL of `f445fee`. The block is 2.8 times the planned cell count, three
 throughput figures fall short, clock skew misses 80 ps, and GDS and the
@@ -41,7 +44,7 @@ full sign-off run are not done.
 | Setup and hold after the trees, both corners (estimated wires) | met | setup -9.5 ps, hold -34.4 ps (three input ports; fixed at global route) | r17, `394471a` |
 | Setup and hold at global route, both corners | met | setup -1.5 ps, hold +8.3 ps; no overflow (26.2% usage) | r17, `394471a` |
 | Hold in `shift` at global route (SS) | met | -318 ps, `scan_in` port to a fabric flop (uneven `clk_scan` feed; `75f9a87` evens it, not yet run in the flow) | r17, `394471a` |
-| Detailed routing | no violation | stops in its first round: 10 M7 notch pins (first attempt); 51 M7 pins on the notch and top edges after the notch pins were lengthened by script (second attempt) | r17, `394471a`, `f7d2c23` |
+| Detailed routing | no violation | stops in its first round: 10 M7 notch pins (first attempt); 51 M7 pins on the notch and top edges after the notch pins were lengthened by script (second attempt); the same 10 notch pins on the stage's own guides (scratch) | r17, `394471a`, `f7d2c23`, `cd9073f` |
 | Hold at FF, 8 ps, ideal clocks | met | -15.2 ps at SRAM write-data pins (before hold repair) | r13, `92abeb8` |
 | Size | about 48,000 placed cells (size check: 1.5 times the 96,000 ceiling) | 132,981 at synthesis, 132,571 placed; size check passes | r12, `f445fee` |
 | SLVT share | at most 35% of cells | 4.0% (`make check-slvt`) | r12, `f445fee` |
@@ -104,10 +107,12 @@ Open (each is listed in `signoff/pending` with its figure):
   the notch's upper edge, in a routing cell that the notch obstruction
   nearly fills). r17's second attempt, on its global-route database with
   the notch pins lengthened by `flow/eco_notch_pins.tcl`, stopped on 51 M7
-  pins, 35 of them on the top edge, which had routed before; place_pin had
-  left every top-edge pin 0.1 um outside the die. Commit `cd9073f` puts
-  every port wholly inside the die, with 0.5 um pins on the notch edge; it
-  has not been routed yet.
+  pins, 35 of them on the top edge, which had routed before. A scratch
+  attempt on the stage's own guides, with the ports placed again inside
+  the die, failed only on the same ten notch M7 pins. Commit `21902f9`
+  puts every port wholly inside the die and the notch's upper-edge pins on
+  M5 only, where the pins beside them routed in every attempt; it has not
+  been routed yet.
 - Clock skew and insertion miss in every mode at the slow corner (run r17,
   global route): skew 108.5 ps (`clk_lnk`, its flops alone 50 ps, its SRAM
   pins 40 to 60 ps later) and 93.8 ps (`clk_fab`) against 80, insertion
