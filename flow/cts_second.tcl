@@ -38,6 +38,7 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] cts_sram.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
 puts "CTS: second tree"

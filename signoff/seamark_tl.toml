@@ -1,5 +1,7 @@
 include = "signoff/seamark_tl.limits.toml"
 design = "design.json"
+# About 133,000 cells and 38 macros: every tool's time-out four times its default
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/seamark_tl/base/1_2_yosys.v"
