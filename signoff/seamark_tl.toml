@@ -1,6 +1,6 @@
 include = "signoff/seamark_tl.limits.toml"
 design = "design.json"
-# About 133,000 cells and 38 macros: every tool's time-out four times its default
+# About 133,000 cells and 19 macros: every tool's time-out four times its default
 patience = 4
 
 [files]
