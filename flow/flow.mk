@@ -33,7 +33,8 @@ FLOW_CTS_INPUTS = cat $(FLOW_STAMPS)/place $(addprefix $(SEAMARK_ROOT)/flow/,cts
   $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS)
 FLOW_GLOBAL_ROUTE_INPUTS = cat $(FLOW_STAMPS)/cts $(addprefix $(SEAMARK_ROOT)/flow/,route.tcl clock_report.tcl); $(call config_section,ROUTING)
 FLOW_ROUTE_INPUTS = cat $(FLOW_STAMPS)/global_route; $(call config_section,ROUTING)
-FLOW_FINISH_INPUTS = cat $(FLOW_STAMPS)/route $(addprefix $(SEAMARK_ROOT)/flow/,finish.tcl finish_report.tcl clock_report.tcl); $(call config_section,FINISH)
+FLOW_ECO_INPUTS = cat $(FLOW_STAMPS)/route $(SEAMARK_ROOT)/flow/eco.tcl
+FLOW_FINISH_INPUTS = cat $(FLOW_STAMPS)/eco $(addprefix $(SEAMARK_ROOT)/flow/,finish.tcl finish_report.tcl clock_report.tcl); $(call config_section,FINISH)
 
 # A stage runs when the hash of its inputs differs from its stamp, or when
 # its database is missing. The stamp is written only after success.
@@ -51,7 +52,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan global-place place cts global-route route finish ci-place check-floorplan
+.PHONY: synth floorplan global-place place cts global-route route eco finish ci-place check-floorplan
 
 synth:
 	@test -f $(FLOW_SDC) || { echo "synth: no constraints at $(FLOW_SDC)"; exit 1; }
@@ -87,8 +88,15 @@ global-route: cts
 route: global-route
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# ECO on the routed and filled database; it writes the database that the
+# finish stage reads. The stage's session is judged by the database it
+# writes, which then replaces the route stage's copy.
+eco: route
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_4_eco.odb,run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  && test -f $(FLOW_RESULTS)/5_4_eco.odb && cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb)
+
 # The GDS merge runs in KLayout from 6_final.def, which the final report writes.
-finish: route
+finish: eco
 	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 FLOW_CHECK = openroad -no_init -no_splash -exit $(SEAMARK_ROOT)/scripts/check_floorplan.tcl

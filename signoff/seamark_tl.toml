@@ -60,6 +60,12 @@ model = ["models/fakeregfile_64x64.v"]
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["rst_lnk_n", "rst_fab_n"]
+to = ["u_occ_lnk.*", "u_occ_fab.*"]
+reason = "each clock controller's own flops take the raw reset, asserted and released asynchronously; on the first edge after release every flop but the synchroniser's first stage (go_meta) loads its reset value again, since go_sync loads go_meta (held low), open_first loads start (needs go_sync) and open_second loads open_first"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_lnk_n", "rst_fab_n", "rst_ring_n"]
 reason = "each reset is asserted asynchronously and released through a tl_reset_sync in every domain that uses it"
@@ -82,8 +88,8 @@ reason = "scan_en holds every scan mux on its functional input outside shift"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.wgray", "*.rgray"]
-reason = "Gray pointers of the header, completion and write-ack FIFOs"
+from = ["*.wgray", "*.rgray", "u_ack_fifo.rbin[4]", "u_ack_fifo.wbin[4]", "u_cpl_fifo.rbin[4]", "u_cpl_fifo.wbin[4]", "u_iq_hdr1.rbin[5]"]
+reason = "Gray pointers of the header, completion and write-ack FIFOs; a Gray pointer's top bit equals the binary pointer's, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "qualified"
@@ -102,18 +108,29 @@ reason = "credit limits, held stable while the request is high"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_ack", "cfg_need", "limits_valid", "epoch"]
+from = ["u_link.u_credit.cfg_ack", "u_link.u_credit.cfg_need", "u_link.u_credit.limits_valid", "u_link.u_epoch.epoch"]
 reason = "link domain flags and the tag epoch, taken by the ring only after two equal samples"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["err_tgt_gray", "err_rsp_gray", "err_stale_gray", "err_proto_gray", "err_mem_gray"]
+from = ["u_fabric.u_axi_target.err_gray", "*.count_gray"]
 reason = "Gray-coded error counts"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["oq_rptr_gray0", "oq_rptr_gray1", "oq_rptr_gray2", "iq_rptr_gray0", "iq_rptr_gray1"]
-reason = "Gray-coded read pointers of the queue regions"
+from = ["u_link.u_packetizer.oq_rptr_gray*", "u_fabric.u_fab_remote.u_inq_read.u_tc0.gray", "u_fabric.u_fab_remote.u_inq_read.u_tc2.gray", "u_fabric.u_fab_remote.u_inq_read.u_tc0.g_sequential.rptr[5]", "u_fabric.u_fab_remote.u_inq_read.u_tc2.g_addressed.free_ptr[5]"]
+reason = "Gray-coded read pointers of the queue regions; the top bit is the binary pointer's, one register for both"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ini_araddr[0]", "ini_araddr[1]", "ini_araddr[2]", "ini_araddr[3]", "ini_araddr[4]", "ini_awaddr[0]", "ini_awaddr[1]", "ini_awaddr[2]", "ini_awaddr[3]", "ini_awaddr[4]", "ini_arlen[1]", "ini_arlen[2]", "ini_arlen[3]", "ini_arlen[4]", "ini_arlen[5]", "ini_arlen[6]", "ini_arlen[7]", "ini_awlen[2]", "ini_awlen[3]", "ini_awlen[4]", "ini_awlen[5]", "ini_awlen[6]", "ini_awlen[7]", "ini_arsize", "ini_awsize", "ini_arburst", "ini_awburst", "ini_arid[0]", "ini_arid[1]", "ini_arid[2]", "ini_arid[3]", "ini_arid[4]", "tgt_rresp[0]"]
+reason = "the initiator reads and writes whole 32-byte lines as INCR bursts of 32-byte beats: the low five address bits, the upper length bits, size and burst type are fixed; read IDs are 0 (plain) or 32 (atomic); the target answers reads with OKAY or SLVERR only, so the low bit of tgt_rresp is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ini_rid[0]", "ini_rid[1]", "ini_rid[2]", "ini_rid[3]", "ini_rid[4]", "ini_bid[4]"]
+reason = "with read IDs 0 and 32 only, ini_rid[5] tells atomic from plain reads and AXI keeps each ID's responses in order; write IDs carry the atomic flag in bit 5 and the slot or atomic index in bits 3:0, and bit 4 is the inverse of bit 5"
 
 # SCAN
 [[inserted]]
