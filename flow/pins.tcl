@@ -16,9 +16,9 @@ proc pin_size {layer_name horizontal {length 0.2}} {
   return [list $wire $length]
 }
 
-# Pins along one straight edge, in name order, between two points. Pins
-# alternate between two layers of the edge's direction to double the
-# track supply, which the 256-bit buses on the top edge need.
+# Pins along one straight edge, in name order, between two points. Where
+# two layers of the edge's direction are given, pins alternate between them,
+# which doubles the track supply.
 proc place_edge {ports layers x0 y0 x1 y1 {length 0.2}} {
   set names [lsort -dictionary [lmap port $ports {get_name $port}]]
   set count [llength $names]
@@ -43,9 +43,14 @@ set half 0.1
 set top [expr {$height - $half}]
 
 # TOP EDGE
-place_edge [get_ports tgt_*] {M5 M7} $corner $top [expr {$notch_x - 1.0}] $top
-place_pin -pin_name clk_fab -layer M7 -location [list $notch_x $top] -pin_size [pin_size M7 0]
-place_edge [get_ports ini_*] {M5 M7} [expr {$notch_x + 1.0}] $top [expr {$width - $corner}] $top
+# On M5 only. With the M7 pins of the top edge wholly inside the die, the
+# detailed router found no path for M7 pins in every routing window along
+# the top edge (run r18, DRT-0255, 35 windows, none on M5); the M5 pins
+# between them, and the M5 pins of the notch, routed in every attempt.
+# About 705 pins over 148 um on each half leave 4.3 M5 tracks a pin.
+place_edge [get_ports tgt_*] {M5} $corner $top [expr {$notch_x - 1.0}] $top
+place_pin -pin_name clk_fab -layer M5 -location [list $notch_x $top] -pin_size [pin_size M5 0]
+place_edge [get_ports ini_*] {M5} [expr {$notch_x + 1.0}] $top [expr {$width - $corner}] $top
 
 # NOTCH
 # A location is a pin's centre, and the notch's edges are not the die's

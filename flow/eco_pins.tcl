@@ -1,48 +1,49 @@
 # ECO on a global-route database: place every port again by flow/pins.tcl,
 # then find pin access and route globally again, with the same settings as
-# the flow's global-route stage. Timing repair is not repeated: only the
-# notch pins' shapes change (0.2 um to 0.5 um long, same x).
+# the flow's global-route stage. Timing repair is not repeated: a port may
+# change layer or length, never its place along the edge, which the script
+# checks.
 #
-# Run r17 used it once, on the global-route database of commit 394471a,
-# whose notch pins were 0.2 um long:
-#   make -C $FLOW_HOME ... run RUN_SCRIPT=flow/eco_notch_pins.tcl
+# Run r18 used it on the global-route database of commit 1672ed8, whose
+# top-edge pins alternated between M5 and M7, after the detailed router
+# found no path for the M7 ones; the pins.tcl of the following commit puts
+# them all on M5:
+#   make -C $FLOW_HOME ... run RUN_SCRIPT=flow/eco_pins.tcl
 # It writes 5_1_grt_pins.odb beside 5_1_grt.odb. A clean build places the
 # same pins from the floorplan on and does not need it.
-#
-# Since then flow/pins.tcl puts the notch's upper-edge pins on M5 only
-# (commit after r17's scratch run), so on r17's database this script would
-# now stop at its own check that no pin changes layer.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
-proc notch_pins {} {
-  set lines {}
+# Centre along the edge and layer of every port
+proc port_places {} {
+  set places [dict create]
   foreach term [[ord::get_db_block] getBTerms] {
-    if {![string match lnk_tx_* [$term getName]] && [$term getName] ne "clk_lnk"} continue
     foreach pin [$term getBPins] {
       foreach box [$pin getBoxes] {
-        lappend lines "[$term getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        set vertical [expr {[$box getDY] > [$box getDX]}]
+        set along [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        dict set places [$term getName] [list [[$box getTechLayer] getName] $along]
       }
     }
   }
-  return [lsort -dictionary $lines]
+  return $places
 }
-set before [notch_pins]
+set before [port_places]
 source $::env(IO_CONSTRAINTS)
-set after [notch_pins]
+set after [port_places]
 set changed 0
-foreach old $before new $after {
-  lassign $old name layer x0 y0 x1 y1
-  lassign $new name2 layer2 nx0 ny0 nx1 ny1
-  if {$name ne $name2 || $layer ne $layer2 || $x0 != $nx0 || $x1 != $nx1} {
-    error "eco_notch_pins: $name moved or changed layer: $old -> $new"
+dict for {name old} $before {
+  lassign $old layer along
+  lassign [dict get $after $name] new_layer new_along
+  if {$along != $new_along} {
+    error "eco_pins: $name moved along its edge: $old -> [dict get $after $name]"
   }
-  if {$y1 != $ny1} {
+  if {$layer ne $new_layer} {
     incr changed
   }
 }
-puts "eco_notch_pins: [llength $after] notch pins, $changed longer"
+puts "eco_pins: [dict size $after] ports, $changed changed layer"
 
 set additional_args ""
 append_env_var additional_args dbProcessNode -db_process_node 1
