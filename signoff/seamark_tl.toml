@@ -81,12 +81,6 @@ from = ["test_occ_sel"]
 reason = "changes only while the clocks that it selects are stopped"
 
 [[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func", "capture"]
-reason = "scan_en holds every scan mux on its functional input outside shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["*.wgray", "*.rgray", "u_ack_fifo.rbin[4]", "u_ack_fifo.wbin[4]", "u_cpl_fifo.rbin[4]", "u_cpl_fifo.wbin[4]", "u_iq_hdr1.rbin[5]"]
 reason = "Gray pointers of the header, completion and write-ack FIFOs; a Gray pointer's top bit equals the binary pointer's, and synthesis keeps one register for both"
