@@ -85,8 +85,13 @@ cts: place
 global-route: cts
 	$(call flow_stage,global_route,$(FLOW_GLOBAL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-5_1_grt)
 
+# Detailed routing's memory grows with its threads: at nine it reached
+# 49.0 GB in its first round (run r18) on a machine of 47 GB. ROUTE_CORES
+# sets its threads apart from the other stages'; at eight, give the
+# machine some swap as well.
+ROUTE_CORES ?= 8
 route: global-route
-	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES))
 
 # ECO on the routed and filled database; it writes the database that the
 # finish stage reads. The stage's session is judged by the database it
