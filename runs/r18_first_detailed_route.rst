@@ -1,0 +1,196 @@
+r18: SRAM gates up the tree, top-edge pins on M5, detailed routing
+=================================================================
+
+Run r18 is ``make global-route NUM_CORES=12`` at commit ``c072c9e``, from
+the floorplan on (synthesis unchanged): the notch's upper-edge pins on M5
+only and every port inside the die (``cd9073f``, ``21902f9``), placement's
+buffers taken off the ``clk_scan`` wire (``75f9a87``), and the SRAM clock
+gates moved up the tree (``a52fbf9``). A first start at ``c80fbb2`` was
+stopped three minutes into the tree stage to add the SRAM step. Stage
+times: floorplan 71 s, global placement 546 s, placement with its repair
+233 s, trees 1095 s, global routing 2547 s.
+
+Trees
+-----
+
+.. code-block:: text
+
+   CTS: 3 buffers taken off the clk_scan wire: input1427 place23128 place23127
+   CTS: clk_scan feed to lnk, 200 um, 5 repeaters
+   CTS: clk_scan feed to fab, 204 um, 5 repeaters
+   CTS: 438 clock gates become 2815 leaf gates, 1092 cells removed
+   CTS: 11 wide tree nets split by 13 driver copies
+   CTS: u_outq.u_rclk_gate.u_icg up 2 levels, macro pins 427.2 -> 354.7 ps, flops 292.6 to 392.5 ps
+   CTS: u_rob1.u_rclk_gate.u_icg up 2 levels, macro pins 392.7 -> 335.8 ps, flops 290.9 to 390.5 ps
+   CTS: SRAM gates moved up 8 tree levels in all
+   CTS: after repair
+   group                pins  slow_min  slow_max slow_mean    spread  fast_max
+   clk_fab flops       18573     291.0     394.3     321.4     103.3     239.1
+   clk_fab macros         20     323.2     357.6     337.6      34.4     195.3
+   clk_lnk flops       14393     293.3     395.8     317.3     102.6     238.7
+   clk_lnk macros         18     324.4     354.7     342.6      30.3     204.4
+   clk_ring flops       1160     220.5     235.3     226.4      14.8     125.6
+   worst slack max -0.81
+   worst slack min -34.18
+   [INFO RSZ-0032] Inserted 1346 hold buffers.
+
+The SRAM step did what it was for: the macro pins now lie inside their
+domain's flop window (r17: 40 to 60 ps behind the latest link flop). But
+this placement's trees have late tails of their own, and both domains
+span about 103 ps (slow corner, placement estimate). Per flop, the bulk
+lies between 290 and 340 ps; a few hundred flops in each domain reach
+360 to 395 ps. Tracing the late leaf buffers up their trees
+(``leaf_stats.tcl``, ``chain_up.tcl`` in a scratch session on the tree
+database):
+
+.. code-block:: text
+
+   clkbuf_leaf_114_clk_lnk_tree_regs   BUFx16f  (272,121) in 367.1 slew  50.7  net ..._part1_net  loads 9 bbox  52x24
+   clkbuf_7_127__f_clk_lnk_tree_part1  BUFx24   (237,126) in 307.7 slew 196.3  net clknet_5_31_0  loads 9 bbox 101x55
+   clkbuf_5_31_0_clk_lnk_tree          BUFx16f  (148,89)  in 217.8 slew  25.6
+   clkbuf_leaf_124_clk_fab_tree_regs   BUFx16f  (4,41)    in 358.1 slew 174.3  net clknet_7_0__leaf  loads 3 bbox 74x97
+   clkbuf_7_0__f_clk_fab_tree          BUFx24   (78,136)  in 265.1 slew  69.2
+
+Both tails come from nets of the second tree's last levels that span
+about 100 um: one where a driver copy of the wide-net split
+(``flow/cts_split.tcl``) hangs 90 um from the net's driver and so widens
+the net above it, and one that the split leaves whole (three loads over
+74 x 97 um). At the estimate's 19 ohm/um such a net has 170 to 200 ps of
+slew. Three scratch sessions of the second tree tried other settings and
+none was taken: splitting more (parts of 40 um half-perimeter or 12
+loads; 134 nets split, latest fabric flop 410 ps, worse), splitting at
+50 um or 16 loads (no change), and the builder's own sink clustering in
+the second tree (size 12, 40 um: on r16's first tree the fabric span fell
+to 67 ps but its insertion rose by 50 ps; on r18's the link span was
+99 ps). The fix that the trace points to, buffering the long last-level
+nets where they branch, is not written yet.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   M2             1105365        439162           39.73%             0 /  0 /  0
+   M3             1641831        688897           41.96%             0 /  0 /  0
+   M4             1262662        340341           26.95%             0 /  0 /  0
+   M5             1260807        198867           15.77%             0 /  0 /  0
+   M6              854107        142398           16.67%             0 /  0 /  0
+   M7              862639          8408            0.97%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1344818 um
+   [INFO RSZ-0032] Inserted 1882 hold buffers.
+   group                pins  slow_min  slow_max slow_mean    spread  fast_max
+   clk_fab flops       18573     302.8     413.2     334.8     110.4     253.4
+   clk_fab macros         20     333.0     376.6     349.5      43.6     207.6
+   clk_lnk flops       14393     303.3     408.2     329.1     104.9     247.3
+   clk_lnk macros         18     337.5     373.8     357.2      36.3     219.0
+   worst slack max -7.26
+   worst slack min 9.28
+   tns max -19.51
+
+Our skew and insertion check on the global-route database after the pin
+script (``make check-clocks``, placement estimate of the wires):
+
+.. code-block:: text
+
+   mode     corner  clk_lnk skew / insertion   clk_fab skew / insertion
+   func     slow     93.7 / 362.6 ps           96.4 / 362.5 ps
+   capture  slow     93.7 / 411.8 ps           96.4 / 411.4 ps
+   shift    slow     93.7 / 535.0 ps           96.4 / 534.4 ps
+   func     fast     86.8 / 261.4 ps           86.9 / 260.6 ps
+   capture  fast     86.8 / 286.0 ps           86.9 / 284.7 ps
+   shift    fast     86.8 / 382.1 ps           86.9 / 380.8 ps
+
+The macro pins are inside the flop window in every mode (link macros 298
+to 326 ps against flops of 269 to 363 ps, func, slow). The shift trees
+of the two domains now match (535 and 534 ps, against 702 and 949 ps in
+r17): with placement's buffers off the ``clk_scan`` wire the feeds to
+the two controllers are equal. Skew and insertion still miss, from the
+late tails traced above.
+
+The picture (``runs/r18_global_route.png``) is the global-route database
+after the pin script.
+
+.. image:: r18_global_route.png
+
+Detailed routing
+----------------
+
+First attempt, ``make route NUM_CORES=8``: in the first round DRT-0255
+came in all 35 routing windows along the die's top edge, each on an M7
+pin (``tgt_araddr[9]`` in the window from x = 0 to 3.99 um, up to
+``ini_wdata[154]`` at 271.32 um); no M5 pin and no notch pin failed. The
+run was stopped at 40% of the round, since the flow stops on DRT-0255 at
+its end.
+
+Commit ``cd3ebdb`` puts all top-edge pins, and ``clk_fab``, on M5.
+``flow/eco_pins.tcl`` placed the ports of this run's global-route
+database again by that ``pins.tcl`` (2,137 ports, 706 changed layer, none
+moved along its edge), found pin access and routed globally again: no
+overflow (26.08% usage), no antenna violation, setup -23.0 ps and hold
++24.0 ps on the new routes (both corners, global-route parasitics).
+Timing repair was not repeated.
+
+Second attempt, the flow's ``do-5_2_route`` at nine threads on that
+database: no DRT-0255 through 90% of the first round, then the kernel
+ended it for want of memory (peak 49.0 GB; the machine has 47 GB and had
+no swap). A 24 GB swap file was added to the machine (outside the
+repository), and the third attempt runs at eight threads.
+
+Sign-off checks tried on earlier databases
+------------------------------------------
+
+With no routed database yet, some of sign-off's checks were run ahead, each
+with its own ``--out``, on a copy of the configuration whose ``files.odb``
+named another database (the copy is not committed). These are trials: the
+verdict of record needs the final database.
+
+On r17's global-route database (``394471a``):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 829 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  equiv        6 of 6 items passed, 92 s
+   FAIL  structure    3 of 6 items passed, 47 s
+           fail constant_output: 39 constant outputs not listed under [[allow]] ...
+           fail unread_input: 6 unread inputs not listed under [[allow]] ...
+           fail undriven: 17 undriven nets and pins not listed under [[allow]] what = "undriven": clkload1471.A, ...
+   FAIL  crossings    8 of 15 items passed, 220 s
+           fail unlisted/func: 119 crossings with no [[crossing]] entry: u_ack_fifo.rbin[4] (clk_fab) to u_ack_fifo.u_rptr_sync.chain[4] (clk_lnk), ...
+   FAIL  rtl          3 of 6 items passed, 1552 s
+           fail outputs: 2 of 1036 outputs differ from the RTL: lnk_tx_tc[0], lnk_tx_tc[1]
+           fail registers: 18971 of 35444 registers' next states differ from the RTL: u_fabric.u_outq_write.out0[0], ...
+           fail macros: 56 of 2754 macro inputs differ from the RTL: u_rob1.gen_deep.gen_col[3].u_macro/wdata_in[59], ...
+
+What followed:
+
+- The 39 constant outputs are the initiator's fixed burst fields (low
+  address bits, length, size, burst type, the read IDs' low bits) and the
+  low bit of ``tgt_rresp``; the 6 unread inputs are ID bits that the
+  initiator never sets. Both lists are now under ``[[allow]]`` with their
+  reasons (``1672ed8``).
+- The 17 undriven pins are dummy loads of the first tree whose nets lost
+  their drivers when the later tree sessions removed buffers. The new ECO
+  stage (``flow/eco.tcl``) removes such cells and fills their sites; on
+  that database it found and removed the same 17.
+- The crossing entries named RTL signals, not the netlist's registers.
+  They now name the registers, with the Gray pointers' top bits (shared
+  with the binary pointers), and the clock controllers' raw-reset flops
+  have an ``other`` entry with its reason. A second trial passed 15 of
+  16 crossing items and structure but for the 17 dummy loads; the 16th
+  was the ``scan_in`` entry, which matched nothing and is gone
+  (``b50eb08``).
+- The rtl check fails the same way on the synthesized database
+  (``1_synth.odb``: 18,927 of 35,451 registers, 1,670 s) and on the placed
+  one (``3_place.odb``: 19,066 of 35,441), so the cause is not in the back end. Its points file lists 10,401
+  registers without a partner and 8,526 that differ, mostly registers
+  behind the clock gates that synthesis infers (FIFO storage, skid
+  buffers, the packetizer's beat registers), the two ``lnk_tx_tc``
+  outputs, and 89 netlist flops without names of the RTL
+  (``_225461_``...). The testbench passes on the same netlists (gatesim)
+  and equiv proves the final netlist equal to the synthesized one. The
+  cause is not found yet.
+
+The CI rehearsal of ``b50eb08`` (``.ci/run`` with an empty HOME, beside
+detailed routing) passed: design, bench (18 of 18), coverage, mutants,
+the placement flow, the floorplan check and early sign-off.

@@ -10,29 +10,28 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![layout at global route, run r17](runs/r17_global_route.png)
+![layout at global route, run r18](runs/r18_global_route.png)
 
 **Status: placed, clock trees built and globally routed; detailed routing
-in progress; not signed off.** The block is placed on its L-shaped
-floorplan at the real clocks with scan flops and sixteen chains, in CI,
-with placed setup within 0.3% of both periods (run r13 and the CI
-rehearsal of `430fbc1`). Clock trees are built with the inferred clock
-gates pushed down to the leaves (runs r14, r16, r17), and global routing
-has no overflow, with setup within 1.5 ps and hold met on its parasitics
-(run r17). Detailed routing stopped in its first round in runs r15 and r16
-(44 nets) and in both attempts of r17 (10 M7 pins on the notch's upper
-edge; then 51 M7 pins on the notch and top edges after a script had
-lengthened the notch pins on the global-route database). The memories now
-sit on their pin grid, which cured the SRAM pin failures. A scratch
-attempt on the stage's own guides failed only on the ten notch M7 pins,
-whose routing cell below the edge the notch obstruction nearly fills; the
-M5 pins beside them routed every time. Every port now lies wholly inside
-the die and the notch's upper-edge pins are on M5 only (`21902f9`, not yet
-routed). All twelve testbench runs pass on the RTL and on the RTL as Yosys
-reads it, with coverage and the mutants check in CI. The RTL is frozen at
-the RTL of `f445fee`. The block is 2.8 times the planned cell count, three
-throughput figures fall short, clock skew misses 80 ps, and GDS and the
-full sign-off run are not done.
+passed its first round for the first time; not signed off.** The block is
+placed on its L-shaped floorplan at the real clocks with scan flops and
+sixteen chains, in CI, with placed setup within 0.3% of both periods (run
+r13 and the CI rehearsals). Clock trees are built with the inferred clock
+gates pushed down to the leaves and, since run r18, the SRAM clock gates
+moved up the tree until their macro pins sit inside the flops' window.
+Global routing has no overflow (run r18: setup -7.3 ps, hold +9.3 ps).
+Detailed routing stopped in its first round in runs r15 to r17 and in
+r18's first attempt on M7 pins at the die's edges; with every top-edge
+and notch pin on M5 (`cd3ebdb`, applied to r18's global-route database by
+`flow/eco_pins.tcl`) it passed its first round with no unroutable net
+(52,537 violations left for the later rounds) and was in its second round
+when this state landed. All twelve testbench runs pass on the RTL, with
+coverage and the mutants check in CI. The RTL is frozen at the RTL of
+`f445fee`. Trials of sign-off's logic checks on the r17 global-route
+database pass gatesim, size and equiv; the rtl check fails on every
+netlist, the synthesized one too, for a cause not yet found. The block is
+2.8 times the planned cell count, three throughput figures fall short,
+clock skew misses 80 ps, and GDS and the full sign-off run are not done.
 
 ## Targets and results
 
@@ -42,16 +41,18 @@ full sign-off run are not done.
 | Placed setup, `clk_fab` (SS, 5% OCV, 30 ps), scan flops | within about 5% of 1000 ps, then met at sign-off | -1.1 ps (-0.1%); -2.2 ps (-0.2%) in the CI rehearsal; same in `capture` | r13, `92abeb8` |
 | Placed setup, `clk_ring` | met | +1651 ps | r13, `92abeb8` |
 | Setup and hold after the trees, both corners (estimated wires) | met | setup -9.5 ps, hold -34.4 ps (three input ports; fixed at global route) | r17, `394471a` |
-| Setup and hold at global route, both corners | met | setup -1.5 ps, hold +8.3 ps; no overflow (26.2% usage) | r17, `394471a` |
-| Hold in `shift` at global route (SS) | met | -318 ps, `scan_in` port to a fabric flop (uneven `clk_scan` feed; `75f9a87` evens it, not yet run in the flow) | r17, `394471a` |
-| Detailed routing | no violation | stops in its first round: 10 M7 notch pins (first attempt); 51 M7 pins on the notch and top edges after the notch pins were lengthened by script (second attempt); the same 10 notch pins on the stage's own guides (scratch) | r17, `394471a`, `f7d2c23`, `cd9073f` |
+| Setup and hold at global route, both corners | met | setup -7.3 ps, hold +9.3 ps, TNS -19.5 ps; no overflow (26.0% usage); -23.0 / +24.0 ps after the pin script routed globally again | r18, `c072c9e`; pins `cd3ebdb` |
+| Hold in `shift` at global route (SS) | met | r17: -318 ps at a `scan_in` port from an uneven `clk_scan` feed; in r18 the feeds are equal (shift insertion 535 and 534 ps); not yet timed by sign-off | r17, `394471a`; r18, `c072c9e` |
+| Detailed routing | no violation | r18: first round passed with no unroutable net, 52,537 violations after it, second round under way at the landing (M5 edge pins); earlier attempts stopped on M7 edge pins (r15 to r17, r18's first) | r18, `c072c9e`, `cd3ebdb` |
 | Hold at FF, 8 ps, ideal clocks | met | -15.2 ps at SRAM write-data pins (before hold repair) | r13, `92abeb8` |
+| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails on every netlist tried, the synthesized one too: 18,927 of 35,451 registers, outputs `lnk_tx_tc[1:0]` (trial on `1_synth.odb`); cause not found | trial, r18 record |
+| Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass on the final netlist | pass on the r17 global-route netlist: 24 of 24 runs, 6 of 6 items (trial) | trial on r17, `394471a` |
 | Size | about 48,000 placed cells (size check: 1.5 times the 96,000 ceiling) | 132,981 at synthesis, 132,571 placed; size check passes | r12, `f445fee` |
 | SLVT share | at most 35% of cells | 4.0% (`make check-slvt`) | r12, `f445fee` |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 53.0% | r12, `f445fee` |
 | Scan chains | 16, each inside one clock domain | 16 over 34,112 flops (7 link, 8 fabric, 1 ring) | r12, `f445fee` |
 | Scan shift (zero-delay netlist) | every chain shifts its pattern out unchanged, with one inversion per flop | 16 of 16 chains on the placed netlist (seeds 1 and 7) and on the global-route netlist (seed 1, 1,059 s in Icarus) (`make check-scan`) | r12 netlist; r16, `33cd20c` |
-| Skew and insertion, fast domains | 80 ps and 350 ps in every mode | at global route (`make check-clocks`, SS): `func` 108.5 ps / 376.7 ps (`clk_lnk`) and 93.8 ps / 361.1 ps (`clk_fab`); `capture` insertion 426.0 and 410.0 ps; `shift` insertion 702.2 and 948.8 ps from `clk_scan` | r17, `394471a` |
+| Skew and insertion, fast domains | 80 ps and 350 ps in every mode | at global route (`make check-clocks`, SS): skew 93.7 ps (`clk_lnk`) and 96.4 ps (`clk_fab`) in every mode; insertion 362.6 / 362.5 ps `func`, 411.8 / 411.4 ps `capture`, 535.0 / 534.4 ps `shift`; FF skew 86.8 / 86.9 ps | r18, `c072c9e` |
 | Static IR drop | 3% per rail | not run | none |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
 | `bench_in_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
@@ -88,9 +89,10 @@ Closed:
   notes give (`make check-scan`), on the placed netlist (r12) and on the
   global-route netlist with its hold buffers (r16, 1,059 s in Icarus).
 - Clock trees are built and repaired at both corners, with the inferred
-  clock gates at the leaves (runs r14, r16, r17). Global routing has no
-  overflow, and setup is within 1.5 ps and hold met on its parasitics in
-  `func` (runs r15, r16, r17).
+  clock gates at the leaves and the SRAM clock gates moved up the tree
+  (runs r14, r16, r17, r18). Global routing has no
+  overflow, and setup is within 7.3 ps and hold met on its parasitics in
+  `func` (runs r15 to r18).
 - The memories sit with their bottoms on the 2.16 um grid, so that their
   M4 pins lie on the M4 tracks; the SRAM pin failures of detailed routing
   in r15 and r16 did not come back in r17.
@@ -103,26 +105,33 @@ Open (each is listed in `signoff/pending` with its figure):
 
 - Detailed routing, fill, GDS, the hand-off views of the final database
   and the full sign-off run. Detailed routing stopped in its first round
-  in runs r15 and r16 (44 nets) and in r17's first attempt (10 M7 pins on
-  the notch's upper edge, in a routing cell that the notch obstruction
-  nearly fills). r17's second attempt, on its global-route database with
-  the notch pins lengthened by `flow/eco_notch_pins.tcl`, stopped on 51 M7
-  pins, 35 of them on the top edge, which had routed before. A scratch
-  attempt on the stage's own guides, with the ports placed again inside
-  the die, failed only on the same ten notch M7 pins. Commit `21902f9`
-  puts every port wholly inside the die and the notch's upper-edge pins on
-  M5 only, where the pins beside them routed in every attempt; it has not
-  been routed yet.
-- Clock skew and insertion miss in every mode at the slow corner (run r17,
-  global route): skew 108.5 ps (`clk_lnk`, its flops alone 50 ps, its SRAM
-  pins 40 to 60 ps later) and 93.8 ps (`clk_fab`) against 80, insertion
-  377 and 361 ps in `func` against 350 (the plan aims at 280), and 702 and
-  949 ps in `shift`. Placement's repair had buffered the `clk_scan` wire
-  with small cells, so the feed to the fabric controller was 320 ps longer
-  than to the link one, and a `scan_in` port misses hold in `shift` by
-  318 ps. Commit `75f9a87` takes those buffers off in the tree stage (152
-  and 153 ps to the two controllers in a scratch session); it has not yet
-  run in the flow.
+  on M7 pins at the die's edges in runs r15 to r17 and in r18's first
+  attempt (all 35 routing windows along the top edge). With every
+  top-edge and notch pin on M5 (`cd3ebdb`), r18's second attempt passed
+  90% of the first round with no unroutable net and then ran out of
+  memory at nine threads (49.0 GB on a 47 GB machine); the third, at
+  eight threads with a 24 GB swap file, finished the first round
+  (52,537 violations) and was in its second round when this state
+  landed. It was stopped there. The next run builds from the floorplan
+  with `make route` (which now runs detailed routing at `ROUTE_CORES` = 8
+  threads); the machine needs the swap file again.
+- Clock skew and insertion miss in every mode (run r18, global route):
+  skew 93.7 ps (`clk_lnk`) and 96.4 ps (`clk_fab`) against 80, insertion
+  363 ps in `func`, 412 ps in `capture` and 535 ps in `shift` against 350
+  (the plan aims at 280 in `func`). The SRAM pins are now inside the
+  flops' window and the two shift trees are equal; the tails come from
+  last-level nets of the second tree that span about 100 um, partly
+  widened by the wide-net split's driver copies (run r18 record). Three
+  scratch variants of the split and of the builder's clustering did not
+  help; buffering those nets where they branch is the next fix.
+- The rtl check of sign-off fails on every netlist tried, the synthesized
+  one too (18,927 of 35,451 registers; trial in the run r18 record), while
+  the testbench passes on those netlists and equiv holds the final netlist
+  to the synthesized one. The cause is not found yet.
+- 17 dummy loads of the first tree lose their drivers when the later tree
+  sessions remove buffers. The ECO stage (`flow/eco.tcl`, between route
+  and finish) removes them; it has not yet run on a routed database, and
+  the tree scripts should not leave them.
 - Size: 132,981 cells at synthesis against about 48,000 planned. Inferred
   clock gates removed 56,000 cells (run r05); the header FIFOs, per-stream
   parse state, request record and atomic table remain flops.
@@ -147,7 +156,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 | `make sim TEST=workload` | builds the testbench with Verilator and runs one test |
 | `make model` | checks the two Murphi models (outside CI, about three minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make cts`, `make route`, `make finish` | clock trees, routing, and fill with GDS |
+| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing (detailed routing at `ROUTE_CORES`, default 8 threads; at nine it took 49.0 GB in run r18: give a 47 GB machine swap), the ECO stage on the routed database, and fill with GDS |
 | `make views` | the hand-off views of `6_final.odb` in `build/views`: GDS, abstract LEF, netlists, SPEF, a Liberty model for each corner and the SDC of each mode |
 | `make check-clocks` | skew and insertion of both fast clock trees in every mode at the slow and fast corners (`CHECK_CLOCK_DB`, default `6_final.odb`) |
 | `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run and our own checks (`OWN_CHECKS`) on the final database |
