@@ -202,18 +202,18 @@ Seamark-TL runs
 
    * - r18
      - ``c072c9e``; top-edge pins on M5 by ``flow/eco_pins.tcl`` of ``cd3ebdb``
-     - global route; detailed route first round passed (52,537 violations), second round under way at the landing
-     - -7.3 (global route); -23.0 after the pin script
-     - -0.019
-     - +9.3 (global route)
+     - GDS; detailed routing with 0 violations; sign-off by group in part
+     - -49.5 (final report, extracted); -7.3 at global route
+     - -3.465
+     - -3.6 (final report)
      - 0
-     - not finished
+     - 0 (detailed routing); sign-off drc not finished
      - 1,346 and 1,882 hold buffers
      -
 
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, detailed routing through its first round).
+(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, first routed database and GDS).
 
 RTL freeze is declared at the RTL of ``f445fee``, which runs r12 to r16
 placed and routed unchanged. Later RTL changes need a reason from a

@@ -1,5 +1,5 @@
-r18: SRAM gates up the tree, top-edge pins on M5, detailed routing
-=================================================================
+r18: SRAM gates up the tree, top-edge pins on M5, first routed GDS
+==================================================================
 
 Run r18 is ``make global-route NUM_CORES=12`` at commit ``c072c9e``, from
 the floorplan on (synthesis unchanged): the notch's upper-edge pins on M5
@@ -134,7 +134,59 @@ Second attempt, the flow's ``do-5_2_route`` at nine threads on that
 database: no DRT-0255 through 90% of the first round, then the kernel
 ended it for want of memory (peak 49.0 GB; the machine has 47 GB and had
 no swap). A 24 GB swap file was added to the machine (outside the
-repository), and the third attempt runs at eight threads.
+repository), and the third attempt ran at eight threads. It routed the
+block with no violation left:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 52537.    (round 0)
+   [INFO DRT-0199]   Number of violations = 6314.     (round 1)
+   [INFO DRT-0199]   Number of violations = 4175.     (round 2)
+   [INFO DRT-0199]   Number of violations = 134.      (round 3)
+   [INFO DRT-0199]   Number of violations = 4.        (round 4)
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1058744 um.
+   Total number of vias = 1640137.
+   Elapsed time: 1:48:01[h:]min:sec. CPU time: user 45459.60 sys 1760.54 (728%). Peak memory: 48167736KB.
+
+It shared the machine with a CI rehearsal for its first 45 minutes.
+
+ECO stage and finish
+--------------------
+
+The flow's filler step and then the ECO stage (``flow/eco.tcl``) ran on
+the routed database: 18 floating dummy loads removed and 32 fillers
+placed in their sites. The finish stage's final report first stopped on
+the notch's system-reserved obstructions (ODB-1111), which it tries to
+delete before writing the DEF; ``233939e`` keeps them, and the report and
+the GDS merge then finished (``6_final.odb``, ``6_final.gds``). These
+steps ran by hand through the flow's own targets (``do-5_3_fillcell``,
+the ECO script, ``do-6_1_fill`` to ``do-gds``), since the database came
+from the pin script and not from ``make``.
+
+The flow's final report (extracted parasitics, both corners in one
+session, so a sign-off figure only where sign-off says so):
+
+.. code-block:: text
+
+   u_fabric.u_outq_write.wdata_q[250]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1242.37 1291.89  -49.51 (VIOLATED)
+   u_link.u_rx_parse.stage0[2][34]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1109.98 1133.41  -23.43 (VIOLATED)
+   group                pins  slow_min  slow_max slow_mean    spread  fast_max
+   clk_fab flops       18573     281.0     382.9     313.5     101.9     233.5
+   clk_fab macros         20     312.4     349.7     326.7      37.4     191.0
+   clk_lnk flops       14393     287.5     390.6     313.9     103.1     236.4
+   clk_lnk macros         18     323.9     358.3     343.0      34.5     209.6
+   worst slack max -49.51
+   worst slack min -3.57
+   tns max -3465.42
+   Worstcase IR drop: 7.12e-03 V    Percentage drop  : 1.13 %
+   Worstcase IR drop: 6.49e-03 V    Percentage drop  : 1.03 %
+
+Timing repair was not repeated after the pin script's global route
+(-23 ps there), and none ran after detailed routing: the -49.5 ps at the
+fabric's SRAM write-data registers is for a post-route repair stage.
+
+.. image:: r18_final.png
 
 Sign-off checks tried on earlier databases
 ------------------------------------------
@@ -194,3 +246,47 @@ What followed:
 The CI rehearsal of ``b50eb08`` (``.ci/run`` with an empty HOME, beside
 detailed routing) passed: design, bench (18 of 18), coverage, mutants,
 the placement flow, the floorplan check and early sign-off.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run signoff/seamark_tl.toml --only GROUP -j 3`` for the groups
+layout, decks, timing and logic and for gatesim, each with its own
+``--out``, side by side on ``6_final.odb`` and ``6_final.gds`` at
+``233939e``. The pending list still named these checks as having no
+database, so each check that passed shows as FAIL with its one failing
+item ``pending/*: nothing fails under the pending row``; every other item
+passed, and those rows are gone:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 26 s      (the pending row alone; note: the kit has no antenna rules)
+   FAIL  placement    4 of 5 items passed, 67 s      (the pending row alone)
+   FAIL  grid         7 of 8 items passed, 104 s     (the pending row alone)
+   FAIL  macros       11 of 12 items passed, 120 s   (the pending row alone)
+   FAIL  lvs          7 of 8 items passed, 264 s     (the pending row alone; metal and vias traced, no device extracted)
+   PASS  size         2 of 2 items passed, 42 s
+   FAIL  structure    7 of 8 items passed, 47 s      (the pending row alone; 39 constant outputs and 6 unread inputs listed)
+   FAIL  equiv        6 of 7 items passed, 98 s      (the pending row alone)
+   FAIL  crossings    15 of 16 items passed, 194 s   (the pending row alone)
+   FAIL  gatesim      24 of 25 items passed, 800 s   (the pending row alone: the bench on the synthesized and final netlists)
+
+Routing, power, ir, drc, the timing checks and rtl were still
+running when this state landed, and their results are not recorded.
+
+Our own checks on the final netlist and database:
+
+.. code-block:: text
+
+   cell_share: 154607 standard cells, 10765 SLVT (7.0%), 45980 LVT, 97862 RVT; ...
+   cell_share: pass, SLVT share 7.0% is within 35%
+   occ_pulses: pass, 14 checks on build/flow/results/asap7/seamark_tl/base/6_final.v
+   four_state: FAIL 4 of 4 checks failed on build/flow/results/asap7/seamark_tl/base/6_final.v
+   FAIL all resets: control outputs unknown in 1926 of 1926 samples
+   INFO all resets: scan_out unknown in every sample
+
+The four-state check fails on ``scan_out`` alone, the only output unknown
+outside its qualifier: some chains end on data flops without reset
+(chain 14 on ``u_fabric.u_fab_remote.u_initiator.u_w.head[19]``), and
+the check, written before scan, counts ``scan_out`` as a control output. It stays a
+listed miss.

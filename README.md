@@ -10,28 +10,25 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![layout at global route, run r18](runs/r18_global_route.png)
+![routed layout, run r18](runs/r18_final.png)
 
-**Status: placed, clock trees built and globally routed; detailed routing
-passed its first round for the first time; not signed off.** The block is
-placed on its L-shaped floorplan at the real clocks with scan flops and
-sixteen chains, in CI, with placed setup within 0.3% of both periods (run
-r13 and the CI rehearsals). Clock trees are built with the inferred clock
-gates pushed down to the leaves and, since run r18, the SRAM clock gates
-moved up the tree until their macro pins sit inside the flops' window.
-Global routing has no overflow (run r18: setup -7.3 ps, hold +9.3 ps).
-Detailed routing stopped in its first round in runs r15 to r17 and in
-r18's first attempt on M7 pins at the die's edges; with every top-edge
-and notch pin on M5 (`cd3ebdb`, applied to r18's global-route database by
-`flow/eco_pins.tcl`) it passed its first round with no unroutable net
-(52,537 violations left for the later rounds) and was in its second round
-when this state landed. All twelve testbench runs pass on the RTL, with
-coverage and the mutants check in CI. The RTL is frozen at the RTL of
-`f445fee`. Trials of sign-off's logic checks on the r17 global-route
-database pass gatesim, size and equiv; the rtl check fails on every
-netlist, the synthesized one too, for a cause not yet found. The block is
-2.8 times the planned cell count, three throughput figures fall short,
-clock skew misses 80 ps, and GDS and the full sign-off run are not done.
+**Status: routed with no violation, GDS written, sign-off run in part;
+not signed off.** Run r18 routed the block for the first time: detailed
+routing ended with no violation after five rounds, the ECO stage removed
+18 floating dummy loads, and the finish stage wrote `6_final.odb` and
+`6_final.gds` (the ports placed again on M5 by `flow/eco_pins.tcl` on the
+global-route database, so this database came through the flow's targets
+by hand, not from `make`). On that database sign-off's placement, macros,
+grid, antenna, LVS, size, structure, equiv, crossings and gatesim checks pass;
+its other checks were still running or not yet run when this state
+landed (see the run r18 record). Setup misses by 49.5 ps at the slow
+corner in the flow's own report (no timing repair after routing yet),
+clock skew misses 80 ps, the rtl check fails on the synthesized netlist
+too, and our four-state check fails on the final netlist on `scan_out`
+alone. Placed setup with scan flops is within 0.3% of both periods in CI.
+All twelve testbench runs pass on the RTL, with coverage and the mutants
+check in CI. The RTL is frozen at the RTL of `f445fee`. The block is 2.8
+times the planned cell count and three throughput figures fall short.
 
 ## Targets and results
 
@@ -43,17 +40,19 @@ clock skew misses 80 ps, and GDS and the full sign-off run are not done.
 | Setup and hold after the trees, both corners (estimated wires) | met | setup -9.5 ps, hold -34.4 ps (three input ports; fixed at global route) | r17, `394471a` |
 | Setup and hold at global route, both corners | met | setup -7.3 ps, hold +9.3 ps, TNS -19.5 ps; no overflow (26.0% usage); -23.0 / +24.0 ps after the pin script routed globally again | r18, `c072c9e`; pins `cd3ebdb` |
 | Hold in `shift` at global route (SS) | met | r17: -318 ps at a `scan_in` port from an uneven `clk_scan` feed; in r18 the feeds are equal (shift insertion 535 and 534 ps); not yet timed by sign-off | r17, `394471a`; r18, `c072c9e` |
-| Detailed routing | no violation | r18: first round passed with no unroutable net, 52,537 violations after it, second round under way at the landing (M5 edge pins); earlier attempts stopped on M7 edge pins (r15 to r17, r18's first) | r18, `c072c9e`, `cd3ebdb` |
+| Detailed routing | no violation | 0 violations after five rounds (52,537, 6,314, 4,175, 134, 4, 0), 1,058,744 um, 1,640,137 vias, 1 h 48 min at eight threads, 48.2 GB | r18, `c072c9e`, pins `cd3ebdb` |
+| Setup and hold after routing (flow's final report, extracted, both corners in one session) | met | setup -49.5 ps (`clk_fab`, SRAM write data), -23.4 ps (`clk_lnk`), TNS -3.47 ns, hold -3.6 ps; no repair after routing yet | r18, `233939e` |
+| Sign-off on the routed database (`signoff run --only` by group) | every check passes | pass: placement, macros, grid, antenna, lvs, size, structure, equiv, crossings, gatesim; the rest unfinished at the landing | r18, `233939e` |
 | Hold at FF, 8 ps, ideal clocks | met | -15.2 ps at SRAM write-data pins (before hold repair) | r13, `92abeb8` |
 | Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails on every netlist tried, the synthesized one too: 18,927 of 35,451 registers, outputs `lnk_tx_tc[1:0]` (trial on `1_synth.odb`); cause not found | trial, r18 record |
-| Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass on the final netlist | pass on the r17 global-route netlist: 24 of 24 runs, 6 of 6 items (trial) | trial on r17, `394471a` |
+| Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass on the final netlist | both pass on r18's final netlist (gatesim: the bench on the synthesized and final netlists, 800 s) | r18, `233939e` |
 | Size | about 48,000 placed cells (size check: 1.5 times the 96,000 ceiling) | 132,981 at synthesis, 132,571 placed; size check passes | r12, `f445fee` |
-| SLVT share | at most 35% of cells | 4.0% (`make check-slvt`) | r12, `f445fee` |
+| SLVT share | at most 35% of cells | 7.0% of 154,607 cells on the final database (`make check-slvt`) | r18, `233939e` |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 53.0% | r12, `f445fee` |
 | Scan chains | 16, each inside one clock domain | 16 over 34,112 flops (7 link, 8 fabric, 1 ring) | r12, `f445fee` |
 | Scan shift (zero-delay netlist) | every chain shifts its pattern out unchanged, with one inversion per flop | 16 of 16 chains on the placed netlist (seeds 1 and 7) and on the global-route netlist (seed 1, 1,059 s in Icarus) (`make check-scan`) | r12 netlist; r16, `33cd20c` |
 | Skew and insertion, fast domains | 80 ps and 350 ps in every mode | at global route (`make check-clocks`, SS): skew 93.7 ps (`clk_lnk`) and 96.4 ps (`clk_fab`) in every mode; insertion 362.6 / 362.5 ps `func`, 411.8 / 411.4 ps `capture`, 535.0 / 534.4 ps `shift`; FF skew 86.8 / 86.9 ps | r18, `c072c9e` |
-| Static IR drop | 3% per rail | not run | none |
+| Static IR drop | 3% per rail | 1.13% and 1.03% worst in the flow's final report (estimate, typical-only SRAM power); sign-off's ir not finished | r18, `233939e` |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
 | `bench_in_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
 | `bench_atomic_issues_per_kcycle` | at least 1000 | 775 | `signoff` bench, CI rehearsal of `430fbc1` |
@@ -61,8 +60,8 @@ clock skew misses 80 ps, and GDS and the full sign-off run are not done.
 | Testbench | every run passes | 12 of 12 runs, `random` also at seeds 1 to 12 | `signoff` bench, CI rehearsal of `430fbc1` |
 | Coverage | 90% of lines and branches | passes | `signoff` coverage, CI rehearsal of `430fbc1` |
 | Mutants | 26 of 30, 14 of 20 | passes (4 survivors with reasons) | `signoff` mutants, CI rehearsal of `430fbc1` |
-| Clock controllers (zero-delay netlist) | two full pulses per capture, none in shift, no runt | 14 of 14 checks (`make check-occ`) on the synthesized netlist | r08 netlist, `0271aac` |
-| Four-state simulation | no control output unknown after reset | 4 of 4 resets (`make check-x`) on the synthesized netlist | r08 netlist, `0271aac` |
+| Clock controllers (zero-delay netlist) | two full pulses per capture, none in shift, no runt | 14 of 14 checks (`make check-occ`) on the final netlist | r18, `233939e` |
+| Four-state simulation | no control output unknown after reset | fails on the final netlist, 4 of 4 resets, on `scan_out` alone (some chains end on data flops without reset; the check counts `scan_out` as a control output); passed on the synthesized netlist of r08 | r18, `233939e` |
 
 Placed figures are at the slow corner with ideal clocks and estimated
 parasitics, and rest on the typical-only SRAM view, so they are estimates.
@@ -93,6 +92,11 @@ Closed:
   (runs r14, r16, r17, r18). Global routing has no
   overflow, and setup is within 7.3 ps and hold met on its parasitics in
   `func` (runs r15 to r18).
+- Detailed routing ends with no violation and the GDS is written (run
+  r18, with every top-edge and notch pin on M5). On that database
+  sign-off's placement, macros, grid, antenna, lvs, size, structure,
+  equiv, crossings and gatesim checks pass, and so do our clock-controller check
+  (14 of 14) and SLVT share (7.0%).
 - The memories sit with their bottoms on the 2.16 um grid, so that their
   M4 pins lie on the M4 tracks; the SRAM pin failures of detailed routing
   in r15 and r16 did not come back in r17.
@@ -103,18 +107,24 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- Detailed routing, fill, GDS, the hand-off views of the final database
-  and the full sign-off run. Detailed routing stopped in its first round
-  on M7 pins at the die's edges in runs r15 to r17 and in r18's first
-  attempt (all 35 routing windows along the top edge). With every
-  top-edge and notch pin on M5 (`cd3ebdb`), r18's second attempt passed
-  90% of the first round with no unroutable net and then ran out of
-  memory at nine threads (49.0 GB on a 47 GB machine); the third, at
-  eight threads with a 24 GB swap file, finished the first round
-  (52,537 violations) and was in its second round when this state
-  landed. It was stopped there. The next run builds from the floorplan
-  with `make route` (which now runs detailed routing at `ROUTE_CORES` = 8
-  threads); the machine needs the swap file again.
+- The full sign-off run and the hand-off views of the final database.
+  Run r18 routed the block with no violation and wrote its GDS, but its
+  database came through the pin script (`flow/eco_pins.tcl`) and the
+  flow's targets by hand; the next run builds it with `make signoff` from
+  the floorplan (`make route` runs detailed routing at `ROUTE_CORES` = 8
+  threads and needs about 48 GB: the machine needs swap). Sign-off ran by
+  group on r18's database; the groups that had not finished when this
+  state landed (routing, power, ir, drc, timing, rtl) are open,
+  with `make views`.
+- Setup after routing misses by 49.5 ps (`clk_fab`, SRAM write-data
+  registers) and 23.4 ps (`clk_lnk`) in the flow's final report; hold by
+  3.6 ps. Timing repair did not run after the pin script's global route
+  nor after detailed routing; a scripted repair stage on the routed
+  database comes next.
+- Our four-state check fails on the final netlist on `scan_out` alone:
+  some chains end on data flops without reset (chain 14 on the
+  initiator's W buffer), and the check counts `scan_out` as a control
+  output.
 - Clock skew and insertion miss in every mode (run r18, global route):
   skew 93.7 ps (`clk_lnk`) and 96.4 ps (`clk_fab`) against 80, insertion
   363 ps in `func`, 412 ps in `capture` and 535 ps in `shift` against 350
@@ -128,10 +138,10 @@ Open (each is listed in `signoff/pending` with its figure):
   one too (18,927 of 35,451 registers; trial in the run r18 record), while
   the testbench passes on those netlists and equiv holds the final netlist
   to the synthesized one. The cause is not found yet.
-- 17 dummy loads of the first tree lose their drivers when the later tree
+- Dummy loads of the first tree lose their drivers when the later tree
   sessions remove buffers. The ECO stage (`flow/eco.tcl`, between route
-  and finish) removes them; it has not yet run on a routed database, and
-  the tree scripts should not leave them.
+  and finish) removes them (18 in r18, after which structure passes); the
+  tree scripts should not leave them.
 - Size: 132,981 cells at synthesis against about 48,000 planned. Inferred
   clock gates removed 56,000 cells (run r05); the header FIFOs, per-stream
   parse state, request record and atomic table remain flops.
