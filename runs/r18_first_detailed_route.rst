@@ -271,8 +271,44 @@ passed, and those rows are gone:
    FAIL  crossings    15 of 16 items passed, 194 s   (the pending row alone)
    FAIL  gatesim      24 of 25 items passed, 800 s   (the pending row alone: the bench on the synthesized and final netlists)
 
-Routing, power, ir, drc, the timing checks and rtl were still
-running when this state landed, and their results are not recorded.
+Then, from the layout and timing groups:
+
+.. code-block:: text
+
+   FAIL  power        5 of 6 items passed, 1086 s    (the pending row alone; IR drop below)
+           fail drop/VDD: 3.8703 % (at most 3), 27.1 mV at clkbuf_7_119__f_clk_lnk_tree (155.79, 135.27)
+           fail drop/VSS: 3.6556 % (at most 3), 25.6 mV at u_outq.gen_shallow.gen_col[1].u_macro (212.134, 160.8)
+   FAIL  parasitics   3 of 4 items passed, 891 s     (the pending row alone)
+   OPEN  electrical   9 of 19 items passed, 892 s
+           fail slew/func/SS: 352 pins over; worst u_occ_fab.u_test_mux/A1 0.5628 ns (at most 0.32), ...
+           fail port_buffers: 11 ports meet logic with no buffer or pad between: clk_fab, clk_lnk, scan_in[10], ...
+   FAIL  corners      14 of 15 items passed, 898 s   (the pending row alone)
+   OPEN  slack        50 of 60 items passed, 899 s
+           fail setup/func/SS: -0.049514 ns, u_oq_hdr0.wbin[2]$_SDFF_PP0_/QN to u_fabric.u_outq_write.wdata_q[250]$_DFFE_PP_/D; 171 of 72456 endpoints miss, by 3.472 ns in all
+           fail hold/func/FF: -0.00357 ns, u_iq_hdr1.storage[15][44]$_DFFE_PP_/QN to u_iq_hdr1.storage[22][44]$_DFFE_PP_/SI; 5 ...
+           fail hold/shift/SS: -0.19956 ns, u_ring.shadow[249]$_SDFFE_PN0P_/QN to u_link.u_credit.limit[249]$_DFFE_PP_/D; 418 ...
+           fail output_hold/shift/SS: -0.074122 ns, u_ring.out_data[3]$_DFF_P_/QN to ring_out_data[3]; 66 of 1013 endpoints miss
+           (the same at TT and FF in shift; setup and hold in capture as in func)
+
+The worst setup path runs from the outbound header FIFO's write pointer
+to the SRAM write-data register; the shift-mode hold misses are the
+ring's shadow registers into the link's credit limits, paths that are
+asynchronous in function and one clock (``clk_scan``) in shift, and
+need hold buffers or a shift-mode exception with its proof.
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1399 s
+   FAIL  routing      6 of 7 items passed, 1609 s    (the pending row alone)
+   figures: die_area_um2=69891 core_area_um2=67605 cell_area_um2=24953 wire_length_um=1.0587e+06 power_mw=103.95
+   OPEN  rtl          3 of 6 items passed, 1440 s
+           fail outputs: 2 of 1036 outputs differ from the RTL: lnk_tx_tc[0], lnk_tx_tc[1]
+           fail registers: 18873 of 35450 registers' next states differ from the RTL: ...
+           fail macros: 56 of 2754 macro inputs differ from the RTL: ...
+
+DRC, clocks, sdc, constrained and exceptions were still running when
+this state landed; their results are not recorded. No whole sign-off
+run has been made, so runs/signoff.csv has no record yet.
 
 Our own checks on the final netlist and database:
 

@@ -19,9 +19,10 @@ routing ended with no violation after five rounds, the ECO stage removed
 `6_final.gds` (the ports placed again on M5 by `flow/eco_pins.tcl` on the
 global-route database, so this database came through the flow's targets
 by hand, not from `make`). On that database sign-off's placement, macros,
-grid, antenna, LVS, size, structure, equiv, crossings and gatesim checks pass;
-its other checks were still running or not yet run when this state
-landed (see the run r18 record). Setup misses by 49.5 ps at the slow
+grid, antenna, LVS, routing, size, structure, equiv, crossings, gatesim,
+power, parasitics and corners checks pass; slack, electrical, IR drop and
+rtl miss; DRC, clocks, sdc, constrained and exceptions were still running
+when this state landed (see the run r18 record). Setup misses by 49.5 ps at the slow
 corner in the flow's own report (no timing repair after routing yet),
 clock skew misses 80 ps, the rtl check fails on the synthesized netlist
 too, and our four-state check fails on the final netlist on `scan_out`
@@ -42,9 +43,11 @@ times the planned cell count and three throughput figures fall short.
 | Hold in `shift` at global route (SS) | met | r17: -318 ps at a `scan_in` port from an uneven `clk_scan` feed; in r18 the feeds are equal (shift insertion 535 and 534 ps); not yet timed by sign-off | r17, `394471a`; r18, `c072c9e` |
 | Detailed routing | no violation | 0 violations after five rounds (52,537, 6,314, 4,175, 134, 4, 0), 1,058,744 um, 1,640,137 vias, 1 h 48 min at eight threads, 48.2 GB | r18, `c072c9e`, pins `cd3ebdb` |
 | Setup and hold after routing (flow's final report, extracted, both corners in one session) | met | setup -49.5 ps (`clk_fab`, SRAM write data), -23.4 ps (`clk_lnk`), TNS -3.47 ns, hold -3.6 ps; no repair after routing yet | r18, `233939e` |
-| Sign-off on the routed database (`signoff run --only` by group) | every check passes | pass: placement, macros, grid, antenna, lvs, size, structure, equiv, crossings, gatesim; the rest unfinished at the landing | r18, `233939e` |
+| Setup and hold after routing (`signoff` slack: 50 of 60 items pass) | met in every mode at every corner | setup -49.5 ps (`func`, `capture`; SS; 171 endpoints, 3.47 ns in all); hold -3.6 ps (FF, 5 endpoints); `shift` hold -199.6 ps (ring shadow to link credit limits, 418 endpoints) and output hold -74.1 ps (`ring_out_data`) | r18, `233939e` |
+| Slew and port buffers (`signoff` electrical: 9 of 19 items pass) | within Liberty's and the SDC's limits | 352 pins over 320 ps at SS (worst 563 ps, the fabric controller's test-mode net); 11 ports with no buffer (`clk_fab`, `clk_lnk`, `scan_in`...) | r18, `233939e` |
+| Sign-off on the routed database (`signoff run --only` by group) | every check passes | pass: placement, macros, grid, antenna, lvs, routing, size, structure, equiv, crossings, gatesim, power (103.95 mW), parasitics, corners; open: slack, electrical, ir, rtl; unfinished at the landing: drc, clocks, sdc, constrained, exceptions | r18, `233939e` |
 | Hold at FF, 8 ps, ideal clocks | met | -15.2 ps at SRAM write-data pins (before hold repair) | r13, `92abeb8` |
-| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails on every netlist tried, the synthesized one too: 18,927 of 35,451 registers, outputs `lnk_tx_tc[1:0]` (trial on `1_synth.odb`); cause not found | trial, r18 record |
+| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails on the final netlist (18,873 of 35,450 registers, outputs `lnk_tx_tc[1:0]`) and on the synthesized one too (18,927 of 35,451, trial on `1_synth.odb`); cause not found | r18, `233939e` |
 | Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass on the final netlist | both pass on r18's final netlist (gatesim: the bench on the synthesized and final netlists, 800 s) | r18, `233939e` |
 | Size | about 48,000 placed cells (size check: 1.5 times the 96,000 ceiling) | 132,981 at synthesis, 132,571 placed; size check passes | r12, `f445fee` |
 | SLVT share | at most 35% of cells | 7.0% of 154,607 cells on the final database (`make check-slvt`) | r18, `233939e` |
@@ -52,7 +55,7 @@ times the planned cell count and three throughput figures fall short.
 | Scan chains | 16, each inside one clock domain | 16 over 34,112 flops (7 link, 8 fabric, 1 ring) | r12, `f445fee` |
 | Scan shift (zero-delay netlist) | every chain shifts its pattern out unchanged, with one inversion per flop | 16 of 16 chains on the placed netlist (seeds 1 and 7) and on the global-route netlist (seed 1, 1,059 s in Icarus) (`make check-scan`) | r12 netlist; r16, `33cd20c` |
 | Skew and insertion, fast domains | 80 ps and 350 ps in every mode | at global route (`make check-clocks`, SS): skew 93.7 ps (`clk_lnk`) and 96.4 ps (`clk_fab`) in every mode; insertion 362.6 / 362.5 ps `func`, 411.8 / 411.4 ps `capture`, 535.0 / 534.4 ps `shift`; FF skew 86.8 / 86.9 ps | r18, `c072c9e` |
-| Static IR drop | 3% per rail | 1.13% and 1.03% worst in the flow's final report (estimate, typical-only SRAM power); sign-off's ir not finished | r18, `233939e` |
+| Static IR drop | 3% per rail | 3.87% VDD, 3.66% VSS (`signoff` ir at the workload with the bump sources; estimate, typical-only SRAM power) | r18, `233939e` |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
 | `bench_in_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
 | `bench_atomic_issues_per_kcycle` | at least 1000 | 775 | `signoff` bench, CI rehearsal of `430fbc1` |
@@ -114,7 +117,7 @@ Open (each is listed in `signoff/pending` with its figure):
   the floorplan (`make route` runs detailed routing at `ROUTE_CORES` = 8
   threads and needs about 48 GB: the machine needs swap). Sign-off ran by
   group on r18's database; the groups that had not finished when this
-  state landed (routing, power, ir, drc, timing, rtl) are open,
+  state landed (drc, clocks, sdc, constrained, exceptions) are open,
   with `make views`.
 - Setup after routing misses by 49.5 ps (`clk_fab`, SRAM write-data
   registers) and 23.4 ps (`clk_lnk`) in the flow's final report; hold by
