@@ -97,8 +97,9 @@ Closed:
   `func` (runs r15 to r18).
 - Detailed routing ends with no violation and the GDS is written (run
   r18, with every top-edge and notch pin on M5). On that database
-  sign-off's placement, macros, grid, antenna, lvs, size, structure,
-  equiv, crossings and gatesim checks pass, and so do our clock-controller check
+  sign-off's placement, macros, grid, antenna, lvs, routing, size,
+  structure, equiv, crossings, gatesim, power, parasitics and corners
+  checks pass, and so do our clock-controller check
   (14 of 14) and SLVT share (7.0%).
 - The memories sit with their bottoms on the 2.16 um grid, so that their
   M4 pins lie on the M4 tracks; the SRAM pin failures of detailed routing
