@@ -325,4 +325,6 @@ The four-state check fails on ``scan_out`` alone, the only output unknown
 outside its qualifier: some chains end on data flops without reset
 (chain 14 on ``u_fabric.u_fab_remote.u_initiator.u_w.head[19]``), and
 the check, written before scan, counts ``scan_out`` as a control output. It stays a
-listed miss.
+listed miss. The scan shift check (``make check-scan``) on the final
+netlist was still simulating when this state landed; its result is not
+recorded.
