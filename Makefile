@@ -72,7 +72,7 @@ sim: sim-build
 
 # OWN CHECKS
 # Run by 'make signoff' on the final database, in this order
-OWN_CHECKS := check-occ check-x check-scan check-clocks check-slvt check-floorplan
+OWN_CHECKS := check-occ check-x check-scan check-scan-select check-clocks check-slvt check-floorplan
 
 CHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 CHECK_DB      ?= $(FLOW_RESULTS)/3_place.odb
@@ -84,7 +84,7 @@ OPENROAD_RUN  := openroad -no_init -no_splash -exit
 # CHECK_SCAN_NETLIST=build/checks/3_place.v, which the rule below writes.
 CHECK_SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
-.PHONY: check-occ check-x check-scan check-slvt check-clocks check-selftest
+.PHONY: check-occ check-x check-scan check-scan-select check-slvt check-clocks check-selftest
 
 check-occ:
 	scripts/occ_pulses --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/occ_pulses --seed $(CHECK_SEED)
@@ -99,6 +99,12 @@ $(CHECK_DIR)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 	@mkdir -p $(CHECK_DIR)
 	echo 'read_db $<; write_verilog $@' > $(CHECK_DIR)/write_place.tcl
 	$(OPENROAD_RUN) $(CHECK_DIR)/write_place.tcl
+
+# The proof behind the shift-mode hold exception at scan flops' D pins
+# (constraints/shift.sdc): with SE = 1 no scan flop cell of the flow's
+# views at either corner takes D.
+check-scan-select:
+	scripts/scan_select $(foreach lib,$(FLOW_LIBS_slow) $(FLOW_LIBS_fast),$(if $(findstring _SEQ_,$(lib)),$(lib)))
 
 check-slvt:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) scripts/cell_share.tcl
@@ -168,6 +174,8 @@ check-selftest:
 	$(call expect_failure,scan_fifteen,$(call scan_case,scan_fifteen,'s/\[15:0\] scan_in/[14:0] scan_in/'),expected 16 chains)
 	$(call expect_failure,scan_stray_line,$(call scan_case,scan_stray_line,'s/^endmodule/initial $$display("netlist loaded");\nendmodule/'),unexpected simulator line: netlist loaded)
 	$(call expect_failure,scan_no_netlist,scripts/scan_shift --netlist $(CHECK_DIR)/none.v --work $(CHECK_DIR)/scan_no_netlist,no netlist at)
+	$(call expect_failure,scan_select_swapped,scripts/scan_select tests/cases/scan_select_swapped.lib,^FAIL .*SWAPPEDSCAN: next state .* follows D with SE = 1)
+	$(call expect_failure,scan_select_no_lib,scripts/scan_select $(CHECK_DIR)/none.lib,^FAIL scan_select: cannot read)
 	$(call expect_failure,slvt_heavy,CHECK_DB=$(CHECK_DIR)/slvt_heavy.odb $(OPENROAD_RUN) tests/cases/slvt_heavy_db.tcl && \
 	  CHECK_DB=$(CHECK_DIR)/slvt_heavy.odb $(OPENROAD_RUN) scripts/cell_share.tcl,SLVT share 60.0% is above 35%)
 	$(call expect_failure,slvt_no_db,CHECK_DB=$(CHECK_DIR)/none.odb $(OPENROAD_RUN) scripts/cell_share.tcl,no database at)

@@ -37,3 +37,43 @@ set_output_delay {*}$scan_clock -max 4000 $tester_outputs
 set_output_delay {*}$scan_clock -min 0 $tester_outputs
 
 source [file join $sdc_dir async_inputs.sdc]
+
+# SCAN FLOPS' DATA INPUTS BETWEEN THE RING AND THE FAST DOMAINS
+# In shift mode the ring tree takes clk_scan through its own mux, and the
+# link and fabric trees through their controllers, so the functional paths
+# between the ring's registers and the fast domains' registers, which are
+# crossings between unrelated clocks in the other modes, here join two
+# separately built trees of one clock (run r18: the ring clocked 173 ps
+# before the link at the fast corner, 428 hold misses). Their endpoints are
+# the D pins of scan flops, and scan_en holds every scan flop's SE at 1 in
+# this mode: the cell's next state is then SI's alone, so a change at D near
+# the clock edge cannot alter the flop. The kit's Liberty gives the D hold
+# check no condition on SE, so the timer keeps it; this exception drops
+# only that hold check, on those paths, in this mode. Setup stays bounded by
+# the shift period. Proof: scripts/scan_select (make check-scan-select)
+# evaluates every scan flop cell's next state for all inputs at both
+# corners. The chains themselves stay inside one domain and keep every check.
+set ring_registers {}
+set fast_registers {}
+set ring_scan_data {}
+set fast_scan_data {}
+foreach register [all_registers -edge_triggered] {
+  set ring [string match u_ring.* [get_full_name $register]]
+  if {$ring} {
+    lappend ring_registers $register
+  } else {
+    lappend fast_registers $register
+  }
+  if {[string match SDFH* [get_property $register ref_name]]} {
+    set data [get_pins -of_objects $register -filter "direction == input && lib_pin_name == D"]
+    if {$ring} {
+      lappend ring_scan_data $data
+    } else {
+      lappend fast_scan_data $data
+    }
+  }
+}
+# Ring into the link and fabric domains
+set_false_path -hold -from $ring_registers -to $fast_scan_data
+# Link and fabric domains into the ring
+set_false_path -hold -from $fast_registers -to $ring_scan_data
