@@ -202,12 +202,12 @@ Seamark-TL runs
 
    * - r18
      - ``c072c9e``; top-edge pins on M5 by ``flow/eco_pins.tcl`` of ``cd3ebdb``
-     - GDS; detailed routing with 0 violations; sign-off by group in part
+     - GDS; detailed routing with 0 violations; whole sign-off run: 19 pass, 4 pass once their rows go, 6 open
      - -49.5 (final report, extracted); -7.3 at global route
      - -3.465
      - -3.6 (final report)
      - 0
-     - 0 (detailed routing); sign-off drc not finished
+     - 0 (detailed routing); sign-off drc passes
      - 1,346 and 1,882 hold buffers
      -
 

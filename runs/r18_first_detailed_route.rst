@@ -188,6 +188,103 @@ fabric's SRAM write-data registers is for a post-route repair stage.
 
 .. image:: r18_final.png
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/seamark_tl.toml -j 5 --record`` at commit
+``4a550b6`` with the working copy of ``constraints/shift.sdc`` that
+``122ebb9`` commits (the shift-mode exception at scan flops' D pins
+between the ring and the fast domains; the run's effective constraints
+hold it, and the exceptions check names its two lines as false paths
+inside one clock that need the project's proof, which
+``make check-scan-select`` gives). Database, GDS and netlists are those
+of this run. It took 2 h 4 min, sharing the machine with the flow of
+run r19. The tool's lines:
+
+.. code-block:: text
+
+   N/A    frozen       the configuration freezes nothing
+   PASS   lock         2 of 2 items passed, 0 s
+   N/A    rebuilt      no [[rebuilt]] view is listed
+   N/A    antenna      the kit has no antenna rules
+   PASS   size         2 of 2 items passed, 61 s
+   PASS   placement    4 of 4 items passed, 62 s
+   PASS   structure    7 of 7 items passed, 78 s
+   PASS   grid         7 of 7 items passed, 99 s
+   PASS   design       14 of 14 items passed, 112 s
+   PASS   equiv        6 of 6 items passed, 295 s
+   PASS   crossings    15 of 15 items passed, 403 s
+   PASS   bench        18 of 18 items passed, 551 s
+   PASS   lvs          7 of 7 items passed, 567 s
+   PASS   coverage     3 of 3 items passed, 734 s
+   PASS   macros       11 of 11 items passed, 1096 s
+   PASS   power        5 of 5 items passed, 1208 s
+   PASS   parasitics   3 of 3 items passed, 1433 s
+   OPEN   electrical   9 of 19 items passed, 1434 s
+   OPEN   slack        50 of 60 items passed, 1442 s
+   PASS   corners      14 of 14 items passed, 1442 s
+   OPEN   ir           0 of 2 items passed, 1513 s
+   PASS   gatesim      24 of 24 items passed, 1609 s
+   FAIL   drc          3 of 4 items passed, 3027 s
+   OPEN   rtl          3 of 6 items passed, 3113 s
+   PASS   mutants      2 of 2 items passed, 3336 s
+   PASS   routing      6 of 6 items passed, 5099 s
+   PASS   exceptions   3 of 3 items passed, 7460 s
+   OPEN   clocks       15 of 27 items passed, 7460 s
+   FAIL   constrained  26 of 27 items passed, 7462 s
+   FAIL   sdc          32 of 33 items passed, 7463 s
+   N/A    levels       no macro is a hardened block with a gds and no netlist
+   OPEN   goals        1 of 4 items passed, 0 s
+   N/A    faults       no [[fault]] is listed for this run
+   FAIL   record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL seamark_tl (not signed off): 19 passed; failed: drc, sdc, constrained, record; open: rtl, ir, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+drc, sdc, constrained and record failed only on their pending rows, under
+which nothing failed (DRC on 149 of the die's 744 windows, 90,850 markers
+in the 18 rules that stock blocks break too, which the check does not
+judge); the rows are removed, so these four pass on this database. Every
+other miss stands in ``signoff/pending`` with its figure. The figures went
+to ``runs/signoff.csv``.
+
+Worst paths of each mode (slow corner for setup, the worst corner for
+hold):
+
+.. code-block:: text
+
+   setup/func/SS     -49.5 ps  u_oq_hdr0.wbin[2] to u_fabric.u_outq_write.wdata_q[250]; 171 of 72,456 endpoints, 3.47 ns in all
+   setup/capture/SS  -49.5 ps  same path; 178 endpoints, 3.51 ns in all
+   hold/func/FF       -3.6 ps  u_iq_hdr1.storage[15][44] to u_iq_hdr1.storage[22][44]/SI; 5 endpoints
+   hold/capture/FF    -3.6 ps  same path; 5 endpoints
+   hold/shift/SS    -125.9 ps  scan_in[7] to u_fabric.u_axi_target.err_total[5]/SI; 33 endpoints (114 at FF)
+   output_hold/shift/SS  -74.1 ps  u_ring.out_data[3] to ring_out_data[3]; 66 of 1,013 endpoints
+   shift setup: met
+
+The setup path loses 228 ps in one cell: a buffer of placement's repair
+drives 92 loads spread over the fabric side, and the farthest load sits
+behind about 180 ps of wire. The shift hold misses sit at scan ports: the
+tester's budget counts from the mean ``clk_scan`` arrival (445 ps at SS),
+so a chain head clocked late (``scan_in[7]``) and the ring's outputs,
+whose tree is clocked at 284 ps on average against 487 ps for the link and
+fabric registers, miss hold. The clocks check's misses: both raw clock
+ports drive the controllers' five registers with no tree between, the
+link port registers spread 70.6 ps about their mean at SS (against
+44.4 ps), and 6 clock pins have 66.8 ps of slew at TT (against 60).
+
+The rtl check's work folder explains its failure: flat synthesis merges
+equal registers bit by bit (the asynchronous FIFOs' Gray and binary top
+bits, the packetizer's ``s1_cls`` and ``fill_cls``, constant header bits);
+the check finds no partner for them and starts its proof from states in
+which the merged pair differs, which the design never reaches. Each unit
+passes the check alone. A trial synthesis that keeps flops apart until
+mapping cut the misses on the synthesized netlist from 18,927 to 13,874
+registers, still a failure; it was not adopted.
+
+IR drop: the same analysis, run by hand on r18's tree database with the
+grid rebuilt, gave 2.21% and 1.84% with M8 and M9 straps of 2 um every
+10 um, and 2.16% and 1.87% with 1.8 um every 10 um (against 3.87% and
+3.65% with the grid of this run, reproduced exactly by the same script).
+``flow/pdn.tcl`` takes the 1.8 um straps in run r19.
+
 Sign-off checks tried on earlier databases
 ------------------------------------------
 
