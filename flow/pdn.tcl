@@ -5,16 +5,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M8 and M9 carry the chip's supply. Their straps repeat every 25 um, so
-# each rail's bumps on the chip's 50 um grid land on every other strap.
+# M8 and M9 carry the chip's supply and nothing else. Their straps repeat
+# every 10 um, so each rail's bumps on the chip's 50 um grid land on every
+# fifth strap. At 1.6 um every 25 um they limited the static drop to 3.87%
+# (VDD) and 3.65% (VSS) against 3% in run r18. At 1.8 um every 10 um (the
+# kit's widest M8 and M9 line is 2 um, and a wide line wants 1 um of space)
+# the same analysis, on r18's tree database with this grid and the bumps
+# placed again, gave 2.16% and 1.87% (a trial before run r19).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -140,321 +140,465 @@ reason = "flops become scan flops after the floorplan and are stitched into sixt
 [power]
 # Written by flow/bump_sources.tcl from 2_floorplan.odb (302.40 x 231.12 um).
 sources.VDD = [
-  ["M9", 10.360, 3.360],
-  ["M9", 10.360, 5.360],
-  ["M9", 10.360, 7.360],
-  ["M9", 10.360, 9.360],
-  ["M9", 10.360, 11.360],
-  ["M9", 10.360, 13.360],
-  ["M9", 10.360, 15.360],
-  ["M9", 10.360, 17.360],
-  ["M9", 10.360, 53.360],
-  ["M9", 10.360, 55.360],
-  ["M9", 10.360, 57.360],
-  ["M9", 10.360, 59.360],
-  ["M9", 10.360, 61.360],
-  ["M9", 10.360, 63.360],
-  ["M9", 10.360, 65.360],
-  ["M9", 10.360, 67.360],
-  ["M9", 10.360, 103.360],
-  ["M9", 10.360, 105.360],
-  ["M9", 10.360, 107.360],
-  ["M9", 10.360, 109.360],
-  ["M9", 10.360, 111.360],
-  ["M9", 10.360, 113.360],
-  ["M9", 10.360, 115.360],
-  ["M9", 10.360, 117.360],
-  ["M9", 10.360, 153.360],
-  ["M9", 10.360, 155.360],
-  ["M9", 10.360, 157.360],
-  ["M9", 10.360, 159.360],
-  ["M9", 10.360, 161.360],
-  ["M9", 10.360, 163.360],
-  ["M9", 10.360, 165.360],
-  ["M9", 10.360, 167.360],
-  ["M9", 10.360, 203.360],
-  ["M9", 10.360, 205.360],
-  ["M9", 10.360, 207.360],
-  ["M9", 10.360, 209.360],
-  ["M9", 10.360, 211.360],
-  ["M9", 10.360, 213.360],
-  ["M9", 10.360, 215.360],
-  ["M9", 10.360, 217.360],
-  ["M9", 60.360, 3.360],
-  ["M9", 60.360, 5.360],
-  ["M9", 60.360, 7.360],
-  ["M9", 60.360, 9.360],
-  ["M9", 60.360, 11.360],
-  ["M9", 60.360, 13.360],
-  ["M9", 60.360, 15.360],
-  ["M9", 60.360, 17.360],
-  ["M9", 60.360, 53.360],
-  ["M9", 60.360, 55.360],
-  ["M9", 60.360, 57.360],
-  ["M9", 60.360, 59.360],
-  ["M9", 60.360, 61.360],
-  ["M9", 60.360, 63.360],
-  ["M9", 60.360, 65.360],
-  ["M9", 60.360, 67.360],
-  ["M9", 60.360, 103.360],
-  ["M9", 60.360, 105.360],
-  ["M9", 60.360, 107.360],
-  ["M9", 60.360, 109.360],
-  ["M9", 60.360, 111.360],
-  ["M9", 60.360, 113.360],
-  ["M9", 60.360, 115.360],
-  ["M9", 60.360, 117.360],
-  ["M9", 60.360, 153.360],
-  ["M9", 60.360, 155.360],
-  ["M9", 60.360, 157.360],
-  ["M9", 60.360, 159.360],
-  ["M9", 60.360, 161.360],
-  ["M9", 60.360, 163.360],
-  ["M9", 60.360, 165.360],
-  ["M9", 60.360, 167.360],
-  ["M9", 60.360, 203.360],
-  ["M9", 60.360, 205.360],
-  ["M9", 60.360, 207.360],
-  ["M9", 60.360, 209.360],
-  ["M9", 60.360, 211.360],
-  ["M9", 60.360, 213.360],
-  ["M9", 60.360, 215.360],
-  ["M9", 60.360, 217.360],
-  ["M9", 110.360, 3.360],
-  ["M9", 110.360, 5.360],
-  ["M9", 110.360, 7.360],
-  ["M9", 110.360, 9.360],
-  ["M9", 110.360, 11.360],
-  ["M9", 110.360, 13.360],
-  ["M9", 110.360, 15.360],
-  ["M9", 110.360, 17.360],
-  ["M9", 110.360, 53.360],
-  ["M9", 110.360, 55.360],
-  ["M9", 110.360, 57.360],
-  ["M9", 110.360, 59.360],
-  ["M9", 110.360, 61.360],
-  ["M9", 110.360, 63.360],
-  ["M9", 110.360, 65.360],
-  ["M9", 110.360, 67.360],
-  ["M9", 110.360, 103.360],
-  ["M9", 110.360, 105.360],
-  ["M9", 110.360, 107.360],
-  ["M9", 110.360, 109.360],
-  ["M9", 110.360, 111.360],
-  ["M9", 110.360, 113.360],
-  ["M9", 110.360, 115.360],
-  ["M9", 110.360, 117.360],
-  ["M9", 110.360, 153.360],
-  ["M9", 110.360, 155.360],
-  ["M9", 110.360, 157.360],
-  ["M9", 110.360, 159.360],
-  ["M9", 110.360, 161.360],
-  ["M9", 110.360, 163.360],
-  ["M9", 110.360, 165.360],
-  ["M9", 110.360, 167.360],
-  ["M9", 110.360, 203.360],
-  ["M9", 110.360, 205.360],
-  ["M9", 110.360, 207.360],
-  ["M9", 110.360, 209.360],
-  ["M9", 110.360, 211.360],
-  ["M9", 110.360, 213.360],
-  ["M9", 110.360, 215.360],
-  ["M9", 110.360, 217.360],
-  ["M9", 160.360, 117.360],
-  ["M9", 160.360, 153.360],
-  ["M9", 160.360, 155.360],
-  ["M9", 160.360, 157.360],
-  ["M9", 160.360, 159.360],
-  ["M9", 160.360, 161.360],
-  ["M9", 160.360, 163.360],
-  ["M9", 160.360, 165.360],
-  ["M9", 160.360, 167.360],
-  ["M9", 160.360, 203.360],
-  ["M9", 160.360, 205.360],
-  ["M9", 160.360, 207.360],
-  ["M9", 160.360, 209.360],
-  ["M9", 160.360, 211.360],
-  ["M9", 160.360, 213.360],
-  ["M9", 160.360, 215.360],
-  ["M9", 160.360, 217.360],
-  ["M9", 210.360, 117.360],
-  ["M9", 210.360, 153.360],
-  ["M9", 210.360, 155.360],
-  ["M9", 210.360, 157.360],
-  ["M9", 210.360, 159.360],
-  ["M9", 210.360, 161.360],
-  ["M9", 210.360, 163.360],
-  ["M9", 210.360, 165.360],
-  ["M9", 210.360, 167.360],
-  ["M9", 210.360, 203.360],
-  ["M9", 210.360, 205.360],
-  ["M9", 210.360, 207.360],
-  ["M9", 210.360, 209.360],
-  ["M9", 210.360, 211.360],
-  ["M9", 210.360, 213.360],
-  ["M9", 210.360, 215.360],
-  ["M9", 210.360, 217.360],
-  ["M9", 260.360, 117.360],
-  ["M9", 260.360, 153.360],
-  ["M9", 260.360, 155.360],
-  ["M9", 260.360, 157.360],
-  ["M9", 260.360, 159.360],
-  ["M9", 260.360, 161.360],
-  ["M9", 260.360, 163.360],
-  ["M9", 260.360, 165.360],
-  ["M9", 260.360, 167.360],
-  ["M9", 260.360, 203.360],
-  ["M9", 260.360, 205.360],
-  ["M9", 260.360, 207.360],
-  ["M9", 260.360, 209.360],
-  ["M9", 260.360, 211.360],
-  ["M9", 260.360, 213.360],
-  ["M9", 260.360, 215.360],
-  ["M9", 260.360, 217.360],
+  ["M9", 10.160, 3.160],
+  ["M9", 10.160, 5.160],
+  ["M9", 10.160, 7.160],
+  ["M9", 10.160, 9.160],
+  ["M9", 10.160, 11.160],
+  ["M9", 10.160, 13.160],
+  ["M9", 10.160, 15.160],
+  ["M9", 10.160, 17.160],
+  ["M9", 10.160, 53.160],
+  ["M9", 10.160, 55.160],
+  ["M9", 10.160, 57.160],
+  ["M9", 10.160, 59.160],
+  ["M9", 10.160, 61.160],
+  ["M9", 10.160, 63.160],
+  ["M9", 10.160, 65.160],
+  ["M9", 10.160, 67.160],
+  ["M9", 10.160, 103.160],
+  ["M9", 10.160, 105.160],
+  ["M9", 10.160, 107.160],
+  ["M9", 10.160, 109.160],
+  ["M9", 10.160, 111.160],
+  ["M9", 10.160, 113.160],
+  ["M9", 10.160, 115.160],
+  ["M9", 10.160, 117.160],
+  ["M9", 10.160, 153.160],
+  ["M9", 10.160, 155.160],
+  ["M9", 10.160, 157.160],
+  ["M9", 10.160, 159.160],
+  ["M9", 10.160, 161.160],
+  ["M9", 10.160, 163.160],
+  ["M9", 10.160, 165.160],
+  ["M9", 10.160, 167.160],
+  ["M9", 10.160, 203.160],
+  ["M9", 10.160, 205.160],
+  ["M9", 10.160, 207.160],
+  ["M9", 10.160, 209.160],
+  ["M9", 10.160, 211.160],
+  ["M9", 10.160, 213.160],
+  ["M9", 10.160, 215.160],
+  ["M9", 10.160, 217.160],
+  ["M9", 60.160, 3.160],
+  ["M9", 60.160, 5.160],
+  ["M9", 60.160, 7.160],
+  ["M9", 60.160, 9.160],
+  ["M9", 60.160, 11.160],
+  ["M9", 60.160, 13.160],
+  ["M9", 60.160, 15.160],
+  ["M9", 60.160, 17.160],
+  ["M9", 60.160, 53.160],
+  ["M9", 60.160, 55.160],
+  ["M9", 60.160, 57.160],
+  ["M9", 60.160, 59.160],
+  ["M9", 60.160, 61.160],
+  ["M9", 60.160, 63.160],
+  ["M9", 60.160, 65.160],
+  ["M9", 60.160, 67.160],
+  ["M9", 60.160, 103.160],
+  ["M9", 60.160, 105.160],
+  ["M9", 60.160, 107.160],
+  ["M9", 60.160, 109.160],
+  ["M9", 60.160, 111.160],
+  ["M9", 60.160, 113.160],
+  ["M9", 60.160, 115.160],
+  ["M9", 60.160, 117.160],
+  ["M9", 60.160, 153.160],
+  ["M9", 60.160, 155.160],
+  ["M9", 60.160, 157.160],
+  ["M9", 60.160, 159.160],
+  ["M9", 60.160, 161.160],
+  ["M9", 60.160, 163.160],
+  ["M9", 60.160, 165.160],
+  ["M9", 60.160, 167.160],
+  ["M9", 60.160, 203.160],
+  ["M9", 60.160, 205.160],
+  ["M9", 60.160, 207.160],
+  ["M9", 60.160, 209.160],
+  ["M9", 60.160, 211.160],
+  ["M9", 60.160, 213.160],
+  ["M9", 60.160, 215.160],
+  ["M9", 60.160, 217.160],
+  ["M9", 110.160, 3.160],
+  ["M9", 110.160, 5.160],
+  ["M9", 110.160, 7.160],
+  ["M9", 110.160, 9.160],
+  ["M9", 110.160, 11.160],
+  ["M9", 110.160, 13.160],
+  ["M9", 110.160, 15.160],
+  ["M9", 110.160, 17.160],
+  ["M9", 110.160, 53.160],
+  ["M9", 110.160, 55.160],
+  ["M9", 110.160, 57.160],
+  ["M9", 110.160, 59.160],
+  ["M9", 110.160, 61.160],
+  ["M9", 110.160, 63.160],
+  ["M9", 110.160, 65.160],
+  ["M9", 110.160, 67.160],
+  ["M9", 110.160, 103.160],
+  ["M9", 110.160, 105.160],
+  ["M9", 110.160, 107.160],
+  ["M9", 110.160, 109.160],
+  ["M9", 110.160, 111.160],
+  ["M9", 110.160, 113.160],
+  ["M9", 110.160, 115.160],
+  ["M9", 110.160, 117.160],
+  ["M9", 110.160, 153.160],
+  ["M9", 110.160, 155.160],
+  ["M9", 110.160, 157.160],
+  ["M9", 110.160, 159.160],
+  ["M9", 110.160, 161.160],
+  ["M9", 110.160, 163.160],
+  ["M9", 110.160, 165.160],
+  ["M9", 110.160, 167.160],
+  ["M9", 110.160, 203.160],
+  ["M9", 110.160, 205.160],
+  ["M9", 110.160, 207.160],
+  ["M9", 110.160, 209.160],
+  ["M9", 110.160, 211.160],
+  ["M9", 110.160, 213.160],
+  ["M9", 110.160, 215.160],
+  ["M9", 110.160, 217.160],
+  ["M9", 160.160, 117.160],
+  ["M9", 160.160, 153.160],
+  ["M9", 160.160, 155.160],
+  ["M9", 160.160, 157.160],
+  ["M9", 160.160, 159.160],
+  ["M9", 160.160, 161.160],
+  ["M9", 160.160, 163.160],
+  ["M9", 160.160, 165.160],
+  ["M9", 160.160, 167.160],
+  ["M9", 160.160, 203.160],
+  ["M9", 160.160, 205.160],
+  ["M9", 160.160, 207.160],
+  ["M9", 160.160, 209.160],
+  ["M9", 160.160, 211.160],
+  ["M9", 160.160, 213.160],
+  ["M9", 160.160, 215.160],
+  ["M9", 160.160, 217.160],
+  ["M9", 210.160, 117.160],
+  ["M9", 210.160, 153.160],
+  ["M9", 210.160, 155.160],
+  ["M9", 210.160, 157.160],
+  ["M9", 210.160, 159.160],
+  ["M9", 210.160, 161.160],
+  ["M9", 210.160, 163.160],
+  ["M9", 210.160, 165.160],
+  ["M9", 210.160, 167.160],
+  ["M9", 210.160, 203.160],
+  ["M9", 210.160, 205.160],
+  ["M9", 210.160, 207.160],
+  ["M9", 210.160, 209.160],
+  ["M9", 210.160, 211.160],
+  ["M9", 210.160, 213.160],
+  ["M9", 210.160, 215.160],
+  ["M9", 210.160, 217.160],
+  ["M9", 260.160, 117.160],
+  ["M9", 260.160, 153.160],
+  ["M9", 260.160, 155.160],
+  ["M9", 260.160, 157.160],
+  ["M9", 260.160, 159.160],
+  ["M9", 260.160, 161.160],
+  ["M9", 260.160, 163.160],
+  ["M9", 260.160, 165.160],
+  ["M9", 260.160, 167.160],
+  ["M9", 260.160, 203.160],
+  ["M9", 260.160, 205.160],
+  ["M9", 260.160, 207.160],
+  ["M9", 260.160, 209.160],
+  ["M9", 260.160, 211.160],
+  ["M9", 260.160, 213.160],
+  ["M9", 260.160, 215.160],
+  ["M9", 260.160, 217.160],
 ]
 sources.VSS = [
-  ["M9", 32.160, 28.360],
-  ["M9", 32.160, 30.360],
-  ["M9", 32.160, 32.360],
-  ["M9", 32.160, 34.360],
-  ["M9", 32.160, 36.360],
-  ["M9", 32.160, 38.360],
-  ["M9", 32.160, 40.360],
-  ["M9", 32.160, 42.360],
-  ["M9", 32.160, 78.360],
-  ["M9", 32.160, 80.360],
-  ["M9", 32.160, 82.360],
-  ["M9", 32.160, 84.360],
-  ["M9", 32.160, 86.360],
-  ["M9", 32.160, 88.360],
-  ["M9", 32.160, 90.360],
-  ["M9", 32.160, 92.360],
-  ["M9", 32.160, 128.360],
-  ["M9", 32.160, 130.360],
-  ["M9", 32.160, 132.360],
-  ["M9", 32.160, 134.360],
-  ["M9", 32.160, 136.360],
-  ["M9", 32.160, 138.360],
-  ["M9", 32.160, 140.360],
-  ["M9", 32.160, 142.360],
-  ["M9", 32.160, 178.360],
-  ["M9", 32.160, 180.360],
-  ["M9", 32.160, 182.360],
-  ["M9", 32.160, 184.360],
-  ["M9", 32.160, 186.360],
-  ["M9", 32.160, 188.360],
-  ["M9", 32.160, 190.360],
-  ["M9", 32.160, 192.360],
-  ["M9", 82.160, 28.360],
-  ["M9", 82.160, 30.360],
-  ["M9", 82.160, 32.360],
-  ["M9", 82.160, 34.360],
-  ["M9", 82.160, 36.360],
-  ["M9", 82.160, 38.360],
-  ["M9", 82.160, 40.360],
-  ["M9", 82.160, 42.360],
-  ["M9", 82.160, 78.360],
-  ["M9", 82.160, 80.360],
-  ["M9", 82.160, 82.360],
-  ["M9", 82.160, 84.360],
-  ["M9", 82.160, 86.360],
-  ["M9", 82.160, 88.360],
-  ["M9", 82.160, 90.360],
-  ["M9", 82.160, 92.360],
-  ["M9", 82.160, 128.360],
-  ["M9", 82.160, 130.360],
-  ["M9", 82.160, 132.360],
-  ["M9", 82.160, 134.360],
-  ["M9", 82.160, 136.360],
-  ["M9", 82.160, 138.360],
-  ["M9", 82.160, 140.360],
-  ["M9", 82.160, 142.360],
-  ["M9", 82.160, 178.360],
-  ["M9", 82.160, 180.360],
-  ["M9", 82.160, 182.360],
-  ["M9", 82.160, 184.360],
-  ["M9", 82.160, 186.360],
-  ["M9", 82.160, 188.360],
-  ["M9", 82.160, 190.360],
-  ["M9", 82.160, 192.360],
-  ["M9", 132.160, 28.360],
-  ["M9", 132.160, 30.360],
-  ["M9", 132.160, 32.360],
-  ["M9", 132.160, 34.360],
-  ["M9", 132.160, 36.360],
-  ["M9", 132.160, 38.360],
-  ["M9", 132.160, 40.360],
-  ["M9", 132.160, 42.360],
-  ["M9", 132.160, 78.360],
-  ["M9", 132.160, 80.360],
-  ["M9", 132.160, 82.360],
-  ["M9", 132.160, 84.360],
-  ["M9", 132.160, 86.360],
-  ["M9", 132.160, 88.360],
-  ["M9", 132.160, 90.360],
-  ["M9", 132.160, 92.360],
-  ["M9", 132.160, 128.360],
-  ["M9", 132.160, 130.360],
-  ["M9", 132.160, 132.360],
-  ["M9", 132.160, 134.360],
-  ["M9", 132.160, 136.360],
-  ["M9", 132.160, 138.360],
-  ["M9", 132.160, 140.360],
-  ["M9", 132.160, 142.360],
-  ["M9", 132.160, 178.360],
-  ["M9", 132.160, 180.360],
-  ["M9", 132.160, 182.360],
-  ["M9", 132.160, 184.360],
-  ["M9", 132.160, 186.360],
-  ["M9", 132.160, 188.360],
-  ["M9", 132.160, 190.360],
-  ["M9", 132.160, 192.360],
-  ["M9", 182.160, 128.360],
-  ["M9", 182.160, 130.360],
-  ["M9", 182.160, 132.360],
-  ["M9", 182.160, 134.360],
-  ["M9", 182.160, 136.360],
-  ["M9", 182.160, 138.360],
-  ["M9", 182.160, 140.360],
-  ["M9", 182.160, 142.360],
-  ["M9", 182.160, 178.360],
-  ["M9", 182.160, 180.360],
-  ["M9", 182.160, 182.360],
-  ["M9", 182.160, 184.360],
-  ["M9", 182.160, 186.360],
-  ["M9", 182.160, 188.360],
-  ["M9", 182.160, 190.360],
-  ["M9", 182.160, 192.360],
-  ["M9", 232.160, 128.360],
-  ["M9", 232.160, 130.360],
-  ["M9", 232.160, 132.360],
-  ["M9", 232.160, 134.360],
-  ["M9", 232.160, 136.360],
-  ["M9", 232.160, 138.360],
-  ["M9", 232.160, 140.360],
-  ["M9", 232.160, 142.360],
-  ["M9", 232.160, 178.360],
-  ["M9", 232.160, 180.360],
-  ["M9", 232.160, 182.360],
-  ["M9", 232.160, 184.360],
-  ["M9", 232.160, 186.360],
-  ["M9", 232.160, 188.360],
-  ["M9", 232.160, 190.360],
-  ["M9", 232.160, 192.360],
-  ["M9", 282.160, 128.360],
-  ["M9", 282.160, 130.360],
-  ["M9", 282.160, 132.360],
-  ["M9", 282.160, 134.360],
-  ["M9", 282.160, 136.360],
-  ["M9", 282.160, 138.360],
-  ["M9", 282.160, 140.360],
-  ["M9", 282.160, 142.360],
-  ["M9", 282.160, 178.360],
-  ["M9", 282.160, 180.360],
-  ["M9", 282.160, 182.360],
-  ["M9", 282.160, 184.360],
-  ["M9", 282.160, 186.360],
-  ["M9", 282.160, 188.360],
-  ["M9", 282.160, 190.360],
-  ["M9", 282.160, 192.360],
+  ["M9", 27.160, 28.160],
+  ["M9", 27.160, 30.160],
+  ["M9", 27.160, 32.160],
+  ["M9", 27.160, 34.160],
+  ["M9", 27.160, 36.160],
+  ["M9", 27.160, 38.160],
+  ["M9", 27.160, 40.160],
+  ["M9", 27.160, 42.160],
+  ["M9", 27.160, 78.160],
+  ["M9", 27.160, 80.160],
+  ["M9", 27.160, 82.160],
+  ["M9", 27.160, 84.160],
+  ["M9", 27.160, 86.160],
+  ["M9", 27.160, 88.160],
+  ["M9", 27.160, 90.160],
+  ["M9", 27.160, 92.160],
+  ["M9", 27.160, 128.160],
+  ["M9", 27.160, 130.160],
+  ["M9", 27.160, 132.160],
+  ["M9", 27.160, 134.160],
+  ["M9", 27.160, 136.160],
+  ["M9", 27.160, 138.160],
+  ["M9", 27.160, 140.160],
+  ["M9", 27.160, 142.160],
+  ["M9", 27.160, 178.160],
+  ["M9", 27.160, 180.160],
+  ["M9", 27.160, 182.160],
+  ["M9", 27.160, 184.160],
+  ["M9", 27.160, 186.160],
+  ["M9", 27.160, 188.160],
+  ["M9", 27.160, 190.160],
+  ["M9", 27.160, 192.160],
+  ["M9", 37.160, 28.160],
+  ["M9", 37.160, 30.160],
+  ["M9", 37.160, 32.160],
+  ["M9", 37.160, 34.160],
+  ["M9", 37.160, 36.160],
+  ["M9", 37.160, 38.160],
+  ["M9", 37.160, 40.160],
+  ["M9", 37.160, 42.160],
+  ["M9", 37.160, 78.160],
+  ["M9", 37.160, 80.160],
+  ["M9", 37.160, 82.160],
+  ["M9", 37.160, 84.160],
+  ["M9", 37.160, 86.160],
+  ["M9", 37.160, 88.160],
+  ["M9", 37.160, 90.160],
+  ["M9", 37.160, 92.160],
+  ["M9", 37.160, 128.160],
+  ["M9", 37.160, 130.160],
+  ["M9", 37.160, 132.160],
+  ["M9", 37.160, 134.160],
+  ["M9", 37.160, 136.160],
+  ["M9", 37.160, 138.160],
+  ["M9", 37.160, 140.160],
+  ["M9", 37.160, 142.160],
+  ["M9", 37.160, 178.160],
+  ["M9", 37.160, 180.160],
+  ["M9", 37.160, 182.160],
+  ["M9", 37.160, 184.160],
+  ["M9", 37.160, 186.160],
+  ["M9", 37.160, 188.160],
+  ["M9", 37.160, 190.160],
+  ["M9", 37.160, 192.160],
+  ["M9", 77.160, 28.160],
+  ["M9", 77.160, 30.160],
+  ["M9", 77.160, 32.160],
+  ["M9", 77.160, 34.160],
+  ["M9", 77.160, 36.160],
+  ["M9", 77.160, 38.160],
+  ["M9", 77.160, 40.160],
+  ["M9", 77.160, 42.160],
+  ["M9", 77.160, 78.160],
+  ["M9", 77.160, 80.160],
+  ["M9", 77.160, 82.160],
+  ["M9", 77.160, 84.160],
+  ["M9", 77.160, 86.160],
+  ["M9", 77.160, 88.160],
+  ["M9", 77.160, 90.160],
+  ["M9", 77.160, 92.160],
+  ["M9", 77.160, 128.160],
+  ["M9", 77.160, 130.160],
+  ["M9", 77.160, 132.160],
+  ["M9", 77.160, 134.160],
+  ["M9", 77.160, 136.160],
+  ["M9", 77.160, 138.160],
+  ["M9", 77.160, 140.160],
+  ["M9", 77.160, 142.160],
+  ["M9", 77.160, 178.160],
+  ["M9", 77.160, 180.160],
+  ["M9", 77.160, 182.160],
+  ["M9", 77.160, 184.160],
+  ["M9", 77.160, 186.160],
+  ["M9", 77.160, 188.160],
+  ["M9", 77.160, 190.160],
+  ["M9", 77.160, 192.160],
+  ["M9", 87.160, 28.160],
+  ["M9", 87.160, 30.160],
+  ["M9", 87.160, 32.160],
+  ["M9", 87.160, 34.160],
+  ["M9", 87.160, 36.160],
+  ["M9", 87.160, 38.160],
+  ["M9", 87.160, 40.160],
+  ["M9", 87.160, 42.160],
+  ["M9", 87.160, 78.160],
+  ["M9", 87.160, 80.160],
+  ["M9", 87.160, 82.160],
+  ["M9", 87.160, 84.160],
+  ["M9", 87.160, 86.160],
+  ["M9", 87.160, 88.160],
+  ["M9", 87.160, 90.160],
+  ["M9", 87.160, 92.160],
+  ["M9", 87.160, 128.160],
+  ["M9", 87.160, 130.160],
+  ["M9", 87.160, 132.160],
+  ["M9", 87.160, 134.160],
+  ["M9", 87.160, 136.160],
+  ["M9", 87.160, 138.160],
+  ["M9", 87.160, 140.160],
+  ["M9", 87.160, 142.160],
+  ["M9", 87.160, 178.160],
+  ["M9", 87.160, 180.160],
+  ["M9", 87.160, 182.160],
+  ["M9", 87.160, 184.160],
+  ["M9", 87.160, 186.160],
+  ["M9", 87.160, 188.160],
+  ["M9", 87.160, 190.160],
+  ["M9", 87.160, 192.160],
+  ["M9", 127.160, 28.160],
+  ["M9", 127.160, 30.160],
+  ["M9", 127.160, 32.160],
+  ["M9", 127.160, 34.160],
+  ["M9", 127.160, 36.160],
+  ["M9", 127.160, 38.160],
+  ["M9", 127.160, 40.160],
+  ["M9", 127.160, 42.160],
+  ["M9", 127.160, 78.160],
+  ["M9", 127.160, 80.160],
+  ["M9", 127.160, 82.160],
+  ["M9", 127.160, 84.160],
+  ["M9", 127.160, 86.160],
+  ["M9", 127.160, 88.160],
+  ["M9", 127.160, 90.160],
+  ["M9", 127.160, 92.160],
+  ["M9", 127.160, 128.160],
+  ["M9", 127.160, 130.160],
+  ["M9", 127.160, 132.160],
+  ["M9", 127.160, 134.160],
+  ["M9", 127.160, 136.160],
+  ["M9", 127.160, 138.160],
+  ["M9", 127.160, 140.160],
+  ["M9", 127.160, 142.160],
+  ["M9", 127.160, 178.160],
+  ["M9", 127.160, 180.160],
+  ["M9", 127.160, 182.160],
+  ["M9", 127.160, 184.160],
+  ["M9", 127.160, 186.160],
+  ["M9", 127.160, 188.160],
+  ["M9", 127.160, 190.160],
+  ["M9", 127.160, 192.160],
+  ["M9", 137.160, 28.160],
+  ["M9", 137.160, 30.160],
+  ["M9", 137.160, 32.160],
+  ["M9", 137.160, 34.160],
+  ["M9", 137.160, 36.160],
+  ["M9", 137.160, 38.160],
+  ["M9", 137.160, 40.160],
+  ["M9", 137.160, 42.160],
+  ["M9", 137.160, 78.160],
+  ["M9", 137.160, 80.160],
+  ["M9", 137.160, 82.160],
+  ["M9", 137.160, 84.160],
+  ["M9", 137.160, 86.160],
+  ["M9", 137.160, 88.160],
+  ["M9", 137.160, 90.160],
+  ["M9", 137.160, 92.160],
+  ["M9", 137.160, 128.160],
+  ["M9", 137.160, 130.160],
+  ["M9", 137.160, 132.160],
+  ["M9", 137.160, 134.160],
+  ["M9", 137.160, 136.160],
+  ["M9", 137.160, 138.160],
+  ["M9", 137.160, 140.160],
+  ["M9", 137.160, 142.160],
+  ["M9", 137.160, 178.160],
+  ["M9", 137.160, 180.160],
+  ["M9", 137.160, 182.160],
+  ["M9", 137.160, 184.160],
+  ["M9", 137.160, 186.160],
+  ["M9", 137.160, 188.160],
+  ["M9", 137.160, 190.160],
+  ["M9", 137.160, 192.160],
+  ["M9", 177.160, 128.160],
+  ["M9", 177.160, 130.160],
+  ["M9", 177.160, 132.160],
+  ["M9", 177.160, 134.160],
+  ["M9", 177.160, 136.160],
+  ["M9", 177.160, 138.160],
+  ["M9", 177.160, 140.160],
+  ["M9", 177.160, 142.160],
+  ["M9", 177.160, 178.160],
+  ["M9", 177.160, 180.160],
+  ["M9", 177.160, 182.160],
+  ["M9", 177.160, 184.160],
+  ["M9", 177.160, 186.160],
+  ["M9", 177.160, 188.160],
+  ["M9", 177.160, 190.160],
+  ["M9", 177.160, 192.160],
+  ["M9", 187.160, 128.160],
+  ["M9", 187.160, 130.160],
+  ["M9", 187.160, 132.160],
+  ["M9", 187.160, 134.160],
+  ["M9", 187.160, 136.160],
+  ["M9", 187.160, 138.160],
+  ["M9", 187.160, 140.160],
+  ["M9", 187.160, 142.160],
+  ["M9", 187.160, 178.160],
+  ["M9", 187.160, 180.160],
+  ["M9", 187.160, 182.160],
+  ["M9", 187.160, 184.160],
+  ["M9", 187.160, 186.160],
+  ["M9", 187.160, 188.160],
+  ["M9", 187.160, 190.160],
+  ["M9", 187.160, 192.160],
+  ["M9", 227.160, 128.160],
+  ["M9", 227.160, 130.160],
+  ["M9", 227.160, 132.160],
+  ["M9", 227.160, 134.160],
+  ["M9", 227.160, 136.160],
+  ["M9", 227.160, 138.160],
+  ["M9", 227.160, 140.160],
+  ["M9", 227.160, 142.160],
+  ["M9", 227.160, 178.160],
+  ["M9", 227.160, 180.160],
+  ["M9", 227.160, 182.160],
+  ["M9", 227.160, 184.160],
+  ["M9", 227.160, 186.160],
+  ["M9", 227.160, 188.160],
+  ["M9", 227.160, 190.160],
+  ["M9", 227.160, 192.160],
+  ["M9", 237.160, 128.160],
+  ["M9", 237.160, 130.160],
+  ["M9", 237.160, 132.160],
+  ["M9", 237.160, 134.160],
+  ["M9", 237.160, 136.160],
+  ["M9", 237.160, 138.160],
+  ["M9", 237.160, 140.160],
+  ["M9", 237.160, 142.160],
+  ["M9", 237.160, 178.160],
+  ["M9", 237.160, 180.160],
+  ["M9", 237.160, 182.160],
+  ["M9", 237.160, 184.160],
+  ["M9", 237.160, 186.160],
+  ["M9", 237.160, 188.160],
+  ["M9", 237.160, 190.160],
+  ["M9", 237.160, 192.160],
+  ["M9", 277.160, 128.160],
+  ["M9", 277.160, 130.160],
+  ["M9", 277.160, 132.160],
+  ["M9", 277.160, 134.160],
+  ["M9", 277.160, 136.160],
+  ["M9", 277.160, 138.160],
+  ["M9", 277.160, 140.160],
+  ["M9", 277.160, 142.160],
+  ["M9", 277.160, 178.160],
+  ["M9", 277.160, 180.160],
+  ["M9", 277.160, 182.160],
+  ["M9", 277.160, 184.160],
+  ["M9", 277.160, 186.160],
+  ["M9", 277.160, 188.160],
+  ["M9", 277.160, 190.160],
+  ["M9", 277.160, 192.160],
+  ["M9", 287.160, 128.160],
+  ["M9", 287.160, 130.160],
+  ["M9", 287.160, 132.160],
+  ["M9", 287.160, 134.160],
+  ["M9", 287.160, 136.160],
+  ["M9", 287.160, 138.160],
+  ["M9", 287.160, 140.160],
+  ["M9", 287.160, 142.160],
+  ["M9", 287.160, 178.160],
+  ["M9", 287.160, 180.160],
+  ["M9", 287.160, 182.160],
+  ["M9", 287.160, 184.160],
+  ["M9", 287.160, 186.160],
+  ["M9", 287.160, 188.160],
+  ["M9", 287.160, 190.160],
+  ["M9", 287.160, 192.160],
 ]
