@@ -1,6 +1,8 @@
-# ECO ON THE ROUTED DATABASE
-# Reads the routed and filled database and writes the one that the finish
-# stage starts from.
+# ECO ON THE ROUTED DATABASE, FIRST SESSION
+# Reads the routed and filled database, takes the floating dummy loads away
+# and measures the ring clock's lag in shift mode. The second session
+# (eco_repair.tcl) makes the timing edits and writes the database that the
+# finish stage starts from.
 #
 # FLOATING DUMMY LOADS
 # The first tree session's builder hangs dummy loads on its nets to balance
@@ -12,8 +14,10 @@
 # nothing does no work and leaves a floating gate in silicon: it goes, with
 # its nets, and fillers take its sites. Any other cell with an undriven
 # input stops the stage.
-file delete -force $::env(RESULTS_DIR)/5_4_eco.odb
-read_db [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "$::env(RESULTS_DIR)/5_3_fillcell.odb"}]
+file delete -force $::env(RESULTS_DIR)/5_4_1_eco_clean.odb $::env(OBJECTS_DIR)/eco_ring.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set block [ord::get_db_block]
 
 proc net_driven {net} {
@@ -87,4 +91,72 @@ if {[llength $removed] > 0} {
   filler_placement $::env(FILL_CELLS)
 }
 check_placement
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/5_4_1_eco_clean.odb
+
+# RING CLOCK IN SHIFT MODE
+# In shift and capture the ring tree takes clk_scan through one feed buffer
+# and its mux, while the link and fabric trees take it through 40 um
+# repeaters and their controllers. In run r18 (sign-off, slow corner) the
+# ring's registers were clocked at 284 ps on average, the link and fabric
+# registers at 487 ps, and the mean clk_scan arrival, from which the shift
+# constraints count the port budgets, was 445 ps: the ring outputs missed
+# hold against it (65 ps), and the functional paths from the ring into the
+# fast domains missed hold in shift mode (146 ps at the fast corner). The
+# second session delays the ring's clk_scan feed by the difference measured
+# here between the mean clk_scan arrival and the ring registers' mean
+# arrival, with the shift constraints, extracted parasitics and the slow
+# corner's views (the only corner loaded in this session). Moved later
+# than that mean, the ring would miss hold at its own inputs.
+#
+# The functional clock gates take scan_en on their test pin, and an ICG whose
+# test pin is held at 1 passes no clock edge in OpenSTA, which would leave
+# the gated registers without an arrival. For this measure scan_en is left
+# free and the controllers' scan muxes are held on clk_scan at their select
+# pins instead, which is what scan_en does in shift mode.
+set ::clock_tree_built 1
+source [file join [file dirname $::env(SEAMARK_SDC)] shift.sdc]
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_pins {u_occ_lnk.u_scan_mux/A1 u_occ_fab.u_scan_mux/A1}]
+set_case_analysis 0 [get_pins {u_occ_lnk.u_scan_mux/B1 u_occ_fab.u_scan_mux/B1}]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_4_1_eco_clean.spef
+read_spef $::env(OBJECTS_DIR)/5_4_1_eco_clean.spef
+
+set ring {}
+set fast {}
+set unclocked {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[string match u_occ_* $name]} continue
+  set pin [get_pins -quiet "[string map {\\ ""} $name]/CLK"]
+  if {$pin == ""} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked $name
+    continue
+  }
+  if {[string match u_ring.* $name]} {
+    lappend ring $arrival
+  } else {
+    lappend fast $arrival
+  }
+}
+if {[llength $unclocked] > 0} {
+  puts "ECO: [llength $unclocked] registers without a clk_scan arrival in shift mode, such as [lrange $unclocked 0 4]"
+}
+if {[llength $ring] == 0 || [llength $fast] == 0 || [llength $unclocked] > 100} {
+  error "ECO: no ring or no fast-domain registers found"
+}
+set ring_mean [expr {[tcl::mathop::+ {*}$ring] / [llength $ring]}]
+set fast_mean [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]
+set scan_mean [lindex [mean_clock_arrival clk_scan] 0]
+set mux_arrival [get_property [get_pins u_ring_test_mux/A2] arrival_max_rise]
+puts [format "ECO: shift mode, slow corner: ring registers %d, mean arrival %.1f ps; link and fabric registers %d, mean %.1f ps; mean clk_scan arrival %.1f ps; ring mux input at %.1f ps" \
+  [llength $ring] $ring_mean [llength $fast] $fast_mean $scan_mean $mux_arrival]
+set out [open $::env(OBJECTS_DIR)/eco_ring.tcl w]
+puts $out "# Written by flow/eco.tcl: the ring feed's lag in shift mode, slow corner (ps)"
+puts $out [format "set ::eco_ring_lag %.1f" [expr {$scan_mean - $ring_mean}]]
+puts $out [format "set ::eco_ring_mux_arrival %.1f" $mux_arrival]
+close $out

@@ -33,7 +33,8 @@ FLOW_CTS_INPUTS = cat $(FLOW_STAMPS)/place $(addprefix $(SEAMARK_ROOT)/flow/,cts
   $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS)
 FLOW_GLOBAL_ROUTE_INPUTS = cat $(FLOW_STAMPS)/cts $(addprefix $(SEAMARK_ROOT)/flow/,route.tcl clock_report.tcl); $(call config_section,ROUTING)
 FLOW_ROUTE_INPUTS = cat $(FLOW_STAMPS)/global_route; $(call config_section,ROUTING)
-FLOW_ECO_INPUTS = cat $(FLOW_STAMPS)/route $(SEAMARK_ROOT)/flow/eco.tcl
+FLOW_ECO_INPUTS = cat $(FLOW_STAMPS)/route $(addprefix $(SEAMARK_ROOT)/flow/,eco.tcl eco_repair.tcl clock_report.tcl) \
+  $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS|ROUTING)
 FLOW_FINISH_INPUTS = cat $(FLOW_STAMPS)/eco $(addprefix $(SEAMARK_ROOT)/flow/,finish.tcl finish_report.tcl clock_report.tcl); $(call config_section,FINISH)
 
 # A stage runs when the hash of its inputs differs from its stamp, or when
@@ -93,11 +94,17 @@ ROUTE_CORES ?= 8
 route: global-route
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES))
 
-# ECO on the routed and filled database; it writes the database that the
-# finish stage reads. The stage's session is judged by the database it
-# writes, which then replaces the route stage's copy.
+# ECO on the routed and filled database, in two sessions: eco.tcl removes
+# floating dummy loads and measures the ring clock's lag in shift mode;
+# eco_repair.tcl delays the ring's clk_scan feed, buffers the ports, repairs
+# slew, setup and hold at both corners and routes the changed nets again
+# (its detailed routing needs about as much memory as the route stage's).
+# Each session is judged by the database it writes; the second one's then
+# replaces the route stage's copy, which the finish stage reads.
 eco: route
-	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_4_eco.odb,run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_4_eco.odb,run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_1_eco_clean \
+	  && test -f $(FLOW_RESULTS)/5_4_1_eco_clean.odb \
+	  && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_2_eco_repair SEAMARK_CORNERS=1 \
 	  && test -f $(FLOW_RESULTS)/5_4_eco.odb && cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb)
 
 # The GDS merge runs in KLayout from 6_final.def, which the final report writes.

@@ -1,0 +1,307 @@
+# ECO ON THE ROUTED DATABASE, SECOND SESSION
+# Timing edits on the routed database that the first session (eco.tcl)
+# cleaned, at both corners with extracted parasitics, then incremental
+# global and detailed routing of the nets that changed. Writes the
+# database that the finish stage starts from.
+#
+# The edits, in order:
+# - the ring's clk_scan feed is delayed by the lag that the first session
+#   measured (shift mode, slow corner), with a chain of buffers at the
+#   ring's clock mux;
+# - every input port that meets a cell other than a buffer gets a buffer
+#   at its pin, and every output port driven by a cell other than a buffer
+#   gets one (sign-off's electrical check, port buffers);
+# - repair_design for slew and capacitance, with the test and scan
+#   enables free so that their nets are repaired too;
+# - repair_timing for setup, then for hold with the flow's margin.
+# Unchanged cells stay where they are: only new and resized cells are
+# legalized, and only the nets whose pins changed or moved lose their
+# wires and are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+file delete -force $::env(RESULTS_DIR)/5_4_eco.odb
+load_design 5_4_1_eco_clean.odb 5_route.sdc
+set_thread_count $::env(NUM_CORES)
+source $::env(OBJECTS_DIR)/eco_ring.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+source $::env(SEAMARK_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Parasitics: one extraction, read for each corner, as the final report does.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco.spef
+}
+source [file join [file dirname [info script]] clock_report.tcl]
+
+proc eco_report {label} {
+  puts "ECO: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators -format end
+}
+eco_report "before the edits"
+
+# What each instance and net looks like before the edits, to find those
+# that change.
+proc inst_key {inst} {
+  set box [$inst getBBox]
+  return "[[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]"
+}
+proc net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [inst_key [$iterm getInst]]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port [$bterm getName]"
+  }
+  return [lsort $pins]
+}
+set inst_before [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_before [$inst getName] [inst_key $inst]
+}
+set net_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set net_before [$net getName] [net_key $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# RING FEED DELAY
+# Buffers on the ring mux's clk_scan input, one at a time, until the
+# arrival there at the slow corner has grown by the measured lag. A clock
+# on clk_scan serves only this measure: the functional constraints hold
+# test_mode low, so it stops at the mux.
+set ring_mux [get_pins u_ring_test_mux/A2]
+set mux_box [[$block findInst u_ring_test_mux] getBBox]
+set mux_x [expr {double([$mux_box xMin]) / $dbu}]
+set mux_y [expr {double([$mux_box yMin]) / $dbu}]
+create_clock -name eco_scan -period 10000 [get_ports clk_scan]
+set_propagated_clock [get_clocks eco_scan]
+set start [get_property $ring_mux arrival_max_rise]
+set target [expr {$start + $::eco_ring_lag}]
+set count 0
+while {[get_property $ring_mux arrival_max_rise] < $target - 5.0 && $count < 40} {
+  set net [get_name [get_nets -of_objects $ring_mux]]
+  insert_buffer -net $net -load_pins $ring_mux -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [list $mux_x $mux_y] -buffer_name eco_ring_delay_$count -net_name clk_scan_ring_delay_$count
+  incr count
+}
+set reached [get_property $ring_mux arrival_max_rise]
+delete_clock [get_clocks eco_scan]
+puts [format "ECO: ring feed delay: %d buffers, arrival at the ring mux %.1f -> %.1f ps (target %.1f, lag %.1f)" \
+  $count $start $reached $target $::eco_ring_lag]
+if {$::eco_ring_lag > 20.0 && $reached < $target - 20.0} {
+  error "ECO: the ring feed delay fell short of its target"
+}
+
+# PORT BUFFERS
+# Buffers and the hold repair's delay cells count as buffers, as at
+# sign-off.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  # Keep inside the core: the pins sit on the die's edge.
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, double([$core xMin]) / $dbu + 1.0), double([$core xMax]) / $dbu - 1.0)}]
+  set y [expr {min(max($y, double([$core yMin]) / $dbu + 1.0), double([$core yMax]) / $dbu - 1.0)}]
+  set cell [expr {[string match clk_* $name] ? "BUFx12f_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_R"}]
+  if {[$bterm getIoType] == "INPUT"} {
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![is_buffer [$iterm getInst]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
+      -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers
+  } elseif {[$bterm getIoType] == "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || [is_buffer [$driver getInst]]
+        || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
+      -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers]
+    # The buffer takes the port alone: the driver keeps its other loads.
+    set feed [[[$block findInst [get_name $buffer]] findITerm A] getNet]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    if {[llength $loads] > 0} {
+      puts "ECO: port $name: [llength $loads] internal loads stay on the driver"
+    }
+  } else {
+    continue
+  }
+  puts "ECO: buffer eco_port_$port_buffers ($cell) at port $name"
+  incr port_buffers
+}
+puts "ECO: $port_buffers port buffers"
+
+# DESIGN RULES
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# SCAN PORTS' HOLD IN SHIFT MODE
+# The functional constraints bound the scan ports' delay and leave out their
+# hold checks, which count in shift mode only: there the tester drives
+# scan_in and strobes scan_out at the mean clk_scan arrival (run r18:
+# scan_in[7] missed hold by 126 ps at the slow corner in shift mode,
+# into a chain head clocked late in its tree). Shift mode reaches the
+# link and fabric trees through equal clk_scan feeds and the ring tree
+# through the feed delay above, so a chain end's lead or lag against the
+# mean shift arrival is, within the tree's own spread, its lead or lag
+# against the mean arrival of its own clock in the functional mode. For
+# the hold repair, each scan port gets that functional clock's mean arrival
+# as its hold reference in place of the exception; the setup bound stays.
+# The chain end behind a scan port: through buffers, delay cells and
+# inverters to the first or last register, whose clock pin names the clock.
+proc single_stage {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+proc chain_end {port side} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {$side eq "input"} {
+      set next {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next $iterm
+        }
+      }
+    } else {
+      set next [list [$net getFirstOutput]]
+    }
+    if {[llength $next] != 1 || [lindex $next 0] == "NULL"} {
+      error "ECO: scan port $port: [llength $next] cells at depth $depth, expected one"
+    }
+    set inst [[lindex $next 0] getInst]
+    if {![single_stage $inst]} {
+      return $inst
+    }
+    if {$side eq "input"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+      }
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+      }
+    }
+  }
+  error "ECO: scan port $port: no register within 20 cells"
+}
+proc port_clock {port side} {
+  set inst [chain_end $port $side]
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm == "NULL"} {
+    error "ECO: scan port $port ends at [$inst getName] ([[$inst getMaster] getName]), not a register"
+  }
+  set clocks [get_property [get_pins "[string map {\\ ""} [$inst getName]]/CLK"] clocks]
+  if {[llength $clocks] != 1} {
+    error "ECO: scan port $port: [llength $clocks] clocks at [$inst getName], expected one"
+  }
+  return [get_name [lindex $clocks 0]]
+}
+unset_path_exceptions -hold -from [get_ports scan_in*]
+unset_path_exceptions -hold -to [get_ports scan_out*]
+# at_mean_arrival times every register of the clock: once for each clock.
+proc mean_reference {clock} {
+  if {![info exists ::eco_reference($clock)]} {
+    set ::eco_reference($clock) [at_mean_arrival $clock]
+  }
+  return $::eco_reference($clock)
+}
+foreach port [get_ports scan_in*] {
+  set clock [port_clock [get_name $port] input]
+  set_input_delay -min 0 {*}[mean_reference $clock] $port
+  puts "ECO: [get_name $port] held against the mean arrival of $clock"
+}
+foreach port [get_ports scan_out*] {
+  set clock [port_clock [get_name $port] output]
+  set_output_delay -min 0 {*}[mean_reference $clock] $port
+  puts "ECO: [get_name $port] held against the mean arrival of $clock"
+}
+
+# TIMING
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# LEGALIZE NEW AND RESIZED CELLS
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $inst_before $name] && [dict get $inst_before $name] eq [inst_key $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new, resized or moved"
+
+# WIRES OF CHANGED NETS
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_key $net]} continue
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "ECO: $changed nets to route again"
+
+global_route -end_incremental
+estimate_parasitics -global_routing
+eco_report "after the edits, global-route parasitics for the changed nets"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "ECO: nets left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
