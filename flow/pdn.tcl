@@ -8,10 +8,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 carry the chip's supply and nothing else. Their straps repeat
 # every 10 um, so each rail's bumps on the chip's 50 um grid land on every
 # fifth strap. At 1.6 um every 25 um they limited the static drop to 3.87%
-# (VDD) and 3.65% (VSS) against 3% in run r18. At 1.8 um every 10 um (the
+# (VDD) and 3.65% (VSS) against 3% in run r18; 1.8 um every 10 um (the
 # kit's widest M8 and M9 line is 2 um, and a wide line wants 1 um of space)
-# the same analysis, on r18's tree database with this grid and the bumps
-# placed again, gave 2.16% and 1.87% (a trial before run r19).
+# gave 2.2% and 1.8% in a trial of the same analysis on r18's tree
+# database with a 2 um strap, before run r19.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
