@@ -211,9 +211,20 @@ Seamark-TL runs
      - 1,346 and 1,882 hold buffers
      -
 
+   * - r19
+     - ``0a1d9ce`` (stages through route), ``6a5f2fb`` (ECO stage); built by ``make``
+     - routed with 0 violations; ECO stage routing its edits at the landing; sign-off trial before the ECO: ir passes
+     - -14.4 (final report and sign-off, before the ECO)
+     - -0.279
+     - -2.7
+     - 0
+     - 0 (detailed routing)
+     - 1,887 hold buffers at global route; 1,583 in the ECO
+     -
+
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, first routed database and GDS).
+(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, first routed database and GDS, whole sign-off run), r19 (rebuilt by make with the denser top grid, ECO stage for timing).
 
 RTL freeze is declared at the RTL of ``f445fee``, which runs r12 to r16
 placed and routed unchanged. Later RTL changes need a reason from a

@@ -1,0 +1,114 @@
+r19: rebuilt by make with the denser top grid; ECO stage for timing
+====================================================================
+
+Run r19 is ``make finish FLOW_WORK=... NUM_CORES=8`` from the floorplan
+on (synthesis unchanged), with every pin placed on its final layer by
+``flow/pins.tcl`` (``cd3ebdb``), M8 and M9 straps of 1.8 um every 10 um
+(``0a1d9ce``) and the two-session ECO stage (``a49ad78``, ``6a5f2fb``).
+The floorplan, placement, tree and route stages ran at ``0a1d9ce``'s
+content; their stage stamps hold at the later commits, whose changes to
+those stages' inputs are none. A first start was stopped in global
+placement to take the new grid. Stage times at eight threads: floorplan
+57 s, global placement 460 s, placement 173 s, trees 968 s, global
+routing 2326 s, detailed routing 1 h 38 min (peak 48.7 GB), filler 1 min.
+
+Through routing
+---------------
+
+The trees and global routing came out as in r18 (the grid change does
+not reach the signal layers):
+
+.. code-block:: text
+
+   CTS: 438 clock gates become 2815 leaf gates, 1092 cells removed
+   CTS: 11 wide tree nets split by 13 driver copies
+   CTS: SRAM gates moved up 8 tree levels in all
+   [INFO GRT-0018] Total wirelength: 1344777 um
+   [INFO RSZ-0032] Inserted 1887 hold buffers.
+   worst slack max -7.26
+   worst slack min 8.68
+   tns max -18.75
+
+Detailed routing, with the pins on M5 from the floorplan on, needed no
+pin script this time and ended clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 53065.
+   [INFO DRT-0199]   Number of violations = 6583.
+   [INFO DRT-0199]   Number of violations = 4419.
+   [INFO DRT-0199]   Number of violations = 116.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total number of vias = 1640084.
+   Elapsed time: 1:38:14[h:]min:sec. CPU time: user 40726.00 sys 1708.41 (719%). Peak memory: 48700108KB.
+
+ECO stage
+---------
+
+The first session removed the 18 floating dummy loads again and measured
+the ring's lag in shift mode (slow corner, extracted):
+
+.. code-block:: text
+
+   ECO: shift mode, slow corner: ring registers 1154, mean arrival 283.6 ps; link and fabric registers 32972, mean 487.7 ps; mean clk_scan arrival 444.7 ps; ring mux input at 78.3 ps
+
+The second session, on the extracted parasitics at both corners:
+
+.. code-block:: text
+
+   ECO: before the edits
+   worst slack max -14.38
+   worst slack min -2.71
+   tns max -279.30
+   ECO: ring feed delay: 8 buffers, arrival at the ring mux 78.3 -> 238.6 ps (target 239.3, lag 161.0)
+   ECO: 14 port buffers
+   repair_design: Inserted 38 buffers in 25 nets
+   repair_timing -setup: final WNS 0.002 (its own view), 35 resized, 1 cloned
+   [INFO RSZ-0032] Inserted 1583 hold buffers.
+   ECO: 10173 cells new, resized or moved
+   ECO: 3324 nets to route again
+
+Its detailed routing stopped about ten minutes in on a pin that had lost
+its access point beside the new cells:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_fabric.u_axi_target.u_w_buffer.tail\[218\]$_DFFE_PP_/SE does not have access point
+
+Commit ``6a5f2fb`` makes the stage read such pins from its log, remove the
+wires of every net of their cells and route again (at most five times);
+the second attempt began after the wires of the flop's nets were removed.
+The outcome is in the section below.
+
+Before the timing ECO: sign-off trial
+--------------------------------------
+
+So that the new grid and the make-built database could be judged before
+the ECO stage ended, the flow's finish targets ran by hand on a copy of
+the first ECO session's database (floating loads removed, no timing
+edits), and sign-off's ir, slack and electrical checks ran on that
+``6_final.odb`` with a copy of the configuration naming it (not
+committed). The flow's final report: setup -14.4 ps
+(``u_fab_remote.u_atomic.result[93]``), hold -2.7 ps, TNS -0.28 ns; flop
+spreads 94.1 ps (``clk_fab``) and 102.2 ps (``clk_lnk``) at the slow
+corner.
+
+.. code-block:: text
+
+   FAIL  slack        50 of 60 items passed, 1041 s
+         fail setup/func/SS: -0.01438 ns, u_fabric.u_fab_remote.u_atomic.x1_subtract to u_fabric.u_fab_remote.u_atomic.result[93]/D; 59 of 72456 endpoints miss, by 0.2794 ns in all
+         fail hold/func/FF: -0.002709 ns, u_link.u_rx_parse.iq_waddr[4] to u_inq.gen_shallow.gen_col[1].u_macro/waddr_in[4]; 3 endpoints
+         fail hold/shift/SS: -0.12027 ns, scan_in[7] to u_fabric.u_axi_target.err_total[5]/SI; 38 endpoints (138 at FF)
+         fail output_hold/shift/SS: -0.074253 ns, u_ring.out_data[3] to ring_out_data[3]; 66 of 1013 endpoints
+   FAIL  electrical   9 of 19 items passed, 1036 s
+         fail slew/func/SS: 208 pins over; worst u_occ_fab.u_test_mux/A1 0.69 ns (at most 0.32)
+         fail port_buffers: 11 ports meet logic with no buffer or pad between: clk_fab, clk_lnk, scan_in[10], scan_in[15], scan_in[4] and 6 more
+   PASS  ir           2 of 2 items passed, 1248 s
+         (VDD 2.18%, 15.3 mV; VSS 1.87%, 13.1 mV; against 3%; r18: 3.87% and 3.66%)
+
+These are the misses that the ECO stage's edits address (setup and hold
+repair, the scan ports' hold against their chain clock's mean arrival,
+the ring feed delay, port buffers, slew repair).
+
+.. image:: r19_route_before_eco.png

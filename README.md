@@ -10,26 +10,29 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![routed layout, run r18](runs/r18_final.png)
+![routed layout, run r19](runs/r19_route_before_eco.png)
 
-**Status: routed with no violation, GDS written, sign-off run in part;
-not signed off.** Run r18 routed the block for the first time: detailed
-routing ended with no violation after five rounds, the ECO stage removed
-18 floating dummy loads, and the finish stage wrote `6_final.odb` and
-`6_final.gds` (the ports placed again on M5 by `flow/eco_pins.tcl` on the
-global-route database, so this database came through the flow's targets
-by hand, not from `make`). On that database sign-off's placement, macros,
-grid, antenna, LVS, routing, size, structure, equiv, crossings, gatesim,
-power, parasitics and corners checks pass; slack, electrical, IR drop and
-rtl miss; DRC, clocks, sdc, constrained and exceptions were still running
-when this state landed (see the run r18 record). Setup misses by 49.5 ps at the slow
-corner in the flow's own report (no timing repair after routing yet),
-clock skew misses 80 ps, the rtl check fails on the synthesized netlist
-too, and our four-state check fails on the final netlist on `scan_out`
-alone. Placed setup with scan flops is within 0.3% of both periods in CI.
-All twelve testbench runs pass on the RTL, with coverage and the mutants
-check in CI. The RTL is frozen at the RTL of `f445fee`. The block is 2.8
-times the planned cell count and three throughput figures fall short.
+**Status: routed with no violation, GDS written, whole sign-off run
+recorded; not signed off.** The whole `signoff run` on run r18's routed
+database (recorded in `runs/signoff.csv`) passes 23 checks, among them
+DRC, LVS, routing, equiv, crossings, gatesim, sdc, constrained and
+exceptions; slack, electrical, IR drop, clocks, rtl and the throughput
+goals stay open, each in `signoff/pending` with its figure, so with those
+rows the verdict is SIGNOFF OPEN. Run r19 rebuilt the block with `make`
+from the floorplan (no pin script) and routed it clean in 1 h 38 min;
+with M8 and M9 straps of 1.8 um every 10 um its static drop passes
+(2.18% VDD, 1.87% VSS, sign-off trial), and its setup before any repair
+after routing is -14.4 ps (r18: -49.5). The new ECO stage (ring clock
+feed delay for shift mode, port buffers, slew, setup and hold repair on
+the routed database) ran its edits on r19 and was routing them when this
+state landed (see the run r19 record). Hold in shift misses at the scan
+ports and ring outputs on every database judged so far, clock skew
+misses 80 ps, the rtl check fails on register merges that it cannot pair
+(cause found, not fixed), and our four-state check fails on `scan_out`
+alone. All twelve testbench runs pass on the RTL, with coverage and the
+mutants check in CI. The RTL is frozen at the RTL of `f445fee`. The block
+is 2.8 times the planned cell count and three throughput figures fall
+short.
 
 ## Targets and results
 
@@ -41,13 +44,15 @@ times the planned cell count and three throughput figures fall short.
 | Setup and hold after the trees, both corners (estimated wires) | met | setup -9.5 ps, hold -34.4 ps (three input ports; fixed at global route) | r17, `394471a` |
 | Setup and hold at global route, both corners | met | setup -7.3 ps, hold +9.3 ps, TNS -19.5 ps; no overflow (26.0% usage); -23.0 / +24.0 ps after the pin script routed globally again | r18, `c072c9e`; pins `cd3ebdb` |
 | Hold in `shift` at global route (SS) | met | r17: -318 ps at a `scan_in` port from an uneven `clk_scan` feed; in r18 the feeds are equal (shift insertion 535 and 534 ps); not yet timed by sign-off | r17, `394471a`; r18, `c072c9e` |
-| Detailed routing | no violation | 0 violations after five rounds (52,537, 6,314, 4,175, 134, 4, 0), 1,058,744 um, 1,640,137 vias, 1 h 48 min at eight threads, 48.2 GB | r18, `c072c9e`, pins `cd3ebdb` |
-| Setup and hold after routing (flow's final report, extracted, both corners in one session) | met | setup -49.5 ps (`clk_fab`, SRAM write data), -23.4 ps (`clk_lnk`), TNS -3.47 ns, hold -3.6 ps; no repair after routing yet | r18, `233939e` |
-| Setup and hold after routing (`signoff` slack: 50 of 60 items pass) | met in every mode at every corner | setup -49.5 ps (`func`, `capture`; SS; 171 endpoints, 3.47 ns in all); hold -3.6 ps (FF, 5 endpoints); `shift` hold -199.6 ps (ring shadow to link credit limits, 418 endpoints) and output hold -74.1 ps (`ring_out_data`) | r18, `233939e` |
-| Slew and port buffers (`signoff` electrical: 9 of 19 items pass) | within Liberty's and the SDC's limits | 352 pins over 320 ps at SS (worst 563 ps, the fabric controller's test-mode net); 11 ports with no buffer (`clk_fab`, `clk_lnk`, `scan_in`...) | r18, `233939e` |
-| Sign-off on the routed database (`signoff run --only` by group) | every check passes | pass: placement, macros, grid, antenna, lvs, routing, size, structure, equiv, crossings, gatesim, power (103.95 mW), parasitics, corners; open: slack, electrical, ir, rtl; unfinished at the landing: drc, clocks, sdc, constrained, exceptions | r18, `233939e` |
+| Detailed routing | no violation | 0 violations after five rounds, 1,640,084 vias, 1 h 38 min at eight threads, 48.7 GB, built by `make` from the floorplan (r18: same, by hand after the pin script) | r19, `0a1d9ce` |
+| Setup and hold after routing (flow's final report, extracted, both corners in one session) | met | r19 before its timing ECO: setup -14.4 ps (atomic unit result), TNS -0.28 ns, hold -2.7 ps; r18: -49.5 ps, TNS -3.47 ns, hold -3.6 ps | r19, `0a1d9ce`; r18, `233939e` |
+| Setup and hold after routing (`signoff` slack) | met in every mode at every corner | whole run, r18: setup -49.5 ps (`func`, `capture`; SS; 171 endpoints), hold -3.6 ps (FF, 5 endpoints), `shift` hold -125.9 ps at `scan_in[7]` (SS; 114 endpoints at FF) and output hold -74.1 ps at `ring_out_data`; trial on r19 before its timing ECO: setup -14.4 ps (59 endpoints), hold -2.7 ps, `shift` hold -120.3 ps and -74.3 ps | r18 whole run, `4a550b6` with `122ebb9`'s constraints; r19 trial, `0a1d9ce` |
+| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r18 whole run: 352 pins over 320 ps at SS (the test-mode nets, worst 563 ps), 11 ports with no buffer; r19 trial before its ECO: 208 pins, worst 690 ps, 11 ports | r18 whole run; r19 trial |
+| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r18: 19 pass, and drc, sdc, constrained and record fail only on their pending rows (removed since); open: slack, electrical, ir, clocks, rtl, goals; DRC passes (149 of 744 windows, markers only in the rules stock blocks break) | r18 whole run, `4a550b6` |
+| Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r18 whole run, 15 of 27 items: both raw clock ports drive the controllers' five registers with no tree between; `clk_lnk` port registers spread 70.6 ps about their mean at SS (against 44.4 ps); clock-pin slew 66.8 ps at TT at 6 pins (against 60) | r18 whole run |
+| Shift-mode hold exception at scan flops' D pins | proved | every scan flop cell of the flow's views at both corners takes SI alone when SE = 1 (`make check-scan-select`, 48 cells; fails on a swapped cell) | `122ebb9` |
 | Hold at FF, 8 ps, ideal clocks | met | -15.2 ps at SRAM write-data pins (before hold repair) | r13, `92abeb8` |
-| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails on the final netlist (18,873 of 35,450 registers, outputs `lnk_tx_tc[1:0]`) and on the synthesized one too (18,927 of 35,451, trial on `1_synth.odb`); cause not found | r18, `233939e` |
+| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails (18,873 of 35,450 registers, outputs `lnk_tx_tc[1:0]`): flat synthesis merges equal registers bit by bit and the check pairs none of them; a trial synthesis keeping flops apart cut it to 13,874 on the synthesized netlist, still failing | r18 whole run; trial before r19 |
 | Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass on the final netlist | both pass on r18's final netlist (gatesim: the bench on the synthesized and final netlists, 800 s) | r18, `233939e` |
 | Size | about 48,000 placed cells (size check: 1.5 times the 96,000 ceiling) | 132,981 at synthesis, 132,571 placed; size check passes | r12, `f445fee` |
 | SLVT share | at most 35% of cells | 7.0% of 154,607 cells on the final database (`make check-slvt`) | r18, `233939e` |
@@ -55,7 +60,7 @@ times the planned cell count and three throughput figures fall short.
 | Scan chains | 16, each inside one clock domain | 16 over 34,112 flops (7 link, 8 fabric, 1 ring) | r12, `f445fee` |
 | Scan shift (zero-delay netlist) | every chain shifts its pattern out unchanged, with one inversion per flop | 16 of 16 chains on the placed netlist (seeds 1 and 7) and on the global-route netlist (seed 1, 1,059 s in Icarus) (`make check-scan`) | r12 netlist; r16, `33cd20c` |
 | Skew and insertion, fast domains | 80 ps and 350 ps in every mode | at global route (`make check-clocks`, SS): skew 93.7 ps (`clk_lnk`) and 96.4 ps (`clk_fab`) in every mode; insertion 362.6 / 362.5 ps `func`, 411.8 / 411.4 ps `capture`, 535.0 / 534.4 ps `shift`; FF skew 86.8 / 86.9 ps | r18, `c072c9e` |
-| Static IR drop | 3% per rail | 3.87% VDD, 3.66% VSS (`signoff` ir at the workload with the bump sources; estimate, typical-only SRAM power) | r18, `233939e` |
+| Static IR drop | 3% per rail | 2.18% VDD, 1.87% VSS on r19 (`signoff` ir trial on the make-built database before its timing ECO); 3.87% and 3.66% on r18 with the old grid (whole run); estimates, typical-only SRAM power | r19 trial, `0a1d9ce`; r18 whole run |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
 | `bench_in_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
 | `bench_atomic_issues_per_kcycle` | at least 1000 | 775 | `signoff` bench, CI rehearsal of `430fbc1` |
@@ -95,36 +100,41 @@ Closed:
   (runs r14, r16, r17, r18). Global routing has no
   overflow, and setup is within 7.3 ps and hold met on its parasitics in
   `func` (runs r15 to r18).
-- Detailed routing ends with no violation and the GDS is written (run
-  r18, with every top-edge and notch pin on M5). On that database
-  sign-off's placement, macros, grid, antenna, lvs, routing, size,
-  structure, equiv, crossings, gatesim, power, parasitics and corners
-  checks pass, and so do our clock-controller check
-  (14 of 14) and SLVT share (7.0%).
+- Detailed routing ends with no violation and the GDS is written. Run r19
+  built the routed database with `make` from the floorplan, with no pin
+  script (1 h 38 min at eight threads, 48.7 GB: the machine needs swap).
+- The whole sign-off run on r18's routed database is recorded
+  (`runs/signoff.csv`): lock, size, placement, structure, grid, design,
+  equiv, crossings, bench, lvs, coverage, macros, power, parasitics,
+  corners, gatesim, mutants, routing and exceptions pass, and drc, sdc,
+  constrained and record failed only on pending rows under which nothing
+  failed, which are removed. Our clock-controller check (14 of 14) and
+  SLVT share (7.0%) pass on the final netlist.
+- Static IR drop passes on r19's make-built database with the new M8 and
+  M9 straps (2.18% and 1.87%, sign-off trial, estimate); the recorded run
+  of r18, with the old grid, missed (3.87%, 3.66%).
 - The memories sit with their bottoms on the 2.16 um grid, so that their
   M4 pins lie on the M4 tracks; the SRAM pin failures of detailed routing
   in r15 and r16 did not come back in r17.
 - Our own checks (clock controllers, unknown outputs after reset, scan
-  shift, skew and insertion, SLVT share, floorplan) each fail on their bad
+  shift, the shift exception's proof, skew and insertion, SLVT share,
+  floorplan) each fail on their bad
   inputs (`make check-selftest`), and `make signoff` runs them after the
   sign-off command. `make views` writes the hand-off views.
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- The full sign-off run and the hand-off views of the final database.
-  Run r18 routed the block with no violation and wrote its GDS, but its
-  database came through the pin script (`flow/eco_pins.tcl`) and the
-  flow's targets by hand; the next run builds it with `make signoff` from
-  the floorplan (`make route` runs detailed routing at `ROUTE_CORES` = 8
-  threads and needs about 48 GB: the machine needs swap). Sign-off ran by
-  group on r18's database; the groups that had not finished when this
-  state landed (drc, clocks, sdc, constrained, exceptions) are open,
-  with `make views`.
-- Setup after routing misses by 49.5 ps (`clk_fab`, SRAM write-data
-  registers) and 23.4 ps (`clk_lnk`) in the flow's final report; hold by
-  3.6 ps. Timing repair did not run after the pin script's global route
-  nor after detailed routing; a scripted repair stage on the routed
-  database comes next.
+- Timing after routing. The ECO stage (`flow/eco.tcl`, `flow/eco_repair.tcl`,
+  `make eco`) ran its edits on run r19's routed database (setup met in the
+  repair's own view, 1,583 hold buffers, 14 port buffers, the ring's feed
+  delayed 160 ps) and was routing them when this state landed; its first
+  routing attempt stopped on a pin without access point (DRT-1231), which
+  the stage now handles by routing again. Its result, the final database
+  of r19 and a whole sign-off run on it are not yet there. On r18 (whole
+  run) setup misses by 49.5 ps and hold by 3.6 ps; in shift mode hold
+  misses at the scan ports (126 ps) and the ring outputs (74 ps), which the
+  stage's scan-port hold repair and ring feed delay address.
+- The hand-off views (`make views`) of a final database.
 - Our four-state check fails on the final netlist on `scan_out` alone:
   some chains end on data flops without reset (chain 14 on the
   initiator's W buffer), and the check counts `scan_out` as a control
@@ -139,9 +149,14 @@ Open (each is listed in `signoff/pending` with its figure):
   scratch variants of the split and of the builder's clustering did not
   help; buffering those nets where they branch is the next fix.
 - The rtl check of sign-off fails on every netlist tried, the synthesized
-  one too (18,927 of 35,451 registers; trial in the run r18 record), while
-  the testbench passes on those netlists and equiv holds the final netlist
-  to the synthesized one. The cause is not found yet.
+  one too, while the testbench passes on those netlists and equiv holds
+  the final netlist to the synthesized one. Cause: flat synthesis merges
+  equal registers bit by bit (the FIFOs' Gray and binary top bits, the
+  packetizer's `s1_cls` and `fill_cls`), and the check, finding no
+  partner, starts its proof from states the design never reaches; each
+  unit passes alone. Keeping flops apart until mapping cut the misses from
+  18,927 to 13,874 registers in a trial synthesis, still failing (run r18
+  record).
 - Dummy loads of the first tree lose their drivers when the later tree
   sessions remove buffers. The ECO stage (`flow/eco.tcl`, between route
   and finish) removes them (18 in r18, after which structure passes); the
@@ -174,7 +189,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 | `make views` | the hand-off views of `6_final.odb` in `build/views`: GDS, abstract LEF, netlists, SPEF, a Liberty model for each corner and the SDC of each mode |
 | `make check-clocks` | skew and insertion of both fast clock trees in every mode at the slow and fast corners (`CHECK_CLOCK_DB`, default `6_final.odb`) |
 | `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run and our own checks (`OWN_CHECKS`) on the final database |
-| `make check-occ check-x check-slvt` | our own checks of the controllers, unknown outputs and SLVT share (`check-selftest` runs them on bad inputs) |
+| `make check-occ check-x check-slvt check-scan-select` | our own checks of the controllers, unknown outputs, SLVT share and the proof behind the shift-mode exception at scan flops' D pins (`check-selftest` runs them on bad inputs) |
 | `make check-scan` | scan shift simulation of every chain in `6_final.v`, or in the placed netlist with `CHECK_SCAN_NETLIST=build/checks/3_place.v` |
 
 CI runs `.ci/run`, which calls `make ci`.
