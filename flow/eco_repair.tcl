@@ -296,43 +296,14 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+# The edited database, with its global routes, is kept before detailed
+# routing, so that routing can be taken up again in a session of its own.
 # Detailed routing can stop on a pin that lost its access point next to
-# the new cells (DRT-1231; in run r19 the SE pin of a flop beside the ECO's
-# buffers). The pins come from the stage's log; every net of their cells
-# then loses its wires too, and routing starts again, five times at most.
-set log_file [file join $::env(LOG_DIR) 5_4_2_eco_repair.log]
-set attempt 1
-while {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message] || $attempt >= 5} {
-    error "ECO: detailed routing failed: $message"
-  }
-  set fh [open $log_file]
-  set text [read $fh]
-  close $fh
-  set cells {}
-  foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  }
-  set cells [lsort -unique $cells]
-  if {[llength $cells] == 0} {
-    error "ECO: DRT-1231 without a pin named in $log_file"
-  }
-  foreach name $cells {
-    set inst [$block findInst $name]
-    if {$inst == "NULL"} {
-      error "ECO: DRT-1231 names $name, which is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "ECO: wires of [$net getName] removed (pin without access at $name)"
-      }
-    }
-  }
-  incr attempt
-  puts "ECO: detailed routing, attempt $attempt"
-}
+# the new cells (DRT-1231; in run r19 the SE pin of a flop beside the
+# ECO's buffers). Routing again in the same session after such a stop is
+# not usable: in run r19 its first round reported 2,034,231 violations.
+write_db $::env(RESULTS_DIR)/5_4_2_eco_edits.odb
+detailed_route {*}$route_args
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"
 }

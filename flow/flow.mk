@@ -101,10 +101,21 @@ route: global-route
 # (its detailed routing needs about as much memory as the route stage's).
 # Each session is judged by the database it writes; the second one's then
 # replaces the route stage's copy, which the finish stage reads.
+#
+# ECO_TIMING = 0 leaves the second session out: the finish stage then reads
+# the first session's database, with no timing edits. The default runs
+# both; in run r19 the second session's detailed routing stopped on a pin
+# without access point (DRT-1231), so that only ECO_TIMING = 0 reached GDS.
+ECO_TIMING ?= 1
+ifeq ($(ECO_TIMING),1)
+FLOW_ECO_REPAIR = && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_2_eco_repair SEAMARK_CORNERS=1
+else
+FLOW_ECO_REPAIR = && cp $(FLOW_RESULTS)/5_4_1_eco_clean.odb $(FLOW_RESULTS)/5_4_eco.odb
+endif
 eco: route
-	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_4_eco.odb,run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_1_eco_clean \
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS); echo $(ECO_TIMING),$(FLOW_RESULTS)/5_4_eco.odb,run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_1_eco_clean \
 	  && test -f $(FLOW_RESULTS)/5_4_1_eco_clean.odb \
-	  && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_2_eco_repair SEAMARK_CORNERS=1 \
+	  $(FLOW_ECO_REPAIR) \
 	  && test -f $(FLOW_RESULTS)/5_4_eco.odb && cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb)
 
 # The GDS merge runs in KLayout from 6_final.def, which the final report writes.
