@@ -212,8 +212,8 @@ Seamark-TL runs
      -
 
    * - r19
-     - ``0a1d9ce`` (stages through route), ``6a5f2fb`` (ECO stage); built by ``make``
-     - routed with 0 violations; ECO stage routing its edits at the landing; sign-off trial before the ECO: ir passes
+     - ``0a1d9ce`` (stages through route), ``6a5f2fb`` and ``f2bd87a`` (ECO stage); built by ``make``
+     - routed with 0 violations; the ECO stage's routing stopped (DRT-1231); sign-off trial before the ECO: ir passes
      - -14.4 (final report and sign-off, before the ECO)
      - -0.279
      - -2.7

@@ -76,10 +76,18 @@ its access point beside the new cells:
 
    [ERROR DRT-1231] Pin u_fabric.u_axi_target.u_w_buffer.tail\[218\]$_DFFE_PP_/SE does not have access point
 
-Commit ``6a5f2fb`` makes the stage read such pins from its log, remove the
-wires of every net of their cells and route again (at most five times);
-the second attempt began after the wires of the flop's nets were removed.
-The outcome is in the section below.
+Commit ``6a5f2fb`` made the stage read such pins from its log, remove the
+wires of every net of their cells and route again in the same session.
+The second attempt began after the wires of the flop's four nets were
+removed, but its first round reported 2,034,231 violations at 30% and
+40% of the die (the first attempt had 0 at 20%), so it was stopped: a
+session whose detailed routing stopped cannot route again. Commit
+``f2bd87a`` takes the loop out, keeps the edited database before
+detailed routing (``5_4_2_eco_edits.odb``) for a routing session of its
+own, and adds ``ECO_TIMING = 0``, with which the eco stage passes the
+first session's database to the finish stage. The timing edits of this
+run are therefore not in any routed database; routing them in a session
+of their own, with the flop's nets unwired beforehand, is the next step.
 
 Before the timing ECO: sign-off trial
 --------------------------------------

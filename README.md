@@ -24,8 +24,10 @@ with M8 and M9 straps of 1.8 um every 10 um its static drop passes
 (2.18% VDD, 1.87% VSS, sign-off trial), and its setup before any repair
 after routing is -14.4 ps (r18: -49.5). The new ECO stage (ring clock
 feed delay for shift mode, port buffers, slew, setup and hold repair on
-the routed database) ran its edits on r19 and was routing them when this
-state landed (see the run r19 record). Hold in shift misses at the scan
+the routed database) made its edits on r19, but their detailed routing
+stopped on a pin without access point, so no routed database holds them
+yet and `make` reaches GDS only with `ECO_TIMING=0` (see the run r19
+record). Hold in shift misses at the scan
 ports and ring outputs on every database judged so far, clock skew
 misses 80 ps, the rtl check fails on register merges that it cannot pair
 (cause found, not fixed), and our four-state check fails on `scan_out`
@@ -125,15 +127,16 @@ Closed:
 Open (each is listed in `signoff/pending` with its figure):
 
 - Timing after routing. The ECO stage (`flow/eco.tcl`, `flow/eco_repair.tcl`,
-  `make eco`) ran its edits on run r19's routed database (setup met in the
-  repair's own view, 1,583 hold buffers, 14 port buffers, the ring's feed
-  delayed 160 ps) and was routing them when this state landed; its first
-  routing attempt stopped on a pin without access point (DRT-1231), which
-  the stage now handles by routing again. Its result, the final database
-  of r19 and a whole sign-off run on it are not yet there. On r18 (whole
-  run) setup misses by 49.5 ps and hold by 3.6 ps; in shift mode hold
-  misses at the scan ports (126 ps) and the ring outputs (74 ps), which the
-  stage's scan-port hold repair and ring feed delay address.
+  `make eco`) made its edits on run r19's routed database (setup met in
+  the repair's own view, 1,583 hold buffers, 14 port buffers, the ring's
+  feed delayed 160 ps), but its detailed routing stopped on a pin without
+  access point (DRT-1231), and routing again in the same session gave two
+  million violations. `make` therefore reaches GDS only with
+  `ECO_TIMING=0`, which leaves the timing edits out; the default stops in
+  the eco stage. On r18 (whole run) setup misses by 49.5 ps and hold by
+  3.6 ps; on r19 before the edits by 14.4 and 2.7 ps; in shift mode hold
+  misses at the scan ports (120 to 126 ps) and the ring outputs (74 ps),
+  which the stage's scan-port hold repair and ring feed delay address.
 - The hand-off views (`make views`) of a final database.
 - Our four-state check fails on the final netlist on `scan_out` alone:
   some chains end on data flops without reset (chain 14 on the
@@ -185,7 +188,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 | `make sim TEST=workload` | builds the testbench with Verilator and runs one test |
 | `make model` | checks the two Murphi models (outside CI, about three minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing (detailed routing at `ROUTE_CORES`, default 8 threads; at nine it took 49.0 GB in run r18: give a 47 GB machine swap), the ECO stage on the routed database, and fill with GDS |
+| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing (detailed routing at `ROUTE_CORES`, default 8 threads; at nine it took 49.0 GB in run r18: give a 47 GB machine swap), the ECO stage on the routed database (`ECO_TIMING=0` leaves its timing session out; with the default it stops in detailed routing on r19), and fill with GDS |
 | `make views` | the hand-off views of `6_final.odb` in `build/views`: GDS, abstract LEF, netlists, SPEF, a Liberty model for each corner and the SDC of each mode |
 | `make check-clocks` | skew and insertion of both fast clock trees in every mode at the slow and fast corners (`CHECK_CLOCK_DB`, default `6_final.odb`) |
 | `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run and our own checks (`OWN_CHECKS`) on the final database |
