@@ -120,3 +120,32 @@ repair, the scan ports' hold against their chain clock's mean arrival,
 the ring feed delay, port buffers, slew repair).
 
 .. image:: r19_route_before_eco.png
+
+GDS by make and the hand-off views
+----------------------------------
+
+At ``f2bd87a``, ``make finish FLOW_WORK=... NUM_CORES=8 ECO_TIMING=0``
+found every stage through route up to date, ran the eco stage's first
+session and passed its database on (163 s), and the finish stage wrote
+``6_final.odb``, ``6_final.gds`` and ``6_final.v`` (594 s): a routed,
+GDS-complete database built by ``make`` from committed files, without
+the timing edits. On it:
+
+.. code-block:: text
+
+   cell_share: 154598 standard cells, 10785 SLVT (7.0%), 45963 LVT, 97850 RVT
+   cell_share: pass, SLVT share 7.0% is within 35%
+   occ_pulses: pass, 14 checks on .../6_final.v
+   views: .../seamark_tl.lef, 302.40 x 231.12 um, notch 151.2 0.0 302.4 115.56 obstructed on every routing layer, 2137 pins
+   views: .../seamark_tl.slow.spef written from 154685 routed nets
+   views: .../seamark_tl.slow.lib written for the slow corner
+   views: .../seamark_tl.typical.lib written for the typical corner
+   views: .../seamark_tl.fast.lib written for the fast corner
+   views: .../seamark_tl.func.sdc written (shift, capture likewise)
+
+``make views`` (six jobs) wrote the GDS, the abstract LEF with the notch,
+the netlists, SPEF and Liberty for each corner (each in a session with
+one corner) and the SDC of the three modes in about five minutes. Sign-off
+did not run on this database as a whole: its ir, slack and electrical
+figures are those of the trial above, on the same edits. check-scan,
+check-x and check-clocks did not run on it.

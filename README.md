@@ -57,7 +57,7 @@ short.
 | Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails (18,873 of 35,450 registers, outputs `lnk_tx_tc[1:0]`): flat synthesis merges equal registers bit by bit and the check pairs none of them; a trial synthesis keeping flops apart cut it to 13,874 on the synthesized netlist, still failing | r18 whole run; trial before r19 |
 | Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass on the final netlist | both pass on r18's final netlist (gatesim: the bench on the synthesized and final netlists, 800 s) | r18, `233939e` |
 | Size | about 48,000 placed cells (size check: 1.5 times the 96,000 ceiling) | 132,981 at synthesis, 132,571 placed; size check passes | r12, `f445fee` |
-| SLVT share | at most 35% of cells | 7.0% of 154,607 cells on the final database (`make check-slvt`) | r18, `233939e` |
+| SLVT share | at most 35% of cells | 7.0% of 154,598 cells on the make-built final database (`make check-slvt`) | r19, `f2bd87a` |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 53.0% | r12, `f445fee` |
 | Scan chains | 16, each inside one clock domain | 16 over 34,112 flops (7 link, 8 fabric, 1 ring) | r12, `f445fee` |
 | Scan shift (zero-delay netlist) | every chain shifts its pattern out unchanged, with one inversion per flop | 16 of 16 chains on the placed netlist (seeds 1 and 7) and on the global-route netlist (seed 1, 1,059 s in Icarus) (`make check-scan`) | r12 netlist; r16, `33cd20c` |
@@ -70,7 +70,7 @@ short.
 | Testbench | every run passes | 12 of 12 runs, `random` also at seeds 1 to 12 | `signoff` bench, CI rehearsal of `430fbc1` |
 | Coverage | 90% of lines and branches | passes | `signoff` coverage, CI rehearsal of `430fbc1` |
 | Mutants | 26 of 30, 14 of 20 | passes (4 survivors with reasons) | `signoff` mutants, CI rehearsal of `430fbc1` |
-| Clock controllers (zero-delay netlist) | two full pulses per capture, none in shift, no runt | 14 of 14 checks (`make check-occ`) on the final netlist | r18, `233939e` |
+| Clock controllers (zero-delay netlist) | two full pulses per capture, none in shift, no runt | 14 of 14 checks (`make check-occ`) on the make-built final netlist (r18: same) | r19, `f2bd87a` |
 | Four-state simulation | no control output unknown after reset | fails on the final netlist, 4 of 4 resets, on `scan_out` alone (some chains end on data flops without reset; the check counts `scan_out` as a control output); passed on the synthesized netlist of r08 | r18, `233939e` |
 
 Placed figures are at the slow corner with ideal clocks and estimated
@@ -137,7 +137,9 @@ Open (each is listed in `signoff/pending` with its figure):
   3.6 ps; on r19 before the edits by 14.4 and 2.7 ps; in shift mode hold
   misses at the scan ports (120 to 126 ps) and the ring outputs (74 ps),
   which the stage's scan-port hold repair and ring feed delay address.
-- The hand-off views (`make views`) of a final database.
+- The hand-off views of a timing-clean database: `make views` wrote all
+  of them for r19's make-built final database (`ECO_TIMING=0`), which
+  still misses timing.
 - Our four-state check fails on the final netlist on `scan_out` alone:
   some chains end on data flops without reset (chain 14 on the
   initiator's W buffer), and the check counts `scan_out` as a control
