@@ -102,11 +102,13 @@ route: global-route
 # Each session is judged by the database it writes; the second one's then
 # replaces the route stage's copy, which the finish stage reads.
 #
-# ECO_TIMING = 0 leaves the second session out: the finish stage then reads
-# the first session's database, with no timing edits. The default runs
-# both; in run r19 the second session's detailed routing stopped on a pin
-# without access point (DRT-1231), so that only ECO_TIMING = 0 reached GDS.
-ECO_TIMING ?= 1
+# ECO_TIMING = 1 runs the second session; with 0 the finish stage reads the
+# first session's database, with no timing edits. In run r19 the second
+# session's detailed routing stopped on a pin without access point
+# (DRT-1231), so the default is 0 until its routing runs in a session of
+# its own: make and make signoff then reach GDS, and the timing misses that
+# the edits address stay open in signoff/pending.
+ECO_TIMING ?= 0
 ifeq ($(ECO_TIMING),1)
 FLOW_ECO_REPAIR = && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_2_eco_repair SEAMARK_CORNERS=1
 else

@@ -85,7 +85,8 @@ session whose detailed routing stopped cannot route again. Commit
 ``f2bd87a`` takes the loop out, keeps the edited database before
 detailed routing (``5_4_2_eco_edits.odb``) for a routing session of its
 own, and adds ``ECO_TIMING = 0``, with which the eco stage passes the
-first session's database to the finish stage. The timing edits of this
+first session's database to the finish stage; a later commit makes 0 the
+default, so that ``make`` and ``make signoff`` reach GDS. The timing edits of this
 run are therefore not in any routed database; routing them in a session
 of their own, with the flop's nets unwired beforehand, is the next step.
 

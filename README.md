@@ -26,7 +26,7 @@ after routing is -14.4 ps (r18: -49.5). The new ECO stage (ring clock
 feed delay for shift mode, port buffers, slew, setup and hold repair on
 the routed database) made its edits on r19, but their detailed routing
 stopped on a pin without access point, so no routed database holds them
-yet and `make` reaches GDS only with `ECO_TIMING=0` (see the run r19
+yet and `make` runs without them by default (`ECO_TIMING=0`; see the run r19
 record). Hold in shift misses at the scan
 ports and ring outputs on every database judged so far, clock skew
 misses 80 ps, the rtl check fails on register merges that it cannot pair
@@ -131,9 +131,9 @@ Open (each is listed in `signoff/pending` with its figure):
   the repair's own view, 1,583 hold buffers, 14 port buffers, the ring's
   feed delayed 160 ps), but its detailed routing stopped on a pin without
   access point (DRT-1231), and routing again in the same session gave two
-  million violations. `make` therefore reaches GDS only with
-  `ECO_TIMING=0`, which leaves the timing edits out; the default stops in
-  the eco stage. On r18 (whole run) setup misses by 49.5 ps and hold by
+  million violations. `make` and `make signoff` therefore leave the
+  timing session out by default (`ECO_TIMING=0`) and reach GDS;
+  `ECO_TIMING=1` runs it and stops in its detailed routing. On r18 (whole run) setup misses by 49.5 ps and hold by
   3.6 ps; on r19 before the edits by 14.4 and 2.7 ps; in shift mode hold
   misses at the scan ports (120 to 126 ps) and the ring outputs (74 ps),
   which the stage's scan-port hold repair and ring feed delay address.
@@ -190,7 +190,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 | `make sim TEST=workload` | builds the testbench with Verilator and runs one test |
 | `make model` | checks the two Murphi models (outside CI, about three minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing (detailed routing at `ROUTE_CORES`, default 8 threads; at nine it took 49.0 GB in run r18: give a 47 GB machine swap), the ECO stage on the routed database (`ECO_TIMING=0` leaves its timing session out; with the default it stops in detailed routing on r19), and fill with GDS |
+| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing (detailed routing at `ROUTE_CORES`, default 8 threads; at nine it took 49.0 GB in run r18: give a 47 GB machine swap), the ECO stage on the routed database (its timing session only with `ECO_TIMING=1`, which stopped in detailed routing on r19), and fill with GDS |
 | `make views` | the hand-off views of `6_final.odb` in `build/views`: GDS, abstract LEF, netlists, SPEF, a Liberty model for each corner and the SDC of each mode |
 | `make check-clocks` | skew and insertion of both fast clock trees in every mode at the slow and fast corners (`CHECK_CLOCK_DB`, default `6_final.odb`) |
 | `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run and our own checks (`OWN_CHECKS`) on the final database |
