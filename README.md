@@ -14,11 +14,12 @@ and the register ring at 250 MHz.
 
 **Status: routed with no violation, GDS written, whole sign-off run
 recorded; not signed off.** The whole `signoff run` on run r18's routed
-database (recorded in `runs/signoff.csv`) passes 23 checks, among them
-DRC, LVS, routing, equiv, crossings, gatesim, sdc, constrained and
-exceptions; slack, electrical, IR drop, clocks, rtl and the throughput
-goals stay open, each in `signoff/pending` with its figure, so with those
-rows the verdict is SIGNOFF OPEN. Run r19 rebuilt the block with `make`
+database (recorded in `runs/signoff.csv`) passed 19 checks, among them
+LVS, routing, equiv, crossings, gatesim and exceptions; DRC, sdc,
+constrained and record failed only on pending rows under which nothing
+failed, which are removed; slack, electrical, IR drop, clocks, rtl and
+the throughput goals stay open, each in `signoff/pending` with its figure
+(that run's verdict: SIGNOFF FAIL, from the four stale rows). Run r19 rebuilt the block with `make`
 from the floorplan (no pin script) and routed it clean in 1 h 38 min;
 with M8 and M9 straps of 1.8 um every 10 um its static drop passes
 (2.18% VDD, 1.87% VSS, sign-off trial), and its setup before any repair
@@ -26,9 +27,8 @@ after routing is -14.4 ps (r18: -49.5). The new ECO stage (ring clock
 feed delay for shift mode, port buffers, slew, setup and hold repair on
 the routed database) made its edits on r19, but their detailed routing
 stopped on a pin without access point, so no routed database holds them
-yet and `make` runs without them by default (`ECO_TIMING=0`; see the run r19
-record). Hold in shift misses at the scan
-ports and ring outputs on every database judged so far, clock skew
+yet and `make` runs without them by default (`ECO_TIMING=0`; see the
+run r19 record). Hold in shift misses at the scan ports and ring outputs on every database judged so far, clock skew
 misses 80 ps, the rtl check fails on register merges that it cannot pair
 (cause found, not fixed), and our four-state check fails on `scan_out`
 alone. All twelve testbench runs pass on the RTL, with coverage and the
@@ -133,8 +133,8 @@ Open (each is listed in `signoff/pending` with its figure):
   access point (DRT-1231), and routing again in the same session gave two
   million violations. `make` and `make signoff` therefore leave the
   timing session out by default (`ECO_TIMING=0`) and reach GDS;
-  `ECO_TIMING=1` runs it and stops in its detailed routing. On r18 (whole run) setup misses by 49.5 ps and hold by
-  3.6 ps; on r19 before the edits by 14.4 and 2.7 ps; in shift mode hold
+  `ECO_TIMING=1` runs it and stops in its detailed routing. On r18
+  (whole run) setup misses by 49.5 ps and hold by 3.6 ps; on r19 before the edits by 14.4 and 2.7 ps; in shift mode hold
   misses at the scan ports (120 to 126 ps) and the ring outputs (74 ps),
   which the stage's scan-port hold repair and ring feed delay address.
 - The hand-off views of a timing-clean database: `make views` wrote all
