@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000                      # ceiling: twice the planned 48,000 placed cells
+cells = 266000                     # ceiling: twice the corrected plan of about 133,000 cells at ATOMIC_LANES = 4
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail, each SRAM taken as 1.5 mW active
@@ -83,3 +83,10 @@ min = 1000
 [[goal]]
 figure = "bench_read_release_max_cycles"   # last beat on lnk_rx to the read response at the fabric port
 max = 12
+
+# OUTLINE
+# 1.3:1 less the lower-right quarter notch, sized at 54% starting utilization
+# for the RTL frozen at its declaration (302.40 x 231.12 um bounding box).
+[[goal]]
+figure = "die_area_um2"
+max = 69891
