@@ -1,8 +1,8 @@
 # ECO ON THE ROUTED DATABASE, SECOND SESSION
 # Timing edits on the routed database that the first session (eco.tcl)
 # cleaned, at both corners with extracted parasitics, then incremental
-# global and detailed routing of the nets that changed. Writes the
-# database that the finish stage starts from.
+# global routing of the nets that changed. Writes the edited database,
+# which eco_route.tcl routes in a session of its own.
 #
 # The edits, in order:
 # - the ring's clk_scan feed is delayed by the lag that the first session
@@ -18,7 +18,7 @@
 # legalized, and only the nets whose pins changed or moved lose their
 # wires and are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-file delete -force $::env(RESULTS_DIR)/5_4_eco.odb
+file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_2_eco_edits.odb
 load_design 5_4_1_eco_clean.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
 source $::env(OBJECTS_DIR)/eco_ring.tcl
@@ -292,23 +292,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 eco_report "after the edits, global-route parasitics for the changed nets"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# The edited database, with its global routes, is kept before detailed
-# routing, so that routing can be taken up again in a session of its own.
-# Detailed routing can stop on a pin that lost its access point next to
-# the new cells (DRT-1231; in run r19 the SE pin of a flop beside the
-# ECO's buffers). Routing again in the same session after such a stop is
-# not usable: in run r19 its first round reported 2,034,231 violations.
+# The edited database, with its global routes, is the end of this session.
+# Detailed routing runs in a session of its own (eco_route.tcl): in run
+# r19 it stopped in this session on a pin without access point (DRT-1231),
+# and routing again in the same session gave 2,034,231 violations in its
+# first round.
 write_db $::env(RESULTS_DIR)/5_4_2_eco_edits.odb
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "ECO: nets left unrouted"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -33,7 +33,7 @@ FLOW_CTS_INPUTS = cat $(FLOW_STAMPS)/place $(addprefix $(SEAMARK_ROOT)/flow/,cts
   $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS)
 FLOW_GLOBAL_ROUTE_INPUTS = cat $(FLOW_STAMPS)/cts $(addprefix $(SEAMARK_ROOT)/flow/,route.tcl clock_report.tcl); $(call config_section,ROUTING)
 FLOW_ROUTE_INPUTS = cat $(FLOW_STAMPS)/global_route; $(call config_section,ROUTING)
-FLOW_ECO_INPUTS = cat $(FLOW_STAMPS)/route $(addprefix $(SEAMARK_ROOT)/flow/,eco.tcl eco_repair.tcl clock_report.tcl) \
+FLOW_ECO_INPUTS = cat $(FLOW_STAMPS)/route $(addprefix $(SEAMARK_ROOT)/flow/,eco.tcl eco_repair.tcl eco_route.tcl clock_report.tcl) \
   $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS|ROUTING)
 FLOW_FINISH_INPUTS = cat $(FLOW_STAMPS)/eco $(addprefix $(SEAMARK_ROOT)/flow/,finish.tcl finish_report.tcl clock_report.tcl); $(call config_section,FINISH)
 
@@ -94,23 +94,37 @@ ROUTE_CORES ?= 8
 route: global-route
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES))
 
-# ECO on the routed and filled database, in two sessions: eco.tcl removes
+# ECO on the routed and filled database, in three sessions: eco.tcl removes
 # floating dummy loads and measures the ring clock's lag in shift mode;
 # eco_repair.tcl delays the ring's clk_scan feed, buffers the ports, repairs
-# slew, setup and hold at both corners and routes the changed nets again
-# (its detailed routing needs about as much memory as the route stage's).
-# Each session is judged by the database it writes; the second one's then
-# replaces the route stage's copy, which the finish stage reads.
+# slew, setup and hold at both corners and routes the changed nets
+# globally; eco_route.tcl routes them in detail and fills. Each session is
+# judged by the database it writes; the last one's then replaces the route
+# stage's copy, which the finish stage reads.
 #
-# ECO_TIMING = 1 runs the second session; with 0 the finish stage reads the
-# first session's database, with no timing edits. In run r19 the second
-# session's detailed routing stopped on a pin without access point
-# (DRT-1231), so the default is 0 until its routing runs in a session of
-# its own: make and make signoff then reach GDS, and the timing misses that
-# the edits address stay open in signoff/pending.
-ECO_TIMING ?= 0
+# When detailed routing stops on a pin without access point (DRT-1231),
+# the pin goes into eco_no_access.txt and the routing session starts again
+# from the edited database, with the wires of that pin's cell removed
+# ('signoff help closing', ASAP7 at size). Four attempts at most.
+#
+# ECO_TIMING = 0 leaves the timing edits out: the finish stage then reads
+# the first session's database.
+ECO_TIMING ?= 1
+ECO_ATTEMPTS ?= 4
+FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/seamark_tl/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/seamark_tl/base
+FLOW_ECO_ROUTE = { : > $(FLOW_OBJECTS)/eco_no_access.txt; \
+  for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+    $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_3_eco_route_$$attempt NUM_CORES=$(ROUTE_CORES); \
+    test -f $(FLOW_RESULTS)/5_4_eco.odb && break; \
+    pin=$$(sed -n 's/.*ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_3_eco_route_$$attempt.log | head -1); \
+    test -n "$$pin" || break; \
+    echo "eco: attempt $$attempt stopped at $$pin without access point"; \
+    echo "$$pin" >> $(FLOW_OBJECTS)/eco_no_access.txt; \
+  done; }
 ifeq ($(ECO_TIMING),1)
-FLOW_ECO_REPAIR = && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_2_eco_repair SEAMARK_CORNERS=1
+FLOW_ECO_REPAIR = && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_2_eco_repair SEAMARK_CORNERS=1 \
+  && test -f $(FLOW_RESULTS)/5_4_2_eco_edits.odb && $(FLOW_ECO_ROUTE)
 else
 FLOW_ECO_REPAIR = && cp $(FLOW_RESULTS)/5_4_1_eco_clean.odb $(FLOW_RESULTS)/5_4_eco.odb
 endif
