@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/seamark_tl.toml
 BUILD  := build
 
-.PHONY: all ci lint bench model signoff early clean sim sim-build
+.PHONY: all ci lint bench model signoff early clean sim sim-build picture
 
 all: place
 
@@ -24,6 +24,16 @@ include flow/flow.mk
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+
+# LAYOUT PICTURE
+# Cells coloured by unit, macros, clock controllers and the notch, without
+# the supply straps
+PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE    ?= $(BUILD)/floorplan.png
+PYTHON_EXE ?= python3
+
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DB) $(PICTURE)
 
 # CONTINUOUS INTEGRATION
 ci:

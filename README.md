@@ -10,7 +10,7 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![routed layout, run r19](runs/r19_route_before_eco.png)
+![floorplan of the routed block, run r19, cells coloured by unit](runs/r19_floorplan.png)
 
 **Status: routed with no violation, GDS written, whole sign-off run
 recorded; not signed off.** The whole `signoff run` on run r18's routed
@@ -195,6 +195,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 | `make check-clocks` | skew and insertion of both fast clock trees in every mode at the slow and fast corners (`CHECK_CLOCK_DB`, default `6_final.odb`) |
 | `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run and our own checks (`OWN_CHECKS`) on the final database |
 | `make check-occ check-x check-slvt check-scan-select` | our own checks of the controllers, unknown outputs, SLVT share and the proof behind the shift-mode exception at scan flops' D pins (`check-selftest` runs them on bad inputs) |
+| `make picture` | the floorplan picture of `PICTURE_DB` (default `6_final.odb`) in `PICTURE` (default `build/floorplan.png`): cells coloured by unit, macros, the two clock controllers and the notch. Gates whose names carry no unit take the unit of the cells on their small nets |
 | `make check-scan` | scan shift simulation of every chain in `6_final.v`, or in the placed netlist with `CHECK_SCAN_NETLIST=build/checks/3_place.v` |
 
 CI runs `.ci/run`, which calls `make ci`.
