@@ -340,9 +340,10 @@ expected to deliver received flits in the same form.
 Traffic classes
    TC0 carries read and write requests, TC1 every response, TC2 atomics.
    A flit carries messages of one peer and one class, and costs one credit
-   of that pool. Response headers (TC1) may also ride in free header slots
-   of a TC0 or TC2 flit to the same peer. No request rides in a flit of
-   another class. TC3 is not used and is a protocol error.
+   of that pool. Write acks (TC1 response headers without data) may also
+   ride in free header slots of a TC0 or TC2 flit to the same peer. Read
+   and atomic responses travel in TC1 flits only, and no request rides in
+   a flit of another class. TC3 is not used and is a protocol error.
 
 Beats
    A header beat (``hdr`` = 1) holds four 64-bit header slots, slot 0 in

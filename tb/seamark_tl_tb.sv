@@ -2178,6 +2178,391 @@ module seamark_tl_tb;
     check_memories("capture");
   endtask
 
+  // INBOUND HEADER ENTRIES
+  // Entries written into each inbound header FIFO and not yet popped, read from inside the block. They only
+  // feed the reports of the directed cases below. A push offered while the FIFO is full is lost, because
+  // lnk_rx has no ready, so it is reported at once.
+  int iq_header_pushes[2];
+  int iq_header_pops[2];
+  int iq_header_max[2];
+  int iq_header_refused[2];
+
+  always @(posedge dut.u_iq_hdr0.wclk) begin
+    if (dut.u_iq_hdr0.wrst)
+      iq_header_pushes[0] = iq_header_pops[0];
+    else if (dut.u_iq_hdr0.push)
+      iq_header_pushes[0]++;
+    if (dut.u_iq_hdr1.wrst)
+      iq_header_pushes[1] = iq_header_pops[1];
+    else if (dut.u_iq_hdr1.push)
+      iq_header_pushes[1]++;
+    for (int r = 0; r < 2; r++)
+      if (iq_header_pushes[r] - iq_header_pops[r] > iq_header_max[r])
+        iq_header_max[r] = iq_header_pushes[r] - iq_header_pops[r];
+    if (dut.iq_hdr_wvalid[0] && !dut.iq_hdr_wready[0] && !dut.u_iq_hdr0.wrst) begin
+      if (iq_header_refused[0] == 0)
+        $display("NOTE at %0.3f ns: TC0 inbound header FIFO full with a header waiting to enter", now());
+      iq_header_refused[0]++;
+    end
+    if (dut.iq_hdr_wvalid[1] && !dut.iq_hdr_wready[1] && !dut.u_iq_hdr1.wrst) begin
+      if (iq_header_refused[1] == 0)
+        $display("NOTE at %0.3f ns: TC2 inbound header FIFO full with a header waiting to enter", now());
+      iq_header_refused[1]++;
+    end
+  end
+
+  always @(posedge dut.u_iq_hdr0.rclk) begin
+    if (dut.u_iq_hdr0.rrst)
+      iq_header_pops[0] = iq_header_pushes[0];
+    else if (dut.u_iq_hdr0.g_head.pop)
+      iq_header_pops[0]++;
+    if (dut.u_iq_hdr1.rrst)
+      iq_header_pops[1] = iq_header_pushes[1];
+    else if (dut.u_iq_hdr1.g_head.pop)
+      iq_header_pops[1]++;
+  end
+
+  function automatic void clear_header_counts();
+    for (int r = 0; r < 2; r++) begin
+      iq_header_max[r] = iq_header_pushes[r] - iq_header_pops[r];
+      iq_header_refused[r] = 0;
+    end
+  endfunction
+
+  // FIVE HEADERS IN ONE FLIT
+  // Each TC0 flit after a peer's first ends the previous write in beat 0 and carries a 3-beat write and three
+  // reads in its header beat, so it takes five inbound header entries. Both peers use the four TC0 flits of
+  // credit that they hold after reset while the TC0 head cannot move, held by ini_awready or by an atomic
+  // on the line of the first write, or by ini_awready falling once the stream runs, so that every flit held
+  // is one of five headers. Every request must then be answered once, with its own data, and none may count
+  // as a protocol error.
+  task automatic case_five_header_flits(int hold);
+    tl_remote_req requests[$];
+    bit [38:0] first_lines[3];
+    int waited;
+    int ride_before;
+    int groups;
+    int counts_before[5];
+    int counts_after[5];
+    string label;
+    bit atomic_hold;
+    atomic_hold = hold == 1;
+    label = (hold == 0) ? "ini_awready" : (hold == 1) ? "atomic" : "ini_awready mid-stream";
+    groups = (hold == 2) ? 16 : 8;
+    read_counts(counts_before);
+    ride_before = link.ride_acks;
+    link.ride_acks = 0;
+    share_inbound('{1, 2});
+    clear_header_counts();
+    for (int p = 1; p <= 2; p++)
+      first_lines[p] = local_line(4);
+
+    // hold the TC0 head
+    if (atomic_hold) begin
+      memory.hold_ar = 1;
+      for (int p = 1; p <= 2; p++)
+        requests.push_back(link.remote_atomic(p, first_lines[p], 4'd0, 0, 8'h0F, rnd_beat(), '0, 0));
+      waited = 0;
+      while (!bench_ini_arvalid && waited < 1000) begin
+        fab_cycles(1);
+        waited++;
+      end
+      if (!bench_ini_arvalid)
+        fail("five headers: the atomics never reached ini_ AR");
+      fab_cycles(100);
+    end else if (hold == 0) begin
+      memory.hold_aw = 1;
+    end
+
+    // the flits
+    for (int p = 1; p <= 2; p++)
+      for (int group = 0; group < groups; group++) begin
+        bit [255:0] data[$];
+        bit [31:0] strb[$];
+        int beats;
+        beats = (group == 0) ? 4 : 3;
+        for (int beat = 0; beat < beats; beat++) begin
+          data.push_back(rnd_beat());
+          strb.push_back(32'hFFFF_FFFF);
+        end
+        requests.push_back(link.remote_write(p, (group == 0) ? first_lines[p] : local_line(beats), data, strb, -1,
+                                             0));
+        for (int read = 0; read < 3; read++)
+          requests.push_back(link.remote_read(p, local_line(2), 1));
+      end
+    foreach (requests[i])
+      if (requests[i] == null)
+        fail("five headers: the peers ran out of tags or slots");
+
+    if (hold == 2) begin
+      fab_cycles(60);
+      memory.hold_aw = 1;
+    end
+    waited = 0;
+    while (!(link.rx_outstanding[1][0] == 4 && link.rx_outstanding[2][0] == 4 && !link.rx_in_flit) && waited < 2000)
+    begin
+      fab_cycles(1);
+      waited++;
+    end
+    fab_cycles(300);
+    $display("five headers (%s): TC0 flits held %0d and %0d, TC0 header entries in use at most %0d, %0d cycles with a header waiting",
+             label, link.rx_outstanding[1][0], link.rx_outstanding[2][0], iq_header_max[0], iq_header_refused[0]);
+    memory.hold_aw = 0;
+    memory.hold_ar = 0;
+    drain({"five headers behind ", label}, 30000);
+    foreach (requests[i])
+      if (requests[i] != null && !requests[i].answered)
+        fail($sformatf("five headers: request type %0d id %0d of peer %0d line %h never answered", requests[i].kind,
+                       requests[i].id, requests[i].peer, requests[i].line));
+    check_memories("five headers");
+    read_counts(counts_after);
+    if (counts_after[3] != counts_before[3])
+      fail($sformatf("five headers (%s): ERR_PROTO rose by %0d", label, counts_after[3] - counts_before[3]));
+    link.ride_acks = ride_before;
+  endtask
+
+  // FABRIC RESET WITH A MESSAGE OPEN
+  // No beat of a request that was answered with an error may reach local memory after that answer.
+  task automatic check_no_late_write(tl_remote_req req, string label);
+    int lines;
+    if (req == null)
+      return;
+    if (!req.answered) begin
+      fail($sformatf("%s: request id %0d of peer %0d was never answered", label, req.id, req.peer));
+      return;
+    end
+    $display("%s: answered with resp %0d at %0.3f ns", label, req.got_resp, req.answer_time);
+    if (req.got_resp == RESP_OKAY)
+      return;
+    lines = (req.kind == TYPE_WRITE) ? req.len + 1 : 1;
+    for (int i = 0; i < lines; i++)
+      if (memory.w_time.exists(req.line + 39'(i)) && memory.w_time[req.line + 39'(i)] > req.answer_time)
+        fail($sformatf("%s: local line %h written at %0.3f ns, after the error answer at %0.3f ns", label,
+                       req.line + 39'(i), memory.w_time[req.line + 39'(i)], req.answer_time));
+  endtask
+
+  task automatic wait_rx_idle(int peer, int tc);
+    int waited;
+    waited = 0;
+    while ((link.rx_flits_left[peer][tc] != 0 || link.rx_in_flit) && waited < 2000) begin
+      lnk_cycles(1);
+      waited++;
+    end
+  endtask
+
+  // Enough peer requests afterwards to pass through every request record entry twice.
+  task automatic records_after_reset(string label);
+    share_inbound('{1, 2, 3});
+    for (int round = 0; round < 3; round++) begin
+      remote_burst(24);
+      drain(label, 30000);
+    end
+    check_memories(label);
+    share_inbound('{1, 2});
+  endtask
+
+  // A 16-beat write whose first four flits are in and held behind ini_ when rst_fab_n pulses. The fifth flit
+  // follows the reset.
+  task automatic case_reset_write_tail();
+    tl_remote_req write;
+    bit [255:0] data[$];
+    bit [31:0] strb[$];
+    share_inbound('{1, 2});
+    memory.hold_aw = 1;
+    for (int beat = 0; beat < 16; beat++) begin
+      data.push_back(rnd_beat());
+      strb.push_back(32'hFFFF_FFFF);
+    end
+    link.rx_flits_left[1][0] = 4;
+    write = link.remote_write(1, local_line(16), data, strb, -1, 0);
+    wait_rx_idle(1, 0);
+    fab_cycles(100);
+    reset_fab();
+    memory.hold_aw = 0;
+    fab_cycles(300);
+    $display("write tail: %s before the fifth flit", write.answered ? "answered" : "not answered");
+    link.rx_flits_left[1][0] = -1;
+    drain("write tail", 30000);
+    fab_cycles(200);
+    check_no_late_write(write, "write tail");
+    records_after_reset("after write tail");
+  endtask
+
+  // A compare-and-swap whose first operand is in and whose second follows the reset.
+  task automatic case_reset_swap_operand();
+    tl_remote_req first;
+    tl_remote_req swap;
+    bit [38:0] line;
+    share_inbound('{1, 2});
+    memory.hold_ar = 1;
+    link.rx_flits_left[1][2] = 1;
+    line = local_line(1);
+    first = link.remote_atomic(1, local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0);
+    swap = link.remote_atomic(1, line, 4'd9, 0, 8'hFF, model.local_read(line), rnd_beat(), 0);
+    wait_rx_idle(1, 2);
+    if (link.rx_pending[1 * 3 + 2].size() != 1 || link.rx_pending_beat[1 * 3 + 2] != 1)
+      fail("swap operand: the compare-and-swap is not open between its operands");
+    fab_cycles(100);
+    reset_fab();
+    memory.hold_ar = 0;
+    fab_cycles(300);
+    $display("swap operand: %s before its second operand", swap.answered ? "answered" : "not answered");
+    link.rx_flits_left[1][2] = -1;
+    drain("swap operand", 30000);
+    fab_cycles(200);
+    check_no_late_write(first, "single-operand atomic before the swap");
+    check_no_late_write(swap, "swap operand");
+    records_after_reset("after swap operand");
+  endtask
+
+  // Read responses to a peer, one TC1 flit of them sent and the rest of the message waiting for a credit
+  // when rst_fab_n pulses. Each read must get exactly one response.
+  task automatic case_reset_response_open();
+    tl_remote_req reads[$];
+    int stream;
+    int waited;
+    share_inbound('{1, 2});
+    stream = 2 * 4 + 1;
+    set_limit(2, 4, 0, 4);
+    for (int i = 0; i < 4; i++)
+      reads.push_back(link.remote_read(2, local_line(2), 1));
+    waited = 0;
+    while (memory.ar_count == 0 && waited < 1000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    fab_cycles(200);
+    link.hold_credits[2][1] = 1;
+    set_limit(2, 4, 1, 4);
+    waited = 0;
+    while (link.tx_outstanding[2][1] == 0 && waited < 1000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    fab_cycles(50);
+    $display("response open: %0d TC1 flit sent, %0d responses owe data beats", link.tx_outstanding[2][1],
+             link.tx_waiting[stream].size());
+    if (link.tx_waiting[stream].size() == 0)
+      fail("response open: no response was in mid-message on lnk_tx before the reset");
+    reset_fab();
+    link.hold_credits[2][1] = 0;
+    drain("response open", 30000);
+    foreach (reads[i])
+      if (!reads[i].answered)
+        fail($sformatf("response open: read tag %0d of peer 2 never answered", reads[i].id));
+    set_limit(2, 4, 4, 4);
+    records_after_reset("after response open");
+  endtask
+
+  // STROBED WRITE RATE
+  // Back-to-back strobed 16-beat writes to one peer. The lnk_tx beats from one write header to the next give
+  // the cost of a write, measured over the steady part of the run.
+  task automatic case_strobed_rate();
+    longint start_cycle;
+    longint window;
+    int gaps[int];
+    int worst;
+    int rate;
+    int first_write;
+    set_limit(1, 8, 4, 4);
+    for (int i = 0; i < 48; i++)
+      void'(master.write(6'(i % 8), remote_addr(1, 16), 16, 1));
+    fab_cycles(200);
+    model.out_beats = 0;
+    link.clear_counts();
+    first_write = link.tx_write_starts.size();
+    model.measuring = 1;
+    start_cycle = fab_cycle;
+    fab_cycles(600);
+    model.measuring = 0;
+    window = fab_cycle - start_cycle;
+    rate = int'(model.out_beats * 1000 / window);
+    worst = 0;
+    for (int i = first_write + 1; i < link.tx_write_starts.size() && i < first_write + 20; i++) begin
+      int gap;
+      gap = int'(link.tx_write_starts[i] - link.tx_write_starts[i - 1]);
+      if (gaps.exists(gap))
+        gaps[gap]++;
+      else
+        gaps[gap] = 1;
+      if (gap > worst)
+        worst = gap;
+    end
+    foreach (gaps[gap])
+      $display("strobed writes: %0d writes took %0d lnk_tx beats each", gaps[gap], gap);
+    $display("lnk_tx TC0: %0d data and strobe beats, %0d header beats, %0d pad beats, %0d idle cycles",
+             link.tx_data_beats[0], link.tx_header_beats[0], link.tx_pad_beats[0], link.tx_idle_cycles);
+    $display("FIGURE strobed_out_beats_per_kcycle %0d", rate);
+    $display("FIGURE strobed_link_beats_per_write %0d", worst);
+    if (link.tx_idle_cycles * 50 > window)
+      $display("NOTE: lnk_tx idle for %0d cycles of the window, so the rate is below what the packing allows",
+               link.tx_idle_cycles);
+    if (worst != 23)
+      fail($sformatf("strobed writes: %0d link beats per 16-beat write, the plan's throughput table gives 23", worst));
+    if (rate < 783)
+      fail($sformatf("strobed writes: %0d data beats per 1000 fabric cycles, the plan's throughput table gives 783",
+                     rate));
+    drain("strobed writes");
+    check_memories("strobed writes");
+    set_limit(1, 4, 4, 4);
+  endtask
+
+  // TC2 BACKLOG
+  // Single-operand atomics from the given peers while ini_ AR is held, so the TC2 region fills as far as the
+  // credits allow. Then the issue rate over exactly that backlog.
+  task automatic atomic_backlog_rate(int peers[$], string label, output int held, output int rate);
+    int atomics;
+    int issues;
+    int backlog_issues;
+    longint times[$];
+    longint received;
+    longint in_before;
+    longint reads_before;
+    share_inbound(peers);
+    drain("before TC2 backlog");
+    clear_header_counts();
+    in_before = link.rx_atomics_in;
+    reads_before = memory.ar_count;
+    memory.hold_ar = 1;
+    atomics = 64;
+    for (int i = 0; i < atomics; i++)
+      void'(link.remote_atomic(peers[i % peers.size()], local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0));
+    fab_cycles(800);
+    received = link.rx_atomics_in - in_before;
+    held = iq_header_max[1];
+    memory.ar_times.delete();
+    memory.hold_ar = 0;
+    fab_cycles(400);
+    times = memory.ar_times;
+    drain("TC2 backlog");
+    issues = int'(received * (memory.ar_count - reads_before) / atomics);
+    backlog_issues = (times.size() < issues) ? times.size() : issues;
+    rate = 0;
+    if (backlog_issues >= 2)
+      rate = int'(longint'(backlog_issues - 1) * 1000 / (times[backlog_issues - 1] - times[0] + 1));
+    $display("%s: %0d atomics in before the first issue, TC2 header entries in use at most %0d, %0d issues at %0d per 1000 cycles",
+             label, received, held, backlog_issues, rate);
+    check_memories(label);
+  endtask
+
+  task automatic case_tc2_region();
+    int held;
+    int rate;
+    int most;
+    most = 0;
+    atomic_backlog_rate('{1, 2}, "TC2 backlog, two peers", held, rate);
+    most = held;
+    atomic_backlog_rate('{1, 2, 3, 4}, "TC2 backlog, four peers", held, rate);
+    if (held > most)
+      most = held;
+    $display("FIGURE tc2_region_max_atomics %0d", most);
+    $display("FIGURE tc2_backlog_issues_per_kcycle %0d", rate);
+    if (most < 32)
+      fail($sformatf("the TC2 region held at most %0d atomics, the plan measures the issue rate from a full region of 32",
+                     most));
+    share_inbound('{1, 2});
+  endtask
+
   // RUNS
   string test_name;
   int seed;
@@ -2239,7 +2624,21 @@ module seamark_tl_tb;
         case_write_beside_atomic();
         case_slot_responses();
         case_same_id_pairs();
+        if ($test$plusargs("w_delay="))
+          case_atomic_backlog();
       end
+      "five_headers": begin
+        case_five_header_flits(0);
+        case_five_header_flits(1);
+        case_five_header_flits(2);
+      end
+      "reset_open": begin
+        case_reset_write_tail();
+        case_reset_swap_operand();
+        case_reset_response_open();
+      end
+      "strobed_rate": case_strobed_rate();
+      "tc2_region": case_tc2_region();
       "interleave": begin
         share_inbound('{1, 2});
         case_interleaved_writes(8, 0);

@@ -44,6 +44,7 @@ module tl_axi_memory (
     bit error;
     longint due;
     longint serial;
+    longint aw_cycle;
   } burst_t;
 
   // KNOBS
@@ -54,6 +55,7 @@ module tl_axi_memory (
   bit hold_aw = 0;
   int read_extra = 0;                   // added to the latency of reads
   bit commit_on_b = 0;                  // writes become visible with their B, reads take their data at AR
+  int w_delay = 0;                      // cycles from a burst's AW to its first W beat, at least
 
   // STORAGE
   bit [255:0] mem[bit [38:0]];
@@ -70,6 +72,7 @@ module tl_axi_memory (
   longint aw_count;
   longint burst_serial;
   bit aw_lines[bit [38:0]];             // first lines of the write bursts taken
+  realtime w_time[bit [38:0]];          // last W beat with a strobe set, by line
 
   // WRITES NOT YET VISIBLE
   bit [38:0] staged_line[longint][$];
@@ -97,6 +100,8 @@ module tl_axi_memory (
     rdata = 0;
     rresp = 0;
     rlast = 0;
+    if ($value$plusargs("w_delay=%d", w_delay) && w_delay < 0)
+      w_delay = 0;
   end
 
   function automatic bit [255:0] line_value(bit [38:0] line);
@@ -189,6 +194,7 @@ module tl_axi_memory (
         burst.beat = 0;
         burst.error = 0;
         burst.serial = burst_serial++;
+        burst.aw_cycle = cycle;
         aw_fifo.push_back(burst);
         aw_count++;
         aw_lines[burst.line] = 1;
@@ -201,6 +207,8 @@ module tl_axi_memory (
         end else begin
           bit [38:0] line;
           line = aw_fifo[0].line + 39'(aw_fifo[0].beat);
+          if (wstrb != 0)
+            w_time[line] = now();
           if (error_line.exists(line)) begin
             aw_fifo[0].error = 1;
           end else if (commit_on_b) begin
@@ -299,7 +307,11 @@ module tl_axi_memory (
       end
 
       awready <= rnd(100) >= ready_gap_pct && !hold_aw;
-      wready <= (aw_fifo.size() > 0 || (awvalid && awready)) && rnd(100) >= ready_gap_pct;
+      // With a W delay, WREADY rises only once the burst at the head of W has waited that long after its AW.
+      if (w_delay == 0)
+        wready <= (aw_fifo.size() > 0 || (awvalid && awready)) && rnd(100) >= ready_gap_pct;
+      else
+        wready <= aw_fifo.size() > 0 && aw_fifo[0].aw_cycle + w_delay <= cycle + 1 && rnd(100) >= ready_gap_pct;
       arready <= rnd(100) >= ready_gap_pct && !hold_ar;
     end
   end

@@ -43,6 +43,7 @@ module tl_link_model (
   bit hold_responses[PEERS];
   int rx_limit[PEERS][3];
   bit rx_enable[PEERS][3];
+  int rx_flits_left[PEERS][3];          // flits a stream may still start, -1 for no bound
   int rx_idle_pct = 0;
   int ride_acks = 2;                    // write ack slots kept free in TC0 and TC2 header beats
   int rx_start_delay = 16;
@@ -100,6 +101,11 @@ module tl_link_model (
   longint tx_header_slots[3];
   longint tx_idle_cycles;
 
+  // PORT EVENTS FOR DIRECTED CASES
+  longint tx_beat_count;
+  longint tx_write_starts[$];           // lnk_tx beat number of each write request header
+  longint rx_atomics_in;                // atomics whose last beat has gone to the block
+
   // REMOTE REQUEST IDS
   bit tag_busy[PEERS][TAGS];
   bit slot_busy[PEERS][SLOTS];
@@ -124,6 +130,7 @@ module tl_link_model (
       for (int c = 0; c < 3; c++) begin
         rx_limit[p][c] = (c == 1) ? 8 : 0;
         rx_enable[p][c] = 1;
+        rx_flits_left[p][c] = -1;
       end
     end
   end
@@ -296,6 +303,7 @@ module tl_link_model (
     end
     position = tx_flit_beats;
     tx_flit_beats++;
+    tx_beat_count++;
     if (tx_flit_beats == 4)
       tx_in_flit = 0;
     peer = tx_flit_peer;
@@ -347,6 +355,8 @@ module tl_link_model (
           if (tc != 1 && kind != TYPE_WRITE_ACK)
             fail($sformatf("lnk_tx response of type %0d in a TC%0d flit to peer %0d", kind, tc, peer));
         end
+        if (kind == TYPE_WRITE)
+          tx_write_starts.push_back(tx_beat_count);
         begin
           tl_link_msg msg = new();
           msg.header = header;
@@ -406,6 +416,8 @@ module tl_link_model (
 
   // RX BEATS
   function automatic void message_sent(tl_link_msg msg, bit last_beat);
+    if (last_beat && hdr_type(msg.header) == TYPE_ATOMIC)
+      rx_atomics_in++;
     if (msg.req != null) begin
       if (!last_beat)
         model.remote_sent(msg.req);
@@ -424,7 +436,7 @@ module tl_link_model (
     int tc;
     peer = stream / 3;
     tc = stream % 3;
-    if (!rx_enable[peer][tc] || rx_outstanding[peer][tc] >= rx_limit[peer][tc])
+    if (!rx_enable[peer][tc] || rx_outstanding[peer][tc] >= rx_limit[peer][tc] || rx_flits_left[peer][tc] == 0)
       return 0;
     if (rx_pending[stream].size() == 0 && rx_queue[stream].size() == 0)
       return 0;
@@ -700,6 +712,8 @@ module tl_link_model (
             rx_flit_requests = 0;
             rx_round_robin = stream;
             rx_outstanding[stream / 3][stream % 3]++;
+            if (rx_flits_left[stream / 3][stream % 3] > 0)
+              rx_flits_left[stream / 3][stream % 3]--;
             if (stream % 3 == 1)
               response_flit_end[stream / 3] = cycle + 4;
             break;

@@ -95,6 +95,7 @@ package tl_records_pkg;
     bit [1:0] got_resp;
     bit [255:0] got_data;
     int order;
+    realtime answer_time;
   endclass
 
   // One message on the link, in either direction.

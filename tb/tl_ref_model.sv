@@ -591,9 +591,17 @@ package tl_ref_pkg;
       resp = hdr_resp(header);
       req.answered = 1;
       req.got_resp = resp;
+      req.answer_time = $realtime;
+
+      // A response that was on lnk_tx when the fabric side reset is finished with poisoned beats.
       foreach (poison[i])
-        if (poison[i])
+        if (poison[i]) begin
+          if (req.may_fail) begin
+            req.got_resp = RESP_SLVERR;
+            return;
+          end
           fail($sformatf("poisoned beat in a response to peer %0d id %0d", peer, req.id));
+        end
       if (kind == TYPE_READ && int'(hdr_len(header)) != req.len)
         fail($sformatf("read response to peer %0d tag %0d has len %0d, expected %0d", peer, req.id,
                        hdr_len(header), req.len));
