@@ -6,7 +6,6 @@ load_design 4_2_cts_tree.odb 4_cts.sdc
 # arrival, which the SDC finds only once the tree is built.
 set ::clock_tree_built 1
 source $::env(SEAMARK_SDC)
-unset_case_analysis [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

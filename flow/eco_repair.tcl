@@ -11,9 +11,10 @@
 # - every input port that meets a cell other than a buffer gets a buffer
 #   at its pin, and every output port driven by a cell other than a buffer
 #   gets one (sign-off's electrical check, port buffers);
-# - repair_design for slew and capacitance, with the test and scan
-#   enables free so that their nets are repaired too;
+# - repair_design for slew and capacitance;
 # - repair_timing for setup, then for hold with the flow's margin.
+# The flow's constraints merge the three modes, so the scan ports' shift
+# hold and the test-mode nets are repaired with the rest.
 # Unchanged cells stay where they are: only new and resized cells are
 # legalized, and only the nets whose pins changed or moved lose their
 # wires and are routed again.
@@ -27,6 +28,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 source $::env(SEAMARK_SDC)
+# A database whose stage SDC was written from the functional constraints
+# still holds their case analysis, which the merged constraints leave out.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -81,15 +86,11 @@ global_route -start_incremental
 
 # RING FEED DELAY
 # Buffers on the ring mux's clk_scan input, one at a time, until the
-# arrival there at the slow corner has grown by the measured lag. A clock
-# on clk_scan serves only this measure: the functional constraints hold
-# test_mode low, so it stops at the mux.
+# arrival there at the slow corner has grown by the measured lag.
 set ring_mux [get_pins u_ring_test_mux/A2]
 set mux_box [[$block findInst u_ring_test_mux] getBBox]
 set mux_x [expr {double([$mux_box xMin]) / $dbu}]
 set mux_y [expr {double([$mux_box yMin]) / $dbu}]
-create_clock -name eco_scan -period 10000 [get_ports clk_scan]
-set_propagated_clock [get_clocks eco_scan]
 set start [get_property $ring_mux arrival_max_rise]
 set target [expr {$start + $::eco_ring_lag}]
 set count 0
@@ -100,7 +101,6 @@ while {[get_property $ring_mux arrival_max_rise] < $target - 5.0 && $count < 40}
   incr count
 }
 set reached [get_property $ring_mux arrival_max_rise]
-delete_clock [get_clocks eco_scan]
 puts [format "ECO: ring feed delay: %d buffers, arrival at the ring mux %.1f -> %.1f ps (target %.1f, lag %.1f)" \
   $count $start $reached $target $::eco_ring_lag]
 if {$::eco_ring_lag > 20.0 && $reached < $target - 20.0} {
@@ -164,93 +164,7 @@ foreach bterm [$block getBTerms] {
 puts "ECO: $port_buffers port buffers"
 
 # DESIGN RULES
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
 repair_design_helper
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-
-# SCAN PORTS' HOLD IN SHIFT MODE
-# The functional constraints bound the scan ports' delay and leave out their
-# hold checks, which count in shift mode only: there the tester drives
-# scan_in and strobes scan_out at the mean clk_scan arrival (run r18:
-# scan_in[7] missed hold by 126 ps at the slow corner in shift mode,
-# into a chain head clocked late in its tree). Shift mode reaches the
-# link and fabric trees through equal clk_scan feeds and the ring tree
-# through the feed delay above, so a chain end's lead or lag against the
-# mean shift arrival is, within the tree's own spread, its lead or lag
-# against the mean arrival of its own clock in the functional mode. For
-# the hold repair, each scan port gets that functional clock's mean arrival
-# as its hold reference in place of the exception; the setup bound stays.
-# The chain end behind a scan port: through buffers, delay cells and
-# inverters to the first or last register, whose clock pin names the clock.
-proc single_stage {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
-}
-proc chain_end {port side} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm $port] getNet]
-  for {set depth 0} {$depth < 20} {incr depth} {
-    if {$side eq "input"} {
-      set next {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend next $iterm
-        }
-      }
-    } else {
-      set next [list [$net getFirstOutput]]
-    }
-    if {[llength $next] != 1 || [lindex $next 0] == "NULL"} {
-      error "ECO: scan port $port: [llength $next] cells at depth $depth, expected one"
-    }
-    set inst [[lindex $next 0] getInst]
-    if {![single_stage $inst]} {
-      return $inst
-    }
-    if {$side eq "input"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
-      }
-    } else {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-      }
-    }
-  }
-  error "ECO: scan port $port: no register within 20 cells"
-}
-proc port_clock {port side} {
-  set inst [chain_end $port $side]
-  set clock_iterm [$inst findITerm CLK]
-  if {$clock_iterm == "NULL"} {
-    error "ECO: scan port $port ends at [$inst getName] ([[$inst getMaster] getName]), not a register"
-  }
-  set clocks [get_property [get_pins "[string map {\\ ""} [$inst getName]]/CLK"] clocks]
-  if {[llength $clocks] != 1} {
-    error "ECO: scan port $port: [llength $clocks] clocks at [$inst getName], expected one"
-  }
-  return [get_name [lindex $clocks 0]]
-}
-unset_path_exceptions -hold -from [get_ports scan_in*]
-unset_path_exceptions -hold -to [get_ports scan_out*]
-# at_mean_arrival times every register of the clock: once for each clock.
-proc mean_reference {clock} {
-  if {![info exists ::eco_reference($clock)]} {
-    set ::eco_reference($clock) [at_mean_arrival $clock]
-  }
-  return $::eco_reference($clock)
-}
-foreach port [get_ports scan_in*] {
-  set clock [port_clock [get_name $port] input]
-  set_input_delay -min 0 {*}[mean_reference $clock] $port
-  puts "ECO: [get_name $port] held against the mean arrival of $clock"
-}
-foreach port [get_ports scan_out*] {
-  set clock [port_clock [get_name $port] output]
-  set_output_delay -min 0 {*}[mean_reference $clock] $port
-  puts "ECO: [get_name $port] held against the mean arrival of $clock"
-}
 
 # TIMING
 repair_timing_helper -setup
