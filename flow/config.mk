@@ -8,7 +8,7 @@ KIT_DIR      := $(FLOW_HOME)/platforms/asap7
 
 # DESIGN
 export VERILOG_FILES ?= $(sort $(wildcard $(SEAMARK_ROOT)/rtl/*.v))
-export SDC_FILE      ?= $(SEAMARK_ROOT)/constraints/func.sdc
+export SDC_FILE      ?= $(SEAMARK_ROOT)/constraints/flow.sdc
 ATOMIC_LANES         ?= 4
 export VERILOG_TOP_PARAMS = ATOMIC_LANES $(ATOMIC_LANES)
 
@@ -29,6 +29,8 @@ export SYNTH_SCRIPT   = $(SEAMARK_FLOW)/synth.tcl
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
+# The outline is fixed in floorplan.tcl. FLOORPLAN_UTILIZATION is the
+# starting utilization that our floorplan check holds it to.
 export FLOORPLAN_UTILIZATION = 54
 export CORE_UTILIZATION  = $(FLOORPLAN_UTILIZATION)
 export FOOTPRINT_TCL     = $(SEAMARK_FLOW)/floorplan.tcl
@@ -67,7 +69,7 @@ ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS))$(SEAMARK_CORNERS),)
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT   = 10
 endif
 
@@ -91,6 +93,13 @@ export SEAMARK_SDC  = $(SDC_FILE)
 # supply. Detailed routing stops after 20 rounds, to bound its run time at
 # this size; what is left shows in the DRC report and at sign-off.
 export POST_GLOBAL_ROUTE_TCL = $(SEAMARK_FLOW)/route.tcl
+
+# Global-route repair keeps a setup margin for what detailed routing loses.
+# In run r19 the worst endpoint after routing went from -1.0 ps at global
+# route to -14.4 ps on extracted parasitics.
+ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
+export SETUP_SLACK_MARGIN = 15
+endif
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISH

@@ -126,6 +126,33 @@ foreach name {lnk fab} {
   puts [format "CTS: clk_scan feed to %s, %.0f um, %d repeaters" $name $length $count]
 }
 
+# CONTROLLER CLOCKS
+# Each controller's own flops run on its raw clock port's net, beside the
+# pulse gate and the test mux. They get a clock buffer of their own, so
+# that no register hangs on a port without a tree cell between.
+foreach port {clk_lnk clk_fab} {
+  set port_net [[$block findBTerm $port] getNet]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    lappend pins [get_pins "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"]
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $pins] == 0} {
+    error "CTS: no controller flops on $port"
+  }
+  set x [expr {double($sum_x) / [llength $pins] / $dbu}]
+  set y [expr {double($sum_y) / [llength $pins] / $dbu}]
+  insert_buffer -net [$port_net getName] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_SL \
+    -location [list $x $y] -buffer_name ${port}_controller -net_name ${port}_controller
+  puts "CTS: [llength $pins] controller flops on $port behind ${port}_controller"
+}
+
 # GATED BRANCHES
 # With -clk_nets the builder grows a tree only on the nets it is given, so
 # every net behind an inferred clock gate (any ICG but the SRAM gates and

@@ -11,6 +11,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets {clk_lnk_tree clk_fab_tree} -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -dont_use_dummy_load
 source [file join [file dirname [info script]] cts_split.tcl]
+source [file join [file dirname [info script]] cts_branch.tcl]
 estimate_parasitics -placement
 
 # TREE ROOTS
@@ -31,11 +32,6 @@ set ::clock_tree_built 1
 source $::env(SEAMARK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-
-# The flow leaves scan_en free. Under the SDC's case analysis the SI pins
-# carry no timing, and hold misses between neighbours on a chain would only
-# show in sign-off's shift mode.
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] cts_sram.tcl]

@@ -18,21 +18,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
-
 # OUTLINE
-# The die is a W x H rectangle (W = 1.3 H) less a W/2 x H/2 notch at the
-# lower right. The core is the die's L inset by the margin, whose area is
-# 0.75 W H - 2 margin (W + H) + 4 margin^2, solved here for H.
-set aspect 1.3
+# The die is fixed at the size that 54% starting utilization gave the RTL
+# at its freeze: a 302.40 x 231.12 um rectangle (1.3:1) less the lower-right
+# quarter, which the link layer owns. Later RTL or ECO changes leave it
+# where it is, and the starting utilization is reported against it.
+set width 302.40
+set height 231.12
 set margin 2.16
-set grid 2.16
-set a [expr {0.75 * $aspect}]
-set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set height [expr {ceil($height / $grid) * $grid}]
-set width [expr {ceil($aspect * $height / $grid) * $grid}]
 set notch_x [expr {$width / 2.0}]
 set notch_y [expr {$height / 2.0}]
 

@@ -60,6 +60,16 @@ proc first_stage {inst widths} {
   return [expr {$bit < [dict get $widths $sync] / 2}]
 }
 
+# Flops that reset sets: synthesis names each register cell after its kind.
+# The synchronous kinds with an active-low reset ($_SDFF_PN*, $_SDFFE_PN*)
+# take their value whenever that input is low, which in this RTL is the
+# domain's synchronized reset; $_SDFFCE_ takes it only when enabled,
+# $_DFF_ and $_DFFE_ have none, and an active-high kind may be a clear.
+# Our four-state check shows whether each chain's end is known after reset.
+proc reset_sets {inst} {
+  return [regexp {\$_SDFFE?_PN[01]} [$inst getName]]
+}
+
 # CHAINS PER DOMAIN
 # Largest remainder on flop count, at least one chain a domain
 set total 0
@@ -139,8 +149,18 @@ foreach domain $domains {
     set last [expr {($part + 1) * $count / $chains($domain) - 1}]
     set chain [lrange $order $first $last]
 
+    # The chain ends on the last flop in its order that reset sets and
+    # that is no synchronizer's first stage, so that scan_out is known once
+    # reset has been applied (our four-state check counts it as a control
+    # output).
     set tail [llength $chain]
-    while {[first_stage [lindex $chain [incr tail -1]] $sync_width]} {}
+    while {[incr tail -1] >= 0} {
+      set candidate [lindex $chain $tail]
+      if {[reset_sets $candidate] && ![first_stage $candidate $sync_width]} break
+    }
+    if {$tail < 0} {
+      error "Scan: chain $index has no flop that reset sets"
+    }
     set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
 
     set previous [scan_port_net $block "scan_in\[$index\]"]
@@ -187,10 +207,9 @@ foreach domain $domains {
 }
 
 # SCAN ENABLE
-# Under the SDC's case analysis repair_design leaves scan_en alone, with every
-# SE pin on the port's net. Freed for this session, it gets its buffer tree
-# here, and the rest of the design the repair that would follow anyway.
-unset_case_analysis [get_ports scan_en]
+# Every SE pin is on the port's net until here. The repair gives it its
+# buffer tree, and the rest of the design the repair that would follow
+# anyway.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
