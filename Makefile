@@ -36,10 +36,18 @@ picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DB) $(PICTURE)
 
 # CONTINUOUS INTEGRATION
+# The function checks and the flow to placement run side by side; the
+# early sign-off then reads the placed database.
+.PHONY: ci-function ci-flow
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) ci-place NUM_CORES=8
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+ci-flow:
+	$(MAKE) --no-print-directory ci-place NUM_CORES=8
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, sign-off, then our own checks on
