@@ -264,3 +264,245 @@ had an independent review of their own.
      - none yet. The TC0 region and its header FIFO must grow, or the
        loop must shorten, to reach 1000 with two active peers.
      - ``workload`` (figures 821 and 825)
+
+Review of the proposed RTL changes
+----------------------------------
+
+The section Proposed changes to the frozen RTL of the plan was reviewed
+against the requirements and the rest of the plan by a reviewer who had no
+part in it. The cases below were found by reading only. No simulation or
+synthesis was run, and every figure was recomputed from the plan's own
+numbers (Tl and Tf as the plan defines them). None of the changes is in the
+RTL yet, so the last column names the run that should show each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RC-1
+     - serious
+     - In the plan's own trace, TC1 flits take 372 of 4,500 link cycles
+       on ``lnk_rx_``, which caps the inbound figure at 971 however many
+       credits a peer holds. The proposal leaves this open, so its own
+       verification run (at least 1000 in each direction) cannot pass with
+       these changes alone. The outbound side carries the acks for the
+       peers' writes (62.5 per 1000 cycles at the full inbound rate), and
+       each one that leaves in a TC1 flit of its own costs four link beats.
+       The plan gives no ``lnk_tx_`` count for them.
+     - Make write acks ride in TC0 header slots in the testbench's peer
+       traffic, as the traffic definition in Budgets requires, before the
+       run is taken as evidence. Count TC1 beats on both link ports in the
+       same trace and derive both figures from them.
+     - ``workload`` with ``+trace`` (not yet run)
+   * - RC-2
+     - serious
+     - The inbound loop counts one link-layer edge from
+       ``lnk_rx_credit_`` to the peer's next flit. The plan also takes the
+       peer to be a copy of this block, and by the Outbound credit loop
+       such a peer needs 6 Tl from a returned credit to its flit's first
+       beat (``ret_hit``, ``pool_ok``, ``flit_first``, ``s1_valid``,
+       ``tx_valid``). That adds 5 Tl before any link-layer carriage, so
+       the expected mean becomes about 26.6 Tl against the 25.4 Tl that
+       six credits carry, and one peer reaches about 955 per 1000 cycles.
+       The testbench returns outbound credits after 6 to 10 cycles but
+       inbound credits after one, so it cannot show this.
+     - Count the peer's own credit path and a stated link-layer delay in
+       the loop, and size the TC0 share from that (seven credits per
+       active peer at 26.6 Tl). Give the link-layer delay that the figure
+       allows in the integration notes, and have the testbench's link
+       layer delay credits alike in both directions.
+     - ``workload`` with the peer's credit path modelled (not yet run)
+   * - RC-3
+     - minor
+     - The staging bypass and the fourth read-ahead slot shorten only
+       flits of four data entries. In a 64-beat run 4 of the 17 flits
+       carry a header beat and save only 1 Tl + 1 Tf, so the mean
+       saving is about 3.75 Tl and the expected mean about 22.2 Tl, not
+       21.6. The 25.9 Tl was also measured at 801 beats, with ``ini_`` W
+       busy in four cycles of five. At 1000 the W channel is busy in every
+       cycle and its queueing grows, which the 3.2 Tl left under 25.4 Tl
+       must absorb.
+     - Give the expected loop by flit type and show the margin at the full
+       rate, not at the present one.
+     - ``+trace`` loop histogram
+   * - RC-4
+     - serious
+     - The bypass loads a continued fragment's header into
+       ``iq_hdr_data`` whenever the staging is empty. With ``ini_``
+       stalled, the 32 FIFO entries can be full while ``iq_hdr_data``
+       holds the last header popped from the staging and waits for room,
+       because the credit rule allows 48 header entries across FIFO and
+       staging. The staging is then empty, the next continued fragment
+       overwrites the waiting header, and its data entries are taken as
+       the wrong fragment's.
+     - Bypass only when the staging is empty and ``iq_hdr_data`` is empty
+       or is pushed in the same cycle.
+     - directed run with ``ini_`` stalled (RC-10)
+   * - RC-5
+     - minor
+     - ``ok0`` and ``ok1`` now compare live pointers with a threshold held
+       in a register, and the plan does not say which edge loads it. If it
+       is loaded from the promised count after ``credit_valid``, a second
+       credit decided in the next cycle sees a threshold without the first
+       credit's four entries, and the region is promised one flit more
+       than it holds.
+     - Load the threshold from the next value of the promised count, on
+       the edge that sets ``credit_valid``. In the stalled run, count at
+       the ports the flits sent against the room, so that one extra credit
+       shows.
+     - ``credits``; directed run with ``ini_`` stalled
+   * - RC-6
+     - serious
+     - The inbound queue moves to five ``fakeregfile_128x64``, but the
+       requirements fix each request queue at five 64x64 macros of 64
+       entries. Entries 96 to 127 have no use, and twelve TC0 flits need
+       48 data entries, so 48 of the 128 entries in each macro serve no
+       derived need.
+     - Keep the required 64-deep macros, for example TC0 at entries 0 to
+       47 and TC2 at 48 to 63 with TC2 limits of two flits, and restate
+       the atomic backlog case and the link-fed atomic rate for that.
+       Otherwise the requirement must be changed before any RTL is
+       written, and the floorplan, macro area and IR estimate follow it.
+     - document; floorplan check after the next synthesis
+   * - RC-7
+     - serious
+     - ``u_iq_hdr1`` shrinks to 16 entries. A TC2 region full of
+       single-group atomics needs 32 headers, so once the header store is
+       full (16 entries and the head) the region holds 17 atomics in 17 of
+       its 32 entries, and the TC2 credit check stops there. The atomic
+       figure counts 32 issues, so issues 18 to 32 follow the link, which
+       feeds at most 562 per 1000 cycles. Only eight-lane atomics of two
+       issues each fit 32 issues in 16 headers, and the plan does not say
+       that the backlog case uses them.
+     - Keep ``u_iq_hdr1`` at 32 entries, or state the backlog case's
+       atomic form and show that its 32 issues fit in 16 headers.
+     - ``workload`` (atomic_issues_per_kcycle)
+   * - RC-8
+     - minor
+     - The reset value 0x00_04_04_06 is given as one value, and the
+       initial ``out0`` of 12 equals two peers at six flits. If every one
+       of the 16 pools takes that value, and the peers are copies of this
+       block, up to 96 TC0 flits are promised to one receiver after a
+       reset against room for 12.
+     - State which peers' pools take a nonzero reset limit, and derive the
+       initial ``out0`` and the TC2 count of 8 from the sum that those
+       peers can hold towards one receiver.
+     - ``credits``; ``reset_link``
+   * - RC-9
+     - minor
+     - The four-entry TC0 rule is placed on the peers, but the proposal
+       lists no parser change. ``tl_rx_parse`` counts only requests
+       against the four (``reqs_run``), so a continued fragment and four
+       requests from a peer still take five entries. Twelve such flits
+       need 60 header entries against 48, and the store overflows.
+     - The interface gives the rule and its outcome. ``tl_rx_parse``
+       counts the continued fragment against the four and handles a fifth
+       entry as the interface states, for example with an error count and
+       an error response.
+     - directed run with one five-entry flit (not yet written)
+   * - RC-10
+     - serious
+     - The inbound verification holds ``ini_`` stalled while both peers
+       send flits of four reads and a continued fragment, and the answer
+       to case 1 relies on that run. Those are five-entry flits, which the
+       proposal forbids. If the testbench's peers follow the new rule the
+       run never sends them, and if they do not, the run overflows the
+       header store (RC-9). It cannot show that twelve legal flits fit.
+     - Send the largest legal flits (three requests after a continued
+       fragment, and four reads in a flit that opens with its header beat)
+       with all twelve credits out, and check that the credits returned
+       while ``ini_`` is held stop at the room that the plan gives.
+     - directed run with ``ini_`` stalled (not yet written)
+   * - RC-11
+     - serious
+     - The four-entry ``u_w`` holds at most three beats when memory takes
+       W two cycles after AW. At three cycles it reaches four, the
+       registered ready falls and ``atom_go`` stalls as it does now. The
+       target is stated for memory that takes W one or more cycles after
+       AW, and the in-flight table allows 16 - (2L + 4) = 4 cycles of W
+       delay at L = 4.
+     - Size ``u_w`` for the W delay that the table allows (six entries for
+       four cycles). State in the Atomics budget the range of W delay for
+       which 1000 holds, and measure at W delays of one to four cycles and
+       one beyond.
+     - atomic backlog case of ``workload`` at each W delay (not yet run)
+   * - RC-12
+     - minor
+     - At W delays of one and two cycles ``u_w`` never holds four beats,
+       so neither listed run reaches the full buffer and its falling
+       ready. A lost or repeated beat in that state would not show.
+     - Add a backlog run in which memory holds ``ini_wready`` low for
+       several cycles while atomics and plain fragments share ``u_w``,
+       and check every beat and the order of B.
+     - ``atomics`` (not yet written)
+   * - RC-13
+     - minor
+     - The proposal changes the testbench's issue-rate formula from 31
+       intervals to 32 issues over the same span. That alone moves the
+       present figure from 775 to 800, and the target is then met only by
+       32 issues in 32 consecutive cycles, with no margin.
+     - The specification gives the formula once, and the testbench's
+       writer makes the change. The run record gives the figure before and
+       after the ``u_w`` change under the new formula.
+     - ``workload`` (atomic_issues_per_kcycle)
+   * - RC-14
+     - minor
+     - The merge of ``gray[5]`` with ``rptr[5]`` in ``u_tc0`` is written
+       for a 32-entry region. With the TC0 region at 64 entries the wrap
+       bit is bit 6, and ``gray[5]`` is then ``rptr[6]`` XOR ``rptr[5]``.
+     - Take the merged bit as the pointer's top bit by parameter, and give
+       each region's pointer width in Queue regions.
+     - ``interleave``; ``random``
+   * - RC-15
+     - minor
+     - The directed runs for case 2 pulse ``rst_fab_n`` at one point,
+       between the fourth and fifth flit. The outcome depends on where the
+       edge falls: between a split compare-and-swap's operands, while a
+       fragment sits in the staging or in the bypassed ``iq_hdr_data``,
+       and in the cycle of a record free (``answer_live``). The plan does
+       not say when a split compare-and-swap takes its record, which
+       decides whether the answer at the rising edge of ``peer_rst`` or
+       the discard flag answers it.
+     - Sweep the reset edge over every link cycle of each directed
+       message, and state when a split compare-and-swap takes its record.
+     - ``reset_fabric`` directed runs (not yet run)
+   * - RC-16
+     - serious
+     - The plan now expects about 133,000 cells, 2.8 times the 48,000 of
+       the requirements, and records neither the deviation nor its cause.
+       The header FIFOs in flops (26,600 cells) and ``tl_atomic`` (28,400)
+       together exceed the whole required figure. The total after the
+       proposed changes is not given.
+     - State the deviation against the requirement with its causes by
+       unit, what could bring the size down, and the total after these
+       changes, and settle the figure before the floorplan is derived
+       again.
+     - document; next synthesis run
+   * - RC-17
+     - minor
+     - The section changes frozen RTL, a macro type included, without
+       saying whether it is a new RTL release or an ECO. A macro change
+       moves the macro area (4,869 to 5,103 um2) and the outline that the
+       limits took at freeze, so it cannot be an ECO on the frozen
+       database.
+     - State the route. Changes to macros or the outline go into a new
+       RTL release with the floorplan derived again, and the others can go
+       as ECO patches with their own sign-off configuration.
+     - document
+   * - RC-18
+     - minor
+     - The rest of the plan still gives the old design. Budgets says that
+       the testbench's link layer adds 6 to 10 of the 26 link cycles,
+       while the new loop table gives it one edge, and it still gives seven
+       credits and a TC0 region of eight flits. The Memories and Queue regions
+       tables, the ``tl_req_record`` note (four header entries and
+       records for TC2) and the cell table (two FIFOs of 32 x 80) are not
+       updated.
+     - Update those parts with the change, so that the plan gives each
+       number once.
+     - document

@@ -494,8 +494,71 @@ area and the macro area at 54% utilization over the L-shaped core, with a
 2.16 um core margin. The first synthesis at ``ATOMIC_LANES`` = 4 (run r02)
 gave 24,281 um2 of cells and 4,869 um2 of macros, so the core is about
 54,000 um2 and the bounding box about 311 x 238 um, with a notch of
-155.5 x 118.8 um. The plan's estimate of 205 x 158 um assumed 8,000 um2 of
-cells.
+155.5 x 118.8 um. The plan's first estimate of 205 x 158 um assumed
+8,000 um2 of cells.
+
+We plan on about 133,000 cells at ``ATOMIC_LANES`` = 4 (132,981 at
+synthesis). The flat netlist gives no split by unit, so the shares below
+come from a hierarchical Yosys synthesis of the RTL with the flops mapped
+to ASAP7 and the logic to simple gates. It gave 114,415 cells, and each
+unit's count is scaled by 132,981 / 114,415 and rounded. About 36,400 of
+the cells are flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - ``tl_atomic``
+     - 28,400
+     - 21%
+   * - ``tl_rx_parse``
+     - 16,400
+     - 12%
+   * - Inbound header FIFOs (two of 32 x 80)
+     - 15,900
+     - 12%
+   * - ``tl_axi_initiator`` with its channel buffers
+     - 12,000
+     - 9%
+   * - Outbound header FIFOs (three of 16 x 74)
+     - 10,700
+     - 8%
+   * - ``tl_credit``
+     - 8,100
+     - 6%
+   * - ``tl_packetizer``
+     - 8,100
+     - 6%
+   * - ``tl_req_record``
+     - 6,400
+     - 5%
+   * - ``tl_inq_read`` with its two read-ahead buffers
+     - 5,300
+     - 4%
+   * - ``tl_write_track``
+     - 5,200
+     - 4%
+   * - ``tl_ring_node``
+     - 4,900
+     - 4%
+   * - ``tl_axi_target``
+     - 4,000
+     - 3%
+   * - ``tl_rob_release``
+     - 2,800
+     - 2%
+   * - ``tl_outq_write``
+     - 2,000
+     - 2%
+   * - The rest (epoch, error counts, tag allocator, ROB write, completion
+       and ack FIFOs, synchronizers, clock controllers)
+     - 2,900
+     - 2%
+   * - Total
+     - 133,000
+     -
 
 * The notch holds no rows, and hard obstructions on every metal keep
   signal and supply wires out of it.
@@ -516,3 +579,411 @@ cells.
 * The power grid runs from M1 and M2 rails through M5 to M7 straps to
   M8 and M9 straps every 25 um, so that the chip's 50 um bumps land on
   them. Each macro gets dense M5 straps over its M4 supply bars.
+
+Proposed changes to the frozen RTL
+----------------------------------
+
+The changes below are proposed for review before any RTL is written. Each
+gives the figure or report that calls for it, the change, its cost and how
+it will be verified. Cycle counts were read from the RTL and checked against
+one ``workload`` run with ``+trace`` at the RTL as it stands (seed 1), which
+gave the figures of the targets table (801 out, 801 in, 775 atomic issues).
+We write Tl for a ``clk_lnk`` cycle (888.9 ps) and Tf for a ``clk_fab``
+cycle (1000 ps), so 1 Tf is 1.125 Tl.
+
+Inbound credit loop
+~~~~~~~~~~~~~~~~~~~
+
+The loop is counted from the cycle in which a peer's first beat of a TC0
+flit is on ``lnk_rx_`` to the cycle in which the same peer can start the
+flit that uses the returned credit. The table follows a flit of four data
+entries of a write that continues into the next flit, with an idle fabric
+side. The fragment header is pushed after beat 3 is parsed, and the credit
+returns when the last of the four entries has been read on the fabric side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 8 8
+
+   * - Stage
+     - Module and registers
+     - Tl
+     - Tf
+   * - beats 0 to 3 on ``lnk_rx_``
+     - link layer
+     - 4
+     -
+   * - input register
+     - ``tl_rx_parse`` ``rx_valid``, ``rx_data``
+     - 1
+     -
+   * - parse register, beat 3 parsed, fragment staged
+     - ``tl_rx_parse`` ``in_valid``, ``in_data``, ``stage0``, ``s0_count``
+     - 1
+     -
+   * - staging pop, header register loaded
+     - ``tl_rx_parse`` ``s0_rptr``, ``iq_hdr_valid[0]``, ``iq_hdr_data``
+     - 1
+     -
+   * - header FIFO push, write pointer
+     - ``u_iq_hdr0`` ``wbin``, ``wgray``
+     - 1
+     -
+   * - phase to the next ``clk_fab`` edge
+     -
+     -
+     - 0 to 1
+   * - write pointer synchronizer, second flop
+     - ``u_iq_hdr0.u_wptr_sync``
+     -
+     - 1
+   * - entry moves into the head
+     - ``u_iq_hdr0`` ``held``, ``head_first``
+     -
+     - 1
+   * - header taken, region told of the fragment
+     - ``tl_inq_read`` ``t0_valid``, ``u_tc0.avail``
+     -
+     - 1
+   * - entries 1 to 3 read into the read-ahead slots
+     - ``u_tc0`` ``in_flight``, ``slot0`` to ``slot2``, ``gray``
+     -
+     - 3
+   * - entry 4 waits for a free slot, which comes with the first W beat
+       after the fragment's AW (check stage ``t1_valid``, ``t1_armed``,
+       then ``burst_count``)
+     - ``tl_inq_read``, ``tl_axi_initiator``, ``u_tc0.gray``
+     -
+     - 2
+   * - phase to the next ``clk_lnk`` edge
+     -
+     - 0 to 1
+     -
+   * - read pointer synchronizer, second flop
+     - ``u_link.u_iq_rptr_sync0``
+     - 1
+     -
+   * - entries in use
+     - ``tl_rx_parse`` ``data_used0``
+     - 1
+     -
+   * - credit check
+     - ``tl_req_record`` ``ok0``
+     - 1
+     -
+   * - credit register, ``lnk_rx_credit_valid`` high
+     - ``tl_req_record`` ``credit_valid``, ``credit_peer``
+     - 1
+     -
+   * - link layer applies the credit, peer starts its next flit
+     - link layer (the testbench's takes one edge)
+     - 1
+     -
+   * - total, phases at their longest
+     -
+     - 14
+     - 9
+
+Without the phases this is 13 + 8 x 1.125 = 22 Tl, and with each phase at
+half a cycle on average it is about 23 Tl. A flit that opens with a header
+beat has three data entries, which are all read before the AW is needed,
+so its loop is 2 Tf shorter. The ``+trace`` run gives a mean of 25.9 Tl over 1,250 TC0 flits,
+with most between 23 and 28 and a few as short as 18. The longer loops
+wait for ``ini_`` W behind earlier fragments, because at 1000 beats per
+1000 cycles the W channel is busy in every cycle. The short ones come from
+the reservation of four entries for a flit that uses three, which lets a
+credit go before its own entries are read.
+
+The block returns inbound credits on its own port, ``lnk_rx_credit_``.
+How the link layer carries a credit to the peer, in a header of its own
+traffic or otherwise, is outside the block, and the loop above counts only
+the one edge that the testbench's link layer takes.
+
+Outbound credit loop
+~~~~~~~~~~~~~~~~~~~~
+
+An outbound flit takes its credit in ``tl_credit`` when ``tl_packetizer``
+opens it (``flit_first``). Its first beat reaches ``lnk_tx_`` two cycles
+later, through the issue register (``s1_valid``) and the output register
+(``tx_valid``). The link layer returns the credit D cycles after that beat
+(6 to 10 in ``workload``). ``tl_credit`` registers the return
+(``ret_hit``) and then the count and ``pool_ok``, and the packetizer opens
+the next flit in the cycle after it sees ``pool_ok``. The loop is therefore
+D + 6 Tl, 12 to 16 Tl, and four credits carry 16 beats in each loop. In
+the ``+trace`` run four ``lnk_tx_`` flits to one peer took 16 link cycles
+in 499 of 649 cases, so the outbound pools do not hold the outbound figure.
+It follows the inbound one, because the testbench starts each local run
+after the peer's run.
+
+Inbound rate with two active peers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason. The targets table gives 801 beats per 1000 cycles in each
+direction against 1000 (review table, V-5). A full-strobe 16-beat write
+takes 17 link beats, so 1000 data beats in 1000 Tf need 1062.5 TC0 beats in
+1125 Tl, 0.944 of the link. A peer with C credits and a loop of L Tl sends
+at most 4C / L beats a cycle, so it needs C >= 0.236 L. In ``workload`` the
+runs of the two peers alternate and overlap only while a run is down to its
+last write, so one peer's credits carry most of the window. At the reset
+limits of four flits this needs L <= 16.9 Tl, and with L = 25.9 it needs
+seven credits. The stages that must stay (four beats, the input and parse
+registers, the FIFO push, a synchronizer and its phase each way, one head
+stage, four reads at one a cycle, the credit register and the link layer's
+edge) already come to about 18 Tl, so four credits cannot carry one peer
+at 1000 however the rest of the loop is cut. We therefore propose both a
+shorter loop and a larger TC0 share.
+
+Loop cuts. An entry is already released when it is read on the fabric
+side (``u_tc0.gray`` steps at the read), not when its W beat leaves, and we
+keep both synchronizers at two flops. Each change below removes a register
+stage from the loop and keeps the reader's and the port's logic starting
+from registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 14
+
+   * - Change
+     - Saves
+     - Cost
+   * - A fragment header that finds the staging empty and needs no record
+       (a write fragment that is not the first) is loaded into
+       ``iq_hdr_data`` at the parse edge, past ``stage0``.
+     - 1 Tl
+     - about 80 muxes
+   * - ``ok0`` and ``ok1`` are computed from the synchronized read pointers
+       and the write pointers directly, against a threshold of free
+       entries held in a register of its own, so ``data_used0`` and
+       ``data_used1`` leave the loop.
+     - 1 Tl
+     - about 12 flops
+   * - ``u_tc0`` is told of a fragment when its entry moves into the head
+       of ``u_iq_hdr0``, not when ``tl_inq_read`` takes it.
+     - 1 Tf
+     - a few gates
+   * - ``u_tc0`` gets a fourth read-ahead slot, so a fragment's four
+       entries are read before its AW leaves.
+     - 1 Tf
+     - 289 flops, about 1,000 cells
+
+Together they save 2 Tl + 2 Tf = 4.25 Tl. The idle loop of the table
+becomes about 19 Tl, and the measured mean should fall from 25.9 to about
+21.6 Tl.
+
+TC0 share. At L = 21.6 a peer needs 0.236 x 21.6 = 5.1 credits, and six
+leave room for W queueing up to L = 25.4 Tl. Two active peers at six
+credits need twelve TC0 flits. We propose:
+
+* The inbound queue is built from five ``fakeregfile_128x64`` in place of
+  five ``fakeregfile_64x64``. The TC0 region becomes entries 0 to 63 and
+  the TC2 region 64 to 95, and entries 96 to 127 stay unused. The macro
+  area grows by 5 x 46.8 = 234 um2 (4,869 to 5,103 um2).
+* A TC0 flit carries at most four header entries, a continued write
+  fragment included. Our packetizer already sends that way (``quota_ok``),
+  and the interface must state it for every peer. ``tl_req_record`` then
+  reserves four header entries for each TC0 flit in place of five.
+* A TC2 flit holds at most two atomics, because each header beat holds
+  one request with data. It is therefore reserved two header entries and
+  two records, and still four data entries, since two compare-and-swaps
+  each take two entries with their first operand.
+* The TC0 staging grows from 12 to 16 entries (four rows of four lanes),
+  so 12 flits x 4 header entries = 48 = 32 FIFO entries + 16 staging
+  entries.
+* The request record keeps 64 entries, because 12 x 4 + 8 x 2 = 64.
+* ``u_iq_hdr1`` shrinks to 16 entries, because 8 TC2 flits x 2 = 16.
+* The reset value of ``CREDIT_LIMIT`` becomes 0x00_04_04_06, since a peer
+  is a copy of this block and uses its own reset limits towards us, and the
+  initial ``out0`` in ``tl_req_record`` becomes 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Flops
+     - Cells (estimate)
+     - Macro area
+   * - Inbound queue on 128-deep macros
+     - 0
+     - 0
+     - +234 um2
+   * - TC0 staging, 12 to 16 entries of 61 bits
+     - +244
+     - +700
+     -
+   * - ``u_iq_hdr1``, 32 to 16 entries of 80 bits
+     - -1,280
+     - -4,000
+     -
+   * - Fourth read-ahead slot in ``u_tc0``
+     - +289
+     - +1,000
+     -
+   * - Credit check in one stage, staging bypass, earlier region notice
+     - +12
+     - +300
+     -
+   * - Net
+     - -735
+     - -2,000
+     - +234 um2
+
+Open. With no credit stall the window would still lose its TC1 flits on
+``lnk_rx_``. In the ``+trace`` run they took 372 of 4,500 link cycles
+(93 header beats carrying 184 write acks, and 279 pad beats), which alone
+limits the inbound figure to (4,500 - 372) x 16 / 17 / 4 = 971. The figure
+of 1000 also needs the peers' write acks to ride in their TC0 header beats,
+as the traffic definition of the Budgets section assumes. That is a
+property of the traffic and of the testbench's link layer, not of this
+change, and it is not yet resolved.
+
+Verification. ``workload`` at the new reset limits with peers 1 and 2 must
+give at least 1000 in each direction, with the acks riding and the
+testbench's inbound limits set to the new reset limits. A ``+trace``
+run must show the loop histogram with a mean of about 21.6 Tl. ``credits``,
+``interleave``, ``random`` at seeds 1 to 60, the resets and the mutants
+check must pass, and a directed run must hold ``ini_`` stalled while both
+peers send flits of four reads and a continued fragment, with no protocol
+error and every request answered once.
+
+Atomic writes and the W buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason. ``atomic_issues_per_kcycle`` is 775 against 1000. The initiator's
+W buffer ``u_w`` in ``tl_axi_initiator`` is a ``tl_skid_buffer`` of two
+entries whose ready (``ready_q``) is registered and falls when
+``count_next`` is 2. An atomic write pushes its AW and its W beat in one
+cycle (``atom_go``, which needs ``aw_room`` and ``w_room``). When memory
+takes W one cycle after AW, as the testbench memory does after any cycle
+without an AW, the W buffer holds one beat more than the AW buffer. Its
+count reaches 2, ``w_room`` is low in the next cycle, ``atom_can`` is
+false, and the write stage of ``tl_atomic`` holds (``wq_valid`` without
+``wq_accept``). That gap leaves the next W late again, so the writes settle
+at two in every three cycles. The 16 table entries then fill, and issues
+follow the writes. Sixteen issues at one a cycle and sixteen at two in
+three cycles span 40 cycles, and the testbench's formula (31 intervals
+over the span plus one cycle) gives 31 x 1000 / 40 = 775, the figure
+measured.
+
+Change. ``u_w`` becomes a four-entry buffer with its head in a register and
+the same registered ready, which falls only when ``count_next`` is 4. With
+memory taking W up to two cycles after AW at one write a cycle, the buffer
+holds at most three beats, so ``w_room`` stays high. The AW buffer keeps
+two entries. The same buffer also keeps plain fragments' W beats moving
+when memory delays W.
+
+Cost. Two more entries of 289 bits, 578 flops and a four-way head select,
+about 1,200 cells. The table entry lives longer by the W delay, so the
+rate of 16 / (2L + 4) in the Atomics budget becomes 16 / (2L + 4 + w) for a
+W delay of w cycles, which stays at the full rate for L = 4 and w <= 2.
+
+Verification. The atomic backlog case in ``workload``, with the testbench
+memory as it is and with W held one and two cycles after its AW. Note that
+the figure as the testbench computes it, 31 intervals over the span of 32
+issues plus one cycle, reads at most 968 for 32 issues in 32 cycles. The
+count must use all 32 issues over that span before it can show 1000.
+
+Registers that carry one value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason. The ``signoff`` rtl check fails on the final netlist (targets
+table), because flat synthesis merges equal registers bit by bit and keeps
+one name, and the check finds no partner for the other. We found the pairs
+below by reading the RTL, and a flat Yosys run with ``opt_merge`` confirmed
+the three whole-register pairs (``s1_cls`` with ``fill_cls``, the two
+``peer_rst_d`` and the two ready registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Module and instances
+     - Registers
+     - Proposal
+   * - ``tl_async_fifo`` (``u_oq_hdr0`` to ``u_oq_hdr2``, ``u_iq_hdr0``,
+       ``u_iq_hdr1``, ``u_cpl_fifo``, ``u_ack_fifo``)
+     - ``wbin[ADDR_W]`` equals ``wgray[ADDR_W]``, and ``rbin[ADDR_W]``
+       equals ``rgray[ADDR_W]``
+     - keep the Gray bit, which crosses, and take the binary top bit from
+       it
+   * - ``tl_inq_prefetch`` (``u_tc0``, ``u_tc2``)
+     - ``gray[5]`` equals ``rptr[5]`` (``u_tc0``) or ``free_ptr[5]``
+       (``u_tc2``)
+     - keep ``gray[5]``
+   * - ``tl_packetizer``
+     - ``s1_cls`` and ``fill_cls``, both loaded with ``flit_tc`` in every
+       cycle
+     - keep ``s1_cls``
+   * - ``tl_req_record`` and ``tl_epoch`` in ``u_link``
+     - ``u_record.peer_rst_d`` and ``u_epoch.peer_rst_d``, both set by
+       ``rst`` and loaded with ``peer_rst``
+     - one register in ``tl_link_side``, passed to both
+   * - ``tl_write_track`` and ``tl_rob_release`` in ``u_fabric``
+     - ``ack_ready_q`` and ``cpl_ready_q``, both cleared by
+       ``rst | peer_rst`` and set in every other cycle
+     - one register in ``tl_fabric_side``, passed to both
+   * - ``tl_rx_parse``, then ``u_iq_hdr0`` storage and heads
+     - TC0 entry bits 66:63 and 47:39 are always zero, and bit 61 is the
+       inverse of bit 62
+     - not stored, tied or inverted at ``tl_inq_read``
+   * - ``tl_rx_parse``, then ``u_iq_hdr1`` storage and heads
+     - TC2 entry bits 63:61 are always 3
+     - not stored
+   * - ``tl_axi_initiator`` ``o_entry``, then ``tl_outq_write`` ``pend1``
+       and ``out1``, ``u_oq_hdr1`` storage and heads
+     - bits 51:49 and 45:0 of every response entry are zero
+     - not stored, tied at ``tl_packetizer``
+
+The constant columns come to about 1,600 stored bits (14 x 34 in
+``u_iq_hdr0``, 3 x 34 in ``u_iq_hdr1`` and 49 x 21 on the response path),
+and the pairs to 20 flops. Verification is the ``signoff`` rtl check on the
+synthesized netlist, the testbench runs and the mutants check.
+
+Later review, cases 1 and 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Case 1, five header entries for a TC0 flit whose credit reserves four,
+is already handled, and no RTL change is needed for it. ``tl_rx_parse``
+counts only request headers against the four (``reqs_run``), so a flit can
+owe a continued fragment and four requests. ``tl_req_record`` reserves
+five header entries for every TC0 flit (``claim_hdr0``) against the 32
+FIFO entries and the 12 staging entries (``hdr_free0``), and it returns a
+TC0 credit only when the staging holds at most one entry. Eight flits need
+40 of the 44. The case counts only the FIFO and its head and leaves out
+the staging. The unit note for ``tl_req_record`` above says four header
+entries and should say five for TC0. Its suggested fix, counting the
+continued fragment against the four, is part of the TC0 share proposal.
+The directed run with ``ini_`` stalled, given there, covers this case.
+
+Case 2, a fabric reset during a peer write, is wrong for the RTL as it
+stands.
+
+* While ``peer_rst`` is high every TC0 and TC2 stream is marked discarded
+  (``q_disc``, ``disc_entry``). A discarded stream writes no data
+  (``q_keep``) and pushes a fragment header only for a message's first
+  fragment (``frag_push``), so a tail that arrives after the reset writes
+  no memory, queues no header and uses no record index.
+* Fragments staged before the reset pop during it and are dropped
+  (``h0_drop``), and the reset lasts far longer than the 12 staging entries
+  take to drain.
+* ``tl_req_record`` answers every valid entry once, at the rising edge of
+  ``peer_rst``. The tail's flits return their credits through the normal
+  parse path, since they use no entries.
+* A compare-and-swap pushes its header only with its last operand, with
+  the discard flag in the staged entry, so it is answered once, after the
+  last beat.
+* ``tl_packetizer`` frees a response's record when it pops the header
+  (``free_valid``), before the data beats, so a response cut by the reset
+  is finished poisoned and is not answered again. The load that meets a
+  free in the same cycle is refused (``answer_live``).
+
+What does happen is that a write accepted before the reset is answered
+with SLVERR before its tail arrives. The interface allows this, and the
+peer can reuse the slot only for a later message, whose header follows
+the tail in the same stream. We propose a directed run to record this. A
+16-beat write goes over five flits with ``ini_awready`` held low and
+``rst_fab_n`` pulsed between the fourth and fifth flit, and the run checks
+that exactly one
+SLVERR ack leaves, no W beat of the tail reaches ``ini_``, memory is
+unchanged, the record count returns to zero and every credit comes back.
+The same run is made with a compare-and-swap split over two flits and with
+a read response cut on ``lnk_tx_``. These runs have not been made.
