@@ -28,10 +28,6 @@ set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 source $::env(SEAMARK_SDC)
-# A database whose stage SDC was written from the functional constraints
-# still holds their case analysis, which the merged constraints leave out.
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
