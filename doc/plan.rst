@@ -489,16 +489,23 @@ Floorplan
 ---------
 
 The outline is a 1.3 to 1 rectangle less its lower-right quarter, where the
-link layer sits. ``flow/floorplan.tcl`` sizes it from the synthesized cell
-area and the macro area at 54% utilization over the L-shaped core, with a
-2.16 um core margin. The first synthesis at ``ATOMIC_LANES`` = 4 (run r02)
+link layer sits. Its size was taken from the synthesized cell area and
+the macro area at 54% utilization over the L-shaped core, with a 2.16 um
+core margin, for the RTL at its freeze: 302.40 x 231.12 um with a notch of
+151.20 x 115.56 um (69,891 um2 of bounding box). ``flow/floorplan.tcl``
+now fixes the outline at that size, so that later RTL and ECO changes do
+not move it, and the starting utilization is reported against it. The first synthesis at ``ATOMIC_LANES`` = 4 (run r02)
 gave 24,281 um2 of cells and 4,869 um2 of macros, so the core is about
 54,000 um2 and the bounding box about 311 x 238 um, with a notch of
 155.5 x 118.8 um. The plan's first estimate of 205 x 158 um assumed
 8,000 um2 of cells.
 
 We plan on about 133,000 cells at ``ATOMIC_LANES`` = 4 (132,981 at
-synthesis). The flat netlist gives no split by unit, so the shares below
+synthesis). The requirements estimate about 48,000 placed cells. The
+design is 2.8 times that because the header FIFOs, the per-stream parse
+state, the request record and the atomic table are built of flops, not
+of the register-file macros that hold the queues, the reorder buffer and
+the tag table. The flat netlist gives no split by unit, so the shares below
 come from a hierarchical Yosys synthesis of the RTL with the flops mapped
 to ASAP7 and the logic to simple gates. It gave 114,415 cells, and each
 unit's count is scaled by 132,981 / 114,415 and rounded. About 36,400 of
