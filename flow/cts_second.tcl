@@ -34,8 +34,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] cts_sram.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] cts_sram.tcl]
 
 puts "CTS: second tree"
 report_clock_latency

@@ -9,6 +9,7 @@
 # the input of the buffer that drives the gate's net to the gate's clock
 # pin. Needs the tree, the SDC with propagated clocks and parasitics.
 set block [ord::get_db_block]
+scan_clock_off
 
 proc sram_pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
@@ -21,8 +22,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFF)} $master] || [string match u_occ_* [$inst getName]]} continue
   set pin [get_pins -quiet "[string map {\\ ""} [$inst getName]]/CLK"]
   if {$pin == ""} continue
-  set clock [get_property $pin clocks]
-  if {[llength $clock] != 1} continue
+  set clock [register_clock $pin]
+  if {$clock == ""} continue
   set arrival [get_property $pin arrival_max_rise]
   set name [get_name $clock]
   if {[dict exists $window $name]} {
@@ -53,8 +54,8 @@ foreach inst [$block getInsts] {
 set moves 0
 dict for {gate_name pins} $gates {
   set gate [$block findInst $gate_name]
-  set clock [get_property [get_pins [lindex $pins 0]] clocks]
-  if {[llength $clock] != 1 || ![dict exists $window [get_name $clock]]} {
+  set clock [register_clock [get_pins [lindex $pins 0]]]
+  if {$clock == "" || ![dict exists $window [get_name $clock]]} {
     error "cts_sram: no flop window for the clock of $gate_name"
   }
   lassign [dict get $window [get_name $clock]] low high
@@ -84,3 +85,4 @@ dict for {gate_name pins} $gates {
     $gate_name $levels $start $late $low $high]
 }
 puts "CTS: SRAM gates moved up $moves tree levels in all"
+scan_clock_on
