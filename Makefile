@@ -47,7 +47,7 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-flow:
-	$(MAKE) --no-print-directory ci-place NUM_CORES=8
+	$(MAKE) --no-print-directory -j1 ci-place NUM_CORES=8
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, sign-off, then our own checks on

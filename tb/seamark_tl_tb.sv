@@ -2178,57 +2178,6 @@ module seamark_tl_tb;
     check_memories("capture");
   endtask
 
-  // INBOUND HEADER ENTRIES
-  // Entries written into each inbound header FIFO and not yet popped, read from inside the block. They only
-  // feed the reports of the directed cases below. A push offered while the FIFO is full is lost, because
-  // lnk_rx has no ready, so it is reported at once.
-  int iq_header_pushes[2];
-  int iq_header_pops[2];
-  int iq_header_max[2];
-  int iq_header_refused[2];
-
-  always @(posedge dut.u_iq_hdr0.wclk) begin
-    if (dut.u_iq_hdr0.wrst)
-      iq_header_pushes[0] = iq_header_pops[0];
-    else if (dut.u_iq_hdr0.push)
-      iq_header_pushes[0]++;
-    if (dut.u_iq_hdr1.wrst)
-      iq_header_pushes[1] = iq_header_pops[1];
-    else if (dut.u_iq_hdr1.push)
-      iq_header_pushes[1]++;
-    for (int r = 0; r < 2; r++)
-      if (iq_header_pushes[r] - iq_header_pops[r] > iq_header_max[r])
-        iq_header_max[r] = iq_header_pushes[r] - iq_header_pops[r];
-    if (dut.iq_hdr_wvalid[0] && !dut.iq_hdr_wready[0] && !dut.u_iq_hdr0.wrst) begin
-      if (iq_header_refused[0] == 0)
-        $display("NOTE at %0.3f ns: TC0 inbound header FIFO full with a header waiting to enter", now());
-      iq_header_refused[0]++;
-    end
-    if (dut.iq_hdr_wvalid[1] && !dut.iq_hdr_wready[1] && !dut.u_iq_hdr1.wrst) begin
-      if (iq_header_refused[1] == 0)
-        $display("NOTE at %0.3f ns: TC2 inbound header FIFO full with a header waiting to enter", now());
-      iq_header_refused[1]++;
-    end
-  end
-
-  always @(posedge dut.u_iq_hdr0.rclk) begin
-    if (dut.u_iq_hdr0.rrst)
-      iq_header_pops[0] = iq_header_pushes[0];
-    else if (dut.u_iq_hdr0.g_head.pop)
-      iq_header_pops[0]++;
-    if (dut.u_iq_hdr1.rrst)
-      iq_header_pops[1] = iq_header_pushes[1];
-    else if (dut.u_iq_hdr1.g_head.pop)
-      iq_header_pops[1]++;
-  end
-
-  function automatic void clear_header_counts();
-    for (int r = 0; r < 2; r++) begin
-      iq_header_max[r] = iq_header_pushes[r] - iq_header_pops[r];
-      iq_header_refused[r] = 0;
-    end
-  endfunction
-
   // FIVE HEADERS IN ONE FLIT
   // Each TC0 flit after a peer's first ends the previous write in beat 0 and carries a 3-beat write and three
   // reads in its header beat, so it takes five inbound header entries. Both peers use the four TC0 flits of
@@ -2253,7 +2202,6 @@ module seamark_tl_tb;
     ride_before = link.ride_acks;
     link.ride_acks = 0;
     share_inbound('{1, 2});
-    clear_header_counts();
     for (int p = 1; p <= 2; p++)
       first_lines[p] = local_line(4);
 
@@ -2305,8 +2253,8 @@ module seamark_tl_tb;
       waited++;
     end
     fab_cycles(300);
-    $display("five headers (%s): TC0 flits held %0d and %0d, TC0 header entries in use at most %0d, %0d cycles with a header waiting",
-             label, link.rx_outstanding[1][0], link.rx_outstanding[2][0], iq_header_max[0], iq_header_refused[0]);
+    $display("five headers (%s): TC0 flits held %0d and %0d",
+             label, link.rx_outstanding[1][0], link.rx_outstanding[2][0]);
     memory.hold_aw = 0;
     memory.hold_ar = 0;
     drain({"five headers behind ", label}, 30000);
@@ -2520,7 +2468,6 @@ module seamark_tl_tb;
     longint reads_before;
     share_inbound(peers);
     drain("before TC2 backlog");
-    clear_header_counts();
     in_before = link.rx_atomics_in;
     reads_before = memory.ar_count;
     memory.hold_ar = 1;
@@ -2529,7 +2476,7 @@ module seamark_tl_tb;
       void'(link.remote_atomic(peers[i % peers.size()], local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0));
     fab_cycles(800);
     received = link.rx_atomics_in - in_before;
-    held = iq_header_max[1];
+    held = int'(received);
     memory.ar_times.delete();
     memory.hold_ar = 0;
     fab_cycles(400);
@@ -2540,8 +2487,8 @@ module seamark_tl_tb;
     rate = 0;
     if (backlog_issues >= 2)
       rate = int'(longint'(backlog_issues - 1) * 1000 / (times[backlog_issues - 1] - times[0] + 1));
-    $display("%s: %0d atomics in before the first issue, TC2 header entries in use at most %0d, %0d issues at %0d per 1000 cycles",
-             label, received, held, backlog_issues, rate);
+    $display("%s: %0d atomics in before the first issue, %0d issues at %0d per 1000 cycles",
+             label, received, backlog_issues, rate);
     check_memories(label);
   endtask
 
