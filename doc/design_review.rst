@@ -265,6 +265,75 @@ had an independent review of their own.
        loop must shorten, to reach 1000 with two active peers.
      - ``workload`` (figures 821 and 825)
 
+Review of the later specification changes
+-----------------------------------------
+
+The interface notes and the plan were read again after the changes found
+in verification, against the requirements. The cases below were found by
+reading. Each then got a directed testbench run on the design as it stood,
+and the last column gives that run and its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - LS-1
+     - serious
+     - A TC0 flit whose beat 0 ends an earlier write and whose header beat
+       carries a 3-beat write and three reads needs five inbound header
+       entries. Two peers at four flits of credit each, with the TC0 head
+       held, would need 38 entries against 32 and the head, and a header
+       would be lost.
+     - None needed. The parser's 12-entry staging queue, which the header
+       FIFO backpressures, gives 46 places, and the request record reserves
+       five header entries for each TC0 flit.
+     - ``five_headers`` passes (head held by ``ini_awready``, by an atomic,
+       and by ``ini_awready`` falling mid-stream); already handled
+   * - LS-2
+     - serious
+     - A fabric reset while a peer's 16-beat write has flits still to come
+       would answer it, free its record entry, and then write and answer
+       its tail again. A split compare-and-swap and a response in
+       mid-message on ``lnk_tx_`` would fail the same way.
+     - None needed. Every open stream is marked discarded at the reset,
+       writes no data and queues no header but a message's first fragment,
+       and the record answers once. The reference model now takes a
+       poisoned answer to a request that met a fabric reset as its one
+       answer, as the interface allows.
+     - ``reset_open`` passes (one SLVERR ack before the tail, no late
+       write, one answer to the compare-and-swap and to each read); the
+       finding does not hold for this RTL
+   * - LS-3
+     - minor
+     - Back-to-back strobed 16-beat writes cost 24 link beats each, not 23,
+       because the next header cannot take a flit's third beat, so 750 per
+       1000 fabric cycles, not 783.
+     - The plan's throughput table gives 24 and 750.
+     - ``strobed_rate``: 24 link beats per write, as corrected; it still
+       fails at 530 data beats per 1000 cycles, because ``lnk_tx_`` idles
+       for 198 link cycles of the window (fabric side, not yet traced)
+   * - LS-4
+     - minor
+     - The TC2 region never holds 32 entries: a TC2 flit carries at most
+       two single-operand atomics while its credit reserves four entries,
+       so the "full region" basis of the issue rate cannot occur.
+     - The plan states the backlog that the region holds and measures the
+       rate on it.
+     - ``tc2_region``: 30 atomics taken in before the first issue, 719
+       issues per 1000 cycles on that backlog; fails against 1000, open
+       with the atomic issue figure
+   * - LS-5
+     - minor
+     - The interface lets response headers ride in TC0 and TC2 flits in
+       one place and keeps read and atomic responses to TC1 in another.
+     - The traffic classes now say write acks.
+     - interface notes, Link layer port; no run needed
+
 Review of the proposed RTL changes
 ----------------------------------
 

@@ -366,8 +366,8 @@ in that time, so headers and padding may cost at most one link beat in nine.
      - 9 per 8 data
      - 1000
    * - 16-beat write with strobe beats (one a flit)
-     - 23 per 16 data
-     - 783
+     - 24 per 16 data (no header in a flit's third beat, so a pad there)
+     - 750
    * - 16-beat writes alternating between two peers
      - 20 per 16 data (every fifth flit padded)
      - 900
@@ -401,7 +401,11 @@ TC2 header beat holds one request with data, so that a receiver keeps only
 one open request for each peer and class, and an atomic costs two link
 beats (three for COMPARE). Link-fed atomics therefore arrive at most 562 per
 1000 fabric cycles, 375 for compare-and-swap. The issue rate of 1000 is
-measured from a full TC2 region, whose 32 entries hold a backlog. The plan
+measured on the backlog that the TC2 region holds when memory stops taking
+reads. Its 32 entries never fill: with one request with data to a header
+beat a TC2 flit carries at most two single-operand atomics while its credit
+reserves four entries, and the peers' TC2 credits then deliver about 30
+atomics (``tc2_region``: 30 taken in before the first issue). The plan
 allowed four atomics to a header beat (900 per 1000), which would need four
 open requests of storage for each of 32 streams.
 

@@ -2445,10 +2445,10 @@ module seamark_tl_tb;
     if (link.tx_idle_cycles * 50 > window)
       $display("NOTE: lnk_tx idle for %0d cycles of the window, so the rate is below what the packing allows",
                link.tx_idle_cycles);
-    if (worst != 23)
-      fail($sformatf("strobed writes: %0d link beats per 16-beat write, the plan's throughput table gives 23", worst));
-    if (rate < 783)
-      fail($sformatf("strobed writes: %0d data beats per 1000 fabric cycles, the plan's throughput table gives 783",
+    if (worst != 24)
+      fail($sformatf("strobed writes: %0d link beats per 16-beat write, the plan's throughput table gives 24", worst));
+    if (rate < 750)
+      fail($sformatf("strobed writes: %0d data beats per 1000 fabric cycles, the plan's throughput table gives 750",
                      rate));
     drain("strobed writes");
     check_memories("strobed writes");
@@ -2504,9 +2504,9 @@ module seamark_tl_tb;
       most = held;
     $display("FIGURE tc2_region_max_atomics %0d", most);
     $display("FIGURE tc2_backlog_issues_per_kcycle %0d", rate);
-    if (most < 32)
-      fail($sformatf("the TC2 region held at most %0d atomics, the plan measures the issue rate from a full region of 32",
-                     most));
+    if (rate < 1000)
+      fail($sformatf("%0d atomic issues per 1000 cycles on a backlog of %0d atomics, against at least 1000",
+                     rate, most));
     share_inbound('{1, 2});
   endtask
 
