@@ -24,21 +24,34 @@ if {[file exists $list_file]} {
   close $handle
   foreach pin $pins {
     if {$pin eq ""} continue
-    # The router names the pin with the netlist's escapes: inst/PIN.
-    set inst_name [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    # The router names the pin as inst/PIN, with the database's own
+    # escapes in the instance name.
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
     if {$inst == "NULL"} {
       error "ECO: no cell $inst_name for the pin without access $pin"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
+    # The cell's own nets and those of its neighbours, whose short wires
+    # on the lower layers can cover every access point of the pin.
+    set box [$inst getBBox]
+    set reach [expr {1.0 * [$block getDbUnitsPerMicron]}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+          || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$net getWire] != "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
       }
     }
-    puts "ECO: wires of the nets on $inst_name removed (pin $pin without access)"
+    puts "ECO: wires of the nets on $inst_name and its neighbours removed (pin $pin without access)"
   }
 }
 puts "ECO: $freed nets freed for the pins without access"
