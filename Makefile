@@ -11,7 +11,8 @@ all: place
 # RTL AND BENCH
 lint:
 	verilator --lint-only -Wno-fatal -Wno-DECLFILENAME --top-module seamark_tl \
-	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') models/*.v
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') models/*.v \
+	  $(addprefix -v ,$(KIT_VERILOG))
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench

@@ -554,8 +554,15 @@ module seamark_tl #(
     .rdata  (oq_hdr_rdata[73:0])
   );
 
+  // Response entries are zero at bits 51:49 and 45:0, which are not stored.
+  wire [24:0]    oq_rsp_wbits;
+  wire [24:0]    oq_rsp_rbits;
+
+  assign oq_rsp_wbits = {oq_hdr_wdata[147:126], oq_hdr_wdata[122:120]};
+  assign oq_hdr_rdata[147:74] = {oq_rsp_rbits[24:3], 3'd0, oq_rsp_rbits[2:0], 46'd0};
+
   tl_async_fifo #(
-    .WIDTH    (74),
+    .WIDTH    (25),
     .ADDR_W   (4),
     .HEAD_REG (1)
   ) u_oq_hdr1 (
@@ -563,13 +570,13 @@ module seamark_tl #(
     .wrst   (fab_fifo_rst),
     .wvalid (oq_hdr_wvalid[1]),
     .wready (oq_hdr_wready[1]),
-    .wdata  (oq_hdr_wdata[147:74]),
+    .wdata  (oq_rsp_wbits),
     .wcount (),
     .rclk   (clk_lnk_tree),
     .rrst   (lnk_fifo_rst),
     .rvalid (oq_hdr_rvalid[1]),
     .rready (oq_hdr_rready[1]),
-    .rdata  (oq_hdr_rdata[147:74])
+    .rdata  (oq_rsp_rbits)
   );
 
   tl_async_fifo #(
@@ -591,8 +598,22 @@ module seamark_tl #(
   );
 
   // HEADER FIFOS, LINK TO FABRIC
+  // The constant bits of the entries are not stored. A TC0 entry has zeros
+  // at 66:63 and 47:39 and the inverse of bit 62 at bit 61, and a TC2 entry
+  // has 3 at 63:61.
+  wire [65:0]    iq_tc0_wbits;
+  wire [65:0]    iq_tc0_rbits;
+  wire [76:0]    iq_tc2_wbits;
+  wire [76:0]    iq_tc2_rbits;
+
+  assign iq_tc0_wbits = {iq_hdr_wdata[79:67], iq_hdr_wdata[62], iq_hdr_wdata[60:48], iq_hdr_wdata[38:0]};
+  assign iq_hdr_rdata[79:0] = {iq_tc0_rbits[65:53], 4'd0, iq_tc0_rbits[52], ~iq_tc0_rbits[52], iq_tc0_rbits[51:39],
+                               9'd0, iq_tc0_rbits[38:0]};
+  assign iq_tc2_wbits = {iq_hdr_wdata[159:144], iq_hdr_wdata[140:80]};
+  assign iq_hdr_rdata[159:80] = {iq_tc2_rbits[76:61], 3'd3, iq_tc2_rbits[60:0]};
+
   tl_async_fifo #(
-    .WIDTH    (80),
+    .WIDTH    (66),
     .ADDR_W   (5),
     .HEAD_REG (1)
   ) u_iq_hdr0 (
@@ -600,17 +621,17 @@ module seamark_tl #(
     .wrst   (lnk_fifo_rst),
     .wvalid (iq_hdr_wvalid[0]),
     .wready (iq_hdr_wready[0]),
-    .wdata  (iq_hdr_wdata[79:0]),
+    .wdata  (iq_tc0_wbits),
     .wcount (iq_hdr_count0),
     .rclk   (clk_fab_tree),
     .rrst   (fab_fifo_rst),
     .rvalid (iq_hdr_rvalid[0]),
     .rready (iq_hdr_rready[0]),
-    .rdata  (iq_hdr_rdata[79:0])
+    .rdata  (iq_tc0_rbits)
   );
 
   tl_async_fifo #(
-    .WIDTH    (80),
+    .WIDTH    (77),
     .ADDR_W   (5),
     .HEAD_REG (1)
   ) u_iq_hdr1 (
@@ -618,13 +639,13 @@ module seamark_tl #(
     .wrst   (lnk_fifo_rst),
     .wvalid (iq_hdr_wvalid[1]),
     .wready (iq_hdr_wready[1]),
-    .wdata  (iq_hdr_wdata[159:80]),
+    .wdata  (iq_tc2_wbits),
     .wcount (iq_hdr_count1),
     .rclk   (clk_fab_tree),
     .rrst   (fab_fifo_rst),
     .rvalid (iq_hdr_rvalid[1]),
     .rready (iq_hdr_rready[1]),
-    .rdata  (iq_hdr_rdata[159:80])
+    .rdata  (iq_tc2_rbits)
   );
 
   // COMPLETIONS AND WRITE ACKS, LINK TO FABRIC

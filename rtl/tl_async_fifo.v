@@ -21,7 +21,8 @@ module tl_async_fifo #(
 
   reg  [WIDTH-1:0]  storage [0:DEPTH-1];
 
-  reg  [ADDR_W:0]   wbin;
+  reg  [ADDR_W-1:0] wbin_low;
+  wire [ADDR_W:0]   wbin;
   reg  [ADDR_W:0]   wgray;
   wire [ADDR_W:0]   rgray_wclk;
   reg  [ADDR_W:0]   rbin_wclk;
@@ -29,7 +30,8 @@ module tl_async_fifo #(
   wire [ADDR_W:0]   wbin_next;
   integer           wbit;
 
-  reg  [ADDR_W:0]   rbin;
+  reg  [ADDR_W-1:0] rbin_low;
+  wire [ADDR_W:0]   rbin;
   reg  [ADDR_W:0]   rgray;
   wire [ADDR_W:0]   wgray_rclk;
   wire              avail;                 // storage holds an entry for the reader
@@ -66,6 +68,9 @@ module tl_async_fifo #(
     end
   end
 
+  // The top bits of a Gray pointer and its binary form are equal, so the
+  // binary pointer takes its top bit from the Gray register, which crosses.
+  assign wbin = {wgray[ADDR_W], wbin_low};
   assign wcount = wbin - rbin_wclk;
   assign wready = ~wcount[ADDR_W] & ~wrst;
   assign push = wvalid & wready;
@@ -73,10 +78,10 @@ module tl_async_fifo #(
 
   always @(posedge wclk) begin
     if (wrst) begin
-      wbin <= {(ADDR_W + 1){1'b0}};
+      wbin_low <= {ADDR_W{1'b0}};
       wgray <= {(ADDR_W + 1){1'b0}};
     end else begin
-      wbin <= wbin_next;
+      wbin_low <= wbin_next[ADDR_W-1:0];
       wgray <= wbin_next ^ (wbin_next >> 1);
     end
   end
@@ -98,15 +103,16 @@ module tl_async_fifo #(
     .q   (wgray_rclk)
   );
 
+  assign rbin = {rgray[ADDR_W], rbin_low};
   assign avail = (rgray != wgray_rclk) & ~rrst;
   assign rbin_next = rbin + {{ADDR_W{1'b0}}, take};
 
   always @(posedge rclk) begin
     if (rrst) begin
-      rbin <= {(ADDR_W + 1){1'b0}};
+      rbin_low <= {ADDR_W{1'b0}};
       rgray <= {(ADDR_W + 1){1'b0}};
     end else begin
-      rbin <= rbin_next;
+      rbin_low <= rbin_next[ADDR_W-1:0];
       rgray <= rbin_next ^ (rbin_next >> 1);
     end
   end

@@ -157,8 +157,13 @@ module tl_axi_initiator (
     .out_data  (aw_out)
   );
 
+  // A beat waits here from the cycle after its push until memory takes it.
+  // At one atomic write a cycle, with AW taken at once and W D cycles later,
+  // the buffer holds D + 1 beats, so six entries keep the registered ready
+  // high for D up to four.
   tl_skid_buffer #(
-    .WIDTH (289)
+    .WIDTH (289),
+    .DEPTH (6)
   ) u_w (
     .clk       (clk),
     .rst       (rst),
@@ -221,7 +226,7 @@ module tl_axi_initiator (
 
   // RESPONSE OUTPUT ARBITRATION
   reg          o_valid;
-  reg  [73:0]  o_entry;
+  reg  [24:0]  o_entry;                 // bits 73:52 and 48:46, the others are zero
   reg  [511:0] o_data;
   reg  [1:0]   last_source;              // 0 read, 1 write ack, 2 atomic
   wire         o_load;
@@ -270,18 +275,18 @@ module tl_axi_initiator (
 
   always @(posedge clk) begin
     if (grant_read) begin
-      o_entry <= read_entry;
+      o_entry <= {read_entry[73:52], read_entry[48:46]};
       o_data <= read_data;
     end else if (grant_ack) begin
-      o_entry <= ack_entry;
+      o_entry <= {ack_entry[73:52], ack_entry[48:46]};
     end else if (grant_atom) begin
-      o_entry <= atom_rsp_entry;
+      o_entry <= {atom_rsp_entry[73:52], atom_rsp_entry[48:46]};
       o_data <= {256'd0, atom_rsp_data};
     end
   end
 
   assign rsp_valid = o_valid;
-  assign rsp_entry = o_entry;
+  assign rsp_entry = {o_entry[24:3], 3'd0, o_entry[2:0], 46'd0};
   assign rsp_data = o_data;
 
   // READ ISSUE

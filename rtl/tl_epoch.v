@@ -3,6 +3,7 @@ module tl_epoch (
   input  wire       clk,
   input  wire       rst,
   input  wire       peer_rst,
+  input  wire       peer_rst_d,            // peer_rst a cycle later, set by rst
   output reg  [1:0] epoch,
   output wire       epoch_open,            // requests may go out with the current epoch
   input  wire       send_valid,            // a request leaves with the current epoch
@@ -11,7 +12,6 @@ module tl_epoch (
   output wire [3:0] rsp_known              // each one's epoch still has requests outstanding
 );
 
-  reg        peer_rst_d;
   reg        pending;
   reg        open;
   reg  [7:0] outstanding [0:3];
@@ -26,10 +26,8 @@ module tl_epoch (
 
   always @(posedge clk) begin
     if (rst) begin
-      peer_rst_d <= 1'b1;
       pending <= 1'b0;
     end else begin
-      peer_rst_d <= peer_rst;
       if (peer_rst & ~peer_rst_d) begin
         pending <= 1'b1;
       end else if (~peer_rst) begin

@@ -293,12 +293,23 @@ module tl_fabric_side #(
     .rh_data     (rh_data)
   );
 
+  // COMPLETION AND ACK INPUTS
+  // One ready register serves both FIFOs from the link side.
+  reg          take_ready;
+
+  always @(posedge clk) begin
+    if (rst | peer_rst) begin
+      take_ready <= 1'b0;
+    end else begin
+      take_ready <= 1'b1;
+    end
+  end
+
   // READ RELEASE
   wire         atomic_done;
   wire [5:0]   atomic_slot;
   wire [1:0]   atomic_resp;
   wire         rvalid;
-  wire         cpl_take;
 
   tl_rob_release u_rob_release (
     .clk         (clk),
@@ -309,7 +320,7 @@ module tl_fabric_side #(
     .free_ptr    (free_ptr),
     .cpl_valid   (cpl_valid),
     .cpl_data    (cpl_data),
-    .cpl_ready   (cpl_take),
+    .cpl_ready   (take_ready),
     .tt_ren      (tt_ren),
     .tt_raddr    (tt_raddr),
     .tt_rdata    (tt_rdata),
@@ -331,7 +342,6 @@ module tl_fabric_side #(
 
   // WRITE SLOTS
   wire         bvalid;
-  wire         ack_take;
 
   tl_write_track u_write_track (
     .clk          (clk),
@@ -349,7 +359,7 @@ module tl_fabric_side #(
     .issue_err    (issue_err),
     .ack_valid    (ack_valid),
     .ack_data     (ack_data),
-    .ack_ready    (ack_take),
+    .ack_ready    (take_ready),
     .atomic_done  (atomic_done),
     .atomic_slot  (atomic_slot),
     .atomic_resp  (atomic_resp),
@@ -455,8 +465,8 @@ module tl_fabric_side #(
   assign tgt_arready = arready & ~rst_async;
   assign tgt_rvalid = rvalid & ~rst_async;
   assign tgt_bvalid = bvalid & ~rst_async;
-  assign cpl_ready = cpl_take & ~rst_async;
-  assign ack_ready = ack_take & ~rst_async;
+  assign cpl_ready = take_ready & ~rst_async;
+  assign ack_ready = take_ready & ~rst_async;
   assign oq_hdr_valid = hdr_valid & {3{~rst_async}};
 
 endmodule

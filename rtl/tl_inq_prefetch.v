@@ -20,7 +20,7 @@ module tl_inq_prefetch #(
 );
 
   reg  [5:0]       avail;                  // complete entries not yet read
-  reg  [5:0]       gray;
+  reg  [5:0]       gray;                   // its top bit is also the release pointer's
   reg              in_flight;
   reg  [1:0]       count;
   reg  [1:0]       write_slot;
@@ -116,35 +116,35 @@ module tl_inq_prefetch #(
       // The pointer back to the writer passes only entries that have been
       // read, one a cycle, so its Gray code changes one bit at a time.
       reg  [31:0] taken;
-      reg  [5:0]  free_ptr;
+      reg  [4:0]  free_ptr;
       wire        free_step;
 
-      assign free_step = taken[free_ptr[4:0]] | (grant & (read_offset == free_ptr[4:0]));
-      assign free_next = free_ptr + {5'd0, free_step};
+      assign free_step = taken[free_ptr] | (grant & (read_offset == free_ptr));
+      assign free_next = {gray[5], free_ptr} + {5'd0, free_step};
 
       always @(posedge clk) begin
         if (rst) begin
           taken <= 32'd0;
-          free_ptr <= 6'd0;
+          free_ptr <= 5'd0;
         end else begin
-          taken <= (taken | ({31'd0, grant} << read_offset)) & ~({31'd0, free_step} << free_ptr[4:0]);
-          free_ptr <= free_next;
+          taken <= (taken | ({31'd0, grant} << read_offset)) & ~({31'd0, free_step} << free_ptr);
+          free_ptr <= free_next[4:0];
         end
       end
 
     end else begin : g_sequential
 
-      reg  [5:0] rptr;
+      reg  [4:0] rptr;
 
       assign add_room = 1'b1;
-      assign read_offset = rptr[4:0];
-      assign free_next = rptr + {5'd0, grant};
+      assign read_offset = rptr;
+      assign free_next = {gray[5], rptr} + {5'd0, grant};
 
       always @(posedge clk) begin
         if (rst) begin
-          rptr <= 6'd0;
+          rptr <= 5'd0;
         end else begin
-          rptr <= free_next;
+          rptr <= free_next[4:0];
         end
       end
 

@@ -114,6 +114,10 @@ module tl_link_side (
   );
 
   // CREDITS AND EPOCH
+  // One delayed copy of peer_rst serves the epoch and the record table. Own
+  // reset sets it, so a fabric reset still running when own reset ends makes
+  // no edge.
+  reg          peer_rst_d;
   wire [47:0]  pool_ok;
   wire         take_valid;
   wire [3:0]   take_peer;
@@ -141,10 +145,19 @@ module tl_link_side (
     .pool_ok      (pool_ok)
   );
 
+  always @(posedge clk) begin
+    if (rst) begin
+      peer_rst_d <= 1'b1;
+    end else begin
+      peer_rst_d <= peer_rst;
+    end
+  end
+
   tl_epoch u_epoch (
     .clk        (clk),
     .rst        (rst),
     .peer_rst   (peer_rst),
+    .peer_rst_d (peer_rst_d),
     .epoch      (epoch),
     .epoch_open (epoch_open),
     .send_valid (send_req),
@@ -228,6 +241,7 @@ module tl_link_side (
     .clk          (clk),
     .rst          (rst),
     .peer_rst     (peer_rst),
+    .peer_rst_d   (peer_rst_d),
     .alloc_valid  (alloc_valid),
     .alloc_peer   (alloc_peer),
     .alloc_type   (alloc_type),

@@ -90,11 +90,11 @@ module tl_outq_write (
   // is granted, so it reaches the FIFO only after the SRAM write.
   reg  [2:0]  pend_valid;
   reg  [73:0] pend0;
-  reg  [73:0] pend1;
+  reg  [24:0] pend1;                       // response bits 73:52 and 48:46, the others are zero
   reg  [73:0] pend2;
   reg  [2:0]  out_valid;
   reg  [73:0] out0;
-  reg  [73:0] out1;
+  reg  [24:0] out1;
   reg  [73:0] out2;
   reg         read_first;                  // TC0 round robin, read headers next
   wire [2:0]  out_room;
@@ -225,7 +225,7 @@ module tl_outq_write (
       pend0 <= {wr_hdr[73:48], partial | entry_partial, wr_hdr[46:0]};
     end
     if ((rsp_gnt & rsp_final) | ack_take) begin
-      pend1 <= rsp_entry;
+      pend1 <= {rsp_entry[73:52], rsp_entry[48:46]};
     end
     if (wr_gnt & wr_tc2 & wr_hdr_push) begin
       pend2 <= wr_hdr;
@@ -250,6 +250,6 @@ module tl_outq_write (
   assign oq_waddr = waddr_q;
   assign oq_wdata = wdata_q;
   assign hdr_valid = out_valid;
-  assign hdr_data = {out2, out1, out0};
+  assign hdr_data = {out2, out1[24:3], 3'd0, out1[2:0], 46'd0, out0};
 
 endmodule

@@ -405,9 +405,9 @@ module tl_packetizer (
   // A popped header is written into next_beat a cycle after the pop, to keep
   // the pop off the enables of the wide beat registers. A header beat is
   // issued at the earliest in the cycle after its last pop and copied out in
-  // the cycle after that, so the late write is always in time.
+  // the cycle after that, so the late write is always in time. The fill
+  // takes its class from s1_cls, which holds act of the cycle before.
   reg          fill_valid;
-  reg  [1:0]   fill_cls;
   reg  [1:0]   fill_slot;
   reg  [63:0]  fill_hdr;
 
@@ -417,7 +417,6 @@ module tl_packetizer (
     end else begin
       fill_valid <= pop;
     end
-    fill_cls <= act;
     fill_slot <= next_count[act][1:0];
     fill_hdr <= pop_out;
   end
@@ -435,7 +434,7 @@ module tl_packetizer (
         if (s1_valid & (s1_kind == KIND_HDR) & (s1_cls == c[1:0])) begin
           next_beat[c] <= 256'd0;
         end
-        if (fill_valid & (fill_cls == c[1:0])) begin
+        if (fill_valid & (s1_cls == c[1:0])) begin
           case (fill_slot)
             2'd0:    next_beat[c][63:0] <= fill_hdr;
             2'd1:    next_beat[c][127:64] <= fill_hdr;

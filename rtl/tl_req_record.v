@@ -3,6 +3,7 @@ module tl_req_record (
   input  wire        clk,
   input  wire        rst,
   input  wire        peer_rst,
+  input  wire        peer_rst_d,           // peer_rst a cycle later, set by rst
 
   // ALLOCATION FROM THE PARSER
   input  wire        alloc_valid,
@@ -57,7 +58,6 @@ module tl_req_record (
   reg  [6:0]  used;
   reg         alloc_d;                     // an allocation not yet in used
   reg  [1:0]  release_d;                   // releases not yet in used
-  reg         peer_rst_d;
 
   reg  [63:0] valid_base;
   reg  [63:0] answer_base;
@@ -153,7 +153,6 @@ module tl_req_record (
       alloc_idx <= 6'd0;
       answer_ok <= 1'b0;
       answer_idx <= 6'd0;
-      peer_rst_d <= 1'b1;
       used <= 7'd0;
       alloc_d <= 1'b0;
       release_d <= 2'd0;
@@ -164,7 +163,6 @@ module tl_req_record (
       alloc_idx <= free_pick;
       answer_ok <= answer_any;
       answer_idx <= answer_pick;
-      peer_rst_d <= peer_rst;
       alloc_d <= do_alloc;
       release_d <= {1'b0, do_load} + {1'b0, free_q & rec_valid[free_idx_q]};
       used <= used + {6'd0, alloc_d} - {5'd0, release_d};

@@ -12,7 +12,7 @@ module tl_rob_release (
   // COMPLETIONS
   input  wire         cpl_valid,
   input  wire [8:0]   cpl_data,            // {tag, resp}
-  output wire         cpl_ready,
+  input  wire         cpl_ready,           // registered, high from the cycle after rst and peer_rst end
 
   // TAG TABLE READ
   output wire         tt_ren,
@@ -41,23 +41,20 @@ module tl_rob_release (
 );
 
   // COMPLETION REGISTER
-  reg         cpl_ready_q;
   reg         cpl_hold;
   reg  [6:0]  cpl_tag;
   reg  [1:0]  cpl_resp;
 
   always @(posedge clk) begin
     if (rst | peer_rst) begin
-      cpl_ready_q <= 1'b0;
       cpl_hold <= 1'b0;
     end else begin
-      cpl_ready_q <= 1'b1;
-      cpl_hold <= cpl_valid & cpl_ready_q;
+      cpl_hold <= cpl_valid & cpl_ready;
     end
   end
 
   always @(posedge clk) begin
-    if (cpl_valid & cpl_ready_q) begin
+    if (cpl_valid & cpl_ready) begin
       cpl_tag <= cpl_data[8:2];
       cpl_resp <= cpl_data[1:0];
     end
@@ -259,7 +256,6 @@ module tl_rob_release (
   assign tt_ren = fetch;
   assign tt_raddr = fetch_ptr[6:0];
   assign free_ptr = head_ptr;
-  assign cpl_ready = cpl_ready_q;
   assign atomic_done = slot_done;
   assign atomic_slot = slot_q;
   assign atomic_resp = slot_resp;

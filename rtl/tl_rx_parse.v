@@ -48,7 +48,7 @@ module tl_rx_parse (
   output reg  [5:0]   iq_waddr,
   output reg  [319:0] iq_wdata,
   output reg  [1:0]   iq_hdr_valid,
-  output reg  [159:0] iq_hdr_data,
+  output wire [159:0] iq_hdr_data,
   input  wire [1:0]   iq_hdr_ready,
 
   // RESPONSES
@@ -843,15 +843,25 @@ module tl_rx_parse (
     end
   end
 
+  // Only the bits that vary are stored. A TC0 entry has zeros at 66:63 and
+  // 47:39 and the inverse of bit 62 at bit 61, and a TC2 entry has 3 at
+  // 63:61. The header FIFOs store the same bits.
+  reg  [65:0] hdr0_bits;
+  reg  [76:0] hdr1_bits;
+
   always @(posedge clk) begin
     if (push0) begin
-      iq_hdr_data[79:0] <= {h0_rec, h0_peer, h0_first | ~h0_write, h0_last | ~h0_write, h0_poison, 3'b000,
-                            1'b0, h0_write, ~h0_write, s0_head[51:39], 9'd0, s0_head[38:0]};
+      hdr0_bits <= {h0_rec, h0_peer, h0_first | ~h0_write, h0_last | ~h0_write, h0_poison,
+                    h0_write, s0_head[51:39], s0_head[38:0]};
     end
     if (push1) begin
-      iq_hdr_data[159:80] <= {alloc_idx, s1_head[65:62], s1_entry[4:3], s1_head[61], s1_entry[2:0], 3'd3, s1_head[60:0]};
+      hdr1_bits <= {alloc_idx, s1_head[65:62], s1_entry[4:3], s1_head[61], s1_entry[2:0], s1_head[60:0]};
     end
   end
+
+  assign iq_hdr_data[79:0] = {hdr0_bits[65:53], 4'd0, hdr0_bits[52], ~hdr0_bits[52], hdr0_bits[51:39], 9'd0,
+                              hdr0_bits[38:0]};
+  assign iq_hdr_data[159:80] = {hdr1_bits[76:61], 3'd3, hdr1_bits[60:0]};
 
   // WRITE ACKS
   // Up to four acks arrive in one header beat, and at most 64 can be owed,

@@ -23,7 +23,7 @@ module tl_write_track (
   // COMPLETIONS
   input  wire         ack_valid,
   input  wire [7:0]   ack_data,            // {slot, resp}
-  output wire         ack_ready,
+  input  wire         ack_ready,           // registered, high from the cycle after rst and peer_rst end
   input  wire         atomic_done,         // from the release of an atomic's tag
   input  wire [5:0]   atomic_slot,
   input  wire [1:0]   atomic_resp,
@@ -45,7 +45,6 @@ module tl_write_track (
   reg  [63:0] atomic;
   reg  [5:0]  bid [0:63];
   reg  [1:0]  resp [0:63];
-  reg         ack_ready_q;
   reg         ack_hold;
   reg  [5:0]  ack_slot;
   reg  [1:0]  ack_resp;
@@ -92,16 +91,14 @@ module tl_write_track (
   // ACK INPUT REGISTER
   always @(posedge clk) begin
     if (rst | peer_rst) begin
-      ack_ready_q <= 1'b0;
       ack_hold <= 1'b0;
     end else begin
-      ack_ready_q <= 1'b1;
-      ack_hold <= ack_valid & ack_ready_q;
+      ack_hold <= ack_valid & ack_ready;
     end
   end
 
   always @(posedge clk) begin
-    if (ack_valid & ack_ready_q) begin
+    if (ack_valid & ack_ready) begin
       ack_slot <= ack_data[7:2];
       ack_resp <= ack_data[1:0];
     end
@@ -185,7 +182,6 @@ module tl_write_track (
     end
   end
 
-  assign ack_ready = ack_ready_q;
   assign b_valid = bvalid_q;
   assign b_id = bid_q;
   assign b_resp = bresp_q;
