@@ -107,9 +107,12 @@ route: global-route
 # from the edited database, with the wires of that pin's cell removed
 # ('signoff help closing', ASAP7 at size). Four attempts at most.
 #
-# ECO_TIMING = 0 leaves the timing edits out: the finish stage then reads
-# the first session's database.
-ECO_TIMING ?= 1
+# ECO_TIMING = 1 runs the timing edits and their routing; with 0 the finish
+# stage reads the first session's database. On run r19 the routing of the
+# edits stopped on DRT-1231 at the SE pin of a flop beside the new cells,
+# and with that cell's and its neighbours' wires removed it reported about
+# two million violations, so the default stays 0 until it routes clean.
+ECO_TIMING ?= 0
 ECO_ATTEMPTS ?= 4
 FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/seamark_tl/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/seamark_tl/base
