@@ -150,3 +150,51 @@ one corner) and the SDC of the three modes in about five minutes. Sign-off
 did not run on this database as a whole: its ir, slack and electrical
 figures are those of the trial above, on the same edits. check-scan,
 check-x and check-clocks did not run on it.
+
+ECO with the merged constraints
+-------------------------------
+
+The timing session ran again on r19's routed database in a later session,
+with ``constraints/flow.sdc`` in place of the functional SDC (run by hand
+with the eco stage's own sessions, ``SDC_FILE`` set to the merged file and
+the stage SDC of r19 left out, so that no functional case analysis
+remained). A first try kept r19's stage SDC under the merged one: its
+case analysis blocked clk_scan while the port budgets were read, every
+shift budget counted from time zero, and hold repair inserted 19,058
+buffers against misses of up to 385 ps. It was stopped.
+
+.. code-block:: text
+
+   ECO: before the edits
+   worst slack max -14.38
+   worst slack min -123.95
+   tns max -298.46
+   [INFO RSZ-0038] Inserted 38 buffers in 25 nets.
+   [INFO RSZ-0094] Found 59 endpoints with setup violations.
+   [INFO RSZ-0046] Found 10989 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 11146 hold buffers.
+   ECO: 20221 cells new, resized or moved
+   ECO: 23406 nets to route again
+   worst slack max 34.26
+   worst slack min -72.39
+
+Most of the hold buffers went to scan inputs between chain neighbours and
+to the AXI input ports in shift mode, which the functional SDC had never
+shown to the flow; ``scan_in[7]`` still missed by 95 ps at its chain head.
+
+The edits did not route. The first routing session passed pin access
+(13.5 min) and stopped in its first round, between 10% and 20%, on the
+same pin as before:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_fabric.u_axi_target.u_w_buffer.tail\[218\]$_DFFE_PP_/SE does not have access point
+
+The second session removed the wires of the 75 nets on that flop and its
+neighbours within 1 um first, and its first round then reported 1,954,686
+violations at 30%; it was stopped. In the edited database the flop's SE
+net still holds its old wire, and the rows around it are packed with new
+hold buffers (the AXI W inputs enter above it). The cause is not found.
+``ECO_TIMING`` stays 0 by default, and r19's final database is the one
+without these edits.
