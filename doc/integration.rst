@@ -525,8 +525,10 @@ stitched in placement order, so lengths change from build to build and the
 chain report of the build that is handed off is the one to use. In run r19
 only chain 15 ends on a flop that reset sets, so the other outputs can be
 unknown after reset in simulation, and our four-state check failed on
-``scan_out`` on the final netlist of run r18. From the next build on, the
-stitch ends every chain on a flop that reset sets. Our scan shift
+``scan_out`` on the final netlist of run r18. The stitch now ends every
+chain on a flop that reset sets (run r20: every chain ends on a
+synchronous-reset flop of its domain, with the same lengths as r19); the
+four-state check has not yet run on a netlist of that build. Our scan shift
 simulation (``make check-scan``) passed every chain with this inversion on
 the placed netlist of run r12 and the global-route netlist of run r16. It
 has not run on the final netlist of run r19.
