@@ -144,10 +144,44 @@ set index 0
 foreach domain $domains {
   set order [serpentine [dict get $flops $domain] $band]
   set count [llength $order]
+  set ends {}
+  for {set position 0} {$position < $count} {incr position} {
+    set inst [lindex $order $position]
+    if {[reset_sets $inst] && ![first_stage $inst $sync_width]} {
+      lappend ends $position
+    }
+  }
+  if {[llength $ends] < $chains($domain)} {
+    error "Scan: $domain domain has [llength $ends] flops that reset sets for $chains($domain) chains"
+  }
+  # One flop that reset sets for each chain, as near its even share's end
+  # as the order allows, then the cuts between them.
+  set tails {}
+  set previous -1
   for {set part 0} {$part < $chains($domain)} {incr part} {
-    set first [expr {$part * $count / $chains($domain)}]
-    set last [expr {($part + 1) * $count / $chains($domain) - 1}]
+    set even [expr {($part + 1) * $count / $chains($domain) - 1}]
+    set spare [expr {[llength $ends] - ($chains($domain) - 1 - $part)}]
+    set choice -1
+    foreach position [lrange $ends 0 [expr {$spare - 1}]] {
+      if {$position <= $previous} continue
+      if {$choice < 0 || $position <= $even} {
+        set choice $position
+      }
+      if {$position >= $even} break
+    }
+    lappend tails $choice
+    set previous $choice
+  }
+  set first 0
+  for {set part 0} {$part < $chains($domain)} {incr part} {
+    if {$part == $chains($domain) - 1} {
+      set last [expr {$count - 1}]
+    } else {
+      set even [expr {($part + 1) * $count / $chains($domain) - 1}]
+      set last [expr {min(max($even, [lindex $tails $part]), [lindex $tails [expr {$part + 1}]] - 1)}]
+    }
     set chain [lrange $order $first $last]
+    set first [expr {$last + 1}]
 
     # The chain ends on the last flop in its order that reset sets and
     # that is no synchronizer's first stage, so that scan_out is known once
