@@ -221,11 +221,43 @@ Seamark-TL runs
      - 0 (detailed routing)
      - 1,887 hold buffers at global route; 1,583 in the ECO
      -
+   * - r19, whole sign-off run
+     - ``639ac6b`` (constraints, RTL of ``f445fee``), final database without timing edits
+     - SIGNOFF FAIL: 22 pass; ir fails only on its stale row (2.18%, 1.87%); open slack, electrical, clocks, rtl, goals
+     - -14.4 (func, capture, SS)
+     - -0.279
+     - -2.7 (FF); shift -120.3 (scan_in[7])
+     - 0
+     - sign-off drc passes
+     - 122,342 (sign-off count)
+     - 24,951
+   * - r19, ECO with merged constraints
+     - ``d9bd89e`` to ``639ac6b`` (ECO sessions, by hand)
+     - edits made (setup +34 ps, hold -72 ps at global-route parasitics); routing stopped twice (DRT-1231, then about two million violations)
+     -
+     -
+     -
+     -
+     - not routed
+     - 11,146 hold buffers
+     -
+   * - r20
+     - ``6945de1`` (flow), RTL of ``f445fee``; built by ``make`` through global route
+     - global route; detailed routing killed for memory at 90% of its first round
+     - -7.40 (global route, merged SDC)
+     - -0.032
+     - -18.56 (shift, FF, two AXI inputs)
+     - 0 (26.2% usage)
+     - not routed
+     - 1,283 hold buffers after the trees, 5 at global route
+     -
 
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, first routed database and GDS, whole sign-off run), r19 (rebuilt by make with the denser top grid, ECO stage for timing).
+(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, first routed database and GDS, whole sign-off run), r19 (rebuilt by make with the denser top grid, ECO stage for timing, whole sign-off run, ECO with the merged constraints), r20 (merged constraints, fixed outline, trees at their branch points, through global route).
 
-RTL freeze is declared at the RTL of ``f445fee``, which runs r12 to r16
-placed and routed unchanged. Later RTL changes need a reason from a
+RTL freeze was declared at the RTL of ``f445fee``, which runs r12 to r20
+placed and routed unchanged, and moved to ``bd02fdb`` (six-entry W buffer,
+paired registers and constant header bits removed), of which no layout
+exists yet. Later RTL changes need a reason from a
 report, a review or a failing test.

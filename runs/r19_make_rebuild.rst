@@ -198,3 +198,29 @@ net still holds its old wire, and the rows around it are packed with new
 hold buffers (the AXI W inputs enter above it). The cause is not found.
 ``ECO_TIMING`` stays 0 by default, and r19's final database is the one
 without these edits.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/seamark_tl.toml --record -j 8`` on r19's final
+database without the timing edits (``ECO_TIMING=0``), at the constraints
+and RTL of ``639ac6b``, took 1 h 26 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL seamark_tl (not signed off): 22 passed; failed: ir; open: rtl, slack, clocks, electrical, goals
+   fail setup/func/SS: -0.01438 ns (at least 0), u_fabric.u_fab_remote.u_atomic.x1_subtract$_DFFE_PP_/QN to u_fabric.u_fab_remote.u_atomic.result[93]$_DFFE_PP_/D; 59 of 72456 endpoints miss
+   fail hold/func/FF: -0.002709 ns (at least 0), u_link.u_rx_parse.iq_waddr[4]$_DFF_P_/QN to u_inq.gen_shallow.gen_col[1].u_macro/waddr_in[4]; 3 of 71972 endpoints miss
+   fail hold/shift/SS: -0.12027 ns (at least 0), scan_in[7] to u_fabric.u_axi_target.err_total[5]$_SDFF_PN0_/SI; 38 of 68821 endpoints miss
+   fail output_hold/shift/SS: -0.074253 ns (at least 0), u_ring.out_data[3]$_DFF_P_/QN to ring_out_data[3]; 66 of 1013 endpoints miss
+   fail slew/func/SS: 208 pins over; worst u_occ_fab.u_test_mux/A1 0.69 ns (at most 0.32)
+   fail port_skew/func/SS/clk_lnk: 0.070493 ns (at most 0.044444), u_link.u_packetizer.tx_data[207]$_SDFF_PP0_/CLK at 0.3575, mean 0.287; 172 of 604 port registers over
+   fail registers: 18926 of 35450 registers' next states differ from the RTL
+   fail pending/*: nothing fails under the pending row seamark_tl:ir: remove the row
+   VDD: Percentage drop  : 2.18 %     VSS: Percentage drop  : 1.87 %
+
+Against r18's whole run: setup -14.4 ps against -49.5, hold at FF -2.7
+against -3.6, IR drop passes (3.87% and 3.66% before the denser grid);
+shift hold, slew, port skew and the rtl check are unchanged, since r19's
+flow still read the functional SDC. The ir row is removed and the others
+carry these figures.

@@ -132,5 +132,21 @@ that the port budget counts from). The tree stage's hold repair found
 neighbours on a chain, and inserted 1,283 buffers before it stopped on
 the same ports.
 
-Not done in this run: the routed ECO (its routing on r19 did not come out
-clean, see the r19 record), sign-off on the routed database.
+Detailed routing
+----------------
+
+Detailed routing started from this global route at eight threads while
+the whole sign-off run of r19 ran beside it. It reached 90% of its first
+round (27,911 violations, in line with r19's first round) and was then
+killed by the kernel for memory:
+
+.. code-block:: text
+
+   Out of memory: Killed process 19671 (openroad.bin) total-vm:48856844kB, anon-rss:36086252kB
+
+So r20 has no routed database. Its routing needs the machine to itself.
+Not done in this run: routing, the routed ECO (its routing on r19 did not
+come out clean, see the r19 record), sign-off on the routed database, and
+our own checks on its final netlist. Our four-state check passed on its
+placed netlist (4 of 4 resets), so every ``scan_out`` is now known after
+reset.

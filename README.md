@@ -12,169 +12,109 @@ and the register ring at 250 MHz.
 
 ![floorplan of the routed block, run r19, cells coloured by unit](runs/r19_floorplan.png)
 
-**Status: routed with no violation, GDS written, whole sign-off run
-recorded; not signed off.** The whole `signoff run` on run r18's routed
-database (recorded in `runs/signoff.csv`) passed 19 checks, among them
-LVS, routing, equiv, crossings, gatesim and exceptions; DRC, sdc,
-constrained and record failed only on pending rows under which nothing
-failed, which are removed; slack, electrical, IR drop, clocks, rtl and
-the throughput goals stay open, each in `signoff/pending` with its figure
-(that run's verdict: SIGNOFF FAIL, from the four stale rows). Run r19 rebuilt the block with `make`
-from the floorplan (no pin script) and routed it clean in 1 h 38 min;
-with M8 and M9 straps of 1.8 um every 10 um its static drop passes
-(2.18% VDD, 1.87% VSS, sign-off trial), and its setup before any repair
-after routing is -14.4 ps (r18: -49.5). The new ECO stage (ring clock
-feed delay for shift mode, port buffers, slew, setup and hold repair on
-the routed database) made its edits on r19, but their detailed routing
-stopped on a pin without access point, so no routed database holds them
-yet and `make` runs without them by default (`ECO_TIMING=0`; see the
-run r19 record). Hold in shift misses at the scan ports and ring outputs on every database judged so far, clock skew
-misses 80 ps, the rtl check fails on register merges that it cannot pair
-(cause found, not fixed), and our four-state check fails on `scan_out`
-alone. All twelve testbench runs pass on the RTL, with coverage and the
-mutants check in CI. The RTL is frozen at the RTL of `f445fee`. The block
-is 2.8 times the planned cell count and three throughput figures fall
-short.
+**Status: not signed off.** The last whole `signoff run` (run r19's routed
+database, commit `639ac6b`, 1 h 26 min, recorded in `runs/signoff.csv`)
+passed 22 checks, DRC, LVS, equivalence, crossings, gatesim, power and
+routing among them; IR drop failed only on its pending row, whose miss is
+gone (2.18% VDD, 1.87% VSS; row removed); slack, electrical, clocks, rtl
+and the throughput goals stay open (see the table).
+Run r20 rebuilt the block with one implementation SDC for all three modes,
+a fixed outline and rebuilt clock trees, and was judged at global route
+(no overflow, setup -7.4 ps, hold -18.6 ps at two AXI input ports in
+shift, flop spread 69 and 74 ps against 113 and 105 in r19); its detailed
+routing was stopped by the machine running out of memory beside the
+sign-off run, so r20 has no routed database yet. The routed ECO's timing
+edits are made but do not route clean (`ECO_TIMING=0` by default). Since
+r20 the RTL has moved on (`bd02fdb`: six-entry W buffer, atomics 775 to
+939 in the bench; paired registers and constant header bits removed); the
+bench, coverage and mutants pass on it, and no layout of it exists yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup, `clk_lnk` (SS, 5% OCV, 25 ps), scan flops | within about 5% of 888.9 ps, then met at sign-off | +0.9 ps; -2.9 ps (-0.3%) in the CI rehearsal of `430fbc1`; same in `capture` | r13, `92abeb8` |
-| Placed setup, `clk_fab` (SS, 5% OCV, 30 ps), scan flops | within about 5% of 1000 ps, then met at sign-off | -1.1 ps (-0.1%); -2.2 ps (-0.2%) in the CI rehearsal; same in `capture` | r13, `92abeb8` |
-| Placed setup, `clk_ring` | met | +1651 ps | r13, `92abeb8` |
-| Setup and hold after the trees, both corners (estimated wires) | met | setup -9.5 ps, hold -34.4 ps (three input ports; fixed at global route) | r17, `394471a` |
-| Setup and hold at global route, both corners | met | setup -7.3 ps, hold +9.3 ps, TNS -19.5 ps; no overflow (26.0% usage); -23.0 / +24.0 ps after the pin script routed globally again | r18, `c072c9e`; pins `cd3ebdb` |
-| Hold in `shift` at global route (SS) | met | r17: -318 ps at a `scan_in` port from an uneven `clk_scan` feed; in r18 the feeds are equal (shift insertion 535 and 534 ps); not yet timed by sign-off | r17, `394471a`; r18, `c072c9e` |
-| Detailed routing | no violation | 0 violations after five rounds, 1,640,084 vias, 1 h 38 min at eight threads, 48.7 GB, built by `make` from the floorplan (r18: same, by hand after the pin script) | r19, `0a1d9ce` |
-| Setup and hold after routing (flow's final report, extracted, both corners in one session) | met | r19 before its timing ECO: setup -14.4 ps (atomic unit result), TNS -0.28 ns, hold -2.7 ps; r18: -49.5 ps, TNS -3.47 ns, hold -3.6 ps | r19, `0a1d9ce`; r18, `233939e` |
-| Setup and hold after routing (`signoff` slack) | met in every mode at every corner | whole run, r18: setup -49.5 ps (`func`, `capture`; SS; 171 endpoints), hold -3.6 ps (FF, 5 endpoints), `shift` hold -125.9 ps at `scan_in[7]` (SS; 114 endpoints at FF) and output hold -74.1 ps at `ring_out_data`; trial on r19 before its timing ECO: setup -14.4 ps (59 endpoints), hold -2.7 ps, `shift` hold -120.3 ps and -74.3 ps | r18 whole run, `4a550b6` with `122ebb9`'s constraints; r19 trial, `0a1d9ce` |
-| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r18 whole run: 352 pins over 320 ps at SS (the test-mode nets, worst 563 ps), 11 ports with no buffer; r19 trial before its ECO: 208 pins, worst 690 ps, 11 ports | r18 whole run; r19 trial |
-| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r18: 19 pass, and drc, sdc, constrained and record fail only on their pending rows (removed since); open: slack, electrical, ir, clocks, rtl, goals; DRC passes (149 of 744 windows, markers only in the rules stock blocks break) | r18 whole run, `4a550b6` |
-| Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r18 whole run, 15 of 27 items: both raw clock ports drive the controllers' five registers with no tree between; `clk_lnk` port registers spread 70.6 ps about their mean at SS (against 44.4 ps); clock-pin slew 66.8 ps at TT at 6 pins (against 60) | r18 whole run |
-| Shift-mode hold exception at scan flops' D pins | proved | every scan flop cell of the flow's views at both corners takes SI alone when SE = 1 (`make check-scan-select`, 48 cells; fails on a swapped cell) | `122ebb9` |
-| Hold at FF, 8 ps, ideal clocks | met | -15.2 ps at SRAM write-data pins (before hold repair) | r13, `92abeb8` |
-| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails (18,873 of 35,450 registers, outputs `lnk_tx_tc[1:0]`): flat synthesis merges equal registers bit by bit and the check pairs none of them; a trial synthesis keeping flops apart cut it to 13,874 on the synthesized netlist, still failing | r18 whole run; trial before r19 |
-| Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass on the final netlist | both pass on r18's final netlist (gatesim: the bench on the synthesized and final netlists, 800 s) | r18, `233939e` |
-| Size | about 48,000 placed cells (size check: 1.5 times the 96,000 ceiling) | 132,981 at synthesis, 132,571 placed; size check passes | r12, `f445fee` |
-| SLVT share | at most 35% of cells | 7.0% of 154,598 cells on the make-built final database (`make check-slvt`) | r19, `f2bd87a` |
-| Starting utilization | 54% over the L-shaped core, scan flops included | 53.0% | r12, `f445fee` |
-| Scan chains | 16, each inside one clock domain | 16 over 34,112 flops (7 link, 8 fabric, 1 ring) | r12, `f445fee` |
-| Scan shift (zero-delay netlist) | every chain shifts its pattern out unchanged, with one inversion per flop | 16 of 16 chains on the placed netlist (seeds 1 and 7) and on the global-route netlist (seed 1, 1,059 s in Icarus) (`make check-scan`) | r12 netlist; r16, `33cd20c` |
-| Skew and insertion, fast domains | 80 ps and 350 ps in every mode | at global route (`make check-clocks`, SS): skew 93.7 ps (`clk_lnk`) and 96.4 ps (`clk_fab`) in every mode; insertion 362.6 / 362.5 ps `func`, 411.8 / 411.4 ps `capture`, 535.0 / 534.4 ps `shift`; FF skew 86.8 / 86.9 ps | r18, `c072c9e` |
-| Static IR drop | 3% per rail | 2.18% VDD, 1.87% VSS on r19 (`signoff` ir trial on the make-built database before its timing ECO); 3.87% and 3.66% on r18 with the old grid (whole run); estimates, typical-only SRAM power | r19 trial, `0a1d9ce`; r18 whole run |
-| `bench_out_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
-| `bench_in_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `430fbc1` |
-| `bench_atomic_issues_per_kcycle` | at least 1000 | 775 | `signoff` bench, CI rehearsal of `430fbc1` |
-| `bench_read_release_max_cycles` | at most 12 | 10 | `signoff` bench, CI rehearsal of `430fbc1` |
-| Testbench | every run passes | 12 of 12 runs, `random` also at seeds 1 to 12 | `signoff` bench, CI rehearsal of `430fbc1` |
-| Coverage | 90% of lines and branches | passes | `signoff` coverage, CI rehearsal of `430fbc1` |
-| Mutants | 26 of 30, 14 of 20 | passes (4 survivors with reasons) | `signoff` mutants, CI rehearsal of `430fbc1` |
-| Clock controllers (zero-delay netlist) | two full pulses per capture, none in shift, no runt | 14 of 14 checks (`make check-occ`) on the make-built final netlist (r18: same) | r19, `f2bd87a` |
-| Four-state simulation | no control output unknown after reset | fails on the final netlist, 4 of 4 resets, on `scan_out` alone (some chains end on data flops without reset; the check counts `scan_out` as a control output); passed on the synthesized netlist of r08 | r18, `233939e` |
+| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r19: SIGNOFF FAIL; 22 pass (lock, size, placement, structure, design, grid, bench, coverage, equiv, crossings, macros, lvs, power, gatesim, parasitics, corners, drc, mutants, exceptions, sdc, constrained, routing); ir failed only on its stale pending row; open: slack, electrical, clocks, rtl, goals | r19 whole run, `639ac6b` |
+| Setup after routing (`signoff` slack, SS) | met in every mode | -14.4 ps in `func` and `capture` (u_atomic.x1_subtract to result[93]; 59 and 68 of 72,456 endpoints, 0.28 and 0.33 ns in all); r18: -49.5 ps | r19 whole run |
+| Hold after routing (`signoff` slack) | met in every mode and corner | `func`/`capture` FF -2.7 ps (3 endpoints, SRAM write address); `shift` -120.3 ps at SS (`scan_in[7]` into a chain head, 38 endpoints; 138 at FF), output hold -74.3 ps at `ring_out_data` (66 ports) | r19 whole run |
+| Setup and hold at global route, merged constraints, both corners | met | setup -7.4 ps (u_atomic.result[0]), TNS -32 ps; hold -18.6 ps at `tgt_arlen` into `u_ar_buffer.tail[3]` in `shift` at FF, every other endpoint met; `scan_in` and `ring_out_data` met; no overflow (26.2% usage) | r20, `6945de1` |
+| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | 208 pins over 320 ps at SS (the test-mode nets, worst 690 ps at `u_occ_fab.u_test_mux/A1`), 11 ports with no buffer (`clk_fab`, `clk_lnk`, scan ports); r20 times the test-mode nets in its repair (no routed figure yet) | r19 whole run |
+| Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r19, 15 of 27 items: the controllers' five raw-clock flops have no tree cell (r20 adds a clock buffer ahead of them); `clk_lnk` port registers 70.5 ps from their mean at SS (172 of 604, against 44.4); clock-pin slew 64.3 ps at TT at 5 pins (against 60) | r19 whole run |
+| Skew and insertion, fast domains | 80 ps and 350 ps in every mode | r20 at global route (SS, through the pulse gate as in `capture`): flop spread 69.2 ps (`clk_fab`) and 74.2 ps (`clk_lnk`), mean 387 and 394 ps, which includes about 60 ps of pulse gate and scan mux that `func` does not pass; r19 at global route 112.8 and 104.9 ps; `shift` insertion about 535 ps (r18) | r20, `6945de1`; r18, `c072c9e` |
+| Static IR drop | 3% per rail | 2.18% VDD (15.3 mV), 1.87% VSS, at the workload's power with the bump sources; estimates, typical-only SRAM power | r19 whole run |
+| Detailed routing | no violation | r19: 0 violations after five rounds, 1,640,084 vias, 1 h 38 min at eight threads, 48.7 GB; r20 stopped (out of memory beside the sign-off run) | r19, `0a1d9ce` |
+| DRC, LVS (`signoff`) | no class of error beyond a stock block's | pass (149 of 744 windows; LVS traces metal to the cells' pins) | r19 whole run |
+| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails: 18,926 of 35,450 registers, outputs `lnk_tx_tc[1:0]`, 21 macro inputs; flat synthesis merges equal registers bit by bit. The RTL of `bd02fdb` keeps one register of each such pair; not yet synthesized into a layout | r19 whole run |
+| Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r19's final netlist | r19 whole run |
+| Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 122,342 cells in r19's final netlist (sign-off's count); 132,981 at synthesis; 136,719 at synthesis of the RTL of `bd02fdb`. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r19 whole run; `bd02fdb` |
+| Outline (`die_area_um2`) | at most 69,891 um2 | 302.40 x 231.12 um bounding box (69,891 um2), fixed in `flow/floorplan.tcl` | r20, `6945de1` |
+| Starting utilization | 54% over the L-shaped core, scan flops included | 52.9% | r20 |
+| SLVT share | at most 35% of cells | 7.0% | r19, `f2bd87a` |
+| Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | 16 over 34,112 flops (7 link, 8 fabric, 1 ring), every one ending on a synchronous-reset flop | r20, `6945de1` |
+| Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on r20's placed netlist (`scan_out` now known); failed on r18's final netlist on `scan_out` alone | r20, `6945de1` |
+| Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on the placed netlist (r12) and the global-route netlist (r16); not run on r19 or r20 | r12; r16 |
+| Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on the final netlist | r19, `f2bd87a` |
+| `bench_out_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `a57312a` |
+| `bench_in_beats_per_kcycle` | at least 1000 | 801 | `signoff` bench, CI rehearsal of `a57312a` |
+| `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer) | `signoff` bench, CI rehearsal of `a57312a` |
+| `bench_read_release_max_cycles` | at most 12 | 10 | `signoff` bench |
+| Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750) and `tc2_region` (936 against 1000) fail and are listed | `signoff` bench, CI rehearsal of `a57312a` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | `bd02fdb` (helper run of `signoff` coverage) |
+| Mutants | 26 of 30, 14 of 20 | passes (4 survivors with reasons) | CI rehearsal of `a57312a` |
 
-Placed figures are at the slow corner with ideal clocks and estimated
-parasitics, and rest on the typical-only SRAM view, so they are estimates.
-`ATOMIC_LANES` is 4, chosen after the first synthesis (run r01).
+Figures at placement and global route are at the slow corner with
+estimated parasitics, and every figure that touches the register files
+rests on their typical-only view, so it is an estimate. `ATOMIC_LANES` is 4,
+chosen after the first synthesis (run r01).
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification (`doc/interface.rst`), plan, integration notes and
-  review table, with both plan reviews and five verification findings.
+  review tables: both plan reviews, the verification findings, the review
+  of the later specification changes (LS-1 to LS-5, each with its directed
+  run) and the review of the proposed RTL changes (RC-1 to RC-18).
 - Both Murphi models pass (`make model`).
-- The full RTL passes all twelve testbench runs, `random` at seeds 1 to 12,
-  coverage and the mutants check, in CI. The RTL is frozen at the RTL of
-  `f445fee` (unchanged through `33cd20c`). A later RTL change needs a reason
-  from a report, a review or a failing test; the open throughput figures
-  below are such reasons.
-- Placed setup with scan flops is within 0.3% of each period in `func` and
-  `capture` (run r13, CI rehearsal of `430fbc1`), after the flow's timing
-  repair at the end of placement. Early sign-off (sdc, constrained,
-  exceptions) and our floorplan check pass in CI on the placed database.
-- Sixteen scan chains are stitched by location, and every chain shifts a
-  seeded pattern longer than itself with the inversion the integration
-  notes give (`make check-scan`), on the placed netlist (r12) and on the
-  global-route netlist with its hold buffers (r16, 1,059 s in Icarus).
-- Clock trees are built and repaired at both corners, with the inferred
-  clock gates at the leaves and the SRAM clock gates moved up the tree
-  (runs r14, r16, r17, r18). Global routing has no
-  overflow, and setup is within 7.3 ps and hold met on its parasitics in
-  `func` (runs r15 to r18).
-- Detailed routing ends with no violation and the GDS is written. Run r19
-  built the routed database with `make` from the floorplan, with no pin
-  script (1 h 38 min at eight threads, 48.7 GB: the machine needs swap).
-- The whole sign-off run on r18's routed database is recorded
-  (`runs/signoff.csv`): lock, size, placement, structure, grid, design,
-  equiv, crossings, bench, lvs, coverage, macros, power, parasitics,
-  corners, gatesim, mutants, routing and exceptions pass, and drc, sdc,
-  constrained and record failed only on pending rows under which nothing
-  failed, which are removed. Our clock-controller check (14 of 14) and
-  SLVT share (7.0%) pass on the final netlist.
-- Static IR drop passes on r19's make-built database with the new M8 and
-  M9 straps (2.18% and 1.87%, sign-off trial, estimate); the recorded run
-  of r18, with the old grid, missed (3.87%, 3.66%).
-- The memories sit with their bottoms on the 2.16 um grid, so that their
-  M4 pins lie on the M4 tracks; the SRAM pin failures of detailed routing
-  in r15 and r16 did not come back in r17.
-- Our own checks (clock controllers, unknown outputs after reset, scan
-  shift, the shift exception's proof, skew and insertion, SLVT share,
-  floorplan) each fail on their bad
-  inputs (`make check-selftest`), and `make signoff` runs them after the
-  sign-off command. `make views` writes the hand-off views.
+- The RTL passes all twelve CI bench runs, coverage and the mutants check
+  (CI). RTL freeze moved to `bd02fdb`, for the reasons in the plan's
+  section Proposed changes to the frozen RTL (atomic W buffer, paired
+  registers); layouts so far are of the RTL of `f445fee`.
+- One implementation SDC (`constraints/flow.sdc`) times func, capture and
+  shift in every flow stage, so placement, tree and global-route repair see
+  the shift paths and the test-mode nets (run r20). Sign-off keeps its three
+  mode SDCs.
+- The outline is fixed at 302.40 x 231.12 um; every scan chain ends on a
+  flop that reset sets, and our four-state check passes on r20's placed
+  netlist.
+- Detailed routing with no violation, GDS, DRC and LVS (run r19), and the
+  whole sign-off run on r19 recorded.
+- Our own checks each fail on their bad inputs (`make check-selftest`),
+  and `make signoff` runs them after the sign-off command. `make views`
+  writes the hand-off views; `make picture` draws the floorplan picture.
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- Timing after routing. The ECO stage (`flow/eco.tcl`, `flow/eco_repair.tcl`,
-  `make eco`) made its edits on run r19's routed database (setup met in
-  the repair's own view, 1,583 hold buffers, 14 port buffers, the ring's
-  feed delayed 160 ps), but its detailed routing stopped on a pin without
-  access point (DRT-1231), and routing again in the same session gave two
-  million violations. `make` and `make signoff` therefore leave the
-  timing session out by default (`ECO_TIMING=0`) and reach GDS;
-  `ECO_TIMING=1` runs it and stops in its detailed routing. On r18
-  (whole run) setup misses by 49.5 ps and hold by 3.6 ps; on r19 before the edits by 14.4 and 2.7 ps; in shift mode hold
-  misses at the scan ports (120 to 126 ps) and the ring outputs (74 ps),
-  which the stage's scan-port hold repair and ring feed delay address.
-- The hand-off views of a timing-clean database: `make views` wrote all
-  of them for r19's make-built final database (`ECO_TIMING=0`), which
-  still misses timing.
-- Our four-state check fails on the final netlist on `scan_out` alone:
-  some chains end on data flops without reset (chain 14 on the
-  initiator's W buffer), and the check counts `scan_out` as a control
-  output.
-- Clock skew and insertion miss in every mode (run r18, global route):
-  skew 93.7 ps (`clk_lnk`) and 96.4 ps (`clk_fab`) against 80, insertion
-  363 ps in `func`, 412 ps in `capture` and 535 ps in `shift` against 350
-  (the plan aims at 280 in `func`). The SRAM pins are now inside the
-  flops' window and the two shift trees are equal; the tails come from
-  last-level nets of the second tree that span about 100 um, partly
-  widened by the wide-net split's driver copies (run r18 record). Three
-  scratch variants of the split and of the builder's clustering did not
-  help; buffering those nets where they branch is the next fix.
-- The rtl check of sign-off fails on every netlist tried, the synthesized
-  one too, while the testbench passes on those netlists and equiv holds
-  the final netlist to the synthesized one. Cause: flat synthesis merges
-  equal registers bit by bit (the FIFOs' Gray and binary top bits, the
-  packetizer's `s1_cls` and `fill_cls`), and the check, finding no
-  partner, starts its proof from states the design never reaches; each
-  unit passes alone. Keeping flops apart until mapping cut the misses from
-  18,927 to 13,874 registers in a trial synthesis, still failing (run r18
-  record).
-- Dummy loads of the first tree lose their drivers when the later tree
-  sessions remove buffers. The ECO stage (`flow/eco.tcl`, between route
-  and finish) removes them (18 in r18, after which structure passes); the
-  tree scripts should not leave them.
-- Size: 132,981 cells at synthesis against about 48,000 planned. Inferred
-  clock gates removed 56,000 cells (run r05); the header FIFOs, per-stream
-  parse state, request record and atomic table remain flops.
-- Throughput: under the stated traffic (64-beat write runs each way, acks
-  riding) both data figures are 801. The inbound TC0 credit loop of about
-  27 link cycles needs about seven credits per active peer, and the region
-  gives eight in all (review table V-5). The atomic issue figure is 775
-  because the initiator's two-entry W buffer stalls when memory takes W a
-  cycle after AW.
+- Timing after routing: setup -14.4 ps and `shift` hold -120 ps
+  (`scan_in[7]`) and -74 ps (`ring_out_data`) on r19, whose flow saw the
+  functional SDC only. r20, with the merged SDC, met both shift ports at
+  global route and missed hold at two AXI inputs by 18.6 ps, where hold
+  repair stops (RSZ-0064) on registers of the fabric tree's late tail. Its
+  detailed routing has to run again.
+- The routed ECO: the timing edits of the merged constraints on r19 (11,146
+  hold buffers, setup met) did not route (DRT-1231 at one flop's SE pin,
+  then about two million violations once its neighbours' wires were
+  removed). The cause is not found; `ECO_TIMING` stays 0.
+- Clock trees: spread 69 to 74 ps at global route in r20 against 60 aimed
+  at there and 80 at sign-off; insertion through the pulse gate 387 to
+  394 ps and about 535 ps in `shift`, against 350.
+- Slew on the test-mode nets and 11 unbuffered ports (r19); r20's flow
+  repairs them, not yet measured after routing.
+- The rtl check fails on r19's netlist; the RTL of `bd02fdb` removes the
+  paired registers that it cannot match, not yet implemented.
+- Throughput: 801 out and in, 939 atomics. The proposed inbound changes
+  were reviewed and fall short by their own numbers (RC-1, RC-2), so they
+  were not written. The strobed-write and TC2-backlog directed runs fail.
+- Our scan shift and clock checks have not run on a final netlist of r20.
 - The block is not signed off.
 
 ## Building
@@ -186,11 +126,11 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: sign-off of lock, design, testbench, coverage and mutants, the flow through detailed placement with scan chains, the floorplan check and early sign-off of the placed database |
+| `make ci` | the CI test: sign-off of lock, design, testbench, coverage and mutants, side by side with the flow through detailed placement with scan chains; then the floorplan check and early sign-off of the placed database |
 | `make sim TEST=workload` | builds the testbench with Verilator and runs one test |
 | `make model` | checks the two Murphi models (outside CI, about three minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing (detailed routing at `ROUTE_CORES`, default 8 threads; at nine it took 49.0 GB in run r18: give a 47 GB machine swap), the ECO stage on the routed database (its timing session only with `ECO_TIMING=1`, which stopped in detailed routing on r19), and fill with GDS |
+| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing, the ECO stage on the routed database, and fill with GDS. Detailed routing runs at `ROUTE_CORES` (8) threads and needs about 48 GB: on a 47 GB machine give it swap and run nothing beside it (run r20's was killed for memory next to a sign-off run). The ECO's timing session and its routing run only with `ECO_TIMING=1`; they do not yet route clean (run r19 record) |
 | `make views` | the hand-off views of `6_final.odb` in `build/views`: GDS, abstract LEF, netlists, SPEF, a Liberty model for each corner and the SDC of each mode |
 | `make check-clocks` | skew and insertion of both fast clock trees in every mode at the slow and fast corners (`CHECK_CLOCK_DB`, default `6_final.odb`) |
 | `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run and our own checks (`OWN_CHECKS`) on the final database |
