@@ -88,6 +88,9 @@ Closed:
   netlist.
 - Detailed routing with no violation, GDS, DRC and LVS (run r19), and the
   whole sign-off run on r19 recorded.
+- CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
+  placement: 24 min in the rehearsal of `a57312a` with an empty HOME
+  (26 to 30 min before), every check kept.
 - Our own checks each fail on their bad inputs (`make check-selftest`),
   and `make signoff` runs them after the sign-off command. `make views`
   writes the hand-off views; `make picture` draws the floorplan picture.
