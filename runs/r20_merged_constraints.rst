@@ -144,7 +144,18 @@ killed by the kernel for memory:
 
    Out of memory: Killed process 19671 (openroad.bin) total-vm:48856844kB, anon-rss:36086252kB
 
-So r20 has no routed database. Its routing needs the machine to itself.
+It ran again alone from the same global route and converged as r19's
+had (r19: 53,065 then 6,583), but was stopped at 40% of its third round
+so that the work could land within the session; r20 still has no routed
+database:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 55928.
+   [INFO DRT-0199]   Number of violations = 6720.
+       Completing 40% with 5767 violations.
+
+Its routing needs the machine to itself and about 1 h 40 min.
 Not done in this run: routing, the routed ECO (its routing on r19 did not
 come out clean, see the r19 record), sign-off on the routed database, and
 our own checks on its final netlist. Our four-state check passed on its

@@ -22,8 +22,9 @@ Run r20 rebuilt the block with one implementation SDC for all three modes,
 a fixed outline and rebuilt clock trees, and was judged at global route
 (no overflow, setup -7.4 ps, hold -18.6 ps at two AXI input ports in
 shift, flop spread 69 and 74 ps against 113 and 105 in r19); its detailed
-routing was stopped by the machine running out of memory beside the
-sign-off run, so r20 has no routed database yet. The routed ECO's timing
+routing ran out of memory beside the sign-off run, and a second start,
+alone, was stopped in its third round to land (6,720 violations after the
+second, as in r19), so r20 has no routed database yet. The routed ECO's timing
 edits are made but do not route clean (`ECO_TIMING=0` by default). Since
 r20 the RTL has moved on (`bd02fdb`: six-entry W buffer, atomics 775 to
 939 in the bench; paired registers and constant header bits removed); the
@@ -41,7 +42,7 @@ bench, coverage and mutants pass on it, and no layout of it exists yet.
 | Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r19, 15 of 27 items: the controllers' five raw-clock flops have no tree cell (r20 adds a clock buffer ahead of them); `clk_lnk` port registers 70.5 ps from their mean at SS (172 of 604, against 44.4); clock-pin slew 64.3 ps at TT at 5 pins (against 60) | r19 whole run |
 | Skew and insertion, fast domains | 80 ps and 350 ps in every mode | r20 at global route (SS, through the pulse gate as in `capture`): flop spread 69.2 ps (`clk_fab`) and 74.2 ps (`clk_lnk`), mean 387 and 394 ps, which includes about 60 ps of pulse gate and scan mux that `func` does not pass; r19 at global route 112.8 and 104.9 ps; `shift` insertion about 535 ps (r18) | r20, `6945de1`; r18, `c072c9e` |
 | Static IR drop | 3% per rail | 2.18% VDD (15.3 mV), 1.87% VSS, at the workload's power with the bump sources; estimates, typical-only SRAM power | r19 whole run |
-| Detailed routing | no violation | r19: 0 violations after five rounds, 1,640,084 vias, 1 h 38 min at eight threads, 48.7 GB; r20 stopped (out of memory beside the sign-off run) | r19, `0a1d9ce` |
+| Detailed routing | no violation | r19: 0 violations after five rounds, 1,640,084 vias, 1 h 38 min at eight threads, 48.7 GB; r20: 55,928 then 6,720 violations in its first two rounds, stopped in the third to land | r19, `0a1d9ce` |
 | DRC, LVS (`signoff`) | no class of error beyond a stock block's | pass (149 of 744 windows; LVS traces metal to the cells' pins) | r19 whole run |
 | Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails: 18,926 of 35,450 registers, outputs `lnk_tx_tc[1:0]`, 21 macro inputs; flat synthesis merges equal registers bit by bit. The RTL of `bd02fdb` keeps one register of each such pair; not yet synthesized into a layout | r19 whole run |
 | Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r19's final netlist | r19 whole run |
