@@ -59,7 +59,7 @@ bench, coverage and mutants pass on it, and no layout of it exists yet.
 | `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer) | `signoff` bench, CI rehearsal of `a57312a` |
 | `bench_read_release_max_cycles` | at most 12 | 10 | `signoff` bench |
 | Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750) and `tc2_region` (936 against 1000) fail and are listed | `signoff` bench, CI rehearsal of `a57312a` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | `bd02fdb` (helper run of `signoff` coverage) |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | `signoff --only coverage` on the RTL of `bd02fdb`; passes in the CI rehearsal of `a57312a` |
 | Mutants | 26 of 30, 14 of 20 | passes (4 survivors with reasons) | CI rehearsal of `a57312a` |
 
 Figures at placement and global route are at the slow corner with
