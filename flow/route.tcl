@@ -1,3 +1,55 @@
+# HOLD AT INPUT PORTS
+# Hold repair gives up on a few input ports whose registers hang on a late
+# leaf of their tree (RSZ-0064 in run r20, the AXI read address's length
+# into the read buffer's tail in shift). Each such register input gets a
+# chain of buffers ahead of it, as long as its setup slack allows.
+set port_hold_margin $::env(HOLD_SLACK_MARGIN)
+set port_hold_cell BUFx2_ASAP7_75t_R
+set port_hold_step 10.0
+set port_hold_setup_step 30.0
+set port_hold_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  # The path objects last only until the next timing query.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 \
+                  -endpoint_path_count 1 -slack_max $port_hold_margin] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {[get_ports -quiet $start] eq ""} continue
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $start]
+  }
+  set chains {}
+  foreach endpoint $endpoints {
+    lassign $endpoint name slack start
+    set pin [get_pins $name]
+    set count [expr {int(ceil(($port_hold_margin - $slack) / $port_hold_step))}]
+    set setup [get_property $pin slack_max]
+    set message [format "port hold: %s from %s at %.2f ps" $name $start $slack]
+    if {$setup - $count * $port_hold_setup_step < $::env(SETUP_SLACK_MARGIN)} {
+      puts [format "%s, setup slack %.2f ps too small" $message $setup]
+      continue
+    }
+    puts "$message, $count buffers"
+    lappend chains [list $pin $count]
+  }
+  if {[llength $chains] == 0} break
+
+  # insert_buffer legalizes each new cell, which needs the placer's grid
+  global_route -start_incremental
+  detailed_placement
+  foreach chain $chains {
+    lassign $chain pin count
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $port_hold_cell -load_pins [list $pin] \
+        -buffer_name port_hold -net_name port_hold_net
+    }
+    incr port_hold_count $count
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_port_hold.rpt
+  estimate_parasitics -global_routing
+}
+puts "port hold: $port_hold_count buffers"
+
 # TIMING AT GLOBAL ROUTE
 # Repair has run on global-route parasitics. Each corner is shown on its own,
 # since the summary of the stock report mixes them.
