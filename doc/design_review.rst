@@ -315,8 +315,18 @@ and the last column gives that run and its outcome.
        1000 fabric cycles, not 783.
      - The plan's throughput table gives 24 and 750.
      - ``strobed_rate``: 24 link beats per write, as corrected; it still
-       fails at 530 data beats per 1000 cycles, because ``lnk_tx_`` idles
-       for 198 link cycles of the window (fabric side, not yet traced)
+       fails at 530 data beats per 1000 cycles. Traced to the packetizer,
+       not the fabric side: before each strobe beat it reads the strobes
+       of the flit's data entries through the outbound queue's one read
+       port, one entry a link cycle, and sends nothing meanwhile. A strobe
+       beat over three data beats costs two idle cycles, so a write takes
+       34 link cycles for its 24 beats (530). With the strobes in each data
+       entry and one read port, every entry is read twice and no schedule
+       beats 32 cycles (562), so the plan's 750 needs a read port of its
+       own for the strobe column. A bench-only copy of that port gave 748
+       with no idle cycle; the run's bound of 750 then needs a tolerance of
+       one data beat or a window of whole writes. The target also still
+       builds strobe entries (512 flops) that the queue writer drops
    * - LS-4
      - minor
      - The TC2 region never holds 32 entries: a TC2 flit carries at most

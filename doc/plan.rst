@@ -384,6 +384,13 @@ header slots. Inbound, a pure stream of read responses reaches exactly
 (1059) and no read responses. The other rows are the short cases, and the
 testbench checks the alternating-peer case.
 
+The strobed row counts link beats only. The packetizer reads a flit's
+strobes from the data entries through the outbound queue's one read port
+before the strobe beat, so every entry is read twice and a strobed write
+takes 34 link cycles in the RTL (530 data beats per 1000 fabric cycles,
+directed run ``strobed_rate``). Reaching 750 needs a read port of its own
+for the strobe column (review table, LS-3).
+
 The rate of one peer's inbound run is also bound by its TC0 credits. A
 credit returns about 26 link cycles after its flit's first beat (the
 testbench's link layer adds 6 to 10 of them), so a peer reaches the full
