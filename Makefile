@@ -171,6 +171,53 @@ define expect_failure
 	fi
 endef
 
+# A views case is the small set of views in tests/cases/views with the edit
+# VIEWS_EDIT_<case>, made in the case's folder, checked for the views named
+# besides the netlist. $(1) case, $(2) views
+views_case = rm -rf $(CHECK_DIR)/$(1) && cp -r tests/cases/views $(CHECK_DIR)/$(1) && \
+  (cd $(CHECK_DIR)/$(1) && mv seamark_tl.gds.txt seamark_tl.gds $(if $(VIEWS_EDIT_$(1)),&& $(VIEWS_EDIT_$(1)))) && \
+  $(PYTHON_EXE) scripts/views_check.py $(CHECK_DIR)/$(1) --modes func --corners slow --only "$(2)" \
+  --notes $(CHECK_DIR)/$(1)/notes.rst $(if $(filter lef,$(2)),--tech-lef $(call orfs_value,TECH_LEF)) \
+  $(if $(filter liberty sdc spef,$(2)),--libs "slow=$(FLOW_LIBS_slow)")
+
+VIEWS_EDIT_views_lef_notch_pin = sed -i 's/RECT  200 115.56 200.024 115.76/RECT  200 100 200.024 100.2/' seamark_tl.lef
+VIEWS_EDIT_views_lef_notch_open = sed -i '/LAYER M3 ;/,+1d' seamark_tl.lef
+VIEWS_EDIT_views_lef_bloated = sed -i 's/RECT  151.2 0 302.4 115.56 ;/RECT  0 0 302.4 231.12 ;/' seamark_tl.lef
+VIEWS_EDIT_views_lef_size = sed -i 's/SIZE 302.4 BY 231.12/SIZE 302.4 BY 240/' seamark_tl.lef
+VIEWS_EDIT_views_lef_side = sed -i 's/RECT  0 60 0.2 60.024/RECT  0 130 0.2 130.024/' seamark_tl.lef
+VIEWS_EDIT_views_lef_pin_missing = sed -i '/PIN tgt_awready/,/END tgt_awready/d' seamark_tl.lef
+VIEWS_EDIT_views_lef_unreadable = rm seamark_tl.lef
+VIEWS_EDIT_views_gds_notch_shape = sed -i 's/^XY 40000: 40000/XY 800000: 200000/' seamark_tl.gds
+VIEWS_EDIT_views_gds_size = sed -i 's/^XY 40000: 40000/XY 40000: 930000/' seamark_tl.gds
+VIEWS_EDIT_views_gds_unreadable = echo layout > seamark_tl.gds
+views_gds_drop = mv seamark_tl.gds merged.gds && $(PYTHON_EXE) $(CURDIR)/flow/views_gds.py merged.gds seamark_tl.gds $(1) \
+  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+VIEWS_BLOCKAGE = sed -i '/^STRNAME seamark_tl/a BOUNDARY\nLAYER 31\nDATATYPE 0\nXY 604800: 0\n604800: 462240\n1209600: 462240\n1209600: 0\n604800: 0\nENDEL' seamark_tl.gds
+VIEWS_EDIT_views_gds_blockage = $(VIEWS_BLOCKAGE) && $(call views_gds_drop,31/0)
+VIEWS_EDIT_views_gds_blockage_kept = $(VIEWS_BLOCKAGE)
+VIEWS_EDIT_views_gds_drop_mask = $(VIEWS_BLOCKAGE) && $(call views_gds_drop,19/0)
+VIEWS_EDIT_views_gds_drop_missing = $(call views_gds_drop,31/0)
+VIEWS_EDIT_views_liberty_pin_removed = sed -i '/pin("lnk_tx_valid")/,/^    }/d' seamark_tl.slow.lib
+VIEWS_EDIT_views_liberty_direction = sed -i '/pin("tgt_awready")/,/direction/s/output/input/' seamark_tl.slow.lib
+VIEWS_EDIT_views_liberty_clock = sed -i '/pin("clk_ring")/,/^    }/{/clock : true/d}; s/related_pin : "clk_ring"/related_pin : "clk_scan"/' seamark_tl.slow.lib
+VIEWS_EDIT_views_liberty_no_setup = sed -i '/pin("lnk_rx_valid")/,/^    }/{/setup_rising/d}' seamark_tl.slow.lib
+VIEWS_EDIT_views_liberty_no_output_arc = sed -i '/pin("tgt_awready")/,/^    }/{/rising_edge/d}' seamark_tl.slow.lib
+VIEWS_EDIT_views_liberty_unreadable = sed -i '$$d' seamark_tl.slow.lib
+VIEWS_EDIT_views_liberty_supply_pin = sed -i '/pg_pin("VDD")/,/^    }/{/voltage_name\|pg_type/d; s/pg_pin("VDD") {/pin("VDD") { direction : input;/}' seamark_tl.slow.lib
+VIEWS_EDIT_views_liberty_voltage = sed -i 's/voltage_map (VDD, 0.63)/voltage_map (VDD, 0.7)/' seamark_tl.slow.lib
+VIEWS_EDIT_views_notes_unparsed = sed -i '/^     - 1$$/d' notes.rst
+VIEWS_EDIT_views_notes_unknown_port = sed -i 's/``ini_rid\[0\]``/``ini_rid[1]``/' notes.rst
+VIEWS_EDIT_views_notes_missing_row = sed -i '/``ini_rid\[0\]``/,+2d' notes.rst
+VIEWS_EDIT_views_notes_stale = sed -i 's/^   \* - ``ini_rid\[0\]``/   * - ``tgt_awready``\n     - 0\n     - stale\n&/' notes.rst
+VIEWS_EDIT_views_notes_value = sed -i '/``ini_arburst/{n;s/- 1/- 2/}' notes.rst
+VIEWS_EDIT_views_sdc_clock = sed -i '/-name clk_ring/d' seamark_tl.func.sdc
+VIEWS_EDIT_views_sdc_unknown_pin = sed -i 's|lnk_flop/CLK|lnk_flop/CK|' seamark_tl.func.sdc
+VIEWS_EDIT_views_spef_missing_net = sed -i '/^\*D_NET rx_valid/,/^\*END/d' seamark_tl.slow.spef
+VIEWS_EDIT_views_spef_unknown_net = sed -i 's/^\*D_NET rx_valid/*D_NET rx_ready/' seamark_tl.slow.spef
+VIEWS_EDIT_views_netlist_pg = sed -i '/inout VSS;/d' seamark_tl.pg.v
+VIEWS_EDIT_views_netlist_unknown_cell = sed -i 's/AND2x2_ASAP7_75t_R/AND2x9_ASAP7_75t_R/' seamark_tl.v
+VIEWS_EDIT_views_netlist_missing = rm seamark_tl.v
+
 # One session of the clock check, for the cases that stop before timing
 CLOCK_CASE = CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_LIBS="$(FLOW_LIBS_slow)"
 
@@ -205,3 +252,40 @@ check-selftest:
 	  $(CLOCK_CASE) CHECK_DB=$(CHECK_DIR)/clock_no_fab.odb $(OPENROAD_RUN) scripts/clock_skew.tcl,^clock_skew: FAIL no registers found on clk_fab_tree)
 	$(call expect_failure,clocks_long_chain,CHECK_DB=$(CHECK_DIR)/clock_chain.odb CLOCK_CHAIN=12 $(OPENROAD_RUN) tests/cases/clock_chain_db.tcl && \
 	  $(MAKE) --no-print-directory check-clocks CHECK_DIR=$(CHECK_DIR)/clocks_long_chain CHECK_CLOCK_DB=$(CHECK_DIR)/clock_chain.odb,^clock_skew: FAIL clk_lnk on clk_scan in shift at fast: skew [0-9.]+ ps is above 80 ps)
+	@{ $(call views_case,views_small,lef gds liberty sdc spef); } > $(CHECK_DIR)/views_small.log 2>&1 && echo "views_small: passed as expected" || \
+	  { echo "views_small: did not pass, see $(CHECK_DIR)/views_small.log"; exit 1; }
+	$(call expect_failure,views_lef_notch_pin,$(call views_case,views_lef_notch_pin,lef),^FAIL lef: notch holds 2 pin shapes or labels: lnk_tx_valid on M5.PIN)
+	$(call expect_failure,views_lef_notch_open,$(call views_case,views_lef_notch_open,lef),^FAIL lef: notch not wholly obstructed on M3$$)
+	$(call expect_failure,views_lef_bloated,$(call views_case,views_lef_bloated,lef),^FAIL lef: obstruction covers the whole macro on M1. M2. M3)
+	$(call expect_failure,views_lef_size,$(call views_case,views_lef_size,lef),^FAIL lef: macro size 302.400 x 240.000 um)
+	$(call expect_failure,views_lef_side,$(call views_case,views_lef_side,lef),^FAIL lef: 1 pin outside the edge and stretch of the group: ring_out_valid at .0.000 130.000)
+	$(call expect_failure,views_lef_pin_missing,$(call views_case,views_lef_pin_missing,lef),^FAIL lef: 1 netlist port without a pin: tgt_awready$$)
+	$(call expect_failure,views_lef_unreadable,$(call views_case,views_lef_unreadable,lef),^FAIL lef: cannot read)
+	$(call expect_failure,views_gds_notch_shape,$(call views_case,views_gds_notch_shape,gds),^FAIL gds: notch holds shapes on 1 layer: 19/0 .0.27 um2)
+	$(call expect_failure,views_gds_size,$(call views_case,views_gds_size,gds),^FAIL gds: top cell spans .0.000. 0.000. to .302.400. 232.770.)
+	$(call expect_failure,views_gds_unreadable,$(call views_case,views_gds_unreadable,gds),^FAIL gds: cannot read)
+	@{ $(call views_case,views_gds_blockage,gds); } > $(CHECK_DIR)/views_gds_blockage.log 2>&1 && echo "views_gds_blockage: passed as expected" || \
+	  { echo "views_gds_blockage: did not pass, see $(CHECK_DIR)/views_gds_blockage.log"; exit 1; }
+	$(call expect_failure,views_gds_blockage_kept,$(call views_case,views_gds_blockage_kept,gds),^FAIL gds: notch holds shapes on 1 layer: 31/0 .17.472.67 um2)
+	$(call expect_failure,views_gds_drop_mask,$(call views_case,views_gds_drop_mask,gds),^views: 19/0 is a layer of the map in)
+	$(call expect_failure,views_gds_drop_missing,$(call views_case,views_gds_drop_missing,gds),^views: merged.gds holds no layer 31/0)
+	$(call expect_failure,views_liberty_pin_removed,$(call views_case,views_liberty_pin_removed,liberty),^FAIL liberty slow: 1 netlist port missing from the model: lnk_tx_valid$$)
+	$(call expect_failure,views_liberty_direction,$(call views_case,views_liberty_direction,liberty),^FAIL liberty slow: 1 pin with another direction than in the netlist: tgt_awready input$$)
+	$(call expect_failure,views_liberty_clock,$(call views_case,views_liberty_clock,liberty),^FAIL liberty slow: clock clk_ring has no clock attribute and relates no arc)
+	$(call expect_failure,views_liberty_no_setup,$(call views_case,views_liberty_no_setup,liberty),^FAIL liberty slow: 1 input without setup arcs to a clock.*: lnk_rx_valid$$)
+	$(call expect_failure,views_liberty_no_output_arc,$(call views_case,views_liberty_no_output_arc,liberty),^FAIL liberty slow: 1 output without clock-to-output arcs to a clock.*: tgt_awready$$)
+	$(call expect_failure,views_liberty_unreadable,$(call views_case,views_liberty_unreadable,liberty),^FAIL liberty slow: cannot read)
+	$(call expect_failure,views_liberty_supply_pin,$(call views_case,views_liberty_supply_pin,liberty),^FAIL liberty slow: supplies VDD declared as signal pins .input.. not as pg_pin$$)
+	$(call expect_failure,views_liberty_voltage,$(call views_case,views_liberty_voltage,liberty),^FAIL liberty slow: pg_pin VDD at 0.7 V. the cell libraries of the corner give 0.63 V$$)
+	$(call expect_failure,views_notes_unparsed,$(call views_case,views_notes_unparsed,liberty),^FAIL notes: cannot parse the table Constant and unused ports in .*row .* has 2 cells)
+	$(call expect_failure,views_notes_unknown_port,$(call views_case,views_notes_unknown_port,liberty),^FAIL notes: Constant and unused ports names 1 port that the block does not have: ini_rid.1.$$)
+	$(call expect_failure,views_notes_missing_row,$(call views_case,views_notes_missing_row,liberty),^FAIL liberty slow: 1 input without setup and hold arcs to a clock. unused in the netlist: ini_rid.0.$$)
+	$(call expect_failure,views_notes_stale,$(call views_case,views_notes_stale,liberty),^FAIL liberty slow: 1 port of Constant and unused ports with timing arcs: tgt_awready$$)
+	$(call expect_failure,views_notes_value,$(call views_case,views_notes_value,liberty),^FAIL notes: 2 outputs tied otherwise in the netlist than Constant and unused ports gives: ini_arburst.0. 0 .netlist 1.. ini_arburst.1. 1 .netlist 0.$$)
+	$(call expect_failure,views_sdc_clock,$(call views_case,views_sdc_clock,sdc),^FAIL sdc func: clock clk_ring of the func constraints is not defined)
+	$(call expect_failure,views_sdc_unknown_pin,$(call views_case,views_sdc_unknown_pin,sdc),^FAIL sdc func: [0-9]+ messages? while reading: Warning)
+	$(call expect_failure,views_spef_missing_net,$(call views_case,views_spef_missing_net,spef),^FAIL spef slow: 1 driver without parasitics on nets with loads: rx_gate/Y$$)
+	$(call expect_failure,views_spef_unknown_net,$(call views_case,views_spef_unknown_net,spef),^FAIL spef slow: [0-9]+ messages? while reading: Warning)
+	$(call expect_failure,views_netlist_pg,$(call views_case,views_netlist_pg,),^FAIL netlist: seamark_tl.pg.v ports differ)
+	$(call expect_failure,views_netlist_unknown_cell,$(call views_case,views_netlist_unknown_cell,sdc),^FAIL (netlist|sdc func): .*(link|AND2x9))
+	$(call expect_failure,views_netlist_missing,$(call views_case,views_netlist_missing,),^FAIL netlist: cannot read)

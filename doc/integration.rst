@@ -314,6 +314,58 @@ and nets and 10% on the register-file macros. Where the chip drives an
 input more weakly or loads an output more, those ports must be timed again
 with the block's timing model.
 
+Constant and unused ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some AXI outputs carry a value that the design fixes, and some ID bits of
+the initiator's responses are never read. Synthesis ties those outputs off
+and leaves those inputs unconnected, so the timing models give them no
+arc. The memory must still drive the unused inputs, but their value does
+not matter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Value
+     - Reason
+   * - ``ini_araddr[4:0]``
+     - 0
+     - whole 32-byte lines
+   * - ``ini_arburst[1:0]``
+     - 1
+     - INCR bursts only
+   * - ``ini_arid[4:0]``
+     - 0
+     - read IDs differ in bit 5 alone
+   * - ``ini_arlen[7:1]``
+     - 0
+     - reads of one or two beats
+   * - ``ini_arsize[2:0]``
+     - 5
+     - full 32-byte beats
+   * - ``ini_awaddr[4:0]``
+     - 0
+     - whole 32-byte lines
+   * - ``ini_awburst[1:0]``
+     - 1
+     - INCR bursts only
+   * - ``ini_awlen[7:2]``
+     - 0
+     - writes of one to four beats
+   * - ``ini_awsize[2:0]``
+     - 5
+     - full 32-byte beats
+   * - ``ini_bid[4]``
+     - unused
+     - the inverse of bit 5 in every write ID
+   * - ``ini_rid[4:0]``
+     - unused
+     - read IDs differ in bit 5 alone
+   * - ``tgt_rresp[0]``
+     - 0
+     - OKAY or SLVERR only
+
 Resets
 ------
 
@@ -649,7 +701,7 @@ no routing. Each view can also be made alone by its target in the table.
      - Contents
      - Target
    * - ``seamark_tl.gds``
-     - the layout, as the flow merged it
+     - the layout as the flow merged it, without the placement blockage
      - ``make views-gds``
    * - ``seamark_tl.lef``
      - the abstract, unbloated, with the notch obstructed on every layer
@@ -664,7 +716,8 @@ no routing. Each view can also be made alone by its target in the table.
      - ``make views-spef``
    * - ``seamark_tl.CORNER.lib``
      - the timing model of each corner, from that corner's parasitics
-       (estimate, SRAMs from their typical view)
+       (estimate, SRAMs from their typical view), with ``VDD`` and ``VSS``
+       as supply pins at the corner's voltage
      - ``make views-liberty``
    * - ``seamark_tl.MODE.sdc``
      - the constraints of ``func``, ``shift`` and ``capture`` as read with
@@ -684,14 +737,39 @@ included, and their port delays name an internal register clock pin as the
 reference, so they serve a top that times the block's netlist and not one
 that uses the models.
 
+The flow's GDS merge writes the placement blockage over the notch on a
+spare layer (31/0 in run r19), which is no mask layer. ``make views-gds``
+leaves that layer out. GDS keeps no layer names, so the layer is given by
+number (``VIEWS_GDS_BLOCKAGE``), and the step stops when the layer is
+missing, is one of the platform's mask layers or is used by any cell.
+
+The supplies of each model are ``pg_pin`` groups with a voltage map, at
+the nominal voltage of that corner's cell libraries (0.63 V slow, 0.7 V
+typical, 0.77 V fast), and every signal pin names them as its related
+supplies.
+
 The kit has one set of extraction rules, so the three SPEF files hold the
 same extraction (in run r19 they differ only in their date line), and the
 corners differ in the cells' Liberty alone.
 
+``make views-check`` reads every view back once and fails when one cannot
+be read or disagrees with these notes. KLayout reads the abstract and the
+layout and checks their size, the notch (obstructed on every routing layer
+in the abstract, free of shapes on every layer of the layout) and the edge
+of each pin. OpenSTA reads each corner's model and checks its pins, clocks
+and arcs against the netlist's ports, with the test pins, the resets and
+``scan_in`` taken as in Port timing and Test. The ports in Constant and
+unused ports must match the netlist's tie cells and unconnected inputs.
+They need no arc, and any other data port without its arcs fails the
+check, as does a listed port that has one, a supply given as a signal pin
+or a supply at another voltage than the corner's cell libraries. The check also reads the mode constraints and the
+parasitics on the linked netlist.
+
 In run r19 ``make views`` wrote all of these for the database built with
 the ECO stage's timing session off, in about five minutes (abstract with
-2,137 pins, SPEF from 154,685 routed nets). That database misses timing,
-so the views are not those of a signed-off block.
+2,137 pins, SPEF from 154,685 routed nets), and ``make views-check``
+passes on them. That database misses timing, so the views are not those
+of a signed-off block.
 
 Open items at hand-off
 ----------------------

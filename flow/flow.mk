@@ -184,10 +184,19 @@ endef
 
 views: views-gds views-lef views-netlist views-sdc views-liberty
 
+# The merge writes the DEF's placement blockage (PLACEMENT_BLK in the
+# platform's KLayout technology) on a spare layer that its DEF reader picks,
+# 31/0 in run r19. It is no mask layer and is left out here. GDS keeps no
+# layer names, so the layer goes by number, and views_gds.py stops when that
+# number is missing, belongs to the platform's map or is used by a cell.
+VIEWS_GDS_BLOCKAGE ?= 31/0
+
 views-gds:
 	@test -f $(VIEWS_GDS) || { echo "views: no GDS at $(VIEWS_GDS)"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
-	cp $(VIEWS_GDS) $(VIEWS_DIR)/seamark_tl.gds
+	@echo "views: gds"
+	@$(PYTHON_EXE) $(SEAMARK_ROOT)/flow/views_gds.py $(VIEWS_GDS) $(VIEWS_DIR)/seamark_tl.gds $(VIEWS_GDS_BLOCKAGE) \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 views-lef:
 	$(call views_run,lef,views_lef.tcl,)
@@ -209,3 +218,15 @@ views-liberty: $(addprefix views-liberty-,$(VIEWS_CORNERS))
 
 views-liberty-%: $(if $(filter spef,$(VIEWS_PARASITICS)),views-spef-%)
 	$(call views_run,liberty_$*,views_liberty.tcl,VIEWS_CORNER=$* VIEWS_LIBS="$(FLOW_LIBS_$*)" VIEWS_SPEF=$(call VIEWS_SPEF_FILE,$*))
+
+# VIEWS CHECK
+# Reads every view back: the abstract and the layout in KLayout, each
+# corner's model in OpenSTA, and the constraints and parasitics in OpenSTA
+# on the linked netlist. Named together with views, it waits for them.
+VIEWS_CHECK_JOBS ?= 3
+
+.PHONY: views-check
+views-check: $(filter views,$(MAKECMDGOALS))
+	@$(PYTHON_EXE) $(SEAMARK_ROOT)/scripts/views_check.py $(VIEWS_DIR) --tech-lef $(call orfs_value,TECH_LEF) \
+	  --modes "$(VIEWS_MODES)" --corners "$(VIEWS_CORNERS)" --jobs $(VIEWS_CHECK_JOBS) \
+	  $(foreach corner,$(VIEWS_CORNERS),--libs "$(corner)=$(FLOW_LIBS_$(corner))")

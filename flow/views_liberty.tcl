@@ -36,10 +36,67 @@ foreach port $::views_clock_ports {
 set lib_file $::env(VIEWS_DIR)/seamark_tl.$corner.lib
 write_timing_model -library_name seamark_tl_$corner -cell_name seamark_tl $lib_file
 
-# Every signal port must appear as a pin of the model.
+# SUPPLY VOLTAGE
+# Taken from the cell libraries, the ones that map their supplies. The
+# register files' view has no voltage map and is typical at every corner.
+set voltages {}
+foreach lib $::env(VIEWS_LIBS) {
+  set file [open $lib]
+  if {[string match *.gz $lib]} {
+    zlib push gunzip $file
+  }
+  set head [read $file 20000]
+  close $file
+  if {[regexp {voltage_map\s*\(} $head] && [regexp {nom_voltage\s*:\s*([0-9.]+)} $head -> voltage]} {
+    lappend voltages $voltage
+  }
+}
+set voltages [lsort -unique -real $voltages]
+if {[llength $voltages] != 1} {
+  error "views: the $corner cell libraries give nominal voltages {$voltages}, expected one"
+}
+set voltage [lindex $voltages 0]
+
+# SUPPLY PINS
+# write_timing_model gives the supply ports as plain input pins. They are
+# rewritten as pg_pin groups, with a voltage map and the related supplies
+# on every signal pin.
+set power {}
+set ground {}
+foreach term [[ord::get_db_block] getBTerms] {
+  switch [$term getSigType] {
+    POWER {lappend power [$term getName]}
+    GROUND {lappend ground [$term getName]}
+  }
+}
+if {[llength $power] != 1 || [llength $ground] != 1} {
+  error "views: expected one power and one ground port, found {$power} and {$ground}"
+}
+
 set file [open $lib_file]
 set text [read $file]
 close $file
+
+foreach name [list $power $ground] type {primary_power primary_ground} {
+  set group "(?w)^(\[ \t\]*)pin\\(\"?$name\"?\\)\\s*\\{\[^{}\]*\\}"
+  if {[regsub $group $text "\\1pg_pin(\"$name\") {\n\\1  voltage_name : $name;\n\\1  pg_type : $type;\n\\1}" text] != 1} {
+    error "views: $lib_file holds no plain pin $name to turn into a pg_pin"
+  }
+}
+set nominal {(?w)^([ \t]*)(nom_voltage\s*:\s*([0-9.]+)\s*;)}
+if {![regexp $nominal $text -> indent line model_voltage] || $model_voltage != $voltage} {
+  error "views: $lib_file gives no nom_voltage of $voltage"
+}
+regsub $nominal $text "\\1\\2\n\\1voltage_map ($power, $voltage);\n\\1voltage_map ($ground, 0);" text
+regsub -all {(?w)^([ \t]*)(pin\("[^"]*"\)\s*\{)$} $text \
+  "\\1\\2\n\\1  related_power_pin : $power;\n\\1  related_ground_pin : $ground;" text
+
+set file [open $lib_file w]
+puts -nonewline $file $text
+close $file
+puts "views: supplies $power and $ground as pg_pin at $voltage V and 0 V"
+
+# Every signal port must appear as a pin of the model.
 if {![regexp {cell\s*\(\s*"?seamark_tl"?\s*\)} $text]} {
   error "views: $lib_file holds no cell seamark_tl"
 }
