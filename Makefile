@@ -58,10 +58,12 @@ SIGNOFF_SPEF := $(BUILD)/signoff/seamark_tl/parasitics
 SIGNOFF_CHECK_ARGS = CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
   CHECK_CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef
 
+SIGNOFF_ARGS ?=
+
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory finish || failed="finish"; \
-	signoff run $(CONFIG) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_ARGS) || failed="$$failed $$check"; \
