@@ -20,7 +20,11 @@
 # wires and are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_2_eco_edits.odb
-load_design 5_4_1_eco_clean.odb 5_route.sdc
+# The session starts with no constraints and reads them once the tree is
+# marked built. On top of the route stage's SDC, the input delays' second
+# set of reference pins crashed the timer (run r21).
+close [open $::env(RESULTS_DIR)/5_4_2_eco_none.sdc w]
+load_design 5_4_1_eco_clean.odb 5_4_2_eco_none.sdc
 set_thread_count $::env(NUM_CORES)
 source $::env(OBJECTS_DIR)/eco_ring.tcl
 set block [ord::get_db_block]
