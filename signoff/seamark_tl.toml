@@ -82,8 +82,8 @@ reason = "changes only while the clocks that it selects are stopped"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.wgray", "*.rgray", "u_ack_fifo.rbin[4]", "u_ack_fifo.wbin[4]", "u_cpl_fifo.rbin[4]", "u_cpl_fifo.wbin[4]", "u_iq_hdr1.rbin[5]"]
-reason = "Gray pointers of the header, completion and write-ack FIFOs; a Gray pointer's top bit equals the binary pointer's, and synthesis keeps one register for both"
+from = ["*.wgray", "*.rgray"]
+reason = "Gray pointers of the header, completion and write-ack FIFOs; a Gray pointer's top bit equals the binary pointer's, and the RTL keeps it once, in the Gray register"
 
 [[crossing]]
 scheme = "qualified"
@@ -112,8 +112,8 @@ reason = "Gray-coded error counts"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.u_packetizer.oq_rptr_gray*", "u_fabric.u_fab_remote.u_inq_read.u_tc0.gray", "u_fabric.u_fab_remote.u_inq_read.u_tc2.gray", "u_fabric.u_fab_remote.u_inq_read.u_tc0.g_sequential.rptr[5]", "u_fabric.u_fab_remote.u_inq_read.u_tc2.g_addressed.free_ptr[5]"]
-reason = "Gray-coded read pointers of the queue regions; the top bit is the binary pointer's, one register for both"
+from = ["u_link.u_packetizer.oq_rptr_gray*", "u_fabric.u_fab_remote.u_inq_read.u_tc0.gray", "u_fabric.u_fab_remote.u_inq_read.u_tc2.gray"]
+reason = "Gray-coded read pointers of the queue regions; the top bit is the binary pointer's, kept once, in the Gray register"
 
 # STRUCTURE
 [[allow]]
