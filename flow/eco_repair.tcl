@@ -5,16 +5,16 @@
 # which eco_route.tcl routes in a session of its own.
 #
 # The edits, in order:
-# - the ring's clk_scan feed is delayed by the lag that the first session
-#   measured (shift mode, slow corner), with a chain of buffers at the
-#   ring's clock mux;
 # - every input port that meets a cell other than a buffer gets a buffer
 #   at its pin, and every output port driven by a cell other than a buffer
 #   gets one (sign-off's electrical check, port buffers);
 # - repair_design for slew and capacitance;
 # - repair_timing for setup, then for hold with the flow's margin.
 # The flow's constraints merge the three modes, so the scan ports' shift
-# hold and the test-mode nets are repaired with the rest.
+# hold and the test-mode nets are repaired with the rest. The ring's
+# clk_scan feed is no longer delayed here: with the merged constraints the
+# flow meets shift hold before routing (run r21), and on r21 the delay
+# (9 buffers, 194.5 ps) made 544 ring endpoints miss hold instead.
 # Unchanged cells stay where they are: only new and resized cells are
 # legalized, and only the nets whose pins changed or moved lose their
 # wires and are routed again.
@@ -26,7 +26,6 @@ file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_2_eco
 close [open $::env(RESULTS_DIR)/5_4_2_eco_none.sdc w]
 load_design 5_4_1_eco_clean.odb 5_4_2_eco_none.sdc
 set_thread_count $::env(NUM_CORES)
-source $::env(OBJECTS_DIR)/eco_ring.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -83,29 +82,6 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
-
-# RING FEED DELAY
-# Buffers on the ring mux's clk_scan input, one at a time, until the
-# arrival there at the slow corner has grown by the measured lag.
-set ring_mux [get_pins u_ring_test_mux/A2]
-set mux_box [[$block findInst u_ring_test_mux] getBBox]
-set mux_x [expr {double([$mux_box xMin]) / $dbu}]
-set mux_y [expr {double([$mux_box yMin]) / $dbu}]
-set start [get_property $ring_mux arrival_max_rise]
-set target [expr {$start + $::eco_ring_lag}]
-set count 0
-while {[get_property $ring_mux arrival_max_rise] < $target - 5.0 && $count < 40} {
-  set net [get_name [get_nets -of_objects $ring_mux]]
-  insert_buffer -net $net -load_pins $ring_mux -buffer_cell BUFx2_ASAP7_75t_R \
-    -location [list $mux_x $mux_y] -buffer_name eco_ring_delay_$count -net_name clk_scan_ring_delay_$count
-  incr count
-}
-set reached [get_property $ring_mux arrival_max_rise]
-puts [format "ECO: ring feed delay: %d buffers, arrival at the ring mux %.1f -> %.1f ps (target %.1f, lag %.1f)" \
-  $count $start $reached $target $::eco_ring_lag]
-if {$::eco_ring_lag > 20.0 && $reached < $target - 20.0} {
-  error "ECO: the ring feed delay fell short of its target"
-}
 
 # PORT BUFFERS
 # Buffers and the hold repair's delay cells count as buffers, as at
@@ -168,6 +144,10 @@ repair_design_helper
 
 # TIMING
 repair_timing_helper -setup
+
+# Routed hold needs no margin for what routing adds. The flow's 15 ps put
+# 553 buffers into r21's packed rows for endpoints that already met hold.
+set ::env(HOLD_SLACK_MARGIN) 2
 repair_timing_helper -hold
 
 # LEGALIZE NEW AND RESIZED CELLS

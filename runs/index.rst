@@ -251,13 +251,23 @@ Seamark-TL runs
      - not routed
      - 1,283 hold buffers after the trees, 5 at global route
      -
+   * - r21
+     - ``4cf1fbd`` (flow), RTL of ``bd02fdb``; ``make finish`` from an empty build folder
+     - routed, GDS, whole sign-off run (22 pass; crossings failed on stale names, passes corrected)
+     - -69.0 (signoff, func and capture, four ROB release tags behind hold cells)
+     - -0.202
+     - +6.1 (signoff, every mode and corner)
+     - 0 (27.0% usage)
+     - 0 after six routing rounds; sign-off drc passes
+     - 125,889 (sign-off count)
+     - 26,531
 
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, first routed database and GDS, whole sign-off run), r19 (rebuilt by make with the denser top grid, ECO stage for timing, whole sign-off run, ECO with the merged constraints), r20 (merged constraints, fixed outline, trees at their branch points, through global route).
+(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, first routed database and GDS, whole sign-off run), r19 (rebuilt by make with the denser top grid, ECO stage for timing, whole sign-off run, ECO with the merged constraints), r20 (merged constraints, fixed outline, trees at their branch points, through global route), r21 (first layout of the frozen RTL, hold met after routing, whole sign-off run).
 
 RTL freeze was declared at the RTL of ``f445fee``, which runs r12 to r20
 placed and routed unchanged, and moved to ``bd02fdb`` (six-entry W buffer,
-paired registers and constant header bits removed), of which no layout
-exists yet. Later RTL changes need a reason from a
+paired registers and constant header bits removed), whose first layout is
+run r21. Later RTL changes need a reason from a
 report, a review or a failing test.

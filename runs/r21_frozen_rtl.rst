@@ -160,3 +160,149 @@ parasitics, both corners):
      - 371.7
 
 .. image:: r21_floorplan.png
+
+Own checks on the final database
+--------------------------------
+
+.. code-block:: text
+
+   four_state: pass, 4 checks on .../6_final.v
+   occ_pulses: pass, 14 checks on .../6_final.v
+   scan_shift: pass, 16 chains on .../6_final.v
+   cell_share: pass, SLVT share 7.6% is within 35%
+   PASSED floorplan checks on .../3_place.odb   (starting utilization 54.2%)
+   views_check: pass   (make views views-check on 6_final.odb)
+
+``make check-clocks`` with sign-off's extracted parasitics (skew is the
+spread of register clock arrivals in one domain, insertion the latest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - clk_lnk skew / insertion (ps)
+     - clk_fab skew / insertion (ps)
+     - Verdict
+   * - func, SS
+     - 76.4 / 332.6
+     - 49.2 / 319.6
+     - pass
+   * - capture, SS
+     - 76.4 / 383.1
+     - 49.2 / 370.3
+     - fails on insertion
+   * - shift, SS
+     - 76.4 / 496.4
+     - 49.2 / 484.5
+     - fails on insertion
+   * - func, FF
+     - 61.8 / 230.7
+     - 42.4 / 217.6
+     - pass
+   * - capture, FF
+     - 61.8 / 255.8
+     - 42.4 / 242.6
+     - pass
+   * - shift, FF
+     - 61.8 / 341.5
+     - 42.4 / 329.2
+     - pass
+
+Skew is within 80 ps in every mode at both corners for the first time
+(r18: 94 to 96 ps). Insertion misses 350 ps at SS in capture, by the pulse
+gate and scan mux (about 50 ps), and in shift, by the clk_scan feed
+(about 165 ps).
+
+Sign-off
+--------
+
+The whole ``signoff run --record`` on r21's final database (1 h 29 min):
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, structure, grid, equiv, bench, coverage, lvs
+   PASS  gatesim, macros, parasitics, corners, power, drc, mutants, ir, exceptions
+   PASS  sdc, constrained, routing
+   FAIL  crossings    13 of 15 items passed, 925 s
+   OPEN  electrical   9 of 19 items passed, 1181 s
+         fail slew/func/SS: 266 pins over; worst _153357_/A 0.3906 ns (at most 0.32)
+         fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[15], scan_out[5], scan_out[6], scan_out[7]
+   OPEN  slack        58 of 60 items passed, 1196 s
+         fail setup/func/SS: -0.069036 ns (at least 0), u_cpl_fifo.rbin_low[1]$_SDFF_PP0_/QN to u_fabric.u_rob_release.cpl_tag[5]$_DFFE_PP_/D; 4 of 74750 endpoints miss, by 0.2016 ns in all
+   OPEN  rtl          4 of 6 items passed, 2240 s
+   PASS  ir           drop/VDD 1.9563 % (at most 3), 13.7 mV; drop/VSS 1.8661 %
+   OPEN  clocks       24 of 27 items passed, 4666 s
+         fail slew/func/TT: 83.413 ps (at most 60), u_fabric.u_fab_remote.u_atomic.entry_line[8][35]$_DFFE_PP_/CLK; 61 of 35258 pins over
+   OPEN  goals        2 of 5 items passed (801, 801, 939 against 1000)
+   figures: ... power_mw=105.24 period_ns=1 setup_slack_ns=-0.069036 hold_slack_ns=0.006126 ...
+   SIGNOFF FAIL seamark_tl (not signed off): 22 passed; failed: crossings; open: rtl, slack, clocks, electrical, goals
+
+Hold is met in every mode at every corner. The setup miss sits behind hold
+cells, not a long path:
+
+.. code-block:: text
+
+   Startpoint: u_cpl_fifo.rbin_low[1]$_SDFF_PP0_ (clk_fab)
+   Endpoint: u_fabric.u_rob_release.cpl_tag[5]$_DFFE_PP_ (clk_fab)
+    116   95.3584    0.0763    0.0518    0.5246 ^ place24940/Y (BUFx12_ASAP7_75t_SL)
+      1    0.7064    0.0753    0.2028    0.7275 v _153172_/Y (NOR2x1_ASAP7_75t_R)
+      1    0.8857    0.0368    0.1109    0.8865 v hold40493/Y (HB4xp67_ASAP7_75t_R)
+      1    0.9308    0.0376    0.1107    1.0389 v hold40494/Y (HB4xp67_ASAP7_75t_R)
+      1    1.0518    0.0396    0.1142    1.1982 v hold40495/Y (HB4xp67_ASAP7_75t_R)
+      1    0.7749    0.0350    0.1076    1.3464 v hold40496/Y (HB4xp67_ASAP7_75t_R)
+                                       -0.0690   slack (VIOLATED)
+
+The read select of the completion FIFO (``rbin_low``) drives 116 mux
+inputs through one BUFx12, and the mux's output chain carries four hold
+cells of 110 ps. Fabric-to-fabric hold is easy there (capture 43 ps before
+launch), so the cells serve the mux's other inputs, the link-side storage
+flops, in shift: both trees then carry clk_scan, and the flow's shift
+exception at scan flops' D pins covers only the ring against the fast
+domains. The same proof (``make check-scan-select``: with scan_en at 1 no
+scan flop takes D) holds between the link and fabric trees, so the next
+run extends the exception there, in ``constraints/flow.sdc`` and
+``constraints/shift.sdc``, and the hold cells go. The 266 slew pins are
+the two select nets themselves (391 ps at SS).
+
+Crossings failed in the whole run because our sign-off configuration still
+named the binary top-bit registers (``u_ack_fifo.rbin[4]`` and six more)
+that the RTL of ``bd02fdb`` no longer has; with those names taken out
+(``c2380fa``), ``signoff run --only crossings`` passes on the same database
+(15 of 15).
+
+The rtl check no longer sees a differing output. It leaves 11,851 of
+35,536 registers unproved: 109 RTL registers (``u_oq_hdr2.g_head.head_second[62]``,
+``oq_hdr_rdata[210]`` and others) and 86 netlist flops without a name
+(``_230659_`` and others) have no partner, and the registers fed by them
+start from free states.
+
+Routed ECO, edits only
+----------------------
+
+The ECO's timing session ran on a copy of r21's routed database. Its first
+start crashed in the timer (input delays with a second set of reference
+pins, from the route stage's SDC and the merged SDC read on top), so the
+session now starts with no SDC and reads the merged one once. The second
+start delayed the ring's clk_scan feed (9 buffers, 194.5 ps), which the
+merged constraints no longer need, and its hold pass with the flow's 15 ps
+margin inserted 553 buffers for endpoints that met hold at sign-off. With
+both removed, the edits are small:
+
+.. code-block:: text
+
+   ECO: 7 port buffers
+   [INFO RSZ-0038] Inserted 28 buffers in 19 nets.
+   [INFO RSZ-0094] Found 4 endpoints with setup violations.
+   [INFO RSZ-0045] Inserted 1 buffers, 1 to split loads.
+   [INFO RSZ-0051] Resized 20 instances: 0 up, 0 up match, 0 down, 20 VT
+   [INFO RSZ-0033] No hold violations found.
+   ECO: 97 nets to route again
+
+Their detailed routing needs about 43 GB and did not run beside the sign-off
+run, so it is not known yet whether they route clean; ``ECO_TIMING`` stays
+0. (The session's count of "cells new, resized or moved", 8,552, also
+counts every fixed cell, such as the taps, and overstates the change.)
+
+Not done in this run: the ECO's routing, a sign-off of an ECO database, the
+shift exception between the link and fabric trees, and the tree changes
+above.
