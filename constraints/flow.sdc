@@ -130,3 +130,17 @@ if {[llength $ring_scan_data] > 0} {
   set_false_path -hold -from $ring_registers -to $fast_scan_data
   set_false_path -hold -from $fast_registers -to $ring_scan_data
 }
+
+# SCAN FLOPS' DATA INPUTS IN THE FAST DOMAINS, ON CLK_SCAN
+# clk_scan reaches a link or fabric register only in shift (in capture the
+# controllers pass pulses of the fast clock), so every clk_scan hold check
+# at a fast domain's scan flop D pin is a shift check, where SE is 1 and D
+# cannot alter the flop (same proof, make check-scan-select). The link and
+# fabric trees are built apart, so between them these checks are real
+# skew: in run r21 the hold repair put four 110 ps cells on the completion
+# FIFO's read mux for link-to-fabric shift paths, which cost 69 ps of
+# functional setup and 391 ps of slew on its select nets. Within one domain
+# they equal the functional hold checks, which stay.
+if {[llength $fast_scan_data] > 0} {
+  set_false_path -hold -from [get_clocks clk_scan] -to $fast_scan_data
+}

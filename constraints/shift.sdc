@@ -38,42 +38,30 @@ set_output_delay {*}$scan_clock -min 0 $tester_outputs
 
 source [file join $sdc_dir async_inputs.sdc]
 
-# SCAN FLOPS' DATA INPUTS BETWEEN THE RING AND THE FAST DOMAINS
+# SCAN FLOPS' DATA INPUTS
 # In shift mode the ring tree takes clk_scan through its own mux, and the
-# link and fabric trees through their controllers, so the functional paths
-# between the ring's registers and the fast domains' registers, which are
-# crossings between unrelated clocks in the other modes, here join two
-# separately built trees of one clock (run r18: the ring clocked 173 ps
-# before the link at the fast corner, 428 hold misses). Their endpoints are
-# the D pins of scan flops, and scan_en holds every scan flop's SE at 1 in
-# this mode: the cell's next state is then SI's alone, so a change at D near
-# the clock edge cannot alter the flop. The kit's Liberty gives the D hold
-# check no condition on SE, so the timer keeps it; this exception drops
-# only that hold check, on those paths, in this mode. Setup stays bounded by
-# the shift period. Proof: scripts/scan_select (make check-scan-select)
-# evaluates every scan flop cell's next state for all inputs at both
-# corners. The chains themselves stay inside one domain and keep every check.
-set ring_registers {}
-set fast_registers {}
-set ring_scan_data {}
-set fast_scan_data {}
+# link and fabric trees each through their own controller, so the
+# functional paths between the ring and the fast domains and between the
+# link and the fabric domains, which are crossings between unrelated clocks
+# in the other modes, here join separately built trees of one clock (run
+# r18: the ring clocked 173 ps before the link at the fast corner, 428 hold
+# misses; run r21: four 110 ps hold cells on the completion FIFO's read
+# mux for link-to-fabric paths, 69 ps of functional setup lost). Their
+# endpoints are the D pins of scan flops, and scan_en holds every scan
+# flop's SE at 1 in this mode: the cell's next state is then SI's alone, so
+# a change at D near the clock edge cannot alter the flop, whatever
+# launched it. The kit's Liberty gives the D hold check no condition on SE,
+# so the timer keeps it; this exception drops only that hold check, at the
+# D pins of scan flops, in this mode. Setup stays bounded by the shift
+# period, and the SI pins, which carry the chains, keep every check.
+# Proof: scripts/scan_select (make check-scan-select) evaluates every scan
+# flop cell's next state for all inputs at both corners.
+set scan_data {}
 foreach register [all_registers -edge_triggered] {
-  set ring [string match u_ring.* [get_full_name $register]]
-  if {$ring} {
-    lappend ring_registers $register
-  } else {
-    lappend fast_registers $register
-  }
   if {[string match SDFH* [get_property $register ref_name]]} {
-    set data [get_pins -of_objects $register -filter "direction == input && lib_pin_name == D"]
-    if {$ring} {
-      lappend ring_scan_data $data
-    } else {
-      lappend fast_scan_data $data
-    }
+    lappend scan_data [get_pins -of_objects $register -filter "direction == input && lib_pin_name == D"]
   }
 }
-# Ring into the link and fabric domains
-set_false_path -hold -from $ring_registers -to $fast_scan_data
-# Link and fabric domains into the ring
-set_false_path -hold -from $fast_registers -to $ring_scan_data
+if {[llength $scan_data] > 0} {
+  set_false_path -hold -to $scan_data
+}

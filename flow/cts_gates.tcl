@@ -24,7 +24,16 @@ proc clock_loads {net} {
 }
 
 # GATE CLONES
-set clone_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+# A leaf gate stands where a leaf buffer (BUFx16f, 15 to 18 ps at 12 to
+# 23 fF, typical corner, 10 ps input slew) would be, so it is sized to
+# match one: ICGx8DC takes 14 to 18 ps there, ICGx4 21 to 30 ps; ICGx4
+# leaves took 35 to 48 ps at the slow corner in run r21. A gate left
+# with its registers on its own output (the synthesized ICGx1) becomes one
+# too, since it is the leaf driver there. r21's worst clock-pin slew, 83 ps
+# at the typical corner (u_atomic.entry_line), is thought to be on such a
+# net; its driver was not read before the database was lost.
+set clone_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set resized_count 0
 set gates {}
 foreach inst [$block getInsts] {
   if {[gate_cell $inst]} {
@@ -82,6 +91,8 @@ foreach gate $gates {
     continue
   }
   if {$direct || [llength $leaves] == 0} {
+    $gate swapMaster $clone_master
+    incr resized_count
     lappend ::gate_leaves $gate
     continue
   }
@@ -119,4 +130,4 @@ foreach gate $gates {
     incr removed_count
   }
 }
-puts "CTS: [llength $gates] clock gates become $clone_count leaf gates, $removed_count cells removed"
+puts "CTS: [llength $gates] clock gates become $clone_count leaf gates, $removed_count cells removed, $resized_count kept as leaves and resized to [$clone_master getName]"
