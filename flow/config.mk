@@ -24,7 +24,14 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNER         = WC
 export ASAP7_USE_VT   = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS     = -noabc
+# -nordff keeps each memory's read register out of its read port, so the
+# register keeps its RTL name: without it, synthesis of the RTL of bd02fdb
+# left 36 flops named only by number (read registers of the atomic table,
+# the request record's pending slots, the parse stage and the initiator's
+# epoch memories), a copy of registers that the netlist also holds by
+# name; with it, none (35,222 flops, 136,788 cells against 35,258 and
+# 136,719). Sign-off's rtl check pairs registers by name.
+export SYNTH_ARGS     = -noabc -nordff
 export SYNTH_SCRIPT   = $(SEAMARK_FLOW)/synth.tcl
 export ADDER_MAP_FILE =
 

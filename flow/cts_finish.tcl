@@ -3,11 +3,18 @@ load_design 4_2_cts_tree.odb 4_cts.sdc
 
 # TIMING WITH THE TREE
 # Both corners from here on. Port budgets count from the mean clock
-# arrival, which the SDC finds only once the tree is built.
-set ::clock_tree_built 1
-source $::env(SEAMARK_SDC)
+# arrival, which the SDC finds only once the tree is built. It is read
+# after the parasitics, as sign-off reads it after extraction: read before
+# them in run r22, it gave the link ports a reference register that the
+# estimate then clocked at 303 ps against a mean of 386 ps (slow corner),
+# and the repair read about 80 ps of hold miss at every link input that
+# sign-off's reference would not show. The SDC's port loads then need the
+# parasitics estimated again.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(SEAMARK_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
 

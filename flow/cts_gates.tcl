@@ -29,9 +29,11 @@ proc clock_loads {net} {
 # match one: ICGx8DC takes 14 to 18 ps there, ICGx4 21 to 30 ps; ICGx4
 # leaves took 35 to 48 ps at the slow corner in run r21. A gate left
 # with its registers on its own output (the synthesized ICGx1) becomes one
-# too, since it is the leaf driver there. r21's worst clock-pin slew, 83 ps
-# at the typical corner (u_atomic.entry_line), is thought to be on such a
-# net; its driver was not read before the database was lost.
+# too, since it is the leaf driver there (none in run r22: 442 gates became
+# 2,865 leaf gates). The larger gate has costs, read in r22: its CLK pin
+# takes 6.4 fF against 2.35, so the tree's last buffers slowed (up to
+# 119 ps of slew at the gates' CLK pins at the slow corner), and its ENA
+# setup is about 23 ps longer.
 set clone_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set resized_count 0
 set gates {}

@@ -28,10 +28,12 @@ foreach root {clk_lnk_tree clk_fab_tree clk_ring_tree} {
 # TIMING WITH THE TREE
 # Port budgets count from the mean clock arrival, which the SDC finds only
 # once the tree is built.
-set ::clock_tree_built 1
-source $::env(SEAMARK_SDC)
+# The mean is measured with the wires' parasitics (see cts_finish.tcl).
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(SEAMARK_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_report.tcl]
