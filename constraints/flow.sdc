@@ -131,16 +131,27 @@ if {[llength $ring_scan_data] > 0} {
   set_false_path -hold -from $fast_registers -to $ring_scan_data
 }
 
-# SCAN FLOPS' DATA INPUTS IN THE FAST DOMAINS, ON CLK_SCAN
-# clk_scan reaches a link or fabric register only in shift (in capture the
-# controllers pass pulses of the fast clock), so every clk_scan hold check
-# at a fast domain's scan flop D pin is a shift check, where SE is 1 and D
-# cannot alter the flop (same proof, make check-scan-select). The link and
-# fabric trees are built apart, so between them these checks are real
-# skew: in run r21 the hold repair put four 110 ps cells on the completion
-# FIFO's read mux for link-to-fabric shift paths, which cost 69 ps of
-# functional setup and 391 ps of slew on its select nets. Within one domain
-# they equal the functional hold checks, which stay.
-if {[llength $fast_scan_data] > 0} {
-  set_false_path -hold -from [get_clocks clk_scan] -to $fast_scan_data
+# SCAN FLOPS' DATA INPUTS BETWEEN THE LINK AND FABRIC DOMAINS
+# The same exception between the link and fabric trees, which also take
+# clk_scan through separate controllers in shift. In run r21 the hold
+# repair met these checks with four 110 ps cells on the completion FIFO's
+# read mux, which cost 69 ps of functional setup and 391 ps of slew on its
+# select nets. Same reason and proof (make check-scan-select). In func and
+# capture these paths are crossings without a hold check. The domains are
+# told apart by their functional clock; paths from the ports keep their
+# checks.
+set link_registers [all_registers -edge_triggered -clock clk_lnk]
+set fabric_registers [all_registers -edge_triggered -clock clk_fab]
+set link_scan_data {}
+set fabric_scan_data {}
+foreach {registers name} [list $link_registers link_scan_data $fabric_registers fabric_scan_data] {
+  foreach register $registers {
+    if {[string match SDFH* [get_property $register ref_name]]} {
+      lappend $name [get_pins -of_objects $register -filter "direction == input && lib_pin_name == D"]
+    }
+  }
+}
+if {[llength $link_scan_data] > 0 && [llength $fabric_scan_data] > 0} {
+  set_false_path -hold -from $link_registers -to $fabric_scan_data
+  set_false_path -hold -from $fabric_registers -to $link_scan_data
 }

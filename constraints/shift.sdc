@@ -51,17 +51,20 @@ source [file join $sdc_dir async_inputs.sdc]
 # flop's SE at 1 in this mode: the cell's next state is then SI's alone, so
 # a change at D near the clock edge cannot alter the flop, whatever
 # launched it. The kit's Liberty gives the D hold check no condition on SE,
-# so the timer keeps it; this exception drops only that hold check, at the
-# D pins of scan flops, in this mode. Setup stays bounded by the shift
-# period, and the SI pins, which carry the chains, keep every check.
-# Proof: scripts/scan_select (make check-scan-select) evaluates every scan
-# flop cell's next state for all inputs at both corners.
+# so the timer keeps it; this exception drops only that hold check, on
+# paths from registers to the D pins of scan flops, in this mode. Paths
+# from the input ports keep theirs, so that no port is timed for setup
+# with its hold cut. Setup stays bounded by the shift period, and the SI
+# pins, which carry the chains, keep every check. Proof: scripts/scan_select
+# (make check-scan-select) evaluates every scan flop cell's next state for
+# all inputs at both corners.
+set registers [all_registers -edge_triggered]
 set scan_data {}
-foreach register [all_registers -edge_triggered] {
+foreach register $registers {
   if {[string match SDFH* [get_property $register ref_name]]} {
     lappend scan_data [get_pins -of_objects $register -filter "direction == input && lib_pin_name == D"]
   }
 }
 if {[llength $scan_data] > 0} {
-  set_false_path -hold -to $scan_data
+  set_false_path -hold -from $registers -to $scan_data
 }

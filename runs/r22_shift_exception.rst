@@ -1,0 +1,139 @@
+r22: shift exception between the link and fabric trees, larger leaf gates
+==========================================================================
+
+Run r22 is ``make finish NUM_CORES=8`` from an empty build folder on a new
+machine, at ``e9bc6ec``: the RTL of ``bd02fdb`` as in r21, with two
+changes that r21's reports called for.
+
+- The shift-mode hold exception at scan flops' D pins now covers every
+  scan flop in ``constraints/shift.sdc``, and in ``constraints/flow.sdc``
+  every ``clk_scan`` hold check at a link or fabric scan flop's D pin (in
+  the merged constraints ``clk_scan`` reaches those flops only in shift).
+  Reason and proof are those of the ring exception: with ``scan_en`` at 1
+  no scan flop cell takes D (``make check-scan-select``). In r21 the hold
+  repair met the link-to-fabric shift checks with four 110 ps cells on the
+  completion FIFO's read mux, which cost 69 ps of functional setup and the
+  slew on its select nets.
+- Leaf clock gates are ICGx8DC in place of ICGx4, whose delay (35 to 48 ps
+  at the slow corner in r21) had set the leaf stage's spread.
+
+The exception as r22 ran it went too far. The early sign-off of r22's
+placed database failed ``constrained``:
+
+.. code-block:: text
+
+   FAIL  constrained  25 of 26 items passed, 1780 s
+         fail port_hold: 1041 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): ini_bid[0], ini_bid[1], ini_bid[2], ini_bid[3], ini_bid[5] and 1036 more
+
+In shift the AXI and link inputs reach scan flops' D pins, and the
+exception cut their hold with the registers'. The proof covers those
+paths too, but a port timed for setup with no hold check is a fault of
+the constraints, and r20's record shows that the shift hold from the
+ports binds. ``constraints/shift.sdc`` now drops the hold check only on
+paths from registers to scan flops' D pins, and ``constraints/flow.sdc``
+only between the link and fabric registers (told apart by their
+functional clock), as between the ring and the fast domains. r22's
+flow therefore ran without hold repair from the ports to the fast
+domains' scan D pins in shift, which the corrected shift constraints
+time again.
+
+Stage times at eight threads: synthesis 326 s, floorplan 99 s, global
+placement 659 s, placement 329 s, trees 58 min, global routing 68 min,
+detailed routing {DRT_TIME}.
+
+Trees
+-----
+
+442 inferred clock gates became 2,865 leaf gates; none was left as its own
+leaf driver. The second tree (placement estimate, slow corner):
+
+.. code-block:: text
+
+   group                pins  slow_min  slow_max slow_mean    spread  fast_max
+   clk_fab flops       19728     351.1     418.7     378.1      67.5     353.7
+   clk_lnk flops       14360     347.4     431.3     386.0      83.9     351.4
+   clk_ring flops       1160     207.7     228.3     220.1      20.6     192.2
+
+Mean and spread are those of r21 (376.5 and 62.4 ps on ``clk_fab``, 384.1
+and 86.2 ps on ``clk_lnk``): the larger gates did not shorten the tree.
+Two costs of the larger gate showed instead:
+
+- Its CLK pin takes 6.4 fF against 2.35 fF, and the last tree buffers that
+  drive several gates slowed: at global route (placement estimate, slow
+  corner) the gates' own CLK pins saw up to 119 ps of slew. The registers'
+  clock pins did better than in r21: 3 of 35,258 over 60 ps and 113 over
+  45 ps at the slow corner (sign-off's limit is 60 ps at the typical
+  corner; r21 had 61 pins over it, extracted).
+- Its ENA setup time is about 23 ps longer. The tree stage's repair opened
+  at -385.6 ps on the ENA pins of one gate's 25 copies, whose shared enable
+  net (one AO21x1, 53.6 fF) had 638 ps of slew; that is the copies'
+  fan-out, which r21 had too, and the repair closed it.
+
+The tree stage's repair ended at setup -25.5 ps and hold -46.8 ps (its
+hold pass met RSZ-0064 at an input port), with 229 hold buffers.
+
+Port budgets' reference register
+--------------------------------
+
+A probe of the second tree read the worst hold paths at the input ports:
+
+.. code-block:: text
+
+   Startpoint: lnk_rx_data[22] (input port clocked by clk_lnk)
+   Endpoint: u_link.u_rx_parse.rx_data[22]$_DFF_P_
+      301.6 ^ _230502__leaf2/GCLK (ICGx8DC_ASAP7_75t_SL)
+      303.4 ^ u_link.u_rx_parse.atomic_table[10][10]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        0.0 303.4 v input external delay
+      408.9 ^ u_link.u_rx_parse.rx_data[22]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      -94.3   slack (VIOLATED)
+
+The input delay counts from a reference register that sign-off's helper
+chose as nearest to the mean arrival, but on that estimate it is clocked
+at 303 ps against a mean of 386 ps. The tree stage read the constraints
+right after loading the database, before any parasitics, so the reference
+was chosen on pin loads alone; sign-off reads the constraints after
+extraction. The repair therefore saw about 80 ps of hold miss at each
+link input that sign-off will not see (and the same reference serves
+global routing, whose constraints the tree stage writes). ``fcc95ed``
+reads the constraints after the parasitics in both tree sessions; the
+next run shows its effect.
+
+Global route
+------------
+
+No overflow (27.6% of the routing resources). The repair reached setup
++4.8 ps against its 15 ps margin, then its hold pass added 745 buffers for
+723 endpoints, and the port step one more:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 723 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 745 hold buffers.
+   port hold: u_fabric.u_fab_remote.u_initiator.u_r.head[230]$_DFFE_PP_/D from ini_rdata[227] at 14.94 ps, 1 buffers
+   u_link.u_rx_parse.atomic_table[1][40]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1188.75 1220.01  -31.26 (VIOLATED)
+   u_fabric.u_fab_remote.u_atomic.result[68]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1328.03 1351.25  -23.22 (VIOLATED)
+   worst slack max -31.26
+   worst slack min 14.77
+   tns max -3526.69
+
+r21 ended global route at -23.19 ps at one endpoint (TNS -0.02 ns); r22
+ends with more endpoints behind: the hold pass undid part of the setup
+repair on the atomic table's and the atomic unit's paths. Flop arrivals
+(slow corner): ``clk_fab`` spread 75.7 ps, mean 393.6; ``clk_lnk`` spread
+87.4 ps, mean 401.7 (r21: 65.5 and 96.2 ps).
+
+{ROUTE_SECTION}
+
+Synthesis names
+---------------
+
+Synthesis of the same RTL with ``-nordff`` (a side run, not this layout)
+left no flop named only by number, against 36 in r22's netlist (read
+registers of memories: ``u_atomic.entry_line$rdreg``, the request
+record's pending slots, ``u_rx_parse.stage1`` and the initiator's epoch
+memories). The named flops are the same set in both netlists; the 36 were
+copies. ``fcc95ed`` sets the option for the next run, for the rtl check,
+which pairs registers by name.
+
+Not done in this run: a whole sign-off run (the session's time was
+spent by the route), the routed ECO, and ``make check-clocks``.
