@@ -29,17 +29,23 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Parasitics: one extraction, read for each corner, as the final report
+# does. The constraints come after them, as at sign-off, so that the port
+# budgets' reference register is chosen on extracted wires (run r22's tree
+# stage chose one on pin loads alone), and the SPEF is read again for the
+# port loads that the constraints set.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco.spef
+}
 set ::clock_tree_built 1
 source $::env(SEAMARK_SDC)
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-
-# Parasitics: one extraction, read for each corner, as the final report does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco.spef
 }
