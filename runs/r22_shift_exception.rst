@@ -39,7 +39,7 @@ time again.
 
 Stage times at eight threads: synthesis 326 s, floorplan 99 s, global
 placement 659 s, placement 329 s, trees 58 min, global routing 68 min,
-detailed routing {DRT_TIME}.
+detailed routing 2 h 9 min (48.99 GB at its peak, 13 GB of it in swap), eco and finish 12 min.
 
 Trees
 -----
@@ -117,12 +117,48 @@ No overflow (27.6% of the routing resources). The repair reached setup
    tns max -3526.69
 
 r21 ended global route at -23.19 ps at one endpoint (TNS -0.02 ns); r22
-ends with more endpoints behind: the hold pass undid part of the setup
-repair on the atomic table's and the atomic unit's paths. Flop arrivals
+ends 8 ps worse and with many more endpoints behind (TNS -3.53 ns), on the
+link parser's atomic and write tables and the atomic unit's result, after
+the hold pass as in r21. Flop arrivals
 (slow corner): ``clk_fab`` spread 75.7 ps, mean 393.6; ``clk_lnk`` spread
 87.4 ps, mean 401.7 (r21: 65.5 and 96.2 ps).
 
-{ROUTE_SECTION}
+Detailed routing and finish
+---------------------------
+
+Detailed routing at eight threads, alone on the machine: 60,520, 8,305,
+5,989, 196, 2, then 1 for several rounds and 0; 1,119,243 um of wire and
+1,765,019 vias. The eco stage removed the floating clock-tree dummy loads,
+and the finish stage wrote the GDS. The flow's final report (extracted
+parasitics, both corners, the merged constraints as r22 ran them):
+
+.. code-block:: text
+
+   u_fabric.u_fab_remote.u_atomic.result[67]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1295.15 1337.60  -42.45 (VIOLATED)
+   u_link.u_rx_parse.atomic_table[1][40]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1166.70 1197.32  -30.63 (VIOLATED)
+   u_iq_hdr1.storage[19][63]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  293.91  279.29  -14.61 (VIOLATED)
+   worst slack max -42.45
+   worst slack min -14.61
+   tns max -3833.97
+
+   group                pins  slow_min  slow_max slow_mean    spread  fast_max
+   clk_fab flops       19728     337.4     408.1     367.9      70.7     221.6
+   clk_lnk flops       14360     337.0     438.3     377.1     101.3     240.1
+   clk_ring flops       1160     192.4     214.3     205.1      21.8     115.0
+
+Against r21's final report (-69.04 ps setup at the completion FIFO's read
+mux, hold +9.11 ps, TNS -0.20 ns): the completion FIFO's path is no longer
+among the worst, so the shift exception removed its hold cells, but setup
+now misses at many endpoints by up to 42 ps, and hold misses by 14.6 ps at
+scan-in pins of the TC2 header FIFO's storage, chain hops inside the link
+domain (the same check in ``clk_lnk`` and ``clk_scan``). Hold was met with
+its 15 ps margin at global route, so detailed routing moved those hops by
+about 30 ps. The link tree's spread grew from 87.4 ps at global route to
+101.3 ps extracted (r21: 96.2 to 83.2), so the tree, not the exception,
+is the first thing to read in the next run.
+
+.. image:: r22_floorplan.png
+
 
 Synthesis names
 ---------------
@@ -135,5 +171,8 @@ memories). The named flops are the same set in both netlists; the 36 were
 copies. ``fcc95ed`` sets the option for the next run, for the rtl check,
 which pairs registers by name.
 
-Not done in this run: a whole sign-off run (the session's time was
-spent by the route), the routed ECO, and ``make check-clocks``.
+Not done in this run: any sign-off run on the routed database (the
+session ended first), the routed ECO, ``make check-clocks`` and our other
+own checks on the final netlist. r22's figures are the flow's own, with
+the merged constraints of ``e9bc6ec``; the README's table keeps r21's
+whole run.

@@ -10,27 +10,27 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![floorplan of the routed block, run r21, cells coloured by unit](runs/r21_floorplan.png)
+![routed block of run r22, cells coloured by unit](runs/r22_floorplan.png)
 
-**Status: not signed off.** Run r21 is the first layout of the frozen RTL
-(`bd02fdb`), built by `make finish` from an empty build folder (flow of
-`4cf1fbd`). Its whole `signoff run` (1 h 29 min, recorded in
-`runs/signoff.csv`) passed 22 checks, among them DRC, LVS, IR drop,
-equivalence, gate-level simulation and power, and hold is met in every mode
-at every corner for the first time. Open: setup in `func` and `capture`
-(-69.0 ps at four endpoints, behind hold buffers that the flow put on a
-FIFO read mux for shift-mode paths between the link and fabric trees), slew
-on the two nets of that mux's select (266 pins) and four scan ports without
-a buffer, clock-pin slew at TT (83 ps at 61 pins), the rtl check (11,851
-registers unproved) and the throughput goals (801, 801 and 939 against
-1000). Crossings failed in the whole run on stale register names in our
-sign-off configuration and pass with the names corrected (same database).
-Our own checks pass on r21's final netlist (four-state, scan shift, clock
-controllers, SLVT share, floorplan, views read-back); the clock check
-passes in `func` at both corners and in every mode at FF, and misses 350 ps
-of insertion at SS in `capture` and `shift`. The routed ECO's edits for the
-setup and slew residue are made (57 cells, 97 nets), and their detailed
-routing has not run yet.
+**Status: not signed off.** The last whole sign-off run is that of run
+r21, the first layout of the frozen RTL (`bd02fdb`), built by `make
+finish` from an empty build folder (flow of `4cf1fbd`). It passed 22
+checks, among them DRC, LVS, IR drop, equivalence, gate-level simulation
+and power, with hold met in every mode at every corner. Open there: setup
+in `func` and `capture` (-69.0 ps, behind hold buffers that the flow put on
+a FIFO read mux for shift-mode paths between the link and fabric trees),
+slew on that mux's select nets and four scan ports without a buffer,
+clock-pin slew at TT (83 ps at 61 pins), the rtl check (11,851 registers
+unproved) and the throughput goals (801, 801 and 939 against 1000).
+
+Run r22 (same RTL, `e9bc6ec`, on a new machine) extends the shift-mode
+hold exception at scan flops' D pins to the link and fabric trees and
+sizes the leaf clock gates up. It routed with no violation; the flow's final report (extracted, both corners) gives setup -42.5 ps at many endpoints (TNS -3.83 ns; the completion FIFO's path, r21's worst, is gone) and hold -14.6 ps at scan-in pins inside the link domain. No sign-off run was made on it. Its early sign-off showed the
+exception as first written cut the hold of 1,041 input ports; the
+constraints are corrected (`d235c1c`) and the corrected form has not yet
+been through a layout. The tree stage now reads the constraints after the
+parasitics and synthesis keeps memory read registers out of the read ports
+(`fcc95ed`), both for the next run.
 
 ## Targets and results
 
@@ -39,12 +39,12 @@ routing has not run yet.
 | Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r21: SIGNOFF FAIL; 22 pass; crossings failed on stale register names in our configuration (passes with them corrected, `--only crossings` on the same database); open: slack, electrical, clocks, rtl, goals | r21 whole run, flow `4cf1fbd`, RTL `bd02fdb` |
 | Setup after routing (`signoff` slack, SS) | met in every mode | -69.0 ps in `func` and `capture` at four endpoints (`u_cpl_fifo.rbin_low[1]` to `u_rob_release.cpl_tag[5]`, 0.20 ns in all), behind four 110 ps hold cells of the flow's shift-mode hold repair; r19: -14.4 ps | r21 whole run |
 | Hold after routing (`signoff` slack) | met in every mode and corner | met in `func`, `capture` and `shift` at SS, TT and FF; r19: -120.3 ps in `shift` (`scan_in[7]`), -74.3 ps at `ring_out_data` | r21 whole run |
-| Setup and hold at global route, merged constraints, both corners | met | setup -23.2 ps at one endpoint (`u_oq_hdr1.g_head.head_second[12]`), hold +15.0 ps (the margin) everywhere, no overflow (27.0%) | r21 |
+| Setup and hold at global route, merged constraints, both corners | met | r22: setup -31.3 ps (TNS -3.53 ns), hold +14.8 ps, no overflow (27.6%); r21: setup -23.2 ps at one endpoint (`u_oq_hdr1.g_head.head_second[12]`), hold +15.0 ps (the margin) everywhere, no overflow (27.0%) | r22, `e9bc6ec`; r21 |
 | Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | 266 pins over 320 ps at SS, all on the two nets of the completion FIFO's read select (116 loads each, 391 ps); 4 scan ports without a buffer; r19: 208 pins on the test-mode nets, 11 ports | r21 whole run |
 | Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | 24 of 27 items: every register on a tree, port registers within bounds; clock-pin slew 83.4 ps at TT at 61 pins (against 60, `u_atomic.entry_line`) | r21 whole run |
 | Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | skew within 80 ps everywhere (76.4 ps `clk_lnk`, 49.2 ps `clk_fab` at SS); insertion met in `func` (332.6, 319.6 ps at SS) and at FF in every mode, missed at SS in `capture` (383.1, 370.3 ps) and `shift` (496.4, 484.5 ps) | r21, extracted |
 | Static IR drop (`signoff` ir) | 3% per rail | 1.96% VDD (13.7 mV), 1.87% VSS, at the workload's power (105 mW) with the bump sources; estimates, typical-only SRAM power | r21 whole run |
-| Detailed routing | no violation | 0 violations after six rounds, 1,746,960 vias, 1 h 40 min at eight threads, 48.9 GB | r21 |
+| Detailed routing | no violation | 0 violations (r22: 1,765,019 vias, 2 h 9 min at eight threads, 49.0 GB with 13 GB in swap; r21: 1,746,960 vias, 1 h 40 min, 48.9 GB) | r22, `e9bc6ec`; r21 |
 | DRC, LVS (`signoff`) | no class of error beyond a stock block's | pass (149 of 744 windows; LVS traces metal to the cells' pins) | r21 whole run |
 | Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails: outputs now match; 11,851 of 35,536 registers and 21 macro inputs unproved, 86 netlist flops without a name that pairs them with the RTL (r19: 18,926 registers, `lnk_tx_tc` differed) | r21 whole run |
 | Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r21's final netlist | r21 whole run |
@@ -105,21 +105,24 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- Setup -69.0 ps at four ROB release tags. The flow's hold repair put four
-  110 ps hold cells on the completion FIFO's read mux for shift-mode paths
-  from the link tree's storage flops to fabric-tree D pins. The shift
-  exception at scan flops' D pins (proof: `make check-scan-select`) covers
-  only the ring against the fast domains; it should cover the link
-  against the fabric as well, which needs a new run from the tree stage.
-- Slew on that mux's two select nets (266 pins) and four scan ports without
-  a buffer. The routed ECO's edits fix both and the setup (57 cells, 97
-  nets, no hold buffers once its hold margin is 2 ps), but their detailed routing, which needs the machine alone, has not run yet, so
-  `ECO_TIMING` stays 0.
+- Setup: -69.0 ps at four ROB release tags in r21's whole run, behind four
+  110 ps hold cells that the flow's hold repair put on the completion
+  FIFO's read mux for shift-mode paths from link-tree flops to fabric-tree
+  D pins. Run r22 extended the shift exception at scan flops' D pins
+  (proof: `make check-scan-select`) to those paths. In r22 that path is no longer among the worst, but the flow's final report misses setup by up to 42.5 ps at the atomic unit and the link parser's tables (TNS -3.83 ns) and hold by 14.6 ps at scan-in pins of the TC2 header FIFO, with the link tree's spread at 101.3 ps extracted (r22 record). The exception as r22 ran it also cut the ports' shift hold, which `d235c1c` corrects.
+- Slew on that mux's two select nets (266 pins in r21) and four scan ports
+  without a buffer. The routed ECO's edits fixed both on r21 (57 cells, 97
+  nets), but their detailed routing has not run, so `ECO_TIMING` stays 0.
 - Clock trees: insertion at SS in `capture` (383 ps) and `shift` (496 ps)
   against 350; clock-pin slew 83 ps at TT at 61 pins. The leaf clock gates
   and the unbalanced level-7 inputs are the causes found (r21 record).
-- The rtl check: 11,851 registers unproved behind 86 flops that synthesis
-  left without a name; next is to keep the names.
+- The rtl check: 11,851 registers unproved in r21, behind 109 RTL
+  registers and 86 netlist flops without a partner. 36 of the netlist's
+  flops were copies of memory read registers that synthesis named only by
+  number; with `-nordff` (`fcc95ed`, from the next run) there are none. The
+  RTL registers without a partner include bits that synthesis removed
+  (`u_oq_hdr2.g_head.head_second[59]`, `[60]` and `[62]` to `[69]` are not
+  in the netlist); why they go, constant or unread, is not yet traced.
 - Throughput: 801 out and in, 939 atomics. The proposed inbound changes
   were reviewed and fall short by their own numbers (RC-1, RC-2), so they
   were not written. `strobed_rate` (530, needs a strobe read port of its
