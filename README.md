@@ -64,7 +64,7 @@ parasitics and synthesis keeps memory read registers out of the read ports
 | Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | r21 whole run; directed runs by `make sim` |
 | Coverage | 90% of lines and branches | passes (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb`) | r21 whole run |
 | Mutants | 26 of 30, 14 of 20 | passes (3 survivors with reasons) | r21 whole run |
-| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 20 min 19 s | rehearsal of `c2380fa` |
+| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 20 min 39 s (the early sign-off's constrained check passes with the corrected shift exception) | rehearsal of `197205f` |
 
 Figures at placement and global route are at the slow corner with
 estimated parasitics, and every figure that touches the register files
@@ -98,7 +98,7 @@ Closed:
   placement-blockage layer over the notch, and the Liberty models carry
   their supplies as `pg_pin`.
 - CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
-  placement: 20 min 19 s in the rehearsal of `c2380fa` with an empty HOME,
+  placement: 20 min 39 s in the rehearsal of `197205f` with an empty HOME,
   every check kept.
 - Our own checks each fail on their bad inputs (`make check-selftest`),
   and `make signoff` runs them after the sign-off command.
