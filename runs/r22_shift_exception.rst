@@ -171,8 +171,31 @@ memories). The named flops are the same set in both netlists; the 36 were
 copies. ``fcc95ed`` sets the option for the next run, for the rtl check,
 which pairs registers by name.
 
-Not done in this run: any sign-off run on the routed database (the
-session ended first), the routed ECO, ``make check-clocks`` and our other
-own checks on the final netlist. r22's figures are the flow's own, with
+Sign-off's slack check alone
+----------------------------
+
+``signoff run --only slack`` on r22's final database, with the mode
+constraints of ``d235c1c`` (the corrected exception), 860 s:
+
+.. code-block:: text
+
+   OPEN  slack        55 of 60 items passed, 860 s
+         fail setup/func/SS: -0.042448 ns (at least 0), u_fabric.u_fab_remote.u_atomic.x1_subtract$_DFFE_PP_/QN to u_fabric.u_fab_remote.u_atomic.result[67]$_DFFE_PP_/D; 281 of 74750 endpoints miss, by 3.834 ns in all
+         fail hold/func/FF: -0.014613 ns (at least 0), u_link.u_iq_rptr_sync0.chain[8]$_SDFF_PP0_/QN to u_iq_hdr1.storage[19][63]$_DFFE_PP_/SI; 57 of 74266 endpoints miss, by 0.2606 ns in all
+         fail hold/shift/FF: -0.014613 ns (at least 0), same endpoint; 38 of 42144 endpoints miss, by 0.1977 ns in all
+         (setup/capture/SS and hold/capture/FF as in func)
+
+It agrees with the flow's final report to the picosecond. The shift hold
+at the ports, which r22's flow did not repair, does not show among the
+misses: the 38 shift endpoints are chain hops like the worst one, a
+synchronizer's last flop feeding the next scan flop's SI.
+
+Own checks on the final netlist: ``make check-slvt`` 7.6% (pass),
+``make check-scan`` read 16 chains over 35,234 scan flops, 1,154 to
+3,112 long, and had not given its verdict when the session closed, so
+its result is not known.
+
+Not done in this run: a whole sign-off run, the routed ECO, ``make
+check-clocks``, ``check-occ`` and ``check-x`` on the final netlist. r22's figures are the flow's own, with
 the merged constraints of ``e9bc6ec``; the README's table keeps r21's
 whole run.

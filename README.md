@@ -25,7 +25,7 @@ unproved) and the throughput goals (801, 801 and 939 against 1000).
 
 Run r22 (same RTL, `e9bc6ec`, on a new machine) extends the shift-mode
 hold exception at scan flops' D pins to the link and fabric trees and
-sizes the leaf clock gates up. It routed with no violation; the flow's final report (extracted, both corners) gives setup -42.5 ps at many endpoints (TNS -3.83 ns; the completion FIFO's path, r21's worst, is gone) and hold -14.6 ps at scan-in pins inside the link domain. No sign-off run was made on it. Its early sign-off showed the
+sizes the leaf clock gates up. It routed with no violation; sign-off's slack check alone (with the corrected constraints) gives setup -42.4 ps at SS at 281 endpoints (3.83 ns in all; the completion FIFO's path, r21's worst, is gone) and hold -14.6 ps at FF at 57 scan-in pins inside the link domain, as the flow's final report does. No whole sign-off run was made on it. Its early sign-off showed the
 exception as first written cut the hold of 1,041 input ports; the
 constraints are corrected (`d235c1c`) and the corrected form has not yet
 been through a layout. The tree stage now reads the constraints after the
