@@ -192,8 +192,9 @@ synchronizer's last flop feeding the next scan flop's SI.
 
 Own checks on the final netlist: ``make check-slvt`` 7.6% (pass),
 ``make check-scan`` read 16 chains over 35,234 scan flops, 1,154 to
-3,112 long, and had not given its verdict when the session closed, so
-its result is not known.
+3,112 long, and was stopped by the 20-minute time-out it was started
+with, before its verdict, so its result is not known (a failure, not a
+pass).
 
 Not done in this run: a whole sign-off run, the routed ECO, ``make
 check-clocks``, ``check-occ`` and ``check-x`` on the final netlist. r22's figures are the flow's own, with
