@@ -18,6 +18,15 @@ source $::env(SEAMARK_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
 
+# ENABLE NETS
+# The tree stage clones each clock gate into leaf gates after the placement
+# stage's repair has run, so one enable net can reach 25 gates: in run r22
+# an AO21x1 drove 25 ENA pins at 638 ps of slew, and timing repair opened at
+# -385.6 ps there and took most of the stage's hour. Slew, capacitance and
+# fanout are repaired first; clock nets are left alone by repair_design.
+repair_design_helper
+estimate_parasitics -placement
+
 repair_timing_helper
 
 set_placement_padding -global \
