@@ -5,24 +5,55 @@
 // more buffers) would take its neighbour's new value. QN lags the clock by
 // 10 ps here. A clock edge through an unknown level makes QN unknown unless
 // the flop would keep its value, as in the kit's model.
+//
+// Icarus evaluates a table as a primitive, where an always block would wake
+// a process on each clock edge of each of the 35,000 flops. The table gives
+// QN the inverse of SI with SE at 1, of D with SE at 0, and with SE unknown
+// only where SI and D agree. A clock at z counts as unknown, which no gate
+// output in the netlist can be.
+primitive scan_shift_state (qn, clk, se, si, d);
+  output qn;
+  reg    qn;
+  input  clk, se, si, d;
+
+  table
+  // clk  se    si    d     : qn : next
+    (01)  1     0     ?     : ?  : 1;
+    (01)  1     1     ?     : ?  : 0;
+    (01)  0     ?     0     : ?  : 1;
+    (01)  0     ?     1     : ?  : 0;
+    (01)  x     0     0     : ?  : 1;
+    (01)  x     1     1     : ?  : 0;
+    (0x)  1     0     ?     : 1  : -;
+    (0x)  1     1     ?     : 0  : -;
+    (0x)  0     ?     0     : 1  : -;
+    (0x)  0     ?     1     : 0  : -;
+    (0x)  x     0     0     : 1  : -;
+    (0x)  x     1     1     : 0  : -;
+    (x1)  1     0     ?     : 1  : -;
+    (x1)  1     1     ?     : 0  : -;
+    (x1)  0     ?     0     : 1  : -;
+    (x1)  0     ?     1     : 0  : -;
+    (x1)  x     0     0     : 1  : -;
+    (x1)  x     1     1     : 0  : -;
+    (?0)  ?     ?     ?     : ?  : -;
+    (1x)  ?     ?     ?     : ?  : -;
+    ?     (??)  ?     ?     : ?  : -;
+    ?     ?     (??)  ?     : ?  : -;
+    ?     ?     ?     (??)  : ?  : -;
+  endtable
+endprimitive
+
+
 module scan_shift_flop (
-  output reg QN,
+  output wire QN,
   input wire D,
   input wire SE,
   input wire SI,
   input wire CLK
 );
 
-  wire next = ~(SE ? SI : D);
-  reg  last_clk;
-
-  always @(CLK) begin
-    if (last_clk === 1'b0 && CLK === 1'b1)
-      QN <= #10 next;
-    else if (last_clk !== 1'b1 && CLK !== 1'b0 && QN !== next)
-      QN <= #10 1'bx;
-    last_clk = CLK;
-  end
+  scan_shift_state #10 state (QN, CLK, SE, SI, D);
 
 endmodule
 
