@@ -579,11 +579,11 @@ only chain 15 ends on a flop that reset sets, so the other outputs can be
 unknown after reset in simulation, and our four-state check failed on
 ``scan_out`` on the final netlist of run r18. The stitch now ends every
 chain on a flop that reset sets (run r20: every chain ends on a
-synchronous-reset flop of its domain, with the same lengths as r19); the
-four-state check has not yet run on a netlist of that build. Our scan shift
-simulation (``make check-scan``) passed every chain with this inversion on
-the placed netlist of run r12 and the global-route netlist of run r16. It
-has not run on the final netlist of run r19.
+synchronous-reset flop of its domain, with the same lengths as r19), and
+the four-state check passes on the final netlists of runs r21 and r22. Our
+scan shift simulation (``make check-scan``) passed every chain with this
+inversion on the placed netlist of run r12, the global-route netlist of
+run r16 and the final netlists of runs r21 and r22.
 
 Power
 -----

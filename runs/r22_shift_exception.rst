@@ -190,13 +190,47 @@ at the ports, which r22's flow did not repair, does not show among the
 misses: the 38 shift endpoints are chain hops like the worst one, a
 synchronizer's last flop feeding the next scan flop's SI.
 
-Own checks on the final netlist: ``make check-slvt`` 7.6% (pass),
-``make check-scan`` read 16 chains over 35,234 scan flops, 1,154 to
-3,112 long, and was stopped by the 20-minute time-out it was started
-with, before its verdict, so its result is not known (a failure, not a
-pass).
+Own checks on the final netlist
+-------------------------------
 
-Not done in this run: a whole sign-off run, the routed ECO, ``make
-check-clocks``, ``check-occ`` and ``check-x`` on the final netlist. r22's figures are the flow's own, with
+``make check-slvt`` gives 7.6% (pass). The three simulation checks ran on
+``6_final.v`` one or two at a time, beside the layout and sign-off runs of
+other work, and took 3 min 0 s, 1 min 48 s and 10 min 40 s:
+
+.. code-block:: text
+
+   occ_pulses: compile 22 s, simulation 158 s
+   occ_pulses: pass, 14 checks on .../6_final.v
+   four_state: compile 21 s, simulation 87 s
+   four_state: pass, 4 checks on .../6_final.v
+   scan_shift: 16 chains over 35234 scan flops, 1154 to 3112 long
+   scan_shift: 64296 of 170606 cells reach scan_out, 38101 D and ENA pins tied unknown
+   DONE 16 checks, 0 failed
+   scan_shift: compile 10 s, simulation 628 s
+   scan_shift: pass, 16 chains on .../6_final.v
+
+The first run of ``make check-scan`` was stopped at 20 minutes. Run to
+its end as it stood at ``b0116e9``, it passed 16 of 16 chains in 28 min
+(compile 18 s, simulation 1661 s over 6,416 shifts). The time went into
+simulation. Icarus woke a process of the bench's flop model at each clock
+edge of each scan flop, and the whole netlist's logic followed every shift
+although no D pin is taken with ``scan_en`` at 1. The flop model is now a
+table (1139 s on the whole netlist), and only the cells that reach
+``scan_out`` are simulated, with the D pins of scan flops and the ENA pins
+of clock gates tied unknown. A flop or clock gate whose SE is not 1 then
+fails its chain, which the whole netlist did not always show: two new
+self-test cases, a flop with SE low whose D is its SI net and a clock gate
+with SE low and ENA high, passed the earlier check.
+
+The shift count is twice the longest chain plus 192, and chain 14 sets it.
+Chain 14 holds 3,112 flops and chain 13 only 1,272, against 2,191 or
+2,192 for the other fabric chains. Of chain 14's flops only its last is
+one that reset sets, so the fabric's placement order ends in 3,111 flops
+without such a flop. The stitch must end every chain on one, and it cuts
+chain 13 before chain 14's only candidate. A tester shifts each pattern
+through 3,112 flops where 2,192 would do.
+
+Not done in this run: a whole sign-off run, the routed ECO and ``make
+check-clocks`` on the final netlist. r22's figures are the flow's own, with
 the merged constraints of ``e9bc6ec``; the README's table keeps r21's
 whole run.

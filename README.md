@@ -52,10 +52,10 @@ parasitics and synthesis keeps memory read registers out of the read ports
 | Outline (`die_area_um2`) | at most 69,891 um2 | 302.40 x 231.12 um bounding box (69,891 um2), fixed in `flow/floorplan.tcl` | r21 |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 54.2% over 50,132 um2 of rows | r21 |
 | SLVT share (`make check-slvt`) | at most 35% of cells | 7.6% | r21 |
-| Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | 16 over 35,234 flops (7 link, 8 fabric, 1 ring) | r21 |
-| Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on r21's final netlist | r21 |
-| Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on r21's final netlist | r21 |
-| Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r21's final netlist | r21 |
+| Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | 16 over 35,234 flops (6 link, 9 fabric, 1 ring), 1,154 to 3,112 long: fabric chain 14 holds 3,112 and chain 13 1,272, because none of the last 3,111 flops in the fabric's placement order is one that reset sets (r22 record); r21: 7 link, 8 fabric | r22 |
+| Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on r22's final netlist (1 min 48 s) | r22 |
+| Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on r22's final netlist (10 min 40 s, 6,416 shifts) | r22 |
+| Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r22's final netlist (3 min) | r22 |
 | Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r21's final database | r21 |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801 | r21 whole run (bench) |
 | `bench_in_beats_per_kcycle` | at least 1000 | 801 | r21 whole run (bench) |
@@ -151,7 +151,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 | `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in `runs/signoff.csv`) and our own checks (`OWN_CHECKS`) on the final database |
 | `make check-occ check-x check-slvt check-scan-select` | our own checks of the controllers, unknown outputs, SLVT share and the proof behind the shift-mode exception at scan flops' D pins (`check-selftest` runs them on bad inputs) |
 | `make picture` | the floorplan picture of `PICTURE_DB` (default `6_final.odb`) in `PICTURE` (default `build/floorplan.png`): cells coloured by unit, macros, the two clock controllers and the notch. Gates whose names carry no unit take the unit of the cells on their small nets |
-| `make check-scan` | scan shift simulation of every chain in `6_final.v`, or in the placed netlist with `CHECK_SCAN_NETLIST=build/checks/3_place.v` |
+| `make check-scan` | scan shift simulation of every chain in `6_final.v`, or in the placed netlist with `CHECK_SCAN_NETLIST=build/checks/3_place.v`. It simulates only the cells that reach `scan_out`, with scan flops' D and clock gates' ENA tied unknown, about 11 minutes on r22 |
 
 CI runs `.ci/run`, which calls `make ci`.
 
