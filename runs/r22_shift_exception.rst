@@ -220,7 +220,10 @@ table (1139 s on the whole netlist), and only the cells that reach
 of clock gates tied unknown. A flop or clock gate whose SE is not 1 then
 fails its chain, which the whole netlist did not always show: two new
 self-test cases, a flop with SE low whose D is its SI net and a clock gate
-with SE low and ENA high, passed the earlier check.
+with SE low and ENA high, passed the earlier check. Verilator was tried on
+the same netlist and was set aside: it wrote about 270 C++ files around a
+30 MB header, and each compiler job took about 5 GB beside the layout runs
+on a 47 GB machine. Its two states would also lose the unknown ties.
 
 The shift count is twice the longest chain plus 192, and chain 14 sets it.
 Chain 14 holds 3,112 flops and chain 13 only 1,272, against 2,191 or
@@ -233,4 +236,4 @@ through 3,112 flops where 2,192 would do.
 Not done in this run: a whole sign-off run, the routed ECO and ``make
 check-clocks`` on the final netlist. r22's figures are the flow's own, with
 the merged constraints of ``e9bc6ec``; the README's table keeps r21's
-whole run.
+whole run for sign-off's figures.
