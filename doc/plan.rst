@@ -863,6 +863,373 @@ check must pass, and a directed run must hold ``ini_`` stalled while both
 peers send flits of four reads and a continued fragment, with no protocol
 error and every request answered once.
 
+Second proposal for the two-peer rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This proposal replaces the loop cuts and the larger TC0 share of Inbound
+rate with two active peers. It keeps four TC0 flits per peer, the reset
+value of ``CREDIT_LIMIT`` and the 64-deep queue macros, and it separates
+what the testbench's traffic must change from what the RTL must change. It
+rests on one ``workload`` run with ``+trace`` at seed 1 on the RTL of
+commit b0116e9 and on experiments on that RTL. In each experiment the
+testbench or the RTL was changed in a working copy, controlled by
+plusargs, and the changes were removed afterwards. Tl and Tf are as in
+Inbound credit loop.
+
+Budget
+^^^^^^
+
+The ``workload`` window is 4,000 Tf, or 4,500 Tl on each link port. A
+fabric port carries one beat a cycle, so a figure of 1000 needs a beat on
+``ini_`` W (inbound) or ``tgt_`` W (outbound) in every cycle of the window,
+and a long run cannot show more than 1000. On the link, 4,000 data beats of
+16-beat writes need 250 header beats. Each link port therefore has 250
+cycles of the window for TC1 flits, pads and idle cycles, and TC0 must take
+0.944 of the link. A peer with four TC0 credits and a credit loop of L Tl
+sends at most 16 beats in L, so one peer alone needs L <= 16.9 Tl, while two
+peers that send at the same time need L <= 33.9 Tl.
+
+Measurement
+^^^^^^^^^^^
+
+The run gives 801 beats per 1000 cycles in each direction. Beats in the
+window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - TC0 data
+     - TC0 header
+     - TC1 header
+     - TC1 pad
+     - Idle
+   * - ``lnk_tx_``
+     - 3,204
+     - 201
+     - 68
+     - 156
+     - 870
+   * - ``lnk_rx_``
+     - 3,201
+     - 201
+     - 93
+     - 279
+     - 725
+
+No TC0 flit is padded, and peers 1 and 2 each take half of the TC0 beats
+on both ports. The TC0 header beats on ``lnk_tx_`` carry 97 of the block's
+write acks and the TC1 flits the other 105. On ``lnk_rx_`` only 18 of the
+peers' acks ride, and 184 travel in TC1 flits.
+
+The inbound credit loop, from the first beat of a TC0 flit on ``lnk_rx_``
+to the cycle in which the testbench's link layer can start the flit that
+uses the returned credit, has a mean of 26.0 Tl for each peer (425 flits
+each, 18 to 33 Tl). Flits with three data entries average 23.8 to 27.1 Tl
+by the position of their header beat, and flits of four data entries
+26.1 Tl. The block's own share, from that first beat to
+``lnk_rx_credit_valid``, is 25.0 Tl.
+
+The two peers' inbound runs of 17 flits take 139 Tl each on average. They
+overlap for 1,630 of the 4,500 link cycles (36%), and for the rest of the
+window one peer sends alone. The block's outbound runs never overlap,
+since it serves one peer at a time, and they fill 3,614 link cycles.
+
+What limits the figures:
+
+* Inbound. All 725 idle cycles on ``lnk_rx_`` fall while one peer alone
+  has flits left in its run and holds all four of its credits.
+  At 26.0 Tl a lone peer can use 16 / 26 = 0.62 of the link. The TC1 flits
+  take another 372 cycles, because a peer's run has ended by the time the
+  acks for the block's writes to it fall due. TC0 is thus 848 beats short
+  of 4,250. Pending TC0 credits wait 3,647 link cycles in the window, 2,812
+  of them on the data check of ``tl_req_record``, 735 on its ``ok0``
+  register, 92 behind TC1 credits and 8 on records.
+* Outbound. Of the 870 idle cycles on ``lnk_tx_``, 779 fall while no local
+  write is queued, because the testbench starts a local run to a peer only
+  after that peer's run has begun and lets the peers run at most one run
+  ahead of the local writes. The outbound figure therefore follows the
+  inbound one. With local writes alone (experiment) it is 1000. The TC1
+  flits take 224 cycles for 105 acks.
+
+As measured, the gap is a property of the testbench's traffic in both
+directions. The experiments below show that the traffic change alone does
+not close it, because it exposes three limits in the RTL.
+
+Traffic of the specification and of the testbench
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The Budgets section gives the traffic for the figure of 1000: full-strobe
+16-beat writes in runs of at least 64 data beats per peer and class, in
+both directions at once, with write acks riding in header slots. The
+interface notes give four flits a class to each of two active peers, so
+that the two share the inbound TC0 region. Two active peers must therefore
+send at the same time, each at about half the link rate, and the block
+must write runs of four writes to each of them in turn. The testbench
+departs from this in three ways.
+
+* A peer's run is queued only when the other peer's run is down to its
+  last write, so the runs overlap for 36% of the window and one peer's
+  four credits carry the rest.
+* A local run to a peer waits until that peer's run has begun, and the
+  peers wait for the local runs, so neither direction runs on its own.
+* The peers' acks for the block's writes fall due after their run has
+  ended, so 184 of them go in TC1 flits.
+
+We propose that the testbench's writer change the ``workload`` case as
+follows, for review separately from the RTL.
+
+* Each of peers 1 and 2 keeps its next run of four full-strobe 16-beat
+  writes queued behind the one that it is sending, so both send for the
+  whole window.
+* The local writes go in runs of four 16-beat writes to peers 1 and 2 in
+  turn, limited only by ``tgt_`` flow control.
+* The link layer model applies a credit returned on ``lnk_rx_credit_`` 5
+  link cycles later than now, which is what a peer that is a copy of this
+  block needs before its next flit (see RC-2 below). Its outbound credit
+  return stays at 6 to 10 cycles (see Open risks).
+* The peers wait for a flit to ride in as long as the interface allows,
+  which this proposal changes from 32 to 96 link cycles.
+* The case reports, per link port and peer, TC0 data, header and pad
+  beats, TC1 beats and idle cycles, and the part of the window in which
+  each peer has TC0 flits to send.
+
+Limits in the RTL
+^^^^^^^^^^^^^^^^^
+
+The experiments on the RTL of b0116e9 below used the traffic just
+proposed. The figures are outbound, then inbound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - Configuration
+     - Figures
+     - Limit found
+   * - RTL as it stands, new traffic
+     - 972, 735
+     - Write acks leave too slowly (first item below). Inbound writes stay
+       open for 599 Tl, 24.0 of them at a time, and pending TC0 credits
+       wait on records in 2,943 of 3,717 link cycles.
+   * - As above, peers writing and no local writes
+     - 0, 529
+     - Every ack leaves alone in a TC1 flit after 32 cycles.
+   * - With the write-ack store, 32-cycle bound
+     - 986, 984
+     - 61 TC1 flits (244 beats) on ``lnk_tx_`` for acks that wait longer
+       than 32 cycles for a run to their peer (second item).
+   * - With the store, 96-cycle bound
+     - 1000, 984
+     - ``ini_`` W idles in 61 cycles, each after a one-beat fragment
+       (third item).
+   * - With the store, 96-cycle bound, three open bursts
+     - 1000, 1000
+     - Inbound holds up to 6 Tl of added credit delay (978 at 7).
+   * - As above, with the fragment count
+     - 1000, 1000
+     - Holds up to 8 Tl (999 at 9). A fourth read-ahead slot in its place
+       gained about 1 Tl.
+   * - As above, with the credit check in one stage
+     - 1000, 1000
+     - Holds up to 10 Tl (979 at 11, 960 at 12).
+   * - All changes, testbench traffic as it stands
+     - 868, 870
+     - The testbench's traffic (793 and 789 with the 5 Tl of RC-2).
+
+The three limits are these.
+
+* Write acks wait in order. ``tl_packetizer`` takes write acks from the
+  head of the TC1 header FIFO. An ack for a peer that the current flit
+  does not go to blocks every ack behind it, and after 32 cycles at the
+  head (``ack_timer``) it leaves alone in a TC1 flit, so that acks leave at
+  most one in 36 Tl when they cannot ride. Each inbound write keeps its
+  request record until its ack leaves, and the TC0 credit check reserves
+  four records for every TC0 and TC2 flit that the peers may send (64 in
+  all), so the records left over for waiting acks run out and the credits
+  stop.
+* The ride bound is shorter than the run alternation. The block writes a
+  run of 68 link beats to one peer and then one to the other, so between
+  its last header beat to a peer (beat 51 of the run) and the first of its
+  next run to that peer there are 85 link cycles. An ack that falls due in
+  that gap waits more than 32 cycles and leaves in a TC1 flit of 4 beats.
+  That is about one flit per peer and run, 61 flits or 244 beats in the
+  experiment, which with the idle cycles between flits exceeds the 250
+  cycles that the budget leaves.
+* Write bursts on ``ini_`` start at most one in two cycles and at most two
+  may be open. A fragment reaches ``plain_go`` in its second cycle in the
+  check stage (``t1_armed``), and ``burst_count`` allows two bursts with
+  their AW sent and beats left. When a one-beat fragment (the end of a
+  write at the start of a flit) comes between two others, the next AW
+  cannot go early enough and W idles for a cycle. ``ini_`` W has no slack
+  at 1000, so each such cycle is lost.
+
+Credit loop with a peer that is a copy of this block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The outbound loop of the block was measured with the return delay D, from a
+flit's first beat on ``lnk_tx_`` to its credit on ``lnk_tx_credit_``, held
+at 15 and at 26 link cycles. In most cases four flits to one peer took
+exactly D + 6 Tl. A peer built from this block thus starts its next flit 6
+Tl after a credit reaches it, against one edge in the testbench, and adds 5
+Tl to the inbound loop as RC-2 states. With the block's own share of 25.0
+Tl the loop becomes 31.0 Tl plus the link layer's carriage of the credit to
+the peer and of the flit back. At the full rate the loop grows further,
+because ``ini_`` W is busy in every cycle and a flit's entries wait their
+turn. With all proposed changes and the 5 Tl added, the block's share is
+28.6 Tl (28.6 to 28.8 by flit type), the loop 33.6 Tl, and the two peers'
+eight credits just cover the 33.9 Tl that the budget allows. The link layer
+may add up to 5 Tl of carriage before the inbound figure falls (3 Tl
+without the one-stage credit check).
+
+Changes
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Change
+     - Gain
+     - Cost
+   * - Write-ack store in ``tl_packetizer``. A write ack at the head of
+       the TC1 header FIFO moves into a store of eight entries (peer,
+       epoch, slot, response and age) as soon as it arrives, and its record
+       is freed then. Each header, pad or gap beat of a flit to a peer takes
+       that peer's oldest stored ack. When an ack reaches the ride bound, a
+       TC1 flit to its peer carries that peer's stored acks, one a beat.
+       ``ack_timer`` goes.
+     - No ack waits behind another peer's ack. Inbound from 735 to 984
+       with the 32-cycle bound.
+     - 170 flops, about 800 cells
+   * - Ride bound of 96 link cycles in place of 32, in the interface notes
+       and in the store. It covers the 85-cycle gap between a peer's runs.
+     - Outbound from 986 to 1000. No TC1 flit on either port.
+     - One more bit of age. A write whose peer gets no flit waits up to
+       64 link cycles (57 ns) longer for its ack.
+   * - Third open burst in ``tl_axi_initiator``. ``burst_count`` counts to
+       three, with a third length and zero flag behind ``second_len``.
+       Atomic writes still wait for no open burst.
+     - ``ini_`` W busy in every cycle. Inbound from 984 to 1000.
+     - 3 flops, about 20 cells
+   * - Fragment count in ``tl_rx_parse`` and ``tl_req_record``. The
+       parser counts the TC0 entries written by the newest flit, and while
+       exactly one TC0 flit is being parsed the data check subtracts that
+       count from the flit's reservation of four, because those entries
+       are already in ``data_used0``.
+     - Added credit delay that holds 1000 from 6 to 8 Tl
+     - 3 flops, about 40 cells
+   * - Credit check in one stage. ``give0`` and ``give1`` use the check
+       made from the registered counts in the same cycle, in place of
+       ``ok0`` and ``ok1``.
+     - From 8 to 10 Tl, with the fragment count
+     - -2 flops, about 50 cells, and a longer path into
+       ``credit_valid``
+   * - Total
+     -
+     - about 175 flops and 900 cells, no macro area
+
+The first proposal's staging bypass, earlier region notice, fourth
+read-ahead slot, TC0 share of twelve flits, 128-deep inbound macros,
+16-entry ``u_iq_hdr1`` and new reset limit are not needed. A fourth
+read-ahead slot alone was measured to hold 1000 only 1 Tl longer, and
+halving the records reserved for TC2 flits changed nothing once the acks
+left promptly, so neither is proposed.
+
+Expected figures
+^^^^^^^^^^^^^^^^
+
+The experiments made the changes in simplified form. The store kept whole
+ack headers, and the fragment count and the one-stage check were written
+without regard to timing. With the testbench's traffic as proposed, seeds
+1 to 10 gave 1000 out and 1000 in, both with the 5 Tl of RC-2 and with
+5 Tl more. At seed 1 with 5 Tl, ``ini_`` W and ``tgt_`` W were busy in all
+4,000 cycles, every one of the 250 write acks in each direction rode, and
+each link port had 248 or 249 idle cycles and no TC1 beat. The inbound
+writes stayed open for 118 Tl, at most 8 at a time.
+``atomic_issues_per_kcycle`` (939) and ``read_release_max_cycles`` (10) did
+not change. Every directed
+case gave the same result as on the unchanged RTL, with ``strobed_rate``
+and ``tc2_region`` failing as before (review table, LS-3 and LS-4), and
+``random`` passed at seeds 1 to 30.
+
+Answers to the review
+^^^^^^^^^^^^^^^^^^^^^
+
+RC-1. The 372 TC1 cycles on ``lnk_rx_`` come from the testbench's traffic.
+When both peers send for the whole window, their acks ride in their next
+header beat, and with the 96-cycle bound no ack of either side leaves in a
+TC1 flit. On ``lnk_tx_`` the block's acks took 224 cycles at b0116e9, 244
+with the new traffic, and again 244 with the store and the 32-cycle
+bound, which alone keeps the outbound figure below 1000 (986). Both
+ports' TC1 beats are now counted in the same trace, and the proposed
+``workload`` case reports them.
+
+RC-2. The peer's own path is 6 Tl from a returned credit to its first
+beat, measured on the block itself, so the loop grows by 5 Tl. The
+testbench change adds that delay. With the changes above the inbound
+figure holds 1000 with 5 Tl more for the link layer's carriage, and the
+integration notes should give 5 Tl as the link layer's allowance for the
+credit and the flit together. RC-2 also asks for credits delayed alike in
+both directions. For the outbound direction that is the open risk below.
+
+Open risks
+^^^^^^^^^^
+
+* Outbound credits from a copy of this block. Such a peer returns a
+  credit only after its own share of the loop, 25.0 Tl or more, not the 6
+  to 10 cycles of the testbench. The block sends to one peer at a time,
+  because its outbound TC0 region of 32 entries holds two 16-beat writes
+  and a run to the other peer lies behind four of them, so four credits
+  then carry 16 beats in about 32 Tl. With every change above and D = 26
+  the outbound figure is 540. It is 1000 up to D = 10, 980 at 11, 922 at
+  12 and 800 at 15. Reaching 1000 against such a peer would need the
+  packetizer to keep flits to two peers in flight at once, with two open
+  TC0 messages and a larger TC0 region, or more than four credits per
+  peer. The specification must state which return delay the outbound
+  figure assumes before that is designed.
+* No margin. The target equals the fabric ports' peak, so one lost beat
+  on ``ini_`` W or ``tgt_`` W in 4,000 cycles reads 999. A local memory
+  that holds its W ready low in the window cannot reach it.
+* Link layer carriage. Beyond 5 Tl the inbound figure falls steeply
+  (979 at 6 Tl, 960 at 7 Tl added to RC-2's 5). Without the one-stage
+  check the allowance is 3 Tl.
+* Timing. The one-stage check lengthens the path from ``data_used0`` and
+  the record count into ``credit_valid`` in ``clk_lnk``, where run r22
+  still misses setup. If it does not close, the fragment count alone
+  leaves 3 Tl.
+* Store size. Eight entries cover two peers at the full rate, with at most
+  eight inbound writes open at a time. With more active peers a full
+  store makes acks wait in the FIFO again, which is correct but slower.
+* Three bursts open. Local memory sees three AWs ahead of W, which AXI
+  allows. Memory that accepts fewer holds ``ini_awready`` low and loses
+  nothing.
+
+Verification
+^^^^^^^^^^^^
+
+* ``workload`` with the proposed traffic at seeds 1 to 10 must give at
+  least 1000 in each direction, and at least 1000 inbound with 5 Tl of
+  carriage added to RC-2's 5 Tl. Its ``+trace`` run must show no TC1 beat
+  on either port, each peer with TC0 flits to send in at least 95% of the
+  window, ``ini_`` W busy in every cycle and the block's share of the
+  inbound loop at about 28.6 Tl.
+* ``workload`` with the present traffic must pass its checks, at 868 and
+  870 or better.
+* A directed run must fill the ack store (single-beat writes from eight
+  peers while ``lnk_tx_`` carries flits to a ninth) and show that every ack
+  leaves once, riding or in a TC1 flit no later than 96 cycles after it
+  entered the store, and that each record is freed once. The same run with
+  a fabric reset and with a link reset while acks are stored must answer
+  every request once.
+* A directed run must hold ``ini_wready`` low with three bursts open, then
+  release it, and check every W beat, WLAST and the order of B.
+* ``credits``, ``five_headers``, ``interleave``, ``random`` at seeds 1 to
+  60, the reset runs, ``errors`` and the mutants check must pass, and
+  ``five_headers`` must show no ``ERR_PROTO`` with the fragment count.
+* The ``signoff`` timing check must show the one-stage credit check
+  meeting setup at the slow corner.
+
 Atomic writes and the W buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
