@@ -344,260 +344,6 @@ and the last column gives that run and its outcome.
      - The traffic classes now say write acks.
      - interface notes, Link layer port; no run needed
 
-Review of the second proposal for the two-peer rate
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The subsection Second proposal for the two-peer rate of the plan was
-reviewed against the requirements, the interface notes and the rest of the
-plan. The review was by reading only. No simulation, synthesis or trace was
-run, and every figure below was recomputed from the plan's own numbers, with
-Tl and Tf as the plan defines them. None of the changes is in the RTL yet,
-so the last column names the run that should show each case.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 8 34 30 22
-
-   * - ID
-     - Severity
-     - Failing case
-     - Fix
-     - Covered by
-   * - R2-1
-     - serious
-     - The proposed ``workload`` returns outbound credits 6 to 10 Tl after a
-       flit's first beat, while its inbound half models the peers as copies
-       of this block (RC-2's 5 Tl). A copy returns a TC0 credit only after
-       its own share of the inbound loop (25.0 Tl measured, about 22.5 Tl
-       unloaded with the changes) and the carriage both ways. The block
-       sends its runs to one peer at a time on four credits, so 1000 needs
-       a loop of D + 6 Tl within 16.9 Tl, that is D at most 10.9 Tl, which
-       no copy can give. The plan's own sweep gives 540 at D = 26, and at
-       D = 28.5 (22.5 Tl of share and 6 Tl of carriage) the arithmetic of
-       Budgets gives about 490. The outbound 1000 thus rests on a peer that
-       the same run does not model inbound, and RC-2's request for credits
-       delayed alike in both directions is left open.
-     - Before RTL, the specification gives one peer model for both
-       directions and the return delay that the outbound figure assumes,
-       and the testbench's link layer returns outbound credits after it.
-       Against a copy of this block the packetizer must keep flits to two
-       peers in flight, so that eight credits carry 32 beats in a loop of
-       D + 6 Tl within 33.9 Tl. The plan must then show that the outbound
-       TC0 region, which holds two 16-beat writes, allows this with runs of
-       four writes to each peer. That leaves the carriage of R2-2. If this
-       is not done, the plan records that the outbound target is not met
-       against such a peer.
-     - ``workload`` with outbound credits returned after a copy's share
-       and the stated carriage (not yet run)
-   * - R2-2
-     - serious
-     - The proposal gives the link layer 5 Tl to carry a credit to the peer
-       and the peer's flit back. The lanes carry exactly one 256-bit beat
-       per Tl (8 x 36 Gb/s is 256 bits at 1.125 GHz), so each of the two
-       takes at least one beat time on the lanes. Each also crosses between
-       the link clocks of the two ends, which come from separate PLLs,
-       through at least two flops. That is at least 6 Tl before wire,
-       deskew or framing, and the plan's sweep gives 979 at 6 Tl. The bound
-       is set by the inbound TC0 region. Its eight flits carry 32 beats a
-       loop, so the loop must stay within 33.9 Tl (30.1 ns). With all
-       changes the block's unloaded share is about 22.5 Tl (979 at 11 Tl
-       added means a loop of 34.6 Tl), and the peer's own path takes 6 Tl,
-       which leaves 5.4 Tl.
-     - State in the specification and the integration notes the round trip
-       that the figures assume, derived from the TC0 region as above. A
-       longer link needs more TC0 credit, not a shorter loop. Within the
-       required 64-entry macros, 48 TC0 entries (12 flits) allow a loop of
-       50.8 Tl and about 22 Tl of carriage, with TC2 cut to 16 entries, the
-       header store and records sized for twelve flits, and the atomic
-       backlog case restated (RC-6, RC-7). The choice is made before RTL.
-     - ``workload`` with the carriage at the stated allowance and one Tl
-       beyond (not yet run)
-   * - R2-3
-     - serious
-     - Atomic writes still wait for no open burst. A burst is open while it
-       has W beats left, so no cycle in which ``ini_`` W is busy has zero
-       open bursts. The third burst exists to keep W busy in every cycle of
-       a plain write stream, so while the peers send at 1000 an atomic's
-       write never goes. Its table entry stays, later atomics stop at their
-       writes, and the 16 entries, the TC2 region and the TC2 credits fill
-       until the plain stream ends. The plan states no rule that holds
-       plain AWs back for a waiting atomic write. Nor does it say that the
-       zero-strobe finish of a link reset and the write line ranges that
-       ``tl_atomic`` reads cover a third burst whose AW has left and whose
-       W has not begun.
-     - While an atomic write waits, no new plain AW is issued, so the open
-       bursts drain within 12 W beats and the atomic goes. The plan states
-       the W cycles that this costs and the atomic's added latency. The
-       three-burst run adds atomics that arrive during a plain stream at
-       the full rate, and a link reset in each cycle while three bursts are
-       open.
-     - three-burst directed run with atomics and link resets (not yet
-       written), ``atomics``, ``reset_link``
-   * - R2-4
-     - serious
-     - A write ack's record is freed when the ack enters the store, so from
-       then on the store holds the only copy of the answer. The plan does
-       not say which reset clears the store. If it is cleared by
-       ``rst | peer_rst`` like the queues between the domains, a fabric
-       reset drops the stored acks, and the record's answer sweep skips
-       them because their records are free. The peer's write slot never
-       gets its ack, and the peer's B for that write never leaves its
-       ``tgt_`` port. An ack that enters the store in the cycle in which the
-       synchronized fabric reset arrives is at the same risk.
-     - The store is cleared by the link reset alone and sends its acks
-       through a fabric reset. The ``tl_packetizer`` and ``tl_req_record``
-       notes and the Resets section of the interface notes say so. The
-       directed store run moves the fabric reset edge over the cycle in
-       which an ack enters the store and the one in which it leaves
-       (``answer_live``), as RC-15 asks.
-     - directed store run with fabric resets (not yet written),
-       ``reset_fabric``
-   * - R2-5
-     - serious
-     - A stored ack rides in a header, pad or gap beat, and a gap beat is
-       not defined. If it is an idle cycle between the data beats of a
-       message, such as the cycles in which the packetizer reads a strobed
-       write's strobes (LS-3), a header beat there breaks the interface's
-       rule that a new header beat appears only after every data beat of
-       the previous one, and the peer's parser loses step. If it is an idle
-       cycle between messages, the ack's beat takes one of the flit's four
-       places, and four 16-beat writes no longer fit in 17 flits.
-     - Acks ride only in free slots of header beats that are sent anyway
-       and in pad beats, and a beat is made for acks only in a TC1 flit.
-       The change says so.
-     - ``strobed_rate``, ``interleave`` and ``random`` with acks stored
-   * - R2-6
-     - serious
-     - The fragment count is taken off the parsing flit's reservation
-       because its entries are said to be in ``data_used0`` already. By the
-       loop table ``data_used0`` is a register loaded from the pointers a
-       cycle after an entry is written. If the count rises at the write,
-       the entry is in neither for one cycle, and a credit decided in that
-       cycle finds one free entry too many. With ``ini_`` W held and only
-       three entries free beyond the promised ones, the peer's next flit
-       then overwrites an entry that has not been read. A count that
-       outlives the reservation it reduces, or survives ``peer_rst`` while
-       the region is cleared, does the same. The one-stage check also
-       changes the cycle in which ``give0`` reads these counts, and the plan
-       does not say on which edge the promised count moves (RC-5).
-     - State for the data, header and record checks the edge on which each
-       input changes. Take the count from the same write pointer value as
-       ``data_used0``, clear it on the edge that releases the flit's
-       reservation and with ``peer_rst``, and move the promised count on
-       the edge that sets ``credit_valid``. A directed run holds
-       ``ini_wready`` low with all eight TC0 credits out, releases it at
-       each cycle of a flit's parse in turn, and checks every W beat and
-       that the credits returned while W is held stop at the room (RC-10).
-     - directed stalled run (not yet written), ``credits``,
-       ``five_headers``
-   * - R2-7
-     - minor
-     - The 96-cycle bound is set to cover the 85-cycle gap of the
-       testbench's runs of four writes, while Budgets claims 1000 for runs
-       of at least 64 data beats. With runs of eight writes, a peer's last
-       header beat of one run is beat 119 and its next run starts at beat
-       272, a gap of 153 cycles. Each peer's acks fall due once in 36 Tl,
-       so nearly every gap sends one TC1 flit to each peer, about 132 beats
-       in the window on each link port, half of the 250 that the budget
-       leaves. Local runs over three peers while two write in do the same.
-       The claim of no TC1 beat on either port, and the answer to RC-1,
-       hold for the tested pattern only. With one ack a beat, the ride
-       capacity of the workload also just equals the demand, one ack for
-       each header beat.
-     - Budgets counts the TC1 beats for every run length of at least 64
-       beats and shows that they fit. ``workload`` also runs with runs of
-       eight writes. An ack may take every free slot of a header beat.
-     - ``workload`` with runs of eight writes (not yet run)
-   * - R2-8
-     - minor
-     - The interface bound and its directed run count 96 cycles from an
-       ack's entry into the store, which no port shows. An ack that reaches
-       the bound leaves ``lnk_tx_`` at least two cycles later
-       (``s1_valid``, ``tx_valid``), after the rest of the flit in
-       progress, behind TC1 flits for acks that reached the bound first,
-       and only with TC1 credit for its peer. While the store is full, acks
-       wait in the FIFO before their age starts. The run's check of at most
-       96 cycles after entry therefore fails by design, and a testbench
-       written from the interface cannot check the bound.
-     - State the bound at the ports, from the ``ini_`` B of the write's
-       last fragment to the ack's beat on ``lnk_tx_``, and give the
-       crossing, the flit in progress, the TC1 flits ahead, the wait for
-       TC1 credit and a full store as terms of it. Otherwise open the TC1
-       flit early enough that 96 cycles hold at ``lnk_tx_``. The directed
-       run checks the stated figure.
-     - directed store run (not yet written)
-   * - R2-9
-     - minor
-     - The subsection Credit loop with a peer that is a copy of this block
-       adds 6 Tl to the share at b0116e9 (25.0 to 31.0 Tl) but 5 Tl to the 28.6 Tl
-       share with the changes, so its loop of 33.6 Tl is 34.6 Tl by its own
-       rule, above the 33.9 Tl that 1000 allows. Nor is 28.6 Tl a property
-       of the RTL. At 1000 with all eight credits in use the mean loop is
-       8 / 0.236 = 33.9 Tl less the time that a credit waits for the link,
-       whatever the RTL, so the share measures queueing for W and not
-       margin. The margin is in the sweep, where 1000 holds to 10 Tl added.
-       Verification still asks for a share of about 28.6 Tl.
-     - Give the unloaded share by flit type (about 22.5 Tl from the
-       sweep), take the margin from the carriage sweep, and drop the
-       28.6 Tl criterion.
-     - ``+trace`` loop histogram at 11 and 12 Tl added, where the credits
-       limit the rate
-   * - R2-10
-     - minor
-     - Run r22 misses setup by 42.4 ps at SS. The one-stage check puts the
-       sums and compares of the data, header and record checks ahead of
-       the peer arbitration into ``credit_valid``, and it buys one to two
-       Tl of carriage (999 at 9 Tl added with the fragment count alone). If
-       it fails after layout, the RTL changes again. The store adds to
-       ``tl_packetizer`` a pick of a peer's oldest ack among eight entries
-       for each header beat, and an age compare into the decision to open
-       a flit (``flit_first``). Neither path is among the open risks.
-     - Keep ``ok0`` and ``ok1`` as registers loaded from the counts' next
-       values, which gives the same cycle without the longer path (RC-5).
-       Keep the store in arrival order so that a peer's oldest ack is its
-       first match, and register per peer a waiting flag and a bound flag
-       a cycle ahead. Synthesize ``tl_req_record`` and ``tl_packetizer`` at
-       SS with r22's constraints before the change is taken.
-     - synthesis of both units at SS (not yet run), ``signoff`` timing
-   * - R2-11
-     - minor
-     - The plan gives several figures twice or not at all. The withdrawn
-       first proposal stays, with its reset limit of 0x00_04_04_06 and its
-       128-deep macros. Budgets still gives 821 and 825, seven credits and
-       a testbench link layer of 6 to 10 Tl inside the loop. The opening of
-       the section gives 775 atomic issues at the RTL as it stands, and
-       Expected figures gives 939 as unchanged. The measured beat table
-       sums to 4,499 of 4,500 cycles on each port. The plan does not say
-       whether the change is a new RTL release or an ECO (RC-17) or give
-       the cell total (RC-16), and RC-3 to RC-10 and RC-14 are not marked
-       as lapsed. The store's size is argued from open writes, while it
-       follows from the ack rate and the bound, about 5.3 entries at the
-       full rate with 16-beat writes for any number of peers.
-     - Remove the first proposal or mark it withdrawn, give each figure
-       once with the run it comes from, and state the route and the cell
-       total. Update the Beats paragraph of the interface notes and the
-       ``tl_packetizer`` and ``tl_req_record`` notes with the store and
-       the record's new end of life.
-     - document
-
-The open risks that the proposal lists are stated honestly, and the
-outbound one is the largest. The list leaves out the physical floor under
-the 5 Tl allowance, the store's reset, the gap beat, the alignment of the
-fragment count, the starved atomic writes and the store's timing.
-
-As written, the proposal can be expected to give 1000 in each direction in
-its own ``workload``, but not against a peer built like this block (R2-1) or
-over a link that needs more than 5 Tl for a credit and a flit (R2-2). The
-following must change before RTL is written:
-
-* The specification gives one peer model and the link round trip that the
-  figures assume. The plan shows the outbound design and the TC0 share that
-  meet them, or records the target as not met.
-* R2-3 to R2-6 are written into the changes.
-* The interface notes state the ride bound at the ports (R2-8).
-
-The other rows can follow with the RTL.
-
 Review of the proposed RTL changes
 ----------------------------------
 
@@ -839,3 +585,257 @@ RTL yet, so the last column names the run that should show each case.
      - Update those parts with the change, so that the plan gives each
        number once.
      - document
+
+Review of the second proposal for the two-peer rate
+---------------------------------------------------
+
+The subsection Second proposal for the two-peer rate of the plan was
+reviewed against the requirements, the interface notes and the rest of the
+plan. The review was by reading only. No simulation, synthesis or trace was
+run, and every figure below was recomputed from the plan's own numbers, with
+Tl and Tf as the plan defines them. None of the changes is in the RTL yet,
+so the last column names the run that should show each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TP-1
+     - serious
+     - The proposed ``workload`` returns outbound credits 6 to 10 Tl after a
+       flit's first beat, while its inbound half models the peers as copies
+       of this block (RC-2's 5 Tl). A copy returns a TC0 credit only after
+       its own share of the inbound loop (25.0 Tl measured, about 22.5 Tl
+       unloaded with the changes) and the carriage both ways. The block
+       sends its runs to one peer at a time on four credits, so 1000 needs
+       a loop of D + 6 Tl within 16.9 Tl, that is D at most 10.9 Tl, which
+       no copy can give. The plan's own sweep gives 540 at D = 26, and at
+       D = 28.5 (22.5 Tl of share and 6 Tl of carriage) the arithmetic of
+       Budgets gives about 490. The outbound 1000 thus rests on a peer that
+       the same run does not model inbound, and RC-2's request for credits
+       delayed alike in both directions is left open.
+     - Before RTL, the specification gives one peer model for both
+       directions and the return delay that the outbound figure assumes,
+       and the testbench's link layer returns outbound credits after it.
+       Against a copy of this block the packetizer must keep flits to two
+       peers in flight, so that eight credits carry 32 beats in a loop of
+       D + 6 Tl within 33.9 Tl. The plan must then show that the outbound
+       TC0 region, which holds two 16-beat writes, allows this with runs of
+       four writes to each peer. That leaves the carriage of TP-2. If this
+       is not done, the plan records that the outbound target is not met
+       against such a peer.
+     - ``workload`` with outbound credits returned after a copy's share
+       and the stated carriage (not yet run)
+   * - TP-2
+     - serious
+     - The proposal gives the link layer 5 Tl to carry a credit to the peer
+       and the peer's flit back. The lanes carry exactly one 256-bit beat
+       per Tl (8 x 36 Gb/s is 256 bits at 1.125 GHz), so each of the two
+       takes at least one beat time on the lanes. Each also crosses between
+       the link clocks of the two ends, which come from separate PLLs,
+       through at least two flops. That is at least 6 Tl before wire,
+       deskew or framing, and the plan's sweep gives 979 at 6 Tl. The bound
+       is set by the inbound TC0 region. Its eight flits carry 32 beats a
+       loop, so the loop must stay within 33.9 Tl (30.1 ns). With all
+       changes the block's unloaded share is about 22.5 Tl (979 at 11 Tl
+       added means a loop of 34.6 Tl), and the peer's own path takes 6 Tl,
+       which leaves 5.4 Tl.
+     - State in the specification and the integration notes the round trip
+       that the figures assume, derived from the TC0 region as above. A
+       longer link needs more TC0 credit, not a shorter loop. Within the
+       required 64-entry macros, 48 TC0 entries (12 flits) allow a loop of
+       50.8 Tl and about 22 Tl of carriage, with TC2 cut to 16 entries, the
+       header store and records sized for twelve flits, and the atomic
+       backlog case restated (RC-6, RC-7). The choice is made before RTL.
+     - ``workload`` with the carriage at the stated allowance and one Tl
+       beyond (not yet run)
+   * - TP-3
+     - serious
+     - Atomic writes still wait for no open burst. A burst is open while it
+       has W beats left, so no cycle in which ``ini_`` W is busy has zero
+       open bursts. The third burst exists to keep W busy in every cycle of
+       a plain write stream, so while the peers send at 1000 an atomic's
+       write never goes. Its table entry stays, later atomics stop at their
+       writes, and the 16 entries, the TC2 region and the TC2 credits fill
+       until the plain stream ends. The plan states no rule that holds
+       plain AWs back for a waiting atomic write. Nor does it say that the
+       zero-strobe finish of a link reset and the write line ranges that
+       ``tl_atomic`` reads cover a third burst whose AW has left and whose
+       W has not begun.
+     - While an atomic write waits, no new plain AW is issued, so the open
+       bursts drain within 12 W beats and the atomic goes. The plan states
+       the W cycles that this costs and the atomic's added latency. The
+       three-burst run adds atomics that arrive during a plain stream at
+       the full rate, and a link reset in each cycle while three bursts are
+       open.
+     - three-burst directed run with atomics and link resets (not yet
+       written), ``atomics``, ``reset_link``
+   * - TP-4
+     - serious
+     - A write ack's record is freed when the ack enters the store, so from
+       then on the store holds the only copy of the answer. The plan does
+       not say which reset clears the store. If it is cleared by
+       ``rst | peer_rst`` like the queues between the domains, a fabric
+       reset drops the stored acks, and the record's answer sweep skips
+       them because their records are free. The peer's write slot never
+       gets its ack, and the peer's B for that write never leaves its
+       ``tgt_`` port. An ack that enters the store in the cycle in which the
+       synchronized fabric reset arrives is at the same risk.
+     - The store is cleared by the link reset alone and sends its acks
+       through a fabric reset. The ``tl_packetizer`` and ``tl_req_record``
+       notes and the Resets section of the interface notes say so. The
+       directed store run moves the fabric reset edge over the cycle in
+       which an ack enters the store and the one in which it leaves
+       (``answer_live``), as RC-15 asks.
+     - directed store run with fabric resets (not yet written),
+       ``reset_fabric``
+   * - TP-5
+     - serious
+     - A stored ack rides in a header, pad or gap beat, and a gap beat is
+       not defined. If it is an idle cycle between the data beats of a
+       message, such as the cycles in which the packetizer reads a strobed
+       write's strobes (LS-3), a header beat there breaks the interface's
+       rule that a new header beat appears only after every data beat of
+       the previous one, and the peer's parser loses step. If it is an idle
+       cycle between messages, the ack's beat takes one of the flit's four
+       places, and four 16-beat writes no longer fit in 17 flits.
+     - Acks ride only in free slots of header beats that are sent anyway
+       and in pad beats, and a beat is made for acks only in a TC1 flit.
+       The change says so.
+     - ``strobed_rate``, ``interleave`` and ``random`` with acks stored
+   * - TP-6
+     - serious
+     - The fragment count is taken off the parsing flit's reservation
+       because its entries are said to be in ``data_used0`` already. By the
+       loop table ``data_used0`` is a register loaded from the pointers a
+       cycle after an entry is written. If the count rises at the write,
+       the entry is in neither for one cycle, and a credit decided in that
+       cycle finds one free entry too many. With ``ini_`` W held and only
+       three entries free beyond the promised ones, the peer's next flit
+       then overwrites an entry that has not been read. A count that
+       outlives the reservation it reduces, or survives ``peer_rst`` while
+       the region is cleared, does the same. The one-stage check also
+       changes the cycle in which ``give0`` reads these counts, and the plan
+       does not say on which edge the promised count moves (RC-5).
+     - State for the data, header and record checks the edge on which each
+       input changes. Take the count from the same write pointer value as
+       ``data_used0``, clear it on the edge that releases the flit's
+       reservation and with ``peer_rst``, and move the promised count on
+       the edge that sets ``credit_valid``. A directed run holds
+       ``ini_wready`` low with all eight TC0 credits out, releases it at
+       each cycle of a flit's parse in turn, and checks every W beat and
+       that the credits returned while W is held stop at the room (RC-10).
+     - directed stalled run (not yet written), ``credits``,
+       ``five_headers``
+   * - TP-7
+     - minor
+     - The 96-cycle bound is set to cover the 85-cycle gap of the
+       testbench's runs of four writes, while Budgets claims 1000 for runs
+       of at least 64 data beats. With runs of eight writes, a peer's last
+       header beat of one run is beat 119 and its next run starts at beat
+       272, a gap of 153 cycles. Each peer's acks fall due once in 36 Tl,
+       so nearly every gap sends one TC1 flit to each peer, about 132 beats
+       in the window on each link port, half of the 250 that the budget
+       leaves. Local runs over three peers while two write in do the same.
+       The claim of no TC1 beat on either port, and the answer to RC-1,
+       hold for the tested pattern only. With one ack a beat, the ride
+       capacity of the workload also just equals the demand, one ack for
+       each header beat.
+     - Budgets counts the TC1 beats for every run length of at least 64
+       beats and shows that they fit. ``workload`` also runs with runs of
+       eight writes. An ack may take every free slot of a header beat.
+     - ``workload`` with runs of eight writes (not yet run)
+   * - TP-8
+     - minor
+     - The interface bound and its directed run count 96 cycles from an
+       ack's entry into the store, which no port shows. An ack that reaches
+       the bound leaves ``lnk_tx_`` at least two cycles later
+       (``s1_valid``, ``tx_valid``), after the rest of the flit in
+       progress, behind TC1 flits for acks that reached the bound first,
+       and only with TC1 credit for its peer. While the store is full, acks
+       wait in the FIFO before their age starts. The run's check of at most
+       96 cycles after entry therefore fails by design, and a testbench
+       written from the interface cannot check the bound.
+     - State the bound at the ports, from the ``ini_`` B of the write's
+       last fragment to the ack's beat on ``lnk_tx_``, and give the
+       crossing, the flit in progress, the TC1 flits ahead, the wait for
+       TC1 credit and a full store as terms of it. Otherwise open the TC1
+       flit early enough that 96 cycles hold at ``lnk_tx_``. The directed
+       run checks the stated figure.
+     - directed store run (not yet written)
+   * - TP-9
+     - minor
+     - The subsection Credit loop with a peer that is a copy of this block
+       adds 6 Tl to the share at b0116e9 (25.0 to 31.0 Tl) but 5 Tl to the 28.6 Tl
+       share with the changes, so its loop of 33.6 Tl is 34.6 Tl by its own
+       rule, above the 33.9 Tl that 1000 allows. Nor is 28.6 Tl a property
+       of the RTL. At 1000 with all eight credits in use the mean loop is
+       8 / 0.236 = 33.9 Tl less the time that a credit waits for the link,
+       whatever the RTL, so the share measures queueing for W and not
+       margin. The margin is in the sweep, where 1000 holds to 10 Tl added.
+       Verification still asks for a share of about 28.6 Tl.
+     - Give the unloaded share by flit type (about 22.5 Tl from the
+       sweep), take the margin from the carriage sweep, and drop the
+       28.6 Tl criterion.
+     - ``+trace`` loop histogram at 11 and 12 Tl added, where the credits
+       limit the rate
+   * - TP-10
+     - minor
+     - Run r22 misses setup by 42.4 ps at SS. The one-stage check puts the
+       sums and compares of the data, header and record checks ahead of
+       the peer arbitration into ``credit_valid``, and it buys one to two
+       Tl of carriage (999 at 9 Tl added with the fragment count alone). If
+       it fails after layout, the RTL changes again. The store adds to
+       ``tl_packetizer`` a pick of a peer's oldest ack among eight entries
+       for each header beat, and an age compare into the decision to open
+       a flit (``flit_first``). Neither path is among the open risks.
+     - Keep ``ok0`` and ``ok1`` as registers loaded from the counts' next
+       values, which gives the same cycle without the longer path (RC-5).
+       Keep the store in arrival order so that a peer's oldest ack is its
+       first match, and register per peer a waiting flag and a bound flag
+       a cycle ahead. Synthesize ``tl_req_record`` and ``tl_packetizer`` at
+       SS with r22's constraints before the change is taken.
+     - synthesis of both units at SS (not yet run), ``signoff`` timing
+   * - TP-11
+     - minor
+     - The plan gives several figures twice or not at all. The withdrawn
+       first proposal stays, with its reset limit of 0x00_04_04_06 and its
+       128-deep macros. Budgets still gives 821 and 825, seven credits and
+       a testbench link layer of 6 to 10 Tl inside the loop. The opening of
+       the section gives 775 atomic issues at the RTL as it stands, and
+       Expected figures gives 939 as unchanged. The measured beat table
+       sums to 4,499 of 4,500 cycles on each port. The plan does not say
+       whether the change is a new RTL release or an ECO (RC-17) or give
+       the cell total (RC-16), and RC-3 to RC-10 and RC-14 are not marked
+       as lapsed. The store's size is argued from open writes, while it
+       follows from the ack rate and the bound, about 5.3 entries at the
+       full rate with 16-beat writes for any number of peers.
+     - Remove the first proposal or mark it withdrawn, give each figure
+       once with the run it comes from, and state the route and the cell
+       total. Update the Beats paragraph of the interface notes and the
+       ``tl_packetizer`` and ``tl_req_record`` notes with the store and
+       the record's new end of life.
+     - document
+
+The open risks that the proposal lists are stated honestly, and the
+outbound one is the largest. The list leaves out the physical floor under
+the 5 Tl allowance, the store's reset, the gap beat, the alignment of the
+fragment count, the starved atomic writes and the store's timing.
+
+As written, the proposal can be expected to give 1000 in each direction in
+its own ``workload``, but not against a peer built like this block (TP-1) or
+over a link that needs more than 5 Tl for a credit and a flit (TP-2). The
+following must change before RTL is written:
+
+* The specification gives one peer model and the link round trip that the
+  figures assume. The plan shows the outbound design and the TC0 share that
+  meet them, or records the target as not met.
+* TP-3 to TP-6 are written into the changes.
+* The interface notes state the ride bound at the ports (TP-8).
+
+The other rows can follow with the RTL.

@@ -1230,6 +1230,17 @@ Verification
 * The ``signoff`` timing check must show the one-stage credit check
   meeting setup at the slow corner.
 
+Review. The design review (Review of the second proposal for the two-peer
+rate, TP-1 to TP-11) found that this proposal would reach 1000 in its own
+``workload`` but not against a peer built like this block, whose credit
+return of about 25 Tl leaves the outbound figure near 540 (TP-1), nor over
+a link whose carriage needs more than 5 Tl (TP-2). It also found that the
+third open burst starves atomic writes (TP-3) and that the ack store's
+reset, the gap beat and the fragment count's timing are not yet defined
+(TP-4 to TP-6). None of it is written into the RTL. This is the second
+attempt at the two-peer rate that falls short, and the third must start
+from a stated link round trip and one peer model in both directions.
+
 Atomic writes and the W buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
