@@ -70,6 +70,18 @@ proc reset_sets {inst} {
   return [regexp {\$_SDFFE?_PN[01]} [$inst getName]]
 }
 
+# Positions in a chain of the flops it may end on
+proc end_flops {chain widths} {
+  set found {}
+  for {set position 0} {$position < [llength $chain]} {incr position} {
+    set inst [lindex $chain $position]
+    if {[reset_sets $inst] && ![first_stage $inst $widths]} {
+      lappend found $position
+    }
+  }
+  return $found
+}
+
 # CHAINS PER DOMAIN
 # Largest remainder on flop count, at least one chain a domain
 set total 0
@@ -144,44 +156,43 @@ set index 0
 foreach domain $domains {
   set order [serpentine [dict get $flops $domain] $band]
   set count [llength $order]
-  set ends {}
-  for {set position 0} {$position < $count} {incr position} {
-    set inst [lindex $order $position]
-    if {[reset_sets $inst] && ![first_stage $inst $sync_width]} {
-      lappend ends $position
-    }
-  }
-  if {[llength $ends] < $chains($domain)} {
-    error "Scan: $domain domain has [llength $ends] flops that reset sets for $chains($domain) chains"
-  }
-  # One flop that reset sets for each chain, as near its even share's end
-  # as the order allows, then the cuts between them.
-  set tails {}
-  set previous -1
+  # Even cuts of the domain's order. Each chain must end on a flop that
+  # reset sets; a part without one borrows the nearest such flop of a part
+  # that holds two or more. Cutting only at such flops made fabric chain 14
+  # hold 3,112 flops against 1,272 in chain 13 (run r22), because the last
+  # 3,111 flops of the fabric's order hold none.
+  set parts {}
   for {set part 0} {$part < $chains($domain)} {incr part} {
-    set even [expr {($part + 1) * $count / $chains($domain) - 1}]
-    set spare [expr {[llength $ends] - ($chains($domain) - 1 - $part)}]
-    set choice -1
-    foreach position [lrange $ends 0 [expr {$spare - 1}]] {
-      if {$position <= $previous} continue
-      if {$choice < 0 || $position <= $even} {
-        set choice $position
+    set first [expr {$part * $count / $chains($domain)}]
+    set last [expr {($part + 1) * $count / $chains($domain) - 1}]
+    lappend parts [lrange $order $first $last]
+  }
+  for {set part 0} {$part < $chains($domain)} {incr part} {
+    if {[llength [end_flops [lindex $parts $part] $sync_width]] > 0} continue
+    set donor -1
+    for {set distance 1} {$distance < $chains($domain) && $donor < 0} {incr distance} {
+      foreach other [list [expr {$part + $distance}] [expr {$part - $distance}]] {
+        if {$other < 0 || $other >= $chains($domain)} continue
+        if {[llength [end_flops [lindex $parts $other] $sync_width]] >= 2} {
+          set donor $other
+          break
+        }
       }
-      if {$position >= $even} break
     }
-    lappend tails $choice
-    set previous $choice
+    if {$donor < 0} {
+      error "Scan: $domain domain has too few flops that reset sets for $chains($domain) chains"
+    }
+    # The donor gives up the end flop nearest the receiving part.
+    set candidates [end_flops [lindex $parts $donor] $sync_width]
+    set position [expr {$donor > $part ? [lindex $candidates 0] : [lindex $candidates end]}]
+    set donor_chain [lindex $parts $donor]
+    set moved [lindex $donor_chain $position]
+    lset parts $donor [lreplace $donor_chain $position $position]
+    lset parts $part [concat [lindex $parts $part] [list $moved]]
+    puts "Scan: $domain chain part $part takes [$moved getName] from part $donor as its end"
   }
-  set first 0
   for {set part 0} {$part < $chains($domain)} {incr part} {
-    if {$part == $chains($domain) - 1} {
-      set last [expr {$count - 1}]
-    } else {
-      set even [expr {($part + 1) * $count / $chains($domain) - 1}]
-      set last [expr {min(max($even, [lindex $tails $part]), [lindex $tails [expr {$part + 1}]] - 1)}]
-    }
-    set chain [lrange $order $first $last]
-    set first [expr {$last + 1}]
+    set chain [lindex $parts $part]
 
     # The chain ends on the last flop in its order that reset sets and
     # that is no synchronizer's first stage, so that scan_out is known once
