@@ -33,7 +33,7 @@ FLOW_CTS_INPUTS = cat $(FLOW_STAMPS)/place $(addprefix $(SEAMARK_ROOT)/flow/,cts
   $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS)
 FLOW_GLOBAL_ROUTE_INPUTS = cat $(FLOW_STAMPS)/cts $(addprefix $(SEAMARK_ROOT)/flow/,route.tcl clock_report.tcl); $(call config_section,ROUTING)
 FLOW_ROUTE_INPUTS = cat $(FLOW_STAMPS)/global_route; $(call config_section,ROUTING)
-FLOW_ECO_INPUTS = cat $(FLOW_STAMPS)/route $(addprefix $(SEAMARK_ROOT)/flow/,eco.tcl eco_repair.tcl eco_route.tcl clock_report.tcl) \
+FLOW_ECO_INPUTS = cat $(FLOW_STAMPS)/route $(addprefix $(SEAMARK_ROOT)/flow/,eco.tcl eco_repair.tcl eco_route.tcl eco_swap.tcl eco_swap_apply.tcl clock_report.tcl) \
   $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS|ROUTING)
 FLOW_FINISH_INPUTS = cat $(FLOW_STAMPS)/eco $(addprefix $(SEAMARK_ROOT)/flow/,finish.tcl finish_report.tcl clock_report.tcl); $(call config_section,FINISH)
 
@@ -94,25 +94,30 @@ ROUTE_CORES ?= 8
 route: global-route
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES))
 
-# ECO on the routed and filled database, in three sessions: eco.tcl removes
-# floating dummy loads and measures the ring clock's lag in shift mode;
-# eco_repair.tcl delays the ring's clk_scan feed, buffers the ports, repairs
-# slew, setup and hold at both corners and routes the changed nets
-# globally; eco_route.tcl routes them in detail and fills. Each session is
-# judged by the database it writes; the last one's then replaces the route
-# stage's copy, which the finish stage reads.
+# ECO on the routed and filled database. eco.tcl removes floating dummy
+# loads and measures the ring clock's lag in shift mode. ECO_TIMING then
+# chooses the timing edits:
+#
+# - swap (the default): eco_swap.tcl chooses threshold-voltage swaps that
+#   repair setup at both corners with extracted parasitics, and
+#   eco_swap_apply.tcl makes them on the cleaned database. A swap keeps
+#   every pin and wire, so no routing follows.
+# - 1: eco_repair.tcl buffers the ports, repairs slew, setup and hold at
+#   both corners and routes the changed nets globally; eco_route.tcl routes
+#   them in detail and fills. On run r22 the edits met setup and hold at
+#   extracted parasitics, but the detailed route of their 287 nets took up
+#   every net's guide (1.7 million) and ran as a full route, so it is off
+#   by default.
+# - 0: no timing edits.
+#
+# Each session is judged by the database it writes; the last one's then
+# replaces the route stage's copy, which the finish stage reads.
 #
 # When detailed routing stops on a pin without access point (DRT-1231),
 # the pin goes into eco_no_access.txt and the routing session starts again
 # from the edited database, with the wires of that pin's cell removed
 # ('signoff help closing', ASAP7 at size). Four attempts at most.
-#
-# ECO_TIMING = 1 runs the timing edits and their routing; with 0 the finish
-# stage reads the first session's database. On run r19 the routing of the
-# edits stopped on DRT-1231 at the SE pin of a flop beside the new cells,
-# and with that cell's and its neighbours' wires removed it reported about
-# two million violations, so the default stays 0 until it routes clean.
-ECO_TIMING ?= 0
+ECO_TIMING ?= swap
 ECO_ATTEMPTS ?= 4
 FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/seamark_tl/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/seamark_tl/base
@@ -128,6 +133,10 @@ FLOW_ECO_ROUTE = { : > $(FLOW_OBJECTS)/eco_no_access.txt; \
 ifeq ($(ECO_TIMING),1)
 FLOW_ECO_REPAIR = && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_2_eco_repair SEAMARK_CORNERS=1 \
   && test -f $(FLOW_RESULTS)/5_4_2_eco_edits.odb && $(FLOW_ECO_ROUTE)
+else ifeq ($(ECO_TIMING),swap)
+FLOW_ECO_REPAIR = && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_2_eco_swap SEAMARK_CORNERS=1 \
+  && test -f $(FLOW_OBJECTS)/eco_swaps.txt \
+  && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_4_3_eco_swap_apply
 else
 FLOW_ECO_REPAIR = && cp $(FLOW_RESULTS)/5_4_1_eco_clean.odb $(FLOW_RESULTS)/5_4_eco.odb
 endif

@@ -1,0 +1,112 @@
+# ECO ON THE ROUTED DATABASE, THRESHOLD SWAPS
+# Setup repair on the routed database by threshold-voltage swaps alone, at
+# both corners with extracted parasitics. This session chooses the swaps
+# and writes them to eco_swaps.txt; eco_swap_apply.tcl makes them on the
+# cleaned database. The three flavours of a cell share
+# one layout but for their implant layers, so a swap leaves every pin and
+# wire where it is and needs no routing. Buffers, sizing and pin swaps are
+# left out for the same reason. A detailed route of even a few edited nets
+# re-routes the whole block here (run r22's ECO: 1.7 million guides, 29 GB
+# at four threads), which is why the full ECO (eco_repair.tcl) stays off.
+source $::env(SCRIPTS_DIR)/load.tcl
+file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(OBJECTS_DIR)/eco_swaps.txt
+close [open $::env(RESULTS_DIR)/5_4_2_eco_none.sdc w]
+load_design 5_4_1_eco_clean.odb 5_4_2_eco_none.sdc
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+# PARASITICS AND CONSTRAINTS
+# As in eco_repair.tcl: the SPEF before the constraints, so that the port
+# budgets' reference register is chosen on extracted wires, and again after
+# them for the port loads.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco.spef
+}
+set ::clock_tree_built 1
+source $::env(SEAMARK_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco.spef
+}
+source [file join [file dirname [info script]] clock_report.tcl]
+
+proc eco_report {label} {
+  puts "ECO: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+eco_report "before the swaps"
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set cell_count [llength [$block getInsts]]
+set net_count [llength [$block getNets]]
+
+# SETUP
+# A swap marks the cell's nets for the global router, which must be in its
+# incremental mode in this session or it crashes (signal 11 in
+# addDirtyNet). That mode also takes the marked nets' wires (355 nets on
+# r22), so this session's database is not kept.
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+
+# SWAPS ONLY
+# Anything but a change of flavour would need routing.
+if {[llength [$block getInsts]] != $cell_count || [llength [$block getNets]] != $net_count} {
+  error "ECO: the repair added or removed cells or nets"
+}
+set swapped {}
+foreach inst [$block getInsts] {
+  set before [dict get $masters [$inst getName]]
+  set after [[$inst getMaster] getName]
+  if {$before eq $after} continue
+  regsub {_ASAP7_75t_(R|L|SL)$} $before "" before_base
+  regsub {_ASAP7_75t_(R|L|SL)$} $after "" after_base
+  if {$before_base ne $after_base} {
+    error "ECO: [$inst getName] changed from $before to $after, not a swap of flavour"
+  }
+  lappend swapped $inst
+}
+puts "ECO: [llength $swapped] cells swapped to a faster flavour"
+
+# HOLD
+# A faster cell also shortens the short paths through it. A swapped cell
+# whose output then misses hold at either corner goes back to its flavour.
+set reverted 0
+foreach inst $swapped {
+  set name [string map {\\ ""} [$inst getName]]
+  set worst 1e9
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] ne "output"} continue
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  if {$worst < 0} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+    incr reverted
+  }
+}
+puts "ECO: $reverted swaps taken back for hold"
+
+eco_report "after the swaps"
+
+set out [open $::env(OBJECTS_DIR)/eco_swaps.txt w]
+foreach inst $swapped {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters [$inst getName]]} {
+    puts $out [list [$inst getName] $master]
+  }
+}
+close $out
