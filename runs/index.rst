@@ -264,14 +264,14 @@ Seamark-TL runs
 
    * - r22
      - ``e9bc6ec``, RTL of ``bd02fdb``; ``make finish`` from an empty build folder on a new machine
-     - routed, GDS; no sign-off run
-     - -42.5 (flow's final report, extracted, atomic unit result)
+     - routed, GDS, whole sign-off run (22 pass; open: slack, electrical, clocks, rtl, goals)
+     - -42.4 (signoff, func and capture, atomic unit result)
      - -3.834
-     - -14.6 (flow's final report, scan-in pins in the link domain)
+     - -14.6 (signoff, FF, scan-in pins in the link domain)
      - 0 (27.6% usage)
-     - 0 after detailed routing
+     - 0 after detailed routing; sign-off drc passes
      - 169,174 (instances in 6_final.odb, as the picture script counts them)
-     -
+     - 27,731
 
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07

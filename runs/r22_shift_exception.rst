@@ -233,7 +233,70 @@ without such a flop. The stitch must end every chain on one, and it cuts
 chain 13 before chain 14's only candidate. A tester shifts each pattern
 through 3,112 flops where 2,192 would do.
 
-Not done in this run: a whole sign-off run, the routed ECO and ``make
-check-clocks`` on the final netlist. r22's figures are the flow's own, with
-the merged constraints of ``e9bc6ec``; the README's table keeps r21's
-whole run for sign-off's figures.
+Whole sign-off run
+------------------
+
+``signoff run --record`` on r22's final database, with the constraints of
+``d235c1c`` (the corrected exception), ran in 2 h 20 min at six threads in
+the next session. It gives SIGNOFF OPEN with 22 checks passed, crossings
+among them (r21's stale register names are gone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r21 whole run
+     - r22 whole run
+   * - slack, setup at SS
+     - -69.0 ps, 4 endpoints
+     - -42.4 ps, 281 endpoints, 3.834 ns in all (``u_atomic.x1_subtract``
+       to ``u_atomic.result[67]``)
+   * - slack, hold at FF
+     - met (+6.1 ps)
+     - -14.6 ps at 57 endpoints in ``func`` and ``capture``, 38 in
+       ``shift`` (``u_link.u_iq_rptr_sync0.chain[8]`` to
+       ``u_iq_hdr1.storage[19][63]/SI``)
+   * - electrical, slew over 320 ps
+     - 266 pins at SS, 149 at TT, 201 at FF
+     - 147 at SS (leaf clock gates' ENA, 343 ps), 18 at TT, 77 at FF
+       (``_163541_/C``, 352 ps)
+   * - electrical, port buffers
+     - 4 ports
+     - the same 4 ports (``scan_in[15]``, ``scan_out[5:7]``)
+   * - clocks, register clock-pin slew at TT
+     - 83.4 ps at 61 pins
+     - 64.0 ps at 15 pins (against 60)
+   * - rtl
+     - 11,851 registers unproved
+     - 11,923 of 35,539 registers and 56 macro inputs unproved
+   * - power (workload)
+     - 105.2 mW
+     - 115.2 mW
+
+The leaf gates' ENA slew is the enable net that the gate cloning shares
+among up to 25 gates. The tree stage of the next run repairs slew before
+timing (``b0116e9``). The x1_subtract path runs through a buffer with 55
+loads whose farthest wire adds about 200 ps. The scan-in hold misses are
+single hops from a synchronizer's last flop into storage flops on another
+leaf of the link tree.
+
+Routed ECO on r22
+-----------------
+
+The full ECO (``ECO_TIMING=1``) was run on a copy of r22's routed database.
+Its edits met timing at extracted parasitics: 7 port buffers, 14 repair
+buffers, 35 resized cells for setup (-42.45 to +0.52 ps) and 73 hold
+buffers (-14.61 to +2.06 ps), 287 nets to route. Its detailed route,
+however, started with track assignment over all 1,703,077 guides, so it
+was a full detailed route (29 GB at four threads in its first round), and
+it was stopped. The default ECO is now threshold-voltage swaps, which keep
+every wire (``f9b438c``). On r22 it made 146 swaps and took setup from
+-42.45 to -28.23 ps and the total from -3.83 to -0.52 ns. Hold is
+unchanged, since a swap to a faster flavour cannot mend it. The swap
+session also showed two tool traps. In a flow session the global router's
+callback crashes any master swap (signal 11 in ``addDirtyNet``) unless the
+router is in incremental mode, and that mode removes the wires of the
+swapped cells' nets (355 nets) even when it is never ended. The swaps are
+therefore chosen in one session and made in a bare one.
+
+Not done in this run: ``make check-clocks`` on the final netlist.

@@ -13,42 +13,45 @@ and the register ring at 250 MHz.
 ![routed block of run r22, cells coloured by unit](runs/r22_floorplan.png)
 
 **Status: not signed off.** The last whole sign-off run is that of run
-r21, the first layout of the frozen RTL (`bd02fdb`), built by `make
-finish` from an empty build folder (flow of `4cf1fbd`). It passed 22
-checks, among them DRC, LVS, IR drop, equivalence, gate-level simulation
-and power, with hold met in every mode at every corner. Open there: setup
-in `func` and `capture` (-69.0 ps, behind hold buffers that the flow put on
-a FIFO read mux for shift-mode paths between the link and fabric trees),
-slew on that mux's select nets and four scan ports without a buffer,
-clock-pin slew at TT (83 ps at 61 pins), the rtl check (11,851 registers
-unproved) and the throughput goals (801, 801 and 939 against 1000).
+r22 (`signoff run --record` on r22's final database, sign-off
+configuration and constraints of `b0116e9`), the second layout of the
+frozen RTL (`bd02fdb`), built by `make finish` from an empty build folder
+(flow of `e9bc6ec`). It passed 22 checks, among them DRC, LVS, IR drop,
+crossings, equivalence, gate-level simulation and power. Open there:
+setup -42.4 ps at SS in `func` and `capture` (281 endpoints, atomic unit
+result and link parser tables), hold -14.6 ps at FF at 57 scan-in pins
+inside the link domain, slew over 320 ps at the leaf clock gates' shared
+enable nets and four scan ports without a buffer, clock-pin slew at TT
+(64.0 ps at 15 pins), the rtl check (11,923 registers unproved) and the
+throughput goals (801, 801 and 939 against 1000; two attempts at the
+two-peer rate reviewed and found short).
 
-Run r22 (same RTL, `e9bc6ec`, on a new machine) extends the shift-mode
-hold exception at scan flops' D pins to the link and fabric trees and
-sizes the leaf clock gates up. It routed with no violation; sign-off's slack check alone (with the corrected constraints) gives setup -42.4 ps at SS at 281 endpoints (3.83 ns in all; the completion FIFO's path, r21's worst, is gone) and hold -14.6 ps at FF at 57 scan-in pins inside the link domain, as the flow's final report does. No whole sign-off run was made on it. Its early sign-off showed the
-exception as first written cut the hold of 1,041 input ports; the
-constraints are corrected (`d235c1c`) and the corrected form has not yet
-been through a layout. The tree stage now reads the constraints after the
-parasitics and synthesis keeps memory read registers out of the read ports
-(`fcc95ed`), both for the next run.
+Run r23 (`b0116e9`: synthesis without flop retiming of memory read
+registers, constraints read after the parasitics in the tree stage, slew
+repair before timing there) is in progress. The routed ECO is now a set of
+threshold-voltage swaps that keep every wire (`f9b438c`): on r22's
+database it took setup from -42.45 to -28.23 ps and the total from -3.83
+to -0.52 ns. The full ECO with buffers met timing on r22 at extracted
+parasitics, but its detailed route runs as a full route of the block, so
+it stays off (r22 record).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r21: SIGNOFF FAIL; 22 pass; crossings failed on stale register names in our configuration (passes with them corrected, `--only crossings` on the same database); open: slack, electrical, clocks, rtl, goals | r21 whole run, flow `4cf1fbd`, RTL `bd02fdb` |
-| Setup after routing (`signoff` slack, SS) | met in every mode | -69.0 ps in `func` and `capture` at four endpoints (`u_cpl_fifo.rbin_low[1]` to `u_rob_release.cpl_tag[5]`, 0.20 ns in all), behind four 110 ps hold cells of the flow's shift-mode hold repair; r19: -14.4 ps | r21 whole run |
-| Hold after routing (`signoff` slack) | met in every mode and corner | met in `func`, `capture` and `shift` at SS, TT and FF; r19: -120.3 ps in `shift` (`scan_in[7]`), -74.3 ps at `ring_out_data` | r21 whole run |
+| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r22: SIGNOFF OPEN; 22 pass, crossings among them; open: slack, electrical, clocks, rtl, goals (r21: 22 pass, crossings failed on stale names) | r22 whole run, database of `e9bc6ec`, sign-off of `b0116e9`, RTL `bd02fdb` |
+| Setup after routing (`signoff` slack, SS) | met in every mode | -42.4 ps in `func` and `capture` at 281 endpoints (3.83 ns in all; `u_atomic.x1_subtract` to `u_atomic.result[67]`, a 55-load buffer's far wire); r21: -69.0 ps at four endpoints behind hold cells | r22 whole run |
+| Hold after routing (`signoff` slack) | met in every mode and corner | -14.6 ps at FF at 57 endpoints in `func` and `capture`, 38 in `shift`: scan-in hops from `u_link.u_iq_rptr_sync0.chain[8]` into `u_iq_hdr1.storage`; r21: met everywhere | r22 whole run |
 | Setup and hold at global route, merged constraints, both corners | met | r22: setup -31.3 ps (TNS -3.53 ns), hold +14.8 ps, no overflow (27.6%); r21: setup -23.2 ps at one endpoint (`u_oq_hdr1.g_head.head_second[12]`), hold +15.0 ps (the margin) everywhere, no overflow (27.0%) | r22, `e9bc6ec`; r21 |
-| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | 266 pins over 320 ps at SS, all on the two nets of the completion FIFO's read select (116 loads each, 391 ps); 4 scan ports without a buffer; r19: 208 pins on the test-mode nets, 11 ports | r21 whole run |
-| Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | 24 of 27 items: every register on a tree, port registers within bounds; clock-pin slew 83.4 ps at TT at 61 pins (against 60, `u_atomic.entry_line`) | r21 whole run |
+| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | 147 pins over 320 ps at SS (leaf clock gates' ENA on shared enable nets, 343 ps), 18 at TT, 77 at FF; 4 scan ports without a buffer; r21: 266 pins at SS | r22 whole run |
+| Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | 24 of 27 items: every register on a tree, port registers within bounds; clock-pin slew 64.0 ps at TT at 15 pins (against 60); r21: 83.4 ps at 61 pins | r22 whole run |
 | Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | skew within 80 ps everywhere (76.4 ps `clk_lnk`, 49.2 ps `clk_fab` at SS); insertion met in `func` (332.6, 319.6 ps at SS) and at FF in every mode, missed at SS in `capture` (383.1, 370.3 ps) and `shift` (496.4, 484.5 ps) | r21, extracted |
-| Static IR drop (`signoff` ir) | 3% per rail | 1.96% VDD (13.7 mV), 1.87% VSS, at the workload's power (105 mW) with the bump sources; estimates, typical-only SRAM power | r21 whole run |
+| Static IR drop (`signoff` ir) | 3% per rail | 2.97% VDD (20.8 mV), 2.72% VSS (19.0 mV), at the workload's power (115.2 mW) with the bump sources; estimates, typical-only SRAM power. Passes with almost no margin; r21: 1.96% at 105.2 mW | r22 whole run |
 | Detailed routing | no violation | 0 violations (r22: 1,765,019 vias, 2 h 9 min at eight threads, 49.0 GB with 13 GB in swap; r21: 1,746,960 vias, 1 h 40 min, 48.9 GB) | r22, `e9bc6ec`; r21 |
-| DRC, LVS (`signoff`) | no class of error beyond a stock block's | pass (149 of 744 windows; LVS traces metal to the cells' pins) | r21 whole run |
-| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails: outputs now match; 11,851 of 35,536 registers and 21 macro inputs unproved, 86 netlist flops without a name that pairs them with the RTL (r19: 18,926 registers, `lnk_tx_tc` differed) | r21 whole run |
-| Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r21's final netlist | r21 whole run |
-| Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 125,889 cells in r21's final netlist (sign-off's count); 136,719 at synthesis. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r21 whole run |
+| DRC, LVS (`signoff`) | no class of error beyond a stock block's | pass (149 of 744 windows; LVS traces metal to the cells' pins) | r22 whole run |
+| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails: outputs match; 11,923 of 35,539 registers and 56 macro inputs unproved, 83 netlist flops without a partner. The synthesis-removed head bits among the unpaired RTL registers are constants or unread (traced) | r22 whole run |
+| Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r22's final netlist | r22 whole run |
+| Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 125,889 cells in r22's final netlist (sign-off's count, as in r21); 136,719 at synthesis. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r22 whole run |
 | Outline (`die_area_um2`) | at most 69,891 um2 | 302.40 x 231.12 um bounding box (69,891 um2), fixed in `flow/floorplan.tcl` | r21 |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 54.2% over 50,132 um2 of rows | r21 |
 | SLVT share (`make check-slvt`) | at most 35% of cells | 7.6% | r21 |
@@ -57,13 +60,13 @@ parasitics and synthesis keeps memory read registers out of the read ports
 | Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on r22's final netlist (10 min 40 s, 6,416 shifts) | r22 |
 | Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r22's final netlist (3 min) | r22 |
 | Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r21's final database | r21 |
-| `bench_out_beats_per_kcycle` | at least 1000 | 801 | r21 whole run (bench) |
-| `bench_in_beats_per_kcycle` | at least 1000 | 801 | r21 whole run (bench) |
-| `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer) | r21 whole run (bench) |
-| `bench_read_release_max_cycles` | at most 12 | 10 | r21 whole run (bench) |
-| Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | r21 whole run; directed runs by `make sim` |
-| Coverage | 90% of lines and branches | passes (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb`) | r21 whole run |
-| Mutants | 26 of 30, 14 of 20 | passes (3 survivors with reasons) | r21 whole run |
+| `bench_out_beats_per_kcycle` | at least 1000 | 801 | r22 whole run (bench) |
+| `bench_in_beats_per_kcycle` | at least 1000 | 801 | r22 whole run (bench) |
+| `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer) | r22 whole run (bench) |
+| `bench_read_release_max_cycles` | at most 12 | 10 | r22 whole run (bench) |
+| Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | r22 whole run; directed runs by `make sim` |
+| Coverage | 90% of lines and branches | passes (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb`) | r22 whole run |
+| Mutants | 26 of 30, 14 of 20 | passes (3 survivors with reasons) | r22 whole run |
 | CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 20 min 39 s (the early sign-off's constrained check passes with the corrected shift exception) | rehearsal of `197205f` |
 
 Figures at placement and global route are at the slow corner with
@@ -88,11 +91,13 @@ Closed:
   shift in every flow stage; with the port hold step at global route, r21
   meets hold in every mode at every corner after routing. Sign-off keeps
   its three mode SDCs.
-- Routing with no violation, GDS, DRC, LVS, IR drop, equivalence and
-  gate-level simulation on r21, and its whole sign-off run recorded.
+- Routing with no violation, GDS, DRC, LVS, IR drop, crossings,
+  equivalence and gate-level simulation on r22, and its whole sign-off run
+  recorded.
 - The outline is fixed at 302.40 x 231.12 um; every scan chain ends on a
-  flop that reset sets; our four-state, scan shift, controller, SLVT and
-  floorplan checks pass on r21's final netlist and database.
+  flop that reset sets; our four-state, scan shift and controller checks
+  pass on r22's final netlist, and the SLVT and floorplan checks on r21's
+  database.
 - Hand-off views: `make views` writes them and `make views-check` reads
   each one back (r21: pass). The hand-off GDS leaves out the merge's
   placement-blockage layer over the notch, and the Liberty models carry
@@ -105,28 +110,37 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- Setup: -69.0 ps at four ROB release tags in r21's whole run, behind four
-  110 ps hold cells that the flow's hold repair put on the completion
-  FIFO's read mux for shift-mode paths from link-tree flops to fabric-tree
-  D pins. Run r22 extended the shift exception at scan flops' D pins
-  (proof: `make check-scan-select`) to those paths. In r22 that path is no longer among the worst, but the flow's final report misses setup by up to 42.5 ps at the atomic unit and the link parser's tables (TNS -3.83 ns) and hold by 14.6 ps at scan-in pins of the TC2 header FIFO, with the link tree's spread at 101.3 ps extracted (r22 record). The exception as r22 ran it also cut the ports' shift hold, which `d235c1c` corrects.
-- Slew on that mux's two select nets (266 pins in r21) and four scan ports
-  without a buffer. The routed ECO's edits fixed both on r21 (57 cells, 97
-  nets), but their detailed routing has not run, so `ECO_TIMING` stays 0.
-- Clock trees: insertion at SS in `capture` (383 ps) and `shift` (496 ps)
-  against 350; clock-pin slew 83 ps at TT at 61 pins. The leaf clock gates
-  and the unbalanced level-7 inputs are the causes found (r21 record).
-- The rtl check: 11,851 registers unproved in r21, behind 109 RTL
-  registers and 86 netlist flops without a partner. 36 of the netlist's
-  flops were copies of memory read registers that synthesis named only by
-  number; with `-nordff` (`fcc95ed`, from the next run) there are none. The
-  RTL registers without a partner include bits that synthesis removed
-  (`u_oq_hdr2.g_head.head_second[59]`, `[60]` and `[62]` to `[69]` are not
-  in the netlist); why they go, constant or unread, is not yet traced.
-- Throughput: 801 out and in, 939 atomics. The proposed inbound changes
-  were reviewed and fall short by their own numbers (RC-1, RC-2), so they
-  were not written. `strobed_rate` (530, needs a strobe read port of its
-  own) and `tc2_region` (936) fail.
+- Setup: -42.4 ps at SS at 281 endpoints in r22's whole run (atomic unit
+  result behind a 55-load buffer's far wire, link parser tables). r21's
+  completion FIFO path is gone since the shift exception covers the link
+  and fabric trees. The threshold-voltage ECO (`f9b438c`) takes r22 to
+  -28.2 ps; it has not yet run in a whole layout.
+- Hold: -14.6 ps at FF at 57 scan-in hops from a synchronizer's last flop
+  into TC2 header FIFO storage on another leaf of the link tree, with the
+  link tree's spread at 101.3 ps extracted (r22). The ECO's hold buffers
+  fix it at extracted parasitics, but their detailed route runs as a full
+  route of the block.
+- Slew at the leaf clock gates' shared enable nets (147 pins at SS in r22)
+  and four scan ports without a buffer. The tree stage now repairs slew
+  before timing (`b0116e9`, run r23); the port buffers need the full ECO.
+- Clock trees: clock-pin slew 64 ps at TT at 15 pins (r22); insertion at
+  SS in `capture` (383 ps) and `shift` (496 ps) against 350 (r21's
+  `make check-clocks`, not yet run on r22).
+- IR drop passes with almost no margin (2.97% of 3% on VDD in r22, 1.96%
+  in r21); the cause of the rise is not yet traced.
+- The rtl check: 11,923 registers unproved in r22, behind 105 RTL
+  registers and 83 netlist flops without a partner. The synthesis-removed
+  head bits among them are constants of every header written or never
+  read, so the netlist is right there; `-nordff` (`fcc95ed`, run r23)
+  removes the unnamed copies of memory read registers.
+- Throughput: 801 out and in, 939 atomics. Two attempts at the two-peer
+  rate were reviewed and found short (RC-1, RC-2 for the first; TP-1 to
+  TP-11 for the second, which reached 1000 only against a faster peer than
+  one built like this block), so neither was written. `strobed_rate` (530,
+  needs a strobe read port of its own) and `tc2_region` (936) fail.
+- `make signoff` runs the four-state and scan checks on Icarus 13 from
+  `/usr/local/bin`. Debian's Icarus 12, which `.ci/run` would install on a
+  machine without one, fails them on its warnings, so they need Icarus 13.
 - Release 1.0 is not made: no database is timing-clean, and no `make
   signoff` from a clean checkout has run.
 - The block is not signed off.
