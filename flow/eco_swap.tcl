@@ -57,7 +57,9 @@ set net_count [llength [$block getNets]]
 # addDirtyNet). That mode also takes the marked nets' wires (355 nets on
 # r22), so this session's database is not kept.
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+# Swaps are cheap and the misses few, so every failing endpoint is worked
+# on, with a small margin for sign-off's own extraction.
+repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
 
 # SWAPS ONLY
