@@ -63,11 +63,14 @@ repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
 
 # SWAPS ONLY
-# Anything but a change of flavour would need routing.
+# Anything but a change of flavour would need routing. The swap move also
+# takes a hold cell for a buffer of another flavour (HB4xp67 to BUFx4 on
+# r23), and such a change goes back.
 if {[llength [$block getInsts]] != $cell_count || [llength [$block getNets]] != $net_count} {
   error "ECO: the repair added or removed cells or nets"
 }
 set swapped {}
+set other 0
 foreach inst [$block getInsts] {
   set before [dict get $masters [$inst getName]]
   set after [[$inst getMaster] getName]
@@ -75,11 +78,13 @@ foreach inst [$block getInsts] {
   regsub {_ASAP7_75t_(R|L|SL)$} $before "" before_base
   regsub {_ASAP7_75t_(R|L|SL)$} $after "" after_base
   if {$before_base ne $after_base} {
-    error "ECO: [$inst getName] changed from $before to $after, not a swap of flavour"
+    $inst swapMaster [[ord::get_db] findMaster $before]
+    incr other
+    continue
   }
   lappend swapped $inst
 }
-puts "ECO: [llength $swapped] cells swapped to a faster flavour"
+puts "ECO: [llength $swapped] cells swapped to a faster flavour, $other other changes taken back"
 
 # HOLD
 # A faster cell also shortens the short paths through it. A swapped cell
