@@ -1,0 +1,122 @@
+r23: constraints after the parasitics, slew repair at the tree, threshold-voltage ECO
+====================================================================================
+
+Run r23 is ``make finish NUM_CORES=8`` from an empty build folder at
+``b0116e9``, the RTL of ``bd02fdb`` as in r21 and r22, with the changes
+that r22's reports called for:
+
+- synthesis with ``-nordff`` (``fcc95ed``), so that memory read
+  registers stay registers with names;
+- the tree stage reads the constraints after the parasitics
+  (``fcc95ed``), so that the port budgets count from a reference register
+  chosen on wires, not on pin loads (r22: 303 ps against a mean of 386);
+- the shift exception in its corrected form (``d235c1c``);
+- the tree stage repairs slew, capacitance and fanout before timing
+  (``b0116e9``), since the leaf gate clones share their enable nets.
+
+The ECO and finish stages then ran a second time, by their ORFS commands,
+with the threshold-voltage ECO of ``f9b438c`` to ````92b87bd````. The
+make run's own ECO stage had no timing edits (it parsed the flow before
+that ECO existed), and its final report is the "before" column below. A
+``make`` from this point would start again at global placement, since the
+scan stitch changed after r23's placement (``0e67fc2``, from the next run).
+
+Stage times at eight threads: synthesis 3 min, floorplan 1 min, global
+placement 9 min, placement 4 min, trees 34 min (r22: 58), global routing
+48 min (r22: 68), detailed routing 2 h 2 min (47.8 GB at its peak, with
+swap), ECO and finish about 30 min.
+
+Synthesis and trees
+-------------------
+
+Synthesis gives 136,788 cells and 35,222 flops, none named only by a
+number. The tree stage's slew repair put 335 buffers on 94 nets, and
+timing repair then opened at -259.3 ps at leaf gate enables (r22: -385.6)
+and took 23 min (r22: about an hour). The stage ended at setup -34.5 ps
+and hold -57.7 ps, with hold repair stopped at a port path into the AXI
+target's AW buffer.
+
+.. code-block:: text
+
+   group                pins  slow_min  slow_max slow_mean    spread  fast_max
+   clk_fab flops       19702     359.3     437.8     379.5      78.4     249.6
+   clk_lnk flops       14350     359.8     428.2     388.5      68.4     242.6
+   clk_ring flops       1160     204.2     213.3     209.1       9.1     113.3
+
+Global routing had no overflow (27.65% usage). Its repair took 25 min and
+left setup at +2.66 ps and hold at -8.41 ps, the port path
+``tgt_awuser[0]`` to ``u_aw_buffer.head[1]``, where the port hold step
+found 41 ps of setup slack too little for three buffers.
+
+After routing
+-------------
+
+Detailed routing ended with 0 violations (1,119,071 um, 1,767,919 vias).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's final report, extracted, both corners)
+     - r22
+     - r23, no ECO
+     - r23, threshold-voltage ECO
+   * - worst setup
+     - -42.45 ps
+     - -12.25 ps
+     - +5.68 ps
+   * - setup TNS
+     - -3.834 ns
+     - -0.017 ns
+     - 0
+   * - worst hold
+     - -14.61 ps
+     - -11.04 ps
+     - -11.04 ps
+   * - ``clk_fab`` flops, mean and spread (SS)
+     - 371.9, 70.7 ps
+     - 372.7, 63.5 ps
+     - same tree
+   * - ``clk_lnk`` flops, mean and spread (SS)
+     - 376.9, 101.3 ps
+     - 376.8, 71.9 ps
+     - same tree
+
+Reading the constraints after the parasitics in the tree stage is what
+moved setup. The port budgets' reference is now the mean register, so the
+repair no longer chases about 80 ps of false port hold at every link input,
+and the link tree's spread after routing fell from 101.3 to 71.9 ps.
+
+The threshold-voltage ECO chooses swaps in a session with both corners and
+extracted parasitics and makes them in a bare session, so every wire
+stays. Its first try on r23 stopped on its own check: the swap move had
+turned a hold cell (HB4xp67) into a buffer of another flavour (BUFx4),
+which would need routing. Such changes are now taken back (````92b87bd````).
+
+The second try made 8 swaps (seven OA211x2 and a buffer, all to SLVT)
+and took back three other changes. The final report on the swapped
+database meets setup at both corners (+5.68 ps) with every wire of the
+route kept (170,996 routed nets in the check of the apply session). The
+choosing session's own report after the take-backs read -4.86 ns, which
+we do not believe: in that session the global router's incremental mode
+had taken the wires of the swapped cells' nets, and the figure rests on
+what the timer made of them. The final report and sign-off's check read
+the applied database afresh. Hold is unchanged at -11.04 ps, since a
+faster flavour cannot mend it.
+
+Leaf gates and skew at the scan-in hops
+---------------------------------------
+
+r22's hold misses were single hops from ``u_link.u_iq_rptr_sync0.chain[8]``
+into ``u_iq_hdr1.storage`` SI pins. Sign-off's worst path shows why: the
+capture flop's leaf gate (ICGx8DC) hangs on a level-7 buffer with 27 such
+gates, 193.5 fF at the fast corner, 75 ps of slew, so the storage flop is
+clocked 95 ps after the synchronizer's flop on a plain leaf. The ICGx8DC's
+clock input is 6.39 fF, against 2.53 fF for the BUFx16f leaf buffer the
+tree was built for, so every level-7 buffer above gated leaves carries
+about 2.5 times its planned pin load. ICGx4 and ICGx5 take 2.35 fF. The
+next run should either go back to a gate whose input matches the leaf
+buffer, at some cost in register clock-pin slew (r21 with ICGx4: 83.4 ps
+at TT at 61 pins), or build the tree with the gates in place as its sinks.
+
+Not done in this run: the whole sign-off run and our own checks on the
+final database.

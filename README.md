@@ -10,7 +10,7 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![routed block of run r22, cells coloured by unit](runs/r22_floorplan.png)
+![routed block of run r23, cells coloured by unit](runs/r23_floorplan.png)
 
 **Status: not signed off.** The last whole sign-off run is that of run
 r22 (`signoff run --record` on r22's final database, sign-off
@@ -26,28 +26,31 @@ enable nets and four scan ports without a buffer, clock-pin slew at TT
 throughput goals (801, 801 and 939 against 1000; two attempts at the
 two-peer rate reviewed and found short).
 
-Run r23 (`b0116e9`: synthesis without flop retiming of memory read
-registers, constraints read after the parasitics in the tree stage, slew
-repair before timing there) is in progress. The routed ECO is now a set of
-threshold-voltage swaps that keep every wire (`f9b438c`): on r22's
-database it took setup from -42.45 to -28.23 ps and the total from -3.83
-to -0.52 ns. The full ECO with buffers met timing on r22 at extracted
-parasitics, but its detailed route runs as a full route of the block, so
-it stays off (r22 record).
+Run r23 (`b0116e9`, same RTL) reads the constraints after the
+parasitics in the tree stage, repairs slew there before timing and
+synthesizes without flop retiming of memory read registers. It routed with
+no violation, and the routed ECO of `92b87bd` (threshold-voltage swaps
+that keep every wire) made 8 swaps. The flow's final report on it, with
+extracted parasitics at both corners, meets setup (+5.68 ps; -12.25 ps
+before the swaps, r22 -42.45 ps) and misses hold by 11.04 ps. Sign-off's
+slack check on r23 is in the r23 record; no whole sign-off run was made on
+it. The full ECO with buffers met timing on r22 at extracted parasitics,
+but its detailed route runs as a full route of the block, so it stays off
+(r22 record).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r22: SIGNOFF OPEN; 22 pass, crossings among them; open: slack, electrical, clocks, rtl, goals (r21: 22 pass, crossings failed on stale names) | r22 whole run, database of `e9bc6ec`, sign-off of `b0116e9`, RTL `bd02fdb` |
-| Setup after routing (`signoff` slack, SS) | met in every mode | -42.4 ps in `func` and `capture` at 281 endpoints (3.83 ns in all; `u_atomic.x1_subtract` to `u_atomic.result[67]`, a 55-load buffer's far wire); r21: -69.0 ps at four endpoints behind hold cells | r22 whole run |
-| Hold after routing (`signoff` slack) | met in every mode and corner | -14.6 ps at FF at 57 endpoints in `func` and `capture`, 38 in `shift`: scan-in hops from `u_link.u_iq_rptr_sync0.chain[8]` into `u_iq_hdr1.storage`; r21: met everywhere | r22 whole run |
-| Setup and hold at global route, merged constraints, both corners | met | r22: setup -31.3 ps (TNS -3.53 ns), hold +14.8 ps, no overflow (27.6%); r21: setup -23.2 ps at one endpoint (`u_oq_hdr1.g_head.head_second[12]`), hold +15.0 ps (the margin) everywhere, no overflow (27.0%) | r22, `e9bc6ec`; r21 |
+| Setup after routing (`signoff` slack, SS) | met in every mode | r23, flow's final report (extracted, both corners): +5.68 ps after the threshold-voltage ECO (-12.25 ps before it). r22 whole run: -42.4 ps in `func` and `capture` at 281 endpoints (3.83 ns in all; `u_atomic.x1_subtract` to `u_atomic.result[67]`, a 55-load buffer's far wire); r21: -69.0 ps at four endpoints behind hold cells | r23, `92b87bd` ECO; r22 whole run |
+| Hold after routing (`signoff` slack) | met in every mode and corner | r23, flow's final report: -11.04 ps. r22 whole run: -14.6 ps at FF at 57 endpoints in `func` and `capture`, 38 in `shift`: scan-in hops from `u_link.u_iq_rptr_sync0.chain[8]` into `u_iq_hdr1.storage`; r21: met everywhere | r23; r22 whole run |
+| Setup and hold at global route, merged constraints, both corners | met | r23: setup +2.66 ps, hold -8.41 ps (an AXI input port into the AW buffer), no overflow (27.65%); r22: setup -31.3 ps (TNS -3.53 ns), hold +14.8 ps, no overflow (27.6%) | r23, `b0116e9`; r22 |
 | Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | 147 pins over 320 ps at SS (leaf clock gates' ENA on shared enable nets, 343 ps), 18 at TT, 77 at FF; 4 scan ports without a buffer; r21: 266 pins at SS | r22 whole run |
 | Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | 24 of 27 items: every register on a tree, port registers within bounds; clock-pin slew 64.0 ps at TT at 15 pins (against 60); r21: 83.4 ps at 61 pins | r22 whole run |
 | Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | skew within 80 ps everywhere (76.4 ps `clk_lnk`, 49.2 ps `clk_fab` at SS); insertion met in `func` (332.6, 319.6 ps at SS) and at FF in every mode, missed at SS in `capture` (383.1, 370.3 ps) and `shift` (496.4, 484.5 ps) | r21, extracted |
 | Static IR drop (`signoff` ir) | 3% per rail | 2.97% VDD (20.8 mV), 2.72% VSS (19.0 mV), at the workload's power (115.2 mW) with the bump sources; estimates, typical-only SRAM power. Passes with almost no margin; r21: 1.96% at 105.2 mW | r22 whole run |
-| Detailed routing | no violation | 0 violations (r22: 1,765,019 vias, 2 h 9 min at eight threads, 49.0 GB with 13 GB in swap; r21: 1,746,960 vias, 1 h 40 min, 48.9 GB) | r22, `e9bc6ec`; r21 |
+| Detailed routing | no violation | 0 violations (r23: 1,767,919 vias, 2 h 2 min at eight threads, 47.8 GB at its peak with swap; r22: 1,765,019 vias, 2 h 9 min, 49.0 GB with 13 GB in swap) | r23, `b0116e9`; r22 |
 | DRC, LVS (`signoff`) | no class of error beyond a stock block's | pass (149 of 744 windows; LVS traces metal to the cells' pins) | r22 whole run |
 | Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails: outputs match; 11,923 of 35,539 registers and 56 macro inputs unproved, 83 netlist flops without a partner. The synthesis-removed head bits among the unpaired RTL registers are constants or unread (traced) | r22 whole run |
 | Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r22's final netlist | r22 whole run |
@@ -67,7 +70,7 @@ it stays off (r22 record).
 | Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | r22 whole run; directed runs by `make sim` |
 | Coverage | 90% of lines and branches | passes (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb`) | r22 whole run |
 | Mutants | 26 of 30, 14 of 20 | passes (3 survivors with reasons) | r22 whole run |
-| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 20 min 39 s (the early sign-off's constrained check passes with the corrected shift exception) | rehearsal of `197205f` |
+| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 20 min 57 s, with the even scan chains (link 2,391, fabric 2,188 to 2,189 flops) | rehearsal of `2570446` |
 
 Figures at placement and global route are at the slow corner with
 estimated parasitics, and every figure that touches the register files
@@ -103,7 +106,7 @@ Closed:
   placement-blockage layer over the notch, and the Liberty models carry
   their supplies as `pg_pin`.
 - CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
-  placement: 20 min 39 s in the rehearsal of `197205f` with an empty HOME,
+  placement: 20 min 57 s in the rehearsal of `2570446` with an empty HOME,
   every check kept.
 - Our own checks each fail on their bad inputs (`make check-selftest`),
   and `make signoff` runs them after the sign-off command.
@@ -111,13 +114,18 @@ Closed:
 Open (each is listed in `signoff/pending` with its figure):
 
 - Setup: -42.4 ps at SS at 281 endpoints in r22's whole run (atomic unit
-  result behind a 55-load buffer's far wire, link parser tables). r21's
-  completion FIFO path is gone since the shift exception covers the link
-  and fabric trees. The threshold-voltage ECO (`f9b438c`) takes r22 to
-  -28.2 ps; it has not yet run in a whole layout.
+  result behind a 55-load buffer's far wire, link parser tables). In r23
+  the flow's final report meets setup (+5.68 ps) after 8 threshold-voltage
+  swaps (-12.25 ps before), with the constraints read after the
+  parasitics in the tree stage. No whole sign-off run has been made on
+  r23.
 - Hold: -14.6 ps at FF at 57 scan-in hops from a synchronizer's last flop
   into TC2 header FIFO storage on another leaf of the link tree, with the
-  link tree's spread at 101.3 ps extracted (r22). The ECO's hold buffers
+  link tree's spread at 101.3 ps extracted (r22); -11.04 ps in r23's final
+  report. The storage flops' leaf gates (ICGx8DC, 6.39 fF at CLK against
+  the 2.53 fF leaf buffer the tree was built for) overload the last tree
+  buffers (r22: 27 gates on one BUFx24, 75 ps of slew at FF), so those
+  flops are clocked about 95 ps after the synchronizer (r23 record). The ECO's hold buffers
   fix it at extracted parasitics, but their detailed route runs as a full
   route of the block.
 - Slew at the leaf clock gates' shared enable nets (147 pins at SS in r22)
