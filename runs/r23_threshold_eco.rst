@@ -81,10 +81,12 @@ Detailed routing ended with 0 violations (1,119,071 um, 1,767,919 vias).
      - 376.8, 71.9 ps
      - same tree
 
-Reading the constraints after the parasitics in the tree stage is what
-moved setup. The port budgets' reference is now the mean register, so the
-repair no longer chases about 80 ps of false port hold at every link input,
-and the link tree's spread after routing fell from 101.3 to 71.9 ps.
+The run does not separate the four changes, so which of them moved setup
+is not measured. The likeliest is the port reference: with the mean
+register as reference the repair no longer chases about 80 ps of false
+port hold at every link input, and the link tree's spread after routing
+fell from 101.3 to 71.9 ps. The tree stage's repair also ended sooner
+(23 min against about an hour) after the slew repair.
 
 The threshold-voltage ECO chooses swaps in a session with both corners and
 extracted parasitics and makes them in a bare session, so every wire
