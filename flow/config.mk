@@ -60,6 +60,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # the failing endpoints, as the tree stage does.
 export TNS_END_PERCENT   = 10
 
+# Slew repair aims 20% under the limit at every stage, since routed wires
+# come out longer than the estimates. In run r23 a FIFO read select
+# (u_oq_hdr2.rbin_low[1], one BUFx24 for 122 loads) met the slew limit at
+# global route and reached 366 ps against 320 at sign-off (279 pins).
+export SLEW_MARGIN       = 20
+
 # SCAN
 # Flops become scan flops before placement, so the placer sees their size,
 # and are stitched once global placement has put them near their logic.
