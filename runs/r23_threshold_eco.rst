@@ -105,6 +105,32 @@ what the timer made of them. The final report and sign-off's check read
 the applied database afresh. Hold is unchanged at -11.04 ps, since a
 faster flavour cannot mend it.
 
+Sign-off's slack and electrical checks
+--------------------------------------
+
+``signoff run --only slack,electrical`` on r23's final database (15 min at
+eight threads) agrees with the flow on setup and finds hold nearly met:
+
+.. code-block:: text
+
+   OPEN  slack        59 of 60 items passed, 898 s
+         fail hold/shift/FF: -0.009025 ns (at least 0), tgt_awuser[0] to u_fabric.u_axi_target.u_aw_buffer.head[1]$_DFFE_PP_/D; 1 of 42115 endpoints miss
+   figures: period_ns=1 setup_slack_ns=0.004259 hold_slack_ns=-0.009025
+   OPEN  electrical   9 of 19 items passed, 892 s
+         fail slew/func/SS: 279 pins over; worst _145904_/A 0.3665 ns (at most 0.32)
+         fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[15], scan_out[3], scan_out[5], scan_out[6]
+
+Setup is met in every mode at SS (+4.3 ps), and hold in ``func`` and
+``capture`` at every corner. The scan-in hold misses of r22 are gone at
+sign-off. The one miss left is the shift-mode port path that global
+route's port hold step left (41 ps of setup slack was too little for three
+buffers at its estimate of 30 ps each). The slew misses are one net: the
+outbound TC2 header FIFO's read pointer bit ``u_oq_hdr2.rbin_low[1]``
+drives its read mux through one BUFx24 with 122 loads, 366 ps at SS. The
+slew repair now aims 20% under the limit at every stage (``91390bd``, from
+the next run). The unbuffered ports are those of r22 but for
+``scan_out[3]`` in place of ``scan_out[7]``.
+
 Leaf gates and skew at the scan-in hops
 ---------------------------------------
 
@@ -120,5 +146,9 @@ next run should either go back to a gate whose input matches the leaf
 buffer, at some cost in register clock-pin slew (r21 with ICGx4: 83.4 ps
 at TT at 61 pins), or build the tree with the gates in place as its sinks.
 
-Not done in this run: the whole sign-off run and our own checks on the
-final database.
+Our own checks on r23's final netlist pass: ``make check-x`` (4 of 4
+resets, 2 min), ``make check-occ`` (14 of 14, 3 min) and ``make
+check-scan`` (16 of 16 chains, 8 min).
+
+Not done in this run: the whole sign-off run, ``make check-clocks``,
+``make check-slvt`` and the hand-off views.

@@ -32,9 +32,12 @@ synthesizes without flop retiming of memory read registers. It routed with
 no violation, and the routed ECO of `92b87bd` (threshold-voltage swaps
 that keep every wire) made 8 swaps. The flow's final report on it, with
 extracted parasitics at both corners, meets setup (+5.68 ps; -12.25 ps
-before the swaps, r22 -42.45 ps) and misses hold by 11.04 ps. Sign-off's
-slack check on r23 is in the r23 record; no whole sign-off run was made on
-it. The full ECO with buffers met timing on r22 at extracted parasitics,
+before the swaps, r22 -42.45 ps). Sign-off's slack check on r23 passes 59
+of 60 items: setup is met in every mode (+4.3 ps at SS) and hold in
+`func` and `capture`, and one shift-mode port path misses hold by 9.0 ps
+(`tgt_awuser[0]`). Its electrical check finds one FIFO read select over
+the slew limit (279 pins) and four scan ports without a buffer. No whole
+sign-off run was made on r23. The full ECO with buffers met timing on r22 at extracted parasitics,
 but its detailed route runs as a full route of the block, so it stays off
 (r22 record).
 
@@ -43,8 +46,8 @@ but its detailed route runs as a full route of the block, so it stays off
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r22: SIGNOFF OPEN; 22 pass, crossings among them; open: slack, electrical, clocks, rtl, goals (r21: 22 pass, crossings failed on stale names) | r22 whole run, database of `e9bc6ec`, sign-off of `b0116e9`, RTL `bd02fdb` |
-| Setup after routing (`signoff` slack, SS) | met in every mode | r23, flow's final report (extracted, both corners): +5.68 ps after the threshold-voltage ECO (-12.25 ps before it). r22 whole run: -42.4 ps in `func` and `capture` at 281 endpoints (3.83 ns in all; `u_atomic.x1_subtract` to `u_atomic.result[67]`, a 55-load buffer's far wire); r21: -69.0 ps at four endpoints behind hold cells | r23, `92b87bd` ECO; r22 whole run |
-| Hold after routing (`signoff` slack) | met in every mode and corner | r23, flow's final report: -11.04 ps. r22 whole run: -14.6 ps at FF at 57 endpoints in `func` and `capture`, 38 in `shift`: scan-in hops from `u_link.u_iq_rptr_sync0.chain[8]` into `u_iq_hdr1.storage`; r21: met everywhere | r23; r22 whole run |
+| Setup after routing (`signoff` slack, SS) | met in every mode | r23: met, +4.3 ps at SS (sign-off's slack check alone; flow's final report +5.68 ps after the threshold-voltage ECO, -12.25 ps before it). r22 whole run: -42.4 ps in `func` and `capture` at 281 endpoints | r23, `92b87bd` ECO, `signoff --only slack`; r22 whole run |
+| Hold after routing (`signoff` slack) | met in every mode and corner | r23: met in `func` and `capture`; -9.0 ps in `shift` at FF at one port path (`tgt_awuser[0]` to the AW buffer). r22 whole run: -14.6 ps at FF at 57 scan-in hops | r23, `signoff --only slack`; r22 whole run |
 | Setup and hold at global route, merged constraints, both corners | met | r23: setup +2.66 ps, hold -8.41 ps (an AXI input port into the AW buffer), no overflow (27.65%); r22: setup -31.3 ps (TNS -3.53 ns), hold +14.8 ps, no overflow (27.6%) | r23, `b0116e9`; r22 |
 | Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | 147 pins over 320 ps at SS (leaf clock gates' ENA on shared enable nets, 343 ps), 18 at TT, 77 at FF; 4 scan ports without a buffer; r21: 266 pins at SS | r22 whole run |
 | Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | 24 of 27 items: every register on a tree, port registers within bounds; clock-pin slew 64.0 ps at TT at 15 pins (against 60); r21: 83.4 ps at 61 pins | r22 whole run |
@@ -119,18 +122,19 @@ Open (each is listed in `signoff/pending` with its figure):
   swaps (-12.25 ps before), with the constraints read after the
   parasitics in the tree stage. No whole sign-off run has been made on
   r23.
-- Hold: -14.6 ps at FF at 57 scan-in hops from a synchronizer's last flop
-  into TC2 header FIFO storage on another leaf of the link tree, with the
-  link tree's spread at 101.3 ps extracted (r22); -11.04 ps in r23's final
-  report. The storage flops' leaf gates (ICGx8DC, 6.39 fF at CLK against
+- Hold: -9.0 ps in `shift` at FF at one port path in r23 (sign-off's
+  slack check); r22 missed by 14.6 ps at FF at 57 scan-in hops from a
+  synchronizer's last flop into TC2 header FIFO storage on another leaf of
+  the link tree (spread 101.3 ps, 71.9 ps in r23). The storage flops' leaf gates (ICGx8DC, 6.39 fF at CLK against
   the 2.53 fF leaf buffer the tree was built for) overload the last tree
   buffers (r22: 27 gates on one BUFx24, 75 ps of slew at FF), so those
   flops are clocked about 95 ps after the synchronizer (r23 record). The ECO's hold buffers
   fix it at extracted parasitics, but their detailed route runs as a full
   route of the block.
-- Slew at the leaf clock gates' shared enable nets (147 pins at SS in r22)
-  and four scan ports without a buffer. The tree stage now repairs slew
-  before timing (`b0116e9`, run r23); the port buffers need the full ECO.
+- Slew: in r23 one FIFO read select over the limit (279 pins, 366 ps at
+  SS); r22's leaf gate enable nets are repaired at the tree stage
+  (`b0116e9`). Slew repair aims 20% under the limit from the next run
+  (`91390bd`). Four scan ports without a buffer need the full ECO.
 - Clock trees: clock-pin slew 64 ps at TT at 15 pins (r22); insertion at
   SS in `capture` (383 ps) and `shift` (496 ps) against 350 (r21's
   `make check-clocks`, not yet run on r22).
