@@ -148,7 +148,8 @@ at TT at 61 pins), or build the tree with the gates in place as its sinks.
 
 Our own checks on r23's final netlist pass: ``make check-x`` (4 of 4
 resets, 2 min), ``make check-occ`` (14 of 14, 3 min) and ``make
-check-scan`` (16 of 16 chains, 8 min).
+check-scan`` (16 of 16 chains, 8 min), and ``make check-slvt`` on its
+database (7.4% of 171,046 cells).
 
-Not done in this run: the whole sign-off run, ``make check-clocks``,
-``make check-slvt`` and the hand-off views.
+Not done in this run: the whole sign-off run, ``make check-clocks`` and
+the hand-off views.

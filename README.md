@@ -60,11 +60,11 @@ but its detailed route runs as a full route of the block, so it stays off
 | Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 125,889 cells in r22's final netlist (sign-off's count, as in r21); 136,719 at synthesis. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r22 whole run |
 | Outline (`die_area_um2`) | at most 69,891 um2 | 302.40 x 231.12 um bounding box (69,891 um2), fixed in `flow/floorplan.tcl` | r21 |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 54.2% over 50,132 um2 of rows | r21 |
-| SLVT share (`make check-slvt`) | at most 35% of cells | 7.6% | r21 |
+| SLVT share (`make check-slvt`) | at most 35% of cells | 7.4% of 171,046 (r22 and r21: 7.6%) | r23 |
 | Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | 16 over 35,234 flops (6 link, 9 fabric, 1 ring), 1,154 to 3,112 long: fabric chain 14 holds 3,112 and chain 13 1,272, because none of the last 3,111 flops in the fabric's placement order is one that reset sets (r22 record); r21: 7 link, 8 fabric | r22 |
-| Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on r22's final netlist (1 min 48 s) | r22 |
-| Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on r22's final netlist (10 min 40 s, 6,416 shifts) | r22 |
-| Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r22's final netlist (3 min) | r22 |
+| Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on r23's and r22's final netlists | r23, r22 |
+| Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on r23's final netlist (8 min) and r22's (10 min 40 s, 6,416 shifts) | r23, r22 |
+| Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r23's and r22's final netlists (3 min) | r23, r22 |
 | Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r21's final database | r21 |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801 | r22 whole run (bench) |
 | `bench_in_beats_per_kcycle` | at least 1000 | 801 | r22 whole run (bench) |
