@@ -139,7 +139,9 @@ Open (each is listed in `signoff/pending` with its figure):
   SS in `capture` (383 ps) and `shift` (496 ps) against 350 (r21's
   `make check-clocks`, not yet run on r22).
 - IR drop passes with almost no margin (2.97% of 3% on VDD in r22, 1.96%
-  in r21); the cause of the rise is not yet traced.
+  in r21). The worst point lies at (108.8, 128.3) um, where a row
+  segment ends beside a macro under a link-tree buffer; why it rose from
+  r21 is not yet traced, and r23 has not been through the IR check.
 - The rtl check: 11,923 registers unproved in r22, behind 105 RTL
   registers and 83 netlist flops without a partner. The synthesis-removed
   head bits among them are constants of every header written or never
