@@ -73,7 +73,7 @@ but its detailed route runs as a full route of the block, so it stays off
 | Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | r22 whole run; directed runs by `make sim` |
 | Coverage | 90% of lines and branches | passes (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb`) | r22 whole run |
 | Mutants | 26 of 30, 14 of 20 | passes (3 survivors with reasons) | r22 whole run |
-| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 20 min 57 s, with the even scan chains (link 2,391, fabric 2,188 to 2,189 flops) | rehearsal of `2570446` |
+| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 23 min 13 s, with the even scan chains (link 2,391, fabric 2,188 to 2,189 flops) and the slew margin at placement; 20 min 57 s for `2570446` | rehearsal of `91390bd` |
 
 Figures at placement and global route are at the slow corner with
 estimated parasitics, and every figure that touches the register files
@@ -109,7 +109,7 @@ Closed:
   placement-blockage layer over the notch, and the Liberty models carry
   their supplies as `pg_pin`.
 - CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
-  placement: 20 min 57 s in the rehearsal of `2570446` with an empty HOME,
+  placement: 23 min 13 s in the rehearsal of `91390bd` with an empty HOME,
   every check kept.
 - Our own checks each fail on their bad inputs (`make check-selftest`),
   and `make signoff` runs them after the sign-off command.
