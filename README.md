@@ -28,7 +28,7 @@ two-peer rate reviewed and found short).
 
 Run r23 (`b0116e9`, same RTL) reads the constraints after the
 parasitics in the tree stage, repairs slew there before timing and
-synthesizes without flop retiming of memory read registers. It routed with
+keeps memory read registers as named flops in synthesis (`-nordff`). It routed with
 no violation, and the routed ECO of `92b87bd` (threshold-voltage swaps
 that keep every wire) made 8 swaps. The flow's final report on it, with
 extracted parasitics at both corners, meets setup (+5.68 ps; -12.25 ps
