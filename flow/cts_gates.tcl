@@ -25,16 +25,21 @@ proc clock_loads {net} {
 
 # GATE CLONES
 # A leaf gate stands where a leaf buffer (BUFx16f, 15 to 18 ps at 12 to
-# 23 fF, typical corner, 10 ps input slew) would be, so it is sized to
-# match one: ICGx8DC takes 14 to 18 ps there, ICGx4 21 to 30 ps; ICGx4
-# leaves took 35 to 48 ps at the slow corner in run r21. A gate left
-# with its registers on its own output (the synthesized ICGx1) becomes one
-# too, since it is the leaf driver there (none in run r22: 442 gates became
-# 2,865 leaf gates). The larger gate has costs, read in r22: its CLK pin
-# takes 6.4 fF against 2.35, so the tree's last buffers slowed (up to
-# 119 ps of slew at the gates' CLK pins at the slow corner), and its ENA
-# setup is about 23 ps longer.
-set clone_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+# 23 fF, typical corner, 10 ps input slew) would be. A gate left with its
+# registers on its own output (the synthesized ICGx1) becomes one too,
+# since it is the leaf driver there (none in run r22: 442 gates became
+# 2,865 leaf gates). From r18 to r24 the leaf gate was ICGx8DC, which
+# matched a leaf buffer's delay (14 to 18 ps) but brought two faults: its
+# CLK pin takes 6.4 fF against 2.35, which slowed the tree's last buffers
+# (up to 119 ps of slew at the gates' CLK pins at the slow corner, r22),
+# and the router's vias on its pins break the deck's V1.S.2 (corner-to-
+# corner spacing of two V1 with M2 end-caps), a rule that the router's
+# technology does not carry: 9 markers in the sign-off of r23, every one on
+# an ICGx8DC. ICGx5 has the pin shapes of ICGx1 and ICGx4 (the pulse gates
+# and the SRAM gates, no marker in r23's windows) and drives 23 fF with 35.6 ps of slew at the typical corner
+# (66.7 ps at 46 fF, against the clock-pin limit of 60 ps), so a heavy
+# leaf is split below.
+set clone_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set resized_count 0
 set gates {}
 foreach inst [$block getInsts] {
@@ -133,3 +138,67 @@ foreach gate $gates {
   }
 }
 puts "CTS: [llength $gates] clock gates become $clone_count leaf gates, $removed_count cells removed, $resized_count kept as leaves and resized to [$clone_master getName]"
+
+# HEAVY LEAVES
+# The first tree hung 5 to 34 registers on a leaf (r23: 24 of 2,876 leaf
+# gates drove 25 to 34, about 40 fF with their wire). A leaf gate with more
+# than 20 registers (about 25 fF) is cut along the longer side of its loads'
+# box into equal parts; the gate moves to the centre of the first part and
+# each further part gets a copy of the gate at its own centre, on the same
+# enable, test enable and clock.
+set ::leaf_gate_loads 20
+set split_gates 0
+set split_copies 0
+set new_leaves {}
+foreach gate $::gate_leaves {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output == "NULL"} continue
+  set loads {}
+  foreach iterm [clock_loads $output] {
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  set count [llength $loads]
+  if {$count <= $::leaf_gate_loads} continue
+  set parts [expr {int(ceil(double($count) / $::leaf_gate_loads))}]
+  set box [$output getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set size [expr {int(ceil(double($count) / $parts))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {[llength $group] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$part == 0} {
+      $gate setLocation $x $y
+      continue
+    }
+    set name "[$gate getName]_part$part"
+    set copy [odb::dbInst_create $block $clone_master $name]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach pin {ENA SE CLK} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend new_leaves $copy
+    incr split_copies
+  }
+  incr split_gates
+}
+lappend ::gate_leaves {*}$new_leaves
+puts "CTS: $split_gates leaf gates over $::leaf_gate_loads registers split by $split_copies copies"
