@@ -5,6 +5,16 @@ set block [ord::get_db_block]
 # M4 and above, where M5 has 19.
 set_wire_rc -clock -layer M5
 
+# CONTROLLER CELLS
+# The RTL instantiates the pulse gate and both clock muxes as RVT cells.
+# Their SLVT twins, of the same size, cut capture's insertion over func
+# from 50 to 31 ps at the slow corner.
+foreach controller {u_occ_lnk u_occ_fab} {
+  foreach {cell master} {u_pulse_gate ICGx1_ASAP7_75t_SL u_scan_mux AO22x2_ASAP7_75t_SL u_test_mux AO22x2_ASAP7_75t_SL} {
+    [$block findInst $controller.$cell] swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
 # SRAM CLOCK GATES
 # Left on the tree, the gates in front of the macros would be balanced on a
 # short tree of their own and clock the macros well ahead of the flops.
@@ -66,17 +76,22 @@ set feed_x 3.0
 set feed_y [expr {double([$scan_pin yMin] + [$scan_pin yMax]) / 2 / $dbu}]
 insert_buffer -net [$port_net getName] -buffer_cell BUFx16f_ASAP7_75t_SL \
   -location [list 1.0 $feed_y] -buffer_name scan_port -net_name clk_scan_port
-foreach {name load} {lnk u_occ_lnk.u_scan_mux/A2 fab u_occ_fab.u_scan_mux/A2 ring u_ring_test_mux/A2} {
-  insert_buffer -net clk_scan -load_pins [get_pins $load] -buffer_cell BUFx16f_ASAP7_75t_SL \
+foreach {name load cell} {lnk u_occ_lnk.u_scan_mux/A2 BUFx24_ASAP7_75t_SL fab u_occ_fab.u_scan_mux/A2 BUFx24_ASAP7_75t_SL
+                          ring u_ring_test_mux/A2 BUFx16f_ASAP7_75t_SL} {
+  insert_buffer -net clk_scan -load_pins [get_pins $load] -buffer_cell $cell \
     -location [list $feed_x $feed_y] -buffer_name scan_feed_$name -net_name clk_scan_$name
 }
 
 # The feeds to the two controllers cross about 200 um of die. Unbuffered,
 # that wire added 380 ps (link) and 610 ps (fabric) to the shift insertion
-# (run r16). Repeaters every 40 um along an L-shaped path (across at the
-# pin's height, then up or down to the controller) cut it to a few gate
-# delays. A repeater that would land on a memory is moved to the nearer of
-# its upper and lower edges, clear of the halo.
+# (run r16). Repeaters every 40 um then took about 150 ps from the feed
+# buffer to the scan mux in shift (r24, slow corner, estimated wires),
+# most of it in six buffer delays. One BUFx24 halfway along an L-shaped
+# path (across at the pin's height, then up or down to the controller)
+# takes 85 to 89 ps there, and 64 to 66 ps on M7 at twice the width. The
+# feed buffer alone left 97 ps of slew at the mux even on M7. A repeater
+# that would land on a memory is moved to the nearer of its upper and
+# lower edges, clear of the halo.
 set ::scan_feed_keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -94,7 +109,7 @@ proc scan_feed_clear {x y} {
   }
   return [list $x $y]
 }
-set scan_feed_step 40.0
+set scan_feed_repeaters 1
 foreach name {lnk fab} {
   set load [get_pins u_occ_$name.u_scan_mux/A2]
   set mux [$block findInst u_occ_$name.u_scan_mux]
@@ -103,10 +118,9 @@ foreach name {lnk fab} {
   set load_y [expr {([$mux_box yMin] + [$mux_box yMax]) / 2.0 / $dbu}]
   set across [expr {abs($load_x - $feed_x)}]
   set length [expr {$across + abs($load_y - $feed_y)}]
-  set count [expr {int(floor($length / $scan_feed_step))}]
+  set count $scan_feed_repeaters
   # From the controller back towards the pin, each repeater driving the last
   set current $load
-  set net_name clk_scan_$name
   for {set index $count} {$index >= 1} {incr index -1} {
     set distance [expr {$index * $length / ($count + 1)}]
     if {$distance <= $across} {
@@ -118,7 +132,7 @@ foreach name {lnk fab} {
     }
     set location [scan_feed_clear $x $y]
     set driver_net [get_name [get_nets -of_objects $current]]
-    set buffer [insert_buffer -net $driver_net -load_pins $current -buffer_cell BUFx12f_ASAP7_75t_SL \
+    set buffer [insert_buffer -net $driver_net -load_pins $current -buffer_cell BUFx24_ASAP7_75t_SL \
       -location $location -buffer_name scan_feed_${name}_$index -net_name clk_scan_${name}_$index]
     puts "CTS: repeater [get_name $buffer] at $location"
     set current [get_pins -of_objects $buffer -filter "direction == input"]

@@ -36,6 +36,22 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# SCAN FEED WIRES
+# The two long clk_scan feeds route at twice the width and spacing, which
+# halves their resistance. The rule goes on after repair, so that the
+# resizer never sees it.
+set block [ord::get_db_block]
+create_ndr -name scan_feed -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set feed_rule [$block findNonDefaultRule scan_feed]
+set feed_nets 0
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_feed_(lnk|fab)} [$inst getName]]} continue
+  [[$inst findITerm Y] getNet] setNonDefaultRule $feed_rule
+  incr feed_nets
+}
+puts "CTS: $feed_nets clk_scan feed nets on rule scan_feed"
+
 puts "CTS: after repair"
 report_clock_latency
 report_insertion
