@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/seamark_tl.toml
 BUILD  := build
 
-.PHONY: all ci lint bench model signoff early clean sim sim-build picture
+.PHONY: all ci lint bench model signoff early clean sim sim-build proposal-sim picture
 
 all: place
 
@@ -83,13 +83,32 @@ SIM_DIR := $(BUILD)/sim
 TEST ?= workload
 SIM_JOBS ?= 4
 
+# SIM_EXTRA adds bench files outside the bench's list, and SIM_ARGS passes
+# plusargs such as +seed=2 to the run.
+SIM_EXTRA ?=
+SIM_ARGS  ?=
+
 sim-build:
 	verilator --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	  --top-module seamark_tl_tb --Mdir $(SIM_DIR) -o bench \
-	  $(call JSON_LIST,["bench"]["files"]) $(call JSON_LIST,["files"]) models/*.v $(addprefix -v ,$(KIT_VERILOG))
+	  $(call JSON_LIST,["bench"]["files"]) $(SIM_EXTRA) $(call JSON_LIST,["files"]) models/*.v $(addprefix -v ,$(KIT_VERILOG))
 
 sim: sim-build
-	$(SIM_DIR)/bench +test=$(TEST) +period_ns=1.0
+	$(SIM_DIR)/bench +test=$(TEST) +period_ns=1.0 $(SIM_ARGS)
+
+# PROPOSALS
+# The fourth proposal for the two-peer rate is a patch over the frozen RTL
+# and testbench, kept out of the design until it is taken. This target
+# applies it to a copy of the tree and runs one test there, for example
+# make proposal-sim TEST=overlap PROPOSAL_ARGS=+seed=2
+PROPOSAL_DIR  := $(BUILD)/proposal
+PROPOSAL_ARGS ?=
+
+proposal-sim:
+	rm -rf $(PROPOSAL_DIR) && mkdir -p $(PROPOSAL_DIR)
+	tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(PROPOSAL_DIR)
+	cd $(PROPOSAL_DIR) && patch -p1 --quiet --forward < $(CURDIR)/proposals/fourth_rate.patch && mkdir -p build
+	$(MAKE) --no-print-directory -C $(PROPOSAL_DIR) sim TEST=$(TEST) SIM_EXTRA=tb/tl_probe.sv SIM_ARGS="$(PROPOSAL_ARGS)"
 
 # OWN CHECKS
 # Run by 'make signoff' on the final database, in this order

@@ -417,10 +417,12 @@ allowed four atomics to a header beat (900 per 1000), which would need four
 open requests of storage for each of 32 streams.
 
 An in-flight table entry lives from the read issue to the write response,
-about 2L + 4 fabric cycles for a local memory that answers in L cycles. With
-16 entries the full rate holds while 2L + 4 is at most 16, which the
-testbench memory (L = 4, 12 cycles) meets. For slower memory the rate falls
-to 16 / (2L + 4) per cycle, about 150 per 1000 at L = 50.
+about 2L + 8 fabric cycles for a local memory that answers in L cycles (16
+with the testbench memory, L = 4, measured in the fourth proposal for the
+two-peer rate). A slot freed by a write response can be taken only in the
+next cycle, so with 16 entries the table issues 16 atomics in 17 cycles at
+L = 4 (939 per 1000 in the bench's formula). For slower memory the rate
+falls to 16 / (2L + 9) per cycle, about 147 per 1000 at L = 50.
 
 Read release
 ~~~~~~~~~~~~
@@ -1712,6 +1714,512 @@ the loop within the required macros. The atomic shortfall also includes an
 RTL stall at the 17th issue. The conclusion above therefore stands only for
 one peer at a time, and the next step is to decide in the specification
 whether the peers' runs overlap.
+
+Fourth proposal for the two-peer rate: peers sending at once
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This proposal takes the traffic that the third left open. Peers 1 and 2
+both write to the block for the whole window while the block writes runs of
+four 16-beat writes to each of them in turn, at the reset limits of four
+flits a class for each peer. We measured it with the project's testbench
+and link model, traced what holds each direction, and made three RTL
+changes. Inbound now reaches 1000. Outbound reaches 982 to 983 and is held
+by the 32-cycle bound on a write ack's wait for a flit to its peer. The
+lost atomic issue of TR-7 is traced and removed as well. Tl and Tf are as
+in Proposed changes to the frozen RTL.
+
+None of these changes is in the frozen RTL. The repository carries them as
+a patch over the RTL and testbench of 657c283 (``proposals/fourth_rate.patch``,
+the RTL of a8b7455 with the bench of 7e1f99e), and ``make proposal-sim
+TEST=overlap`` applies it to a copy of the tree and runs one test there
+(``PROPOSAL_ARGS`` passes plusargs). The commits named below are those of
+the branch that the patch was cut from.
+
+Traffic and measurement
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``overlap`` test runs the ``workload`` window with this traffic:
+
+* Each of peers 1 and 2 keeps its next run of four full-strobe 16-beat
+  writes queued behind the one that it is sending.
+* The block's runs of four 16-beat writes go to peers 1 and 2 in turn, as
+  fast as ``tgt_`` takes them.
+* The link model is set as in ``workload``. Outbound credits come back
+  after 6 to 10 Tl, an inbound credit can be used at the next edge, and
+  the peers' acks ride with a bound of 32 cycles.
+* The atomic backlog case of ``workload`` follows the window.
+
+It reports ``overlap_out_beats_per_kcycle`` and
+``overlap_in_beats_per_kcycle`` with the formulas of ``workload``, which
+is itself unchanged. With ``+link_loop`` the credit delays of both
+directions follow the stated loop of the third proposal (6 Tl of carriage
+each way, peer delays of 5 and 26 Tl), and ``+carriage``,
+``+credit_to_flit`` and ``+flit_to_credit`` override its parts.
+
+The counts behind the figures below come from ``tb/tl_probe.sv`` of the
+patch, which ``make proposal-sim`` binds into the bench. It reads
+signals inside the block, so it stays out of the bench's file list, which
+the gate-level runs share. ``+probe_dump`` and ``+probe_atomic`` add
+cycle-by-cycle traces of the credit check and of the atomic table.
+
+What holds the present RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On the RTL of 657c283 ``overlap`` gives 972 out and 737 in at seed 1, and
+972 and 735 to 737 at seeds 1 to 10. Beats in the window of 4,499 link
+cycles at seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - TC0 data
+     - TC0 header
+     - TC1
+     - Idle
+   * - ``lnk_tx_``
+     - 3,890
+     - 243
+     - 244
+     - 122
+   * - ``lnk_rx_``
+     - 2,949
+     - 184
+     - 216
+     - 1,150
+
+Inbound is held by the request records, and the records by the order in
+which write acks leave.
+
+* Every TC0 credit that waited did so on the record term of the credit
+  check in ``tl_req_record``, in 3,710 of 4,499 cycles, and none on the
+  data, header or staging terms. The peers held 0.75 TC0 credits on
+  average, and a flit's first beat took 44.6 Tl to its credit (43 to 53).
+* The record term reserves four records for each TC0 or TC2 flit that the
+  peers may still send or that is being parsed. The peers' eight TC2
+  credits are unused in this traffic and stand for 32 records, so a TC0
+  credit goes only while 4 (n + 1) <= 32 - u, for n TC0 flits out or in
+  parse and u records in use. Records in use averaged 23.3 (at most 25),
+  which allows n = 1.
+* A write keeps its record until its ack leaves on ``lnk_tx_``, and acks
+  leave the TC1 header FIFO in order. The ack at the head rides only in a
+  beat to its own peer. Otherwise it leaves alone in a TC1 flit after 32
+  cycles at the head, and every ack behind it waits. An ack was at the head
+  in every cycle of the window, and the FIFO was full in 3,817 of 4,000
+  fabric cycles.
+* 183 acks left in the window, 122 riding and 61 alone in TC1 flits.
+  Inbound writes complete no faster than their acks leave, and 183 writes
+  of 16 beats are 2,928 data beats against the 2,949 measured.
+
+Halving the TC2 reservation to two records a flit, which suffices because
+a TC2 header beat holds one atomic, shows that the records only pass the
+limit on. The record term then holds no credit, but inbound falls to 728.
+The TC1 header FIFO is still full in 3,817 cycles, ``ini_`` W carries only
+2,914 beats, and the data term now holds the credits with 22.7 entries in
+use. We did not keep that change.
+
+Outbound loses 244 beats to the 61 TC1 flits and 122 cycles to idling,
+against the 250 beats that the window leaves beside 4,000 data beats and
+their 250 header beats.
+
+Changes
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Change
+     - Gain in ``overlap``
+     - Cost
+   * - Write-ack store in ``tl_packetizer``. A write ack moves from the
+       head of the TC1 header FIFO into a store of eight entries (peer,
+       record, header fields and age) as soon as it arrives. Every header,
+       pad or gap beat to a peer, in any class, carries that peer's oldest
+       stored ack in its first free slot. When the oldest ack has waited 32
+       Tl, a TC1 flit opens for its peer and its pad beats carry that
+       peer's stored acks, one a beat. The record is freed when the ack
+       leaves, as before, and the store empties with the FIFO on a link or
+       fabric reset, so a fabric reset answers the stored acks through
+       their records. ``ack_timer`` goes.
+     - Inbound from 737 to 1000 at seed 1 (985 to 1000 at seeds 1 to 10),
+       outbound from 972 to 981
+     - 201 flops and 403 cells (7,684 to 8,087)
+   * - Third open burst in ``tl_axi_initiator``. ``burst_count`` counts
+       to three, with a third length and zero flag behind ``second_len``.
+       An atomic write still waits for no open burst, and at most one
+       plain AW leaves while it waits (``prefer_atom_write``), so it goes
+       within 16 W beats.
+     - Inbound 999 to 1000 at seeds 1 to 10
+     - 3 flops, and 128 cells fewer (12,375 to 12,247)
+   * - Same-cycle reclaim in ``tl_atomic`` (The lost atomic issue, below).
+     - ``atomic_issues_per_kcycle`` from 939 to 968
+     - No flops and 37 cells (28,633 to 28,670), and a longer path into
+       ``atom_ar_valid``
+
+The costs come from a generic Yosys synthesis (``synth -flatten``) of
+each unit alone, before and after, with ``ATOMIC_LANES`` = 4. They are not
+ASAP7 cells.
+
+With the store, records in use fall to a mean of 4.6 (at most 6) and the
+record term no longer holds a credit, so neither more records nor a smaller
+TC2 reservation is needed. The store held at most three acks at seeds 1 to
+3.
+
+The third burst answers what was left after the store. At seeds 2 to 6
+inbound was short by up to 15, and every cycle without a W beat into the
+initiator's W buffer had no burst open and a fragment waiting for its AW
+(59 cycles at seed 2, 47 at seed 4). A run of four writes fills 17 flits
+and contains two one-beat fragments, the end of the first write and the
+start of the third. With two bursts open, the AW of the fragment after a
+one-beat fragment could leave only once the burst before it had ended, and
+W then idled for a cycle. With three, those cycles fall to one at seed 3
+and none at the other seeds.
+
+After the changes
+^^^^^^^^^^^^^^^^^
+
+Beats in the window at seed 1 on the RTL of a8b7455 (982 out, 1000 in):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - TC0 data
+     - TC0 header
+     - TC1
+     - Idle
+   * - ``lnk_tx_``
+     - 3,929
+     - 245
+     - 264
+     - 61
+   * - ``lnk_rx_``
+     - 4,000
+     - 249
+     - 60
+     - 190
+
+Inbound carries a beat on ``ini_`` W in all 4,000 cycles. TC0 credits now
+wait only on the data term, that is for entries to be read on the fabric
+side. A flit's first beat takes 31.3 Tl to its credit, so the loop with the
+link model's edge is 32.3 Tl against the 33.9 Tl in which eight credits
+carry 1000. As TP-9 notes, at 1000 this share is mostly queueing for W.
+
+Outbound is held by the TC1 flits of the store.
+
+* Within its run the block sends a header beat to the peer every 17 cycles.
+  Between runs each peer then sees no header beat for 91 to 99 cycles while
+  the other peer's run and the TC1 flits go out (60 such gaps in the window).
+  An ack that enters the store in the first 59 cycles or more of such a gap
+  cannot ride within 32 cycles. Those stretches make up 40% of the window for
+  each peer.
+* 119 of the 251 acks left in TC1 flits, in 66 flits and 264 beats, so
+  about one flit per peer and gap. Every ack left the store within 37 Tl
+  of entering it (32 Tl and the rest of the flit in progress).
+* The 264 TC1 beats alone exceed the 250 that the window leaves. Without
+  any other loss the figure would be (4,500 - 264) x 16 / 17 / 4 = 997.
+* The other 61 cycles are idle, 60 of them one at each change of peer in
+  TC0. The packetizer pops the first header of the new peer's run only once
+  that flit is open and sends the header beat a cycle later. This costs
+  about 14 per 1000 and is not changed here.
+
+What would lift the outbound figure
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The TC1 flits follow from the run gap and the 32-cycle bound of the
+interface (Beats). We measured two other bounds on the RTL of 5566fcc,
+before the third burst, with the bound changed in a working copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ride bound (Tl)
+     - Seeds
+     - out_beats_per_kcycle
+     - in_beats_per_kcycle
+     - TC1 flits on ``lnk_tx_`` at seed 1
+   * - 32 (interface)
+     - 1 to 10
+     - 980 to 986
+     - 985 to 1000
+     - 67
+   * - 64
+     - 1
+     - 995
+     - 995
+     - 51
+   * - 96
+     - 1 to 10
+     - 1000
+     - 985 to 1000
+     - 0
+
+A bound at least as long as the run gap gives 1000 with no TC1 flit, which
+is the second proposal's result. Such a bound is a change to the interface,
+and TP-7 and TP-8 still apply to it. Runs of eight writes leave a gap of
+about 150 cycles, and the bound must be stated at the ports.
+
+Within the present interface the only lever is the gap itself. The
+packetizer sends TC0 messages in the order of the header FIFO, and the
+outbound TC0 region holds 32 entries, two 16-beat writes. With runs of
+four writes to one peer, at most the last write of one run and the first
+of the next are in the region together, since a header is queued only
+once all its data is written. A packetizer that kept two TC0 messages open
+and sent those two writes flit by flit would shorten each peer's gap by
+about one write, to some 70 cycles. At one ack per peer every 36 Tl, that
+still leaves about 45 TC1 flits (180 beats) in the window. They would fit
+in its 250 only if the packetizer also lost no cycle at a change of peer,
+which it now loses at every one, and flit-by-flit sending changes peer at
+every flit. That design also needs the region's entries released out of
+order. It is an estimate and was not built, so we cannot say that no
+change within the interface reaches 1000 outbound. None reaches it while
+the packetizer keeps header order.
+
+The stated link loop
+^^^^^^^^^^^^^^^^^^^^
+
+At seed 1 with ``+link_loop`` (43 Tl in each direction), ``overlap`` gives
+404 out and 734 in before the changes and 395 out and 793 in after them.
+Outbound is the third proposal's one peer at a time on four credits
+(394 by its arithmetic). Inbound is held by the same data term. The
+share is 24.7 Tl, so the loop is 41.7 Tl against 33.9 Tl. A sweep of the
+carriage on the RTL of a8b7455 shows the figure that each loop allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carriage each way (Tl)
+     - Loop (Tl)
+     - out_beats_per_kcycle
+     - in_beats_per_kcycle
+   * - 0
+     - 32.7
+     - 555
+     - 999
+   * - 2
+     - 34.3
+     - 485
+     - 964
+   * - 4
+     - 37.8
+     - 436
+     - 871
+   * - 6
+     - 41.7
+     - 395
+     - 793
+
+Inbound on the stated loop therefore needs a share of at most about 16 Tl,
+which only a credit from room gives. TR-4 finds that a 4 Tl share at 1000
+needs 49 to 50 TC0 entries, and the TC0 region has 32. Within the five
+64-deep macros that means the 12-flit split of TP-2 with 16 TC2 entries,
+while eight TC2 flits at the reset limits still reserve four entries each
+today. So the credit from room waits for a decision in the interface on the
+TC2 reservation, for example that an atomic never continues into the next
+flit. We did not build it.
+
+The lost atomic issue
+^^^^^^^^^^^^^^^^^^^^^
+
+In the backlog case of ``workload`` the unit issues one atomic group a
+cycle from the moment that memory starts taking reads. ``+probe_atomic``
+shows the stall at the 17th issue. Cycles count from that moment, and
+entries 0 and 1 were issued into the initiator's AR buffer before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``alloc_ptr``
+     - ``reclaim_ptr``
+     - ``table_full``
+     - Write response (entry)
+     - ``rc_free``
+     - ``i_issue``
+   * - 13
+     - 15
+     - 0
+     - 0
+     -
+     - 0
+     - 1
+   * - 14
+     - 16
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+   * - 15
+     - 16
+     - 1
+     - 0
+     - 1
+     - 1
+     - 1
+
+An entry lives 16 Tf from its issue to its write response with the
+testbench memory. It takes 6 until it executes, 2 until the write stage
+hands the write to the initiator, and 8 until the write response, and
+memory's own share is 4 each way. The Atomics budget had counted 2L + 4,
+that is 12. The issue into a slot tests ``table_full``, which compares
+``alloc_ptr`` with the registered ``reclaim_ptr``. Entry 0's write response
+arrives, and ``rc_free`` frees it, in the cycle in which the 17th issue
+needs its slot, and ``reclaim_ptr`` moves only at the end of that cycle. So
+the 17th issue goes a cycle late, and so does every 16th after it. That is
+16 issues in 17 cycles, which the bench's formula reads as 939. The trace
+shows 16 Tf from ``i_issue`` to ``rc_free`` for every entry issued once
+memory takes reads, not the 13 to 14 of TR-7.
+
+The fix lets ``table_full`` pass when the oldest entry is freed in the same
+cycle. A write response then no longer raises the response code of an
+entry allocated into its slot in that cycle. We checked the other state of
+a reused slot by reading. The issue sets ``in_flight``, ``tail`` and
+``pred_wait`` after the write response clears them, and an atomic whose
+predecessor is the freed entry takes that slot as it did before, a cycle
+earlier.
+
+The unit now issues 32 groups in 32 cycles. The bench's formula, 31
+intervals over the span plus one cycle, reads 968 for ``workload`` and 983
+for ``tc2_region``, its cap in each (RC-13), and the same issue times read
+1000 when all N issues are counted over that span. ``tc2_region`` still
+fails, since its formula cannot read above 983 for its 60 issues.
+
+Measured figures
+^^^^^^^^^^^^^^^^
+
+Bench and RTL of the named commit, with the project's link model unless
+``+link_loop`` is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Seeds
+     - out_beats_per_kcycle
+     - in_beats_per_kcycle
+     - atomic_issues_per_kcycle
+   * - ``workload``
+     - a7210a9 (RTL of 657c283)
+     - 1
+     - 801
+     - 801
+     - 939
+   * - ``overlap``
+     - a7210a9 (RTL of 657c283)
+     - 1 to 10
+     - 972
+     - 735 to 737
+     - 939
+   * - ``overlap``, TC2 reservation halved (not kept)
+     - a7210a9, working copy
+     - 1
+     - 972
+     - 728
+     - 939
+   * - ``overlap``
+     - 5566fcc
+     - 1
+     - 981
+     - 1000
+     - 939
+   * - ``overlap``
+     - 08ecb83
+     - 1 to 10
+     - 980 to 986
+     - 985 to 1000
+     - 968
+   * - ``overlap``
+     - a8b7455
+     - 1 to 10
+     - 982 to 983
+     - 999 to 1000
+     - 968
+   * - ``workload``
+     - a8b7455
+     - 1
+     - 803
+     - 801
+     - 968
+   * - ``overlap +link_loop``
+     - a7210a9 (RTL of 657c283)
+     - 1, 2
+     - 404
+     - 734, 739
+     - 939
+   * - ``overlap +link_loop``
+     - a8b7455
+     - 1, 2
+     - 395, 396
+     - 793, 794
+     - 968
+   * - ``workload +link_loop``
+     - a8b7455
+     - 1
+     - 404
+     - 407
+     - 968
+
+``tc2_region`` gives 936 at a7210a9 and 983 at a8b7455, and
+``strobed_rate`` 530 at both. At a8b7455 the bench's CI list passes, built
+both by ``make sim`` and with the C++ compiled unoptimized, as do
+``five_headers``, ``reset_open`` and ``overlap``. So do ``random`` at seeds
+1 to 40, ``reset_all`` at seeds 1 to 6 and the other directed runs of the
+list at seeds 2 to 4.
+
+The ``ack_store`` run fills the store. Peers 1 to 8 send single-beat
+writes, one TC0 flit of credit each, while the block writes only to peer 9,
+so their acks find no flit to ride. The store then holds eight acks for
+731 link cycles and the TC1 FIFO backs up behind it. The same peer writes
+are then cut by a fabric or a link reset at 16 offsets, with acks waiting
+in the store. The run drains and passes its checks, on the RTL of
+657c283 as on these changes. With eight peers' acks due together an ack
+waited up to 48 Tl in the store, since the TC1 flits for the peers leave
+one after another. The CI list passes with the bench of 6e0c483 as well.
+
+What stays open
+^^^^^^^^^^^^^^^
+
+* Outbound stays at 982 to 983 under the 32-cycle ride bound. A bound of
+  about the run gap gives 1000 (measured at 96). A packetizer that
+  interleaves the two writes of its TC0 region and loses no cycle at a
+  change of peer might (estimate only). The idle cycle at each change of
+  peer costs about 14.
+* The ``workload`` figures stay at 803 and 801, since in that traffic one
+  peer's run mostly follows the other's (Second proposal for the two-peer
+  rate, Measurement).
+* On the stated link loop inbound is 793, and credit from room waits for
+  the interface's TC2 rule.
+* Timing is not checked. The store adds a pick of a peer's oldest ack among
+  eight into ``ride``, ``free_idx`` and the header beat, and the reclaim
+  fix a path from the initiator's B buffer through ``rc_free`` into the AR
+  grant and the table's write enables, in one fabric cycle. The units were
+  synthesized only to generic gates, with no timing.
+* ``ack_store`` moves its resets in steps of 6 Tl, not over every cycle
+  in which an ack enters or leaves the store, and no run holds
+  ``ini_wready`` low with three bursts open. ``ack_store`` is not in the
+  bench's CI list.
+* With ``+store_local_reset`` the block's writes to peer 9 also run into
+  the resets of ``ack_store``, and the run fails on 657c283 as well as on
+  these changes. A write whose header leaves ``lnk_tx_`` in the cycles
+  between ``rst_fab_n`` falling and the link side seeing it is finished
+  with poisoned beats, which the link model rejects for a message started
+  after the reset (31 beats), and the reference model later reports a
+  write with AWID 3 to peer 9 overtaking an earlier one (twice). The
+  interface does not say whether such a message may start. We have not
+  traced either further.
+* The store lets acks ride in TC1 header and pad beats and, as the old
+  ride did, in the gap beat that keeps a strobed write's header out of a
+  flit's third beat (TP-5). The bench's link model accepts them, while the
+  interface's Beats paragraph describes riding only in TC0 and TC2 flits.
+* The ride bound is counted from an ack's entry into the store, and an ack
+  reaches ``lnk_tx_`` up to two cycles after it leaves the store, so the
+  port-level bound of TP-8 is not stated. With many peers due at once an
+  ack waits beyond 32 Tl (48 in ``ack_store``).
+* The ``signoff`` run, coverage, mutants and the gate-level bench were not
+  run on these changes.
 
 Atomic writes and the W buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
