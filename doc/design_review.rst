@@ -1005,3 +1005,273 @@ shortfall is partly an RTL stall, not only the formula. We therefore do not
 count this as the third well-founded attempt on the two-peer rate. The
 specification must first decide whether the peers overlap, and the plan
 must then evaluate the 12-flit or credit-from-room design for that traffic.
+
+Review of the fourth proposal for the two-peer rate
+---------------------------------------------------
+
+The subsection Fourth proposal for the two-peer rate: peers sending at once
+of the plan was reviewed against the interface notes, the rest of the plan,
+the earlier reviews (RC, TP and TR rows) and the RTL and bench of
+a7210a9 to 7e1f99e over 657c283. We built the bench of 7e1f99e with the
+RTL of 657c283 and with that of 7e1f99e (which equals a8b7455), and ran
+it in a working copy. The probe of a7210a9 was used
+for the counts on 657c283, because the probe of 7e1f99e reads store signals
+that the older RTL lacks. Checked by running:
+
+* ``overlap`` at seeds 1 to 10 (982 to 983 out, 999 to 1000 in, 968), at
+  seed 1 on 657c283 (972, 737, 939, with 3,710 cycles held by the record
+  term, 23.3 records in use, 0.75 credits at the peers, 44.6 Tl to a
+  credit, 122 acks riding and 61 in TC1 flits), and with ``+link_loop``
+  (404 and 734 before, 395 and 793 after).
+* ``workload`` (801 and 801 before, 803 and 801 after), ``tc2_region``
+  (936 and 983, failing), ``strobed_rate`` (530), ``ack_store`` with and
+  without ``+store_local_reset`` on both RTLs.
+* On a8b7455 the CI list, ``five_headers``, ``reset_open``, ``random`` at
+  seeds 1 to 20 and ``reset_all`` at seeds 1 to 6, all passing.
+
+A monitor and two cases were added in the working copy only and are not
+kept. The monitor bound into the bench prints reset edges, ``tgt_`` AW and B
+handshakes and the packetizer's TC0 header pops, and counts the hazard
+cases named below. Case ``rv_starve`` has peer 2 read two-beat lines at the
+full rate while peer 1 sends single-beat writes every 40 Tl and the block
+sends nothing to peer 1. Case ``rv_reuse`` is the atomic backlog of
+``workload`` with 48 one-group ADDs (mask 0x0F) from peers 1 to 4 whose
+lines repeat every 17 atomics. One run also set the store's due age to 25
+in place of 32, and one masked the freed entry out of the atomic unit's
+line compare (FR-1). These builds had the C++ compiled unoptimized. Coverage,
+mutants, the gate-level bench, synthesis and ``signoff`` were not run.
+
+The derivations of what holds each direction are right and the figures
+reproduce. Inbound on 657c283 is held by the record term, and the records by
+acks leaving the TC1 header FIFO in order. After the store it is held by
+the data term at a loop of 32.3 Tl against 33.9 Tl. Outbound is held by
+TC1 flits for acks that fall due in the gaps between a peer's runs (264
+beats against the 250 that the window leaves) and by one idle cycle at
+each change of peer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 52 34
+
+   * - ID
+     - Severity
+     - Finding and evidence
+     - Resolution
+   * - FR-1
+     - serious
+     - The same-cycle reclaim of 08ecb83 breaks atomicity. The line compare
+       in ``tl_atomic`` (``table_match``) reads the registered
+       ``in_flight``, ``tail`` and ``entry_line``. In the cycle in which the
+       oldest entry is freed (``rc_free``) and taken again by the atomic in
+       the issue stage, the atomic in the compare stage advances with it
+       (``c_advance``). If its line is that of the freed entry and not that
+       of the issuing atomic, it records a hit with ``i_pred`` on the reused
+       slot, then waits for the new occupant and forwards that atomic's
+       result, which belongs to another line. On 657c283 the issue waited a
+       cycle, ``in_flight`` had cleared and no such hit arose. Case
+       ``rv_reuse`` fails at seeds 1, 2 and 3 on a8b7455 with wrong old
+       values in two atomic responses (peer 1 tag 6, peer 2 tag 10) and one
+       local line left wrong, and passes at the same seeds on 657c283. The
+       monitor shows the stale hit once, at 1010.5 ns on slot 7. The
+       existing runs reuse a slot in this way 76 times in ``workload`` and
+       184 times in ``tc2_region`` but never with such lines. The plan's
+       check of a reused slot by reading covers the table state and not
+       the compare stage.
+     - Leave the entry freed in the cycle out of the compare (clear its bit
+       of ``table_match`` while ``rc_free`` names it), so that the follower
+       reads memory, whose write has completed. With that mask in a working
+       copy, ``rv_reuse`` passes at seeds 1 to 3, and ``workload`` (968),
+       ``tc2_region`` (983), ``atomics``, ``overlap`` and ``random`` at seed
+       7 give the results of a8b7455. Add ``rv_reuse`` to the bench and
+       correct the comment that different events never meet on one entry
+       in a cycle.
+   * - FR-2
+     - serious
+     - The outbound figure rests on a reading of the ride bound that the
+       interface does not state. The store counts an ack's age from its
+       entry, and only when the oldest entry reaches 32 does it ask for a
+       TC1 flit. The ack then reaches ``lnk_tx_`` after the flit in
+       progress, the flit's opening, ``s1_valid`` and ``tx_valid``. In
+       ``overlap`` at seed 1, 67 of 251 acks left the store more than
+       32 Tl after entering it (at most 37), ``ack_store`` reaches 48 and
+       ``random`` at seeds 1 to 20 reaches 49 to 138. With the due age set
+       to 25, so that every ack is on ``lnk_tx_`` within 32 Tl of entering
+       the store (at most 30 Tl to leave it, plus two registers), ``overlap``
+       gives 935, 953 and 938 out at seeds 1 to 3 with 116, 97 and 113 TC1
+       flits, and 1000 in. The figure of 982 to 983 thus holds only if the
+       bound is the time after which a TC1 flit is asked for, not the time
+       by which the ack is on the link. TP-8 asked for the bound at the
+       ports, and it is still not stated.
+     - The interface states, in Beats, the event from which the bound is
+       counted (for instance the ``ini_`` B of the write's last fragment)
+       and the port at which it ends, with the flit in progress, the
+       crossing, TC1 flits to other peers and TC1 credit as its terms. The
+       plan then gives the outbound figure at that bound, or the RTL opens
+       the flit early enough to keep it.
+   * - FR-3
+     - serious
+     - A due ack has no priority over TC1 responses, so its wait has no
+       bound. ``head_ok[1]`` turns to ``ack_peer[0]`` only when the TC1
+       FIFO head is not a response, and it does so before the pool check,
+       so a response at the head, with credit or without it, keeps the due
+       ack from opening a flit. In ``rv_starve`` on a8b7455 an ack left the
+       store up to 315 Tl after entering it, and the due ack stood behind a
+       response in 1,371 link cycles. From a write's last data beat on
+       ``lnk_rx_`` to its ack on ``lnk_tx_`` the median was 140.5 ns and the
+       worst 308.5 ns, against 213.4 ns and 280.9 ns on 657c283, so the store
+       helps the median and not the worst case. In ``random`` at seeds 1
+       to 20 a due ack stood behind a response in 6,571 cycles. By reading, a
+       due ack whose peer has no TC1 credit also holds back every other
+       peer's due ack, since only entry 0 is tested. No check in the bench
+       reads the bound, and both runs pass.
+     - At each flit boundary give the TC1 class to a due ack ahead of the
+       FIFO head, and test the pool of the ack's own peer for each stored
+       peer rather than entry 0 alone. The link model checks the bound as
+       the interface will state it (FR-2).
+   * - FR-4
+     - serious
+     - The figures that the sign-off reads do not change. Its goals are the
+       ``workload`` figures (801, 801 and 939 in the targets table), and
+       ``workload`` on a8b7455 gives 803, 801 and 968. ``overlap`` prints
+       figures of its own name, and neither ``overlap`` nor ``ack_store`` is
+       in the bench's CI list. The plan's Traffic of the specification and
+       of the testbench asks the testbench's writer to change ``workload``
+       itself, and that has not been done.
+     - The testbench's writer adopts the overlapping traffic in
+       ``workload``, or the goals name the ``overlap`` figures. ``overlap``
+       and ``ack_store`` join the CI list.
+   * - FR-5
+     - minor
+     - The sentence "None reaches it while the packetizer keeps header
+       order" goes beyond the arithmetic. The window leaves 500 beats beside
+       4,000 data beats, 250 of them for headers. One TC1 flit for each of
+       the 60 run gaps is 240 beats, so a packetizer in header order that
+       loses no cycle at a change of peer and sends one TC1 flit a gap would
+       reach about 1002. The measured 66 flits and 61 idle cycles miss that
+       by 24 and 61 beats. With the bound counted at the port (FR-2) the
+       margin is gone.
+     - Give the statement as an estimate, with the margin of about ten
+       beats, and tie it to the bound that the interface adopts.
+   * - FR-6
+     - minor
+     - The ``+store_local_reset`` failures of ``ack_store`` reproduce on
+       657c283 (30 poisoned-beat failures and two of AWID 3) and on a8b7455
+       (31 and two). Neither is an RTL fault.
+
+       The poisoned beats. The link side sees the fabric reset at once,
+       since ``peer_rst`` is asserted asynchronously (same time stamp as
+       the fall of ``rst_fab_n``). A header popped before the reset still
+       leaves later, through ``s1_valid`` and ``tx_valid`` or after the data
+       of the write ahead of it. On 657c283 a header was popped at
+       3503.4 ns, ``rst_fab_n`` fell at 3505.4 ns and the header beat left
+       at 3506.1 ns. On a8b7455 the same three times were 1874.8, 1876.7 and
+       1877.4 ns, and 5251.2, 5256.7 and 5260.1 ns. The interface (Resets,
+       Fabric reset alone) speaks only of a message that has started on
+       ``lnk_tx_``, and says nothing of one that the link side has taken but
+       not started. Sending it poisoned is safe, since the peer writes no
+       strobes and answers SLVERR. The link model enforces a rule that the
+       interface does not give, and the bench's comment on the cause (the
+       link side not yet seeing the reset) does not match the trace.
+
+       The AWID 3 overtakes. On 657c283 the writes of lines 0xac0 to 0xaf0
+       (AWID 0 to 3) are taken at 2776.5 to 2779.5 ns and lost to the fabric
+       reset at 2792.4 ns without a pop, and the reference model keeps them
+       as dead writes. Lines 0xb00 to 0xb30 are taken at 3054.5 to 3057.5 ns
+       and a link reset falls at 3075.1 ns, so the model appends them to the
+       dead writes. 0xb00 to 0xb20 complete with SLVERR unsent, and 0xb30
+       (AWID 3, epoch 1) is sent at 3392.3 ns. ``match_write`` finds it among
+       the dead writes and its order check finds 0xaf0 ahead with AWID 3,
+       a write of an earlier generation that can never arrive. The second
+       failure (0xb70 against 0xbb0) and both on a8b7455 are the same. The
+       block sent one write with AWID 3 in each generation.
+     - The interface says that a message whose header the link side has
+       taken from its queue when it sees a fabric reset is still sent, with
+       its data beats poisoned. The link model accepts such a message. The
+       reference model's order check compares only writes of one
+       generation. ``+store_local_reset`` then becomes the default of
+       ``ack_store``.
+   * - FR-7
+     - minor
+     - Hazards that the runs reach seldom or never, from the monitor's counts over the CI
+       list, ``overlap``, ``ack_store``, ``random`` at seeds 1 to 20 and
+       ``reset_all`` at seeds 1 to 6. Three open bursts never meet a link
+       reset, and meet a full ``ini_`` W buffer in two cycles, all in
+       ``random``. A slot reused in its freeing cycle never sees an error
+       write response, which is the case that the new guard on
+       ``entry_resp`` exists for. An ack rides in a strobed write's gap beat
+       nine times, all in ``random``, and in the cycle before a fabric
+       reset twice. ``ack_store`` moves its resets in steps of 6 Tl, as the
+       plan says.
+     - We ask for the directed runs of TP-3, TP-4 and RC-15. They are a
+       run with three bursts open, ``ini_wready`` held and a link reset at
+       each cycle, an atomic backlog with an error write response at the
+       reuse cycle, the ``rv_reuse`` lines, and ``ack_store`` with the
+       fabric reset moved over each cycle of an ack's entry and exit.
+   * - FR-8
+     - minor
+     - Places where the interface must change for the store.
+
+       * Beats, the ride bound (FR-2).
+       * Beats, "sent in a TC1 flit of its own". The TC1 flit carries that
+         peer's other stored acks, one to a header or pad beat, and the
+         peer's responses.
+       * Beats, "Unused slots and pad beats are all zeros" and "a pad takes
+         that place". Acks now ride in TC1 pads and, as before, in TC0 and
+         TC2 pads and in the gap beat of a strobed write (TP-5).
+       * Resets, Fabric reset alone. A message taken but not started
+         (FR-6), and an ack waiting in the store counts as not answered, so
+         a write that was performed is answered with SLVERR.
+
+       Ordering, credits and response codes need no change. Acks to one
+       peer leave oldest first, each frees its record once
+       (``free_idx`` from the store, never with a TC1 pop), the response
+       field is kept (header bits 60:46), and both resets clear the store
+       while a fabric reset leaves the records for the answer sweep.
+     - Write these into the interface notes with the RTL change, and update
+       the ``tl_packetizer`` note with the age's start and the TC1 flit's
+       contents.
+   * - FR-9
+     - minor
+     - The opening says that inbound now reaches 1000. It gives 999 at
+       seed 3. On the stated link loop inbound is 793 and outbound falls
+       from 404 to 395 with the changes.
+     - Give 999 to 1000, and the stated-loop figures beside the targets.
+   * - FR-10
+     - minor
+     - Timing is unchecked on two new paths in one fabric cycle, from
+       ``atom_b_valid`` through ``rc_done``, ``atom_rsp_ready`` and
+       ``rc_free`` to ``table_full``, ``atom_ar_valid``, the initiator's AR
+       grant and the table's write enables, and the store's oldest-of-eight
+       pick into ``ride``, ``free_idx``, ``s1_ack`` and the compaction. TP-10
+       asked for synthesis at SS before the change. The costs are generic
+       cells, and the initiator's count falls by 128 while it gains state,
+       which is not explained.
+     - Synthesize the three units at SS with the constraints of the last
+       run and give ASAP7 cells.
+   * - FR-11
+     - note
+     - The probe of 7e1f99e does not build with the RTL of 657c283
+       (``ack_load``, ``ack_valid``), so the counts in What holds the
+       present RTL come only from the probe of a7210a9. With that probe
+       they reproduce exactly.
+     - Name the probe's commit beside those counts.
+
+Verdict per target:
+
+* ``out_beats_per_kcycle``. We count this as a well-founded attempt in its
+  tracing and arithmetic, and the target is missed. The best figure is
+  983 in ``overlap`` (803 in ``workload``, 395 on the stated loop), and
+  with the bound kept at the port it is 935 to 953.
+  The cause is the TC1 flits of acks that fall due between runs, plus one
+  idle cycle at each change of peer. Reaching 1000 needs an interface
+  decision on the bound.
+* ``in_beats_per_kcycle``. A well-founded attempt. The target is met in
+  ``overlap`` with the project's link model at nine of ten seeds (999 at
+  seed 3). It is not met in the ``workload``
+  figure that the sign-off reads (801), nor on the stated link loop (793,
+  held by the data term).
+* ``atomic_issues_per_kcycle``. Not yet a well-founded attempt, because the
+  change that lifts 939 to 968 breaks atomicity (FR-1). The target is missed
+  at 968 (983 in ``tc2_region``), capped by the bench's formula (RC-13),
+  while the unit issues one group a cycle. The TC2 region never fills (30
+  atomics at most), so a full region is not what the figure measures.

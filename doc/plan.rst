@@ -2221,6 +2221,25 @@ What stays open
 * The ``signoff`` run, coverage, mutants and the gate-level bench were not
   run on these changes.
 
+Its review (Review of the fourth proposal for the two-peer rate, FR-1 to
+FR-11) found the derivations right and reproduced every figure. It also
+found three faults in the changes:
+
+* The same-cycle reclaim breaks atomicity when the atomic in the compare
+  stage matches the line of the entry being freed (FR-1). The patch does
+  not carry the review's case for it (``rv_reuse``) or its fix.
+* A due ack has no priority over TC1 responses, so its wait has no bound
+  while another peer reads at the full rate (FR-3, 315 cycles).
+* The outbound figure rests on counting the 32-cycle bound from the ack's
+  entry into the store. Held at ``lnk_tx_``, it gives 935 to 953 (FR-2).
+
+We count this as the third well-founded attempt at the two-peer rate.
+Inbound reaches 1000 in ``overlap`` with the project's link model (999 at
+one seed of ten), and outbound misses at 983, held by the interface's ride
+bound. The atomic figure of 968 is not yet a valid attempt while FR-1
+stands. The ``workload`` figures that the sign-off reads stay at 801, 801
+and 939, since none of this is written into the frozen RTL.
+
 Atomic writes and the W buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
