@@ -66,9 +66,9 @@ detailed route runs as a full route of the block (r22 record).
 | Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on r23's final netlist (8 min) and r22's (10 min 40 s, 6,416 shifts) | r23, r22 |
 | Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r23's and r22's final netlists (3 min) | r23, r22 |
 | Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r21's final database | r21 |
-| `bench_out_beats_per_kcycle` | at least 1000 | 801 | r23 whole run (bench) |
-| `bench_in_beats_per_kcycle` | at least 1000 | 801 | r23 whole run (bench) |
-| `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer) | r23 whole run (bench) |
+| `bench_out_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 972, and 982 to 983 with the fourth proposal's patch (not in the RTL) | r23 whole run (bench); `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_in_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 737, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | r23 whole run (bench); `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer); 968 with the patch's same-cycle reclaim, which breaks atomicity (FR-1) | r23 whole run (bench); `make proposal-sim` at `67bbe9a` |
 | `bench_read_release_max_cycles` | at most 12 | 10 | r23 whole run (bench) |
 | Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | r23 whole run; directed runs by `make sim` |
 | Coverage | 90% of lines and branches | passes in r23's run (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb` in r22's) | r23 and r22 whole runs |
@@ -87,7 +87,7 @@ Closed:
 - The specification (`doc/interface.rst`), plan, integration notes and
   review tables: both plan reviews, the verification findings, the review
   of the later specification changes (LS-1 to LS-5, each with its directed
-  run) the review of the proposed RTL changes (RC-1 to RC-18) and the reviews of the second and third proposals for the two-peer rate (TP-1 to TP-11, TR-1 to TR-10).
+  run) the review of the proposed RTL changes (RC-1 to RC-18) and the reviews of the second, third and fourth proposals for the two-peer rate (TP-1 to TP-11, TR-1 to TR-10, FR-1 to FR-11).
 - Both Murphi models pass (`make model`).
 - The RTL passes all twelve CI bench runs, coverage and the mutants check.
   RTL freeze is at `bd02fdb`, for the reasons in the plan's section
@@ -154,14 +154,26 @@ Open (each is listed in `signoff/pending` with its figure):
   causes, and synthesis keeps state encodings from `8817320` (not yet in a
   run). The synthesis-removed head bits are constants of every header
   written or never read, so the netlist is right there.
-- Throughput: 801 out and in, 939 atomics. Three proposals were written
-  and reviewed (RC-1 and RC-2; TP-1 to TP-11; TR-1 to TR-10). The third
-  states a link carriage and a peer built like this block and shows that
-  peers sending one at a time cannot reach 1000 at the reset limits
-  (405 to 408 in a testbench variant), but its review finds the case of
-  two peers sending at once not yet evaluated, so it is not counted as a
-  third well-founded attempt. `strobed_rate` (530, needs a strobe read
-  port of its own) and `tc2_region` (936) fail.
+- Throughput: 801 out and in, 939 atomics in the testbench's `workload`
+  on the frozen RTL. Four proposals were written and reviewed (RC, TP, TR
+  and FR rows of the design review). The fourth measures both peers
+  sending at once, the case that the third left open, and is counted as
+  the third well-founded attempt. Its changes (a write-ack store, a third
+  open write burst, same-cycle reclaim in the atomic table) are a patch
+  over the frozen RTL, run by `make proposal-sim`: inbound reaches 999 to
+  1000 in `overlap`, outbound stays at 982 to 983, held by the
+  interface's 32-cycle ride bound for write acks (935 to 953 if the bound
+  holds at `lnk_tx_`). Its review found that the same-cycle reclaim breaks
+  atomicity (FR-1) and that a due ack's wait is unbounded under TC1 read
+  traffic (FR-3), so the patch is not taken into the RTL. `strobed_rate`
+  (530, needs a strobe read port of its own) and `tc2_region` (936) fail.
+- The proposal's `ack_store` case with `+store_local_reset` fails on the
+  frozen RTL as well. Its review traces this to the specification, which
+  does not say what a fabric reset does to a message taken from the
+  header FIFO but not yet started on `lnk_tx_`, and to the bench's
+  reference model, which compares a write against one of the same AWID
+  from before a reset (FR-6). Neither is fixed, and the case lives in the
+  proposal's patch only.
 - `make signoff` runs the four-state and scan checks on Icarus 13 from
   `/usr/local/bin`. Debian's Icarus 12, which `.ci/run` would install on a
   machine without one, fails them on its warnings, so they need Icarus 13.
