@@ -10,7 +10,7 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![routed block of run r23, cells coloured by unit](runs/r23_floorplan.png)
+![routed block of run r25, cells coloured by unit](runs/r25_floorplan.png)
 
 **Status: not signed off.** The last whole sign-off run is that of run
 r23 (`signoff run --record` on r23's final database, sign-off
@@ -27,33 +27,31 @@ with setup met in every mode (+4.3 ps at SS); slew at one FIFO read select
 registers unproved); and the throughput goals (801, 801 and 939 against
 1000).
 
-Run r24 (`63a271f`, from global placement over r23's synthesis) buffers
-every scan port in the stitcher and repairs slew 20% under the limit. At
-global route its port hold step put eleven buffers on `tgt_awuser[0]`,
-whose AW buffer flops sit on late fabric leaves, and that input then
-missed functional setup by 35.7 ps. A shift-mode budget that would have
-let those inputs change 1 ns after the clock was withdrawn, because the
-specification's limits allow no minimum above 0 in shift. Detailed
-routing was killed for memory beside a CI rehearsal, and r24 was not
-routed again. With the port hold step padding the pin along each path
-with the most setup slack (`b73bafa`), the tree stage's repair and global
-route from r24's tree met timing (r24c: setup +3.23 ps, hold +13.36 ps,
-no overflow), not yet routed (r24 record). The full ECO with buffers stays off, since its
-detailed route runs as a full route of the block (r22 record).
+Run r25 (`341ce49`, every stage by `make` from an empty build folder) is
+the first layout with all fixes since r23: synthesis keeps state
+encodings, every scan port has a buffer, slew repair aims 20% under the
+limit, the port hold step pads the pin with the most setup slack, the leaf
+clock gates are ICGx5 (the V1.S.2 markers stood on ICGx8DC pins), and the
+clock tree is the shorter one of the r24 tree trials. At global route it
+met hold at both corners with no port hold buffer and missed setup by
+4.54 ps at one endpoint, with no overflow. Detailed routing ended with 12
+Rect Only markers on M5, all on the fabric's `clk_scan` feed, whose
+non-default rule used widths that M5's width table does not allow (fixed
+for the next run in `ee69184`, not yet run). R25_FINISH
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r23: SIGNOFF FAIL; 21 pass; failed: drc (V1.S.2 at 9 leaf clock gates), clocks (a stale pending row only); open: slack, electrical, rtl, goals. r22: SIGNOFF OPEN, 22 pass | r23 whole run, database of `b0116e9` with the ECO of `92b87bd`, sign-off of `975cd12`, RTL `bd02fdb` |
-| Setup after routing (`signoff` slack, SS) | met in every mode | r23: met, +4.3 ps at SS (flow's final report +5.68 ps after the threshold-voltage ECO, -12.25 ps before it). r22: -42.4 ps in `func` and `capture` at 281 endpoints | r23 whole run; r22 whole run |
-| Hold after routing (`signoff` slack) | met in every mode and corner | r23: met in `func` and `capture`; -9.0 ps in `shift` at FF at one port path (`tgt_awuser[0]` to the AW buffer). r22: -14.6 ps at FF at 57 scan-in hops | r23 whole run; r22 whole run |
-| Setup and hold at global route, merged constraints, both corners | met | r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
+| Setup after routing (`signoff` slack, SS) | met in every mode | r25: flow's final report -4.17 ps at one W buffer flop after 27 threshold-voltage swaps (-31.92 ps before them), sign-off not yet run. r23: met, +4.3 ps at SS (flow's final report +5.68 ps after the threshold-voltage ECO, -12.25 ps before it). r22: -42.4 ps in `func` and `capture` at 281 endpoints | r25, `341ce49`; r23 whole run; r22 whole run |
+| Hold after routing (`signoff` slack) | met in every mode and corner | r25: flow's final report -6.51 ps at FF on one scan hop into the inbound header FIFO, sign-off not yet run. r23: met in `func` and `capture`; -9.0 ps in `shift` at FF at one port path (`tgt_awuser[0]` to the AW buffer). r22: -14.6 ps at FF at 57 scan-in hops | r25, `341ce49`; r23 whole run; r22 whole run |
+| Setup and hold at global route, merged constraints, both corners | met | r25: setup -4.54 ps at one endpoint, hold +14.66 ps, no port hold buffer, no overflow (26.93%); r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r25, `341ce49`; r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
 | Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r23: 279 pins over 320 ps at SS, 120 at TT, 142 at FF, all on one FIFO read select (366 ps at SS); 4 scan ports without a buffer. r24 buffers every scan port (seen at global route, not routed) | r23 whole run; r24 |
 | Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | every item passes on r23 (clock-pin slew within 60 ps at TT; r22: 64.0 ps at 15 pins) | r23 whole run |
-| Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | skew within 80 ps everywhere (67.2 ps `clk_lnk`, 57.9 ps `clk_fab` in `func` at SS); insertion met in `func` at SS (336.2, 329.8 ps) and at FF in every mode, missed at SS in `capture` (386.6, 380.3 ps) and `shift` (499.4, 492.3 ps) | r23, with sign-off's parasitics |
+| Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r25 at the tree stage, estimated wires: skew 60.3 and 61.0 ps in `func` at SS, insertion 313.1 and 323.3 ps in `func`, 343.7 and 353.7 in `capture`, 436.5 and 451.6 in `shift` (link, fabric), every mode met at FF. r23 routed: skew within 80 ps everywhere (67.2 ps `clk_lnk`, 57.9 ps `clk_fab` in `func` at SS); insertion met in `func` at SS (336.2, 329.8 ps) and at FF in every mode, missed at SS in `capture` (386.6, 380.3 ps) and `shift` (499.4, 492.3 ps) | r25 tree stage; r23, with sign-off's parasitics |
 | Static IR drop (`signoff` ir) | 3% per rail | 2.15% VDD (15.1 mV), 2.03% VSS (14.2 mV), at the workload's power (117.8 mW) with the bump sources; estimates, typical-only SRAM power. r22: 2.97% VDD at 115.2 mW | r23 whole run |
-| Detailed routing | no violation | 0 violations (r23: 1,767,919 vias, 2 h 2 min at eight threads, 47.8 GB at its peak with swap; r22: 1,765,019 vias, 2 h 9 min, 49.0 GB with 13 GB in swap) | r23, `b0116e9`; r22 |
+| Detailed routing | no violation | r25: 12 Rect Only markers on M5, all on the fabric's `clk_scan` feed, whose rule set widths outside M5's width table (rule fixed in `ee69184`, not yet run); 1,746,672 vias, 2 h 25 min at eight threads, 48.9 GB at its peak with swap. r23: 0 violations (1,767,919 vias, 2 h 2 min, 47.8 GB) | r25, `341ce49`; r23, `b0116e9` |
 | DRC, LVS (`signoff`) | no class of error beyond a stock block's | r23: DRC fails on V1.S.2 (9 markers in 149 of 744 windows, every one on an ICGx8DC leaf clock gate's pins); LVS passes (metal traced to the cells' pins). r22: both pass | r23 whole run; r22 whole run |
 | Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails: outputs match; 7,920 of 35,544 registers and 34 macro inputs unproved, 89 RTL and 35 netlist registers without a partner, Yosys's FSM recoding among them (synthesis keeps state encodings from `8817320`, not yet run). The synthesis-removed head bits are constants or unread (traced) | r23 whole run |
 | Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r23's final netlist (24 of 24, 6 of 6) | r23 whole run |
@@ -61,10 +59,10 @@ detailed route runs as a full route of the block (r22 record).
 | Outline (`die_area_um2`) | at most 69,891 um2 | 302.40 x 231.12 um bounding box (69,891 um2), fixed in `flow/floorplan.tcl` | r21 |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 54.2% over 50,132 um2 of rows | r21 |
 | SLVT share (`make check-slvt`) | at most 35% of cells | 7.4% of 171,046 (r22 and r21: 7.6%) | r23 |
-| Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | 16 over 35,198 flops, cut evenly: 6 link chains of 2,391, 9 fabric chains of 2,188 to 2,189, one ring chain of 1,154 (r22 and r23: 1,154 to 3,112, before the even cuts); a buffer at every scan pin | r24 placement |
+| Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | 16 over 35,197 flops (one fewer than r24, since `last_source` keeps its two-bit encoding), cut evenly: 6 link chains of 2,391, 9 fabric chains of 2,188 to 2,189, one ring chain of 1,154; a buffer at every scan pin | r25 placement; r24 |
 | Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on r23's and r22's final netlists | r23, r22 |
 | Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on r23's final netlist (8 min) and r22's (10 min 40 s, 6,416 shifts) | r23, r22 |
-| Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r23's and r22's final netlists (3 min) | r23, r22 |
+| Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r25's, r23's and r22's final netlists (3 min) | r25, r23, r22 |
 | Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r21's final database | r21 |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 972, and 982 to 983 with the fourth proposal's patch (not in the RTL) | r23 whole run (bench); `make proposal-sim TEST=overlap` at `67bbe9a` |
 | `bench_in_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 737, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | r23 whole run (bench); `make proposal-sim TEST=overlap` at `67bbe9a` |
@@ -73,7 +71,7 @@ detailed route runs as a full route of the block (r22 record).
 | Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | r23 whole run; directed runs by `make sim` |
 | Coverage | 90% of lines and branches | passes in r23's run (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb` in r22's) | r23 and r22 whole runs |
 | Mutants | 26 of 30, 14 of 20 | passes (3 survivors with reasons) | r23 whole run |
-| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 23 min 12 s for `13cd819` (synthesis with `-nofsm`, a buffer at every scan port) and 26 min 3 s for `90d6f9e` beside a global route; a rehearsal of `8817320` failed sign-off's sdc check on its shift budget, which was withdrawn | rehearsals of `13cd819` and `90d6f9e` |
+| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 22 min 49 s for `657c283` beside a placement run, 25 min 13 s for `ee69184` beside the ECO stage and finish of r25, and 23 min 12 s for `13cd819` | rehearsals of `657c283`, `ee69184` and `13cd819` |
 
 Figures at placement and global route are at the slow corner with
 estimated parasitics, and every figure that touches the register files
