@@ -37,7 +37,10 @@ met hold at both corners with no port hold buffer and missed setup by
 4.54 ps at one endpoint, with no overflow. Detailed routing ended with 12
 Rect Only markers on M5, all on the fabric's `clk_scan` feed, whose
 non-default rule used widths that M5's width table does not allow (fixed
-for the next run in `ee69184`, not yet run). R25_FINISH
+for the next run in `ee69184`, not yet run). After 27 threshold-voltage
+swaps the flow's final report reads setup -4.17 ps at one W buffer flop
+and hold -6.51 ps at FF on one scan hop, both left for an ECO on the
+routed database. No whole sign-off run has been made on r25.
 
 ## Targets and results
 
