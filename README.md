@@ -61,12 +61,12 @@ routed database. No whole sign-off run has been made on r25.
 | Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 125,998 cells in r23's final netlist (sign-off's count); 136,769 at synthesis. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r23 whole run |
 | Outline (`die_area_um2`) | at most 69,891 um2 | 302.40 x 231.12 um bounding box (69,891 um2), fixed in `flow/floorplan.tcl` | r21 |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 54.2% over 50,132 um2 of rows | r21 |
-| SLVT share (`make check-slvt`) | at most 35% of cells | 7.4% of 171,046 (r22 and r21: 7.6%) | r23 |
+| SLVT share (`make check-slvt`) | at most 35% of cells | 7.1% of 169,439 standard cells (r23: 7.4%) | r25; r23 |
 | Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | 16 over 35,197 flops (one fewer than r24, since `last_source` keeps its two-bit encoding), cut evenly: 6 link chains of 2,391, 9 fabric chains of 2,188 to 2,189, one ring chain of 1,154; a buffer at every scan pin | r25 placement; r24 |
-| Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on r23's and r22's final netlists | r23, r22 |
+| Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on the final netlists of r25, r23 and r22 | r25, r23, r22 |
 | Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on r23's final netlist (8 min) and r22's (10 min 40 s, 6,416 shifts) | r23, r22 |
 | Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r25's, r23's and r22's final netlists (3 min) | r25, r23, r22 |
-| Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r21's final database | r21 |
+| Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r25's final database (views of r25 in a scratch folder, not handed off: its database keeps 12 router markers and two timing misses); pass on r21's | r25; r21 |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 972, and 982 to 983 with the fourth proposal's patch (not in the RTL) | r23 whole run (bench); `make proposal-sim TEST=overlap` at `67bbe9a` |
 | `bench_in_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 737, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | r23 whole run (bench); `make proposal-sim TEST=overlap` at `67bbe9a` |
 | `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer); 968 with the patch's same-cycle reclaim, which breaks atomicity (FR-1) | r23 whole run (bench); `make proposal-sim` at `67bbe9a` |
