@@ -102,11 +102,11 @@ Closed:
   equivalence, gate-level simulation and every clock tree item of the
   sign-off on r23, and its whole sign-off run recorded.
 - The outline is fixed at 302.40 x 231.12 um; every scan chain ends on a
-  flop that reset sets; our four-state, scan shift and controller checks
-  pass on r22's final netlist, and the SLVT and floorplan checks on r21's
-  database.
+  flop that reset sets; our four-state, controller and SLVT checks pass
+  on r25's final netlist and database, the scan shift check on r23's, and
+  the floorplan check on r21's database.
 - Hand-off views: `make views` writes them and `make views-check` reads
-  each one back (r21: pass). The hand-off GDS leaves out the merge's
+  each one back (r25 and r21: pass). The hand-off GDS leaves out the merge's
   placement-blockage layer over the notch, and the Liberty models carry
   their supplies as `pg_pin`.
 - CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
