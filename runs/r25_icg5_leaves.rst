@@ -214,3 +214,102 @@ finish took 30 minutes.
 
 The picture (``make picture`` on r25's final database, 168,029 cells)
 shows the same floorplan as r23.
+
+Sign-off checks and our own checks
+----------------------------------
+
+No whole sign-off run was made on r25. Three checks ran alone on its
+final database (``signoff run --only``, each with its own output folder),
+beside our own checks and the hand-off views:
+
+.. code-block:: text
+
+   OPEN  slack        59 of 60 items passed
+         fail hold/shift/FF: -0.005574 ns (at least 0), scan_in[5] to u_iq_hdr0.storage[31][30]$_DFFE_PP_/SI;
+              1 of 42201 endpoints miss
+   figures: period_ns=1 setup_slack_ns=0.000661 hold_slack_ns=-0.005574
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/SS: 72 pins over; worst _230121__leaf7/SE 0.3499 ns (at most 0.32)
+         port_buffers: pass, 0 ports meet logic with no buffer or pad between
+   OPEN  drc          3 of 5 items passed
+         fail rule/M4.W.3: 2 of 'M4 vertical width may not be an even integer multiple of its
+              minimum width' at (155.41, 225.18), (154.93, 225.18)
+         fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (0.14, 51.31)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r23 (whole run)
+     - r25
+   * - setup, every mode (``signoff`` slack)
+     - +4.3 ps
+     - +0.66 ps
+   * - hold, every mode and corner
+     - -9.0 ps, shift, FF, ``tgt_awuser[0]`` to the AW buffer
+     - -5.57 ps, shift, FF, ``scan_in[5]`` to the first flop of its chain
+   * - slew (``signoff`` electrical)
+     - 279 pins at SS, one FIFO read select
+     - 72 pins at SS, one clock-gate test-enable net
+   * - port buffers
+     - 4 scan ports without a buffer
+     - pass
+   * - DRC markers in the 149 windows
+     - 9 (V1.S.2, ICGx8DC pins)
+     - 3 (2 M4.W.3 on the fabric feed rule, 1 V6.S.1-2-3)
+
+Every V1.S.2 marker is gone with the ICGx5 leaves, and every port has its
+buffer. The two M4.W.3 markers lie on the fabric's ``clk_scan`` feed near
+its controller, where the feed rule's 0.048 um width is twice M4's minimum,
+which the deck forbids; ``ee69184`` removes that width. The V6 marker sits
+at the pin of ``ring_out_data[5]`` on the left edge (M6), where the router
+dropped a V6 closer than 45 nm to another. The slew misses are all on one
+net, a BUFx24 that repair put in front of 122 test-enable (SE) pins of leaf
+clock gates, 14 by 36 um. It met the limit with its margin at global
+route, as r23's FIFO read select did, so estimated and extracted slew part
+on such wide nets. The hold miss is the first hop of scan chain 5, from its
+port buffer, and met hold with its margin at global route.
+
+``make check-clocks`` on the final database with the flow's own parasitics
+(one extraction read at both corners; sign-off's parasitics were not used
+here):
+
+.. list-table:: Insertion and skew at SS, ``clk_lnk`` / ``clk_fab`` (ps)
+   :header-rows: 1
+
+   * - Run
+     - ``func``
+     - ``capture``
+     - ``shift``
+     - skew
+   * - r23 (sign-off's parasitics)
+     - 336.2 / 329.8
+     - 386.6 / 380.3
+     - 499.4 / 492.3
+     - 67.2 / 57.9
+   * - r25
+     - 312.5 / 313.7
+     - 343.1 / 344.1
+     - 427.1 / 426.7
+     - 68.0 / 64.9
+
+``func`` and ``capture`` now meet 350 ps at SS, and every mode meets it at
+FF (at most 310.4 ps). ``shift`` misses by 77 ps: the ``clk_scan`` path
+from the pin through the feed and the scan mux adds about 114 ps to the
+functional insertion.
+
+Our own checks on r25's final netlist and database all pass: the
+controllers (``make check-occ``, 14 of 14), the four-state simulation
+(``make check-x``, 4 of 4), the scan shift through all 16 chains
+(``make check-scan``, 35,197 flops, 8 min), the SLVT share
+(``make check-slvt``, 7.1% of 169,439 cells), and ``make views
+views-check`` in a scratch folder. The rtl check and the rest of the whole
+sign-off run were not run on r25.
+
+Next
+----
+
+An ECO on r25's routed database: clear the feed rule on the fabric's
+``clk_scan`` nets and route them again, reroute ``ring_out_data[5]``,
+split the SE net's BUFx24, and add a hold buffer on the first hop of chain
+5. Then the whole sign-off run.

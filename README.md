@@ -38,24 +38,30 @@ met hold at both corners with no port hold buffer and missed setup by
 Rect Only markers on M5, all on the fabric's `clk_scan` feed, whose
 non-default rule used widths that M5's width table does not allow (fixed
 for the next run in `ee69184`, not yet run). After 27 threshold-voltage
-swaps the flow's final report reads setup -4.17 ps at one W buffer flop
-and hold -6.51 ps at FF on one scan hop, both left for an ECO on the
-routed database. No whole sign-off run has been made on r25.
+swaps, sign-off's slack check on r25 meets setup in every mode (+0.66 ps)
+and misses hold by 5.57 ps at FF in `shift` on one endpoint, the first
+hop of scan chain 5. Its electrical check finds every port buffered and
+slew over the limit at 72 pins of one clock-gate test-enable net. Its DRC,
+on the same 149 windows, has no V1.S.2 marker left; it finds 2 M4.W.3
+markers on the feed rule and one V6 spacing marker at the pin of
+`ring_out_data[5]`. `func` and `capture` now meet 350 ps of insertion at
+SS, and `shift` misses by 77 ps. Our own checks pass on r25. No whole
+sign-off run has been made on r25, and its rtl check has not run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r23: SIGNOFF FAIL; 21 pass; failed: drc (V1.S.2 at 9 leaf clock gates), clocks (a stale pending row only); open: slack, electrical, rtl, goals. r22: SIGNOFF OPEN, 22 pass | r23 whole run, database of `b0116e9` with the ECO of `92b87bd`, sign-off of `975cd12`, RTL `bd02fdb` |
-| Setup after routing (`signoff` slack, SS) | met in every mode | r25: flow's final report -4.17 ps at one W buffer flop after 27 threshold-voltage swaps (-31.92 ps before them), sign-off not yet run. r23: met, +4.3 ps at SS (flow's final report +5.68 ps after the threshold-voltage ECO, -12.25 ps before it). r22: -42.4 ps in `func` and `capture` at 281 endpoints | r25, `341ce49`; r23 whole run; r22 whole run |
-| Hold after routing (`signoff` slack) | met in every mode and corner | r25: flow's final report -6.51 ps at FF on one scan hop into the inbound header FIFO, sign-off not yet run. r23: met in `func` and `capture`; -9.0 ps in `shift` at FF at one port path (`tgt_awuser[0]` to the AW buffer). r22: -14.6 ps at FF at 57 scan-in hops | r25, `341ce49`; r23 whole run; r22 whole run |
+| Setup after routing (`signoff` slack, SS) | met in every mode | r25: met in every mode, +0.66 ps (sign-off's slack check alone; flow's final report -4.17 ps after 27 threshold-voltage swaps, -31.92 ps before them). r23: met, +4.3 ps at SS (flow's final report +5.68 ps after the threshold-voltage ECO, -12.25 ps before it). r22: -42.4 ps in `func` and `capture` at 281 endpoints | r25, `341ce49`, `signoff run --only slack,electrical`; r23 whole run; r22 whole run |
+| Hold after routing (`signoff` slack) | met in every mode and corner | r25: -5.57 ps in `shift` at FF on 1 of 42,201 endpoints, `scan_in[5]` to the first flop of chain 5, met elsewhere (sign-off's slack check alone). r23: met in `func` and `capture`; -9.0 ps in `shift` at FF at one port path (`tgt_awuser[0]` to the AW buffer). r22: -14.6 ps at FF at 57 scan-in hops | r25, `341ce49`, `signoff run --only slack,electrical`; r23 whole run; r22 whole run |
 | Setup and hold at global route, merged constraints, both corners | met | r25: setup -4.54 ps at one endpoint, hold +14.66 ps, no port hold buffer, no overflow (26.93%); r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r25, `341ce49`; r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
-| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r23: 279 pins over 320 ps at SS, 120 at TT, 142 at FF, all on one FIFO read select (366 ps at SS); 4 scan ports without a buffer. r24 buffers every scan port (seen at global route, not routed) | r23 whole run; r24 |
+| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r25: every port buffered; slew over 320 ps at 72 pins at SS (73 at TT, 100 at FF), all test-enable pins of leaf clock gates on one BUFx24 net (350 ps at SS). r23: 279 pins over 320 ps at SS, 120 at TT, 142 at FF, all on one FIFO read select (366 ps at SS); 4 scan ports without a buffer. r24 buffers every scan port (seen at global route, not routed) | r25, `signoff run --only slack,electrical`; r23 whole run; r24 |
 | Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | every item passes on r23 (clock-pin slew within 60 ps at TT; r22: 64.0 ps at 15 pins) | r23 whole run |
-| Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r25 at the tree stage, estimated wires: skew 60.3 and 61.0 ps in `func` at SS, insertion 313.1 and 323.3 ps in `func`, 343.7 and 353.7 in `capture`, 436.5 and 451.6 in `shift` (link, fabric), every mode met at FF. r23 routed: skew within 80 ps everywhere (67.2 ps `clk_lnk`, 57.9 ps `clk_fab` in `func` at SS); insertion met in `func` at SS (336.2, 329.8 ps) and at FF in every mode, missed at SS in `capture` (386.6, 380.3 ps) and `shift` (499.4, 492.3 ps) | r25 tree stage; r23, with sign-off's parasitics |
+| Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r25 routed (flow's parasitics): skew 68.0 and 64.9 ps; insertion at SS met in `func` (312.5, 313.7 ps) and `capture` (343.1, 344.1), missed in `shift` (427.1, 426.7), every mode met at FF. r25 at the tree stage, estimated wires: skew 60.3 and 61.0 ps in `func` at SS, insertion 313.1 and 323.3 ps in `func`, 343.7 and 353.7 in `capture`, 436.5 and 451.6 in `shift` (link, fabric), every mode met at FF. r23 routed: skew within 80 ps everywhere (67.2 ps `clk_lnk`, 57.9 ps `clk_fab` in `func` at SS); insertion met in `func` at SS (336.2, 329.8 ps) and at FF in every mode, missed at SS in `capture` (386.6, 380.3 ps) and `shift` (499.4, 492.3 ps) | r25 final database and tree stage; r23, with sign-off's parasitics |
 | Static IR drop (`signoff` ir) | 3% per rail | 2.15% VDD (15.1 mV), 2.03% VSS (14.2 mV), at the workload's power (117.8 mW) with the bump sources; estimates, typical-only SRAM power. r22: 2.97% VDD at 115.2 mW | r23 whole run |
 | Detailed routing | no violation | r25: 12 Rect Only markers on M5, all on the fabric's `clk_scan` feed, whose rule set widths outside M5's width table (rule fixed in `ee69184`, not yet run); 1,746,672 vias, 2 h 25 min at eight threads, 48.9 GB at its peak with swap. r23: 0 violations (1,767,919 vias, 2 h 2 min, 47.8 GB) | r25, `341ce49`; r23, `b0116e9` |
-| DRC, LVS (`signoff`) | no class of error beyond a stock block's | r23: DRC fails on V1.S.2 (9 markers in 149 of 744 windows, every one on an ICGx8DC leaf clock gate's pins); LVS passes (metal traced to the cells' pins). r22: both pass | r23 whole run; r22 whole run |
+| DRC, LVS (`signoff`) | no class of error beyond a stock block's | r25: no V1.S.2 marker; 2 M4.W.3 markers on the fabric's `clk_scan` feed rule (fixed in `ee69184`, not run) and 1 V6.S.1-2-3 at the pin of `ring_out_data[5]`, in the same 149 windows; LVS not run. r23: DRC fails on V1.S.2 (9 markers in 149 of 744 windows, every one on an ICGx8DC leaf clock gate's pins); LVS passes (metal traced to the cells' pins). r22: both pass | r25, `signoff run --only drc`; r23 whole run; r22 whole run |
 | Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails: outputs match; 7,920 of 35,544 registers and 34 macro inputs unproved, 89 RTL and 35 netlist registers without a partner, Yosys's FSM recoding among them (synthesis keeps state encodings from `8817320`, not yet run). The synthesis-removed head bits are constants or unread (traced) | r23 whole run |
 | Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r23's final netlist (24 of 24, 6 of 6) | r23 whole run |
 | Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 125,998 cells in r23's final netlist (sign-off's count); 136,769 at synthesis. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r23 whole run |
@@ -64,7 +70,7 @@ routed database. No whole sign-off run has been made on r25.
 | SLVT share (`make check-slvt`) | at most 35% of cells | 7.1% of 169,439 standard cells (r23: 7.4%) | r25; r23 |
 | Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | 16 over 35,197 flops (one fewer than r24, since `last_source` keeps its two-bit encoding), cut evenly: 6 link chains of 2,391, 9 fabric chains of 2,188 to 2,189, one ring chain of 1,154; a buffer at every scan pin | r25 placement; r24 |
 | Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on the final netlists of r25, r23 and r22 | r25, r23, r22 |
-| Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on r23's final netlist (8 min) and r22's (10 min 40 s, 6,416 shifts) | r23, r22 |
+| Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on the final netlists of r25 (35,197 flops, 8 min), r23 and r22 | r25, r23, r22 |
 | Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r25's, r23's and r22's final netlists (3 min) | r25, r23, r22 |
 | Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r25's final database (views of r25 in a scratch folder, not handed off: its database keeps 12 router markers and two timing misses); pass on r21's | r25; r21 |
 | `bench_out_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 972, and 982 to 983 with the fourth proposal's patch (not in the RTL) | r23 whole run (bench); `make proposal-sim TEST=overlap` at `67bbe9a` |
@@ -117,43 +123,33 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- DRC: rule V1.S.2 at 9 places in r23, every one on the pins of an
-  ICGx8DC leaf clock gate, where the router set two V1 vias diagonally
-  closer than 23 nm; the router's rules do not carry that spacing. The
-  leaf gate must change. ICGx5 also matches the 2.35 fF clock input that
-  the tree is built for (ICGx8DC: 6.39 fF), but at TT it reaches 60 ps of
-  slew near 40 fF, so the heaviest leaves (up to 34 flops) must be split.
-- Hold: -9.0 ps in `shift` at FF at one AXI input path in r23. The AW
-  buffer's flops sit on fabric leaves 40 to 60 ps after the mean
-  `clk_scan` arrival that the port budget counts from, and their
-  functional setup leaves room for one or two hold buffers at most. In
-  r24 the port hold step put eleven buffers on one of them and lost
-  35.7 ps of setup (r24 record). A 1 ns tester budget for those inputs in
-  shift is not allowed by the specification's limits. From `b73bafa` the
-  port hold step pads the pin along the path with the most setup slack
-  (for the AW buffer heads the port's own branch, about 290 ps of setup
-  against 36 ps at D). From r24's tree it met timing at global route
-  (run r24c: setup +3.23 ps, hold +13.36 ps), but it has not been routed. Moving such
-  registers to the earliest nearby copy of their leaf gate was tried on
-  r24's tree and dropped: the copies of one gate lie within 5 to 10 ps of
-  each other, and the 428 moves made the worst hold before repair worse
-  (-118.6 to -132.9 ps).
-- Slew: one FIFO read select over the limit in r23 (279 pins, 366 ps at
-  SS). Slew repair aims 20% under the limit from `91390bd`, and every scan
-  port has a buffer from `975cd12`; both are in r24 up to global route but
-  not yet in a routed database.
-- Clock insertion at SS in `capture` (387 ps) and `shift` (499 ps)
-  against 350 (r23, `make check-clocks`): the plan budgets about 280 ps in
-  `func` (r23: 336 ps) and 70 ps for the `clk_scan` feed (r23: about
-  160 ps). Tree-stage trials on r24's placement (SLVT controller cells, a
-  two-buffer feed, a second tree of four levels; branch `tree-trial`)
-  reach 298 and 326 ps in `func`, 329 and 356 in `capture` and 422 and
-  455 in `shift` at SS on estimated wires, not yet routed (r24 tree trials
-  record).
+- DRC: r23 had 9 V1.S.2 markers, all on ICGx8DC leaf clock gates; with
+  ICGx5 leaves r25 has none in the same windows. r25 has 12 Rect Only
+  markers from the router and 2 M4.W.3 markers in sign-off's DRC, all on
+  the fabric's `clk_scan` feed, whose non-default rule set widths that M4
+  and M5 do not allow (fixed in `ee69184`, not yet run), and one V6
+  spacing marker at the pin of `ring_out_data[5]`. They need an ECO route
+  of those nets on r25's database or a new run.
+- Hold: -5.57 ps at FF in `shift` on one endpoint in r25, the first hop of
+  scan chain 5 from its port buffer, which met hold with its margin at
+  global route (r23: -9.0 ps at an AXI input, which r25 meets). The AW
+  buffer's port paths, which drew eleven buffers in r24, need none in
+  r25. It needs a hold buffer by ECO on the routed database.
+- Slew: 72 pins at SS in r25, all test-enable (SE) pins of leaf clock gates
+  behind one BUFx24 that repair placed for 122 of them. Like r23's FIFO
+  read select, that net met the limit with its 20% margin at global route
+  and missed it once extracted, so repair must split such wide nets
+  further before routing, or an ECO must.
+- Clock insertion at SS in `shift`: 427.1 and 426.7 ps against 350 (r25,
+  flow's parasitics), after three tree designs (r23's, tree trial 1 and
+  r25's). `func` (312.5, 313.7 ps) and `capture` (343.1, 344.1 ps) now
+  meet 350, as does every mode at FF. The `clk_scan` path from the pin
+  through about 200 um of feed and the scan mux adds about 114 ps to the
+  functional insertion, against the plan's 70 ps.
 - The rtl check: 7,920 registers unproved in r23, behind 89 RTL and 35
   netlist registers without a partner; Yosys's FSM recoding is among the
-  causes, and synthesis keeps state encodings from `8817320` (not yet in a
-  run). The synthesis-removed head bits are constants of every header
+  causes, and synthesis keeps state encodings from `8817320`, which r25
+  carries (the rtl check has not run on it). The synthesis-removed head bits are constants of every header
   written or never read, so the netlist is right there.
 - Throughput: 801 out and in, 939 atomics in the testbench's `workload`
   on the frozen RTL. Four proposals were written and reviewed (RC, TP, TR
