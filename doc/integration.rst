@@ -198,25 +198,25 @@ the register clock pins.
      - ``clk_ring``
      - Run
    * - Insertion in ``func``, slow corner
-     - 362.6 ps
-     - 362.5 ps
+     - 312.5 ps
+     - 313.7 ps
      -
-     - r18, global route (``make check-clocks``)
+     - r25, final database, flow's parasitics (``make check-clocks``)
    * - Insertion in ``capture``, slow corner
-     - 411.8 ps
-     - 411.4 ps
+     - 343.1 ps
+     - 344.1 ps
      -
-     - r18, global route
+     - r25, final database
    * - Insertion in ``shift``, slow corner
-     - 535.0 ps
-     - 534.4 ps
+     - 427.1 ps
+     - 426.7 ps
      -
-     - r18, global route
+     - r25, final database
    * - Skew, slow corner, every mode
-     - 93.7 ps
-     - 96.4 ps
+     - 68.0 ps
+     - 64.9 ps
      -
-     - r18, global route
+     - r25, final database
    * - Flops in ``func``, slow corner, late arrival: range and mean
      - 287.9 to 390.1 ps, mean 314.0
      - 282.1 to 376.2 ps, mean 314.6
@@ -234,9 +234,10 @@ the register clock pins.
      - r19, first ECO session, extracted
 
 The plan asks for 80 ps of skew and 350 ps of insertion in each fast
-domain in every mode. Both are missed. In ``shift`` the ring flops see
-``clk_scan`` about 200 ps before the fast domains' flops, and the ECO
-stage's delay of about 160 ps on the ring's feed is not routed yet.
+domain in every mode. Skew is met, and insertion is met in ``func`` and
+``capture`` and missed in ``shift``. In ``shift`` the ring flops saw
+``clk_scan`` about 200 ps before the fast domains' flops in r19; that
+offset has not been measured on r25.
 
 The raw ``clk_lnk`` and ``clk_fab`` pins drive the controllers' own flops,
 pulse gate and mux with no buffer between (r18 whole run, clocks and
