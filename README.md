@@ -189,6 +189,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, testbench, coverage and mutants, side by side with the flow through detailed placement with scan chains; then the floorplan check and early sign-off of the placed database |
 | `make sim TEST=workload` | builds the testbench with Verilator and runs one test |
+| `make proposal-sim TEST=overlap` | applies the fourth proposal for the two-peer rate (`proposals/fourth_rate.patch`) to a copy of the tree in `build/proposal` and runs one test there; `PROPOSAL_ARGS` passes plusargs |
 | `make model` | checks the two Murphi models (outside CI, about three minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
 | `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing, the ECO stage on the routed database, and fill with GDS. Detailed routing runs at `ROUTE_CORES` (8) threads and needs about 48 GB: on a 47 GB machine give it swap and run nothing beside it (run r20's was killed for memory next to a sign-off run, and run r24's next to a CI rehearsal). The ECO's timing session and its routing run only with `ECO_TIMING=1`; on r21 the edits are small (57 cells, 97 nets) and their routing has not run yet (r21 record) |
