@@ -303,8 +303,13 @@ controllers (``make check-occ``, 14 of 14), the four-state simulation
 (``make check-x``, 4 of 4), the scan shift through all 16 chains
 (``make check-scan``, 35,197 flops, 8 min), the SLVT share
 (``make check-slvt``, 7.1% of 169,439 cells), and ``make views
-views-check`` in a scratch folder. The rtl check and the rest of the whole
-sign-off run were not run on r25.
+views-check`` in a scratch folder. Sign-off's LVS passes alone on r25
+(metal traced to the cells' pins). Its rtl check, the first on a netlist
+synthesized with state encodings kept, proves all 1,036 outputs and
+leaves 4,261 of 35,548 registers unmatched (r23: 7,919), 51 undecided,
+none found to differ, and 111 on one side only (r23: 124). The rest of the
+whole sign-off run (gatesim, equiv, clocks, crossings, ir and the others)
+was not run on r25.
 
 Next
 ----

@@ -45,8 +45,9 @@ slew over the limit at 72 pins of one clock-gate test-enable net. Its DRC,
 on the same 149 windows, has no V1.S.2 marker left; it finds 2 M4.W.3
 markers on the feed rule and one V6 spacing marker at the pin of
 `ring_out_data[5]`. `func` and `capture` now meet 350 ps of insertion at
-SS, and `shift` misses by 77 ps. Our own checks pass on r25. No whole
-sign-off run has been made on r25, and its rtl check has not run.
+SS, and `shift` misses by 77 ps. LVS and our own checks pass on r25, and
+the rtl check proves every output with 4,261 registers unmatched (r23:
+7,919). No whole sign-off run has been made on r25.
 
 ## Targets and results
 
@@ -61,8 +62,8 @@ sign-off run has been made on r25, and its rtl check has not run.
 | Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r25 routed (flow's parasitics): skew 68.0 and 64.9 ps; insertion at SS met in `func` (312.5, 313.7 ps) and `capture` (343.1, 344.1), missed in `shift` (427.1, 426.7), every mode met at FF. r25 at the tree stage, estimated wires: skew 60.3 and 61.0 ps in `func` at SS, insertion 313.1 and 323.3 ps in `func`, 343.7 and 353.7 in `capture`, 436.5 and 451.6 in `shift` (link, fabric), every mode met at FF. r23 routed: skew within 80 ps everywhere (67.2 ps `clk_lnk`, 57.9 ps `clk_fab` in `func` at SS); insertion met in `func` at SS (336.2, 329.8 ps) and at FF in every mode, missed at SS in `capture` (386.6, 380.3 ps) and `shift` (499.4, 492.3 ps) | r25 final database and tree stage; r23, with sign-off's parasitics |
 | Static IR drop (`signoff` ir) | 3% per rail | 2.15% VDD (15.1 mV), 2.03% VSS (14.2 mV), at the workload's power (117.8 mW) with the bump sources; estimates, typical-only SRAM power. r22: 2.97% VDD at 115.2 mW | r23 whole run |
 | Detailed routing | no violation | r25: 12 Rect Only markers on M5, all on the fabric's `clk_scan` feed, whose rule set widths outside M5's width table (rule fixed in `ee69184`, not yet run); 1,746,672 vias, 2 h 25 min at eight threads, 48.9 GB at its peak with swap. r23: 0 violations (1,767,919 vias, 2 h 2 min, 47.8 GB) | r25, `341ce49`; r23, `b0116e9` |
-| DRC, LVS (`signoff`) | no class of error beyond a stock block's | r25: no V1.S.2 marker; 2 M4.W.3 markers on the fabric's `clk_scan` feed rule (fixed in `ee69184`, not run) and 1 V6.S.1-2-3 at the pin of `ring_out_data[5]`, in the same 149 windows; LVS not run. r23: DRC fails on V1.S.2 (9 markers in 149 of 744 windows, every one on an ICGx8DC leaf clock gate's pins); LVS passes (metal traced to the cells' pins). r22: both pass | r25, `signoff run --only drc`; r23 whole run; r22 whole run |
-| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | fails: outputs match; 7,920 of 35,544 registers and 34 macro inputs unproved, 89 RTL and 35 netlist registers without a partner, Yosys's FSM recoding among them (synthesis keeps state encodings from `8817320`, not yet run). The synthesis-removed head bits are constants or unread (traced) | r23 whole run |
+| DRC, LVS (`signoff`) | no class of error beyond a stock block's | r25: no V1.S.2 marker; 2 M4.W.3 markers on the fabric's `clk_scan` feed rule (fixed in `ee69184`, not run) and 1 V6.S.1-2-3 at the pin of `ring_out_data[5]`, in the same 149 windows; LVS passes (metal traced to the cells' pins). r23: DRC fails on V1.S.2 (9 markers in 149 of 744 windows, every one on an ICGx8DC leaf clock gate's pins); LVS passes (metal traced to the cells' pins). r22: both pass | r25, `signoff run --only drc` and `--only lvs`; r23 whole run; r22 whole run |
+| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | r25: fails; all 1,036 outputs proved equal, 4,261 of 35,548 registers unmatched (none differ), 51 undecided, 111 on one side only, 21 macro inputs unmatched. r23: 7,920 registers unproved, one of them differing, Yosys's FSM recoding among the causes (state encodings kept from `8817320`, in r25). The synthesis-removed head bits are constants or unread (traced) | r25, `signoff run --only rtl`; r23 whole run |
 | Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r23's final netlist (24 of 24, 6 of 6) | r23 whole run |
 | Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 125,998 cells in r23's final netlist (sign-off's count); 136,769 at synthesis. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r23 whole run |
 | Outline (`die_area_um2`) | at most 69,891 um2 | 302.40 x 231.12 um bounding box (69,891 um2), fixed in `flow/floorplan.tcl` | r21 |
@@ -146,11 +147,11 @@ Open (each is listed in `signoff/pending` with its figure):
   meet 350, as does every mode at FF. The `clk_scan` path from the pin
   through about 200 um of feed and the scan mux adds about 114 ps to the
   functional insertion, against the plan's 70 ps.
-- The rtl check: 7,920 registers unproved in r23, behind 89 RTL and 35
-  netlist registers without a partner; Yosys's FSM recoding is among the
-  causes, and synthesis keeps state encodings from `8817320`, which r25
-  carries (the rtl check has not run on it). The synthesis-removed head bits are constants of every header
-  written or never read, so the netlist is right there.
+- The rtl check: on r25, whose synthesis keeps state encodings, every
+  output is proved equal to the RTL and 4,261 of 35,548 registers stay
+  unmatched (r23: 7,919), none found to differ, 111 on one side only. The
+  synthesis-removed head bits are constants of every header written or
+  never read, so the netlist is right there.
 - Throughput: 801 out and in, 939 atomics in the testbench's `workload`
   on the frozen RTL. Four proposals were written and reviewed (RC, TP, TR
   and FR rows of the design review). The fourth measures both peers
