@@ -1,30 +1,43 @@
 # ECO ON THE ROUTED DATABASE, SECOND SESSION
-# Timing edits on the routed database that the first session (eco.tcl)
-# cleaned, at both corners with extracted parasitics, then incremental
-# global routing of the nets that changed. Writes the edited database,
-# which eco_route.tcl routes in a session of its own.
+# Edits on the routed database at both corners with extracted parasitics,
+# then incremental global routing of the nets that changed. Writes the
+# edited database, which eco_route.tcl routes in a session of its own. It
+# starts from the database that ECO_INPUT names: the swapped one when the
+# threshold swaps ran first (flow.mk), else the cleaned one.
 #
 # The edits, in order:
+# - wires that the detailed route left with a marker, or that break a rule
+#   the router does not know, are taken away to be routed again:
+#   - a non-default rule whose width on a layer is not that layer's own
+#     width gets the layer's width (the layer's width table allows no other
+#     below 0.16 um; run r25's fabric clk_scan feed at 0.048 um on M4 and M5
+#     gave 12 Rect Only markers in detailed routing and 2 M4.W.3 at
+#     sign-off), and its nets are routed again;
+#   - every net named in the detailed route's last report;
+#   - the nets of port pins that ECO_PIN_MOVES moves by whole tracks
+#     (config.mk gives each one's reason);
 # - every input port that meets a cell other than a buffer gets a buffer
 #   at its pin, and every output port driven by a cell other than a buffer
 #   gets one (sign-off's electrical check, port buffers);
-# - repair_design for slew and capacitance;
-# - repair_timing for setup, then for hold with the flow's margin.
+# - repair_design for slew and capacitance, with a margin of its own;
+# - repair_timing for setup, then for hold, with margins of their own.
 # The flow's constraints merge the three modes, so the scan ports' shift
 # hold and the test-mode nets are repaired with the rest. The ring's
 # clk_scan feed is no longer delayed here: with the merged constraints the
 # flow meets shift hold before routing (run r21), and on r21 the delay
 # (9 buffers, 194.5 ps) made 544 ring endpoints miss hold instead.
 # Unchanged cells stay where they are: only new and resized cells are
-# legalized, and only the nets whose pins changed or moved lose their
-# wires and are routed again.
+# legalized, and only the nets whose pins changed or moved, or that the
+# first edits name, lose their wires and are routed again. The detailed
+# router keeps every net that still has its wires and routes only the rest
+# in its first three rounds.
 source $::env(SCRIPTS_DIR)/load.tcl
 file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_2_eco_edits.odb
 # The session starts with no constraints and reads them once the tree is
 # marked built. On top of the route stage's SDC, the input delays' second
 # set of reference pins crashed the timer (run r21).
 close [open $::env(RESULTS_DIR)/5_4_2_eco_none.sdc w]
-load_design 5_4_1_eco_clean.odb 5_4_2_eco_none.sdc
+load_design $::env(ECO_INPUT) 5_4_2_eco_none.sdc
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -89,6 +102,95 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# WIRES TO ROUTE AGAIN
+set reroute [dict create]
+proc reroute_net {net reason} {
+  upvar reroute reroute
+  if {![dict exists $reroute [$net getName]]} {
+    dict set reroute [$net getName] $reason
+  }
+}
+
+# Non-default rules at widths that the layers do not allow
+set tech [ord::get_db_tech]
+foreach rule [$block getNonDefaultRules] {
+  set fixed {}
+  foreach layer_rule [$rule getLayerRules] {
+    set layer [$layer_rule getLayer]
+    if {[$layer_rule getWidth] != [$layer getWidth]} {
+      lappend fixed "[$layer getName] [$layer_rule getWidth] -> [$layer getWidth]"
+      $layer_rule setWidth [$layer getWidth]
+    }
+  }
+  if {[llength $fixed] == 0} continue
+  puts "ECO: rule [$rule getName] set to the layers' widths (dbu): [join $fixed {, }]"
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq [$rule getName]} {
+      reroute_net $net "rule [$rule getName]"
+    }
+  }
+}
+
+# Nets in the detailed route's last report
+set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $route_drc]} {
+  error "ECO: no report of the detailed route at $route_drc"
+}
+set handle [open $route_drc]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {srcs:(.*)} $line -> sources]} continue
+  foreach source $sources {
+    if {![regexp {^net:(.+)$} $source -> name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: the route report names net $name, which the database lacks"
+    }
+    reroute_net $net "marker in the detailed route"
+  }
+}
+close $handle
+
+# Port pins moved by a whole track (ECO_PIN_MOVES: port, layer, offset in
+# um across the edge), each with its reason in config.mk.
+set pins_moved 0
+foreach {name layer_name offset} $::env(ECO_PIN_MOVES) {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "ECO: no port $name to move"
+  }
+  set layer [$tech findLayer $layer_name]
+  set pitch [$layer getPitch]
+  set step [expr {round($offset * $dbu)}]
+  if {$step == 0 || $step % $pitch != 0} {
+    error "ECO: port $name: $offset um is no whole number of $layer_name tracks"
+  }
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {[llength $boxes] != 1 || [[lindex $boxes 0] getTechLayer] ne $layer} {
+    error "ECO: port $name is not one pin on $layer_name"
+  }
+  set box [lindex $boxes 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set new_x $x
+    set new_y [expr {$y + $step}]
+  } else {
+    set new_x [expr {$x + $step}]
+    set new_y $y
+  }
+  place_pin -pin_name $name -layer $layer_name \
+    -location [list [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]] \
+    -pin_size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
+  puts [format "ECO: port %s moved from (%.3f, %.3f) to (%.3f, %.3f) um" $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+  reroute_net [$bterm getNet] "port pin moved"
+  incr pins_moved
+}
+puts "ECO: [dict size $reroute] nets chosen to route again before the timing edits, $pins_moved port pins moved"
+
 # PORT BUFFERS
 # Buffers and the hold repair's delay cells count as buffers, as at
 # sign-off.
@@ -146,9 +248,15 @@ foreach bterm [$block getBTerms] {
 puts "ECO: $port_buffers port buffers"
 
 # DESIGN RULES
+# A margin of its own: the flow's 20% for unrouted wires would rebuffer
+# nets that meet the limit on their real wires.
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 repair_design_helper
 
 # TIMING
+# Setup is repaired to zero on extracted parasitics; routing is done, so
+# no margin for it is kept.
+set ::env(SETUP_SLACK_MARGIN) 0
 repair_timing_helper -setup
 
 # Routed hold needs no margin for what routing adds. The flow's 15 ps put
@@ -180,7 +288,8 @@ set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_key $net]} continue
+  if {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_key $net]
+      && ![dict exists $reroute $name]} continue
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -1,7 +1,8 @@
 # ECO ON THE ROUTED DATABASE, SWAPS MADE
 # The swaps that eco_swap.tcl chose, made on the cleaned database in a
 # session without the timer or the global router, so that every wire stays.
-file delete -force $::env(RESULTS_DIR)/5_4_eco.odb
+# Writes 5_4_3_eco_swapped.odb, which the routed ECO starts from (flow.mk).
+file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_3_eco_swapped.odb
 read_db $::env(RESULTS_DIR)/5_4_1_eco_clean.odb
 set block [ord::get_db_block]
 
@@ -40,4 +41,4 @@ if {[routed_nets $block] != $routed_count} {
   error "ECO: [expr {$routed_count - [routed_nets $block]}] nets lost their wires"
 }
 puts "ECO: $count swaps made, $routed_count routed nets kept"
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/5_4_3_eco_swapped.odb

@@ -101,14 +101,19 @@ route: global-route
 # - swap (the default): eco_swap.tcl chooses threshold-voltage swaps that
 #   repair setup at both corners with extracted parasitics, and
 #   eco_swap_apply.tcl makes them on the cleaned database. A swap keeps
-#   every pin and wire, so no routing follows.
-# - 1: eco_repair.tcl buffers the ports, repairs slew, setup and hold at
-#   both corners and routes the changed nets globally; eco_route.tcl routes
-#   them in detail and fills. On run r22 the edits met setup and hold at
-#   extracted parasitics, but the detailed route of their 287 nets took up
-#   every net's guide (1.7 million) and ran as a full route, so it is off
-#   by default.
+#   every pin and wire. With ECO_ROUTE = 1 (the default) the routed ECO
+#   below follows on the swapped database for what swaps cannot mend.
+# - 1: the routed ECO alone, on the cleaned database.
 # - 0: no timing edits.
+#
+# The routed ECO: eco_repair.tcl frees the wires that the detailed route
+# left with a marker or that break a rule the router does not know, moves
+# the port pins that ECO_PIN_MOVES names, buffers the ports, repairs slew,
+# setup and hold at both corners and routes the changed nets globally;
+# eco_route.tcl routes them in detail and fills. The detailed router keeps
+# every net that has its wires and routes only the others in its first
+# three rounds, though each round visits the whole block. (On run r22 the
+# first round was stopped at 29 GB, taken then for a full route.)
 #
 # Each session is judged by the database it writes; the last one's then
 # replaces the route stage's copy, which the finish stage reads.
@@ -118,30 +123,35 @@ route: global-route
 # from the edited database, with the wires of that pin's cell removed
 # ('signoff help closing', ASAP7 at size). Four attempts at most.
 ECO_TIMING ?= swap
+ECO_ROUTE ?= 1
 ECO_ATTEMPTS ?= 4
 FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/seamark_tl/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/seamark_tl/base
 FLOW_ECO_ROUTE = { : > $(FLOW_OBJECTS)/eco_no_access.txt; \
   for attempt in $$(seq $(ECO_ATTEMPTS)); do \
-    $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_3_eco_route_$$attempt NUM_CORES=$(ROUTE_CORES); \
+    $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_5_eco_route_$$attempt NUM_CORES=$(ROUTE_CORES); \
     test -f $(FLOW_RESULTS)/5_4_eco.odb && break; \
-    pin=$$(sed -n 's/.*ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_3_eco_route_$$attempt.log | head -1); \
+    pin=$$(sed -n 's/.*ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_5_eco_route_$$attempt.log | head -1); \
     test -n "$$pin" || break; \
     echo "eco: attempt $$attempt stopped at $$pin without access point"; \
     echo "$$pin" >> $(FLOW_OBJECTS)/eco_no_access.txt; \
   done; }
-ifeq ($(ECO_TIMING),1)
-FLOW_ECO_REPAIR = && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_2_eco_repair SEAMARK_CORNERS=1 \
+# $(1) the database that the routed ECO starts from
+FLOW_ECO_ROUTED = $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_4_eco_repair SEAMARK_CORNERS=1 ECO_INPUT=$(1) \
   && test -f $(FLOW_RESULTS)/5_4_2_eco_edits.odb && $(FLOW_ECO_ROUTE)
+ifeq ($(ECO_TIMING),1)
+FLOW_ECO_REPAIR = && $(call FLOW_ECO_ROUTED,5_4_1_eco_clean.odb)
 else ifeq ($(ECO_TIMING),swap)
 FLOW_ECO_REPAIR = && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_2_eco_swap SEAMARK_CORNERS=1 \
   && test -f $(FLOW_OBJECTS)/eco_swaps.txt \
-  && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_4_3_eco_swap_apply
+  && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_4_3_eco_swap_apply \
+  && test -f $(FLOW_RESULTS)/5_4_3_eco_swapped.odb \
+  && $(if $(filter 1,$(ECO_ROUTE)),$(call FLOW_ECO_ROUTED,5_4_3_eco_swapped.odb),cp $(FLOW_RESULTS)/5_4_3_eco_swapped.odb $(FLOW_RESULTS)/5_4_eco.odb)
 else
 FLOW_ECO_REPAIR = && cp $(FLOW_RESULTS)/5_4_1_eco_clean.odb $(FLOW_RESULTS)/5_4_eco.odb
 endif
 eco: route
-	$(call flow_stage,eco,$(FLOW_ECO_INPUTS); echo $(ECO_TIMING),$(FLOW_RESULTS)/5_4_eco.odb,run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_1_eco_clean \
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS); echo $(ECO_TIMING) $(ECO_ROUTE),$(FLOW_RESULTS)/5_4_eco.odb,run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_1_eco_clean \
 	  && test -f $(FLOW_RESULTS)/5_4_1_eco_clean.odb \
 	  $(FLOW_ECO_REPAIR) \
 	  && test -f $(FLOW_RESULTS)/5_4_eco.odb && cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb)
