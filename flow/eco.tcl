@@ -1,6 +1,7 @@
 # ECO ON THE ROUTED DATABASE, FIRST SESSION
-# Reads the routed and filled database, takes the floating dummy loads away
-# and measures the ring clock's lag in shift mode. The second session
+# Reads the routed and filled database, takes the floating dummy loads away,
+# sets non-default rules to widths that the layers allow, and measures the
+# ring clock's lag in shift mode. The second session
 # (eco_repair.tcl) makes the timing edits and writes the database that the
 # finish stage starts from.
 #
@@ -91,6 +92,37 @@ if {[llength $removed] > 0} {
   filler_placement $::env(FILL_CELLS)
 }
 check_placement
+
+# NON-DEFAULT RULES AT THE LAYERS' WIDTHS
+# Below 0.16 um the width tables of M4 to M7 allow only the layer's own
+# width, which the router does not check on a non-default rule. Run r25's
+# clk_scan feed rule at twice the width (0.048 um on M4 and M5, 0.064 on
+# M6 and M7) left 12 Rect Only markers on M5 after detailed routing and 2
+# M4.W.3 markers at sign-off. A rule's width is set back to the layer's own
+# here, and its wires keep their centre lines, ends and vias: every edge
+# moves away from its neighbours, so no spacing shrinks. cts_finish.tcl
+# writes the rule at the layers' widths from ee69184 on, which leaves
+# nothing to do here.
+set tech [ord::get_db_tech]
+foreach rule [$block getNonDefaultRules] {
+  set fixed {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] == [$layer getWidth]} continue
+    lappend fixed "[$layer getName] [$layer_rule getWidth] to [$layer getWidth]"
+    $layer_rule setWidth [$layer getWidth]
+  }
+  if {[llength $fixed] > 0} {
+    set nets 0
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq [$rule getName]} {
+        incr nets
+      }
+    }
+    puts "ECO: rule [$rule getName] ($nets nets) set to the layers' widths (database units): [join $fixed {, }]"
+  }
+}
 write_db $::env(RESULTS_DIR)/5_4_1_eco_clean.odb
 
 # RING CLOCK IN SHIFT MODE

@@ -6,16 +6,8 @@
 # threshold swaps ran first (flow.mk), else the cleaned one.
 #
 # The edits, in order:
-# - wires that the detailed route left with a marker, or that break a rule
-#   the router does not know, are taken away to be routed again:
-#   - a non-default rule whose width on a layer is not that layer's own
-#     width gets the layer's width (the layer's width table allows no other
-#     below 0.16 um; run r25's fabric clk_scan feed at 0.048 um on M4 and M5
-#     gave 12 Rect Only markers in detailed routing and 2 M4.W.3 at
-#     sign-off), and its nets are routed again;
-#   - every net named in the detailed route's last report;
-#   - the nets of port pins that ECO_PIN_MOVES moves by whole tracks
-#     (config.mk gives each one's reason);
+# - port pins that ECO_PIN_MOVES names move by whole tracks (config.mk
+#   gives each one's reason), and their nets are routed again;
 # - every input port that meets a cell other than a buffer gets a buffer
 #   at its pin, and every output port driven by a cell other than a buffer
 #   gets one (sign-off's electrical check, port buffers);
@@ -111,47 +103,9 @@ proc reroute_net {net reason} {
   }
 }
 
-# Non-default rules at widths that the layers do not allow
-set tech [ord::get_db_tech]
-foreach rule [$block getNonDefaultRules] {
-  set fixed {}
-  foreach layer_rule [$rule getLayerRules] {
-    set layer [$layer_rule getLayer]
-    if {[$layer_rule getWidth] != [$layer getWidth]} {
-      lappend fixed "[$layer getName] [$layer_rule getWidth] -> [$layer getWidth]"
-      $layer_rule setWidth [$layer getWidth]
-    }
-  }
-  if {[llength $fixed] == 0} continue
-  puts "ECO: rule [$rule getName] set to the layers' widths (dbu): [join $fixed {, }]"
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq [$rule getName]} {
-      reroute_net $net "rule [$rule getName]"
-    }
-  }
-}
-
-# Nets in the detailed route's last report
-set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
-if {![file exists $route_drc]} {
-  error "ECO: no report of the detailed route at $route_drc"
-}
-set handle [open $route_drc]
-foreach line [split [read $handle] "\n"] {
-  if {![regexp {srcs:(.*)} $line -> sources]} continue
-  foreach source $sources {
-    if {![regexp {^net:(.+)$} $source -> name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "ECO: the route report names net $name, which the database lacks"
-    }
-    reroute_net $net "marker in the detailed route"
-  }
-}
-close $handle
-
 # Port pins moved by a whole track (ECO_PIN_MOVES: port, layer, offset in
 # um across the edge), each with its reason in config.mk.
+set tech [ord::get_db_tech]
 set pins_moved 0
 foreach {name layer_name offset} $::env(ECO_PIN_MOVES) {
   set bterm [$block findBTerm $name]
@@ -202,6 +156,10 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
+  # A clock port is its tree's root, and a buffer there would move every
+  # arrival that the port budgets count from. Sign-off's port-buffer item
+  # passes run r25's clock ports, which drive their controllers directly.
+  if {[get_clocks -quiet $name] ne ""} continue
   set box [$bterm getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
