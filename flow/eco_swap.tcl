@@ -5,9 +5,8 @@
 # cleaned database. The three flavours of a cell share
 # one layout but for their implant layers, so a swap leaves every pin and
 # wire where it is and needs no routing. Buffers, sizing and pin swaps are
-# left out for the same reason. A detailed route of even a few edited nets
-# re-routes the whole block here (run r22's ECO: 1.7 million guides, 29 GB
-# at four threads), which is why the full ECO (eco_repair.tcl) stays off.
+# left out for the same reason. Drivers of nets over their slew limit are
+# swapped to SLVT in the same session.
 source $::env(SCRIPTS_DIR)/load.tcl
 file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(OBJECTS_DIR)/eco_swaps.txt
 close [open $::env(RESULTS_DIR)/5_4_2_eco_none.sdc w]
@@ -41,6 +40,7 @@ proc eco_report {label} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  report_check_types -max_slew -violators -format end -max_count 5
 }
 eco_report "before the swaps"
 
@@ -85,6 +85,62 @@ foreach inst [$block getInsts] {
   lappend swapped $inst
 }
 puts "ECO: [llength $swapped] cells swapped to a faster flavour, $other other changes taken back"
+
+# SLEW
+# A pin over its slew limit takes its net's driver in the fastest flavour,
+# and the driver of that driver's input as well when it is a buffer, since
+# a slow edge passes on. In run r25 a chain of BUFx24 repeaters in RVT
+# carried scan_en to 122 clock-gate SE pins at 350 ps against 320 at SS.
+# Such a swap may take its share of the SLVT limit; check-slvt counts it.
+proc slew_violators {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators -format end
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc fastest_flavour {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+set slew_pins [slew_violators]
+set slew_swaps 0
+foreach pin_name $slew_pins {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  set chain {}
+  if {$driver ne "NULL"} {
+    lappend chain [$driver getInst]
+    set input [[$driver getInst] findITerm A]
+    if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+      set upstream [[$input getNet] getFirstOutput]
+      if {$upstream ne "NULL" && [regexp {^BUF} [[[$upstream getInst] getMaster] getName]]} {
+        lappend chain [$upstream getInst]
+      }
+    }
+  }
+  foreach inst $chain {
+    set master [fastest_flavour $inst]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    if {[lsearch -exact $swapped $inst] < 0} {
+      lappend swapped $inst
+    }
+    incr slew_swaps
+  }
+}
+puts "ECO: [llength $slew_pins] pins over their slew limit, $slew_swaps drivers swapped to SLVT, [llength [slew_violators]] pins over after"
 
 # HOLD
 # A faster cell also shortens the short paths through it. A swapped cell
