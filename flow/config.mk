@@ -119,6 +119,7 @@ export SETUP_SLACK_MARGIN = 15
 endif
 export DETAILED_ROUTE_END_ITERATION = 20
 
+# ECO
 # The routed ECO (flow/eco_repair.tcl) repairs slew 5% under the limit on
 # extracted wires, where the earlier stages keep 20% for wires not yet
 # routed. In run r25 one clock-gate test-enable net (a BUFx24 for 122 SE
@@ -126,13 +127,12 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # 350 ps against 320 at sign-off.
 export ECO_SLEW_MARGIN = 5
 
-# Port pins that the routed ECO moves by whole tracks, as port, layer and
-# offset in um. ring_out_data[5] (run r25): its M6 pin's centre lies 67 nm
-# above the M6 track that its route leaves on, so the router went up to M7
-# and down again with two V6 cuts 0.035 um apart, which the technology
-# LEF allows (0.034) and the deck does not (V6.S.1-2-3, 0.045). One track
-# down, the route leaves the pin on M6.
-export ECO_PIN_MOVES = ring_out_data[5] M6 -0.064
+# Ports whose route from an M6 pin the ECO rebuilds (eco_port_route.tcl).
+# ring_out_data[5] (run r25): its pin's centre lies 67 nm above the M6
+# track that its route leaves on, so the router went up to M7 and down
+# again with two V6 cuts 0.035 um apart, which the technology LEF allows
+# (0.034) and the deck does not (V6.S.1-2-3, 0.045).
+export ECO_PORT_ROUTES = ring_out_data[5]
 
 # FINISH
 export PRE_FINAL_REPORT_TCL  = $(SEAMARK_FLOW)/finish.tcl

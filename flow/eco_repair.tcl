@@ -6,8 +6,6 @@
 # threshold swaps ran first (flow.mk), else the cleaned one.
 #
 # The edits, in order:
-# - port pins that ECO_PIN_MOVES names move by whole tracks (config.mk
-#   gives each one's reason), and their nets are routed again;
 # - every input port that meets a cell other than a buffer gets a buffer
 #   at its pin, and every output port driven by a cell other than a buffer
 #   gets one (sign-off's electrical check, port buffers);
@@ -19,8 +17,8 @@
 # flow meets shift hold before routing (run r21), and on r21 the delay
 # (9 buffers, 194.5 ps) made 544 ring endpoints miss hold instead.
 # Unchanged cells stay where they are: only new and resized cells are
-# legalized, and only the nets whose pins changed or moved, or that the
-# first edits name, lose their wires and are routed again. The detailed
+# legalized, and only the nets whose pins changed or moved lose their wires
+# and are routed again. The detailed
 # router keeps every net that still has its wires and routes only the rest
 # in its first three rounds.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -94,56 +92,6 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# WIRES TO ROUTE AGAIN
-set reroute [dict create]
-proc reroute_net {net reason} {
-  upvar reroute reroute
-  if {![dict exists $reroute [$net getName]]} {
-    dict set reroute [$net getName] $reason
-  }
-}
-
-# Port pins moved by a whole track (ECO_PIN_MOVES: port, layer, offset in
-# um across the edge), each with its reason in config.mk.
-set tech [ord::get_db_tech]
-set pins_moved 0
-foreach {name layer_name offset} $::env(ECO_PIN_MOVES) {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "ECO: no port $name to move"
-  }
-  set layer [$tech findLayer $layer_name]
-  set pitch [$layer getPitch]
-  set step [expr {round($offset * $dbu)}]
-  if {$step == 0 || $step % $pitch != 0} {
-    error "ECO: port $name: $offset um is no whole number of $layer_name tracks"
-  }
-  set boxes {}
-  foreach bpin [$bterm getBPins] {
-    lappend boxes {*}[$bpin getBoxes]
-  }
-  if {[llength $boxes] != 1 || [[lindex $boxes 0] getTechLayer] ne $layer} {
-    error "ECO: port $name is not one pin on $layer_name"
-  }
-  set box [lindex $boxes 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[$layer getDirection] eq "HORIZONTAL"} {
-    set new_x $x
-    set new_y [expr {$y + $step}]
-  } else {
-    set new_x [expr {$x + $step}]
-    set new_y $y
-  }
-  place_pin -pin_name $name -layer $layer_name \
-    -location [list [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]] \
-    -pin_size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
-  puts [format "ECO: port %s moved from (%.3f, %.3f) to (%.3f, %.3f) um" $name \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
-  reroute_net [$bterm getNet] "port pin moved"
-  incr pins_moved
-}
-puts "ECO: [dict size $reroute] nets chosen to route again before the timing edits, $pins_moved port pins moved"
 
 # PORT BUFFERS
 # Buffers and the hold repair's delay cells count as buffers, as at
@@ -246,8 +194,7 @@ set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_key $net]
-      && ![dict exists $reroute $name]} continue
+  if {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_key $net]} continue
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -37,6 +37,9 @@ foreach line $swaps {
   incr count
 }
 
+# Port routes that the deck rejects, rebuilt by hand (eco_port_route.tcl)
+source [file join [file dirname [info script]] eco_port_route.tcl]
+
 if {[routed_nets $block] != $routed_count} {
   error "ECO: [expr {$routed_count - [routed_nets $block]}] nets lost their wires"
 }

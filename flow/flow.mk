@@ -33,8 +33,8 @@ FLOW_CTS_INPUTS = cat $(FLOW_STAMPS)/place $(addprefix $(SEAMARK_ROOT)/flow/,cts
   $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS)
 FLOW_GLOBAL_ROUTE_INPUTS = cat $(FLOW_STAMPS)/cts $(addprefix $(SEAMARK_ROOT)/flow/,route.tcl clock_report.tcl); $(call config_section,ROUTING)
 FLOW_ROUTE_INPUTS = cat $(FLOW_STAMPS)/global_route; $(call config_section,ROUTING)
-FLOW_ECO_INPUTS = cat $(FLOW_STAMPS)/route $(addprefix $(SEAMARK_ROOT)/flow/,eco.tcl eco_repair.tcl eco_route.tcl eco_swap.tcl eco_swap_apply.tcl clock_report.tcl) \
-  $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS|ROUTING)
+FLOW_ECO_INPUTS = cat $(FLOW_STAMPS)/route $(addprefix $(SEAMARK_ROOT)/flow/,eco.tcl eco_repair.tcl eco_route.tcl eco_swap.tcl eco_swap_apply.tcl eco_port_route.tcl clock_report.tcl) \
+  $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS|ROUTING|ECO)
 FLOW_FINISH_INPUTS = cat $(FLOW_STAMPS)/eco $(addprefix $(SEAMARK_ROOT)/flow/,finish.tcl finish_report.tcl clock_report.tcl); $(call config_section,FINISH)
 
 # A stage runs when the hash of its inputs differs from its stamp, or when
@@ -95,25 +95,29 @@ route: global-route
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES))
 
 # ECO on the routed and filled database. eco.tcl removes floating dummy
-# loads and measures the ring clock's lag in shift mode. ECO_TIMING then
+# loads, sets non-default rules to the layers' widths and measures the ring
+# clock's lag in shift mode. ECO_TIMING then
 # chooses the timing edits:
 #
 # - swap (the default): eco_swap.tcl chooses threshold-voltage swaps that
-#   repair setup at both corners with extracted parasitics, and
-#   eco_swap_apply.tcl makes them on the cleaned database. A swap keeps
-#   every pin and wire. With ECO_ROUTE = 1 (the default) the routed ECO
-#   below follows on the swapped database for what swaps cannot mend.
+#   repair setup at both corners with extracted parasitics, and swaps the
+#   drivers of nets over their slew limit to SLVT; eco_swap_apply.tcl makes
+#   them on the cleaned database and rebuilds the port routes that
+#   ECO_PORT_ROUTES names (eco_port_route.tcl). A swap keeps every pin and
+#   wire. With ECO_ROUTE = 1 the routed ECO below follows on the swapped
+#   database for what swaps cannot mend.
 # - 1: the routed ECO alone, on the cleaned database.
 # - 0: no timing edits.
 #
-# The routed ECO: eco_repair.tcl frees the wires that the detailed route
-# left with a marker or that break a rule the router does not know, moves
-# the port pins that ECO_PIN_MOVES names, buffers the ports, repairs slew,
-# setup and hold at both corners and routes the changed nets globally;
-# eco_route.tcl routes them in detail and fills. The detailed router keeps
-# every net that has its wires and routes only the others in its first
-# three rounds, though each round visits the whole block. (On run r22 the
-# first round was stopped at 29 GB, taken then for a full route.)
+# The routed ECO: eco_repair.tcl buffers the ports, repairs slew, setup
+# and hold at both corners and routes the changed nets globally;
+# eco_route.tcl routes them in detail and fills. It is off by default: the
+# detailed router keeps every net that has its wires and routes only the
+# others in its first three rounds, but each round still visits every
+# routing window with all their wires. On run r25 (19 changed nets, six
+# threads) its first round held 32 GB at a tenth of the block and filled
+# the machine's memory and swap beside a sign-off run, so it was stopped;
+# run r22's was stopped at 29 GB too.
 #
 # Each session is judged by the database it writes; the last one's then
 # replaces the route stage's copy, which the finish stage reads.
@@ -123,7 +127,7 @@ route: global-route
 # from the edited database, with the wires of that pin's cell removed
 # ('signoff help closing', ASAP7 at size). Four attempts at most.
 ECO_TIMING ?= swap
-ECO_ROUTE ?= 1
+ECO_ROUTE ?= 0
 ECO_ATTEMPTS ?= 4
 FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/seamark_tl/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/seamark_tl/base
