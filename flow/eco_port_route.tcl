@@ -8,7 +8,8 @@
 # (V6.S.1-2-3). The rebuilt route keeps every other wire and via of the
 # net, leaves out the jog, the M6 stub and the V5 cut below it, and
 # carries the net's M5 wire on up to the pin's centre line, where a V5 cut
-# lands it on the pin. The script stops unless it finds exactly that jog.
+# lands it on the pin. A route without such a jog is left alone, and one
+# with the jog but another shape below it stops the script.
 proc port_route_decode {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -95,13 +96,17 @@ proc port_route_rebuild {block name} {
     }
   }
   set reach [expr {round(0.077 * [$block getDbUnitsPerMicron])}]
+  # A route without the jog (another run's) is left as it is; the deck
+  # judges it at sign-off.
   if {[llength $v6] != 2} {
-    error "ECO: port route: $name has [llength $v6] V6 cuts, not the two of a jog"
+    puts "ECO: port route: $name has [llength $v6] V6 cuts and no jog; left as routed"
+    return 0
   }
   lassign [lindex $v6 0] - x1 y1
   lassign [lindex $v6 1] - x2 y2
   if {$x1 != $x2 || abs($y1 - $y2) >= $reach} {
-    error "ECO: port route: the V6 cuts of $name at ($x1 $y1) and ($x2 $y2) are no jog"
+    puts "ECO: port route: the V6 cuts of $name at ($x1 $y1) and ($x2 $y2) are no jog; left as routed"
+    return 0
   }
   set stub_y [expr {$y1 == $pin_y || abs($y1 - $pin_y) < abs($y2 - $pin_y) ? $y2 : $y1}]
   # The M5 wire that the M6 stub reached through a V5 cut
@@ -152,11 +157,11 @@ proc port_route_rebuild {block name} {
   puts [format "ECO: port %s routed again from its M6 pin: V5 cut at (%.3f, %.3f) um, M5 from y %.3f; the M7 jog at y %.3f to %.3f and the M6 stub left out; %d other wires kept" \
     $name [expr {$m5_x / $dbu}] [expr {$pin_y / $dbu}] [expr {$m5_low / $dbu}] \
     [expr {min($y1, $y2) / $dbu}] [expr {max($y1, $y2) / $dbu}] $kept]
+  return 1
 }
 
 set port_routes 0
 foreach name $::env(ECO_PORT_ROUTES) {
-  port_route_rebuild [ord::get_db_block] $name
-  incr port_routes
+  incr port_routes [port_route_rebuild [ord::get_db_block] $name]
 }
 puts "ECO: $port_routes port routes rebuilt"
