@@ -193,7 +193,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 | `make proposal-sim TEST=overlap` | applies the fourth proposal for the two-peer rate (`proposals/fourth_rate.patch`) to a copy of the tree in `build/proposal` and runs one test there; `PROPOSAL_ARGS` passes plusargs |
 | `make model` | checks the two Murphi models (outside CI, about three minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing, the ECO stage on the routed database, and fill with GDS. Detailed routing runs at `ROUTE_CORES` (8) threads and needs about 48 GB: on a 47 GB machine give it swap and run nothing beside it (run r20's was killed for memory next to a sign-off run, and run r24's next to a CI rehearsal). The ECO's timing session and its routing run only with `ECO_TIMING=1`; on r21 the edits are small (57 cells, 97 nets) and their routing has not run yet (r21 record) |
+| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing, the ECO stage on the routed database, and fill with GDS. Detailed routing runs at `ROUTE_CORES` (8) threads and needs about 48 GB: on a 47 GB machine give it swap and run nothing beside it (run r20's was killed for memory next to a sign-off run, and run r24's next to a CI rehearsal). The ECO stage keeps every wire: it sets non-default rules to the layers' widths, swaps threshold flavours for setup and for slew, and rebuilds the port routes that `ECO_PORT_ROUTES` names (r26 record). Its routed part (`ECO_ROUTE=1`, or `ECO_TIMING=1` alone) buffers and repairs on the routed database and routes the changed nets; it is off, since its detailed route filled the machine's memory on r25's database (r26 record) |
 | `make views` | the hand-off views of `6_final.odb` in `build/views`: GDS, abstract LEF, netlists, SPEF, a Liberty model for each corner and the SDC of each mode |
 | `make views-check` | reads every view in `VIEWS_DIR` back against the netlist and the integration notes, after `make views` when both are named (`check-selftest` runs it on bad inputs) |
 | `make check-clocks` | skew and insertion of both fast clock trees in every mode at the slow and fast corners (`CHECK_CLOCK_DB`, default `6_final.odb`) |
