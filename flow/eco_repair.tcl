@@ -18,9 +18,8 @@
 # (9 buffers, 194.5 ps) made 544 ring endpoints miss hold instead.
 # Unchanged cells stay where they are: only new and resized cells are
 # legalized, and only the nets whose pins changed or moved lose their wires
-# and are routed again. The detailed
-# router keeps every net that still has its wires and routes only the rest
-# in its first three rounds.
+# and are routed again. The detailed router keeps every net that still has
+# its wires and routes only the rest in its first three rounds.
 source $::env(SCRIPTS_DIR)/load.tcl
 file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_2_eco_edits.odb
 # The session starts with no constraints and reads them once the tree is
@@ -91,7 +90,6 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
-
 
 # PORT BUFFERS
 # Buffers and the hold repair's delay cells count as buffers, as at
