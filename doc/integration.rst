@@ -201,22 +201,22 @@ the register clock pins.
      - 312.5 ps
      - 313.7 ps
      -
-     - r25, final database, flow's parasitics (``make check-clocks``)
+     - r26, final database, sign-off's parasitics (``make check-clocks``)
    * - Insertion in ``capture``, slow corner
      - 343.1 ps
      - 344.1 ps
      -
-     - r25, final database
+     - r26, final database
    * - Insertion in ``shift``, slow corner
-     - 427.1 ps
-     - 426.7 ps
+     - 416.0 ps
+     - 426.8 ps
      -
-     - r25, final database
+     - r26, final database
    * - Skew, slow corner, every mode
      - 68.0 ps
      - 64.9 ps
      -
-     - r25, final database
+     - r26, final database
    * - Flops in ``func``, slow corner, late arrival: range and mean
      - 287.9 to 390.1 ps, mean 314.0
      - 282.1 to 376.2 ps, mean 314.6
@@ -237,7 +237,7 @@ The plan asks for 80 ps of skew and 350 ps of insertion in each fast
 domain in every mode. Skew is met, and insertion is met in ``func`` and
 ``capture`` and missed in ``shift``. In ``shift`` the ring flops saw
 ``clk_scan`` about 200 ps before the fast domains' flops in r19; that
-offset has not been measured on r25.
+offset has not been measured on r25 or r26.
 
 The raw ``clk_lnk`` and ``clk_fab`` pins drive the controllers' own flops,
 pulse gate and mux with no buffer between (r18 whole run, clocks and

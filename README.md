@@ -10,78 +10,69 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![routed block of run r25, cells coloured by unit](runs/r25_floorplan.png)
+![routed block of runs r25 and r26 (r26 changes no placement), cells coloured by unit](runs/r25_floorplan.png)
 
-**Status: not signed off.** The last whole sign-off run is that of run
-r23 (`signoff run --record` on r23's final database, sign-off
-configuration and constraints of `975cd12`), the third layout of the
-frozen RTL (`bd02fdb`), built by `make finish` from an empty build folder
-at `b0116e9` and routed ECO of `92b87bd`. It passed 21 checks, among them
-LVS, IR drop, crossings, equivalence, gate-level simulation, power and
-every clock tree item. It failed DRC at 9 places where the router set two
-V1 vias too close on the pins of ICGx8DC leaf clock gates (rule V1.S.2),
-and clocks only on a pending row that no longer named a miss (removed).
-Open there: hold -9.0 ps at FF in `shift` at one AXI input port path,
-with setup met in every mode (+4.3 ps at SS); slew at one FIFO read select
-(279 pins) and four scan ports without a buffer; the rtl check (7,920
-registers unproved); and the throughput goals (801, 801 and 939 against
-1000).
+**Status: not signed off.** The latest database is run r26: run r25's
+routed database (every stage by `make` from an empty build folder at
+`341ce49`, RTL of `bd02fdb`) taken through the ECO stage of `b1fd30b` and
+the finish stage. Its ECO changes no cell placement and routes nothing:
+it sets the `clk_scan` feed rule back to the layers' own widths
+(r25's rule used widths that M4 to M7 do not allow), makes 27 threshold
+swaps for setup and 3 for slew, and rebuilds the route of one port whose
+router-made M7 jog put two V6 cuts closer than the deck allows. On r26,
+sign-off's slack check passes all 60 items (setup +0.66 ps, hold
++1.12 ps), its DRC finds no marker in its 149 windows, and LVS passes.
+The whole sign-off run on r26 (`signoff run --record`, sign-off of
+`b180d42`) ends SIGNOFF FAIL with 23 checks passed, among them slack,
+DRC, routing, LVS, IR drop, crossings, equivalence and gate-level
+simulation; it fails clocks (clock-pin slew at TT at 10 pins, listed in
+`signoff/pending` after the run) and leaves rtl, electrical and goals open
+on their pending rows.
 
-Run r25 (`341ce49`, every stage by `make` from an empty build folder) is
-the first layout with all fixes since r23: synthesis keeps state
-encodings, every scan port has a buffer, slew repair aims 20% under the
-limit, the port hold step pads the pin with the most setup slack, the leaf
-clock gates are ICGx5 (the V1.S.2 markers stood on ICGx8DC pins), and the
-clock tree is the shorter one of the r24 tree trials. At global route it
-met hold at both corners with no port hold buffer and missed setup by
-4.54 ps at one endpoint, with no overflow. Detailed routing ended with 12
-Rect Only markers on M5, all on the fabric's `clk_scan` feed, whose
-non-default rule used widths that M5's width table does not allow (fixed
-for the next run in `ee69184`, not yet run). After 27 threshold-voltage
-swaps, sign-off's slack check on r25 meets setup in every mode (+0.66 ps)
-and misses hold by 5.57 ps at FF in `shift` on one endpoint, the first
-hop of scan chain 5. Its electrical check finds every port buffered and
-slew over the limit at 72 pins of one clock-gate test-enable net. Its DRC,
-on the same 149 windows, has no V1.S.2 marker left; it finds 2 M4.W.3
-markers on the feed rule and one V6 spacing marker at the pin of
-`ring_out_data[5]`. `func` and `capture` now meet 350 ps of insertion at
-SS, and `shift` misses by 77 ps. LVS and our own checks pass on r25, and
-the rtl check proves every output with 4,261 registers unmatched (r23:
-7,919). No whole sign-off run has been made on r25.
+Open: slew at the test-enable pins of one clock-gate net (59 pins at SS,
+341 ps against 320), which needs a buffer and so routing; the routed ECO
+that would place it filled the machine's memory in detailed routing (r26
+record). Clock-pin slew at TT reaches 65.8 ps against 60 at 10 pins behind
+one leaf clock gate (r25's whole run). The rtl check leaves registers of the same names on both sides
+unpaired and stands as a `tool:` row, with gate-level simulation and
+equivalence passing on the same netlist. `shift` insertion at SS misses
+350 ps (416.0 and 426.8 ps) after three tree designs. The throughput goals
+(801, 801 and 939 against 1000) stay open after four reviewed proposals,
+as do two directed runs. Release 1.0 is not made.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r23: SIGNOFF FAIL; 21 pass; failed: drc (V1.S.2 at 9 leaf clock gates), clocks (a stale pending row only); open: slack, electrical, rtl, goals. r22: SIGNOFF OPEN, 22 pass | r23 whole run, database of `b0116e9` with the ECO of `92b87bd`, sign-off of `975cd12`, RTL `bd02fdb` |
-| Setup after routing (`signoff` slack, SS) | met in every mode | r25: met in every mode, +0.66 ps (sign-off's slack check alone; flow's final report -4.17 ps after 27 threshold-voltage swaps, -31.92 ps before them). r23: met, +4.3 ps at SS (flow's final report +5.68 ps after the threshold-voltage ECO, -12.25 ps before it). r22: -42.4 ps in `func` and `capture` at 281 endpoints | r25, `341ce49`, `signoff run --only slack,electrical`; r23 whole run; r22 whole run |
-| Hold after routing (`signoff` slack) | met in every mode and corner | r25: -5.57 ps in `shift` at FF on 1 of 42,201 endpoints, `scan_in[5]` to the first flop of chain 5, met elsewhere (sign-off's slack check alone). r23: met in `func` and `capture`; -9.0 ps in `shift` at FF at one port path (`tgt_awuser[0]` to the AW buffer). r22: -14.6 ps at FF at 57 scan-in hops | r25, `341ce49`, `signoff run --only slack,electrical`; r23 whole run; r22 whole run |
+| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r26: SIGNOFF FAIL, 23 pass; failed: clocks (clock-pin slew at TT at 10 pins, listed after the run); open: rtl, electrical, goals. r25: SIGNOFF FAIL, 20 pass; failed: routing (12 Rect Only on the feed rule), clocks; open: rtl, drc, slack, electrical, goals. r23: SIGNOFF FAIL, 21 pass | r26 whole run, database of r25 (`341ce49`) with the ECO of `b1fd30b`, sign-off of `b180d42`; r25 whole run at `341ce49`; r23 whole run |
+| Setup after routing (`signoff` slack, SS) | met in every mode | r26: met in every mode, +0.66 ps (flow's final report -4.17 ps after 27 setup swaps, -31.91 ps before them). r25: the same, +0.66 ps. r23: +4.3 ps. r22: -42.4 ps in `func` and `capture` at 281 endpoints | r26 whole run and `--only slack,electrical`; r25 whole run; r23 and r22 whole runs |
+| Hold after routing (`signoff` slack) | met in every mode and corner | r26: met, +1.12 ps at FF; the narrower fabric feed moved the scan input budget of chain 5's first hop from -5.57 ps (r25) to a pass. r23: -9.0 ps in `shift` at FF at one port path. r22: -14.6 ps at FF at 57 scan-in hops | r26 whole run and `--only slack,electrical`; r25 whole run; r23 and r22 whole runs |
 | Setup and hold at global route, merged constraints, both corners | met | r25: setup -4.54 ps at one endpoint, hold +14.66 ps, no port hold buffer, no overflow (26.93%); r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r25, `341ce49`; r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
-| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r25: every port buffered; slew over 320 ps at 72 pins at SS (73 at TT, 100 at FF), all test-enable pins of leaf clock gates on one BUFx24 net (350 ps at SS). r23: 279 pins over 320 ps at SS, 120 at TT, 142 at FF, all on one FIFO read select (366 ps at SS); 4 scan ports without a buffer. r24 buffers every scan port (seen at global route, not routed) | r25, `signoff run --only slack,electrical`; r23 whole run; r24 |
-| Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | every item passes on r23 (clock-pin slew within 60 ps at TT; r22: 64.0 ps at 15 pins) | r23 whole run |
-| Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r25 routed (flow's parasitics): skew 68.0 and 64.9 ps; insertion at SS met in `func` (312.5, 313.7 ps) and `capture` (343.1, 344.1), missed in `shift` (427.1, 426.7), every mode met at FF. r25 at the tree stage, estimated wires: skew 60.3 and 61.0 ps in `func` at SS, insertion 313.1 and 323.3 ps in `func`, 343.7 and 353.7 in `capture`, 436.5 and 451.6 in `shift` (link, fabric), every mode met at FF. r23 routed: skew within 80 ps everywhere (67.2 ps `clk_lnk`, 57.9 ps `clk_fab` in `func` at SS); insertion met in `func` at SS (336.2, 329.8 ps) and at FF in every mode, missed at SS in `capture` (386.6, 380.3 ps) and `shift` (499.4, 492.3 ps) | r25 final database and tree stage; r23, with sign-off's parasitics |
-| Static IR drop (`signoff` ir) | 3% per rail | 2.15% VDD (15.1 mV), 2.03% VSS (14.2 mV), at the workload's power (117.8 mW) with the bump sources; estimates, typical-only SRAM power. r22: 2.97% VDD at 115.2 mW | r23 whole run |
-| Detailed routing | no violation | r25: 12 Rect Only markers on M5, all on the fabric's `clk_scan` feed, whose rule set widths outside M5's width table (rule fixed in `ee69184`, not yet run); 1,746,672 vias, 2 h 25 min at eight threads, 48.9 GB at its peak with swap. r23: 0 violations (1,767,919 vias, 2 h 2 min, 47.8 GB) | r25, `341ce49`; r23, `b0116e9` |
-| DRC, LVS (`signoff`) | no class of error beyond a stock block's | r25: no V1.S.2 marker; 2 M4.W.3 markers on the fabric's `clk_scan` feed rule (fixed in `ee69184`, not run) and 1 V6.S.1-2-3 at the pin of `ring_out_data[5]`, in the same 149 windows; LVS passes (metal traced to the cells' pins). r23: DRC fails on V1.S.2 (9 markers in 149 of 744 windows, every one on an ICGx8DC leaf clock gate's pins); LVS passes (metal traced to the cells' pins). r22: both pass | r25, `signoff run --only drc` and `--only lvs`; r23 whole run; r22 whole run |
-| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | r25: fails; all 1,036 outputs proved equal, 4,261 of 35,548 registers unmatched (none differ), 51 undecided, 111 on one side only, 21 macro inputs unmatched. r23: 7,920 registers unproved, one of them differing, Yosys's FSM recoding among the causes (state encodings kept from `8817320`, in r25). The synthesis-removed head bits are constants or unread (traced) | r25, `signoff run --only rtl`; r23 whole run |
-| Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r23's final netlist (24 of 24, 6 of 6) | r23 whole run |
-| Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 125,998 cells in r23's final netlist (sign-off's count); 136,769 at synthesis. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r23 whole run |
+| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r26: every port buffered; slew over 320 ps at 59 pins at SS (341 ps), 72 at TT and 98 at FF, all test-enable pins of leaf clock gates on one net whose far cluster lies 35 um of thin wire from its BUFx24. r25: 72 pins at SS (350 ps). r23: 279 pins on one FIFO read select (366 ps) and 4 scan ports without a buffer | r26 whole run and `--only slack,electrical`; r25 whole run; r23 whole run |
+| Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r26 and r25: 24 of 27 items; clock-pin slew at TT over 60 ps at 10 of 35,221 pins in each mode (65.8 ps worst, behind one ICGx5 leaf gate of 12 flops). r23 (ICGx8DC leaves): every item passes | r26 and r25 whole runs; r23 whole run |
+| Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r26 (sign-off's parasitics): skew 68.0 and 64.9 ps; insertion at SS met in `func` (312.5, 313.7 ps) and `capture` (343.1, 344.1), missed in `shift` (416.0, 426.8), every mode met at FF. r25 (flow's parasitics): the same but `shift` 427.1 and 426.7. r23: `capture` (386.6, 380.3) and `shift` (499.4, 492.3) missed | r26 and r25 final databases; r23 |
+| Static IR drop (`signoff` ir) | 3% per rail | r26 and r25: 2.00% VDD (14.0 mV), 1.93% VSS (13.5 mV) at the workload's power (107.1 mW) with the bump sources; estimates, typical-only SRAM power. r23: 2.15% VDD at 117.8 mW | r26 and r25 whole runs; r23 whole run |
+| Detailed routing | no violation | r26: r25's routes with the feed rule at the layers' widths, no router run; sign-off's routing check passes (6 of 6; r25: 12 Rect Only on M5). r25: 12 Rect Only markers on M5, all on the fabric's `clk_scan` feed (rule widths outside M5's width table); 1,746,672 vias, 2 h 25 min at eight threads, 48.9 GB with swap. r23: 0 violations | r26 whole run (routing); r25, `341ce49`; r23, `b0116e9` |
+| DRC, LVS (`signoff`) | no class of error beyond a stock block's | r26: no marker in the 149 windows of the deck's run; LVS passes (metal traced to the cells' pins). r25: 2 M4.W.3 markers on the feed rule and 1 V6.S.1-2-3 at the pin of `ring_out_data[5]`. r23: 9 V1.S.2 markers on ICGx8DC leaf gates | r26 whole run and `--only drc`, `--only lvs`; r25 and r23 whole runs |
+| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | r25: all 1,036 outputs proved equal; 83 RTL and 28 netlist registers without a partner, some of the same name on both sides, and 4,261 of 35,548 registers unmatched behind them, none found to differ; a `tool:` row (r23: 7,919 unmatched). Listing the 83 under `[[retimed]]` passes the check only on random cycles in which 1,481 registers never change, so it is not taken | r25 whole run; scratch run of `--only rtl` |
+| Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r26's and r25's final netlists (24 of 24, 6 of 6), as on r23's | r26 and r25 whole runs; r23 whole run |
+| Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 125,668 cells in r26's and r25's final netlists (sign-off's count; r23: 125,998); 136,769 at synthesis. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r26 and r25 whole runs |
 | Outline (`die_area_um2`) | at most 69,891 um2 | 302.40 x 231.12 um bounding box (69,891 um2), fixed in `flow/floorplan.tcl` | r21 |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 54.2% over 50,132 um2 of rows | r21 |
-| SLVT share (`make check-slvt`) | at most 35% of cells | 7.1% of 169,439 standard cells (r23: 7.4%) | r25; r23 |
+| SLVT share (`make check-slvt`) | at most 35% of cells | 7.1% of 169,439 standard cells (11,992) in r26 and r25 (r23: 7.4%) | r26; r25; r23 |
 | Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | 16 over 35,197 flops (one fewer than r24, since `last_source` keeps its two-bit encoding), cut evenly: 6 link chains of 2,391, 9 fabric chains of 2,188 to 2,189, one ring chain of 1,154; a buffer at every scan pin | r25 placement; r24 |
-| Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on the final netlists of r25, r23 and r22 | r25, r23, r22 |
-| Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on the final netlists of r25 (35,197 flops, 8 min), r23 and r22 | r25, r23, r22 |
-| Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r25's, r23's and r22's final netlists (3 min) | r25, r23, r22 |
-| Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r25's final database (views of r25 in a scratch folder, not handed off: its database keeps 12 router markers and two timing misses); pass on r21's | r25; r21 |
-| `bench_out_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 972, and 982 to 983 with the fourth proposal's patch (not in the RTL) | r23 whole run (bench); `make proposal-sim TEST=overlap` at `67bbe9a` |
-| `bench_in_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 737, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | r23 whole run (bench); `make proposal-sim TEST=overlap` at `67bbe9a` |
-| `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer); 968 with the patch's same-cycle reclaim, which breaks atomicity (FR-1) | r23 whole run (bench); `make proposal-sim` at `67bbe9a` |
-| `bench_read_release_max_cycles` | at most 12 | 10 | r23 whole run (bench) |
+| Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on the final netlists of r26, r25, r23 and r22 | r26, r25, r23, r22 |
+| Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on the final netlists of r26 and r25 (35,197 flops), r23 and r22 | r26, r25, r23, r22 |
+| Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on the final netlists of r26, r25, r23 and r22 | r26, r25, r23, r22 |
+| Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r26's final database (in a scratch folder, not handed off, since r26 is not signed off), as on r25's and r21's | r26; r25; r21 |
+| `bench_out_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 972, and 982 to 983 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_in_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 737, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer); 968 with the patch's same-cycle reclaim, which breaks atomicity (FR-1) | r26 whole run (bench), as in r23's; `make proposal-sim` at `67bbe9a` |
+| `bench_read_release_max_cycles` | at most 12 | 10 | r26 whole run (bench), as in r23's |
 | Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | r23 whole run; directed runs by `make sim` |
-| Coverage | 90% of lines and branches | passes in r23's run (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb` in r22's) | r23 and r22 whole runs |
-| Mutants | 26 of 30, 14 of 20 | passes (3 survivors with reasons) | r23 whole run |
-| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 22 min 49 s for `657c283` beside a placement run, 25 min 13 s for `ee69184` beside the ECO stage and finish of r25, and 23 min 12 s for `13cd819` | rehearsals of `657c283`, `ee69184` and `13cd819` |
+| Coverage | 90% of lines and branches | passes in r26's and r23's runs (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb` in r22's) | r26, r23 and r22 whole runs |
+| Mutants | 26 of 30, 14 of 20 | passes (3 survivors with reasons) | r26, r25 and r23 whole runs |
+| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 34 min 51 s for `b180d42` beside a whole sign-off run at eight threads, 22 min 49 s for `657c283` beside a placement run, 25 min 13 s for `ee69184` beside r25's ECO stage and finish, and 23 min 12 s for `13cd819` | rehearsals of `b180d42`, `657c283`, `ee69184` and `13cd819` |
 
 Figures at placement and global route are at the slow corner with
 estimated parasitics, and every figure that touches the register files
@@ -105,15 +96,18 @@ Closed:
   shift in every flow stage; with the port hold step at global route, r21
   meets hold in every mode at every corner after routing. Sign-off keeps
   its three mode SDCs.
-- Routing with no violation, GDS, LVS, IR drop (2.15%), crossings,
-  equivalence, gate-level simulation and every clock tree item of the
-  sign-off on r23, and its whole sign-off run recorded.
+- On r26's final database: setup and hold in every mode and corner
+  (sign-off's slack, all 60 items), DRC with no marker in its windows and
+  LVS. On r25's, in its whole sign-off run: IR drop (2.00% VDD, 1.93% VSS),
+  crossings, equivalence, gate-level simulation, power and the rest
+  listed in the targets table; the same again in r26's whole run, with
+  routing and DRC passing there too.
 - The outline is fixed at 302.40 x 231.12 um; every scan chain ends on a
-  flop that reset sets; our four-state, controller and SLVT checks pass
-  on r25's final netlist and database, the scan shift check on r23's, and
-  the floorplan check on r21's database.
+  flop that reset sets; our four-state, controller, SLVT and scan shift
+  checks pass on r26's final netlist and database, and the floorplan
+  check on r21's database.
 - Hand-off views: `make views` writes them and `make views-check` reads
-  each one back (r25 and r21: pass). The hand-off GDS leaves out the merge's
+  each one back (r26, r25 and r21: pass). The hand-off GDS leaves out the merge's
   placement-blockage layer over the notch, and the Liberty models carry
   their supplies as `pg_pin`.
 - CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
@@ -124,34 +118,34 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- DRC: r23 had 9 V1.S.2 markers, all on ICGx8DC leaf clock gates; with
-  ICGx5 leaves r25 has none in the same windows. r25 has 12 Rect Only
-  markers from the router and 2 M4.W.3 markers in sign-off's DRC, all on
-  the fabric's `clk_scan` feed, whose non-default rule set widths that M4
-  and M5 do not allow (fixed in `ee69184`, not yet run), and one V6
-  spacing marker at the pin of `ring_out_data[5]`. They need an ECO route
-  of those nets on r25's database or a new run.
-- Hold: -5.57 ps at FF in `shift` on one endpoint in r25, the first hop of
-  scan chain 5 from its port buffer, which met hold with its margin at
-  global route (r23: -9.0 ps at an AXI input, which r25 meets). The AW
-  buffer's port paths, which drew eleven buffers in r24, need none in
-  r25. It needs a hold buffer by ECO on the routed database.
-- Slew: 72 pins at SS in r25, all test-enable (SE) pins of leaf clock gates
-  behind one BUFx24 that repair placed for 122 of them. Like r23's FIFO
-  read select, that net met the limit with its 20% margin at global route
-  and missed it once extracted, so repair must split such wide nets
-  further before routing, or an ECO must.
-- Clock insertion at SS in `shift`: 427.1 and 426.7 ps against 350 (r25,
-  flow's parasitics), after three tree designs (r23's, tree trial 1 and
-  r25's). `func` (312.5, 313.7 ps) and `capture` (343.1, 344.1 ps) now
-  meet 350, as does every mode at FF. The `clk_scan` path from the pin
-  through about 200 um of feed and the scan mux adds about 114 ps to the
-  functional insertion, against the plan's 70 ps.
-- The rtl check: on r25, whose synthesis keeps state encodings, every
-  output is proved equal to the RTL and 4,261 of 35,548 registers stay
-  unmatched (r23: 7,919), none found to differ, 111 on one side only. The
-  synthesis-removed head bits are constants of every header written or
-  never read, so the netlist is right there.
+- Slew: 59 pins at SS in r26 (341 ps against 320), all test-enable (SE)
+  pins of leaf clock gates on one net whose far cluster lies 35 um of thin
+  wire from its BUFx24. Only a second buffer mends it, and that needs
+  routing: the routed ECO filled the machine's memory in detailed routing
+  (r26 record), and SLVT swaps of the driver chain took 72 pins to 59.
+  Like r23's FIFO read select, the net met the limit with the 20% margin
+  at global route, so repair before routing must split such nets further
+  in the next run.
+- Clock-pin slew at TT: 65.8 ps against 60 at 10 of 35,221 register clock
+  pins behind one ICGx5 leaf gate of 12 flops (r25 whole run). The gate
+  stands 16 to 31 um from its flops, since the tree stage moves only the
+  leaf gates that it splits to their loads' centre, and ICGx5 (which took
+  r23's V1.S.2 markers away) drives that wire less well than ICGx8DC. It is
+  SLVT already, so no swap helps. Moving every leaf gate to its loads
+  lengthens the enable wires, which set r25's worst setup paths, so that
+  change needs a run to weigh.
+- Clock insertion at SS in `shift`: 416.0 and 426.8 ps against 350 (r26),
+  after three tree designs (r23's, tree trial 1 and r25's). `func` (312.5,
+  313.7 ps) and `capture` (343.1, 344.1 ps) meet 350, as does every mode
+  at FF. The `clk_scan` path from the pin through about 200 um of feed and
+  the scan mux adds about 110 ps to the functional insertion, against the
+  plan's 70 ps.
+- The rtl check (a `tool:` row): every output is proved equal to the RTL,
+  but the check leaves 83 RTL and 28 netlist registers without a partner,
+  some of them under the same name on both sides, and 4,261 registers
+  behind them unmatched, none found to differ. Gate-level simulation and
+  equivalence pass on the same netlist. No own check proves the netlist
+  against the RTL in the check's place.
 - Throughput: 801 out and in, 939 atomics in the testbench's `workload`
   on the frozen RTL. Four proposals were written and reviewed (RC, TP, TR
   and FR rows of the design review). The fourth measures both peers
