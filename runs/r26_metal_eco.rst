@@ -46,9 +46,10 @@ Three edits, none of which needs the router:
    ECO: 30 swaps made, 169383 routed nets kept
 
 The swap session's own figure after the swaps (-4,783.86 ps, as in r25)
-is no timing result: the global router's incremental mode, which a swap
-in a flow session needs, takes the wires of the swapped cells' nets in
-that session, whose database is not kept. The final report reads the
+is no timing result. By reasoning, not traced: the global router's
+incremental mode, which a swap in a flow session needs, takes the wires
+of the swapped cells' nets in that session (r22 record), whose database
+is not kept. The final report reads the
 finished database afresh:
 
 .. code-block:: text
