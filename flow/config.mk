@@ -138,6 +138,16 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # 350 ps against 320 at sign-off.
 export ECO_SLEW_MARGIN = 5
 
+# The routed ECO moves a leaf clock gate to its registers' centre where
+# their clock pins see more than ECO_LEAF_SLEW (ps) at the slow corner and
+# the centre lies more than ECO_LEAF_OFFSET (um) from the gate
+# (flow/eco_repair.tcl). Sign-off's limit is 60 ps at TT; on r25's routed
+# database the gate that broke it read 65.8 ps at TT and 73.9 ps at SS;
+# one that stands at its registers' centre (_230266__leaf8, 18 registers
+# up to 65 um away) read 71.2 ps at SS and passed at TT, and is left.
+export ECO_LEAF_SLEW = 60
+export ECO_LEAF_OFFSET = 10
+
 # Ports whose route from an M6 pin the ECO rebuilds (eco_port_route.tcl).
 # ring_out_data[5] (run r25): its pin's centre lies 67 nm above the M6
 # track that its route leaves on, so the router went up to M7 and down

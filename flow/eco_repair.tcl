@@ -151,6 +151,59 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: $port_buffers port buffers"
 
+# LEAF CLOCK GATES NEAR THEIR REGISTERS
+# Sign-off holds every register clock pin to 60 ps at TT. The tree stage
+# moves a leaf gate to its registers' centre only when it splits the gate
+# (over 20 registers), so a gate that kept its place can stand far from
+# them: on r25's routed database _230126__leaf5, an ICGx5 for 12
+# registers 16 to 31 um away, gave 65.8 ps at TT at sign-off and 73.9 ps
+# at SS in this session. Each leaf gate whose registers' clock pins see
+# more than ECO_LEAF_SLEW at the slow corner, and whose registers' centre
+# lies more than ECO_LEAF_OFFSET from it, moves to that centre. The
+# legalization below places it, and its three nets are routed again. Its
+# enable wire grows by as much (153 ps of setup slack at SS on
+# _230126__leaf5), and the setup repair below follows.
+proc eco_move_leaf_gates {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moves 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match *__leaf* [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net == "NULL"} continue
+    set box [$inst getBBox]
+    set gx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set gy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set load_box [$load getBBox]
+      set sum_x [expr {$sum_x + ([$load_box xMin] + [$load_box xMax]) / 2.0 / $dbu}]
+      set sum_y [expr {$sum_y + ([$load_box yMin] + [$load_box yMax]) / 2.0 / $dbu}]
+      incr count
+      set slew [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$count == 0} continue
+    set cx [expr {$sum_x / $count}]
+    set cy [expr {$sum_y / $count}]
+    set offset [expr {hypot($cx - $gx, $cy - $gy)}]
+    if {$worst <= $::env(ECO_LEAF_SLEW) || $offset <= $::env(ECO_LEAF_OFFSET)} continue
+    set x [expr {round(($cx * $dbu) - ([$box xMax] - [$box xMin]) / 2.0)}]
+    set y [expr {round(($cy * $dbu) - ([$box yMax] - [$box yMin]) / 2.0)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "ECO: leaf gate %s (%d registers, %.1f ps at the slow corner) moved %.1f um from (%.1f, %.1f) to their centre (%.1f, %.1f) um" \
+      [$inst getName] $count $worst $offset $gx $gy $cx $cy]
+    incr moves
+  }
+  return $moves
+}
+puts "ECO: [eco_move_leaf_gates $block] leaf clock gates moved to their registers"
+
 # DESIGN RULES
 # A margin of its own: the flow's 20% for unrouted wires would rebuffer
 # nets that meet the limit on their real wires.

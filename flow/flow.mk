@@ -33,7 +33,7 @@ FLOW_CTS_INPUTS = cat $(FLOW_STAMPS)/place $(addprefix $(SEAMARK_ROOT)/flow/,cts
   $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS)
 FLOW_GLOBAL_ROUTE_INPUTS = cat $(FLOW_STAMPS)/cts $(addprefix $(SEAMARK_ROOT)/flow/,route.tcl clock_report.tcl); $(call config_section,ROUTING)
 FLOW_ROUTE_INPUTS = cat $(FLOW_STAMPS)/global_route; $(call config_section,ROUTING)
-FLOW_ECO_INPUTS = cat $(FLOW_STAMPS)/route $(addprefix $(SEAMARK_ROOT)/flow/,eco.tcl eco_repair.tcl eco_route.tcl eco_swap.tcl eco_swap_apply.tcl eco_port_route.tcl clock_report.tcl) \
+FLOW_ECO_INPUTS = cat $(FLOW_STAMPS)/route $(addprefix $(SEAMARK_ROOT)/flow/,eco.tcl eco_repair.tcl eco_route.tcl eco_swap.tcl eco_swap_apply.tcl eco_port_route.tcl eco_route_apply.tcl clock_report.tcl) \
   $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS|ROUTING|ECO)
 FLOW_FINISH_INPUTS = cat $(FLOW_STAMPS)/eco $(addprefix $(SEAMARK_ROOT)/flow/,finish.tcl finish_report.tcl clock_report.tcl); $(call config_section,FINISH)
 
@@ -104,20 +104,22 @@ route: global-route
 #   drivers of nets over their slew limit to SLVT; eco_swap_apply.tcl makes
 #   them on the cleaned database and rebuilds the port routes that
 #   ECO_PORT_ROUTES names (eco_port_route.tcl). A swap keeps every pin and
-#   wire. With ECO_ROUTE = 1 the routed ECO below follows on the swapped
-#   database for what swaps cannot mend.
+#   wire. With ECO_ROUTE = 1 (the default) the routed ECO below follows on
+#   the swapped database for what swaps cannot mend.
 # - 1: the routed ECO alone, on the cleaned database.
 # - 0: no timing edits.
 #
-# The routed ECO: eco_repair.tcl buffers the ports, repairs slew, setup
-# and hold at both corners and routes the changed nets globally;
-# eco_route.tcl routes them in detail and fills. It is off by default: the
-# detailed router keeps every net that has its wires and routes only the
-# others in its first three rounds, but each round still visits every
-# routing window with all their wires. On run r25 (19 changed nets, six
-# threads) its first round held 32 GB at a tenth of the block and filled
-# the machine's memory and swap beside a sign-off run, so it was stopped;
-# run r22's was stopped at 29 GB too.
+# The routed ECO: eco_repair.tcl buffers the ports, moves leaf clock gates
+# that stand far from their registers, repairs slew, setup and hold at
+# both corners and routes the changed nets globally; eco_route.tcl routes
+# them in detail in a scratch copy in which every other net is held as
+# special wires, and eco_route_apply.tcl puts the new routes on the edited
+# database and fills. Routed on the database itself, the detailed router
+# kept every routed net and visited every window with all their wires:
+# on run r25 (19 changed nets, six threads) its first round held 32 GB at
+# a tenth of the block and was stopped, as run r22's was at 29 GB. In the
+# scratch copy, 20 nets of r26's database with their wires removed routed
+# clean in about three minutes at eight threads, with a peak of 10.5 GB.
 #
 # Each session is judged by the database it writes; the last one's then
 # replaces the route stage's copy, which the finish stage reads.
@@ -127,14 +129,14 @@ route: global-route
 # from the edited database, with the wires of that pin's cell removed
 # ('signoff help closing', ASAP7 at size). Four attempts at most.
 ECO_TIMING ?= swap
-ECO_ROUTE ?= 0
+ECO_ROUTE ?= 1
 ECO_ATTEMPTS ?= 4
 FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/seamark_tl/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/seamark_tl/base
 FLOW_ECO_ROUTE = { : > $(FLOW_OBJECTS)/eco_no_access.txt; \
   for attempt in $$(seq $(ECO_ATTEMPTS)); do \
     $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_5_eco_route_$$attempt NUM_CORES=$(ROUTE_CORES); \
-    test -f $(FLOW_RESULTS)/5_4_eco.odb && break; \
+    test -f $(FLOW_OBJECTS)/eco_routes.txt && { $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_route_apply.tcl RUN_LOG_NAME_STEM=5_4_6_eco_route_apply; break; }; \
     pin=$$(sed -n 's/.*ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_5_eco_route_$$attempt.log | head -1); \
     test -n "$$pin" || break; \
     echo "eco: attempt $$attempt stopped at $$pin without access point"; \
