@@ -97,9 +97,10 @@ if {[llength $to_route] == 0} {
 # The router writes each wire segment and each via as a path of its own.
 # Each segment is read back from the database (dbWire getShape, which
 # gives it with its width and extensions); a via's place is the point of
-# its path, and a patch rectangle's is the point before it. A junction,
-# short or virtual wire was not seen in the routed database and stops the
-# session.
+# its path, and a patch rectangle's is the point before it. The parasitic
+# extraction of the repair session orders the wires, so a path can start
+# at a junction, or as a short, from an earlier point of its net. A
+# virtual wire was not seen and stops the session.
 # A patch rectangle: opcode 14 after the shape before it, with its four
 # offsets from the current point as the data of that opcode and the three
 # after it. The database gives no shape for it.
@@ -127,6 +128,7 @@ proc eco_wire_shapes {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set shapes {}
+  set places [dict create]
   set points 0
   set last -1
   set x 0
@@ -138,12 +140,24 @@ proc eco_wire_shapes {wire} {
         set points 0
         set layer [$decoder getLayer]
       }
+      1 - 2 {
+        # A path from an earlier point (a junction) or a short to one: it
+        # starts there, on its own layer.
+        set from [$decoder getJunctionValue]
+        if {![dict exists $places $from]} {
+          error "ECO: junction $from of [[$wire getNet] getName] not found"
+        }
+        lassign [dict get $places $from] x y
+        set layer [$decoder getLayer]
+        set points 1
+      }
       4 - 5 {
         set id [$decoder getJunctionId]
         if {$points > 0} {
           lappend shapes [list segment $id]
         }
         lassign [$decoder getPoint] x y
+        dict set places $id [list $x $y]
         incr points
         set last $id
       }
@@ -153,6 +167,7 @@ proc eco_wire_shapes {wire} {
         set layer [eco_via_other $via $layer]
         set points 1
         set last [$decoder getJunctionId]
+        dict set places $last [list $x $y]
       }
       7 {
         set via [$decoder getTechVia]
@@ -160,6 +175,7 @@ proc eco_wire_shapes {wire} {
         set layer [eco_via_other $via $layer]
         set points 1
         set last [$decoder getJunctionId]
+        dict set places $last [list $x $y]
       }
       8 {
         lassign [eco_wire_rect $wire $last] id dx1 dy1 dx2 dy2
