@@ -68,6 +68,29 @@ if {[file exists $list_file]} {
 }
 puts "ECO: $freed nets freed for the pins without access"
 
+# Nets that an earlier attempt could not route past: held nets named in
+# its last violations. They lose their wires here and are routed with the
+# changed nets, on their own global routes.
+set free_file $::env(OBJECTS_DIR)/eco_free_nets.txt
+set freed 0
+if {[file exists $free_file]} {
+  set handle [open $free_file]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $names {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      error "ECO: no net $name to free"
+    }
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+}
+puts "ECO: $freed held nets freed after an earlier attempt's violations"
+
 # THE NETS TO ROUTE
 # Every signal net without wires, each with its global route.
 set to_route {}
@@ -276,6 +299,31 @@ if {[file exists $drc_report]} {
 }
 puts "ECO: $violations routing violations left"
 if {$violations > 0} {
+  # A held net cannot move out of a new route's way, as it would in a full
+  # route. Those that the violations name are freed in the next attempt
+  # (flow.mk), which routes them again with the rest.
+  set handle [open $drc_report]
+  set held_names {}
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {srcs:(.*)} $line - sources]} continue
+    foreach source [split [string trim $sources]] {
+      if {![regexp {^net:(.+)$} $source - name]} continue
+      set net [$block findNet $name]
+      if {$net != "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+          && $name ni $held_names} {
+        lappend held_names $name
+      }
+    }
+  }
+  close $handle
+  if {[llength $held_names] > 0} {
+    set handle [open $free_file a]
+    foreach name $held_names {
+      puts $handle $name
+    }
+    close $handle
+    puts "ECO: [llength $held_names] held nets named in the violations, freed in the next attempt: $held_names"
+  }
   error "ECO: detailed routing left $violations violations"
 }
 

@@ -13,14 +13,19 @@ set handle [open $::env(OBJECTS_DIR)/eco_routes.txt]
 set lines [split [string trim [read $handle]] "\n"]
 close $handle
 set routed 0
+set replaced 0
 foreach line $lines {
   lassign $line name ops
   set net [$block findNet $name]
   if {$net == "NULL"} {
     error "ECO: no net $name for its new route"
   }
+  # A net that the scratch copy freed (a pin without access, or a held
+  # net in an earlier attempt's violations) keeps its old wires here until
+  # its new route replaces them.
   if {[$net getWire] != "NULL"} {
-    error "ECO: net $name has wires already"
+    odb::dbWire_destroy [$net getWire]
+    incr replaced
   }
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
@@ -66,7 +71,7 @@ foreach line $lines {
   $encoder end
   incr routed
 }
-puts "ECO: $routed new routes put on the edited database"
+puts "ECO: $routed new routes put on the edited database, $replaced of them in place of old wires"
 
 # Every signal net with two pins or more has its wires now.
 set bare 0

@@ -127,16 +127,20 @@ route: global-route
 # When detailed routing stops on a pin without access point (DRT-1231),
 # the pin goes into eco_no_access.txt and the routing session starts again
 # from the edited database, with the wires of that pin's cell removed
-# ('signoff help closing', ASAP7 at size). Four attempts at most.
+# ('signoff help closing', ASAP7 at size). When it ends with violations
+# against held nets, which cannot move out of a new route's way in the
+# scratch copy, those nets go into eco_free_nets.txt and the next attempt
+# routes them too. Four attempts at most.
 ECO_TIMING ?= swap
 ECO_ROUTE ?= 1
 ECO_ATTEMPTS ?= 4
 FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/seamark_tl/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/seamark_tl/base
-FLOW_ECO_ROUTE = { : > $(FLOW_OBJECTS)/eco_no_access.txt; \
+FLOW_ECO_ROUTE = { : > $(FLOW_OBJECTS)/eco_no_access.txt; : > $(FLOW_OBJECTS)/eco_free_nets.txt; \
   for attempt in $$(seq $(ECO_ATTEMPTS)); do \
     $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_5_eco_route_$$attempt NUM_CORES=$(ROUTE_CORES); \
     test -f $(FLOW_OBJECTS)/eco_routes.txt && { $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_route_apply.tcl RUN_LOG_NAME_STEM=5_4_6_eco_route_apply; break; }; \
+    grep -q '^ECO: .* held nets named in the violations' $(FLOW_LOGS)/5_4_5_eco_route_$$attempt.log && continue; \
     pin=$$(sed -n 's/.*ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_5_eco_route_$$attempt.log | head -1); \
     test -n "$$pin" || break; \
     echo "eco: attempt $$attempt stopped at $$pin without access point"; \
