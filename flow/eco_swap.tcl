@@ -8,9 +8,9 @@
 # left out for the same reason. Drivers of nets over their slew limit are
 # swapped to SLVT in the same session.
 source $::env(SCRIPTS_DIR)/load.tcl
-file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(OBJECTS_DIR)/eco_swaps.txt
+file delete -force $::env(OBJECTS_DIR)/eco_swaps.txt
 close [open $::env(RESULTS_DIR)/5_4_2_eco_none.sdc w]
-load_design 5_4_1_eco_clean.odb 5_4_2_eco_none.sdc
+load_design $::env(ECO_SWAP_INPUT) 5_4_2_eco_none.sdc
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 

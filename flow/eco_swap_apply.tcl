@@ -1,9 +1,10 @@
 # ECO ON THE ROUTED DATABASE, SWAPS MADE
-# The swaps that eco_swap.tcl chose, made on the cleaned database in a
+# The swaps that eco_swap.tcl chose, made on the database that it read
+# (ECO_SWAP_INPUT: the routed ECO's, or the cleaned one without it) in a
 # session without the timer or the global router, so that every wire stays.
-# Writes 5_4_3_eco_swapped.odb, which the routed ECO starts from (flow.mk).
-file delete -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_3_eco_swapped.odb
-read_db $::env(RESULTS_DIR)/5_4_1_eco_clean.odb
+# Writes 5_4_3_eco_swapped.odb, the ECO stage's last database (flow.mk).
+file delete -force $::env(RESULTS_DIR)/5_4_3_eco_swapped.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_SWAP_INPUT)
 set block [ord::get_db_block]
 
 proc routed_nets {block} {

@@ -99,13 +99,16 @@ route: global-route
 # clock's lag in shift mode. ECO_TIMING then
 # chooses the timing edits:
 #
-# - swap (the default): eco_swap.tcl chooses threshold-voltage swaps that
-#   repair setup at both corners with extracted parasitics, and swaps the
-#   drivers of nets over their slew limit to SLVT; eco_swap_apply.tcl makes
-#   them on the cleaned database and rebuilds the port routes that
-#   ECO_PORT_ROUTES names (eco_port_route.tcl). A swap keeps every pin and
-#   wire. With ECO_ROUTE = 1 (the default) the routed ECO below follows on
-#   the swapped database for what swaps cannot mend.
+# - swap (the default): with ECO_ROUTE = 1 (the default) the routed ECO
+#   below runs first on the cleaned database, for what swaps cannot mend.
+#   Then eco_swap.tcl chooses threshold-voltage swaps that repair setup at
+#   both corners with extracted parasitics of the final wires, and swaps
+#   the drivers of nets over their slew limit to SLVT; eco_swap_apply.tcl
+#   makes them and rebuilds the port routes that ECO_PORT_ROUTES names
+#   (eco_port_route.tcl). A swap keeps every pin and wire. In run r27 the
+#   swaps ran first, and the routed ECO's own repair, which sees the nets
+#   it changed only through wire-load models (EST-0027), left two leaf
+#   gate enables 39 ps short at SS after it moved their neighbour.
 # - 1: the routed ECO alone, on the cleaned database.
 # - 0: no timing edits.
 #
@@ -149,14 +152,16 @@ FLOW_ECO_ROUTE = { : > $(FLOW_OBJECTS)/eco_no_access.txt; : > $(FLOW_OBJECTS)/ec
 # $(1) the database that the routed ECO starts from
 FLOW_ECO_ROUTED = $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_4_eco_repair SEAMARK_CORNERS=1 ECO_INPUT=$(1) \
   && test -f $(FLOW_RESULTS)/5_4_2_eco_edits.odb && $(FLOW_ECO_ROUTE)
+# $(1) the database that the swaps start from and are made on
+FLOW_ECO_SWAPS = $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_2_eco_swap SEAMARK_CORNERS=1 ECO_SWAP_INPUT=$(1) \
+  && test -f $(FLOW_OBJECTS)/eco_swaps.txt \
+  && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_4_3_eco_swap_apply ECO_SWAP_INPUT=$(1) \
+  && test -f $(FLOW_RESULTS)/5_4_3_eco_swapped.odb && cp $(FLOW_RESULTS)/5_4_3_eco_swapped.odb $(FLOW_RESULTS)/5_4_eco.odb
 ifeq ($(ECO_TIMING),1)
 FLOW_ECO_REPAIR = && $(call FLOW_ECO_ROUTED,5_4_1_eco_clean.odb)
 else ifeq ($(ECO_TIMING),swap)
-FLOW_ECO_REPAIR = && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_2_eco_swap SEAMARK_CORNERS=1 \
-  && test -f $(FLOW_OBJECTS)/eco_swaps.txt \
-  && $(ORFS) run RUN_SCRIPT=$(SEAMARK_ROOT)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_4_3_eco_swap_apply \
-  && test -f $(FLOW_RESULTS)/5_4_3_eco_swapped.odb \
-  && $(if $(filter 1,$(ECO_ROUTE)),$(call FLOW_ECO_ROUTED,5_4_3_eco_swapped.odb),cp $(FLOW_RESULTS)/5_4_3_eco_swapped.odb $(FLOW_RESULTS)/5_4_eco.odb)
+FLOW_ECO_REPAIR = && $(if $(filter 1,$(ECO_ROUTE)),$(call FLOW_ECO_ROUTED,5_4_1_eco_clean.odb) \
+  && test -f $(FLOW_RESULTS)/5_4_eco.odb && $(call FLOW_ECO_SWAPS,5_4_eco.odb),$(call FLOW_ECO_SWAPS,5_4_1_eco_clean.odb))
 else
 FLOW_ECO_REPAIR = && cp $(FLOW_RESULTS)/5_4_1_eco_clean.odb $(FLOW_RESULTS)/5_4_eco.odb
 endif
