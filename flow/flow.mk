@@ -99,8 +99,8 @@ route: global-route
 # clock's lag in shift mode. ECO_TIMING then
 # chooses the timing edits:
 #
-# - swap (the default): with ECO_ROUTE = 1 (the default) the routed ECO
-#   below runs first on the cleaned database, for what swaps cannot mend.
+# - swap (the default): with ECO_ROUTE = 1 the routed ECO below runs
+#   first on the cleaned database, for what swaps cannot mend.
 #   Then eco_swap.tcl chooses threshold-voltage swaps that repair setup at
 #   both corners with extracted parasitics of the final wires, and swaps
 #   the drivers of nets over their slew limit to SLVT; eco_swap_apply.tcl
@@ -121,8 +121,14 @@ route: global-route
 # kept every routed net and visited every window with all their wires:
 # on run r25 (19 changed nets, six threads) its first round held 32 GB at
 # a tenth of the block and was stopped, as run r22's was at 29 GB. In the
-# scratch copy, 20 nets of r26's database with their wires removed routed
-# clean in about three minutes at eight threads, with a peak of 10.5 GB.
+# scratch copy the 29 nets of run r27 routed clean in about four minutes
+# at eight threads (15 GB). It is off by default: on r27's final database
+# sign-off's LVS found three shorts, two between a new route and a held
+# net and one between a moved leaf gate's cell and a held net's wire, and
+# 49 wires of the database missing from the GDS (r27 record). The held
+# shapes are read from wires that the repair session's extraction has
+# ordered, and a moved cell is not checked against the wires already
+# under it; both are open.
 #
 # Each session is judged by the database it writes; the last one's then
 # replaces the route stage's copy, which the finish stage reads.
@@ -135,7 +141,7 @@ route: global-route
 # scratch copy, those nets go into eco_free_nets.txt and the next attempt
 # routes them too. Four attempts at most.
 ECO_TIMING ?= swap
-ECO_ROUTE ?= 1
+ECO_ROUTE ?= 0
 ECO_ATTEMPTS ?= 4
 FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/seamark_tl/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/seamark_tl/base
