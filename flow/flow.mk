@@ -124,11 +124,12 @@ route: global-route
 # scratch copy the 29 nets of run r27 routed clean in about four minutes
 # at eight threads (15 GB). It is off by default: on r27's final database
 # sign-off's LVS found three shorts, two between a new route and a held
-# net and one between a moved leaf gate's cell and a held net's wire, and
-# 49 wires of the database missing from the GDS (r27 record). The held
-# shapes are read from wires that the repair session's extraction has
-# ordered, and a moved cell is not checked against the wires already
-# under it; both are open.
+# net and one between a moved leaf gate's cell and a held net's wire, 49
+# wires of the database missing from the GDS, and its DRC 43,526 markers
+# (39,446 of V1.M2.EN.2) all over the block (r27 record). The repair
+# session's extraction orders every wire, with their end extensions
+# rewritten, and that session writes the edited database; a moved cell is
+# not checked against the wires already under it. Both are open.
 #
 # Each session is judged by the database it writes; the last one's then
 # replaces the route stage's copy, which the finish stage reads.

@@ -323,9 +323,30 @@ Seamark-TL runs
      - 168,029
      - 26,570
 
+   * - r27
+     - r25's routed database (``341ce49``) through the ECO stage of ``135dd30`` (routed ECO on) and finish
+     - GDS; 5 leaf gates moved, 6 slew and 1 hold buffers, 29 nets routed in a scratch copy with the others held as special wires
+     - -39.47 (final report, two leaf gate enables)
+     - -0.101 (final report)
+     - +5.64 (final report)
+     - (r25's routes, 29 nets routed again)
+     - 43,526 markers in sign-off's windows (ordered wires); LVS: 3 shorts
+     - 168,036 (final report, as r26's count)
+     - 26,572
+   * - r28
+     - r25's routed database (``341ce49``) through the ECO stage and finish of ``b5333d7``, by ``make finish``
+     - GDS; the same DEF and netlist as r26
+     - -4.17 (final report, as r26)
+     - -0.004
+     - +3.87
+     - (r25's routes)
+     - (r26's)
+     - 168,029
+     - 26,570
+
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, first routed database and GDS, whole sign-off run), r19 (rebuilt by make with the denser top grid, ECO stage for timing, whole sign-off run, ECO with the merged constraints), r20 (merged constraints, fixed outline, trees at their branch points, through global route), r21 (first layout of the frozen RTL, hold met after routing, whole sign-off run), r22 (shift exception between the link and fabric trees, larger leaf gates, the port budgets' reference read before the parasitics, whole sign-off run), r23 (constraints after the parasitics, slew repair at the tree, threshold-voltage ECO, whole sign-off run), r24 (scan port buffers, port hold overshoot at global route, stopped in detailed routing; r24c, the port hold step at the pin with the most setup slack, timing met at global route), r24 tree trials (a shorter clock tree at the tree stage), r25 (ICGx5 leaf gates and the shorter tree from synthesis, Rect Only markers on the scan feed, first whole sign-off run on it in the r26 record), r26 (metal-only ECO on r25's routed database, a routed ECO stopped for memory).
+(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, first routed database and GDS, whole sign-off run), r19 (rebuilt by make with the denser top grid, ECO stage for timing, whole sign-off run, ECO with the merged constraints), r20 (merged constraints, fixed outline, trees at their branch points, through global route), r21 (first layout of the frozen RTL, hold met after routing, whole sign-off run), r22 (shift exception between the link and fabric trees, larger leaf gates, the port budgets' reference read before the parasitics, whole sign-off run), r23 (constraints after the parasitics, slew repair at the tree, threshold-voltage ECO, whole sign-off run), r24 (scan port buffers, port hold overshoot at global route, stopped in detailed routing; r24c, the port hold step at the pin with the most setup slack, timing met at global route), r24 tree trials (a shorter clock tree at the tree stage), r25 (ICGx5 leaf gates and the shorter tree from synthesis, Rect Only markers on the scan feed, first whole sign-off run on it in the r26 record), r26 (metal-only ECO on r25's routed database, a routed ECO stopped for memory), r27 (routed ECO in a scratch copy, and make against r25; r28, make's ECO and finish from r25's route stage, is r26 again).
 
 RTL freeze was declared at the RTL of ``f445fee``, which runs r12 to r20
 placed and routed unchanged, and moved to ``bd02fdb`` (six-entry W buffer,

@@ -12,9 +12,9 @@ and the register ring at 250 MHz.
 
 ![routed block of runs r25 and r26 (r26 changes no placement), cells coloured by unit](runs/r25_floorplan.png)
 
-**Status: not signed off.** The latest database is run r26: run r25's
-routed database (every stage by `make` from an empty build folder at
-`341ce49`, RTL of `bd02fdb`) taken through the ECO stage of `b1fd30b` and
+**Status: not signed off.** The delivered database is still run r26:
+run r25's routed database (every stage by `make` from an empty build
+folder at `341ce49`, RTL of `bd02fdb`) taken through the ECO stage and
 the finish stage. Its ECO changes no cell placement and routes nothing:
 it sets the `clk_scan` feed rule back to the layers' own widths
 (r25's rule used widths that M4 to M7 do not allow), makes 27 threshold
@@ -29,26 +29,45 @@ simulation; it fails clocks (clock-pin slew at TT at 10 pins, listed in
 `signoff/pending` after the run) and leaves rtl, electrical and goals open
 on their pending rows.
 
+`make` from main now rebuilds r25 and r26 (r27 record): main's inputs hash
+to r25's stage stamps from synthesis to detailed route; a clean clone
+rebuilt r25 to global route with the same cells in the same places (its
+180 hold buffers numbered in another order); and `make finish` from r25's
+route stage (run r28, at `b5333d7`) gave r26 again: the same DEF and final
+netlist, and a GDS that differs only in its records' dates. Detailed routing from an
+empty folder was not rerun (2 h 25 min, 48.9 GB).
+
+Run r27 tried the routed ECO for the two slew items, routing the changed
+nets in a scratch copy that holds every other net as special wires: that
+fits in 15 GB, where routing on the database itself filled the machine.
+But its repair session wrote the wires that its parasitic extraction had
+ordered, and sign-off's DRC found 43,526 markers over the whole block and
+LVS three shorts; its buffer left the test-enable net at 58 pins over the
+slew limit, and a moved leaf gate cost two neighbours' enables 39.5 ps.
+Its whole sign-off run was stopped before its clocks check reported, so
+whether the leaf gate moves mend the clock-pin slew is not known. The
+routed ECO is off by default again.
+
 Open: slew at the test-enable pins of one clock-gate net (59 pins at SS,
-341 ps against 320), which needs a buffer and so routing; the routed ECO
-that would place it filled the machine's memory in detailed routing (r26
-record). Clock-pin slew at TT reaches 65.8 ps against 60 at 10 pins behind
-one leaf clock gate (r25's whole run). The rtl check leaves registers of the same names on both sides
-unpaired and stands as a `tool:` row, with gate-level simulation and
-equivalence passing on the same netlist. `shift` insertion at SS misses
-350 ps (416.0 and 426.8 ps) after three tree designs. The throughput goals
-(801, 801 and 939 against 1000) stay open after four reviewed proposals,
-as do two directed runs. Release 1.0 is not made.
+341 ps against 320, r26), clock-pin slew at TT (65.8 ps against 60 at 10
+pins behind one leaf clock gate, r26); both need routed edits, which
+r27 showed the ECO cannot yet make cleanly. The rtl check leaves
+registers of the same names on both sides unpaired and stands as a
+`tool:` row, with gate-level simulation and equivalence passing on the
+same netlist. `shift` insertion at SS misses 350 ps (416.0 and 426.8 ps)
+after three tree designs. The throughput goals (801, 801 and 939 against
+1000) stay open after four reviewed proposals, as do two directed runs.
+Release 1.0 is not made.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r26: SIGNOFF FAIL, 23 pass; failed: clocks (clock-pin slew at TT at 10 pins, listed after the run); open: rtl, electrical, goals. r25: SIGNOFF FAIL, 20 pass; failed: routing (12 Rect Only on the feed rule), clocks; open: rtl, drc, slack, electrical, goals. r23: SIGNOFF FAIL, 21 pass | r26 whole run, database of r25 (`341ce49`) with the ECO of `b1fd30b`, sign-off of `b180d42`; r25 whole run at `341ce49`; r23 whole run |
+| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r27 (routed ECO, not delivered, not recorded): fails DRC (43,526 markers of ordered wires), LVS (3 shorts) and slack (-39.47 ps); 16 other checks pass; stopped before clocks and the checks after it reported. r26: SIGNOFF FAIL, 23 pass; failed: clocks (clock-pin slew at TT at 10 pins, listed after the run); open: rtl, electrical, goals. r25: SIGNOFF FAIL, 20 pass; failed: routing (12 Rect Only on the feed rule), clocks; open: rtl, drc, slack, electrical, goals. r23: SIGNOFF FAIL, 21 pass | r26 whole run, database of r25 (`341ce49`) with the ECO of `b1fd30b`, sign-off of `b180d42`; r25 whole run at `341ce49`; r23 whole run |
 | Setup after routing (`signoff` slack, SS) | met in every mode | r26: met in every mode, +0.66 ps (flow's final report -4.17 ps after 27 setup swaps, -31.91 ps before them). r25: the same, +0.66 ps. r23: +4.3 ps. r22: -42.4 ps in `func` and `capture` at 281 endpoints | r26 whole run and `--only slack,electrical`; r25 whole run; r23 and r22 whole runs |
 | Hold after routing (`signoff` slack) | met in every mode and corner | r26: met, +1.12 ps at FF; the narrower fabric feed moved the scan input budget of chain 5's first hop from -5.57 ps (r25) to a pass. r23: -9.0 ps in `shift` at FF at one port path. r22: -14.6 ps at FF at 57 scan-in hops | r26 whole run and `--only slack,electrical`; r25 whole run; r23 and r22 whole runs |
 | Setup and hold at global route, merged constraints, both corners | met | r25: setup -4.54 ps at one endpoint, hold +14.66 ps, no port hold buffer, no overflow (26.93%); r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r25, `341ce49`; r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
-| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r26: every port buffered; slew over 320 ps at 59 pins at SS (341 ps), 72 at TT and 98 at FF, all test-enable pins of leaf clock gates on one net whose far cluster lies 35 um of thin wire from its BUFx24. r25: 72 pins at SS (350 ps). r23: 279 pins on one FIFO read select (366 ps) and 4 scan ports without a buffer | r26 whole run and `--only slack,electrical`; r25 whole run; r23 whole run |
+| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r27 (routed ECO, not delivered): 56 pins at SS (368.4 ps) after its buffer, 39 (354.9 ps) in r27b with one more SLVT swap. r26: every port buffered; slew over 320 ps at 59 pins at SS (341 ps), 72 at TT and 98 at FF, all test-enable pins of leaf clock gates on one net whose far cluster lies 35 um of thin wire from its BUFx24. r25: 72 pins at SS (350 ps). r23: 279 pins on one FIFO read select (366 ps) and 4 scan ports without a buffer | r27 whole run; r27b `--only slack,electrical`; r26 whole run and `--only slack,electrical`; r25 whole run; r23 whole run |
 | Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r26 and r25: 24 of 27 items; clock-pin slew at TT over 60 ps at 10 of 35,221 pins in each mode (65.8 ps worst, behind one ICGx5 leaf gate of 12 flops). r23 (ICGx8DC leaves): every item passes | r26 and r25 whole runs; r23 whole run |
 | Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r26 (sign-off's parasitics): skew 68.0 and 64.9 ps; insertion at SS met in `func` (312.5, 313.7 ps) and `capture` (343.1, 344.1), missed in `shift` (416.0, 426.8), every mode met at FF. r25 (flow's parasitics): the same but `shift` 427.1 and 426.7. r23: `capture` (386.6, 380.3) and `shift` (499.4, 492.3) missed | r26 and r25 final databases; r23 |
 | Static IR drop (`signoff` ir) | 3% per rail | r26 and r25: 2.00% VDD (14.0 mV), 1.93% VSS (13.5 mV) at the workload's power (107.1 mW) with the bump sources; estimates, typical-only SRAM power. r23: 2.15% VDD at 117.8 mW | r26 and r25 whole runs; r23 whole run |
@@ -113,6 +132,10 @@ Closed:
 - CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
   placement: 24 min 17 s in the rehearsal of `c64ae99` with an empty HOME
   (23 min 12 s for `13cd819`), every check kept.
+- `make` rebuilds the delivered database: from r25's route stage, `make
+  finish` gives r26's DEF and netlist (run r28), and from an empty folder
+  `make global-route` gives r25's cells in r25's places, its hold buffers
+  numbered in another order (r27 record).
 - Our own checks each fail on their bad inputs (`make check-selftest`),
   and `make signoff` runs them after the sign-off command.
 
@@ -121,19 +144,18 @@ Open (each is listed in `signoff/pending` with its figure):
 - Slew: 59 pins at SS in r26 (341 ps against 320), all test-enable (SE)
   pins of leaf clock gates on one net whose far cluster lies 35 um of thin
   wire from its BUFx24. Only a second buffer mends it, and that needs
-  routing: the routed ECO filled the machine's memory in detailed routing
-  (r26 record), and SLVT swaps of the driver chain took 72 pins to 59.
-  Like r23's FIFO read select, the net met the limit with the 20% margin
-  at global route, so repair before routing must split such nets further
-  in the next run.
+  routing. SLVT swaps of the driver chain took 72 pins to 59 (r26). The
+  routed ECO of r27 buffered the net, but placed the buffer on wire-load
+  figures and left 58 pins at up to 382.7 ps, and its database failed DRC
+  and LVS (r27 record). Like r23's FIFO read select, the net met the limit
+  with the 20% margin at global route, so repair before routing must split
+  such nets further in the next run.
 - Clock-pin slew at TT: 65.8 ps against 60 at 10 of 35,221 register clock
-  pins behind one ICGx5 leaf gate of 12 flops (r25 whole run). The gate
-  stands 16 to 31 um from its flops, since the tree stage moves only the
-  leaf gates that it splits to their loads' centre, and ICGx5 (which took
-  r23's V1.S.2 markers away) drives that wire less well than ICGx8DC. It is
-  SLVT already, so no swap helps. Moving every leaf gate to its loads
-  lengthens the enable wires, which set r25's worst setup paths, so that
-  change needs a run to weigh.
+  pins behind one ICGx5 leaf gate of 12 flops (r26). The gate stands 16 to
+  31 um from its flops, since the tree stage moves only the leaf gates
+  that it splits to their loads' centre. Run r27's ECO moved it and four
+  others to their registers, but its whole sign-off run was stopped before
+  the clocks check reported, and its database failed DRC and LVS.
 - Clock insertion at SS in `shift`: 416.0 and 426.8 ps against 350 (r26),
   after three tree designs (r23's, tree trial 1 and r25's). `func` (312.5,
   313.7 ps) and `capture` (343.1, 344.1 ps) meet 350, as does every mode
@@ -170,7 +192,10 @@ Open (each is listed in `signoff/pending` with its figure):
   `/usr/local/bin`. Debian's Icarus 12, which `.ci/run` would install on a
   machine without one, fails them on its warnings, so they need Icarus 13.
 - Release 1.0 is not made: no database passes sign-off, and no `make
-  signoff` from a clean checkout has run.
+  signoff` from a clean checkout has run. From an empty folder it takes
+  about 5 h 10 min to GDS (r25's stages) and 2 h for the sign-off run,
+  with our own checks after it; a session here is shorter, so the r27
+  record rebuilds r25 and r26 stage by stage instead.
 - The block is not signed off.
 
 ## Building
@@ -187,7 +212,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 | `make proposal-sim TEST=overlap` | applies the fourth proposal for the two-peer rate (`proposals/fourth_rate.patch`) to a copy of the tree in `build/proposal` and runs one test there; `PROPOSAL_ARGS` passes plusargs |
 | `make model` | checks the two Murphi models (outside CI, about three minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing, the ECO stage on the routed database, and fill with GDS. Detailed routing runs at `ROUTE_CORES` (8) threads and needs about 48 GB: on a 47 GB machine give it swap and run nothing beside it (run r20's was killed for memory next to a sign-off run, and run r24's next to a CI rehearsal). The ECO stage keeps every wire: it sets non-default rules to the layers' widths, swaps threshold flavours for setup and for slew, and rebuilds the port routes that `ECO_PORT_ROUTES` names (r26 record). Its routed part (`ECO_ROUTE=1`, or `ECO_TIMING=1` alone) buffers and repairs on the routed database and routes the changed nets; it is off, since its detailed route filled the machine's memory on r25's database (r26 record) |
+| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing, the ECO stage on the routed database, and fill with GDS. Detailed routing runs at `ROUTE_CORES` (8) threads and needs about 48 GB: on a 47 GB machine give it swap and run nothing beside it (run r20's was killed for memory next to a sign-off run, and run r24's next to a CI rehearsal). The ECO stage keeps every wire: it sets non-default rules to the layers' widths, swaps threshold flavours for setup and for slew, and rebuilds the port routes that `ECO_PORT_ROUTES` names (r26 record). Its routed part (`ECO_ROUTE=1`) buffers, repairs and moves far leaf clock gates on the routed database and routes the changed nets in a scratch copy that holds every other net as special wires (about 15 GB); it is off, since run r27's routes gave three shorts and 49 missing wires at sign-off's LVS (r27 record) |
 | `make views` | the hand-off views of `6_final.odb` in `build/views`: GDS, abstract LEF, netlists, SPEF, a Liberty model for each corner and the SDC of each mode |
 | `make views-check` | reads every view in `VIEWS_DIR` back against the netlist and the integration notes, after `make views` when both are named (`check-selftest` runs it on bad inputs) |
 | `make check-clocks` | skew and insertion of both fast clock trees in every mode at the slow and fast corners (`CHECK_CLOCK_DB`, default `6_final.odb`) |
