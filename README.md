@@ -91,7 +91,7 @@ Release 1.0 is not made.
 | Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | r23 whole run; directed runs by `make sim` |
 | Coverage | 90% of lines and branches | passes in r26's and r23's runs (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb` in r22's) | r26, r23 and r22 whole runs |
 | Mutants | 26 of 30, 14 of 20 | passes (3 survivors with reasons) | r26, r25 and r23 whole runs |
-| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 24 min 17 s for `c64ae99` on an idle machine, 34 min 51 s for `b180d42` beside a whole sign-off run at eight threads, 22 min 49 s for `657c283` beside a placement run, 25 min 13 s for `ee69184` beside r25's ECO stage and finish, and 23 min 12 s for `13cd819` | rehearsals of `c64ae99`, `b180d42`, `657c283`, `ee69184` and `13cd819` |
+| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 26 min 38 s for `135dd30` beside an ECO run and a global route, 24 min 17 s for `c64ae99` on an idle machine, 34 min 51 s for `b180d42` beside a whole sign-off run at eight threads, 22 min 49 s for `657c283` beside a placement run, 25 min 13 s for `ee69184` beside r25's ECO stage and finish, and 23 min 12 s for `13cd819` | rehearsals of `135dd30`, `c64ae99`, `b180d42`, `657c283`, `ee69184` and `13cd819` |
 
 Figures at placement and global route are at the slow corner with
 estimated parasitics, and every figure that touches the register files
