@@ -42,8 +42,8 @@ nets in a scratch copy that holds every other net as special wires: that
 fits in 15 GB, where routing on the database itself filled the machine.
 But its repair session wrote the wires that its parasitic extraction had
 ordered, and sign-off's DRC found 43,526 markers over the whole block and
-LVS three shorts; its buffer left the test-enable net at 58 pins over the
-slew limit, and a moved leaf gate cost two neighbours' enables 39.5 ps.
+LVS three shorts; its buffer left the test-enable net at 56 pins over the
+slew limit at SS (368.4 ps), and a moved leaf gate cost two neighbours' enables 39.5 ps.
 Its whole sign-off run was stopped before its clocks check reported, so
 whether the leaf gate moves mend the clock-pin slew is not known. The
 routed ECO is off by default again.
