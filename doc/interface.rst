@@ -127,17 +127,20 @@ error counter counts it.
 
 Reads
    A read of N beats is split into ceil(N/2) tags of one or two beats, in
-   address order. Each tag is sent as one read request when a tag is free
+   address order, the last of them with one beat when N is odd. Each tag is sent as one read request when a tag is free
    and the peer's TC0 pool has credit. Read data returns on R in AR order
    over all IDs (the block never reorders R, which AXI allows), with
    ``tgt_rlast`` on the last beat of each burst. A beat whose tag came back
-   with an error, or was lost to a link reset, carries SLVERR and zero data.
+   with an error, was lost to a link reset, or belongs to a request answered
+   locally carries SLVERR and zero data.
 
 Writes
    A write of N beats is sent as one write request of N beats. Its data
    travels with all strobes when every beat has ``tgt_wstrb`` all ones, and
    with strobe beats otherwise. B responses leave in AW order over all IDs.
-   A write takes one of 64 write-ack slots from AW acceptance to B.
+   A write or atomic takes one of 64 write-ack slots from when it leaves the
+   two-entry AW input buffer until its B, so up to 66 can be accepted before
+   a B. B carries the write ack's response code, DECERR included.
 
 Atomics
    ``tgt_awuser`` non-zero marks an atomic. The burst is one beat
@@ -188,7 +191,10 @@ Atomics
         - beat 1 lane if old equals beat 0 lane, else old
 
    Another non-zero code is answered with SLVERR on R and B without being
-   sent.
+   sent. An atomic may use any ``AWBURST``. One with a known code whose size,
+   length or address breaks these rules is answered with SLVERR on R and B
+   without being sent, and counted in ERR_TGT. An atomic's B and every R
+   beat carry OKAY or SLVERR.
 
 Ordering at the target port
    * Reads are not ordered against writes. A read and a write to the same
@@ -241,8 +247,12 @@ release, so lanes 0 to 3 and 4 to 7 of the line). Each group with an
 enabled lane is one issue: a read of the line, the operation in the atomic
 unit, and a write with strobes on the group's enabled lanes. Plain reads
 share one AXI ID and so do atomic reads, so memory returns each kind in
-issue order. The rules that keep them
-atomic are stated below under Same address and same resource.
+issue order. When local memory answers an atomic's read with an error, that
+lane group is written with no strobes, and the atomic's response carries the
+memory's code. Every atomic that took its result by forwarding is answered
+SLVERR and written with no strobes. An error on a group's write is returned
+in the atomic's response. The rules that keep atomics atomic are stated
+below under Same address and same resource.
 
 Link layer port (``lnk_tx_``, ``lnk_rx_``)
 ------------------------------------------
@@ -354,7 +364,9 @@ Beats
    pad beats are all zeros (type 0) and are sent as header beats. A flit is
    padded when the next message goes to another peer or class, and a write
    ack that finds no flit to the same peer within 32 link cycles is sent in
-   a TC1 flit of its own.
+   a TC1 flit of its own. The 32 link cycles count from when the ack reaches
+   the head of the outbound response queue, which holds acks and responses
+   to every peer in the order in which they were produced.
 
    In a TC0 or TC2 flit a header beat holds at most one request that
    carries data (a write or an atomic). Read requests and riding write acks
@@ -419,7 +431,10 @@ Header
    one strobe beat in each flit that holds its data when strobed; atomic
    request one, or two for COMPARE; read response
    len + 1; write ack none; atomic response one. A response with an error
-   still carries its data beats, which are zero.
+   still carries its data beats, which are zero. An atomic response carries
+   zeros in its disabled lanes. A response of another kind for an
+   outstanding tag (a read response for an atomic's tag, or the reverse) is
+   taken as its answer and not counted.
 
 Poisoned beats
    A data beat with ``poison`` set stands for a beat that its sender lost
@@ -433,12 +448,16 @@ Credits
    takes effect as credits return. Inbound, the block returns one credit on
    ``lnk_rx_credit_`` for each flit that it has consumed. A TC1 flit is
    consumed when it is parsed, because every response sinks into storage
-   reserved when its request was sent. A TC0 or TC2 flit is consumed when
+   reserved when its request was sent, and its credit returns four link
+   cycles after its first beat. A TC0 or TC2 flit is consumed when
    its queue entries have been read out on the fabric side. The block can
    hold 8 TC0 flits and 8 TC2 flits at once, so the limits that all peers
    use towards this port must add up to no more than that in each class.
-   The reset limits (four flits a class) therefore suit two active peers. A TC0 or TC2
-   flit carries at most four request headers.
+   The reset limits (four flits a class) therefore suit two active peers. A
+   TC0 or TC2 flit carries at most four request headers. Responses to every
+   peer leave in the order in which they were produced, so a peer with no
+   TC1 credit holds back the responses behind its own. Give a TC1 limit of 0
+   only to a peer that sends this port no requests.
 
 Register ring (``ring_``)
 -------------------------
@@ -472,8 +491,9 @@ Register ring (``ring_``)
      - this node's number, tied off by the integrator
 
 Frame: bit 63 write (1) or read (0), bit 62 done, bits 61:56 node, bits
-55:48 zero, bits 47:32 register address, bits 31:0 data. Each frame leaves
-exactly two ``clk_ring`` cycles after it arrives, in order. A frame whose
+55:48 zero, bits 47:32 register address, bits 31:0 data. A frame taken from
+``ring_in_`` at one ``clk_ring`` rising edge is on ``ring_out_`` for the
+second rising edge after it, and frames stay in order. A frame whose
 node matches ``ring_node_id`` and whose done bit is 0 is served: a write
 updates the register and a read replaces the data with the register's
 value, and both set done. Other frames pass unchanged. A frame with an
@@ -534,9 +554,11 @@ unknown address sets done and returns zero data.
      - ERR_MEM
      - RO
      - 0
-     - local memory responses with SLVERR or DECERR
+     - each R beat and each B that local memory returns with SLVERR or
+       DECERR
 
-The error counts are 16 bits and wrap. A reset of the domain in which
+The error counts are 16 bits and wrap. ERR_TGT and ERR_MEM count in the
+fabric domain, and ERR_RSP, ERR_STALE and ERR_PROTO in the link domain. A reset of the domain in which
 an event is counted restarts its count from zero. Events are counted in the
 domain where they occur and cross to the ring as Gray-coded counts, so no
 event is lost however close together they come. A count read over the ring
@@ -555,8 +577,8 @@ Same address and same resource
    * - Case
      - Outcome
    * - Two atomics to one line at this port's memory, from any peers
-     - Applied one after the other, in the order in which they leave the
-       inbound queue. The second takes the first's result by forwarding and
+     - Applied one after the other, in the order in which their last operand
+       beats arrive on ``lnk_rx_``. The second takes the first's result by forwarding and
        reads no memory. Every requester sees the old value of a serial order.
    * - Atomic and plain write to one line at this port's memory
      - Serial: a write that finds an atomic on its line in the atomic unit
@@ -572,9 +594,11 @@ Same address and same resource
    * - Same-ID writes to two peers, acks out of order
      - B responses leave in AW order.
    * - Tag reuse
-     - A tag is free again once its last beat has left on R. Tags are taken
-       and freed in circular order, so a tag is reused only after all 127
-       others have been taken.
+     - A tag is free again once its last beat has been read from the reorder
+       buffer; that beat, and at most one before it, may still be waiting on
+       R. Tags are taken and freed in circular order, so a tag is reused only
+       after all 127 others have been taken. Reads and atomics answered
+       locally take a tag too, so the tags seen on ``lnk_tx_`` skip theirs.
    * - Credit return and use in one cycle
      - A credit that returns in the cycle in which the pool sends a flit is
        counted, and the flit is sent if the count before both was below the
@@ -595,9 +619,9 @@ handshake during a reset.
 Link reset alone (``rst_lnk_n``)
    * Every queue between the domains is emptied from both sides.
    * Reads and writes that were sent and not answered complete with SLVERR
-     on R and B, in order. Target requests that arrive meanwhile are held
-     (ready low) until the link side is out of reset again and its credit
-     limits are applied.
+     on R and B, in order. Target requests are held (ready low) from at
+     most one fabric cycle after ``rst_lnk_n`` falls until the link side is
+     out of reset again and its credit limits are applied.
    * A peer request that the fabric side has started on ``ini_`` is
      finished there: remaining W beats go with no strobes up to WLAST, and
      its response is dropped.
@@ -609,17 +633,22 @@ Link reset alone (``rst_lnk_n``)
 Fabric reset alone (``rst_fab_n``)
    * Every queue between the domains is emptied from both sides.
    * A message that has started on ``lnk_tx_`` is finished with poisoned
-     data beats up to its stated length.
+     data beats up to its stated length. A request that the link side had
+     taken from its queue before it saw the reset still leaves, with the
+     epoch from before the reset and its data beats poisoned. Its response
+     is dropped as stale.
    * The link side answers every peer request that it has accepted and not
      answered, whether still queued or already taken by the fabric side,
      with an error response of its type, and returns its credits.
    * The tag epoch advances by one. A response whose epoch differs from the
      current one is dropped before the reorder buffer or write tracker and
      counted in ERR_STALE. The link side counts, for each epoch value,
-     the requests sent and not yet answered. When the epoch advances onto a
+     the requests sent whose response header has not yet arrived. When the epoch advances onto a
      value whose count is not zero, that epoch stays closed until the count
      reaches zero: no request goes out with it, and every response that
      carries it is dropped as stale. A link reset clears the counts.
+   * A response that arrives less than two link cycles before ``rst_fab_n``
+     falls may be taken or dropped as stale.
 
 Ring reset alone (``rst_ring_n``)
    Registers return to their reset values and the credit limits are
@@ -629,6 +658,11 @@ Ring reset alone (``rst_ring_n``)
 All together
    Every domain starts empty, the epoch is zero, and the credit limits are
    applied once the ring is out of reset.
+
+Resets that meet
+   Resets that overlap, or follow one another within 256 ns, leave the
+   epoch free. Responses to earlier requests are still dropped as stale,
+   or, after a link reset, do not arrive.
 
 Minimum length
    Each reset must be held for at least 64 ``clk_ring`` cycles (256 ns).

@@ -84,14 +84,32 @@ Release 1.0 is not made.
 | Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on the final netlists of r26 and r25 (35,197 flops), r23 and r22 | r26, r25, r23, r22 |
 | Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on the final netlists of r26, r25, r23 and r22 | r26, r25, r23, r22 |
 | Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r26's final database (in a scratch folder, not handed off, since r26 is not signed off), as on r25's and r21's | r26; r25; r21 |
-| `bench_out_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 972, and 982 to 983 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
-| `bench_in_beats_per_kcycle` | at least 1000 | 801; with both peers sending at once 737, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_out_beats_per_kcycle` | at least 1000 | 801 in `workload`; in `overlap` (workloads below), with both peers sending at once 972, and 982 to 983 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_in_beats_per_kcycle` | at least 1000 | 801 in `workload`; in `overlap` (workloads below), with both peers sending at once 737, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
 | `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer); 968 with the patch's same-cycle reclaim, which breaks atomicity (FR-1) | r26 whole run (bench), as in r23's; `make proposal-sim` at `67bbe9a` |
 | `bench_read_release_max_cycles` | at most 12 | 10 | r26 whole run (bench), as in r23's |
 | Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | r23 whole run; directed runs by `make sim` |
 | Coverage | 90% of lines and branches | passes in r26's and r23's runs (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb` in r22's) | r26, r23 and r22 whole runs |
 | Mutants | 26 of 30, 14 of 20 | passes (3 survivors with reasons) | r26, r25 and r23 whole runs |
 | CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 26 min 38 s for `135dd30` beside an ECO run and a global route, 24 min 17 s for `c64ae99` on an idle machine, 34 min 51 s for `b180d42` beside a whole sign-off run at eight threads, 22 min 49 s for `657c283` beside a placement run, 25 min 13 s for `ee69184` beside r25's ECO stage and finish, and 23 min 12 s for `13cd819` | rehearsals of `135dd30`, `c64ae99`, `b180d42`, `657c283`, `ee69184` and `13cd819` |
+
+The throughput figures come from the testbench's pacing, which the
+interface does not give at the ports. On other traffic of the class that
+the plan's Budgets define (runs of at least 64 data beats per peer and
+class, both directions at once, acks riding, two peers at four credits),
+inbound can be lower. The two workloads, at seed 1:
+
+| Item | `workload` (801 out, 801 in) | `overlap` (972 out, 737 in) |
+|---|---|---|
+| Peers, limits | peers 1 and 2; their limits towards the block TC0 4, TC2 4, TC1 8; the block's limits at reset (4, 4, 4) | the same |
+| Messages | 16-beat writes with full strobes both ways, runs of four writes to or from one peer | the same |
+| Inbound pacing | runs alternate between peers 1 and 2; a run starts when the peers are at most one run ahead of the local runs, the peer has four free slots and the previous run is down to its last write | each peer queues its next run whenever its TC0 backlog is at most four flits and it has four free slots, so both send for the whole window |
+| Outbound pacing | the block's run to a peer starts once that peer's run has begun to arrive, so the two overlap; at most four AWs queued on `tgt_`, no valid or ready gaps | runs to peers 1 and 2 in turn, as fast as `tgt_` takes them |
+| Peers' write acks | 12 to 40 link cycles after the write's last beat; at most two ride in each TC0 or TC2 header beat to that peer, otherwise a TC1 flit within 32 link cycles | the same |
+| Credits | the peers return each flit's credit 6 to 10 link cycles after its first beat (sampled 7 to 11 edges after it); the block returns TC1 credits 4 cycles after the first beat and TC0 credits when the fabric side reads the entries out | the same |
+| Local memory (`ini_`) | B 4 fabric cycles after WLAST, first R beat 3 cycles after AR, readies always high | the same |
+| Window | 4,000 fabric cycles after 1,500 of warm-up; out counts write and read-response data beats on `lnk_tx_`, in counts W beats on `ini_` | the same |
+| Run | `make sim TEST=workload` | the `overlap` case of `proposals/fourth_rate.patch`, with the patch's bench files alone applied over the RTL; `make proposal-sim` applies the whole patch, RTL included, and gives the patch's figures instead |
 
 Figures at placement and global route are at the slow corner with
 estimated parasitics, and every figure that touches the register files
@@ -182,12 +200,12 @@ Open (each is listed in `signoff/pending` with its figure):
   traffic (FR-3), so the patch is not taken into the RTL. `strobed_rate`
   (530, needs a strobe read port of its own) and `tc2_region` (936) fail.
 - The proposal's `ack_store` case with `+store_local_reset` fails on the
-  frozen RTL as well. Its review traces this to the specification, which
-  does not say what a fabric reset does to a message taken from the
-  header FIFO but not yet started on `lnk_tx_`, and to the bench's
-  reference model, which compares a write against one of the same AWID
-  from before a reset (FR-6). Neither is fixed, and the case lives in the
-  proposal's patch only.
+  frozen RTL as well. Its review traces this to a request that the link
+  side had taken from its queue before a fabric reset, which still leaves
+  with the old epoch and poisoned data (the interface now states this),
+  and to the bench's reference model, which compares a write against one
+  of the same AWID from before a reset (FR-6). The model is not fixed, and
+  the case lives in the proposal's patch only.
 - `make signoff` runs the four-state and scan checks on Icarus 13 from
   `/usr/local/bin`. Debian's Icarus 12, which `.ci/run` would install on a
   machine without one, fails them on its warnings, so they need Icarus 13.
