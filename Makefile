@@ -239,6 +239,14 @@ VIEWS_EDIT_views_netlist_pg = sed -i '/inout VSS;/d' seamark_tl.pg.v
 VIEWS_EDIT_views_netlist_unknown_cell = sed -i 's/AND2x2_ASAP7_75t_R/AND2x9_ASAP7_75t_R/' seamark_tl.v
 VIEWS_EDIT_views_netlist_missing = rm seamark_tl.v
 
+# A floorplan scan case is the placed database with the edit SCAN_EDIT of
+# tests/cases/scan_db.tcl, checked beside the floorplan database that it
+# came from. $(1) edit
+SCAN_DB_DIR  := $(CHECK_DIR)/scan_db
+scan_db_case = mkdir -p $(SCAN_DB_DIR) && ln -sf $(abspath $(dir $(CHECK_DB)))/2_1_floorplan.odb $(SCAN_DB_DIR)/ && \
+  PLACED_DB=$(CHECK_DB) SCAN_EDIT=$(1) CHECK_DB=$(SCAN_DB_DIR)/3_place.odb $(OPENROAD_RUN) tests/cases/scan_db.tcl && \
+  FLOW_CONFIG=$(FLOW_CONFIG) FLOW_DB=$(SCAN_DB_DIR)/3_place.odb $(FLOW_CHECK)
+
 # One session of the clock check, for the cases that stop before timing
 CLOCK_CASE = CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_LIBS="$(FLOW_LIBS_slow)"
 
@@ -276,6 +284,12 @@ check-selftest:
 	  $(CLOCK_CASE) CHECK_DB=$(CHECK_DIR)/clock_no_fab.odb $(OPENROAD_RUN) scripts/clock_skew.tcl,^clock_skew: FAIL no registers found on clk_fab_tree)
 	$(call expect_failure,clocks_long_chain,CHECK_DB=$(CHECK_DIR)/clock_chain.odb CLOCK_CHAIN=12 $(OPENROAD_RUN) tests/cases/clock_chain_db.tcl && \
 	  $(MAKE) --no-print-directory check-clocks CHECK_DIR=$(CHECK_DIR)/clocks_long_chain CHECK_CLOCK_DB=$(CHECK_DIR)/clock_chain.odb,^clock_skew: FAIL clk_lnk on clk_scan in shift at fast: skew [0-9.]+ ps is above 80 ps)
+	@{ $(call scan_db_case,none); } > $(CHECK_DIR)/scan_db_good.log 2>&1 && echo "scan_db_good: passed as expected" || \
+	  { echo "scan_db_good: did not pass, see $(CHECK_DIR)/scan_db_good.log"; exit 1; }
+	$(call expect_failure,scan_db_no_flops,$(call scan_db_case,no_flops),^FAIL no scan flops .SDF.. in the placed database)
+	$(call expect_failure,scan_db_open,$(call scan_db_case,open),^FAIL scan: chain [0-9]+ is open after )
+	$(call expect_failure,scan_db_cross,$(call scan_db_case,cross),^FAIL scan: chain [0-9]+ crosses clock domains: [0-9]+ on clk_lnk .*1 on clk_fab)
+	@rm -f $(SCAN_DB_DIR)/3_place.odb
 	@{ $(call views_case,views_small,lef gds liberty sdc spef); } > $(CHECK_DIR)/views_small.log 2>&1 && echo "views_small: passed as expected" || \
 	  { echo "views_small: did not pass, see $(CHECK_DIR)/views_small.log"; exit 1; }
 	$(call expect_failure,views_lef_notch_pin,$(call views_case,views_lef_notch_pin,lef),^FAIL lef: notch holds 2 pin shapes or labels: lnk_tx_valid on M5.PIN)

@@ -402,47 +402,239 @@ if {"M8" ni $supply_layers || "M9" ni $supply_layers} {
 }
 
 # SCAN CHAINS
-set scan_flops 0
+set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    lappend scan_flops $inst
   }
 }
-if {$scan_flops == 0} {
-  puts "note no scan flops yet, chains not checked"
-} else {
-  # A chain starts at a scan_in port that reaches a scan input (SI) through
-  # buffers only, and ends at a scan_out port driven the same way.
-  proc reaches_si {net depth} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        if {[[$iterm getMTerm] getName] == "SI"} {
-          return 1
-        }
-        set master [[$iterm getInst] getMaster]
-        if {$depth < 8 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-          foreach out [[$iterm getInst] getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] != "NULL" && [reaches_si [$out getNet] [expr {$depth + 1}]]} {
-              return 1
-            }
-          }
+
+# Scan inputs and scan_out ports that a net reaches through buffers and
+# inverters
+proc scan_loads {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] == "SI"} {
+      lappend found [list flop $inst]
+    } elseif {$depth < 16 && [regexp {^(BUF|INV|HB)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+          lappend found {*}[scan_loads [$out getNet] [expr {$depth + 1}]]
         }
       }
     }
-    return 0
   }
-  set chains 0
-  foreach port [get_ports scan_in*] {
-    set net [[$block findBTerm [get_name $port]] getNet]
-    if {$net != "NULL" && [reaches_si $net 0]} {
-      incr chains
+  foreach term [$net getBTerms] {
+    if {[string match scan_out* [$term getName]]} {
+      lappend found [list port [$term getName]]
     }
   }
-  set ends [llength [get_ports scan_out*]]
-  if {$chains != 16 || $ends != 16} {
-    fail "$chains scan chains start at scan_in and $ends scan_out ports, 16 wanted"
+  return $found
+}
+
+# The scan flop, tie, port or other cell behind a net, back through
+# buffers and inverters
+proc scan_source {net depth} {
+  if {$net == "NULL"} {
+    return {open}
+  }
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL"} {
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] == "INPUT"} {
+        return [list port [$term getName]]
+      }
+    }
+    return {open}
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] && [[$driver getMTerm] getName] in {Q QN}} {
+    return [list flop $inst]
+  }
+  if {[string match TIE* $master]} {
+    return [list tied [$inst getName]]
+  }
+  if {$depth < 16 && [regexp {^(BUF|INV|HB)} $master]} {
+    return [scan_source [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+  }
+  return [list cell "[$inst getName] ($master)"]
+}
+
+# Clock ports behind a clock net: through the tree's buffers, the clock
+# gates' CLK and the data inputs of the controllers' AO22 muxes. Every
+# scanned flop reaches clk_scan this way, so its domain is the other port.
+proc clock_ports {net} {
+  global clock_ports_of
+  if {$net == "NULL"} {
+    return {}
+  }
+  if {[info exists clock_ports_of($net)]} {
+    return $clock_ports_of($net)
+  }
+  set clock_ports_of($net) {}
+  set ports {}
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] == "INPUT"} {
+      lappend ports [$term getName]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver != "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pins {}
+    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set pins A
+    } elseif {[string match ICG* $master]} {
+      set pins CLK
+    } elseif {[string match AO22* $master]} {
+      set pins {A2 B2}
+    }
+    foreach pin $pins {
+      lappend ports {*}[clock_ports [[$inst findITerm $pin] getNet]]
+    }
+  }
+  set clock_ports_of($net) [lsort -unique $ports]
+  return $clock_ports_of($net)
+}
+
+proc clock_domain {inst} {
+  set ports [clock_ports [[$inst findITerm CLK] getNet]]
+  set domain [lsearch -all -inline -exact -not $ports clk_scan]
+  if {[llength $domain] != 1 || "clk_scan" ni $ports} {
+    return none
+  }
+  return $domain
+}
+
+proc scan_output {inst} {
+  foreach pin {QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set chain_count 16
+if {[llength $scan_flops] == 0} {
+  fail "no scan flops (SDF*) in the placed database, so no scan chains"
+} else {
+  set problems {}
+
+  # scan_out back to a scan flop
+  set last_flop [dict create]
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set name "scan_out\[$index\]"
+    set term [$block findBTerm $name]
+    if {$term == "NULL"} {
+      lappend problems "no port $name"
+      continue
+    }
+    lassign [scan_source [$term getNet] 0] kind source
+    switch $kind {
+      flop    { dict set last_flop $index $source }
+      open    { lappend problems "$name is open" }
+      tied    { lappend problems "$name is tied by $source" }
+      port    { lappend problems "$name is driven by port $source" }
+      default { lappend problems "$name is driven by $source, not a scan flop" }
+    }
+  }
+
+  # scan_in forward, flop by flop through SI
+  set chain_of [dict create]
+  set chain_domains {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set name "scan_in\[$index\]"
+    set term [$block findBTerm $name]
+    if {$term == "NULL" || [$term getNet] == "NULL"} {
+      lappend problems "$name is not connected"
+      continue
+    }
+    set from $name
+    set loads [scan_loads [$term getNet] 0]
+    set length 0
+    set domains [dict create]
+    set last NULL
+    while {1} {
+      if {[llength $loads] == 0} {
+        lappend problems "chain $index is open after $from (flop $length): it reaches no scan input or scan_out"
+        break
+      }
+      if {[llength $loads] > 1} {
+        lappend problems "chain $index forks after $from (flop $length) into [llength $loads] loads"
+        break
+      }
+      lassign [lindex $loads 0] kind target
+      if {$kind == "port"} {
+        if {$target != "scan_out\[$index\]"} {
+          lappend problems "chain $index from $name ends at $target"
+        } elseif {![dict exists $last_flop $index] || [dict get $last_flop $index] != $last} {
+          lappend problems "chain $index ends at $target, which does not trace back to $from"
+        }
+        break
+      }
+      if {[dict exists $chain_of $target]} {
+        lappend problems "chain $index joins chain [dict get $chain_of $target] at [$target getName]"
+        break
+      }
+      dict set chain_of $target $index
+      incr length
+      dict lappend domains [clock_domain $target] [$target getName]
+      set last $target
+      set from [$target getName]
+      set loads [scan_loads [scan_output $target] 0]
+    }
+    if {[dict exists $domains none]} {
+      set names [dict get $domains none]
+      set inst [$block findInst [lindex $names 0]]
+      set ports [clock_ports [[$inst findITerm CLK] getNet]]
+      set reached [expr {[llength $ports] ? "reaches only [join $ports {, }]" : "reaches no port"}]
+      lappend problems "chain $index: [llength $names] flops in no clock domain, the clock of [lindex $names 0] $reached"
+      dict unset domains none
+    }
+    if {[dict size $domains] > 1} {
+      set parts {}
+      dict for {domain names} $domains {
+        lappend parts "[llength $names] on $domain ([lindex $names 0])"
+      }
+      lappend problems "chain $index crosses clock domains: [join $parts {, }]"
+    } elseif {[dict size $domains] == 1} {
+      lappend chain_domains [lindex [dict keys $domains] 0]
+    }
+  }
+
+  # every scan flop on a chain
+  set loose {}
+  foreach inst $scan_flops {
+    if {![dict exists $chain_of $inst]} {
+      lappend loose [$inst getName]
+    }
+  }
+  if {[llength $loose] > 0} {
+    lappend problems "[llength $loose] of [llength $scan_flops] scan flops on no chain: [join [lrange $loose 0 2] {, }]"
+  }
+
+  if {[llength $problems] > 0} {
+    foreach problem [lrange $problems 0 9] {
+      fail "scan: $problem"
+    }
+    if {[llength $problems] > 10} {
+      fail "scan: [expr {[llength $problems] - 10}] more problems"
+    }
   } else {
-    pass "16 scan chains over $scan_flops scan flops"
+    set shares {}
+    foreach domain [lsort -unique $chain_domains] {
+      lappend shares "[llength [lsearch -all -exact $chain_domains $domain]] on $domain"
+    }
+    pass "$chain_count scan chains from scan_in to scan_out over [llength $scan_flops] scan flops, each in one domain: [join $shares {, }]"
   }
 }
 
