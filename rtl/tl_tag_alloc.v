@@ -41,7 +41,8 @@ module tl_tag_alloc (
 
   reg  [7:0]  next_tag;
   reg  [7:0]  written;
-  reg         atomic_first;                // round robin between the two requesters
+  reg         burst_open;                  // read burst has tags, its last still to come
+  reg  [2:0]  atomic_owed;                 // read tags not yet matched by an atomic tag
   reg         tt_wen_q;
   reg  [6:0]  tt_waddr_q;
   reg  [15:0] tt_entry;
@@ -53,10 +54,13 @@ module tl_tag_alloc (
   wire [63:0] rh_header;
 
   // GRANT
+  // R leaves in tag order, so an atomic takes a tag only between two read
+  // bursts, never while one has some of its tags. To keep the share of a
+  // tag-by-tag round robin, atomics win the gaps while read tags are owed.
   assign tag_free = ~((next_tag[6:0] == free_ptr[6:0]) & (next_tag[7] != free_ptr[7]));
   assign rd_ok = rd_req & (rd_err | header_room);
-  assign rd_gnt = ~halt & tag_free & rd_ok & (~at_req | ~atomic_first);
-  assign at_gnt = ~halt & tag_free & at_req & (~rd_ok | atomic_first);
+  assign rd_gnt = ~halt & tag_free & rd_ok & (burst_open | ~at_req | ~|atomic_owed);
+  assign at_gnt = ~halt & tag_free & at_req & ~burst_open & (~rd_ok | |atomic_owed);
   assign grant = rd_gnt | at_gnt;
   assign at_tag = next_tag[6:0];
 
@@ -64,16 +68,20 @@ module tl_tag_alloc (
     if (rst) begin
       next_tag <= 8'd0;
       written <= 8'd0;
-      atomic_first <= 1'b0;
+      burst_open <= 1'b0;
+      atomic_owed <= 3'd0;
       tt_wen_q <= 1'b0;
     end else begin
       next_tag <= next_tag + {7'd0, grant};
       written <= next_tag;
       tt_wen_q <= grant;
       if (rd_gnt) begin
-        atomic_first <= 1'b1;
-      end else if (at_gnt) begin
-        atomic_first <= 1'b0;
+        burst_open <= ~rd_last;
+        if (~&atomic_owed) begin
+          atomic_owed <= atomic_owed + 3'd1;
+        end
+      end else if (at_gnt & |atomic_owed) begin
+        atomic_owed <= atomic_owed - 3'd1;
       end
     end
   end
