@@ -145,36 +145,47 @@ module tl_ring_node (
   // LIMIT HANDSHAKE
   // A shadow copy holds cfg_limits still for the whole handshake, so ring
   // writes can land in limit_regs at any time and go out with the next one.
+  // A handshake refreshes only the peers written since the last one, or all
+  // of them when the link domain asks. The shadow has no reset, so the limits
+  // in force survive a ring reset alone and no later write carries reset
+  // values for peers that software has not written again.
   reg         req;
-  reg         pending;                     // limit_regs differ from what the link domain was last sent
+  reg  [15:0] dirty;                       // peers written since the last handshake started
+  reg         need_last;
   reg [383:0] shadow;
+  wire        asked;
   wire        idle;
   wire        start;
 
+  assign asked = need_seen & ~need_last;
   assign idle = ~req & ~ack_seen;
-  assign start = idle & (pending | need_seen);
+  assign start = idle & (|dirty);
 
   always @(posedge clk) begin
     if (rst) begin
       req <= 1'b0;
-      pending <= 1'b1;
+      dirty <= 16'h0000;
+      need_last <= 1'b0;
     end else begin
       if (start) begin
         req <= 1'b1;
       end else if (ack_seen) begin
         req <= 1'b0;
       end
-      pending <= limit_write | (pending & ~start);
+      for (peer = 0; peer < 16; peer = peer + 1) begin
+        dirty[peer] <= (limit_write & (limit_peer == peer[3:0])) | asked | (dirty[peer] & ~start);
+      end
+      need_last <= need_seen;
     end
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
       for (peer = 0; peer < 16; peer = peer + 1) begin
-        shadow[24*peer +: 24] <= LIMIT_RESET;
+        if (start & dirty[peer]) begin
+          shadow[24*peer +: 24] <= limit_regs[24*peer +: 24];
+        end
       end
-    end else if (start) begin
-      shadow <= limit_regs;
     end
   end
 
@@ -238,7 +249,7 @@ module tl_ring_node (
   wire [31:0] status;
   reg  [31:0] read_value;
 
-  assign status = {26'd0, epoch_stable, 1'b0, valid_seen & ~req & ~pending, ~fab_in_reset, ~lnk_in_reset};
+  assign status = {26'd0, epoch_stable, 1'b0, valid_seen & ~req & ~(|dirty), ~fab_in_reset, ~lnk_in_reset};
 
   always @(*) begin
     read_value = 32'h0000_0000;
