@@ -416,7 +416,10 @@ flight to each peer and class. The receiving port holds 8 TC0 and 8 TC2
 flits in all, so software must keep the sum over all senders of their TC0
 (and TC2) limits towards one port at or below 8. TC1 limits need only cover
 the link layer's own buffering, because responses never wait for space. The
-reset limits of four flits a class suit two active peers.
+reset limits of four flits a class suit two active peers. A ring reset
+alone keeps the limits in force but returns the registers to their reset
+values, and a later link reset applies what the registers then hold, so
+software writes the limits again after a ring reset.
 
 Local memory
 ------------

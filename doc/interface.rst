@@ -151,7 +151,9 @@ Atomics
    enabled when its four strobe bits are all set, and a 64-bit lane when its
    eight are. An atomic takes one read tag and one write-ack slot. It returns
    one R beat with the old value of every enabled lane (disabled lanes read
-   zero) and, in AW order, one B response. Codes of ``tgt_awuser``:
+   zero) and, in AW order, one B response. Its R beat never falls inside a
+   read burst of any ID: it leaves before the first or after the last beat
+   of each burst. Codes of ``tgt_awuser``:
 
    .. list-table::
       :header-rows: 1
@@ -651,9 +653,12 @@ Fabric reset alone (``rst_fab_n``)
      falls may be taken or dropped as stale.
 
 Ring reset alone (``rst_ring_n``)
-   Registers return to their reset values and the credit limits are
-   applied again by a new handshake. Error counts restart from zero.
-   Traffic is not disturbed.
+   Registers return to their reset values, but no handshake follows, so
+   the credit limits in force in the link domain stay those last applied
+   and STATUS bit 2 reads 1. A later write to ``CREDIT_LIMIT[p]`` applies
+   that peer's register alone, and a link reset applies all sixteen as they
+   then read. Error counts restart from zero when the reset ends, and
+   events before then are not counted. Traffic is not disturbed.
 
 All together
    Every domain starts empty, the epoch is zero, and the credit limits are
