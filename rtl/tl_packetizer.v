@@ -75,6 +75,7 @@ module tl_packetizer (
   reg  [1:0]   flit_tc;
   reg  [2:0]   flit_cls;                 // flit_tc one-hot
   reg  [3:0]   flit_peer;
+  reg  [3:0]   pop_peer;                 // peer whose headers the class takes
   reg  [2:0]   flit_frags;
   reg          flit_had_hdr;
   reg          flit_had_strobe;
@@ -142,13 +143,13 @@ module tl_packetizer (
   assign act_head = head[act];
   assign ack_head = head[1];
   assign head_live = |(flit_cls & oq_hdr_valid) & ~peer_rst;
-  assign err_here = flit_cls[1] & err_valid & (err_peer == act_peer);
+  assign err_here = flit_cls[1] & err_valid & (err_peer == pop_peer);
 
   // Per class, then selected one-hot, because the pop decision hangs on it.
-  assign head_match[0] = oq_hdr_valid[0] & ~poisoned[0] & (head[0][73:70] == act_peer) & epoch_open;
-  assign head_match[1] = oq_hdr_valid[1] & ~poisoned[1] & (head[1][73:70] == act_peer);
-  assign head_match[2] = oq_hdr_valid[2] & ~poisoned[2] & (head[2][73:70] == act_peer) & epoch_open;
-  assign err_match = flit_cls[1] & err_valid & ~poisoned[1] & (err_peer == act_peer);
+  assign head_match[0] = oq_hdr_valid[0] & ~poisoned[0] & (head[0][73:70] == pop_peer) & epoch_open;
+  assign head_match[1] = oq_hdr_valid[1] & ~poisoned[1] & (head[1][73:70] == pop_peer);
+  assign head_match[2] = oq_hdr_valid[2] & ~poisoned[2] & (head[2][73:70] == pop_peer) & epoch_open;
+  assign err_match = flit_cls[1] & err_valid & ~poisoned[1] & (err_peer == pop_peer);
   assign src_ready = err_match | (~peer_rst & (|(flit_cls & head_match)));
   assign src_waiting = head_live | (flit_cls[1] & err_valid);
 
@@ -447,8 +448,8 @@ module tl_packetizer (
   end
 
   always @(posedge clk) begin
-    if (flit_first) begin
-      cls_peer[flit_tc] <= flit_peer;
+    if (flit_open) begin
+      cls_peer[flit_tc] <= pop_peer;
     end
   end
 
@@ -544,7 +545,7 @@ module tl_packetizer (
   assign data_stays = (issue_data & msg_end) ? |(flit_cls & cls_more) : has_data;
   assign act_held = issue_hdr ? |(flit_cls & cls_next_data) : (data_stays | has_hdr | can_pop);
   assign act_head_peer = ({4{flit_cls[0]}} & head_peer[0]) | ({4{flit_cls[1]}} & head_peer[1]) | ({4{flit_cls[2]}} & head_peer[2]);
-  assign act_pool = {pool_cls[2][act_peer], pool_cls[1][act_peer], pool_cls[0][act_peer]};
+  assign act_pool = {pool_cls[2][pop_peer], pool_cls[1][pop_peer], pool_cls[0][pop_peer]};
   assign act_ok = act_held ? |(flit_cls & act_pool) : |(flit_cls & head_ok);
 
   // Round robin in one-hot form
@@ -560,12 +561,27 @@ module tl_packetizer (
   assign found = first_ok | second_ok | act_ok;
   assign found_tc = first_ok ? first_tc : (second_ok ? second_tc : act);
   assign found_cls = first_ok ? first_cls : (second_ok ? second_cls : flit_cls);
-  assign found_peer = first_ok ? first_peer : (second_ok ? second_peer : (act_held ? act_peer : act_head_peer));
+  assign found_peer = first_ok ? first_peer : (second_ok ? second_peer : (act_held ? pop_peer : act_head_peer));
 
   // FLIT
   wire         flit_on;
 
   assign flit_on = active & (~issue | (pos != 2'd3));
+
+  // HEADERS FOR THE NEXT PEER
+  // Once a flit can carry nothing more for its own peer, the class takes
+  // the headers of the peer at its queue head in the flit's last beats, so
+  // that the next flit starts with its header beat. The flit then pads to
+  // its end or ends with the class's last data beat at position 3. The
+  // choice is made a cycle ahead in pop_peer to keep the pop compare on
+  // flops.
+  wire         dry_after;
+  wire         other_head;
+  wire         retarget;
+
+  assign dry_after = issue_data & ~(|(flit_cls & cls_more)) & (msg_end | ((pos == 2'd2) & (beats_left == 4'd1)));
+  assign other_head = |(flit_cls & head_ok) & (act_head_peer != act_peer);
+  assign retarget = (issue_pad | dry_after) & ~has_hdr & ~can_pop & other_head;
 
   // The pools get their own copy of the class and peer, loaded every cycle
   // and valid with take_valid, to keep them off the fanout of flit_tc.
@@ -582,6 +598,7 @@ module tl_packetizer (
       flit_tc <= 2'd0;
       flit_cls <= 3'b001;
       flit_peer <= 4'd0;
+      pop_peer <= 4'd0;
       flit_frags <= 3'd0;
       flit_had_hdr <= 1'b0;
       flit_had_strobe <= 1'b0;
@@ -602,7 +619,10 @@ module tl_packetizer (
       end
       flit_had_hdr <= had_hdr | issue_hdr;
       flit_had_strobe <= had_strobe | issue_strobe;
-      flit_padding <= padding | issue_pad;
+      flit_padding <= padding | issue_pad | (retarget & msg_end);
+      if (retarget) begin
+        pop_peer <= act_head_peer;
+      end
     end else begin
       flit_open <= found;
       flit_first <= found;
@@ -619,6 +639,7 @@ module tl_packetizer (
       flit_cls <= found_cls;
       if (found) begin
         flit_peer <= found_peer;
+        pop_peer <= found_peer;
       end
     end
   end
