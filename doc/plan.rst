@@ -1920,9 +1920,10 @@ Outbound is held by the TC1 flits of the store.
 * The 264 TC1 beats alone exceed the 250 that the window leaves. Without
   any other loss the figure would be (4,500 - 264) x 16 / 17 / 4 = 997.
 * The other 61 cycles are idle, 60 of them one at each change of peer in
-  TC0. The packetizer pops the first header of the new peer's run only once
-  that flit is open and sends the header beat a cycle later. This costs
-  about 14 per 1000 and is not changed here.
+  TC0. In that RTL the packetizer popped the first header of the new peer's
+  run only once that flit was open and sent the header beat a cycle later,
+  which cost about 14 per 1000. The packetizer now takes those headers in
+  the last beats of the flit before.
 
 What would lift the outbound figure
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1969,9 +1970,9 @@ once all its data is written. A packetizer that kept two TC0 messages open
 and sent those two writes flit by flit would shorten each peer's gap by
 about one write, to some 70 cycles. At one ack per peer every 36 Tl, that
 still leaves about 45 TC1 flits (180 beats) in the window. They would fit
-in its 250 only if the packetizer also lost no cycle at a change of peer,
-which it now loses at every one, and flit-by-flit sending changes peer at
-every flit. That design also needs the region's entries released out of
+in its 250 only if the packetizer also lost no cycle at a change of peer.
+It loses one only when a flit's last beat for its peer is a header beat,
+and flit-by-flit sending changes peer at every flit. That design also needs the region's entries released out of
 order. It is an estimate and was not built, so we cannot say that no
 change within the interface reaches 1000 outbound. None reaches it while
 the packetizer keeps header order.
@@ -2185,8 +2186,8 @@ What stays open
 * Outbound stays at 982 to 983 under the 32-cycle ride bound. A bound of
   about the run gap gives 1000 (measured at 96). A packetizer that
   interleaves the two writes of its TC0 region and loses no cycle at a
-  change of peer might (estimate only). The idle cycle at each change of
-  peer costs about 14.
+  change of peer might (estimate only). A change of peer now costs an idle
+  cycle only after a header beat in a flit's last position.
 * The ``workload`` figures stay at 803 and 801, since in that traffic one
   peer's run mostly follows the other's (Second proposal for the two-peer
   rate, Measurement).
