@@ -446,7 +446,8 @@ Poisoned beats
 Credits
    The block keeps one pool for each peer and class, 48 in all. A pool
    counts the flits sent and not yet returned, and a flit is sent only while
-   that count is below the pool's limit in ``CREDIT_LIMIT``. A lowered limit
+   that count is below the limit last applied to the pool from its
+   ``CREDIT_LIMIT`` register. A lowered limit
    takes effect as credits return. Inbound, the block returns one credit on
    ``lnk_rx_credit_`` for each flit that it has consumed. A TC1 flit is
    consumed when it is parsed, because every response sinks into storage
@@ -523,8 +524,9 @@ unknown address sets done and returns zero data.
      - STATUS
      - RO
      -
-     - bit 0 link out of reset, bit 1 fabric out of reset, bit 2 credit
-       limits applied in the link domain, bits 5:4 current epoch
+     - bit 0 link out of reset, bit 1 fabric out of reset, bit 2 the link
+       domain holds credit limits and every ``CREDIT_LIMIT`` write has been
+       applied, bits 5:4 current epoch
    * - 0x0100 + 4p
      - CREDIT_LIMIT[p]
      - RW
@@ -566,7 +568,7 @@ domain where they occur and cross to the ring as Gray-coded counts, so no
 event is lost however close together they come. A count read over the ring
 lags the event by at most eight ring cycles. A write to a
 ``CREDIT_LIMIT`` register is carried to the link domain by a request and
-acknowledge handshake. The register holds its old value in the link domain
+acknowledge handshake and changes only that peer's limits. The register holds its old value in the link domain
 until the acknowledge, and STATUS bit 2 reads 0 meanwhile. A second write
 that arrives during a handshake is applied after it.
 
@@ -613,7 +615,8 @@ Same address and same resource
 Resets
 ------
 
-A reset of one domain alone clears that domain's logic. Every ready, valid
+A reset of one domain alone clears that domain's logic, except that a
+ring reset leaves the credit limits in force (see Ring reset alone). Every ready, valid
 and credit-return output of a domain is forced low while its reset is
 asserted, from the first moment of assertion, so no port completes a
 handshake during a reset.
@@ -657,8 +660,9 @@ Ring reset alone (``rst_ring_n``)
    the credit limits in force in the link domain stay those last applied
    and STATUS bit 2 reads 1. A later write to ``CREDIT_LIMIT[p]`` applies
    that peer's register alone, and a link reset applies all sixteen as they
-   then read. Error counts restart from zero when the reset ends, and
-   events before then are not counted. Traffic is not disturbed.
+   then read. A limit write that the reset overtakes may or may not be
+   applied. Error counts restart from zero when the reset ends, and events
+   before then are not counted. Traffic is not disturbed.
 
 All together
    Every domain starts empty, the epoch is zero, and the credit limits are

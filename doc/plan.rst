@@ -319,8 +319,10 @@ Ring side (``clk_ring``)
 
 ``tl_ring_node``
    Serves ring frames for its node number, keeps the registers, starts a
-   credit limit handshake after its reset, after each limit write and
-   whenever the link domain asks for limits, and reads the error counts
+   credit limit handshake after each limit write, for the peers written,
+   and whenever the link domain asks for limits, for every peer. Its copy
+   of the limits sent has no reset, so a ring reset alone leaves the limits
+   in force. It reads the error counts
    against a baseline taken at clear or at the counting domain's reset.
 
 Clocks and test
