@@ -68,6 +68,10 @@ module tl_rx_parse (
 );
 
   // INPUT REGISTER
+  // The valid bits have no reset, because the synchronized reset ends two or
+  // three edges after the pin while a beat may arrive in the first cycle
+  // after it. A beat parsed while rst is still high meets only state that
+  // rst clears.
   reg          rx_valid;
   reg          rx_sof;
   reg          rx_hdr;
@@ -78,11 +82,7 @@ module tl_rx_parse (
   reg  [255:0] rx_data;
 
   always @(posedge clk) begin
-    if (rst) begin
-      rx_valid <= 1'b0;
-    end else begin
-      rx_valid <= lnk_rx_valid;
-    end
+    rx_valid <= lnk_rx_valid;
     rx_sof <= lnk_rx_sof;
     rx_hdr <= lnk_rx_hdr;
     rx_poison <= lnk_rx_poison;
@@ -102,11 +102,7 @@ module tl_rx_parse (
   reg  [255:0] in_data;
 
   always @(posedge clk) begin
-    if (rst) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= rx_valid;
-    end
+    in_valid <= rx_valid;
     in_sof <= rx_sof;
     in_hdr <= rx_hdr;
     in_poison <= rx_poison;
@@ -606,7 +602,8 @@ module tl_rx_parse (
   // ENTRY READ
   // The next beat's entries are read from the input register's peer, a
   // cycle ahead of its parse. An entry that the current beat writes lands in
-  // the table at the same edge, so it is forwarded instead.
+  // the table at the same edge, so it is forwarded instead. Own reset clears
+  // the stream flags at the same edge, so their entries clear with them.
   reg  [54:0]   write_read;
   reg  [63:0]   atomic_read;
   reg  [RW-1:0] rsp_read;
@@ -642,14 +639,23 @@ module tl_rx_parse (
     write_entry <= (write_now & same_peer) ? write_next : write_read;
     atomic_entry <= (atomic_now & same_peer) ? atomic_next : atomic_read;
     rsp_entry <= (rsp_now & same_peer) ? rsp_next : rsp_read;
-    pend_entry <= (rsp_now & same_peer) ? nr_pend : pend_read;
     operand_first <= (operand_now & same_peer) ? wptr1[4:0] : operand_read;
-    if (beat_valid & ~in_tc[0] & same_stream) begin
-      active_entry <= nq_active;
-      disc_entry <= nq_disc;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pend_entry <= 4'd0;
+      active_entry <= 1'b0;
+      disc_entry <= 1'b0;
     end else begin
-      active_entry <= active_read;
-      disc_entry <= disc_read | peer_rst;
+      pend_entry <= (rsp_now & same_peer) ? nr_pend : pend_read;
+      if (beat_valid & ~in_tc[0] & same_stream) begin
+        active_entry <= nq_active;
+        disc_entry <= nq_disc;
+      end else begin
+        active_entry <= active_read;
+        disc_entry <= disc_read | peer_rst;
+      end
     end
   end
 
