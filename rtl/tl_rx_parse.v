@@ -217,8 +217,10 @@ module tl_rx_parse (
   localparam RW = 46;
   reg  [RW-1:0] r_table [0:15];
   reg  [63:0]   r_pend;
+  reg  [15:0]   r_old;                     // opened before the last fabric reset
   reg  [RW-1:0] rsp_entry;
   reg  [3:0]    pend_entry;
+  reg           old_entry;
 
   wire [3:0]    wr_pend;
   wire [27:0]   wr_tag;
@@ -229,6 +231,7 @@ module tl_rx_parse (
   wire          wr_poison;
 
   reg  [3:0]    nr_pend;
+  reg           nr_old;
   reg  [27:0]   nr_tag;
   reg  [3:0]    nr_len;
   reg  [7:0]    nr_resp;
@@ -363,10 +366,15 @@ module tl_rx_parse (
   assign opd_second = wq_atomic & (wq_op == 4'd9) & ~wq_left[1];
 
   // DATA BEAT OF A RESPONSE
+  // Responses still open when the fabric side resets belong to the old
+  // epoch, and their tags are taken again in the new one, so their remaining
+  // beats are dropped and counted as stale at their last beat.
   reg  [1:0]   rsel;
   wire         r_data;
   wire         r_end;
+  wire         r_stale;
   wire         r_keep;
+  wire         r_late;
   wire [1:0]   r_final;
 
   always @(*) begin
@@ -384,7 +392,9 @@ module tl_rx_parse (
 
   assign r_data = beat_valid & ~in_hdr & in_tc[0] & (wr_pend != 4'd0);
   assign r_end = ~wr_len[rsel] | wr_beat;
-  assign r_keep = r_data & ~wr_drop[rsel];
+  assign r_stale = old_entry | peer_rst;
+  assign r_keep = r_data & ~wr_drop[rsel] & ~r_stale;
+  assign r_late = r_data & ~wr_drop[rsel] & r_stale & r_end;
   assign r_final = (wr_poison | in_poison) ? 2'b10 : wr_resp[2*rsel +: 2];
 
   assign rob_valid = r_keep;
@@ -457,6 +467,7 @@ module tl_rx_parse (
     end
 
     nr_pend = wr_pend;
+    nr_old = old_entry | peer_rst;
     nr_tag = wr_tag;
     nr_len = wr_len;
     nr_resp = wr_resp;
@@ -466,6 +477,7 @@ module tl_rx_parse (
 
     if (hdr_beat & in_tc[0] & (desc_valid != 4'd0)) begin
       nr_pend = desc_valid;
+      nr_old = 1'b0;
       nr_beat = 1'b0;
       nr_poison = 1'b0;
     end
@@ -540,8 +552,12 @@ module tl_rx_parse (
     for (u = 0; u < 16; u = u + 1) begin
       if (rst) begin
         r_pend[4*u +: 4] <= 4'd0;
+        r_old[u] <= 1'b0;
       end else if (beat_valid & in_tc[0] & (in_peer == u[3:0])) begin
         r_pend[4*u +: 4] <= nr_pend;
+        r_old[u] <= nr_old;
+      end else if (peer_rst) begin
+        r_old[u] <= 1'b1;
       end
     end
   end
@@ -608,6 +624,7 @@ module tl_rx_parse (
   reg  [63:0]   atomic_read;
   reg  [RW-1:0] rsp_read;
   reg  [3:0]    pend_read;
+  reg           old_read;
   reg  [4:0]    operand_read;
   reg           active_read;
   reg           disc_read;
@@ -618,6 +635,7 @@ module tl_rx_parse (
     atomic_read = 64'd0;
     rsp_read = {RW{1'b0}};
     pend_read = 4'd0;
+    old_read = 1'b0;
     operand_read = 5'd0;
     active_read = 1'b0;
     disc_read = 1'b0;
@@ -626,6 +644,7 @@ module tl_rx_parse (
       atomic_read = atomic_read | (atomic_table[p] & {64{rx_hot[p]}});
       rsp_read = rsp_read | (r_table[p] & {RW{rx_hot[p]}});
       pend_read = pend_read | (r_pend[4*p +: 4] & {4{rx_hot[p]}});
+      old_read = old_read | (r_old[p] & rx_hot[p]);
       operand_read = operand_read | (operand_entry[p] & {5{rx_hot[p]}});
       active_read = active_read | (rx_hot[p] & q_active[2*p + rx_tc[1]]);
       disc_read = disc_read | (rx_hot[p] & q_disc[2*p + rx_tc[1]]);
@@ -645,10 +664,12 @@ module tl_rx_parse (
   always @(posedge clk) begin
     if (rst) begin
       pend_entry <= 4'd0;
+      old_entry <= 1'b0;
       active_entry <= 1'b0;
       disc_entry <= 1'b0;
     end else begin
       pend_entry <= (rsp_now & same_peer) ? nr_pend : pend_read;
+      old_entry <= (rsp_now & same_peer) ? nr_old : old_read | peer_rst;
       if (beat_valid & ~in_tc[0] & same_stream) begin
         active_entry <= nq_active;
         disc_entry <= nq_disc;
@@ -947,7 +968,7 @@ module tl_rx_parse (
   assign stage_bad = (alloc_valid & ~alloc_ok & ~alloc_answer) | (in_valid & (in_stray | in_cut)) | (in_valid & in_sof & (in_tc == 2'd3));
 
   assign err_proto = bad_slots + {2'd0, beat_bad} + {2'd0, stage_bad};
-  assign err_stale = stale_slots;
+  assign err_stale = stale_slots + {2'd0, r_late};
   assign err_rsp = ack_errors + {2'd0, r_keep & r_end & (r_final != 2'b00)};
 
 endmodule
