@@ -234,6 +234,7 @@ module tl_link_side (
   wire [5:0]   data_used1;
   wire [3:0]   staged0;
   wire [1:0]   staged1;
+  wire [15:0]  swap_open;
   wire         credit_valid;
   wire         credit_err;
 
@@ -271,6 +272,7 @@ module tl_link_side (
     .hdr_used1    (iq_hdr_count1),
     .staged0      (staged0),
     .staged1      (staged1),
+    .swap_open    (swap_open),
     .credit_valid (credit_valid),
     .credit_peer  (lnk_rx_credit_peer),
     .credit_tc    (lnk_rx_credit_tc),
@@ -324,6 +326,7 @@ module tl_link_side (
     .data_used1    (data_used1),
     .staged0       (staged0),
     .staged1       (staged1),
+    .swap_open     (swap_open),
     .iq_rptr0      (iq_rptr_sync0),
     .iq_rptr1      (iq_rptr_sync1),
     .iq_wen        (iq_wen),

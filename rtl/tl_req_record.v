@@ -41,6 +41,7 @@ module tl_req_record (
   input  wire [5:0]  hdr_used1,
   input  wire [3:0]  staged0,              // headers waiting for the header FIFO
   input  wire [1:0]  staged1,
+  input  wire [15:0] swap_open,            // by peer, a compare-and-swap waits for its next TC2 flit
   output reg         credit_valid,
   output reg  [3:0]  credit_peer,
   output reg  [1:0]  credit_tc,
@@ -219,15 +220,24 @@ module tl_req_record (
   // The record count takes its events a cycle late to keep the parser and
   // packetizer paths short. An allocation is counted at once through
   // alloc_d, and a late release only holds a credit back for a cycle.
-  // The peers start with eight credits in each of TC0 and TC2 between them.
-  // Each credit held by a peer, and each flit still being parsed, stands for
-  // four data entries and four records. A TC0 flit can also owe five header
-  // entries (four requests and the rest of a write), against the 32 entries
-  // of the header FIFO and 12 of the parser's staging, and a TC2 flit four.
+  // The peers' limits are not known here, so they are taken to hold eight
+  // credits in each of TC0 and TC2 between them. Each credit held by a peer,
+  // and each flit still being parsed, stands for what one flit can take:
+  // four data entries, five header entries in TC0 and four in TC2, and the
+  // records of the requests that it completes. A staged request takes its
+  // record only when it leaves the staging, so the staging counts as taken.
+  // A TC0 flit completes at most four requests and the first fragment of a
+  // write whose header ended the peer's previous flit, so five records, and
+  // a TC2 flit at most two atomics. Eight flits of each class take 56 of the
+  // 64 records, which leaves one for the open write of each of the eight
+  // peers that can hold TC0 credits.
+  // A compare-and-swap whose first operand ends a flit holds both of its
+  // entries until the peer's next flit, which then takes at most two more.
+  // The credit of a peer that owes such an operand is therefore returned
+  // against two entries fewer, or the peer could never send it.
   // A TC0 credit also waits until the staging has drained to one entry,
   // because a flit of five headers leaves one more behind at the FIFO's rate
-  // of one a cycle, and eight such flits then fill the staging. A staged
-  // request takes its record only when it leaves the staging.
+  // of one a cycle, and eight such flits then fill the staging.
   reg  [3:0] out0;
   reg  [3:0] out1;
   reg  [2:0] parsing0;
@@ -259,10 +269,16 @@ module tl_req_record (
   reg  [7:0] claim0;
   reg  [7:0] claim1;
   reg  [7:0] claim_hdr0;
+  reg  [4:0] held0;
+  reg  [4:0] held1;
   reg  [7:0] claim_rec;
   reg  [7:0] hdr_free0;
   reg  [7:0] hdr_free1;
+  reg  [7:0] data_free1;
   reg  [8:0] rec_free;                    // negative when staged fragments hold records already
+  reg  [8:0] rec_room0;
+  reg  [8:0] rec_room1;
+  wire       swap_head;
 
   assign arrive0 = flit_valid & ~flit_sel;
   assign arrive1 = flit_valid & flit_sel;
@@ -321,16 +337,25 @@ module tl_req_record (
     out1_next = out1 + {3'd0, give1} - {3'd0, arrive1 & (out1 != 4'd0)};
     parsing0_next = parsing0 + {2'd0, arrive0} - {2'd0, done_now & ~done_sel_now & (parsing0 != 3'd0)};
     parsing1_next = parsing1 + {2'd0, arrive1} - {2'd0, done_now & done_sel_now & (parsing1 != 3'd0)};
-    sum0 = {1'b0, out0_next} + {2'd0, parsing0_next} + 5'd1;
-    sum1 = {1'b0, out1_next} + {2'd0, parsing1_next} + 5'd1;
+    held0 = {1'b0, out0_next} + {2'd0, parsing0_next};
+    held1 = {1'b0, out1_next} + {2'd0, parsing1_next};
+    sum0 = held0 + 5'd1;
+    sum1 = held1 + 5'd1;
     claim0 = {1'b0, sum0, 2'b00};
     claim1 = {1'b0, sum1, 2'b00};
     claim_hdr0 = {3'd0, sum0} + {1'b0, sum0, 2'b00};
-    claim_rec = {1'b0, sum0, 2'b00} + {1'b0, sum1, 2'b00} - 8'd4;
+    claim_rec = {1'b0, held0, 2'b00} + {3'd0, held0} + {2'd0, held1, 1'b0};
+    data_free1 = 8'd32 - {2'd0, data_used1};
     rec_free = 9'd64 - {2'd0, used} - {8'd0, alloc_d} - {5'd0, staged0} - {7'd0, staged1};
+    rec_room0 = rec_free - 9'd5;
+    rec_room1 = rec_free - 9'd2;
     hdr_free0 = 8'd44 - {2'd0, hdr_used0} - {4'd0, staged0};
     hdr_free1 = 8'd34 - {2'd0, hdr_used1} - {6'd0, staged1};
   end
+
+  // The head flit's peer stays the same into the next cycle unless its
+  // credit goes now.
+  assign swap_head = pend_valid1 & ~give1 & swap_open[pend_peer1];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -347,8 +372,10 @@ module tl_req_record (
       out1 <= out1_next;
       parsing0 <= parsing0_next;
       parsing1 <= parsing1_next;
-      ok0 <= (claim0 <= (8'd32 - {2'd0, data_used0})) & (claim_hdr0 <= hdr_free0) & (staged0 <= 4'd1) & ~rec_free[8] & (claim_rec <= rec_free[7:0]);
-      ok1 <= (claim1 <= (8'd32 - {2'd0, data_used1})) & (claim1 <= hdr_free1) & ~rec_free[8] & (claim_rec <= rec_free[7:0]);
+      ok0 <= (claim0 <= (8'd32 - {2'd0, data_used0})) & (claim_hdr0 <= hdr_free0) & (staged0 <= 4'd1) & ~rec_room0[8]
+           & (claim_rec <= rec_room0[7:0]);
+      ok1 <= ((claim1 <= data_free1) | (swap_head & (claim1 <= data_free1 + 8'd2))) & (claim1 <= hdr_free1)
+           & ~rec_room1[8] & (claim_rec <= rec_room1[7:0]);
       if (give0 | give1) begin
         turn <= give0;
       end

@@ -40,6 +40,7 @@ module tl_rx_parse (
   output reg  [5:0]   data_used1,
   output wire [3:0]   staged0,             // fragment headers waiting for the header FIFO
   output wire [1:0]   staged1,
+  output reg  [15:0]  swap_open,           // by peer, a compare-and-swap waits for its second operand's flit
 
   // INBOUND QUEUE
   input  wire [5:0]   iq_rptr0,            // synchronized Gray pointers
@@ -607,6 +608,20 @@ module tl_rx_parse (
     end
   end
 
+  // A compare-and-swap whose first operand ends a flit has taken both entries,
+  // and its second operand comes with the peer's next TC2 flit.
+  integer      g;
+
+  always @(posedge clk) begin
+    for (g = 0; g < 16; g = g + 1) begin
+      if (rst | peer_rst) begin
+        swap_open[g] <= 1'b0;
+      end else if (atomic_now & (in_peer == g[3:0])) begin
+        swap_open[g] <= keep1 & opd_pair & in_last;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     iq_waddr <= in_tc[1] ? {1'b1, opd_second ? operand_first + 5'd1 : wptr1[4:0]} : {1'b0, wptr0[4:0]};
     if (operand_now) begin
@@ -813,9 +828,11 @@ module tl_rx_parse (
   end
 
   // HEADER PUSH AND RECORD ALLOCATION
-  // Atomics take the single allocation port first. A request staged while
-  // the fabric side was in reset, or popped during one, gets an error answer
-  // instead of a header. An atomic's entry carries the region offset of its
+  // Atomics take the single allocation port first, and a request that needs
+  // a record leaves the staging only while one is offered. The credits keep
+  // a record for every staged request, but with one left the offer skips
+  // every other cycle. A request staged while the fabric side was in reset,
+  // or popped during one, gets an error answer instead of a header. An atomic's entry carries the region offset of its
   // first operand in place of the first and last flags and the zero bits.
   reg  [5:0] write_rec [0:15];             // record of each peer's open TC0 write
   wire       h0_answer;
@@ -837,8 +854,8 @@ module tl_rx_parse (
   assign h1_drop = s1_head[SW1-1] | peer_rst;
   assign s1_ready = h1_drop | ~iq_hdr_valid[1] | iq_hdr_ready[1];
   assign s0_ready = h0_drop | ~iq_hdr_valid[0] | iq_hdr_ready[0];
-  assign s1_pop = s1_valid & s1_ready;
-  assign s0_pop = (s0_count != 4'd0) & s0_ready & ~(h0_alloc & s1_pop);
+  assign s1_pop = s1_valid & s1_ready & alloc_ok;
+  assign s0_pop = (s0_count != 4'd0) & s0_ready & ~(h0_alloc & (s1_pop | ~alloc_ok));
   assign h0_rec = h0_alloc ? alloc_idx : write_rec[h0_peer];
 
   assign alloc_valid = s1_pop | (s0_pop & h0_alloc);
@@ -858,8 +875,8 @@ module tl_rx_parse (
   wire push0;
   wire push1;
 
-  assign push0 = s0_pop & ~h0_drop & (alloc_ok | ~h0_alloc);
-  assign push1 = s1_pop & ~h1_drop & alloc_ok;
+  assign push0 = s0_pop & ~h0_drop;
+  assign push1 = s1_pop & ~h1_drop;
 
   always @(posedge clk) begin
     if (rst | peer_rst) begin
@@ -965,7 +982,7 @@ module tl_rx_parse (
   assign ack_errors = {2'd0, slot_ack_err[0]} + {2'd0, slot_ack_err[1]} + {2'd0, slot_ack_err[2]} + {2'd0, slot_ack_err[3]};
   assign beat_bad = (beat_valid & stray_data) | reopen | (q_write & ~wq_disc & ~peer_rst & region_full)
                   | s0_over | s1_over;
-  assign stage_bad = (alloc_valid & ~alloc_ok & ~alloc_answer) | (in_valid & (in_stray | in_cut)) | (in_valid & in_sof & (in_tc == 2'd3));
+  assign stage_bad = (in_valid & (in_stray | in_cut)) | (in_valid & in_sof & (in_tc == 2'd3));
 
   assign err_proto = bad_slots + {2'd0, beat_bad} + {2'd0, stage_bad};
   assign err_stale = stale_slots + {2'd0, r_late};
