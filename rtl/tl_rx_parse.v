@@ -40,6 +40,7 @@ module tl_rx_parse (
   output reg  [5:0]   data_used1,
   output wire [3:0]   staged0,             // fragment headers waiting for the header FIFO
   output wire [1:0]   staged1,
+  output reg  [15:0]  swap_open,           // by peer, a compare-and-swap waits for its second operand's flit
 
   // INBOUND QUEUE
   input  wire [5:0]   iq_rptr0,            // synchronized Gray pointers
@@ -68,6 +69,10 @@ module tl_rx_parse (
 );
 
   // INPUT REGISTER
+  // The valid bits have no reset, because the synchronized reset ends two or
+  // three edges after the pin while a beat may arrive in the first cycle
+  // after it. A beat parsed while rst is still high meets only state that
+  // rst clears.
   reg          rx_valid;
   reg          rx_sof;
   reg          rx_hdr;
@@ -78,11 +83,7 @@ module tl_rx_parse (
   reg  [255:0] rx_data;
 
   always @(posedge clk) begin
-    if (rst) begin
-      rx_valid <= 1'b0;
-    end else begin
-      rx_valid <= lnk_rx_valid;
-    end
+    rx_valid <= lnk_rx_valid;
     rx_sof <= lnk_rx_sof;
     rx_hdr <= lnk_rx_hdr;
     rx_poison <= lnk_rx_poison;
@@ -102,11 +103,7 @@ module tl_rx_parse (
   reg  [255:0] in_data;
 
   always @(posedge clk) begin
-    if (rst) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= rx_valid;
-    end
+    in_valid <= rx_valid;
     in_sof <= rx_sof;
     in_hdr <= rx_hdr;
     in_poison <= rx_poison;
@@ -221,8 +218,10 @@ module tl_rx_parse (
   localparam RW = 46;
   reg  [RW-1:0] r_table [0:15];
   reg  [63:0]   r_pend;
+  reg  [15:0]   r_old;                     // opened before the last fabric reset
   reg  [RW-1:0] rsp_entry;
   reg  [3:0]    pend_entry;
+  reg           old_entry;
 
   wire [3:0]    wr_pend;
   wire [27:0]   wr_tag;
@@ -233,6 +232,7 @@ module tl_rx_parse (
   wire          wr_poison;
 
   reg  [3:0]    nr_pend;
+  reg           nr_old;
   reg  [27:0]   nr_tag;
   reg  [3:0]    nr_len;
   reg  [7:0]    nr_resp;
@@ -367,10 +367,15 @@ module tl_rx_parse (
   assign opd_second = wq_atomic & (wq_op == 4'd9) & ~wq_left[1];
 
   // DATA BEAT OF A RESPONSE
+  // Responses still open when the fabric side resets belong to the old
+  // epoch, and their tags are taken again in the new one, so their remaining
+  // beats are dropped and counted as stale at their last beat.
   reg  [1:0]   rsel;
   wire         r_data;
   wire         r_end;
+  wire         r_stale;
   wire         r_keep;
+  wire         r_late;
   wire [1:0]   r_final;
 
   always @(*) begin
@@ -388,7 +393,9 @@ module tl_rx_parse (
 
   assign r_data = beat_valid & ~in_hdr & in_tc[0] & (wr_pend != 4'd0);
   assign r_end = ~wr_len[rsel] | wr_beat;
-  assign r_keep = r_data & ~wr_drop[rsel];
+  assign r_stale = old_entry | peer_rst;
+  assign r_keep = r_data & ~wr_drop[rsel] & ~r_stale;
+  assign r_late = r_data & ~wr_drop[rsel] & r_stale & r_end;
   assign r_final = (wr_poison | in_poison) ? 2'b10 : wr_resp[2*rsel +: 2];
 
   assign rob_valid = r_keep;
@@ -461,6 +468,7 @@ module tl_rx_parse (
     end
 
     nr_pend = wr_pend;
+    nr_old = old_entry | peer_rst;
     nr_tag = wr_tag;
     nr_len = wr_len;
     nr_resp = wr_resp;
@@ -470,6 +478,7 @@ module tl_rx_parse (
 
     if (hdr_beat & in_tc[0] & (desc_valid != 4'd0)) begin
       nr_pend = desc_valid;
+      nr_old = 1'b0;
       nr_beat = 1'b0;
       nr_poison = 1'b0;
     end
@@ -544,8 +553,12 @@ module tl_rx_parse (
     for (u = 0; u < 16; u = u + 1) begin
       if (rst) begin
         r_pend[4*u +: 4] <= 4'd0;
+        r_old[u] <= 1'b0;
       end else if (beat_valid & in_tc[0] & (in_peer == u[3:0])) begin
         r_pend[4*u +: 4] <= nr_pend;
+        r_old[u] <= nr_old;
+      end else if (peer_rst) begin
+        r_old[u] <= 1'b1;
       end
     end
   end
@@ -595,6 +608,20 @@ module tl_rx_parse (
     end
   end
 
+  // A compare-and-swap whose first operand ends a flit has taken both entries,
+  // and its second operand comes with the peer's next TC2 flit.
+  integer      g;
+
+  always @(posedge clk) begin
+    for (g = 0; g < 16; g = g + 1) begin
+      if (rst | peer_rst) begin
+        swap_open[g] <= 1'b0;
+      end else if (atomic_now & (in_peer == g[3:0])) begin
+        swap_open[g] <= keep1 & opd_pair & in_last;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     iq_waddr <= in_tc[1] ? {1'b1, opd_second ? operand_first + 5'd1 : wptr1[4:0]} : {1'b0, wptr0[4:0]};
     if (operand_now) begin
@@ -606,11 +633,13 @@ module tl_rx_parse (
   // ENTRY READ
   // The next beat's entries are read from the input register's peer, a
   // cycle ahead of its parse. An entry that the current beat writes lands in
-  // the table at the same edge, so it is forwarded instead.
+  // the table at the same edge, so it is forwarded instead. Own reset clears
+  // the stream flags at the same edge, so their entries clear with them.
   reg  [54:0]   write_read;
   reg  [63:0]   atomic_read;
   reg  [RW-1:0] rsp_read;
   reg  [3:0]    pend_read;
+  reg           old_read;
   reg  [4:0]    operand_read;
   reg           active_read;
   reg           disc_read;
@@ -621,6 +650,7 @@ module tl_rx_parse (
     atomic_read = 64'd0;
     rsp_read = {RW{1'b0}};
     pend_read = 4'd0;
+    old_read = 1'b0;
     operand_read = 5'd0;
     active_read = 1'b0;
     disc_read = 1'b0;
@@ -629,6 +659,7 @@ module tl_rx_parse (
       atomic_read = atomic_read | (atomic_table[p] & {64{rx_hot[p]}});
       rsp_read = rsp_read | (r_table[p] & {RW{rx_hot[p]}});
       pend_read = pend_read | (r_pend[4*p +: 4] & {4{rx_hot[p]}});
+      old_read = old_read | (r_old[p] & rx_hot[p]);
       operand_read = operand_read | (operand_entry[p] & {5{rx_hot[p]}});
       active_read = active_read | (rx_hot[p] & q_active[2*p + rx_tc[1]]);
       disc_read = disc_read | (rx_hot[p] & q_disc[2*p + rx_tc[1]]);
@@ -642,14 +673,25 @@ module tl_rx_parse (
     write_entry <= (write_now & same_peer) ? write_next : write_read;
     atomic_entry <= (atomic_now & same_peer) ? atomic_next : atomic_read;
     rsp_entry <= (rsp_now & same_peer) ? rsp_next : rsp_read;
-    pend_entry <= (rsp_now & same_peer) ? nr_pend : pend_read;
     operand_first <= (operand_now & same_peer) ? wptr1[4:0] : operand_read;
-    if (beat_valid & ~in_tc[0] & same_stream) begin
-      active_entry <= nq_active;
-      disc_entry <= nq_disc;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pend_entry <= 4'd0;
+      old_entry <= 1'b0;
+      active_entry <= 1'b0;
+      disc_entry <= 1'b0;
     end else begin
-      active_entry <= active_read;
-      disc_entry <= disc_read | peer_rst;
+      pend_entry <= (rsp_now & same_peer) ? nr_pend : pend_read;
+      old_entry <= (rsp_now & same_peer) ? nr_old : old_read | peer_rst;
+      if (beat_valid & ~in_tc[0] & same_stream) begin
+        active_entry <= nq_active;
+        disc_entry <= nq_disc;
+      end else begin
+        active_entry <= active_read;
+        disc_entry <= disc_read | peer_rst;
+      end
     end
   end
 
@@ -786,9 +828,11 @@ module tl_rx_parse (
   end
 
   // HEADER PUSH AND RECORD ALLOCATION
-  // Atomics take the single allocation port first. A request staged while
-  // the fabric side was in reset, or popped during one, gets an error answer
-  // instead of a header. An atomic's entry carries the region offset of its
+  // Atomics take the single allocation port first, and a request that needs
+  // a record leaves the staging only while one is offered. The credits keep
+  // a record for every staged request, but with one left the offer skips
+  // every other cycle. A request staged while the fabric side was in reset,
+  // or popped during one, gets an error answer instead of a header. An atomic's entry carries the region offset of its
   // first operand in place of the first and last flags and the zero bits.
   reg  [5:0] write_rec [0:15];             // record of each peer's open TC0 write
   wire       h0_answer;
@@ -810,8 +854,8 @@ module tl_rx_parse (
   assign h1_drop = s1_head[SW1-1] | peer_rst;
   assign s1_ready = h1_drop | ~iq_hdr_valid[1] | iq_hdr_ready[1];
   assign s0_ready = h0_drop | ~iq_hdr_valid[0] | iq_hdr_ready[0];
-  assign s1_pop = s1_valid & s1_ready;
-  assign s0_pop = (s0_count != 4'd0) & s0_ready & ~(h0_alloc & s1_pop);
+  assign s1_pop = s1_valid & s1_ready & alloc_ok;
+  assign s0_pop = (s0_count != 4'd0) & s0_ready & ~(h0_alloc & (s1_pop | ~alloc_ok));
   assign h0_rec = h0_alloc ? alloc_idx : write_rec[h0_peer];
 
   assign alloc_valid = s1_pop | (s0_pop & h0_alloc);
@@ -831,8 +875,8 @@ module tl_rx_parse (
   wire push0;
   wire push1;
 
-  assign push0 = s0_pop & ~h0_drop & (alloc_ok | ~h0_alloc);
-  assign push1 = s1_pop & ~h1_drop & alloc_ok;
+  assign push0 = s0_pop & ~h0_drop;
+  assign push1 = s1_pop & ~h1_drop;
 
   always @(posedge clk) begin
     if (rst | peer_rst) begin
@@ -938,10 +982,10 @@ module tl_rx_parse (
   assign ack_errors = {2'd0, slot_ack_err[0]} + {2'd0, slot_ack_err[1]} + {2'd0, slot_ack_err[2]} + {2'd0, slot_ack_err[3]};
   assign beat_bad = (beat_valid & stray_data) | reopen | (q_write & ~wq_disc & ~peer_rst & region_full)
                   | s0_over | s1_over;
-  assign stage_bad = (alloc_valid & ~alloc_ok & ~alloc_answer) | (in_valid & (in_stray | in_cut)) | (in_valid & in_sof & (in_tc == 2'd3));
+  assign stage_bad = (in_valid & (in_stray | in_cut)) | (in_valid & in_sof & (in_tc == 2'd3));
 
   assign err_proto = bad_slots + {2'd0, beat_bad} + {2'd0, stage_bad};
-  assign err_stale = stale_slots;
+  assign err_stale = stale_slots + {2'd0, r_late};
   assign err_rsp = ack_errors + {2'd0, r_keep & r_end & (r_final != 2'b00)};
 
 endmodule
