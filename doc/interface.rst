@@ -447,13 +447,15 @@ Credits
    The block keeps one pool for each peer and class, 48 in all. A pool
    counts the flits sent and not yet returned, and a flit is sent only while
    that count is below the limit last applied to the pool from its
-   ``CREDIT_LIMIT`` register. A lowered limit
-   takes effect as credits return. Inbound, the block returns one credit on
-   ``lnk_rx_credit_`` for each flit that it has consumed. A TC1 flit is
-   consumed when it is parsed, because every response sinks into storage
-   reserved when its request was sent, and its credit returns four link
-   cycles after its first beat. A TC0 or TC2 flit is consumed when
-   its queue entries have been read out on the fabric side. The block can
+   ``CREDIT_LIMIT`` register. A lowered limit takes effect as credits
+   return. Inbound, the block returns one credit on ``lnk_rx_credit_`` for
+   each flit that it has consumed. A TC1 flit is consumed when it is parsed,
+   because every response sinks into storage reserved when its request was
+   sent, and its credit returns four link cycles after its first beat. A
+   TC0 or TC2 flit is consumed once the block again has room for eight
+   flits of its class, counting what open messages already hold, so a
+   message that continues into the peer's next flit never holds back that
+   flit's credit. The block can
    hold 8 TC0 flits and 8 TC2 flits at once, so the limits that all peers
    use towards this port must add up to no more than that in each class.
    The reset limits (four flits a class) therefore suit two active peers. A
@@ -552,8 +554,17 @@ unknown address sets done and returns zero data.
      - ERR_PROTO
      - RO
      - 0
-     - received flits with a reserved type, a bad class, an unexpected tag
-       or slot, or too many request headers
+     - protocol errors in received flits: one for each header slot with
+       type 7, a request in a class that does not carry it, a request
+       beyond the fourth in a flit, a second request with data in one
+       header beat, a read or atomic response in TC0 or TC2, a response
+       whose epoch has no request outstanding, a write ack for slot 64 or
+       above, or a read response with len over 1; one for each beat that
+       no message expects, that opens a message with data while data is
+       still owed, or that finds its inbound region or header staging full
+       (several of these in one beat count once); one for a beat outside a
+       flit, a flit of class 3 or a flit cut short; one for a TC0 or TC2
+       flit that arrives while the peers hold no credit of its class
    * - 0x0210
      - ERR_MEM
      - RO
@@ -647,7 +658,9 @@ Fabric reset alone (``rst_fab_n``)
      with an error response of its type, and returns its credits.
    * The tag epoch advances by one. A response whose epoch differs from the
      current one is dropped before the reorder buffer or write tracker and
-     counted in ERR_STALE. The link side counts, for each epoch value,
+     counted in ERR_STALE. A response whose header arrived before the fabric
+     reset and whose data beats continue after it is dropped from that
+     point on and counted once in ERR_STALE. The link side counts, for each epoch value,
      the requests sent whose response header has not yet arrived. When the epoch advances onto a
      value whose count is not zero, that epoch stays closed until the count
      reaches zero: no request goes out with it, and every response that

@@ -309,9 +309,14 @@ Link side (``clk_lnk``)
 ``tl_req_record``
    64 entries, one for each accepted peer request until its response has
    left on ``lnk_tx_``: peer, type, tag or slot, epoch. A credit for an
-   inbound TC0 or TC2 flit is returned only when four data entries, four
-   header entries and four record entries are free beyond those already
-   promised to peers. After a fabric reset it answers every valid entry
+   inbound TC0 or TC2 flit is returned only when what one more flit can
+   take is free beyond what is promised to the eight flits that peers may
+   hold: four data entries, five header entries in TC0 and four in TC2,
+   and the records of the requests that a flit completes, five in TC0 (four
+   requests and a write continued from the peer's previous flit) and two in
+   TC2. That leaves one record for the open write of each of eight peers. A
+   peer that owes the second operand of a compare-and-swap gets its TC2
+   credit against two data entries fewer, since its next flit brings it. After a fabric reset it answers every valid entry
    with an error response.
 
 Ring side (``clk_ring``)
