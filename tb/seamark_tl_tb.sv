@@ -1129,6 +1129,58 @@ module seamark_tl_tb;
     drain("all tags", 30000);
   endtask
 
+  function automatic bit first_tag_sent(tl_txn txn);
+    if (txn.tags.size() == 0)
+      return 0;
+    return txn.tags[0].sent;
+  endfunction
+
+  // All 128 tags are in flight when a 16-beat read waits for tags. The oldest tags come back first, so the
+  // read alone takes the first that are freed, and an atomic with the read's ID arrives only then. Both
+  // take tags as the held peers answer, and R must still carry the whole read burst before the atomic's beat.
+  task automatic case_atomic_among_read_tags();
+    tl_txn read;
+    int waited;
+    int errors_before;
+    for (int p = 1; p <= 4; p++)
+      link.hold_responses[p] = 1;
+    link.response_latency_min[7] = 400;
+    link.response_latency_max[7] = 400;
+    for (int i = 0; i < TAGS / 2; i++)
+      void'(master.read(6'(6 + i % 32), remote_addr((i == 0) ? 7 : 1 + i % 4, 4), 4));
+    waited = 0;
+    while ((model.tag_flight.size() < TAGS || master.pending() != 0) && waited < 4000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (model.tag_flight.size() < TAGS)
+      fail($sformatf("atomic among read tags: only %0d of %0d tags in flight", model.tag_flight.size(), TAGS));
+
+    read = master.read(6'd5, remote_addr(5, 16), 16);
+    waited = 0;
+    while (!first_tag_sent(read) && waited < 3000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (!first_tag_sent(read))
+      fail("atomic among read tags: the read took no tag after the oldest tags came back");
+    void'(master.atomic(6'd5, remote_addr(6, 1), 6'h20, 0, 8'hFF, rnd_beat(), '0));
+    waited = 0;
+    while (master.pending() != 0 && waited < 1000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    fab_cycles(50);
+    errors_before = errors;
+    for (int p = 1; p <= 4; p++)
+      link.hold_responses[p] = 0;
+    drain("atomic among read tags", 30000);
+    if (errors > errors_before)
+      fail("atomic among read tags: an R beat of AWID 5 fell inside the burst of ARID 5; a read burst's beats must return together");
+    link.response_latency_min[7] = 20;
+    link.response_latency_max[7] = 80;
+  endtask
+
   task automatic case_alternating_peers();
     longint start_cycle;
     longint window;
@@ -2554,6 +2606,7 @@ module seamark_tl_tb;
       "tags": begin
         case_all_tags();
         case_alternating_peers();
+        case_atomic_among_read_tags();
       end
       "atomics": begin
         share_inbound('{1, 2, 3});

@@ -32,6 +32,7 @@ package tl_records_pkg;
   class tl_txn;
     int kind;                         // 0 read, 1 write, 2 atomic
     int seq;
+    int order;                        // AR and AW acceptance order
     bit [5:0] id;
     bit [47:0] addr;
     int len;                          // AxLEN

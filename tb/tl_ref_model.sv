@@ -19,6 +19,7 @@ package tl_ref_pkg;
 
     // TARGET PORT
     int seq_next;
+    int accepted;
     tl_tag_rec live_tags[$];
     tl_txn r_reads[$];
     tl_txn r_atomics[$];
@@ -140,6 +141,7 @@ package tl_ref_pkg;
 
     function void on_ar(tl_txn txn);
       txn.kind = 0;
+      txn.order = accepted++;
       txn.peer = int'(txn.addr[47:44]);
       txn.local_error = !supported_rw(txn);
       txn.generation = generation;
@@ -160,6 +162,7 @@ package tl_ref_pkg;
     function void on_aw(tl_txn txn);
       bit [42:0] key;
       aw_taken++;
+      txn.order = accepted++;
       txn.peer = int'(txn.addr[47:44]);
       txn.generation = generation;
       txn.seq = seq_next;
@@ -240,7 +243,30 @@ package tl_ref_pkg;
       tl_txn txn;
       int beat;
       bit atomic_id;
-      atomic_id = rid >= ATOMIC_ID_BASE;
+      bit read_open;
+      bit read_match;
+      bit atomic_match;
+
+      // A read and an atomic may share an ID. A read burst that has started takes every beat of its ID up to
+      // its RLAST. Before that, a beat with RLAST belongs to the atomic unless the read has a single beat, and
+      // then the older of the two goes first.
+      read_open = 0;
+      read_match = 0;
+      atomic_match = 0;
+      if (r_reads.size() > 0) begin
+        read_open = r_reads[0].r_beats > 0;
+        read_match = r_reads[0].id == rid;
+      end
+      if (r_atomics.size() > 0)
+        atomic_match = r_atomics[0].id == rid;
+      if (read_open && read_match)
+        atomic_id = 0;
+      else if (read_match && atomic_match)
+        atomic_id = (r_reads[0].len > 0) ? last : r_atomics[0].order < r_reads[0].order;
+      else if (read_match || atomic_match)
+        atomic_id = atomic_match;
+      else
+        atomic_id = rid >= ATOMIC_ID_BASE;
       if (atomic_id ? r_atomics.size() == 0 : r_reads.size() == 0) begin
         fail($sformatf("R beat with RID %0d and nothing expected", rid));
         return;
@@ -250,7 +276,8 @@ package tl_ref_pkg;
       if (rid != txn.id)
         fail($sformatf("RID %0d, expected %0d (R must follow AR order)", rid, txn.id));
       if (last != (beat == (txn.kind == 2 ? 0 : txn.len)))
-        fail($sformatf("RLAST %0d on beat %0d of a burst of %0d (RID %0d)", last, beat, txn.len + 1, rid));
+        fail($sformatf("RLAST %0d on beat %0d of a burst of %0d (RID %0d): the beats of a read burst return together, with RLAST on the last",
+                       last, beat, txn.len + 1, rid));
       if (txn.local_error) begin
         if (resp != RESP_SLVERR || data != 0)
           fail($sformatf("unsupported request RID %0d answered with resp %0d data %h", rid, resp, data));
