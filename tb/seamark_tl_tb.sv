@@ -1512,6 +1512,95 @@ module seamark_tl_tb;
     link.response_latency_max[2] = 80;
   endtask
 
+  // STALE RESPONSE TAIL
+  // Peer 1 answers three 2-beat reads (or four atomics) in one TC1 header beat, and the flit ends before the
+  // last response's data. rst_fab_n then pulses and the new epoch's requests to peer 2 take the same tags.
+  // The rest of peer 1's message arrives only after peer 2 has answered, while RREADY is low. Every new
+  // request must return its own peer's data.
+  function automatic int responses_held(int peer);
+    int count;
+    count = 0;
+    foreach (link.response_held[i])
+      count += link.response_peer(link.response_held[i]) == peer;
+    return count;
+  endfunction
+
+  task automatic case_stale_response_tail(bit atomics);
+    tl_txn fresh[$];
+    string label;
+    int requests;
+    int stream;
+    int waited;
+    int errors_before;
+    bit answered;
+    label = atomics ? "stale atomic tail" : "stale read tail";
+    requests = atomics ? 4 : 3;
+    stream = 1 * 3 + 1;
+    drain({"before ", label});
+
+    // tags from the allocator's reset state, answered in tag order
+    reset_fab();
+    link.hold_responses[1] = 1;
+    link.response_latency_min[1] = 40;
+    link.response_latency_max[1] = 40;
+    for (int i = 0; i < requests; i++)
+      if (atomics)
+        void'(master.atomic(6'(ATOMIC_ID_BASE + i), remote_addr(1, 1), 6'h20, 0, 8'hFF, rnd_beat(), '0));
+      else
+        void'(master.read(6'(i), remote_addr(1, 2), 2));
+    waited = 0;
+    while (responses_held(1) < requests && waited < 2000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    link.rx_flits_left[1][1] = 1;
+    link.hold_responses[1] = 0;
+    link.response_latency_min[1] = 20;
+    link.response_latency_max[1] = 80;
+    wait_rx_idle(1, 1);
+    if (link.rx_pending[stream].size() != (atomics ? 1 : 2))
+      fail($sformatf("%s: %0d responses of peer 1 left open after its first TC1 flit, the case needs %0d", label,
+                     link.rx_pending[stream].size(), atomics ? 1 : 2));
+
+    // new epoch, same tags
+    fab_cycles(20);
+    reset_fab();
+    master.ready_gap_pct = 100;
+    for (int i = 0; i < requests; i++)
+      if (atomics)
+        fresh.push_back(master.atomic(6'(ATOMIC_ID_BASE + i), remote_addr(2, 1), 6'h20, 0, 8'hFF, rnd_beat(), '0));
+      else
+        fresh.push_back(master.read(6'(i), remote_addr(2, 2), 2));
+    waited = 0;
+    answered = 0;
+    while (!answered && waited < 2000) begin
+      fab_cycles(1);
+      waited++;
+      answered = 1;
+      foreach (fresh[i])
+        foreach (fresh[i].tags[j])
+          answered &= fresh[i].tags[j].answered;
+      answered &= fresh.size() == requests && fresh[requests - 1].tags.size() > 0;
+    end
+    if (!answered)
+      fail({label, ": peer 2 did not answer the new requests"});
+    fab_cycles(50);
+
+    // the old tail, then R
+    errors_before = errors;
+    link.rx_flits_left[1][1] = -1;
+    waited = 0;
+    while ((link.rx_pending[stream].size() != 0 || link.rx_in_flit) && waited < 1000) begin
+      lnk_cycles(1);
+      waited++;
+    end
+    fab_cycles(50);
+    master.ready_gap_pct = 0;
+    drain(label, 30000);
+    if (errors > errors_before)
+      fail({label, ": a response of the epoch before the fabric reset reached the new requests; it must be dropped before the reorder buffer"});
+  endtask
+
   task automatic case_ring_reset_mid_traffic();
     int peers[$];
     bit [31:0] value;
@@ -2660,6 +2749,8 @@ module seamark_tl_tb;
         share_inbound('{1, 2, 3});
         case_fabric_reset_stale();
         case_late_ack();
+        case_stale_response_tail(0);
+        case_stale_response_tail(1);
         case_epoch_wrap();
         case_reset_held_r();
         case_reset_inbound_backlog(1);
