@@ -1385,6 +1385,101 @@ module seamark_tl_tb;
     check_memories("credits");
   endtask
 
+  // INBOUND RECORDS
+  // Four peers at TC0 and TC2 limits of two send packed flits of reads, writes of one to three beats and
+  // atomics to 64 lines while local memory answers in 2 to 20 cycles. Peer 4 repeats a pair of TC0 flits:
+  // the first ends with the header of a 2-beat write, whose data opens the second, followed there by a header
+  // beat with a 1-beat write and three reads. Every request must be executed with its own data and answered,
+  // and none may count as a protocol error.
+  task automatic remote_group(int peer, int write_beats, int reads, ref tl_remote_req requests[$]);
+    if (write_beats > 0) begin
+      bit [255:0] data[$];
+      bit [31:0] strb[$];
+      for (int beat = 0; beat < write_beats; beat++) begin
+        data.push_back(rnd_beat());
+        strb.push_back(32'hFFFF_FFFF);
+      end
+      requests.push_back(link.remote_write(peer, local_line(write_beats), data, strb, -1, 0));
+    end
+    for (int i = 0; i < reads; i++)
+      requests.push_back(link.remote_read(peer, local_line(2), 1));
+  endtask
+
+  task automatic case_record_pressure(int cycles);
+    tl_remote_req requests[$];
+    bit [38:0] lines[4][16];
+    int counts_before[5];
+    int counts_after[5];
+    int ride_before;
+    int pairs;
+    int stage;
+    longint stop_cycle;
+    longint resume_cycle;
+    drain("before record pressure");
+    read_counts(counts_before);
+    share_inbound('{1, 2, 3, 4});
+    ride_before = link.ride_acks;
+    link.ride_acks = 0;
+    memory.latency = 2;
+    memory.jitter = 18;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 16; i++)
+        lines[p][i] = local_line(1);
+
+    // The link layer holds the second flit of each pair back for up to 40 cycles.
+    pairs = 0;
+    stage = 0;
+    stop_cycle = fab_cycle + cycles;
+    while (fab_cycle < stop_cycle) begin
+      // peer 4's pair, from an empty TC0 stream
+      if (stage == 0 && link.rx_backlog(4, 0) == 0 && link.free_tags(4) >= 8 && link.free_slots(4) >= 4) begin
+        remote_group(4, 2, 2, requests);
+        remote_group(4, 2, 0, requests);
+        remote_group(4, 1, 3, requests);
+        link.rx_flits_left[4][0] = 1;
+        pairs++;
+        stage = 1;
+      end else if (stage == 1 && link.rx_flits_left[4][0] == 0 && !link.rx_in_flit) begin
+        resume_cycle = fab_cycle + rnd(40);
+        stage = 2;
+      end else if (stage == 2 && fab_cycle >= resume_cycle) begin
+        link.rx_flits_left[4][0] = -1;
+        stage = 0;
+      end
+      for (int p = 1; p <= 4; p++) begin
+        if (p < 4 && link.rx_backlog(p, 0) < 4 && link.free_tags(p) >= 8 && link.free_slots(p) >= 4) begin
+          int write_beats;
+          write_beats = rnd(4);
+          remote_group(p, write_beats, (write_beats == 0) ? 4 : 3, requests);
+        end
+        if (link.rx_backlog(p, 2) < 4 && link.free_tags(p) >= 8) begin
+          bit [38:0] line;
+          bit [3:0] op;
+          line = lines[p - 1][rnd(16)];
+          op = 4'(rnd(10));
+          requests.push_back(link.remote_atomic(p, line, op, rnd(2), rnd(2) ? 8'hFF : 8'h0F,
+                                                (op == 4'd9) ? model.local_read(line) : rnd_beat(), rnd_beat(), 0));
+        end
+      end
+      lnk_cycles(2);
+    end
+    link.rx_flits_left[4][0] = -1;
+    drain("record pressure", 5000);
+    foreach (requests[i])
+      if (requests[i] != null && !requests[i].answered)
+        fail($sformatf("record pressure: request type %0d id %0d of peer %0d line %h never answered; every peer request must be recorded, executed and answered",
+                       requests[i].kind, requests[i].id, requests[i].peer, requests[i].line));
+    check_memories("record pressure");
+    read_counts(counts_after);
+    $display("record pressure: %0d requests, %0d pairs from peer 4", requests.size(), pairs);
+    if (counts_after[3] != counts_before[3])
+      fail($sformatf("record pressure: ERR_PROTO rose by %0d on legal flits", counts_after[3] - counts_before[3]));
+    memory.latency = 4;
+    memory.jitter = 0;
+    link.ride_acks = ride_before;
+    share_inbound('{1, 2});
+  endtask
+
   task automatic case_link_reset_mid_traffic();
     int peers[$];
     peers = '{1, 2, 3};
@@ -2737,6 +2832,7 @@ module seamark_tl_tb;
         case_credit_starvation();
         case_limit_change();
         case_capture_edges();
+        case_record_pressure(5000);
       end
       "reset_link": begin
         share_inbound('{1, 2, 3});
