@@ -1480,6 +1480,51 @@ module seamark_tl_tb;
     share_inbound('{1, 2});
   endtask
 
+  // A peer alone with a limit of one flit sends a message that continues into its next flit: a 16-beat write
+  // in TC0, then a compare-and-swap whose operands fall in two TC2 flits. Each flit's credit must return once
+  // its entries are read out, so that the next flit can follow and the message completes.
+  task automatic wait_answered(tl_remote_req req, int limit);
+    int waited;
+    waited = 0;
+    while (!req.answered && waited < limit) begin
+      fab_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic case_single_credit();
+    tl_remote_req write;
+    tl_remote_req single;
+    tl_remote_req swap;
+    bit [255:0] data[$];
+    bit [31:0] strb[$];
+    bit [38:0] line;
+    drain("before single credit");
+    share_inbound('{3});
+    link.rx_limit[3][0] = 1;
+    link.rx_limit[3][2] = 1;
+    for (int beat = 0; beat < 16; beat++) begin
+      data.push_back(rnd_beat());
+      strb.push_back(32'hFFFF_FFFF);
+    end
+    write = link.remote_write(3, local_line(16), data, strb, -1, 0);
+    wait_answered(write, 2000);
+    if (!write.answered)
+      fail($sformatf("single credit: a 16-beat write from a peer with a TC0 limit of 1 is not answered, %0d flit credit unreturned; a flit's credit must return once its entries are read out",
+                     link.rx_outstanding[3][0]));
+
+    line = local_line(1);
+    single = link.remote_atomic(3, local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0);
+    swap = link.remote_atomic(3, line, 4'd9, 0, 8'hFF, model.local_read(line), rnd_beat(), 0);
+    wait_answered(swap, 2000);
+    if (!swap.answered)
+      fail($sformatf("single credit: a compare-and-swap split over two TC2 flits from a peer with a TC2 limit of 1 is not answered, %0d flit credit unreturned",
+                     link.rx_outstanding[3][2]));
+    drain("single credit");
+    check_memories("single credit");
+    share_inbound('{1, 2});
+  endtask
+
   task automatic case_link_reset_mid_traffic();
     int peers[$];
     peers = '{1, 2, 3};
@@ -2827,6 +2872,7 @@ module seamark_tl_tb;
         share_inbound('{1, 2});
         case_interleaved_writes(8, 0);
         case_interleaved_writes(4, 40);
+        case_single_credit();
       end
       "credits": begin
         case_credit_starvation();
