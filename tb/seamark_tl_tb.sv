@@ -1800,6 +1800,47 @@ module seamark_tl_tb;
     check_memories("reset edges");
   endtask
 
+  // A TC0 flit with a 2-beat write and a 2-beat read whose first beat is on lnk_rx at the second clk_lnk edge
+  // after rst_lnk_n rises. lnk_rx has no ready, so the block must take it, answer both and return the credit.
+  tl_remote_req early_write;
+  tl_remote_req early_read;
+
+  task automatic case_flit_after_link_reset();
+    int waited;
+    drain("before the flit after link reset");
+    link.rx_start_delay = 0;
+    fork
+      begin
+        bit [255:0] data[$];
+        bit [31:0] strb[$];
+        lnk_cycles(32);
+        data = '{rnd_beat(), rnd_beat()};
+        strb = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+        early_write = link.remote_write(1, local_line(2), data, strb, -1, 0);
+        early_read = link.remote_read(1, local_line(2), 1);
+      end
+    join_none
+    reset_lnk();
+    @(posedge clk_lnk);
+    @(posedge clk_lnk);
+    if (!(lnk_rx_valid && lnk_rx_sof && lnk_rx_hdr))
+      fail("flit after link reset: the flit's first beat is not on lnk_rx at the second clk_lnk edge after the release");
+    link.rx_start_delay = 16;
+    wait_limits_applied("flit after link reset");
+    waited = 0;
+    while (!(early_write.answered && early_read.answered && link.rx_outstanding[1][0] == 0) && waited < 2000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (!early_write.answered || !early_read.answered)
+      fail($sformatf("flit after link reset: the write was %0sanswered and the read %0sanswered; the block must take lnk_rx beats from the first cycle after a reset",
+                     early_write.answered ? "" : "not ", early_read.answered ? "" : "not "));
+    if (link.rx_outstanding[1][0] != 0)
+      fail("flit after link reset: the flit's TC0 credit did not return");
+    drain("flit after link reset");
+    check_memories("flit after link reset");
+  endtask
+
   task automatic case_all_resets(int transfers);
     for (int i = 0; i < transfers; i++) begin
       int peers[$];
@@ -2903,6 +2944,7 @@ module seamark_tl_tb;
         case_reset_edges(0, 8);
         case_reset_edges(1, 8);
         case_reset_edges(2, 3);
+        case_flit_after_link_reset();
       end
       "reset_all": case_all_resets(12);
       "errors": begin
