@@ -1762,6 +1762,56 @@ module seamark_tl_tb;
     check_memories("ring reset");
   endtask
 
+  // Software sets every limit of peers 1 to 4 to two flits and peer 1 withholds its TC0 credits, so its pool
+  // stays full. A ring reset alone must not change the limits in force: no pool may pass two flits.
+  bit watch_limits;
+  int limit_most[PEERS][3];
+
+  always @(posedge clk_lnk)
+    if (watch_limits)
+      for (int p = 1; p <= 4; p++)
+        for (int c = 0; c < 3; c++)
+          if (link.tx_outstanding[p][c] > limit_most[p][c])
+            limit_most[p][c] = link.tx_outstanding[p][c];
+
+  task automatic case_ring_reset_limits();
+    int peers[$];
+    int waited;
+    peers = '{1, 2, 3, 4};
+    drain("before ring reset limits");
+    foreach (peers[i])
+      set_limit(peers[i], 2, 2, 2);
+    link.hold_credits[1][0] = 1;
+    traffic_peers = peers;
+    share_inbound(peers);
+    start_traffic(1, 1, 1, 8);
+    waited = 0;
+    while (link.tx_outstanding[1][0] < 2 && waited < 2000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    check_pool(1, 0, 2, "ring reset limits, before the reset");
+    for (int p = 0; p < PEERS; p++)
+      for (int c = 0; c < 3; c++)
+        limit_most[p][c] = 0;
+    watch_limits = 1;
+    reset_ring();
+    fab_cycles(800);
+    watch_limits = 0;
+    foreach (peers[i])
+      for (int c = 0; c < 3; c++)
+        if (limit_most[peers[i]][c] > 2)
+          fail($sformatf("ring reset alone: %0d TC%0d flits to peer %0d in flight against the limit of 2 that software set; a ring reset alone must leave the limits and traffic undisturbed",
+                         limit_most[peers[i]][c], c, peers[i]));
+    link.hold_credits[1][0] = 0;
+    stop_traffic();
+    drain("ring reset limits");
+    foreach (peers[i])
+      set_limit(peers[i], 4, 4, 4);
+    share_inbound('{1, 2});
+    check_memories("ring reset limits");
+  endtask
+
   // One short transfer in each direction, with a reset that falls a given number of cycles into it.
   task automatic start_burst();
     bit [255:0] data[$];
@@ -2938,7 +2988,10 @@ module seamark_tl_tb;
         case_reset_held_r();
         case_reset_inbound_backlog(1);
       end
-      "reset_ring": case_ring_reset_mid_traffic();
+      "reset_ring": begin
+        case_ring_reset_mid_traffic();
+        case_ring_reset_limits();
+      end
       "reset_edges": begin
         share_inbound('{1, 2});
         case_reset_edges(0, 8);
