@@ -1184,6 +1184,7 @@ module seamark_tl_tb;
   task automatic case_alternating_peers();
     longint start_cycle;
     longint window;
+    int rate;
     for (int i = 0; i < 48; i++)
       void'(master.write(6'(i % 8), remote_addr(1 + i % 2, 16), 16, 0));
     fab_cycles(150);
@@ -1193,7 +1194,11 @@ module seamark_tl_tb;
     fab_cycles(500);
     model.measuring = 0;
     window = fab_cycle - start_cycle;
-    $display("FIGURE alt_peer_out_beats_per_kcycle %0d", model.out_beats * 1000 / window);
+    rate = int'(model.out_beats * 1000 / window);
+    $display("FIGURE alt_peer_out_beats_per_kcycle %0d", rate);
+    if (rate < 900)
+      fail($sformatf("alternating peers: %0d data beats per 1000 fabric cycles, the plan's throughput table gives 900",
+                     rate));
     drain("alternating peers");
     check_memories("alternating peers");
   endtask
