@@ -1129,9 +1129,62 @@ module seamark_tl_tb;
     drain("all tags", 30000);
   endtask
 
+  function automatic bit first_tag_sent(tl_txn txn);
+    if (txn.tags.size() == 0)
+      return 0;
+    return txn.tags[0].sent;
+  endfunction
+
+  // All 128 tags are in flight when a 16-beat read waits for tags. The oldest tags come back first, so the
+  // read alone takes the first that are freed, and an atomic with the read's ID arrives only then. Both
+  // take tags as the held peers answer, and R must still carry the whole read burst before the atomic's beat.
+  task automatic case_atomic_among_read_tags();
+    tl_txn read;
+    int waited;
+    int errors_before;
+    for (int p = 1; p <= 4; p++)
+      link.hold_responses[p] = 1;
+    link.response_latency_min[7] = 400;
+    link.response_latency_max[7] = 400;
+    for (int i = 0; i < TAGS / 2; i++)
+      void'(master.read(6'(6 + i % 32), remote_addr((i == 0) ? 7 : 1 + i % 4, 4), 4));
+    waited = 0;
+    while ((model.tag_flight.size() < TAGS || master.pending() != 0) && waited < 4000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (model.tag_flight.size() < TAGS)
+      fail($sformatf("atomic among read tags: only %0d of %0d tags in flight", model.tag_flight.size(), TAGS));
+
+    read = master.read(6'd5, remote_addr(5, 16), 16);
+    waited = 0;
+    while (!first_tag_sent(read) && waited < 3000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (!first_tag_sent(read))
+      fail("atomic among read tags: the read took no tag after the oldest tags came back");
+    void'(master.atomic(6'd5, remote_addr(6, 1), 6'h20, 0, 8'hFF, rnd_beat(), '0));
+    waited = 0;
+    while (master.pending() != 0 && waited < 1000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    fab_cycles(50);
+    errors_before = errors;
+    for (int p = 1; p <= 4; p++)
+      link.hold_responses[p] = 0;
+    drain("atomic among read tags", 30000);
+    if (errors > errors_before)
+      fail("atomic among read tags: an R beat of AWID 5 fell inside the burst of ARID 5; a read burst's beats must return together");
+    link.response_latency_min[7] = 20;
+    link.response_latency_max[7] = 80;
+  endtask
+
   task automatic case_alternating_peers();
     longint start_cycle;
     longint window;
+    int rate;
     for (int i = 0; i < 48; i++)
       void'(master.write(6'(i % 8), remote_addr(1 + i % 2, 16), 16, 0));
     fab_cycles(150);
@@ -1141,7 +1194,11 @@ module seamark_tl_tb;
     fab_cycles(500);
     model.measuring = 0;
     window = fab_cycle - start_cycle;
-    $display("FIGURE alt_peer_out_beats_per_kcycle %0d", model.out_beats * 1000 / window);
+    rate = int'(model.out_beats * 1000 / window);
+    $display("FIGURE alt_peer_out_beats_per_kcycle %0d", rate);
+    if (rate < 900)
+      fail($sformatf("alternating peers: %0d data beats per 1000 fabric cycles, the plan's throughput table gives 900",
+                     rate));
     drain("alternating peers");
     check_memories("alternating peers");
   endtask
@@ -1333,6 +1390,146 @@ module seamark_tl_tb;
     check_memories("credits");
   endtask
 
+  // INBOUND RECORDS
+  // Four peers at TC0 and TC2 limits of two send packed flits of reads, writes of one to three beats and
+  // atomics to 64 lines while local memory answers in 2 to 20 cycles. Peer 4 repeats a pair of TC0 flits:
+  // the first ends with the header of a 2-beat write, whose data opens the second, followed there by a header
+  // beat with a 1-beat write and three reads. Every request must be executed with its own data and answered,
+  // and none may count as a protocol error.
+  task automatic remote_group(int peer, int write_beats, int reads, ref tl_remote_req requests[$]);
+    if (write_beats > 0) begin
+      bit [255:0] data[$];
+      bit [31:0] strb[$];
+      for (int beat = 0; beat < write_beats; beat++) begin
+        data.push_back(rnd_beat());
+        strb.push_back(32'hFFFF_FFFF);
+      end
+      requests.push_back(link.remote_write(peer, local_line(write_beats), data, strb, -1, 0));
+    end
+    for (int i = 0; i < reads; i++)
+      requests.push_back(link.remote_read(peer, local_line(2), 1));
+  endtask
+
+  task automatic case_record_pressure(int cycles);
+    tl_remote_req requests[$];
+    bit [38:0] lines[4][16];
+    int counts_before[5];
+    int counts_after[5];
+    int ride_before;
+    int pairs;
+    int stage;
+    longint stop_cycle;
+    longint resume_cycle;
+    drain("before record pressure");
+    read_counts(counts_before);
+    share_inbound('{1, 2, 3, 4});
+    ride_before = link.ride_acks;
+    link.ride_acks = 0;
+    memory.latency = 2;
+    memory.jitter = 18;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 16; i++)
+        lines[p][i] = local_line(1);
+
+    // The link layer holds the second flit of each pair back for up to 40 cycles.
+    pairs = 0;
+    stage = 0;
+    stop_cycle = fab_cycle + cycles;
+    while (fab_cycle < stop_cycle) begin
+      // peer 4's pair, from an empty TC0 stream
+      if (stage == 0 && link.rx_backlog(4, 0) == 0 && link.free_tags(4) >= 8 && link.free_slots(4) >= 4) begin
+        remote_group(4, 2, 2, requests);
+        remote_group(4, 2, 0, requests);
+        remote_group(4, 1, 3, requests);
+        link.rx_flits_left[4][0] = 1;
+        pairs++;
+        stage = 1;
+      end else if (stage == 1 && link.rx_flits_left[4][0] == 0 && !link.rx_in_flit) begin
+        resume_cycle = fab_cycle + rnd(40);
+        stage = 2;
+      end else if (stage == 2 && fab_cycle >= resume_cycle) begin
+        link.rx_flits_left[4][0] = -1;
+        stage = 0;
+      end
+      for (int p = 1; p <= 4; p++) begin
+        if (p < 4 && link.rx_backlog(p, 0) < 4 && link.free_tags(p) >= 8 && link.free_slots(p) >= 4) begin
+          int write_beats;
+          write_beats = rnd(4);
+          remote_group(p, write_beats, (write_beats == 0) ? 4 : 3, requests);
+        end
+        if (link.rx_backlog(p, 2) < 4 && link.free_tags(p) >= 8) begin
+          bit [38:0] line;
+          bit [3:0] op;
+          line = lines[p - 1][rnd(16)];
+          op = 4'(rnd(10));
+          requests.push_back(link.remote_atomic(p, line, op, rnd(2), rnd(2) ? 8'hFF : 8'h0F,
+                                                (op == 4'd9) ? model.local_read(line) : rnd_beat(), rnd_beat(), 0));
+        end
+      end
+      lnk_cycles(2);
+    end
+    link.rx_flits_left[4][0] = -1;
+    drain("record pressure", 5000);
+    foreach (requests[i])
+      if (requests[i] != null && !requests[i].answered)
+        fail($sformatf("record pressure: request type %0d id %0d of peer %0d line %h never answered; every peer request must be recorded, executed and answered",
+                       requests[i].kind, requests[i].id, requests[i].peer, requests[i].line));
+    check_memories("record pressure");
+    read_counts(counts_after);
+    $display("record pressure: %0d requests, %0d pairs from peer 4", requests.size(), pairs);
+    if (counts_after[3] != counts_before[3])
+      fail($sformatf("record pressure: ERR_PROTO rose by %0d on legal flits", counts_after[3] - counts_before[3]));
+    memory.latency = 4;
+    memory.jitter = 0;
+    link.ride_acks = ride_before;
+    share_inbound('{1, 2});
+  endtask
+
+  // A peer alone with a limit of one flit sends a message that continues into its next flit: a 16-beat write
+  // in TC0, then a compare-and-swap whose operands fall in two TC2 flits. Each flit's credit must return once
+  // its entries are read out, so that the next flit can follow and the message completes.
+  task automatic wait_answered(tl_remote_req req, int limit);
+    int waited;
+    waited = 0;
+    while (!req.answered && waited < limit) begin
+      fab_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic case_single_credit();
+    tl_remote_req write;
+    tl_remote_req single;
+    tl_remote_req swap;
+    bit [255:0] data[$];
+    bit [31:0] strb[$];
+    bit [38:0] line;
+    drain("before single credit");
+    share_inbound('{3});
+    link.rx_limit[3][0] = 1;
+    link.rx_limit[3][2] = 1;
+    for (int beat = 0; beat < 16; beat++) begin
+      data.push_back(rnd_beat());
+      strb.push_back(32'hFFFF_FFFF);
+    end
+    write = link.remote_write(3, local_line(16), data, strb, -1, 0);
+    wait_answered(write, 2000);
+    if (!write.answered)
+      fail($sformatf("single credit: a 16-beat write from a peer with a TC0 limit of 1 is not answered, %0d flit credit unreturned; a flit's credit must return once its entries are read out",
+                     link.rx_outstanding[3][0]));
+
+    line = local_line(1);
+    single = link.remote_atomic(3, local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0);
+    swap = link.remote_atomic(3, line, 4'd9, 0, 8'hFF, model.local_read(line), rnd_beat(), 0);
+    wait_answered(swap, 2000);
+    if (!swap.answered)
+      fail($sformatf("single credit: a compare-and-swap split over two TC2 flits from a peer with a TC2 limit of 1 is not answered, %0d flit credit unreturned",
+                     link.rx_outstanding[3][2]));
+    drain("single credit");
+    check_memories("single credit");
+    share_inbound('{1, 2});
+  endtask
+
   task automatic case_link_reset_mid_traffic();
     int peers[$];
     peers = '{1, 2, 3};
@@ -1460,6 +1657,95 @@ module seamark_tl_tb;
     link.response_latency_max[2] = 80;
   endtask
 
+  // STALE RESPONSE TAIL
+  // Peer 1 answers three 2-beat reads (or four atomics) in one TC1 header beat, and the flit ends before the
+  // last response's data. rst_fab_n then pulses and the new epoch's requests to peer 2 take the same tags.
+  // The rest of peer 1's message arrives only after peer 2 has answered, while RREADY is low. Every new
+  // request must return its own peer's data.
+  function automatic int responses_held(int peer);
+    int count;
+    count = 0;
+    foreach (link.response_held[i])
+      count += link.response_peer(link.response_held[i]) == peer;
+    return count;
+  endfunction
+
+  task automatic case_stale_response_tail(bit atomics);
+    tl_txn fresh[$];
+    string label;
+    int requests;
+    int stream;
+    int waited;
+    int errors_before;
+    bit answered;
+    label = atomics ? "stale atomic tail" : "stale read tail";
+    requests = atomics ? 4 : 3;
+    stream = 1 * 3 + 1;
+    drain({"before ", label});
+
+    // tags from the allocator's reset state, answered in tag order
+    reset_fab();
+    link.hold_responses[1] = 1;
+    link.response_latency_min[1] = 40;
+    link.response_latency_max[1] = 40;
+    for (int i = 0; i < requests; i++)
+      if (atomics)
+        void'(master.atomic(6'(ATOMIC_ID_BASE + i), remote_addr(1, 1), 6'h20, 0, 8'hFF, rnd_beat(), '0));
+      else
+        void'(master.read(6'(i), remote_addr(1, 2), 2));
+    waited = 0;
+    while (responses_held(1) < requests && waited < 2000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    link.rx_flits_left[1][1] = 1;
+    link.hold_responses[1] = 0;
+    link.response_latency_min[1] = 20;
+    link.response_latency_max[1] = 80;
+    wait_rx_idle(1, 1);
+    if (link.rx_pending[stream].size() != (atomics ? 1 : 2))
+      fail($sformatf("%s: %0d responses of peer 1 left open after its first TC1 flit, the case needs %0d", label,
+                     link.rx_pending[stream].size(), atomics ? 1 : 2));
+
+    // new epoch, same tags
+    fab_cycles(20);
+    reset_fab();
+    master.ready_gap_pct = 100;
+    for (int i = 0; i < requests; i++)
+      if (atomics)
+        fresh.push_back(master.atomic(6'(ATOMIC_ID_BASE + i), remote_addr(2, 1), 6'h20, 0, 8'hFF, rnd_beat(), '0));
+      else
+        fresh.push_back(master.read(6'(i), remote_addr(2, 2), 2));
+    waited = 0;
+    answered = 0;
+    while (!answered && waited < 2000) begin
+      fab_cycles(1);
+      waited++;
+      answered = 1;
+      foreach (fresh[i])
+        foreach (fresh[i].tags[j])
+          answered &= fresh[i].tags[j].answered;
+      answered &= fresh.size() == requests && fresh[requests - 1].tags.size() > 0;
+    end
+    if (!answered)
+      fail({label, ": peer 2 did not answer the new requests"});
+    fab_cycles(50);
+
+    // the old tail, then R
+    errors_before = errors;
+    link.rx_flits_left[1][1] = -1;
+    waited = 0;
+    while ((link.rx_pending[stream].size() != 0 || link.rx_in_flit) && waited < 1000) begin
+      lnk_cycles(1);
+      waited++;
+    end
+    fab_cycles(50);
+    master.ready_gap_pct = 0;
+    drain(label, 30000);
+    if (errors > errors_before)
+      fail({label, ": a response of the epoch before the fabric reset reached the new requests; it must be dropped before the reorder buffer"});
+  endtask
+
   task automatic case_ring_reset_mid_traffic();
     int peers[$];
     bit [31:0] value;
@@ -1479,6 +1765,56 @@ module seamark_tl_tb;
     drain("ring reset");
     check_status("after ring reset");
     check_memories("ring reset");
+  endtask
+
+  // Software sets every limit of peers 1 to 4 to two flits and peer 1 withholds its TC0 credits, so its pool
+  // stays full. A ring reset alone must not change the limits in force: no pool may pass two flits.
+  bit watch_limits;
+  int limit_most[PEERS][3];
+
+  always @(posedge clk_lnk)
+    if (watch_limits)
+      for (int p = 1; p <= 4; p++)
+        for (int c = 0; c < 3; c++)
+          if (link.tx_outstanding[p][c] > limit_most[p][c])
+            limit_most[p][c] = link.tx_outstanding[p][c];
+
+  task automatic case_ring_reset_limits();
+    int peers[$];
+    int waited;
+    peers = '{1, 2, 3, 4};
+    drain("before ring reset limits");
+    foreach (peers[i])
+      set_limit(peers[i], 2, 2, 2);
+    link.hold_credits[1][0] = 1;
+    traffic_peers = peers;
+    share_inbound(peers);
+    start_traffic(1, 1, 1, 8);
+    waited = 0;
+    while (link.tx_outstanding[1][0] < 2 && waited < 2000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    check_pool(1, 0, 2, "ring reset limits, before the reset");
+    for (int p = 0; p < PEERS; p++)
+      for (int c = 0; c < 3; c++)
+        limit_most[p][c] = 0;
+    watch_limits = 1;
+    reset_ring();
+    fab_cycles(800);
+    watch_limits = 0;
+    foreach (peers[i])
+      for (int c = 0; c < 3; c++)
+        if (limit_most[peers[i]][c] > 2)
+          fail($sformatf("ring reset alone: %0d TC%0d flits to peer %0d in flight against the limit of 2 that software set; a ring reset alone must leave the limits and traffic undisturbed",
+                         limit_most[peers[i]][c], c, peers[i]));
+    link.hold_credits[1][0] = 0;
+    stop_traffic();
+    drain("ring reset limits");
+    foreach (peers[i])
+      set_limit(peers[i], 4, 4, 4);
+    share_inbound('{1, 2});
+    check_memories("ring reset limits");
   endtask
 
   // One short transfer in each direction, with a reset that falls a given number of cycles into it.
@@ -1517,6 +1853,47 @@ module seamark_tl_tb;
       drain($sformatf("reset %0d at offset %0d", which, offset));
     end
     check_memories("reset edges");
+  endtask
+
+  // A TC0 flit with a 2-beat write and a 2-beat read whose first beat is on lnk_rx at the second clk_lnk edge
+  // after rst_lnk_n rises. lnk_rx has no ready, so the block must take it, answer both and return the credit.
+  tl_remote_req early_write;
+  tl_remote_req early_read;
+
+  task automatic case_flit_after_link_reset();
+    int waited;
+    drain("before the flit after link reset");
+    link.rx_start_delay = 0;
+    fork
+      begin
+        bit [255:0] data[$];
+        bit [31:0] strb[$];
+        lnk_cycles(32);
+        data = '{rnd_beat(), rnd_beat()};
+        strb = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+        early_write = link.remote_write(1, local_line(2), data, strb, -1, 0);
+        early_read = link.remote_read(1, local_line(2), 1);
+      end
+    join_none
+    reset_lnk();
+    @(posedge clk_lnk);
+    @(posedge clk_lnk);
+    if (!(lnk_rx_valid && lnk_rx_sof && lnk_rx_hdr))
+      fail("flit after link reset: the flit's first beat is not on lnk_rx at the second clk_lnk edge after the release");
+    link.rx_start_delay = 16;
+    wait_limits_applied("flit after link reset");
+    waited = 0;
+    while (!(early_write.answered && early_read.answered && link.rx_outstanding[1][0] == 0) && waited < 2000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (!early_write.answered || !early_read.answered)
+      fail($sformatf("flit after link reset: the write was %0sanswered and the read %0sanswered; the block must take lnk_rx beats from the first cycle after a reset",
+                     early_write.answered ? "" : "not ", early_read.answered ? "" : "not "));
+    if (link.rx_outstanding[1][0] != 0)
+      fail("flit after link reset: the flit's TC0 credit did not return");
+    drain("flit after link reset");
+    check_memories("flit after link reset");
   endtask
 
   task automatic case_all_resets(int transfers);
@@ -2554,6 +2931,7 @@ module seamark_tl_tb;
       "tags": begin
         case_all_tags();
         case_alternating_peers();
+        case_atomic_among_read_tags();
       end
       "atomics": begin
         share_inbound('{1, 2, 3});
@@ -2590,11 +2968,13 @@ module seamark_tl_tb;
         share_inbound('{1, 2});
         case_interleaved_writes(8, 0);
         case_interleaved_writes(4, 40);
+        case_single_credit();
       end
       "credits": begin
         case_credit_starvation();
         case_limit_change();
         case_capture_edges();
+        case_record_pressure(5000);
       end
       "reset_link": begin
         share_inbound('{1, 2, 3});
@@ -2607,16 +2987,22 @@ module seamark_tl_tb;
         share_inbound('{1, 2, 3});
         case_fabric_reset_stale();
         case_late_ack();
+        case_stale_response_tail(0);
+        case_stale_response_tail(1);
         case_epoch_wrap();
         case_reset_held_r();
         case_reset_inbound_backlog(1);
       end
-      "reset_ring": case_ring_reset_mid_traffic();
+      "reset_ring": begin
+        case_ring_reset_mid_traffic();
+        case_ring_reset_limits();
+      end
       "reset_edges": begin
         share_inbound('{1, 2});
         case_reset_edges(0, 8);
         case_reset_edges(1, 8);
         case_reset_edges(2, 3);
+        case_flit_after_link_reset();
       end
       "reset_all": case_all_resets(12);
       "errors": begin
