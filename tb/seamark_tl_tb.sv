@@ -1182,19 +1182,20 @@ module seamark_tl_tb;
   endtask
 
   task automatic case_alternating_peers();
-    longint start_cycle;
-    longint window;
     int rate;
     for (int i = 0; i < 48; i++)
       void'(master.write(6'(i % 8), remote_addr(1 + i % 2, 16), 16, 0));
     fab_cycles(150);
+
+    // The window is 28 periods of 20 link beats, so its phase does not
+    // matter. The bench's link period (0.889 ns) rounds the nominal one, so
+    // the figure converts link cycles at the nominal 1125 per 1000 fabric
+    // cycles.
     model.out_beats = 0;
     model.measuring = 1;
-    start_cycle = fab_cycle;
-    fab_cycles(500);
+    lnk_cycles(560);
     model.measuring = 0;
-    window = fab_cycle - start_cycle;
-    rate = int'(model.out_beats * 1000 / window);
+    rate = int'(model.out_beats * 1125 / 560);
     $display("FIGURE alt_peer_out_beats_per_kcycle %0d", rate);
     if (rate < 900)
       fail($sformatf("alternating peers: %0d data beats per 1000 fabric cycles, the plan's throughput table gives 900",
