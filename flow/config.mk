@@ -82,17 +82,6 @@ export POST_GLOBAL_PLACE_TCL = $(SEAMARK_FLOW)/scan_stitch.tcl
 # works on the worst path of each group, but on the total only for the worst
 # tenth of the endpoints, to bound its run time at this size. Earlier stages
 # keep their settings.
-#
-# The tree stage's last step (cts_finish.tcl) puts the two long clk_scan
-# feeds on a rule of twice the width and spacing. Its widths (0.048 um on
-# M4 and M5, 0.064 um on M6 and M7) lie outside those layers' width
-# tables, and detailed routing of run r25 left 12 Rect Only markers on M5
-# of the fabric feed. The ECO stage's first session (eco.tcl) sets the
-# rule's widths to the layers' own with every wire kept, which clears them
-# (run r26). The tree stage keeps the rule that r25 ran with, so that make
-# rebuilds r25's route, which the delivered database comes from: its
-# inputs hash to r25's stage stamps. The layers' own widths in the tree
-# stage (tried in ee69184, reverted) wait for a new route.
 ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS))$(SEAMARK_CORNERS),)
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -37,11 +37,13 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # SCAN FEED WIRES
-# The two long clk_scan feeds route at twice the width and spacing, which
-# halves their resistance. The rule goes on after repair, so that the
-# resizer never sees it.
+# The two long clk_scan feeds route at twice the spacing. They keep the
+# layers' own widths, because M4 to M7 allow only the widths of their
+# width tables: at twice the width (0.048 and 0.064 um) the fabric feed
+# ended detailed routing of r25 with 12 Rect Only violations on M5. The
+# rule goes on after repair, so that the resizer never sees it.
 set block [ord::get_db_block]
-create_ndr -name scan_feed -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+create_ndr -name scan_feed -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set feed_rule [$block findNonDefaultRule scan_feed]
 set feed_nets 0
