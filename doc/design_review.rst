@@ -30,7 +30,7 @@ First review
        derives the short cases. Write acks ride in free header slots of
        any flit to the same peer.
      - ``workload`` (both figures); the alternating-peer case in
-       ``tags``
+       ``tags``, which fails below 900
    * - DR-02
      - serious
      - With headers in the queue SRAM, a 16-beat write needs 17 SRAM
