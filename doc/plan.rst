@@ -229,7 +229,12 @@ Fabric side (``clk_fab``)
 ``tl_tag_alloc``
    128 tags in circular order. Writes the tag table entry (ARID, beat
    count, last-of-burst, atomic, write slot) and issues the read request
-   header.
+   header. An atomic takes its tag only between two read bursts, so that
+   its R beat never falls inside one. A count of read tags not yet matched
+   by atomic tags (up to seven) shares the tags: while it is above zero an
+   atomic wins the gap after a burst, and at zero a waiting read wins. A
+   waiting read therefore follows at most seven atomic tags after the
+   burst in progress, and a waiting atomic at most one read burst.
 
 ``tl_rob_release``
    Keeps a done bit and a response code for each tag. Pops tag completions,
