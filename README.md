@@ -79,18 +79,19 @@ Release 1.0 is not made.
 | Outline (`die_area_um2`) | at most 69,891 um2 | 302.40 x 231.12 um bounding box (69,891 um2), fixed in `flow/floorplan.tcl` | r21 |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 54.2% over 50,132 um2 of rows | r21 |
 | SLVT share (`make check-slvt`) | at most 35% of cells | 7.1% of 169,439 standard cells (11,992) in r26 and r25 (r23: 7.4%) | r26; r25; r23 |
-| Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | 16 over 35,197 flops (one fewer than r24, since `last_source` keeps its two-bit encoding), cut evenly: 6 link chains of 2,391, 9 fabric chains of 2,188 to 2,189, one ring chain of 1,154; a buffer at every scan pin | r25 placement; r24 |
+| Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | r29 (mended RTL): 16 from `scan_in` to `scan_out` over 35,253 scan flops, each in one domain (9 fabric, 6 link, 1 ring), traced by the CI floorplan check. r25: 16 over 35,197 flops (one fewer than r24, since `last_source` keeps its two-bit encoding), cut evenly: 6 link chains of 2,391, 9 fabric chains of 2,188 to 2,189, one ring chain of 1,154; a buffer at every scan pin | r29 placement, `make check-floorplan`; r25 placement; r24 |
 | Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on the final netlists of r26, r25, r23 and r22 | r26, r25, r23, r22 |
 | Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on the final netlists of r26 and r25 (35,197 flops), r23 and r22 | r26, r25, r23, r22 |
 | Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on the final netlists of r26, r25, r23 and r22 | r26, r25, r23, r22 |
 | Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r26's final database (in a scratch folder, not handed off, since r26 is not signed off), as on r25's and r21's | r26; r25; r21 |
-| `bench_out_beats_per_kcycle` | at least 1000 | 801 in `workload`; in `overlap` (workloads below), with both peers sending at once 972, and 982 to 983 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
-| `bench_in_beats_per_kcycle` | at least 1000 | 801 in `workload`; in `overlap` (workloads below), with both peers sending at once 737, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_out_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once 972 on the RTL of `bd02fdb`, and 982 to 983 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_in_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once 737 on the RTL of `bd02fdb`, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
 | `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer); 968 with the patch's same-cycle reclaim, which breaks atomicity (FR-1) | r26 whole run (bench), as in r23's; `make proposal-sim` at `67bbe9a` |
-| `bench_read_release_max_cycles` | at most 12 | 10 | r26 whole run (bench), as in r23's |
-| Testbench | every run passes | 12 of 12 runs of the CI list; of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | r23 whole run; directed runs by `make sim` |
-| Coverage | 90% of lines and branches | passes in r26's and r23's runs (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb` in r22's) | r26, r23 and r22 whole runs |
-| Mutants | 26 of 30, 14 of 20 | passes (3 survivors with reasons) | r26, r25 and r23 whole runs |
+| `bench_read_release_max_cycles` | at most 12 | 10 | r26 whole run (bench), as in r23's; 10 on the mended RTL |
+| Alternating-peer rate (plan, Budgets, Throughput) | 900 | 900 on the mended RTL, and the case fails below 900; 856 before the packetizer's mend | `--only design,bench,coverage,mutants` at `092f666` |
+| Testbench | every run passes | mended RTL: 12 of 12 runs of the CI list, with a case for each of the seven function faults of the interface review (each fails on the RTL of `bd02fdb`); of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | `--only design,bench,coverage,mutants` at `092f666`; r23 whole run; directed runs by `make sim` |
+| Coverage | 90% of lines and branches | mended RTL: 99.7% of lines, 98.7% of branches. Passes in r26's and r23's runs (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb` in r22's) | `092f666`; r26, r23 and r22 whole runs |
+| Mutants | 26 of 30, 14 of 20 | mended RTL: passes, 27 of 30 and 18 of 20, five survivors, two of them in the mends' new logic (an atomic-share count in `tl_tag_alloc`, one peer's flag of a split compare-and-swap in `tl_rx_parse`) and without a test that catches them yet. r26: passes (3 survivors) | `092f666`; r26, r25 and r23 whole runs |
 | CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 26 min 38 s for `135dd30` beside an ECO run and a global route, 24 min 17 s for `c64ae99` on an idle machine, 34 min 51 s for `b180d42` beside a whole sign-off run at eight threads, 22 min 49 s for `657c283` beside a placement run, 25 min 13 s for `ee69184` beside r25's ECO stage and finish, and 23 min 12 s for `13cd819` | rehearsals of `135dd30`, `c64ae99`, `b180d42`, `657c283`, `ee69184` and `13cd819` |
 
 The throughput figures come from the testbench's pacing, which the
@@ -99,7 +100,7 @@ the plan's Budgets define (runs of at least 64 data beats per peer and
 class, both directions at once, acks riding, two peers at four credits),
 inbound can be lower. The two workloads, at seed 1:
 
-| Item | `workload` (801 out, 801 in) | `overlap` (972 out, 737 in) |
+| Item | `workload` (805 out, 805 in; 801 and 801 on the RTL of `bd02fdb`) | `overlap` (972 out, 737 in, on the RTL of `bd02fdb`) |
 |---|---|---|
 | Peers, limits | peers 1 and 2; their limits towards the block TC0 4, TC2 4, TC1 8; the block's limits at reset (4, 4, 4) | the same |
 | Messages | 16-beat writes with full strobes both ways, runs of four writes to or from one peer | the same |
