@@ -127,12 +127,13 @@ error counter counts it.
 
 Reads
    A read of N beats is split into ceil(N/2) tags of one or two beats, in
-   address order, the last of them with one beat when N is odd. Each tag is sent as one read request when a tag is free
-   and the peer's TC0 pool has credit. Read data returns on R in AR order
-   over all IDs (the block never reorders R, which AXI allows), with
-   ``tgt_rlast`` on the last beat of each burst. A beat whose tag came back
-   with an error, was lost to a link reset, or belongs to a request answered
-   locally carries SLVERR and zero data.
+   address order, the last of them with one beat when N is odd. Each tag is
+   sent as one read request when a tag is free and the peer's TC0 pool has
+   credit. Read data returns on R in AR order over all IDs (the block never
+   reorders R, which AXI allows), with ``tgt_rlast`` on the last beat of
+   each burst. A beat whose tag came back with an error, was lost to a link
+   reset, or belongs to a request answered locally carries SLVERR and zero
+   data.
 
 Writes
    A write of N beats is sent as one write request of N beats. Its data
@@ -573,15 +574,16 @@ unknown address sets done and returns zero data.
        DECERR
 
 The error counts are 16 bits and wrap. ERR_TGT and ERR_MEM count in the
-fabric domain, and ERR_RSP, ERR_STALE and ERR_PROTO in the link domain. A reset of the domain in which
-an event is counted restarts its count from zero. Events are counted in the
-domain where they occur and cross to the ring as Gray-coded counts, so no
-event is lost however close together they come. A count read over the ring
-lags the event by at most eight ring cycles. A write to a
-``CREDIT_LIMIT`` register is carried to the link domain by a request and
-acknowledge handshake and changes only that peer's limits. The register holds its old value in the link domain
-until the acknowledge, and STATUS bit 2 reads 0 meanwhile. A second write
-that arrives during a handshake is applied after it.
+fabric domain, and ERR_RSP, ERR_STALE and ERR_PROTO in the link domain. A
+reset of the domain in which an event is counted restarts its count from
+zero. Events are counted in the domain where they occur and cross to the
+ring as Gray-coded counts, so no event is lost however close together they
+come. A count read over the ring lags the event by at most eight ring
+cycles. A write to a ``CREDIT_LIMIT`` register is carried to the link domain
+by a request and acknowledge handshake and changes only that peer's limits.
+The register holds its old value in the link domain until the acknowledge,
+and STATUS bit 2 reads 0 meanwhile. A second write that arrives during a
+handshake is applied after it.
 
 Same address and same resource
 ------------------------------
@@ -592,9 +594,10 @@ Same address and same resource
    * - Case
      - Outcome
    * - Two atomics to one line at this port's memory, from any peers
-     - Applied one after the other, in the order in which their last operand
-       beats arrive on ``lnk_rx_``. The second takes the first's result by forwarding and
-       reads no memory. Every requester sees the old value of a serial order.
+     - Applied one after the other, in the order in which their last
+       operand beats arrive on ``lnk_rx_``. The second takes the first's
+       result by forwarding and reads no memory. Every requester sees the
+       old value of a serial order.
    * - Atomic and plain write to one line at this port's memory
      - Serial: a write that finds an atomic on its line in the atomic unit
        (in the table, the compare stage or the issue stage) waits until that
@@ -626,9 +629,9 @@ Same address and same resource
 Resets
 ------
 
-A reset of one domain alone clears that domain's logic, except that a
-ring reset leaves the credit limits in force (see Ring reset alone). Every ready, valid
-and credit-return output of a domain is forced low while its reset is
+A reset of one domain alone clears that domain's logic, except that a ring
+reset leaves the credit limits in force (see Ring reset alone). Every ready,
+valid and credit-return output of a domain is forced low while its reset is
 asserted, from the first moment of assertion, so no port completes a
 handshake during a reset.
 
@@ -656,15 +659,16 @@ Fabric reset alone (``rst_fab_n``)
    * The link side answers every peer request that it has accepted and not
      answered, whether still queued or already taken by the fabric side,
      with an error response of its type, and returns its credits.
-   * The tag epoch advances by one. A response whose epoch differs from the
-     current one is dropped before the reorder buffer or write tracker and
-     counted in ERR_STALE. A response whose header arrived before the fabric
-     reset and whose data beats continue after it is dropped from that
-     point on and counted once in ERR_STALE. The link side counts, for each epoch value,
-     the requests sent whose response header has not yet arrived. When the epoch advances onto a
-     value whose count is not zero, that epoch stays closed until the count
-     reaches zero: no request goes out with it, and every response that
-     carries it is dropped as stale. A link reset clears the counts.
+   * The tag epoch advances by one. A response whose epoch differs from
+     the current one is dropped before the reorder buffer or write tracker
+     and counted in ERR_STALE. A response whose header arrived before the
+     fabric reset and whose data beats continue after it is dropped from
+     that point on and counted once in ERR_STALE. The link side counts, for
+     each epoch value, the requests sent whose response header has not yet
+     arrived. When the epoch advances onto a value whose count is not zero,
+     that epoch stays closed until the count reaches zero: no request goes
+     out with it, and every response that carries it is dropped as stale. A
+     link reset clears the counts.
    * A response that arrives less than two link cycles before ``rst_fab_n``
      falls may be taken or dropped as stale.
 
