@@ -1487,8 +1487,9 @@ module seamark_tl_tb;
   endtask
 
   // A peer alone with a limit of one flit sends a message that continues into its next flit: a 16-beat write
-  // in TC0, then a compare-and-swap whose operands fall in two TC2 flits. Each flit's credit must return once
-  // its entries are read out, so that the next flit can follow and the message completes.
+  // in TC0 from peer 3, then from every peer a compare-and-swap whose operands fall in two TC2 flits. Each
+  // flit's credit must return once its entries are read out, so that the next flit can follow and the message
+  // completes.
   task automatic wait_answered(tl_remote_req req, int limit);
     int waited;
     waited = 0;
@@ -1500,15 +1501,11 @@ module seamark_tl_tb;
 
   task automatic case_single_credit();
     tl_remote_req write;
-    tl_remote_req single;
-    tl_remote_req swap;
     bit [255:0] data[$];
     bit [31:0] strb[$];
-    bit [38:0] line;
     drain("before single credit");
     share_inbound('{3});
     link.rx_limit[3][0] = 1;
-    link.rx_limit[3][2] = 1;
     for (int beat = 0; beat < 16; beat++) begin
       data.push_back(rnd_beat());
       strb.push_back(32'hFFFF_FFFF);
@@ -1519,13 +1516,32 @@ module seamark_tl_tb;
       fail($sformatf("single credit: a 16-beat write from a peer with a TC0 limit of 1 is not answered, %0d flit credit unreturned; a flit's credit must return once its entries are read out",
                      link.rx_outstanding[3][0]));
 
-    line = local_line(1);
-    single = link.remote_atomic(3, local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0);
-    swap = link.remote_atomic(3, line, 4'd9, 0, 8'hFF, model.local_read(line), rnd_beat(), 0);
-    wait_answered(swap, 2000);
-    if (!swap.answered)
-      fail($sformatf("single credit: a compare-and-swap split over two TC2 flits from a peer with a TC2 limit of 1 is not answered, %0d flit credit unreturned",
-                     link.rx_outstanding[3][2]));
+    // split compare-and-swap from every peer
+    // The atomic ahead of the swap puts its first operand in the last beat of the flit. The one behind it is
+    // not split, so each peer starts with no swap open at any peer.
+    for (int peer = 0; peer < PEERS; peer++) begin
+      tl_remote_req swap;
+      tl_remote_req after;
+      bit [38:0] line;
+      int waited;
+      share_inbound('{peer});
+      link.rx_limit[peer][2] = 1;
+      line = local_line(1);
+      void'(link.remote_atomic(peer, local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0));
+      swap = link.remote_atomic(peer, line, 4'd9, 0, 8'hFF, model.local_read(line), rnd_beat(), 0);
+      after = link.remote_atomic(peer, local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0);
+      wait_answered(after, 1000);
+      waited = 0;
+      while (link.rx_outstanding[peer][2] != 0 && waited < 200) begin
+        fab_cycles(1);
+        waited++;
+      end
+      if (!swap.answered || !after.answered || link.rx_outstanding[peer][2] != 0) begin
+        fail($sformatf("single credit: peer %0d with a TC2 limit of 1 split a compare-and-swap over two flits, swap answered %0d, next atomic answered %0d, %0d flit credit unreturned",
+                       peer, swap.answered, after.answered, link.rx_outstanding[peer][2]));
+        break;
+      end
+    end
     drain("single credit");
     check_memories("single credit");
     share_inbound('{1, 2});
