@@ -1181,6 +1181,127 @@ module seamark_tl_tb;
     link.response_latency_max[7] = 80;
   endtask
 
+  // Moves the held response of the oldest tag in flight to the peer's TC1 stream. Tags are counted circularly
+  // from base, the tag after the one last answered, and the next base is returned.
+  function automatic int answer_oldest(int base);
+    tl_link_msg msg;
+    int best;
+    int best_distance;
+    best = -1;
+    best_distance = TAGS;
+    foreach (link.response_held[i])
+      if (link.response_held[i].rec != null && (link.response_held[i].rec.tag - base + TAGS) % TAGS < best_distance) begin
+        best = i;
+        best_distance = (link.response_held[i].rec.tag - base + TAGS) % TAGS;
+      end
+    if (best < 0)
+      return base;
+    msg = link.response_held[best];
+    link.response_held.delete(best);
+    link.rx_queue[msg.rec.peer * 3 + 1].push_back(msg);
+    return (msg.rec.tag + 1) % TAGS;
+  endfunction
+
+  function automatic int tag_distance(tl_tag_rec rec, int origin);
+    return (rec.tag - origin + TAGS) % TAGS;
+  endfunction
+
+  // All 128 tags are in flight and the peers answer one tag at a time. A 16-beat read R1 takes the first freed
+  // tag, then 20 atomics and two 2-beat reads R2 and R3 wait behind it. Tags are taken in circular order, so
+  // their numbers on lnk_tx give the order of the grants. After R1's burst, R2 must follow at most seven atomic
+  // tags, and after R2 an atomic must come before R3.
+  task automatic case_reads_among_atomics();
+    tl_txn setup[$];
+    tl_txn atomics[$];
+    tl_txn first;
+    tl_txn second;
+    tl_txn third;
+    int base;
+    int origin;
+    int waited;
+    int answers;
+    int before_second;
+    int before_third;
+    int errors_before;
+    errors_before = errors;
+    for (int p = 1; p <= 4; p++) begin
+      link.hold_responses[p] = 1;
+      link.response_latency_min[p] = 5;
+      link.response_latency_max[p] = 20;
+    end
+    for (int i = 0; i < TAGS / 2; i++)
+      setup.push_back(master.read(6'(6 + i % 32), remote_addr(1 + i % 4, 4), 4));
+    waited = 0;
+    while ((link.response_held.size() < TAGS || master.pending() != 0) && waited < 4000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (link.response_held.size() < TAGS)
+      fail($sformatf("reads among atomics: only %0d of %0d tags answered and held", link.response_held.size(),
+                     TAGS));
+
+    // R1 alone takes the first freed tag
+    first = master.read(6'd5, remote_addr(5, 16), 16);
+    fab_cycles(20);
+    base = setup[0].tags[0].tag;
+    base = answer_oldest(base);
+    waited = 0;
+    while (!first_tag_sent(first) && waited < 500) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (!first_tag_sent(first))
+      fail("reads among atomics: R1 took no tag after the oldest tag came back");
+
+    // backlog behind R1
+    for (int i = 0; i < 20; i++)
+      atomics.push_back(master.atomic(6'(ATOMIC_ID_BASE + i % 8), remote_addr(6, 1), 6'h20, 0, 8'hFF, rnd_beat(),
+                                      '0));
+    second = master.read(6'd5, remote_addr(7, 2), 2);
+    third = master.read(6'd5, remote_addr(7, 2), 2);
+
+    // one answer every 30 cycles, so each gap finds an atomic and a read waiting
+    answers = 0;
+    while (!first_tag_sent(third) && answers < 40) begin
+      fab_cycles(30);
+      base = answer_oldest(base);
+      answers++;
+    end
+    for (int p = 1; p <= 4; p++) begin
+      link.hold_responses[p] = 0;
+      link.response_latency_min[p] = 20;
+      link.response_latency_max[p] = 80;
+    end
+    drain("reads among atomics", 30000);
+
+    foreach (first.tags[i])
+      if (!first.tags[i].sent)
+        fail($sformatf("reads among atomics: tag %0d of R1 never sent", i));
+    foreach (atomics[i])
+      if (!first_tag_sent(atomics[i]))
+        fail($sformatf("reads among atomics: atomic %0d never sent", i));
+    if (!first_tag_sent(second) || !first_tag_sent(third))
+      fail("reads among atomics: R2 or R3 never sent");
+    if (errors > errors_before)
+      return;
+    origin = first.tags[$].tag;
+    before_second = 0;
+    before_third = 0;
+    foreach (atomics[i]) begin
+      if (tag_distance(atomics[i].tags[0], origin) < tag_distance(second.tags[0], origin))
+        before_second++;
+      else if (tag_distance(atomics[i].tags[0], origin) < tag_distance(third.tags[0], origin))
+        before_third++;
+    end
+    $display("reads among atomics: %0d atomic tags between R1 and R2, %0d between R2 and R3", before_second,
+             before_third);
+    if (before_second > 7)
+      fail($sformatf("reads among atomics: R2 waited behind %0d atomic tags after R1's burst; a waiting read must follow at most seven",
+                     before_second));
+    if (before_third == 0)
+      fail("reads among atomics: R3 took its tag before any atomic after R2; a waiting atomic must follow at most one read burst");
+  endtask
+
   task automatic case_alternating_peers();
     int rate;
     for (int i = 0; i < 48; i++)
@@ -2949,6 +3070,7 @@ module seamark_tl_tb;
         case_all_tags();
         case_alternating_peers();
         case_atomic_among_read_tags();
+        case_reads_among_atomics();
       end
       "atomics": begin
         share_inbound('{1, 2, 3});
