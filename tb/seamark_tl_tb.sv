@@ -1181,6 +1181,127 @@ module seamark_tl_tb;
     link.response_latency_max[7] = 80;
   endtask
 
+  // Moves the held response of the oldest tag in flight to the peer's TC1 stream. Tags are counted circularly
+  // from base, the tag after the one last answered, and the next base is returned.
+  function automatic int answer_oldest(int base);
+    tl_link_msg msg;
+    int best;
+    int best_distance;
+    best = -1;
+    best_distance = TAGS;
+    foreach (link.response_held[i])
+      if (link.response_held[i].rec != null && (link.response_held[i].rec.tag - base + TAGS) % TAGS < best_distance) begin
+        best = i;
+        best_distance = (link.response_held[i].rec.tag - base + TAGS) % TAGS;
+      end
+    if (best < 0)
+      return base;
+    msg = link.response_held[best];
+    link.response_held.delete(best);
+    link.rx_queue[msg.rec.peer * 3 + 1].push_back(msg);
+    return (msg.rec.tag + 1) % TAGS;
+  endfunction
+
+  function automatic int tag_distance(tl_tag_rec rec, int origin);
+    return (rec.tag - origin + TAGS) % TAGS;
+  endfunction
+
+  // All 128 tags are in flight and the peers answer one tag at a time. A 16-beat read R1 takes the first freed
+  // tag, then 20 atomics and two 2-beat reads R2 and R3 wait behind it. Tags are taken in circular order, so
+  // their numbers on lnk_tx give the order of the grants. After R1's burst, R2 must follow at most seven atomic
+  // tags, and after R2 an atomic must come before R3.
+  task automatic case_reads_among_atomics();
+    tl_txn setup[$];
+    tl_txn atomics[$];
+    tl_txn first;
+    tl_txn second;
+    tl_txn third;
+    int base;
+    int origin;
+    int waited;
+    int answers;
+    int before_second;
+    int before_third;
+    int errors_before;
+    errors_before = errors;
+    for (int p = 1; p <= 4; p++) begin
+      link.hold_responses[p] = 1;
+      link.response_latency_min[p] = 5;
+      link.response_latency_max[p] = 20;
+    end
+    for (int i = 0; i < TAGS / 2; i++)
+      setup.push_back(master.read(6'(6 + i % 32), remote_addr(1 + i % 4, 4), 4));
+    waited = 0;
+    while ((link.response_held.size() < TAGS || master.pending() != 0) && waited < 4000) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (link.response_held.size() < TAGS)
+      fail($sformatf("reads among atomics: only %0d of %0d tags answered and held", link.response_held.size(),
+                     TAGS));
+
+    // R1 alone takes the first freed tag
+    first = master.read(6'd5, remote_addr(5, 16), 16);
+    fab_cycles(20);
+    base = setup[0].tags[0].tag;
+    base = answer_oldest(base);
+    waited = 0;
+    while (!first_tag_sent(first) && waited < 500) begin
+      fab_cycles(1);
+      waited++;
+    end
+    if (!first_tag_sent(first))
+      fail("reads among atomics: R1 took no tag after the oldest tag came back");
+
+    // backlog behind R1
+    for (int i = 0; i < 20; i++)
+      atomics.push_back(master.atomic(6'(ATOMIC_ID_BASE + i % 8), remote_addr(6, 1), 6'h20, 0, 8'hFF, rnd_beat(),
+                                      '0));
+    second = master.read(6'd5, remote_addr(7, 2), 2);
+    third = master.read(6'd5, remote_addr(7, 2), 2);
+
+    // one answer every 30 cycles, so each gap finds an atomic and a read waiting
+    answers = 0;
+    while (!first_tag_sent(third) && answers < 40) begin
+      fab_cycles(30);
+      base = answer_oldest(base);
+      answers++;
+    end
+    for (int p = 1; p <= 4; p++) begin
+      link.hold_responses[p] = 0;
+      link.response_latency_min[p] = 20;
+      link.response_latency_max[p] = 80;
+    end
+    drain("reads among atomics", 30000);
+
+    foreach (first.tags[i])
+      if (!first.tags[i].sent)
+        fail($sformatf("reads among atomics: tag %0d of R1 never sent", i));
+    foreach (atomics[i])
+      if (!first_tag_sent(atomics[i]))
+        fail($sformatf("reads among atomics: atomic %0d never sent", i));
+    if (!first_tag_sent(second) || !first_tag_sent(third))
+      fail("reads among atomics: R2 or R3 never sent");
+    if (errors > errors_before)
+      return;
+    origin = first.tags[$].tag;
+    before_second = 0;
+    before_third = 0;
+    foreach (atomics[i]) begin
+      if (tag_distance(atomics[i].tags[0], origin) < tag_distance(second.tags[0], origin))
+        before_second++;
+      else if (tag_distance(atomics[i].tags[0], origin) < tag_distance(third.tags[0], origin))
+        before_third++;
+    end
+    $display("reads among atomics: %0d atomic tags between R1 and R2, %0d between R2 and R3", before_second,
+             before_third);
+    if (before_second > 7)
+      fail($sformatf("reads among atomics: R2 waited behind %0d atomic tags after R1's burst; a waiting read must follow at most seven",
+                     before_second));
+    if (before_third == 0)
+      fail("reads among atomics: R3 took its tag before any atomic after R2; a waiting atomic must follow at most one read burst");
+  endtask
+
   task automatic case_alternating_peers();
     int rate;
     for (int i = 0; i < 48; i++)
@@ -1487,8 +1608,9 @@ module seamark_tl_tb;
   endtask
 
   // A peer alone with a limit of one flit sends a message that continues into its next flit: a 16-beat write
-  // in TC0, then a compare-and-swap whose operands fall in two TC2 flits. Each flit's credit must return once
-  // its entries are read out, so that the next flit can follow and the message completes.
+  // in TC0 from peer 3, then from every peer a compare-and-swap whose operands fall in two TC2 flits. Each
+  // flit's credit must return once its entries are read out, so that the next flit can follow and the message
+  // completes.
   task automatic wait_answered(tl_remote_req req, int limit);
     int waited;
     waited = 0;
@@ -1500,15 +1622,11 @@ module seamark_tl_tb;
 
   task automatic case_single_credit();
     tl_remote_req write;
-    tl_remote_req single;
-    tl_remote_req swap;
     bit [255:0] data[$];
     bit [31:0] strb[$];
-    bit [38:0] line;
     drain("before single credit");
     share_inbound('{3});
     link.rx_limit[3][0] = 1;
-    link.rx_limit[3][2] = 1;
     for (int beat = 0; beat < 16; beat++) begin
       data.push_back(rnd_beat());
       strb.push_back(32'hFFFF_FFFF);
@@ -1519,13 +1637,32 @@ module seamark_tl_tb;
       fail($sformatf("single credit: a 16-beat write from a peer with a TC0 limit of 1 is not answered, %0d flit credit unreturned; a flit's credit must return once its entries are read out",
                      link.rx_outstanding[3][0]));
 
-    line = local_line(1);
-    single = link.remote_atomic(3, local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0);
-    swap = link.remote_atomic(3, line, 4'd9, 0, 8'hFF, model.local_read(line), rnd_beat(), 0);
-    wait_answered(swap, 2000);
-    if (!swap.answered)
-      fail($sformatf("single credit: a compare-and-swap split over two TC2 flits from a peer with a TC2 limit of 1 is not answered, %0d flit credit unreturned",
-                     link.rx_outstanding[3][2]));
+    // split compare-and-swap from every peer
+    // The atomic ahead of the swap puts its first operand in the last beat of the flit. The one behind it is
+    // not split, so each peer starts with no swap open at any peer.
+    for (int peer = 0; peer < PEERS; peer++) begin
+      tl_remote_req swap;
+      tl_remote_req after;
+      bit [38:0] line;
+      int waited;
+      share_inbound('{peer});
+      link.rx_limit[peer][2] = 1;
+      line = local_line(1);
+      void'(link.remote_atomic(peer, local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0));
+      swap = link.remote_atomic(peer, line, 4'd9, 0, 8'hFF, model.local_read(line), rnd_beat(), 0);
+      after = link.remote_atomic(peer, local_line(1), 4'd0, 0, 8'hFF, rnd_beat(), '0, 0);
+      wait_answered(after, 1000);
+      waited = 0;
+      while (link.rx_outstanding[peer][2] != 0 && waited < 200) begin
+        fab_cycles(1);
+        waited++;
+      end
+      if (!swap.answered || !after.answered || link.rx_outstanding[peer][2] != 0) begin
+        fail($sformatf("single credit: peer %0d with a TC2 limit of 1 split a compare-and-swap over two flits, swap answered %0d, next atomic answered %0d, %0d flit credit unreturned",
+                       peer, swap.answered, after.answered, link.rx_outstanding[peer][2]));
+        break;
+      end
+    end
     drain("single credit");
     check_memories("single credit");
     share_inbound('{1, 2});
@@ -2933,6 +3070,7 @@ module seamark_tl_tb;
         case_all_tags();
         case_alternating_peers();
         case_atomic_among_read_tags();
+        case_reads_among_atomics();
       end
       "atomics": begin
         share_inbound('{1, 2, 3});
