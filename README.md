@@ -12,52 +12,45 @@ and the register ring at 250 MHz.
 
 ![routed block of runs r25 and r26 (r26 changes no placement), cells coloured by unit](runs/r25_floorplan.png)
 
-**Status: not signed off.** The delivered database is still run r26:
-run r25's routed database (every stage by `make` from an empty build
-folder at `341ce49`, RTL of `bd02fdb`) taken through the ECO stage and
-the finish stage. Its ECO changes no cell placement and routes nothing:
-it sets the `clk_scan` feed rule back to the layers' own widths
-(r25's rule used widths that M4 to M7 do not allow), makes 27 threshold
-swaps for setup and 3 for slew, and rebuilds the route of one port whose
-router-made M7 jog put two V6 cuts closer than the deck allows. On r26,
-sign-off's slack check passes all 60 items (setup +0.66 ps, hold
-+1.12 ps), its DRC finds no marker in its 149 windows, and LVS passes.
-The whole sign-off run on r26 (`signoff run --record`, sign-off of
-`b180d42`) ends SIGNOFF FAIL with 23 checks passed, among them slack,
-DRC, routing, LVS, IR drop, crossings, equivalence and gate-level
-simulation; it fails clocks (clock-pin slew at TT at 10 pins, listed in
-`signoff/pending` after the run) and leaves rtl, electrical and goals open
-on their pending rows.
+**Status: not signed off.** The RTL on main (`896e8b3`) mends seven
+function faults found at the ports: stale response tails after a fabric
+reset, inbound record and credit accounting, atomic R beats inside read
+bursts, beats in the first link cycles after a link reset, the limits
+after a ring reset alone, and the packetizer's idle cycle at a change of
+peer. Each has a testbench case that fails on the RTL before, and all
+twelve CI runs, coverage and the mutants check pass on it. Its first
+layout, run r29, reached global route with no overflow but with setup at
+-56.68 ps and hold at -13.52 ps, all on the AXI target's port paths: in
+`shift` those registers take `clk_scan` about 150 ps after its mean, and
+the hold cells that pad their inputs then break functional setup (r29
+record). Detailed routing, the ECO stage, finish and sign-off of the
+mended RTL have not run.
 
-`make` from main now rebuilds r25 and r26 (r27 record): main's inputs hash
-to r25's stage stamps from synthesis to detailed route; a clean clone
-rebuilt r25 to global route with the same cells in the same places (its
-180 hold buffers numbered in another order); and `make finish` from r25's
-route stage (run r28, at `b5333d7`) gave r26 again: the same DEF and final
-netlist, and a GDS that differs only in its records' dates. Detailed routing from an
-empty folder was not rerun (2 h 25 min, 48.9 GB).
+The delivered database is still run r26, of the RTL of `bd02fdb`, which
+does not hold these mends: run r25's routed database taken through the
+ECO stage and finish. On r26, sign-off's slack check passes all 60 items
+(setup +0.66 ps, hold +1.12 ps), its DRC finds no marker and LVS passes;
+its whole sign-off run ends SIGNOFF FAIL with 23 checks passed, failing
+clocks (clock-pin slew at TT at 10 pins) and leaving rtl, electrical and
+goals open on their pending rows. `make finish` at `b5333d7` from r25's
+route stage rebuilds r26 (run r28), and `make` at that commit rebuilds
+r25's placement and cells to global route (r27 record). r26's ECO edits for r25's route (the
+`clk_scan` feed rule set to the layers' widths, 30 threshold swaps, the
+rebuilt route of `ring_out_data[5]`) run there. On main the tree stage
+puts the feed on the layers' widths from the start; the ECO stage still
+names that port, and whether the new route needs it is known only after
+routing.
 
-Run r27 tried the routed ECO for the two slew items, routing the changed
-nets in a scratch copy that holds every other net as special wires: that
-fits in 15 GB, where routing on the database itself filled the machine.
-But its repair session wrote the wires that its parasitic extraction had
-ordered, and sign-off's DRC found 43,526 markers over the whole block and
-LVS three shorts; its buffer left the test-enable net at 56 pins over the
-slew limit at SS (368.4 ps), and a moved leaf gate cost two neighbours' enables 39.5 ps.
-Its whole sign-off run was stopped before its clocks check reported, so
-whether the leaf gate moves mend the clock-pin slew is not known. The
-routed ECO is off by default again.
-
-Open: slew at the test-enable pins of one clock-gate net (59 pins at SS,
-341 ps against 320, r26), clock-pin slew at TT (65.8 ps against 60 at 10
-pins behind one leaf clock gate, r26); both need routed edits, which
-r27 showed the ECO cannot yet make cleanly. The rtl check leaves
-registers of the same names on both sides unpaired and stands as a
-`tool:` row, with gate-level simulation and equivalence passing on the
-same netlist. `shift` insertion at SS misses 350 ps (416.0 and 426.8 ps)
-after three tree designs. The throughput goals (801, 801 and 939 against
-1000) stay open after four reviewed proposals, as do two directed runs.
-Release 1.0 is not made.
+Open: the mended RTL's layout (port registers of the AXI target in
+`shift`, r29); on r26, slew at the test-enable pins of one clock-gate net
+(59 pins at SS, 341 ps against 320) and clock-pin slew at TT (65.8 ps
+against 60 at 10 pins), both needing routed edits that the ECO cannot yet
+make cleanly (r27). The rtl check leaves registers of the same names on
+both sides unpaired and stands as a `tool:` row. `shift` insertion at SS
+misses 350 ps (416.0 and 426.8 ps on r26) after three tree designs. The
+throughput goals (805, 805 and 939 against 1000 on the mended RTL) stay
+open after four reviewed proposals, as do two directed runs. Release 1.0
+is not made.
 
 ## Targets and results
 
@@ -66,7 +59,7 @@ Release 1.0 is not made.
 | Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r27 (routed ECO, not delivered, not recorded): fails DRC (43,526 markers of ordered wires), LVS (3 shorts) and slack (-39.47 ps); 16 other checks pass; stopped before clocks and the checks after it reported. r26: SIGNOFF FAIL, 23 pass; failed: clocks (clock-pin slew at TT at 10 pins, listed after the run); open: rtl, electrical, goals. r25: SIGNOFF FAIL, 20 pass; failed: routing (12 Rect Only on the feed rule), clocks; open: rtl, drc, slack, electrical, goals. r23: SIGNOFF FAIL, 21 pass | r26 whole run, database of r25 (`341ce49`) with the ECO of `b1fd30b`, sign-off of `b180d42`; r25 whole run at `341ce49`; r23 whole run |
 | Setup after routing (`signoff` slack, SS) | met in every mode | r26: met in every mode, +0.66 ps (flow's final report -4.17 ps after 27 setup swaps, -31.91 ps before them). r25: the same, +0.66 ps. r23: +4.3 ps. r22: -42.4 ps in `func` and `capture` at 281 endpoints | r26 whole run and `--only slack,electrical`; r25 whole run; r23 and r22 whole runs |
 | Hold after routing (`signoff` slack) | met in every mode and corner | r26: met, +1.12 ps at FF; the narrower fabric feed moved the scan input budget of chain 5's first hop from -5.57 ps (r25) to a pass. r23: -9.0 ps in `shift` at FF at one port path. r22: -14.6 ps at FF at 57 scan-in hops | r26 whole run and `--only slack,electrical`; r25 whole run; r23 and r22 whole runs |
-| Setup and hold at global route, merged constraints, both corners | met | r25: setup -4.54 ps at one endpoint, hold +14.66 ps, no port hold buffer, no overflow (26.93%); r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r25, `341ce49`; r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
+| Setup and hold at global route, merged constraints, both corners | met | r29 (mended RTL): setup -56.68 ps and hold -13.52 ps on the AXI target's port paths after 128 port hold buffers, no overflow (27.38%). r25: setup -4.54 ps at one endpoint, hold +14.66 ps, no port hold buffer, no overflow (26.93%); r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r29, `e7d2fd9` and `6da924c`; r25, `341ce49`; r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
 | Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r27 (routed ECO, not delivered): 56 pins at SS (368.4 ps) after its buffer, 39 (354.9 ps) in r27b with one more SLVT swap. r26: every port buffered; slew over 320 ps at 59 pins at SS (341 ps), 72 at TT and 98 at FF, all test-enable pins of leaf clock gates on one net whose far cluster lies 35 um of thin wire from its BUFx24. r25: 72 pins at SS (350 ps). r23: 279 pins on one FIFO read select (366 ps) and 4 scan ports without a buffer | r27 whole run; r27b `--only slack,electrical`; r26 whole run and `--only slack,electrical`; r25 whole run; r23 whole run |
 | Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r26 and r25: 24 of 27 items; clock-pin slew at TT over 60 ps at 10 of 35,221 pins in each mode (65.8 ps worst, behind one ICGx5 leaf gate of 12 flops). r23 (ICGx8DC leaves): every item passes | r26 and r25 whole runs; r23 whole run |
 | Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r26 (sign-off's parasitics): skew 68.0 and 64.9 ps; insertion at SS met in `func` (312.5, 313.7 ps) and `capture` (343.1, 344.1), missed in `shift` (416.0, 426.8), every mode met at FF. r25 (flow's parasitics): the same but `shift` 427.1 and 426.7. r23: `capture` (386.6, 380.3) and `shift` (499.4, 492.3) missed | r26 and r25 final databases; r23 |
@@ -84,8 +77,8 @@ Release 1.0 is not made.
 | Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on the final netlists of r26 and r25 (35,197 flops), r23 and r22 | r26, r25, r23, r22 |
 | Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on the final netlists of r26, r25, r23 and r22 | r26, r25, r23, r22 |
 | Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r26's final database (in a scratch folder, not handed off, since r26 is not signed off), as on r25's and r21's | r26; r25; r21 |
-| `bench_out_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once 972 on the RTL of `bd02fdb`, and 982 to 983 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
-| `bench_in_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once 737 on the RTL of `bd02fdb`, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_out_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once 972 on the RTL of `bd02fdb`, and 982 to 983 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_in_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once 737 on the RTL of `bd02fdb`, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
 | `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer); 968 with the patch's same-cycle reclaim, which breaks atomicity (FR-1) | r26 whole run (bench), as in r23's; `make proposal-sim` at `67bbe9a` |
 | `bench_read_release_max_cycles` | at most 12 | 10 | r26 whole run (bench), as in r23's; 10 on the mended RTL |
 | Alternating-peer rate (plan, Budgets, Throughput) | 900 | 900 on the mended RTL, and the case fails below 900; 856 before the packetizer's mend | `--only design,bench,coverage,mutants` at `092f666` |
@@ -127,9 +120,11 @@ Closed:
   run) the review of the proposed RTL changes (RC-1 to RC-18) and the reviews of the second, third and fourth proposals for the two-peer rate (TP-1 to TP-11, TR-1 to TR-10, FR-1 to FR-11).
 - Both Murphi models pass (`make model`).
 - The RTL passes all twelve CI bench runs, coverage and the mutants check.
-  RTL freeze is at `bd02fdb`, for the reasons in the plan's section
+  RTL freeze was at `bd02fdb`, for the reasons in the plan's section
   Proposed changes to the frozen RTL (atomic W buffer, paired registers),
-  and run r21 is its layout.
+  with run r21 as its first layout. The seven function mends at `896e8b3`
+  each came with a case that fails on the RTL before; r29 is their first
+  layout.
 - One implementation SDC (`constraints/flow.sdc`) times func, capture and
   shift in every flow stage; with the port hold step at global route, r21
   meets hold in every mode at every corner after routing. Sign-off keeps
@@ -151,14 +146,27 @@ Closed:
 - CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
   placement: 24 min 17 s in the rehearsal of `c64ae99` with an empty HOME
   (23 min 12 s for `13cd819`), every check kept.
-- `make` rebuilds the delivered database: from r25's route stage, `make
-  finish` gives r26's DEF and netlist (run r28), and from an empty folder
-  `make global-route` gives r25's cells in r25's places, its hold buffers
-  numbered in another order (r27 record).
+- `make` at `b5333d7` rebuilds the delivered database: from r25's route
+  stage, `make finish` gives r26's DEF and netlist (run r28), and from an
+  empty folder `make global-route` gives r25's cells in r25's places, its
+  hold buffers numbered in another order (r27 record). On main, `make`
+  builds the mended RTL's layout.
 - Our own checks each fail on their bad inputs (`make check-selftest`),
-  and `make signoff` runs them after the sign-off command.
+  and `make signoff` runs them after the sign-off command. The CI
+  floorplan check traces every scan chain from `scan_in` to `scan_out`,
+  holds it to one clock domain and fails on a placed database without scan
+  flops, with a bad-input case for each.
 
-Open (each is listed in `signoff/pending` with its figure):
+Open (each is listed in `signoff/pending` with its figure, except the
+layout of the mended RTL, which no sign-off run has seen):
+
+- The mended RTL's layout (r29): setup -56.68 ps and hold -13.52 ps at
+  global route, all on the AXI target's port paths. The placer moved the
+  AXI target from under its pins to the top middle, its registers take
+  `clk_scan` about 150 ps after the mean in `shift`, and the hold cells
+  on their inputs then break functional setup. The next layout must keep
+  those port registers near the mean (placement or a tree latency
+  target), and the port hold step must count the tree stage's hold cells.
 
 - Slew: 59 pins at SS in r26 (341 ps against 320), all test-enable (SE)
   pins of leaf clock gates on one net whose far cluster lies 35 um of thin
@@ -187,8 +195,9 @@ Open (each is listed in `signoff/pending` with its figure):
   behind them unmatched, none found to differ. Gate-level simulation and
   equivalence pass on the same netlist. No own check proves the netlist
   against the RTL in the check's place.
-- Throughput: 801 out and in, 939 atomics in the testbench's `workload`
-  on the frozen RTL. Four proposals were written and reviewed (RC, TP, TR
+- Throughput: 805 out and in, 939 atomics in the testbench's `workload`
+  on the mended RTL (801, 801 and 939 on the frozen RTL), on the pacing
+  that the workloads table gives. Four proposals were written and reviewed (RC, TP, TR
   and FR rows of the design review). The fourth measures both peers
   sending at once, the case that the third left open, and is counted as
   the third well-founded attempt. Its changes (a write-ack store, a third
@@ -210,11 +219,11 @@ Open (each is listed in `signoff/pending` with its figure):
 - `make signoff` runs the four-state and scan checks on Icarus 13 from
   `/usr/local/bin`. Debian's Icarus 12, which `.ci/run` would install on a
   machine without one, fails them on its warnings, so they need Icarus 13.
-- Release 1.0 is not made: no database passes sign-off, and no `make
-  signoff` from a clean checkout has run. From an empty folder it takes
-  about 5 h 10 min to GDS (r25's stages) and 2 h for the sign-off run,
-  with our own checks after it; a session here is shorter, so the r27
-  record rebuilds r25 and r26 stage by stage instead.
+- Release 1.0 is not made: no database passes sign-off, none holds the
+  mended RTL, and no `make signoff` from a clean checkout has run. From an
+  empty folder it takes about 5 h 10 min to GDS (r25's stages; r29 took
+  1 h 40 min to global route at eight threads) and 2 h for the sign-off
+  run, with our own checks after it, longer than a session here.
 - The block is not signed off.
 
 ## Building
