@@ -94,20 +94,61 @@ endpoint, at SS from the global route database:
 About 400 ps of hold cells sit on a port path whose functional budget is
 half the period. They come from ``shift``: there the inputs are timed
 against ``clk_scan`` at its mean arrival over all registers (458.8 ps at
-SS), and these registers take ``clk_scan`` at about 610 ps, through the
-200 um fabric feed and a slow branch of the fabric tree (69.5 ps of wire
-and 208.8 ps of slew at the input of ``clkbuf_1_0_0_clk_fab_tree``, a
-probe at SS on the tree stage's database). A hold miss of 131.8 ps at SS on
+SS in this probe), and the AXI target's skid-buffer registers take
+``clk_scan`` at up to about 610 ps. A hold miss of 131.8 ps at SS on
 ``u_aw_buffer.tail[1]`` from ``tgt_awuser[0]`` is the largest. The tree
-stage pads it with HB4 cells, global route's repair and the port hold step
-add BUFx2 chains, and the functional setup of the same paths then fails.
+stage pads such paths with HB4 cells, global route's repair and the port
+hold step add BUFx2 chains, and the functional setup of the same paths
+then fails.
 
-Against r25 the placement moved the AXI target from the top left corner,
-under the left half of the ``tgt_`` pins, to the top middle at their right
-end, next to the fabric controller (picture, against r25's), and the fabric tree's spread grew from 67 to
-90 ps. In r25 the port registers sat near the mean, so no port needed
-padding. The mends add only a few hundred cells, so the move is the
-placer's response to a changed netlist, not a larger design.
+No padding can mend the ``head`` registers. On the tree stage's database
+before its repair, both corners, the 242 skid-buffer ``D`` pins read:
+
+.. list-table:: AW and AR skid buffers before hold repair (ps)
+   :header-rows: 1
+
+   * - Registers
+     - Setup at SS (``func``)
+     - Hold at SS
+     - Hold at FF
+   * - ``tail``
+     - +397 to +409
+     - -107 to -123
+     - -107 to -113
+   * - ``head`` (worst)
+     - -17 to -19
+     - -26 to -46
+     - -46 to -56
+
+A path that misses setup and hold at once needs its clock moved. The 242
+registers sit at (24.2, 224.9) um, in the top left corner under the
+``tgt_`` pins, as in r25. The fabric tree's root buffer stands at the
+fabric controller (155.5, 224.6) um and its first level at (120.3, 134.7)
+um, with 208.8 ps of slew at that buffer's input, so the corner registers
+are at the tree's late end. ``make check-clocks`` on the tree stage's
+database against r25's:
+
+.. list-table:: Insertion and skew at SS, tree stage, estimated parasitics (ps)
+   :header-rows: 1
+
+   * - Tree
+     - ``func`` ``clk_lnk`` / ``clk_fab``
+     - ``shift`` ``clk_lnk`` / ``clk_fab``
+     - skew (``func``)
+   * - r25
+     - 313.1 / 323.3
+     - 436.5 / 451.6
+     - 60.3 / 61.0
+   * - r29
+     - 308.9 / 356.1
+     - 432.3 / 484.4
+     - 75.8 / 81.6
+
+The link tree is as before, while the fabric tree came out 33 ps slower
+and 20 ps wider on a placement that differs from r25's in its middle (the
+rest of the AXI target moved from the top left corner to the top middle,
+picture against r25's). The mends add only a few hundred cells, so the
+change is the placer's and the tree's response to a changed netlist.
 
 .. image:: r29_global_route.png
 
@@ -115,12 +156,13 @@ What follows
 ------------
 
 The route was not started, since setup at global route misses by far more
-than an ECO can mend. The next layout must hold the AXI target's port
-registers near the clock's mean arrival in ``shift`` (sign-off's clocks
-check also holds port registers to 5% or 30 ps of their mean), either by
-keeping the unit under its pins at placement or by giving the tree a
-latency target for those registers; and the port hold step must count the
-hold cells that the tree stage already put on a path before it adds more.
+than an ECO can mend. The next layout must bring the fabric tree back to
+r25's insertion and skew, or give the AXI target's port registers an
+earlier branch, so that their ``clk_scan`` arrival in ``shift`` lies near
+the mean (sign-off's clocks check also holds registers on port paths to
+5% or 30 ps of their mean). The slow first level of the fabric tree is the
+first place to look. The port hold step should also count the hold cells
+that the tree stage already put on a path before it adds more.
 
 Not run: detailed routing, the ECO stage, finish, sign-off and our own
 checks on the final database, on the mended RTL. The delivered database

@@ -21,9 +21,9 @@ peer. Each has a testbench case that fails on the RTL before, and all
 twelve CI runs, coverage and the mutants check pass on it. Its first
 layout, run r29, reached global route with no overflow but with setup at
 -56.68 ps and hold at -13.52 ps, all on the AXI target's port paths: in
-`shift` those registers take `clk_scan` about 150 ps after its mean, and
-the hold cells that pad their inputs then break functional setup (r29
-record). Detailed routing, the ECO stage, finish and sign-off of the
+`shift` those registers take `clk_scan` up to about 150 ps after its
+mean on a fabric tree 33 ps slower than r25's, and the hold cells that pad
+their inputs then break functional setup (r29 record). Detailed routing, the ECO stage, finish and sign-off of the
 mended RTL have not run.
 
 The delivered database is still run r26, of the RTL of `bd02fdb`, which
@@ -41,8 +41,8 @@ puts the feed on the layers' widths from the start; the ECO stage still
 names that port, and whether the new route needs it is known only after
 routing.
 
-Open: the mended RTL's layout (port registers of the AXI target in
-`shift`, r29); on r26, slew at the test-enable pins of one clock-gate net
+Open: the mended RTL's layout (the fabric tree and the AXI target's port
+registers in `shift`, r29); on r26, slew at the test-enable pins of one clock-gate net
 (59 pins at SS, 341 ps against 320) and clock-pin slew at TT (65.8 ps
 against 60 at 10 pins), both needing routed edits that the ECO cannot yet
 make cleanly (r27). The rtl check leaves registers of the same names on
@@ -161,12 +161,13 @@ Open (each is listed in `signoff/pending` with its figure, except the
 layout of the mended RTL, which no sign-off run has seen):
 
 - The mended RTL's layout (r29): setup -56.68 ps and hold -13.52 ps at
-  global route, all on the AXI target's port paths. The placer moved the
-  AXI target from under its pins to the top middle, its registers take
-  `clk_scan` about 150 ps after the mean in `shift`, and the hold cells
-  on their inputs then break functional setup. The next layout must keep
-  those port registers near the mean (placement or a tree latency
-  target), and the port hold step must count the tree stage's hold cells.
+  global route, all on the AXI target's port paths. Its fabric tree came
+  out 33 ps slower and 20 ps wider than r25's, the AXI target's skid-buffer
+  registers in the top left corner take `clk_scan` up to about 150 ps
+  after the mean in `shift`, and their `head` registers miss setup and
+  hold at once before any padding, so the clock must move: the next
+  layout must bring the fabric tree back to r25's figures or give those
+  registers an earlier branch.
 
 - Slew: 59 pins at SS in r26 (341 ps against 320), all test-enable (SE)
   pins of leaf clock gates on one net whose far cluster lies 35 um of thin
