@@ -244,6 +244,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 | `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing, the ECO stage on the routed database, and fill with GDS. Detailed routing runs at `ROUTE_CORES` (8) threads and needs about 48 GB: on a 47 GB machine give it swap and run nothing beside it (run r20's was killed for memory next to a sign-off run, and run r24's next to a CI rehearsal). The ECO stage keeps every wire: it sets non-default rules to the layers' widths, swaps threshold flavours for setup and for slew, and rebuilds the port routes that `ECO_PORT_ROUTES` names (r26 record). Its routed part (`ECO_ROUTE=1`) buffers, repairs and moves far leaf clock gates on the routed database and routes the changed nets in a scratch copy that holds every other net as special wires (about 15 GB); it is off, since run r27's routes gave three shorts and 49 missing wires at sign-off's LVS (r27 record) |
 | `make views` | the hand-off views of `6_final.odb` in `build/views`: GDS, abstract LEF, netlists, SPEF, a Liberty model for each corner and the SDC of each mode |
 | `make views-check` | reads every view in `VIEWS_DIR` back against the netlist and the integration notes, after `make views` when both are named (`check-selftest` runs it on bad inputs) |
+| `make check-floorplan` | the CI floorplan check on the placed database in `build/flow`: utilization, keep-outs, pin sides, macros, routing layers and every scan chain traced from `scan_in` to `scan_out` inside one clock domain (`check-selftest` runs it on bad inputs) |
 | `make check-clocks` | skew and insertion of both fast clock trees in every mode at the slow and fast corners (`CHECK_CLOCK_DB`, default `6_final.odb`) |
 | `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in `runs/signoff.csv`) and our own checks (`OWN_CHECKS`) on the final database |
 | `make check-occ check-x check-slvt check-scan-select` | our own checks of the controllers, unknown outputs, SLVT share and the proof behind the shift-mode exception at scan flops' D pins (`check-selftest` runs them on bad inputs) |
