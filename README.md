@@ -138,14 +138,14 @@ Closed:
 - The outline is fixed at 302.40 x 231.12 um; every scan chain ends on a
   flop that reset sets; our four-state, controller, SLVT and scan shift
   checks pass on r26's final netlist and database, and the floorplan
-  check on r21's database.
+  check on r29's placed database (mended RTL).
 - Hand-off views: `make views` writes them and `make views-check` reads
   each one back (r26, r25 and r21: pass). The hand-off GDS leaves out the merge's
   placement-blockage layer over the notch, and the Liberty models carry
   their supplies as `pg_pin`.
 - CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
-  placement: 24 min 17 s in the rehearsal of `c64ae99` with an empty HOME
-  (23 min 12 s for `13cd819`), every check kept.
+  placement: 20 min 47 s in the rehearsal of `2e309c5` (mended RTL) with
+  an empty HOME, 24 min 17 s for `c64ae99`, every check kept.
 - `make` at `b5333d7` rebuilds the delivered database: from r25's route
   stage, `make finish` gives r26's DEF and netlist (run r28), and from an
   empty folder `make global-route` gives r25's cells in r25's places, its
