@@ -57,6 +57,7 @@ foreach gate $gates {
   # Buffers of the gate's own tree, leaves apart
   set uppers {}
   set leaves {}
+  set mixed {}
   set direct 0
   set macros 0
   set nets [list $gated]
@@ -77,10 +78,14 @@ foreach gate $gates {
       set output [[$inst findITerm Y] getNet]
       if {$output == "NULL"} continue
       set buffers_below 0
+      set registers_below 0
       foreach load [clock_loads $output] {
         set master [[$load getInst] getMaster]
         if {[string match BUF* [$master getName]]} {
           set buffers_below 1
+        }
+        if {[regexp {^(SDFH|DFF)} [$master getName]]} {
+          set registers_below 1
         }
         if {[$master isBlock]} {
           set macros 1
@@ -89,6 +94,9 @@ foreach gate $gates {
       if {$buffers_below} {
         lappend uppers $inst
         lappend nets $output
+        if {$registers_below} {
+          lappend mixed $inst
+        }
       } else {
         lappend leaves $inst
       }
@@ -122,6 +130,27 @@ foreach gate $gates {
     [$leaf findITerm Y] disconnect
     [$leaf findITerm A] disconnect
     odb::dbInst_destroy $leaf
+    [$clone findITerm GCLK] connect $output
+    lappend ::gate_leaves $clone
+    incr clone_count
+  }
+
+  # The builder can hang a register on an upper buffer's net beside the
+  # buffers below (run r29: one register of u_initiator.u_w beside eight
+  # leaf buffers). That buffer goes with the uppers, so a gate copy takes
+  # its net, which by now holds the registers alone.
+  foreach upper $mixed {
+    set output [[$upper findITerm Y] getNet]
+    lassign [$upper getLocation] x y
+    set name "[$gate getName]_leaf[incr index]"
+    set clone [odb::dbInst_create $block $clone_master $name]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    [$clone findITerm ENA] connect $enable
+    [$clone findITerm SE] connect $test
+    [$clone findITerm CLK] connect $clock
+    [$upper findITerm Y] disconnect
+    [$upper findITerm A] disconnect
     [$clone findITerm GCLK] connect $output
     lappend ::gate_leaves $clone
     incr clone_count
