@@ -152,6 +152,39 @@ change is the placer's and the tree's response to a changed netlist.
 
 .. image:: r29_global_route.png
 
+A register without a clock
+--------------------------
+
+Sign-off's rtl check, run on r29's global-route netlist in a scratch
+configuration, proved all 1,036 outputs and found one register whose clock
+differs from the RTL: ``u_fabric.u_fab_remote.u_initiator.u_w.head[164]``.
+Its clock net had no driver from the tree stage on. The first tree's
+builder had hung it on the output of ``clkbuf_1_0__f__128526_`` beside
+eight leaf buffers and a dummy load, and ``cts_gates.tcl`` took that
+buffer for an upper one, put gate copies in place of the leaf buffers and
+removed it. The ECO stage, which stops on any cell with an undriven input
+other than a dummy load, would have found it after detailed routing.
+``3874d68`` gives such a buffer a gate copy on its net too. A session of
+the first tree on r29's placement with it:
+
+.. code-block:: text
+
+   CTS: 458 clock gates become 2898 leaf gates, 1264 cells removed, ...
+   DBG after_rebuild clknet_1_0__leaf__128526_: driver _229564__leaf19:ICGx5_ASAP7_75t_SL, 2 loads: clkload1600 ... head[164]
+
+and no clock net with a register and no driver (one in r29).
+
+Tree trial r30
+--------------
+
+A trial from r29's placement gave every first-level branch more than
+100 um from its root a BUFx24 at the wire's midpoint (the fabric tree's
+``clkbuf_1_0_0``, 127 um, and the link tree's ``clkbuf_1_1_0``, 115 um).
+It made the repeated halves earlier, not the AXI target's registers: at
+the end of the tree stage the fabric flops spread 320.8 to 427.8 ps (107.0,
+against r29's 90.4), setup -14.56 ps and hold -126.46 ps (r29: -9.81 and
+-111.29). The run was stopped there and the change was not kept.
+
 What follows
 ------------
 

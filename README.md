@@ -23,8 +23,12 @@ layout, run r29, reached global route with no overflow but with setup at
 -56.68 ps and hold at -13.52 ps, all on the AXI target's port paths: in
 `shift` those registers take `clk_scan` up to about 150 ps after its
 mean on a fabric tree 33 ps slower than r25's, and the hold cells that pad
-their inputs then break functional setup (r29 record). Detailed routing, the ECO stage, finish and sign-off of the
-mended RTL have not run.
+their inputs then break functional setup (r29 record). A repeater on the
+fabric tree's long first-level wire (trial r30) made its spread worse and
+was not kept. Sign-off's rtl check on r29's netlist found one register
+that the tree stage had left without a clock driver, a fault of the tree
+stage's gate copies that `3874d68` mends. Detailed routing, the ECO stage,
+finish and sign-off of the mended RTL have not run.
 
 The delivered database is still run r26, of the RTL of `bd02fdb`, which
 does not hold these mends: run r25's routed database taken through the
@@ -66,7 +70,7 @@ is not made.
 | Static IR drop (`signoff` ir) | 3% per rail | r26 and r25: 2.00% VDD (14.0 mV), 1.93% VSS (13.5 mV) at the workload's power (107.1 mW) with the bump sources; estimates, typical-only SRAM power. r23: 2.15% VDD at 117.8 mW | r26 and r25 whole runs; r23 whole run |
 | Detailed routing | no violation | r26: r25's routes with the feed rule at the layers' widths, no router run; sign-off's routing check passes (6 of 6; r25: 12 Rect Only on M5). r25: 12 Rect Only markers on M5, all on the fabric's `clk_scan` feed (rule widths outside M5's width table); 1,746,672 vias, 2 h 25 min at eight threads, 48.9 GB with swap. r23: 0 violations | r26 whole run (routing); r25, `341ce49`; r23, `b0116e9` |
 | DRC, LVS (`signoff`) | no class of error beyond a stock block's | r26: no marker in the 149 windows of the deck's run; LVS passes (metal traced to the cells' pins). r25: 2 M4.W.3 markers on the feed rule and 1 V6.S.1-2-3 at the pin of `ring_out_data[5]`. r23: 9 V1.S.2 markers on ICGx8DC leaf gates | r26 whole run and `--only drc`, `--only lvs`; r25 and r23 whole runs |
-| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | r25: all 1,036 outputs proved equal; 83 RTL and 28 netlist registers without a partner, some of the same name on both sides, and 4,261 of 35,548 registers unmatched behind them, none found to differ; a `tool:` row (r23: 7,919 unmatched). Listing the 83 under `[[retimed]]` passes the check only on random cycles in which 1,481 registers never change, so it is not taken | r25 whole run; scratch run of `--only rtl` |
+| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | r29's global-route netlist (scratch configuration): all 1,036 outputs and every reset proved, 3,838 of 35,613 registers reported through 76 and 21 registers without a partner, and one register truly without a clock (tree stage, mended in `3874d68`). r25: all 1,036 outputs proved equal; 83 RTL and 28 netlist registers without a partner, some of the same name on both sides, and 4,261 of 35,548 registers unmatched behind them, none found to differ; a `tool:` row (r23: 7,919 unmatched). Listing the 83 under `[[retimed]]` passes the check only on random cycles in which 1,481 registers never change, so it is not taken | r29 `--only rtl`; r25 whole run; scratch run of `--only rtl` |
 | Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r26's and r25's final netlists (24 of 24, 6 of 6), as on r23's | r26 and r25 whole runs; r23 whole run |
 | Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 125,668 cells in r26's and r25's final netlists (sign-off's count; r23: 125,998); 136,769 at synthesis. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r26 and r25 whole runs |
 | Outline (`die_area_um2`) | at most 69,891 um2 | 302.40 x 231.12 um bounding box (69,891 um2), fixed in `flow/floorplan.tcl` | r21 |
