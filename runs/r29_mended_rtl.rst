@@ -183,7 +183,10 @@ A trial from r29's placement gave every first-level branch more than
 It made the repeated halves earlier, not the AXI target's registers: at
 the end of the tree stage the fabric flops spread 320.8 to 427.8 ps (107.0,
 against r29's 90.4), setup -14.56 ps and hold -126.46 ps (r29: -9.81 and
--111.29). The run was stopped there and the change was not kept.
+-111.29). The run was stopped there and the change was not kept. On r29's
+tree the two first-level wires of the fabric tree carry 70.7 and 27.4 ps
+(SS, estimated); a repeater adds its own stage of about 25 ps to the long
+one, which takes most of what halving the wire saves.
 
 What follows
 ------------
