@@ -27,6 +27,11 @@ source [file join [file dirname [info script]] clock_report.tcl]
 repair_design_helper
 estimate_parasitics -placement
 
+# Input ports' hold misses get their buffers on the ports' own branches
+# before timing repair can put delay cells on shared D pins.
+source [file join [file dirname [info script]] port_hold.tcl]
+port_hold_repair placement 1
+
 repair_timing_helper
 
 set_placement_padding -global \

@@ -4,6 +4,14 @@
 # in the trial. Such a net is cut along its longer side into parts of about
 # 50 um, and each part after the first gets a copy of the driver at its
 # centre, fed from the same net as the driver.
+# A net of eight or more tree buffers is cut the same way. In run r29 the
+# fabric tree's level-4 buffer above the AXI target's skid buffers drove 16
+# tree buffers (64 fF), with 48 ps of slew at its output and 75 ps and a
+# 20 ps wire at its far load, and those port registers were clocked 35 ps
+# after the fabric mean in func. Cut, on r29's placement, the latest
+# fabric flop came 11.8 ps earlier (410.8 ps), the link tree's spread fell
+# from 83.5 to 62.4 ps, and the latest port register of clk_fab came 27 ps
+# after the mean (run r31, slow corner, estimated wires).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set split_nets 0
@@ -15,18 +23,23 @@ foreach root {clk_lnk_tree clk_fab_tree} {
     set nets [lrange $nets 1 end]
     set loads {}
     set tree_loads 0
+    set tree_iterms {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]] && [$inst getSourceType] == "TIMING"} {
         incr tree_loads
         lappend nets [[$inst findITerm Y] getNet]
+        lassign [$iterm getAvgXY] found x y
+        lappend tree_iterms [list $iterm $x $y]
       } else {
         lassign [$iterm getAvgXY] found x y
         lappend loads [list $iterm $x $y]
       }
     }
-    if {$tree_loads > 0 || [llength $loads] < 6} continue
+    if {$tree_loads >= 8 && [llength $loads] == 0} {
+      set loads $tree_iterms
+    } elseif {$tree_loads > 0 || [llength $loads] < 6} continue
 
     set box [$net getTermBBox]
     set width [expr {double([$box dx]) / $dbu}]
