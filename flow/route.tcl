@@ -2,6 +2,117 @@
 source [file join [file dirname [info script]] port_hold.tcl]
 port_hold_repair global_route
 
+# HOLD CHAINS ON SETUP MISSES
+# The tree stage's and this stage's hold repair pad each input's path for
+# its worst hold check, at whichever corner and mode, and the padding can
+# outgrow what that check needs by the time global route has run: in run
+# r31 the AXI target's skid-buffer heads missed functional setup by up to
+# 66.26 ps here while their worst hold check (functional, fast corner) kept
+# 38.2 ps (placement estimates on the global-route database). Where a path
+# misses setup, one hold cell on it goes each round, the one nearest the
+# port, while the worst hold check through that cell keeps trim_floor ps at
+# each corner after losing the cell's delay there: a BUFx2 of a chain takes
+# 29 to 41 ps at the slow corner and 10 to 15 at the fast one, an HB4 115
+# to 120 and about 45 (counted at 40 and 15, 120 and 50). A trial that
+# judged both corners by the fast one's cost removed HB4 cells whose
+# slow-corner hold check then missed (-1.94 ps on r31's global-route
+# database, slow corner alone).
+set trim_floor 10.0
+set trim_cost [dict create slow [dict create buffer 40.0 delay 120.0] fast [dict create buffer 15.0 delay 50.0]]
+set trim_count 0
+# remove_buffers refuses these cells (RSZ-0097: "not a buffer, functions as
+# a feedthrough port buffer, or is constrained", r31), so each goes by hand:
+# its loads move to its input net. A cell that drives a port stays.
+proc trim_remove {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    return 0
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net == "NULL" || $out_net == "NULL" || [llength [$out_net getBTerms]] > 0} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return 1
+}
+proc trim_hold_slack {pin_name corner} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -through [get_pins $pin_name] -scenes $corner] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+for {set round 1} {$round <= 4} {incr round} {
+  # The path objects last only until the next timing query, so each path's
+  # first hold cell is read out before any slack is asked for.
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set pin_name [get_full_name $pin]
+      if {[get_ports -quiet $pin_name] ne "" || [get_property $pin direction] ne "input"} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {[string match port_hold* $name] && [string match BUF* $master]} {
+        lappend candidates [list $name $master $pin_name buffer $endpoint $slack]
+        break
+      } elseif {[string match hold* $name] && [regexp {^(BUF|HB)} $master]} {
+        lappend candidates [list $name $master $pin_name \
+          [expr {[string match HB* $master] ? "delay" : "buffer"}] $endpoint $slack]
+        break
+      }
+    }
+  }
+  set removals {}
+  foreach candidate $candidates {
+    lassign $candidate name master pin_name kind endpoint slack
+    if {[lsearch -exact $removals $name] >= 0} continue
+    set keep 1
+    set holds {}
+    foreach corner $::env(CORNERS) {
+      set hold [trim_hold_slack $pin_name $corner]
+      lappend holds [format "%s %.2f" $corner $hold]
+      if {$hold - [dict get $trim_cost $corner $kind] < $trim_floor} {
+        set keep 0
+      }
+    }
+    if {$keep} {
+      lappend removals $name
+      puts [format "chain trim: %s (%s) on the path to %s at %.2f ps, hold %s ps" $name $master \
+        $endpoint $slack [join $holds {, }]]
+    }
+  }
+  if {[llength $removals] == 0} break
+  global_route -start_incremental
+  set removed 0
+  foreach name $removals {
+    incr removed [trim_remove $name]
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_chain_trim.rpt
+  estimate_parasitics -global_routing
+  incr trim_count $removed
+  if {$removed == 0} break
+}
+puts "chain trim: $trim_count hold cells removed"
+
 # HOLD AT OUTPUT PORTS
 # The same at output ports fed from an early leaf (scan_out in shift, run
 # r21): buffers go between the port and its driver. This step was added
