@@ -9,8 +9,9 @@ port_hold_repair global_route
 # r31 the AXI target's skid-buffer heads missed functional setup by up to
 # 66.26 ps here while their worst hold check (functional, fast corner) kept
 # 38.2 ps (placement estimates on the global-route database). Where a path
-# misses setup, one hold cell on it goes each round, the one nearest the
-# port, while the worst hold check through that cell keeps trim_floor ps at
+# misses setup, one hold cell on it goes each round, the first buffer from
+# the port or else the first delay cell whose removal fits, while the worst
+# hold check through that cell keeps trim_floor ps at
 # each corner after losing the cell's delay there: a BUFx2 of a chain takes
 # 29 to 41 ps at the slow corner and 10 to 15 at the fast one, an HB4 115
 # to 120 and about 45 (counted at 40 and 15, 120 and 50). A trial that
@@ -63,6 +64,10 @@ for {set round 1} {$round <= 4} {incr round} {
                   -endpoint_path_count 1 -slack_max 0] {
     set endpoint [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
+    # The path's hold cells, buffers before delay cells, each in order
+    # from the port
+    set cells {}
+    set delays {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set pin_name [get_full_name $pin]
@@ -71,32 +76,40 @@ for {set round 1} {$round <= 4} {incr round} {
       set name [get_full_name $inst]
       set master [get_property $inst ref_name]
       if {[string match port_hold* $name] && [string match BUF* $master]} {
-        lappend candidates [list $name $master $pin_name buffer $endpoint $slack]
-        break
+        lappend cells [list $name $master $pin_name buffer]
       } elseif {[string match hold* $name] && [regexp {^(BUF|HB)} $master]} {
-        lappend candidates [list $name $master $pin_name \
-          [expr {[string match HB* $master] ? "delay" : "buffer"}] $endpoint $slack]
-        break
+        if {[string match HB* $master]} {
+          lappend delays [list $name $master $pin_name delay]
+        } else {
+          lappend cells [list $name $master $pin_name buffer]
+        }
       }
+    }
+    if {[llength $cells] + [llength $delays] > 0} {
+      lappend candidates [list $endpoint $slack [concat $cells $delays]]
     }
   }
   set removals {}
   foreach candidate $candidates {
-    lassign $candidate name master pin_name kind endpoint slack
-    if {[lsearch -exact $removals $name] >= 0} continue
-    set keep 1
-    set holds {}
-    foreach corner $::env(CORNERS) {
-      set hold [trim_hold_slack $pin_name $corner]
-      lappend holds [format "%s %.2f" $corner $hold]
-      if {$hold - [dict get $trim_cost $corner $kind] < $trim_floor} {
-        set keep 0
+    lassign $candidate endpoint slack cells
+    foreach cell $cells {
+      lassign $cell name master pin_name kind
+      if {[lsearch -exact $removals $name] >= 0} break
+      set keep 1
+      set holds {}
+      foreach corner $::env(CORNERS) {
+        set hold [trim_hold_slack $pin_name $corner]
+        lappend holds [format "%s %.2f" $corner $hold]
+        if {$hold - [dict get $trim_cost $corner $kind] < $trim_floor} {
+          set keep 0
+        }
       }
-    }
-    if {$keep} {
-      lappend removals $name
-      puts [format "chain trim: %s (%s) on the path to %s at %.2f ps, hold %s ps" $name $master \
-        $endpoint $slack [join $holds {, }]]
+      if {$keep} {
+        lappend removals $name
+        puts [format "chain trim: %s (%s) on the path to %s at %.2f ps, hold %s ps" $name $master \
+          $endpoint $slack [join $holds {, }]]
+        break
+      }
     }
   }
   if {[llength $removals] == 0} break
