@@ -93,7 +93,7 @@ is not made.
 | Testbench | every run passes | mended RTL: 12 of 12 runs of the CI list, with a case for each of the seven function faults of the interface review (each fails on the RTL of `bd02fdb`); of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | `--only design,bench,coverage,mutants` at `092f666`; r23 whole run; directed runs by `make sim` |
 | Coverage | 90% of lines and branches | mended RTL: 99.7% of lines, 98.7% of branches. Passes in r26's and r23's runs (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb` in r22's) | `092f666`; r26, r23 and r22 whole runs |
 | Mutants | 26 of 30, 14 of 20 | mended RTL: passes, 28 of 30 and 19 of 20, the same three survivors as r26; two survivors in the mends' new logic (the atomic-share count of `tl_tag_alloc`, one peer's flag of a split compare-and-swap in `tl_rx_parse`) at `092f666` got cases that catch them (`reads_among_atomics`, split compare-and-swap from every peer) | `--only design,bench,mutants` at `4696f07`; `092f666`; r26, r25 and r23 whole runs |
-| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 21 min 26 s for `902cedb` on a machine with little else running, 20 min 47 s for `2e309c5` (mended RTL and bench) beside r29's global route, 26 min 38 s for `135dd30` beside an ECO run and a global route, 24 min 17 s for `c64ae99` on an idle machine, 34 min 51 s for `b180d42` beside a whole sign-off run at eight threads, 22 min 49 s for `657c283` beside a placement run, 25 min 13 s for `ee69184` beside r25's ECO stage and finish, and 23 min 12 s for `13cd819` | rehearsals of `902cedb`, `2e309c5`, `135dd30`, `c64ae99`, `b180d42`, `657c283`, `ee69184` and `13cd819` |
+| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 17 min 39 s for `73d3e18` (r31 record) and 17 min 11 s for `47ead19`, each beside r31's tree or global-route stage; 21 min 26 s for `902cedb` on a machine with little else running, 20 min 47 s for `2e309c5` (mended RTL and bench) beside r29's global route, 26 min 38 s for `135dd30` beside an ECO run and a global route, 24 min 17 s for `c64ae99` on an idle machine, 34 min 51 s for `b180d42` beside a whole sign-off run at eight threads, 22 min 49 s for `657c283` beside a placement run, 25 min 13 s for `ee69184` beside r25's ECO stage and finish, and 23 min 12 s for `13cd819` | rehearsals of `902cedb`, `2e309c5`, `135dd30`, `c64ae99`, `b180d42`, `657c283`, `ee69184` and `13cd819` |
 
 The throughput figures come from the testbench's pacing, which the
 interface does not give at the ports. On other traffic of the class that
