@@ -215,6 +215,14 @@ would fit.
 
 The placement is r29's, so the picture is too.
 
+``2e8af70`` then made the trim try every hold cell on a failing path,
+buffers first. On r31's global-route database (placement estimates, both
+corners) it took out two more BUFx2 of the port step's chains, on the
+paths to ``u_ar_buffer.head[7]`` and ``head[55]``, and setup rose from
+-15.27 to +0.39 ps with hold unchanged. Its global route was started but
+had not ended when the session's time for runs ran out, so no global-route
+figure stands for it.
+
 What follows
 ------------
 
@@ -223,8 +231,8 @@ Detailed routing was not started: setup at global route still misses by
 with swap) beside the ECO stage, finish and sign-off. The next steps, in
 order of what they would gain:
 
-- The trim should take the cheapest removable hold cell on each path, not
-  only the first one.
+- Global route with ``2e8af70``'s trim, then detailed routing if setup
+  is near zero there.
 - The skid buffers' capture clock: moving it earlier gains hold one for
   one against setup, where padding costs two to three times its hold gain
   in setup. A tree buffer moved up above the worst port misses (trial

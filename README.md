@@ -172,8 +172,10 @@ layout of the mended RTL, which no sign-off run has seen):
   registers of the AXI read skid buffer, hold met. Those registers sit in
   the top left corner, at the fabric tree's late end, so their input ports
   need hold padding that their functional setup pays for two to three
-  times over. The next steps: trim the cheapest removable hold cell on
-  each path, give those registers an earlier clock branch of their own,
+  times over. The next steps: global route with `2e8af70`'s trim, which
+  tries every hold cell on a path (+0.39 ps setup on r31's global-route
+  database with placement estimates, not yet run as a stage), give those
+  registers an earlier clock branch of their own,
   and make the tree stage's repair and the port hold step count the same
   cells (r31 record).
 
