@@ -364,10 +364,10 @@ Seamark-TL runs
      -
      -
    * - r31
-     - ``47ead19`` (tree stage, D2), ``43a5aed`` (global route); RTL of ``896e8b3``, r29's placement
+     - ``47ead19`` (tree stage, D2), ``2e8af70`` (global route; -33.29 ps at ``43a5aed``); RTL of ``896e8b3``, r29's placement
      - global route
-     - -33.29 (AXI target read skid buffer)
-     - -0.132
+     - +0.75
+     - 0
      - +13.53
      - 0 (27.43% usage)
      - not routed

@@ -219,9 +219,17 @@ The placement is r29's, so the picture is too.
 buffers first. On r31's global-route database (placement estimates, both
 corners) it took out two more BUFx2 of the port step's chains, on the
 paths to ``u_ar_buffer.head[7]`` and ``head[55]``, and setup rose from
--15.27 to +0.39 ps with hold unchanged. Its global route was started but
-had not ended when the session's time for runs ran out, so no global-route
-figure stands for it.
+-15.27 to +0.39 ps with hold unchanged. ``make global-route`` at
+``2e8af70`` from D2's tree stage then met timing at global route:
+
+.. code-block:: text
+
+   Total          6978612       1914353           27.43%             0 /  0 /  0
+   port hold (global_route): 76 buffers, 0 paths left to timing repair
+   chain trim: 30 hold cells removed
+   worst slack max 0.75
+   worst slack min 13.53
+   tns max 0.00
 
 What follows
 ------------
@@ -231,8 +239,8 @@ Detailed routing was not started: setup at global route still misses by
 with swap) beside the ECO stage, finish and sign-off. The next steps, in
 order of what they would gain:
 
-- Global route with ``2e8af70``'s trim, then detailed routing if setup
-  is near zero there.
+- Detailed routing from that global route, the ECO stage, finish and
+  sign-off.
 - The skid buffers' capture clock: moving it earlier gains hold one for
   one against setup, where padding costs two to three times its hold gain
   in setup. A tree buffer moved up above the worst port misses (trial

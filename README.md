@@ -27,8 +27,7 @@ functional setup (r29 record). Run r31 grows those chains at the tree
 stage on the ports' own branches, cuts tree nets of eight or more tree
 buffers, and at global route takes out hold cells on paths that miss
 setup where every corner's hold check allows: global route then has no
-overflow, hold met (+13.53 ps) and setup at -33.29 ps, on four registers
-of the AXI read skid buffer (r31 record). Sign-off's rtl check on r29's
+overflow and timing met (setup +0.75 ps, hold +13.53 ps; r31 record). Sign-off's rtl check on r29's
 netlist found one register that the tree stage had left without a clock
 driver, a fault of the tree stage's gate copies that `3874d68` mends.
 Detailed routing, the ECO stage, finish and sign-off of the mended RTL
@@ -49,8 +48,8 @@ puts the feed on the layers' widths from the start; the ECO stage still
 names that port, and whether the new route needs it is known only after
 routing.
 
-Open: the mended RTL's layout (setup at global route on the AXI read skid
-buffer's registers, r31); on r26, slew at the test-enable pins of one clock-gate net
+Open: the mended RTL's layout after global route (r31 meets timing there;
+routing, ECO, finish and sign-off not run); on r26, slew at the test-enable pins of one clock-gate net
 (59 pins at SS, 341 ps against 320) and clock-pin slew at TT (65.8 ps
 against 60 at 10 pins), both needing routed edits that the ECO cannot yet
 make cleanly (r27). The rtl check leaves registers of the same names on
@@ -67,7 +66,7 @@ is not made.
 | Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r27 (routed ECO, not delivered, not recorded): fails DRC (43,526 markers of ordered wires), LVS (3 shorts) and slack (-39.47 ps); 16 other checks pass; stopped before clocks and the checks after it reported. r26: SIGNOFF FAIL, 23 pass; failed: clocks (clock-pin slew at TT at 10 pins, listed after the run); open: rtl, electrical, goals. r25: SIGNOFF FAIL, 20 pass; failed: routing (12 Rect Only on the feed rule), clocks; open: rtl, drc, slack, electrical, goals. r23: SIGNOFF FAIL, 21 pass | r26 whole run, database of r25 (`341ce49`) with the ECO of `b1fd30b`, sign-off of `b180d42`; r25 whole run at `341ce49`; r23 whole run |
 | Setup after routing (`signoff` slack, SS) | met in every mode | r26: met in every mode, +0.66 ps (flow's final report -4.17 ps after 27 setup swaps, -31.91 ps before them). r25: the same, +0.66 ps. r23: +4.3 ps. r22: -42.4 ps in `func` and `capture` at 281 endpoints | r26 whole run and `--only slack,electrical`; r25 whole run; r23 and r22 whole runs |
 | Hold after routing (`signoff` slack) | met in every mode and corner | r26: met, +1.12 ps at FF; the narrower fabric feed moved the scan input budget of chain 5's first hop from -5.57 ps (r25) to a pass. r23: -9.0 ps in `shift` at FF at one port path. r22: -14.6 ps at FF at 57 scan-in hops | r26 whole run and `--only slack,electrical`; r25 whole run; r23 and r22 whole runs |
-| Setup and hold at global route, merged constraints, both corners | met | r31 (mended RTL): setup -33.29 ps on four registers of the AXI read skid buffer, hold +13.53 ps, no overflow (27.43%), after 17 hold cells trimmed (-66.26 ps before the trim). r29 (mended RTL): setup -56.68 ps and hold -13.52 ps on the AXI target's port paths after 128 port hold buffers, no overflow (27.38%). r25: setup -4.54 ps at one endpoint, hold +14.66 ps, no port hold buffer, no overflow (26.93%); r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r31, `47ead19` (tree stage) and `43a5aed`; r29, `e7d2fd9` and `6da924c`; r25, `341ce49`; r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
+| Setup and hold at global route, merged constraints, both corners | met | r31 (mended RTL): met, setup +0.75 ps, hold +13.53 ps, no overflow (27.43%), with 30 hold cells trimmed (`2e8af70`); -33.29 ps with the first trim (`43a5aed`), -66.26 ps before any. r29 (mended RTL): setup -56.68 ps and hold -13.52 ps on the AXI target's port paths after 128 port hold buffers, no overflow (27.38%). r25: setup -4.54 ps at one endpoint, hold +14.66 ps, no port hold buffer, no overflow (26.93%); r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r31, `47ead19` (tree stage) and `2e8af70`; r29, `e7d2fd9` and `6da924c`; r25, `341ce49`; r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
 | Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r27 (routed ECO, not delivered): 56 pins at SS (368.4 ps) after its buffer, 39 (354.9 ps) in r27b with one more SLVT swap. r26: every port buffered; slew over 320 ps at 59 pins at SS (341 ps), 72 at TT and 98 at FF, all test-enable pins of leaf clock gates on one net whose far cluster lies 35 um of thin wire from its BUFx24. r25: 72 pins at SS (350 ps). r23: 279 pins on one FIFO read select (366 ps) and 4 scan ports without a buffer | r27 whole run; r27b `--only slack,electrical`; r26 whole run and `--only slack,electrical`; r25 whole run; r23 whole run |
 | Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r26 and r25: 24 of 27 items; clock-pin slew at TT over 60 ps at 10 of 35,221 pins in each mode (65.8 ps worst, behind one ICGx5 leaf gate of 12 flops). r23 (ICGx8DC leaves): every item passes | r26 and r25 whole runs; r23 whole run |
 | Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r26 (sign-off's parasitics): skew 68.0 and 64.9 ps; insertion at SS met in `func` (312.5, 313.7 ps) and `capture` (343.1, 344.1), missed in `shift` (416.0, 426.8), every mode met at FF. r25 (flow's parasitics): the same but `shift` 427.1 and 426.7. r23: `capture` (386.6, 380.3) and `shift` (499.4, 492.3) missed | r26 and r25 final databases; r23 |
@@ -168,13 +167,13 @@ Closed:
 Open (each is listed in `signoff/pending` with its figure, except the
 layout of the mended RTL, which no sign-off run has seen):
 
-- The mended RTL's layout (r31): setup -33.29 ps at global route on four
-  registers of the AXI read skid buffer, hold met. Those registers sit in
-  the top left corner, at the fabric tree's late end, so their input ports
+- The mended RTL's layout (r31): global route meets timing after the chain
+  trim; the AXI read and write skid buffers' registers sit in the top left
+  corner, at the fabric tree's late end, so their input ports
   need hold padding that their functional setup pays for two to three
-  times over. The next steps: global route with `2e8af70`'s trim, which
-  tries every hold cell on a path (+0.39 ps setup on r31's global-route
-  database with placement estimates, not yet run as a stage), give those
+  times over. With `2e8af70`'s trim global route meets timing (setup
+  +0.75 ps, hold +13.53 ps, r31 record); detailed routing, the ECO stage,
+  finish and sign-off come next. Further steps: give those
   registers an earlier clock branch of their own,
   and make the tree stage's repair and the port hold step count the same
   cells (r31 record).
