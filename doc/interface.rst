@@ -140,8 +140,9 @@ Writes
    travels with all strobes when every beat has ``tgt_wstrb`` all ones, and
    with strobe beats otherwise. B responses leave in AW order over all IDs.
    A write or atomic takes one of 64 write-ack slots from when it leaves the
-   two-entry AW input buffer until its B, so up to 66 can be accepted before
-   a B. B carries the write ack's response code, DECERR included.
+   two-entry AW input buffer until its B is loaded for ``tgt_b``, so up to 67
+   can be accepted before a B handshake. B carries the write ack's response
+   code, DECERR included.
 
 Atomics
    ``tgt_awuser`` non-zero marks an atomic. The burst is one beat

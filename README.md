@@ -84,8 +84,8 @@ is not made.
 | Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on the final netlists of r26 and r25 (35,197 flops), r23 and r22 | r26, r25, r23, r22 |
 | Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on the final netlists of r26, r25, r23 and r22 | r26, r25, r23, r22 |
 | Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r26's final database (in a scratch folder, not handed off, since r26 is not signed off), as on r25's and r21's | r26; r25; r21 |
-| `bench_out_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once 972 on the RTL of `bd02fdb`, and 982 to 983 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
-| `bench_in_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once 737 on the RTL of `bd02fdb`, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r26 whole run (bench), as in r23's; `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_out_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once, 969 to 986 over seeds 1 to 4 on the mended RTL, and 982 to 983 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r26 whole run (bench), as in r23's; `overlap` at `decbf96` (Run row below); `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_in_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once, 736 to 740 over seeds 1 to 4 on the mended RTL, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r26 whole run (bench), as in r23's; `overlap` at `decbf96` (Run row below); `make proposal-sim TEST=overlap` at `67bbe9a` |
 | `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer); 968 with the patch's same-cycle reclaim, which breaks atomicity (FR-1) | r26 whole run (bench), as in r23's; `make proposal-sim` at `67bbe9a` |
 | `bench_read_release_max_cycles` | at most 12 | 10 | r26 whole run (bench), as in r23's; 10 on the mended RTL |
 | Alternating-peer rate (plan, Budgets, Throughput) | 900 | 900 on the mended RTL, and the case fails below 900; 856 before the packetizer's mend | `--only design,bench,coverage,mutants` at `092f666` |
@@ -100,17 +100,17 @@ the plan's Budgets define (runs of at least 64 data beats per peer and
 class, both directions at once, acks riding, two peers at four credits),
 inbound can be lower. The two workloads, at seed 1:
 
-| Item | `workload` (805 out, 805 in; 801 and 801 on the RTL of `bd02fdb`) | `overlap` (972 out, 737 in, on the RTL of `bd02fdb`) |
+| Item | `workload` (805 out, 805 in; 801 and 801 on the RTL of `bd02fdb`) | `overlap` (969 out, 736 in, on the mended RTL at `decbf96`) |
 |---|---|---|
 | Peers, limits | peers 1 and 2; their limits towards the block TC0 4, TC2 4, TC1 8; the block's limits at reset (4, 4, 4) | the same |
 | Messages | 16-beat writes with full strobes both ways, runs of four writes to or from one peer | the same |
-| Inbound pacing | runs alternate between peers 1 and 2; a run starts when the peers are at most one run ahead of the local runs, the peer has four free slots and the previous run is down to its last write | each peer queues its next run whenever its TC0 backlog is at most four flits and it has four free slots, so both send for the whole window |
+| Inbound pacing | runs alternate between peers 1 and 2; a run starts when the peers are at most one run ahead of the local runs, the peer has four free slots and the previous run is down to its last write | each peer queues its next run of four writes whenever at most four of its TC0 writes are queued or being sent (counted in writes, not flits) and it has four free slots, so both send for the whole window |
 | Outbound pacing | the block's run to a peer starts once that peer's run has begun to arrive, so the two overlap; at most four AWs queued on `tgt_`, no valid or ready gaps | runs to peers 1 and 2 in turn, as fast as `tgt_` takes them |
 | Peers' write acks | 12 to 40 link cycles after the write's last beat; at most two ride in each TC0 or TC2 header beat to that peer, otherwise a TC1 flit within 32 link cycles | the same |
 | Credits | the peers return each flit's credit 6 to 10 link cycles after its first beat (sampled 7 to 11 edges after it); the block returns TC1 credits 4 cycles after the first beat and TC0 credits when the fabric side reads the entries out | the same |
 | Local memory (`ini_`) | B 4 fabric cycles after WLAST, first R beat 3 cycles after AR, readies always high | the same |
 | Window | 4,000 fabric cycles after 1,500 of warm-up; out counts write and read-response data beats on `lnk_tx_`, in counts W beats on `ini_` | the same |
-| Run | `make sim TEST=workload` | the `overlap` case of `proposals/fourth_rate.patch`, with the patch's bench files alone applied over the RTL; `make proposal-sim` applies the whole patch, RTL included, and gives the patch's figures instead |
+| Run | `make sim TEST=workload` | the `overlap` case of `proposals/fourth_rate.patch`, with the patch's bench files alone applied over the RTL in a scratch clone (`git apply --exclude=tb/tl_probe.sv --include='tb/*' -C1 proposals/fourth_rate.patch`, then `make sim TEST=overlap SIM_ARGS=+seed=1`); `make proposal-sim` applies the whole patch, RTL included, and gives the patch's figures instead |
 
 Figures at placement and global route are at the slow corner with
 estimated parasitics, and every figure that touches the register files
