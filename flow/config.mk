@@ -137,12 +137,15 @@ export ECO_SLEW_MARGIN = 5
 export ECO_LEAF_SLEW = 60
 export ECO_LEAF_OFFSET = 10
 
-# Ports whose route from an M6 pin the ECO rebuilds (eco_port_route.tcl).
-# ring_out_data[5] (run r25): its pin's centre lies 67 nm above the M6
-# track that its route leaves on, so the router went up to M7 and down
-# again with two V6 cuts 0.035 um apart, which the technology LEF allows
-# (0.034) and the deck does not (V6.S.1-2-3, 0.045).
-export ECO_PORT_ROUTES = ring_out_data[5]
+# Ports whose route from an M6 pin the ECO rebuilds (eco_port_route.tcl,
+# sourced only when this names a port). None on the present layout: run
+# r31's route of ring_out_data[5] has no M7 jog. On run r25 its pin's
+# centre lay 67 nm above the M6 track that its route left on, so the
+# router went up to M7 and down again with two V6 cuts 0.035 um apart,
+# which the technology LEF allows (0.034) and the deck does not
+# (V6.S.1-2-3, 0.045); the ECO of run r26 (make finish at b5333d7, run
+# r28) names that port.
+export ECO_PORT_ROUTES =
 
 # FINISH
 export PRE_FINAL_REPORT_TCL  = $(SEAMARK_FLOW)/finish.tcl

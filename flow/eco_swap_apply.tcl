@@ -38,8 +38,11 @@ foreach line $swaps {
   incr count
 }
 
-# Port routes that the deck rejects, rebuilt by hand (eco_port_route.tcl)
-source [file join [file dirname [info script]] eco_port_route.tcl]
+# Port routes that the deck rejects, rebuilt by hand (eco_port_route.tcl),
+# where ECO_PORT_ROUTES names any (config.mk)
+if {[info exists ::env(ECO_PORT_ROUTES)] && [string trim $::env(ECO_PORT_ROUTES)] ne ""} {
+  source [file join [file dirname [info script]] eco_port_route.tcl]
+}
 
 if {[routed_nets $block] != $routed_count} {
   error "ECO: [expr {$routed_count - [routed_nets $block]}] nets lost their wires"

@@ -102,10 +102,12 @@ route: global-route
 # - swap (the default): with ECO_ROUTE = 1 the routed ECO below runs
 #   first on the cleaned database, for what swaps cannot mend.
 #   Then eco_swap.tcl chooses threshold-voltage swaps that repair setup at
-#   both corners with extracted parasitics of the final wires, and swaps
-#   the drivers of nets over their slew limit to SLVT; eco_swap_apply.tcl
+#   both corners with extracted parasitics of the final wires, swaps hold
+#   cells on paths that still miss setup to SLVT where their hold checks
+#   allow, and swaps the drivers of nets over their slew limit to SLVT;
+#   eco_swap_apply.tcl
 #   makes them and rebuilds the port routes that ECO_PORT_ROUTES names
-#   (eco_port_route.tcl). A swap keeps every pin and wire. In run r27 the
+#   (eco_port_route.tcl; none on the present layout). A swap keeps every pin and wire. In run r27 the
 #   swaps ran first, and the routed ECO's own repair, which sees the nets
 #   it changed only through wire-load models (EST-0027), left two leaf
 #   gate enables 39 ps short at SS after it moved their neighbour.
