@@ -198,25 +198,25 @@ the register clock pins.
      - ``clk_ring``
      - Run
    * - Insertion in ``func``, slow corner
-     - 312.5 ps
-     - 313.7 ps
+     - 317.2 ps
+     - 340.1 ps
      -
-     - r26, final database, sign-off's parasitics (``make check-clocks``)
+     - r31, final database, sign-off's parasitics (``make check-clocks``)
    * - Insertion in ``capture``, slow corner
-     - 343.1 ps
-     - 344.1 ps
+     - 347.9 ps
+     - 370.5 ps
      -
-     - r26, final database
+     - r31, final database
    * - Insertion in ``shift``, slow corner
-     - 416.0 ps
-     - 426.8 ps
+     - 434.6 ps
+     - 453.6 ps
      -
-     - r26, final database
+     - r31, final database
    * - Skew, slow corner, every mode
-     - 68.0 ps
-     - 64.9 ps
+     - 75.8 ps
+     - 71.8 ps
      -
-     - r26, final database
+     - r31, final database
    * - Flops in ``func``, slow corner, late arrival: range and mean
      - 287.9 to 390.1 ps, mean 314.0
      - 282.1 to 376.2 ps, mean 314.6
@@ -228,16 +228,16 @@ the register clock pins.
      - 124.1 ps
      - r19, flow's final report
    * - Flops in ``shift``, slow corner, mean ``clk_scan`` arrival
-     - 487.7 ps over link and fabric flops together
+     - 433.9 ps over link and fabric flops together
      - the same
-     - 283.6 ps
-     - r19, first ECO session, extracted
+     - 250.9 ps
+     - r31, ECO stage, extracted
 
 The plan asks for 80 ps of skew and 350 ps of insertion in each fast
-domain in every mode. Skew is met, and insertion is met in ``func`` and
-``capture`` and missed in ``shift``. In ``shift`` the ring flops saw
-``clk_scan`` about 200 ps before the fast domains' flops in r19; that
-offset has not been measured on r25 or r26.
+domain in every mode. Skew is met; insertion is met in ``func``, and
+missed in ``capture`` for ``clk_fab`` and in ``shift`` for both. In
+``shift`` the ring flops see ``clk_scan`` about 183 ps before the fast
+domains' flops (r31; about 200 ps in r19).
 
 The raw ``clk_lnk`` and ``clk_fab`` pins drive the controllers' own flops,
 pulse gate and mux with no buffer between (r18 whole run, clocks and
