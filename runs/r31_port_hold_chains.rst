@@ -1,12 +1,15 @@
-r31: port hold chains at the tree stage, split tree nets, chain trim at global route
-====================================================================================
+r31: port hold chains at the tree stage, chain trim at global route, SLVT hold cells in the ECO stage
+=====================================================================================================
 
 Run r31 is the second layout of the RTL of ``896e8b3`` (the seven function
 mends), from r29's placement: the placement stage's inputs did not change,
 so ``make`` took synthesis to placement as up to date. It works on the
 fault that r29 left at global route: the AXI target's skid-buffer
 registers in the top left corner miss hold at their input ports, and the
-cells that pad those inputs then break their functional setup.
+cells that pad those inputs then break their functional setup. With the
+chain trim at global route and SLVT hold cells in the ECO stage it meets
+timing; it was then routed, finished and taken through whole sign-off
+runs, and is the delivered database.
 
 Everything ran at eight threads. Probes are OpenROAD sessions on the
 stage's database with one corner's Liberty, the mode's own constraints
@@ -231,23 +234,217 @@ paths to ``u_ar_buffer.head[7]`` and ``head[55]``, and setup rose from
    worst slack min 13.53
    tns max 0.00
 
+Detailed routing
+----------------
+
+``make route NUM_CORES=8`` at ``decbf96`` from the global route above
+(detailed routing at eight threads, alone on the machine, with 16 GB of
+swap): 6,097 s for the stage, 1 h 30 min of it in the router, whose peak
+was 47.8 GB. No violation is left after the router's last iteration, and
+the stage's DRC report is empty.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total number of vias = 1760306.
+   [INFO DRT-0267] cpu time = 11:04:37, elapsed time = 01:29:50, memory = 44025.96 (MB), peak = 47818.85 (MB)
+   route: 6097 s
+
+ECO stage and finish
+--------------------
+
+The ECO stage at ``0e8bace`` (threshold swaps only, ``ECO_TIMING = swap``)
+read the routed database with extracted parasitics at both corners:
+
+.. code-block:: text
+
+   ECO: 17 floating cells removed
+   ECO: before the swaps
+   worst slack max -13.21
+   worst slack min 1.89
+   tns max -76.83
+   ECO: 6 cells swapped to a faster flavour, 15 other changes taken back
+   ECO: after the swaps
+   worst slack max -9.99
+   ECO: port route: the V6 cuts of ring_out_data[5] at (144 51347) and (144 51472) are no jog; left as routed
+
+All 26 setup misses were the AXI target's skid-buffer heads and one
+AXI initiator register, as at global route. The swap move's 15 changes
+that went back were hold cells on those paths taken for buffers of
+another cell (HB4xp67 for BUFx4), which would need routing; the HB cells'
+own faster flavours are barred from the flow (``*xp*`` in
+``DONT_USE_CELLS``). Finish of that database (``make finish``) gave
+-9.81 ps setup and +1.89 ps hold in the final report.
+
+``aa4c6bd`` adds a step to ``eco_swap.tcl``: a hold cell on a path that
+misses setup by 5 ps takes its SLVT flavour, which keeps its layout,
+where the worst hold check at its output keeps 5 ps at both corners and
+the endpoint gains; otherwise it goes back. It also leaves
+``ECO_PORT_ROUTES`` empty, since r31's route of ``ring_out_data[5]``
+has no jog. ``make finish NUM_CORES=8`` (ECO 540 s, finish 468 s):
+
+.. code-block:: text
+
+   ECO: 6 cells swapped to a faster flavour, 15 other changes taken back
+   ECO: hold cell hold26633 to HB4xp67_ASAP7_75t_SL on the path to u_fabric.u_axi_target.u_ar_buffer.head[7]$_DFFE_PP_/D: setup +59.77 ps, hold 5.56 ps
+   ECO: hold cell hold52434 to BUFx2_ASAP7_75t_SL on the path to u_fabric.u_axi_target.u_aw_buffer.head[31]$_DFFE_PP_/D: setup +18.51 ps, hold 43.44 ps
+   ...
+   ECO: 15 hold cells swapped to SLVT on setup misses
+   ECO: 0 swaps taken back for hold
+   ECO: after the swaps
+   worst slack max 5.43
+   worst slack min 1.89
+   tns max 0.00
+   ECO: 21 swaps made, 170172 routed nets kept
+
+Eleven HB4 cells gained 48 to 62 ps each and four BUFx2 13 to 19 ps. The
+closest hold check after a swap is 5.56 ps (``u_ar_buffer.head[7]``'s
+chain); the block's worst hold, +1.89 ps, is elsewhere and did not move.
+The final report (6_report, extracted parasitics, both corners): setup
++5.60 ps, hold +1.89 ps, TNS 0; 347,010 instances with 168,472 fill
+cells.
+
+.. image:: r31_routed.png
+
+Sign-off
+--------
+
+The first whole sign-off run (``signoff run --record -j 8`` at
+``aa4c6bd``, 4,064 s, beside our own checks and the hand-off views)
+ended:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 873 s
+           fail pending/*: nothing fails under the pending row seamark_tl:electrical: remove the row
+   SIGNOFF FAIL seamark_tl (not signed off): 24 passed; failed: electrical; open: rtl, clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every electrical item passes on r31: the test-enable net that broke the
+slew limit on r25 and r26 is within it, so the pending row for it went,
+and the clocks, check-clocks, rtl and goals rows took r31's figures. The
+second whole run, on the same database with that ``signoff/pending``
+(``408209c``), is the recorded one (``signoff run --record -j 8``,
+4,358 s, beside a CI rehearsal):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  design       14 of 14 items passed, 65 s
+   PASS  grid         7 of 7 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 133 s
+   PASS  bench        18 of 18 items passed, 133 s
+   PASS  coverage     3 of 3 items passed, 202 s
+   PASS  lvs          7 of 7 items passed, 442 s
+   PASS  crossings    15 of 15 items passed, 668 s
+   PASS  macros       11 of 11 items passed, 774 s
+   PASS  gatesim      24 of 24 items passed, 929 s
+   PASS  parasitics   3 of 3 items passed, 1131 s
+   PASS  electrical   19 of 19 items passed, 1131 s
+   PASS  slack        60 of 60 items passed, 1135 s
+   PASS  corners      14 of 14 items passed, 1135 s
+   PASS  power        5 of 5 items passed, 1277 s
+   PASS  drc          3 of 3 items passed, 1500 s
+   PASS  mutants      2 of 2 items passed, 1598 s
+   OPEN  rtl          4 of 6 items passed, 1749 s
+   PASS  ir           2 of 2 items passed, 3772 s
+   PASS  exceptions   3 of 3 items passed, 3785 s
+   OPEN  clocks       24 of 27 items passed, 3786 s
+   PASS  sdc          32 of 32 items passed, 3790 s
+   PASS  constrained  26 of 26 items passed, 3792 s
+   PASS  routing      6 of 6 items passed, 4358 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        2 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN seamark_tl (not signed off): 25 passed; open: rtl, clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: r31 against r26 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - r26 (RTL of ``bd02fdb``)
+     - r31 (mended RTL)
+   * - Setup, worst mode at SS (ps)
+     - +0.66
+     - +5.58 (``capture``; ``func`` +7.34)
+   * - Hold, worst at FF (ps)
+     - +1.12
+     - +1.90
+   * - Slew over the limit
+     - 59 pins at SS (341 ps)
+     - none (worst 318.0 ps at FF against 320)
+   * - Clock-pin slew at TT over 60 ps
+     - 10 pins (65.8 ps)
+     - 16 pins (67.26 ps)
+   * - IR drop VDD / VSS
+     - 2.00% / 1.93%
+     - 2.15% / 1.92%
+   * - Power (workload, TT)
+     - 107.09 mW
+     - 107.19 mW
+   * - Cells (sign-off's count), cell area
+     - 125,668, 26,570 um2
+     - 125,835, 26,632 um2
+   * - Wire
+     - 1,093,700 um
+     - 1,117,882 um, 1,760,306 vias
+
+The clock-pin slew misses hang on six ICGx5 leaf gates that stand 16 to
+34 um in x from their flops (a probe of sign-off's TT parasitics:
+``_229340__leaf3`` at x 88.7 um for ``u_iq_hdr0.storage[15][50]`` to
+``[53]`` at x 104.9 to 120.9 um; ``_229436__leaf6`` and
+``_229437__leaf6`` at x 263.8 um for ``u_atomic.entry_new[4]`` and
+``[5]`` at x 295 to 298 um), the same cause as r25's.
+
+The rtl check reported 9,930 of 35,604 registers unmatched and 47
+undecided behind 85 RTL and 30 netlist registers without a partner (r29's
+global-route netlist: 3,838 behind 76 and 21), and ``pend_valid`` as
+differing, whose three bits stand unpaired under the same names on both
+sides. Every output is proved, and gatesim and equiv pass on the same
+netlist. Why the unmatched count grew from r29's global-route netlist to
+r31's final one was not traced.
+
+Our own checks on r31's final netlist and database (the ``make signoff``
+list, run beside the sign-off run with its arguments):
+``check-occ`` 14 of 14, ``check-x`` 4 of 4, ``check-scan`` 16 of 16
+chains (35,253 flops), ``check-scan-select``, ``check-slvt`` (7.5% SLVT)
+and ``check-floorplan`` pass; ``check-clocks`` fails as its pending row
+says:
+
+.. code-block:: text
+
+   clock_skew: FAIL clk_lnk on clk_scan in shift at slow: insertion 434.6 ps is above 350 ps
+   clock_skew: FAIL clk_fab on clk_scan in shift at slow: insertion 453.6 ps is above 350 ps
+   clock_skew: FAIL clk_fab on clk_fab in capture at slow: insertion 370.5 ps is above 350 ps
+
+``func`` at SS (317.2 and 340.1 ps) and every mode at FF meet 350 ps;
+skew is 75.8 ps (``clk_lnk``) and 71.8 ps (``clk_fab``). ``make views
+views-check`` passes on r31's final database.
+
+
 What follows
 ------------
 
-Detailed routing was not started: setup at global route still misses by
-33 ps, and a session cannot hold detailed routing (2 h 25 min in r25,
-with swap) beside the ECO stage, finish and sign-off. The next steps, in
-order of what they would gain:
+r31 is the delivered database. Not signed off: clock-pin slew at TT,
+the rtl check's ``tool:`` row and the throughput goals stay open, and
+``check-clocks`` misses insertion in ``shift`` and, for ``clk_fab``, in
+``capture``. The next steps, in order of what they would gain:
 
-- Detailed routing from that global route, the ECO stage, finish and
-  sign-off.
+- Leaf clock gates at their loads' centre before routing, for the
+  clock-pin slew at TT (r27 moved them on a routed database and broke
+  DRC and LVS).
 - The skid buffers' capture clock: moving it earlier gains hold one for
   one against setup, where padding costs two to three times its hold gain
   in setup. A tree buffer moved up above the worst port misses (trial
   cts_ports 2) loaded the level-3 nets; a separate branch from a higher
-  level, with its own buffer, would not.
+  level, with its own buffer, would not. It would also take the SLVT hold
+  cells of the ECO stage out of the closest hold checks (5.56 ps).
 - The tree stage's repair and the port hold step should count the same
   cells: in D2 the repair finished the port step's chains with HB4 cells.
 
-Not run: detailed routing, the ECO stage, finish, sign-off. The delivered
-database stays r26.

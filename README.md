@@ -10,7 +10,7 @@ read-modify-write, and read responses return through a 128-tag reorder
 buffer in request order. The link runs at 1.125 GHz, the fabric at 1.0 GHz
 and the register ring at 250 MHz.
 
-![routed block of runs r25 and r26 (r26 changes no placement), cells coloured by unit](runs/r25_floorplan.png)
+![routed block of run r31 (mended RTL), cells coloured by unit](runs/r31_routed.png)
 
 **Status: not signed off.** The RTL on main (`896e8b3`) mends seven
 function faults found at the ports: stale response tails after a fabric
@@ -18,81 +18,62 @@ reset, inbound record and credit accounting, atomic R beats inside read
 bursts, beats in the first link cycles after a link reset, the limits
 after a ring reset alone, and the packetizer's idle cycle at a change of
 peer. Each has a testbench case that fails on the RTL before, and all
-twelve CI runs, coverage and the mutants check pass on it. Its first
-layout, run r29, reached global route with no overflow but with setup at
--56.68 ps and hold at -13.52 ps, all on the AXI target's port paths: its
-skid-buffer registers in the top left corner are clocked late on the
-fabric tree, and the hold cells that pad their inputs then break
-functional setup (r29 record). Run r31 grows those chains at the tree
-stage on the ports' own branches, cuts tree nets of eight or more tree
-buffers, and at global route takes out hold cells on paths that miss
-setup where every corner's hold check allows: global route then has no
-overflow and timing met (setup +0.75 ps, hold +13.53 ps; r31 record). Sign-off's rtl check on r29's
-netlist found one register that the tree stage had left without a clock
-driver, a fault of the tree stage's gate copies that `3874d68` mends.
-Detailed routing, the ECO stage, finish and sign-off of the mended RTL
-have not run.
+twelve CI runs, coverage and the mutants check pass on it.
 
-The delivered database is still run r26, of the RTL of `bd02fdb`, which
-does not hold these mends: run r25's routed database taken through the
-ECO stage and finish. On r26, sign-off's slack check passes all 60 items
-(setup +0.66 ps, hold +1.12 ps), its DRC finds no marker and LVS passes;
-its whole sign-off run ends SIGNOFF FAIL with 23 checks passed, failing
-clocks (clock-pin slew at TT at 10 pins) and leaving rtl, electrical and
-goals open on their pending rows. `make finish` at `b5333d7` from r25's
-route stage rebuilds r26 (run r28), and `make` at that commit rebuilds
-r25's placement and cells to global route (r27 record). r26's ECO edits for r25's route (the
-`clk_scan` feed rule set to the layers' widths, 30 threshold swaps, the
-rebuilt route of `ring_out_data[5]`) run there. On main the tree stage
-puts the feed on the layers' widths from the start; the ECO stage still
-names that port, and whether the new route needs it is known only after
-routing.
+Its layout, run r31, is the delivered database: routed with no violation
+and taken through the ECO stage's threshold swaps (`aa4c6bd`) and finish.
+Its recorded whole sign-off run (at `408209c`) ends SIGNOFF OPEN, with 25
+checks passed and none failed. Setup (+5.58 ps) and hold
+(+1.90 ps) are met in every mode and corner, DRC finds no marker, LVS,
+IR drop, routing, electrical (every slew within its limit) and the rest
+pass. Open, each on its `signoff/pending` row: clock-pin slew at TT
+(67.26 ps against 60 at 16 pins behind six leaf clock gates that stand 16
+to 34 um from their flops), the rtl check (a `tool:` row: registers of
+the same names on both sides left without a partner; every output
+proved), and the throughput goals (805, 805 and 939 against 1000). Our
+own checks pass on it, except `check-clocks`: insertion at SS misses 350
+ps in `shift` (434.6 and 453.6 ps) and, for `clk_fab`, in `capture`
+(370.5 ps). Release 1.0 is not made.
 
-Open: the mended RTL's layout after global route (r31 meets timing there;
-routing, ECO, finish and sign-off not run); on r26, slew at the test-enable pins of one clock-gate net
-(59 pins at SS, 341 ps against 320) and clock-pin slew at TT (65.8 ps
-against 60 at 10 pins), both needing routed edits that the ECO cannot yet
-make cleanly (r27). The rtl check leaves registers of the same names on
-both sides unpaired and stands as a `tool:` row. `shift` insertion at SS
-misses 350 ps (416.0 and 426.8 ps on r26) after three tree designs. The
-throughput goals (805, 805 and 939 against 1000 on the mended RTL) stay
-open after four reviewed proposals, as do two directed runs. Release 1.0
-is not made.
+The earlier delivered database, run r26, is of the RTL of `bd02fdb`,
+without the mends; `make finish` at `b5333d7` rebuilds it from r25's
+route stage (run r28), with its ECO's rebuilt route of `ring_out_data[5]`,
+which r31's route does not need.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r27 (routed ECO, not delivered, not recorded): fails DRC (43,526 markers of ordered wires), LVS (3 shorts) and slack (-39.47 ps); 16 other checks pass; stopped before clocks and the checks after it reported. r26: SIGNOFF FAIL, 23 pass; failed: clocks (clock-pin slew at TT at 10 pins, listed after the run); open: rtl, electrical, goals. r25: SIGNOFF FAIL, 20 pass; failed: routing (12 Rect Only on the feed rule), clocks; open: rtl, drc, slack, electrical, goals. r23: SIGNOFF FAIL, 21 pass | r26 whole run, database of r25 (`341ce49`) with the ECO of `b1fd30b`, sign-off of `b180d42`; r25 whole run at `341ce49`; r23 whole run |
-| Setup after routing (`signoff` slack, SS) | met in every mode | r26: met in every mode, +0.66 ps (flow's final report -4.17 ps after 27 setup swaps, -31.91 ps before them). r25: the same, +0.66 ps. r23: +4.3 ps. r22: -42.4 ps in `func` and `capture` at 281 endpoints | r26 whole run and `--only slack,electrical`; r25 whole run; r23 and r22 whole runs |
-| Hold after routing (`signoff` slack) | met in every mode and corner | r26: met, +1.12 ps at FF; the narrower fabric feed moved the scan input budget of chain 5's first hop from -5.57 ps (r25) to a pass. r23: -9.0 ps in `shift` at FF at one port path. r22: -14.6 ps at FF at 57 scan-in hops | r26 whole run and `--only slack,electrical`; r25 whole run; r23 and r22 whole runs |
+| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r31 (mended RTL): SIGNOFF OPEN, 25 pass, none fails; open: rtl, clocks, goals (the first run, at `aa4c6bd`, failed only on the stale electrical pending row, since removed). r26 (RTL of `bd02fdb`): SIGNOFF FAIL, 23 pass; failed: clocks; open: rtl, electrical, goals | r31 whole runs at `408209c` (recorded) and `aa4c6bd`; r26 whole run |
+| Setup after routing (`signoff` slack, SS) | met in every mode | r31: met in every mode, +5.58 ps (`capture`; `func` +7.34 ps), with 21 threshold swaps in the ECO stage, 15 of them hold cells on the AXI target's port paths (-9.99 ps before those, -13.21 ps before any swap, flow's extraction). r26: +0.66 ps | r31 whole run; r26 whole run |
+| Hold after routing (`signoff` slack) | met in every mode and corner | r31: met, +1.90 ps at FF in `func` and `capture` (`shift` +7.28 ps). r26: +1.12 ps at FF | r31 whole run; r26 whole run |
 | Setup and hold at global route, merged constraints, both corners | met | r31 (mended RTL): met, setup +0.75 ps, hold +13.53 ps, no overflow (27.43%), with 30 hold cells trimmed (`2e8af70`); -33.29 ps with the first trim (`43a5aed`), -66.26 ps before any. r29 (mended RTL): setup -56.68 ps and hold -13.52 ps on the AXI target's port paths after 128 port hold buffers, no overflow (27.38%). r25: setup -4.54 ps at one endpoint, hold +14.66 ps, no port hold buffer, no overflow (26.93%); r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r31, `47ead19` (tree stage) and `2e8af70`; r29, `e7d2fd9` and `6da924c`; r25, `341ce49`; r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
-| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r27 (routed ECO, not delivered): 56 pins at SS (368.4 ps) after its buffer, 39 (354.9 ps) in r27b with one more SLVT swap. r26: every port buffered; slew over 320 ps at 59 pins at SS (341 ps), 72 at TT and 98 at FF, all test-enable pins of leaf clock gates on one net whose far cluster lies 35 um of thin wire from its BUFx24. r25: 72 pins at SS (350 ps). r23: 279 pins on one FIFO read select (366 ps) and 4 scan ports without a buffer | r27 whole run; r27b `--only slack,electrical`; r26 whole run and `--only slack,electrical`; r25 whole run; r23 whole run |
-| Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r26 and r25: 24 of 27 items; clock-pin slew at TT over 60 ps at 10 of 35,221 pins in each mode (65.8 ps worst, behind one ICGx5 leaf gate of 12 flops). r23 (ICGx8DC leaves): every item passes | r26 and r25 whole runs; r23 whole run |
-| Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r26 (sign-off's parasitics): skew 68.0 and 64.9 ps; insertion at SS met in `func` (312.5, 313.7 ps) and `capture` (343.1, 344.1), missed in `shift` (416.0, 426.8), every mode met at FF. r25 (flow's parasitics): the same but `shift` 427.1 and 426.7. r23: `capture` (386.6, 380.3) and `shift` (499.4, 492.3) missed | r26 and r25 final databases; r23 |
-| Static IR drop (`signoff` ir) | 3% per rail | r26 and r25: 2.00% VDD (14.0 mV), 1.93% VSS (13.5 mV) at the workload's power (107.1 mW) with the bump sources; estimates, typical-only SRAM power. r23: 2.15% VDD at 117.8 mW | r26 and r25 whole runs; r23 whole run |
-| Detailed routing | no violation | r26: r25's routes with the feed rule at the layers' widths, no router run; sign-off's routing check passes (6 of 6; r25: 12 Rect Only on M5). r25: 12 Rect Only markers on M5, all on the fabric's `clk_scan` feed (rule widths outside M5's width table); 1,746,672 vias, 2 h 25 min at eight threads, 48.9 GB with swap. r23: 0 violations | r26 whole run (routing); r25, `341ce49`; r23, `b0116e9` |
-| DRC, LVS (`signoff`) | no class of error beyond a stock block's | r26: no marker in the 149 windows of the deck's run; LVS passes (metal traced to the cells' pins). r25: 2 M4.W.3 markers on the feed rule and 1 V6.S.1-2-3 at the pin of `ring_out_data[5]`. r23: 9 V1.S.2 markers on ICGx8DC leaf gates | r26 whole run and `--only drc`, `--only lvs`; r25 and r23 whole runs |
-| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | r29's global-route netlist (scratch configuration): all 1,036 outputs and every reset proved, 3,838 of 35,613 registers reported through 76 and 21 registers without a partner, and one register truly without a clock (tree stage, mended in `3874d68`). r25: all 1,036 outputs proved equal; 83 RTL and 28 netlist registers without a partner, some of the same name on both sides, and 4,261 of 35,548 registers unmatched behind them, none found to differ; a `tool:` row (r23: 7,919 unmatched). Listing the 83 under `[[retimed]]` passes the check only on random cycles in which 1,481 registers never change, so it is not taken | r29 `--only rtl`; r25 whole run; scratch run of `--only rtl` |
-| Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | pass on r26's and r25's final netlists (24 of 24, 6 of 6), as on r23's | r26 and r25 whole runs; r23 whole run |
-| Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 125,668 cells in r26's and r25's final netlists (sign-off's count; r23: 125,998); 136,769 at synthesis. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r26 and r25 whole runs |
+| Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r31: every item passes, every port buffered, worst slew 318.0 ps at FF against 320 (`_136151_/A1`), capacitance within limits. r26: slew over 320 ps at 59 pins at SS (341 ps), all test-enable pins of leaf clock gates on one net | r31 whole run; r26 whole run |
+| Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r31: 24 of 27 items; clock-pin slew at TT over 60 ps at 16 of 35,277 pins in each mode (67.26 ps worst), behind six ICGx5 leaf gates that stand 16 to 34 um from their flops; trees and port skew pass. r26: 24 of 27, 10 pins (65.8 ps) | r31 whole run; r26 whole run |
+| Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r31 (sign-off's parasitics): skew 75.8 and 71.8 ps; insertion at SS met in `func` (317.2, 340.1 ps), missed in `capture` for `clk_fab` (347.9, 370.5) and in `shift` (434.6, 453.6); every mode met at FF. r26: `func` 312.5 and 313.7, `capture` 343.1 and 344.1, `shift` 416.0 and 426.8 | r31 and r26 final databases |
+| Static IR drop (`signoff` ir) | 3% per rail | r31: 2.15% VDD (15.1 mV), 1.92% VSS (13.4 mV) at the workload's power (107.2 mW) with the bump sources; estimates, typical-only SRAM power. r26: 2.00% and 1.93% at 107.1 mW | r31 whole run; r26 whole run |
+| Detailed routing | no violation | r31 (mended RTL): 0 violations, 1,760,306 vias, 1 h 30 min in the router at eight threads (47.8 GB peak, with swap). r26: r25's routes with the feed rule at the layers' widths, no router run; sign-off's routing check passes (6 of 6; r25: 12 Rect Only on M5). r25: 12 Rect Only markers on M5, all on the fabric's `clk_scan` feed (rule widths outside M5's width table); 1,746,672 vias, 2 h 25 min at eight threads, 48.9 GB with swap. r23: 0 violations | r31, `decbf96`; r26 whole run (routing); r25, `341ce49`; r23, `b0116e9` |
+| DRC, LVS (`signoff`) | no class of error beyond a stock block's | r31: DRC passes (the deck's 258 rules, 0 violations), LVS passes (no short, no open of 170,402 nets, every port labelled). r26: the same. r25: 2 M4.W.3 and 1 V6.S.1-2-3 markers | r31 whole run; r26 whole run; r25 |
+| Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | r31: open on its `tool:` row: all 1,036 outputs proved; 85 RTL and 30 netlist registers without a partner, several of the same name on both sides, 9,930 of 35,604 registers unmatched behind them and 47 undecided, one of those names (`pend_valid`) reported as differing; 21 macro inputs the same way. r29's global-route netlist: one register truly without a clock (tree stage, mended in `3874d68`). r25: 4,261 unmatched, none found to differ | r31 whole run; r29 `--only rtl`; r25 whole run |
+| Gate-level bench and equivalence (`signoff` gatesim, equiv) | pass | r31: 24 of 24 and 6 of 6 (every output, register, clock, reset and macro input of the final netlist proved against the synthesised one); r26 and r25 the same | r31 whole run; r26 and r25 whole runs |
+| Size (`signoff` size) | at most 266,000 cells (twice the corrected plan of about 133,000) | 125,835 cells in r31's final netlist (sign-off's count; r26: 125,668); 136,392 at synthesis; cell area 26,632 um2. The requirements estimate about 48,000: the header FIFOs, parse state, request record and atomic table are flops | r31 whole run; r26 |
 | Outline (`die_area_um2`) | at most 69,891 um2 | 302.40 x 231.12 um bounding box (69,891 um2), fixed in `flow/floorplan.tcl` | r21 |
 | Starting utilization | 54% over the L-shaped core, scan flops included | 54.2% over 50,132 um2 of rows | r21 |
-| SLVT share (`make check-slvt`) | at most 35% of cells | 7.1% of 169,439 standard cells (11,992) in r26 and r25 (r23: 7.4%) | r26; r25; r23 |
-| Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | r29 (mended RTL): 16 from `scan_in` to `scan_out` over 35,253 scan flops, each in one domain (9 fabric, 6 link, 1 ring), traced by the CI floorplan check. r25: 16 over 35,197 flops (one fewer than r24, since `last_source` keeps its two-bit encoding), cut evenly: 6 link chains of 2,391, 9 fabric chains of 2,188 to 2,189, one ring chain of 1,154; a buffer at every scan pin | r29 placement, `make check-floorplan`; r25 placement; r24 |
-| Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on the final netlists of r26, r25, r23 and r22 | r26, r25, r23, r22 |
-| Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on the final netlists of r26 and r25 (35,197 flops), r23 and r22 | r26, r25, r23, r22 |
-| Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on the final netlists of r26, r25, r23 and r22 | r26, r25, r23, r22 |
-| Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r26's final database (in a scratch folder, not handed off, since r26 is not signed off), as on r25's and r21's | r26; r25; r21 |
-| `bench_out_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once, 969 to 986 over seeds 1 to 4 on the mended RTL, and 982 to 983 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r26 whole run (bench), as in r23's; `overlap` at `decbf96` (Run row below); `make proposal-sim TEST=overlap` at `67bbe9a` |
-| `bench_in_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once, 736 to 740 over seeds 1 to 4 on the mended RTL, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r26 whole run (bench), as in r23's; `overlap` at `decbf96` (Run row below); `make proposal-sim TEST=overlap` at `67bbe9a` |
-| `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer); 968 with the patch's same-cycle reclaim, which breaks atomicity (FR-1) | r26 whole run (bench), as in r23's; `make proposal-sim` at `67bbe9a` |
-| `bench_read_release_max_cycles` | at most 12 | 10 | r26 whole run (bench), as in r23's; 10 on the mended RTL |
-| Alternating-peer rate (plan, Budgets, Throughput) | 900 | 900 on the mended RTL, and the case fails below 900; 856 before the packetizer's mend | `--only design,bench,coverage,mutants` at `092f666` |
+| SLVT share (`make check-slvt`) | at most 35% of cells | 7.5% of 170,074 standard cells (12,772) in r31; 7.1% in r26 | r31; r26 |
+| Scan chains | 16, each inside one clock domain, each ending on a flop that reset sets | r31 (mended RTL): 16 from `scan_in` to `scan_out` over 35,253 scan flops, each in one domain (9 fabric chains of 2,188 to 2,189, 6 link chains of 2,397 to 2,398, one ring chain of 1,170), traced by the floorplan check and shifted by `check-scan` | r31 (r29's placement), `make check-floorplan`, `make check-scan` |
+| Four-state simulation (`make check-x`) | no control output unknown after reset | pass, 4 of 4 resets, on the final netlist of r31, as on r26's, r25's, r23's and r22's | r31; r26, r25, r23, r22 |
+| Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on r31's final netlist (35,253 flops), as on r26's and r25's | r31; r26, r25 |
+| Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r31's final netlist, as on r26's, r25's, r23's and r22's | r31; r26, r25, r23, r22 |
+| Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r31's final database (in `build/views`; not handed off, since r31 is not signed off), as on r26's, r25's and r21's | r31; r26; r25; r21 |
+| `bench_out_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once, 969 to 986 over seeds 1 to 4 on the mended RTL, and 982 to 983 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r31 whole run (bench, mended RTL); r26 whole run (frozen RTL); `overlap` at `decbf96` (Run row below); `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_in_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once, 736 to 740 over seeds 1 to 4 on the mended RTL, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r31 whole run (bench, mended RTL); r26 whole run (frozen RTL); `overlap` at `decbf96` (Run row below); `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer); 968 with the patch's same-cycle reclaim, which breaks atomicity (FR-1) | r31 whole run (bench, mended RTL); r26 whole run (frozen RTL); `make proposal-sim` at `67bbe9a` |
+| `bench_read_release_max_cycles` | at most 12 | 10 | r31 whole run (bench, mended RTL); r26 whole run (frozen RTL) |
+| Alternating-peer rate (plan, Budgets, Throughput) | 900 | 900 on the mended RTL, and the case fails below 900; 856 before the packetizer's mend | r31 whole run (bench); `--only design,bench,coverage,mutants` at `092f666` |
 | Testbench | every run passes | mended RTL: 12 of 12 runs of the CI list, with a case for each of the seven function faults of the interface review (each fails on the RTL of `bd02fdb`); of the directed runs for the later review, `five_headers` and `reset_open` pass, `strobed_rate` (530 against 750, traced to the packetizer's strobe reads) and `tc2_region` (936 against 1000) fail and are listed | `--only design,bench,coverage,mutants` at `092f666`; r23 whole run; directed runs by `make sim` |
-| Coverage | 90% of lines and branches | mended RTL: 99.7% of lines, 98.7% of branches. Passes in r26's and r23's runs (99.7% of lines, 98.8% of branches on the RTL of `bd02fdb` in r22's) | `092f666`; r26, r23 and r22 whole runs |
-| Mutants | 26 of 30, 14 of 20 | mended RTL: passes, 28 of 30 and 19 of 20, the same three survivors as r26; two survivors in the mends' new logic (the atomic-share count of `tl_tag_alloc`, one peer's flag of a split compare-and-swap in `tl_rx_parse`) at `092f666` got cases that catch them (`reads_among_atomics`, split compare-and-swap from every peer) | `--only design,bench,mutants` at `4696f07`; `092f666`; r26, r25 and r23 whole runs |
-| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 17 min 39 s for `73d3e18` (r31 record) and 17 min 11 s for `47ead19`, each beside r31's tree or global-route stage; 21 min 26 s for `902cedb` on a machine with little else running, 20 min 47 s for `2e309c5` (mended RTL and bench) beside r29's global route, 26 min 38 s for `135dd30` beside an ECO run and a global route, 24 min 17 s for `c64ae99` on an idle machine, 34 min 51 s for `b180d42` beside a whole sign-off run at eight threads, 22 min 49 s for `657c283` beside a placement run, 25 min 13 s for `ee69184` beside r25's ECO stage and finish, and 23 min 12 s for `13cd819` | rehearsals of `902cedb`, `2e309c5`, `135dd30`, `c64ae99`, `b180d42`, `657c283`, `ee69184` and `13cd819` |
+| Coverage | 90% of lines and branches | mended RTL: 99.7% of lines, 98.7% of branches (r31 whole run; `092f666`). RTL of `bd02fdb`: 99.7% and 98.8% (r22's run) | r31 whole run; `092f666`; r22 whole run |
+| Mutants | 26 of 30, 14 of 20 | mended RTL: passes, 28 of 30 and 19 of 20 (r31 whole run), the same three survivors as r26; two survivors in the mends' new logic (the atomic-share count of `tl_tag_alloc`, one peer's flag of a split compare-and-swap in `tl_rx_parse`) at `092f666` got cases that catch them (`reads_among_atomics`, split compare-and-swap from every peer) | r31 whole run; `--only design,bench,mutants` at `4696f07`; `092f666`; r26, r25 and r23 whole runs |
+| CI (`.ci/run`, empty HOME) | passes within 180 min | passes in 16 min 12 s for `408209c` beside r31's second whole sign-off run, 15 min 13 s for `0e8bace` beside r31's ECO stage, 17 min 39 s for `73d3e18` and 17 min 11 s for `47ead19` beside r31's tree or global-route stage, 24 min 17 s for `c64ae99` on an idle machine, 34 min 51 s for `b180d42` beside a whole sign-off run at eight threads (later commits change documents only) | rehearsals of `408209c`, `0e8bace`, `73d3e18`, `47ead19`, `c64ae99` and `b180d42` |
 
 The throughput figures come from the testbench's pacing, which the
 interface does not give at the ports. On other traffic of the class that
@@ -131,83 +112,70 @@ Closed:
   Proposed changes to the frozen RTL (atomic W buffer, paired registers),
   with run r21 as its first layout. The seven function mends at `896e8b3`
   each came with a case that fails on the RTL before; r29 is their first
-  layout, r31 their second (to global route).
+  layout (to global route), r31 their second and the delivered database.
 - One implementation SDC (`constraints/flow.sdc`) times func, capture and
-  shift in every flow stage; with the port hold step at global route, r21
-  meets hold in every mode at every corner after routing. Sign-off keeps
-  its three mode SDCs.
-- On r26's final database: setup and hold in every mode and corner
-  (sign-off's slack, all 60 items), DRC with no marker in its windows and
-  LVS. On r25's, in its whole sign-off run: IR drop (2.00% VDD, 1.93% VSS),
+  shift in every flow stage. Sign-off keeps its three mode SDCs.
+- On r31's final database, in its whole sign-off run: setup and hold in
+  every mode and corner (all 60 slack items), slew and capacitance
+  (electrical), DRC, LVS, routing, IR drop (2.15% VDD, 1.92% VSS),
   crossings, equivalence, gate-level simulation, power and the rest
-  listed in the targets table; the same again in r26's whole run, with
-  routing and DRC passing there too.
+  listed in the targets table.
 - The outline is fixed at 302.40 x 231.12 um; every scan chain ends on a
   flop that reset sets; our four-state, controller, SLVT and scan shift
-  checks pass on r26's final netlist and database, and the floorplan
-  check on r29's placed database (mended RTL).
+  checks pass on r31's final netlist and database, and the floorplan
+  check on its placed database.
 - Hand-off views: `make views` writes them and `make views-check` reads
-  each one back (r26, r25 and r21: pass). The hand-off GDS leaves out the merge's
+  each one back (r31, r26, r25 and r21: pass). The hand-off GDS leaves out the merge's
   placement-blockage layer over the notch, and the Liberty models carry
   their supplies as `pg_pin`.
 - CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
-  placement: 20 min 47 s in the rehearsal of `2e309c5` (mended RTL) with
-  an empty HOME, 24 min 17 s for `c64ae99`, every check kept.
-- `make` at `b5333d7` rebuilds the delivered database: from r25's route
-  stage, `make finish` gives r26's DEF and netlist (run r28), and from an
-  empty folder `make global-route` gives r25's cells in r25's places, its
-  hold buffers numbered in another order (r27 record). On main, `make`
-  builds the mended RTL's layout.
+  placement, every check kept (targets table for its times).
+- `make` on main builds r31: from r29's placement (which `make` took as
+  up to date at `e7d2fd9`'s stages), the tree stage at `47ead19`, global
+  route at `2e8af70`, detailed routing at `decbf96`, and the ECO stage and
+  finish at `aa4c6bd`. `make finish` at `b5333d7` rebuilds the earlier
+  delivered database r26 from r25's route stage (run r28).
 - Our own checks each fail on their bad inputs (`make check-selftest`),
   and `make signoff` runs them after the sign-off command. The CI
   floorplan check traces every scan chain from `scan_in` to `scan_out`,
   holds it to one clock domain and fails on a placed database without scan
   flops, with a bad-input case for each.
 
-Open (each is listed in `signoff/pending` with its figure, except the
-layout of the mended RTL, which no sign-off run has seen):
+Open (each is listed in `signoff/pending` with its figure):
 
-- The mended RTL's layout (r31): global route meets timing after the chain
-  trim; the AXI read and write skid buffers' registers sit in the top left
-  corner, at the fabric tree's late end, so their input ports
-  need hold padding that their functional setup pays for two to three
-  times over. With `2e8af70`'s trim global route meets timing (setup
-  +0.75 ps, hold +13.53 ps, r31 record); detailed routing, the ECO stage,
-  finish and sign-off come next. Further steps: give those
-  registers an earlier clock branch of their own,
-  and make the tree stage's repair and the port hold step count the same
-  cells (r31 record).
-
-- Slew: 59 pins at SS in r26 (341 ps against 320), all test-enable (SE)
-  pins of leaf clock gates on one net whose far cluster lies 35 um of thin
-  wire from its BUFx24. Only a second buffer mends it, and that needs
-  routing. SLVT swaps of the driver chain took 72 pins to 59 (r26). The
-  routed ECO of r27 buffered the net, but placed the buffer on wire-load
-  figures and left 58 pins at up to 382.7 ps, and its database failed DRC
-  and LVS (r27 record). Like r23's FIFO read select, the net met the limit
-  with the 20% margin at global route, so repair before routing must split
-  such nets further in the next run.
-- Clock-pin slew at TT: 65.8 ps against 60 at 10 of 35,221 register clock
-  pins behind one ICGx5 leaf gate of 12 flops (r26). The gate stands 16 to
-  31 um from its flops, since the tree stage moves only the leaf gates
-  that it splits to their loads' centre. Run r27's ECO moved it and four
-  others to their registers, but its whole sign-off run was stopped before
-  the clocks check reported, and its database failed DRC and LVS.
-- Clock insertion at SS in `shift`: 416.0 and 426.8 ps against 350 (r26),
-  after three tree designs (r23's, tree trial 1 and r25's). `func` (312.5,
-  313.7 ps) and `capture` (343.1, 344.1 ps) meet 350, as does every mode
-  at FF. The `clk_scan` path from the pin through about 200 um of feed and
-  the scan mux adds about 110 ps to the functional insertion, against the
-  plan's 70 ps.
+- Clock-pin slew at TT: 67.26 ps against 60 at 16 of 35,277 register
+  clock pins (r31), behind six ICGx5 leaf gates that stand 16 to 34 um in
+  x from their flops, since the tree stage moves only the leaf gates that
+  it splits to their loads' centre. The gates are SLVT already; the wire
+  needs routing. Run r27's routed ECO moved such gates on r25, but its
+  database failed DRC and LVS (r27 record).
+- Clock insertion at SS (`make check-clocks`, r31): 434.6 and 453.6 ps in
+  `shift` and 370.5 ps for `clk_fab` in `capture`, against 350; `func`
+  (317.2, 340.1 ps) and every mode at FF meet it. r26 met `capture` (343.1,
+  344.1) with a fabric tree 26 ps earlier at its latest register. Three
+  tree designs have missed `shift` (r23's, tree trial 1 and r25's). The
+  `clk_scan` path from the pin through about 200 um of feed and the scan
+  mux adds about 110 ps to the functional insertion, against the plan's
+  70 ps.
+- The AXI read and write skid buffers' registers sit in the top left
+  corner, at the fabric tree's late end, so their input ports need hold
+  padding that their functional setup pays for: r31 meets both only after
+  the chain trim at global route and SLVT hold cells in the ECO stage (the
+  closest hold check after a swap keeps 5.56 ps, flow's extraction).
+  Further steps: give those registers an earlier clock branch of their
+  own, and make the tree stage's repair and the port hold step count the
+  same cells (r31 record).
 - The rtl check (a `tool:` row): every output is proved equal to the RTL,
-  but the check leaves 83 RTL and 28 netlist registers without a partner,
-  some of them under the same name on both sides, and 4,261 registers
-  behind them unmatched, none found to differ. Gate-level simulation and
-  equivalence pass on the same netlist. No own check proves the netlist
-  against the RTL in the check's place.
+  but the check leaves registers of the same names on both sides without a
+  partner (85 RTL and 30 netlist registers on r31) and 9,930 registers
+  behind them unmatched; the one it reports as differing, `pend_valid`, is
+  one of those names. Gate-level simulation and equivalence pass on the
+  same netlist. No own check proves the netlist against the RTL in the
+  check's place.
 - Throughput: 805 out and in, 939 atomics in the testbench's `workload`
   on the mended RTL (801, 801 and 939 on the frozen RTL), on the pacing
-  that the workloads table gives. Four proposals were written and reviewed (RC, TP, TR
+  that the workloads table gives; with both peers sending at once
+  (`overlap`), 969 to 986 out and 736 to 740 in. Four proposals were written and reviewed (RC, TP, TR
   and FR rows of the design review). The fourth measures both peers
   sending at once, the case that the third left open, and is counted as
   the third well-founded attempt. Its changes (a write-ack store, a third
@@ -229,11 +197,12 @@ layout of the mended RTL, which no sign-off run has seen):
 - `make signoff` runs the four-state and scan checks on Icarus 13 from
   `/usr/local/bin`. Debian's Icarus 12, which `.ci/run` would install on a
   machine without one, fails them on its warnings, so they need Icarus 13.
-- Release 1.0 is not made: no database passes sign-off, none holds the
-  mended RTL, and no `make signoff` from a clean checkout has run. From an
-  empty folder it takes about 5 h 10 min to GDS (r25's stages; r29 took
-  1 h 40 min to global route at eight threads) and 2 h for the sign-off
-  run, with our own checks after it, longer than a session here.
+- Release 1.0 is not made: r31's whole sign-off run is not SIGNOFF PASS,
+  and no `make signoff` from a clean checkout has run. From an empty
+  folder it takes about 4 h to GDS at eight threads (r29: 1 h 40 min to
+  global route; r31: detailed routing 1 h 42 min, ECO stage and finish
+  17 min) and 68 min for the sign-off run, with our own checks (about
+  8 min, and `check-clocks`) after it, more than a session here.
 - The block is not signed off.
 
 ## Building
@@ -250,7 +219,7 @@ Verilator, Icarus Verilog and KLayout, and `rumur` for the protocol models
 | `make proposal-sim TEST=overlap` | applies the fourth proposal for the two-peer rate (`proposals/fourth_rate.patch`) to a copy of the tree in `build/proposal` and runs one test there; `PROPOSAL_ARGS` passes plusargs |
 | `make model` | checks the two Murphi models (outside CI, about three minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing, the ECO stage on the routed database, and fill with GDS. Detailed routing runs at `ROUTE_CORES` (8) threads and needs about 48 GB: on a 47 GB machine give it swap and run nothing beside it (run r20's was killed for memory next to a sign-off run, and run r24's next to a CI rehearsal). The ECO stage keeps every wire: it sets non-default rules to the layers' widths, swaps threshold flavours for setup and for slew, and rebuilds the port routes that `ECO_PORT_ROUTES` names (r26 record). Its routed part (`ECO_ROUTE=1`) buffers, repairs and moves far leaf clock gates on the routed database and routes the changed nets in a scratch copy that holds every other net as special wires (about 15 GB); it is off, since run r27's routes gave three shorts and 49 missing wires at sign-off's LVS (r27 record) |
+| `make cts`, `make route`, `make eco`, `make finish` | clock trees, routing, the ECO stage on the routed database, and fill with GDS. Detailed routing runs at `ROUTE_CORES` (8) threads and needs about 48 GB: on a 47 GB machine give it swap and run nothing beside it (run r20's was killed for memory next to a sign-off run, and run r24's next to a CI rehearsal). The ECO stage keeps every wire: it sets non-default rules to the layers' widths, swaps threshold flavours for setup and for slew, hold cells on paths that still miss setup included, and rebuilds the port routes that `ECO_PORT_ROUTES` names (none on the present layout; r26's ECO at `b5333d7` names `ring_out_data[5]`, r26 record). Its routed part (`ECO_ROUTE=1`) buffers, repairs and moves far leaf clock gates on the routed database and routes the changed nets in a scratch copy that holds every other net as special wires (about 15 GB); it is off, since run r27's routes gave three shorts and 49 missing wires at sign-off's LVS (r27 record) |
 | `make views` | the hand-off views of `6_final.odb` in `build/views`: GDS, abstract LEF, netlists, SPEF, a Liberty model for each corner and the SDC of each mode |
 | `make views-check` | reads every view in `VIEWS_DIR` back against the netlist and the integration notes, after `make views` when both are named (`check-selftest` runs it on bad inputs) |
 | `make check-floorplan` | the CI floorplan check on the placed database in `build/flow`: utilization, keep-outs, pin sides, macros, routing layers and every scan chain traced from `scan_in` to `scan_out` inside one clock domain (`check-selftest` runs it on bad inputs) |
