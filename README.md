@@ -65,8 +65,8 @@ which r31's route does not need.
 | Scan shift (`make check-scan`) | every chain shifts its pattern out unchanged | 16 of 16 chains on r31's final netlist (35,253 flops), as on r26's and r25's | r31; r26, r25 |
 | Clock controllers (`make check-occ`) | two full pulses per capture, none in shift, no runt | 14 of 14 checks on r31's final netlist, as on r26's, r25's, r23's and r22's | r31; r26, r25, r23, r22 |
 | Hand-off views (`make views views-check`) | every view reads back against the netlist and the integration notes | pass on r31's final database (in `build/views`; not handed off, since r31 is not signed off), as on r26's, r25's and r21's | r31; r26; r25; r21 |
-| `bench_out_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once, 969 to 986 over seeds 1 to 4 on the mended RTL, and 982 to 983 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r31 whole run (bench, mended RTL); r26 whole run (frozen RTL); `overlap` at `decbf96` (Run row below); `make proposal-sim TEST=overlap` at `67bbe9a` |
-| `bench_in_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once, 736 to 740 over seeds 1 to 4 on the mended RTL, and 999 to 1000 with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r31 whole run (bench, mended RTL); r26 whole run (frozen RTL); `overlap` at `decbf96` (Run row below); `make proposal-sim TEST=overlap` at `67bbe9a` |
+| `bench_out_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once, 923 to 986 over seeds 1 to 60 on the mended RTL (969 at seed 1; the `overlap` column says what sets it), and 982 to 983 over the same seeds with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r31 whole run (bench, mended RTL); r26 whole run (frozen RTL); `overlap` at `fa5bfff`, seeds 1 to 60 (Run row below); `make proposal-sim TEST=overlap` at `67bbe9a`, seeds 1 to 60 |
+| `bench_in_beats_per_kcycle` | at least 1000 | 805 in `workload` on the mended RTL (801 before); in `overlap` (workloads below), with both peers sending at once, 692 to 747 over seeds 1 to 60 on the mended RTL (736 at seed 1; the `overlap` column says what sets it), and 999 to 1000 over the same seeds with the fourth proposal's patch (not in the RTL) | `--only design,bench,coverage,mutants` at `092f666`; r31 whole run (bench, mended RTL); r26 whole run (frozen RTL); `overlap` at `fa5bfff`, seeds 1 to 60 (Run row below); `make proposal-sim TEST=overlap` at `67bbe9a`, seeds 1 to 60 |
 | `bench_atomic_issues_per_kcycle` | at least 1000 | 939 (775 before the six-entry W buffer); 968 with the patch's same-cycle reclaim, which breaks atomicity (FR-1) | r31 whole run (bench, mended RTL); r26 whole run (frozen RTL); `make proposal-sim` at `67bbe9a` |
 | `bench_read_release_max_cycles` | at most 12 | 10 | r31 whole run (bench, mended RTL); r26 whole run (frozen RTL) |
 | Alternating-peer rate (plan, Budgets, Throughput) | 900 | 900 on the mended RTL, and the case fails below 900; 856 before the packetizer's mend | r31 whole run (bench); `--only design,bench,coverage,mutants` at `092f666` |
@@ -81,7 +81,7 @@ the plan's Budgets define (runs of at least 64 data beats per peer and
 class, both directions at once, acks riding, two peers at four credits),
 inbound can be lower. The two workloads, at seed 1:
 
-| Item | `workload` (805 out, 805 in; 801 and 801 on the RTL of `bd02fdb`) | `overlap` (969 out, 736 in, on the mended RTL at `decbf96`) |
+| Item | `workload` (805 out, 805 in; 801 and 801 on the RTL of `bd02fdb`) | `overlap` on the mended RTL (969 out, 736 in at seed 1; 923 to 986 out and 692 to 747 in over seeds 1 to 60, as the block's write acks below decide) |
 |---|---|---|
 | Peers, limits | peers 1 and 2; their limits towards the block TC0 4, TC2 4, TC1 8; the block's limits at reset (4, 4, 4) | the same |
 | Messages | 16-beat writes with full strobes both ways, runs of four writes to or from one peer | the same |
@@ -91,7 +91,8 @@ inbound can be lower. The two workloads, at seed 1:
 | Credits | the peers return each flit's credit 6 to 10 link cycles after its first beat (sampled 7 to 11 edges after it); the block returns TC1 credits 4 cycles after the first beat and TC0 credits when the fabric side reads the entries out | the same |
 | Local memory (`ini_`) | B 4 fabric cycles after WLAST, first R beat 3 cycles after AR, readies always high | the same |
 | Window | 4,000 fabric cycles after 1,500 of warm-up; out counts write and read-response data beats on `lnk_tx_`, in counts W beats on `ini_` | the same |
-| Run | `make sim TEST=workload` | the `overlap` case of `proposals/fourth_rate.patch`, with the patch's bench files alone applied over the RTL in a scratch clone (`git apply --exclude=tb/tl_probe.sv --include='tb/*' -C1 proposals/fourth_rate.patch`, then `make sim TEST=overlap SIM_ARGS=+seed=1`); `make proposal-sim` applies the whole patch, RTL included, and gives the patch's figures instead |
+| Block's write acks | not traced across seeds | they leave in the order they were produced, so those to peers 1 and 2 alternate; the third ack of each local run of four writes either rides on the run's last write or misses its header and leaves in a TC1 flit of its own, as cycle timing that this table does not fix decides, and a run keeps one way for its whole window: 61 TC1 flits on `lnk_tx_` at 986 out, 115 at 923 |
+| Run | `make sim TEST=workload` | the `overlap` case of `proposals/fourth_rate.patch`, with the patch's bench files alone applied over the RTL in a scratch clone (`git apply --exclude=tb/tl_probe.sv --include='tb/*' -C1 proposals/fourth_rate.patch`, then `make sim TEST=overlap SIM_ARGS=+seed=N` for each seed N); `make proposal-sim` applies the whole patch, RTL included, and gives the patch's figures instead |
 
 Figures at placement and global route are at the slow corner with
 estimated parasitics, and every figure that touches the register files
@@ -175,7 +176,9 @@ Open (each is listed in `signoff/pending` with its figure):
 - Throughput: 805 out and in, 939 atomics in the testbench's `workload`
   on the mended RTL (801, 801 and 939 on the frozen RTL), on the pacing
   that the workloads table gives; with both peers sending at once
-  (`overlap`), 969 to 986 out and 736 to 740 in. Four proposals were written and reviewed (RC, TP, TR
+  (`overlap`), 923 to 986 out and 692 to 747 in over seeds 1 to 60
+  (969 and 736 at seed 1), set by how many write acks leave in TC1
+  flits of their own rather than riding. Four proposals were written and reviewed (RC, TP, TR
   and FR rows of the design review). The fourth measures both peers
   sending at once, the case that the third left open, and is counted as
   the third well-founded attempt. Its changes (a write-ack store, a third
