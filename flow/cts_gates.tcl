@@ -174,9 +174,14 @@ puts "CTS: [llength $gates] clock gates become $clone_count leaf gates, $removed
 # than 20 registers (about 25 fF) is cut along the longer side of its loads'
 # box into equal parts; the gate moves to the centre of the first part and
 # each further part gets a copy of the gate at its own centre, on the same
-# enable, test enable and clock.
+# enable, test enable and clock. Every other leaf gate moves to the centre
+# of its registers too: a gate copy stands where the first tree put its
+# leaf buffer, and in run r31 six of them stood 16 to 34 um in x from their
+# flops (4_1_cts: _229340__leaf3 at x 88.7 um, its registers' centre at
+# 102.6), which left 16 clock pins over 60 ps of slew at TT.
 set ::leaf_gate_loads 20
 set split_gates 0
+set centred_gates 0
 set split_copies 0
 set new_leaves {}
 foreach gate $::gate_leaves {
@@ -188,7 +193,18 @@ foreach gate $::gate_leaves {
     lappend loads [list $iterm $x $y]
   }
   set count [llength $loads]
-  if {$count <= $::leaf_gate_loads} continue
+  if {$count == 0} continue
+  if {$count <= $::leaf_gate_loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr centred_gates
+    continue
+  }
   set parts [expr {int(ceil(double($count) / $::leaf_gate_loads))}]
   set box [$output getTermBBox]
   set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
@@ -230,4 +246,5 @@ foreach gate $::gate_leaves {
   incr split_gates
 }
 lappend ::gate_leaves {*}$new_leaves
+puts "CTS: $centred_gates leaf gates moved to their registers' centre"
 puts "CTS: $split_gates leaf gates over $::leaf_gate_loads registers split by $split_copies copies"

@@ -15,9 +15,21 @@ estimate_parasitics -placement
 # slow corner). BUFx24 is offered for the long upper wires: in r24 two
 # nets at levels 3 and 5 of the link tree ran 76 and 108 um with BUFx16f
 # drivers and 93 ps of slew at their far loads.
+# The builder also puts a repeater on any tree wire longer than its own
+# buffer distance, and on run r31's tree those repeaters made the latest
+# registers late: the fabric tree's subtree behind the one-load buffer
+# clkbuf_2_1_0 reached its registers 319 ps after the root on average
+# against 281 to 305 ps for the other level-2 subtrees, and held the
+# latest fabric register (340.1 ps in func, slow corner, sign-off's
+# parasitics). A BUFx24 drives 100 um of M5 with less delay than a
+# repeater adds, so the buffer distance is 100 um: on r31's placement the
+# latest register then came 43 ps (link) and 41 ps (fabric) earlier in
+# func, with skew 61.2 and 72.4 ps (trial t4, slow corner, estimated
+# wires).
 clock_tree_synthesis -clk_nets {clk_lnk_tree clk_fab_tree} -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -dont_use_dummy_load \
-  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
+  -distance_between_buffers 100
 source [file join [file dirname [info script]] cts_split.tcl]
 source [file join [file dirname [info script]] cts_branch.tcl]
 estimate_parasitics -placement

@@ -11,7 +11,12 @@
 # after the fabric mean in func. Cut, on r29's placement, the latest
 # fabric flop came 11.8 ps earlier (410.8 ps), the link tree's spread fell
 # from 83.5 to 62.4 ps, and the latest port register of clk_fab came 27 ps
-# after the mean (run r31, slow corner, estimated wires).
+# after the mean (run r31, slow corner, estimated wires). Such a net is
+# also cut into parts of at most eight tree buffers, however small its
+# box: in run r31 the link tree's level-4 buffer clkbuf_4_3__f drove 18
+# leaf cluster buffers over 42 by 46 um, 47 ps for its stage and 53 ps for
+# the next at the slow corner with sign-off's parasitics, on the path to
+# the latest link register.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set split_nets 0
@@ -37,14 +42,16 @@ foreach root {clk_lnk_tree clk_fab_tree} {
         lappend loads [list $iterm $x $y]
       }
     }
+    set by_count 1
     if {$tree_loads >= 8 && [llength $loads] == 0} {
       set loads $tree_iterms
+      set by_count [expr {int(ceil($tree_loads / 8.0))}]
     } elseif {$tree_loads > 0 || [llength $loads] < 6} continue
 
     set box [$net getTermBBox]
     set width [expr {double([$box dx]) / $dbu}]
     set height [expr {double([$box dy]) / $dbu}]
-    set parts [expr {int(ceil(max($width, $height) / 50.0))}]
+    set parts [expr {max($by_count, int(ceil(max($width, $height) / 50.0)))}]
     if {$parts < 2} continue
     set axis [expr {$width >= $height ? 1 : 2}]
     set loads [lsort -integer -index $axis $loads]
