@@ -373,6 +373,16 @@ Seamark-TL runs
      - 0 (router); 0 in sign-off's DRC
      - 170,074
      - 26,632
+   * - r32
+     - ``f8760b4`` (tree stage to finish); RTL of ``896e8b3``, r29's placement
+     - GDS, whole sign-off run (SIGNOFF FAIL on ir); not delivered
+     - +4.29 at global route; -4.89 after routing, +5.63 (final report), +5.63 at sign-off
+     - 0
+     - +13.32 at global route; +6.00 (final report), +2.55 at sign-off
+     - 0 (27.59% usage)
+     - 0 (router); 0 in sign-off's DRC
+     -
+     - 26,617
 
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07

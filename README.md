@@ -35,6 +35,20 @@ own checks pass on it, except `check-clocks`: insertion at SS misses 350
 ps in `shift` (434.6 and 453.6 ps) and, for `clk_fab`, in `capture`
 (370.5 ps). Release 1.0 is not made.
 
+Main's flow now builds run r32, a new tree stage on the same placement
+(`f8760b4`: the builder's buffer distance at 100 um, every leaf clock
+gate at its registers' centre, tree nets of eight or more tree buffers
+cut by count). r32 is routed with no violation and finished, and its
+recorded whole sign-off run (on `f8760b4`'s database) ends SIGNOFF FAIL: 24 checks pass (setup +5.63 ps, hold +2.55 ps, DRC, LVS, electrical, routing), ir fails (3.11% VDD, 21.8 mV at the link tree's level-2 buffer `clkbuf_2_1_0`, against 3%), and rtl, clocks and goals stay open. It meets
+350 ps of insertion in `capture` (310.8 and 335.9 ps) and comes under
+r26's `shift` figures (390.5 and 420.7 ps), and r31's 16 slow clock pins
+are gone; but its skew is over 80 ps in both fast domains (85.7 and
+80.6 ps, r31: 75.8 and 71.8), and 8 other register clock pins read over
+60 ps at TT (75.48 ps). With the IR drop failure as well, r31 stays the delivered database, and
+`make finish` at `fa5bfff` rebuilds it; r32 is not handed off. A probe
+on r32's final database shows the link tree's skew at 70.1 ps with its
+two earliest level-4 buffers in their RVT flavour (r32 record).
+
 The earlier delivered database, run r26, is of the RTL of `bd02fdb`,
 without the mends; `make finish` at `b5333d7` rebuilds it from r25's
 route stage (run r28), with its ECO's rebuilt route of `ring_out_data[5]`,
@@ -44,7 +58,7 @@ which r31's route does not need.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r31 (mended RTL): SIGNOFF OPEN, 25 pass, none fails; open: rtl, clocks, goals (the first run, at `aa4c6bd`, failed only on the stale electrical pending row, since removed). r26 (RTL of `bd02fdb`): SIGNOFF FAIL, 23 pass; failed: clocks; open: rtl, electrical, goals | r31 whole runs at `408209c` (recorded) and `aa4c6bd`; r26 whole run |
+| Whole sign-off run (`signoff run --record`) | SIGNOFF PASS | r32 (main's flow, not delivered): SIGNOFF FAIL, 24 pass; failed: ir (3.11% VDD); open: rtl, clocks, goals. r31 (mended RTL, delivered): SIGNOFF OPEN, 25 pass, none fails; open: rtl, clocks, goals (the first run, at `aa4c6bd`, failed only on the stale electrical pending row, since removed). r26 (RTL of `bd02fdb`): SIGNOFF FAIL, 23 pass; failed: clocks; open: rtl, electrical, goals | r32 whole run (recorded, `f8760b4`); r31 whole runs at `408209c` and `aa4c6bd`; r26 whole run |
 | Setup after routing (`signoff` slack, SS) | met in every mode | r31: met in every mode, +5.58 ps (`capture`; `func` +7.34 ps), with 21 threshold swaps in the ECO stage, 15 of them hold cells on the AXI target's port paths (-9.99 ps before those, -13.21 ps before any swap, flow's extraction). r26: +0.66 ps | r31 whole run; r26 whole run |
 | Hold after routing (`signoff` slack) | met in every mode and corner | r31: met, +1.90 ps at FF in `func` and `capture` (`shift` +7.28 ps). r26: +1.12 ps at FF | r31 whole run; r26 whole run |
 | Setup and hold at global route, merged constraints, both corners | met | r31 (mended RTL): met, setup +0.75 ps, hold +13.53 ps, no overflow (27.43%), with 30 hold cells trimmed (`2e8af70`); -33.29 ps with the first trim (`43a5aed`), -66.26 ps before any. r29 (mended RTL): setup -56.68 ps and hold -13.52 ps on the AXI target's port paths after 128 port hold buffers, no overflow (27.38%). r25: setup -4.54 ps at one endpoint, hold +14.66 ps, no port hold buffer, no overflow (26.93%); r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r31, `47ead19` (tree stage) and `2e8af70`; r29, `e7d2fd9` and `6da924c`; r25, `341ce49`; r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
@@ -131,11 +145,12 @@ Closed:
   their supplies as `pg_pin`.
 - CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
   placement, every check kept (targets table for its times).
-- `make` on main builds r31: from r29's placement (which `make` took as
-  up to date at `e7d2fd9`'s stages), the tree stage at `47ead19`, global
-  route at `2e8af70`, detailed routing at `decbf96`, and the ECO stage and
-  finish at `aa4c6bd`. `make finish` at `b5333d7` rebuilds the earlier
-  delivered database r26 from r25's route stage (run r28).
+- `make` on main builds r32: from r29's placement (which `make` took as
+  up to date at `e7d2fd9`'s stages), the tree stage, global route,
+  detailed routing, ECO stage and finish at `f8760b4`. `make finish` at
+  `fa5bfff` rebuilds the delivered database r31 (tree stage of `47ead19`,
+  global route of `2e8af70`, ECO stage of `aa4c6bd`), and at `b5333d7`
+  the earlier delivered database r26 from r25's route stage (run r28).
 - Our own checks each fail on their bad inputs (`make check-selftest`),
   and `make signoff` runs them after the sign-off command. The CI
   floorplan check traces every scan chain from `scan_in` to `scan_out`,
@@ -144,20 +159,22 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- Clock-pin slew at TT: 67.26 ps against 60 at 16 of 35,277 register
-  clock pins (r31), behind six ICGx5 leaf gates that stand 16 to 34 um in
-  x from their flops, since the tree stage moves only the leaf gates that
-  it splits to their loads' centre. The gates are SLVT already; the wire
-  needs routing. Run r27's routed ECO moved such gates on r25, but its
-  database failed DRC and LVS (r27 record).
-- Clock insertion at SS (`make check-clocks`, r31): 434.6 and 453.6 ps in
-  `shift` and 370.5 ps for `clk_fab` in `capture`, against 350; `func`
-  (317.2, 340.1 ps) and every mode at FF meet it. r26 met `capture` (343.1,
-  344.1) with a fabric tree 26 ps earlier at its latest register. Three
-  tree designs have missed `shift` (r23's, tree trial 1 and r25's). The
-  `clk_scan` path from the pin through about 200 um of feed and the scan
-  mux adds about 110 ps to the functional insertion, against the plan's
-  70 ps.
+- Clock trees (issue 34). On r31, the delivered database: 16 register
+  clock pins over 60 ps at TT (67.26 ps) behind six leaf gates 16 to 34
+  um from their flops, and insertion at SS over 350 ps in `shift` (434.6,
+  453.6 ps) and for `clk_fab` in `capture` (370.5 ps). r32, main's flow,
+  mends the causes in the tree stage: insertion meets 350 ps in `func`
+  (280.2, 305.5) and `capture` (310.8, 335.9), `shift` is down to 390.5
+  and 420.7 (below r26's 416.0 and 426.8), and r31's 16 pins are gone.
+  But r32's skew at SS is over 80 ps (85.7 ps link, 80.6 ps fabric with
+  a macro pin), and 8 other pins read over 60 ps at TT (75.48 ps, four of
+  them behind one leaf gate whose registers stand in two groups 30 um
+  apart, with a dummy load of the first tree on the net). Next steps
+  (r32 record): slower flavours for the two earliest level-4 link buffers
+  in the ECO stage (a probe read 70.1 ps of link skew), no dummy loads on
+  leaf gate nets, and leaf gates split where their registers stand apart.
+  `shift` still misses 350: the `clk_scan` feed and the scan mux add
+  about 110 ps to the functional insertion, against the plan's 70 ps.
 - The AXI read and write skid buffers' registers sit in the top left
   corner, at the fabric tree's late end, so their input ports need hold
   padding that their functional setup pays for: r31 meets both only after
@@ -200,11 +217,15 @@ Open (each is listed in `signoff/pending` with its figure):
 - `make signoff` runs the four-state and scan checks on Icarus 13 from
   `/usr/local/bin`. Debian's Icarus 12, which `.ci/run` would install on a
   machine without one, fails them on its warnings, so they need Icarus 13.
-- Release 1.0 is not made: r31's whole sign-off run is not SIGNOFF PASS,
+- The output-port hold step of global route (`flow/route.tcl`) does not
+  run: its variables moved into `port_hold.tcl`'s procedure, and it logs
+  the error and goes on (every global route of r31 and r32). Neither
+  run had an output port missing hold at global route.
+- Release 1.0 is not made: no whole sign-off run is SIGNOFF PASS,
   and no `make signoff` from a clean checkout has run. From an empty
   folder it takes about 4 h to GDS at eight threads (r29: 1 h 40 min to
-  global route; r31: detailed routing 1 h 42 min, ECO stage and finish
-  17 min) and 68 min for the sign-off run, with our own checks (about
+  global route; r32: tree stage 29 min, global route 30 min, detailed
+  routing 1 h 45 min, ECO stage and finish 20 min) and 68 min for the sign-off run, with our own checks (about
   8 min, and `check-clocks`) after it, more than a session here.
 - The block is not signed off.
 
