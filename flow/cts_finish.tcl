@@ -18,6 +18,12 @@ source $::env(SEAMARK_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
 
+# Tree buffers at a row's end move onto a strap of their rail before
+# repair, which then sees them where they will stand.
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] cts_supply.tcl]
+estimate_parasitics -placement
+
 # ENABLE NETS
 # The tree stage clones each clock gate into leaf gates after the placement
 # stage's repair has run, so one enable net can reach 25 gates: in run r22
@@ -39,6 +45,7 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+supply_report
 estimate_parasitics -placement
 
 # SCAN FEED WIRES

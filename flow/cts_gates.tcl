@@ -168,66 +168,126 @@ foreach gate $gates {
 }
 puts "CTS: [llength $gates] clock gates become $clone_count leaf gates, $removed_count cells removed, $resized_count kept as leaves and resized to [$clone_master getName]"
 
-# HEAVY LEAVES
+# LEAF GROUPS
 # The first tree hung 5 to 34 registers on a leaf (r23: 24 of 2,876 leaf
-# gates drove 25 to 34, about 40 fF with their wire). A leaf gate with more
-# than 20 registers (about 25 fF) is cut along the longer side of its loads'
-# box into equal parts; the gate moves to the centre of the first part and
-# each further part gets a copy of the gate at its own centre, on the same
-# enable, test enable and clock. Every other leaf gate moves to the centre
-# of its registers too: a gate copy stands where the first tree put its
-# leaf buffer, and in run r31 six of them stood 16 to 34 um in x from their
-# flops (4_1_cts: _229340__leaf3 at x 88.7 um, its registers' centre at
-# 102.6), which left 16 clock pins over 60 ps of slew at TT.
+# gates drove 25 to 34, about 40 fF with their wire), and a gate copy
+# stands where the first tree put its leaf buffer: in run r31 six of them
+# stood 16 to 34 um in x from their flops (4_1_cts: _229340__leaf3 at x
+# 88.7 um, its registers' centre at 102.6), which left 16 clock pins over
+# 60 ps of slew at TT. Moved to the centre of their registers (run r32),
+# the gates whose registers stand on both sides of a memory landed at the
+# memory's edge: _229343__leaf3's six registers stand at x 86 to 91 and
+# 121 um, on both sides of two input-queue memories, and the four of them
+# 13 to 17 um from the gate at x 103.3 read 66.8 to 75.5 ps at TT.
+# So each leaf gate's registers are cut into groups: a group whose box
+# spans more than leaf_gate_span on its longer side is cut at the widest
+# gap between its registers along that side, when that gap is over
+# leaf_gate_gap (a memory with its rows' halo is 10.5 um wide), and a group of
+# more than leaf_gate_loads registers (about 25 fF) is cut along its
+# longer side into equal parts. The gate moves to the centre of the first
+# group, and each further group gets a copy of the gate at its own centre,
+# on the same enable, test enable and clock.
+# The first tree's dummy loads on a gate's net go first: they balanced
+# the first tree's leaf buffers, which the gates replace, and the second
+# tree balances the gates themselves. In run r32 one of them (clkload563)
+# hung beside _229343__leaf3's far registers.
 set ::leaf_gate_loads 20
+set ::leaf_gate_span 20.0
+set ::leaf_gate_gap 10.0
+
+# loads: {iterm x y} in database units. Returns a list of groups.
+proc leaf_groups {loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $loads]
+  if {$count <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set span [expr {double(max($dx, $dy)) / $dbu}]
+  set sorted [lsort -integer -index $axis $loads]
+  if {$span > $::leaf_gate_span} {
+    set best_gap 0
+    set best_at 0
+    for {set i 1} {$i < $count} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $best_gap} {
+        set best_gap $gap
+        set best_at $i
+      }
+    }
+    if {double($best_gap) / $dbu > $::leaf_gate_gap} {
+      return [concat [leaf_groups [lrange $sorted 0 [expr {$best_at - 1}]]] \
+                     [leaf_groups [lrange $sorted $best_at end]]]
+    }
+  }
+  if {$count <= $::leaf_gate_loads} {
+    return [list $loads]
+  }
+  set parts [expr {int(ceil(double($count) / $::leaf_gate_loads))}]
+  set size [expr {int(ceil(double($count) / $parts))}]
+  set groups {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {[llength $group] > 0} {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
 set split_gates 0
 set centred_gates 0
 set split_copies 0
+set dummy_loads 0
 set new_leaves {}
 foreach gate $::gate_leaves {
   set output [[$gate findITerm GCLK] getNet]
   if {$output == "NULL"} continue
   set loads {}
   foreach iterm [clock_loads $output] {
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+      set floating 1
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] != "NULL"} {
+          set floating 0
+        }
+      }
+      if {$floating} {
+        odb::dbInst_destroy $inst
+        incr dummy_loads
+        continue
+      }
+    }
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $iterm $x $y]
   }
-  set count [llength $loads]
-  if {$count == 0} continue
-  if {$count <= $::leaf_gate_loads} {
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-      set sum_x [expr {$sum_x + [lindex $load 1]}]
-      set sum_y [expr {$sum_y + [lindex $load 2]}]
-    }
-    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  if {[llength $loads] == 0} continue
+  set groups [leaf_groups $loads]
+  $gate setLocation {*}[group_centre [lindex $groups 0]]
+  if {[llength $groups] == 1} {
     incr centred_gates
     continue
   }
-  set parts [expr {int(ceil(double($count) / $::leaf_gate_loads))}]
-  set box [$output getTermBBox]
-  set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  set size [expr {int(ceil(double($count) / $parts))}]
-  for {set part 0} {$part < $parts} {incr part} {
-    set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-    if {[llength $group] == 0} continue
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      set sum_x [expr {$sum_x + [lindex $load 1]}]
-      set sum_y [expr {$sum_y + [lindex $load 2]}]
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    if {$part == 0} {
-      $gate setLocation $x $y
-      continue
-    }
-    set name "[$gate getName]_part$part"
+  set part 0
+  foreach group [lrange $groups 1 end] {
+    set name "[$gate getName]_part[incr part]"
     set copy [odb::dbInst_create $block $clone_master $name]
-    $copy setLocation $x $y
+    $copy setLocation {*}[group_centre $group]
     $copy setPlacementStatus PLACED
     foreach pin {ENA SE CLK} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -246,5 +306,6 @@ foreach gate $::gate_leaves {
   incr split_gates
 }
 lappend ::gate_leaves {*}$new_leaves
+puts "CTS: $dummy_loads dummy loads taken off the leaf gates' nets"
 puts "CTS: $centred_gates leaf gates moved to their registers' centre"
-puts "CTS: $split_gates leaf gates over $::leaf_gate_loads registers split by $split_copies copies"
+puts "CTS: $split_gates leaf gates split into groups by $split_copies copies"

@@ -29,7 +29,7 @@ FLOW_FLOORPLAN_INPUTS = cat $(FLOW_STAMPS)/synth $(addprefix $(SEAMARK_ROOT)/flo
   $(call config_section,FLOORPLAN|SCAN); echo "$(FLOW_ARGS)"
 FLOW_GLOBAL_PLACE_INPUTS = cat $(FLOW_STAMPS)/floorplan $(SEAMARK_ROOT)/flow/scan_stitch.tcl; $(call config_section,PLACEMENT|SCAN)
 FLOW_PLACE_INPUTS = cat $(FLOW_STAMPS)/global_place; $(call config_section,REPAIR)
-FLOW_CTS_INPUTS = cat $(FLOW_STAMPS)/place $(addprefix $(SEAMARK_ROOT)/flow/,cts.tcl cts_prepare.tcl cts_gates.tcl cts_leaves.tcl cts_rebuild.tcl cts_second.tcl cts_split.tcl cts_branch.tcl cts_sram.tcl cts_finish.tcl port_hold.tcl clock_report.tcl) \
+FLOW_CTS_INPUTS = cat $(FLOW_STAMPS)/place $(addprefix $(SEAMARK_ROOT)/flow/,cts.tcl cts_prepare.tcl cts_gates.tcl cts_leaves.tcl cts_rebuild.tcl cts_second.tcl cts_split.tcl cts_branch.tcl cts_sram.tcl cts_finish.tcl cts_supply.tcl port_hold.tcl clock_report.tcl) \
   $(sort $(wildcard $(SEAMARK_ROOT)/constraints/*.sdc)); $(call config_section,CTS)
 FLOW_GLOBAL_ROUTE_INPUTS = cat $(FLOW_STAMPS)/cts $(addprefix $(SEAMARK_ROOT)/flow/,route.tcl port_hold.tcl clock_report.tcl); $(call config_section,ROUTING)
 FLOW_ROUTE_INPUTS = cat $(FLOW_STAMPS)/global_route; $(call config_section,ROUTING)
