@@ -57,6 +57,188 @@ set net_count [llength [$block getNets]]
 # addDirtyNet). That mode also takes the marked nets' wires (355 nets on
 # r22), so this session's database is not kept.
 global_route -start_incremental
+
+# CLOCK SKEW
+# The project's clock target holds skew within each fast domain to 80 ps
+# at the slow corner in every mode, register and memory clock pins
+# together (check-clocks). Routing spreads the tree's arrivals: run r32's
+# link tree read 75.2 ps at global route and 85.7 ps on its final
+# database, its earliest registers behind the level-4 buffers
+# clkbuf_4_5__f and clkbuf_4_5__f_part1 (SLVT), and a probe with those
+# two in RVT read 70.1 ps. Here, while a domain's spread in func is over
+# eco_skew_target, the earliest pin's tree cells are tried from the root
+# down, and the first whose branch ends eco_skew_room ps or more before
+# the domain's latest pin takes its next slower flavour (SLVT to LVT to
+# RVT, one layout). A swap stays if the spread falls, the worst hold slack
+# at both corners keeps eco_skew_hold_floor (or its value before, if
+# lower) and the worst setup slack keeps eco_skew_setup_floor, which the
+# setup swaps below then repair; else it goes back and the next cell down
+# is tried. Times are in ps.
+set eco_skew_target 78.0
+set eco_skew_room 12.0
+set eco_skew_hold_floor 2.0
+set eco_skew_setup_floor -5.0
+proc skew_driver_cells {pin_name} {
+  # Tree cells above a clock pin, from the pin up to the first cell that
+  # is not a buffer or a leaf gate (the controller's mux).
+  set cells {}
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match u_occ_* [$inst getName]] || ![regexp {^(BUF|ICG)} $master]} break
+    lappend cells $inst
+    set iterm [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} break
+  }
+  return $cells
+}
+proc slower_flavour {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} {
+    return [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  }
+  return NULL
+}
+# Latency of each pin's active edge at the slow corner, midway between
+# early and late, as check-clocks and sign-off take it (the SDC's clock
+# arrival procedures, per corner). A memory's write clock has timing
+# checks and no arc to an output, so its edge comes from those.
+proc skew_edge {vertex} {
+  set active [::clock_arrival::active_edge $vertex]
+  if {$active ne ""} {
+    return $active
+  }
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {setup hold}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return $active
+}
+proc skew_arrivals {clock_name pins} {
+  set corner [lindex $::env(CORNERS) 0]
+  scan_clock_off
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin $pins {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set edge [skew_edge $vertex]
+    set times [expr {$edge eq "" ? {} : [::clock_arrival::at_vertex $vertex $edge]}]
+    if {![dict exists $times $clock_name $corner]} {
+      error "ECO: no $clock_name arrival at $pin at the $corner corner"
+    }
+    lappend arrivals [sta::time_sta_ui [dict get $times $clock_name $corner]]
+  }
+  scan_clock_on
+  return $arrivals
+}
+proc skew_balance {clock_name} {
+  global eco_skew_target eco_skew_room eco_skew_hold_floor eco_skew_setup_floor
+  set block [ord::get_db_block]
+  # The domain's clock pins, as check-clocks takes them
+  scan_clock_off
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set names {wclk rclk}
+    } elseif {[regexp {^(SDFH|DFF)} [$master getName]] && ![string match u_occ_* [$inst getName]]} {
+      set names CLK
+    } else {
+      continue
+    }
+    foreach name $names {
+      set pin_name "[string map {\\ ""} [$inst getName]]/$name"
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} continue
+      set clock [register_clock $pin]
+      if {$clock ne "" && [get_name $clock] eq $clock_name} {
+        lappend pins $pin_name
+      }
+    }
+  }
+  scan_clock_on
+  # Each tree cell's branch: the indices of the pins below it
+  set branch [dict create]
+  set above [dict create]
+  set index 0
+  foreach pin $pins {
+    set cells [skew_driver_cells $pin]
+    dict set above $index $cells
+    foreach inst $cells {
+      dict lappend branch [$inst getName] $index
+    }
+    incr index
+  }
+  set swaps {}
+  set tried [dict create]
+  for {set round 1} {$round <= 40} {incr round} {
+    set arrivals [skew_arrivals $clock_name $pins]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set skew [expr {$high - $low}]
+    if {$round == 1} {
+      puts [format "ECO: %s skew %.1f ps in func at the slow corner (%.1f to %.1f), %d clock pins" \
+        $clock_name $skew $low $high [llength $pins]]
+    }
+    if {$skew <= $eco_skew_target} break
+    set early [lsearch -exact $arrivals $low]
+    set hold_before [sta::worst_slack -min]
+    set setup_before [sta::worst_slack -max]
+    # From the root down
+    set taken 0
+    foreach inst [lreverse [dict get $above $early]] {
+      set name [$inst getName]
+      if {[dict exists $tried $name]} continue
+      set target [slower_flavour $inst]
+      if {$target eq "NULL"} continue
+      set branch_high [tcl::mathfunc::max {*}[lmap i [dict get $branch $name] {lindex $arrivals $i}]]
+      if {$branch_high > $high - $eco_skew_room} continue
+      set before [[$inst getMaster] getName]
+      $inst swapMaster $target
+      set after_arrivals [skew_arrivals $clock_name $pins]
+      set after [expr {[tcl::mathfunc::max {*}$after_arrivals] - [tcl::mathfunc::min {*}$after_arrivals]}]
+      set hold [sta::worst_slack -min]
+      set setup [sta::worst_slack -max]
+      if {$after >= $skew - 0.5 || $hold < min($hold_before, $eco_skew_hold_floor)
+          || $setup < min($setup_before, $eco_skew_setup_floor)} {
+        $inst swapMaster [[ord::get_db] findMaster $before]
+        dict set tried $name 1
+        puts [format "ECO: %s to %s kept back: skew %.1f ps, hold %.2f ps, setup %.2f ps" \
+          $name [$target getName] $after $hold $setup]
+        continue
+      }
+      puts [format "ECO: %s to %s (%d clock pins below): %s skew %.1f to %.1f ps, hold %.2f ps, setup %.2f ps" \
+        $name [$target getName] [llength [dict get $branch $name]] $clock_name $skew $after $hold $setup]
+      lappend swaps $inst
+      set taken 1
+      break
+    }
+    if {!$taken} {
+      puts [format "ECO: %s skew %.1f ps: no tree cell above its earliest pin can take a slower flavour" $clock_name $skew]
+      break
+    }
+  }
+  set arrivals [skew_arrivals $clock_name $pins]
+  puts [format "ECO: %s skew %.1f ps after %d tree cell swaps" $clock_name \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [llength $swaps]]
+  return $swaps
+}
+set skew_swaps {}
+foreach clock_name {clk_lnk clk_fab} {
+  lappend skew_swaps {*}[skew_balance $clock_name]
+}
 # Swaps are cheap and the misses few, so every failing endpoint is worked
 # on, with a small margin for sign-off's own extraction.
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 \
@@ -74,7 +256,7 @@ set other 0
 foreach inst [$block getInsts] {
   set before [dict get $masters [$inst getName]]
   set after [[$inst getMaster] getName]
-  if {$before eq $after} continue
+  if {$before eq $after || [lsearch -exact $skew_swaps $inst] >= 0} continue
   regsub {_ASAP7_75t_(R|L|SL)$} $before "" before_base
   regsub {_ASAP7_75t_(R|L|SL)$} $after "" after_base
   if {$before_base ne $after_base} {
@@ -85,6 +267,11 @@ foreach inst [$block getInsts] {
   lappend swapped $inst
 }
 puts "ECO: [llength $swapped] cells swapped to a faster flavour, $other other changes taken back"
+foreach inst $skew_swaps {
+  if {[lsearch -exact $swapped $inst] < 0} {
+    lappend swapped $inst
+  }
+}
 
 # HOLD CELLS ON SETUP MISSES
 # The changes taken back above are the swap move's own way of speeding up
