@@ -28,7 +28,28 @@ foreach root {clk_lnk_tree clk_fab_tree} {
     $iterm connect $net
     [$iterm getInst] setSourceType NETLIST
   }
-  puts "CTS: [$net getName] rebuilt over [llength $leaves] leaf drivers, [llength $uppers] upper buffers removed"
+  # The builder keeps one sink of any two that stand at the same place and
+  # leaves the other's clock pin unconnected: in run r33 the leaf gates
+  # _229317__leaf8 and _229311__leaf8 stood at the same centre of their
+  # registers (66.274, 90.860 um), and the first lost its clock, which
+  # the ECO stage's check of undriven inputs found on the routed database.
+  # A leaf driver that shares its place with another moves one site to the
+  # right, as often as it takes; legalization places it later.
+  set places [dict create]
+  set nudged 0
+  foreach iterm $leaves {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    while {[dict exists $places "$x $y"]} {
+      incr x [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
+    }
+    if {$x != [lindex [$inst getLocation] 0]} {
+      $inst setLocation $x $y
+      incr nudged
+    }
+    dict set places "$x $y" 1
+  }
+  puts "CTS: [$net getName] rebuilt over [llength $leaves] leaf drivers, [llength $uppers] upper buffers removed, $nudged moved off a place another leaf driver holds"
   lappend roots [$net getName]
 }
 set ::rebuilt_roots $roots
