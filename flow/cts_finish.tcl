@@ -45,6 +45,17 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+# A buffer that stood over a memory's halo before legalization finds no
+# strap there, and legalization can then put it at a row's end: in run
+# r33 clkbuf_2_1_0_clk_lnk_tree went from x 126.8 to the far end of the
+# channel between two input-queue memories, where r32's had stood, and
+# the probe's static drop peaked there at 3.05% of VDD. So the buffers are
+# measured again once legal, and those over the limit move and are
+# legalized once more.
+lassign [supply_moves $block] ::supply_moved ::supply_straps ::supply_blocks
+puts "CTS: [llength $::supply_moved] clock buffers moved onto a strap of their rail after legalization"
+detailed_placement
+check_placement -verbose
 supply_report
 estimate_parasitics -placement
 
