@@ -35,19 +35,29 @@ own checks pass on it, except `check-clocks`: insertion at SS misses 350
 ps in `shift` (434.6 and 453.6 ps) and, for `clk_fab`, in `capture`
 (370.5 ps). Release 1.0 is not made.
 
-Main's flow now builds run r32, a new tree stage on the same placement
-(`f8760b4`: the builder's buffer distance at 100 um, every leaf clock
-gate at its registers' centre, tree nets of eight or more tree buffers
-cut by count). r32 is routed with no violation and finished, and its
-recorded whole sign-off run (on `f8760b4`'s database) ends SIGNOFF FAIL: 24 checks pass (setup +5.63 ps, hold +2.55 ps, DRC, LVS, electrical, routing), ir fails (3.11% VDD, 21.8 mV at the link tree's level-2 buffer `clkbuf_2_1_0`, against 3%), and rtl, clocks and goals stay open. It meets
-350 ps of insertion in `capture` (310.8 and 335.9 ps) and comes under
-r26's `shift` figures (390.5 and 420.7 ps), and r31's 16 slow clock pins
-are gone; but its skew is over 80 ps in both fast domains (85.7 and
-80.6 ps, r31: 75.8 and 71.8), and 8 other register clock pins read over
-60 ps at TT (75.48 ps). With the IR drop failure as well, r31 stays the delivered database, and
-`make finish` at `fa5bfff` rebuilds it; r32 is not handed off. A probe
-on r32's final database shows the link tree's skew at 70.1 ps with its
-two earliest level-4 buffers in their RVT flavour (r32 record).
+Run r32 (tree stage of `f8760b4`) met 350 ps of insertion in `capture`
+(310.8 and 335.9 ps) and came under r26's `shift` figures, but its
+recorded whole sign-off run (on `f8760b4`'s database) ends SIGNOFF FAIL on
+ir (3.11% VDD at the link tree's level-2 buffer `clkbuf_2_1_0`, at the
+end of a rail fed from one side between two memories), with skew over 80
+ps (85.7 and 80.6 ps) and 8 register clock pins over 60 ps at TT (75.48
+ps). Run r33 works on those causes (tree stage of `be12b21`: leaf gates split
+where their registers stand apart, no dummy loads on gate nets, clock
+buffers at a row's end moved onto a strap; ECO stage of `74f9f20`: skew
+by slower flavours of tree cells). It routed with no violation, but its
+ECO stage stopped on a leaf gate left without a clock: the tree builder
+drops one of two sinks that stand at the same place. `14e469a` mends that
+in the tree stage, and `127f5ec` measures the clock buffers against their
+straps again after legalization; the layout has not been run at either
+commit. A probe
+that took r33's routed database through the ECO stage and finish with
+that gate unclocked read capture at 344.1 and 317.1 ps, shift at 411.5
+and 402.1 ps (both under r26's), no register clock pin over 60 ps at TT,
+link skew 81.6 ps (over 80), 32 pins over the slew limit at SS behind
+one placement buffer, and sign-off's ir check alone 3.05% of VDD at the
+same buffer as r32's, which the supply step had not moved (r33 record). So r31 stays the delivered database,
+and `make finish` at `fa5bfff` rebuilds it; `make` on main runs the tree
+stage of `127f5ec` and everything after it, which no run has done yet.
 
 The earlier delivered database, run r26, is of the RTL of `bd02fdb`,
 without the mends; `make finish` at `b5333d7` rebuilds it from r25's
@@ -63,9 +73,9 @@ which r31's route does not need.
 | Hold after routing (`signoff` slack) | met in every mode and corner | r31: met, +1.90 ps at FF in `func` and `capture` (`shift` +7.28 ps). r26: +1.12 ps at FF | r31 whole run; r26 whole run |
 | Setup and hold at global route, merged constraints, both corners | met | r31 (mended RTL): met, setup +0.75 ps, hold +13.53 ps, no overflow (27.43%), with 30 hold cells trimmed (`2e8af70`); -33.29 ps with the first trim (`43a5aed`), -66.26 ps before any. r29 (mended RTL): setup -56.68 ps and hold -13.52 ps on the AXI target's port paths after 128 port hold buffers, no overflow (27.38%). r25: setup -4.54 ps at one endpoint, hold +14.66 ps, no port hold buffer, no overflow (26.93%); r24c: met, setup +3.23 ps, hold +13.36 ps, no overflow (27.64%), with the port hold step at the pin with the most setup slack; r24: setup -35.72 ps (one AW buffer input after 11 port hold buffers at its D pin), hold -22.82 ps; r23: setup +2.66 ps, hold -8.41 ps | r31, `47ead19` (tree stage) and `2e8af70`; r29, `e7d2fd9` and `6da924c`; r25, `341ce49`; r24c, `b73bafa` from r24's tree; r24, `63a271f`; r23, `b0116e9` |
 | Slew and port buffers (`signoff` electrical) | within Liberty's and the SDC's limits | r31: every item passes, every port buffered, worst slew 318.0 ps at FF against 320 (`_136151_/A1`), capacitance within limits. r26: slew over 320 ps at 59 pins at SS (341 ps), all test-enable pins of leaf clock gates on one net | r31 whole run; r26 whole run |
-| Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r31: 24 of 27 items; clock-pin slew at TT over 60 ps at 16 of 35,277 pins in each mode (67.26 ps worst), behind six ICGx5 leaf gates that stand 16 to 34 um from their flops; trees and port skew pass. r26: 24 of 27, 10 pins (65.8 ps) | r31 whole run; r26 whole run |
-| Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r31 (sign-off's parasitics): skew 75.8 and 71.8 ps; insertion at SS met in `func` (317.2, 340.1 ps), missed in `capture` for `clk_fab` (347.9, 370.5) and in `shift` (434.6, 453.6); every mode met at FF. r26: `func` 312.5 and 313.7, `capture` 343.1 and 344.1, `shift` 416.0 and 426.8 | r31 and r26 final databases |
-| Static IR drop (`signoff` ir) | 3% per rail | r31: 2.15% VDD (15.1 mV), 1.92% VSS (13.4 mV) at the workload's power (107.2 mW) with the bump sources; estimates, typical-only SRAM power. r26: 2.00% and 1.93% at 107.1 mW | r31 whole run; r26 whole run |
+| Clock trees (`signoff` clocks) | a tree at every register, clock slew, port registers within 5% or 30 ps of their mean | r33 probe (TT Liberty, flow's final parasitics, not sign-off): no register clock pin over 60 ps. r32: 8 pins, 75.48 ps. r31: 24 of 27 items; clock-pin slew at TT over 60 ps at 16 of 35,277 pins in each mode (67.26 ps worst), behind six ICGx5 leaf gates that stand 16 to 34 um from their flops; trees and port skew pass. r26: 24 of 27, 10 pins (65.8 ps) | r33 probe (r33 record); r32, r31 and r26 whole runs |
+| Skew and insertion, fast domains (`make check-clocks`) | 80 ps and 350 ps in every mode | r33 probe (routed database through ECO and finish with one leaf gate unclocked; check-clocks' script with the flow's final parasitics): skew 81.6 and 63.7 ps, insertion `func` 313.3 and 286.7, `capture` 344.1 and 317.1, `shift` 411.5 and 402.1. r32: skew 85.7 and 80.6, `capture` 310.8 and 335.9, `shift` 390.5 and 420.7. r31 (sign-off's parasitics): skew 75.8 and 71.8 ps; insertion at SS met in `func` (317.2, 340.1 ps), missed in `capture` for `clk_fab` (347.9, 370.5) and in `shift` (434.6, 453.6); every mode met at FF. r26: `func` 312.5 and 313.7, `capture` 343.1 and 344.1, `shift` 416.0 and 426.8 | r33 probe (r33 record); r32, r31 and r26 final databases |
+| Static IR drop (`signoff` ir) | 3% per rail | r33 probe (`--only ir`): 3.05% VDD (21.4 mV), 2.23% VSS, at the link tree's level-2 buffer at a channel's rail end (r33 record). r32: 3.11% VDD (21.8 mV) at the same spot. r31: 2.15% VDD (15.1 mV), 1.92% VSS (13.4 mV) at the workload's power (107.2 mW) with the bump sources; estimates, typical-only SRAM power. r26: 2.00% and 1.93% at 107.1 mW | r33 probe; r32 whole run; r31 whole run; r26 whole run |
 | Detailed routing | no violation | r31 (mended RTL): 0 violations, 1,760,306 vias, 1 h 30 min in the router at eight threads (47.8 GB peak, with swap). r26: r25's routes with the feed rule at the layers' widths, no router run; sign-off's routing check passes (6 of 6; r25: 12 Rect Only on M5). r25: 12 Rect Only markers on M5, all on the fabric's `clk_scan` feed (rule widths outside M5's width table); 1,746,672 vias, 2 h 25 min at eight threads, 48.9 GB with swap. r23: 0 violations | r31, `decbf96`; r26 whole run (routing); r25, `341ce49`; r23, `b0116e9` |
 | DRC, LVS (`signoff`) | no class of error beyond a stock block's | r31: DRC passes (the deck's 258 rules, 0 violations), LVS passes (no short, no open of 170,402 nets, every port labelled). r26: the same. r25: 2 M4.W.3 and 1 V6.S.1-2-3 markers | r31 whole run; r26 whole run; r25 |
 | Final netlist against the RTL (`signoff` rtl) | proved, or matched over random runs | r31: open on its `tool:` row: all 1,036 outputs proved; 85 RTL and 30 netlist registers without a partner, several of the same name on both sides, 9,930 of 35,604 registers unmatched behind them and 47 undecided, one of those names (`pend_valid`) reported as differing; 21 macro inputs the same way. r29's global-route netlist: one register truly without a clock (tree stage, mended in `3874d68`). r25: 4,261 unmatched, none found to differ | r31 whole run; r29 `--only rtl`; r25 whole run |
@@ -145,36 +155,37 @@ Closed:
   their supplies as `pg_pin`.
 - CI (`.ci/run`, `make ci`) runs the function checks beside the flow to
   placement, every check kept (targets table for its times).
-- `make` on main builds r32: from r29's placement (which `make` took as
-  up to date at `e7d2fd9`'s stages), the tree stage, global route,
-  detailed routing, ECO stage and finish at `f8760b4`. `make finish` at
-  `fa5bfff` rebuilds the delivered database r31 (tree stage of `47ead19`,
-  global route of `2e8af70`, ECO stage of `aa4c6bd`), and at `b5333d7`
-  the earlier delivered database r26 from r25's route stage (run r28).
-- Our own checks each fail on their bad inputs (`make check-selftest`),
-  and `make signoff` runs them after the sign-off command. The CI
-  floorplan check traces every scan chain from `scan_in` to `scan_out`,
-  holds it to one clock domain and fails on a placed database without scan
-  flops, with a bad-input case for each.
+- `make` on main runs the tree stage of `127f5ec` (r33's, with leaf
+  drivers kept apart and the supply step again after legalization) from r29's placement, then global route, detailed
+  routing, the ECO stage of `74f9f20` and finish; no run has taken that
+  commit through yet. At `be12b21` the same flow gave run r33, which
+  stopped in its ECO stage (r33 record). `make finish` at `f8760b4`
+  rebuilds r32, at `fa5bfff` the delivered database r31 (tree stage of
+  `47ead19`, global route of `2e8af70`, ECO stage of `aa4c6bd`), and at
+  `b5333d7` the earlier delivered database r26 from r25's route stage
+  (run r28).
 
 Open (each is listed in `signoff/pending` with its figure):
 
 - Clock trees (issue 34). On r31, the delivered database: 16 register
   clock pins over 60 ps at TT (67.26 ps) behind six leaf gates 16 to 34
   um from their flops, and insertion at SS over 350 ps in `shift` (434.6,
-  453.6 ps) and for `clk_fab` in `capture` (370.5 ps). r32, main's flow,
-  mends the causes in the tree stage: insertion meets 350 ps in `func`
-  (280.2, 305.5) and `capture` (310.8, 335.9), `shift` is down to 390.5
-  and 420.7 (below r26's 416.0 and 426.8), and r31's 16 pins are gone.
-  But r32's skew at SS is over 80 ps (85.7 ps link, 80.6 ps fabric with
-  a macro pin), and 8 other pins read over 60 ps at TT (75.48 ps, four of
-  them behind one leaf gate whose registers stand in two groups 30 um
-  apart, with a dummy load of the first tree on the net). Next steps
-  (r32 record): slower flavours for the two earliest level-4 link buffers
-  in the ECO stage (a probe read 70.1 ps of link skew), no dummy loads on
-  leaf gate nets, and leaf gates split where their registers stand apart.
-  `shift` still misses 350: the `clk_scan` feed and the scan mux add
-  about 110 ps to the functional insertion, against the plan's 70 ps.
+  453.6 ps) and for `clk_fab` in `capture` (370.5 ps). r32 met `capture`
+  (310.8, 335.9) and came under r26's `shift` (390.5, 420.7, against
+  416.0 and 426.8), but missed skew (85.7, 80.6 ps), IR drop (3.11%) and
+  had 8 other TT pins over 60 ps (75.48 ps). r33's probe (its routed
+  database through ECO and finish with one leaf gate unclocked, flow's
+  parasitics) met `capture` (344.1, 317.1) and TT clock-pin slew, came
+  under r26's `shift` (411.5, 402.1), met fabric skew (63.7) and missed
+  link skew (81.6 ps, after the ECO stage's skew swaps from 99.1), with
+  32 pins over the slew limit at SS behind one placement buffer and
+  3.05% of static drop (sign-off's ir check alone). Next
+  steps (r33 record): run `127f5ec`'s flow; let the skew step work on
+  every pin below the target rather than the single earliest; check the
+  supply step's buffers again after legalization; find why r33's link
+  tree is 25 ps later than r32's after the tree stage. `shift` still
+  misses 350: the `clk_scan` feed and the scan mux add about 110 ps to
+  the functional insertion, against the plan's 70 ps.
 - The AXI read and write skid buffers' registers sit in the top left
   corner, at the fabric tree's late end, so their input ports need hold
   padding that their functional setup pays for: r31 meets both only after
@@ -219,13 +230,13 @@ Open (each is listed in `signoff/pending` with its figure):
   machine without one, fails them on its warnings, so they need Icarus 13.
 - The output-port hold step of global route (`flow/route.tcl`) does not
   run: its variables moved into `port_hold.tcl`'s procedure, and it logs
-  the error and goes on (every global route of r31 and r32). Neither
-  run had an output port missing hold at global route.
+  the error and goes on (every global route of r31, r32 and r33). None
+  of them had an output port missing hold at global route.
 - Release 1.0 is not made: no whole sign-off run is SIGNOFF PASS,
   and no `make signoff` from a clean checkout has run. From an empty
   folder it takes about 4 h to GDS at eight threads (r29: 1 h 40 min to
-  global route; r32: tree stage 29 min, global route 30 min, detailed
-  routing 1 h 45 min, ECO stage and finish 20 min) and 68 min for the sign-off run, with our own checks (about
+  global route; r33: tree stage 39 min, global route 38 min, detailed
+  routing 1 h 35 min; in its probe, ECO stage 26 min and finish 9 min) and 68 min for the sign-off run, with our own checks (about
   8 min, and `check-clocks`) after it, more than a session here.
 - The block is not signed off.
 
