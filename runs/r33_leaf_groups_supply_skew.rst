@@ -1,5 +1,5 @@
 r33: leaf gates split at gaps, tree buffers on their straps, skew by flavour in the ECO stage
-==========================================================================================
+=============================================================================================
 
 Run r33 is the fourth layout of the mended RTL (``896e8b3``), from r29's
 placement, with the tree stage of ``be12b21`` and the ECO stage of
@@ -9,7 +9,7 @@ static drop over 3% (3.11% of VDD at the link tree's level-2 buffer
 ``clkbuf_2_1_0``), besides r32's 8 register clock pins over 60 ps of slew
 at TT (75.48 ps).
 
-Everything ran at eight threads.
+The flow's stages ran at eight threads; probes and trials say their own.
 
 Causes on r32
 -------------
