@@ -396,7 +396,7 @@ Seamark-TL runs
 
 Records: r01 (first synthesis), r02 (trial placement), r03 (registered FIFO
 head entries, a trial not merged), r04 (placement of the CI rehearsal), r05 (inferred clock gates), r06 (registered header FIFO heads), r07
-(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, first routed database and GDS, whole sign-off run), r19 (rebuilt by make with the denser top grid, ECO stage for timing, whole sign-off run, ECO with the merged constraints), r20 (merged constraints, fixed outline, trees at their branch points, through global route), r21 (first layout of the frozen RTL, hold met after routing, whole sign-off run), r22 (shift exception between the link and fabric trees, larger leaf gates, the port budgets' reference read before the parasitics, whole sign-off run), r23 (constraints after the parasitics, slew repair at the tree, threshold-voltage ECO, whole sign-off run), r24 (scan port buffers, port hold overshoot at global route, stopped in detailed routing; r24c, the port hold step at the pin with the most setup slack, timing met at global route), r24 tree trials (a shorter clock tree at the tree stage), r25 (ICGx5 leaf gates and the shorter tree from synthesis, Rect Only markers on the scan feed, first whole sign-off run on it in the r26 record), r26 (metal-only ECO on r25's routed database, a routed ECO stopped for memory), r27 (routed ECO in a scratch copy, and make against r25; r28, make's ECO and finish from r25's route stage, is r26 again), r29 (first layout of the mended RTL, to global route, port hold on the AXI target's inputs, a register left without a clock by the tree stage, and the r30 tree trial), r31 (port hold chains at the tree stage, split tree nets, hold-cell trim at global route, with trials A to D3; routed, SLVT hold cells in the ECO stage, whole sign-off runs, delivered), r32 (tree buffer distance, leaf gates at their registers, tree nets cut by count, trials t1 to t6; GDS, whole sign-off run, SIGNOFF FAIL on ir), r33 (leaf gates split at gaps, clock buffers on their straps, skew swaps in the ECO stage; routed, ECO stage stopped on a gate without a clock, probe to GDS).
+(link-side paths), r08 (placed setup within 5%), r09 (scan chains), r10 (two FIFO head entries), r11 (first clock trees, stopped in repair), r12 (CI rehearsal with scan), r13 (timing repair at the end of placement), r14 (clock trees with the gates at the leaves), r15 (first route, stopped in detailed routing), r16 (split tree nets, second route attempt), r17 (memories on the pin grid, notch pins inside the die, third route attempt), r18 (SRAM gates up the tree, top-edge pins on M5, first routed database and GDS, whole sign-off run), r19 (rebuilt by make with the denser top grid, ECO stage for timing, whole sign-off run, ECO with the merged constraints), r20 (merged constraints, fixed outline, trees at their branch points, through global route), r21 (first layout of the frozen RTL, hold met after routing, whole sign-off run), r22 (shift exception between the link and fabric trees, larger leaf gates, the port budgets' reference read before the parasitics, whole sign-off run), r23 (constraints after the parasitics, slew repair at the tree, threshold-voltage ECO, whole sign-off run), r24 (scan port buffers, port hold overshoot at global route, stopped in detailed routing; r24c, the port hold step at the pin with the most setup slack, timing met at global route), r24 tree trials (a shorter clock tree at the tree stage), r25 (ICGx5 leaf gates and the shorter tree from synthesis, Rect Only markers on the scan feed, first whole sign-off run on it in the r26 record), r26 (metal-only ECO on r25's routed database, a routed ECO stopped for memory), r27 (routed ECO in a scratch copy, and make against r25; r28, make's ECO and finish from r25's route stage, is r26 again), r29 (first layout of the mended RTL, to global route, port hold on the AXI target's inputs, a register left without a clock by the tree stage, and the r30 tree trial), r31 (port hold chains at the tree stage, split tree nets, hold-cell trim at global route, with trials A to D3; routed, SLVT hold cells in the ECO stage, whole sign-off runs, delivered), r32 (tree buffer distance, leaf gates at their registers, tree nets cut by count, trials t1 to t6; GDS, whole sign-off run, SIGNOFF FAIL on ir), r33 (leaf gates split at gaps, clock buffers on their straps, skew swaps in the ECO stage; routed, ECO stage stopped on a gate without a clock, probe to GDS; with run r34, the tree stage of ``127f5ec`` alone).
 
 RTL freeze was declared at the RTL of ``f445fee``, which runs r12 to r20
 placed and routed unchanged, and moved to ``bd02fdb`` (six-entry W buffer,

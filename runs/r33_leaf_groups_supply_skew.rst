@@ -246,3 +246,26 @@ Next steps
   such a net, or the tree stage a margin that catches it.
 - Find why r33's link tree reaches its latest register 25 ps later than
   r32's at the tree stage, which leaves ``capture`` 6 ps under 350.
+
+Tree stage of ``127f5ec`` (run r34, tree stage only)
+----------------------------------------------------
+
+``make cts NUM_CORES=8`` at ``56811bd`` (tree stage of ``127f5ec``,
+1,975 s), to see both mends in the flow before a whole layout run:
+
+.. code-block:: text
+
+   CTS: clk_lnk_tree rebuilt over 1580 leaf drivers, 360 upper buffers removed, 1 moved off a place another leaf driver holds
+   CTS: clk_fab_tree rebuilt over 2006 leaf drivers, 199 upper buffers removed, 0 moved off a place another leaf driver holds
+   CTS: 60 clock buffers moved onto a strap of their rail
+   CTS: 18 clock buffers moved onto a strap of their rail after legalization
+   CTS: clkbuf_2_1_0_clk_lnk_tree (BUFx24_ASAP7_75t_SL) rail feed 4.51 um, 0.19 um after legalization
+   CTS: worst rail feed of a clock buffer 3.66 um (limit 1.40)
+   worst slack max -8.92
+   worst slack min -48.65
+
+Every leaf gate's clock pin has a driven net after the second tree (the
+controllers' pulse gates hang on the clock ports), and
+``clkbuf_2_1_0_clk_lnk_tree`` stands 0.19 um of rail from its supply.
+The three BUFx24 at the rob memories' upper edges keep 3.53 to 3.66 um.
+Global route and the rest were not run in this session.

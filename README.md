@@ -48,8 +48,10 @@ by slower flavours of tree cells). It routed with no violation, but its
 ECO stage stopped on a leaf gate left without a clock: the tree builder
 drops one of two sinks that stand at the same place. `14e469a` mends that
 in the tree stage, and `127f5ec` measures the clock buffers against their
-straps again after legalization; the layout has not been run at either
-commit. A probe
+straps again after legalization; the tree stage of `127f5ec` alone (run
+r34, tree stage only) clocks every leaf gate and puts that buffer 0.19
+um of rail from its supply, and nothing after the tree stage has run at
+either commit. A probe
 that took r33's routed database through the ECO stage and finish with
 that gate unclocked read capture at 344.1 and 317.1 ps, shift at 411.5
 and 402.1 ps (both under r26's), no register clock pin over 60 ps at TT,
@@ -57,7 +59,8 @@ link skew 81.6 ps (over 80), 32 pins over the slew limit at SS behind
 one placement buffer, and sign-off's ir check alone 3.05% of VDD at the
 same buffer as r32's, which the supply step had not moved (r33 record). So r31 stays the delivered database,
 and `make finish` at `fa5bfff` rebuilds it; `make` on main runs the tree
-stage of `127f5ec` and everything after it, which no run has done yet.
+stage of `127f5ec` (run r34 ran that stage alone) and everything after
+it, which no run has done yet.
 
 The earlier delivered database, run r26, is of the RTL of `bd02fdb`,
 without the mends; `make finish` at `b5333d7` rebuilds it from r25's
@@ -157,8 +160,8 @@ Closed:
   placement, every check kept (targets table for its times).
 - `make` on main runs the tree stage of `127f5ec` (r33's, with leaf
   drivers kept apart and the supply step again after legalization) from r29's placement, then global route, detailed
-  routing, the ECO stage of `74f9f20` and finish; no run has taken that
-  commit through yet. At `be12b21` the same flow gave run r33, which
+  routing, the ECO stage of `74f9f20` and finish; run r34 took that
+  commit through the tree stage only. At `be12b21` the same flow gave run r33, which
   stopped in its ECO stage (r33 record). `make finish` at `f8760b4`
   rebuilds r32, at `fa5bfff` the delivered database r31 (tree stage of
   `47ead19`, global route of `2e8af70`, ECO stage of `aa4c6bd`), and at
